@@ -12,35 +12,87 @@
     "rtl/dfe_crossing.sv",
     "rtl/dfe_zone_scanner.sv",
     "rtl/dfe_lookup.sv",
-    "rtl/dfe_count_pipe.sv",
-    "rtl/dfe_count_unit.sv",
-    "rtl/dfe_granule_classify.sv",
-    "rtl/dfe_race_tracker.sv",
-    "rtl/dfe_packer.sv",
+    "rtl/dfe_beat_buffer.sv",
     "rtl/dfe_beat_path.sv",
+    "rtl/dfe_beat_plan.sv",
+    "rtl/dfe_context_table.sv",
+    "rtl/dfe_count_arbiter.sv",
+    "rtl/dfe_count_link.sv",
+    "rtl/dfe_count_pipe.sv",
+    "rtl/dfe_count_queue.sv",
+    "rtl/dfe_count_unit.sv",
+    "rtl/dfe_evac_admit.sv",
+    "rtl/dfe_evac_arbiter.sv",
+    "rtl/dfe_evac_dram_read.sv",
+    "rtl/dfe_evac_dram_write.sv",
+    "rtl/dfe_evac_durable.sv",
+    "rtl/dfe_evac_front.sv",
+    "rtl/dfe_evac_header_writer.sv",
+    "rtl/dfe_evac_live_count.sv",
+    "rtl/dfe_evac_release.sv",
     "rtl/dfe_evacuator.sv",
+    "rtl/dfe_granule_classify.sv",
+    "rtl/dfe_packer.sv",
+    "rtl/dfe_race_tracker.sv",
     "rtl/boomslang_dfe.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "boomslang_dfe_tb",
-    "files": ["tb/boomslang_dfe_tb.sv"],
+    "files": [
+      "tb/boomslang_dfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/dfe_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

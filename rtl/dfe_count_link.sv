@@ -1,0 +1,244 @@
+// Count-link input registers, context match, markers and bank steering.
+module dfe_count_link
+  import dfe_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+
+  // WEST EDGE, BOTH LINKS
+  input  logic [1:0]                         link_valid,
+  output logic                               link_ready,
+  input  logic [1:0][REGION_W-1:0]           link_region,
+  input  logic [1:0][SLOT_W-1:0]             link_slot,
+  input  logic [1:0][1:0]                    link_kind,
+
+  // CONTEXT TABLE
+  input  logic [CTX_N-1:0]                   ctx_valid,
+  input  logic [CTX_N-1:0][REGION_W-1:0]     ctx_region,
+  input  logic [CTX_N-1:0]                   ctx_acq_wait,
+  input  logic [CTX_N-1:0]                   ctx_active,
+  input  logic [CTX_N-1:0]                   ctx_rel_wait,
+  input  logic [CTX_N-1:0][7:0]              ctx_commit_ptr,
+  input  logic [CTX_N-1:0][CTX_W-1:0]        ctx_dest_id,
+
+  // MARKERS
+  output logic [1:0]                         mk_valid,
+  output logic [1:0]                         mk_release,
+  output logic [1:0][CTX_W-1:0]              mk_ctx,
+
+  // BANK STATE
+  input  logic [BANK_N-1:0]                  bank_forced,
+  input  logic [BANK_N-1:0]                  bank_forced_next,
+  input  logic [BANK_N-1:0]                  bank_room,         // reissue room for one more op
+  input  logic [BANK_N-1:0]                  bank_room_two,     // reissue room for two more ops
+
+  // UPDATES ENTERING R
+  output logic [1:0]                         update_grant,
+  output logic [1:0][BANK_N-1:0]             update_bank,
+  output logic [1:0][CTX_W-1:0]              update_ctx,
+  output logic [1:0][SLOT_W-1:0]             update_slot,
+  output logic [1:0]                         update_decrement,
+  output logic [1:0]                         update_redirect,
+  output logic [1:0][CTX_W-1:0]              update_dest,
+
+  output logic [CTX_N-1:0]                   busy
+);
+
+  // INPUT REGISTERS
+  logic                                      ready_q;
+  logic [1:0]                                input_valid;
+  logic [1:0][REGION_W-1:0]                  input_region;
+  logic [1:0][SLOT_W-1:0]                    input_slot;
+  logic [1:0][1:0]                           input_kind;
+
+  // CONTEXT MATCH
+  logic [1:0][CTX_N-1:0]                     region_hit;
+  logic [1:0][CTX_N-1:0]                     acquire_hit;
+  logic [1:0][CTX_N-1:0]                     release_hit;
+  logic [1:0][CTX_N-1:0]                     update_hit;
+  logic [CTX_N-1:0]                          acquire_pending;   // marker passed on, table not yet active
+  logic [1:0][BANK_N-1:0]                    hit_bank;
+  logic [1:0][CTX_W-1:0]                     hit_ctx;
+  logic [1:0][CTX_W-1:0]                     marker_ctx;
+
+  // STEERING REGISTERS
+  logic [1:0]                                steer_pending;
+  logic [1:0][BANK_N-1:0]                    steer_bank;
+  logic [1:0][CTX_W-1:0]                     steer_ctx;
+  logic [1:0][SLOT_W-1:0]                    steer_slot;
+  logic [1:0]                                steer_decrement;
+  logic                                      steer_done;
+  logic [1:0]                                next_pending;
+  logic [1:0][BANK_N-1:0]                    next_bank;
+  logic                                      next_stall;
+
+  assign link_ready = ready_q & ~rst;
+
+  // INPUT REGISTERS
+  // Ready is only high when the steering stage empties at this edge, so the inputs never overwrite a held item.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= '0;
+    end else if (ready_q) begin
+      input_valid <= link_valid;
+    end else if (steer_done) begin
+      input_valid <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      input_region <= link_region;
+      input_slot   <= link_slot;
+      input_kind   <= link_kind;
+    end
+  end
+
+  // CONTEXT MATCH
+  always_comb begin
+    for (int c = 0; c < CTX_N; c++) begin
+      acquire_pending[c] = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        acquire_pending[c] = acquire_pending[c] | (mk_valid[l] & ~mk_release[l] & (mk_ctx[l] == CTX_W'(c)));
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < CTX_N; c++) begin
+        region_hit[l][c]  = ctx_valid[c] & (ctx_region[c] == input_region[l]);
+        acquire_hit[l][c] = input_valid[l] & (input_kind[l] == UPD_ACQ) & region_hit[l][c] & ctx_acq_wait[c];
+        release_hit[l][c] = input_valid[l] & (input_kind[l] == UPD_REL) & region_hit[l][c] & ctx_rel_wait[c];
+      end
+    end
+
+    // An acquire marker on the other link opens the region to an update of the same cycle
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < CTX_N; c++) begin
+        update_hit[l][c] = input_valid[l] & ~input_kind[l][1] & region_hit[l][c]
+                         & (ctx_active[c] | acquire_pending[c] | acquire_hit[1-l][c]);
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      hit_bank[l]   = '0;
+      hit_ctx[l]    = '0;
+      marker_ctx[l] = '0;
+      for (int c = 0; c < CTX_N; c++) begin
+        if (update_hit[l][c]) begin
+          hit_bank[l][c % BANK_N] = 1'b1;
+          hit_ctx[l]              = hit_ctx[l] | CTX_W'(c);
+        end
+        if (acquire_hit[l][c] || release_hit[l][c]) begin
+          marker_ctx[l] = marker_ctx[l] | CTX_W'(c);
+        end
+      end
+    end
+  end
+
+  // MARKERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mk_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        mk_valid[l] <= steer_done & ((acquire_hit[l] | release_hit[l]) != '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      mk_release[l] <= input_kind[l] == UPD_REL;
+      mk_ctx[l]     <= marker_ctx[l];
+    end
+  end
+
+  // GRANTS
+  // Both links in one bank: link 1 waits a cycle.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      update_grant[l] = steer_pending[l]
+                      & ((steer_bank[l] & bank_forced) == '0)
+                      & ((steer_bank[l] & bank_room) != '0);
+    end
+    update_grant[1] = update_grant[1] & ~(steer_pending[0] & ((steer_bank[0] & steer_bank[1]) != '0));
+    steer_done      = (steer_pending & ~update_grant) == '0;
+  end
+
+  assign update_bank      = steer_bank;
+  assign update_ctx       = steer_ctx;
+  assign update_slot      = steer_slot;
+  assign update_decrement = steer_decrement;
+
+  // REDIRECT CHECK
+  // The commit pointer is read in the cycle the update enters R, so a commit one cycle ahead is seen.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      update_redirect[l] = {1'b0, steer_slot[l]} < ctx_commit_ptr[steer_ctx[l]];
+      update_dest[l]     = ctx_dest_id[steer_ctx[l]];
+    end
+  end
+
+  // STEERING REGISTERS
+  always_comb begin
+    if (steer_done) begin
+      for (int l = 0; l < 2; l++) begin
+        next_pending[l] = update_hit[l] != '0;
+      end
+      next_bank = hit_bank;
+    end else begin
+      next_pending = steer_pending & ~update_grant;
+      next_bank    = steer_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer_pending <= '0;
+    end else begin
+      steer_pending <= next_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    steer_bank <= next_bank;
+    if (steer_done) begin
+      steer_ctx  <= hit_ctx;
+      steer_slot <= input_slot;
+      for (int l = 0; l < 2; l++) begin
+        steer_decrement[l] <= input_kind[l][0];
+      end
+    end
+  end
+
+  // READY
+  // Ready for the next edge only if the items steered next cycle all enter R in that cycle.
+  // Room for two reissues now leaves room for one next cycle, because a bank takes one op a cycle.
+  always_comb begin
+    next_stall = next_pending[0] & next_pending[1] & ((next_bank[0] & next_bank[1]) != '0);
+    for (int l = 0; l < 2; l++) begin
+      next_stall = next_stall | (next_pending[l] & ((next_bank[l] & (bank_forced_next | ~bank_room_two)) != '0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~next_stall;
+    end
+  end
+
+  // CONTEXTS IN FLIGHT
+  always_comb begin
+    busy = update_hit[0] | update_hit[1];
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < CTX_N; c++) begin
+        if (steer_pending[l] && steer_ctx[l] == CTX_W'(c)) begin
+          busy[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,461 @@
+// Count subsystem: link stage, four bank pipelines and the reissue network.
+module dfe_count_unit
+  import dfe_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+
+  // WEST EDGE: COUNT LINKS
+  input  logic                               map_cnt0_valid,
+  output logic                               map_cnt0_ready,
+  input  logic [REGION_W-1:0]                map_cnt0_region,
+  input  logic [SLOT_W-1:0]                  map_cnt0_slot,
+  input  logic [1:0]                         map_cnt0_kind,
+  input  logic                               map_cnt1_valid,
+  output logic                               map_cnt1_ready,
+  input  logic [REGION_W-1:0]                map_cnt1_region,
+  input  logic [SLOT_W-1:0]                  map_cnt1_slot,
+  input  logic [1:0]                         map_cnt1_kind,
+
+  // CONTEXT TABLE
+  input  logic [CTX_N-1:0]                   ctx_valid,
+  input  logic [CTX_N-1:0][REGION_W-1:0]     ctx_region,
+  input  logic [CTX_N-1:0]                   ctx_acq_wait,
+  input  logic [CTX_N-1:0]                   ctx_active,
+  input  logic [CTX_N-1:0]                   ctx_rel_wait,
+  input  logic [CTX_N-1:0][7:0]              ctx_commit_ptr,
+  input  logic [CTX_N-1:0][CTX_W-1:0]        ctx_dest_id,
+  output logic [CTX_N-1:0]                   ctx_busy,
+
+  // MARKERS
+  output logic [1:0]                         mk_valid,
+  output logic [1:0]                         mk_release,
+  output logic [1:0][CTX_W-1:0]              mk_ctx,
+
+  // COMMITS
+  input  logic                               cm_valid,
+  output logic                               cm_ready,
+  input  logic [CTX_W-1:0]                   cm_ctx,
+  input  logic [SLOT_W-1:0]                  cm_slot,
+  input  logic [CTX_W-1:0]                   cm_dctx,
+  output logic                               cr_valid,
+  output logic                               cr_live,
+  output logic [SLOT_W-1:0]                  cr_dslot,
+  output logic [7:0]                         cr_count,
+
+  // INTERNAL OPERATIONS
+  input  logic                               io_valid,
+  output logic                               io_ready,
+  input  logic [1:0]                         io_op,
+  input  logic [CTX_W-1:0]                   io_ctx,
+  input  logic [3:0]                         io_word,
+  input  logic [63:0]                        io_data,
+  output logic                               ir_valid,
+  output logic [1:0]                         ir_op,
+  output logic [CTX_W-1:0]                   ir_ctx,
+  output logic [3:0]                         ir_word,
+  output logic [63:0]                        ir_data
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int REQUEST_N   = BANK_N + 2;   // queue heads, commit, internal op
+  localparam int COMMIT_REQ  = BANK_N;
+  localparam int IO_REQ      = BANK_N + 1;
+
+  // LINK STAGE
+  logic                               link_ready;
+  logic [1:0]                         update_grant;
+  logic [1:0][BANK_N-1:0]             update_bank;
+  logic [1:0][CTX_W-1:0]              update_ctx;
+  logic [1:0][SLOT_W-1:0]             update_slot;
+  logic [1:0]                         update_decrement;
+  logic [1:0]                         update_redirect;
+  logic [1:0][CTX_W-1:0]              update_dest;
+  logic [CTX_N-1:0]                   link_busy;
+
+  // BANK STATE
+  logic [BANK_N-1:0]                  bank_forced;
+  logic [BANK_N-1:0]                  bank_forced_next;
+  logic [BANK_N-1:0]                  bank_room;
+  logic [BANK_N-1:0]                  bank_room_two;
+  logic [BANK_N-1:0]                  bank_taken;
+
+  // INTERNAL REQUESTS
+  logic [REQUEST_N-1:0]               request;
+  logic [REQUEST_N-1:0][1:0]          request_bank;
+  logic [REQUEST_N-1:0]               grant;
+
+  // BANK PIPELINES
+  logic [BANK_N-1:0]                  op_valid;
+  logic [BANK_N-1:0][6:0]             op_address;
+  logic [BANK_N-1:0][2:0]             op_lane;
+  logic [BANK_N-1:0][7:0]             op_addend;
+  logic [BANK_N-1:0]                  op_add;
+  logic [BANK_N-1:0]                  op_merge;
+  logic [BANK_N-1:0]                  op_zero;
+  logic [BANK_N-1:0]                  op_commit;
+  logic [BANK_N-1:0]                  op_redirect;
+  logic [BANK_N-1:0][CTX_W-1:0]       op_ctx;
+  logic [BANK_N-1:0][CTX_W-1:0]       op_dest;
+  logic [BANK_N-1:0][63:0]            modify_word;
+  logic [BANK_N-1:0][7:0]             modify_byte;
+  logic [BANK_N-1:0]                  reissue_valid;
+  logic [BANK_N-1:0][CTX_W-1:0]       reissue_ctx;
+  logic [BANK_N-1:0][SLOT_W-1:0]      reissue_slot;
+  logic [BANK_N-1:0][7:0]             reissue_addend;
+  logic [BANK_N-1:0]                  read_may_reissue;
+  logic [BANK_N-1:0]                  modify_may_reissue;
+  logic [BANK_N-1:0][CTX_N-1:0]       pipe_busy;
+
+  // REISSUE QUEUES
+  logic [BANK_N-1:0]                  queue_valid;
+  logic [BANK_N-1:0][CTX_W-1:0]       queue_ctx;
+  logic [BANK_N-1:0][SLOT_W-1:0]      queue_slot;
+  logic [BANK_N-1:0][7:0]             queue_addend;
+  logic [BANK_N-1:0][3:0]             queue_count;
+  logic [BANK_N-1:0][CTX_N-1:0]       queue_busy;
+
+  // COMMIT TRACKING
+  logic                               last_dest_valid;
+  logic [CTX_W-1:0]                   last_dest;
+  logic                               commit_read_valid;
+  logic                               commit_read_same;
+  logic [1:0]                         commit_read_bank;
+  logic                               commit_modify_valid;
+  logic                               commit_modify_same;
+  logic [1:0]                         commit_modify_bank;
+  logic [SLOT_W-1:0]                  previous_dslot;
+  logic                               previous_live;
+  logic [SLOT_W-1:0]                  commit_dslot;
+  logic [7:0]                         commit_count;
+
+  // INTERNAL OPERATION TRACKING
+  logic                               io_read_valid;
+  logic [1:0]                         io_read_op;
+  logic [CTX_W-1:0]                   io_read_ctx;
+  logic [3:0]                         io_read_word;
+  logic [63:0]                        io_read_data;
+  logic                               io_modify_valid;
+  logic [1:0]                         io_modify_op;
+  logic [CTX_W-1:0]                   io_modify_ctx;
+  logic [3:0]                         io_modify_word;
+  logic [1:0]                         io_modify_bank;
+  logic [63:0]                        io_modify_data;
+  logic [1:0]                         io_read_bank;
+
+  logic [CTX_N-1:0]                   busy_next;
+
+  // LINK STAGE
+  dfe_count_link u_link (
+    .clk              (clk),
+    .rst              (rst),
+    .link_valid       ({map_cnt1_valid, map_cnt0_valid}),
+    .link_ready       (link_ready),
+    .link_region      ({map_cnt1_region, map_cnt0_region}),
+    .link_slot        ({map_cnt1_slot, map_cnt0_slot}),
+    .link_kind        ({map_cnt1_kind, map_cnt0_kind}),
+    .ctx_valid        (ctx_valid),
+    .ctx_region       (ctx_region),
+    .ctx_acq_wait     (ctx_acq_wait),
+    .ctx_active       (ctx_active),
+    .ctx_rel_wait     (ctx_rel_wait),
+    .ctx_commit_ptr   (ctx_commit_ptr),
+    .ctx_dest_id      (ctx_dest_id),
+    .mk_valid         (mk_valid),
+    .mk_release       (mk_release),
+    .mk_ctx           (mk_ctx),
+    .bank_forced      (bank_forced),
+    .bank_forced_next (bank_forced_next),
+    .bank_room        (bank_room),
+    .bank_room_two    (bank_room_two),
+    .update_grant     (update_grant),
+    .update_bank      (update_bank),
+    .update_ctx       (update_ctx),
+    .update_slot      (update_slot),
+    .update_decrement (update_decrement),
+    .update_redirect  (update_redirect),
+    .update_dest      (update_dest),
+    .busy             (link_busy)
+  );
+
+  assign map_cnt0_ready = link_ready;
+  assign map_cnt1_ready = link_ready;
+
+  // REISSUE ROOM
+  // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      logic [3:0] claimed;
+
+      claimed             = queue_count[bank] + {3'b000, read_may_reissue[bank]} + {3'b000, modify_may_reissue[bank]};
+      bank_room[bank]     = claimed < 4'(QUEUE_DEPTH);
+      bank_room_two[bank] = claimed < 4'(QUEUE_DEPTH - 1);
+    end
+  end
+
+  // INTERNAL REQUESTS
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      request[bank]      = queue_valid[bank] & ~rst;
+      request_bank[bank] = queue_ctx[bank][1:0];
+    end
+    request[COMMIT_REQ]      = cm_valid & bank_room[cm_ctx[1:0]] & ~rst;
+    request_bank[COMMIT_REQ] = cm_ctx[1:0];
+    request[IO_REQ]          = io_valid & ~rst;
+    request_bank[IO_REQ]     = io_ctx[1:0];
+
+    bank_taken = '0;
+    for (int l = 0; l < 2; l++) begin
+      if (update_grant[l]) begin
+        bank_taken = bank_taken | update_bank[l];
+      end
+    end
+  end
+
+  dfe_count_arbiter #(
+    .REQUEST_N  (REQUEST_N),
+    .WAIT_LIMIT (8)
+  ) u_arbiter (
+    .clk              (clk),
+    .rst              (rst),
+    .request          (request),
+    .request_bank     (request_bank),
+    .bank_taken       (bank_taken),
+    .grant            (grant),
+    .bank_forced      (bank_forced),
+    .bank_forced_next (bank_forced_next)
+  );
+
+  assign cm_ready = grant[COMMIT_REQ];
+  assign io_ready = grant[IO_REQ];
+
+  // OPERATIONS ENTERING R
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      op_valid[bank]    = 1'b0;
+      op_address[bank]  = '0;
+      op_lane[bank]     = '0;
+      op_addend[bank]   = '0;
+      op_add[bank]      = 1'b0;
+      op_merge[bank]    = 1'b0;
+      op_zero[bank]     = 1'b0;
+      op_commit[bank]   = 1'b0;
+      op_redirect[bank] = 1'b0;
+      op_ctx[bank]      = '0;
+      op_dest[bank]     = '0;
+
+      for (int l = 0; l < 2; l++) begin
+        if (update_grant[l] && update_bank[l][bank]) begin
+          op_valid[bank]    = 1'b1;
+          op_address[bank]  = {update_ctx[l][4:2], update_slot[l][6:3]};
+          op_lane[bank]     = update_slot[l][2:0];
+          op_addend[bank]   = update_decrement[l] ? 8'hFF : 8'h01;
+          op_add[bank]      = ~update_redirect[l];
+          op_redirect[bank] = update_redirect[l];
+          op_ctx[bank]      = update_ctx[l];
+          op_dest[bank]     = update_dest[l];
+        end
+      end
+
+      for (int source = 0; source < BANK_N; source++) begin
+        if (grant[source] && request_bank[source] == 2'(bank)) begin
+          op_valid[bank]   = 1'b1;
+          op_address[bank] = {queue_ctx[source][4:2], queue_slot[source][6:3]};
+          op_lane[bank]    = queue_slot[source][2:0];
+          op_addend[bank]  = queue_addend[source];
+          op_add[bank]     = 1'b1;
+          op_ctx[bank]     = queue_ctx[source];
+        end
+      end
+
+      if (grant[COMMIT_REQ] && request_bank[COMMIT_REQ] == 2'(bank)) begin
+        op_valid[bank]   = 1'b1;
+        op_address[bank] = {cm_ctx[4:2], cm_slot[6:3]};
+        op_lane[bank]    = cm_slot[2:0];
+        op_commit[bank]  = 1'b1;
+        op_ctx[bank]     = cm_ctx;
+        op_dest[bank]    = cm_dctx;
+      end
+
+      if (grant[IO_REQ] && request_bank[IO_REQ] == 2'(bank)) begin
+        op_valid[bank]   = 1'b1;
+        op_address[bank] = {io_ctx[4:2], io_word};
+        op_merge[bank]   = io_op == IOP_MERGE;
+        op_zero[bank]    = io_op == IOP_ZERO;
+        op_ctx[bank]     = io_ctx;
+      end
+    end
+  end
+
+  // BANKS
+  for (genvar bank = 0; bank < BANK_N; bank++) begin : g_bank
+    dfe_count_pipe u_pipe (
+      .clk                (clk),
+      .rst                (rst),
+      .op_valid           (op_valid[bank]),
+      .op_address         (op_address[bank]),
+      .op_lane            (op_lane[bank]),
+      .op_addend          (op_addend[bank]),
+      .op_add             (op_add[bank]),
+      .op_merge           (op_merge[bank]),
+      .op_zero            (op_zero[bank]),
+      .op_commit          (op_commit[bank]),
+      .op_redirect        (op_redirect[bank]),
+      .op_ctx             (op_ctx[bank]),
+      .op_dest            (op_dest[bank]),
+      .merge_data         (io_modify_data),
+      .commit_slot        (commit_dslot),
+      .modify_word        (modify_word[bank]),
+      .modify_byte        (modify_byte[bank]),
+      .reissue_valid      (reissue_valid[bank]),
+      .reissue_ctx        (reissue_ctx[bank]),
+      .reissue_slot       (reissue_slot[bank]),
+      .reissue_addend     (reissue_addend[bank]),
+      .read_may_reissue   (read_may_reissue[bank]),
+      .modify_may_reissue (modify_may_reissue[bank]),
+      .busy               (pipe_busy[bank])
+    );
+
+    dfe_count_queue #(
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk         (clk),
+      .rst         (rst),
+      .push        (reissue_valid[bank]),
+      .push_ctx    (reissue_ctx[bank]),
+      .push_slot   (reissue_slot[bank]),
+      .push_addend (reissue_addend[bank]),
+      .head_valid  (queue_valid[bank]),
+      .head_ctx    (queue_ctx[bank]),
+      .head_slot   (queue_slot[bank]),
+      .head_addend (queue_addend[bank]),
+      .pop         (grant[bank]),
+      .count       (queue_count[bank]),
+      .busy        (queue_busy[bank])
+    );
+  end
+
+  // DESTINATION SLOT COUNTER
+  // The count restarts at 0 when the destination changes. A ZERO of the last destination also
+  // restarts it, because a context id that comes back as a new destination is zeroed first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_dest_valid <= 1'b0;
+    end else if (grant[COMMIT_REQ]) begin
+      last_dest_valid <= 1'b1;
+    end else if (grant[IO_REQ] && io_op == IOP_ZERO && io_ctx == last_dest) begin
+      last_dest_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[COMMIT_REQ]) begin
+      last_dest <= cm_dctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_read_valid   <= 1'b0;
+      commit_modify_valid <= 1'b0;
+    end else begin
+      commit_read_valid   <= grant[COMMIT_REQ];
+      commit_modify_valid <= commit_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[COMMIT_REQ]) begin
+      commit_read_same <= last_dest_valid & (cm_dctx == last_dest);
+      commit_read_bank <= cm_ctx[1:0];
+    end
+    commit_modify_same <= commit_read_same;
+    commit_modify_bank <= commit_read_bank;
+  end
+
+  assign commit_dslot = commit_modify_same ? previous_dslot + SLOT_W'(previous_live) : '0;
+  assign commit_count = modify_byte[commit_modify_bank];
+
+  always_ff @(posedge clk) begin
+    if (commit_modify_valid) begin
+      previous_dslot <= commit_dslot;
+      previous_live  <= commit_count != 8'h00;
+    end
+  end
+
+  // COMMIT RESULT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cr_valid <= 1'b0;
+    end else begin
+      cr_valid <= commit_modify_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cr_live  <= commit_count != 8'h00;
+    cr_dslot <= commit_dslot;
+    cr_count <= commit_count;
+  end
+
+  // INTERNAL OPERATION TRACKING
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      io_read_valid   <= 1'b0;
+      io_modify_valid <= 1'b0;
+    end else begin
+      io_read_valid   <= grant[IO_REQ];
+      io_modify_valid <= io_read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[IO_REQ]) begin
+      io_read_op   <= io_op;
+      io_read_ctx  <= io_ctx;
+      io_read_word <= io_word;
+      io_read_data <= io_data;
+      io_read_bank <= io_ctx[1:0];
+    end
+    io_modify_op   <= io_read_op;
+    io_modify_ctx  <= io_read_ctx;
+    io_modify_word <= io_read_word;
+    io_modify_data <= io_read_data;
+    io_modify_bank <= io_read_bank;
+  end
+
+  // INTERNAL OPERATION RESULT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ir_valid <= 1'b0;
+    end else begin
+      ir_valid <= io_modify_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ir_op   <= io_modify_op;
+    ir_ctx  <= io_modify_ctx;
+    ir_word <= io_modify_word;
+    ir_data <= modify_word[io_modify_bank];
+  end
+
+  // CONTEXTS IN FLIGHT
+  // The flag is one cycle behind the stages. Every op moves between tracked places, and a marker
+  // output comes with the same delay, so a drain never sees a false clear.
+  always_comb begin
+    busy_next = link_busy;
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      busy_next = busy_next | pipe_busy[bank] | queue_busy[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctx_busy <= '0;
+    end else begin
+      ctx_busy <= busy_next;
+    end
+  end
+
+endmodule
