@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements. Rows R1 to R15 are the faults found
+in the architecture plan, and rows S1 to S5 those found in the second review. Each fix is
+in the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A destination with two sources was released on the first source's ack, so the redirected updates of the second source found no context and were dropped.
+     - high
+     - The destination is released after its last source. The context table counts the sources of each destination.
+     - +test=two_sources
+   * - R2
+     - A destination's counts were written back after its release marker while the mapping side was already updating its header, and one update was lost.
+     - high
+     - Two-phase release. The marker stops updates, the block drains its pipelines, writes beats 1 and 2, waits for the response and only then sends RELEASE_DONE.
+     - ``make model``, +test=two_sources, and the mapping model's header ownership check in every run
+   * - R3
+     - A freed source still read 45% live in the scanner and was evacuated again, its move map read as counts of 128 to 255. Empty regions and released destinations were queued as well.
+     - high
+     - The block writes the live counts at durability and at release. The scanner skips regions with a count of 0, queued, open or flagged.
+     - +test=workload, which fails on a region evacuated twice in a zone pass
+   * - R4
+     - A commit wrote the destination's count into a bank that the other lane wrote in the same cycle, but the two-port macro has one write port.
+     - high
+     - The destination count is an add through the destination bank's queue into a word zeroed at the grant, so each bank has one writer.
+     - ``make model``, +test=commit_race
+   * - R5
+     - An increment one cycle behind a commit read the bypassed redirect (0xA5) as a count and made it 0xA6, a redirect to another line.
+     - high
+     - The commit pointer and a committing-slot flag advance as the commit enters, and followers to that slot take the redirect path.
+     - ``make model``, +test=commit_race
+   * - R6
+     - A disable for a zone switch left a partly filled destination that never drained, so its sources were never released.
+     - high
+     - A disable closes the open destination, which drains partly filled. STATUS.idle reports when every context is released.
+     - +test=zone_switch
+   * - R7
+     - After a read error a kept line with a count of 131 (0x83) read as moved to slot 3, and updates to kept lines were never written back.
+     - high
+     - The move map holds a redirect only for moved slots and 0 elsewhere. A kept source's final counts are written back before KEPT.
+     - +test=read_error
+   * - R8
+     - A core reset alone in mid-traffic lost counts held only in the banks, and the DRAM controller returned beats of an old read into a new one.
+     - high
+     - ``rst_core_n`` resets the whole ``clk_core`` domain of the channel with the neighbors' channel and ownership state. Every core port holds ready low in reset.
+     - +test=reset_core, +test=reset_reg, +test=reset_both
+   * - R9
+     - With one lane per region parity, two updates for even regions in one cycle were serialized and the block took 1.5 updates a cycle.
+     - medium
+     - Either link carries any region, with one pipeline per bank. A link waits only when both hit the same bank.
+     - +test=workload (``updates_per_kcycle``)
+   * - R10
+     - A hashed 4-way index overflowed with eight sources waiting for acks, which blocked a commit or lost a redirect.
+     - high
+     - Sets are indexed by parity and slot, and each visible source owns one of the four ways of its parity.
+     - +test=slow_ack, with an assertion that no insert finds its entry valid
+   * - R11
+     - The goal of 800 beats per thousand cycles fell short of one beat a cycle.
+     - medium
+     - The goal is 1,000 beats per thousand cycles. The size target is met through ``RT_ENTRIES``.
+     - +test=workload and the sign-off goals
+   * - R12
+     - The single-port build buffer without a write mask took a read and a write for each line and shared its port with the drain, which capped reads at 0.34 beats a cycle.
+     - medium
+     - Lines gather in a staging row and only full rows are written. THRESHOLD is capped at 244 granules.
+     - +test=threshold_cap
+   * - R13
+     - Eight macros at the west end of the south bar drew 3.1 W/mm2, an estimated 5.4% IR drop with point feeds.
+     - medium
+     - Forwarding macros moved to the north arm and the live-count macros split. The feed is at bump landings on M9, and the drop is estimated from placed power.
+     - IR estimate at the first placement, then the ``ir`` check on the first routed database
+   * - R14
+     - External updates to one bank every cycle starved commits and redirects until the reissue queue overflowed.
+     - high
+     - An internal operation that has waited 8 cycles takes the bank, and the links hold ready low for that cycle.
+     - +test=bank_stress, with an assertion on the wait bound
+   * - R15
+     - At a 60% threshold, or with sources of many short lines, destinations closed below the threshold and were evacuated again without end.
+     - high
+     - THRESHOLD is capped at 244 granules. A region built as a destination is flagged and skipped until the zone is loaded again.
+     - +test=sparse, +test=threshold_cap
+   * - S1
+     - Eight sparse sources did not fill a destination while every forwarding way was owned by a source waiting for durability, so evacuation hung.
+     - high
+     - Fixed in the plan. Ways are claimed only at durability, and 512 idle cycles close an open destination.
+     - +test=sparse
+   * - S2
+     - After a read error a kept line with a count of 128 or more was taken for a redirect.
+     - high
+     - Fixed in the plan. The commit pointer stops at the first affected slot, and only fields below it are redirects.
+     - +test=read_error
+   * - S3
+     - The header did not give the length of the last line of a part-filled region.
+     - high
+     - Fixed in the plan. Beat 0 bits [505:496] hold the first free granule.
+     - +test=zone_switch, +test=sparse
+   * - S4
+     - A source held a forwarding way from admission to retirement, so eight ways limited evacuation throughput.
+     - medium
+     - Fixed in the plan. A way is held only from durability to retirement, and the bench runs the throughput workload at an acknowledge latency of 2,000 cycles. At that latency eight ways still bound reads to about 0.26 beats a cycle (specification and plan, section Bandwidth), so the goal is measured by the workload run.
+     - +test=slow_ack
+   * - S5
+     - Lines that died in an open destination were never taken off its live count.
+     - medium
+     - Fixed in the plan. At release the destination's live count is recounted from its beat 0 and final counts.
+     - +test=two_sources, which reads the live count through the window

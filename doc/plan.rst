@@ -1,0 +1,421 @@
+Boomslang-DFE specification and plan
+====================================
+
+Boomslang-DFE is the region defragmenter of one DDR5 channel in a CXL Type 3 memory
+expander with inline compression. It picks 4 KB regions whose live granules fall below a
+threshold, streams them in from DRAM, drops dead lines, packs the survivors into a fresh
+region and redirects lookups and count updates to the moved lines until the mapping table
+has caught up. The chip has four instances, one per channel.
+
+We build it as one flat block in ASAP7 of about 50,000 cells and 14 SRAM macros, closed
+at 1.0 GHz at SS (0.63 V, 100 C). Each cycle it takes one lookup and two count updates and
+moves one 64-byte beat, which covers a DDR5-6400 channel (51.2 GB/s, 0.8 beats a cycle).
+The ports, the region format and every sequence seen at the ports are in the interface
+specification (Boomslang-DFE interface).
+
+Units
+-----
+
+=========================  ====================  ========  ====================================================
+unit                       module                clock     function
+=========================  ====================  ========  ====================================================
+register block             dfe_reg_block         clk_reg   register port, CTRL, THRESHOLD, ZONE_BASE, window
+clock-domain crossing      dfe_crossing          both      configuration, core accesses and counters across
+                                                           the clocks
+zone scanner               dfe_zone_scanner      clk_core  walks the live counts, queues candidates
+evacuator                  dfe_evacuator         clk_core  context table, ownership, DRAM requests, header
+                                                           merge, fit, close, durability, move maps, live
+                                                           counts, completions, release
+count unit                 dfe_count_unit        clk_core  two link registers, four bank pipelines
+                                                           (dfe_count_pipe), reissue queues
+lookup                     dfe_lookup            clk_core  lookup pipeline and forwarding table
+beat path                  dfe_beat_path         clk_core  classifier, compaction crossbar, race tracker,
+                                                           packer, build buffer, drain
+=========================  ====================  ========  ====================================================
+
+The context table has 32 contexts. Each holds an open region as a source or a
+destination, with its state, commit pointer, destination, way and visibility. Two contexts
+are kept for destinations. The region registers are read by a comparator bank beside each
+consumer (the two count links, the lookup and the scanner).
+
+Memories and wrappers
+---------------------
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper. The macros have typical
+views only, so every macro timing and power figure in this plan is an estimate.
+
+==================  ====================  ===============  ======  ==========================
+wrapper             kit macro             size (um)        count   use
+==================  ====================  ===============  ======  ==========================
+dfe_sram_count      fakeregfile_128x64    8.36 x 33.6      4       count banks, one read and
+                                                                   one write port
+dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       live counts, single port
+dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       forwarding ways, single port
+dfe_sram_build      fakeram7_64x256       33.25 x 46.8     2       build buffer, single port
+dfe_clock_gate      ICGx1_ASAP7_75t_R                              clock gates
+dfe_sync            two flip-flops                                 synchronizers
+dfe_reset_sync      two flip-flops                                 reset synchronizers
+==================  ====================  ===============  ======  ==========================
+
+The macros' signal pins are all on their west edge on M4. A read returns the old word when
+the same address is written in that cycle, so the count pipeline's bypass covers that case.
+
+Internal formats
+----------------
+
+- Count banks. Context ``c`` lives in bank ``c[1:0]``. Its 128 counts fill 16 words at
+  ``{c[4:2], slot[6:3]}``, slot ``8w + j`` in bits ``[8j+7:8j]`` of word ``w``.
+- Forwarding entry. Set ``{region[0], slot}``, 256 sets of four ways, one macro per way.
+  Bits [11:0] hold the old region as tag, [23:12] the new region and [30:24] the new slot.
+  The 1,024 valid bits are flip-flops, so a way of one parity clears in one cycle.
+- Live counts. Region ``r`` sits in macro ``r[3:2]``, word ``r[11:4]``, bits
+  ``[16*r[1:0]+15 : 16*r[1:0]]``. The word format is in the interface specification,
+  section Registers.
+- Race tracker entry. Eight granules of data, each at position ``granule % 8`` so that no
+  write crossbar is needed, with start position, length, slot, source and destination
+  context, complete and error bits.
+- Build buffer row. One 512-bit beat across the two macros, bits [255:0] in one and
+  [511:256] in the other. The 64 rows form a ring.
+
+Pipelines
+---------
+
+Count pipelines
+~~~~~~~~~~~~~~~
+
+The two link input registers advance in lockstep. Each matches its item against the
+contexts and steers it to the pipeline of its context's bank. Each bank has three stages:
+R reads the macro, M modifies with bypass and W writes. The result of an operation in M is
+seen by operations to the same word one and two cycles behind, so the read-modify-write
+closes in one cycle. One operation enters R per bank per cycle.
+
+An update to a slot at or above the commit pointer changes the count by one. An update
+below it reads the field. A redirect (bit 7 set) reissues the update to the destination
+slot through the source bank's reissue queue (depth 8), and a field of 0 drops it. An
+operation enters only when that queue has room for every operation in flight that might
+reissue. Destination banks take queued operations in cycles that external updates leave
+free. An internal operation that has waited 8 cycles takes the bank, and both links hold
+ready low for that cycle.
+
+The commit of a line is an operation of the source's bank. The commit pointer advances in
+the cycle after the commit enters R, so an update one or two cycles behind reads the
+redirect from the bypass. The commit reads the final count in M. A count of 0 drops the
+line. A live line gets the next destination slot, its field becomes ``8'h80 | slot``, and
+its count goes to the destination as an add through the reissue queue into a word zeroed at
+the grant. Each bank therefore has one writer.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+The lookup takes four cycles from the west-edge request register to the response,
+inside the specification's five.
+
+1. Request register.
+2. Context CAM. A hit needs a visible source of that region and gives its way.
+3. Read of that way's macro at ``{region[0], slot}``.
+4. Valid bit and tag compare, selection of the new address into the output register.
+
+Inserts use a way's macro in cycles that no lookup needs it. Each visible source owns one
+of the four ways of its parity, so a set never holds more than four entries and no insert
+can miss.
+
+Beat path
+~~~~~~~~~
+
+The classifier marks each granule of a beat with its slot and as live or dead, from the
+start bitmap and the live vector. Every live line takes a race-tracker entry, up to eight
+line starts per beat, and the beat waits while too few entries are free. The tracker
+commits the oldest complete line. After the commit result the packer rotates the line into
+the 512-bit staging row and records its start bit. Only full rows are written to the build
+buffer, and the last partial row is written at close. The drain then reads the data rows
+and sends beat 0 last.
+
+A beat with a read error discards every line that touches it and every later line of its
+source without a commit.
+
+Evacuation
+~~~~~~~~~~
+
+A source is acquired, its header read and merged with the updates since the acquire
+marker, and its live vector taken. The evacuator fits it to the open destination, streams
+its data through the beat path and, once the destination is durable, writes its move map,
+claims a forwarding way, makes it visible and reports it MOVED. The header of the next
+source is read while the current one streams. The interface specification, section
+Evacuation, gives the full sequence.
+
+A forwarding way is claimed only at durability and held until retirement. A source that
+waits for a way holds no resource that a retiring source needs, so waiting cannot
+deadlock. An open destination closes after 512 idle cycles, so a few sparse sources that
+do not fill it still complete.
+
+Bandwidth
+---------
+
+At the throughput workload a source is 40 to 50% live, lines average 4.5 granules, and a
+data beat brings about 0.8 live lines.
+
+=================  =================================================================================
+memory             load
+=================  =================================================================================
+count bank         One operation a cycle. A source costs 16 zero, 16 merge and 16 read operations,
+                   plus one commit for each live line. Its destination takes one add for each moved
+                   line. External updates use a bank only when they hit an open context. Allocation
+                   keeps a source and its destination in different banks where a free context allows
+                   it. When they share a bank, commit and add take 1.6 operations a beat, and that
+                   source streams at about 0.6 beats a cycle.
+live counts        The walk reads 16 regions a cycle from the four macros, so one zone pass takes
+                   256 cycles. A live-count write is a read-modify-write of two accesses, about
+                   three for each source, below 10% of a macro's cycles.
+forwarding way     A lookup reads one way, and only when its region is a visible source. Inserts
+                   take one access for each moved line in the cycles left free.
+build buffer       One access a cycle for pack writes and drain reads together. A source of live
+                   fraction f costs 2 x 61f accesses per 64 beats read, so reads run at one beat a
+                   cycle up to f = 52% and at 1/(1.9f) above it. THRESHOLD is capped at 244
+                   granules (f = 50%), so the buffer keeps up.
+DRAM               64 read beats for each source. Writes are 61f data beats and about 4 header
+                   beats.
+=================  =================================================================================
+
+Eight forwarding ways serve as many visible sources at once. A way is held from
+durability until the source retires, which is at least the acknowledge latency ``A``. The
+read rate is therefore bounded by 8 x 64 / A beats a cycle. One beat a cycle needs ``A``
+below about 500 cycles, and at ``A`` = 2,000 the bound is about 0.26. The workload
+acknowledges within 200 cycles.
+
+Race tracker
+------------
+
+``RT_ENTRIES`` sets the number of lines in flight. It is the main term of the size,
+because every entry holds 512 data flip-flops with their read multiplexers. At 16 entries
+the tracker is about 17,000 cells of the 50,000.
+
+A line holds its entry from its first beat to its commit result, about 6 to 8 cycles at one
+beat a cycle. At 0.8 live lines a beat the workload keeps about 6 entries busy, and a beat
+of eight one-granule lines needs 8 at once. So 8 is the floor, and 16 lets one beat enter
+while the lines of the previous beat commit. We start at 16, and the first synthesis sets
+the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput follows the
+value.
+
+.. note::
+
+   The value of ``RT_ENTRIES`` that the first synthesis sets, with the cell count it gives,
+   is recorded in runs/ (first synthesis record).
+
+Timing budget
+-------------
+
+Setup is timed at SS (0.63 V, 100 C) with 30 ps of uncertainty on ``clk_core`` and 5%
+derates on cells and nets. Hold is met at SS and FF with 8 ps of uncertainty. Macros get a 10% derate
+because they have typical views only, so a read gives data about 240 ps after the clock
+(218 ps typical). From the kit's SS Liberty an LVT flip-flop takes about 65 ps from clock
+to output and 15 ps of setup. The macros take 55 ps of setup after derate.
+
+=====================================  ============  ===================================
+path                                   logic (ps)    derivation
+=====================================  ============  ===================================
+register to register                   840           (1000 - 30 - 15) / 1.05 - 65
+macro read to register                 680           (1000 - 30 - 15 - 240) / 1.05
+register to macro input                800           (1000 - 30 - 55) / 1.05 - 65
+west input (500 ps)                    430           (1000 - 30 - 500 - 15) / 1.05
+west output (500 ps)                   380           (1000 - 30 - 500) / 1.05 - 65
+south input (400 ps)                   530           (1000 - 30 - 400 - 15) / 1.05
+south output (400 ps)                  480           (1000 - 30 - 400) / 1.05 - 65
+notch wall input (350 ps)              570           (1000 - 30 - 350 - 15) / 1.05
+notch wall output (350 ps)             520           (1000 - 30 - 350) / 1.05 - 65
+register port input (5 ns)             4,460         (10000 - 300 - 5000 - 15) / 1.05
+register port output (5 ns)            4,410         (10000 - 300 - 5000) / 1.05 - 65
+=====================================  ============  ===================================
+
+Port budgets count from the mean clock arrival at the registers, so every port is
+registered next to its pin and the tree keeps those registers near the mean arrival. The
+count loop (byte select, increment, merge, bypass and write data) fits in the 680 ps after
+a bank read. The macro inputs need about 50 ps of hold at every corner, so we keep a
+channel of cells on each macro's pin edge for the hold buffers. SLVT cells are held to the
+specification's 25% of cells, and flip-flops and clock buffers are LVT.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H with W = 2H, and its northeast quarter is
+the notch for the compression engine's dictionary cluster, so the L's area is 1.5 H^2.
+
+=====================================  ====================================================
+item                                   value
+=====================================  ====================================================
+macros                                 4 x 280.9 + 8 x 702.2 + 2 x 1,556.1 = 9,853 um2
+cells                                  about 8,000 um2, fixed by the first synthesis
+L at 50% utilization                   2 x 17,853 = 35,707 um2, so H = 154.3 um
+chosen outline                         H = 155 um, W = 310 um, L = 36,038 um2 (49.5%)
+south bar                              310 x 77.5 um
+north arm                              155 x 77.5 um, notch wall at x = 155 um
+=====================================  ====================================================
+
+Coordinates count from the southwest corner.
+
+.. code-block:: text
+
+    y=155 +---- reg_ and test pins -----+-------+
+          | forwarding x4   scanner x2  | strip |
+  map_lkp | lookup  registers crossing  | evac  |<- cmp_ pins     notch
+   y=77.5 +-----------------------------+-------+--------------------------------+
+  map_cnt | count x4    | classifier, crossbar,         | build x2    scanner x2 |
+  map_own | pipelines   | tracker, packer               |                        |
+      y=0 +------------ dram_ read pins ----------------+--- dram_ write pins ---+
+          x=0                                    x=117.8  x=155                x=310
+
+- South bar, west end. The four count macros, spread along the bar with the count
+  pipelines west of them.
+- South bar, middle. The beat datapath above the read pins, with the read data register at
+  the edge.
+- South bar, east end. The two build buffer macros side by side, then two live-count
+  macros. Each stands with a channel on its west side for its pins, so the packer reaches
+  both build macros.
+- North arm, west of x = 117.8 um. The four forwarding macros with the lookup pipeline,
+  two live-count macros, the register block and the crossing.
+- Strip, x = 117.8 to 155 um. Evacuator control and the notch interface, cells only.
+
+Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
+flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
+for routing on M1 to M7. Signals use M1 to M7.
+
+Pins
+~~~~
+
+South and north edge pins are on M5, west edge and notch wall pins on M4.
+
+==============  ============  ======  ==================================  =================
+edge            length (um)   pins    ports                               pitch
+==============  ============  ======  ==================================  =================
+south           310           1,120   ``dram_`` (1,118), ``clk_core``,    240 nm (5 tracks),
+                                      ``rst_core_n``                      269 um used
+west, lower     77.5          62      ``map_cnt0``, ``map_cnt1``,         1.25 um
+                                      ``map_own``
+west, upper     77.5          42      ``map_lkp``, ``map_rsp``            1.8 um
+notch wall      77.5          56      ``cmp_``                            0.54 um over the
+                                                                          lowest 30 um
+north, x < 110  110           151     ``reg_`` (83), ``clk_reg``,         0.73 um
+                                      ``rst_reg_n``, test (66)
+==============  ============  ======  ==================================  =================
+
+The read channel lies in the west part of the south span below the datapath and the write
+channel in the east part below the build buffer, each in bit order. ``clk_core`` is at the
+middle of the south edge. The north pins stay west of x = 110 um, clear of the strip.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and M7 straps.
+M8 and M9 straps in the chip's pitch carry the supply. The supply is fed where the chip's
+bump pads land on our M9 straps, and the sign-off configuration lists those landings as
+the feed points. The specification's limit of 3% per rail is judged at the typical corner,
+21 mV at 0.7 V.
+
+The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
+wire resistances. The 14 macros draw 42 mW, 60 mA at 0.7 V, which is 1.17 W/mm2
+(1.66 A/mm2) over the L. The densest area is the north arm west of the strip, whose six
+macros give 2.8 A/mm2.
+
+===================================================  =====================  ===================
+path                                                 assumption             mV per A/mm2
+===================================================  =====================  ===================
+M2 rails between M5 straps                           2.16 um strap pitch    0.015
+M5 straps between M6 straps                          4.32 um                0.02
+M6 straps between M7 straps                          10.8 um                0.08
+M7 straps (0.5 um) between M8 straps                 20 um                  0.43
+M8 and M9 (1 um straps at 10 um) from bump landings  landings every 60 um   1.5
+===================================================  =====================  ===================
+
+At 2.8 A/mm2 this gives about 6 mV for the macros alone, against the 21 mV limit. With
+landings every 100 um the M8 and M9 share grows to about 7 mV per A/mm2, nearly the whole
+limit in the north arm, so we ask for a landing in every 60 um square. A macro's M4 supply
+stripes fed only at its two ends would add about 1.5 mV, and the M5 straps across the
+macros remove that. Cell power
+comes from the workload's activity at the first placement, which gives the next estimate,
+and the ``ir`` check on the first routed database gives the figure.
+
+Clocks and scan
+---------------
+
+Each clock has its own tree from its port. ``clk_core`` enters at the middle of the south
+edge and ``clk_reg`` among the register pins on the north edge. The macros' clock pins
+are left off the tree during tree synthesis and joined to the register tree afterwards,
+so they are clocked near the registers' latency and the 240 ps read figure holds.
+
+Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data, on pipeline register
+groups and on idle units. The RTL ties each gate's test enable low, and scan insertion
+connects it to ``scan_en`` so that every gate is open while the chains shift.
+
+Every flip-flop is a scan flip-flop, and the chains are stitched by placement after the
+swap to scan cells. The port list has 32 chains, and at about 500 flip-flops each they
+shift in 5 us at 100 MHz. ``clk_reg`` flip-flops form chains of their own, and no chain
+ends on a synchronizer's first stage. The scan insertion run gives the chain lengths.
+
+===========  ======================  ======================  =============================
+mode         clk_core                clk_reg                 settings
+===========  ======================  ======================  =============================
+func         1.0 ns, 30 ps setup     10 ns, 300 ps setup     test_mode = 0, scan_en = 0
+             uncertainty             uncertainty
+shift        10 ns                   10 ns                   test_mode = 1, scan_en = 1
+===========  ======================  ======================  =============================
+
+The clocks are asynchronous. Every crossing goes through ``dfe_sync`` and a request and
+acknowledge handshake, and its paths are bounded by a maximum delay with a written reason.
+
+Reset
+-----
+
+Each reset is asserted asynchronously and released through ``dfe_reset_sync`` in its own
+domain. Inside the units every reset is synchronous, because the kit's scan flip-flops
+have no asynchronous reset, and datapath registers that need none get none. Every core
+valid and ready output is gated with the reset so it drops as soon as the reset asserts.
+What each reset does and its minimum length are in the interface specification, section
+Resets.
+
+Second outline
+--------------
+
+After base sign-off the compression engine may take a strip along the notch's west wall
+for the next stepping's dictionary. The strip is 8% of the placeable area, 2,883 um2,
+which is 37.2 um wide over the arm's 77.5 um. The wall moves from x = 155 um to
+x = 117.8 um (0.38W), and utilization rises to 53.9%.
+
+The second outline uses the same scan-inserted netlist, constraints and macros. No macro
+and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and
+rebuild the clock tree inside the new outline. The ``cmp_`` pins move to the new wall with
+the same order, layer and y positions, and only their x changes. Every other pin keeps its
+layer and position, and the comparison of kept pins between the two outlines must show no
+move.
+
+Block level
+-----------
+
+The design is one flat level with no hardened partition, so flat timing across a hierarchy
+does not apply, and the 3% IR-drop limit is the block's whole share.
+
+Verification
+------------
+
+The evacuation protocol, with ownership, release and the count updates around a commit,
+is model-checked with Murphi (``make model``) outside CI. The models and what they leave
+out are described beside them in model/. A self-checking testbench, written from the interface
+specification, compares the ports against a reference model.
+
+=================  ==============================================================================
+run                covers
+=================  ==============================================================================
+workload           throughput, with lines of 1 to 8 granules, sources 40 to 50% live, lookups and
+                   updates every cycle over the zone, and DRAM beats every cycle after a fixed
+                   latency. Prints ``FIGURE lookups_per_kcycle``, ``updates_per_kcycle`` and
+                   ``beats_per_kcycle`` over at least 10,000 cycles of steady state
+two_sources        two sources in one destination, acks in both orders
+commit_race        updates 1, 2 and 3 cycles from a commit, same and different banks
+read_error         errored data and header beats, move map, kept counts, KEPT
+zone_switch        disable mid-evacuation, idle, save and load through the window
+bank_stress        updates to one bank every cycle during commits
+sparse             sources of many short lines, and sources that do not fill a destination
+threshold_cap      sources at the 244-granule cap
+slow_ack           the workload at an acknowledge latency of 2,000 cycles
+reset_core         core reset alone in mid-traffic, at minimum length
+reset_reg          register reset alone in mid-traffic, at minimum length
+reset_both         both resets together from a random state and in each cycle of a crossing
+=================  ==============================================================================
