@@ -1,0 +1,179 @@
+// Per-beat plans of the current source, classified from its start bitmap ahead of the data.
+module dfe_beat_plan
+  import dfe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+
+  // SOURCES
+  input  logic                     si_valid,
+  output logic                     si_ready,
+  input  logic                     si_close,
+  input  logic [CTX_W-1:0]         si_ctx,
+  input  logic [CTX_W-1:0]         si_dctx,
+  input  logic [MAX_GRANULES-1:0]  si_bitmap,
+  input  logic [9:0]               si_first_free,
+  input  logic [SLOT_N-1:0]        si_live,
+
+  // PLANS
+  output logic                     pl_valid,
+  input  logic                     pl_pop,
+  output logic                     pl_close,     // close destination pl_dctx, no beat
+  output logic                     pl_last,      // last data beat of the source
+  output logic [CTX_W-1:0]         pl_ctx,
+  output logic [CTX_W-1:0]         pl_dctx,
+  output logic [7:0]               pl_start,     // line starts
+  output logic [7:0]               pl_end,       // last granules of live lines
+  output logic [7:0]               pl_live,      // granules of live lines
+  output logic [7:0][SLOT_W-1:0]   pl_slot
+);
+
+  typedef struct packed {
+    logic                   close;
+    logic                   last;
+    logic [CTX_W-1:0]       ctx;
+    logic [CTX_W-1:0]       dctx;
+    logic [7:0]             start;
+    logic [7:0]             line_end;
+    logic [7:0]             live;
+    logic [7:0][SLOT_W-1:0] slot;
+  } plan_t;
+
+  // CURRENT SOURCE
+  logic                    src_valid;
+  logic                    src_close;
+  logic [CTX_W-1:0]        src_ctx;
+  logic [CTX_W-1:0]        src_dctx;
+  logic [MAX_GRANULES-1:0] src_bitmap;   // start bits from the next beat on
+  logic [SLOT_N-1:0]       src_live;
+  logic [8:0]              src_left;     // data granules left, from the next beat on
+  logic [7:0]              src_base;     // line starts before the next beat
+  logic                    src_final;    // the next plan is the last one of the item
+  logic                    si_take;
+  logic                    push;
+  logic                    spare_valid;
+
+  // The next item is taken in the cycle that the last plan of the current one is pushed, which is
+  // certain when the spare plan register is free.
+  assign src_final = src_close | (src_left <= 9'd8);
+  assign si_ready = (~src_valid | (src_final & ~spare_valid)) & ~rst;
+  assign si_take = si_valid & si_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      src_valid <= 1'b0;
+    end else if (si_take) begin
+      src_valid <= 1'b1;
+    end else if (push & src_final) begin
+      src_valid <= 1'b0;
+    end
+  end
+
+  // CLASSIFY THE NEXT BEAT
+  logic [7:0]              window_valid;
+  logic                    next_valid;
+  logic [7:0]              window_start;
+  logic [7:0]              window_follow;
+  logic [7:0]              window_live;
+  logic [7:0][SLOT_W-1:0]  window_slot;
+  logic [7:0]              window_base_next;
+  plan_t                   new_plan;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      window_valid[j] = src_left > 9'(j);
+    end
+  end
+
+  assign next_valid = src_left > 9'd8;
+  assign window_start = src_bitmap[7:0] & window_valid;
+
+  // A granule ends its line when the next one starts a line or lies past the data.
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      window_follow[j] = window_start[j+1] | ~window_valid[j+1];
+    end
+    window_follow[7] = src_bitmap[8] | ~next_valid;
+  end
+
+  dfe_granule_classify u_classify (
+    .start      (src_bitmap[7:0]),
+    .slot_base  (src_base),
+    .live       (src_live),
+    .valid_mask (window_valid),
+    .slot       (window_slot),
+    .live_out   (window_live),
+    .slot_next  (window_base_next)
+  );
+
+  always_comb begin
+    new_plan.close = src_close;
+    new_plan.last = ~next_valid;
+    new_plan.ctx = src_ctx;
+    new_plan.dctx = src_dctx;
+    new_plan.start = window_start;
+    new_plan.line_end = window_valid & window_follow & window_live;
+    new_plan.live = window_live;
+    new_plan.slot = window_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (si_take) begin
+      src_close <= si_close;
+      src_ctx <= si_ctx;
+      src_dctx <= si_dctx;
+      src_bitmap <= si_bitmap;
+      src_live <= si_live;
+      src_left <= 9'(si_first_free - 10'(FIRST_DATA_GRANULE));
+      src_base <= 8'd0;
+    end else if (push) begin
+      src_bitmap <= src_bitmap >> 8;
+      src_left <= src_left - 9'd8;
+      src_base <= window_base_next;
+    end
+  end
+
+  // PLAN QUEUE
+  // Two plans let the next source's first beat be classified while the last beats of the current one wait.
+  logic  head_valid;
+  plan_t head_plan;
+  plan_t spare_plan;
+  logic  head_load;
+  logic  spare_load;
+
+  assign push = src_valid & (~spare_valid | pl_pop);
+  assign head_load = ~head_valid | pl_pop;
+  assign spare_load = push & (~head_load | spare_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= spare_valid | push;
+      spare_valid <= spare_valid & push;
+    end else begin
+      spare_valid <= spare_valid | push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load & (spare_valid | push)) begin
+      head_plan <= spare_valid ? spare_plan : new_plan;
+    end
+    if (spare_load) begin
+      spare_plan <= new_plan;
+    end
+  end
+
+  assign pl_valid = head_valid;
+  assign pl_close = head_plan.close;
+  assign pl_last = head_plan.last;
+  assign pl_ctx = head_plan.ctx;
+  assign pl_dctx = head_plan.dctx;
+  assign pl_start = head_plan.start;
+  assign pl_end = head_plan.line_end;
+  assign pl_live = head_plan.live;
+  assign pl_slot = head_plan.slot;
+
+endmodule

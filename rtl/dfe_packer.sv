@@ -1,0 +1,162 @@
+// Appends committed lines to the destination's staging row and builds its beat 0.
+module dfe_packer
+  import dfe_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // LINES FROM THE TRACKER
+  input  logic                    pk_valid,
+  output logic                    pk_ready,
+  input  logic                    pk_close,
+  input  logic [CTX_W-1:0]        pk_dctx,
+  input  logic [7:0][GRAN_W-1:0]  pk_data,
+  input  logic [2:0]              pk_first,
+  input  logic [2:0]              pk_span,
+
+  // ROW WRITES
+  output logic                    wr_valid,
+  input  logic                    wr_ready,
+  output logic [BEAT_W-1:0]       wr_data,
+
+  // DRAIN JOBS
+  output logic                    jb_valid,
+  input  logic                    jb_ready,
+  output logic [CTX_W-1:0]        jb_dctx,
+  output logic [5:0]              jb_nbeats,
+  output logic [7:0]              jb_lines,
+  output logic [9:0]              jb_granules
+);
+
+  // REQUEST REGISTER
+  logic                   req_valid;
+  logic                   req_close;
+  logic [CTX_W-1:0]       req_dctx;
+  logic [7:0][GRAN_W-1:0] req_data;
+  logic [2:0]             req_first;
+  logic [2:0]             req_span;
+  logic                   line_done;
+  logic                   close_done;
+
+  assign pk_ready = ~req_valid | line_done | close_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_valid <= 1'b0;
+    end else if (pk_ready) begin
+      req_valid <= pk_valid;
+    end
+  end
+
+  // The data is taken whenever the register is free, which keeps the offer logic of the tracker
+  // off the enable of these 512 flops.
+  always_ff @(posedge clk) begin
+    if (pk_ready) begin
+      req_close <= pk_close;
+      req_dctx <= pk_dctx;
+      req_data <= pk_data;
+      req_first <= pk_first;
+      req_span <= pk_span;
+    end
+  end
+
+  // DESTINATION STATE
+  logic [9:0]              packed_granules;
+  logic [7:0]              packed_lines;
+  logic [MAX_GRANULES-1:0] start_map;
+  logic [7:0][GRAN_W-1:0]  staging;
+  logic                    tail_written;   // partial last row is in the buffer
+  logic [2:0]              fill;
+
+  assign fill = packed_granules[2:0];
+
+  // ROTATE TO THE FILL POSITION
+  logic [2:0]             shift;
+  logic [7:0][GRAN_W-1:0] rotated;
+  logic [7:0][GRAN_W-1:0] merged;
+  logic                   row_full;
+
+  assign shift = fill - req_first;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      rotated[k] = req_data[3'(k) - shift];
+    end
+  end
+
+  assign row_full = ({1'b0, fill} + {1'b0, req_span}) >= 4'd7;
+
+  // Granules past the fill position of a closing row are written as zero.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (3'(k) < fill) begin
+        merged[k] = staging[k];
+      end else if (req_close) begin
+        merged[k] = '0;
+      end else begin
+        merged[k] = rotated[k];
+      end
+    end
+  end
+
+  // ROW WRITES AND CLOSE
+  logic             tail_needed;
+  logic             header_step;
+  logic [BEAT_W-1:0] header;
+
+  assign tail_needed = (fill != 3'd0) & ~tail_written;
+  assign header_step = req_close & ~tail_needed;
+
+  always_comb begin
+    header = '0;
+    header[HDR_BITMAP_LSB +: MAX_GRANULES] = start_map;
+    header[HDR_LINES_LSB +: 8] = packed_lines;
+    header[HDR_FIRST_FREE_LSB +: 10] = packed_granules + 10'(FIRST_DATA_GRANULE);
+  end
+
+  assign wr_valid = req_valid & (req_close ? (tail_needed | jb_ready) : row_full);
+  assign wr_data = header_step ? header : merged;
+  assign jb_valid = req_valid & header_step & wr_ready;
+
+  assign line_done = req_valid & ~req_close & (~row_full | wr_ready);
+  assign close_done = req_valid & header_step & wr_ready & jb_ready;
+
+  assign jb_dctx = req_dctx;
+  assign jb_nbeats = 6'((packed_granules + 10'd7) >> 3);
+  assign jb_lines = packed_lines;
+  assign jb_granules = packed_granules;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packed_granules <= '0;
+      packed_lines <= '0;
+      start_map <= '0;
+      tail_written <= 1'b0;
+    end else if (close_done) begin
+      packed_granules <= '0;
+      packed_lines <= '0;
+      start_map <= '0;
+      tail_written <= 1'b0;
+    end else if (line_done) begin
+      packed_granules <= packed_granules + {7'd0, req_span} + 10'd1;
+      packed_lines <= packed_lines + 8'd1;
+      for (int i = 0; i < MAX_GRANULES; i++) begin
+        if (packed_granules == 10'(i)) begin
+          start_map[i] <= 1'b1;
+        end
+      end
+    end else if (req_valid & req_close & tail_needed & wr_ready) begin
+      tail_written <= 1'b1;
+    end
+  end
+
+  // The staging row takes the rotated line from the fill position on; a full row also keeps its spill.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (line_done & (row_full | (3'(k) >= fill))) begin
+        staging[k] <= rotated[k];
+      end
+    end
+  end
+
+endmodule

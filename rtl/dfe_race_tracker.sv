@@ -1,0 +1,435 @@
+// Lines in flight from the data beats to the packer, committed in slot order.
+module dfe_race_tracker
+  import dfe_pkg::*;
+#(
+  parameter int RT_ENTRIES = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  // PLANS
+  input  logic                    pl_valid,
+  output logic                    pl_pop,
+  input  logic                    pl_close,
+  input  logic                    pl_last,
+  input  logic [CTX_W-1:0]        pl_ctx,
+  input  logic [CTX_W-1:0]        pl_dctx,
+  input  logic [7:0]              pl_start,
+  input  logic [7:0]              pl_end,
+  input  logic [7:0]              pl_live,
+  input  logic [7:0][SLOT_W-1:0]  pl_slot,
+
+  // DATA BEATS
+  input  logic                    bt_valid,
+  output logic                    bt_ready,
+  input  logic [BEAT_W-1:0]       bt_data,
+  input  logic                    bt_err,
+
+  // SOURCE DONE
+  output logic                    sd_valid,
+  output logic [CTX_W-1:0]        sd_ctx,
+  output logic                    sd_err,
+
+  // COMMITS
+  output logic                    cm_valid,
+  input  logic                    cm_ready,
+  output logic [CTX_W-1:0]        cm_ctx,
+  output logic [SLOT_W-1:0]       cm_slot,
+  output logic [CTX_W-1:0]        cm_dctx,
+  input  logic                    cr_valid,
+  input  logic                    cr_live,
+
+  // LINES TO THE PACKER
+  output logic                    pk_valid,
+  input  logic                    pk_ready,
+  output logic                    pk_close,
+  output logic [CTX_W-1:0]        pk_dctx,
+  output logic [7:0][GRAN_W-1:0]  pk_data,
+  output logic [2:0]              pk_first,
+  output logic [2:0]              pk_span       // granules of the line minus one
+);
+
+  localparam int IW = $clog2(RT_ENTRIES);
+  localparam int PW = IW + 1;                   // entry pointer with a wrap bit
+  localparam int RESULT_DEPTH = 8;
+  localparam int RECORD_DEPTH = 4;
+
+  typedef logic [PW-1:0] pointer_t;
+
+  function automatic pointer_t advance(pointer_t ptr, logic [3:0] step);
+    logic [IW:0] sum;
+    sum = {1'b0, ptr[IW-1:0]} + (IW+1)'(step);
+    if (sum >= (IW+1)'(RT_ENTRIES)) begin
+      advance = {~ptr[IW], IW'(sum - (IW+1)'(RT_ENTRIES))};
+    end else begin
+      advance = {ptr[IW], sum[IW-1:0]};
+    end
+  endfunction
+
+  function automatic logic [IW:0] distance(pointer_t from, pointer_t to);
+    if (from[IW] == to[IW]) begin
+      distance = {1'b0, to[IW-1:0]} - {1'b0, from[IW-1:0]};
+    end else begin
+      distance = (IW+1)'(RT_ENTRIES) + {1'b0, to[IW-1:0]} - {1'b0, from[IW-1:0]};
+    end
+  endfunction
+
+  function automatic logic [IW-1:0] entry_index(logic [IW-1:0] base, logic [3:0] step);
+    logic [IW:0] sum;
+    sum = {1'b0, base} + (IW+1)'(step);
+    if (sum >= (IW+1)'(RT_ENTRIES)) begin
+      entry_index = IW'(sum - (IW+1)'(RT_ENTRIES));
+    end else begin
+      entry_index = sum[IW-1:0];
+    end
+  endfunction
+
+  pointer_t        tail_ptr;     // next entry to allocate
+  pointer_t        issue_ptr;    // next entry to commit
+  pointer_t        head_ptr;     // oldest entry
+  logic [IW-1:0]   last_index;   // newest entry, holds the line still open at the end of a beat
+  logic            err_mode;     // the current source had a read error
+
+  // ALLOCATION
+  logic [7:0]      live_start;
+  logic [7:0][3:0] live_rank;    // live line starts at or before each granule
+  logic [3:0]      need;
+  logic [IW:0]     used;
+  logic            room;
+  logic            record_room;
+  logic            beat_take;
+  logic            close_take;
+  logic            err_now;
+  logic            write_take;
+  logic [3:0]      alloc;
+  pointer_t        tail_next;
+  logic [7:0][IW-1:0] granule_entry;
+
+  assign live_start = pl_start & pl_live;
+
+  always_comb begin
+    logic [3:0] count;
+    count = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      count = count + {3'b000, live_start[j]};
+      live_rank[j] = count;
+    end
+  end
+
+  assign need = live_rank[7];
+  assign used = distance(head_ptr, tail_ptr);
+  assign room = (IW+1)'(need) + used <= (IW+1)'(RT_ENTRIES);
+
+  assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room) & ~rst;
+  assign beat_take = bt_valid & bt_ready;
+  assign close_take = pl_valid & pl_close & record_room;
+  assign pl_pop = beat_take | close_take;
+
+  // An errored beat and every later beat of its source allocate nothing.
+  assign err_now = bt_err | err_mode;
+  assign write_take = beat_take & ~err_now;
+  assign alloc = err_now ? 4'd0 : need;
+  assign tail_next = advance(tail_ptr, alloc);
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      granule_entry[j] = entry_index(last_index, live_rank[j]);
+    end
+  end
+
+  // ENTRY DATA
+  // Granule j of a line is held at position j of its entry, so the beat is written without a crossbar.
+  logic [RT_ENTRIES-1:0][7:0] write_hit;
+  wire  [GRAN_W-1:0]          entry_data [RT_ENTRIES][8];
+
+  always_comb begin
+    for (int e = 0; e < RT_ENTRIES; e++) begin
+      for (int j = 0; j < 8; j++) begin
+        write_hit[e][j] = write_take & pl_live[j] & (granule_entry[j] == IW'(e));
+      end
+    end
+  end
+
+  for (genvar e = 0; e < RT_ENTRIES; e++) begin : g_entry
+    for (genvar j = 0; j < 8; j++) begin : g_granule
+      logic              granule_clk;
+      logic [GRAN_W-1:0] granule_q;
+
+      dfe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_hit[e][j]),
+        .test_enable (1'b0),
+        .gclk        (granule_clk)
+      );
+
+      always_ff @(posedge granule_clk) begin
+        granule_q <= bt_data[GRAN_W*j +: GRAN_W];
+      end
+
+      assign entry_data[e][j] = granule_q;
+    end
+  end
+
+  // ENTRY STATE
+  logic [RT_ENTRIES-1:0]              start_hit;
+  logic [RT_ENTRIES-1:0]              end_hit;
+  logic [RT_ENTRIES-1:0]              abort_hit;
+  logic [RT_ENTRIES-1:0][SLOT_W-1:0]  hit_slot;
+  logic [RT_ENTRIES-1:0][2:0]         hit_first;
+  logic [RT_ENTRIES-1:0][2:0]         hit_final;
+  logic [RT_ENTRIES-1:0][SLOT_W-1:0]  entry_slot;
+  logic [RT_ENTRIES-1:0][2:0]         entry_first;   // position of the first granule
+  logic [RT_ENTRIES-1:0][2:0]         entry_final;   // position of the last granule
+  logic [RT_ENTRIES-1:0][CTX_W-1:0]   entry_ctx;
+  logic [RT_ENTRIES-1:0][CTX_W-1:0]   entry_dctx;
+  logic [RT_ENTRIES-1:0]              entry_done;    // every granule written
+  logic [RT_ENTRIES-1:0]              entry_drop;    // discarded after a read error
+
+  always_comb begin
+    for (int e = 0; e < RT_ENTRIES; e++) begin
+      start_hit[e] = 1'b0;
+      end_hit[e] = 1'b0;
+      hit_slot[e] = '0;
+      hit_first[e] = '0;
+      hit_final[e] = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (write_hit[e][j] & pl_start[j]) begin
+          start_hit[e] = 1'b1;
+          hit_slot[e] = hit_slot[e] | pl_slot[j];
+          hit_first[e] = hit_first[e] | 3'(j);
+        end
+        if (write_hit[e][j] & pl_end[j]) begin
+          end_hit[e] = 1'b1;
+          hit_final[e] = hit_final[e] | 3'(j);
+        end
+      end
+
+      // The line open from the previous beat touches an errored beat.
+      abort_hit[e] = beat_take & bt_err & ~err_mode & pl_live[0] & ~pl_start[0] & (last_index == IW'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RT_ENTRIES; e++) begin
+      if (start_hit[e]) begin
+        entry_slot[e] <= hit_slot[e];
+        entry_first[e] <= hit_first[e];
+        entry_ctx[e] <= pl_ctx;
+        entry_dctx[e] <= pl_dctx;
+      end
+      if (end_hit[e]) begin
+        entry_final[e] <= hit_final[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_done <= '0;
+      entry_drop <= '0;
+    end else begin
+      for (int e = 0; e < RT_ENTRIES; e++) begin
+        if (start_hit[e]) begin
+          entry_done[e] <= end_hit[e];
+          entry_drop[e] <= 1'b0;
+        end else if (end_hit[e] | abort_hit[e]) begin
+          entry_done[e] <= 1'b1;
+          entry_drop[e] <= abort_hit[e];
+        end
+      end
+    end
+  end
+
+  // COMMIT ISSUE
+  logic [IW-1:0]     issue_index;
+  logic              issue_ready;
+  logic              issue_skip;
+  logic              issue_take;
+  logic [3:0]        outstanding;   // commits issued whose result the head has not taken
+  logic              cm_valid_q;
+  logic [CTX_W-1:0]  cm_ctx_q;
+  logic [SLOT_W-1:0] cm_slot_q;
+  logic [CTX_W-1:0]  cm_dctx_q;
+
+  assign issue_index = issue_ptr[IW-1:0];
+  assign issue_ready = (issue_ptr != tail_ptr) & entry_done[issue_index];
+  assign issue_skip = issue_ready & entry_drop[issue_index];
+  assign issue_take = issue_ready & ~entry_drop[issue_index] & (~cm_valid_q | cm_ready) & (outstanding != 4'(RESULT_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cm_valid_q <= 1'b0;
+    end else if (issue_take) begin
+      cm_valid_q <= 1'b1;
+    end else if (cm_ready) begin
+      cm_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_take) begin
+      cm_ctx_q <= entry_ctx[issue_index];
+      cm_slot_q <= entry_slot[issue_index];
+      cm_dctx_q <= entry_dctx[issue_index];
+    end
+  end
+
+  assign cm_valid = cm_valid_q;
+  assign cm_ctx = cm_ctx_q;
+  assign cm_slot = cm_slot_q;
+  assign cm_dctx = cm_dctx_q;
+
+  // COMMIT RESULTS
+  logic [RESULT_DEPTH-1:0] result_live;
+  logic [2:0]              result_wr;
+  logic [2:0]              result_rd;
+  logic [3:0]              result_count;
+  logic                    result_pop;
+
+  always_ff @(posedge clk) begin
+    if (cr_valid) begin
+      result_live[result_wr] <= cr_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_wr <= '0;
+      result_rd <= '0;
+      result_count <= '0;
+    end else begin
+      if (cr_valid) begin
+        result_wr <= result_wr + 3'd1;
+      end
+      if (result_pop) begin
+        result_rd <= result_rd + 3'd1;
+      end
+      result_count <= result_count + {3'b000, cr_valid} - {3'b000, result_pop};
+    end
+  end
+
+  // SOURCE END AND CLOSE RECORDS
+  // A record falls due when every entry allocated before it has left the tracker.
+  logic [RECORD_DEPTH-1:0]           record_close;
+  logic [RECORD_DEPTH-1:0]           record_err;
+  logic [RECORD_DEPTH-1:0][PW-1:0]   record_tail;
+  logic [RECORD_DEPTH-1:0][CTX_W-1:0] record_ctx;
+  logic [1:0]                        record_wr;
+  logic [1:0]                        record_rd;
+  logic [2:0]                        record_count;
+  logic                              record_push;
+  logic                              record_due;
+  logic                              record_pop;
+
+  assign record_room = record_count != 3'(RECORD_DEPTH);
+  assign record_push = (beat_take & pl_last) | close_take;
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_close[record_wr] <= close_take;
+      record_err[record_wr] <= ~close_take & err_now;
+      record_tail[record_wr] <= close_take ? tail_ptr : tail_next;
+      record_ctx[record_wr] <= close_take ? pl_dctx : pl_ctx;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_wr <= '0;
+      record_rd <= '0;
+      record_count <= '0;
+    end else begin
+      if (record_push) begin
+        record_wr <= record_wr + 2'd1;
+      end
+      if (record_pop) begin
+        record_rd <= record_rd + 2'd1;
+      end
+      record_count <= record_count + {2'b00, record_push} - {2'b00, record_pop};
+    end
+  end
+
+  // HEAD
+  logic [IW-1:0] head_index;
+  logic          head_pending;
+  logic          head_drop;
+  logic          head_free;
+  logic          result_ready;
+  logic          result_is_live;
+  logic          line_offer;
+
+  assign head_index = head_ptr[IW-1:0];
+  assign head_pending = head_ptr != issue_ptr;
+  assign head_drop = entry_drop[head_index];
+  assign result_ready = result_count != 4'd0;
+  assign result_is_live = result_live[result_rd];
+  assign record_due = (record_count != 3'd0) & (record_tail[record_rd] == head_ptr);
+
+  // A due record goes first, so a close reaches the packer behind the last line of its destination.
+  assign line_offer = ~record_due & head_pending & ~head_drop & result_ready & result_is_live;
+  assign result_pop = ~record_due & head_pending & ~head_drop & result_ready & (~result_is_live | pk_ready);
+  assign head_free = result_pop | (~record_due & head_pending & head_drop);
+  assign record_pop = record_due & (~record_close[record_rd] | pk_ready);
+
+  assign pk_valid = line_offer | (record_due & record_close[record_rd]);
+  assign pk_close = record_due;
+  assign pk_dctx = record_ctx[record_rd];
+  assign pk_first = entry_first[head_index];
+  assign pk_span = entry_final[head_index] - entry_first[head_index];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      pk_data[j] = entry_data[head_index][j];
+    end
+  end
+
+  // SOURCE DONE
+  logic             sd_valid_q;
+  logic [CTX_W-1:0] sd_ctx_q;
+  logic             sd_err_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sd_valid_q <= 1'b0;
+    end else begin
+      sd_valid_q <= record_pop & ~record_close[record_rd];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_pop) begin
+      sd_ctx_q <= record_ctx[record_rd];
+      sd_err_q <= record_err[record_rd];
+    end
+  end
+
+  assign sd_valid = sd_valid_q;
+  assign sd_ctx = sd_ctx_q;
+  assign sd_err = sd_err_q;
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_ptr <= '0;
+      issue_ptr <= '0;
+      head_ptr <= '0;
+      last_index <= IW'(RT_ENTRIES - 1);
+      err_mode <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      if (beat_take) begin
+        tail_ptr <= tail_next;
+        last_index <= entry_index(last_index, alloc);
+        err_mode <= ~pl_last & err_now;
+      end
+      if (issue_skip | issue_take) begin
+        issue_ptr <= advance(issue_ptr, 4'd1);
+      end
+      if (head_free) begin
+        head_ptr <= advance(head_ptr, 4'd1);
+      end
+      outstanding <= outstanding + {3'b000, issue_take} - {3'b000, result_pop};
+    end
+  end
+
+endmodule
