@@ -1,0 +1,230 @@
+// DRAM read requests of the evacuator and routing of the returned beats.
+module dfe_evac_dram_read
+  import dfe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic [15:0]            cfg_zone_base,
+
+  // READ CHANNEL
+  output logic                   dram_ar_valid,
+  input  logic                   dram_ar_ready,
+  output logic [BEAT_ADDR_W-1:0] dram_ar_addr,
+  output logic [5:0]             dram_ar_len,
+  input  logic                   dram_r_valid,
+  output logic                   dram_r_ready,
+  input  logic [BEAT_W-1:0]      dram_r_data,
+  input  logic                   dram_r_err,
+  input  logic                   dram_r_last,
+
+  // REQUESTS
+  input  logic                   header_read_req,
+  input  logic [REGION_W-1:0]    header_read_region,
+  output logic                   header_read_grant,
+  input  logic                   data_read_req,
+  input  logic [REGION_W-1:0]    data_read_region,
+  input  logic [5:0]             data_read_last_beat,
+  output logic                   data_read_grant,
+  input  logic                   recount_read_req,
+  input  logic [REGION_W-1:0]    recount_read_region,
+  output logic                   recount_read_grant,
+
+  // HEADER AND RECOUNT BEATS
+  output logic                   header_beat_valid,
+  output logic [1:0]             header_beat_index,
+  output logic                   recount_beat_valid,
+  output logic [BEAT_W-1:0]      beat_data,
+  output logic                   beat_err,
+
+  // DATA BEATS
+  input  logic                   si_source_taken,
+  output logic                   bt_valid,
+  input  logic                   bt_ready,
+  output logic [BEAT_W-1:0]      bt_data,
+  output logic                   bt_err,
+  output logic [5:0]             bt_beat,
+  output logic                   bt_last,
+
+  output logic                   ev_read_error
+);
+
+  localparam logic [1:0] KIND_HEADER  = 2'd0;
+  localparam logic [1:0] KIND_DATA    = 2'd1;
+  localparam logic [1:0] KIND_RECOUNT = 2'd2;
+  localparam int         TAG_DEPTH    = 8;
+
+  // REQUEST REGISTER
+  // Loaded only while empty, so the ready input drives nothing but the valid flop.
+  logic       ar_valid_q;
+  logic       ar_load;
+  logic [1:0] ar_kind;
+  logic [3:0] tag_count;
+
+  always_comb begin
+    header_read_grant = 1'b0;
+    data_read_grant = 1'b0;
+    recount_read_grant = 1'b0;
+    ar_load = !ar_valid_q && tag_count < 4'(TAG_DEPTH);
+    ar_kind = KIND_HEADER;
+    if (ar_load) begin
+      if (data_read_req) begin
+        data_read_grant = 1'b1;
+        ar_kind = KIND_DATA;
+      end else if (header_read_req) begin
+        header_read_grant = 1'b1;
+        ar_kind = KIND_HEADER;
+      end else if (recount_read_req) begin
+        recount_read_grant = 1'b1;
+        ar_kind = KIND_RECOUNT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_valid_q <= 1'b0;
+      dram_ar_addr <= '0;
+      dram_ar_len <= '0;
+    end else if (data_read_grant) begin
+      ar_valid_q <= 1'b1;
+      dram_ar_addr <= {cfg_zone_base, data_read_region, 6'd3};
+      dram_ar_len <= data_read_last_beat - 6'd3;
+    end else if (header_read_grant) begin
+      ar_valid_q <= 1'b1;
+      dram_ar_addr <= {cfg_zone_base, header_read_region, 6'd0};
+      dram_ar_len <= 6'd2;
+    end else if (recount_read_grant) begin
+      ar_valid_q <= 1'b1;
+      dram_ar_addr <= {cfg_zone_base, recount_read_region, 6'd0};
+      dram_ar_len <= 6'd0;
+    end else if (dram_ar_ready) begin
+      ar_valid_q <= 1'b0;
+    end
+  end
+
+  assign dram_ar_valid = ar_valid_q & ~rst;
+
+  // BURST KINDS IN REQUEST ORDER
+  logic [TAG_DEPTH-1:0][1:0] tag_queue;
+  logic [2:0]                tag_write;
+  logic [2:0]                tag_read;
+  logic                      tag_push;
+  logic                      tag_pop;
+  logic                      beat_in;
+  logic [1:0]                burst_kind;
+  logic [5:0]                burst_beat;
+  logic                      ready_q;
+
+  assign tag_push = header_read_grant | data_read_grant | recount_read_grant;
+  assign beat_in = dram_r_valid & ready_q;
+  assign tag_pop = beat_in & dram_r_last;
+  assign burst_kind = tag_queue[tag_read];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write <= '0;
+      tag_read <= '0;
+      tag_count <= '0;
+      burst_beat <= '0;
+    end else begin
+      if (tag_push) begin
+        tag_write <= tag_write + 3'd1;
+      end
+      if (tag_pop) begin
+        tag_read <= tag_read + 3'd1;
+      end
+      tag_count <= tag_count + 4'(tag_push) - 4'(tag_pop);
+      if (beat_in) begin
+        burst_beat <= dram_r_last ? 6'd0 : burst_beat + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_push) begin
+      tag_queue[tag_write] <= ar_kind;
+    end
+  end
+
+  // BEAT QUEUE
+  // Two entries with a registered ready keep one beat a cycle; the head drives the beat outputs.
+  logic       head_valid;
+  logic [1:0] head_kind;
+  logic       tail_valid;
+  logic [1:0] tail_kind;
+  logic [BEAT_W-1:0] tail_data;
+  logic       tail_err;
+  logic [5:0] tail_beat;
+  logic       tail_last;
+  logic       head_pop;
+  logic [2:0] credit;             // accepted source items whose data burst has not ended
+  logic [1:0] fill_next;
+  logic [5:0] beat_index;
+
+  assign beat_index = (burst_kind == KIND_DATA) ? burst_beat + 6'd3 : burst_beat;
+  assign bt_valid = head_valid && head_kind == KIND_DATA && credit != 3'd0;
+  assign header_beat_valid = head_valid && head_kind == KIND_HEADER;
+  assign header_beat_index = bt_beat[1:0];
+  assign recount_beat_valid = head_valid && head_kind == KIND_RECOUNT;
+  assign beat_data = bt_data;
+  assign beat_err = bt_err;
+  assign dram_r_ready = ready_q & ~rst;
+  assign head_pop = head_valid && (head_kind != KIND_DATA || (bt_ready && credit != 3'd0));
+  assign fill_next = 2'(head_valid) + 2'(tail_valid) + 2'(beat_in) - 2'(head_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      head_kind <= '0;
+      tail_kind <= '0;
+      ready_q <= 1'b0;
+      credit <= '0;
+      ev_read_error <= 1'b0;
+    end else begin
+      ready_q <= (fill_next <= 2'd1);
+      ev_read_error <= beat_in & dram_r_err;
+      credit <= credit + {2'd0, si_source_taken} - {2'd0, bt_valid & bt_ready & bt_last};
+
+      if (head_pop) begin
+        if (tail_valid) begin
+          head_kind <= tail_kind;
+          tail_valid <= beat_in;
+          tail_kind <= burst_kind;
+        end else begin
+          head_valid <= beat_in;
+          head_kind <= burst_kind;
+        end
+      end else if (beat_in) begin
+        if (!head_valid) begin
+          head_valid <= 1'b1;
+          head_kind <= burst_kind;
+        end else begin
+          tail_valid <= 1'b1;
+          tail_kind <= burst_kind;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((head_pop && !tail_valid) || (!head_pop && beat_in && !head_valid)) begin
+      bt_data <= dram_r_data;
+      bt_err <= dram_r_err;
+      bt_beat <= beat_index;
+      bt_last <= dram_r_last;
+    end else if (head_pop) begin
+      bt_data <= tail_data;
+      bt_err <= tail_err;
+      bt_beat <= tail_beat;
+      bt_last <= tail_last;
+    end
+    if ((head_pop && tail_valid) || (!head_pop && beat_in && head_valid)) begin
+      tail_data <= dram_r_data;
+      tail_err <= dram_r_err;
+      tail_beat <= beat_index;
+      tail_last <= dram_r_last;
+    end
+  end
+
+endmodule

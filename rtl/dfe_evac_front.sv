@@ -1,0 +1,455 @@
+// Source front end: header read and merge, live count, destination fit and grant, source items to the beat path.
+module dfe_evac_front
+  import dfe_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            enabled,
+
+  // CONTEXT TABLE
+  input  logic [CTX_N-1:0][REGION_W-1:0]  ctx_region,
+  input  logic [CTX_N-1:0]                header_req,
+  input  logic                            front_busy,
+  output logic                            header_take_valid,
+  output logic [CTX_W-1:0]                header_take_ctx,
+  output logic                            assign_valid,
+  output logic [CTX_W-1:0]                assign_ctx,
+  output logic [CTX_W-1:0]                assign_dctx,
+  output logic                            assign_empty,
+  output logic                            assign_kept,
+  output logic                            close_valid,
+  output logic [CTX_W-1:0]                close_dctx,
+  output logic                            zero_dest_valid,
+  output logic [CTX_W-1:0]                zero_dest_ctx,
+
+  // DESTINATION ALLOCATION
+  input  logic [CTX_W-1:0]                alloc_ctx,
+  input  logic                            alloc_ok,
+  input  logic [5:0]                      free_count,
+  input  logic                            source_alloc_busy,
+  output logic                            dest_alloc_busy,
+  output logic                            alloc_dest,
+  output logic [REGION_W-1:0]             alloc_region,
+  input  logic                            cmp_grant_valid,
+  output logic                            cmp_grant_ready,
+  input  logic [REGION_W-1:0]             cmp_grant_region,
+  input  logic                            sc_valid,
+
+  // HEADER READ
+  output logic                            header_read_req,
+  output logic [REGION_W-1:0]             header_read_region,
+  input  logic                            header_read_grant,
+  input  logic                            header_beat_valid,
+  input  logic [1:0]                      header_beat_index,
+  input  logic [MAX_GRANULES-1:0]         header_bitmap,
+  input  logic [9:0]                      header_first_free,
+  input  logic [BEAT_W-1:0]               header_counts_data,
+  input  logic                            header_beat_err,
+
+  // DATA READ
+  output logic                            data_read_req,
+  output logic [REGION_W-1:0]             data_read_region,
+  output logic [5:0]                      data_read_last_beat,
+  input  logic                            data_read_grant,
+
+  // MERGE AND ZERO OPERATIONS
+  output logic                            merge_req,
+  output logic [CTX_W-1:0]                merge_ctx,
+  output logic [3:0]                      merge_word,
+  output logic [63:0]                     merge_data,
+  input  logic                            merge_grant,
+  input  logic                            merge_result,
+  output logic                            zero_req,
+  output logic [CTX_W-1:0]                zero_ctx,
+  output logic [3:0]                      zero_word,
+  input  logic                            zero_grant,
+  input  logic                            zero_result,
+  input  logic [3:0]                      ir_word,
+  input  logic [63:0]                     ir_data,
+
+  // SOURCE ITEMS
+  output logic                            si_valid,
+  input  logic                            si_ready,
+  output logic                            si_close,
+  output logic [CTX_W-1:0]                si_ctx,
+  output logic [CTX_W-1:0]                si_dctx,
+  output logic [MAX_GRANULES-1:0]         si_bitmap,
+  output logic [9:0]                      si_first_free,
+  output logic [SLOT_N-1:0]               si_live,
+  output logic                            si_source_taken
+);
+
+  localparam logic [9:0] FIRST_FREE_MAX = 10'd512;
+  localparam logic [8:0] IDLE_LIMIT     = 9'd511;
+
+  function automatic logic [CTX_W-1:0] first_index(input logic [CTX_N-1:0] vector);
+    first_index = '0;
+    for (int i = CTX_N - 1; i >= 0; i--) begin
+      if (vector[i]) begin
+        first_index = CTX_W'(i);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // HEADER READ AND MERGE
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    H_IDLE,
+    H_READ,
+    H_BEATS,
+    H_MERGE,
+    H_HOLD
+  } header_state_t;
+
+  header_state_t            header_state;
+  logic [CTX_W-1:0]         header_ctx;
+  logic [MAX_GRANULES-1:0]  header_beat_bitmap;
+  logic [9:0]               header_beat_first_free;
+  logic [2*BEAT_W-1:0]      header_counts;      // beats 1 and 2, shifted out one word per merge
+  logic                     header_err;
+  logic [SLOT_N-1:0]        header_live;
+  logic [4:0]               merge_issued;
+  logic [4:0]               merge_returned;
+  logic                     header_to_count;
+  logic [9:0]               header_clamped_free;
+
+  assign header_take_valid = (header_state == H_IDLE) && (|header_req);
+  assign header_take_ctx = first_index(header_req);
+  assign header_read_req = header_state == H_READ;
+  assign header_read_region = ctx_region[header_ctx];
+  assign merge_req = (header_state == H_MERGE) && (merge_issued != 5'd16);
+  assign merge_ctx = header_ctx;
+  assign merge_word = merge_issued[3:0];
+  assign merge_data = header_counts[63:0];
+  assign header_clamped_free = (header_beat_first_free > FIRST_FREE_MAX) ? FIRST_FREE_MAX : header_beat_first_free;
+
+  logic count_busy;
+  logic count_done;
+  logic count_held;          // a counted source waits for its destination
+
+  assign header_to_count = (header_state == H_HOLD) && !count_busy && !count_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_state <= H_IDLE;
+      header_ctx <= '0;
+      header_err <= 1'b0;
+      merge_issued <= '0;
+      merge_returned <= '0;
+    end else begin
+      case (header_state)
+        H_IDLE: begin
+          if (header_take_valid) begin
+            header_ctx <= header_take_ctx;
+            header_err <= 1'b0;
+            header_state <= H_READ;
+          end
+        end
+
+        H_READ: begin
+          if (header_read_grant) begin
+            header_state <= H_BEATS;
+          end
+        end
+
+        H_BEATS: begin
+          if (header_beat_valid) begin
+            header_err <= header_err | header_beat_err;
+            if (header_beat_index == 2'd2) begin
+              merge_issued <= '0;
+              merge_returned <= '0;
+              header_state <= H_MERGE;
+            end
+          end
+        end
+
+        H_MERGE: begin
+          if (merge_grant) begin
+            merge_issued <= merge_issued + 5'd1;
+          end
+          if (merge_result) begin
+            merge_returned <= merge_returned + 5'd1;
+            if (merge_returned == 5'd15) begin
+              header_state <= H_HOLD;
+            end
+          end
+        end
+
+        H_HOLD: begin
+          if (header_to_count) begin
+            header_state <= H_IDLE;
+          end
+        end
+
+        default: header_state <= H_IDLE;
+      endcase
+    end
+  end
+
+  // Header buffer. Beats 1 and 2 shift out a word per merge operation.
+  always_ff @(posedge clk) begin
+    if (header_beat_valid && header_state == H_BEATS) begin
+      case (header_beat_index)
+        2'd0: begin
+          header_beat_bitmap <= header_bitmap;
+          header_beat_first_free <= header_first_free;
+        end
+        2'd1: header_counts[BEAT_W-1:0] <= header_counts_data;
+        default: header_counts[2*BEAT_W-1:BEAT_W] <= header_counts_data;
+      endcase
+    end else if (merge_grant) begin
+      header_counts <= {64'd0, header_counts[2*BEAT_W-1:64]};
+    end
+  end
+
+  // Live vector from the merged counts
+  always_ff @(posedge clk) begin
+    if (merge_result) begin
+      for (int j = 0; j < 8; j++) begin
+        header_live[{ir_word, 3'(j)}] <= |ir_data[8*j +: 8];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // LIVE COUNT
+  // ==========================================================================
+
+  logic [CTX_W-1:0]         count_ctx;
+  logic                     count_kept;
+  logic [MAX_GRANULES-1:0]  count_bitmap;
+  logic [9:0]               count_first_free;
+  logic [SLOT_N-1:0]        count_live;
+  logic [8:0]               count_granules;
+  logic [7:0]               count_lines;
+  logic                     count_release;
+
+  // A header with a read error keeps every line in place: no live line, no data read.
+  dfe_evac_live_count u_live_count (
+    .clk             (clk),
+    .rst             (rst),
+    .load            (header_to_count),
+    .load_bitmap     (header_beat_bitmap),
+    .load_first_free (header_clamped_free),
+    .load_live       (header_err ? '0 : header_live),
+    .busy            (count_busy),
+    .done            (count_done),
+    .bitmap          (count_bitmap),
+    .first_free      (count_first_free),
+    .live            (count_live),
+    .granules        (count_granules),
+    .lines           (count_lines)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_held <= 1'b0;
+      count_ctx <= '0;
+      count_kept <= 1'b0;
+    end else begin
+      if (header_to_count) begin
+        count_ctx <= header_ctx;
+        count_kept <= header_err;
+      end
+      if (count_done) begin
+        count_held <= 1'b1;
+      end else if (count_release) begin
+        count_held <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // DESTINATION FIT AND GRANT
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    G_IDLE,
+    G_OFFER,
+    G_TAKEN,
+    G_ZERO,
+    G_RESULTS
+  } grant_state_t;
+
+  grant_state_t     grant_state;
+  logic             dest_open;
+  logic [CTX_W-1:0] dest_ctx;
+  logic [CTX_W-1:0] new_dest_ctx;
+  logic [8:0]       dest_granules;
+  logic [7:0]       dest_lines;
+  logic [4:0]       zero_issued;
+  logic [4:0]       zero_returned;
+  logic [8:0]       idle_cycles;
+  logic             fits;
+  logic             need_dest;
+  logic             close_now;
+  logic             item_free;
+  logic             place_source;
+  logic             place_close;
+  logic             load_item;
+
+  assign fits = ({1'b0, dest_granules} + {1'b0, count_granules} <= 10'(MAX_GRANULES))
+             && ({1'b0, dest_lines} + {1'b0, count_lines} <= 9'(SLOT_N));
+  assign need_dest = count_held && !dest_open && grant_state == G_IDLE;
+  assign dest_alloc_busy = need_dest || grant_state == G_OFFER || grant_state == G_TAKEN;
+  assign alloc_dest = grant_state == G_TAKEN;
+  assign zero_req = (grant_state == G_ZERO);
+  assign zero_ctx = new_dest_ctx;
+  assign zero_word = zero_issued[3:0];
+  assign zero_dest_valid = (grant_state == G_RESULTS) && (zero_returned == 5'd16);
+  assign zero_dest_ctx = new_dest_ctx;
+
+  // Idle timeout or disable closes the open destination once no source is in front of it.
+  assign close_now = dest_open && !count_held && !count_busy && header_state == H_IDLE && !front_busy
+                  && (!enabled || idle_cycles == IDLE_LIMIT);
+
+  assign place_source = count_held && dest_open && fits && (count_lines == 8'd0 || item_free);
+  assign place_close = item_free && dest_open && ((count_held && !fits) || close_now);
+  assign count_release = place_source;
+  assign assign_valid = place_source;
+  assign assign_ctx = count_ctx;
+  assign assign_dctx = dest_ctx;
+  assign assign_empty = count_lines == 8'd0;
+  assign assign_kept = count_kept;
+  assign close_valid = place_close;
+  assign close_dctx = dest_ctx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_state <= G_IDLE;
+      cmp_grant_ready <= 1'b0;
+      alloc_region <= '0;
+      dest_open <= 1'b0;
+      dest_ctx <= '0;
+      new_dest_ctx <= '0;
+      dest_granules <= '0;
+      dest_lines <= '0;
+      zero_issued <= '0;
+      zero_returned <= '0;
+      idle_cycles <= '0;
+    end else begin
+      if (zero_result) begin
+        zero_returned <= zero_returned + 5'd1;
+      end
+
+      if (dest_open && !front_busy && !count_held && !count_busy && !sc_valid && header_state == H_IDLE) begin
+        if (idle_cycles != IDLE_LIMIT) begin
+          idle_cycles <= idle_cycles + 9'd1;
+        end
+      end else begin
+        idle_cycles <= '0;
+      end
+
+      if (place_source) begin
+        dest_granules <= dest_granules + count_granules;
+        dest_lines <= dest_lines + count_lines;
+      end
+      if (place_close) begin
+        dest_open <= 1'b0;
+      end
+
+      case (grant_state)
+        G_IDLE: begin
+          if (need_dest && alloc_ok && free_count != 6'd0 && !source_alloc_busy) begin
+            cmp_grant_ready <= 1'b1;
+            grant_state <= G_OFFER;
+          end
+        end
+
+        G_OFFER: begin
+          if (cmp_grant_valid) begin
+            cmp_grant_ready <= 1'b0;
+            alloc_region <= cmp_grant_region;
+            grant_state <= G_TAKEN;
+          end
+        end
+
+        G_TAKEN: begin
+          new_dest_ctx <= alloc_ctx;
+          zero_issued <= '0;
+          zero_returned <= '0;
+          grant_state <= G_ZERO;
+        end
+
+        G_ZERO: begin
+          if (zero_grant) begin
+            zero_issued <= zero_issued + 5'd1;
+            if (zero_issued == 5'd15) begin
+              grant_state <= G_RESULTS;
+            end
+          end
+        end
+
+        G_RESULTS: begin
+          if (zero_returned == 5'd16) begin
+            dest_open <= 1'b1;
+            dest_ctx <= new_dest_ctx;
+            dest_granules <= '0;
+            dest_lines <= '0;
+            grant_state <= G_IDLE;
+          end
+        end
+
+        default: grant_state <= G_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // SOURCE ITEM REGISTER
+  // ==========================================================================
+
+  logic item_valid;
+  logic item_sent;
+  logic item_read;
+
+  assign item_free = !item_valid;
+  assign load_item = (place_source && count_lines != 8'd0) || place_close;
+  assign si_valid = item_valid && !item_sent;
+  assign data_read_req = item_valid && !si_close && !item_read;
+  assign data_read_region = ctx_region[si_ctx];
+  assign data_read_last_beat = 6'((si_first_free - 10'd1) >> 3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_valid <= 1'b0;
+      item_sent <= 1'b0;
+      item_read <= 1'b0;
+      si_close <= 1'b0;
+      si_ctx <= '0;
+      si_dctx <= '0;
+      si_source_taken <= 1'b0;
+    end else begin
+      si_source_taken <= si_valid && si_ready && !si_close;
+      if (load_item) begin
+        item_valid <= 1'b1;
+        item_sent <= 1'b0;
+        item_read <= 1'b0;
+        si_close <= place_close;
+        si_ctx <= count_ctx;
+        si_dctx <= dest_ctx;
+      end else if (item_valid) begin
+        if (si_valid && si_ready) begin
+          item_sent <= 1'b1;
+        end
+        if (data_read_grant) begin
+          item_read <= 1'b1;
+        end
+        if (item_sent && (si_close || item_read)) begin
+          item_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_item) begin
+      si_bitmap <= count_bitmap;
+      si_first_free <= count_first_free;
+      si_live <= count_live;
+    end
+  end
+
+endmodule
