@@ -132,6 +132,7 @@ module boomslang_dfe
   logic [1:0]                       mk_valid;
   logic [1:0]                       mk_release;
   logic [1:0][CTX_W-1:0]            mk_ctx;
+  logic                             mk_stray;
 
   // COMMITS
   logic                             cm_valid;
@@ -367,6 +368,7 @@ module boomslang_dfe
     .mk_valid        (mk_valid),
     .mk_release      (mk_release),
     .mk_ctx          (mk_ctx),
+    .mk_stray        (mk_stray),
     .cm_valid        (cm_valid),
     .cm_ready        (cm_ready),
     .cm_ctx          (cm_ctx),
@@ -493,6 +495,7 @@ module boomslang_dfe
     .mk_valid          (mk_valid),
     .mk_release        (mk_release),
     .mk_ctx            (mk_ctx),
+    .mk_stray          (mk_stray),
     .cm_valid          (cm_valid),
     .cm_ready          (cm_ready),
     .cm_ctx            (cm_ctx),

@@ -22,6 +22,7 @@ module dfe_context_table
   input  logic [1:0]                     mk_valid,
   input  logic [1:0]                     mk_release,
   input  logic [1:0][CTX_W-1:0]          mk_ctx,
+  input  logic                           mk_stray,
   input  logic                           cm_valid,
   input  logic                           cm_ready,
   input  logic [CTX_W-1:0]               cm_ctx,
@@ -422,7 +423,7 @@ module dfe_context_table
       drain_idle <= '0;
       ev_protocol_error <= 1'b0;
     end else begin
-      ev_protocol_error <= marker_error | (ack_valid_q & ~(|ack_match));
+      ev_protocol_error <= marker_error | mk_stray | (ack_valid_q & ~(|ack_match));
       phase <= phase_next;
 
       for (int c = 0; c < CTX_N; c++) begin

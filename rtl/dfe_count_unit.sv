@@ -31,6 +31,7 @@ module dfe_count_unit
   output logic [1:0]                         mk_valid,
   output logic [1:0]                         mk_release,
   output logic [1:0][CTX_W-1:0]              mk_ctx,
+  output logic                               mk_stray,
 
   // COMMITS
   input  logic                               cm_valid,
@@ -164,6 +165,7 @@ module dfe_count_unit
     .mk_valid         (mk_valid),
     .mk_release       (mk_release),
     .mk_ctx           (mk_ctx),
+    .mk_stray         (mk_stray),
     .bank_forced      (bank_forced),
     .bank_forced_next (bank_forced_next),
     .bank_room        (bank_room),
