@@ -64,13 +64,29 @@
   "bench": {
     "top": "boomslang_dfe_tb",
     "files": [
+      "tb/dfe_ref_model.sv",
+      "tb/dfe_dram_model.sv",
+      "tb/dfe_mapping_model.sv",
+      "tb/dfe_engine_model.sv",
       "tb/boomslang_dfe_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=two_sources +seed=2",
+      "+test=commit_race +seed=3",
+      "+test=read_error +seed=4",
+      "+test=zone_switch +seed=5",
+      "+test=bank_stress +seed=6",
+      "+test=sparse +seed=7",
+      "+test=threshold_cap +seed=8",
+      "+test=slow_ack +seed=9",
+      "+test=reset_core +seed=10",
+      "+test=reset_reg +seed=11",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

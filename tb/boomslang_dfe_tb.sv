@@ -1,0 +1,1567 @@
+`timescale 1ns/1ps
+
+module boomslang_dfe_tb;
+  import dfe_pkg::*;
+  import dfe_ref_model::*;
+  import dfe_dram_model_pkg::*;
+  import dfe_mapping_model_pkg::*;
+  import dfe_engine_model_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_CTRL            = 16'h0000;
+  localparam logic [15:0] REG_THRESHOLD       = 16'h0004;
+  localparam logic [15:0] REG_ZONE_BASE       = 16'h0008;
+  localparam logic [15:0] REG_STATUS          = 16'h000C;
+  localparam logic [15:0] REG_MOVED           = 16'h0010;
+  localparam logic [15:0] REG_FREED           = 16'h0014;
+  localparam logic [15:0] REG_KEPT            = 16'h0018;
+  localparam logic [15:0] REG_READ_ERRORS     = 16'h001C;
+  localparam logic [15:0] REG_WRITE_ERRORS    = 16'h0020;
+  localparam logic [15:0] REG_PROTOCOL_ERRORS = 16'h0024;
+  localparam logic [15:0] REG_WINDOW_REGION   = 16'h0040;
+  localparam logic [15:0] REG_WINDOW_DATA     = 16'h0044;
+  localparam logic [15:0] REG_ID              = 16'h00FC;
+  localparam logic [31:0] BLOCK_ID            = 32'h44464531;
+
+  localparam int CORE_RESET_CORE_CYCLES = 40;
+  localparam int CORE_RESET_REG_CYCLES  = 4;
+  localparam int REG_RESET_REG_CYCLES   = 4;
+  localparam int REG_RESET_CORE_CYCLES  = 40;
+  localparam int SLOW_LATENCY           = 2000;
+  // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
+  localparam real DRIVE_DELAY           = 0.1;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  real reg_period_ns = 10.0;
+  real reg_phase_ns = 0.35;
+  longint watchdog_cycles = 150000;
+  bit settings_read = 0;
+
+  function automatic void read_settings();
+    if (settings_read)
+      return;
+    settings_read = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed_random(seed);
+    reg_phase_ns = 0.15 + 0.1 * (seed % 80);
+    // The reset runs let the clk_reg phase drift against clk_core.
+    if (test_name.substr(0, 4) == "reset")
+      reg_period_ns = 10.0 + 0.013 * (1 + seed % 5);
+  endfunction
+
+  // CLOCKS, RESETS AND DUT PORTS
+  logic                   clk_core = 1'b0;
+  logic                   clk_reg = 1'b0;
+  logic                   rst_core_n = 1'b0;
+  logic                   rst_reg_n = 1'b0;
+  logic                   test_mode = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic                   map_lkp_valid = 1'b0;
+  logic                   map_lkp_ready;
+  logic [REGION_W-1:0]    map_lkp_region = '0;
+  logic [SLOT_W-1:0]      map_lkp_slot = '0;
+  logic                   map_rsp_valid;
+  logic                   map_rsp_hit;
+  logic [REGION_W-1:0]    map_rsp_region;
+  logic [SLOT_W-1:0]      map_rsp_slot;
+  logic                   map_cnt0_valid = 1'b0;
+  logic                   map_cnt0_ready;
+  logic [REGION_W-1:0]    map_cnt0_region = '0;
+  logic [SLOT_W-1:0]      map_cnt0_slot = '0;
+  logic [1:0]             map_cnt0_kind = '0;
+  logic                   map_cnt1_valid = 1'b0;
+  logic                   map_cnt1_ready;
+  logic [REGION_W-1:0]    map_cnt1_region = '0;
+  logic [SLOT_W-1:0]      map_cnt1_slot = '0;
+  logic [1:0]             map_cnt1_kind = '0;
+  logic                   map_own_valid;
+  logic                   map_own_ready = 1'b0;
+  logic [1:0]             map_own_op;
+  logic [REGION_W-1:0]    map_own_region;
+  logic                   dram_ar_valid;
+  logic                   dram_ar_ready = 1'b0;
+  logic [BEAT_ADDR_W-1:0] dram_ar_addr;
+  logic [5:0]             dram_ar_len;
+  logic                   dram_r_valid = 1'b0;
+  logic                   dram_r_ready;
+  logic [BEAT_W-1:0]      dram_r_data = '0;
+  logic                   dram_r_err = 1'b0;
+  logic                   dram_r_last = 1'b0;
+  logic                   dram_aw_valid;
+  logic                   dram_aw_ready = 1'b0;
+  logic [BEAT_ADDR_W-1:0] dram_aw_addr;
+  logic [5:0]             dram_aw_len;
+  logic                   dram_w_valid;
+  logic                   dram_w_ready = 1'b0;
+  logic [BEAT_W-1:0]      dram_w_data;
+  logic                   dram_w_last;
+  logic                   dram_b_valid = 1'b0;
+  logic                   dram_b_ready;
+  logic                   dram_b_err = 1'b0;
+  logic                   cmp_grant_valid = 1'b0;
+  logic                   cmp_grant_ready;
+  logic [REGION_W-1:0]    cmp_grant_region = '0;
+  logic                   cmp_done_valid;
+  logic                   cmp_done_ready = 1'b0;
+  logic [1:0]             cmp_done_kind;
+  logic [REGION_W-1:0]    cmp_done_region;
+  logic [REGION_W-1:0]    cmp_done_dest;
+  logic                   cmp_ack_valid = 1'b0;
+  logic                   cmp_ack_ready;
+  logic [REGION_W-1:0]    cmp_ack_region = '0;
+  logic                   reg_req = 1'b0;
+  logic                   reg_we = 1'b0;
+  logic [15:0]            reg_addr = '0;
+  logic [31:0]            reg_wdata = '0;
+  logic                   reg_ack;
+  logic [31:0]            reg_rdata;
+
+  initial begin
+    read_settings();
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    read_settings();
+    #(reg_phase_ns);
+    forever begin
+      #(reg_period_ns / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  boomslang_dfe dut (
+    .clk_core         (clk_core),
+    .clk_reg          (clk_reg),
+    .rst_core_n       (rst_core_n),
+    .rst_reg_n        (rst_reg_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .map_lkp_valid    (map_lkp_valid),
+    .map_lkp_ready    (map_lkp_ready),
+    .map_lkp_region   (map_lkp_region),
+    .map_lkp_slot     (map_lkp_slot),
+    .map_rsp_valid    (map_rsp_valid),
+    .map_rsp_hit      (map_rsp_hit),
+    .map_rsp_region   (map_rsp_region),
+    .map_rsp_slot     (map_rsp_slot),
+    .map_cnt0_valid   (map_cnt0_valid),
+    .map_cnt0_ready   (map_cnt0_ready),
+    .map_cnt0_region  (map_cnt0_region),
+    .map_cnt0_slot    (map_cnt0_slot),
+    .map_cnt0_kind    (map_cnt0_kind),
+    .map_cnt1_valid   (map_cnt1_valid),
+    .map_cnt1_ready   (map_cnt1_ready),
+    .map_cnt1_region  (map_cnt1_region),
+    .map_cnt1_slot    (map_cnt1_slot),
+    .map_cnt1_kind    (map_cnt1_kind),
+    .map_own_valid    (map_own_valid),
+    .map_own_ready    (map_own_ready),
+    .map_own_op       (map_own_op),
+    .map_own_region   (map_own_region),
+    .dram_ar_valid    (dram_ar_valid),
+    .dram_ar_ready    (dram_ar_ready),
+    .dram_ar_addr     (dram_ar_addr),
+    .dram_ar_len      (dram_ar_len),
+    .dram_r_valid     (dram_r_valid),
+    .dram_r_ready     (dram_r_ready),
+    .dram_r_data      (dram_r_data),
+    .dram_r_err       (dram_r_err),
+    .dram_r_last      (dram_r_last),
+    .dram_aw_valid    (dram_aw_valid),
+    .dram_aw_ready    (dram_aw_ready),
+    .dram_aw_addr     (dram_aw_addr),
+    .dram_aw_len      (dram_aw_len),
+    .dram_w_valid     (dram_w_valid),
+    .dram_w_ready     (dram_w_ready),
+    .dram_w_data      (dram_w_data),
+    .dram_w_last      (dram_w_last),
+    .dram_b_valid     (dram_b_valid),
+    .dram_b_ready     (dram_b_ready),
+    .dram_b_err       (dram_b_err),
+    .cmp_grant_valid  (cmp_grant_valid),
+    .cmp_grant_ready  (cmp_grant_ready),
+    .cmp_grant_region (cmp_grant_region),
+    .cmp_done_valid   (cmp_done_valid),
+    .cmp_done_ready   (cmp_done_ready),
+    .cmp_done_kind    (cmp_done_kind),
+    .cmp_done_region  (cmp_done_region),
+    .cmp_done_dest    (cmp_done_dest),
+    .cmp_ack_valid    (cmp_ack_valid),
+    .cmp_ack_ready    (cmp_ack_ready),
+    .cmp_ack_region   (cmp_ack_region),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
+  );
+
+  // MODELS
+  zone_model zone;
+  zone_model other_zone;
+  dram_model dram;
+  mapping_model mapping;
+  engine_model engine;
+  bit models_on = 0;
+  bit trace = 0;
+
+  longint cycle = 0;
+  longint core_edges = 0;
+  longint reg_edges = 0;
+  longint core_out_of_reset = 0;     // clk_core edges since rst_core_n rose
+  longint reg_out_of_reset = 0;
+
+  // completions and errors seen since the last core reset
+  int done_seen [3];
+  int read_errors_seen;
+  int protocol_errors_sent;
+
+  // directed count changes after a read error: region -> location
+  int rise_after_error [int];
+  int fall_after_error [int];
+
+  // PORT VIEW
+  function automatic port_view sample();
+    port_view v;
+    v.in_reset = !rst_core_n;
+    v.lkp_valid = map_lkp_valid;
+    v.lkp_ready = map_lkp_ready;
+    v.rsp_valid = map_rsp_valid;
+    v.rsp_hit = map_rsp_hit;
+    v.rsp_region = int'(map_rsp_region);
+    v.rsp_slot = int'(map_rsp_slot);
+    v.cnt_ready[0] = map_cnt0_ready;
+    v.cnt_ready[1] = map_cnt1_ready;
+    v.own_valid = map_own_valid;
+    v.own_ready = map_own_ready;
+    v.own_op = int'(map_own_op);
+    v.own_region = int'(map_own_region);
+    v.ar_valid = dram_ar_valid;
+    v.ar_ready = dram_ar_ready;
+    v.ar_addr = longint'(dram_ar_addr);
+    v.ar_len = int'(dram_ar_len);
+    v.r_valid = dram_r_valid;
+    v.r_ready = dram_r_ready;
+    v.aw_valid = dram_aw_valid;
+    v.aw_ready = dram_aw_ready;
+    v.aw_addr = longint'(dram_aw_addr);
+    v.aw_len = int'(dram_aw_len);
+    v.w_valid = dram_w_valid;
+    v.w_ready = dram_w_ready;
+    v.w_data = dram_w_data;
+    v.w_last = dram_w_last;
+    v.b_valid = dram_b_valid;
+    v.b_ready = dram_b_ready;
+    v.grant_valid = cmp_grant_valid;
+    v.grant_ready = cmp_grant_ready;
+    v.done_valid = cmp_done_valid;
+    v.done_ready = cmp_done_ready;
+    v.done_kind = int'(cmp_done_kind);
+    v.done_region = int'(cmp_done_region);
+    v.done_dest = int'(cmp_done_dest);
+    v.ack_valid = cmp_ack_valid;
+    v.ack_ready = cmp_ack_ready;
+    return v;
+  endfunction
+
+  // CORE PORT RULES
+  logic        previous_rst_core_n = 1'b0;
+  logic        previous_own_valid;
+  logic        previous_own_ready;
+  logic [13:0] previous_own;
+  logic        previous_ar_valid;
+  logic        previous_ar_ready;
+  logic [39:0] previous_ar;
+  logic        previous_aw_valid;
+  logic        previous_aw_ready;
+  logic [39:0] previous_aw;
+  logic        previous_w_valid;
+  logic        previous_w_ready;
+  logic [512:0] previous_w;
+  logic        previous_done_valid;
+  logic        previous_done_ready;
+  logic [25:0] previous_done;
+  int          ready_low_run = 0;
+  int          longest_ready_low_run = 0;
+
+  function automatic void check_core_ports();
+    logic [12:0] controls;
+    controls = {map_lkp_ready, map_rsp_valid, map_cnt0_ready, map_cnt1_ready, map_own_valid, dram_ar_valid,
+                dram_r_ready, dram_aw_valid, dram_w_valid, dram_b_ready, cmp_grant_ready, cmp_done_valid, cmp_ack_ready};
+
+    // in reset every valid and ready is low
+    if (!rst_core_n && controls != 0)
+      fail($sformatf("core output valid or ready high during rst_core_n (%013b)", controls));
+
+    if (core_out_of_reset > 4) begin
+      if ($isunknown(controls) || $isunknown(scan_out))
+        fail("control output unknown after reset");
+      if (!map_lkp_ready)
+        fail("map_lkp_ready low outside reset");
+    end
+    if (rst_core_n && map_cnt0_ready !== map_cnt1_ready)
+      fail("map_cnt0_ready and map_cnt1_ready differ");
+
+    // valid holds with its payload until ready
+    if (rst_core_n && previous_rst_core_n) begin
+      if (previous_own_valid && !previous_own_ready && (!map_own_valid || {map_own_op, map_own_region} != previous_own))
+        fail("map_own dropped or changed before ready");
+      if (previous_ar_valid && !previous_ar_ready && (!dram_ar_valid || {dram_ar_addr, dram_ar_len} != previous_ar))
+        fail("dram_ar dropped or changed before ready");
+      if (previous_aw_valid && !previous_aw_ready && (!dram_aw_valid || {dram_aw_addr, dram_aw_len} != previous_aw))
+        fail("dram_aw dropped or changed before ready");
+      if (previous_w_valid && !previous_w_ready && (!dram_w_valid || {dram_w_data, dram_w_last} != previous_w))
+        fail("dram_w dropped or changed before ready");
+      if (previous_done_valid && !previous_done_ready &&
+          (!cmp_done_valid || {cmp_done_kind, cmp_done_region, cmp_done_dest} != previous_done))
+        fail("cmp_done dropped or changed before ready");
+    end
+
+    // stalls of the count links
+    if (rst_core_n && core_out_of_reset > 4 && !map_cnt0_ready) begin
+      ready_low_run++;
+      if (ready_low_run > longest_ready_low_run)
+        longest_ready_low_run = ready_low_run;
+    end else begin
+      ready_low_run = 0;
+    end
+
+    previous_rst_core_n = rst_core_n;
+    previous_own_valid = map_own_valid;
+    previous_own_ready = map_own_ready;
+    previous_own = {map_own_op, map_own_region};
+    previous_ar_valid = dram_ar_valid;
+    previous_ar_ready = dram_ar_ready;
+    previous_ar = {dram_ar_addr, dram_ar_len};
+    previous_aw_valid = dram_aw_valid;
+    previous_aw_ready = dram_aw_ready;
+    previous_aw = {dram_aw_addr, dram_aw_len};
+    previous_w_valid = dram_w_valid;
+    previous_w_ready = dram_w_ready;
+    previous_w = {dram_w_data, dram_w_last};
+    previous_done_valid = cmp_done_valid;
+    previous_done_ready = cmp_done_ready;
+    previous_done = {cmp_done_kind, cmp_done_region, cmp_done_dest};
+  endfunction
+
+  // CLK_CORE STEP
+  always @(posedge clk_core) begin
+    port_view view;
+    cycle++;
+    core_edges++;
+    now = cycle;
+    if (rst_core_n)
+      core_out_of_reset++;
+    else
+      core_out_of_reset = 0;
+
+    if (models_on) begin
+      bit data_beat;
+      bit error_beat;
+      int beat_region;
+      int beat_index;
+      view = sample();
+      check_core_ports();
+
+      data_beat = view.r_valid && view.r_ready && dram.presented_beat >= 3 && dram.zones[dram.presented_zone] == mapping.zone;
+      error_beat = view.r_valid && view.r_ready && dram.r_err;
+      beat_region = dram.presented_region;
+      beat_index = dram.presented_beat;
+
+      if (trace) begin
+        if (view.own_valid && view.own_ready)
+          $display("%0d own op %0d region %0d", cycle, view.own_op, view.own_region);
+        if (view.ar_valid && view.ar_ready)
+          $display("%0d ar region %0d beat %0d len %0d", cycle, view.ar_addr[17:6], view.ar_addr[5:0], view.ar_len);
+        if (view.aw_valid && view.aw_ready)
+          $display("%0d aw region %0d beat %0d len %0d", cycle, view.aw_addr[17:6], view.aw_addr[5:0], view.aw_len);
+        if (view.done_valid && view.done_ready)
+          $display("%0d done kind %0d region %0d dest %0d", cycle, view.done_kind, view.done_region, view.done_dest);
+        if (view.grant_valid && view.grant_ready)
+          $display("%0d grant %0d", cycle, engine.grant_region);
+        for (int k = 0; k < 2; k++)
+          if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_kind[k] >= 2)
+            $display("%0d marker %0d region %0d", cycle, mapping.cnt_kind[k], mapping.cnt_region[k]);
+      end
+      mapping.observe_own(view);
+      mapping.observe_links(view);
+      dram.observe(view);
+      if (data_beat)
+        mapping.note_data_beat(beat_region, beat_index);
+      if (error_beat) begin
+        read_errors_seen++;
+        if (rise_after_error.exists(beat_region)) begin
+          mapping.add_directed(rise_after_error[beat_region], 1'b0);
+          rise_after_error.delete(beat_region);
+        end
+        if (fall_after_error.exists(beat_region)) begin
+          mapping.add_directed(fall_after_error[beat_region], 1'b1);
+          fall_after_error.delete(beat_region);
+        end
+      end
+      if (view.done_valid && view.done_ready && view.done_kind < 3)
+        done_seen[view.done_kind]++;
+      engine.observe(view);
+      mapping.observe_ack(view);
+      mapping.observe_lookups(view);
+
+      dram.drive();
+      mapping.drive();
+      engine.drive();
+    end
+
+    if (models_on) begin
+      map_lkp_valid <= mapping.lkp_valid;
+      map_lkp_region <= 12'(mapping.lkp_region);
+      map_lkp_slot <= 7'(mapping.lkp_slot);
+      map_cnt0_valid <= mapping.cnt_valid[0];
+      map_cnt0_region <= 12'(mapping.cnt_region[0]);
+      map_cnt0_slot <= 7'(mapping.cnt_slot[0]);
+      map_cnt0_kind <= 2'(mapping.cnt_kind[0]);
+      map_cnt1_valid <= mapping.cnt_valid[1];
+      map_cnt1_region <= 12'(mapping.cnt_region[1]);
+      map_cnt1_slot <= 7'(mapping.cnt_slot[1]);
+      map_cnt1_kind <= 2'(mapping.cnt_kind[1]);
+      map_own_ready <= mapping.own_ready;
+      cmp_ack_valid <= mapping.ack_valid;
+      cmp_ack_region <= 12'(mapping.ack_region);
+      dram_ar_ready <= dram.ar_ready;
+      dram_r_valid <= dram.r_valid;
+      dram_r_data <= dram.r_data;
+      dram_r_err <= dram.r_err;
+      dram_r_last <= dram.r_last;
+      dram_aw_ready <= dram.aw_ready;
+      dram_w_ready <= dram.w_ready;
+      dram_b_valid <= dram.b_valid;
+      dram_b_err <= dram.b_err;
+      cmp_grant_valid <= engine.grant_valid;
+      cmp_grant_region <= 12'(engine.grant_region);
+      cmp_done_ready <= engine.done_ready;
+    end
+  end
+
+  // The neighbours' channel state is reset with the clk_core domain, and the zone goes back to its image.
+  always @(negedge rst_core_n) begin
+    if (models_on) begin
+      zone.reset_epoch();
+      if (other_zone != null)
+        other_zone.reset_epoch();
+      dram.reset();
+      mapping.reset();
+      engine.reset();
+      rise_after_error.delete();
+      fall_after_error.delete();
+      dram.read_errors = 0;
+      dram.write_errors = 0;
+    end
+    done_seen[0] = 0;
+    done_seen[1] = 0;
+    done_seen[2] = 0;
+    read_errors_seen = 0;
+    protocol_errors_sent = 0;
+    #(0.05);
+    if ({map_lkp_ready, map_rsp_valid, map_cnt0_ready, map_cnt1_ready, map_own_valid, dram_ar_valid, dram_r_ready,
+         dram_aw_valid, dram_w_valid, dram_b_ready, cmp_grant_ready, cmp_done_valid, cmp_ack_ready} != 0)
+      fail("core valid or ready still high just after rst_core_n asserted");
+  end
+
+  // REGISTER PORT
+  bit reg_core_access = 0;
+  int sweep_delay = -1;
+  bit core_reset_seen = 0;
+  bit previous_reg_ack = 0;
+
+  always @(negedge rst_core_n)
+    core_reset_seen = 1;
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    if (rst_reg_n)
+      reg_out_of_reset++;
+    else
+      reg_out_of_reset = 0;
+    if (reg_out_of_reset > 4) begin
+      if ($isunknown(reg_ack))
+        fail("reg_ack unknown after reset");
+      if (reg_ack && !reg_req)
+        fail("reg_ack without a pending access");
+      if (reg_ack && previous_reg_ack)
+        fail("reg_ack high for two cycles");
+      if (reg_ack && reg_core_access && !rst_core_n)
+        fail($sformatf("access to core register %04h acknowledged during rst_core_n (reset placed %0d clk_core cycles after the request)",
+                       reg_addr, sweep_delay));
+    end
+    previous_reg_ack = reg_ack;
+  end
+
+  // The requester belongs to the clk_reg domain, so its request drops with the reset.
+  always @(negedge rst_reg_n)
+    reg_req = 1'b0;
+
+  function automatic bit is_core_register(logic [15:0] address);
+    return (address >= REG_STATUS && address <= REG_PROTOCOL_ERRORS) || address == REG_WINDOW_DATA;
+  endfunction
+
+  // One process drives the port, so the many callers stay small when tasks are inlined.
+  bit          agent_write;
+  logic [15:0] agent_address;
+  logic [31:0] agent_data;
+  logic [31:0] agent_read_data;
+  bit          agent_completed;
+  int          agent_issued = 0;
+  int          agent_finished = 0;
+
+  initial begin
+    forever begin
+      int waited;
+      int allowance;
+      @(posedge clk_reg);
+      if (agent_issued != agent_finished && rst_reg_n) begin
+        #(DRIVE_DELAY);
+        reg_req = 1'b1;
+        reg_we = agent_write;
+        reg_addr = agent_address;
+        reg_wdata = agent_data;
+        reg_core_access = is_core_register(agent_address);
+        core_reset_seen = !rst_core_n;
+        allowance = reg_out_of_reset < 5 ? 5 - int'(reg_out_of_reset) : 0;
+        agent_completed = 0;
+        agent_read_data = '0;
+        waited = 0;
+        forever begin
+          @(posedge clk_reg);
+          if (!rst_reg_n)
+            break;
+          waited++;
+          if (reg_ack) begin
+            agent_read_data = reg_rdata;
+            agent_completed = 1;
+            if (!reg_core_access && waited > 3 + allowance)
+              fail($sformatf("register %04h acknowledged after %0d clk_reg cycles", agent_address, waited));
+            if (reg_core_access && !core_reset_seen && waited > 10 + allowance)
+              fail($sformatf("core register %04h acknowledged after %0d clk_reg cycles", agent_address, waited));
+            #(DRIVE_DELAY);
+            reg_req = 1'b0;
+            @(posedge clk_reg);
+            break;
+          end
+          if (waited > 20000) begin
+            fail($sformatf("register access to %04h not acknowledged", agent_address));
+            reg_req = 1'b0;
+            break;
+          end
+        end
+        agent_finished = agent_issued;
+      end
+    end
+  end
+
+  // Returns 0 when a clk_reg reset cut the access short.
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit completed);
+    while (agent_issued != agent_finished)
+      @(posedge clk_reg);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_issued++;
+    while (agent_issued != agent_finished)
+      @(posedge clk_reg);
+    read_data = agent_read_data;
+    completed = agent_completed;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, data, unused, completed);
+    register_check::result(agent_completed, agent_read_data, 1'b1, address, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, 32'h0, data, completed);
+    register_check::result(agent_completed, agent_read_data, 1'b0, address, 1'b0, 32'h0, "");
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit completed;
+    reg_access(1'b0, address, 32'h0, data, completed);
+    register_check::result(agent_completed, agent_read_data, 1'b0, address, 1'b1, expected, what);
+  endtask
+
+  // RESETS
+  task automatic wait_edges(input longint core_count, input longint reg_count);
+    longint core_start;
+    longint reg_start;
+    core_start = core_edges;
+    reg_start = reg_edges;
+    while (core_edges - core_start < core_count || reg_edges - reg_start < reg_count)
+      @(posedge clk_core or posedge clk_reg);
+  endtask
+
+  // Asserted between edges, held for the given number of edges of each clock, released between edges.
+  task automatic pulse_resets(input bit core, input bit register, input int core_cycles, input int reg_cycles);
+    #(0.21 + 0.01 * random_range(0, 40));
+    if (core)
+      rst_core_n = 1'b0;
+    if (register)
+      rst_reg_n = 1'b0;
+    if (sweep_delay < 0)
+      $display("cycle %0d: %s asserted", cycle, core && register ? "both resets" : core ? "rst_core_n" : "rst_reg_n");
+    wait_edges(core_cycles, reg_cycles);
+    #(0.23);
+    if (core)
+      rst_core_n = 1'b1;
+    if (register)
+      rst_reg_n = 1'b1;
+  endtask
+
+  task automatic core_reset_min();
+    pulse_resets(1, 0, CORE_RESET_CORE_CYCLES, CORE_RESET_REG_CYCLES);
+  endtask
+
+  task automatic reg_reset_min();
+    pulse_resets(0, 1, REG_RESET_CORE_CYCLES, REG_RESET_REG_CYCLES);
+  endtask
+
+  task automatic both_resets_min();
+    pulse_resets(1, 1, CORE_RESET_CORE_CYCLES, CORE_RESET_REG_CYCLES);
+  endtask
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // ZONE SETUP
+  zone_builder builder = new();
+  bit loading = 0;
+  bit loading_stop = 0;
+
+  task automatic load_live(zone_model z, int r, int word);
+    reg_write(REG_WINDOW_REGION, 32'(r));
+    reg_write(REG_WINDOW_DATA, 32'(word));
+    z.loaded_live[r] = word;
+    z.expected_live[r] = word;
+    z.live_reason[r] = "loaded";
+  endtask
+
+  task automatic do_load_candidates(zone_model z, int first, int last);
+    for (int i = first; i <= last && i < builder.candidates.size() && !loading_stop; i++)
+      load_live(z, builder.candidates[i], z.initial_live(builder.candidates[i]));
+  endtask
+
+  task automatic set_threshold(int value);
+    reg_write(REG_THRESHOLD, 32'(value));
+    zone.threshold = value > THRESHOLD_CAP ? THRESHOLD_CAP : value;
+    if (other_zone != null)
+      other_zone.threshold = zone.threshold;
+  endtask
+
+  task automatic set_enable(bit enable);
+    reg_write(REG_CTRL, {31'd0, enable});
+  endtask
+
+  task automatic do_wait_idle(int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[0])
+        break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("STATUS.idle not set %0d cycles after disable", limit_cycles));
+        break;
+      end
+      wait_core(50);
+    end
+  endtask
+
+  task automatic wait_completions(int count, int limit_cycles, string what);
+    longint start;
+    start = cycle;
+    while (done_seen[1] + done_seen[2] < count) begin
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d of %0d sources completed after %0d cycles", what, done_seen[1] + done_seen[2], count, limit_cycles));
+        break;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic wait_moved(int count, int limit_cycles, string what);
+    longint start;
+    start = cycle;
+    while (done_seen[0] < count) begin
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d of %0d sources moved after %0d cycles", what, done_seen[0], count, limit_cycles));
+        break;
+      end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic stop_traffic();
+    mapping.traffic = 0;
+    mapping.hammer = 0;
+    mapping.race_delay_max = -1;
+    repeat (200) begin
+      if (mapping.quiet())
+        break;
+      wait_core(10);
+    end
+    wait_core(20);
+  endtask
+
+  // Disable, drain, then compare DRAM, live counts and counters with the truth.
+  task automatic do_drain_and_check(int live_checks, string what);
+    logic [31:0] data;
+    int checked;
+    set_enable(0);
+    do_wait_idle(60000);
+    wait_core(100);
+    stop_traffic();
+    if (!mapping.quiet())
+      fail($sformatf("%s: mapping side still has messages to exchange at idle", what));
+    zone.final_check();
+
+    // live counts of touched regions through the window
+    checked = 0;
+    for (int r = 0; r < REGIONS && checked < live_checks; r++)
+      if (zone.expected_live[r] >= 0) begin
+        reg_write(REG_WINDOW_REGION, 32'(r));
+        reg_read(REG_WINDOW_DATA, data);
+        if (data !== 32'(zone.expected_live[r]))
+          fail($sformatf("%s: live-count word of region %0d reads %08h, expected %08h (%s)", what, r, data, zone.expected_live[r], zone.live_reason[r]));
+        checked++;
+      end
+    $display("%s: %0d live-count words compared", what, checked);
+    do_check_counters(what);
+  endtask
+
+  task automatic do_check_counters(string what);
+    logic [15:0] address [6];
+    int expected [6];
+    address = '{REG_MOVED, REG_FREED, REG_KEPT, REG_READ_ERRORS, REG_WRITE_ERRORS, REG_PROTOCOL_ERRORS};
+    expected = '{done_seen[0], done_seen[1], done_seen[2], read_errors_seen, int'(dram.write_errors), protocol_errors_sent};
+    for (int i = 0; i < 6; i++)
+      reg_expect(address[i], 32'(expected[i]), {what, " counter"});
+  endtask
+
+  task automatic check_candidates_taken(zone_model z, int first, int last, string what);
+    for (int i = first; i <= last && i < builder.candidates.size(); i++)
+      if (!z.acquired_ever[builder.candidates[i]])
+        fail($sformatf("%s: candidate %0d (live %0d) never acquired", what, builder.candidates[i], z.initial_live(builder.candidates[i])));
+  endtask
+
+  // START OF A RUN
+  task automatic start_run(logic [15:0] base, int free_regions);
+    zone = builder.make_zone(base, free_regions);
+    other_zone = null;
+  endtask
+
+  task automatic start_models();
+    zone.reset_epoch();
+    dram = new();
+    dram.zones.push_back(zone);
+    mapping = new(zone);
+    engine = new(zone);
+    models_on = 1;
+  endtask
+
+  // Both resets at their minimum length, then the reset values of the clk_reg registers.
+  task automatic first_reset();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(1.0);
+    start_models();
+    wait_edges(CORE_RESET_CORE_CYCLES, CORE_RESET_REG_CYCLES);
+    #(0.23);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    wait_core(8);
+    reg_expect(REG_ID, BLOCK_ID, "ID");
+    reg_expect(REG_CTRL, 32'h0, "CTRL reset");
+    reg_expect(REG_THRESHOLD, 32'd128, "THRESHOLD reset");
+    reg_expect(REG_STATUS, 32'h1, "STATUS reset");
+  endtask
+
+  task automatic configure(int threshold);
+    reg_write(REG_ZONE_BASE, 32'(zone.base));
+    reg_expect(REG_ZONE_BASE, 32'(zone.base), "ZONE_BASE");
+    set_threshold(threshold);
+    reg_expect(REG_THRESHOLD, 32'(zone.threshold), "THRESHOLD");
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_lookups;
+    longint start_updates;
+    longint start_beats;
+    longint window;
+    int preload;
+    start_run(16'(random_range(1, 16'hFFFE)), 220);
+    for (int i = 0; i < 270; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    preload = 120;
+    load_candidates(zone, 0, preload - 1);
+    mapping.traffic = 1;
+    mapping.update_focus = 0;
+    mapping.lookup_focus = 100;
+    mapping.acquire_latency_low = 1;
+    mapping.acquire_latency_high = 4;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    set_enable(1);
+    loading = 1;
+    fork
+      begin
+        load_candidates(zone, preload, builder.candidates.size() - 1);
+        loading = 0;
+      end
+    join_none
+    wait_core(3000);
+
+    // steady state
+    start_cycle = cycle;
+    start_lookups = mapping.lookups;
+    start_updates = mapping.transfers;
+    start_beats = dram.source_beats;
+    wait_core(10000);
+    window = cycle - start_cycle;
+    $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
+    $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
+    $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
+    $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    loading_stop = 1;
+    while (loading)
+      wait_core(100);
+    loading_stop = 0;
+    drain_and_check(16, "workload");
+  endtask
+
+  // Two sources per destination, acknowledged in both orders, with updates aimed at the source still waiting.
+  task automatic test_two_sources();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 16; i++)
+      void'(builder.add_candidate(zone, 8, 42, 49, 5, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    mapping.traffic = 1;
+    mapping.ack_order = 1;
+    mapping.ack_gap = 300;
+    mapping.update_focus = 700;
+    mapping.lookup_focus = 600;
+    mapping.own_ready_rate = 800;
+    engine.done_ready_rate = 700;
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 40000, "two sources");
+    $display("two sources: %0d destinations paired, %0d lookups hit", mapping.dest_order, mapping.hits);
+    if (mapping.dest_order < 4)
+      fail($sformatf("two sources: only %0d destinations held two sources", mapping.dest_order));
+    drain_and_check(32, "two sources");
+    check_candidates_taken(zone, 0, builder.candidates.size() - 1, "two sources");
+  endtask
+
+  // Updates chase each line 0..12 cycles after its last beat, where its commit happens.
+  task automatic test_commit_race();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 24; i++)
+      void'(builder.add_candidate(zone, 8, 35, 49, 3, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    mapping.traffic = 1;
+    mapping.race_delay_max = 12;
+    mapping.kill_rate = 350;
+    mapping.update_focus = 500;
+    mapping.lookup_focus = 500;
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 40000, "commit race");
+    $display("commit race: %0d updates chased committing lines", mapping.race_updates);
+    if (mapping.race_updates < 500)
+      fail("commit race: too few updates near commits");
+    drain_and_check(32, "commit race");
+  endtask
+
+  // A data beat with err in mid-source; kept lines hold counts 130, 127 -> 128 and 128 -> 127.
+  task automatic test_read_error();
+    int errored;
+    int plan [int];
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 14; i++)
+      void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    errored = 0;
+    for (int i = 0; i < builder.candidates.size(); i += 2) begin
+      int r;
+      int last_beat;
+      int beat;
+      int granule;
+      int specials;
+      r = builder.candidates[i];
+      last_beat = (zone.initial_granules(r) + FIRST_GRANULE - 1) / 8;
+      beat = i == 0 ? 3 : i == 2 ? last_beat : random_range(3 + (last_beat - 3) / 3, last_beat - 1);
+      plan[r] = beat;
+      errored++;
+      // three live lines after the error beat get the special counts
+      granule = FIRST_GRANULE;
+      specials = 0;
+      for (int s = 0; s < zone.init_lines[r] && specials < 3; s++) begin
+        if (granule / 8 > beat && zone.init_count[r * SLOTS + s] == 0 && zone.init_length[r * SLOTS + s] <= 2) begin
+          case (specials)
+            0: zone.init_count[r * SLOTS + s] = 130;
+            1: begin
+              zone.init_count[r * SLOTS + s] = 127;
+              rise_after_error[r] = r * SLOTS + s;
+            end
+            default: begin
+              zone.init_count[r * SLOTS + s] = 128;
+              fall_after_error[r] = r * SLOTS + s;
+            end
+          endcase
+          specials++;
+        end
+        granule += zone.init_length[r * SLOTS + s];
+      end
+    end
+    first_reset();
+    configure(THRESHOLD_CAP);
+    foreach (plan[r])
+      dram.error_plan[r] = plan[r];
+    // a header beat with err keeps the whole source; two destinations fail their header read at release
+    for (int i = 1; i < 4; i += 2) begin
+      dram.header_error_plan[builder.candidates[i]] = i == 1 ? 0 : 2;
+      errored++;
+    end
+    dram.dest_header_errors = 2;
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 400;
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 40000, "read error");
+    if (done_seen[2] != errored)
+      fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
+    if (dram.dest_header_errors != 0)
+      fail("read error: destination header reads with err were not all issued");
+    $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
+    drain_and_check(32, "read error");
+  endtask
+
+  // Disable in mid-evacuation, drain, save and load live counts, switch zones and back.
+  task automatic test_zone_switch();
+    zone_model first;
+    zone_model second;
+    int first_candidates;
+    int saved [int];
+    int first_list [$];
+    logic [31:0] data;
+    start_run(16'(random_range(1, 16'h7FFE)), 64);
+    for (int i = 0; i < 20; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_candidates = builder.candidates.size();
+    first = zone;
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, first_candidates - 1);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    set_enable(1);
+    wait_moved(5, 30000, "zone switch");
+    drain_and_check(24, "zone switch, first zone");
+
+    // stray markers and acknowledge count as protocol errors
+    begin
+      int unused_region;
+      string names [3];
+      unused_region = builder.candidates[first_candidates - 1];
+      names = '{"stray acquire marker", "stray release marker", "stray acknowledge"};
+      for (int i = 0; i < 3; i++) begin
+        if (i < 2)
+          mapping.send_stray_marker(unused_region, 2 + i);
+        else
+          mapping.send_stray_ack(unused_region);
+        protocol_errors_sent++;
+        wait_core(100);
+        reg_read(REG_PROTOCOL_ERRORS, data);
+        if (data != 32'(protocol_errors_sent)) begin
+          fail($sformatf("%s: PROTOCOL_ERRORS reads %0d, expected %0d", names[i], data, protocol_errors_sent));
+          protocol_errors_sent = int'(data);
+        end
+      end
+    end
+
+    // save the first zone
+    for (int r = 0; r < REGIONS; r++)
+      if (first.touched[r] || first.loaded_live[r] >= 0) begin
+        reg_write(REG_WINDOW_REGION, 32'(r));
+        reg_read(REG_WINDOW_DATA, data);
+        saved[r] = int'(data[15:0]);
+        if (first.loaded_live[r] >= 0 && data[15:0] != 16'(first.loaded_live[r]))
+          fail($sformatf("zone switch: untouched candidate %0d reads %04h, loaded %04h", r, data[15:0], first.loaded_live[r]));
+      end
+
+    // second zone
+    second = builder.make_zone(first.base + 16'h8000, 64);
+    second.threshold = first.threshold;
+    first_list = builder.candidates;
+    builder.candidates.delete();
+    for (int i = 0; i < 8; i++)
+      void'(builder.add_candidate(second, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    second.reset_epoch();
+    foreach (saved[r])
+      load_live(second, r, 0);
+    load_candidates(second, 0, builder.candidates.size() - 1);
+    dram.zones.push_back(second);
+    zone = second;
+    other_zone = first;
+    mapping.zone = second;
+    engine.zone = second;
+    engine.reset();
+    reg_write(REG_ZONE_BASE, 32'(second.base));
+    mapping.traffic = 1;
+    set_enable(1);
+    wait_completions(done_seen[1] + done_seen[2] + builder.candidates.size(), 30000, "zone switch, second zone");
+    drain_and_check(16, "zone switch, second zone");
+
+    // back to the first zone: load the saved words, destinations open to evacuation again
+    for (int i = 0; i < builder.candidates.size(); i++)
+      load_live(second, builder.candidates[i], 0);
+    first.new_pass();
+    foreach (saved[r]) begin
+      int word;
+      word = saved[r][15] ? saved[r] & 16'h7FFF : saved[r];
+      load_live(first, r, word);
+    end
+    zone = first;
+    other_zone = second;
+    mapping.zone = first;
+    engine.zone = first;
+    engine.reset();
+    reg_write(REG_ZONE_BASE, 32'(first.base));
+    mapping.traffic = 1;
+    set_enable(1);
+    wait_core(4000);
+    drain_and_check(24, "zone switch, first zone again");
+    builder.candidates = first_list;
+    check_candidates_taken(first, 0, first_candidates - 1, "zone switch");
+  endtask
+
+  // Both links name one open source every cycle; then updates aimed at open regions of both parities.
+  task automatic test_bank_stress();
+    longint start_cycle;
+    longint start_updates;
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 24; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, 11);
+    mapping.traffic = 1;
+    mapping.hammer = 1;
+    set_enable(1);
+    start_cycle = cycle;
+    start_updates = mapping.updates;
+    wait_completions(12, 30000, "bank stress, one bank");
+    $display("bank stress: one bank, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
+             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), mapping.link_stalls, longest_ready_low_run);
+    if (longest_ready_low_run > 32)
+      fail($sformatf("bank stress: count links held ready low for %0d cycles in a row", longest_ready_low_run));
+
+    mapping.hammer = 0;
+    mapping.update_focus = 1000;
+    load_candidates(zone, 12, builder.candidates.size() - 1);
+    start_cycle = cycle;
+    start_updates = mapping.updates;
+    wait_completions(builder.candidates.size(), 30000, "bank stress, both parities");
+    $display("bank stress: open regions of both parities, %0.1f updates per kcycle",
+             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle));
+    drain_and_check(32, "bank stress");
+  endtask
+
+  // Sparse sources at threshold 61, slot-limited sources, eight sources durable awaiting their acknowledge.
+  task automatic test_sparse();
+    int first_slot_limited;
+    int first_durable;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    for (int i = 0; i < 8; i++)
+      void'(builder.add_candidate(zone, 8, 2, 12, 4, SLOTS, 61, 1, i % 2));
+    first_slot_limited = builder.candidates.size();
+    for (int i = 0; i < 8; i++)
+      void'(builder.add_candidate(zone, 2, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_durable = builder.candidates.size();
+    for (int i = 0; i < 12; i++)
+      void'(builder.add_candidate(zone, 8, 8, 14, 4, SLOTS, 61, 1, i % 2));
+    first_reset();
+    configure(61);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 500;
+
+    // sparse sources close their destination on the idle timeout, without a disable
+    load_candidates(zone, 0, first_slot_limited - 1);
+    set_enable(1);
+    wait_completions(first_slot_limited, 20000, "sparse sources");
+
+    // slot-limited sources build destinations below the threshold; none may be acquired again
+    set_threshold(THRESHOLD_CAP);
+    load_candidates(zone, first_slot_limited, first_durable - 1);
+    wait_completions(first_durable, 20000, "slot-limited sources");
+    wait_core(3000);
+
+    // eight and more sources durable while their acknowledge waits
+    set_threshold(61);
+    mapping.ack_latency_low = 1500;
+    mapping.ack_latency_high = 1800;
+    dram.write_error_rate = 30;
+    mapping.lookup_focus = 950;
+    load_candidates(zone, first_durable, builder.candidates.size() - 1);
+    wait_completions(builder.candidates.size(), 30000, "durable sources");
+    $display("sparse: %0d lookups answered from the move maps, at most %0d sources awaiting their acknowledge",
+             mapping.must_hits, zone.most_awaiting_ack);
+    if (zone.most_awaiting_ack < 8)
+      fail($sformatf("sparse: only %0d sources were durable and awaiting their acknowledge at once", zone.most_awaiting_ack));
+    drain_and_check(32, "sparse");
+    check_candidates_taken(zone, 0, builder.candidates.size() - 1, "sparse");
+  endtask
+
+  // Threshold written above the cap; builder.candidates just below it pair up in one destination, those at it stay.
+  task automatic test_threshold_cap();
+    int at_cap [$];
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 12; i++) begin
+      int r;
+      r = builder.add_candidate(zone, 8, 45, 50, 4, SLOTS, 300, 0, 0);
+      if (!builder.set_live_exact(zone, r, THRESHOLD_CAP - 1 - i % 4, 4))
+        $fatal(1, "no exact live layout");
+    end
+    for (int i = 0; i < 6; i++) begin
+      int r;
+      r = builder.take_region(0, 0);
+      zone.build_region(r, 8, 45, 50, 4, SLOTS);
+      if (!builder.set_live_exact(zone, r, THRESHOLD_CAP + i % 2, 4))
+        $fatal(1, "no exact live layout");
+      at_cap.push_back(r);
+    end
+    first_reset();
+    configure(300);
+    reg_expect(REG_THRESHOLD, 32'(THRESHOLD_CAP), "THRESHOLD cap");
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    foreach (at_cap[i])
+      load_live(zone, at_cap[i], zone.initial_live(at_cap[i]));
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 30000, "threshold cap");
+    wait_core(4000);
+    drain_and_check(32, "threshold cap");
+    check_candidates_taken(zone, 0, builder.candidates.size() - 1, "threshold cap");
+    foreach (at_cap[i])
+      if (zone.acquired_in_pass[at_cap[i]])
+        fail($sformatf("threshold cap: region %0d with %0d live granules acquired", at_cap[i], zone.initial_live(at_cap[i])));
+  endtask
+
+  // Acknowledge and release markers at the slowest agreed latency.
+  task automatic test_slow_ack();
+    longint start_cycle;
+    longint start_beats;
+    longint start_updates;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    for (int i = 0; i < 30; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    mapping.traffic = 1;
+    mapping.ack_latency_low = SLOW_LATENCY;
+    mapping.ack_latency_high = SLOW_LATENCY;
+    mapping.release_latency_low = SLOW_LATENCY;
+    mapping.release_latency_high = SLOW_LATENCY;
+    mapping.lookup_focus = 300;
+    mapping.update_focus = 100;
+    set_enable(1);
+    wait_core(2000);
+    start_cycle = cycle;
+    start_beats = dram.source_beats;
+    start_updates = mapping.updates;
+    wait_core(8000);
+    $display("slow acknowledge (%0d cycles): %0.1f beats per kcycle, %0.1f updates per kcycle, %0d sources moved",
+             SLOW_LATENCY, real'(dram.source_beats - start_beats) * 1000.0 / real'(cycle - start_cycle),
+             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), done_seen[0]);
+    drain_and_check(16, "slow acknowledge");
+  endtask
+
+  // core resource access with a reset at a chosen clk_core cycle after the request
+  task automatic access_with_reset(bit core, bit register, int delay, int region, int word);
+    logic [31:0] data;
+    bit completed;
+    fork
+      begin
+        reg_access(1'b1, REG_WINDOW_DATA, 32'(word), data, completed);
+        if (!completed && !register)
+          fail($sformatf("window write cut short by a core reset at delay %0d", delay));
+      end
+      begin
+        @(posedge clk_reg);
+        wait_core(delay);
+        pulse_resets(core, register, core ? CORE_RESET_CORE_CYCLES : REG_RESET_CORE_CYCLES,
+                     core ? CORE_RESET_REG_CYCLES : REG_RESET_REG_CYCLES);
+      end
+    join
+    // WINDOW_REGION is a clk_reg register, so it is written again after a clk_reg reset
+    if (register)
+      reg_write(REG_WINDOW_REGION, 32'(region));
+    reg_read(REG_WINDOW_DATA, data);
+    if (!register && data[15:0] !== 16'(word))
+      fail($sformatf("window write with a core reset %0d cycles after the request reads back %04h, expected %04h", delay, data[15:0], word));
+  endtask
+
+  // Latency of a window write in clk_core cycles, from the request to the acknowledge.
+  task automatic measure_access(output int core_cycles);
+    longint start;
+    logic [31:0] data;
+    bit completed;
+    start = core_edges;
+    reg_access(1'b1, REG_WINDOW_DATA, 32'h5, data, completed);
+    core_cycles = int'(core_edges - start);
+  endtask
+
+  task automatic sweep_transfer(bit core, bit register, int step, string what);
+    int latency;
+    int region;
+    region = builder.take_region(0, 0);
+    reg_write(REG_WINDOW_REGION, 32'(region));
+    measure_access(latency);
+    $display("%s: a window write takes %0d clk_core cycles; a reset is placed every %0d of them", what, latency, step);
+    for (int delay = 0; delay <= latency + 2; delay += step) begin
+      sweep_delay = delay;
+      access_with_reset(core, register, delay, region, 16'h100 + delay);
+    end
+    sweep_delay = -1;
+    // the region now holds a word the scanner would take; clear it
+    reg_write(REG_WINDOW_REGION, 32'(region));
+    reg_write(REG_WINDOW_DATA, 32'h0);
+  endtask
+
+  task automatic traffic_setup(int count, int live_low, int live_high, int threshold);
+    for (int i = 0; i < count; i++)
+      void'(builder.add_candidate(zone, 8, live_low, live_high, 4, SLOTS, threshold, 0, 0));
+  endtask
+
+  // rst_core_n alone in mid-traffic, at minimum length, in each cycle of a register transfer
+  task automatic test_reset_core();
+    logic [31:0] data;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    traffic_setup(40, 40, 50, THRESHOLD_CAP);
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, 19);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    set_enable(1);
+    wait_moved(4, 20000, "reset core");
+
+    // longer than the minimum, with register accesses during it
+    fork
+      pulse_resets(1, 0, 300, 30);
+      begin
+        wait_core(30);
+        reg_expect(REG_THRESHOLD, 32'(THRESHOLD_CAP), "THRESHOLD during core reset");
+        reg_read(REG_STATUS, data);
+        if (rst_core_n !== 1'b1)
+          fail("STATUS read completed during rst_core_n");
+      end
+    join
+    load_candidates(zone, 20, 29);
+    wait_moved(3, 20000, "after the first core reset");
+
+    // minimum length, valid held low in reset and raised in the first cycle after it
+    mapping.traffic = 0;
+    core_reset_min();
+    @(posedge clk_core);
+    mapping.traffic = 1;
+    load_candidates(zone, 30, 39);
+    wait_moved(3, 20000, "after the minimum core reset");
+
+    drain_and_check(16, "reset core");
+    sweep_transfer(1, 0, 1, "reset core");
+    check_counters("reset core, after the sweep");
+  endtask
+
+  // rst_reg_n alone in mid-traffic, at minimum length, in each cycle of a register transfer
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    bit completed;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    traffic_setup(30, 40, 50, THRESHOLD_CAP);
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, 15);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    set_enable(1);
+    wait_moved(4, 20000, "reset reg");
+
+    // the core sees the block disabled, finishes its sources and goes idle
+    reg_reset_min();
+    reg_access(1'b0, REG_CTRL, 32'h0, data, completed);
+    if (!completed || data !== 32'h0)
+      fail($sformatf("CTRL after rst_reg_n reads %08h", data));
+    zone.threshold = 128;
+    reg_expect(REG_THRESHOLD, 32'd128, "THRESHOLD after rst_reg_n");
+    wait_idle(60000);
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 16, 29);
+    set_enable(1);
+    wait_moved(done_seen[0] + 3, 20000, "after the first reg reset");
+    reg_reset_min();
+    configure(THRESHOLD_CAP);
+    set_enable(1);
+    wait_core(2000);
+
+    drain_and_check(16, "reset reg");
+    sweep_transfer(0, 1, 5, "reset reg");
+    check_counters("reset reg, after the sweep");
+  endtask
+
+  // Both resets together from a random start state, in mid-traffic and in each cycle of a register transfer.
+  task automatic test_reset_both();
+    start_run(16'(random_range(1, 16'hFFFE)), 32);
+    traffic_setup(24, 2, 12, 61);
+    first_reset();
+    configure(61);
+    // the scanner macros start random here, so free regions are cleared first
+    for (int r = 0; r < REGIONS; r++)
+      if (zone.init_lines[r] == 0)
+        load_live(zone, r, 0);
+    load_candidates(zone, 0, 11);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    set_enable(1);
+    wait_moved(4, 20000, "reset both");
+
+    both_resets_min();
+    zone.threshold = 128;
+    configure(61);
+    load_candidates(zone, 12, 23);
+    set_enable(1);
+    wait_moved(3, 20000, "after both resets");
+
+    drain_and_check(16, "reset both");
+    sweep_transfer(1, 1, 3, "reset both");
+    check_counters("reset both, after the sweep");
+  endtask
+
+  // SERVICE PROCESS
+  // Steps used many times run here once, so callers stay small when tasks are inlined.
+  localparam int SERVICE_LOAD    = 0;
+  localparam int SERVICE_IDLE    = 1;
+  localparam int SERVICE_DRAIN   = 2;
+  localparam int SERVICE_COUNTERS = 3;
+
+  int        service_op;
+  zone_model service_zone;
+  int        service_first;
+  int        service_last;
+  string     service_what;
+  int        service_issued = 0;
+  int        service_finished = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (service_issued != service_finished) begin
+        case (service_op)
+          SERVICE_LOAD: do_load_candidates(service_zone, service_first, service_last);
+          SERVICE_IDLE: do_wait_idle(service_first);
+          SERVICE_DRAIN: do_drain_and_check(service_first, service_what);
+          default: do_check_counters(service_what);
+        endcase
+        service_finished = service_issued;
+      end
+    end
+  end
+
+  task automatic service(int op, zone_model z, int first, int last, string what);
+    while (service_issued != service_finished)
+      @(posedge clk_core);
+    service_op = op;
+    service_zone = z;
+    service_first = first;
+    service_last = last;
+    service_what = what;
+    service_issued++;
+    while (service_issued != service_finished)
+      @(posedge clk_core);
+  endtask
+
+  task automatic load_candidates(zone_model z, int first, int last);
+    service(SERVICE_LOAD, z, first, last, "");
+  endtask
+
+  task automatic wait_idle(int limit_cycles);
+    service(SERVICE_IDLE, null, limit_cycles, 0, "");
+  endtask
+
+  task automatic drain_and_check(int live_checks, string what);
+    service(SERVICE_DRAIN, null, live_checks, 0, what);
+  endtask
+
+  task automatic check_counters(string what);
+    service(SERVICE_COUNTERS, null, 0, 0, what);
+  endtask
+
+  // MAIN
+  // Each run has its own process, which keeps the generated code of each small.
+  initial begin
+    read_settings();
+    $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "two_sources") begin
+      test_two_sources();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "commit_race") begin
+      test_commit_race();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "read_error") begin
+      test_read_error();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "zone_switch") begin
+      test_zone_switch();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "bank_stress") begin
+      test_bank_stress();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "sparse") begin
+      test_sparse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "threshold_cap") begin
+      test_threshold_cap();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "slow_ack") begin
+      test_slow_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_reg") begin
+      test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors",
+             test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
+             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    read_settings();
+    while (cycle <= watchdog_cycles)
+      wait_core(1000);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,530 @@
+package dfe_mapping_model_pkg;
+  import dfe_ref_model::*;
+
+  class mapping_model;
+    zone_model zone;
+
+    // settings (rates in per mille)
+    bit traffic = 0;
+    int lookup_rate = 1000;
+    int update_rate = 1000;
+    int update_focus = 0;
+    int lookup_focus = 0;
+    int kill_rate = 30;
+    int own_ready_rate = 1000;
+    int acquire_latency_low = 1;
+    int acquire_latency_high = 16;
+    int release_latency_low = 1;
+    int release_latency_high = 16;
+    int ack_latency_low = 4;
+    int ack_latency_high = 64;
+    int ack_order = 0;                 // 1: acknowledge the sources of a destination in alternating order
+    int ack_gap = 300;
+    int race_delay_max = -1;           // >= 0: updates chase lines whose last beat just arrived
+    bit hammer = 0;                    // both links name one open source every cycle
+    int marker_partner = 500;          // the other link names the marker's region in the same cycle
+    int response_delay = 4;            // clk_core edges from lookup acceptance to the sampled response
+
+    // outputs
+    bit lkp_valid;
+    int lkp_region;
+    int lkp_slot;
+    bit cnt_valid [2];
+    int cnt_region [2];
+    int cnt_slot [2];
+    int cnt_kind [2];
+    bit own_ready;
+    bit ack_valid;
+    int ack_region;
+
+    // what each link carries
+    int cnt_where [2];
+    int cnt_line [2];
+    bit cnt_stray [2];
+    bit ack_stray;
+
+    typedef struct {
+      int region;
+      int kind;
+      longint due;
+      bit stray;
+    } marker_t;
+
+    typedef struct {
+      int region;
+      longint due;
+      bit stray;
+    } ack_t;
+
+    typedef struct {
+      int source;
+      int dest;
+      longint since;
+    } waiting_t;
+
+    typedef struct {
+      int where;
+      bit decrement;
+    } directed_t;
+
+    typedef struct {
+      int where;
+      longint due;
+    } race_t;
+
+    typedef struct {
+      longint due;
+      int where;
+      int rule;
+      int target;
+    } expect_t;
+
+    marker_t markers [$];
+    ack_t acks [$];
+    waiting_t waiting [$];
+    directed_t directed [$];
+    race_t races [$];
+    expect_t expects [$];
+    int dest_order;
+
+    // statistics
+    longint lookups;
+    longint updates;
+    longint transfers;                 // every accepted item of both count links, markers included
+    longint hits;
+    longint must_hits;
+    longint link_stalls;
+    longint same_cycle_partners;
+    longint race_updates;
+    int strays_sent;
+
+    function new(zone_model z);
+      zone = z;
+      reset();
+      lookups = 0;
+      updates = 0;
+      transfers = 0;
+      hits = 0;
+      must_hits = 0;
+      link_stalls = 0;
+      same_cycle_partners = 0;
+      race_updates = 0;
+      strays_sent = 0;
+      dest_order = 0;
+    endfunction
+
+    function void reset();
+      markers.delete();
+      acks.delete();
+      waiting.delete();
+      directed.delete();
+      races.delete();
+      expects.delete();
+      lkp_valid = 0;
+      cnt_valid[0] = 0;
+      cnt_valid[1] = 0;
+      own_ready = 0;
+      ack_valid = 0;
+    endfunction
+
+    // OBSERVE
+    function void observe_own(port_view view);
+      if (!(view.own_valid && view.own_ready))
+        return;
+      case (view.own_op)
+        0: begin
+          zone.on_acquire(view.own_region);
+          if (zone.source_phase[view.own_region] == PHASE_ASKED)
+            schedule_marker(view.own_region, 2, acquire_latency_low, acquire_latency_high);
+        end
+        1: begin
+          zone.on_release(view.own_region);
+          if (zone.source_phase[view.own_region] == PHASE_RELEASING || zone.dest_phase[view.own_region] == PHASE_RELEASING)
+            schedule_marker(view.own_region, 3, release_latency_low, release_latency_high);
+        end
+        2: zone.on_release_done(view.own_region);
+        default: fail($sformatf("map_own_op %0d", view.own_op));
+      endcase
+    endfunction
+
+    function void schedule_marker(int region, int kind, int low, int high);
+      marker_t item;
+      item.region = region;
+      item.kind = kind;
+      item.due = now + random_range(low, high);
+      item.stray = 0;
+      markers.push_back(item);
+    endfunction
+
+    // A marker that matches no waiting context; the block counts it as a protocol error.
+    function void send_stray_marker(int region, int kind);
+      marker_t item;
+      item.region = region;
+      item.kind = kind;
+      item.due = now;
+      item.stray = 1;
+      markers.push_front(item);
+      strays_sent++;
+    endfunction
+
+    function void add_directed(int where, bit decrement);
+      directed_t item;
+      item.where = where;
+      item.decrement = decrement;
+      directed.push_back(item);
+    endfunction
+
+    function void send_stray_ack(int region);
+      ack_t item;
+      item.region = region;
+      item.due = now;
+      item.stray = 1;
+      acks.push_front(item);
+      strays_sent++;
+    endfunction
+
+    function void observe_links(port_view view);
+      bit accepted [2];
+      if (cnt_valid[0] || cnt_valid[1])
+        if (!view.cnt_ready[0] && !view.in_reset)
+          link_stalls++;
+      for (int k = 0; k < 2; k++)
+        accepted[k] = cnt_valid[k] && view.cnt_ready[k];
+
+      // acquire markers, then updates, then release markers
+      for (int k = 0; k < 2; k++)
+        if (accepted[k] && cnt_kind[k] == 2 && !cnt_stray[k])
+          zone.on_acquire_marker(cnt_region[k]);
+      for (int k = 0; k < 2; k++)
+        if (accepted[k] && cnt_kind[k] < 2) begin
+          zone.apply_update(cnt_where[k], cnt_line[k], cnt_kind[k] == 1, zone.counted_by_block(cnt_region[k]));
+          updates++;
+        end
+      for (int k = 0; k < 2; k++)
+        if (accepted[k] && cnt_kind[k] == 3 && !cnt_stray[k])
+          zone.on_release_marker(cnt_region[k]);
+      for (int k = 0; k < 2; k++)
+        if (accepted[k])
+          transfers++;
+
+      for (int k = 0; k < 2; k++)
+        if (accepted[k])
+          cnt_valid[k] = 0;
+    endfunction
+
+    function void observe_ack(port_view view);
+      if (ack_valid && view.ack_ready) begin
+        if (!ack_stray)
+          zone.on_ack(ack_region);
+        ack_valid = 0;
+      end
+    endfunction
+
+    function void observe_lookups(port_view view);
+      while (expects.size() > 0 && expects[0].due < now) begin
+        fail($sformatf("no response for the lookup of %0d:%0d", expects[0].where / SLOTS, expects[0].where % SLOTS));
+        void'(expects.pop_front());
+      end
+      if (view.rsp_valid) begin
+        if (expects.size() == 0 || expects[0].due != now) begin
+          fail("map_rsp_valid without a lookup accepted 4 cycles before");
+        end else begin
+          expect_t item;
+          int where;
+          item = expects.pop_front();
+          where = item.where;
+          if (view.rsp_hit) begin
+            hits++;
+            if (item.rule == 0)
+              fail($sformatf("lookup of %0d:%0d hit %0d:%0d but the line was not moved or its source is not open",
+                             where / SLOTS, where % SLOTS, view.rsp_region, view.rsp_slot));
+            else if (item.rule == 2 && view.rsp_region * SLOTS + view.rsp_slot != item.target)
+              fail($sformatf("lookup of %0d:%0d hit %0d:%0d, the move map says %0d:%0d",
+                             where / SLOTS, where % SLOTS, view.rsp_region, view.rsp_slot, item.target / SLOTS, item.target % SLOTS));
+            else if (item.rule == 1)
+              zone.check_hit_data(where, view.rsp_region, view.rsp_slot);
+          end else begin
+            if (item.rule == 2)
+              fail($sformatf("lookup of moved line %0d:%0d missed while its source is visible", where / SLOTS, where % SLOTS));
+            if (view.rsp_region * SLOTS + view.rsp_slot != where)
+              fail($sformatf("missed lookup of %0d:%0d answered %0d:%0d", where / SLOTS, where % SLOTS, view.rsp_region, view.rsp_slot));
+          end
+          if (item.rule == 2)
+            must_hits++;
+        end
+      end
+      if (lkp_valid && view.lkp_ready) begin
+        expect_t item;
+        item.due = now + response_delay;
+        item.where = lkp_region * SLOTS + lkp_slot;
+        item.rule = zone.lookup_rule(item.where, item.target);
+        expects.push_back(item);
+        lookups++;
+        lkp_valid = 0;
+      end
+    endfunction
+
+    // A data beat of a source reached the block; lines ending in it will commit soon.
+    function void note_data_beat(int region, int beat);
+      int granule;
+      if (race_delay_max < 0)
+        return;
+      granule = FIRST_GRANULE;
+      for (int s = 0; s < zone.lines_at[region]; s++) begin
+        int last;
+        last = granule + zone.length_at[region * SLOTS + s] - 1;
+        if (last / 8 == beat) begin
+          race_t item;
+          item.where = region * SLOTS + s;
+          item.due = now + random_range(0, race_delay_max);
+          races.push_back(item);
+        end
+        if (last / 8 > beat)
+          break;
+        granule = last + 1;
+      end
+    endfunction
+
+    // GENERATE
+    function int choose_region(int focus);
+      if (zone.open_regions.size() > 0 && chance(focus))
+        return zone.open_regions[random_range(0, zone.open_regions.size() - 1)];
+      return random_range(0, REGIONS - 1);
+    endfunction
+
+    function bit choose_kind(int where, int other_where, int other_delta, output bit decrement);
+      int line;
+      int value;
+      line = zone.named[where];
+      if (line < 0)
+        return 0;
+      value = zone.count[line] + (where == other_where ? other_delta : 0);
+      if (value <= 0)
+        return 0;
+      if (value >= 255)
+        decrement = 1;
+      else if (value == 1)
+        decrement = chance(kill_rate);
+      else if (value > 12)
+        decrement = chance(700);
+      else
+        decrement = chance(450);
+      return 1;
+    endfunction
+
+    function bit pick_update(int region, int other_where, int other_delta, output int where, output bit decrement);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int r;
+        int candidate;
+        r = region >= 0 ? region : choose_region(update_focus);
+        if (zone.lines_at[r] == 0 || !zone.may_name(r))
+          continue;
+        candidate = r * SLOTS + random_range(0, zone.lines_at[r] - 1);
+        if (choose_kind(candidate, other_where, other_delta, decrement)) begin
+          where = candidate;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void put_update(int k, int where, bit decrement);
+      cnt_valid[k] = 1;
+      cnt_where[k] = where;
+      cnt_line[k] = zone.named[where];
+      cnt_region[k] = where / SLOTS;
+      cnt_slot[k] = where % SLOTS;
+      cnt_kind[k] = decrement ? 1 : 0;
+      cnt_stray[k] = 0;
+    endfunction
+
+    function void put_marker(int k, marker_t item);
+      cnt_valid[k] = 1;
+      cnt_where[k] = -1;
+      cnt_region[k] = item.region;
+      cnt_slot[k] = random_range(0, SLOTS - 1);
+      cnt_kind[k] = item.kind;
+      cnt_stray[k] = item.stray;
+    endfunction
+
+    function int hammer_region();
+      for (int i = zone.open_regions.size() - 1; i >= 0; i--) begin
+        int r;
+        r = zone.open_regions[i];
+        if (zone.source_phase[r] == PHASE_OWNED && zone.lines_at[r] > 0)
+          return r;
+      end
+      return -1;
+    endfunction
+
+    function void generate_links();
+      int partner_region;
+      int other_where;
+      int other_delta;
+      partner_region = -1;
+      other_where = -1;
+      other_delta = 0;
+
+      // markers due
+      for (int i = 0; i < markers.size() && !(cnt_valid[0] && cnt_valid[1]); i++)
+        if (markers[i].due <= now) begin
+          int k;
+          k = cnt_valid[0] ? 1 : cnt_valid[1] ? 0 : random_range(0, 1);
+          put_marker(k, markers[i]);
+          if (!markers[i].stray)
+            partner_region = markers[i].region;
+          markers.delete(i);
+          i--;
+        end
+      if (!traffic)
+        return;
+
+      for (int k = 0; k < 2; k++) begin
+        int where;
+        bit decrement;
+        bit found;
+        if (cnt_valid[k])
+          continue;
+        found = 0;
+        if (partner_region >= 0 && chance(marker_partner)) begin
+          found = pick_update(partner_region, other_where, other_delta, where, decrement);
+          if (found)
+            same_cycle_partners++;
+        end
+        while (!found && directed.size() > 0) begin
+          directed_t item;
+          item = directed.pop_front();
+          if (zone.named[item.where] >= 0 && zone.may_name(item.where / SLOTS) &&
+              !(item.decrement && zone.count[zone.named[item.where]] == 0) &&
+              !(!item.decrement && zone.count[zone.named[item.where]] == 255)) begin
+            where = item.where;
+            decrement = item.decrement;
+            found = 1;
+          end
+        end
+        while (!found && races.size() > 0 && races[0].due <= now) begin
+          race_t item;
+          item = races.pop_front();
+          if (zone.may_name(item.where / SLOTS) && choose_kind(item.where, other_where, other_delta, decrement)) begin
+            where = item.where;
+            found = 1;
+            race_updates++;
+          end
+        end
+        if (!found && hammer) begin
+          int r;
+          r = hammer_region();
+          if (r >= 0)
+            found = pick_update(r, other_where, other_delta, where, decrement);
+        end
+        if (!found && chance(update_rate))
+          found = pick_update(-1, other_where, other_delta, where, decrement);
+        if (found) begin
+          put_update(k, where, decrement);
+          other_where = where;
+          other_delta = decrement ? -1 : 1;
+        end
+      end
+    endfunction
+
+    function void generate_lookup();
+      // now and then a slot of any region, which misses unless it names a visible source
+      if (chance(20)) begin
+        int r;
+        r = random_range(0, REGIONS - 1);
+        if (zone.may_look_up(r)) begin
+          lkp_valid = 1;
+          lkp_region = r;
+          lkp_slot = random_range(0, SLOTS - 1);
+          return;
+        end
+      end
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int r;
+        r = choose_region(lookup_focus);
+        if (zone.lines_at[r] == 0 || !zone.may_look_up(r))
+          continue;
+        lkp_valid = 1;
+        lkp_region = r;
+        lkp_slot = random_range(0, zone.lines_at[r] - 1);
+        return;
+      end
+    endfunction
+
+    function void schedule_acks();
+      while (zone.moved_sources.size() > 0) begin
+        int source;
+        source = zone.moved_sources.pop_front();
+        if (ack_order && zone.dest_of[source] >= 0) begin
+          waiting_t item;
+          item.source = source;
+          item.dest = zone.dest_of[source];
+          item.since = now;
+          waiting.push_back(item);
+        end else begin
+          add_ack(source, 0);
+        end
+      end
+      for (int i = 0; i < waiting.size(); i++) begin
+        int partner;
+        partner = -1;
+        for (int j = i + 1; j < waiting.size(); j++)
+          if (waiting[j].dest == waiting[i].dest)
+            partner = j;
+        if (partner >= 0) begin
+          int first;
+          int second;
+          first = dest_order % 2 == 0 ? waiting[i].source : waiting[partner].source;
+          second = dest_order % 2 == 0 ? waiting[partner].source : waiting[i].source;
+          dest_order++;
+          add_ack(first, 0);
+          add_ack(second, ack_gap);
+          waiting.delete(partner);
+          waiting.delete(i);
+          i--;
+        end else if (now - waiting[i].since > 200) begin
+          add_ack(waiting[i].source, 0);
+          waiting.delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    function void add_ack(int source, int extra);
+      ack_t item;
+      item.region = source;
+      item.due = now + extra + random_range(ack_latency_low, ack_latency_high);
+      item.stray = 0;
+      acks.push_back(item);
+    endfunction
+
+    function void drive();
+      own_ready = chance(own_ready_rate);
+
+      schedule_acks();
+      if (!ack_valid)
+        for (int i = 0; i < acks.size(); i++)
+          if (acks[i].due <= now) begin
+            ack_valid = 1;
+            ack_region = acks[i].region;
+            ack_stray = acks[i].stray;
+            acks.delete(i);
+            break;
+          end
+
+      if (!lkp_valid && traffic && chance(lookup_rate))
+        generate_lookup();
+
+      if (!cnt_valid[0] && !cnt_valid[1])
+        generate_links();
+    endfunction
+
+    // nothing left to send or to receive
+    function bit quiet();
+      return markers.size() == 0 && acks.size() == 0 && waiting.size() == 0 && !ack_valid &&
+             !cnt_valid[0] && !cnt_valid[1] && !lkp_valid && expects.size() == 0;
+    endfunction
+
+  endclass
+
+endpackage
