@@ -154,7 +154,8 @@ Ownership
 The block sends ``ACQUIRE(R)`` when it wants region R's header. The mapping side answers
 with an acquire marker for R on one count link. Updates for R accepted before that marker
 are in R's header in DRAM when the block reads it. From the marker until
-``RELEASE_DONE(R)`` the mapping side neither reads nor writes beats 0 to 2 of R. A region
+``RELEASE_DONE(R)`` the mapping side writes none of beats 0 to 2 of R and reads only the
+move map (beats 1 and 2), and only after the ``MOVED`` completion of R. A region
 granted as a destination is owned by the block in the same way from the grant until
 ``RELEASE_DONE``.
 
