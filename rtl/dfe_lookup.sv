@@ -1,0 +1,214 @@
+// Lookup pipeline and four-way forwarding table.
+module dfe_lookup
+  import dfe_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst,
+
+  // WEST EDGE
+  input  logic                             map_lkp_valid,
+  output logic                             map_lkp_ready,
+  input  logic [REGION_W-1:0]              map_lkp_region,
+  input  logic [SLOT_W-1:0]                map_lkp_slot,
+  output logic                             map_rsp_valid,
+  output logic                             map_rsp_hit,
+  output logic [REGION_W-1:0]              map_rsp_region,
+  output logic [SLOT_W-1:0]                map_rsp_slot,
+
+  // CONTEXT TABLE
+  input  logic [CTX_N-1:0]                 ctx_valid,
+  input  logic [CTX_N-1:0][REGION_W-1:0]   ctx_region,
+  input  logic [CTX_N-1:0]                 ctx_visible,
+  input  logic [CTX_N-1:0][1:0]            ctx_way,
+
+  // TABLE UPDATES
+  input  logic                             fi_valid,
+  output logic                             fi_ready,
+  input  logic [1:0]                       fi_way,
+  input  logic [7:0]                       fi_set,
+  input  logic [REGION_W-1:0]              fi_tag,
+  input  logic [REGION_W-1:0]              fi_region,
+  input  logic [SLOT_W-1:0]                fi_slot,
+  input  logic                             fc_valid,
+  input  logic [1:0]                       fc_way,
+  input  logic                             fc_parity
+);
+
+  localparam int WAY_N = 4;
+  localparam int SET_N = 256;
+
+  // REQUEST REGISTER
+  logic                 ready_q;
+  logic                 request_valid;
+  logic [REGION_W-1:0]  request_region;
+  logic [SLOT_W-1:0]    request_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q       <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      ready_q       <= 1'b1;
+      request_valid <= map_lkp_valid & ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_region <= map_lkp_region;
+    request_slot   <= map_lkp_slot;
+  end
+
+  assign map_lkp_ready = ready_q & ~rst;
+
+  // CONTEXT CAM
+  logic [CTX_N-1:0] cam_match;
+  logic [1:0]       cam_way;
+
+  always_comb begin
+    cam_way = 2'd0;
+    for (int c = 0; c < CTX_N; c++) begin
+      cam_match[c] = ctx_valid[c] & ctx_visible[c] & (ctx_region[c] == request_region);
+      cam_way      = cam_way | ({2{cam_match[c]}} & ctx_way[c]);
+    end
+  end
+
+  logic                 read_valid;     // macro read stage
+  logic                 read_hit;
+  logic [1:0]           read_way;
+  logic [REGION_W-1:0]  read_region;
+  logic [SLOT_W-1:0]    read_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      read_hit   <= 1'b0;
+    end else begin
+      read_valid <= request_valid;
+      read_hit   <= request_valid & (|cam_match);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_way    <= cam_way;
+    read_region <= request_region;
+    read_slot   <= request_slot;
+  end
+
+  logic [7:0] read_set;
+
+  assign read_set = {read_region[0], read_slot};
+
+  // VALID BITS
+  logic [WAY_N*SET_N-1:0]      entry_valid;    // bit {way, set}
+  logic                        insert;
+
+  assign fi_ready = ~(read_hit & (read_way == fi_way));
+  assign insert   = fi_valid & fi_ready;
+
+  logic [SET_N-1:0] set_select;
+  logic [WAY_N-1:0] way_insert;
+  logic [WAY_N-1:0] way_clear;
+
+  always_comb begin
+    for (int s = 0; s < SET_N; s++) begin
+      set_select[s] = (fi_set == 8'(s));
+    end
+    for (int w = 0; w < WAY_N; w++) begin
+      way_insert[w] = insert & (fi_way == 2'(w));
+      way_clear[w]  = fc_valid & (fc_way == 2'(w));
+    end
+  end
+
+  // A clear and an insert in one cycle leave the inserted entry valid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      for (int w = 0; w < WAY_N; w++) begin
+        for (int s = 0; s < SET_N; s++) begin
+          if (way_insert[w] && set_select[s]) begin
+            entry_valid[w*SET_N+s] <= 1'b1;
+          end else if (way_clear[w] && fc_parity == s[7]) begin
+            entry_valid[w*SET_N+s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // WAY MACROS
+  logic [WAY_N*64-1:0]    way_rdata;
+  logic [63:0]            insert_word;
+
+  assign insert_word = {33'd0, fi_slot, fi_region, fi_tag};
+
+  for (genvar w = 0; w < WAY_N; w++) begin : g_way
+    logic way_read;
+    logic macro_insert;
+
+    assign way_read   = read_hit & (read_way == 2'(w));
+    assign macro_insert = way_insert[w];
+
+    dfe_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (way_read | macro_insert),
+      .we    (macro_insert),
+      .addr  (way_read ? read_set : fi_set),
+      .wdata (insert_word),
+      .rdata (way_rdata[64*w +: 64])
+    );
+  end
+
+  // COMPARE STAGE
+  logic read_valid_bit;
+
+  assign read_valid_bit = entry_valid[{read_way, read_set}];
+
+  logic                 compare_valid;
+  logic                 compare_hit;
+  logic [1:0]           compare_way;
+  logic [REGION_W-1:0]  compare_region;
+  logic [SLOT_W-1:0]    compare_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      compare_hit   <= 1'b0;
+    end else begin
+      compare_valid <= read_valid;
+      compare_hit   <= read_hit & read_valid_bit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_way    <= read_way;
+    compare_region <= read_region;
+    compare_slot   <= read_slot;
+  end
+
+  logic [30:0] compare_entry;    // slot, new region, tag
+  logic        redirect;
+
+  assign compare_entry = way_rdata[64*compare_way +: 31];
+  assign redirect      = compare_hit & (compare_entry[11:0] == compare_region);
+
+  // RESPONSE REGISTER
+  logic response_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= compare_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_rsp_hit    <= redirect;
+    map_rsp_region <= redirect ? compare_entry[23:12] : compare_region;
+    map_rsp_slot   <= redirect ? compare_entry[30:24] : compare_slot;
+  end
+
+  assign map_rsp_valid = response_valid & ~rst;
+
+endmodule

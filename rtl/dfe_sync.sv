@@ -1,0 +1,26 @@
+// Two-flop synchronizer for signals from the other clock domain.
+module dfe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;    // may go metastable
+  logic [WIDTH-1:0] second_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_stage  <= '0;
+      second_stage <= '0;
+    end else begin
+      first_stage  <= d;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign q = second_stage;
+
+endmodule

@@ -1,0 +1,306 @@
+// Zone scanner: live-granule counts, candidate walk and candidate queue.
+module dfe_zone_scanner
+  import dfe_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             cfg_enable,
+  input  logic [8:0]                       cfg_threshold,
+
+  // CONTEXT TABLE
+  input  logic [CTX_N-1:0]                 ctx_valid,
+  input  logic [CTX_N-1:0][REGION_W-1:0]   ctx_region,
+
+  // CANDIDATES
+  output logic                             sc_valid,
+  input  logic                             sc_ready,
+  output logic [REGION_W-1:0]              sc_region,
+
+  // LIVE-COUNT WRITES
+  input  logic                             lw_valid,
+  output logic                             lw_ready,
+  input  logic [REGION_W-1:0]              lw_region,
+  input  logic [LIVE_W-1:0]                lw_data,
+
+  // REGISTER WINDOW
+  input  logic                             wn_valid,
+  output logic                             wn_ready,
+  input  logic                             wn_we,
+  input  logic [REGION_W-1:0]              wn_region,
+  input  logic [LIVE_W-1:0]                wn_wdata,
+  output logic                             wn_rvalid,
+  output logic [LIVE_W-1:0]                wn_rdata
+);
+
+  localparam int MACRO_N   = 4;
+  localparam int ENTRY_N   = 16;    // regions read in one walk step
+  localparam int QUEUE_N   = 8;
+
+  // ACCESS ENGINE
+  // Live-count writes and window accesses are a read then a merge cycle on one macro.
+  typedef enum logic [1:0] {
+    ACCESS_IDLE,
+    ACCESS_READ,
+    ACCESS_MERGE
+  } access_state_t;
+
+  access_state_t        access_state;
+  logic                 access_take;
+  logic                 access_write;
+  logic                 access_window;
+  logic [REGION_W-1:0]  access_region;
+  logic [LIVE_W-1:0]    access_data;
+
+  assign lw_ready    = (access_state != ACCESS_READ);
+  assign wn_ready    = lw_ready & ~lw_valid;
+  assign access_take = lw_valid | wn_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_state <= ACCESS_IDLE;
+    end else begin
+      if (access_state == ACCESS_READ) begin
+        access_state <= ACCESS_MERGE;
+      end else if (access_take) begin
+        access_state <= ACCESS_READ;
+      end else begin
+        access_state <= ACCESS_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lw_ready && access_take) begin
+      access_write  <= lw_valid | wn_we;
+      access_window <= ~lw_valid;
+      access_region <= lw_valid ? lw_region : wn_region;
+      access_data   <= lw_valid ? lw_data : wn_wdata;
+    end
+  end
+
+  logic       access_read_cycle;
+  logic       access_write_cycle;
+  logic [1:0] access_macro;
+  logic [1:0] access_field;
+  logic [7:0] access_entry;
+
+  assign access_read_cycle  = (access_state == ACCESS_READ);
+  assign access_write_cycle = (access_state == ACCESS_MERGE) & access_write;
+  assign access_macro       = access_region[3:2];
+  assign access_field       = access_region[1:0];
+  assign access_entry       = access_region[11:4];
+
+  // WALK CONTROL
+  logic                 stage_valid;    // walk data on the macro outputs
+  logic [7:0]           stage_entry;
+  logic                 walk_issue;
+  logic                 walk_replay;
+  logic [7:0]           walk_entry;
+  logic                 queue_full;
+  logic [ENTRY_N-1:0]   pending_mask;
+  logic                 pending_push;
+  logic                 pending_free;
+
+  assign walk_issue = cfg_enable
+                    & ~access_read_cycle
+                    & ~access_write_cycle
+                    & ~walk_replay
+                    & ~(queue_full & (|pending_mask));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_entry <= 8'd0;
+    end else if (walk_replay) begin
+      walk_entry <= stage_entry;
+    end else if (walk_issue) begin
+      walk_entry <= walk_entry + 8'd1;
+    end
+  end
+
+  // LIVE-COUNT MACROS
+  logic [MACRO_N*64-1:0] macro_rdata;    // region field k of the entry at bits 16 * k
+
+  for (genvar m = 0; m < MACRO_N; m++) begin : g_macro
+    logic        access_here;
+    logic [63:0] entry;
+    logic [63:0] merged;
+
+    assign access_here = (access_read_cycle | access_write_cycle) & (access_macro == 2'(m));
+
+    assign entry = macro_rdata[64*m +: 64];
+
+    always_comb begin
+      merged = entry;
+      merged[16*access_field +: 16] = access_data;
+    end
+
+    dfe_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (walk_issue | access_here),
+      .we    (access_write_cycle & (access_macro == 2'(m))),
+      .addr  (walk_issue ? walk_entry : access_entry),
+      .wdata (merged),
+      .rdata (macro_rdata[64*m +: 64])
+    );
+  end
+
+  // WINDOW COMPLETION
+  // A window write also reports completion once the macro is written, so a core reset
+  // can never lose a write that the register port has acknowledged.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wn_rvalid <= 1'b0;
+    end else begin
+      wn_rvalid <= (access_state == ACCESS_MERGE) & access_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wn_rdata <= macro_rdata[16*access_region[3:0] +: 16];
+  end
+
+  // CANDIDATE QUEUE
+  logic [QUEUE_N-1:0]                queue_used;
+  logic [QUEUE_N-1:0][REGION_W-1:0]  queue_region;
+  logic [2:0]                        queue_head;
+  logic [2:0]                        queue_tail;
+  logic [REGION_W-1:0]               push_region;
+  logic                              pop;
+
+  assign queue_full = &queue_used;
+  assign sc_valid   = |queue_used;
+  assign sc_region  = queue_region[queue_head];
+  assign pop        = sc_valid & sc_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg_enable) begin
+      queue_used <= '0;
+      queue_head <= 3'd0;
+      queue_tail <= 3'd0;
+    end else begin
+      if (pop) begin
+        queue_used[queue_head] <= 1'b0;
+        queue_head             <= queue_head + 3'd1;
+      end
+      if (pending_push) begin
+        queue_used[queue_tail] <= 1'b1;
+        queue_tail             <= queue_tail + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_push) begin
+      queue_region[queue_tail] <= push_region;
+    end
+  end
+
+  // LAST CANDIDATE TAKEN
+  // The evacuator may open the context of a taken region some cycles after the pop, so the
+  // region stays excluded for at least one whole walk of the zone.
+  logic                 taken_valid;
+  logic                 taken_wrapped;
+  logic [REGION_W-1:0]  taken_region;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken_valid   <= 1'b0;
+      taken_wrapped <= 1'b0;
+    end else if (pop) begin
+      taken_valid   <= 1'b1;
+      taken_wrapped <= 1'b0;
+    end else if (walk_issue && walk_entry == 8'd255) begin
+      taken_valid   <= taken_valid & ~taken_wrapped;
+      taken_wrapped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      taken_region <= sc_region;
+    end
+  end
+
+  // WALK READ STAGE
+  always_ff @(posedge clk) begin
+    if (rst || !cfg_enable) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= walk_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_issue) begin
+      stage_entry <= walk_entry;
+    end
+  end
+
+  // Candidates have 0 < live < threshold and were not built as a destination
+  logic [ENTRY_N-1:0] candidate;
+
+  always_comb begin
+    for (int k = 0; k < ENTRY_N; k++) begin
+      logic [8:0] live;
+      logic       built;
+      live         = macro_rdata[16*k +: 9];
+      built        = macro_rdata[16*k+15];
+      candidate[k] = (live != 9'd0)
+                   & (live < cfg_threshold)
+                   & ~built;
+    end
+  end
+
+  // PENDING CANDIDATES
+  // An entry with several candidates pushes one a cycle. A walk read that finds the pending
+  // register still busy is read again.
+  logic [7:0]           pending_entry;
+  logic [ENTRY_N-1:0]   pending_first;
+  logic [3:0]           pending_index;
+  logic                 pending_take;
+  logic                 push_excluded;
+
+  always_comb begin
+    pending_index = 4'd0;
+    for (int k = ENTRY_N - 1; k >= 0; k--) begin
+      if (pending_mask[k]) begin
+        pending_index = 4'(k);
+      end
+    end
+  end
+
+  assign pending_first = pending_mask & ~(pending_mask - ENTRY_N'(1));
+  assign pending_take  = (|pending_mask) & ~queue_full;
+  assign pending_free  = (pending_mask == '0) | (pending_take & (pending_mask == pending_first));
+  assign pending_push  = pending_take & ~push_excluded;
+  assign push_region   = {pending_entry, pending_index};
+  assign walk_replay   = stage_valid & ~pending_free;
+
+  // Open and queued regions are dropped here, one region a cycle
+  always_comb begin
+    push_excluded = taken_valid & (taken_region == push_region);
+    for (int c = 0; c < CTX_N; c++) begin
+      push_excluded = push_excluded | (ctx_valid[c] & (ctx_region[c] == push_region));
+    end
+    for (int i = 0; i < QUEUE_N; i++) begin
+      push_excluded = push_excluded | (queue_used[i] & (queue_region[i] == push_region));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !cfg_enable) begin
+      pending_mask <= '0;
+    end else if (stage_valid && pending_free) begin
+      pending_mask <= candidate;
+    end else if (pending_take) begin
+      pending_mask <= pending_mask & ~pending_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && pending_free) begin
+      pending_entry <= stage_entry;
+    end
+  end
+
+endmodule
