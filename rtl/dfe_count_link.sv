@@ -18,8 +18,6 @@ module dfe_count_link
   input  logic [CTX_N-1:0]                   ctx_acq_wait,
   input  logic [CTX_N-1:0]                   ctx_active,
   input  logic [CTX_N-1:0]                   ctx_rel_wait,
-  input  logic [CTX_N-1:0][7:0]              ctx_commit_ptr,
-  input  logic [CTX_N-1:0][CTX_W-1:0]        ctx_dest_id,
 
   // MARKERS
   output logic [1:0]                         mk_valid,
@@ -27,20 +25,17 @@ module dfe_count_link
   output logic [1:0][CTX_W-1:0]              mk_ctx,
   output logic                               mk_stray,        // a marker that matched no waiting context
 
-  // BANK STATE
-  input  logic [BANK_N-1:0]                  bank_forced,
-  input  logic [BANK_N-1:0]                  bank_forced_next,
-  input  logic [BANK_N-1:0]                  bank_room,         // reissue room for one more op
-  input  logic [BANK_N-1:0]                  bank_room_two,     // reissue room for two more ops
+  // PARKING SPACE NEXT CYCLE
+  input  logic [BANK_N-1:0]                  park_space_one,
+  input  logic [BANK_N-1:0]                  park_space_two,
 
-  // UPDATES ENTERING R
-  output logic [1:0]                         update_grant,
+  // STEERED UPDATES
+  output logic [1:0]                         update_pending,
   output logic [1:0][BANK_N-1:0]             update_bank,
   output logic [1:0][CTX_W-1:0]              update_ctx,
   output logic [1:0][SLOT_W-1:0]             update_slot,
-  output logic [1:0]                         update_decrement,
-  output logic [1:0]                         update_redirect,
-  output logic [1:0][CTX_W-1:0]              update_dest,
+  output logic [1:0][7:0]                    update_addend,
+  input  logic [1:0]                         update_taken,      // entered R or parked
 
   output logic [CTX_N-1:0]                   busy
 );
@@ -67,8 +62,9 @@ module dfe_count_link
   logic [1:0][BANK_N-1:0]                    steer_bank;
   logic [1:0][CTX_W-1:0]                     steer_ctx;
   logic [1:0][SLOT_W-1:0]                    steer_slot;
-  logic [1:0]                                steer_decrement;
+  logic [1:0][7:0]                           steer_addend;
   logic                                      steer_done;
+  logic                                      same_slot;         // both links name one slot
   logic [1:0]                                next_pending;
   logic [1:0][BANK_N-1:0]                    next_bank;
   logic                                      next_stall;
@@ -157,41 +153,28 @@ module dfe_count_link
     end
   end
 
-  // GRANTS
-  // Both links in one bank: link 1 waits a cycle.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      update_grant[l] = steer_pending[l]
-                      & ((steer_bank[l] & bank_forced) == '0)
-                      & ((steer_bank[l] & bank_room) != '0);
-    end
-    update_grant[1] = update_grant[1] & ~(steer_pending[0] & ((steer_bank[0] & steer_bank[1]) != '0));
-    steer_done      = (steer_pending & ~update_grant) == '0;
-  end
+  // STEERED UPDATES
+  assign update_pending = steer_pending;
+  assign update_bank    = steer_bank;
+  assign update_ctx     = steer_ctx;
+  assign update_slot    = steer_slot;
+  assign update_addend  = steer_addend;
+  assign steer_done     = (steer_pending & ~update_taken) == '0;
 
-  assign update_bank      = steer_bank;
-  assign update_ctx       = steer_ctx;
-  assign update_slot      = steer_slot;
-  assign update_decrement = steer_decrement;
-
-  // REDIRECT CHECK
-  // The commit pointer is read in the cycle the update enters R, so a commit one cycle ahead is seen.
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
-      update_redirect[l] = {1'b0, steer_slot[l]} < ctx_commit_ptr[steer_ctx[l]];
-      update_dest[l]     = ctx_dest_id[steer_ctx[l]];
-    end
-  end
+  // SAME-SLOT PAIR
+  // Two updates to one slot in one cycle travel as one op of +2, -2 or nothing, so a commit can never
+  // fall between them and see a count that neither order of the pair passes through.
+  assign same_slot = update_hit[0] != '0 && update_hit[1] != '0
+                  && input_region[0] == input_region[1] && input_slot[0] == input_slot[1];
 
   // STEERING REGISTERS
   always_comb begin
     if (steer_done) begin
-      for (int l = 0; l < 2; l++) begin
-        next_pending[l] = update_hit[l] != '0;
-      end
-      next_bank = hit_bank;
+      next_pending[0] = (update_hit[0] != '0) & ~(same_slot & (input_kind[0][0] != input_kind[1][0]));
+      next_pending[1] = (update_hit[1] != '0) & ~same_slot;
+      next_bank       = hit_bank;
     end else begin
-      next_pending = steer_pending & ~update_grant;
+      next_pending = steer_pending & ~update_taken;
       next_bank    = steer_bank;
     end
   end
@@ -210,18 +193,20 @@ module dfe_count_link
       steer_ctx  <= hit_ctx;
       steer_slot <= input_slot;
       for (int l = 0; l < 2; l++) begin
-        steer_decrement[l] <= input_kind[l][0];
+        steer_addend[l] <= input_kind[l][0] ? 8'hFF : 8'h01;
+      end
+      if (same_slot) begin
+        steer_addend[0] <= input_kind[0][0] ? 8'hFE : 8'h02;
       end
     end
   end
 
   // READY
-  // Ready for the next edge only if the items steered next cycle all enter R in that cycle.
-  // Room for two reissues now leaves room for one next cycle, because a bank takes one op a cycle.
+  // Ready for the next edge only if the items steered next cycle could all park in that cycle.
   always_comb begin
-    next_stall = next_pending[0] & next_pending[1] & ((next_bank[0] & next_bank[1]) != '0);
+    next_stall = next_pending[0] & next_pending[1] & ((next_bank[0] & next_bank[1] & ~park_space_two) != '0);
     for (int l = 0; l < 2; l++) begin
-      next_stall = next_stall | (next_pending[l] & ((next_bank[l] & (bank_forced_next | ~bank_room_two)) != '0));
+      next_stall = next_stall | (next_pending[l] & ((next_bank[l] & ~park_space_one) != '0));
     end
   end
 

@@ -1,38 +1,35 @@
-// Outbound reissue queue of one count bank.
+// Small FIFO of count operations with up to two pushes a cycle.
 module dfe_count_queue
   import dfe_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH  = 8,
+  parameter int DATA_W = 20
 ) (
-  input  logic                     clk,
-  input  logic                     rst,
+  input  logic                           clk,
+  input  logic                           rst,
 
-  // PUSH FROM THE BANK'S M STAGE
-  input  logic                     push,
-  input  logic [CTX_W-1:0]         push_ctx,
-  input  logic [SLOT_W-1:0]        push_slot,
-  input  logic [7:0]               push_addend,
+  // PUSH, SECOND ONLY WITH FIRST
+  input  logic [1:0]                     push,
+  input  logic [1:0][DATA_W-1:0]         push_data,
 
-  // HEAD TOWARD THE DESTINATION BANK
-  output logic                     head_valid,
-  output logic [CTX_W-1:0]         head_ctx,
-  output logic [SLOT_W-1:0]        head_slot,
-  output logic [7:0]               head_addend,
-  input  logic                     pop,
+  // HEAD
+  output logic                           head_valid,
+  output logic [DATA_W-1:0]              head_data,
+  input  logic                           pop,
 
   // OCCUPANCY
-  output logic [$clog2(DEPTH):0]   count,
-  output logic [CTX_N-1:0]         busy
+  output logic [$clog2(DEPTH):0]         count,
+  output logic [DEPTH-1:0]               entry_valid,
+  output logic [DEPTH-1:0][DATA_W-1:0]   entry_data
 );
 
   localparam int PTR_W = $clog2(DEPTH);
 
-  logic [DEPTH-1:0]                entry_valid;
-  logic [DEPTH-1:0][CTX_W-1:0]     entry_ctx;
-  logic [DEPTH-1:0][SLOT_W-1:0]    entry_slot;
-  logic [DEPTH-1:0][7:0]           entry_addend;
   logic [PTR_W-1:0]                write_pointer;
+  logic [PTR_W-1:0]                second_pointer;
   logic [PTR_W-1:0]                read_pointer;
+
+  assign second_pointer = write_pointer + 1'b1;
 
   // POINTERS AND COUNT
   always_ff @(posedge clk) begin
@@ -42,44 +39,35 @@ module dfe_count_queue
       count         <= '0;
       entry_valid   <= '0;
     end else begin
-      if (push) begin
-        write_pointer              <= write_pointer + 1'b1;
+      write_pointer <= write_pointer + PTR_W'(push[0]) + PTR_W'(push[1]);
+      if (push[0]) begin
         entry_valid[write_pointer] <= 1'b1;
+      end
+      if (push[1]) begin
+        entry_valid[second_pointer] <= 1'b1;
       end
       if (pop) begin
         read_pointer              <= read_pointer + 1'b1;
         entry_valid[read_pointer] <= 1'b0;
       end
-      count <= count + {{PTR_W{1'b0}}, push} - {{PTR_W{1'b0}}, pop};
+      count <= count + (PTR_W+1)'(push[0]) + (PTR_W+1)'(push[1]) - (PTR_W+1)'(pop);
     end
   end
 
   // ENTRIES
-  // The free entry under the write pointer takes the M-stage data every cycle and push only moves
-  // the pointer, so the late push decision stays off the entry enables.
+  // The free entries under the two write positions take the push data every cycle and push only
+  // moves the pointer, so the late push decision stays off the entry enables.
   always_ff @(posedge clk) begin
-    if (!entry_valid[write_pointer]) begin
-      entry_ctx[write_pointer]    <= push_ctx;
-      entry_slot[write_pointer]   <= push_slot;
-      entry_addend[write_pointer] <= push_addend;
-    end
-  end
-
-  assign head_valid  = entry_valid[read_pointer];
-  assign head_ctx    = entry_ctx[read_pointer];
-  assign head_slot   = entry_slot[read_pointer];
-  assign head_addend = entry_addend[read_pointer];
-
-  // DESTINATIONS WAITING
-  always_comb begin
-    busy = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      for (int c = 0; c < CTX_N; c++) begin
-        if (entry_valid[entry] && entry_ctx[entry] == CTX_W'(c)) begin
-          busy[c] = 1'b1;
-        end
+      if (!entry_valid[entry] && write_pointer == PTR_W'(entry)) begin
+        entry_data[entry] <= push_data[0];
+      end else if (!entry_valid[entry] && second_pointer == PTR_W'(entry)) begin
+        entry_data[entry] <= push_data[1];
       end
     end
   end
+
+  assign head_valid = entry_valid[read_pointer];
+  assign head_data  = entry_data[read_pointer];
 
 endmodule

@@ -59,27 +59,53 @@ module dfe_count_unit
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int REQUEST_N   = BANK_N + 2;   // queue heads, commit, internal op
+  localparam int PARK_DEPTH  = 4;                    // parked updates per bank
+  localparam int QUEUE_W     = CTX_W + SLOT_W + 8;
+  localparam int PARK_W      = CTX_W + 3 + SLOT_W + 8;
+  localparam int REQUEST_N   = 3 * BANK_N + 2;   // queue heads, commit, internal op, parked updates
   localparam int COMMIT_REQ  = BANK_N;
   localparam int IO_REQ      = BANK_N + 1;
+  localparam int PARK_REQ    = BANK_N + 2;
+
+  localparam logic [REQUEST_N-1:0] PARK_FIRST = REQUEST_N'({BANK_N{1'b1}}) << PARK_REQ;
 
   // LINK STAGE
   logic                               link_ready;
-  logic [1:0]                         update_grant;
+  logic [1:0]                         update_pending;
   logic [1:0][BANK_N-1:0]             update_bank;
   logic [1:0][CTX_W-1:0]              update_ctx;
   logic [1:0][SLOT_W-1:0]             update_slot;
-  logic [1:0]                         update_decrement;
-  logic [1:0]                         update_redirect;
+  logic [1:0][7:0]                    update_addend;
+  logic [1:0]                         update_taken;
   logic [1:0][CTX_W-1:0]              update_dest;
   logic [CTX_N-1:0]                   link_busy;
 
   // BANK STATE
-  logic [BANK_N-1:0]                  bank_forced;
-  logic [BANK_N-1:0]                  bank_forced_next;
   logic [BANK_N-1:0]                  bank_room;
-  logic [BANK_N-1:0]                  bank_room_two;
-  logic [BANK_N-1:0]                  bank_taken;
+  logic [BANK_N-1:0]                  bank_update_room;
+  logic [BANK_N-1:0][1:0]             aimed;
+  logic [BANK_N-1:0]                  bank_link;
+  logic [BANK_N-1:0]                  bank_held;
+  logic [1:0][BANK_N-1:0]             link_enter;
+
+  // PARKED UPDATES
+  logic [BANK_N-1:0][1:0]             park_push;
+  logic [BANK_N-1:0][1:0][PARK_W-1:0] park_push_data;
+  logic [BANK_N-1:0]                  park_valid;
+  logic [BANK_N-1:0][PARK_W-1:0]      park_head;
+  logic [BANK_N-1:0][2:0]             park_count;
+  logic [BANK_N-1:0][PARK_DEPTH-1:0]  park_entry_valid;
+  logic [BANK_N-1:0][PARK_DEPTH-1:0][PARK_W-1:0] park_entry;
+  logic [BANK_N-1:0]                  park_space_one;
+  logic [BANK_N-1:0]                  park_space_two;
+
+  // EXTERNAL UPDATE PER BANK
+  logic [BANK_N-1:0]                  external_enter;
+  logic [BANK_N-1:0][2:0]             external_ctx;
+  logic [BANK_N-1:0][SLOT_W-1:0]      external_slot;
+  logic [BANK_N-1:0][7:0]             external_addend;
+  logic [BANK_N-1:0]                  external_redirect;
+  logic [BANK_N-1:0][CTX_W-1:0]       external_dest;
 
   // INTERNAL REQUESTS
   logic [REQUEST_N-1:0]               request;
@@ -110,11 +136,13 @@ module dfe_count_unit
 
   // REISSUE QUEUES
   logic [BANK_N-1:0]                  queue_valid;
+  logic [BANK_N-1:0][QUEUE_W-1:0]     queue_head;
   logic [BANK_N-1:0][CTX_W-1:0]       queue_ctx;
   logic [BANK_N-1:0][SLOT_W-1:0]      queue_slot;
   logic [BANK_N-1:0][7:0]             queue_addend;
   logic [BANK_N-1:0][3:0]             queue_count;
-  logic [BANK_N-1:0][CTX_N-1:0]       queue_busy;
+  logic [BANK_N-1:0][QUEUE_DEPTH-1:0] queue_entry_valid;
+  logic [BANK_N-1:0][QUEUE_DEPTH-1:0][QUEUE_W-1:0] queue_entry;
 
   // COMMIT TRACKING
   logic                               last_dest_valid;
@@ -146,6 +174,11 @@ module dfe_count_unit
 
   logic [CTX_N-1:0]                   busy_next;
 
+  function automatic logic [CTX_N-1:0] decode_ctx(input logic valid, input logic [CTX_W-1:0] ctx);
+    decode_ctx      = '0;
+    decode_ctx[ctx] = valid;
+  endfunction
+
   // LINK STAGE
   dfe_count_link u_link (
     .clk              (clk),
@@ -160,23 +193,18 @@ module dfe_count_unit
     .ctx_acq_wait     (ctx_acq_wait),
     .ctx_active       (ctx_active),
     .ctx_rel_wait     (ctx_rel_wait),
-    .ctx_commit_ptr   (ctx_commit_ptr),
-    .ctx_dest_id      (ctx_dest_id),
     .mk_valid         (mk_valid),
     .mk_release       (mk_release),
     .mk_ctx           (mk_ctx),
     .mk_stray         (mk_stray),
-    .bank_forced      (bank_forced),
-    .bank_forced_next (bank_forced_next),
-    .bank_room        (bank_room),
-    .bank_room_two    (bank_room_two),
-    .update_grant     (update_grant),
+    .park_space_one   (park_space_one),
+    .park_space_two   (park_space_two),
+    .update_pending   (update_pending),
     .update_bank      (update_bank),
     .update_ctx       (update_ctx),
     .update_slot      (update_slot),
-    .update_decrement (update_decrement),
-    .update_redirect  (update_redirect),
-    .update_dest      (update_dest),
+    .update_addend    (update_addend),
+    .update_taken     (update_taken),
     .busy             (link_busy)
   );
 
@@ -185,53 +213,125 @@ module dfe_count_unit
 
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
+  // Updates leave the last place to commits, which would otherwise starve behind redirected updates.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       logic [3:0] claimed;
 
-      claimed             = queue_count[bank] + {3'b000, read_may_reissue[bank]} + {3'b000, modify_may_reissue[bank]};
-      bank_room[bank]     = claimed < 4'(QUEUE_DEPTH);
-      bank_room_two[bank] = claimed < 4'(QUEUE_DEPTH - 1);
+      claimed                = queue_count[bank] + {3'b000, read_may_reissue[bank]} + {3'b000, modify_may_reissue[bank]};
+      bank_room[bank]        = claimed < 4'(QUEUE_DEPTH);
+      bank_update_room[bank] = claimed < 4'(QUEUE_DEPTH - 1);
     end
   end
 
   // INTERNAL REQUESTS
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
-      request[bank]      = queue_valid[bank] & ~rst;
-      request_bank[bank] = queue_ctx[bank][1:0];
+      request[bank]                 = queue_valid[bank] & ~rst;
+      request_bank[bank]            = queue_ctx[bank][1:0];
+      request[PARK_REQ + bank]      = park_valid[bank] & bank_update_room[bank] & ~rst;
+      request_bank[PARK_REQ + bank] = 2'(bank);
     end
     request[COMMIT_REQ]      = cm_valid & bank_room[cm_ctx[1:0]] & ~rst;
     request_bank[COMMIT_REQ] = cm_ctx[1:0];
     request[IO_REQ]          = io_valid & ~rst;
     request_bank[IO_REQ]     = io_ctx[1:0];
-
-    bank_taken = '0;
-    for (int l = 0; l < 2; l++) begin
-      if (update_grant[l]) begin
-        bank_taken = bank_taken | update_bank[l];
-      end
-    end
   end
 
   dfe_count_arbiter #(
     .REQUEST_N  (REQUEST_N),
+    .FIRST      (PARK_FIRST),
     .WAIT_LIMIT (8)
   ) u_arbiter (
-    .clk              (clk),
-    .rst              (rst),
-    .request          (request),
-    .request_bank     (request_bank),
-    .bank_taken       (bank_taken),
-    .grant            (grant),
-    .bank_forced      (bank_forced),
-    .bank_forced_next (bank_forced_next)
+    .clk          (clk),
+    .rst          (rst),
+    .request      (request),
+    .request_bank (request_bank),
+    .bank_link    (bank_link),
+    .grant        (grant),
+    .bank_held    (bank_held)
   );
 
   assign cm_ready = grant[COMMIT_REQ];
   assign io_ready = grant[IO_REQ];
 
+  // LINK UPDATES
+  // A link update enters R only while nothing is parked for its bank, so the updates of a bank enter
+  // in the order of acceptance. Link 0 goes first, and an update that cannot enter parks.
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      for (int l = 0; l < 2; l++) begin
+        aimed[bank][l] = update_pending[l] & update_bank[l][bank];
+      end
+      bank_link[bank] = (aimed[bank] != '0) & ~park_valid[bank] & bank_update_room[bank];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      update_dest[l] = ctx_dest_id[update_ctx[l]];
+    end
+
+    update_taken = '0;
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      logic [1:0] held;
+      logic [1:0] parked;
+      logic       space_one;
+      logic       space_two;
+      logic [2:0] count_next;
+
+      for (int l = 0; l < 2; l++) begin
+        park_push_data[bank][l] = {update_dest[l], update_ctx[l][4:2], update_slot[l], update_addend[l]};
+      end
+      link_enter[0][bank] = aimed[bank][0] & bank_link[bank] & ~bank_held[bank];
+      link_enter[1][bank] = aimed[bank][1] & bank_link[bank] & ~bank_held[bank] & ~aimed[bank][0];
+
+      space_one = park_count[bank] <= 3'(PARK_DEPTH - 1);
+      space_two = park_count[bank] <= 3'(PARK_DEPTH - 2);
+      held[0]   = aimed[bank][0] & ~link_enter[0][bank];
+      held[1]   = aimed[bank][1] & ~link_enter[1][bank];
+      parked[0] = held[0] & space_one;
+      parked[1] = held[1] & (held[0] ? parked[0] & space_two : space_one);
+
+      park_push[bank][0] = parked[0] | parked[1];
+      park_push[bank][1] = parked[0] & parked[1];
+      if (!parked[0]) begin
+        park_push_data[bank][0] = park_push_data[bank][1];
+      end
+      update_taken = update_taken | {link_enter[1][bank] | parked[1], link_enter[0][bank] | parked[0]};
+
+      count_next           = park_count[bank] + 3'(parked[0]) + 3'(parked[1]) - 3'(grant[PARK_REQ + bank]);
+      park_space_one[bank] = count_next <= 3'(PARK_DEPTH - 1);
+      park_space_two[bank] = count_next <= 3'(PARK_DEPTH - 2);
+    end
+  end
+
+  // EXTERNAL UPDATE PER BANK
+  // The commit pointer is read in the cycle the update enters R, so a commit one cycle ahead is seen.
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      logic [CTX_W-1:0] ctx;
+
+      if (park_valid[bank]) begin
+        {external_ctx[bank], external_slot[bank], external_addend[bank]} = park_head[bank][PARK_W-CTX_W-1:0];
+      end else if (update_pending[0] && update_bank[0][bank]) begin
+        external_ctx[bank]    = update_ctx[0][4:2];
+        external_slot[bank]   = update_slot[0];
+        external_addend[bank] = update_addend[0];
+      end else begin
+        external_ctx[bank]    = update_ctx[1][4:2];
+        external_slot[bank]   = update_slot[1];
+        external_addend[bank] = update_addend[1];
+      end
+      ctx                     = {external_ctx[bank], 2'(bank)};
+      external_redirect[bank] = {1'b0, external_slot[bank]} < ctx_commit_ptr[ctx];
+      external_dest[bank]     = ctx_dest_id[ctx];
+      external_enter[bank]    = grant[PARK_REQ + bank] | link_enter[0][bank] | link_enter[1][bank];
+    end
+  end
+
   // OPERATIONS ENTERING R
+  // The low context bits of an op are its bank number, given as constants to keep the busy decode small.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       op_valid[bank]    = 1'b0;
@@ -243,20 +343,18 @@ module dfe_count_unit
       op_zero[bank]     = 1'b0;
       op_commit[bank]   = 1'b0;
       op_redirect[bank] = 1'b0;
-      op_ctx[bank]      = '0;
+      op_ctx[bank]      = CTX_W'(bank);
       op_dest[bank]     = '0;
 
-      for (int l = 0; l < 2; l++) begin
-        if (update_grant[l] && update_bank[l][bank]) begin
-          op_valid[bank]    = 1'b1;
-          op_address[bank]  = {update_ctx[l][4:2], update_slot[l][6:3]};
-          op_lane[bank]     = update_slot[l][2:0];
-          op_addend[bank]   = update_decrement[l] ? 8'hFF : 8'h01;
-          op_add[bank]      = ~update_redirect[l];
-          op_redirect[bank] = update_redirect[l];
-          op_ctx[bank]      = update_ctx[l];
-          op_dest[bank]     = update_dest[l];
-        end
+      if (external_enter[bank]) begin
+        op_valid[bank]    = 1'b1;
+        op_address[bank]  = {external_ctx[bank], external_slot[bank][6:3]};
+        op_lane[bank]     = external_slot[bank][2:0];
+        op_addend[bank]   = external_addend[bank];
+        op_add[bank]      = ~external_redirect[bank];
+        op_redirect[bank] = external_redirect[bank];
+        op_ctx[bank]      = {external_ctx[bank], 2'(bank)};
+        op_dest[bank]     = external_dest[bank];
       end
 
       for (int source = 0; source < BANK_N; source++) begin
@@ -266,7 +364,7 @@ module dfe_count_unit
           op_lane[bank]    = queue_slot[source][2:0];
           op_addend[bank]  = queue_addend[source];
           op_add[bank]     = 1'b1;
-          op_ctx[bank]     = queue_ctx[source];
+          op_ctx[bank]     = {queue_ctx[source][4:2], 2'(bank)};
         end
       end
 
@@ -275,7 +373,7 @@ module dfe_count_unit
         op_address[bank] = {cm_ctx[4:2], cm_slot[6:3]};
         op_lane[bank]    = cm_slot[2:0];
         op_commit[bank]  = 1'b1;
-        op_ctx[bank]     = cm_ctx;
+        op_ctx[bank]     = {cm_ctx[4:2], 2'(bank)};
         op_dest[bank]    = cm_dctx;
       end
 
@@ -284,7 +382,7 @@ module dfe_count_unit
         op_address[bank] = {io_ctx[4:2], io_word};
         op_merge[bank]   = io_op == IOP_MERGE;
         op_zero[bank]    = io_op == IOP_ZERO;
-        op_ctx[bank]     = io_ctx;
+        op_ctx[bank]     = {io_ctx[4:2], 2'(bank)};
       end
     end
   end
@@ -319,21 +417,38 @@ module dfe_count_unit
     );
 
     dfe_count_queue #(
-      .DEPTH (QUEUE_DEPTH)
+      .DEPTH  (QUEUE_DEPTH),
+      .DATA_W (QUEUE_W)
     ) u_queue (
       .clk         (clk),
       .rst         (rst),
-      .push        (reissue_valid[bank]),
-      .push_ctx    (reissue_ctx[bank]),
-      .push_slot   (reissue_slot[bank]),
-      .push_addend (reissue_addend[bank]),
+      .push        ({1'b0, reissue_valid[bank]}),
+      .push_data   ({{QUEUE_W{1'b0}}, reissue_ctx[bank], reissue_slot[bank], reissue_addend[bank]}),
       .head_valid  (queue_valid[bank]),
-      .head_ctx    (queue_ctx[bank]),
-      .head_slot   (queue_slot[bank]),
-      .head_addend (queue_addend[bank]),
+      .head_data   (queue_head[bank]),
       .pop         (grant[bank]),
       .count       (queue_count[bank]),
-      .busy        (queue_busy[bank])
+      .entry_valid (queue_entry_valid[bank]),
+      .entry_data  (queue_entry[bank])
+    );
+
+    assign {queue_ctx[bank], queue_slot[bank], queue_addend[bank]} = queue_head[bank];
+
+    // Updates of this bank that could not enter R in their cycle
+    dfe_count_queue #(
+      .DEPTH  (PARK_DEPTH),
+      .DATA_W (PARK_W)
+    ) u_park (
+      .clk         (clk),
+      .rst         (rst),
+      .push        (park_push[bank]),
+      .push_data   (park_push_data[bank]),
+      .head_valid  (park_valid[bank]),
+      .head_data   (park_head[bank]),
+      .pop         (grant[PARK_REQ + bank]),
+      .count       (park_count[bank]),
+      .entry_valid (park_entry_valid[bank]),
+      .entry_data  (park_entry[bank])
     );
   end
 
@@ -444,11 +559,20 @@ module dfe_count_unit
 
   // CONTEXTS IN FLIGHT
   // The flag is one cycle behind the stages. Every op moves between tracked places, and a marker
-  // output comes with the same delay, so a drain never sees a false clear.
+  // output comes with the same delay, so a drain never sees a false clear. A parked update also
+  // holds the destination it may be reissued to.
   always_comb begin
     busy_next = link_busy;
     for (int bank = 0; bank < BANK_N; bank++) begin
-      busy_next = busy_next | pipe_busy[bank] | queue_busy[bank];
+      busy_next = busy_next | pipe_busy[bank];
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        busy_next = busy_next | decode_ctx(queue_entry_valid[bank][entry], queue_entry[bank][entry][QUEUE_W-1 -: CTX_W]);
+      end
+      for (int entry = 0; entry < PARK_DEPTH; entry++) begin
+        busy_next = busy_next
+                  | decode_ctx(park_entry_valid[bank][entry], {park_entry[bank][entry][PARK_W-CTX_W-1 -: 3], 2'(bank)})
+                  | decode_ctx(park_entry_valid[bank][entry], park_entry[bank][entry][PARK_W-1 -: CTX_W]);
+      end
     end
   end
 
