@@ -57,7 +57,7 @@ in the plan and the interface specification.
    * - R9
      - With one lane per region parity, two updates for even regions in one cycle were serialized and the block took 1.5 updates a cycle.
      - medium
-     - Either link carries any region, with one pipeline per bank. A link waits only when both hit the same bank.
+     - Either link carries any region, with one pipeline per bank. An update that loses its bank waits in a four-entry queue of that bank, so the links do not stall.
      - +test=workload (``updates_per_kcycle``)
    * - R10
      - A hashed 4-way index overflowed with eight sources waiting for acks, which blocked a commit or lost a redirect.
@@ -82,7 +82,7 @@ in the plan and the interface specification.
    * - R14
      - External updates to one bank every cycle starved commits and redirects until the reissue queue overflowed.
      - high
-     - An internal operation that has waited 8 cycles takes the bank, and the links hold ready low for that cycle.
+     - An internal operation that has waited 8 cycles takes the bank. The losing update waits in the bank's update queue.
      - +test=bank_stress, with an assertion on the wait bound
    * - R15
      - At a 60% threshold, or with sources of many short lines, destinations closed below the threshold and were evacuated again without end.

@@ -143,10 +143,11 @@ A region is active from the acquire marker until its release marker. An update f
 region accepted in the marker's cycle on the other link is applied too. A destination is
 active from its grant until its release marker.
 
-The links take two updates a cycle. When both updates accepted in one cycle hit active
-contexts in the same bank, the pair costs one cycle with both readies low, within the next
-two cycles. The readies also drop for a cycle when an internal operation has waited
-8 cycles for a bank, and while a reissue queue has no room for the updates in flight.
+The links take two updates a cycle. An update that cannot enter its bank's pipeline in its
+cycle (both links hit one bank, or an internal operation has waited 8 cycles for it) waits
+in a four-entry queue of that bank and is applied later, in order with the bank's other
+updates. The readies drop only while such a queue could not take the updates already
+accepted. Two updates to one slot in one cycle are applied as one change of the count.
 
 Ownership
 ~~~~~~~~~
@@ -359,7 +360,7 @@ Requests that meet
    * - Lookup naming R after ``RELEASE_DONE(R)``
      - Free until ``FREED(R)``, which is sent after R's entries have retired. From then on it misses.
    * - Both count links into one bank
-     - Both updates are applied, in either order, at the cost of one stall cycle.
+     - Both updates are applied. The second waits in the bank's update queue, and the links stall only while that queue is full.
    * - Marker and update for one region in one cycle
      - The update on the other link is applied, for an acquire marker and for a release marker alike.
    * - Two acquire markers for one region in one cycle

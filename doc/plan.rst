@@ -94,8 +94,10 @@ below it reads the field. A redirect (bit 7 set) reissues the update to the dest
 slot through the source bank's reissue queue (depth 8), and a field of 0 drops it. An
 operation enters only when that queue has room for every operation in flight that might
 reissue. Destination banks take queued operations in cycles that external updates leave
-free. An internal operation that has waited 8 cycles takes the bank, and both links hold
-ready low for that cycle.
+free. An internal operation that has waited 8 cycles takes the bank. An update that loses
+its bank waits in the bank's four-entry update queue and counts as an internal operation
+for that limit, so the links stall only while the queue is full. Updates leave the last
+place of a reissue queue to commits, so commits are never starved by redirected updates.
 
 The commit of a line is an operation of the source's bank. The commit pointer advances in
 the cycle after the commit enters R, so an update one or two cycles behind reads the
