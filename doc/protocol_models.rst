@@ -1,0 +1,270 @@
+Protocol models
+===============
+
+The ownership, move, completion and forwarding protocol is checked in two Murphi models before its RTL
+is written. Both sit in ``model/`` and are compiled by rumur (Debian package ``rumur``) into a C
+checker, which is built with ``-O2 -mcx16`` and run on two threads. ``make model`` (``make -C model``)
+runs both as specified. ``make -C model mutants`` runs each seeded fault and fails unless the checker
+reports it. The models are not run in CI.
+
+* ``evacuation_protocol.m`` follows the messages between the block, the mapping pipeline, DRAM and the
+  compression engine. A message that its receiver does not expect in its current state is an error.
+* ``count_pipeline.m`` follows the count links, the bank pipelines, the commit and the reissue queue
+  cycle by cycle. One rule firing is one clock cycle.
+
+Idle fields (contexts not allocated, empty stages and queue entries, link registers) are undefined, so
+states that differ only in stale data are not counted twice.
+
+Results
+-------
+
+Runs on two threads of the project machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - evacuation protocol
+     - 492,364
+     - 2,375,620
+     - 87 to 104 s
+     - no error, every cover hit
+   * - count pipeline
+     - 2,088,453
+     - 13,323,665
+     - 148 to 154 s
+     - no error, every cover hit
+   * - 11 mutants
+     -
+     -
+     - about 150 s in total
+     - each one caught
+
+Message model
+-------------
+
+Size
+~~~~
+
+* Two sources (S0 and S1) of two slots each and one destination D of four slots, so both sources fit.
+* Reference counts 0 to 2, every line starting at 1. The mapping side sends no update to a dead line
+  (count 0) and never takes a count past 2.
+* One count update per cycle, alone or beside a marker on the other link. Two updates in one cycle give
+  the same result as two cycles in a row at this level.
+* A DRAM write queue of three bursts, written and answered in order.
+
+Agents
+~~~~~~
+
+* Mapping pipeline. It holds a state per region (free, acquire pending, owned, release pending, release
+  marker sent). It applies an update to the DRAM header itself while it holds the region, and sends it
+  on a link otherwise. It reads the move map after MOVED, updates its table and answers ``cmp_ack``.
+* Block. A source context goes through acquire, header merge, commits in slot order, move map write,
+  MOVED, release, drain, write-back for a kept source, RELEASE_DONE and FREED or KEPT. The destination
+  is opened at the grant, closed when every acquired source has committed (or S1 will not be acquired
+  after a disable), and released after the completion of its last source.
+* DRAM and compression engine. The engine checks that each source gets MOVED, then an ack, then exactly
+  one of FREED or KEPT.
+
+Updates, commits and redirects are atomic here. Their timing is the subject of the pipeline model.
+
+Properties
+~~~~~~~~~~
+
+* Data. In every state each line reads its true count (the initial count plus every accepted update),
+  wherever the count is held at that moment (DRAM with queued writes, the source context, or the
+  destination context through a redirect). When everything is released the DRAM header at the line's
+  mapped location holds the true count.
+* Ownership. The mapping side never updates a header that the block owns, and every block write to a
+  header lands while the block still owns it.
+* Order. Completions come in the order above, and acks, markers and write responses arrive only in the
+  states that expect them.
+* Deadlock. A state with no enabled rule is an error, and from every state a state with everything
+  released must be reachable (rumur ``liveness``).
+
+Pipeline model
+--------------
+
+Size
+~~~~
+
+* Two banks. The source context is in bank 0. The destination is in bank 0 or bank 1, chosen by the
+  start state, so both the shared and the separate case are checked.
+* One word of two slots per context. Both slots of the source share a word, so the byte-lane merge in
+  the bypass is exercised.
+* Two commits (one per source slot), which the beat path may offer back to back.
+* Counts 0 to 2, each starting at 1.
+* Age limit 2 cycles instead of 8, and reissue queue depth 2 instead of 8.
+* Link inputs per cycle: an increment or decrement of either line, or an update for another context in
+  the destination bank (which occupies the bank cycle and touches neither word). After the last commit
+  the mapping side may switch moved lines to their new slots and update the destination directly.
+
+Structure
+~~~~~~~~~
+
+* Two link registers in lockstep. They take a new pair only when both items have entered a bank.
+* Per bank, stages R (macro read), M (modify) and W (macro write). A read in the cycle of a write to the
+  same word returns the old word. The op in M takes its word from the op in W (one cycle ahead), else
+  from the word written in the previous cycle (two ahead), else from the macro.
+* The commit pointer moves as the commit enters R. An update checks the pointer as it enters R and takes
+  the redirect path below it.
+* The commit reads the final count in M. A zero count leaves the field 0. A live count takes the next
+  destination slot, writes ``8'h80 | slot`` and pushes an add of the count into the reissue queue.
+* The queue drains into the destination bank in cycles left free by link updates. An internal op that
+  has waited the age limit takes the bank, and the links hold.
+* An op that might reissue enters only if the queue has room for it and for every reissuing op already
+  in R and M.
+
+Properties
+~~~~~~~~~~
+
+* One macro write per bank per cycle.
+* Whenever the pipeline, the links and the queue are empty, every line (at its source slot or through
+  its redirect) reads its true count, and a committed field holds a redirect or 0.
+* A redirected update never finds a 0 field for a live line.
+* The queue never overflows.
+* Waits are bounded (at the model's size): a reissued op waits at most 3 cycles (age limit + 1) for its
+  bank, a commit at most 7 (age limit + 5, queue room included), and the links are held at most 6
+  cycles in a row (age limit + 4). With every wait bounded and the stages always advancing, the
+  pipeline always empties, which stands in for a deadlock check here. Rumur's liveness check did not
+  finish within 15 minutes on this model, so it is not used.
+* Covers confirm that updates one, two and three cycles behind a commit to the same slot, a full queue
+  and a same-cycle pair split around an aged commit are all reached.
+
+Decisions
+---------
+
+These points are not fixed by the plan, and the models settle them as follows. The interface
+specification should state each one.
+
+* Same-cycle acquire marker. An update on the other link in the marker's cycle is applied by the block,
+  and the mapping side does not also write it into the header. The block matches updates against the
+  contexts as they stood before the cycle, plus any context whose acquire marker is on the other link.
+* Same-cycle release marker. An update on the other link in the marker's cycle is still applied. The
+  context is inactive from the next cycle.
+* Header writes before the acquire marker. The mapping side's header writes for a region must be
+  complete in DRAM before it sends the acquire marker, because the block's header read follows the
+  marker.
+* Destination ownership. A granted destination is owned by the block from the grant. The mapping side
+  sends nothing naming it until the first ack of one of its sources.
+* Last source. The destination is released after the FREED or KEPT of the last of its sources to be
+  released, counted per destination, whatever the order of the acks.
+* Move map read. The mapping side reads beats 1 and 2 of a source between MOVED and ``cmp_ack``, while
+  the block still owns the header. This is the one allowed access to an owned header. It is safe
+  because the block writes those beats before MOVED and, for a kept source, again only after the release
+  marker. The testbench's ownership check must allow this read.
+* Dead lines. The mapping side never increments a line whose count is 0. A commit drops a line at count 0
+  on this basis.
+* Commit against queue head in a shared bank. The older goes first, and the queue head wins a tie.
+
+Findings
+--------
+
+The message model found no fault in the evacuation sequence as written at this size. The pipeline model
+found two faults in the arbitration rules of the plan, and both are fixed in the model. The RTL closes
+both in its own way. Two updates to one slot in one cycle are merged into one change of the count
+before they reach the bank, so no operation can fall between them, and an update that loses its bank
+waits in the bank's update queue in order. Link updates need two free places in a reissue queue and a
+commit needs one, so redirected updates always leave room for a commit. The model keeps the rules
+below, which are one correct form of the same fixes.
+
+* Pair split by an aged commit. A decrement on link 0 and an increment on link 1 reach a slot with
+  count 1 in the same cycle, and both go to one bank, so link 1 waits a cycle. A commit that has waited
+  the age limit takes that cycle, reads count 0 and drops the line. The increment then takes the redirect
+  path, finds 0 and is dropped, and a live line is lost. Fix: the second half of a split pair is not
+  preempted by an internal op, so an aged internal op can wait one cycle beyond the limit. Taking the
+  increment first within the pair would also avoid the transient zero.
+* Commit starved by queue room. The age limit gives an internal op the bank, but a commit also needs
+  queue room. Redirected updates to a committed slot keep taking the room as the queue drains, and the
+  commit waits for ever. Fix: a commit that has waited the age limit reserves the room, and link updates
+  that would reissue are held until it has entered.
+* Wait bound. Because of the room wait, a commit can wait longer than the age limit. The model's bound
+  of limit + 5 comes from a queue of depth 2, and with the design's depth of 8 the room wait is longer
+  still. The testbench's wait assertion must therefore measure bank waits only, or use a bound derived
+  from the queue depth.
+
+Mutants and bench cases
+-----------------------
+
+Each seeded fault is a make target in ``model/``. Its counterexample trace (in ``build/model/NAME.log``)
+is the stimulus of a directed testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - counterexample and bench case
+   * - ``mutant-r1``
+     - destination released with the first source (review R1)
+     - S0 and S1 both committed into D. S0 is acked, released, and D with it. An increment to S1 slot 0,
+       sent before S1's ack, is redirected to the released D.
+   * - ``mutant-r2``
+     - RELEASE_DONE before the write-back response (review R2)
+     - Read error on S0's first data beat, so both lines are kept. After the release marker the
+       write-back is queued and RELEASE_DONE sent. The mapping side increments a kept line in DRAM, and
+       the write-back lands over it.
+   * - ``mutant-marker``
+     - update beside an acquire marker dropped
+     - Increment of S0 slot 0 on link 0 in the cycle of S0's acquire marker on link 1. The count is 1
+       short after the merge.
+   * - ``mutant-stuck``
+     - destination never released
+     - Every source is freed but D keeps its context, and the checker reports a deadlock.
+   * - ``mutant-r5``
+     - commit pointer moved when the commit reaches W (review R5)
+     - Commit of slot 0, then a decrement of slot 0 entering R two cycles later. It takes the count
+       path, turns the redirect 0x80 into 0x7F, and the following increment finds no redirect.
+   * - ``mutant-bypass``
+     - no bypass from the op two cycles ahead
+     - Commit of slot 0 and an increment of slot 0 entering R two cycles later. The macro returns the old
+       count (read during write), so the redirect is missed and the update dropped.
+   * - ``mutant-r4``
+     - commit writes the destination count itself (review R4)
+     - Destination in the source bank. The commit in M writes D's word in the cycle in which an update
+       to the source word is in W.
+   * - ``mutant-r14``
+     - no age limit (review R14)
+     - Destination in the source bank. After a live commit, link updates to the source lines in every
+       cycle keep the queued add out of the bank past its bound.
+   * - ``mutant-split``
+     - an aged commit may split a same-cycle pair
+     - Commit offered while an increment of slot 1 holds the bank. Then a decrement (link 0) and an
+       increment (link 1) of slot 0 at count 1 in one cycle. The commit enters between them and drops a
+       live line.
+   * - ``mutant-room-check``
+     - no queue room check
+     - A live commit, a redirected update and a second live commit in flight together push three adds
+       into a queue of depth 2.
+   * - ``mutant-room-reserve``
+     - an aged commit does not reserve queue room
+     - Destination in the source bank. Commit of slot 0, then pairs of a redirected update to slot 0
+       and an update to slot 1 every other cycle. The second commit never finds room.
+
+Left out
+--------
+
+The message model leaves out:
+
+* a second destination, so the fit check, a close for a full destination and a close by the idle
+  timeout while a source is open are not covered;
+* forwarding ways and lookups (every source gets a way at once), and the scanner and live-count writes;
+* the cycle timing of the count pipeline and the reissue queue, which the pipeline model covers;
+* DRAM read latency and write errors (a header read sees DRAM at once), and resets.
+
+The pipeline model leaves out:
+
+* markers, the acquire and release of contexts, and the header merge (counts start merged);
+* the evacuator's ZERO, MERGE and READ ops (the destination word starts at zero, as after its ZERO);
+* read errors and a kept source;
+* more than one destination, so the reset of the destination slot counter on a new destination is not
+  exercised;
+* the commit results to the beat path (``cr_*``) and their order;
+* contexts other than the source and destination except as bank occupancy.
+
+Both models use far fewer slots, counts and cycles than the design. The age limit, queue depth and wait
+bounds above hold for the scaled sizes only.
