@@ -2,7 +2,7 @@ include = "signoff/boomslang_dfe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/base/results/1_synth.v"
+synth = "build/flow/synth/1_2_yosys.v"
 odb = "build/flow/base/final.odb"
 gds = "build/flow/base/final.gds"
 
@@ -17,3 +17,65 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flops after the floorplan and are chained after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through dfe_reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizers pass the raw reset, which the tester holds steady while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.config_req", "u_crossing.access_req", "u_crossing.config_ack", "u_crossing.access_ack"]
+reason = "four-phase handshake levels between clk_reg and clk_core, each through dfe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_enable", "u_crossing.held_threshold", "u_crossing.held_zone_base", "u_reg_block.rg_core_we", "u_reg_block.rg_core_addr", "u_reg_block.rg_core_wdata", "u_crossing.access_rdata"]
+reason = "held beside a handshake request or acknowledge and taken only after the synchronized level is seen"
+
+# Supply is fed at the chip's bumps, assumed on a 43.2 um grid over the M9 straps with VDD and VSS staggered.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 8.28, 21.6], ["M9", 51.48, 21.6], ["M9", 94.68, 21.6], ["M9", 137.88, 21.6],
+  ["M9", 181.08, 21.6], ["M9", 224.28, 21.6], ["M9", 267.48, 21.6], ["M9", 310.68, 21.6],
+  ["M9", 353.88, 21.6], ["M9", 8.28, 64.8], ["M9", 51.48, 64.8], ["M9", 94.68, 64.8],
+  ["M9", 137.88, 64.8], ["M9", 181.08, 64.8], ["M9", 224.28, 64.8], ["M9", 267.48, 64.8],
+  ["M9", 310.68, 64.8], ["M9", 353.88, 64.8], ["M9", 8.28, 108.0], ["M9", 51.48, 108.0],
+  ["M9", 94.68, 108.0], ["M9", 137.88, 108.0], ["M9", 181.08, 108.0], ["M9", 224.28, 108.0],
+  ["M9", 267.48, 108.0], ["M9", 310.68, 108.0], ["M9", 353.88, 108.0], ["M9", 8.28, 151.2],
+  ["M9", 51.48, 151.2], ["M9", 94.68, 151.2], ["M9", 137.88, 151.2], ["M9", 181.08, 151.2],
+  ["M9", 224.28, 151.2], ["M9", 267.48, 151.2], ["M9", 310.68, 151.2], ["M9", 353.88, 151.2],
+]
+sources.VSS = [
+  ["M9", 26.68, 43.2], ["M9", 69.88, 43.2], ["M9", 113.08, 43.2], ["M9", 156.28, 43.2],
+  ["M9", 199.48, 43.2], ["M9", 242.68, 43.2], ["M9", 285.88, 43.2], ["M9", 329.08, 43.2],
+  ["M9", 372.28, 43.2], ["M9", 26.68, 86.4], ["M9", 69.88, 86.4], ["M9", 113.08, 86.4],
+  ["M9", 156.28, 86.4], ["M9", 199.48, 86.4], ["M9", 242.68, 86.4], ["M9", 285.88, 86.4],
+  ["M9", 329.08, 86.4], ["M9", 372.28, 86.4], ["M9", 26.68, 129.6], ["M9", 69.88, 129.6],
+  ["M9", 113.08, 129.6], ["M9", 156.28, 129.6], ["M9", 199.48, 129.6], ["M9", 242.68, 129.6],
+  ["M9", 285.88, 129.6], ["M9", 329.08, 129.6], ["M9", 372.28, 129.6], ["M9", 26.68, 172.8],
+  ["M9", 69.88, 172.8], ["M9", 113.08, 172.8], ["M9", 156.28, 172.8], ["M9", 199.48, 172.8],
+  ["M9", 242.68, 172.8], ["M9", 285.88, 172.8], ["M9", 329.08, 172.8], ["M9", 372.28, 172.8],
+]
