@@ -121,7 +121,7 @@ module dfe_beat_buffer
   // register the port stays idle, and a pack write takes the port before a drain read.
   logic [6:0]        write_ptr;
   logic [6:0]        read_ptr;
-  logic              ring_full;
+  logic              ring_full;      // 64 rows written and not yet read
   logic              read_pending;   // macro output holds a row not yet captured
   logic              read_last_q;    // that row is beat 0
   logic              out_valid;
@@ -135,7 +135,6 @@ module dfe_beat_buffer
   logic [5:0]        macro_addr;
   logic [BEAT_W-1:0] macro_rd;
 
-  assign ring_full = (write_ptr[6] != read_ptr[6]) & (write_ptr[5:0] == read_ptr[5:0]);
   assign hold = read_pending & out_valid & ~dw_ready;
   assign capture = read_pending & (~out_valid | dw_ready);
 
@@ -168,6 +167,7 @@ module dfe_beat_buffer
     if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      ring_full <= 1'b0;
       rows_left <= '0;
       read_pending <= 1'b0;
       out_valid <= 1'b0;
@@ -175,13 +175,14 @@ module dfe_beat_buffer
       if (write_go) begin
         write_ptr <= write_ptr + 7'd1;
       end
+      if (read_go) begin
+        read_ptr <= read_ptr + 7'd1;
+      end
+      ring_full <= ring_full ? ~read_go : write_go & (write_ptr - read_ptr == 7'd63);
       if (dc_valid_q & dc_ready) begin
         rows_left <= {1'b0, dc_nbeats_q} + 7'd1;
       end else if (read_go) begin
         rows_left <= rows_left - 7'd1;
-      end
-      if (read_go) begin
-        read_ptr <= read_ptr + 7'd1;
       end
       read_pending <= read_go | hold;
       out_valid <= capture | (out_valid & ~dw_ready);

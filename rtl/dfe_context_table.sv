@@ -46,6 +46,7 @@ module dfe_context_table
   output logic [CTX_W-1:0]               alloc_ctx,
   output logic                           alloc_ok,
   output logic [5:0]                     free_count,
+  input  logic [BANK_N-1:0]              alloc_avoid,       // banks to keep the next context out of
   input  logic                           alloc_source,
   input  logic                           alloc_dest,
   input  logic [REGION_W-1:0]            alloc_region,
@@ -70,9 +71,11 @@ module dfe_context_table
   input  logic [CTX_W-1:0]               map_sent_ctx,
   input  logic                           map_written_valid,
   input  logic [CTX_W-1:0]               map_written_ctx,
+  input  logic                           claim_valid,
+  input  logic [CTX_W-1:0]               claim_ctx,
+  input  logic [1:0]                     claim_way,
   input  logic                           visible_valid,
   input  logic [CTX_W-1:0]               visible_ctx,
-  input  logic [1:0]                     visible_way,
   input  logic                           moved_valid,
   input  logic [CTX_W-1:0]               moved_ctx,
   input  logic                           writeback_done_valid,
@@ -169,7 +172,8 @@ module dfe_context_table
   assign front_busy = |front_vector;
 
   // ALLOCATION CANDIDATE
-  // The bank with the fewest open contexts is chosen. The candidate is registered, so an
+  // The bank with the fewest open contexts is chosen, away from the banks of the source and
+  // destination that will stream with it where one is free. The candidate is registered, so an
   // allocation blocks the next one for a cycle while the candidate is recomputed.
   logic [BANK_N-1:0][3:0] bank_used;
   logic [1:0]             best_bank;
@@ -186,6 +190,12 @@ module dfe_context_table
     best_bank = 2'd0;
     for (int b = BANK_N - 1; b >= 0; b--) begin
       if (bank_used[b] <= bank_used[best_bank]) begin
+        best_bank = 2'(b);
+      end
+    end
+    for (int b = BANK_N - 1; b >= 0; b--) begin
+      if (!alloc_avoid[b] && bank_used[b] != 4'(CTX_N / BANK_N)
+          && (alloc_avoid[best_bank] || bank_used[b] <= bank_used[best_bank])) begin
         best_bank = 2'(b);
       end
     end
@@ -337,6 +347,7 @@ module dfe_context_table
   logic [CTX_N-1:0] durable_hit;
   logic [CTX_N-1:0] map_sent_hit;
   logic [CTX_N-1:0] map_written_hit;
+  logic [CTX_N-1:0] claim_hit;
   logic [CTX_N-1:0] visible_hit;
   logic [CTX_N-1:0] moved_hit;
   logic [CTX_N-1:0] writeback_hit;
@@ -359,6 +370,7 @@ module dfe_context_table
   assign durable_hit = decode(durable_valid, durable_dctx);
   assign map_sent_hit = decode(map_sent_valid, map_sent_ctx);
   assign map_written_hit = decode(map_written_valid, map_written_ctx);
+  assign claim_hit = decode(claim_valid, claim_ctx);
   assign visible_hit = decode(visible_valid, visible_ctx);
   assign moved_hit = decode(moved_valid, moved_ctx);
   assign writeback_hit = decode(writeback_done_valid, writeback_done_ctx);
@@ -494,8 +506,8 @@ module dfe_context_table
         end else if (visible_hit[c]) begin
           ctx_visible[c] <= 1'b1;
         end
-        if (visible_hit[c]) begin
-          ctx_way[c] <= visible_way;
+        if (claim_hit[c]) begin
+          ctx_way[c] <= claim_way;
         end
       end
     end

@@ -23,51 +23,54 @@ module dfe_count_queue
   output logic [DEPTH-1:0][DATA_W-1:0]   entry_data
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH) + 1;
 
-  logic [PTR_W-1:0]                write_pointer;
-  logic [PTR_W-1:0]                second_pointer;
-  logic [PTR_W-1:0]                read_pointer;
-
-  assign second_pointer = write_pointer + 1'b1;
-
-  // POINTERS AND COUNT
+  // COUNT
+  // The entries are a shift register with the head in entry 0, so the head needs no read multiplexer.
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-      entry_valid   <= '0;
+      count       <= '0;
+      entry_valid <= '0;
     end else begin
-      write_pointer <= write_pointer + PTR_W'(push[0]) + PTR_W'(push[1]);
-      if (push[0]) begin
-        entry_valid[write_pointer] <= 1'b1;
+      count <= count + COUNT_W'(push[0]) + COUNT_W'(push[1]) - COUNT_W'(pop);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_valid[entry] <= count + COUNT_W'(push[0]) + COUNT_W'(push[1]) - COUNT_W'(pop) > COUNT_W'(entry);
       end
-      if (push[1]) begin
-        entry_valid[second_pointer] <= 1'b1;
-      end
-      if (pop) begin
-        read_pointer              <= read_pointer + 1'b1;
-        entry_valid[read_pointer] <= 1'b0;
-      end
-      count <= count + (PTR_W+1)'(push[0]) + (PTR_W+1)'(push[1]) - (PTR_W+1)'(pop);
     end
   end
 
   // ENTRIES
-  // The free entries under the two write positions take the push data every cycle and push only
-  // moves the pointer, so the late push decision stays off the entry enables.
+  // The two free entries behind the last one take the push data every cycle and push only moves the
+  // count, so the late push decision stays off the data. Both cases of the pop are prepared and the
+  // pop picks one at the end.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (!entry_valid[entry] && write_pointer == PTR_W'(entry)) begin
-        entry_data[entry] <= push_data[0];
-      end else if (!entry_valid[entry] && second_pointer == PTR_W'(entry)) begin
-        entry_data[entry] <= push_data[1];
+      logic [DATA_W-1:0] stay;
+      logic [DATA_W-1:0] shift;
+
+      if (count == COUNT_W'(entry)) begin
+        stay = push_data[0];
+      end else if (count + 1'b1 == COUNT_W'(entry)) begin
+        stay = push_data[1];
+      end else begin
+        stay = entry_data[entry];
       end
+
+      if (count == COUNT_W'(entry + 1)) begin
+        shift = push_data[0];
+      end else if (count == COUNT_W'(entry)) begin
+        shift = push_data[1];
+      end else if (entry + 1 < DEPTH) begin
+        shift = entry_data[(entry + 1) % DEPTH];
+      end else begin
+        shift = entry_data[entry];
+      end
+
+      entry_data[entry] <= pop ? shift : stay;
     end
   end
 
-  assign head_valid = entry_valid[read_pointer];
-  assign head_data  = entry_data[read_pointer];
+  assign head_valid = entry_valid[0];
+  assign head_data  = entry_data[0];
 
 endmodule

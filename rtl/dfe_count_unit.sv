@@ -172,6 +172,21 @@ module dfe_count_unit
   logic [63:0]                        io_modify_data;
   logic [1:0]                         io_read_bank;
 
+  // INPUT BUFFERS
+  logic [1:0]                         commit_held;     // entry 0 is the head
+  logic [1:0][CTX_W-1:0]              commit_ctx;
+  logic [1:0][SLOT_W-1:0]             commit_slot;
+  logic [1:0][CTX_W-1:0]              commit_dest;
+  logic                               commit_accept;
+  logic                               commit_pop;
+  logic [1:0]                         io_held;
+  logic [1:0][1:0]                    io_held_op;
+  logic [1:0][CTX_W-1:0]              io_held_ctx;
+  logic [1:0][3:0]                    io_held_word;
+  logic [1:0][63:0]                   io_held_data;
+  logic                               io_accept;
+  logic                               io_pop;
+
   logic [CTX_N-1:0]                   busy_next;
 
   function automatic logic [CTX_N-1:0] decode_ctx(input logic valid, input logic [CTX_W-1:0] ctx);
@@ -211,6 +226,75 @@ module dfe_count_unit
   assign map_cnt0_ready = link_ready;
   assign map_cnt1_ready = link_ready;
 
+  // INPUT BUFFERS
+  // Commits and internal ops wait in two-entry buffers, so cm_ready and io_ready come from flops
+  // and the bank arbitration stays inside the unit. An entry is granted from the cycle after it
+  // is taken.
+  assign cm_ready      = ~commit_held[1] & ~rst;
+  assign commit_accept = cm_valid & cm_ready;
+  assign commit_pop    = grant[COMMIT_REQ];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_held <= '0;
+    end else if (commit_pop) begin
+      commit_held <= {commit_held[1] & commit_accept, commit_held[1] | commit_accept};
+    end else if (commit_accept) begin
+      commit_held <= {commit_held[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_pop ? commit_held[1] : commit_held[0] & ~commit_held[1]) begin
+      commit_ctx[1]  <= cm_ctx;
+      commit_slot[1] <= cm_slot;
+      commit_dest[1] <= cm_dctx;
+    end
+    if (commit_pop & commit_held[1]) begin
+      commit_ctx[0]  <= commit_ctx[1];
+      commit_slot[0] <= commit_slot[1];
+      commit_dest[0] <= commit_dest[1];
+    end else if (commit_pop | ~commit_held[0]) begin
+      commit_ctx[0]  <= cm_ctx;
+      commit_slot[0] <= cm_slot;
+      commit_dest[0] <= cm_dctx;
+    end
+  end
+
+  assign io_ready  = ~io_held[1] & ~rst;
+  assign io_accept = io_valid & io_ready;
+  assign io_pop    = grant[IO_REQ];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      io_held <= '0;
+    end else if (io_pop) begin
+      io_held <= {io_held[1] & io_accept, io_held[1] | io_accept};
+    end else if (io_accept) begin
+      io_held <= {io_held[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (io_pop ? io_held[1] : io_held[0] & ~io_held[1]) begin
+      io_held_op[1]   <= io_op;
+      io_held_ctx[1]  <= io_ctx;
+      io_held_word[1] <= io_word;
+      io_held_data[1] <= io_data;
+    end
+    if (io_pop & io_held[1]) begin
+      io_held_op[0]   <= io_held_op[1];
+      io_held_ctx[0]  <= io_held_ctx[1];
+      io_held_word[0] <= io_held_word[1];
+      io_held_data[0] <= io_held_data[1];
+    end else if (io_pop | ~io_held[0]) begin
+      io_held_op[0]   <= io_op;
+      io_held_ctx[0]  <= io_ctx;
+      io_held_word[0] <= io_word;
+      io_held_data[0] <= io_data;
+    end
+  end
+
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
   // Updates leave the last place to commits, which would otherwise starve behind redirected updates.
@@ -232,10 +316,10 @@ module dfe_count_unit
       request[PARK_REQ + bank]      = park_valid[bank] & bank_update_room[bank] & ~rst;
       request_bank[PARK_REQ + bank] = 2'(bank);
     end
-    request[COMMIT_REQ]      = cm_valid & bank_room[cm_ctx[1:0]] & ~rst;
-    request_bank[COMMIT_REQ] = cm_ctx[1:0];
-    request[IO_REQ]          = io_valid & ~rst;
-    request_bank[IO_REQ]     = io_ctx[1:0];
+    request[COMMIT_REQ]      = commit_held[0] & bank_room[commit_ctx[0][1:0]] & ~rst;
+    request_bank[COMMIT_REQ] = commit_ctx[0][1:0];
+    request[IO_REQ]          = io_held[0] & ~rst;
+    request_bank[IO_REQ]     = io_held_ctx[0][1:0];
   end
 
   dfe_count_arbiter #(
@@ -251,9 +335,6 @@ module dfe_count_unit
     .grant        (grant),
     .bank_held    (bank_held)
   );
-
-  assign cm_ready = grant[COMMIT_REQ];
-  assign io_ready = grant[IO_REQ];
 
   // LINK UPDATES
   // A link update enters R only while nothing is parked for its bank, so the updates of a bank enter
@@ -308,9 +389,12 @@ module dfe_count_unit
 
   // EXTERNAL UPDATE PER BANK
   // The commit pointer is read in the cycle the update enters R, so a commit one cycle ahead is seen.
+  // The context table moves the pointer when a commit is taken into the buffer, so while the commit
+  // waits there its own slot bounds the redirect range: the field below it is not yet written.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       logic [CTX_W-1:0] ctx;
+      logic [7:0]       pointer;
 
       if (park_valid[bank]) begin
         {external_ctx[bank], external_slot[bank], external_addend[bank]} = park_head[bank][PARK_W-CTX_W-1:0];
@@ -323,8 +407,15 @@ module dfe_count_unit
         external_slot[bank]   = update_slot[1];
         external_addend[bank] = update_addend[1];
       end
-      ctx                     = {external_ctx[bank], 2'(bank)};
-      external_redirect[bank] = {1'b0, external_slot[bank]} < ctx_commit_ptr[ctx];
+      ctx = {external_ctx[bank], 2'(bank)};
+      if (commit_held[0] && commit_ctx[0] == ctx) begin
+        pointer = {1'b0, commit_slot[0]};
+      end else if (commit_held[1] && commit_ctx[1] == ctx) begin
+        pointer = {1'b0, commit_slot[1]};
+      end else begin
+        pointer = ctx_commit_ptr[ctx];
+      end
+      external_redirect[bank] = {1'b0, external_slot[bank]} < pointer;
       external_dest[bank]     = ctx_dest_id[ctx];
       external_enter[bank]    = grant[PARK_REQ + bank] | link_enter[0][bank] | link_enter[1][bank];
     end
@@ -370,19 +461,19 @@ module dfe_count_unit
 
       if (grant[COMMIT_REQ] && request_bank[COMMIT_REQ] == 2'(bank)) begin
         op_valid[bank]   = 1'b1;
-        op_address[bank] = {cm_ctx[4:2], cm_slot[6:3]};
-        op_lane[bank]    = cm_slot[2:0];
+        op_address[bank] = {commit_ctx[0][4:2], commit_slot[0][6:3]};
+        op_lane[bank]    = commit_slot[0][2:0];
         op_commit[bank]  = 1'b1;
-        op_ctx[bank]     = {cm_ctx[4:2], 2'(bank)};
-        op_dest[bank]    = cm_dctx;
+        op_ctx[bank]     = {commit_ctx[0][4:2], 2'(bank)};
+        op_dest[bank]    = commit_dest[0];
       end
 
       if (grant[IO_REQ] && request_bank[IO_REQ] == 2'(bank)) begin
         op_valid[bank]   = 1'b1;
-        op_address[bank] = {io_ctx[4:2], io_word};
-        op_merge[bank]   = io_op == IOP_MERGE;
-        op_zero[bank]    = io_op == IOP_ZERO;
-        op_ctx[bank]     = {io_ctx[4:2], 2'(bank)};
+        op_address[bank] = {io_held_ctx[0][4:2], io_held_word[0]};
+        op_merge[bank]   = io_held_op[0] == IOP_MERGE;
+        op_zero[bank]    = io_held_op[0] == IOP_ZERO;
+        op_ctx[bank]     = {io_held_ctx[0][4:2], 2'(bank)};
       end
     end
   end
@@ -460,14 +551,14 @@ module dfe_count_unit
       last_dest_valid <= 1'b0;
     end else if (grant[COMMIT_REQ]) begin
       last_dest_valid <= 1'b1;
-    end else if (grant[IO_REQ] && io_op == IOP_ZERO && io_ctx == last_dest) begin
+    end else if (grant[IO_REQ] && io_held_op[0] == IOP_ZERO && io_held_ctx[0] == last_dest) begin
       last_dest_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant[COMMIT_REQ]) begin
-      last_dest <= cm_dctx;
+      last_dest <= commit_dest[0];
     end
   end
 
@@ -483,8 +574,8 @@ module dfe_count_unit
 
   always_ff @(posedge clk) begin
     if (grant[COMMIT_REQ]) begin
-      commit_read_same <= last_dest_valid & (cm_dctx == last_dest);
-      commit_read_bank <= cm_ctx[1:0];
+      commit_read_same <= last_dest_valid & (commit_dest[0] == last_dest);
+      commit_read_bank <= commit_ctx[0][1:0];
     end
     commit_modify_same <= commit_read_same;
     commit_modify_bank <= commit_read_bank;
@@ -526,14 +617,14 @@ module dfe_count_unit
     end
   end
 
+  // The head is copied every cycle and io_read_valid marks the granted one, so the grant stays off
+  // the enables of these flops.
   always_ff @(posedge clk) begin
-    if (grant[IO_REQ]) begin
-      io_read_op   <= io_op;
-      io_read_ctx  <= io_ctx;
-      io_read_word <= io_word;
-      io_read_data <= io_data;
-      io_read_bank <= io_ctx[1:0];
-    end
+    io_read_op     <= io_held_op[0];
+    io_read_ctx    <= io_held_ctx[0];
+    io_read_word   <= io_held_word[0];
+    io_read_data   <= io_held_data[0];
+    io_read_bank   <= io_held_ctx[0][1:0];
     io_modify_op   <= io_read_op;
     io_modify_ctx  <= io_read_ctx;
     io_modify_word <= io_read_word;
@@ -560,9 +651,15 @@ module dfe_count_unit
   // CONTEXTS IN FLIGHT
   // The flag is one cycle behind the stages. Every op moves between tracked places, and a marker
   // output comes with the same delay, so a drain never sees a false clear. A parked update also
-  // holds the destination it may be reissued to.
+  // holds the destination it may be reissued to, and so does a buffered commit.
   always_comb begin
     busy_next = link_busy;
+    for (int entry = 0; entry < 2; entry++) begin
+      busy_next = busy_next
+                | decode_ctx(commit_held[entry], commit_ctx[entry])
+                | decode_ctx(commit_held[entry], commit_dest[entry])
+                | decode_ctx(io_held[entry], io_held_ctx[entry]);
+    end
     for (int bank = 0; bank < BANK_N; bank++) begin
       busy_next = busy_next | pipe_busy[bank];
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin

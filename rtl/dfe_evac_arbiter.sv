@@ -15,6 +15,7 @@ module dfe_evac_arbiter
   input  logic [OP_N-1:0][CTX_W-1:0]     op_ctx,
   input  logic [OP_N-1:0][3:0]           op_word,
   input  logic [OP_N-1:0][63:0]          op_data,
+  input  logic [BANK_N-1:0]              hot_banks,     // banks busy with the streaming source's commits and adds
   output logic [OP_N-1:0]                op_grant,      // operation taken into the register this cycle
   output logic [OP_N-1:0]                op_result,     // ir_* belongs to this requester
 
@@ -64,11 +65,25 @@ module dfe_evac_arbiter
 
   assign op_room = tag_count < 4'(TAG_DEPTH - 2);
 
+  // An operation waits in the register until its bank is free, and the count banks serve it
+  // last, so a requester whose bank is not streaming goes first.
+  logic [OP_N-1:0] op_cool;
+
   always_comb begin
+    for (int r = 0; r < OP_N; r++) begin
+      op_cool[r] = op_req[r] && !hot_banks[op_ctx[r][1:0]];
+    end
     op_pick = '0;
     for (int r = OP_N - 1; r >= 0; r--) begin
       if (op_req[r]) begin
         op_pick = TAG_W'(r);
+      end
+    end
+    if (|op_cool) begin
+      for (int r = OP_N - 1; r >= 0; r--) begin
+        if (op_cool[r]) begin
+          op_pick = TAG_W'(r);
+        end
       end
     end
     op_load = (|op_req) && op_room && (!io_valid || io_ready);

@@ -30,6 +30,7 @@ module dfe_evac_dram_read
   output logic                   recount_read_grant,
 
   // HEADER AND RECOUNT BEATS
+  input  logic                   header_beat_ready,
   output logic                   header_beat_valid,
   output logic [1:0]             header_beat_index,
   output logic                   recount_beat_valid,
@@ -54,11 +55,18 @@ module dfe_evac_dram_read
   localparam int         TAG_DEPTH    = 8;
 
   // REQUEST REGISTER
-  // Loaded only while empty, so the ready input drives nothing but the valid flop.
+  // Loaded only while empty, so the ready input drives nothing but the valid flop. Header reads
+  // go first, and a data burst waits until the beats in flight run low: the next source's
+  // header then lands ahead of the data burst without leaving the channel idle.
+  localparam logic [8:0] DATA_LEAD = 9'd40;
+
   logic       ar_valid_q;
   logic       ar_load;
   logic [1:0] ar_kind;
   logic [3:0] tag_count;
+  logic [8:0] beats_due;          // requested beats not yet returned
+  logic [8:0] beats_asked;
+  logic       beat_in;
 
   always_comb begin
     header_read_grant = 1'b0;
@@ -66,17 +74,29 @@ module dfe_evac_dram_read
     recount_read_grant = 1'b0;
     ar_load = !ar_valid_q && tag_count < 4'(TAG_DEPTH);
     ar_kind = KIND_HEADER;
+    beats_asked = '0;
     if (ar_load) begin
-      if (data_read_req) begin
-        data_read_grant = 1'b1;
-        ar_kind = KIND_DATA;
-      end else if (header_read_req) begin
+      if (header_read_req) begin
         header_read_grant = 1'b1;
         ar_kind = KIND_HEADER;
+        beats_asked = 9'd3;
       end else if (recount_read_req) begin
         recount_read_grant = 1'b1;
         ar_kind = KIND_RECOUNT;
+        beats_asked = 9'd1;
+      end else if (data_read_req && beats_due <= DATA_LEAD) begin
+        data_read_grant = 1'b1;
+        ar_kind = KIND_DATA;
+        beats_asked = 9'(data_read_last_beat) - 9'd2;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_due <= '0;
+    end else begin
+      beats_due <= beats_due + beats_asked - 9'(beat_in);
     end
   end
 
@@ -85,10 +105,6 @@ module dfe_evac_dram_read
       ar_valid_q <= 1'b0;
       dram_ar_addr <= '0;
       dram_ar_len <= '0;
-    end else if (data_read_grant) begin
-      ar_valid_q <= 1'b1;
-      dram_ar_addr <= {cfg_zone_base, data_read_region, 6'd3};
-      dram_ar_len <= data_read_last_beat - 6'd3;
     end else if (header_read_grant) begin
       ar_valid_q <= 1'b1;
       dram_ar_addr <= {cfg_zone_base, header_read_region, 6'd0};
@@ -97,6 +113,10 @@ module dfe_evac_dram_read
       ar_valid_q <= 1'b1;
       dram_ar_addr <= {cfg_zone_base, recount_read_region, 6'd0};
       dram_ar_len <= 6'd0;
+    end else if (data_read_grant) begin
+      ar_valid_q <= 1'b1;
+      dram_ar_addr <= {cfg_zone_base, data_read_region, 6'd3};
+      dram_ar_len <= data_read_last_beat - 6'd3;
     end else if (dram_ar_ready) begin
       ar_valid_q <= 1'b0;
     end
@@ -110,7 +130,6 @@ module dfe_evac_dram_read
   logic [2:0]                tag_read;
   logic                      tag_push;
   logic                      tag_pop;
-  logic                      beat_in;
   logic [1:0]                burst_kind;
   logic [5:0]                burst_beat;
   logic                      ready_q;
@@ -163,13 +182,15 @@ module dfe_evac_dram_read
 
   assign beat_index = (burst_kind == KIND_DATA) ? burst_beat + 6'd3 : burst_beat;
   assign bt_valid = head_valid && head_kind == KIND_DATA && credit != 3'd0;
-  assign header_beat_valid = head_valid && head_kind == KIND_HEADER;
+  assign header_beat_valid = head_valid && head_kind == KIND_HEADER && header_beat_ready;
   assign header_beat_index = bt_beat[1:0];
   assign recount_beat_valid = head_valid && head_kind == KIND_RECOUNT;
   assign beat_data = bt_data;
   assign beat_err = bt_err;
   assign dram_r_ready = ready_q & ~rst;
-  assign head_pop = head_valid && (head_kind != KIND_DATA || (bt_ready && credit != 3'd0));
+  assign head_pop = head_valid && (head_kind == KIND_RECOUNT
+                               || (head_kind == KIND_HEADER && header_beat_ready)
+                               || (head_kind == KIND_DATA && bt_ready && credit != 3'd0));
   assign fill_next = 2'(head_valid) + 2'(tail_valid) + 2'(beat_in) - 2'(head_pop);
 
   always_ff @(posedge clk) begin

@@ -36,6 +36,8 @@ module dfe_evac_dram_write
   input  logic [1:0][CTX_W-1:0]          hw_ctx,
   output logic [1:0]                     hw_grant,
   output logic [1:0]                     hw_free,        // the beat register is empty and owned
+  input  logic                           hw_beat_load,   // a whole move map beat
+  input  logic [BEAT_W-1:0]              hw_beat_data,
   input  logic                           hw_word_valid,
   input  logic [2:0]                     hw_word_index,
   input  logic [63:0]                    hw_word_data,
@@ -189,9 +191,10 @@ module dfe_evac_dram_write
   // A new burst starts only on an empty beat path, so beats of two bursts never mix.
   assign own_free = owner == OWNER_NONE && !head_valid && !skid_valid && !aw_valid_q
                  && resp_count < 4'(RESP_DEPTH);
-  assign grant_drain = own_free && (drain_state == D_DATA_OWN || drain_state == D_BEAT0_OWN);
-  assign hw_grant[1] = own_free && !grant_drain && hw_req[1];
-  assign hw_grant[0] = own_free && !grant_drain && !hw_req[1] && hw_req[0];
+  // Move maps go first: each is staged whole, so it holds the channel for two beats only.
+  assign hw_grant[0] = own_free && hw_req[0];
+  assign grant_drain = own_free && !hw_req[0] && (drain_state == D_DATA_OWN || drain_state == D_BEAT0_OWN);
+  assign hw_grant[1] = own_free && !hw_req[0] && !grant_drain && hw_req[1];
   assign hw_free[0] = owner == OWNER_MAP && !head_valid;
   assign hw_free[1] = owner == OWNER_BACK && !head_valid;
 
@@ -199,14 +202,14 @@ module dfe_evac_dram_write
     resp_push = 1'b1;
     resp_push_kind = RESP_DATA;
     resp_push_ctx = drain_ctx;
-    if (grant_drain) begin
+    if (hw_grant[0]) begin
+      resp_push_kind = RESP_MAP;
+      resp_push_ctx = hw_ctx[0];
+    end else if (grant_drain) begin
       resp_push_kind = (drain_state == D_DATA_OWN) ? RESP_DATA : RESP_BEAT0;
     end else if (hw_grant[1]) begin
       resp_push_kind = RESP_BACK;
       resp_push_ctx = hw_ctx[1];
-    end else if (hw_grant[0]) begin
-      resp_push_kind = RESP_MAP;
-      resp_push_ctx = hw_ctx[0];
     end else begin
       resp_push = 1'b0;
     end
@@ -219,7 +222,12 @@ module dfe_evac_dram_write
       dram_aw_addr <= '0;
       dram_aw_len <= '0;
     end else begin
-      if (grant_drain) begin
+      if (hw_grant[0]) begin
+        owner <= OWNER_MAP;
+        aw_valid_q <= 1'b1;
+        dram_aw_addr <= {cfg_zone_base, hw_region[0], 6'd1};
+        dram_aw_len <= 6'd1;
+      end else if (grant_drain) begin
         owner <= OWNER_DRAIN;
         aw_valid_q <= 1'b1;
         if (drain_state == D_DATA_OWN) begin
@@ -233,11 +241,6 @@ module dfe_evac_dram_write
         owner <= OWNER_BACK;
         aw_valid_q <= 1'b1;
         dram_aw_addr <= {cfg_zone_base, hw_region[1], 6'd1};
-        dram_aw_len <= 6'd1;
-      end else if (hw_grant[0]) begin
-        owner <= OWNER_MAP;
-        aw_valid_q <= 1'b1;
-        dram_aw_addr <= {cfg_zone_base, hw_region[0], 6'd1};
         dram_aw_len <= 6'd1;
       end else begin
         if (dram_aw_ready) begin
@@ -297,6 +300,8 @@ module dfe_evac_dram_write
       dram_w_data <= dw_data;
     end else if (head_pop) begin
       dram_w_data <= skid_data;
+    end else if (hw_beat_load) begin
+      dram_w_data <= hw_beat_data;
     end else if (hw_word_valid) begin
       dram_w_data[64*hw_word_index +: 64] <= hw_word_data;
     end

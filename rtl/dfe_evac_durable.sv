@@ -14,36 +14,31 @@ module dfe_evac_durable
   input  logic [CTX_N-1:0]               insert_req,
   output logic                           map_sent_valid,
   output logic [CTX_W-1:0]               map_sent_ctx,
+  output logic                           claim_valid,
+  output logic [CTX_W-1:0]               claim_ctx,
+  output logic [1:0]                     claim_way,
   output logic                           visible_valid,
   output logic [CTX_W-1:0]               visible_ctx,
-  output logic [1:0]                     visible_way,
   output logic                           moved_valid,
   output logic [CTX_W-1:0]               moved_ctx,
 
-  // MOVE MAP WRITES
-  output logic                           map_op_req,
-  output logic [CTX_W-1:0]               map_op_ctx,
-  output logic [3:0]                     map_op_word,
-  input  logic                           map_op_grant,
-  input  logic                           map_op_result,
+  // COUNT READS
+  output logic                           op_req,
+  output logic [CTX_W-1:0]               op_ctx,
+  output logic [3:0]                     op_word,
+  input  logic                           op_grant,
+  input  logic                           op_result,
+  input  logic [3:0]                     ir_word,
+  input  logic [63:0]                    ir_data,
+
+  // MOVE MAP WRITE
   output logic                           hw_req,
   output logic [REGION_W-1:0]            hw_region,
   input  logic                           hw_grant,
   input  logic                           hw_free,
-  output logic                           hw_word_valid,
-  output logic [2:0]                     hw_word_index,
-  output logic [63:0]                    hw_word_data,
   output logic                           hw_beat_end,
+  output logic [BEAT_W-1:0]              hw_beat_data,
   output logic                           hw_beat_last,
-
-  // INSERT READS
-  output logic                           insert_op_req,
-  output logic [CTX_W-1:0]               insert_op_ctx,
-  output logic [3:0]                     insert_op_word,
-  input  logic                           insert_op_grant,
-  input  logic                           insert_op_result,
-  input  logic [3:0]                     ir_word,
-  input  logic [63:0]                    ir_data,
 
   // FORWARDING TABLE
   output logic                           fi_valid,
@@ -69,6 +64,9 @@ module dfe_evac_durable
   input  logic                           done_grant
 );
 
+  localparam int QUEUE_DEPTH = 16;     // one source's words, so the next move map need not wait for inserts
+  localparam int QUEUE_W     = 4;
+
   function automatic logic [CTX_W-1:0] first_index(input logic [CTX_N-1:0] vector);
     first_index = '0;
     for (int i = CTX_N - 1; i >= 0; i--) begin
@@ -88,127 +86,106 @@ module dfe_evac_durable
   endfunction
 
   // ==========================================================================
-  // MOVE MAPS
-  // ==========================================================================
-
-  logic             map_busy;
-  logic             map_finished;
-  logic             map_start;
-  logic [CTX_W-1:0] map_pick;
-  logic [CTX_W-1:0] map_ctx;
-
-  assign map_pick = first_index(map_req);
-  assign map_start = !map_busy && (|map_req);
-
-  dfe_evac_header_writer #(
-    .WRITE_BACK (1'b0)
-  ) u_map_writer (
-    .clk           (clk),
-    .rst           (rst),
-    .start         (map_start),
-    .start_ctx     (map_pick),
-    .start_region  (ctx_region[map_pick]),
-    .start_ptr     (ctx_commit_ptr[map_pick]),
-    .busy          (map_busy),
-    .finished      (map_finished),
-    .live          (),
-    .op_req        (map_op_req),
-    .op_ctx        (map_op_ctx),
-    .op_word       (map_op_word),
-    .op_grant      (map_op_grant),
-    .op_result     (map_op_result),
-    .ir_word       (ir_word),
-    .ir_data       (ir_data),
-    .hw_req        (hw_req),
-    .hw_region     (hw_region),
-    .hw_grant      (hw_grant),
-    .hw_free       (hw_free),
-    .hw_word_valid (hw_word_valid),
-    .hw_word_index (hw_word_index),
-    .hw_word_data  (hw_word_data),
-    .hw_beat_end   (hw_beat_end),
-    .hw_beat_last  (hw_beat_last)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      map_ctx <= '0;
-    end else if (map_start) begin
-      map_ctx <= map_pick;
-    end
-  end
-
-  assign map_sent_valid = map_finished;
-  assign map_sent_ctx = map_ctx;
-
-  // ==========================================================================
   // FORWARDING WAYS
   // ==========================================================================
 
-  // Four ways per region parity, each held by one source from durability to retirement.
+  // Four ways per region parity, each held by one source from its move map to retirement.
   logic [1:0][3:0]   way_busy;
-  logic [CTX_N-1:0]  insert_ready;
+  logic [CTX_N-1:0]  map_ready;
+  logic              job_free;
 
   always_comb begin
     for (int c = 0; c < CTX_N; c++) begin
-      insert_ready[c] = insert_req[c] && !(&way_busy[ctx_region[c][0]]);
+      map_ready[c] = map_req[c] && !(&way_busy[ctx_region[c][0]]) && job_free;
     end
   end
 
   // ==========================================================================
-  // INSERTS
+  // MOVE MAP AND INSERTS
   // ==========================================================================
 
+  // One pass of count reads builds the move map and feeds the inserts. The map is staged
+  // whole before the write channel is taken, so a drain is held up for two beats only.
+  // Words at and above the commit pointer hold no redirect, so they stay cleared.
   typedef enum logic [2:0] {
-    I_IDLE,
-    I_READ,
-    I_LIVE,
-    I_DONE
-  } insert_state_t;
+    M_IDLE,
+    M_READ,
+    M_OWN,
+    M_FIRST,
+    M_NEXT
+  } map_state_t;
 
-  localparam int QUEUE_DEPTH = 4;
+  map_state_t          map_state;
+  logic [CTX_W-1:0]    map_pick;
+  logic                map_start;
+  logic [CTX_W-1:0]    map_ctx;
+  logic                map_job_next;
+  logic [1:0]          job_idle;
+  logic [7:0]          map_ptr;
+  logic [4:0]          words_total;       // words below the pointer
+  logic [4:0]          issued;
+  logic [4:0]          returned;
+  logic [4:0]          pending;           // issued, result not yet back
+  logic [63:0]         masked;
+  logic [2*BEAT_W-1:0] map_beats;
 
-  insert_state_t     insert_state;
-  logic [CTX_W-1:0]  insert_ctx;
-  logic [CTX_W-1:0]  insert_pick;
-  logic              insert_parity;
-  logic [1:0]        insert_way;
-  logic [7:0]        insert_ptr;
-  logic              insert_kept;
-  logic [REGION_W-1:0] insert_region;
-  logic [REGION_W-1:0] insert_dest_region;
-  logic [4:0]        words_total;
-  logic [4:0]        words_issued;
-  logic [2:0]        words_pending;     // issued, result not yet back
-  logic              insert_start;
+  assign map_pick = first_index(map_ready);
+  assign map_start = map_state == M_IDLE && (|map_ready);
+  assign claim_valid = map_start;
+  assign claim_ctx = map_pick;
+  assign claim_way = first_way(way_busy[ctx_region[map_pick][0]]);
+
+  // INSERT JOBS
+  // Two sources can have inserts queued: the one whose words drain and the one being read.
+  logic [1:0]                  job_valid;
+  logic [1:0][CTX_W-1:0]       job_ctx;
+  logic [1:0]                  job_parity;
+  logic [1:0][1:0]             job_way;
+  logic [1:0][REGION_W-1:0]    job_tag;
+  logic [1:0][REGION_W-1:0]    job_dest;
+  logic [1:0][QUEUE_W:0]       job_words;        // queued words of the job
+  logic                        map_job;          // job slot of the source being read
+  logic                        fi_job;
+
+  assign job_free = !job_valid[0] || !job_valid[1];
 
   // word queue
   logic [QUEUE_DEPTH-1:0][7:0]      queue_mask;
   logic [QUEUE_DEPTH-1:0][7:0][6:0] queue_field;
   logic [QUEUE_DEPTH-1:0][3:0]      queue_word;
-  logic [1:0]                       queue_write;
-  logic [1:0]                       queue_read;
-  logic [2:0]                       queue_count;
+  logic [QUEUE_DEPTH-1:0]           queue_job;
+  logic [QUEUE_W-1:0]               queue_write;
+  logic [QUEUE_W-1:0]               queue_read;
+  logic [QUEUE_W:0]                 queue_count;
   logic                             queue_pop;
   logic [7:0]                       head_mask;
+  logic                             head_job;
   logic [2:0]                       head_lane;
   logic                             fi_load;
   logic [7:0]                       result_mask;
 
-  assign insert_pick = first_index(insert_ready);
-  assign insert_start = insert_state == I_IDLE && (|insert_ready);
-  assign insert_op_req = insert_state == I_READ && words_issued != words_total
-                      && ({1'b0, words_pending} + {1'b0, queue_count}) < 4'(QUEUE_DEPTH);
-  assign insert_op_ctx = insert_ctx;
-  assign insert_op_word = words_issued[3:0];
-
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      result_mask[j] = ({1'b0, ir_word, 3'(j)} < insert_ptr) && ir_data[8*j+7];
+      logic below;
+      below = {1'b0, ir_word, 3'(j)} < map_ptr;
+      masked[8*j +: 8] = below ? ir_data[8*j +: 8] : 8'd0;
+      result_mask[j] = below && ir_data[8*j+7];
     end
   end
 
+  assign op_req = map_state == M_READ && issued != words_total
+               && (6'(pending) + 6'(queue_count)) < 6'(QUEUE_DEPTH);
+  assign op_ctx = map_ctx;
+  assign op_word = issued[3:0];
+  assign hw_req = map_state == M_OWN;
+  assign hw_beat_end = map_state == M_FIRST || (map_state == M_NEXT && hw_free);
+  assign hw_beat_last = map_state == M_NEXT;
+  assign hw_beat_data = (map_state == M_NEXT) ? map_beats[2*BEAT_W-1:BEAT_W] : map_beats[BEAT_W-1:0];
+  assign map_sent_valid = map_state == M_NEXT && hw_free;
+  assign map_sent_ctx = map_ctx;
+
   assign head_mask = queue_mask[queue_read];
+  assign head_job = queue_job[queue_read];
 
   always_comb begin
     head_lane = 3'd0;
@@ -220,23 +197,30 @@ module dfe_evac_durable
   end
 
   // The head word leaves once its last moved slot is loaded into the insert register.
-  assign fi_load = queue_count != 3'd0 && head_mask != 8'd0 && (!fi_valid || fi_ready);
-  assign queue_pop = queue_count != 3'd0
+  assign fi_load = queue_count != '0 && head_mask != 8'd0 && (!fi_valid || fi_ready);
+  assign queue_pop = queue_count != '0
                   && (head_mask == 8'd0 || (fi_load && (head_mask & ~(8'd1 << head_lane)) == 8'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      insert_state <= I_IDLE;
-      insert_ctx <= '0;
-      insert_parity <= 1'b0;
-      insert_way <= '0;
-      insert_ptr <= '0;
-      insert_kept <= 1'b0;
-      insert_region <= '0;
-      insert_dest_region <= '0;
+      map_state <= M_IDLE;
+      map_ctx <= '0;
+      map_job <= 1'b0;
+      map_ptr <= '0;
+      job_valid <= '0;
+      job_ctx <= '0;
+      job_parity <= '0;
+      job_way <= '0;
+      job_tag <= '0;
+      job_dest <= '0;
+      job_words <= '0;
+      fi_job <= 1'b0;
       words_total <= '0;
-      words_issued <= '0;
-      words_pending <= '0;
+      issued <= '0;
+      returned <= '0;
+      pending <= '0;
+      hw_region <= '0;
+      map_beats <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -254,92 +238,200 @@ module dfe_evac_durable
       end
 
       // word queue
-      words_pending <= words_pending + 3'(insert_op_grant) - 3'(insert_op_result);
-      if (insert_op_grant) begin
-        words_issued <= words_issued + 5'd1;
+      pending <= pending + 5'(op_grant) - 5'(op_result);
+      if (op_grant) begin
+        issued <= issued + 5'd1;
       end
-      if (insert_op_result) begin
+      if (map_start) begin
+        map_beats <= '0;
+      end else if (op_result) begin
+        map_beats[64*ir_word +: 64] <= masked;
+      end
+      if (op_result) begin
+        returned <= returned + 5'd1;
         queue_mask[queue_write] <= result_mask;
-        queue_word[queue_write] <= ir_word;
-        for (int j = 0; j < 8; j++) begin
-          queue_field[queue_write][j] <= ir_data[8*j +: 7];
-        end
-        queue_write <= queue_write + 2'd1;
+        queue_job[queue_write] <= map_job;
+        queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 1'b1;
       end else if (fi_load) begin
         queue_mask[queue_read][head_lane] <= 1'b0;
       end
-      queue_count <= queue_count + 3'(insert_op_result) - 3'(queue_pop);
+      queue_count <= queue_count + (QUEUE_W+1)'(op_result) - (QUEUE_W+1)'(queue_pop);
+
+      // jobs
+      for (int j = 0; j < 2; j++) begin
+        job_words[j] <= job_words[j] + (QUEUE_W+1)'(op_result && map_job == 1'(j))
+                                     - (QUEUE_W+1)'(queue_pop && head_job == 1'(j));
+        if (map_start && map_job_next == 1'(j)) begin
+          job_valid[j] <= 1'b1;
+          job_ctx[j] <= map_pick;
+          job_parity[j] <= ctx_region[map_pick][0];
+          job_way[j] <= claim_way;
+          job_tag[j] <= ctx_region[map_pick];
+          job_dest[j] <= ctx_region[ctx_dest_id[map_pick]];
+        end else if (job_idle[j]) begin
+          job_valid[j] <= 1'b0;
+        end
+      end
 
       // insert register
       if (fi_load) begin
         fi_valid <= 1'b1;
-        fi_way <= insert_way;
-        fi_set <= {insert_parity, queue_word[queue_read], head_lane};
-        fi_tag <= insert_region;
-        fi_region <= insert_dest_region;
+        fi_job <= head_job;
+        fi_way <= job_way[head_job];
+        fi_set <= {job_parity[head_job], queue_word[queue_read], head_lane};
+        fi_tag <= job_tag[head_job];
+        fi_region <= job_dest[head_job];
         fi_slot <= queue_field[queue_read][head_lane];
       end else if (fi_ready) begin
         fi_valid <= 1'b0;
       end
 
-      case (insert_state)
-        I_IDLE: begin
-          if (insert_start) begin
-            insert_ctx <= insert_pick;
-            insert_parity <= ctx_region[insert_pick][0];
-            insert_way <= first_way(way_busy[ctx_region[insert_pick][0]]);
-            way_busy[ctx_region[insert_pick][0]][first_way(way_busy[ctx_region[insert_pick][0]])] <= 1'b1;
-            insert_ptr <= ctx_commit_ptr[insert_pick];
-            insert_kept <= ctx_kept[insert_pick];
-            insert_region <= ctx_region[insert_pick];
-            insert_dest_region <= ctx_region[ctx_dest_id[insert_pick]];
-            words_total <= 5'((ctx_commit_ptr[insert_pick] + 8'd7) >> 3);
-            words_issued <= '0;
-            insert_state <= I_READ;
+      case (map_state)
+        M_IDLE: begin
+          if (map_start) begin
+            map_ctx <= map_pick;
+            map_job <= map_job_next;
+            way_busy[ctx_region[map_pick][0]][claim_way] <= 1'b1;
+            map_ptr <= ctx_commit_ptr[map_pick];
+            hw_region <= ctx_region[map_pick];
+            words_total <= 5'((ctx_commit_ptr[map_pick] + 8'd7) >> 3);
+            issued <= '0;
+            returned <= '0;
+            map_state <= M_READ;
           end
         end
 
-        I_READ: begin
-          if (words_issued == words_total && words_pending == 3'd0 && queue_count == 3'd0
-              && !insert_op_result && !fi_valid) begin
-            insert_state <= I_LIVE;
+        M_READ: begin
+          if (returned == words_total && !op_result) begin
+            map_state <= M_OWN;
           end
         end
 
-        I_LIVE: begin
-          if (insert_kept || live_grant) begin
-            insert_state <= I_DONE;
+        M_OWN: begin
+          if (hw_grant) begin
+            map_state <= M_FIRST;
           end
         end
 
-        I_DONE: begin
-          if (done_grant) begin
-            insert_state <= I_IDLE;
+        M_FIRST: begin
+          map_state <= M_NEXT;
+        end
+
+        M_NEXT: begin
+          if (hw_free) begin
+            map_state <= M_IDLE;
           end
         end
 
-        default: insert_state <= I_IDLE;
+        default: map_state <= M_IDLE;
       endcase
     end
   end
 
-  assign visible_valid = insert_state == I_READ && words_issued == words_total && words_pending == 3'd0
-                      && queue_count == 3'd0 && !insert_op_result && !fi_valid;
-  assign visible_ctx = insert_ctx;
-  assign visible_way = insert_way;
+  always_ff @(posedge clk) begin
+    if (op_result) begin
+      queue_word[queue_write] <= ir_word;
+      for (int j = 0; j < 8; j++) begin
+        queue_field[queue_write][j] <= ir_data[8*j +: 7];
+      end
+    end
+  end
+
+  // A job ends when its words are read and its last insert has left.
+  always_comb begin
+    map_job_next = job_valid[0] ? 1'b1 : 1'b0;
+    for (int j = 0; j < 2; j++) begin
+      job_idle[j] = job_valid[j] && job_words[j] == '0 && !(fi_valid && fi_job == 1'(j))
+                 && !(map_state != M_IDLE && map_job == 1'(j)) && !(op_result && map_job == 1'(j));
+    end
+  end
+
+  // ==========================================================================
+  // VISIBILITY, LIVE COUNT AND COMPLETION
+  // ==========================================================================
+
+  typedef enum logic [1:0] {
+    F_IDLE,
+    F_VISIBLE,
+    F_LIVE,
+    F_DONE
+  } finish_state_t;
+
+  finish_state_t       finish_state;
+  logic [CTX_N-1:0]    finish_ready;
+  logic [CTX_W-1:0]    finish_pick;
+  logic [CTX_W-1:0]    finish_ctx;
+  logic                finish_kept;
+  logic [REGION_W-1:0] finish_region;
+  logic [REGION_W-1:0] finish_dest_region;
+
+  // A source whose inserts are still in flight waits for them.
+  always_comb begin
+    finish_ready = insert_req;
+    for (int j = 0; j < 2; j++) begin
+      if (job_valid[j]) begin
+        finish_ready[job_ctx[j]] = 1'b0;
+      end
+    end
+  end
+
+  assign finish_pick = first_index(finish_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_state <= F_IDLE;
+      finish_ctx <= '0;
+      finish_kept <= 1'b0;
+      finish_region <= '0;
+      finish_dest_region <= '0;
+    end else begin
+      case (finish_state)
+        F_IDLE: begin
+          if (|finish_ready) begin
+            finish_ctx <= finish_pick;
+            finish_kept <= ctx_kept[finish_pick];
+            finish_region <= ctx_region[finish_pick];
+            finish_dest_region <= ctx_region[ctx_dest_id[finish_pick]];
+            finish_state <= F_VISIBLE;
+          end
+        end
+
+        F_VISIBLE: begin
+          finish_state <= F_LIVE;
+        end
+
+        F_LIVE: begin
+          if (finish_kept || live_grant) begin
+            finish_state <= F_DONE;
+          end
+        end
+
+        F_DONE: begin
+          if (done_grant) begin
+            finish_state <= F_IDLE;
+          end
+        end
+
+        default: finish_state <= F_IDLE;
+      endcase
+    end
+  end
+
+  assign visible_valid = finish_state == F_VISIBLE;
+  assign visible_ctx = finish_ctx;
 
   // Source live count: no granule is left unless lines were kept after a read error.
-  assign live_req = insert_state == I_LIVE && !insert_kept;
-  assign live_region = insert_region;
+  assign live_req = finish_state == F_LIVE && !finish_kept;
+  assign live_region = finish_region;
   assign live_data = '0;
-  assign done_req = insert_state == I_DONE;
+  assign done_req = finish_state == F_DONE;
   assign done_kind = DONE_MOVED;
-  assign done_region = insert_region;
-  assign done_dest = insert_dest_region;
-  assign moved_valid = insert_state == I_DONE && done_grant;
-  assign moved_ctx = insert_ctx;
+  assign done_region = finish_region;
+  assign done_dest = finish_dest_region;
+  assign moved_valid = finish_state == F_DONE && done_grant;
+  assign moved_ctx = finish_ctx;
 
 endmodule

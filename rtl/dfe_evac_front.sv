@@ -30,6 +30,7 @@ module dfe_evac_front
   output logic                            dest_alloc_busy,
   output logic                            alloc_dest,
   output logic [REGION_W-1:0]             alloc_region,
+  output logic [BANK_N-1:0]               alloc_avoid,
   input  logic                            cmp_grant_valid,
   output logic                            cmp_grant_ready,
   input  logic [REGION_W-1:0]             cmp_grant_region,
@@ -39,6 +40,7 @@ module dfe_evac_front
   output logic                            header_read_req,
   output logic [REGION_W-1:0]             header_read_region,
   input  logic                            header_read_grant,
+  output logic                            header_beat_ready,
   input  logic                            header_beat_valid,
   input  logic [1:0]                      header_beat_index,
   input  logic [MAX_GRANULES-1:0]         header_bitmap,
@@ -115,10 +117,19 @@ module dfe_evac_front
   logic                     header_to_count;
   logic [9:0]               header_clamped_free;
 
-  assign header_take_valid = (header_state == H_IDLE) && (|header_req);
+  // The next source's header is read while the current one merges. Its beats wait in the
+  // read queue until the buffer is free.
+  logic             next_valid;
+  logic             next_read;
+  logic [CTX_W-1:0] next_ctx;
+
+  assign header_take_valid = (header_state == H_IDLE
+                            || ((header_state == H_MERGE || (header_state == H_HOLD && !header_to_count)) && !next_valid))
+                          && (|header_req);
   assign header_take_ctx = first_index(header_req);
-  assign header_read_req = header_state == H_READ;
-  assign header_read_region = ctx_region[header_ctx];
+  assign header_read_req = header_state == H_READ || (next_valid && !next_read);
+  assign header_read_region = ctx_region[(header_state == H_READ) ? header_ctx : next_ctx];
+  assign header_beat_ready = header_state == H_BEATS;
   assign merge_req = (header_state == H_MERGE) && (merge_issued != 5'd16);
   assign merge_ctx = header_ctx;
   assign merge_word = merge_issued[3:0];
@@ -135,10 +146,21 @@ module dfe_evac_front
     if (rst) begin
       header_state <= H_IDLE;
       header_ctx <= '0;
+      next_valid <= 1'b0;
+      next_read <= 1'b0;
+      next_ctx <= '0;
       header_err <= 1'b0;
       merge_issued <= '0;
       merge_returned <= '0;
     end else begin
+      if (header_take_valid && header_state != H_IDLE) begin
+        next_valid <= 1'b1;
+        next_read <= 1'b0;
+        next_ctx <= header_take_ctx;
+      end else if (header_read_grant && header_state != H_READ) begin
+        next_read <= 1'b1;
+      end
+
       case (header_state)
         H_IDLE: begin
           if (header_take_valid) begin
@@ -179,7 +201,14 @@ module dfe_evac_front
 
         H_HOLD: begin
           if (header_to_count) begin
-            header_state <= H_IDLE;
+            header_err <= 1'b0;
+            if (next_valid) begin
+              header_ctx <= next_ctx;
+              next_valid <= 1'b0;
+              header_state <= (next_read || header_read_grant) ? H_BEATS : H_READ;
+            end else begin
+              header_state <= H_IDLE;
+            end
           end
         end
 
@@ -265,12 +294,16 @@ module dfe_evac_front
   // DESTINATION FIT AND GRANT
   // ==========================================================================
 
+  // The next destination is granted and zeroed as soon as a counted source needs it, while the
+  // open one still takes items. A source that does not fit then closes the open destination and
+  // joins the new one in the same item.
   typedef enum logic [2:0] {
     G_IDLE,
     G_OFFER,
     G_TAKEN,
     G_ZERO,
-    G_RESULTS
+    G_RESULTS,
+    G_READY
   } grant_state_t;
 
   grant_state_t     grant_state;
@@ -286,15 +319,35 @@ module dfe_evac_front
   logic             need_dest;
   logic             close_now;
   logic             item_free;
+  logic             fresh_ready;
+  logic             place_here;       // joins the open destination
+  logic             place_fresh;      // opens the new destination
+  logic             place_switch;     // closes the open destination and opens the new one
   logic             place_source;
   logic             place_close;
   logic             load_item;
+  logic             source_empty;
 
+  assign source_empty = count_lines == 8'd0;
   assign fits = ({1'b0, dest_granules} + {1'b0, count_granules} <= 10'(MAX_GRANULES))
              && ({1'b0, dest_lines} + {1'b0, count_lines} <= 9'(SLOT_N));
-  assign need_dest = count_held && !dest_open && grant_state == G_IDLE;
+  assign fresh_ready = grant_state == G_READY;
+  assign need_dest = count_held && (!dest_open || !fits) && grant_state == G_IDLE;
   assign dest_alloc_busy = need_dest || grant_state == G_OFFER || grant_state == G_TAKEN;
   assign alloc_dest = grant_state == G_TAKEN;
+
+  // A destination keeps out of its first source's bank, a source out of the open destination's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_avoid <= '0;
+    end else if (count_held) begin
+      alloc_avoid <= BANK_N'(1) << count_ctx[1:0];
+    end else if (dest_open) begin
+      alloc_avoid <= BANK_N'(1) << dest_ctx[1:0];
+    end else begin
+      alloc_avoid <= '0;
+    end
+  end
   assign zero_req = (grant_state == G_ZERO);
   assign zero_ctx = new_dest_ctx;
   assign zero_word = zero_issued[3:0];
@@ -305,13 +358,16 @@ module dfe_evac_front
   assign close_now = dest_open && !count_held && !count_busy && header_state == H_IDLE && !front_busy
                   && (!enabled || idle_cycles == IDLE_LIMIT);
 
-  assign place_source = count_held && dest_open && fits && (count_lines == 8'd0 || item_free);
-  assign place_close = item_free && dest_open && ((count_held && !fits) || close_now);
+  assign place_here = count_held && dest_open && fits && (source_empty || item_free);
+  assign place_fresh = count_held && !dest_open && fresh_ready && (source_empty || item_free);
+  assign place_switch = count_held && dest_open && !fits && fresh_ready && item_free;
+  assign place_source = place_here || place_fresh || place_switch;
+  assign place_close = place_switch || (item_free && close_now);
   assign count_release = place_source;
   assign assign_valid = place_source;
   assign assign_ctx = count_ctx;
-  assign assign_dctx = dest_ctx;
-  assign assign_empty = count_lines == 8'd0;
+  assign assign_dctx = place_here ? dest_ctx : new_dest_ctx;
+  assign assign_empty = source_empty;
   assign assign_kept = count_kept;
   assign close_valid = place_close;
   assign close_dctx = dest_ctx;
@@ -342,11 +398,15 @@ module dfe_evac_front
         idle_cycles <= '0;
       end
 
-      if (place_source) begin
+      if (place_here) begin
         dest_granules <= dest_granules + count_granules;
         dest_lines <= dest_lines + count_lines;
-      end
-      if (place_close) begin
+      end else if (place_fresh || place_switch) begin
+        dest_open <= 1'b1;
+        dest_ctx <= new_dest_ctx;
+        dest_granules <= count_granules;
+        dest_lines <= count_lines;
+      end else if (place_close) begin
         dest_open <= 1'b0;
       end
 
@@ -384,10 +444,12 @@ module dfe_evac_front
 
         G_RESULTS: begin
           if (zero_returned == 5'd16) begin
-            dest_open <= 1'b1;
-            dest_ctx <= new_dest_ctx;
-            dest_granules <= '0;
-            dest_lines <= '0;
+            grant_state <= G_READY;
+          end
+        end
+
+        G_READY: begin
+          if (place_fresh || place_switch) begin
             grant_state <= G_IDLE;
           end
         end
@@ -401,44 +463,56 @@ module dfe_evac_front
   // SOURCE ITEM REGISTER
   // ==========================================================================
 
-  logic item_valid;
-  logic item_sent;
-  logic item_read;
+  // An item holds a close, a source, or a close followed by the source that opens the next
+  // destination, so that the source's data read is not held up by the close.
+  logic             item_close;        // close of item_close_dctx still to be sent
+  logic             item_source;       // source still to be sent
+  logic             item_has_source;
+  logic             item_read;
+  logic [CTX_W-1:0] item_close_dctx;
+  logic [CTX_W-1:0] item_source_dctx;
+  logic             si_take;
 
-  assign item_free = !item_valid;
-  assign load_item = (place_source && count_lines != 8'd0) || place_close;
-  assign si_valid = item_valid && !item_sent;
-  assign data_read_req = item_valid && !si_close && !item_read;
+  assign item_free = !item_close && !item_source && (!item_has_source || item_read);
+  assign load_item = (place_source && !source_empty) || place_close;
+  assign si_valid = item_close || item_source;
+  assign si_close = item_close;
+  assign si_dctx = item_close ? item_close_dctx : item_source_dctx;
+  assign si_take = si_valid && si_ready;
+  assign data_read_req = item_has_source && !item_read;
   assign data_read_region = ctx_region[si_ctx];
   assign data_read_last_beat = 6'((si_first_free - 10'd1) >> 3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      item_valid <= 1'b0;
-      item_sent <= 1'b0;
+      item_close <= 1'b0;
+      item_source <= 1'b0;
+      item_has_source <= 1'b0;
       item_read <= 1'b0;
-      si_close <= 1'b0;
+      item_close_dctx <= '0;
+      item_source_dctx <= '0;
       si_ctx <= '0;
-      si_dctx <= '0;
       si_source_taken <= 1'b0;
     end else begin
-      si_source_taken <= si_valid && si_ready && !si_close;
+      si_source_taken <= si_take && !item_close;
       if (load_item) begin
-        item_valid <= 1'b1;
-        item_sent <= 1'b0;
+        item_close <= place_close;
+        item_source <= place_source;
+        item_has_source <= place_source;
         item_read <= 1'b0;
-        si_close <= place_close;
+        item_close_dctx <= dest_ctx;
+        item_source_dctx <= assign_dctx;
         si_ctx <= count_ctx;
-        si_dctx <= dest_ctx;
-      end else if (item_valid) begin
-        if (si_valid && si_ready) begin
-          item_sent <= 1'b1;
+      end else begin
+        if (si_take) begin
+          if (item_close) begin
+            item_close <= 1'b0;
+          end else begin
+            item_source <= 1'b0;
+          end
         end
         if (data_read_grant) begin
           item_read <= 1'b1;
-        end
-        if (item_sent && (si_close || item_read)) begin
-          item_valid <= 1'b0;
         end
       end
     end

@@ -49,6 +49,7 @@ module dfe_evac_release
   input  logic                           recount_beat_valid,
   input  logic [MAX_GRANULES-1:0]        recount_bitmap,
   input  logic [9:0]                     recount_first_free,
+  input  logic                           recount_beat_err,
 
   // FORWARDING WAY CLEAR
   output logic                           fc_valid,
@@ -148,7 +149,7 @@ module dfe_evac_release
   dfe_evac_live_count u_recount (
     .clk             (clk),
     .rst             (rst),
-    .load            (back_state == W_BEAT && recount_beat_valid),
+    .load            (back_state == W_BEAT && recount_beat_valid && !recount_beat_err),
     .load_bitmap     (recount_bitmap),
     .load_first_free (read_first_free),
     .load_live       (writer_live),
@@ -197,9 +198,11 @@ module dfe_evac_release
           end
         end
 
+        // The live count written at durability already holds the packed granules, so a
+        // beat 0 with a read error leaves it in place.
         W_BEAT: begin
           if (recount_beat_valid) begin
-            back_state <= W_COUNT;
+            back_state <= recount_beat_err ? W_RESPONSE : W_COUNT;
           end
         end
 

@@ -148,12 +148,11 @@ module dfe_evacuator
 
   // Operation requesters in priority order
   localparam int OP_MERGE     = 0;
-  localparam int OP_ADMIT     = 1;
-  localparam int OP_DEST      = 2;
-  localparam int OP_INSERT    = 3;
-  localparam int OP_MAP       = 4;
-  localparam int OP_BACK      = 5;
-  localparam int OP_N         = 6;
+  localparam int OP_DEST      = 1;
+  localparam int OP_ADMIT     = 2;
+  localparam int OP_MAP       = 3;
+  localparam int OP_BACK      = 4;
+  localparam int OP_N         = 5;
 
   // Live count writers in priority order
   localparam int LIVE_DRAIN   = 0;
@@ -170,6 +169,16 @@ module dfe_evacuator
   // The register domain in reset looks like a disable.
   assign enabled = cfg_enable & ~core_reg_rst;
 
+  // ZONE BASE
+  // A new base is taken only while no context is open, so the regions in flight keep their zone.
+  logic [15:0] zone_base;
+
+  always_ff @(posedge clk) begin
+    if (~(|ctx_valid)) begin
+      zone_base <= cfg_zone_base;
+    end
+  end
+
   // CONTEXT TABLE SIGNALS
   logic [CTX_N-1:0]    ctx_kept;
   logic [CTX_N-1:0]    header_req;
@@ -182,6 +191,7 @@ module dfe_evacuator
   logic [CTX_W-1:0]    alloc_ctx;
   logic                alloc_ok;
   logic [5:0]          free_count;
+  logic [BANK_N-1:0]   alloc_avoid;
   logic                alloc_source;
   logic                alloc_dest;
   logic [REGION_W-1:0] alloc_source_region;
@@ -209,9 +219,11 @@ module dfe_evacuator
   logic [CTX_W-1:0]    map_sent_ctx;
   logic                map_written_valid;
   logic [CTX_W-1:0]    map_written_ctx;
+  logic                claim_valid;
+  logic [CTX_W-1:0]    claim_ctx;
+  logic [1:0]          claim_way;
   logic                visible_valid;
   logic [CTX_W-1:0]    visible_ctx;
-  logic [1:0]          visible_way;
   logic                moved_valid;
   logic [CTX_W-1:0]    moved_ctx;
   logic                writeback_done_valid;
@@ -238,6 +250,7 @@ module dfe_evacuator
   logic [REGION_W-1:0] recount_read_region;
   logic                recount_read_grant;
   logic                header_beat_valid;
+  logic                header_beat_ready;
   logic [1:0]          header_beat_index;
   logic                recount_beat_valid;
   logic [BEAT_W-1:0]   beat_data;
@@ -250,11 +263,12 @@ module dfe_evacuator
   logic [1:0][CTX_W-1:0]     hw_ctx;
   logic [1:0]                hw_grant;
   logic [1:0]                hw_free;
-  logic [1:0]                hw_word_valid;
-  logic [1:0][2:0]           hw_word_index;
-  logic [1:0][63:0]          hw_word_data;
+  logic                      hw_word_valid;     // write-back words
+  logic [2:0]                hw_word_index;
+  logic [63:0]               hw_word_data;
   logic [1:0]                hw_beat_end;
   logic [1:0]                hw_beat_last;
+  logic [BEAT_W-1:0]         map_beat_data;
 
   // ARBITER PORTS
   logic [OP_N-1:0]                op_req;
@@ -275,6 +289,18 @@ module dfe_evacuator
   logic [1:0]                     done_grant;
 
   logic protocol_error_table;
+
+  // HOT BANKS
+  // The source in the beat path commits in its own bank and adds in its destination's bank.
+  logic [BANK_N-1:0] hot_banks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hot_banks <= '0;
+    end else if (si_valid && si_ready && !si_close) begin
+      hot_banks <= (BANK_N'(1) << si_ctx[1:0]) | (BANK_N'(1) << si_dctx[1:0]);
+    end
+  end
 
   // ==========================================================================
   // CONTEXT TABLE
@@ -315,6 +341,7 @@ module dfe_evacuator
     .alloc_ctx            (alloc_ctx),
     .alloc_ok             (alloc_ok),
     .free_count           (free_count),
+    .alloc_avoid          (alloc_avoid | hot_banks),
     .alloc_source         (alloc_source),
     .alloc_dest           (alloc_dest),
     .alloc_region         (alloc_dest ? alloc_dest_region : alloc_source_region),
@@ -337,9 +364,11 @@ module dfe_evacuator
     .map_sent_ctx         (map_sent_ctx),
     .map_written_valid    (map_written_valid),
     .map_written_ctx      (map_written_ctx),
+    .claim_valid          (claim_valid),
+    .claim_ctx            (claim_ctx),
+    .claim_way            (claim_way),
     .visible_valid        (visible_valid),
     .visible_ctx          (visible_ctx),
-    .visible_way          (visible_way),
     .moved_valid          (moved_valid),
     .moved_ctx            (moved_ctx),
     .writeback_done_valid (writeback_done_valid),
@@ -411,6 +440,7 @@ module dfe_evacuator
     .source_alloc_busy   (source_alloc_busy),
     .dest_alloc_busy     (dest_alloc_busy),
     .alloc_dest          (alloc_dest),
+    .alloc_avoid         (alloc_avoid),
     .alloc_region        (alloc_dest_region),
     .cmp_grant_valid     (cmp_grant_valid),
     .cmp_grant_ready     (ctx_grant_ready),
@@ -419,6 +449,7 @@ module dfe_evacuator
     .header_read_req     (header_read_req),
     .header_read_region  (header_read_region),
     .header_read_grant   (header_read_grant),
+    .header_beat_ready   (header_beat_ready),
     .header_beat_valid   (header_beat_valid),
     .header_beat_index   (header_beat_index),
     .header_bitmap       (beat_data[MAX_GRANULES-1:0]),
@@ -462,7 +493,7 @@ module dfe_evacuator
   dfe_evac_dram_read u_dram_read (
     .clk                 (clk),
     .rst                 (rst),
-    .cfg_zone_base       (cfg_zone_base),
+    .cfg_zone_base       (zone_base),
     .dram_ar_valid       (dram_ar_valid),
     .dram_ar_ready       (dram_ar_ready),
     .dram_ar_addr        (dram_ar_addr),
@@ -482,6 +513,7 @@ module dfe_evacuator
     .recount_read_req    (recount_read_req),
     .recount_read_region (recount_read_region),
     .recount_read_grant  (recount_read_grant),
+    .header_beat_ready   (header_beat_ready),
     .header_beat_valid   (header_beat_valid),
     .header_beat_index   (header_beat_index),
     .recount_beat_valid  (recount_beat_valid),
@@ -500,7 +532,7 @@ module dfe_evacuator
   dfe_evac_dram_write u_dram_write (
     .clk               (clk),
     .rst               (rst),
-    .cfg_zone_base     (cfg_zone_base),
+    .cfg_zone_base     (zone_base),
     .ctx_region        (ctx_region),
     .dram_aw_valid     (dram_aw_valid),
     .dram_aw_ready     (dram_aw_ready),
@@ -526,9 +558,11 @@ module dfe_evacuator
     .hw_ctx            (hw_ctx),
     .hw_grant          (hw_grant),
     .hw_free           (hw_free),
-    .hw_word_valid     (|hw_word_valid),
-    .hw_word_index     (hw_word_valid[1] ? hw_word_index[1] : hw_word_index[0]),
-    .hw_word_data      (hw_word_valid[1] ? hw_word_data[1] : hw_word_data[0]),
+    .hw_word_valid     (hw_word_valid),
+    .hw_word_index     (hw_word_index),
+    .hw_word_data      (hw_word_data),
+    .hw_beat_load      (hw_beat_end[0]),
+    .hw_beat_data      (map_beat_data),
     .hw_beat_end       (|hw_beat_end),
     .hw_beat_last      (hw_beat_end[1] ? hw_beat_last[1] : hw_beat_last[0]),
     .map_written_valid (map_written_valid),
@@ -558,32 +592,27 @@ module dfe_evacuator
     .insert_req         (insert_req),
     .map_sent_valid     (map_sent_valid),
     .map_sent_ctx       (map_sent_ctx),
+    .claim_valid        (claim_valid),
+    .claim_ctx          (claim_ctx),
+    .claim_way          (claim_way),
     .visible_valid      (visible_valid),
     .visible_ctx        (visible_ctx),
-    .visible_way        (visible_way),
     .moved_valid        (moved_valid),
     .moved_ctx          (moved_ctx),
-    .map_op_req         (op_req[OP_MAP]),
-    .map_op_ctx         (op_ctx[OP_MAP]),
-    .map_op_word        (op_word[OP_MAP]),
-    .map_op_grant       (op_grant[OP_MAP]),
-    .map_op_result      (op_result[OP_MAP]),
+    .op_req             (op_req[OP_MAP]),
+    .op_ctx             (op_ctx[OP_MAP]),
+    .op_word            (op_word[OP_MAP]),
+    .op_grant           (op_grant[OP_MAP]),
+    .op_result          (op_result[OP_MAP]),
+    .ir_word            (ir_word),
+    .ir_data            (ir_data),
     .hw_req             (hw_req[0]),
     .hw_region          (hw_region[0]),
     .hw_grant           (hw_grant[0]),
     .hw_free            (hw_free[0]),
-    .hw_word_valid      (hw_word_valid[0]),
-    .hw_word_index      (hw_word_index[0]),
-    .hw_word_data       (hw_word_data[0]),
     .hw_beat_end        (hw_beat_end[0]),
+    .hw_beat_data       (map_beat_data),
     .hw_beat_last       (hw_beat_last[0]),
-    .insert_op_req      (op_req[OP_INSERT]),
-    .insert_op_ctx      (op_ctx[OP_INSERT]),
-    .insert_op_word     (op_word[OP_INSERT]),
-    .insert_op_grant    (op_grant[OP_INSERT]),
-    .insert_op_result   (op_result[OP_INSERT]),
-    .ir_word            (ir_word),
-    .ir_data            (ir_data),
     .fi_valid           (fi_valid),
     .fi_ready           (fi_ready),
     .fi_way             (fi_way),
@@ -636,9 +665,9 @@ module dfe_evacuator
     .hw_region            (hw_region[1]),
     .hw_grant             (hw_grant[1]),
     .hw_free              (hw_free[1]),
-    .hw_word_valid        (hw_word_valid[1]),
-    .hw_word_index        (hw_word_index[1]),
-    .hw_word_data         (hw_word_data[1]),
+    .hw_word_valid        (hw_word_valid),
+    .hw_word_index        (hw_word_index),
+    .hw_word_data         (hw_word_data),
     .hw_beat_end          (hw_beat_end[1]),
     .hw_beat_last         (hw_beat_last[1]),
     .writeback_written    (writeback_written),
@@ -648,6 +677,7 @@ module dfe_evacuator
     .recount_beat_valid   (recount_beat_valid),
     .recount_bitmap       (beat_data[MAX_GRANULES-1:0]),
     .recount_first_free   (beat_data[HDR_FIRST_FREE_LSB +: 10]),
+    .recount_beat_err     (beat_err),
     .fc_valid             (fc_valid),
     .fc_way               (fc_way),
     .fc_parity            (fc_parity),
@@ -672,12 +702,10 @@ module dfe_evacuator
   assign op_kind[OP_MERGE]  = IOP_MERGE;
   assign op_kind[OP_ADMIT]  = IOP_ZERO;
   assign op_kind[OP_DEST]   = IOP_ZERO;
-  assign op_kind[OP_INSERT] = IOP_READ;
   assign op_kind[OP_MAP]    = IOP_READ;
   assign op_kind[OP_BACK]   = IOP_READ;
   assign op_data[OP_ADMIT]  = '0;
   assign op_data[OP_DEST]   = '0;
-  assign op_data[OP_INSERT] = '0;
   assign op_data[OP_MAP]    = '0;
   assign op_data[OP_BACK]   = '0;
 
@@ -693,6 +721,7 @@ module dfe_evacuator
     .op_ctx          (op_ctx),
     .op_word         (op_word),
     .op_data         (op_data),
+    .hot_banks       (hot_banks),
     .op_grant        (op_grant),
     .op_result       (op_result),
     .io_valid        (io_valid),

@@ -66,14 +66,6 @@ module dfe_race_tracker
     end
   endfunction
 
-  function automatic logic [IW:0] distance(pointer_t from, pointer_t to);
-    if (from[IW] == to[IW]) begin
-      distance = {1'b0, to[IW-1:0]} - {1'b0, from[IW-1:0]};
-    end else begin
-      distance = (IW+1)'(RT_ENTRIES) + {1'b0, to[IW-1:0]} - {1'b0, from[IW-1:0]};
-    end
-  endfunction
-
   function automatic logic [IW-1:0] entry_index(logic [IW-1:0] base, logic [3:0] step);
     logic [IW:0] sum;
     sum = {1'b0, base} + (IW+1)'(step);
@@ -94,7 +86,7 @@ module dfe_race_tracker
   logic [7:0]      live_start;
   logic [7:0][3:0] live_rank;    // live line starts at or before each granule
   logic [3:0]      need;
-  logic [IW:0]     used;
+  logic [IW:0]     free_count;   // entries not between head and tail
   logic            room;
   logic            record_room;
   logic            beat_take;
@@ -117,8 +109,7 @@ module dfe_race_tracker
   end
 
   assign need = live_rank[7];
-  assign used = distance(head_ptr, tail_ptr);
-  assign room = (IW+1)'(need) + used <= (IW+1)'(RT_ENTRIES);
+  assign room = (IW+1)'(need) <= free_count;
 
   assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room) & ~rst;
   assign beat_take = bt_valid & bt_ready;
@@ -139,13 +130,16 @@ module dfe_race_tracker
 
   // ENTRY DATA
   // Granule j of a line is held at position j of its entry, so the beat is written without a crossbar.
+  logic [RT_ENTRIES-1:0][7:0] entry_select;   // granule j of the beat goes to entry e if taken
   logic [RT_ENTRIES-1:0][7:0] write_hit;
   wire  [GRAN_W-1:0]          entry_data [RT_ENTRIES][8];
 
+  // The entry selection is formed apart from the take, which arrives late through the room check.
   always_comb begin
     for (int e = 0; e < RT_ENTRIES; e++) begin
       for (int j = 0; j < 8; j++) begin
-        write_hit[e][j] = write_take & pl_live[j] & (granule_entry[j] == IW'(e));
+        entry_select[e][j] = pl_live[j] & (granule_entry[j] == IW'(e));
+        write_hit[e][j] = write_take & entry_select[e][j];
       end
     end
   end
@@ -171,6 +165,8 @@ module dfe_race_tracker
   end
 
   // ENTRY STATE
+  logic [RT_ENTRIES-1:0]              start_select;
+  logic [RT_ENTRIES-1:0]              end_select;
   logic [RT_ENTRIES-1:0]              start_hit;
   logic [RT_ENTRIES-1:0]              end_hit;
   logic [RT_ENTRIES-1:0]              abort_hit;
@@ -187,22 +183,24 @@ module dfe_race_tracker
 
   always_comb begin
     for (int e = 0; e < RT_ENTRIES; e++) begin
-      start_hit[e] = 1'b0;
-      end_hit[e] = 1'b0;
+      start_select[e] = 1'b0;
+      end_select[e] = 1'b0;
       hit_slot[e] = '0;
       hit_first[e] = '0;
       hit_final[e] = '0;
       for (int j = 0; j < 8; j++) begin
-        if (write_hit[e][j] & pl_start[j]) begin
-          start_hit[e] = 1'b1;
+        if (entry_select[e][j] & pl_start[j]) begin
+          start_select[e] = 1'b1;
           hit_slot[e] = hit_slot[e] | pl_slot[j];
           hit_first[e] = hit_first[e] | 3'(j);
         end
-        if (write_hit[e][j] & pl_end[j]) begin
-          end_hit[e] = 1'b1;
+        if (entry_select[e][j] & pl_end[j]) begin
+          end_select[e] = 1'b1;
           hit_final[e] = hit_final[e] | 3'(j);
         end
       end
+      start_hit[e] = write_take & start_select[e];
+      end_hit[e] = write_take & end_select[e];
 
       // The line open from the previous beat touches an errored beat.
       abort_hit[e] = beat_take & bt_err & ~err_mode & pl_live[0] & ~pl_start[0] & (last_index == IW'(e));
@@ -416,6 +414,7 @@ module dfe_race_tracker
       last_index <= IW'(RT_ENTRIES - 1);
       err_mode <= 1'b0;
       outstanding <= '0;
+      free_count <= (IW+1)'(RT_ENTRIES);
     end else begin
       if (beat_take) begin
         tail_ptr <= tail_next;
@@ -429,6 +428,7 @@ module dfe_race_tracker
         head_ptr <= advance(head_ptr, 4'd1);
       end
       outstanding <= outstanding + {3'b000, issue_take} - {3'b000, result_pop};
+      free_count <= free_count - (beat_take ? (IW+1)'(alloc) : '0) + (IW+1)'(head_free);
     end
   end
 
