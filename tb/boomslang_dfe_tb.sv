@@ -299,13 +299,18 @@ module boomslang_dfe_tb;
   int          ready_low_run = 0;
   int          longest_ready_low_run = 0;
 
+  realtime     core_reset_fall_time = -1.0;
+  always @(negedge rst_core_n)
+    core_reset_fall_time = $realtime;
+
   function automatic void check_core_ports();
     logic [12:0] controls;
     controls = {map_lkp_ready, map_rsp_valid, map_cnt0_ready, map_cnt1_ready, map_own_valid, dram_ar_valid,
                 dram_r_ready, dram_aw_valid, dram_w_valid, dram_b_ready, cmp_grant_ready, cmp_done_valid, cmp_ack_ready};
 
     // in reset every valid and ready is low
-    if (!rst_core_n && controls != 0)
+    // A reset that falls in the very time step of this edge has not yet reached the outputs in a zero-delay simulation.
+    if (!rst_core_n && $realtime != core_reset_fall_time && controls != 0)
       fail($sformatf("core output valid or ready high during rst_core_n (%013b)", controls));
 
     if (core_out_of_reset > 4) begin
