@@ -1,0 +1,35 @@
+CONFIG := signoff/boomslang_dfe.toml
+FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
+
+.PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Sign-off of the sources and bench, the flow through global placement with its
+# checks, the early sign-off run on the placed database, and the four-state simulation.
+ci: bench-check flow-check xcheck
+
+bench-check:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+
+flow-check:
+	$(FLOW) ci
+
+xcheck:
+	scripts/xcheck.sh
+
+# PROTOCOL MODELS
+# Outside CI.
+model:
+	$(MAKE) -C model
+
+# FLOW STAGES
+synth floorplan place detail early check:
+	$(FLOW) $@
+
+# FULL SIGN-OFF
+signoff:
+	$(FLOW) detail
+	signoff run $(CONFIG) --out build/signoff-full
+
+clean:
+	rm -rf build/flow build/signoff-ci build/signoff-early build/xcheck

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup slack at SS in the ``func`` mode with
+5% derates and the specification's uncertainty, ideal clocks, from the flow's own timing
+after the stage named. Bench figures are per 1000 cycles of the ``+test=workload`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 137,923 cells, 17,397 um2
+     - :doc:`synth-1`
+   * - place-1
+     - global placement (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - H = 222 um, 38.7% of the L
+     - :doc:`place-1`
+   * - place-3
+     - detailed placement
+     - -4,909
+     - -29,867
+     - not run
+     - not run
+     - not run
+     - 29,877 um2, 49.7% start
+     - :doc:`place-3`
+   * - place-4
+     - detailed placement
+     - -634 (-621 without scan_en)
+     - -8,529
+     - not run
+     - not run
+     - not run
+     - 29,718 um2, 49.6% start
+     - :doc:`place-3`
+   * - bench-1
+     - RTL bench, twelve runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 473 beats, 2000 updates, 1000 lookups
+     - :doc:`bench-1`
+   * - bench-2
+     - RTL bench, twelve runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 664.5 beats, 2000 updates, 1000 lookups
+     - :doc:`bench-2`
