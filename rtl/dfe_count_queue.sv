@@ -27,6 +27,15 @@ module dfe_count_queue
 
   // COUNT
   // The entries are a shift register with the head in entry 0, so the head needs no read multiplexer.
+  // Both cases of the pop are prepared for the valid bits and the pop picks one at the end.
+  logic [DEPTH:0] last;             // count equals the index
+
+  always_comb begin
+    for (int entry = 0; entry <= DEPTH; entry++) begin
+      last[entry] = count == COUNT_W'(entry);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count       <= '0;
@@ -34,7 +43,18 @@ module dfe_count_queue
     end else begin
       count <= count + COUNT_W'(push[0]) + COUNT_W'(push[1]) - COUNT_W'(pop);
       for (int entry = 0; entry < DEPTH; entry++) begin
-        entry_valid[entry] <= count + COUNT_W'(push[0]) + COUNT_W'(push[1]) - COUNT_W'(pop) > COUNT_W'(entry);
+        logic stay;
+        logic shift;
+
+        stay  = entry_valid[entry] | (push[0] & last[entry]);
+        shift = (push[0] & last[entry + 1]) | (push[1] & last[entry]);
+        if (entry > 0) begin
+          stay = stay | (push[1] & last[entry - 1]);
+        end
+        if (entry + 1 < DEPTH) begin
+          shift = shift | entry_valid[entry + 1];
+        end
+        entry_valid[entry] <= pop ? shift : stay;
       end
     end
   end

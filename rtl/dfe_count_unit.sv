@@ -173,19 +173,28 @@ module dfe_count_unit
   logic [1:0]                         io_read_bank;
 
   // INPUT BUFFERS
-  logic [1:0]                         commit_held;     // entry 0 is the head
+  logic [1:0]                         commit_held;
   logic [1:0][CTX_W-1:0]              commit_ctx;
   logic [1:0][SLOT_W-1:0]             commit_slot;
   logic [1:0][CTX_W-1:0]              commit_dest;
-  logic                               commit_accept;
-  logic                               commit_pop;
+  logic                               commit_write;    // entry taking the next commit
+  logic                               commit_read;     // head entry
+  logic                               commit_valid;
+  logic [CTX_W-1:0]                   commit_head_ctx;
+  logic [SLOT_W-1:0]                  commit_head_slot;
+  logic [CTX_W-1:0]                   commit_head_dest;
   logic [1:0]                         io_held;
   logic [1:0][1:0]                    io_held_op;
   logic [1:0][CTX_W-1:0]              io_held_ctx;
   logic [1:0][3:0]                    io_held_word;
   logic [1:0][63:0]                   io_held_data;
-  logic                               io_accept;
-  logic                               io_pop;
+  logic                               io_write;
+  logic                               io_read;
+  logic                               io_head_valid;
+  logic [1:0]                         io_head_op;
+  logic [CTX_W-1:0]                   io_head_ctx;
+  logic [3:0]                         io_head_word;
+  logic [63:0]                        io_head_data;
 
   logic [CTX_N-1:0]                   busy_next;
 
@@ -229,71 +238,77 @@ module dfe_count_unit
   // INPUT BUFFERS
   // Commits and internal ops wait in two-entry buffers, so cm_ready and io_ready come from flops
   // and the bank arbitration stays inside the unit. An entry is granted from the cycle after it
-  // is taken.
-  assign cm_ready      = ~commit_held[1] & ~rst;
-  assign commit_accept = cm_valid & cm_ready;
-  assign commit_pop    = grant[COMMIT_REQ];
+  // is taken. A free entry under the write pointer loads the port every cycle, and a grant only
+  // moves the read pointer, so the late grant drives no data enable.
+  assign cm_ready = ~(commit_held[0] & commit_held[1]) & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_held <= '0;
-    end else if (commit_pop) begin
-      commit_held <= {commit_held[1] & commit_accept, commit_held[1] | commit_accept};
-    end else if (commit_accept) begin
-      commit_held <= {commit_held[0], 1'b1};
+      commit_held  <= '0;
+      commit_write <= 1'b0;
+      commit_read  <= 1'b0;
+    end else begin
+      if (cm_valid & cm_ready) begin
+        commit_held[commit_write] <= 1'b1;
+        commit_write              <= ~commit_write;
+      end
+      if (grant[COMMIT_REQ]) begin
+        commit_held[commit_read] <= 1'b0;
+        commit_read              <= ~commit_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (commit_pop ? commit_held[1] : commit_held[0] & ~commit_held[1]) begin
-      commit_ctx[1]  <= cm_ctx;
-      commit_slot[1] <= cm_slot;
-      commit_dest[1] <= cm_dctx;
-    end
-    if (commit_pop & commit_held[1]) begin
-      commit_ctx[0]  <= commit_ctx[1];
-      commit_slot[0] <= commit_slot[1];
-      commit_dest[0] <= commit_dest[1];
-    end else if (commit_pop | ~commit_held[0]) begin
-      commit_ctx[0]  <= cm_ctx;
-      commit_slot[0] <= cm_slot;
-      commit_dest[0] <= cm_dctx;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!commit_held[entry] && commit_write == 1'(entry)) begin
+        commit_ctx[entry]  <= cm_ctx;
+        commit_slot[entry] <= cm_slot;
+        commit_dest[entry] <= cm_dctx;
+      end
     end
   end
 
-  assign io_ready  = ~io_held[1] & ~rst;
-  assign io_accept = io_valid & io_ready;
-  assign io_pop    = grant[IO_REQ];
+  assign commit_valid     = commit_held[commit_read];
+  assign commit_head_ctx  = commit_ctx[commit_read];
+  assign commit_head_slot = commit_slot[commit_read];
+  assign commit_head_dest = commit_dest[commit_read];
+
+  assign io_ready = ~(io_held[0] & io_held[1]) & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      io_held <= '0;
-    end else if (io_pop) begin
-      io_held <= {io_held[1] & io_accept, io_held[1] | io_accept};
-    end else if (io_accept) begin
-      io_held <= {io_held[0], 1'b1};
+      io_held  <= '0;
+      io_write <= 1'b0;
+      io_read  <= 1'b0;
+    end else begin
+      if (io_valid & io_ready) begin
+        io_held[io_write] <= 1'b1;
+        io_write          <= ~io_write;
+      end
+      if (grant[IO_REQ]) begin
+        io_held[io_read] <= 1'b0;
+        io_read          <= ~io_read;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (io_pop ? io_held[1] : io_held[0] & ~io_held[1]) begin
-      io_held_op[1]   <= io_op;
-      io_held_ctx[1]  <= io_ctx;
-      io_held_word[1] <= io_word;
-      io_held_data[1] <= io_data;
-    end
-    if (io_pop & io_held[1]) begin
-      io_held_op[0]   <= io_held_op[1];
-      io_held_ctx[0]  <= io_held_ctx[1];
-      io_held_word[0] <= io_held_word[1];
-      io_held_data[0] <= io_held_data[1];
-    end else if (io_pop | ~io_held[0]) begin
-      io_held_op[0]   <= io_op;
-      io_held_ctx[0]  <= io_ctx;
-      io_held_word[0] <= io_word;
-      io_held_data[0] <= io_data;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!io_held[entry] && io_write == 1'(entry)) begin
+        io_held_op[entry]   <= io_op;
+        io_held_ctx[entry]  <= io_ctx;
+        io_held_word[entry] <= io_word;
+        io_held_data[entry] <= io_data;
+      end
     end
   end
+
+  assign io_head_valid = io_held[io_read];
+  assign io_head_op    = io_held_op[io_read];
+  assign io_head_ctx   = io_held_ctx[io_read];
+  assign io_head_word  = io_held_word[io_read];
+  assign io_head_data  = io_held_data[io_read];
 
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
@@ -316,10 +331,10 @@ module dfe_count_unit
       request[PARK_REQ + bank]      = park_valid[bank] & bank_update_room[bank] & ~rst;
       request_bank[PARK_REQ + bank] = 2'(bank);
     end
-    request[COMMIT_REQ]      = commit_held[0] & bank_room[commit_ctx[0][1:0]] & ~rst;
-    request_bank[COMMIT_REQ] = commit_ctx[0][1:0];
-    request[IO_REQ]          = io_held[0] & ~rst;
-    request_bank[IO_REQ]     = io_held_ctx[0][1:0];
+    request[COMMIT_REQ]      = commit_valid & bank_room[commit_head_ctx[1:0]] & ~rst;
+    request_bank[COMMIT_REQ] = commit_head_ctx[1:0];
+    request[IO_REQ]          = io_head_valid & ~rst;
+    request_bank[IO_REQ]     = io_head_ctx[1:0];
   end
 
   dfe_count_arbiter #(
@@ -408,10 +423,10 @@ module dfe_count_unit
         external_addend[bank] = update_addend[1];
       end
       ctx = {external_ctx[bank], 2'(bank)};
-      if (commit_held[0] && commit_ctx[0] == ctx) begin
-        pointer = {1'b0, commit_slot[0]};
-      end else if (commit_held[1] && commit_ctx[1] == ctx) begin
-        pointer = {1'b0, commit_slot[1]};
+      if (commit_valid && commit_head_ctx == ctx) begin
+        pointer = {1'b0, commit_head_slot};
+      end else if (commit_held[~commit_read] && commit_ctx[~commit_read] == ctx) begin
+        pointer = {1'b0, commit_slot[~commit_read]};
       end else begin
         pointer = ctx_commit_ptr[ctx];
       end
@@ -461,19 +476,19 @@ module dfe_count_unit
 
       if (grant[COMMIT_REQ] && request_bank[COMMIT_REQ] == 2'(bank)) begin
         op_valid[bank]   = 1'b1;
-        op_address[bank] = {commit_ctx[0][4:2], commit_slot[0][6:3]};
-        op_lane[bank]    = commit_slot[0][2:0];
+        op_address[bank] = {commit_head_ctx[4:2], commit_head_slot[6:3]};
+        op_lane[bank]    = commit_head_slot[2:0];
         op_commit[bank]  = 1'b1;
-        op_ctx[bank]     = {commit_ctx[0][4:2], 2'(bank)};
-        op_dest[bank]    = commit_dest[0];
+        op_ctx[bank]     = {commit_head_ctx[4:2], 2'(bank)};
+        op_dest[bank]    = commit_head_dest;
       end
 
       if (grant[IO_REQ] && request_bank[IO_REQ] == 2'(bank)) begin
         op_valid[bank]   = 1'b1;
-        op_address[bank] = {io_held_ctx[0][4:2], io_held_word[0]};
-        op_merge[bank]   = io_held_op[0] == IOP_MERGE;
-        op_zero[bank]    = io_held_op[0] == IOP_ZERO;
-        op_ctx[bank]     = {io_held_ctx[0][4:2], 2'(bank)};
+        op_address[bank] = {io_head_ctx[4:2], io_head_word};
+        op_merge[bank]   = io_head_op == IOP_MERGE;
+        op_zero[bank]    = io_head_op == IOP_ZERO;
+        op_ctx[bank]     = {io_head_ctx[4:2], 2'(bank)};
       end
     end
   end
@@ -551,14 +566,14 @@ module dfe_count_unit
       last_dest_valid <= 1'b0;
     end else if (grant[COMMIT_REQ]) begin
       last_dest_valid <= 1'b1;
-    end else if (grant[IO_REQ] && io_held_op[0] == IOP_ZERO && io_held_ctx[0] == last_dest) begin
+    end else if (grant[IO_REQ] && io_head_op == IOP_ZERO && io_head_ctx == last_dest) begin
       last_dest_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (grant[COMMIT_REQ]) begin
-      last_dest <= commit_dest[0];
+      last_dest <= commit_head_dest;
     end
   end
 
@@ -574,8 +589,8 @@ module dfe_count_unit
 
   always_ff @(posedge clk) begin
     if (grant[COMMIT_REQ]) begin
-      commit_read_same <= last_dest_valid & (commit_dest[0] == last_dest);
-      commit_read_bank <= commit_ctx[0][1:0];
+      commit_read_same <= last_dest_valid & (commit_head_dest == last_dest);
+      commit_read_bank <= commit_head_ctx[1:0];
     end
     commit_modify_same <= commit_read_same;
     commit_modify_bank <= commit_read_bank;
@@ -620,11 +635,11 @@ module dfe_count_unit
   // The head is copied every cycle and io_read_valid marks the granted one, so the grant stays off
   // the enables of these flops.
   always_ff @(posedge clk) begin
-    io_read_op     <= io_held_op[0];
-    io_read_ctx    <= io_held_ctx[0];
-    io_read_word   <= io_held_word[0];
-    io_read_data   <= io_held_data[0];
-    io_read_bank   <= io_held_ctx[0][1:0];
+    io_read_op     <= io_head_op;
+    io_read_ctx    <= io_head_ctx;
+    io_read_word   <= io_head_word;
+    io_read_data   <= io_head_data;
+    io_read_bank   <= io_head_ctx[1:0];
     io_modify_op   <= io_read_op;
     io_modify_ctx  <= io_read_ctx;
     io_modify_word <= io_read_word;
