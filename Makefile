@@ -1,7 +1,7 @@
 CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean
+.PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources and bench, the flow through global placement with its
@@ -33,3 +33,9 @@ signoff:
 
 clean:
 	rm -rf build/flow build/signoff-ci build/signoff-early build/xcheck
+
+# LAYOUT PICTURE
+# doc/images/placed.png is generated from the placed database by these two scripts.
+picture:
+	DATABASE=build/flow/base/3_3_detail_place.odb DUMP=build/flow/base/layout.txt openroad -no_splash -exit scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/flow/base/layout.txt doc/images/placed.png
