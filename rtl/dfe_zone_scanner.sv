@@ -129,9 +129,15 @@ module dfe_zone_scanner
 
     assign entry = macro_rdata[64*m +: 64];
 
+    // Constant field positions: a part-select write at a variable index is read back wrongly
+    // after Yosys turns it into a shift with a negative start.
     always_comb begin
       merged = entry;
-      merged[16*access_field +: 16] = access_data;
+      for (int field = 0; field < 4; field++) begin
+        if (access_field == 2'(field)) begin
+          merged[16*field +: 16] = access_data;
+        end
+      end
     end
 
     dfe_sram_256x64 u_sram (
