@@ -71,3 +71,12 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - n/a
      - 664.5 beats, 2000 updates, 1000 lookups
      - :doc:`bench-2`
+   * - place-5
+     - detailed placement
+     - -921
+     - -8,450
+     - not run
+     - not run
+     - not run
+     - 153,312 cells, 32,142 um2
+     - :doc:`place-5`
