@@ -1035,6 +1035,11 @@ module boomslang_dfe_tb;
     builder.candidates.delete();
     for (int i = 0; i < 8; i++)
       void'(builder.add_candidate(second, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    // First-zone sources come back as sources of at most 31 lines. Their old forwarding entries of slots 31 and up
+    // stay in the macros after retirement and must not hit.
+    foreach (first_list[i])
+      if (first.acquired_ever[first_list[i]] && !(first_list[i] inside {builder.candidates}))
+        builder.add_candidate_at(second, first_list[i], 8, 40, 50, 4, 31, THRESHOLD_CAP);
     second.reset_epoch();
     foreach (saved[r])
       load_live(second, r, 0);
@@ -1047,9 +1052,16 @@ module boomslang_dfe_tb;
     engine.reset();
     reg_write(REG_ZONE_BASE, 32'(second.base));
     mapping.traffic = 1;
+    mapping.lookup_sweep = 1;
+    mapping.ack_latency_low = 200;
+    mapping.ack_latency_high = 300;
     set_enable(1);
     wait_completions(done_seen[1] + done_seen[2] + builder.candidates.size(), 30000, "zone switch, second zone");
     drain_and_check(16, "zone switch, second zone");
+    $display("zone switch: %0d slots of visible sources swept, %0d lookups hit", mapping.swept, mapping.hits);
+    mapping.lookup_sweep = 0;
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 64;
 
     // back to the first zone: load the saved words, destinations open to evacuation again
     for (int i = 0; i < builder.candidates.size(); i++)
@@ -1078,8 +1090,11 @@ module boomslang_dfe_tb;
   task automatic test_bank_stress();
     longint start_cycle;
     longint start_updates;
+    int rates [3];
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 24; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    for (int i = 0; i < 12; i++)
       void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
     first_reset();
     configure(THRESHOLD_CAP);
@@ -1097,12 +1112,30 @@ module boomslang_dfe_tb;
 
     mapping.hammer = 0;
     mapping.update_focus = 1000;
-    load_candidates(zone, 12, builder.candidates.size() - 1);
+    load_candidates(zone, 12, 23);
     start_cycle = cycle;
     start_updates = mapping.updates;
-    wait_completions(builder.candidates.size(), 30000, "bank stress, both parities");
+    wait_completions(24, 30000, "bank stress, both parities");
     $display("bank stress: open regions of both parities, %0.1f updates per kcycle",
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle));
+
+    // Same-cycle pairs into the bank of any open context, sources and destination alike, so every bank
+    // queues behind its header merges and commits. Cycles without a pair let the queues drain to each depth.
+    mapping.hammer = 1;
+    mapping.hammer_spread = 1;
+    rates = '{1000, 700, 400};
+    foreach (rates[i]) begin
+      mapping.hammer_rate = rates[i];
+      load_candidates(zone, 24 + 4 * i, 27 + 4 * i);
+      start_cycle = cycle;
+      start_updates = mapping.updates;
+      wait_completions(28 + 4 * i, 30000, "bank stress, every bank");
+      $display("bank stress: pairs in %0d per mille of cycles, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
+               mapping.hammer_rate, real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle),
+               mapping.link_stalls, longest_ready_low_run);
+    end
+    mapping.hammer = 0;
+    mapping.hammer_spread = 0;
     drain_and_check(32, "bank stress");
   endtask
 
@@ -1315,6 +1348,40 @@ module boomslang_dfe_tb;
     drain_and_check(16, "reset core");
     sweep_transfer(1, 0, 1, "reset core");
     check_counters("reset core, after the sweep");
+    stale_window_write();
+  endtask
+
+  // A window write, then the block changes that live count, then a core reset with the register side idle.
+  // No core register is accessed after the write, so the access crossing still holds it during the reset.
+  task automatic stale_window_write();
+    int region;
+    int expected;
+    longint start;
+    logic [31:0] data;
+    region = builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0);
+    core_reset_min();
+    wait_core(10);
+    load_live(zone, region, zone.initial_live(region));
+    set_enable(1);
+    start = cycle;
+    while (zone.expected_live[region] != 0 && cycle - start < 20000)
+      wait_core(20);
+    set_enable(0);
+    start = cycle;
+    while ((zone.open_regions.size() > 0 || !mapping.quiet()) && cycle - start < 20000)
+      wait_core(20);
+    wait_core(100);
+    expected = zone.expected_live[region];
+    if (expected != 0)
+      fail($sformatf("stale window write: region %0d not evacuated (live-count word %0d)", region, expected));
+    core_reset_min();
+    wait_core(10);
+    reg_read(REG_WINDOW_DATA, data);
+    if (data !== 32'(expected))
+      fail($sformatf("stale window write: region %0d reads %08h after a core reset, the block wrote %08h after the window write of %08h",
+                     region, data, expected, zone.initial_live(region)));
+    else
+      $display("stale window write: region %0d reads %08h after the core reset", region, data);
   endtask
 
   // rst_reg_n alone in mid-traffic, at minimum length, in each cycle of a register transfer
@@ -1381,6 +1448,75 @@ module boomslang_dfe_tb;
     drain_and_check(16, "reset both");
     sweep_transfer(1, 1, 3, "reset both");
     check_counters("reset both, after the sweep");
+    test_mode_resets();
+  endtask
+
+  // With test_mode at 1 and scan_en at 0 the reset synchronizers pass the raw pin, so each domain is in reset
+  // exactly while its pin is low. Checked: core valids and readies low during rst_core_n and up within the
+  // release limit after it, a STATUS read held until rst_core_n rises, reg_ack low during rst_reg_n, register
+  // writes and read-backs right after it, and a source evacuated with the pins high, which fails if either
+  // domain, or the clk_reg reset seen in clk_core, stays in reset.
+  int test_mode_acks = 0;
+
+  always @(posedge clk_reg)
+    if (test_mode && !rst_reg_n && reg_ack)
+      test_mode_acks++;
+
+  task automatic test_mode_resets();
+    int region;
+    int release_cycles;
+    longint start;
+    logic [31:0] data;
+    region = builder.add_candidate(zone, 8, 2, 12, 4, SLOTS, 61, 0, 0);
+    #(0.3);
+    test_mode = 1'b1;
+    wait_core(20);
+
+    // core reset, with a STATUS read that must wait for its end
+    release_cycles = 0;
+    fork
+      pulse_resets(1, 0, 120, 12);
+      begin
+        wait_core(30);
+        reg_read(REG_STATUS, data);
+        if (rst_core_n !== 1'b1)
+          fail("test mode: STATUS read completed during rst_core_n");
+      end
+      begin
+        @(posedge rst_core_n);
+        while (!(map_lkp_ready && map_cnt0_ready && map_cnt1_ready) && release_cycles < 20) begin
+          @(posedge clk_core);
+          release_cycles++;
+        end
+      end
+    join
+    if (release_cycles > 4)
+      fail($sformatf("test mode: core readies rose %0d clk_core cycles after rst_core_n", release_cycles));
+
+    // register reset
+    test_mode_acks = 0;
+    reg_reset_min();
+    if (test_mode_acks != 0)
+      fail("test mode: reg_ack high during rst_reg_n");
+    reg_expect(REG_CTRL, 32'h0, "test mode, CTRL after rst_reg_n");
+    zone.threshold = 128;
+    reg_expect(REG_THRESHOLD, 32'd128, "test mode, THRESHOLD after rst_reg_n");
+    configure(61);
+    load_live(zone, region, zone.initial_live(region));
+    reg_expect(REG_WINDOW_DATA, 32'(zone.initial_live(region)), "test mode, window read-back");
+
+    // a source goes through with both pins high
+    set_enable(1);
+    start = cycle;
+    while (zone.expected_live[region] != 0 && cycle - start < 20000)
+      wait_core(20);
+    if (zone.expected_live[region] != 0)
+      fail($sformatf("test mode: region %0d not evacuated after the resets", region));
+    drain_and_check(8, "test mode");
+    $display("test mode: core readies %0d clk_core cycles after rst_core_n, region %0d live-count word %0d",
+             release_cycles, region, zone.expected_live[region]);
+    #(0.3);
+    test_mode = 1'b0;
   endtask
 
   // SERVICE PROCESS

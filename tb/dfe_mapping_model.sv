@@ -22,6 +22,9 @@ package dfe_mapping_model_pkg;
     int ack_gap = 300;
     int race_delay_max = -1;           // >= 0: updates chase lines whose last beat just arrived
     bit hammer = 0;                    // both links name one open source every cycle
+    bit hammer_spread = 0;             // the hammered region is drawn from every open region, one per cycle
+    int hammer_rate = 1000;            // spread hammer: share of cycles with a same-bank pair
+    bit lookup_sweep = 0;              // lookups walk all 128 slots of each visible source
     int marker_partner = 500;          // the other link names the marker's region in the same cycle
     int response_delay = 4;            // clk_core edges from lookup acceptance to the sampled response
 
@@ -86,6 +89,8 @@ package dfe_mapping_model_pkg;
     race_t races [$];
     expect_t expects [$];
     int dest_order;
+    int sweep_cursor [int];            // next slot of each visible source
+    int sweep_turn;
 
     // statistics
     longint lookups;
@@ -96,6 +101,7 @@ package dfe_mapping_model_pkg;
     longint link_stalls;
     longint same_cycle_partners;
     longint race_updates;
+    longint swept;
     int strays_sent;
 
     function new(zone_model z);
@@ -109,8 +115,10 @@ package dfe_mapping_model_pkg;
       link_stalls = 0;
       same_cycle_partners = 0;
       race_updates = 0;
+      swept = 0;
       strays_sent = 0;
       dest_order = 0;
+      sweep_turn = 0;
     endfunction
 
     function void reset();
@@ -120,6 +128,7 @@ package dfe_mapping_model_pkg;
       directed.delete();
       races.delete();
       expects.delete();
+      sweep_cursor.delete();
       lkp_valid = 0;
       cnt_valid[0] = 0;
       cnt_valid[1] = 0;
@@ -133,6 +142,7 @@ package dfe_mapping_model_pkg;
         return;
       case (view.own_op)
         0: begin
+          sweep_cursor.delete(view.own_region);
           zone.on_acquire(view.own_region);
           if (zone.source_phase[view.own_region] == PHASE_ASKED)
             schedule_marker(view.own_region, 2, acquire_latency_low, acquire_latency_high);
@@ -357,10 +367,27 @@ package dfe_mapping_model_pkg;
       return -1;
     endfunction
 
+    // Both links of one cycle name one open region, so they meet in the bank of its context.
+    function int spread_region();
+      int choices [$];
+      if (!chance(hammer_rate))
+        return -1;
+      foreach (zone.open_regions[i]) begin
+        int r;
+        r = zone.open_regions[i];
+        if (zone.lines_at[r] > 0 && zone.may_name(r))
+          choices.push_back(r);
+      end
+      if (choices.size() == 0)
+        return -1;
+      return choices[random_range(0, choices.size() - 1)];
+    endfunction
+
     function void generate_links();
       int partner_region;
       int other_where;
       int other_delta;
+      int hammer_target;
       partner_region = -1;
       other_where = -1;
       other_delta = 0;
@@ -378,6 +405,9 @@ package dfe_mapping_model_pkg;
         end
       if (!traffic)
         return;
+      hammer_target = -1;
+      if (hammer)
+        hammer_target = hammer_spread ? spread_region() : hammer_region();
 
       for (int k = 0; k < 2; k++) begin
         int where;
@@ -411,12 +441,8 @@ package dfe_mapping_model_pkg;
             race_updates++;
           end
         end
-        if (!found && hammer) begin
-          int r;
-          r = hammer_region();
-          if (r >= 0)
-            found = pick_update(r, other_where, other_delta, where, decrement);
-        end
+        if (!found && hammer_target >= 0)
+          found = pick_update(hammer_target, other_where, other_delta, where, decrement);
         if (!found && chance(update_rate))
           found = pick_update(-1, other_where, other_delta, where, decrement);
         if (found) begin
@@ -427,7 +453,33 @@ package dfe_mapping_model_pkg;
       end
     endfunction
 
+    // Every slot of a visible source, moved or not, in turn over the visible sources.
+    function bit sweep_lookup();
+      int visible [$];
+      foreach (zone.open_regions[i]) begin
+        int r;
+        r = zone.open_regions[i];
+        if ((zone.source_phase[r] == PHASE_MOVED || zone.source_phase[r] == PHASE_ACKED) && zone.may_look_up(r)) begin
+          if (!sweep_cursor.exists(r))
+            sweep_cursor[r] = 0;
+          if (sweep_cursor[r] < SLOTS)
+            visible.push_back(r);
+        end
+      end
+      if (visible.size() == 0)
+        return 0;
+      sweep_turn++;
+      lkp_valid = 1;
+      lkp_region = visible[sweep_turn % visible.size()];
+      lkp_slot = sweep_cursor[lkp_region];
+      sweep_cursor[lkp_region] = lkp_slot + 1;
+      swept++;
+      return 1;
+    endfunction
+
     function void generate_lookup();
+      if (lookup_sweep && sweep_lookup())
+        return;
       // now and then a slot of any region, which misses unless it names a visible source
       if (chance(20)) begin
         int r;

@@ -999,6 +999,19 @@ package dfe_ref_model;
       return r;
     endfunction
 
+    // the same as add_candidate, at a region number the test chooses
+    function void add_candidate_at(zone_model z, int r, int max_length, int live_low, int live_high, int max_count,
+                                   int max_lines, int limit);
+      for (int attempt = 0; attempt < 50; attempt++) begin
+        int live;
+        z.build_region(r, max_length, live_low, live_high, max_count, max_lines);
+        live = z.initial_live(r);
+        if (live > 0 && live < limit)
+          break;
+      end
+      candidates.push_back(r);
+    endfunction
+
   endclass
 
   // REGISTER RESULTS
