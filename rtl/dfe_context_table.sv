@@ -160,13 +160,14 @@ module dfe_context_table
     end
   end
 
+  logic [5:0] waiting_total;
+
   always_comb begin
-    waiting_sources = '0;
+    waiting_total = '0;
     for (int c = 0; c < CTX_N; c++) begin
-      if (waiting_vector[c] && waiting_sources != 3'd7) begin
-        waiting_sources = waiting_sources + 3'd1;
-      end
+      waiting_total = waiting_total + 6'(waiting_vector[c]);
     end
+    waiting_sources = (waiting_total > 6'd7) ? 3'd7 : waiting_total[2:0];
   end
 
   assign front_busy = |front_vector;
@@ -176,8 +177,11 @@ module dfe_context_table
   // destination that will stream with it where one is free. The candidate is registered, so an
   // allocation blocks the next one for a cycle while the candidate is recomputed.
   logic [BANK_N-1:0][3:0] bank_used;
+  logic [BANK_N-1:0][BANK_N-1:0] bank_le;          // bank_le[a][b]: bank a holds no more than bank b
+  logic [BANK_N-1:0]      best_hot;
   logic [1:0]             best_bank;
-  logic [CTX_N-1:0]       best_free;
+  logic [BANK_N-1:0][2:0] bank_first;              // first free context of each bank
+  logic [BANK_N-1:0]      bank_any;
   logic [5:0]             free_total;
 
   always_comb begin
@@ -187,20 +191,37 @@ module dfe_context_table
         bank_used[b] = bank_used[b] + 4'(ctx_valid[4 * i + b]);
       end
     end
-    best_bank = 2'd0;
+    // The comparisons are made in parallel and the choice walks the banks on them.
+    for (int a = 0; a < BANK_N; a++) begin
+      for (int b = 0; b < BANK_N; b++) begin
+        bank_le[a][b] = bank_used[a] <= bank_used[b];
+      end
+    end
+    best_hot = BANK_N'(1);
     for (int b = BANK_N - 1; b >= 0; b--) begin
-      if (bank_used[b] <= bank_used[best_bank]) begin
-        best_bank = 2'(b);
+      if (|(best_hot & bank_le[b])) begin
+        best_hot = BANK_N'(1) << b;
       end
     end
     for (int b = BANK_N - 1; b >= 0; b--) begin
       if (!alloc_avoid[b] && bank_used[b] != 4'(CTX_N / BANK_N)
-          && (alloc_avoid[best_bank] || bank_used[b] <= bank_used[best_bank])) begin
-        best_bank = 2'(b);
+          && (|(best_hot & alloc_avoid) || |(best_hot & bank_le[b]))) begin
+        best_hot = BANK_N'(1) << b;
       end
     end
-    for (int c = 0; c < CTX_N; c++) begin
-      best_free[c] = ~ctx_valid[c] && (c[1:0] == best_bank);
+    best_bank = '0;
+    for (int b = 0; b < BANK_N; b++) begin
+      best_bank = best_bank | ({2{best_hot[b]}} & 2'(b));
+    end
+    for (int b = 0; b < BANK_N; b++) begin
+      bank_first[b] = '0;
+      bank_any[b] = 1'b0;
+      for (int i = CTX_N / BANK_N - 1; i >= 0; i--) begin
+        if (!ctx_valid[4 * i + b]) begin
+          bank_first[b] = 3'(i);
+          bank_any[b] = 1'b1;
+        end
+      end
     end
     free_total = '0;
     for (int c = 0; c < CTX_N; c++) begin
@@ -214,8 +235,8 @@ module dfe_context_table
       alloc_ok <= 1'b0;
       free_count <= '0;
     end else begin
-      alloc_ctx <= first_index(best_free);
-      alloc_ok <= (|best_free) & ~alloc_source & ~alloc_dest;
+      alloc_ctx <= bank_any[best_bank] ? {bank_first[best_bank], best_bank} : '0;
+      alloc_ok <= bank_any[best_bank] & ~alloc_source & ~alloc_dest;
       free_count <= free_total;
     end
   end
@@ -477,7 +498,7 @@ module dfe_context_table
           assigned[c] <= 1'b0;
         end else if (phase[c] == PH_FRONT && assign_hit[c]) begin
           assigned[c] <= 1'b1;
-        end else if (phase_next[c] == PH_FREE) begin
+        end else if (phase[c] == PH_TAIL && free_hit[c]) begin
           assigned[c] <= 1'b0;
         end
         if (alloc_hit[c]) begin

@@ -107,13 +107,15 @@ module dfe_evac_dram_write
   logic [3:0] resp_count;
 
   // BEAT REGISTERS
-  logic              head_valid;
-  logic              head_last;
-  logic              skid_valid;
-  logic [BEAT_W-1:0] skid_data;
-  logic              skid_last;
-  logic              head_pop;
-  logic [1:0]        fill_next;
+  logic [1:0]              slot_valid;
+  logic [1:0]              slot_last;
+  logic [1:0][BEAT_W-1:0]  slot_data;
+  logic                    read_slot;
+  logic                    write_slot;
+  logic                    head_valid;
+  logic                    head_pop;
+  logic                    slot_load;
+  logic [1:0]              fill_next;
 
   // B INPUT REGISTER
   logic                   b_ready_q;
@@ -189,14 +191,14 @@ module dfe_evac_dram_write
   // ==========================================================================
 
   // A new burst starts only on an empty beat path, so beats of two bursts never mix.
-  assign own_free = owner == OWNER_NONE && !head_valid && !skid_valid && !aw_valid_q
+  assign own_free = owner == OWNER_NONE && slot_valid == 2'b00 && !aw_valid_q
                  && resp_count < 4'(RESP_DEPTH);
   // Move maps go first: each is staged whole, so it holds the channel for two beats only.
   assign hw_grant[0] = own_free && hw_req[0];
   assign grant_drain = own_free && !hw_req[0] && (drain_state == D_DATA_OWN || drain_state == D_BEAT0_OWN);
   assign hw_grant[1] = own_free && !hw_req[0] && !grant_drain && hw_req[1];
-  assign hw_free[0] = owner == OWNER_MAP && !head_valid;
-  assign hw_free[1] = owner == OWNER_BACK && !head_valid;
+  assign hw_free[0] = owner == OWNER_MAP && slot_valid == 2'b00;
+  assign hw_free[1] = owner == OWNER_BACK && slot_valid == 2'b00;
 
   always_comb begin
     resp_push = 1'b1;
@@ -246,7 +248,7 @@ module dfe_evac_dram_write
         if (dram_aw_ready) begin
           aw_valid_q <= 1'b0;
         end
-        if (head_pop && head_last) begin
+        if (head_pop && slot_last[read_slot]) begin
           owner <= OWNER_NONE;
         end
       end
@@ -259,59 +261,54 @@ module dfe_evac_dram_write
   // WRITE BEATS
   // ==========================================================================
 
-  // The head register drives the channel. Drain beats pass through a skid register because
-  // dw_ready is registered; header writers fill the head register word by word.
+  // Two beat slots are read in turn and drive the channel through a multiplexer, so dram_w_ready
+  // reaches only the slot flags and pointers and never the beat data enables. A slot is written
+  // only while empty, and dw_ready keeps one slot free for every drain beat.
+  assign head_valid = slot_valid[read_slot];
   assign head_pop = head_valid & dram_w_ready;
-  assign fill_next = 2'(head_valid) + 2'(skid_valid) + 2'(dw_in) - 2'(head_pop);
+  assign slot_load = dw_in || hw_beat_end;
+  assign fill_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(dw_in) - 2'(head_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-      head_last <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= '0;
+      slot_last <= '0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
       if (head_pop) begin
-        if (skid_valid) begin
-          head_last <= skid_last;
-          skid_valid <= dw_in;
-        end else begin
-          head_valid <= dw_in;
-          head_last <= drain_taken_next == drain_total;
-        end
-      end else if (dw_in) begin
-        if (!head_valid) begin
-          head_valid <= 1'b1;
-          head_last <= drain_taken_next == drain_total;
-        end else begin
-          skid_valid <= 1'b1;
-        end
-      end else if (hw_beat_end) begin
-        head_valid <= 1'b1;
-        head_last <= hw_beat_last;
+        slot_valid[read_slot] <= 1'b0;
+        read_slot <= ~read_slot;
       end
-      if (dw_in && (head_valid && !(head_pop && !skid_valid))) begin
-        skid_last <= drain_taken_next == drain_total;
+      if (slot_load) begin
+        slot_valid[write_slot] <= 1'b1;
+        slot_last[write_slot] <= dw_in ? drain_taken_next == drain_total : hw_beat_last;
+        write_slot <= ~write_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((head_pop && !skid_valid) || (!head_pop && dw_in && !head_valid)) begin
-      dram_w_data <= dw_data;
-    end else if (head_pop) begin
-      dram_w_data <= skid_data;
-    end else if (hw_beat_load) begin
-      dram_w_data <= hw_beat_data;
-    end else if (hw_word_valid) begin
-      dram_w_data[64*hw_word_index +: 64] <= hw_word_data;
-    end
-    if (dw_in && head_valid && !(head_pop && !skid_valid)) begin
-      skid_data <= dw_data;
+    for (int k = 0; k < 2; k++) begin
+      if (write_slot == 1'(k)) begin
+        if (dw_in) begin
+          slot_data[k] <= dw_data;
+        end else if (hw_beat_load) begin
+          slot_data[k] <= hw_beat_data;
+        end else if (hw_word_valid) begin
+          for (int word = 0; word < 8; word++) begin
+            if (hw_word_index == 3'(word)) begin
+              slot_data[k][64*word +: 64] <= hw_word_data;
+            end
+          end
+        end
+      end
     end
   end
 
   assign dram_w_valid = head_valid & ~rst;
-  assign dram_w_last = head_last;
+  assign dram_w_data = slot_data[read_slot];
+  assign dram_w_last = slot_last[read_slot];
 
   // ==========================================================================
   // WRITE RESPONSES

@@ -76,6 +76,31 @@ module dfe_evac_durable
     end
   endfunction
 
+  function automatic logic [CTX_N-1:0] first_onehot(input logic [CTX_N-1:0] vector);
+    logic [CTX_N-1:0] below;
+    below = vector << 1;
+    for (int step = 1; step < CTX_N; step = step * 2) begin
+      below = below | (below << step);
+    end
+    first_onehot = vector & ~below;
+  endfunction
+
+  function automatic logic [REGION_W-1:0] region_of(input logic [CTX_N-1:0] hot,
+                                                    input logic [CTX_N-1:0][REGION_W-1:0] region);
+    region_of = '0;
+    for (int i = 0; i < CTX_N; i++) begin
+      region_of = region_of | (region[i] & {REGION_W{hot[i]}});
+    end
+  endfunction
+
+  function automatic logic [CTX_W-1:0] dest_of(input logic [CTX_N-1:0] hot,
+                                               input logic [CTX_N-1:0][CTX_W-1:0] dest);
+    dest_of = '0;
+    for (int i = 0; i < CTX_N; i++) begin
+      dest_of = dest_of | (dest[i] & {CTX_W{hot[i]}});
+    end
+  endfunction
+
   function automatic logic [1:0] first_way(input logic [3:0] busy);
     first_way = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -94,12 +119,6 @@ module dfe_evac_durable
   logic [CTX_N-1:0]  map_ready;
   logic              job_free;
 
-  always_comb begin
-    for (int c = 0; c < CTX_N; c++) begin
-      map_ready[c] = map_req[c] && !(&way_busy[ctx_region[c][0]]) && job_free;
-    end
-  end
-
   // ==========================================================================
   // MOVE MAP AND INSERTS
   // ==========================================================================
@@ -117,6 +136,13 @@ module dfe_evac_durable
 
   map_state_t          map_state;
   logic [CTX_W-1:0]    map_pick;
+  logic [CTX_N-1:0]    map_pick_hot;
+  logic                map_pick_valid;
+  logic [CTX_N-1:0]    map_busy_hot;      // source being read, one-hot
+  logic [REGION_W-1:0] map_pick_region;
+  logic [7:0]          map_pick_ptr;
+  logic [CTX_W-1:0]    map_dest_ctx;      // destination of the source being read
+  logic                map_dest_load;     // its region is written into the job a cycle after the start
   logic                map_start;
   logic [CTX_W-1:0]    map_ctx;
   logic                map_job_next;
@@ -129,11 +155,25 @@ module dfe_evac_durable
   logic [63:0]         masked;
   logic [2*BEAT_W-1:0] map_beats;
 
-  assign map_pick = first_index(map_ready);
-  assign map_start = map_state == M_IDLE && (|map_ready);
+  // The source being read still requests until its map is sent, so it is masked.
+  always_comb begin
+    for (int c = 0; c < CTX_N; c++) begin
+      map_ready[c] = map_req[c] && !(&way_busy[ctx_region[c][0]]) && job_free
+                  && !map_busy_hot[c];
+    end
+  end
+
+  assign map_start = map_state == M_IDLE && map_pick_valid;
+  assign map_pick_region = region_of(map_pick_hot, ctx_region);
+  always_comb begin
+    map_pick_ptr = '0;
+    for (int i = 0; i < CTX_N; i++) begin
+      map_pick_ptr = map_pick_ptr | (ctx_commit_ptr[i] & {8{map_pick_hot[i]}});
+    end
+  end
   assign claim_valid = map_start;
   assign claim_ctx = map_pick;
-  assign claim_way = first_way(way_busy[ctx_region[map_pick][0]]);
+  assign claim_way = first_way(way_busy[map_pick_region[0]]);
 
   // INSERT JOBS
   // Two sources can have inserts queued: the one whose words drain and the one being read.
@@ -204,6 +244,12 @@ module dfe_evac_durable
   always_ff @(posedge clk) begin
     if (rst) begin
       map_state <= M_IDLE;
+      map_pick <= '0;
+      map_pick_hot <= '0;
+      map_pick_valid <= 1'b0;
+      map_busy_hot <= '0;
+      map_dest_ctx <= '0;
+      map_dest_load <= 1'b0;
       map_ctx <= '0;
       map_job <= 1'b0;
       map_ptr <= '0;
@@ -245,7 +291,11 @@ module dfe_evac_durable
       if (map_start) begin
         map_beats <= '0;
       end else if (op_result) begin
-        map_beats[64*ir_word +: 64] <= masked;
+        for (int word = 0; word < 16; word++) begin
+          if (ir_word == 4'(word)) begin
+            map_beats[64*word +: 64] <= masked;
+          end
+        end
       end
       if (op_result) begin
         returned <= returned + 5'd1;
@@ -267,12 +317,14 @@ module dfe_evac_durable
         if (map_start && map_job_next == 1'(j)) begin
           job_valid[j] <= 1'b1;
           job_ctx[j] <= map_pick;
-          job_parity[j] <= ctx_region[map_pick][0];
+          job_parity[j] <= map_pick_region[0];
           job_way[j] <= claim_way;
-          job_tag[j] <= ctx_region[map_pick];
-          job_dest[j] <= ctx_region[ctx_dest_id[map_pick]];
+          job_tag[j] <= map_pick_region;
         end else if (job_idle[j]) begin
           job_valid[j] <= 1'b0;
+        end
+        if (map_dest_load && map_job == 1'(j)) begin
+          job_dest[j] <= ctx_region[map_dest_ctx];
         end
       end
 
@@ -289,15 +341,28 @@ module dfe_evac_durable
         fi_valid <= 1'b0;
       end
 
+      // The pick is registered one-hot and read from the table a cycle later. Only a start
+      // takes a way or a job slot, so a pick made in the last busy cycle is still ready.
+      map_pick <= first_index(map_ready);
+      map_pick_hot <= first_onehot(map_ready);
+      map_pick_valid <= |map_ready && !map_start;
+      map_dest_load <= map_start;
+      if (map_start) begin
+        map_busy_hot <= map_pick_hot;
+      end else if (map_sent_valid) begin
+        map_busy_hot <= '0;
+      end
+
       case (map_state)
         M_IDLE: begin
           if (map_start) begin
             map_ctx <= map_pick;
             map_job <= map_job_next;
-            way_busy[ctx_region[map_pick][0]][claim_way] <= 1'b1;
-            map_ptr <= ctx_commit_ptr[map_pick];
-            hw_region <= ctx_region[map_pick];
-            words_total <= 5'((ctx_commit_ptr[map_pick] + 8'd7) >> 3);
+            map_dest_ctx <= dest_of(map_pick_hot, ctx_dest_id);
+            way_busy[map_pick_region[0]][claim_way] <= 1'b1;
+            map_ptr <= map_pick_ptr;
+            hw_region <= map_pick_region;
+            words_total <= 5'((map_pick_ptr + 8'd7) >> 3);
             issued <= '0;
             returned <= '0;
             map_state <= M_READ;
@@ -360,9 +425,13 @@ module dfe_evac_durable
     F_DONE
   } finish_state_t;
 
+  // The pick is registered one-hot. Its entries are read in F_VISIBLE and the region of its
+  // destination in F_LIVE, each from registers.
   finish_state_t       finish_state;
   logic [CTX_N-1:0]    finish_ready;
   logic [CTX_W-1:0]    finish_pick;
+  logic [CTX_N-1:0]    finish_hot;
+  logic [CTX_W-1:0]    finish_dest_ctx;
   logic [CTX_W-1:0]    finish_ctx;
   logic                finish_kept;
   logic [REGION_W-1:0] finish_region;
@@ -384,6 +453,8 @@ module dfe_evac_durable
     if (rst) begin
       finish_state <= F_IDLE;
       finish_ctx <= '0;
+      finish_hot <= '0;
+      finish_dest_ctx <= '0;
       finish_kept <= 1'b0;
       finish_region <= '0;
       finish_dest_region <= '0;
@@ -392,18 +463,20 @@ module dfe_evac_durable
         F_IDLE: begin
           if (|finish_ready) begin
             finish_ctx <= finish_pick;
-            finish_kept <= ctx_kept[finish_pick];
-            finish_region <= ctx_region[finish_pick];
-            finish_dest_region <= ctx_region[ctx_dest_id[finish_pick]];
+            finish_hot <= first_onehot(finish_ready);
             finish_state <= F_VISIBLE;
           end
         end
 
         F_VISIBLE: begin
+          finish_kept <= |(finish_hot & ctx_kept);
+          finish_region <= region_of(finish_hot, ctx_region);
+          finish_dest_ctx <= dest_of(finish_hot, ctx_dest_id);
           finish_state <= F_LIVE;
         end
 
         F_LIVE: begin
+          finish_dest_region <= ctx_region[finish_dest_ctx];
           if (finish_kept || live_grant) begin
             finish_state <= F_DONE;
           end

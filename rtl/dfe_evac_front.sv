@@ -328,9 +328,22 @@ module dfe_evac_front
   logic             load_item;
   logic             source_empty;
 
-  assign source_empty = count_lines == 8'd0;
-  assign fits = ({1'b0, dest_granules} + {1'b0, count_granules} <= 10'(MAX_GRANULES))
-             && ({1'b0, dest_lines} + {1'b0, count_lines} <= 9'(SLOT_N));
+  // The fit and the empty flag are registered. The counts are final in the cycle of count_done and
+  // the open destination changes only when the held source is placed, so both hold while count_held.
+  logic fits_now;
+
+  assign fits_now = ({1'b0, dest_granules} + {1'b0, count_granules} <= 10'(MAX_GRANULES))
+                 && ({1'b0, dest_lines} + {1'b0, count_lines} <= 9'(SLOT_N));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fits <= 1'b0;
+      source_empty <= 1'b0;
+    end else begin
+      fits <= fits_now;
+      source_empty <= count_lines == 8'd0;
+    end
+  end
   assign fresh_ready = grant_state == G_READY;
   assign need_dest = count_held && (!dest_open || !fits) && grant_state == G_IDLE;
   assign dest_alloc_busy = need_dest || grant_state == G_OFFER || grant_state == G_TAKEN;
