@@ -68,6 +68,7 @@ module dfe_beat_path
   logic [7:0]             pl_end;
   logic [7:0]             pl_live;
   logic [7:0][SLOT_W-1:0] pl_slot;
+  logic [7:0][3:0]        pl_rank;
 
   dfe_beat_plan u_plan (
     .clk           (clk),
@@ -89,7 +90,8 @@ module dfe_beat_path
     .pl_start      (pl_start),
     .pl_end        (pl_end),
     .pl_live       (pl_live),
-    .pl_slot       (pl_slot)
+    .pl_slot       (pl_slot),
+    .pl_rank       (pl_rank)
   );
 
   // RACE TRACKER
@@ -116,6 +118,7 @@ module dfe_beat_path
     .pl_end   (pl_end),
     .pl_live  (pl_live),
     .pl_slot  (pl_slot),
+    .pl_rank  (pl_rank),
     .bt_valid (bt_valid),
     .bt_ready (bt_ready),
     .bt_data  (bt_data),

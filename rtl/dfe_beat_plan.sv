@@ -25,7 +25,8 @@ module dfe_beat_plan
   output logic [7:0]               pl_start,     // line starts
   output logic [7:0]               pl_end,       // last granules of live lines
   output logic [7:0]               pl_live,      // granules of live lines
-  output logic [7:0][SLOT_W-1:0]   pl_slot
+  output logic [7:0][SLOT_W-1:0]   pl_slot,
+  output logic [7:0][3:0]          pl_rank       // live line starts at or before each granule
 );
 
   typedef struct packed {
@@ -37,6 +38,7 @@ module dfe_beat_plan
     logic [7:0]             line_end;
     logic [7:0]             live;
     logic [7:0][SLOT_W-1:0] slot;
+    logic [7:0][3:0]        rank;
   } plan_t;
 
   // CURRENT SOURCE
@@ -45,17 +47,23 @@ module dfe_beat_plan
   logic [CTX_W-1:0]        src_ctx;
   logic [CTX_W-1:0]        src_dctx;
   logic [MAX_GRANULES-1:0] src_bitmap;   // start bits from the next beat on
-  logic [SLOT_N-1:0]       src_live;
+  logic [SLOT_N-1:0]       src_window;   // live bits from the line open before the next beat on
   logic [8:0]              src_left;     // data granules left, from the next beat on
-  logic [7:0]              src_base;     // line starts before the next beat
+  logic [7:0]              src_mask;     // granules of the next beat that hold data
+  logic                    src_more;     // data remains after the next beat
+  logic [SLOT_W-1:0]       src_open;     // slot of the line open before the next beat
+  logic [3:0]              src_starts;   // line starts in the next beat
   logic                    src_final;    // the next plan is the last one of the item
   logic                    si_take;
   logic                    push;
   logic                    spare_valid;
+  logic [1:0][8:0]         left_next;    // for a push and for a new item
+  logic [1:0][7:0]         mask_next;
+  logic [1:0][3:0]         starts_next;
 
   // The next item is taken in the cycle that the last plan of the current one is pushed, which is
   // certain when the spare plan register is free.
-  assign src_final = src_close | (src_left <= 9'd8);
+  assign src_final = src_close | ~src_more;
   assign si_ready = (~src_valid | (src_final & ~spare_valid)) & ~rst;
   assign si_take = si_valid & si_ready;
 
@@ -70,51 +78,75 @@ module dfe_beat_plan
   end
 
   // CLASSIFY THE NEXT BEAT
-  logic [7:0]              window_valid;
-  logic                    next_valid;
+  // The live bits are kept rotated so that entry k belongs to the k-th line start from the next
+  // beat on. Each granule then looks up its liveness and live-start count by its prefix count
+  // alone, which keeps the slot adder and the wide live multiplexer out of the liveness path.
   logic [7:0]              window_start;
   logic [7:0]              window_follow;
+  logic [7:0][3:0]         window_prefix;
   logic [7:0]              window_live;
   logic [7:0][SLOT_W-1:0]  window_slot;
-  logic [7:0]              window_base_next;
+  logic [8:0][3:0]         live_count;   // live lines among the first k starts
   plan_t                   new_plan;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      window_valid[j] = src_left > 9'(j);
-    end
-  end
-
-  assign next_valid = src_left > 9'd8;
-  assign window_start = src_bitmap[7:0] & window_valid;
+  assign window_start = src_bitmap[7:0] & src_mask;
 
   // A granule ends its line when the next one starts a line or lies past the data.
   always_comb begin
     for (int j = 0; j < 7; j++) begin
-      window_follow[j] = window_start[j+1] | ~window_valid[j+1];
+      window_follow[j] = window_start[j+1] | ~src_mask[j+1];
     end
-    window_follow[7] = src_bitmap[8] | ~next_valid;
+    window_follow[7] = src_bitmap[8] | ~src_more;
   end
 
-  dfe_granule_classify u_classify (
-    .start      (src_bitmap[7:0]),
-    .slot_base  (src_base),
-    .live       (src_live),
-    .valid_mask (window_valid),
-    .slot       (window_slot),
-    .live_out   (window_live),
-    .slot_next  (window_base_next)
-  );
+  always_comb begin
+    logic [3:0] count;
+
+    count = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      count = count + {3'b000, window_start[j]};
+      window_prefix[j] = count;
+    end
+
+    live_count[0] = 4'd0;
+    for (int k = 1; k <= 8; k++) begin
+      live_count[k] = live_count[k-1] + {3'b000, src_window[k]};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      window_slot[j] = src_open + SLOT_W'(window_prefix[j]);
+      window_live[j] = src_mask[j] & src_window[window_prefix[j]];
+    end
+  end
 
   always_comb begin
     new_plan.close = src_close;
-    new_plan.last = ~next_valid;
+    new_plan.last = ~src_more;
     new_plan.ctx = src_ctx;
     new_plan.dctx = src_dctx;
     new_plan.start = window_start;
-    new_plan.line_end = window_valid & window_follow & window_live;
+    new_plan.line_end = src_mask & window_follow & window_live;
     new_plan.live = window_live;
     new_plan.slot = window_slot;
+    for (int j = 0; j < 8; j++) begin
+      new_plan.rank[j] = live_count[window_prefix[j]];
+    end
+  end
+
+  // The data mask and the start count of the next beat are registered with it, so the rotation of
+  // the live bits depends on registers only. Both cases are prepared and the take picks one at the end.
+  always_comb begin
+    left_next[0] = src_left - 9'd8;
+    left_next[1] = 9'(si_first_free - 10'(FIRST_DATA_GRANULE));
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        mask_next[i][j] = left_next[i] > 9'(j);
+      end
+    end
+    starts_next[0] = 4'($countones(src_bitmap[15:8] & mask_next[0]));
+    starts_next[1] = 4'($countones(si_bitmap[7:0] & mask_next[1]));
   end
 
   always_ff @(posedge clk) begin
@@ -123,13 +155,18 @@ module dfe_beat_plan
       src_ctx <= si_ctx;
       src_dctx <= si_dctx;
       src_bitmap <= si_bitmap;
-      src_live <= si_live;
-      src_left <= 9'(si_first_free - 10'(FIRST_DATA_GRANULE));
-      src_base <= 8'd0;
+      src_window <= {si_live[SLOT_N-2:0], si_live[SLOT_N-1]};
+      src_open <= SLOT_W'(SLOT_N - 1);
     end else if (push) begin
       src_bitmap <= src_bitmap >> 8;
-      src_left <= src_left - 9'd8;
-      src_base <= window_base_next;
+      src_window <= SLOT_N'({src_window, src_window} >> src_starts);
+      src_open <= src_open + SLOT_W'(src_starts);
+    end
+    if (si_take | push) begin
+      src_left <= left_next[si_take];
+      src_mask <= mask_next[si_take];
+      src_more <= left_next[si_take] > 9'd8;
+      src_starts <= starts_next[si_take];
     end
   end
 
@@ -175,5 +212,6 @@ module dfe_beat_plan
   assign pl_end = head_plan.line_end;
   assign pl_live = head_plan.live;
   assign pl_slot = head_plan.slot;
+  assign pl_rank = head_plan.rank;
 
 endmodule

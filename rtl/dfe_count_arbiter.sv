@@ -9,15 +9,16 @@ module dfe_count_arbiter
   input  logic                          clk,
   input  logic                          rst,
 
-  input  logic [REQUEST_N-1:0]          request,
-  input  logic [REQUEST_N-1:0][1:0]     request_bank,
+  input  logic [REQUEST_N-1:0][BANK_N-1:0] request_target,  // one-hot bank of each request
   input  logic [BANK_N-1:0]             bank_link,         // a link update can enter the bank
   output logic [REQUEST_N-1:0]          grant,
+  output logic [BANK_N-1:0][REQUEST_N-1:0] bank_grant,
   output logic [BANK_N-1:0]             bank_held          // links keep off the bank this cycle
 );
 
   localparam int AGE_W = $clog2(WAIT_LIMIT) + 1;
 
+  logic [REQUEST_N-1:0]            request;
   logic [REQUEST_N-1:0][AGE_W-1:0] age;         // cycles waited so far
   logic [REQUEST_N-1:0]            aged;
   logic [BANK_N-1:0][REQUEST_N-1:0] candidate;
@@ -29,7 +30,7 @@ module dfe_count_arbiter
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int i = 0; i < REQUEST_N; i++) begin
-        candidate[bank][i] = request[i] & (request_bank[i] == 2'(bank));
+        candidate[bank][i] = request_target[i][bank];
       end
       bank_aged[bank]  = (candidate[bank] & aged) != '0;
       bank_first[bank] = (candidate[bank] & FIRST) != '0;
@@ -39,7 +40,14 @@ module dfe_count_arbiter
   assign bank_held = bank_aged | bank_first;
 
   always_comb begin
+    for (int i = 0; i < REQUEST_N; i++) begin
+      request[i] = request_target[i] != '0;
+    end
+  end
+
+  always_comb begin
     grant = '0;
+    bank_grant = '0;
     for (int bank = 0; bank < BANK_N; bank++) begin
       logic [REQUEST_N-1:0] choice;
       logic                 found;
@@ -58,6 +66,7 @@ module dfe_count_arbiter
       for (int i = 0; i < REQUEST_N; i++) begin
         if (choice[i] && !found) begin
           grant[i] = 1'b1;
+          bank_grant[bank][i] = 1'b1;
           found    = 1'b1;
         end
       end

@@ -83,6 +83,8 @@ module dfe_count_unit
   // BANK STATE
   logic [BANK_N-1:0]                  bank_room;
   logic [BANK_N-1:0]                  bank_update_room;
+  logic [BANK_N-1:0]                  room_next;
+  logic [BANK_N-1:0]                  update_room_next;
   logic [BANK_N-1:0][1:0]             aimed;
   logic [BANK_N-1:0]                  bank_link;
   logic [BANK_N-1:0]                  bank_held;
@@ -108,9 +110,9 @@ module dfe_count_unit
   logic [BANK_N-1:0][CTX_W-1:0]       external_dest;
 
   // INTERNAL REQUESTS
-  logic [REQUEST_N-1:0]               request;
-  logic [REQUEST_N-1:0][1:0]          request_bank;
+  logic [REQUEST_N-1:0][BANK_N-1:0]   request_target;
   logic [REQUEST_N-1:0]               grant;
+  logic [BANK_N-1:0][REQUEST_N-1:0]   bank_grant;
 
   // BANK PIPELINES
   logic [BANK_N-1:0]                  op_valid;
@@ -168,15 +170,16 @@ module dfe_count_unit
   logic [1:0]                         io_modify_op;
   logic [CTX_W-1:0]                   io_modify_ctx;
   logic [3:0]                         io_modify_word;
-  logic [1:0]                         io_modify_bank;
   logic [63:0]                        io_modify_data;
   logic [1:0]                         io_read_bank;
+  logic [BANK_N-1:0]                  io_modify_target;   // one-hot bank
 
   // INPUT BUFFERS
   logic [1:0]                         commit_held;
   logic [1:0][CTX_W-1:0]              commit_ctx;
   logic [1:0][SLOT_W-1:0]             commit_slot;
   logic [1:0][CTX_W-1:0]              commit_dest;
+  logic [1:0][BANK_N-1:0]             commit_target;   // one-hot bank of the entry
   logic                               commit_write;    // entry taking the next commit
   logic                               commit_read;     // head entry
   logic                               commit_valid;
@@ -188,6 +191,7 @@ module dfe_count_unit
   logic [1:0][CTX_W-1:0]              io_held_ctx;
   logic [1:0][3:0]                    io_held_word;
   logic [1:0][63:0]                   io_held_data;
+  logic [1:0][BANK_N-1:0]             io_target;
   logic                               io_write;
   logic                               io_read;
   logic                               io_head_valid;
@@ -265,6 +269,7 @@ module dfe_count_unit
         commit_ctx[entry]  <= cm_ctx;
         commit_slot[entry] <= cm_slot;
         commit_dest[entry] <= cm_dctx;
+        commit_target[entry] <= BANK_N'(1) << cm_ctx[1:0];
       end
     end
   end
@@ -300,6 +305,7 @@ module dfe_count_unit
         io_held_ctx[entry]  <= io_ctx;
         io_held_word[entry] <= io_word;
         io_held_data[entry] <= io_data;
+        io_target[entry]    <= BANK_N'(1) << io_ctx[1:0];
       end
     end
   end
@@ -313,28 +319,50 @@ module dfe_count_unit
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
   // Updates leave the last place to commits, which would otherwise starve behind redirected updates.
+  // The room is registered from the claims of the next cycle, so the pipeline state of one bank
+  // stays off the arbitration of the others.
+  // The claims held now are summed early, and the push, the pop and the op entering R only pick the bound.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       logic [3:0] claimed;
+      logic       op_may_reissue;
+      logic [1:0] gain;
 
-      claimed                = queue_count[bank] + {3'b000, read_may_reissue[bank]} + {3'b000, modify_may_reissue[bank]};
-      bank_room[bank]        = claimed < 4'(QUEUE_DEPTH);
-      bank_update_room[bank] = claimed < 4'(QUEUE_DEPTH - 1);
+      claimed        = queue_count[bank] + {3'b000, read_may_reissue[bank]};
+      op_may_reissue = bank_grant[bank][COMMIT_REQ] | (external_enter[bank] & external_redirect[bank]);
+      gain           = 2'(reissue_valid[bank]) + 2'(op_may_reissue);
+      if (grant[bank]) begin
+        room_next[bank]        = claimed + 4'(gain) < 4'(QUEUE_DEPTH + 1);
+        update_room_next[bank] = claimed + 4'(gain) < 4'(QUEUE_DEPTH);
+      end else begin
+        room_next[bank]        = claimed + 4'(gain) < 4'(QUEUE_DEPTH);
+        update_room_next[bank] = claimed + 4'(gain) < 4'(QUEUE_DEPTH - 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_room        <= '1;
+      bank_update_room <= '1;
+    end else begin
+      bank_room        <= room_next;
+      bank_update_room <= update_room_next;
     end
   end
 
   // INTERNAL REQUESTS
+  // Requests carry a one-hot bank, kept with each buffered entry, so the bank decode stays off the grant.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
-      request[bank]                 = queue_valid[bank] & ~rst;
-      request_bank[bank]            = queue_ctx[bank][1:0];
-      request[PARK_REQ + bank]      = park_valid[bank] & bank_update_room[bank] & ~rst;
-      request_bank[PARK_REQ + bank] = 2'(bank);
+      for (int target = 0; target < BANK_N; target++) begin
+        request_target[bank][target]          = queue_valid[bank] & (queue_ctx[bank][1:0] == 2'(target)) & ~rst;
+        request_target[PARK_REQ + bank][target] = 1'b0;
+      end
+      request_target[PARK_REQ + bank][bank] = park_valid[bank] & bank_update_room[bank] & ~rst;
+      request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank] & ~rst;
+      request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank] & ~rst;
     end
-    request[COMMIT_REQ]      = commit_valid & bank_room[commit_head_ctx[1:0]] & ~rst;
-    request_bank[COMMIT_REQ] = commit_head_ctx[1:0];
-    request[IO_REQ]          = io_head_valid & ~rst;
-    request_bank[IO_REQ]     = io_head_ctx[1:0];
   end
 
   dfe_count_arbiter #(
@@ -344,10 +372,10 @@ module dfe_count_unit
   ) u_arbiter (
     .clk          (clk),
     .rst          (rst),
-    .request      (request),
-    .request_bank (request_bank),
+    .request_target (request_target),
     .bank_link    (bank_link),
     .grant        (grant),
+    .bank_grant   (bank_grant),
     .bank_held    (bank_held)
   );
 
@@ -464,7 +492,7 @@ module dfe_count_unit
       end
 
       for (int source = 0; source < BANK_N; source++) begin
-        if (grant[source] && request_bank[source] == 2'(bank)) begin
+        if (bank_grant[bank][source]) begin
           op_valid[bank]   = 1'b1;
           op_address[bank] = {queue_ctx[source][4:2], queue_slot[source][6:3]};
           op_lane[bank]    = queue_slot[source][2:0];
@@ -474,7 +502,7 @@ module dfe_count_unit
         end
       end
 
-      if (grant[COMMIT_REQ] && request_bank[COMMIT_REQ] == 2'(bank)) begin
+      if (bank_grant[bank][COMMIT_REQ]) begin
         op_valid[bank]   = 1'b1;
         op_address[bank] = {commit_head_ctx[4:2], commit_head_slot[6:3]};
         op_lane[bank]    = commit_head_slot[2:0];
@@ -483,7 +511,7 @@ module dfe_count_unit
         op_dest[bank]    = commit_head_dest;
       end
 
-      if (grant[IO_REQ] && request_bank[IO_REQ] == 2'(bank)) begin
+      if (bank_grant[bank][IO_REQ]) begin
         op_valid[bank]   = 1'b1;
         op_address[bank] = {io_head_ctx[4:2], io_head_word};
         op_merge[bank]   = io_head_op == IOP_MERGE;
@@ -644,7 +672,7 @@ module dfe_count_unit
     io_modify_ctx  <= io_read_ctx;
     io_modify_word <= io_read_word;
     io_modify_data <= io_read_data;
-    io_modify_bank <= io_read_bank;
+    io_modify_target <= BANK_N'(1) << io_read_bank;
   end
 
   // INTERNAL OPERATION RESULT
@@ -660,7 +688,12 @@ module dfe_count_unit
     ir_op   <= io_modify_op;
     ir_ctx  <= io_modify_ctx;
     ir_word <= io_modify_word;
-    ir_data <= modify_word[io_modify_bank];
+    ir_data <= '0;
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      if (io_modify_target[bank]) begin
+        ir_data <= modify_word[bank];
+      end
+    end
   end
 
   // CONTEXTS IN FLIGHT

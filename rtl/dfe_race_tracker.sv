@@ -18,6 +18,7 @@ module dfe_race_tracker
   input  logic [7:0]              pl_end,
   input  logic [7:0]              pl_live,
   input  logic [7:0][SLOT_W-1:0]  pl_slot,
+  input  logic [7:0][3:0]         pl_rank,      // live line starts at or before each granule
 
   // DATA BEATS
   input  logic                    bt_valid,
@@ -83,8 +84,6 @@ module dfe_race_tracker
   logic            err_mode;     // the current source had a read error
 
   // ALLOCATION
-  logic [7:0]      live_start;
-  logic [7:0][3:0] live_rank;    // live line starts at or before each granule
   logic [3:0]      need;
   logic [IW:0]     free_count;   // entries not between head and tail
   logic            room;
@@ -97,18 +96,7 @@ module dfe_race_tracker
   pointer_t        tail_next;
   logic [7:0][IW-1:0] granule_entry;
 
-  assign live_start = pl_start & pl_live;
-
-  always_comb begin
-    logic [3:0] count;
-    count = 4'd0;
-    for (int j = 0; j < 8; j++) begin
-      count = count + {3'b000, live_start[j]};
-      live_rank[j] = count;
-    end
-  end
-
-  assign need = live_rank[7];
+  assign need = pl_rank[7];
   assign room = (IW+1)'(need) <= free_count;
 
   assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room) & ~rst;
@@ -124,7 +112,7 @@ module dfe_race_tracker
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      granule_entry[j] = entry_index(last_index, live_rank[j]);
+      granule_entry[j] = entry_index(last_index, pl_rank[j]);
     end
   end
 
@@ -349,6 +337,7 @@ module dfe_race_tracker
 
   // HEAD
   logic [IW-1:0] head_index;
+  logic [RT_ENTRIES-1:0] head_select;   // one-hot head_index
   logic          head_pending;
   logic          head_drop;
   logic          head_free;
@@ -375,9 +364,13 @@ module dfe_race_tracker
   assign pk_first = entry_first[head_index];
   assign pk_span = entry_final[head_index] - entry_first[head_index];
 
+  // The line data is selected by a one-hot copy of the head, which keeps the wide multiplexer off head_ptr.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      pk_data[j] = entry_data[head_index][j];
+      pk_data[j] = '0;
+      for (int e = 0; e < RT_ENTRIES; e++) begin
+        pk_data[j] = pk_data[j] | (entry_data[e][j] & {GRAN_W{head_select[e]}});
+      end
     end
   end
 
@@ -406,11 +399,34 @@ module dfe_race_tracker
   assign sd_err = sd_err_q;
 
   // POINTERS
+  // The sums are formed from the registers alone, and the late take and free signals only select one.
+  logic [3:0]  outstanding_next;
+  logic [IW:0] free_next;
+  logic [IW:0] free_less;       // free entries after this beat's allocation
+
+  assign free_less = free_count - (IW+1)'(need);
+
+  always_comb begin
+    case ({issue_take, result_pop})
+      2'b10:   outstanding_next = outstanding + 4'd1;
+      2'b01:   outstanding_next = outstanding - 4'd1;
+      default: outstanding_next = outstanding;
+    endcase
+
+    case ({write_take, head_free})
+      2'b11:   free_next = free_less + (IW+1)'(1);
+      2'b10:   free_next = free_less;
+      2'b01:   free_next = free_count + (IW+1)'(1);
+      default: free_next = free_count;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_ptr <= '0;
       issue_ptr <= '0;
       head_ptr <= '0;
+      head_select <= RT_ENTRIES'(1);
       last_index <= IW'(RT_ENTRIES - 1);
       err_mode <= 1'b0;
       outstanding <= '0;
@@ -426,9 +442,10 @@ module dfe_race_tracker
       end
       if (head_free) begin
         head_ptr <= advance(head_ptr, 4'd1);
+        head_select <= {head_select[RT_ENTRIES-2:0], head_select[RT_ENTRIES-1]};
       end
-      outstanding <= outstanding + {3'b000, issue_take} - {3'b000, result_pop};
-      free_count <= free_count - (beat_take ? (IW+1)'(alloc) : '0) + (IW+1)'(head_free);
+      outstanding <= outstanding_next;
+      free_count <= free_next;
     end
   end
 
