@@ -4,8 +4,10 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=${OUT:-$ROOT/build/xcheck}
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+# SOURCES names another copy of the sources, for the fault that shows this check failing.
+SOURCES=${SOURCES:-$ROOT}
 mkdir -p "$OUT"
-cd "$ROOT"
+cd "$SOURCES"
 
 FILES=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
@@ -25,7 +27,7 @@ TMPDIR=/tmp yosys -q -l "$OUT/yosys.log" -p "
   write_verilog -noattr $OUT/generic.v"
 
 # SIMULATION
-iverilog -g2012 -o "$OUT/xcheck.vvp" -s xcheck_tb tb/xcheck_tb.v "$OUT/generic.v" \
+iverilog -g2012 -o "$OUT/xcheck.vvp" -s xcheck_tb "$ROOT/tb/xcheck_tb.v" "$OUT/generic.v" \
   models/fakeregfile_128x64.v models/fakeram_256x64.v models/fakeram7_64x256.v \
   "$KIT/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" 2> "$OUT/iverilog.log" || { cat "$OUT/iverilog.log"; exit 1; }
 vvp -n "$OUT/xcheck.vvp" | tee "$OUT/xcheck.log"
