@@ -9,7 +9,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 ci: bench-check flow-check xcheck
 
 bench-check:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
 
 flow-check:
 	$(FLOW) ci

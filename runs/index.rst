@@ -80,3 +80,12 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - not run
      - 153,312 cells, 32,142 um2
      - :doc:`place-5`
+   * - mutants-1
+     - mutant draw on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30 and 19 of 20 caught
+     - :doc:`mutants-1`
