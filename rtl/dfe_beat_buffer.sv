@@ -138,7 +138,7 @@ module dfe_beat_buffer
   assign hold = read_pending & out_valid & ~dw_ready;
   assign capture = read_pending & (~out_valid | dw_ready);
 
-  assign wr_ready = ~hold & ~ring_full & ~rst;
+  assign wr_ready = ~hold & ~ring_full;
   assign write_go = wr_valid & wr_ready;
   assign read_go = streaming & (rows_left != 7'd0) & ~write_go & ~hold & (~out_valid | dw_ready);
 

@@ -64,7 +64,7 @@ module dfe_beat_plan
   // The next item is taken in the cycle that the last plan of the current one is pushed, which is
   // certain when the spare plan register is free.
   assign src_final = src_close | ~src_more;
-  assign si_ready = (~src_valid | (src_final & ~spare_valid)) & ~rst;
+  assign si_ready = (~src_valid | (src_final & ~spare_valid));
   assign si_take = si_valid & si_ready;
 
   always_ff @(posedge clk) begin

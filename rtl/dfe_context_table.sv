@@ -287,7 +287,7 @@ module dfe_context_table
     end
   end
 
-  assign cmp_ack_ready = ack_ready_q & ~rst;
+  assign cmp_ack_ready = ack_ready_q;
 
   always_comb begin
     for (int c = 0; c < CTX_N; c++) begin
@@ -338,7 +338,7 @@ module dfe_context_table
     end
   end
 
-  assign map_own_valid = own_valid_q & ~rst;
+  assign map_own_valid = own_valid_q;
 
   // DESTINATION RELEASE CHECK
   // A destination is released once the last of its sources has been freed.

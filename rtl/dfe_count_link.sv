@@ -69,7 +69,7 @@ module dfe_count_link
   logic [1:0][BANK_N-1:0]                    next_bank;
   logic                                      next_stall;
 
-  assign link_ready = ready_q & ~rst;
+  assign link_ready = ready_q;
 
   // INPUT REGISTERS
   // Ready is only high when the steering stage empties at this edge, so the inputs never overwrite a held item.

@@ -244,7 +244,7 @@ module dfe_count_unit
   // and the bank arbitration stays inside the unit. An entry is granted from the cycle after it
   // is taken. A free entry under the write pointer loads the port every cycle, and a grant only
   // moves the read pointer, so the late grant drives no data enable.
-  assign cm_ready = ~(commit_held[0] & commit_held[1]) & ~rst;
+  assign cm_ready = ~(commit_held[0] & commit_held[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,7 +279,7 @@ module dfe_count_unit
   assign commit_head_slot = commit_slot[commit_read];
   assign commit_head_dest = commit_dest[commit_read];
 
-  assign io_ready = ~(io_held[0] & io_held[1]) & ~rst;
+  assign io_ready = ~(io_held[0] & io_held[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -356,12 +356,12 @@ module dfe_count_unit
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int target = 0; target < BANK_N; target++) begin
-        request_target[bank][target]          = queue_valid[bank] & (queue_ctx[bank][1:0] == 2'(target)) & ~rst;
+        request_target[bank][target]          = queue_valid[bank] & (queue_ctx[bank][1:0] == 2'(target));
         request_target[PARK_REQ + bank][target] = 1'b0;
       end
-      request_target[PARK_REQ + bank][bank] = park_valid[bank] & bank_update_room[bank] & ~rst;
-      request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank] & ~rst;
-      request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank] & ~rst;
+      request_target[PARK_REQ + bank][bank] = park_valid[bank] & bank_update_room[bank];
+      request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank];
+      request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank];
     end
   end
 

@@ -226,6 +226,6 @@ module dfe_evac_arbiter
     end
   end
 
-  assign cmp_done_valid = done_valid_q & ~rst;
+  assign cmp_done_valid = done_valid_q;
 
 endmodule

@@ -122,7 +122,7 @@ module dfe_evac_dram_read
     end
   end
 
-  assign dram_ar_valid = ar_valid_q & ~rst;
+  assign dram_ar_valid = ar_valid_q;
 
   // BURST KINDS IN REQUEST ORDER
   logic [TAG_DEPTH-1:0][1:0] tag_queue;
@@ -187,7 +187,7 @@ module dfe_evac_dram_read
   assign recount_beat_valid = head_valid && head_kind == KIND_RECOUNT;
   assign beat_data = bt_data;
   assign beat_err = bt_err;
-  assign dram_r_ready = ready_q & ~rst;
+  assign dram_r_ready = ready_q;
   assign head_pop = head_valid && (head_kind == KIND_RECOUNT
                                || (head_kind == KIND_HEADER && header_beat_ready)
                                || (head_kind == KIND_DATA && bt_ready && credit != 3'd0));

@@ -255,7 +255,7 @@ module dfe_evac_dram_write
     end
   end
 
-  assign dram_aw_valid = aw_valid_q & ~rst;
+  assign dram_aw_valid = aw_valid_q;
 
   // ==========================================================================
   // WRITE BEATS
@@ -306,7 +306,7 @@ module dfe_evac_dram_write
     end
   end
 
-  assign dram_w_valid = head_valid & ~rst;
+  assign dram_w_valid = head_valid;
   assign dram_w_data = slot_data[read_slot];
   assign dram_w_last = slot_last[read_slot];
 
@@ -366,6 +366,6 @@ module dfe_evac_dram_write
     end
   end
 
-  assign dram_b_ready = b_ready_q & ~rst;
+  assign dram_b_ready = b_ready_q;
 
 endmodule

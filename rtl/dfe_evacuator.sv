@@ -484,7 +484,7 @@ module dfe_evacuator
     .si_source_taken     (si_source_taken)
   );
 
-  assign cmp_grant_ready = ctx_grant_ready & ~rst;
+  assign cmp_grant_ready = ctx_grant_ready;
 
   // ==========================================================================
   // DRAM CHANNELS

@@ -58,7 +58,7 @@ module dfe_lookup
     request_slot   <= map_lkp_slot;
   end
 
-  assign map_lkp_ready = ready_q & ~rst;
+  assign map_lkp_ready = ready_q;
 
   // CONTEXT CAM
   logic [CTX_N-1:0] cam_match;
@@ -209,6 +209,6 @@ module dfe_lookup
     map_rsp_slot   <= redirect ? compare_entry[30:24] : compare_slot;
   end
 
-  assign map_rsp_valid = response_valid & ~rst;
+  assign map_rsp_valid = response_valid;
 
 endmodule

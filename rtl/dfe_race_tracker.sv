@@ -99,7 +99,7 @@ module dfe_race_tracker
   assign need = pl_rank[7];
   assign room = (IW+1)'(need) <= free_count;
 
-  assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room) & ~rst;
+  assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room);
   assign beat_take = bt_valid & bt_ready;
   assign close_take = pl_valid & pl_close & record_room;
   assign pl_pop = beat_take | close_take;
