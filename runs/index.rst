@@ -89,3 +89,12 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - n/a
      - 26 of 30 and 19 of 20 caught
      - :doc:`mutants-1`
+   * - place-6
+     - detailed placement
+     - -1,090
+     - -8,464
+     - not run
+     - not run
+     - not run
+     - 140,988 cells, 31,368 um2
+     - :doc:`place-6`
