@@ -198,10 +198,10 @@ while the lines of the previous beat commit. We start at 16, and the first synth
 the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput follows the
 value.
 
-.. note::
-
-   The value of ``RT_ENTRIES`` that the first synthesis sets, with the cell count it gives,
-   is recorded in runs/ (first synthesis record).
+The first synthesis (run synth-1) gave 137,923 cells at 16 entries, far above the estimate,
+and the excess lies outside the tracker. We keep 16. At 8 entries the beat path's own bench
+lost 13% of its beat rate, which would miss the throughput goal, and the saving of about
+4,100 flip-flops would not bring the block near 50,000 cells. The size stays an open item.
 
 Timing budget
 -------------
