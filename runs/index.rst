@@ -98,3 +98,12 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - not run
      - 140,988 cells, 31,368 um2
      - :doc:`place-6`
+   * - place-7
+     - detailed placement
+     - -657 (-351 functional)
+     - -6,262
+     - not run
+     - not run
+     - not run
+     - 139,837 cells, 31,402 um2, 49.8% start
+     - :doc:`place-7`
