@@ -1,7 +1,8 @@
 CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault
+.PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
+	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources and bench, the flow through global placement with its
@@ -27,9 +28,62 @@ synth floorplan place detail early check:
 	$(FLOW) $@
 
 # FULL SIGN-OFF
+# Every stage from synthesis to GDS, the sign-off command, and the project's own checks of what it does not
+# measure. Each check runs even when one before it fails, and the target fails if any did.
+FINAL := build/flow/base
+OPENROAD := openroad -no_splash -no_init -exit -threads 8
 signoff:
+	$(FLOW) gds
+	status=0; \
+	signoff run -j 8 $(CONFIG) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS
+# Scan shift through every chain, SLVT share, clock insertion and skew at each corner on the extracted final
+# database, and the forwarding lookup latency from the workload run.
+own-checks:
+	status=0; \
+	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
+	python3 scripts/vt_share.py $(FINAL)/6_final.v || status=1; \
+	for corner in slow fast; do \
+	  DATABASE=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef CORNER=$$corner FLOW_OUT=build/clock-report \
+	    FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} FLOW_SDC=flow/constraints/func.sdc \
+	    $(OPENROAD) -log build/clock-report-$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# SCAN
+# Shift through every chain of the stitched database. The fault target cuts chain 5 and bypasses one flop of
+# chain 12 in a copy, and the shift must fail on exactly those two.
+scan-shift:
+	$(FLOW) scan_chains
+	scripts/scan_shift.sh
+
+scan-shift-fault:
+	$(FLOW) scan_chains
+	rm -rf build/scan-shift-fault && mkdir -p build/scan-shift-fault
+	DATABASE=build/flow/base/3_4_scan_chains.odb CHAIN_LIST=build/flow/base/scan_chains.txt \
+	  FAULT_DATABASE=build/scan-shift-fault/faulty.odb openroad -no_splash -no_init -exit tests/cases/scan_cut_chain.tcl
+	if OUT=$(CURDIR)/build/scan-shift-fault/sim scripts/scan_shift.sh build/scan-shift-fault/faulty.odb \
+	  build/flow/base/scan_chains.txt; then echo "the scan shift passed a cut chain"; exit 1; fi
+	grep -q "^SCAN SHIFT FAIL: 2 chains" build/scan-shift-fault/sim/scan_shift.log
+	grep -q "^chain  5: .*passes no data" build/scan-shift-fault/sim/scan_shift.log
+	grep -q "^chain 12: .*behaves as length 845, inversion 1" build/scan-shift-fault/sim/scan_shift.log
+	echo "the scan shift failed on the cut and the bypassed chain, as it must"
+
+# The SLVT share must fail on a netlist that is mostly SLVT, and the clock report on a database without a tree.
+vt-share-fault:
+	if python3 scripts/vt_share.py tests/cases/vt_share_slvt.v; then echo "the SLVT share passed an SLVT netlist"; exit 1; fi
+	echo "the SLVT share failed on the SLVT netlist, as it must"
+
+clock-report-fault:
 	$(FLOW) detail
-	signoff run $(CONFIG) --out build/signoff-full
+	mkdir -p build/clock-report
+	if DATABASE=$(FINAL)/3_3_detail_place.odb CORNER=slow FLOW_OUT=build/clock-report FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} \
+	  FLOW_SDC=flow/constraints/func.sdc $(OPENROAD) -log build/clock-report-fault.log scripts/clock_report.tcl; then \
+	  echo "the clock report passed a database without a clock tree"; exit 1; fi
+	echo "the clock report failed on the database without a tree, as it must"
 
 clean:
 	rm -rf build/flow build/signoff-ci build/signoff-early build/xcheck

@@ -309,7 +309,20 @@ Power grid and IR drop
 The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and M7 straps.
 M8 and M9 straps in the chip's pitch carry the supply. The supply is fed where the chip's
 bump pads land on our M9 straps, and the sign-off configuration lists those landings as
-the feed points. The specification's limit of 3% per rail is judged at the typical corner,
+the feed points. We assume a bump array of 43.2 um pitch for each rail, staggered so that
+VDD and VSS bumps alternate every 21.6 um, with one landing point for each bump at the
+centre of the M9 strap under it:
+
+======  ============================  ============================  ========
+rail    x (um)                        y (um)                        points
+======  ============================  ============================  ========
+VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     36
+VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     36
+======  ============================  ============================  ========
+
+The M8 and M9 straps also cross the notch, as the chip's grid does, so the landings over
+the notch feed the block through them. A point source is harsher than the pad's real
+footprint on the strap, so the figure is on the safe side. The specification's limit of 3% per rail is judged at the typical corner,
 21 mV at 0.7 V.
 
 The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
@@ -324,12 +337,13 @@ M2 rails between M5 straps                           2.16 um strap pitch    0.01
 M5 straps between M6 straps                          4.32 um                0.02
 M6 straps between M7 straps                          10.8 um                0.08
 M7 straps (0.5 um) between M8 straps                 20 um                  0.43
-M8 and M9 (1 um straps at 10 um) from bump landings  landings every 60 um   1.5
+M8 and M9 straps from the bump landings              43.2 um landings       0.8
 ===================================================  =====================  ===================
 
-At 2.8 A/mm2 this gives about 6 mV for the macros alone, against the 21 mV limit. With
+At 2.8 A/mm2 this gives about 4 mV for the macros alone, against the 21 mV limit. With
 landings every 100 um the M8 and M9 share grows to about 7 mV per A/mm2, nearly the whole
-limit in the north arm, so we ask for a landing in every 60 um square. A macro's M4 supply
+limit in the north arm, so we ask for landings at most 60 um apart. The assumed array has
+them 43.2 um apart, and the M8 and M9 figure scales with the square of that distance. A macro's M4 supply
 stripes fed only at its two ends would add about 1.5 mV, and the M5 straps across the
 macros remove that. Cell power
 comes from the workload's activity at the first placement, which gives the next estimate,
@@ -339,18 +353,36 @@ Clocks and scan
 ---------------
 
 Each clock has its own tree from its port. ``clk_core`` enters at the middle of the south
-edge and ``clk_reg`` among the register pins on the north edge. The macros' clock pins
-are left off the tree during tree synthesis and joined to the register tree afterwards,
-so they are clocked near the registers' latency and the 240 ps read figure holds.
+edge and ``clk_reg`` among the register pins on the north edge. The trees are built from
+LVT ``BUFx12`` buffers, with wires estimated on M5, and the tree builder balances the
+levels below the clock gates against the free branches. The macros' clock pins are left
+off the tree during tree synthesis and joined to the nearest register-tree buffer that
+lies ahead of every clock gate, so they are clocked near the registers' latency and the
+240 ps read figure holds.
 
-Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data, on pipeline register
-groups and on idle units. The RTL ties each gate's test enable low, and scan insertion
-connects it to ``scan_en`` so that every gate is open while the chains shift.
+The tree budget at every corner, over all register and macro clock pins of a clock:
 
-Every flip-flop is a scan flip-flop, and the chains are stitched by placement after the
-swap to scan cells. The port list has 32 chains, and at about 500 flip-flops each they
-shift in 5 us at 100 MHz. ``clk_reg`` flip-flops form chains of their own, and no chain
-ends on a synchronizer's first stage. The scan insertion run gives the chain lengths.
+===========  ==================  ===========
+clock        insertion delay     skew
+===========  ==================  ===========
+clk_core     500 ps at most      80 ps
+clk_reg      500 ps at most      150 ps
+===========  ==================  ===========
+
+The port registers stay within the sign-off limit of 30 ps (or 5% of the period) of the
+mean arrival, which is tighter than the skew above and is judged by the sign-off command.
+
+Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data. The RTL ties each
+gate's test enable low, and the scan stage of the flow connects it to ``scan_en`` so that
+every gate is open while the chains shift.
+
+Every flip-flop except the eight reset synchronizer stages is a scan flip-flop, and the
+chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
+30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
+100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
+and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
+an inverted output, so every other position inverts, and the chain list gives each
+position's parity.
 
 ===========  ======================  ======================  =============================
 mode         clk_core                clk_reg                 settings

@@ -15,6 +15,19 @@ DFE_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(ope
 export DFE_FILES
 RTL := $(foreach file,$(DFE_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(ROOT)/$(file))))
 
+# CONTENT SUMS
+# A stage is redone when the content of a script or source that it reads changes, not its date: each input
+# has a sum file that is rewritten only when the sum differs. The RTL has one sum over all its files.
+SUMS := $(BUILD)/sums
+sum = $(foreach file,$(1),$(SUMS)/$(subst /,__,$(file)).sum)
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(SUMS)
+	@cd $(ROOT) && sha256sum $(subst __,/,$*) | cmp -s - $@ || sha256sum $(subst __,/,$*) > $@
+$(SUMS)/rtl.sum: FORCE
+	@mkdir -p $(SUMS)
+	@cat $(RTL) | sha256sum | cmp -s - $@ || (cat $(RTL) | sha256sum > $@)
+FORCE:
+
 # SYNTHESIS
 # The platform resets DONT_USE_CELLS in its own config, so the list goes on the command line. DFFHQx4 has no scan
 # twin and must stay out of the netlist.
@@ -24,11 +37,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan macros pins pdn scan place detail picture ci check early clean_variant
+.PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco \
+	final gds picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
-$(SYNTH)/1_synth.odb: $(RTL) $(ROOT)/flow/config.mk $(ROOT)/flow/constraints/func.sdc
+$(SYNTH)/1_synth.odb: $(SUMS)/rtl.sum $(call sum,flow/config.mk flow/constraints/func.sdc)
 	mkdir -p $(SYNTH)
 	rm -f $(SYNTH)/1_*
 	$(ORFS) synth
@@ -43,6 +57,7 @@ PLACE_ARGS ?=
 STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && VARIANT=$(VARIANT) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
+COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
 
 floorplan: $(OUT)/2_1_floorplan.odb
 macros: $(OUT)/2_2_macros.odb
@@ -51,21 +66,46 @@ pdn: $(OUT)/2_4_pdn.odb
 scan: $(OUT)/3_1_scan.odb
 place: $(OUT)/3_2_global_place.odb
 detail: $(OUT)/3_3_detail_place.odb
+scan_chains: $(OUT)/3_4_scan_chains.odb
+clock_tree: $(OUT)/4_1_clock_tree.odb
+global_route: $(OUT)/5_1_global_route.odb
+detail_route: $(OUT)/5_2_detail_route.odb
+eco: $(OUT)/5_3_eco.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 
-$(OUT)/2_1_floorplan.odb: $(SYNTH)/1_synth.odb $(ROOT)/flow/scripts/floorplan.tcl $(ROOT)/flow/scripts/outline.tcl
+$(OUT)/2_1_floorplan.odb: $(SYNTH)/1_synth.odb $(COMMON) $(call sum,flow/scripts/floorplan.tcl flow/scripts/outline.tcl)
 	$(call STAGE,floorplan)
-$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(ROOT)/flow/scripts/macros.tcl
+$(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(COMMON) $(call sum,flow/scripts/macros.tcl)
 	$(call STAGE,macros)
-$(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb $(ROOT)/flow/scripts/pins.tcl
+$(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb $(COMMON) $(call sum,flow/scripts/pins.tcl)
 	$(call STAGE,pins)
-$(OUT)/2_4_pdn.odb: $(OUT)/2_3_pins.odb $(ROOT)/flow/scripts/pdn.tcl
+$(OUT)/2_4_pdn.odb: $(OUT)/2_3_pins.odb $(COMMON) $(call sum,flow/scripts/pdn.tcl)
 	$(call STAGE,pdn)
-$(OUT)/3_1_scan.odb: $(OUT)/2_4_pdn.odb $(ROOT)/flow/scripts/scan.tcl
+$(OUT)/3_1_scan.odb: $(OUT)/2_4_pdn.odb $(COMMON) $(call sum,flow/scripts/scan.tcl)
 	$(call STAGE,scan)
-$(OUT)/3_2_global_place.odb: $(OUT)/3_1_scan.odb $(ROOT)/flow/scripts/global_place.tcl $(ROOT)/flow/constraints/func.sdc
+$(OUT)/3_2_global_place.odb: $(OUT)/3_1_scan.odb $(COMMON) $(call sum,flow/scripts/global_place.tcl)
 	$(call STAGE,global_place)
-$(OUT)/3_3_detail_place.odb: $(OUT)/3_2_global_place.odb $(ROOT)/flow/scripts/detail_place.tcl
+$(OUT)/3_3_detail_place.odb: $(OUT)/3_2_global_place.odb $(COMMON) $(call sum,flow/scripts/detail_place.tcl)
 	$(call STAGE,detail_place)
+$(OUT)/3_4_scan_chains.odb: $(OUT)/3_3_detail_place.odb $(COMMON) $(call sum,flow/scripts/scan_chains.tcl)
+	$(call STAGE,scan_chains)
+$(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/scripts/clock_tree.tcl)
+	$(call STAGE,clock_tree)
+$(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)
+	$(call STAGE,global_route)
+$(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl)
+	$(call STAGE,detail_route)
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl)
+	$(call STAGE,eco)
+$(OUT)/6_final.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/final.tcl)
+	$(call STAGE,final)
+
+# The GDS is streamed by the flow's own KLayout merge from the final DEF, with the cells' and macros' layouts.
+$(OUT)/6_final.gds: $(OUT)/6_final.odb
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(OUT) RESULTS_DIR=$(OUT) LOG_DIR=$(OUT)/logs \
+		REPORTS_DIR=$(OUT)/reports OBJECTS_DIR=$(OUT)/objects NUM_CORES=$(NUM_CORES) do-gds
 
 # Layout picture of the placed design for the README.
 picture: $(OUT)/3_3_detail_place.odb

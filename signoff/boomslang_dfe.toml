@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
-odb = "build/flow/base/final.odb"
-gds = "build/flow/base/final.gds"
+odb = "build/flow/base/6_final.odb"
+gds = "build/flow/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -13,9 +13,9 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en only changes between shift cycles at 10 ns, so its setup checks in the flow take ten core cycles; hold stays at the launch edge.
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # scan_en only changes while the tester shifts at 10 ns, so the flow gives its paths ten core periods. A
+  # max delay from the port overrides the bound between the clocks, which a multicycle would not.
+  set_max_delay 10000 -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

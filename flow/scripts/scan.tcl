@@ -34,6 +34,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# CLOCK GATES
+# The RTL ties each gate's test enable low. In scan test the gates must pass every shift clock, so the test
+# enable joins scan_en, and a tie cell that is left without a load is removed.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set tie [$pin getNet]
+  $pin disconnect
+  $pin connect $scan_en
+  incr opened
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[string match TIELO* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+puts "clock gates on scan_en: $opened"
+
 # Flops that remain are those with an asynchronous reset, which no scan flop of the kit has.
 foreach inst [$block getInsts] {
   if {[string match DFF* [[$inst getMaster] getName]]} {

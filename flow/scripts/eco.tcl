@@ -1,0 +1,83 @@
+set input $::env(FLOW_OUT)/5_2_detail_route.odb
+set corners {slow fast}
+source $::env(FLOW_SCRIPTS)/load.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set reports $out/reports
+file mkdir $reports
+
+# EXTRACTED TIMING
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+extracted_timing $out/5_2_detail_route.spef
+
+# REPAIR
+# Hold first at both corners, then setup, on the extracted wires. Only new and resized cells move: the rest
+# are locked while the rows are legalized.
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+set before [cell_state]
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -max_passes 3
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set after [cell_state]
+
+# The wires of every net on a new, resized or moved cell are removed, so that both routers redo them.
+set touched {}
+set changed 0
+foreach {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    incr changed
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
+
+# ROUTE AND FILL
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -or_seed 1 \
+  -output_drc $reports/5_3_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/5_3_antenna.rpt
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $out/5_3_eco.odb
+
+extracted_timing $out/5_3_eco.spef
