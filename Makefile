@@ -5,12 +5,15 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Sign-off of the sources and bench, the flow through global placement with its
-# checks, the early sign-off run on the placed database, and the four-state simulation.
+# The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
+# latency of the workload run, the flow through global placement with its checks, the early sign-off run on
+# the placed database, and the four-state simulation.
 ci: bench-check flow-check xcheck
 
 bench-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1.log"
+	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
 
 flow-check:
 	$(FLOW) ci

@@ -147,7 +147,10 @@ The links take two updates a cycle. An update that cannot enter its bank's pipel
 cycle (both links hit one bank, or an internal operation has waited 8 cycles for it) waits
 in a four-entry queue of that bank and is applied later, in order with the bank's other
 updates. The readies drop only while such a queue could not take the updates already
-accepted. Two updates to one slot in one cycle are applied as one change of the count.
+accepted. The head of a queue enters its bank's pipeline in every cycle that no internal
+operation takes the bank. A bank without internal operations thus takes three pairs in
+consecutive cycles, each pair naming two slots of one region, with the readies held high.
+Two updates to one slot in one cycle are applied as one change of the count.
 
 Ownership
 ~~~~~~~~~

@@ -364,6 +364,60 @@ module boomslang_dfe_tb;
     previous_done = {cmp_done_kind, cmp_done_region, cmp_done_dest};
   endfunction
 
+  // LOOKUP LATENCY
+  // Cycles from the accepted map_lkp handshake to the edge that samples map_rsp_valid, over every lookup.
+  localparam int LATENCY_BINS = 16;
+
+  longint lookup_edges = 0;
+  longint lookup_accepted [$];
+  longint latency_histogram [LATENCY_BINS] = '{default: 0};
+  longint latency_answered = 0;
+  longint latency_unmatched = 0;
+  int     latency_max = 0;
+
+  always @(posedge clk_core) begin
+    lookup_edges++;
+    if (rst_core_n) begin
+      if (map_rsp_valid === 1'b1) begin
+        if (lookup_accepted.size() == 0) begin
+          latency_unmatched++;
+        end else begin
+          int latency;
+          latency = int'(lookup_edges - lookup_accepted.pop_front());
+          latency_answered++;
+          latency_histogram[latency < LATENCY_BINS - 1 ? latency : LATENCY_BINS - 1]++;
+          if (latency > latency_max)
+            latency_max = latency;
+        end
+      end
+      if (map_lkp_valid === 1'b1 && map_lkp_ready === 1'b1)
+        lookup_accepted.push_back(lookup_edges);
+    end
+  end
+
+  // Lookups in flight are dropped by a core reset.
+  always @(negedge rst_core_n)
+    lookup_accepted.delete();
+
+  // One line, for scripts/lookup_latency.py. The last bin holds every latency at or above it.
+  function automatic void report_lookup_latency();
+    string histogram_text;
+    histogram_text = "";
+    for (int i = 0; i < LATENCY_BINS; i++)
+      if (latency_histogram[i] != 0) begin
+        if (histogram_text != "")
+          histogram_text = {histogram_text, ","};
+        if (i == LATENCY_BINS - 1)
+          histogram_text = {histogram_text, $sformatf("%0d+:%0d", i, latency_histogram[i])};
+        else
+          histogram_text = {histogram_text, $sformatf("%0d:%0d", i, latency_histogram[i])};
+      end
+    if (histogram_text == "")
+      histogram_text = "none";
+    $display("LOOKUP LATENCY answered=%0d max=%0d unanswered=%0d unmatched=%0d histogram=%s",
+             latency_answered, latency_max, lookup_accepted.size(), latency_unmatched, histogram_text);
+  endfunction
+
   // CLK_CORE STEP
   always @(posedge clk_core) begin
     port_view view;
@@ -866,6 +920,7 @@ module boomslang_dfe_tb;
   endtask
 
   // Two sources per destination, acknowledged in both orders, with updates aimed at the source still waiting.
+  // Every port of the neighbours holds its ready or valid low part of the time.
   task automatic test_two_sources();
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 16; i++)
@@ -880,6 +935,11 @@ module boomslang_dfe_tb;
     mapping.lookup_focus = 600;
     mapping.own_ready_rate = 800;
     engine.done_ready_rate = 700;
+    engine.grant_rate = 300;
+    engine.grant_late = 1;
+    dram.ar_ready_rate = 500;
+    dram.aw_ready_rate = 600;
+    dram.w_ready_rate = 700;
     set_enable(1);
     wait_completions(builder.candidates.size(), 40000, "two sources");
     $display("two sources: %0d destinations paired, %0d lookups hit", mapping.dest_order, mapping.hits);
@@ -950,6 +1010,31 @@ module boomslang_dfe_tb;
         granule += zone.init_length[r * SLOTS + s];
       end
     end
+    // Slot 0 fills beat 3 and slots 1 to 7 start in beat 4, which errs. The move map then covers one word
+    // whose lanes 1 to 7 hold kept counts, and every one of those bytes must read 0.
+    begin
+      int r;
+      int granule;
+      int n;
+      r = builder.take_region(0, 0);
+      zone.init_length[r * SLOTS] = 8;
+      zone.init_count[r * SLOTS] = 2;
+      granule = FIRST_GRANULE + 8;
+      n = 1;
+      while (n < 100) begin
+        int length;
+        length = n < 8 ? random_range(1, 2) : random_range(1, 4);
+        zone.init_length[r * SLOTS + n] = byte'(length);
+        zone.init_count[r * SLOTS + n] = n < 8 ? byte'(random_range(20, 100)) : chance(400) ? byte'(random_range(1, 4)) : 8'd0;
+        granule += length;
+        n++;
+      end
+      zone.init_lines[r] = byte'(n);
+      builder.candidates.push_back(r);
+      plan[r] = 4;
+      errored++;
+    end
+
     first_reset();
     configure(THRESHOLD_CAP);
     foreach (plan[r])
@@ -1084,6 +1169,145 @@ module boomslang_dfe_tb;
     drain_and_check(24, "zone switch, first zone again");
     builder.candidates = first_list;
     check_candidates_taken(first, 0, first_candidates - 1, "zone switch");
+    way_reuse();
+    link_bursts();
+  endtask
+
+  // Three same-cycle pairs into one region, on consecutive cycles, while nothing else runs in its bank. The
+  // first pair queues one update and each later pair one more, so the bank's queue holds at most three and
+  // the readies must stay high.
+  task automatic burst_regions(int regions [$], string what);
+    int low_cycles;
+    longint start_updates;
+    low_cycles = 0;
+    start_updates = mapping.updates;
+    foreach (regions[i])
+      for (int burst = 0; burst < 4; burst++) begin
+        mapping.burst_region = regions[i];
+        mapping.burst_left = 3;
+        for (int quiet = 0; quiet < 12; ) begin
+          @(posedge clk_core);
+          if (map_cnt0_ready !== 1'b1 || map_cnt1_ready !== 1'b1)
+            low_cycles++;
+          if (mapping.burst_left == 0 && !mapping.cnt_valid[0] && !mapping.cnt_valid[1])
+            quiet++;
+        end
+      end
+    mapping.burst_region = -1;
+    $display("link bursts into %s: %0d updates, readies low for %0d cycles", what, mapping.updates - start_updates, low_cycles);
+    if (mapping.updates - start_updates < 20 * regions.size())
+      fail($sformatf("link bursts into %s: only %0d updates sent", what, mapping.updates - start_updates));
+    if (low_cycles != 0)
+      fail($sformatf("link bursts into %s: readies low for %0d cycles under bursts of three pairs", what, low_cycles));
+  endtask
+
+  // Eight sources share destinations and spread over the banks, away from the destination banks. The
+  // sources are hit while their acknowledge waits and the destinations while the release markers wait,
+  // so the block is otherwise quiet and every bank is hit.
+  task automatic link_bursts();
+    int sources [$];
+    int destinations [$];
+    longint start;
+    builder.candidates.delete();
+    for (int i = 0; i < 8; i++)
+      sources.push_back(builder.add_candidate(zone, 1, 30, 50, 4, 31, 20, 0, 0));
+    // the reset brings the zone model back to its image, now with the new sources
+    core_reset_min();
+    wait_core(10);
+    mapping.traffic = 1;
+    mapping.update_rate = 0;
+    mapping.marker_partner = 0;
+    mapping.ack_latency_low = 1000000;
+    mapping.ack_latency_high = 1000000;
+    set_threshold(21);
+    set_enable(1);
+    load_candidates(zone, 0, 7);
+    start = cycle;
+    wait_moved(8, 8000, "link bursts");
+    $display("link bursts: 8 sources moved in %0d cycles", cycle - start);
+    wait_core(100);
+    burst_regions(sources, "sources");
+
+    // acknowledge, hold the release markers
+    mapping.release_latency_low = 1000000;
+    mapping.release_latency_high = 1000000;
+    foreach (mapping.acks[i])
+      mapping.acks[i].due = cycle;
+    start = cycle;
+    while (mapping.markers.size() < 8 && cycle - start < 4000)
+      wait_core(10);
+    if (mapping.markers.size() < 8)
+      fail($sformatf("link bursts: %0d of 8 release markers waiting", mapping.markers.size()));
+    wait_core(100);
+    foreach (sources[i])
+      if (!(zone.dest_of[sources[i]] inside {destinations}))
+        destinations.push_back(zone.dest_of[sources[i]]);
+    burst_regions(destinations, "destinations");
+
+    foreach (mapping.markers[i])
+      mapping.markers[i].due = cycle;
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 64;
+    mapping.release_latency_low = 1;
+    mapping.release_latency_high = 16;
+    mapping.update_rate = 1000;
+    mapping.marker_partner = 500;
+    drain_and_check(8, "link bursts");
+  endtask
+
+  // One even source takes forwarding way 3 twice, behind three even sources that hold ways 0 to 2 while their
+  // acknowledge waits. Its slot 31 moves the first time and is dropped the second, so the entry that the first
+  // pass left in way 3 must not hit. A core reset between the passes brings the sources back.
+  task automatic way_reuse();
+    int sources [4];
+    int reused_line;
+    builder.candidates.delete();
+    for (int i = 0; i < 3; i++)
+      sources[i] = builder.add_candidate(zone, 1, 30, 50, 4, 31, 20, 1, 0);
+    sources[3] = builder.add_candidate(zone, 1, 8, 12, 4, SLOTS, 20, 1, 0);
+    reused_line = sources[3] * SLOTS + 31;
+    zone.init_count[reused_line] = 1;
+    mapping.update_rate = 0;
+    mapping.marker_partner = 0;
+    mapping.lookup_sweep = 1;
+    mapping.ack_latency_low = 1000000;
+    mapping.ack_latency_high = 1000000;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      core_reset_min();
+      wait_core(10);
+      mapping.traffic = 1;
+      set_threshold(21);
+      set_enable(1);
+      for (int i = 0; i < 4; i++) begin
+        if (pass == 1 && i == 3)
+          mapping.add_directed(reused_line, 1'b1);
+        load_live(zone, sources[i], zone.initial_live(sources[i]));
+        wait_moved(i + 1, 5000, $sformatf("way reuse, pass %0d", pass));
+      end
+      if (pass == 0 && zone.forward[reused_line] < 0)
+        fail($sformatf("way reuse: line %0d:31 not moved in the first pass", sources[3]));
+      // every slot of the four visible sources is looked up
+      wait_core(1500);
+      foreach (mapping.acks[i])
+        mapping.acks[i].due = cycle;
+      mapping.ack_latency_low = 4;
+      mapping.ack_latency_high = 64;
+      wait_completions(4, 10000, $sformatf("way reuse, pass %0d", pass));
+      if (pass == 0)
+        drain_and_check(4, "way reuse");
+      mapping.ack_latency_low = 1000000;
+      mapping.ack_latency_high = 1000000;
+    end
+    if (zone.count[reused_line] != 0)
+      fail($sformatf("way reuse: line %0d:31 was not dropped in the second pass", sources[3]));
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 64;
+    mapping.update_rate = 1000;
+    mapping.marker_partner = 500;
+    drain_and_check(4, "way reuse, second pass");
+    $display("way reuse: sources %0d %0d %0d and %0d, %0d slots swept", sources[0], sources[1], sources[2], sources[3], mapping.swept);
+    mapping.lookup_sweep = 0;
   endtask
 
   // Both links name one open source every cycle; then updates aimed at open regions of both parities.
@@ -1143,6 +1367,7 @@ module boomslang_dfe_tb;
   task automatic test_sparse();
     int first_slot_limited;
     int first_durable;
+    int dead_source;
     start_run(16'(random_range(1, 16'hFFFE)), 96);
     for (int i = 0; i < 8; i++)
       void'(builder.add_candidate(zone, 8, 2, 12, 4, SLOTS, 61, 1, i % 2));
@@ -1152,6 +1377,8 @@ module boomslang_dfe_tb;
     first_durable = builder.candidates.size();
     for (int i = 0; i < 12; i++)
       void'(builder.add_candidate(zone, 8, 8, 14, 4, SLOTS, 61, 1, i % 2));
+    dead_source = builder.take_region(0, 0);
+    zone.build_region(dead_source, 8, 0, 0, 4, 40);
     first_reset();
     configure(61);
     mapping.traffic = 1;
@@ -1181,6 +1408,11 @@ module boomslang_dfe_tb;
              mapping.must_hits, zone.most_awaiting_ack);
     if (zone.most_awaiting_ack < 8)
       fail($sformatf("sparse: only %0d sources were durable and awaiting their acknowledge at once", zone.most_awaiting_ack));
+
+    // A source whose lines are all dead, alone in its destination, so the destination writes beat 0 only.
+    wait_core(1500);
+    load_live(zone, dead_source, 3);
+    wait_completions(builder.candidates.size() + 1, 20000, "source without a live line");
     drain_and_check(32, "sparse");
     check_candidates_taken(zone, 0, builder.candidates.size() - 1, "sparse");
   endtask
@@ -1689,6 +1921,7 @@ module boomslang_dfe_tb;
     $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors",
              test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
              mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
+    report_lookup_latency();
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -7,6 +7,7 @@ package dfe_engine_model_pkg;
     // settings (per mille)
     int grant_rate = 1000;
     int done_ready_rate = 1000;
+    bit grant_late = 0;          // offer a grant only after cmp_grant_ready has been seen
 
     // outputs
     bit grant_valid;
@@ -15,6 +16,7 @@ package dfe_engine_model_pkg;
 
     int pool [$];
     longint grants;
+    bit ready_seen;
 
     function new(zone_model z);
       zone = z;
@@ -30,9 +32,11 @@ package dfe_engine_model_pkg;
           pool.push_back(r);
       grant_valid = 0;
       done_ready = 0;
+      ready_seen = 0;
     endfunction
 
     function void observe(port_view view);
+      ready_seen = view.grant_ready;
       if (grant_valid && view.grant_ready) begin
         zone.on_grant(grant_region);
         grant_valid = 0;
@@ -47,7 +51,7 @@ package dfe_engine_model_pkg;
 
     function void drive();
       done_ready = chance(done_ready_rate);
-      if (!grant_valid && pool.size() > 0 && chance(grant_rate)) begin
+      if (!grant_valid && pool.size() > 0 && (ready_seen || !grant_late) && chance(grant_rate)) begin
         int index;
         index = random_range(0, pool.size() - 1);
         if (zone.can_grant(pool[index])) begin

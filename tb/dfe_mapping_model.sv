@@ -27,6 +27,8 @@ package dfe_mapping_model_pkg;
     bit lookup_sweep = 0;              // lookups walk all 128 slots of each visible source
     int marker_partner = 500;          // the other link names the marker's region in the same cycle
     int response_delay = 4;            // clk_core edges from lookup acceptance to the sampled response
+    int burst_region = -1;             // pairs of increments to two slots of this region in consecutive cycles
+    int burst_left = 0;
 
     // outputs
     bit lkp_valid;
@@ -405,6 +407,10 @@ package dfe_mapping_model_pkg;
         end
       if (!traffic)
         return;
+      if (burst_left > 0 && !cnt_valid[0] && !cnt_valid[1]) begin
+        if (burst_pair())
+          return;
+      end
       hammer_target = -1;
       if (hammer)
         hammer_target = hammer_spread ? spread_region() : hammer_region();
@@ -451,6 +457,27 @@ package dfe_mapping_model_pkg;
           other_delta = decrement ? -1 : 1;
         end
       end
+    endfunction
+
+    // Two live lines of the burst region, named at different slots so the pair is not merged.
+    function bit burst_pair();
+      int first;
+      int second;
+      int lines;
+      lines = zone.lines_at[burst_region];
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        first = burst_region * SLOTS + random_range(0, lines - 1);
+        second = burst_region * SLOTS + random_range(0, lines - 1);
+        if (first != second && zone.named[first] >= 0 && zone.named[second] >= 0 &&
+            zone.count[zone.named[first]] inside {[1:250]} && zone.count[zone.named[second]] inside {[1:250]}) begin
+          put_update(0, first, 1'b0);
+          put_update(1, second, 1'b0);
+          burst_left--;
+          return 1;
+        end
+      end
+      burst_left = 0;
+      return 0;
     endfunction
 
     // Every slot of a visible source, moved or not, in turn over the visible sources.
