@@ -1,4 +1,6 @@
 set input $::env(FLOW_OUT)/5_1_global_route.odb
+# The port budgets count from the clock arrivals of the built tree.
+set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set reports $out/reports
 file mkdir $reports

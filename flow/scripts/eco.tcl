@@ -1,5 +1,7 @@
 set input $::env(FLOW_OUT)/5_2_detail_route.odb
 set corners {slow fast}
+# The port budgets count from the clock arrivals of the built tree.
+set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

@@ -1,5 +1,7 @@
 set input $::env(FLOW_OUT)/4_1_clock_tree.odb
 set corners {slow fast}
+# The port budgets count from the clock arrivals of the built tree.
+set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
 
