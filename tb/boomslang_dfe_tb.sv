@@ -1182,6 +1182,9 @@ module boomslang_dfe_tb;
     low_cycles = 0;
     start_updates = mapping.updates;
     foreach (regions[i])
+      if (regions[i] < 0)
+        fail($sformatf("link bursts into %s: no region to burst into", what));
+    foreach (regions[i])
       for (int burst = 0; burst < 4; burst++) begin
         mapping.burst_region = regions[i];
         mapping.burst_left = 3;
@@ -1209,8 +1212,10 @@ module boomslang_dfe_tb;
     int destinations [$];
     longint start;
     builder.candidates.delete();
+    // Four sources of each parity, since only four of a parity can hold a forwarding way while their
+    // acknowledges wait.
     for (int i = 0; i < 8; i++)
-      sources.push_back(builder.add_candidate(zone, 1, 30, 50, 4, 31, 20, 0, 0));
+      sources.push_back(builder.add_candidate(zone, 1, 30, 50, 4, 31, 20, 1, i % 2));
     // the reset brings the zone model back to its image, now with the new sources
     core_reset_min();
     wait_core(10);
