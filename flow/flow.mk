@@ -50,7 +50,8 @@ $(SYNTH)/1_synth.odb: $(SUMS)/rtl.sum $(call sum,flow/config.mk flow/constraints
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, so that a run restarts from the stage that changed.
-OPENROAD := openroad -no_splash -no_init -exit -threads $(NUM_CORES)
+THREADS = $(NUM_CORES)
+OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 # Timing-driven placement spent over 15 minutes in its first repair pass at 140,000 cells, so placement is
 # driven by wire length; CI stops it at 20% overflow, which is enough for its checks.
 PLACE_ARGS ?=
@@ -94,6 +95,8 @@ $(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/
 	$(call STAGE,clock_tree)
 $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)
 	$(call STAGE,global_route)
+# Detailed routing takes fourteen threads, fixed so that it repeats, and stops after 30 passes.
+$(OUT)/5_2_detail_route.odb $(OUT)/5_3_eco.odb: private THREADS := 14
 $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl)
 	$(call STAGE,detail_route)
 $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl)

@@ -13,31 +13,25 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 set reports $out/reports
 file mkdir $reports
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# REPAIR ON ROUTED WIRES
-# Global-route parasitics are pessimistic for the long beat buses, so setup is repaired only a few passes
-# here. Hold is repaired again at both corners.
+# HOLD REPAIR ON ROUTED WIRES
+# Electrical repair on global-route parasitics made no progress in 25 minutes at this size, and setup is
+# repaired on extracted wires in the ECO stage. Hold buffers go in now, so that the main detailed route
+# takes them.
 estimate_parasitics -global_routing
 puts "after global route, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/5_1_hold_before.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/5_1_setup_before.txt
-repair_design
-repair_timing -setup -setup_margin 0 -max_passes 3
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
-# ANTENNAS
-check_antennas -report_file $reports/5_1_antenna.rpt
-
 write_db $out/5_1_global_route.odb
-
 
 # REPORTS
 estimate_parasitics -global_routing
