@@ -106,6 +106,21 @@ line. A live line gets the next destination slot, its field becomes ``8'h80 | sl
 its count goes to the destination as an add through the reissue queue into a word zeroed at
 the grant. Each bank therefore has one writer.
 
+The evacuator's internal operations (ZERO, MERGE and READ) reach the count unit through one
+port, one operation a cycle. A ZERO clears a whole context. It leaves the operation buffer for
+the zeroing register of its bank, which writes the 16 words in bank cycles of their own, so a
+context costs one port cycle instead of 16. Its result is sent once the last word has entered
+R, in a cycle without another result, so it may pass results of later operations. The
+evacuator routes a ZERO result by its context and every other result by issue order.
+
+Each bank serves, in this order: an operation that has waited 8 cycles, parked updates, the
+links, internal operations and zeroing, then reissued adds and commits. Internal operations
+go ahead of adds and commits because a merge that waits holds back the next source's data
+reads, and because the evacuator keeps them off the banks of the streaming source and its
+destination wherever it has another operation to send. They stay behind the links, so a
+bank that takes updates every cycle still serves the internal operations through the wait
+limit only, as before.
+
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 
@@ -132,6 +147,28 @@ the 512-bit staging row and records its start bit. Only full rows are written to
 buffer, and the last partial row is written at close. The drain then reads the data rows
 and sends beat 0 last.
 
+Registered handshakes keep the wide enables of the beat stream local:
+
+* The tracker forms ``bt_ready`` and its clock-gate enables a cycle early, from the plan
+  that will be at the head and from the next free-entry count, so both leave flops and
+  the beat queue's pop and the gates' enable pins see no logic. A gate opens for a
+  granule of the next plan whenever its entry is free or holds the open line, whether or
+  not the beat is taken, and then writes positions that the same plan writes again when
+  its beat comes. The gates stay shut for the beats after a read error, whose plans may
+  point at a complete entry.
+* The packer takes lines through a skid register, so the tracker's head logic sees a
+  registered ready and never the row write and close decisions of the packer. The
+  rotation and the full-row flag of a line are formed as it enters the request register.
+* A row read from the build buffer is always captured on the next cycle, into the drain's
+  output register or a spare register behind it. A pack write therefore never waits for
+  ``dw_ready``, and the write ready is a register. A read goes before a write only when
+  the drain holds no row, and the macro may also read in a cycle when the drain stalls.
+  Such a row is not captured.
+* DRAM read beats land in an input register that loads whenever ``dram_r_ready`` was
+  given, and the two-entry beat queue takes them a cycle later. Ready is registered and
+  given while at most two of these three places hold a beat, which keeps one beat a
+  cycle, and ``dram_r_valid`` reaches no enable.
+
 A beat with a read error discards every line that touches it and every later line of its
 source without a commit.
 
@@ -144,6 +181,13 @@ its data through the beat path and, once the destination is durable, writes its 
 claims a forwarding way, makes it visible and reports it MOVED. The header of the next
 source is read while the current one streams. The interface specification, section
 Evacuation, gives the full sequence.
+
+The count write-back at release reads all 16 words in one run while it holds the DRAM write
+channel. Both beats fit the channel's two beat registers, so the second beat is read while the
+first goes out, and these reads go ahead of every other internal operation. A drain of the
+next destination waits behind a write-back, and a slow write-back filled the build buffer
+ring. Operation results are registered at the evacuator's input before the word index selects
+a move-map or write-beat word, because the count unit sits at the far end of the block.
 
 A forwarding way is claimed only at durability and held until retirement. A source that
 waits for a way holds no resource that a retiring source needs, so waiting cannot
@@ -159,12 +203,15 @@ data beat brings about 0.8 live lines.
 =================  =================================================================================
 memory             load
 =================  =================================================================================
-count bank         One operation a cycle. A source costs 16 zero, 16 merge and 16 read operations,
-                   plus one commit for each live line. Its destination takes one add for each moved
-                   line. External updates use a bank only when they hit an open context. Allocation
-                   keeps a source and its destination in different banks where a free context allows
-                   it. When they share a bank, commit and add take 1.6 operations a beat, and that
-                   source streams at about 0.6 beats a cycle.
+count bank         One operation a cycle. A source costs 16 zero writes, 16 merge and 16 read
+                   operations, plus one commit for each live line. The zero writes take one port
+                   cycle, so a source uses about 41 of the internal port's cycles with its share of
+                   a destination's zeroing and write-back, 65% of the port at one beat a cycle.
+                   Its destination takes one add for each moved line. External updates use a
+                   bank only when they hit an open context. Allocation keeps a source and its
+                   destination in different banks where a free context allows it. When they share
+                   a bank, commit and add take 1.6 operations a beat, and that source streams at
+                   about 0.6 beats a cycle.
 live counts        The walk reads 16 regions a cycle from the four macros, so one zone pass takes
                    256 cycles. A live-count write is a read-modify-write of two accesses, about
                    three for each source, below 10% of a macro's cycles.
@@ -177,6 +224,13 @@ build buffer       One access a cycle for pack writes and drain reads together. 
 DRAM               64 read beats for each source. Writes are 61f data beats and about 4 header
                    beats.
 =================  =================================================================================
+
+The throughput workload measures 814.4 source beats per 1,000 cycles (run bench-3), short
+of the goal of one beat a cycle. The read channel then waits for the beat path in about 18% of the cycles,
+because the race tracker fills while commits wait for their bank. A commit competes with the
+internal operations that the evacuator cannot keep off the streaming source's bank, and with
+the adds of a source that shares its destination's bank (one source in eight). Commits ahead
+of internal operations measured worse (738), because the next source's merge then waits.
 
 Eight forwarding ways serve as many visible sources at once. A way is held from
 durability until the source retires, which is at least the acknowledge latency ``A``. The
@@ -233,7 +287,8 @@ registered next to its pin and the tree keeps those registers near the mean arri
 count loop (byte select, increment, merge, bypass and write data) fits in the 680 ps after
 a bank read. The macro inputs need about 50 ps of hold at every corner, so we keep a
 channel of cells on each macro's pin edge for the hold buffers. SLVT cells are held to the
-specification's 25% of cells, and flip-flops and clock buffers are LVT.
+specification's 25% of cells, and flip-flops and clock buffers are LVT. The clock gate is the kit's RVT
+ICG, which the RTL instantiates in its wrapper.
 
 Floorplan
 ---------
@@ -245,25 +300,27 @@ the notch for the compression engine's dictionary cluster, so the L's area is 1.
 item                                   value
 =====================================  ====================================================
 macros                                 4 x 280.9 + 8 x 702.2 + 2 x 1,556.1 = 9,853 um2
-cells                                  about 8,000 um2, fixed by the first synthesis
-L at 50% utilization                   2 x 17,853 = 35,707 um2, so H = 154.3 um
-chosen outline                         H = 155 um, W = 310 um, L = 36,038 um2 (49.5%)
-south bar                              310 x 77.5 um
-north arm                              155 x 77.5 um, notch wall at x = 155 um
+cells                                  18,754 um2 from synthesis (scan flops at plain size)
+L at 50% utilization                   2 x 28,607 = 57,214 um2, so H = 195.3 um
+chosen outline                         H = 195.48 um (whole rows), W = 390.96 um,
+                                       L = 57,320 um2 (49.9%)
+south bar                              390.96 x 97.74 um
+north arm                              195.48 x 97.74 um, notch wall at x = 195.48 um
 =====================================  ====================================================
 
-Coordinates count from the southwest corner.
+The floorplan check holds the netlist's cell area within 5% of the figure the outline was
+derived from. Coordinates count from the southwest corner.
 
 .. code-block:: text
 
-    y=155 +---- reg_ and test pins -----+-------+
+  y=195.5 +-- scan, reg_ and test pins -+-------+
           | forwarding x4   scanner x2  | strip |
   map_lkp | lookup  registers crossing  | evac  |<- cmp_ pins     notch
-   y=77.5 +-----------------------------+-------+--------------------------------+
+  y=97.7  +-----------------------------+-------+--------------------------------+
   map_cnt | count x4    | classifier, crossbar,         | build x2    scanner x2 |
   map_own | pipelines   | tracker, packer               |                        |
       y=0 +------------ dram_ read pins ----------------+--- dram_ write pins ---+
-          x=0                                    x=117.8  x=155                x=310
+          x=0                                    x=148.6  x=195.5              x=391
 
 - South bar, west end. The four count macros, spread along the bar with the count
   pipelines west of them.
@@ -272,9 +329,9 @@ Coordinates count from the southwest corner.
 - South bar, east end. The two build buffer macros side by side, then two live-count
   macros. Each stands with a channel on its west side for its pins, so the packer reaches
   both build macros.
-- North arm, west of x = 117.8 um. The four forwarding macros with the lookup pipeline,
+- North arm, west of x = 148.6 um. The four forwarding macros with the lookup pipeline,
   two live-count macros, the register block and the crossing.
-- Strip, x = 117.8 to 155 um. Evacuator control and the notch interface, cells only.
+- Strip, x = 148.6 to 195.5 um. Evacuator control and the notch interface, cells only.
 
 Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
 flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
@@ -286,22 +343,23 @@ Pins
 South and north edge pins are on M5, west edge and notch wall pins on M4.
 
 ==============  ============  ======  ==================================  =================
-edge            length (um)   pins    ports                               pitch
+edge            length (um)   pins    ports                               span (um)
 ==============  ============  ======  ==================================  =================
-south           310           1,120   ``dram_`` (1,118), ``clk_core``,    240 nm (5 tracks),
-                                      ``rst_core_n``                      269 um used
-west, lower     77.5          62      ``map_cnt0``, ``map_cnt1``,         1.25 um
+south           391           1,120   ``dram_`` (1,118), ``clk_core``,    x = 155.2 to 388.9
+                                      ``rst_core_n``
+west, lower     97.7          62      ``map_cnt0``, ``map_cnt1``,         y = 36.6 to 95.2
                                       ``map_own``
-west, upper     77.5          42      ``map_lkp``, ``map_rsp``            1.8 um
-notch wall      77.5          56      ``cmp_``                            0.54 um over the
-                                                                          lowest 30 um
-north, x < 110  110           151     ``reg_`` (83), ``clk_reg``,         0.73 um
-                                      ``rst_reg_n``, test (66)
+west, upper     97.7          42      ``map_lkp``, ``map_rsp``            y = 100.8 to 148.0
+notch wall      97.7          56      ``cmp_``                            y = 101.2 to 109.2
+north           195.5         151     ``reg_`` (83), ``clk_reg``,         x = 7.1 to 136.7
+                                      ``rst_reg_n``, scan and
+                                      ``test_mode`` (66)
 ==============  ============  ======  ==================================  =================
 
-The read channel lies in the west part of the south span below the datapath and the write
-channel in the east part below the build buffer, each in bit order. ``clk_core`` is at the
-middle of the south edge. The north pins stay west of x = 110 um, clear of the strip.
+Pins are spread on whole tracks, at least three tracks apart. The read channel lies in the
+middle of the south span below the datapath and the write channel at its east end below
+the build buffer, each in bit order. ``clk_core`` is at the middle of the south edge. The
+north pins stay west of x = 137 um, clear of the strip.
 
 Power grid and IR drop
 ----------------------
@@ -311,18 +369,18 @@ M8 and M9 straps in the chip's pitch carry the supply. The supply is fed where t
 bump pads land on our M9 straps, and the sign-off configuration lists those landings as
 the feed points. We assume a bump array of 43.2 um pitch for each rail, staggered so that
 VDD and VSS bumps alternate every 21.6 um, with one landing point for each bump at the
-centre of the M9 strap under it:
+centre of the M9 strap under it, and only landings over the L count:
 
 ======  ============================  ============================  ========
 rail    x (um)                        y (um)                        points
 ======  ============================  ============================  ========
-VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     36
-VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     36
+VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28
+VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26
 ======  ============================  ============================  ========
 
-The M8 and M9 straps also cross the notch, as the chip's grid does, so the landings over
-the notch feed the block through them. A point source is harsher than the pad's real
-footprint on the strap, so the figure is on the safe side. The specification's limit of 3% per rail is judged at the typical corner,
+The points over the notch (x above 195.48 um and y above 97.74 um) are left out. A point
+source is harsher than the pad's real footprint on the strap, so the figure is on the safe
+side. The second outline keeps the same points less those over the strip. The specification's limit of 3% per rail is judged at the typical corner,
 21 mV at 0.7 V.
 
 The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
@@ -341,7 +399,7 @@ M8 and M9 straps from the bump landings              43.2 um landings       0.8
 ===================================================  =====================  ===================
 
 At 2.8 A/mm2 this gives about 4 mV for the macros alone, against the 21 mV limit. With
-landings every 100 um the M8 and M9 share grows to about 7 mV per A/mm2, nearly the whole
+landings every 100 um the M8 and M9 share grows to about 4.3 mV per A/mm2, over half the
 limit in the north arm, so we ask for landings at most 60 um apart. The assumed array has
 them 43.2 um apart, and the M8 and M9 figure scales with the square of that distance. A macro's M4 supply
 stripes fed only at its two ends would add about 1.5 mV, and the M5 straps across the
@@ -376,13 +434,17 @@ Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data. The RTL ties
 gate's test enable low, and the scan stage of the flow connects it to ``scan_en`` so that
 every gate is open while the chains shift.
 
-Every flip-flop except the eight reset synchronizer stages is a scan flip-flop, and the
+Every flip-flop except the reset synchronizer stages and the core reset's port enables is
+a scan flip-flop, and the
 chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
 30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
 100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
 and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
 an inverted output, so every other position inverts, and the chain list gives each
 position's parity.
+The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages
+and the three port enables of the core reset stay plain flip-flops. In scan test the reset
+pin drives their reset directly.
 
 ===========  ======================  ======================  =============================
 mode         clk_core                clk_reg                 settings
@@ -400,8 +462,15 @@ Reset
 
 Each reset is asserted asynchronously and released through ``dfe_reset_sync`` in its own
 domain. Inside the units every reset is synchronous, because the kit's scan flip-flops
-have no asynchronous reset, and datapath registers that need none get none. Every core
-valid and ready output is gated with the reset so it drops as soon as the reset asserts.
+have no asynchronous reset, and datapath registers that need none get none.
+
+Every core valid and ready output is gated by an enable flip-flop of its edge (south,
+west and notch wall). The core reset synchronizer clears the three enables
+asynchronously, so the outputs drop as soon as the reset asserts, and they set on the
+edge that releases the units. Each masked output is thus one flip-flop and one gate from
+its pin, and the synchronizer does not fan out to three edges. The three enables are
+written in different but equivalent forms so that synthesis keeps them apart.
+
 What each reset does and its minimum length are in the interface specification, section
 Resets.
 
@@ -409,9 +478,9 @@ Second outline
 --------------
 
 After base sign-off the compression engine may take a strip along the notch's west wall
-for the next stepping's dictionary. The strip is 8% of the placeable area, 2,883 um2,
-which is 37.2 um wide over the arm's 77.5 um. The wall moves from x = 155 um to
-x = 117.8 um (0.38W), and utilization rises to 53.9%.
+for the next stepping's dictionary. The strip is 8% of the placeable area, 4,586 um2,
+which is 46.9 um wide over the arm's 97.74 um. The wall moves from x = 195.48 um to
+x = 148.6 um (0.38W), and utilization rises to 54.2%.
 
 The second outline uses the same scan-inserted netlist, constraints and macros. No macro
 and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and

@@ -103,7 +103,7 @@ module boomslang_dfe
   );
 
   // The units reset synchronously from one flop behind the synchronizer, so that the tree to every
-  // register has a whole cycle. The valid and ready outputs are masked by the synchronizer itself below.
+  // register has a whole cycle. The valid and ready outputs are masked by enable flops below.
   logic core_rst_q;
   logic core_unit_rst;
 
@@ -585,20 +585,39 @@ module boomslang_dfe
   );
 
   // HANDSHAKES IN CORE RESET
-  // No core port offers or accepts a transfer from the moment the core reset asserts.
-  assign map_lkp_ready = map_lkp_ready_unit & ~core_rst;
-  assign map_rsp_valid = map_rsp_valid_unit & ~core_rst;
-  assign map_cnt0_ready = map_cnt0_ready_unit & ~core_rst;
-  assign map_cnt1_ready = map_cnt1_ready_unit & ~core_rst;
-  assign map_own_valid = map_own_valid_unit & ~core_rst;
-  assign dram_ar_valid = dram_ar_valid_unit & ~core_rst;
-  assign dram_r_ready = dram_r_ready_unit & ~core_rst;
-  assign dram_aw_valid = dram_aw_valid_unit & ~core_rst;
-  assign dram_w_valid = dram_w_valid_unit & ~core_rst;
-  assign dram_b_ready = dram_b_ready_unit & ~core_rst;
-  assign cmp_grant_ready = cmp_grant_ready_unit & ~core_rst;
-  assign cmp_done_valid = cmp_done_valid_unit & ~core_rst;
-  assign cmp_ack_ready = cmp_ack_ready_unit & ~core_rst;
+  // No core port offers or accepts a transfer from the moment the core reset asserts. Each edge
+  // has its own enable flop, cleared asynchronously by the synchronizer and set on the edge that
+  // releases the units, so every masked output is a flop and a gate at its pin. The three flops
+  // are written in different but equivalent forms, so that synthesis does not merge them.
+  logic south_enable;
+  logic west_enable;
+  logic notch_enable;
+
+  always_ff @(posedge clk_core or posedge core_rst) begin
+    if (core_rst) begin
+      south_enable <= 1'b0;
+      west_enable <= 1'b0;
+      notch_enable <= 1'b0;
+    end else begin
+      south_enable <= 1'b1;
+      west_enable <= ~core_rst;
+      notch_enable <= ~core_rst | notch_enable;
+    end
+  end
+
+  assign map_lkp_ready = map_lkp_ready_unit & west_enable;
+  assign map_rsp_valid = map_rsp_valid_unit & west_enable;
+  assign map_cnt0_ready = map_cnt0_ready_unit & west_enable;
+  assign map_cnt1_ready = map_cnt1_ready_unit & west_enable;
+  assign map_own_valid = map_own_valid_unit & west_enable;
+  assign dram_ar_valid = dram_ar_valid_unit & south_enable;
+  assign dram_r_ready = dram_r_ready_unit & south_enable;
+  assign dram_aw_valid = dram_aw_valid_unit & south_enable;
+  assign dram_w_valid = dram_w_valid_unit & south_enable;
+  assign dram_b_ready = dram_b_ready_unit & south_enable;
+  assign cmp_grant_ready = cmp_grant_ready_unit & notch_enable;
+  assign cmp_done_valid = cmp_done_valid_unit & notch_enable;
+  assign cmp_ack_ready = cmp_ack_ready_unit & notch_enable;
 
   // SCAN PORTS
   // Chains are stitched in the netlist after placement, so the RTL ties the outputs low.

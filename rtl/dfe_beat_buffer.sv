@@ -71,12 +71,14 @@ module dfe_beat_buffer
   end
 
   // DRAIN ANNOUNCE
+  // The rows of a destination are read from the pop of its job on, ahead of the announce, so the
+  // first rows already wait in the output registers when the writer takes it.
   logic             dc_valid_q;
   logic [CTX_W-1:0] dc_dctx_q;
   logic [5:0]       dc_nbeats_q;
   logic [7:0]       dc_lines_q;
   logic [9:0]       dc_granules_q;
-  logic             streaming;      // rows of the announced destination still to go out
+  logic             streaming;      // rows of the popped destination still to go out
   logic [6:0]       rows_left;      // rows still to read, beat 0 included
   logic             stream_end;
 
@@ -93,7 +95,7 @@ module dfe_beat_buffer
       end else if (dc_ready) begin
         dc_valid_q <= 1'b0;
       end
-      if (dc_valid_q & dc_ready) begin
+      if (job_pop) begin
         streaming <= 1'b1;
       end else if (stream_end) begin
         streaming <= 1'b0;
@@ -117,32 +119,42 @@ module dfe_beat_buffer
   assign dc_granules = dc_granules_q;
 
   // PORT SHARING
-  // The macro output must be captured before the next access. While it waits for a stalled output
-  // register the port stays idle, and a pack write takes the port before a drain read.
+  // A row read from the macro is always captured on the next cycle, into the output register or
+  // behind it into the spare register, so a pack write never waits for the drain. A read is taken
+  // only when the two registers can hold it. The macro also reads while the drain is stalled, which
+  // keeps dw_ready off the macro controls, and such a row is not captured.
   logic [6:0]        write_ptr;
   logic [6:0]        read_ptr;
   logic              ring_full;      // 64 rows written and not yet read
-  logic              read_pending;   // macro output holds a row not yet captured
+  logic              read_pending;   // macro output holds a row to capture this cycle
   logic              read_last_q;    // that row is beat 0
   logic              out_valid;
   logic [BEAT_W-1:0] out_data;
   logic              out_last;
-  logic              hold;
-  logic              capture;
+  logic              spare_valid;
+  logic [BEAT_W-1:0] spare_data;
+  logic              spare_last;
+  logic              out_pop;
+  logic              out_free;
+  logic [1:0]        rows_held;      // captured and pending rows, at most two
+  logic              read_first;     // the drain holds no row, so a read goes before a write
   logic              write_go;
+  logic              read_offer;
   logic              read_go;
   logic              macro_ce;
   logic [5:0]        macro_addr;
   logic [BEAT_W-1:0] macro_rd;
 
-  assign hold = read_pending & out_valid & ~dw_ready;
-  assign capture = read_pending & (~out_valid | dw_ready);
+  assign out_pop = out_valid & dw_ready;
+  assign out_free = ~out_valid | out_pop;
+  assign rows_held = 2'(out_valid) + 2'(spare_valid) + 2'(read_pending);
 
-  assign wr_ready = ~hold & ~ring_full;
+  assign wr_ready = ~ring_full & ~read_first;
   assign write_go = wr_valid & wr_ready;
-  assign read_go = streaming & (rows_left != 7'd0) & ~write_go & ~hold & (~out_valid | dw_ready);
+  assign read_offer = streaming & (rows_left != 7'd0) & ~write_go;
+  assign read_go = read_offer & ((rows_held <= 2'd1) | out_pop);
 
-  assign macro_ce = write_go | read_go;
+  assign macro_ce = write_go | read_offer;
   assign macro_addr = write_go ? write_ptr[5:0] : read_ptr[5:0];
 
   dfe_sram_build u_build_low (
@@ -171,6 +183,8 @@ module dfe_beat_buffer
       rows_left <= '0;
       read_pending <= 1'b0;
       out_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      read_first <= 1'b0;
     end else begin
       if (write_go) begin
         write_ptr <= write_ptr + 7'd1;
@@ -179,23 +193,33 @@ module dfe_beat_buffer
         read_ptr <= read_ptr + 7'd1;
       end
       ring_full <= ring_full ? ~read_go : write_go & (write_ptr - read_ptr == 7'd63);
-      if (dc_valid_q & dc_ready) begin
-        rows_left <= {1'b0, dc_nbeats_q} + 7'd1;
+      if (job_pop) begin
+        rows_left <= {1'b0, job_nbeats[job_rd]} + 7'd1;
       end else if (read_go) begin
         rows_left <= rows_left - 7'd1;
       end
-      read_pending <= read_go | hold;
-      out_valid <= capture | (out_valid & ~dw_ready);
+      read_pending <= read_go;
+      read_first <= (job_pop | streaming & (rows_left != 7'd0) & ~read_go) & out_free & ~spare_valid & ~read_pending;
+      out_valid <= ~out_free | spare_valid | read_pending;
+      spare_valid <= spare_valid ? (~out_free | read_pending) : (read_pending & ~out_free);
     end
   end
 
+  // OUTPUT AND SPARE REGISTERS
   always_ff @(posedge clk) begin
     if (read_go) begin
       read_last_q <= rows_left == 7'd1;
     end
-    if (capture) begin
+    if (out_free & spare_valid) begin
+      out_data <= spare_data;
+      out_last <= spare_last;
+    end else if (out_free & read_pending) begin
       out_data <= macro_rd;
       out_last <= read_last_q;
+    end
+    if (read_pending) begin
+      spare_data <= macro_rd;
+      spare_last <= read_last_q;
     end
   end
 

@@ -69,6 +69,11 @@ module dfe_beat_path
   logic [7:0]             pl_live;
   logic [7:0][SLOT_W-1:0] pl_slot;
   logic [7:0][3:0]        pl_rank;
+  logic                   nx_valid;
+  logic                   nx_close;
+  logic                   nx_last;
+  logic [7:0]             nx_live;
+  logic [7:0][3:0]        nx_rank;
 
   dfe_beat_plan u_plan (
     .clk           (clk),
@@ -91,7 +96,12 @@ module dfe_beat_path
     .pl_end        (pl_end),
     .pl_live       (pl_live),
     .pl_slot       (pl_slot),
-    .pl_rank       (pl_rank)
+    .pl_rank       (pl_rank),
+    .nx_valid      (nx_valid),
+    .nx_close      (nx_close),
+    .nx_last       (nx_last),
+    .nx_live       (nx_live),
+    .nx_rank       (nx_rank)
   );
 
   // RACE TRACKER
@@ -119,6 +129,11 @@ module dfe_beat_path
     .pl_live  (pl_live),
     .pl_slot  (pl_slot),
     .pl_rank  (pl_rank),
+    .nx_valid (nx_valid),
+    .nx_close (nx_close),
+    .nx_last  (nx_last),
+    .nx_live  (nx_live),
+    .nx_rank  (nx_rank),
     .bt_valid (bt_valid),
     .bt_ready (bt_ready),
     .bt_data  (bt_data),

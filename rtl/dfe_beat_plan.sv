@@ -26,7 +26,14 @@ module dfe_beat_plan
   output logic [7:0]               pl_end,       // last granules of live lines
   output logic [7:0]               pl_live,      // granules of live lines
   output logic [7:0][SLOT_W-1:0]   pl_slot,
-  output logic [7:0][3:0]          pl_rank       // live line starts at or before each granule
+  output logic [7:0][3:0]          pl_rank,      // live line starts at or before each granule
+
+  // PLAN OF THE NEXT CYCLE
+  output logic                     nx_valid,
+  output logic                     nx_close,
+  output logic                     nx_last,
+  output logic [7:0]               nx_live,
+  output logic [7:0][3:0]          nx_rank
 );
 
   typedef struct packed {
@@ -202,6 +209,22 @@ module dfe_beat_plan
       spare_plan <= new_plan;
     end
   end
+
+  // The tracker registers its ready and clock-gate enables from the head plan one cycle ahead.
+  plan_t next_plan;
+
+  always_comb begin
+    next_plan = head_plan;
+    if (head_load & (spare_valid | push)) begin
+      next_plan = spare_valid ? spare_plan : new_plan;
+    end
+  end
+
+  assign nx_valid = head_load ? (spare_valid | push) : head_valid;
+  assign nx_close = next_plan.close;
+  assign nx_last = next_plan.last;
+  assign nx_live = next_plan.live;
+  assign nx_rank = next_plan.rank;
 
   assign pl_valid = head_valid;
   assign pl_close = head_plan.close;

@@ -356,6 +356,10 @@ module dfe_context_table
     decode[ctx] = valid;
   endfunction
 
+  function automatic logic [CTX_N-1:0] lowest_one(input logic [CTX_N-1:0] vector);
+    lowest_one = vector & (~vector + CTX_N'(1));
+  endfunction
+
   logic [CTX_N-1:0] alloc_hit;
   logic [CTX_N-1:0] zero_hit;
   logic [CTX_N-1:0] zero_dest_hit;
@@ -382,9 +386,11 @@ module dfe_context_table
   assign alloc_hit = decode(alloc_source | alloc_dest, alloc_ctx);
   assign zero_hit = decode(zero_done_valid, zero_done_ctx);
   assign zero_dest_hit = decode(zero_dest_valid, zero_dest_ctx);
-  assign acquire_load_hit = decode(own_load_acquire, own_pick);
-  assign release_load_hit = decode(own_load_release, own_pick);
-  assign done_load_hit = decode(own_load_done, own_pick);
+  // The load hits take the lowest request as a one-hot vector, which keeps the encode and decode
+  // of the pick off the phase registers.
+  assign acquire_load_hit = {CTX_N{own_load_acquire}} & lowest_one(acquire_req);
+  assign release_load_hit = {CTX_N{own_load_release}} & lowest_one(release_req);
+  assign done_load_hit = {CTX_N{own_load_done}} & lowest_one(done_req);
   assign take_hit = decode(header_take_valid, header_take_ctx);
   assign assign_hit = decode(assign_valid, assign_ctx);
   assign close_hit = decode(close_valid, close_dctx);

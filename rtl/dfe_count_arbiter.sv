@@ -4,6 +4,7 @@ module dfe_count_arbiter
 #(
   parameter int                   REQUEST_N  = 10,
   parameter logic [REQUEST_N-1:0] FIRST      = '0,    // requests served ahead of the links
+  parameter logic [REQUEST_N-1:0] EARLY      = '0,    // requests served behind the links, ahead of the rest
   parameter int                   WAIT_LIMIT = 8
 ) (
   input  logic                          clk,
@@ -26,7 +27,8 @@ module dfe_count_arbiter
   logic [BANK_N-1:0]               bank_first;
 
   // PICK PER BANK
-  // Requests that reached the limit go first, then parked updates, then the links, then the lowest index.
+  // Requests that reached the limit go first, then parked updates, then the links, then the early
+  // requests, then the lowest index.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int i = 0; i < REQUEST_N; i++) begin
@@ -58,6 +60,8 @@ module dfe_count_arbiter
         choice = candidate[bank] & FIRST;
       end else if (bank_link[bank]) begin
         choice = '0;
+      end else if ((candidate[bank] & EARLY) != '0) begin
+        choice = candidate[bank] & EARLY;
       end else begin
         choice = candidate[bank];
       end

@@ -62,12 +62,16 @@ module dfe_count_unit
   localparam int PARK_DEPTH  = 4;                    // parked updates per bank
   localparam int QUEUE_W     = CTX_W + SLOT_W + 8;
   localparam int PARK_W      = CTX_W + 3 + SLOT_W + 8;
-  localparam int REQUEST_N   = 3 * BANK_N + 2;   // queue heads, commit, internal op, parked updates
+  localparam int REQUEST_N   = 4 * BANK_N + 2;   // queue heads, commit, parked updates, internal op, zeroing
   localparam int COMMIT_REQ  = BANK_N;
-  localparam int IO_REQ      = BANK_N + 1;
-  localparam int PARK_REQ    = BANK_N + 2;
+  localparam int PARK_REQ    = BANK_N + 1;
+  localparam int IO_REQ      = 2 * BANK_N + 1;
+  localparam int ZERO_REQ    = 2 * BANK_N + 2;
 
   localparam logic [REQUEST_N-1:0] PARK_FIRST = REQUEST_N'({BANK_N{1'b1}}) << PARK_REQ;
+  // Internal ops and zeroing go ahead of commits and adds. The evacuator keeps them off the
+  // streaming banks where it can, and a merge that waits delays the next source's data.
+  localparam logic [REQUEST_N-1:0] OP_EARLY   = (REQUEST_N'(1) << IO_REQ) | (REQUEST_N'({BANK_N{1'b1}}) << ZERO_REQ);
 
   // LINK STAGE
   logic                               link_ready;
@@ -199,6 +203,16 @@ module dfe_count_unit
   logic [CTX_W-1:0]                   io_head_ctx;
   logic [3:0]                         io_head_word;
   logic [63:0]                        io_head_data;
+  logic                               io_head_zero;
+
+  // CONTEXT ZEROING
+  logic [BANK_N-1:0]                  zero_valid;      // words of the context still to clear
+  logic [BANK_N-1:0][2:0]             zero_ctx;        // context [4:2]
+  logic [BANK_N-1:0][3:0]             zero_word;
+  logic [BANK_N-1:0]                  zero_finish;     // every word cleared, result not yet sent
+  logic                               zero_take;
+  logic [BANK_N-1:0]                  zero_start;
+  logic [BANK_N-1:0]                  zero_emit;
 
   logic [CTX_N-1:0]                   busy_next;
 
@@ -291,7 +305,7 @@ module dfe_count_unit
         io_held[io_write] <= 1'b1;
         io_write          <= ~io_write;
       end
-      if (grant[IO_REQ]) begin
+      if (grant[IO_REQ] | zero_take) begin
         io_held[io_read] <= 1'b0;
         io_read          <= ~io_read;
       end
@@ -315,6 +329,55 @@ module dfe_count_unit
   assign io_head_ctx   = io_held_ctx[io_read];
   assign io_head_word  = io_held_word[io_read];
   assign io_head_data  = io_held_data[io_read];
+  assign io_head_zero  = io_head_op == IOP_ZERO;
+
+  // CONTEXT ZEROING
+  // A ZERO leaves the op buffer for the zeroing register of its bank, which clears the 16 words in
+  // bank cycles that nothing else wants, so it takes one op slot instead of 16. Its result is sent
+  // after the last word has entered R, in a cycle without another result.
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      zero_start[bank] = io_head_valid & io_head_zero & io_target[io_read][bank] & ~zero_valid[bank] & ~zero_finish[bank];
+    end
+    zero_take = zero_start != '0;
+    zero_emit = '0;
+    if (!io_modify_valid) begin
+      for (int bank = BANK_N - 1; bank >= 0; bank--) begin
+        if (zero_finish[bank]) begin
+          zero_emit = BANK_N'(1) << bank;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zero_valid  <= '0;
+      zero_finish <= '0;
+    end else begin
+      for (int bank = 0; bank < BANK_N; bank++) begin
+        if (zero_start[bank]) begin
+          zero_valid[bank] <= 1'b1;
+        end else if (grant[ZERO_REQ + bank] && zero_word[bank] == 4'd15) begin
+          zero_valid[bank]  <= 1'b0;
+          zero_finish[bank] <= 1'b1;
+        end else if (zero_emit[bank]) begin
+          zero_finish[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      if (zero_start[bank]) begin
+        zero_ctx[bank]  <= io_head_ctx[4:2];
+        zero_word[bank] <= '0;
+      end else if (grant[ZERO_REQ + bank]) begin
+        zero_word[bank] <= zero_word[bank] + 4'd1;
+      end
+    end
+  end
 
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
@@ -358,16 +421,19 @@ module dfe_count_unit
       for (int target = 0; target < BANK_N; target++) begin
         request_target[bank][target]          = queue_valid[bank] & (queue_ctx[bank][1:0] == 2'(target));
         request_target[PARK_REQ + bank][target] = 1'b0;
+        request_target[ZERO_REQ + bank][target] = 1'b0;
       end
       request_target[PARK_REQ + bank][bank] = park_valid[bank] & bank_update_room[bank];
+      request_target[ZERO_REQ + bank][bank] = zero_valid[bank];
       request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank];
-      request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank];
+      request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank] & ~io_head_zero;
     end
   end
 
   dfe_count_arbiter #(
     .REQUEST_N  (REQUEST_N),
     .FIRST      (PARK_FIRST),
+    .EARLY      (OP_EARLY),
     .WAIT_LIMIT (8)
   ) u_arbiter (
     .clk          (clk),
@@ -466,58 +532,44 @@ module dfe_count_unit
 
   // OPERATIONS ENTERING R
   // The low context bits of an op are its bank number, given as constants to keep the busy decode small.
+  // At most one source enters a bank in a cycle, so the fields are an AND-OR of the one-hot selects
+  // rather than a priority chain behind the late grant.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
-      op_valid[bank]    = 1'b0;
-      op_address[bank]  = '0;
-      op_lane[bank]     = '0;
-      op_addend[bank]   = '0;
-      op_add[bank]      = 1'b0;
-      op_merge[bank]    = 1'b0;
-      op_zero[bank]     = 1'b0;
-      op_commit[bank]   = 1'b0;
-      op_redirect[bank] = 1'b0;
-      op_ctx[bank]      = CTX_W'(bank);
-      op_dest[bank]     = '0;
+      logic       take_external;
+      logic       take_commit;
+      logic       take_io;
+      logic       take_zero;
 
-      if (external_enter[bank]) begin
-        op_valid[bank]    = 1'b1;
-        op_address[bank]  = {external_ctx[bank], external_slot[bank][6:3]};
-        op_lane[bank]     = external_slot[bank][2:0];
-        op_addend[bank]   = external_addend[bank];
-        op_add[bank]      = ~external_redirect[bank];
-        op_redirect[bank] = external_redirect[bank];
-        op_ctx[bank]      = {external_ctx[bank], 2'(bank)};
-        op_dest[bank]     = external_dest[bank];
-      end
+      take_external = external_enter[bank];
+      take_commit   = bank_grant[bank][COMMIT_REQ];
+      take_io       = bank_grant[bank][IO_REQ];
+      take_zero     = bank_grant[bank][ZERO_REQ + bank];
+
+      op_valid[bank]    = take_external | take_commit | take_io | take_zero;
+      op_address[bank]  = ({7{take_external}} & {external_ctx[bank], external_slot[bank][6:3]})
+                        | ({7{take_commit}} & {commit_head_ctx[4:2], commit_head_slot[6:3]})
+                        | ({7{take_io}} & {io_head_ctx[4:2], io_head_word})
+                        | ({7{take_zero}} & {zero_ctx[bank], zero_word[bank]});
+      op_lane[bank]     = ({3{take_external}} & external_slot[bank][2:0])
+                        | ({3{take_commit}} & commit_head_slot[2:0]);
+      op_addend[bank]   = {8{take_external}} & external_addend[bank];
+      op_add[bank]      = take_external & ~external_redirect[bank];
+      op_merge[bank]    = take_io & (io_head_op == IOP_MERGE);
+      op_zero[bank]     = take_zero;
+      op_commit[bank]   = take_commit;
+      op_redirect[bank] = take_external & external_redirect[bank];
+      op_dest[bank]     = ({CTX_W{take_external}} & external_dest[bank])
+                        | ({CTX_W{take_commit}} & commit_head_dest);
 
       for (int source = 0; source < BANK_N; source++) begin
-        if (bank_grant[bank][source]) begin
-          op_valid[bank]   = 1'b1;
-          op_address[bank] = {queue_ctx[source][4:2], queue_slot[source][6:3]};
-          op_lane[bank]    = queue_slot[source][2:0];
-          op_addend[bank]  = queue_addend[source];
-          op_add[bank]     = 1'b1;
-          op_ctx[bank]     = {queue_ctx[source][4:2], 2'(bank)};
-        end
+        op_valid[bank]   = op_valid[bank] | bank_grant[bank][source];
+        op_address[bank] = op_address[bank] | ({7{bank_grant[bank][source]}} & {queue_ctx[source][4:2], queue_slot[source][6:3]});
+        op_lane[bank]    = op_lane[bank] | ({3{bank_grant[bank][source]}} & queue_slot[source][2:0]);
+        op_addend[bank]  = op_addend[bank] | ({8{bank_grant[bank][source]}} & queue_addend[source]);
+        op_add[bank]     = op_add[bank] | bank_grant[bank][source];
       end
-
-      if (bank_grant[bank][COMMIT_REQ]) begin
-        op_valid[bank]   = 1'b1;
-        op_address[bank] = {commit_head_ctx[4:2], commit_head_slot[6:3]};
-        op_lane[bank]    = commit_head_slot[2:0];
-        op_commit[bank]  = 1'b1;
-        op_ctx[bank]     = {commit_head_ctx[4:2], 2'(bank)};
-        op_dest[bank]    = commit_head_dest;
-      end
-
-      if (bank_grant[bank][IO_REQ]) begin
-        op_valid[bank]   = 1'b1;
-        op_address[bank] = {io_head_ctx[4:2], io_head_word};
-        op_merge[bank]   = io_head_op == IOP_MERGE;
-        op_zero[bank]    = io_head_op == IOP_ZERO;
-        op_ctx[bank]     = {io_head_ctx[4:2], 2'(bank)};
-      end
+      op_ctx[bank] = {op_address[bank][6:4], 2'(bank)};
     end
   end
 
@@ -594,7 +646,7 @@ module dfe_count_unit
       last_dest_valid <= 1'b0;
     end else if (grant[COMMIT_REQ]) begin
       last_dest_valid <= 1'b1;
-    end else if (grant[IO_REQ] && io_head_op == IOP_ZERO && io_head_ctx == last_dest) begin
+    end else if (zero_take && io_head_ctx == last_dest) begin
       last_dest_valid <= 1'b0;
     end
   end
@@ -680,7 +732,7 @@ module dfe_count_unit
     if (rst) begin
       ir_valid <= 1'b0;
     end else begin
-      ir_valid <= io_modify_valid;
+      ir_valid <= io_modify_valid | (zero_emit != '0);
     end
   end
 
@@ -692,6 +744,10 @@ module dfe_count_unit
     for (int bank = 0; bank < BANK_N; bank++) begin
       if (io_modify_target[bank]) begin
         ir_data <= modify_word[bank];
+      end
+      if (zero_emit[bank]) begin
+        ir_op  <= IOP_ZERO;
+        ir_ctx <= {zero_ctx[bank], 2'(bank)};
       end
     end
   end
@@ -709,7 +765,9 @@ module dfe_count_unit
                 | decode_ctx(io_held[entry], io_held_ctx[entry]);
     end
     for (int bank = 0; bank < BANK_N; bank++) begin
-      busy_next = busy_next | pipe_busy[bank];
+      busy_next = busy_next
+                | pipe_busy[bank]
+                | decode_ctx(zero_valid[bank] | zero_finish[bank], {zero_ctx[bank], 2'(bank)});
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         busy_next = busy_next | decode_ctx(queue_entry_valid[bank][entry], queue_entry[bank][entry][QUEUE_W-1 -: CTX_W]);
       end

@@ -44,14 +44,12 @@ module dfe_evac_admit
   } state_t;
 
   state_t     state;
-  logic [4:0] issued;
-  logic [4:0] returned;
 
   assign source_alloc_busy = (state == OFFER) || (state == TAKEN);
   assign alloc_source = state == TAKEN;
   assign op_req = state == ZERO;
-  assign op_word = issued[3:0];
-  assign zero_done_valid = (state == RESULTS) && (returned == 5'd16);
+  assign op_word = '0;
+  assign zero_done_valid = (state == RESULTS) && op_result;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,13 +58,8 @@ module dfe_evac_admit
       alloc_region <= '0;
       op_ctx <= '0;
       zero_done_ctx <= '0;
-      issued <= '0;
-      returned <= '0;
     end else begin
       sc_ready <= 1'b0;
-      if (op_result) begin
-        returned <= returned + 5'd1;
-      end
 
       case (state)
         IDLE: begin
@@ -88,22 +81,17 @@ module dfe_evac_admit
         TAKEN: begin
           op_ctx <= alloc_ctx;
           zero_done_ctx <= alloc_ctx;
-          issued <= '0;
-          returned <= '0;
           state <= ZERO;
         end
 
         ZERO: begin
           if (op_grant) begin
-            issued <= issued + 5'd1;
-            if (issued == 5'd15) begin
-              state <= RESULTS;
-            end
+            state <= RESULTS;
           end
         end
 
         RESULTS: begin
-          if (returned == 5'd16) begin
+          if (op_result) begin
             state <= IDLE;
           end
         end

@@ -27,6 +27,8 @@ module dfe_evac_arbiter
   output logic [3:0]                     io_word,
   output logic [63:0]                    io_data,
   input  logic                           ir_valid,
+  input  logic [1:0]                     ir_op,
+  input  logic [CTX_W-1:0]               ir_ctx,
 
   // LIVE COUNT WRITERS
   input  logic [LIVE_N-1:0]              live_req,
@@ -63,10 +65,11 @@ module dfe_evac_arbiter
   logic             op_room;
   logic [3:0]       tag_count;
 
-  assign op_room = tag_count < 4'(TAG_DEPTH - 2);
+  assign op_room = tag_count < 4'(TAG_DEPTH - 1);
 
-  // An operation waits in the register until its bank is free, and the count banks serve it
-  // last, so a requester whose bank is not streaming goes first.
+  // The count banks serve an operation ahead of commits and adds, so a requester whose bank is
+  // not streaming goes first. Requester 0 holds the DRAM write channel while its reads return,
+  // so it goes ahead of that rule.
   logic [OP_N-1:0] op_cool;
 
   always_comb begin
@@ -79,7 +82,7 @@ module dfe_evac_arbiter
         op_pick = TAG_W'(r);
       end
     end
-    if (|op_cool) begin
+    if (op_cool != '0 && !op_req[0]) begin
       for (int r = OP_N - 1; r >= 0; r--) begin
         if (op_cool[r]) begin
           op_pick = TAG_W'(r);
@@ -91,6 +94,7 @@ module dfe_evac_arbiter
       op_grant[r] = op_load && op_pick == TAG_W'(r);
     end
   end
+
 
   logic [TAG_W-1:0] op_owner;
 
@@ -115,15 +119,17 @@ module dfe_evac_arbiter
   end
 
   // RESULT ROUTING
-  // Results return in operation order, so a queue of requester numbers routes them.
+  // Other results return in operation order, so a queue of requester numbers routes them. A ZERO
+  // clears the whole context in its bank and may finish out of that order, so its result goes to
+  // the requester waiting on that context.
   logic [TAG_DEPTH-1:0][TAG_W-1:0] tag_queue;
   logic [2:0]                      tag_write;
   logic [2:0]                      tag_read;
   logic                            tag_push;
   logic                            tag_pop;
 
-  assign tag_push = io_valid & io_ready;
-  assign tag_pop = ir_valid & (tag_count != 4'd0);
+  assign tag_push = io_valid & io_ready & (io_op != IOP_ZERO);
+  assign tag_pop = ir_valid & (ir_op != IOP_ZERO) & (tag_count != 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -149,7 +155,8 @@ module dfe_evac_arbiter
 
   always_comb begin
     for (int r = 0; r < OP_N; r++) begin
-      op_result[r] = tag_pop && tag_queue[tag_read] == TAG_W'(r);
+      op_result[r] = (tag_pop && tag_queue[tag_read] == TAG_W'(r))
+                  || (ir_valid && ir_op == IOP_ZERO && op_kind[r] == IOP_ZERO && op_ctx[r] == ir_ctx);
     end
   end
 

@@ -124,6 +124,28 @@ module dfe_evac_dram_read
 
   assign dram_ar_valid = ar_valid_q;
 
+  // INPUT REGISTER
+  // The beat is captured whenever ready was given, so the port drives no enable and no
+  // counter. The queue and the burst accounting act on it one cycle later.
+  logic              ready_q;
+  logic              port_take;
+  logic              in_valid;
+  logic [BEAT_W-1:0] in_data;
+  logic              in_err;
+  logic              in_last;
+  logic              in_move;           // input register enters the queue
+
+  assign port_take = dram_r_valid & ready_q;
+  assign dram_r_ready = ready_q;
+
+  always_ff @(posedge clk) begin
+    if (ready_q) begin
+      in_data <= dram_r_data;
+      in_err <= dram_r_err;
+      in_last <= dram_r_last;
+    end
+  end
+
   // BURST KINDS IN REQUEST ORDER
   logic [TAG_DEPTH-1:0][1:0] tag_queue;
   logic [2:0]                tag_write;
@@ -132,11 +154,10 @@ module dfe_evac_dram_read
   logic                      tag_pop;
   logic [1:0]                burst_kind;
   logic [5:0]                burst_beat;
-  logic                      ready_q;
 
   assign tag_push = header_read_grant | data_read_grant | recount_read_grant;
-  assign beat_in = dram_r_valid & ready_q;
-  assign tag_pop = beat_in & dram_r_last;
+  assign beat_in = in_move;
+  assign tag_pop = beat_in & in_last;
   assign burst_kind = tag_queue[tag_read];
 
   always_ff @(posedge clk) begin
@@ -154,7 +175,7 @@ module dfe_evac_dram_read
       end
       tag_count <= tag_count + 4'(tag_push) - 4'(tag_pop);
       if (beat_in) begin
-        burst_beat <= dram_r_last ? 6'd0 : burst_beat + 6'd1;
+        burst_beat <= in_last ? 6'd0 : burst_beat + 6'd1;
       end
     end
   end
@@ -166,7 +187,9 @@ module dfe_evac_dram_read
   end
 
   // BEAT QUEUE
-  // Two entries with a registered ready keep one beat a cycle; the head drives the beat outputs.
+  // The input register and two queue entries hold three beats. Ready is given only while at
+  // most two are held, so a held input beat always finds an entry free and the next beat
+  // can be captured. This keeps one beat a cycle with a registered ready.
   logic       head_valid;
   logic [1:0] head_kind;
   logic       tail_valid;
@@ -177,7 +200,7 @@ module dfe_evac_dram_read
   logic       tail_last;
   logic       head_pop;
   logic [2:0] credit;             // accepted source items whose data burst has not ended
-  logic [1:0] fill_next;
+  logic [1:0] fill_kept;          // beats held after this cycle, before the port take
   logic [5:0] beat_index;
 
   assign beat_index = (burst_kind == KIND_DATA) ? burst_beat + 6'd3 : burst_beat;
@@ -187,14 +210,15 @@ module dfe_evac_dram_read
   assign recount_beat_valid = head_valid && head_kind == KIND_RECOUNT;
   assign beat_data = bt_data;
   assign beat_err = bt_err;
-  assign dram_r_ready = ready_q;
   assign head_pop = head_valid && (head_kind == KIND_RECOUNT
                                || (head_kind == KIND_HEADER && header_beat_ready)
                                || (head_kind == KIND_DATA && bt_ready && credit != 3'd0));
-  assign fill_next = 2'(head_valid) + 2'(tail_valid) + 2'(beat_in) - 2'(head_pop);
+  assign in_move = in_valid && (!head_valid || !tail_valid || head_pop);
+  assign fill_kept = 2'(head_valid) + 2'(tail_valid) + 2'(in_valid) - 2'(head_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      in_valid <= 1'b0;
       head_valid <= 1'b0;
       tail_valid <= 1'b0;
       head_kind <= '0;
@@ -203,8 +227,9 @@ module dfe_evac_dram_read
       credit <= '0;
       ev_read_error <= 1'b0;
     end else begin
-      ready_q <= (fill_next <= 2'd1);
-      ev_read_error <= beat_in & dram_r_err;
+      in_valid <= port_take | (in_valid & ~in_move);
+      ready_q <= port_take ? (fill_kept <= 2'd1) : (fill_kept <= 2'd2);
+      ev_read_error <= beat_in & in_err;
       credit <= credit + {2'd0, si_source_taken} - {2'd0, bt_valid & bt_ready & bt_last};
 
       if (head_pop) begin
@@ -230,10 +255,10 @@ module dfe_evac_dram_read
 
   always_ff @(posedge clk) begin
     if ((head_pop && !tail_valid) || (!head_pop && beat_in && !head_valid)) begin
-      bt_data <= dram_r_data;
-      bt_err <= dram_r_err;
+      bt_data <= in_data;
+      bt_err <= in_err;
       bt_beat <= beat_index;
-      bt_last <= dram_r_last;
+      bt_last <= in_last;
     end else if (head_pop) begin
       bt_data <= tail_data;
       bt_err <= tail_err;
@@ -241,10 +266,10 @@ module dfe_evac_dram_read
       bt_last <= tail_last;
     end
     if ((head_pop && tail_valid) || (!head_pop && beat_in && head_valid)) begin
-      tail_data <= dram_r_data;
-      tail_err <= dram_r_err;
+      tail_data <= in_data;
+      tail_err <= in_err;
       tail_beat <= beat_index;
-      tail_last <= dram_r_last;
+      tail_last <= in_last;
     end
   end
 

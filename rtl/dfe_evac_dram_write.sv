@@ -35,7 +35,7 @@ module dfe_evac_dram_write
   input  logic [1:0][REGION_W-1:0]       hw_region,
   input  logic [1:0][CTX_W-1:0]          hw_ctx,
   output logic [1:0]                     hw_grant,
-  output logic [1:0]                     hw_free,        // the beat register is empty and owned
+  output logic                           hw_free,        // both beat slots empty and owned by the move map
   input  logic                           hw_beat_load,   // a whole move map beat
   input  logic [BEAT_W-1:0]              hw_beat_data,
   input  logic                           hw_word_valid,
@@ -197,8 +197,7 @@ module dfe_evac_dram_write
   assign hw_grant[0] = own_free && hw_req[0];
   assign grant_drain = own_free && !hw_req[0] && (drain_state == D_DATA_OWN || drain_state == D_BEAT0_OWN);
   assign hw_grant[1] = own_free && !hw_req[0] && !grant_drain && hw_req[1];
-  assign hw_free[0] = owner == OWNER_MAP && slot_valid == 2'b00;
-  assign hw_free[1] = owner == OWNER_BACK && slot_valid == 2'b00;
+  assign hw_free = owner == OWNER_MAP && slot_valid == 2'b00;
 
   always_comb begin
     resp_push = 1'b1;

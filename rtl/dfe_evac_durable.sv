@@ -195,12 +195,16 @@ module dfe_evac_durable
   logic [QUEUE_DEPTH-1:0][3:0]      queue_word;
   logic [QUEUE_DEPTH-1:0]           queue_job;
   logic [QUEUE_W-1:0]               queue_write;
-  logic [QUEUE_W-1:0]               queue_read;
+  logic [QUEUE_DEPTH-1:0]           queue_read;       // one-hot head entry
   logic [QUEUE_W:0]                 queue_count;
   logic                             queue_pop;
   logic [7:0]                       head_mask;
   logic                             head_job;
   logic [2:0]                       head_lane;
+  logic [7:0]                       head_first;       // one-hot head_lane
+  logic [3:0]                       head_word;
+  logic [7:0][6:0]                  head_field;
+  logic [SLOT_W-1:0]                head_slot;
   logic                             fi_load;
   logic [7:0]                       result_mask;
 
@@ -224,8 +228,29 @@ module dfe_evac_durable
   assign map_sent_valid = map_state == M_NEXT && hw_free;
   assign map_sent_ctx = map_ctx;
 
-  assign head_mask = queue_mask[queue_read];
-  assign head_job = queue_job[queue_read];
+  // The head is read through a one-hot pointer and the first moved lane as a one-hot vector, so the
+  // insert register sees AND-OR selects only.
+  always_comb begin
+    head_mask = '0;
+    head_job = 1'b0;
+    head_word = '0;
+    head_field = '0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      head_mask = head_mask | ({8{queue_read[e]}} & queue_mask[e]);
+      head_job = head_job | (queue_read[e] & queue_job[e]);
+      head_word = head_word | ({4{queue_read[e]}} & queue_word[e]);
+      head_field = head_field | ({56{queue_read[e]}} & queue_field[e]);
+    end
+  end
+
+  assign head_first = head_mask & ~(head_mask - 8'd1);
+
+  always_comb begin
+    head_slot = '0;
+    for (int j = 0; j < 8; j++) begin
+      head_slot = head_slot | ({SLOT_W{head_first[j]}} & head_field[j]);
+    end
+  end
 
   always_comb begin
     head_lane = 3'd0;
@@ -239,7 +264,7 @@ module dfe_evac_durable
   // The head word leaves once its last moved slot is loaded into the insert register.
   assign fi_load = queue_count != '0 && head_mask != 8'd0 && (!fi_valid || fi_ready);
   assign queue_pop = queue_count != '0
-                  && (head_mask == 8'd0 || (fi_load && (head_mask & ~(8'd1 << head_lane)) == 8'd0));
+                  && (head_mask == 8'd0 || (fi_load && (head_mask & ~head_first) == 8'd0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,7 +293,7 @@ module dfe_evac_durable
       hw_region <= '0;
       map_beats <= '0;
       queue_write <= '0;
-      queue_read <= '0;
+      queue_read <= QUEUE_DEPTH'(1);
       queue_count <= '0;
       queue_mask <= '0;
       way_busy <= '0;
@@ -304,9 +329,13 @@ module dfe_evac_durable
         queue_write <= queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
       end else if (fi_load) begin
-        queue_mask[queue_read][head_lane] <= 1'b0;
+        for (int e = 0; e < QUEUE_DEPTH; e++) begin
+          if (queue_read[e]) begin
+            queue_mask[e] <= queue_mask[e] & ~head_first;
+          end
+        end
       end
       queue_count <= queue_count + (QUEUE_W+1)'(op_result) - (QUEUE_W+1)'(queue_pop);
 
@@ -333,10 +362,10 @@ module dfe_evac_durable
         fi_valid <= 1'b1;
         fi_job <= head_job;
         fi_way <= job_way[head_job];
-        fi_set <= {job_parity[head_job], queue_word[queue_read], head_lane};
+        fi_set <= {job_parity[head_job], head_word, head_lane};
         fi_tag <= job_tag[head_job];
         fi_region <= job_dest[head_job];
-        fi_slot <= queue_field[queue_read][head_lane];
+        fi_slot <= head_slot;
       end else if (fi_ready) begin
         fi_valid <= 1'b0;
       end

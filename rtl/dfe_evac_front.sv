@@ -109,7 +109,7 @@ module dfe_evac_front
   logic [CTX_W-1:0]         header_ctx;
   logic [MAX_GRANULES-1:0]  header_beat_bitmap;
   logic [9:0]               header_beat_first_free;
-  logic [2*BEAT_W-1:0]      header_counts;      // beats 1 and 2, shifted out one word per merge
+  logic [2*BEAT_W-1:0]      header_counts;      // beats 1 and 2, one word per merge
   logic                     header_err;
   logic [SLOT_N-1:0]        header_live;
   logic [4:0]               merge_issued;
@@ -133,7 +133,7 @@ module dfe_evac_front
   assign merge_req = (header_state == H_MERGE) && (merge_issued != 5'd16);
   assign merge_ctx = header_ctx;
   assign merge_word = merge_issued[3:0];
-  assign merge_data = header_counts[63:0];
+  assign merge_data = header_counts[64*merge_issued[3:0] +: 64];
   assign header_clamped_free = (header_beat_first_free > FIRST_FREE_MAX) ? FIRST_FREE_MAX : header_beat_first_free;
 
   logic count_busy;
@@ -217,7 +217,8 @@ module dfe_evac_front
     end
   end
 
-  // Header buffer. Beats 1 and 2 shift out a word per merge operation.
+  // Header buffer. The merge word is selected by the issue count, so the late operation grant
+  // drives no enable of these flops.
   always_ff @(posedge clk) begin
     if (header_beat_valid && header_state == H_BEATS) begin
       case (header_beat_index)
@@ -228,8 +229,6 @@ module dfe_evac_front
         2'd1: header_counts[BEAT_W-1:0] <= header_counts_data;
         default: header_counts[2*BEAT_W-1:BEAT_W] <= header_counts_data;
       endcase
-    end else if (merge_grant) begin
-      header_counts <= {64'd0, header_counts[2*BEAT_W-1:64]};
     end
   end
 
@@ -312,8 +311,6 @@ module dfe_evac_front
   logic [CTX_W-1:0] new_dest_ctx;
   logic [8:0]       dest_granules;
   logic [7:0]       dest_lines;
-  logic [4:0]       zero_issued;
-  logic [4:0]       zero_returned;
   logic [8:0]       idle_cycles;
   logic             fits;
   logic             need_dest;
@@ -363,8 +360,8 @@ module dfe_evac_front
   end
   assign zero_req = (grant_state == G_ZERO);
   assign zero_ctx = new_dest_ctx;
-  assign zero_word = zero_issued[3:0];
-  assign zero_dest_valid = (grant_state == G_RESULTS) && (zero_returned == 5'd16);
+  assign zero_word = '0;
+  assign zero_dest_valid = (grant_state == G_RESULTS) && zero_result;
   assign zero_dest_ctx = new_dest_ctx;
 
   // Idle timeout or disable closes the open destination once no source is in front of it.
@@ -395,13 +392,8 @@ module dfe_evac_front
       new_dest_ctx <= '0;
       dest_granules <= '0;
       dest_lines <= '0;
-      zero_issued <= '0;
-      zero_returned <= '0;
       idle_cycles <= '0;
     end else begin
-      if (zero_result) begin
-        zero_returned <= zero_returned + 5'd1;
-      end
 
       if (dest_open && !front_busy && !count_held && !count_busy && !sc_valid && header_state == H_IDLE) begin
         if (idle_cycles != IDLE_LIMIT) begin
@@ -441,22 +433,17 @@ module dfe_evac_front
 
         G_TAKEN: begin
           new_dest_ctx <= alloc_ctx;
-          zero_issued <= '0;
-          zero_returned <= '0;
           grant_state <= G_ZERO;
         end
 
         G_ZERO: begin
           if (zero_grant) begin
-            zero_issued <= zero_issued + 5'd1;
-            if (zero_issued == 5'd15) begin
-              grant_state <= G_RESULTS;
-            end
+            grant_state <= G_RESULTS;
           end
         end
 
         G_RESULTS: begin
-          if (zero_returned == 5'd16) begin
+          if (zero_result) begin
             grant_state <= G_READY;
           end
         end

@@ -29,7 +29,6 @@ module dfe_evac_header_writer
   output logic                  hw_req,
   output logic [REGION_W-1:0]   hw_region,
   input  logic                  hw_grant,
-  input  logic                  hw_free,
   output logic                  hw_word_valid,
   output logic [2:0]            hw_word_index,
   output logic [63:0]           hw_word_data,
@@ -37,30 +36,30 @@ module dfe_evac_header_writer
   output logic                  hw_beat_last
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     OWN,
-    BEAT,
-    NEXT
+    READ
   } state_t;
 
+  // Both beats are read in one run. The channel is taken with both beat slots empty, so the
+  // second beat fills the other slot while the first goes out.
   state_t     state;
-  logic       second;          // working on beat 2
-  logic [3:0] issued;
+  logic [4:0] issued;
   logic [3:0] returned;
   logic [7:0] ptr;
   logic [63:0] masked;
 
   assign busy = state != IDLE;
   assign hw_req = state == OWN;
-  assign op_req = state == BEAT && issued != 4'd8;
-  assign op_word = {second, issued[2:0]};
+  assign op_req = state == READ && !issued[4];
+  assign op_word = issued[3:0];
   assign hw_word_valid = op_result;
   assign hw_word_index = ir_word[2:0];
   assign hw_word_data = masked;
-  assign hw_beat_end = op_result && returned == 4'd7;
-  assign hw_beat_last = second;
-  assign finished = hw_beat_end && second;
+  assign hw_beat_end = op_result && returned[2:0] == 3'd7;
+  assign hw_beat_last = returned[3];
+  assign finished = hw_beat_end && returned[3];
 
   // FIELD MASK
   always_comb begin
@@ -82,7 +81,6 @@ module dfe_evac_header_writer
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      second <= 1'b0;
       issued <= '0;
       returned <= '0;
       ptr <= '0;
@@ -95,7 +93,6 @@ module dfe_evac_header_writer
             op_ctx <= start_ctx;
             hw_region <= start_region;
             ptr <= start_ptr;
-            second <= 1'b0;
             state <= OWN;
           end
         end
@@ -104,28 +101,19 @@ module dfe_evac_header_writer
           if (hw_grant) begin
             issued <= '0;
             returned <= '0;
-            state <= BEAT;
+            state <= READ;
           end
         end
 
-        BEAT: begin
+        READ: begin
           if (op_grant) begin
-            issued <= issued + 4'd1;
+            issued <= issued + 5'd1;
           end
           if (op_result) begin
             returned <= returned + 4'd1;
-            if (returned == 4'd7) begin
-              state <= second ? IDLE : NEXT;
+            if (returned == 4'd15) begin
+              state <= IDLE;
             end
-          end
-        end
-
-        NEXT: begin
-          if (hw_free) begin
-            second <= 1'b1;
-            issued <= '0;
-            returned <= '0;
-            state <= BEAT;
           end
         end
 

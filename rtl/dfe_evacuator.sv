@@ -147,11 +147,11 @@ module dfe_evacuator
 );
 
   // Operation requesters in priority order
-  localparam int OP_MERGE     = 0;
-  localparam int OP_DEST      = 1;
-  localparam int OP_ADMIT     = 2;
-  localparam int OP_MAP       = 3;
-  localparam int OP_BACK      = 4;
+  localparam int OP_BACK      = 0;
+  localparam int OP_MERGE     = 1;
+  localparam int OP_DEST      = 2;
+  localparam int OP_ADMIT     = 3;
+  localparam int OP_MAP       = 4;
   localparam int OP_N         = 5;
 
   // Live count writers in priority order
@@ -262,7 +262,7 @@ module dfe_evacuator
   logic [1:0][REGION_W-1:0]  hw_region;
   logic [1:0][CTX_W-1:0]     hw_ctx;
   logic [1:0]                hw_grant;
-  logic [1:0]                hw_free;
+  logic                      hw_free;
   logic                      hw_word_valid;     // write-back words
   logic [2:0]                hw_word_index;
   logic [63:0]               hw_word_data;
@@ -289,6 +289,30 @@ module dfe_evacuator
   logic [1:0]                     done_grant;
 
   logic protocol_error_table;
+
+  // OPERATION RESULT REGISTER
+  // The count unit sits at the far end of the block, and a result word selects words across the
+  // move map and the write beats, so results are registered here before any decode.
+  logic             result_valid;
+  logic [1:0]       result_op;
+  logic [CTX_W-1:0] result_ctx;
+  logic [3:0]       result_word;
+  logic [63:0]      result_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= ir_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_op   <= ir_op;
+    result_ctx  <= ir_ctx;
+    result_word <= ir_word;
+    result_data <= ir_data;
+  end
 
   // HOT BANKS
   // The source in the beat path commits in its own bank and adds in its destination's bank.
@@ -471,8 +495,8 @@ module dfe_evacuator
     .zero_word           (op_word[OP_DEST]),
     .zero_grant          (op_grant[OP_DEST]),
     .zero_result         (op_result[OP_DEST]),
-    .ir_word             (ir_word),
-    .ir_data             (ir_data),
+    .ir_word             (result_word),
+    .ir_data             (result_data),
     .si_valid            (si_valid),
     .si_ready            (si_ready),
     .si_close            (si_close),
@@ -604,12 +628,12 @@ module dfe_evacuator
     .op_word            (op_word[OP_MAP]),
     .op_grant           (op_grant[OP_MAP]),
     .op_result          (op_result[OP_MAP]),
-    .ir_word            (ir_word),
-    .ir_data            (ir_data),
+    .ir_word            (result_word),
+    .ir_data            (result_data),
     .hw_req             (hw_req[0]),
     .hw_region          (hw_region[0]),
     .hw_grant           (hw_grant[0]),
-    .hw_free            (hw_free[0]),
+    .hw_free            (hw_free),
     .hw_beat_end        (hw_beat_end[0]),
     .hw_beat_data       (map_beat_data),
     .hw_beat_last       (hw_beat_last[0]),
@@ -659,12 +683,11 @@ module dfe_evacuator
     .op_word              (op_word[OP_BACK]),
     .op_grant             (op_grant[OP_BACK]),
     .op_result            (op_result[OP_BACK]),
-    .ir_word              (ir_word),
-    .ir_data              (ir_data),
+    .ir_word              (result_word),
+    .ir_data              (result_data),
     .hw_req               (hw_req[1]),
     .hw_region            (hw_region[1]),
     .hw_grant             (hw_grant[1]),
-    .hw_free              (hw_free[1]),
     .hw_word_valid        (hw_word_valid),
     .hw_word_index        (hw_word_index),
     .hw_word_data         (hw_word_data),
@@ -730,7 +753,9 @@ module dfe_evacuator
     .io_ctx          (io_ctx),
     .io_word         (io_word),
     .io_data         (io_data),
-    .ir_valid        (ir_valid),
+    .ir_valid        (result_valid),
+    .ir_op           (result_op),
+    .ir_ctx          (result_ctx),
     .live_req        (live_req),
     .live_region     (live_region),
     .live_data       (live_data),
@@ -768,8 +793,8 @@ module dfe_evacuator
 
   assign ev_protocol_error = protocol_error_table;
 
-  // Results are routed by issue order, and the drain length comes from dc_nbeats.
+  // The drain length comes from dc_nbeats.
   logic unused_inputs;
-  assign unused_inputs = ^{ir_op, ir_ctx, dc_lines, dc_granules[9], dw_last};
+  assign unused_inputs = ^{dc_lines, dc_granules[9], dw_last};
 
 endmodule

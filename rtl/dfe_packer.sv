@@ -28,35 +28,88 @@ module dfe_packer
   output logic [9:0]              jb_granules
 );
 
+  // INPUT SKID REGISTER
+  // The tracker sees a registered ready, so the row write and close decisions below never reach
+  // its head logic. A line offered while the request register is busy waits here.
+  logic                   skid_valid;
+  logic                   skid_close;
+  logic [CTX_W-1:0]       skid_dctx;
+  logic [7:0][GRAN_W-1:0] skid_data;
+  logic [2:0]             skid_first;
+  logic [2:0]             skid_span;
+
+  assign pk_ready = ~skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_close <= pk_close;
+      skid_dctx <= pk_dctx;
+      skid_data <= pk_data;
+      skid_first <= pk_first;
+      skid_span <= pk_span;
+    end
+  end
+
   // REQUEST REGISTER
   logic                   req_valid;
   logic                   req_close;
   logic [CTX_W-1:0]       req_dctx;
   logic [7:0][GRAN_W-1:0] req_data;
-  logic [2:0]             req_first;
   logic [2:0]             req_span;
+  logic [2:0]             req_shift;    // rotation to the fill position
+  logic                   req_full;     // the line fills the staging row
+  logic                   req_free;
   logic                   line_done;
   logic                   close_done;
 
-  assign pk_ready = ~req_valid | line_done | close_done;
+  assign req_free = ~req_valid | line_done | close_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
-    end else if (pk_ready) begin
-      req_valid <= pk_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (req_free) begin
+        req_valid <= skid_valid | pk_valid;
+      end
+      if (skid_valid) begin
+        skid_valid <= ~req_free;
+      end else begin
+        skid_valid <= pk_valid & ~req_free;
+      end
     end
   end
 
-  // The data is taken whenever the register is free, which keeps the offer logic of the tracker
-  // off the enable of these 512 flops.
+  // The request register is loaded whenever it is free, from the skid register if that holds a line.
+  // The rotation and the full-row flag are formed with the load, from the fill the row has after
+  // this cycle, which keeps the fill adder out of the row write and its enables.
+  logic [2:0] fill_after;
+  logic [2:0] load_first;
+  logic [2:0] load_span;
+
+  assign load_first = skid_valid ? skid_first : pk_first;
+  assign load_span = skid_valid ? skid_span : pk_span;
+
   always_ff @(posedge clk) begin
-    if (pk_ready) begin
-      req_close <= pk_close;
-      req_dctx <= pk_dctx;
-      req_data <= pk_data;
-      req_first <= pk_first;
-      req_span <= pk_span;
+    if (req_free) begin
+      req_shift <= fill_after - load_first;
+      req_full <= ({1'b0, fill_after} + {1'b0, load_span}) >= 4'd7;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_free) begin
+      if (skid_valid) begin
+        req_close <= skid_close;
+        req_dctx <= skid_dctx;
+        req_data <= skid_data;
+        req_span <= skid_span;
+      end else begin
+        req_close <= pk_close;
+        req_dctx <= pk_dctx;
+        req_data <= pk_data;
+        req_span <= pk_span;
+      end
     end
   end
 
@@ -70,21 +123,25 @@ module dfe_packer
 
   assign fill = packed_granules[2:0];
 
-  // ROTATE TO THE FILL POSITION
-  logic [2:0]             shift;
-  logic [7:0][GRAN_W-1:0] rotated;
-  logic [7:0][GRAN_W-1:0] merged;
-  logic                   row_full;
-
-  assign shift = fill - req_first;
-
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      rotated[k] = req_data[3'(k) - shift];
+    if (close_done) begin
+      fill_after = 3'd0;
+    end else if (line_done) begin
+      fill_after = fill + req_span + 3'd1;
+    end else begin
+      fill_after = fill;
     end
   end
 
-  assign row_full = ({1'b0, fill} + {1'b0, req_span}) >= 4'd7;
+  // ROTATE TO THE FILL POSITION
+  logic [7:0][GRAN_W-1:0] rotated;
+  logic [7:0][GRAN_W-1:0] merged;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      rotated[k] = req_data[3'(k) - req_shift];
+    end
+  end
 
   // Granules past the fill position of a closing row are written as zero.
   always_comb begin
@@ -114,11 +171,11 @@ module dfe_packer
     header[HDR_FIRST_FREE_LSB +: 10] = packed_granules + 10'(FIRST_DATA_GRANULE);
   end
 
-  assign wr_valid = req_valid & (req_close ? (tail_needed | jb_ready) : row_full);
+  assign wr_valid = req_valid & (req_close ? (tail_needed | jb_ready) : req_full);
   assign wr_data = header_step ? header : merged;
   assign jb_valid = req_valid & header_step & wr_ready;
 
-  assign line_done = req_valid & ~req_close & (~row_full | wr_ready);
+  assign line_done = req_valid & ~req_close & (~req_full | wr_ready);
   assign close_done = req_valid & header_step & wr_ready & jb_ready;
 
   assign jb_dctx = req_dctx;
@@ -153,7 +210,7 @@ module dfe_packer
   // The staging row takes the rotated line from the fill position on; a full row also keeps its spill.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (line_done & (row_full | (3'(k) >= fill))) begin
+      if (line_done & (req_full | (3'(k) >= fill))) begin
         staging[k] <= rotated[k];
       end
     end

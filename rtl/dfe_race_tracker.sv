@@ -19,6 +19,11 @@ module dfe_race_tracker
   input  logic [7:0]              pl_live,
   input  logic [7:0][SLOT_W-1:0]  pl_slot,
   input  logic [7:0][3:0]         pl_rank,      // live line starts at or before each granule
+  input  logic                    nx_valid,     // head plan of the next cycle
+  input  logic                    nx_close,
+  input  logic                    nx_last,
+  input  logic [7:0]              nx_live,
+  input  logic [7:0][3:0]         nx_rank,
 
   // DATA BEATS
   input  logic                    bt_valid,
@@ -86,7 +91,7 @@ module dfe_race_tracker
   // ALLOCATION
   logic [3:0]      need;
   logic [IW:0]     free_count;   // entries not between head and tail
-  logic            room;
+  logic [IW:0]     free_next;
   logic            record_room;
   logic            beat_take;
   logic            close_take;
@@ -97,9 +102,22 @@ module dfe_race_tracker
   logic [7:0][IW-1:0] granule_entry;
 
   assign need = pl_rank[7];
-  assign room = (IW+1)'(need) <= free_count;
 
-  assign bt_ready = pl_valid & ~pl_close & room & (~pl_last | record_room);
+  // READY AND GATE ENABLES
+  // The ready and the clock-gate enables are computed a cycle ahead from the next head plan and the
+  // next pointers, so they leave flops. A gate opens whether or not the beat is taken: it then
+  // writes granule positions that the same plan writes again when its beat comes. The gates stay
+  // shut for the beats after a read error, whose plans may point at a complete entry.
+  logic                       ready_q;
+  logic [RT_ENTRIES-1:0][7:0] gate_q;
+  logic                       ready_next;
+  logic                       room_next;
+  logic                       record_room_next;
+  logic                       err_mode_next;
+  logic [IW-1:0]              last_index_next;
+  logic [RT_ENTRIES-1:0][7:0] gate_next;
+
+  assign bt_ready = ready_q;
   assign beat_take = bt_valid & bt_ready;
   assign close_take = pl_valid & pl_close & record_room;
   assign pl_pop = beat_take | close_take;
@@ -116,18 +134,49 @@ module dfe_race_tracker
     end
   end
 
+  assign err_mode_next = beat_take ? ~pl_last & err_now : err_mode;
+  assign last_index_next = beat_take ? entry_index(last_index, alloc) : last_index;
+  assign ready_next = nx_valid & ~nx_close & room_next & (~nx_last | record_room_next);
+
+  // Each entry's distance from the newest entry is formed first, so the late rank of the next plan
+  // meets an equality compare and no adder. A gate needs no ready, only an entry that is free or
+  // the open line, which keeps the room check of the next plan off the enables.
+  logic [RT_ENTRIES-1:0][IW:0] entry_distance;
+  logic [RT_ENTRIES-1:0]       entry_open;      // free next cycle, or the newest entry
+
+  always_comb begin
+    for (int e = 0; e < RT_ENTRIES; e++) begin
+      if (IW'(e) >= last_index_next) begin
+        entry_distance[e] = (IW+1)'(e) - {1'b0, last_index_next};
+      end else begin
+        entry_distance[e] = (IW+1)'(e + RT_ENTRIES) - {1'b0, last_index_next};
+      end
+      entry_open[e] = nx_valid & ~nx_close & ~err_mode_next & (entry_distance[e] <= free_next);
+      for (int j = 0; j < 8; j++) begin
+        gate_next[e][j] = entry_open[e] & nx_live[j] & ((IW+1)'(nx_rank[j]) == entry_distance[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      gate_q <= '0;
+    end else begin
+      ready_q <= ready_next;
+      gate_q <= gate_next;
+    end
+  end
+
   // ENTRY DATA
   // Granule j of a line is held at position j of its entry, so the beat is written without a crossbar.
   logic [RT_ENTRIES-1:0][7:0] entry_select;   // granule j of the beat goes to entry e if taken
-  logic [RT_ENTRIES-1:0][7:0] write_hit;
   wire  [GRAN_W-1:0]          entry_data [RT_ENTRIES][8];
 
-  // The entry selection is formed apart from the take, which arrives late through the room check.
   always_comb begin
     for (int e = 0; e < RT_ENTRIES; e++) begin
       for (int j = 0; j < 8; j++) begin
         entry_select[e][j] = pl_live[j] & (granule_entry[j] == IW'(e));
-        write_hit[e][j] = write_take & entry_select[e][j];
       end
     end
   end
@@ -139,7 +188,7 @@ module dfe_race_tracker
 
       dfe_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_hit[e][j]),
+        .enable      (gate_q[e][j]),
         .test_enable (1'b0),
         .gclk        (granule_clk)
       );
@@ -308,6 +357,15 @@ module dfe_race_tracker
   logic                              record_pop;
 
   assign record_room = record_count != 3'(RECORD_DEPTH);
+
+  always_comb begin
+    case ({record_push, record_pop})
+      2'b10:   record_room_next = record_count != 3'(RECORD_DEPTH - 1);
+      2'b01:   record_room_next = 1'b1;
+      default: record_room_next = record_room;
+    endcase
+  end
+
   assign record_push = (beat_take & pl_last) | close_take;
 
   always_ff @(posedge clk) begin
@@ -401,10 +459,21 @@ module dfe_race_tracker
   // POINTERS
   // The sums are formed from the registers alone, and the late take and free signals only select one.
   logic [3:0]  outstanding_next;
-  logic [IW:0] free_next;
   logic [IW:0] free_less;       // free entries after this beat's allocation
 
   assign free_less = free_count - (IW+1)'(need);
+
+  always_comb begin
+    logic [IW:0] need_next;
+
+    need_next = (IW+1)'(nx_rank[7]);
+    case ({write_take, head_free})
+      2'b11:   room_next = need_next <= free_less + (IW+1)'(1);
+      2'b10:   room_next = need_next <= free_less;
+      2'b01:   room_next = need_next <= free_count + (IW+1)'(1);
+      default: room_next = need_next <= free_count;
+    endcase
+  end
 
   always_comb begin
     case ({issue_take, result_pop})

@@ -49,7 +49,6 @@ module dfe_zone_scanner
   logic                 access_write;
   logic                 access_window;
   logic [REGION_W-1:0]  access_region;
-  logic [LIVE_W-1:0]    access_data;
 
   assign lw_ready    = (access_state != ACCESS_READ);
   assign wn_ready    = lw_ready & ~lw_valid;
@@ -69,25 +68,38 @@ module dfe_zone_scanner
     end
   end
 
+  // The merge selects and the word are registered per macro as the access is taken, so no
+  // register fans out to the write data of all four macros.
+  logic [REGION_W-1:0]              take_region;
+  logic [MACRO_N-1:0][3:0]          access_lane;   // field written in each macro, one-hot
+  logic [MACRO_N-1:0][LIVE_W-1:0]   access_word;   // loaded only for the macro addressed
+
+  assign take_region = lw_valid ? lw_region : wn_region;
+
   always_ff @(posedge clk) begin
     if (lw_ready && access_take) begin
       access_write  <= lw_valid | wn_we;
       access_window <= ~lw_valid;
-      access_region <= lw_valid ? lw_region : wn_region;
-      access_data   <= lw_valid ? lw_data : wn_wdata;
+      access_region <= take_region;
+      for (int m = 0; m < MACRO_N; m++) begin
+        for (int field = 0; field < 4; field++) begin
+          access_lane[m][field] <= (take_region[3:2] == 2'(m)) & (take_region[1:0] == 2'(field));
+        end
+        if (take_region[3:2] == 2'(m)) begin
+          access_word[m] <= lw_valid ? lw_data : wn_wdata;
+        end
+      end
     end
   end
 
   logic       access_read_cycle;
   logic       access_write_cycle;
   logic [1:0] access_macro;
-  logic [1:0] access_field;
   logic [7:0] access_entry;
 
   assign access_read_cycle  = (access_state == ACCESS_READ);
   assign access_write_cycle = (access_state == ACCESS_MERGE) & access_write;
   assign access_macro       = access_region[3:2];
-  assign access_field       = access_region[1:0];
   assign access_entry       = access_region[11:4];
 
   // WALK CONTROL
@@ -118,7 +130,12 @@ module dfe_zone_scanner
   end
 
   // LIVE-COUNT MACROS
+  // The address follows the access cycles alone, because the walk enable carries the reset
+  // synchronizer through the configuration enable. The walk never issues in an access cycle.
   logic [MACRO_N*64-1:0] macro_rdata;    // region field k of the entry at bits 16 * k
+  logic                  access_cycle;
+
+  assign access_cycle = access_read_cycle | access_write_cycle;
 
   for (genvar m = 0; m < MACRO_N; m++) begin : g_macro
     logic        access_here;
@@ -134,8 +151,8 @@ module dfe_zone_scanner
     always_comb begin
       merged = entry;
       for (int field = 0; field < 4; field++) begin
-        if (access_field == 2'(field)) begin
-          merged[16*field +: 16] = access_data;
+        if (access_lane[m][field]) begin
+          merged[16*field +: 16] = access_word[m];
         end
       end
     end
@@ -144,7 +161,7 @@ module dfe_zone_scanner
       .clk   (clk),
       .ce    (walk_issue | access_here),
       .we    (access_write_cycle & (access_macro == 2'(m))),
-      .addr  (walk_issue ? walk_entry : access_entry),
+      .addr  (access_cycle ? access_entry : walk_entry),
       .wdata (merged),
       .rdata (macro_rdata[64*m +: 64])
     );
@@ -293,13 +310,22 @@ module dfe_zone_scanner
     end
   end
 
+  // A live-count write clears its region's pending bit, because the count that made it a candidate is
+  // stale and the region may already have been freed.
+  logic [ENTRY_N-1:0] stage_written;
+  logic [ENTRY_N-1:0] pending_written;
+  assign stage_written   = (lw_valid && lw_ready && lw_region[REGION_W-1:4] == stage_entry) ? ENTRY_N'(1) << lw_region[3:0] : '0;
+  assign pending_written = (lw_valid && lw_ready && lw_region[REGION_W-1:4] == pending_entry) ? ENTRY_N'(1) << lw_region[3:0] : '0;
+
   always_ff @(posedge clk) begin
     if (rst || !cfg_enable) begin
       pending_mask <= '0;
     end else if (stage_valid && pending_free) begin
-      pending_mask <= candidate;
+      pending_mask <= candidate & ~stage_written;
     end else if (pending_take) begin
-      pending_mask <= pending_mask & ~pending_first;
+      pending_mask <= pending_mask & ~pending_first & ~pending_written;
+    end else begin
+      pending_mask <= pending_mask & ~pending_written;
     end
   end
 
