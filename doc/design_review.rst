@@ -1,9 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements. Rows R1 to R15 are the faults found
-in the architecture plan, and rows S1 to S5 those found in the second review. Each fix is
-in the plan and the interface specification.
+The plan was reviewed three times against the requirements. Rows R1 to R15 are the faults
+found in the architecture plan, rows S1 to S5 those found in the second review, and rows
+T1 to T12 those found in the review of the changes made at RTL freeze (count-unit internal
+operations, the beat-path registers, the scanner, the port enables, the clock budget and the
+feed points). Each fix is in the plan and the interface specification, and rows marked open
+are listed with the project's open items.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +117,63 @@ in the plan and the interface specification.
      - medium
      - Fixed in the plan. At release the destination's live count is recounted from its beat 0 and final counts.
      - +test=two_sources, which reads the live count through the window
+   * - T1
+     - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
+     - high
+     - Open. Candidates are choosing each new source's context away from the busy banks, moving zeroing below commits, and 32 race-tracker entries. The figure stands in the goals of the sign-off run.
+     - +test=workload (``bench_beats_per_kcycle``)
+   * - T2
+     - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
+     - high
+     - Fixed in the plan. The table gives the outline that the flow builds, H = 195.48 um from 18,754 um2 of cells, and the floorplan check holds the netlist to it.
+     - ``make check`` (utilization and cell-area drift)
+   * - T3
+     - Feed points over the notch fed the block through straps that the L does not own, and the second outline would take landings in the strip.
+     - high
+     - Fixed in the plan and the sign-off configuration. Only landings over the L count (28 VDD, 26 VSS), and the second outline drops those over the strip.
+     - the ``ir`` check of the sign-off run
+   * - T4
+     - The plan does not say that ACQUIRE waits for the source's ZERO, nor that commits into a destination wait for its ZERO. A link update to a slot not yet zeroed would be lost.
+     - medium
+     - Open. The order is to be stated in the plan and forced by a test with a busy bank during zeroing. Every run compares the live-count words and the counts after release, and none has lost an update.
+     - every bench run (count and live-count comparison); no directed test yet
+   * - T5
+     - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
+     - medium
+     - Open in the plan text.
+     - +test=bank_stress
+   * - T6
+     - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.
+     - medium
+     - Open. A ZERO result carries its context and is routed by it. Other results are routed by issue order, and no test yet forces a later operation on a free bank to finish before an earlier one on a busy bank.
+     - +test=bank_stress, +test=workload (no directed test yet)
+   * - T7
+     - A scanner read of a region just before the block writes its live count queued a stale candidate, which could be acquired again after it was freed.
+     - medium
+     - Fixed in the RTL. A live-count write clears the region's pending candidate bit.
+     - +test=commit_race, which failed on seed 3 before the fix
+   * - T8
+     - ``reg_ack`` might stay high for a ``clk_reg`` cycle after ``rst_reg_n`` falls.
+     - medium
+     - No change. The register block masks ``reg_ack`` with its synchronizer output, which asserts asynchronously.
+     - +test=reset_reg, +test=reset_both
+   * - T9
+     - A partly filled source needs more build-buffer accesses than beats read, so it streams below one beat a cycle.
+     - medium
+     - Accepted. The lower rate of sparse sources is part of the workload figure.
+     - +test=workload, +test=sparse
+   * - T10
+     - Two updates to one slot in one cycle are applied as one change in the interface, while the plan parks the second, so an aged commit between them could drop a line.
+     - medium
+     - Open. A directed test of a same-slot pair against a commit is to be written.
+     - no directed test yet
+   * - T11
+     - The timing budget table leaves out the clock skew and the derate on the clock paths.
+     - medium
+     - The sign-off timing check includes both, at every corner, so the table is an estimate and the sign-off figure decides.
+     - sign-off ``timing`` check
+   * - T12
+     - The three port-enable flops could be merged by synthesis, and the clock gate is RVT although the plan named LVT for clock cells.
+     - low
+     - The three flops are written in different forms and stay separate in the netlist. The plan names the kit's RVT clock gate as the exception.
+     - synthesis netlist (three enable flops present)

@@ -54,7 +54,8 @@ scheme = "qualified"
 from = ["u_crossing.held_enable", "u_crossing.held_threshold", "u_crossing.held_zone_base", "u_reg_block.rg_core_we", "u_reg_block.rg_core_addr", "u_reg_block.rg_core_wdata", "u_crossing.access_rdata"]
 reason = "held beside a handshake request or acknowledge and taken only after the synchronized level is seen"
 
-# Supply is fed at the chip's bumps, assumed on a 43.2 um grid over the M9 straps with VDD and VSS staggered.
+# Supply is fed where the chip's bumps land on the M9 straps: a 43.2 um array for each rail, VDD and VSS
+# staggered, with the landings over the notch left out.
 [power]
 mode = "func"
 sources.VDD = [
@@ -63,10 +64,8 @@ sources.VDD = [
   ["M9", 353.88, 21.6], ["M9", 8.28, 64.8], ["M9", 51.48, 64.8], ["M9", 94.68, 64.8],
   ["M9", 137.88, 64.8], ["M9", 181.08, 64.8], ["M9", 224.28, 64.8], ["M9", 267.48, 64.8],
   ["M9", 310.68, 64.8], ["M9", 353.88, 64.8], ["M9", 8.28, 108.0], ["M9", 51.48, 108.0],
-  ["M9", 94.68, 108.0], ["M9", 137.88, 108.0], ["M9", 181.08, 108.0], ["M9", 224.28, 108.0],
-  ["M9", 267.48, 108.0], ["M9", 310.68, 108.0], ["M9", 353.88, 108.0], ["M9", 8.28, 151.2],
+  ["M9", 94.68, 108.0], ["M9", 137.88, 108.0], ["M9", 181.08, 108.0], ["M9", 8.28, 151.2],
   ["M9", 51.48, 151.2], ["M9", 94.68, 151.2], ["M9", 137.88, 151.2], ["M9", 181.08, 151.2],
-  ["M9", 224.28, 151.2], ["M9", 267.48, 151.2], ["M9", 310.68, 151.2], ["M9", 353.88, 151.2],
 ]
 sources.VSS = [
   ["M9", 26.68, 43.2], ["M9", 69.88, 43.2], ["M9", 113.08, 43.2], ["M9", 156.28, 43.2],
@@ -74,8 +73,6 @@ sources.VSS = [
   ["M9", 372.28, 43.2], ["M9", 26.68, 86.4], ["M9", 69.88, 86.4], ["M9", 113.08, 86.4],
   ["M9", 156.28, 86.4], ["M9", 199.48, 86.4], ["M9", 242.68, 86.4], ["M9", 285.88, 86.4],
   ["M9", 329.08, 86.4], ["M9", 372.28, 86.4], ["M9", 26.68, 129.6], ["M9", 69.88, 129.6],
-  ["M9", 113.08, 129.6], ["M9", 156.28, 129.6], ["M9", 199.48, 129.6], ["M9", 242.68, 129.6],
-  ["M9", 285.88, 129.6], ["M9", 329.08, 129.6], ["M9", 372.28, 129.6], ["M9", 26.68, 172.8],
-  ["M9", 69.88, 172.8], ["M9", 113.08, 172.8], ["M9", 156.28, 172.8], ["M9", 199.48, 172.8],
-  ["M9", 242.68, 172.8], ["M9", 285.88, 172.8], ["M9", 329.08, 172.8], ["M9", 372.28, 172.8],
+  ["M9", 113.08, 129.6], ["M9", 156.28, 129.6], ["M9", 26.68, 172.8], ["M9", 69.88, 172.8],
+  ["M9", 113.08, 172.8], ["M9", 156.28, 172.8],
 ]
