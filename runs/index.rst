@@ -107,3 +107,21 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - not run
      - 139,837 cells, 31,402 um2, 49.8% start
      - :doc:`place-7`
+   * - bench-3
+     - RTL bench, twelve runs, frozen RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 814.4 beats, 1999.9 updates, 1000 lookups
+     - :doc:`bench-3`
+   * - mutants-2
+     - mutant draw on the frozen RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 and 20 of 20 caught
+     - :doc:`mutants-2`
