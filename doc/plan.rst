@@ -300,12 +300,12 @@ the notch for the compression engine's dictionary cluster, so the L's area is 1.
 item                                   value
 =====================================  ====================================================
 macros                                 4 x 280.9 + 8 x 702.2 + 2 x 1,556.1 = 9,853 um2
-cells                                  18,754 um2 from synthesis (scan flops at plain size)
-L at 50% utilization                   2 x 28,607 = 57,214 um2, so H = 195.3 um
-chosen outline                         H = 195.48 um (whole rows), W = 390.96 um,
-                                       L = 57,320 um2 (49.9%)
-south bar                              390.96 x 97.74 um
-north arm                              195.48 x 97.74 um, notch wall at x = 195.48 um
+cells                                  19,753 um2 from synthesis (scan flops at plain size)
+L at 50% utilization                   2 x 29,607 = 59,214 um2, so H = 198.7 um
+chosen outline                         H = 198.72 um (whole rows), W = 397.44 um,
+                                       L = 59,234 um2 (50.0%)
+south bar                              397.44 x 99.36 um
+north arm                              198.72 x 99.36 um, notch wall at x = 198.72 um
 =====================================  ====================================================
 
 The floorplan check holds the netlist's cell area within 5% of the figure the outline was
@@ -313,14 +313,14 @@ derived from. Coordinates count from the southwest corner.
 
 .. code-block:: text
 
-  y=195.5 +-- scan, reg_ and test pins -+-------+
+  y=198.7 +-- scan, reg_ and test pins -+-------+
           | forwarding x4   scanner x2  | strip |
   map_lkp | lookup  registers crossing  | evac  |<- cmp_ pins     notch
-  y=97.7  +-----------------------------+-------+--------------------------------+
+  y=99.4  +-----------------------------+-------+--------------------------------+
   map_cnt | count x4    | classifier, crossbar,         | build x2    scanner x2 |
   map_own | pipelines   | tracker, packer               |                        |
       y=0 +------------ dram_ read pins ----------------+--- dram_ write pins ---+
-          x=0                                    x=148.6  x=195.5              x=391
+          x=0                                    x=151.0  x=198.7              x=397
 
 - South bar, west end. The four count macros, spread along the bar with the count
   pipelines west of them.
@@ -329,9 +329,9 @@ derived from. Coordinates count from the southwest corner.
 - South bar, east end. The two build buffer macros side by side, then two live-count
   macros. Each stands with a channel on its west side for its pins, so the packer reaches
   both build macros.
-- North arm, west of x = 148.6 um. The four forwarding macros with the lookup pipeline,
+- North arm, west of x = 151.0 um. The four forwarding macros with the lookup pipeline,
   two live-count macros, the register block and the crossing.
-- Strip, x = 148.6 to 195.5 um. Evacuator control and the notch interface, cells only.
+- Strip, x = 151.0 to 198.7 um. Evacuator control and the notch interface, cells only.
 
 Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
 flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
@@ -345,13 +345,13 @@ South and north edge pins are on M5, west edge and notch wall pins on M4.
 ==============  ============  ======  ==================================  =================
 edge            length (um)   pins    ports                               span (um)
 ==============  ============  ======  ==================================  =================
-south           391           1,120   ``dram_`` (1,118), ``clk_core``,    x = 155.2 to 388.9
+south           397           1,120   ``dram_`` (1,118), ``clk_core``,    x = 158.5 to 395.4
                                       ``rst_core_n``
-west, lower     97.7          62      ``map_cnt0``, ``map_cnt1``,         y = 36.6 to 95.2
+west, lower     99.4          62      ``map_cnt0``, ``map_cnt1``,         y = 37.4 to 96.0
                                       ``map_own``
-west, upper     97.7          42      ``map_lkp``, ``map_rsp``            y = 100.8 to 148.0
-notch wall      97.7          56      ``cmp_``                            y = 101.2 to 109.2
-north           195.5         151     ``reg_`` (83), ``clk_reg``,         x = 7.1 to 136.7
+west, upper     99.4          42      ``map_lkp``, ``map_rsp``            y = 102.1 to 151.3
+notch wall      99.4          56      ``cmp_``                            y = 102.9 to 110.8
+north           198.7         151     ``reg_`` (83), ``clk_reg``,         x = 4.7 to 141.5
                                       ``rst_reg_n``, scan and
                                       ``test_mode`` (66)
 ==============  ============  ======  ==================================  =================
@@ -359,7 +359,7 @@ north           195.5         151     ``reg_`` (83), ``clk_reg``,         x = 7.
 Pins are spread on whole tracks, at least three tracks apart. The read channel lies in the
 middle of the south span below the datapath and the write channel at its east end below
 the build buffer, each in bit order. ``clk_core`` is at the middle of the south edge. The
-north pins stay west of x = 137 um, clear of the strip.
+north pins stay west of x = 142 um, clear of the strip.
 
 Power grid and IR drop
 ----------------------
@@ -378,15 +378,15 @@ VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28
 VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26
 ======  ============================  ============================  ========
 
-The points over the notch (x above 195.48 um and y above 97.74 um) are left out. A point
+The points over the notch (x above 198.72 um and y above 99.36 um) are left out. A point
 source is harsher than the pad's real footprint on the strap, so the figure is on the safe
 side. The second outline keeps the same points less those over the strip. The specification's limit of 3% per rail is judged at the typical corner,
 21 mV at 0.7 V.
 
 The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
-wire resistances. The 14 macros draw 42 mW, 60 mA at 0.7 V, which is 1.17 W/mm2
-(1.66 A/mm2) over the L. The densest area is the north arm west of the strip, whose six
-macros give 2.8 A/mm2.
+wire resistances. The 14 macros draw 42 mW, 60 mA at 0.7 V, which is 0.71 W/mm2
+(1.01 A/mm2) over the L. The densest area is the north arm west of the strip, whose six
+macros give 1.7 A/mm2.
 
 ===================================================  =====================  ===================
 path                                                 assumption             mV per A/mm2
@@ -398,14 +398,13 @@ M7 straps (0.5 um) between M8 straps                 20 um                  0.43
 M8 and M9 straps from the bump landings              43.2 um landings       0.8
 ===================================================  =====================  ===================
 
-At 2.8 A/mm2 this gives about 4 mV for the macros alone, against the 21 mV limit. With
-landings every 100 um the M8 and M9 share grows to about 4.3 mV per A/mm2, over half the
+At 1.7 A/mm2 this gives about 2.3 mV for the macros alone, against the 21 mV limit. With
+landings every 100 um the M8 and M9 share grows to about 4.3 mV per A/mm2, a third of the
 limit in the north arm, so we ask for landings at most 60 um apart. The assumed array has
-them 43.2 um apart, and the M8 and M9 figure scales with the square of that distance. A macro's M4 supply
-stripes fed only at its two ends would add about 1.5 mV, and the M5 straps across the
-macros remove that. Cell power
-comes from the workload's activity at the first placement, which gives the next estimate,
-and the ``ir`` check on the first routed database gives the figure.
+them 43.2 um apart, and the M8 and M9 figure scales with the square of that distance. A
+macro's M4 supply stripes fed only at its two ends would add about 1.5 mV, and the M5 straps
+across the macros remove that. Cell power comes from the workload's activity on the final
+netlist, and the ``ir`` check of the sign-off run gives the figure.
 
 Clocks and scan
 ---------------
@@ -478,9 +477,9 @@ Second outline
 --------------
 
 After base sign-off the compression engine may take a strip along the notch's west wall
-for the next stepping's dictionary. The strip is 8% of the placeable area, 4,586 um2,
-which is 46.9 um wide over the arm's 97.74 um. The wall moves from x = 195.48 um to
-x = 148.6 um (0.38W), and utilization rises to 54.2%.
+for the next stepping's dictionary. The strip is 8% of the placeable area, 4,739 um2,
+which is 47.7 um wide over the arm's 99.36 um. The wall moves from x = 198.72 um to
+x = 151.0 um (0.38W), and utilization rises to 54.3%.
 
 The second outline uses the same scan-inserted netlist, constraints and macros. No macro
 and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and

@@ -23,7 +23,8 @@ extracted_timing $out/5_2_detail_route.spef
 
 # REPAIR
 # Hold first at both corners, then setup, on the extracted wires. Only new and resized cells move: the rest
-# are locked while the rows are legalized.
+# are locked while the rows are legalized. Electrical repair was done after the tree; on global-route
+# parasitics it made no progress in 25 minutes at this size.
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
@@ -39,9 +40,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 3
+detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

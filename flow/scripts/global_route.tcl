@@ -15,26 +15,16 @@ set reports $out/reports
 file mkdir $reports
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# HOLD REPAIR ON ROUTED WIRES
-# Electrical repair on global-route parasitics made no progress in 25 minutes at this size, and setup is
-# repaired on extracted wires in the ECO stage. Hold buffers go in now, so that the main detailed route
-# takes them.
+# TIMING ON ROUTED WIRES
+# Repair on global-route parasitics made no progress in 25 minutes at this size, because every buffer
+# reroutes its nets incrementally. Setup and hold are repaired on extracted wires in the ECO stage.
 estimate_parasitics -global_routing
-puts "after global route, before repair"
-report_worst_slack -max
-report_worst_slack -min
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/5_1_hold_before.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/5_1_setup_before.txt
-global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 write_db $out/5_1_global_route.odb
 
 # REPORTS
-estimate_parasitics -global_routing
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
