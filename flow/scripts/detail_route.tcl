@@ -10,7 +10,7 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 -or_seed 1 \
+detailed_route -droute_end_iter 30 -or_seed 1 \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/5_2_antenna.rpt
 

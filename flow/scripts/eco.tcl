@@ -34,6 +34,7 @@ proc cell_state {} {
 }
 set before [cell_state]
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -74,7 +75,7 @@ foreach net [dict values $touched] {
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
 
 # ROUTE AND FILL
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 -or_seed 1 \
+detailed_route -droute_end_iter 30 -or_seed 1 \
   -output_drc $reports/5_3_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_3_antenna.rpt
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
