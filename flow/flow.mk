@@ -95,8 +95,7 @@ $(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/
 	$(call STAGE,clock_tree)
 $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)
 	$(call STAGE,global_route)
-# Detailed routing takes fourteen threads, fixed so that it repeats, and stops after 30 passes.
-$(OUT)/5_2_detail_route.odb $(OUT)/5_3_eco.odb: private THREADS := 14
+# Detailed routing took 42 GB at fourteen threads and was stopped by the kernel, so it keeps eight.
 $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl)
 	$(call STAGE,detail_route)
 $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl)

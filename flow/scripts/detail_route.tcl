@@ -9,8 +9,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# Four passes at this size take most of an hour. The ECO stage's route takes up the violations left.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 30 -or_seed 1 \
+detailed_route -droute_end_iter 4 -or_seed 1 \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/5_2_antenna.rpt
 
