@@ -92,9 +92,11 @@ clean:
 	rm -rf build/flow build/signoff-ci build/signoff-early build/xcheck
 
 # LAYOUT PICTURE
-# doc/images/placed.png is generated from the placed database by these two scripts.
+# doc/images/placed.png is generated from a layout database by these two scripts, by default the one after
+# the clock tree.
+PICTURE_DB ?= build/flow/base/4_1_clock_tree.odb
 picture:
-	DATABASE=build/flow/base/3_3_detail_place.odb DUMP=build/flow/base/layout.txt openroad -no_splash -exit scripts/layout_dump.tcl
+	DATABASE=$(PICTURE_DB) DUMP=build/flow/base/layout.txt openroad -no_splash -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/flow/base/layout.txt doc/images/placed.png
 
 # The four-state check must fail on a lookup whose ready register has lost its reset.

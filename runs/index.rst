@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup slack at SS in the ``func`` mode with
-5% derates and the specification's uncertainty, ideal clocks, from the flow's own timing
-after the stage named. Bench figures are per 1000 cycles of the ``+test=workload`` run.
+5% derates and the specification's uncertainty, from the flow's own timing after the stage
+named, with ideal clocks before the tree and propagated clocks after it. Bench figures are per 1000 cycles of the ``+test=workload`` run.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,21 @@ after the stage named. Bench figures are per 1000 cycles of the ``+test=workload
      - n/a
      - 27 of 30 and 20 of 20 caught
      - :doc:`mutants-2`
+   * - route-1
+     - global route (detailed route stopped by the kernel)
+     - -106 (global route)
+     - -70.6
+     - -46 ps after 15,266 hold buffers
+     - 0
+     - not run
+     - 33,437 um2 after the tree
+     - :doc:`route-1`
+   * - place-8
+     - clock tree, frozen RTL
+     - -89 (after the tree)
+     - -0.1
+     - -43 ps after 16,368 hold buffers
+     - not run
+     - not run
+     - 147,046 cells, 34,727 um2 after the tree
+     - :doc:`place-8`

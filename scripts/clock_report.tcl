@@ -8,6 +8,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 

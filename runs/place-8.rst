@@ -1,0 +1,39 @@
+place-8: the frozen RTL through the clock tree
+==============================================
+
+The frozen RTL synthesized to 147,046 cells (15,522 buffers, 19,753 um2, SLVT 11.9%), 5.3%
+over the cell area that the outline was derived from, which the floorplan check refuses. The
+outline was derived again (H = 198.72 um, W = 397.44 um) and the check then gave::
+
+    utilization 50.0% (cells 19763 um2, macros 9854 um2, L 59234 um2)
+    floorplan check passed (base)
+
+The early sign-off run on the placed database passed lock, placement, exceptions,
+constrained and sdc (``SIGNOFF PARTIAL``, as an early run must). The scan stage put 28,307
+flops on scan and the 128 clock gates on ``scan_en``, and the chains hold 28,116 clk_core
+flops in chains 0 to 30 and 191 clk_reg flops in chain 31, with 52.8 mm of chain wire.
+
+After detailed placement the worst functional paths were::
+
+    -371.4  core_rst_q -> u_evacuator.u_durable.map_pick_valid
+    -324.8  core_rst_q -> u_evacuator.st_idle
+    -301.0  u_evacuator.result_word[0] -> u_evacuator.u_durable.queue_mask[48]
+    -281.2  u_evacuator.u_arbiter.tag_read[0] -> u_evacuator.u_dram_write.slot_last[0]
+
+``core_rst_q`` is the single flop behind the reset synchronizer that resets every unit, so
+its net crosses the die, and the registered operation result still decodes into the move-map
+mask. The clock-tree stage then gave:
+
+======================================  ============================  ============================
+step                                     route-1 (RTL before freeze)   place-8 (frozen RTL)
+======================================  ============================  ============================
+after the tree, before repair            WNS -447.96 ps                 WNS -402.85 ps
+after setup repair                       WNS -82.85 ps, 1,963 ends      WNS -88.99 ps, 6 ends
+hold buffers, hold left                  15,266, -39.78 ps              16,368, -43.31 ps
+area                                     33,437 um2                     34,727 um2
+======================================  ============================  ============================
+
+Setup repair left six failing endpoints (TNS -0.1 ns), the worst the count link's
+``link_ready``. Hold still misses at FF on scan hops between clock-gated and free registers,
+as in route-1. Not run at this stage: the sign-off timing check, which needs the routed and
+extracted database.

@@ -8,34 +8,40 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Placed block, base outline, run place-7](doc/images/placed.png)
+![Block after the clock tree, base outline, run place-8](doc/images/placed.png)
 
-The design is **not signed off**. The full-size netlist is placed on the base outline; clock
-trees, scan stitching, routing, the sign-off run and the second outline are not built yet.
-In the picture the gray area is the notch, the green boxes are the 14 macros, and the red
-marks are the pin groups.
+The design is **not signed off**. The frozen netlist is placed, scan-stitched and
+clock-tree built on the base outline (run place-8); the detailed route, the whole sign-off run
+and the second outline are not done yet. In the picture the gray area is the notch, the green
+boxes are the 14 macros, and the red marks are the pin groups.
+
+RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
+evacuation throughput and the scanner's stale candidate), with the outline re-derived from
+its netlist in `fe9e293`. Later RTL changes need a reason from a report, a review finding or a
+failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core at SS, placed, func | 1.0 GHz, WNS within about 5% (-50 ps) at placement | WNS -351 ps on functional paths, -657 ps with the flow's scan_en paths | place-7 |
-| clk_reg | 100 MHz, asynchronous | over 4 ns of slack | place-5 |
-| hold at SS and FF | met | not run | |
-| size | about 50,000 cells | 139,837 cells (RT_ENTRIES = 16) | place-7 |
-| SLVT share | at most 25% of cells | 11.1% | place-7 |
-| starting utilization of the L | 50% | 49.8% | place-7 |
-| lookups per kcycle | at least 1000 | 1000 | bench-2 |
-| updates per kcycle | at least 2000 | 2000 | bench-2 |
-| beats per kcycle | at least 1000 | 664.5 | bench-2 |
-| forwarding lookup latency | at most 5 cycles | 4 cycles, checked by every bench run | bench-2 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | mutants-1 |
-| static IR drop | at most 3% per rail | not run | |
+| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -89 ps after the clock tree, 6 failing endpoints (flow's timing, placement parasitics) | place-8 |
+| clk_reg | 100 MHz, asynchronous | setup slack 4.3 ns, hold slack 19 ps after the clock tree | place-8 |
+| hold at SS and FF | met | -43 ps left after 16,368 hold buffers | place-8 |
+| size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
+| SLVT share | at most 25% of cells | 11.9% of the synthesized cells (`scripts/vt_share.py`) | place-8 |
+| starting utilization of the L | 50% | 50.0% | place-8 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 344 to 486 ps (skew 141 ps), FF 198 to 312 ps (skew 114 ps), placement parasitics (`scripts/clock_report.tcl`) | place-8 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 104 to 136 ps, FF 62 to 84 ps | place-8 |
+| scan | full scan, 32 chains, 100 MHz shift | 31 chains of 907 or 908 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 | place-8 |
+| lookups per kcycle | at least 1000 | 1000 | bench-3 |
+| updates per kcycle | at least 2000 | 1999.9 (no offered update stalled) | bench-3 |
+| beats per kcycle | at least 1000 | 814.4 | bench-3 |
+| forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
+| static IR drop | at most 3% per rail | not run (needs the routed database) | |
+| layers | signals on M1 to M7, M8 and M9 for power | set in every routing stage; the routing check has not run | |
 | second outline, kept pins | no moved pin | not built | |
-
-Each run is recorded in `runs/` with its commit in the history; the bench figures hold for
-every later commit, since the RTL changes after bench-2 kept the cycle behaviour (all twelve
-runs pass with the same figures).
 
 ## Using it
 
@@ -43,23 +49,37 @@ The test command, also run by CI (`.ci/run`):
 
     make ci
 
-It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,mutants`, the flow through
-global placement with its own checks (`make -f flow/flow.mk ci`: synthesis, floorplan,
-power grid, scan swap, global placement, the floorplan check and `signoff run --early` on the
-placed database), and a four-state Icarus simulation of the netlist (`scripts/xcheck.sh`).
-It takes about 30 minutes on 8 threads, a third of it the mutant check. `make xcheck-fault` shows
-the four-state check failing on a planted fault.
+It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,coverage,mutants`, the
+forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`, also shown
+failing on a slow log), the flow through global placement with its own checks (`make -f
+flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
+check and `signoff run --early` on the placed database), and a four-state Icarus simulation
+of the netlist (`scripts/xcheck.sh`). It took 37 minutes on a clean clone beside the layout runs, against the
+aim of 20, most of it the mutant check (16 minutes) and the early sign-off run.
 
-Other targets: `make model` (Murphi models of the protocol and the count pipeline, about
-4 minutes, outside CI), `make synth`, `make floorplan`, `make place`, `make detail`,
-`make signoff`.
+`make signoff` builds every stage from synthesis to GDS (`make -f flow/flow.mk gds`), runs
+the whole sign-off command and then the project's own checks (`make own-checks`): the scan
+shift through every chain (`scripts/scan_shift.sh`), the SLVT share (`scripts/vt_share.py`)
+and the clock insertion delay and skew at both corners (`scripts/clock_report.tcl`). It takes
+several hours. Each own check is shown failing on a bad input: `make scan-shift-fault` (a cut
+and a bypassed chain), `make vt-share-fault`, `make clock-report-fault` (a database without a
+tree) and `make xcheck-fault`.
+
+The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
+`scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
+target of `flow/flow.mk` that writes its own database under `build/flow/base/`. A stage is
+redone when the content of a script or source that it reads changes. `make model` runs the
+Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
+
+The block is one flat level with no hardened partition, so flat timing across a hierarchy
+does not apply, and the IR-drop limit is the block's whole share.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
-OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3, and `rumur` (Debian
-package) for `make model`.
+OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, and `rumur`
+(Debian package) for `make model`.
 
 ## Layout of the repository
 
@@ -69,23 +89,31 @@ package) for `make model`.
 | models/ | simulation models of the three SRAM macros with the kit's pin names |
 | tb/ | self-checking top-level bench with its reference model; four-state check bench |
 | flow/ | ORFS configuration, constraints by mode, the team's Tcl stages |
-| scripts/ | floorplan check, synthesis summary, four-state check |
-| signoff/ | sign-off configuration and the locked limits |
+| scripts/ | floorplan check, synthesis summary, four-state check, scan shift, SLVT share, clock report, lookup latency |
+| signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
 | model/ | Murphi models |
 | doc/ | specification (plan, interface), design review, protocol models, integration notes |
 | runs/ | run table and records |
-| tests/cases/ | bad inputs that show the flow checks failing |
+| tests/cases/ | bad inputs that show the project's own checks failing |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* Placed setup slack at SS is -351 ps on functional paths (place-7), from the drain handshake
-  into the packer, the internal-operation result decode into the evacuator, and the read-beat
-  enable taken straight from `dram_r_valid`. No timing repair has run yet.
-* The workload reads 664.5 source beats per kcycle against the goal of 1000 (bench-2).
-* The netlist has 2.8 times the planned cells (139,837), mostly in the evacuator and count unit.
-* Five mutants survive the bench (26 of 30 and 19 of 20 caught, mutants-1); each needs a better test.
-* Not built: clock trees, scan stitching and the shift simulation, hold repair, routing, GDS,
-  power and IR, the second outline, the hand-off views, coverage.
-* Flow stages restart by file dates in make, not by the content of their inputs.
+* Setup at the clock tree is -89 ps on six endpoints (place-8). The unit reset flop
+  `core_rst_q` fans out to every unit, and the registered operation result still decodes
+  into the move-map mask.
+* Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
+  registers are clocked about 65 ps before the free ones at FF, and scan hops between them
+  need the buffers. The clock tree misses the plan's skew of 80 ps at both corners, and the
+  macros hung on register-tree buffers 30 to 48 um away arrive latest.
+* Detailed routing of the full design did not finish in this pass: at fourteen threads it
+  reached 42 GB and was stopped by the kernel (route-1). It now runs on eight threads. The
+  ECO, final and GDS stages, the whole sign-off run in both modes, power and IR drop have not
+  run on a routed database.
+* The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
+  2000 (bench-3).
+* The netlist has 2.9 times the planned cells (147,046).
+* Three mutants survive (mutants-2), and the review rows T1, T4, T5, T6 and T10 are open
+  (doc/design_review.rst).
+* Not built: the second outline and the hand-off views (LEF, Liberty, pin list).
