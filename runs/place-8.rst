@@ -37,3 +37,13 @@ Setup repair left six failing endpoints (TNS -0.1 ns), the worst the count link'
 ``link_ready``. Hold still misses at FF on scan hops between clock-gated and free registers,
 as in route-1. Not run at this stage: the sign-off timing check, which needs the routed and
 extracted database.
+
+The sign-off command's ``structure`` and ``crossings`` checks were run on this database
+(``files.odb`` set to the clock-tree stage in a scratch copy of the configuration). The first
+run failed on eight constant beat-address bits, four unread write-data bits, the core reset's
+path into the register domain's synchronizer, and a qualified crossing listed under an old
+name (``u_crossing.access_rdata`` for ``u_crossing.rg_core_rdata``). With those listed, with
+their reasons, both passed::
+
+    PASS  structure    7 of 7 items passed, 108 s
+    PASS  crossings    7 of 7 items passed, 231 s

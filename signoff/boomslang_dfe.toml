@@ -45,14 +45,31 @@ modes = ["shift"]
 reason = "in scan test the reset synchronizers pass the raw reset, which the tester holds steady while shifting"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stages[1]"]
+modes = ["func"]
+reason = "the synchronized core reset enters the register domain through its own dfe_reset_sync, asserted asynchronously and released in step with clk_reg"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_crossing.config_req", "u_crossing.access_req", "u_crossing.config_ack", "u_crossing.access_ack"]
 reason = "four-phase handshake levels between clk_reg and clk_core, each through dfe_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_crossing.held_enable", "u_crossing.held_threshold", "u_crossing.held_zone_base", "u_reg_block.rg_core_we", "u_reg_block.rg_core_addr", "u_reg_block.rg_core_wdata", "u_crossing.access_rdata"]
+from = ["u_crossing.held_enable", "u_crossing.held_threshold", "u_crossing.held_zone_base", "u_reg_block.rg_core_we", "u_reg_block.rg_core_addr", "u_reg_block.rg_core_wdata", "u_crossing.rg_core_rdata"]
 reason = "held beside a handshake request or acknowledge and taken only after the synchronized level is seen"
+
+[[allow]]
+what = "constant_output"
+names = ["dram_ar_addr[2]", "dram_ar_addr[3]", "dram_ar_addr[4]", "dram_ar_addr[5]",
+         "dram_aw_addr[2]", "dram_aw_addr[3]", "dram_aw_addr[4]", "dram_aw_addr[5]"]
+reason = "every burst starts at beat 0, 1 or 3 of a 64-beat region, so beat-address bits 2 to 5 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no writable bit above bit 15 (interface specification, Registers), and these bits reach no register"
 
 # Supply is fed where the chip's bumps land on the M9 straps: a 43.2 um array for each rail, VDD and VSS
 # staggered, with the landings over the notch left out.
