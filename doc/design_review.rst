@@ -125,7 +125,7 @@ are listed with the project's open items.
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high
-     - Fixed in the plan. The table gives the outline that the flow builds, H = 195.48 um from 18,754 um2 of cells, and the floorplan check holds the netlist to it.
+     - Fixed in the plan. The table gives the outline that the flow builds from the frozen netlist, H = 198.72 um from 19,753 um2 of cells, and the floorplan check holds the netlist to it.
      - ``make check`` (utilization and cell-area drift)
    * - T3
      - Feed points over the notch fed the block through straps that the L does not own, and the second outline would take landings in the strip.

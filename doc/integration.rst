@@ -99,7 +99,7 @@ south                  ``dram_``, ``clk_core``, ``rst_core_n``      M5
 west, lower half       ``map_cnt0``, ``map_cnt1``, ``map_own``      M4
 west, upper half       ``map_lkp``, ``map_rsp``                     M4
 notch wall, lower end  ``cmp_``                                     M4
-north, west of 110 um  ``reg_``, ``clk_reg``, ``rst_reg_n``, test   M5
+north, west of 142 um  ``reg_``, ``clk_reg``, ``rst_reg_n``, test   M5
 =====================  ===========================================  =======
 
 The pin list of each outline gives every pin's layer and position.
@@ -109,9 +109,10 @@ Power
 
 The block uses M1 to M7 for signals and its own grid up to M7. Its M8 and M9 straps follow
 the chip's pitch and join the chip's straps, which carry the supply (VDD and VSS). The
-supply enters where the chip's bump pads land on our M9 straps, and our IR-drop estimate
-assumes a landing in every 60 um square of the block. We need the landing coordinates to
-list them as feed points for the IR check.
+supply enters where the chip's bump pads land on our M9 straps. Until the chip's bump map is
+fixed we assume a 43.2 um array for each rail, VDD and VSS staggered, and list its landings
+over the L as the feed points of the IR check (plan, section Power grid and IR drop). The
+chip's landings replace them once known.
 
 The block is flat, so the specification's 3% static IR drop is its whole share, measured
 from those landings. The drop above them, in the chip's grid and the bumps, adds to it.
