@@ -143,3 +143,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 147,046 cells, 34,727 um2 after the tree
      - :doc:`place-8`
+   * - route-2
+     - detailed route, first pass (not ended in the session)
+     - -115 (global route)
+     - -4.7
+     - -41 ps (global route)
+     - 0
+     - 41,021 at 80% of the first pass
+     - 34,727 um2 after the tree
+     - :doc:`route-2`

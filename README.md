@@ -11,8 +11,9 @@ engine.
 ![Block after the clock tree, base outline, run place-8](doc/images/placed.png)
 
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
-clock-tree built on the base outline (run place-8); the detailed route, the whole sign-off run
-and the second outline are not done yet. In the picture the gray area is the notch, the green
+clock-tree built on the base outline (run place-8) and globally routed without overflow
+(route-2); the detailed route, the whole sign-off run and the second outline are not done
+yet. In the picture the gray area is the notch, the green
 boxes are the 14 macros, and the red marks are the pin groups.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
@@ -107,10 +108,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners, and the
   macros hung on register-tree buffers 30 to 48 um away arrive latest.
-* Detailed routing of the full design did not finish in this pass: at fourteen threads it
-  reached 42 GB and was stopped by the kernel (route-1). It now runs on eight threads. The
-  ECO, final and GDS stages, the whole sign-off run in both modes, power and IR drop have not
-  run on a routed database.
+* Detailed routing of the full design has not finished: the router needs about 47 GB for
+  it on this 48 GB machine (route-1 was stopped by the kernel, route-2 ran with a swap file
+  and had not ended its first pass). The ECO, final and GDS stages, the whole sign-off run in
+  both modes, power and IR drop have not run on a routed database.
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
