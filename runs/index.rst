@@ -144,11 +144,11 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 147,046 cells, 34,727 um2 after the tree
      - :doc:`place-8`
    * - route-2
-     - detailed route, first pass (not ended in the session)
+     - detailed route, stopped in its second pass
      - -115 (global route)
      - -4.7
      - -41 ps (global route)
      - 0
-     - 41,021 at 80% of the first pass
+     - 68,918 after the first pass
      - 34,727 um2 after the tree
      - :doc:`route-2`

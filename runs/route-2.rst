@@ -19,14 +19,22 @@ progress    violations   elapsed       memory (MB)
 60%         29,619       00:37:42      41,042
 70%         29,619       00:52:17      47,035
 80%         41,021       00:57:21      46,853
+90%         41,021       01:14:45      47,324
+100%        51,755       01:19:41      46,017
 ==========  ===========  ============  ==============
 
-The router needs about 47 GB for this design whatever the thread count (route-1 reached
+The first pass ended with 68,918 violations (1.41 m of wire, 2.05 million vias), most of
+them on M2 and M3 (EOL keep-out, recheck, short and spacing markers)::
+
+    [INFO DRT-0199]   Number of violations = 68918.
+    [INFO DRT-0267] cpu time = 10:07:25, elapsed time = 01:19:54, memory = 45476.57 (MB), peak = 47766.77 (MB)
+
+The router needs about 48 GB for this design whatever the thread count (route-1 reached
 38.9 GB at half of its first pass on fourteen threads and was stopped by the kernel). The
-machine has 48 GB, so a 24 GB swap file was added beside the build for this run. The
-pass had not ended when this record was written, so the routed database, the ECO stage,
-the GDS and the whole sign-off run are still to come, and the violation count above is the
-first pass's, before any repair pass.
+machine has 48 GB, so a 24 GB swap file was added beside the build for this run. The second
+pass took 6 minutes for its first tenth, so the four passes needed about two more hours. The
+run was stopped there, so no routed database was written, and the ECO stage, the GDS and the
+whole sign-off run are still to come.
 
 Not tried yet: a machine kind with more memory, or a smaller netlist (its 147,046 cells are
 2.9 times the plan's estimate).

@@ -108,9 +108,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners, and the
   macros hung on register-tree buffers 30 to 48 um away arrive latest.
-* Detailed routing of the full design has not finished: the router needs about 47 GB for
-  it on this 48 GB machine (route-1 was stopped by the kernel, route-2 ran with a swap file
-  and had not ended its first pass). The ECO, final and GDS stages, the whole sign-off run in
+* Detailed routing of the full design has not finished: the router needs about 48 GB for
+  it on this 48 GB machine (route-1 was stopped by the kernel; route-2 ran with a swap file,
+  ended its first pass with 68,918 violations and was stopped in its second). The ECO, final and GDS stages, the whole sign-off run in
   both modes, power and IR drop have not run on a routed database.
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
