@@ -47,3 +47,21 @@ their reasons, both passed::
 
     PASS  structure    7 of 7 items passed, 108 s
     PASS  crossings    7 of 7 items passed, 231 s
+
+The ``equiv``, ``gatesim`` and ``rtl`` checks were run the same way on the clock-tree
+database, whose netlist has the scan chains, the tree and the hold buffers but no routing::
+
+    PASS  equiv        6 of 6 items passed, 173 s
+            note: compared only with scan_en = 0
+    FAIL  gatesim      10 of 24 items passed, 552 s
+            fail synth/test=two_sources,seed=2: fails from seed1, seed2, seed3: BENCH FAIL: 16 errors,
+              after: ERROR cycle 6424: two sources: only 0 destinations held two sources
+
+So the stitched and buffered netlist equals the synthesized one. The bench fails from
+random start states on the synthesized netlist as well as on this one, in ``two_sources``,
+``commit_race`` (one start of three), ``read_error``, ``zone_switch``, ``sparse``,
+``threshold_cap`` and ``reset_core``. The RTL fails the same way: ``+test=two_sources`` with
+``+verilator+rand+reset+2`` gives the same error on the frozen RTL, on the RTL before
+freeze, and with the bench of the first session, so the cause is old, and it is either a
+register that the RTL leaves without a reset or bench state that the random start reaches.
+It has not been traced.
