@@ -12,7 +12,7 @@ ci: bench-check flow-check xcheck
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1.log"
+	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1,zone_cleared.log"
 	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
 
 flow-check:

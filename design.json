@@ -75,18 +75,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=two_sources +seed=2",
-      "+test=commit_race +seed=3",
-      "+test=read_error +seed=4",
-      "+test=zone_switch +seed=5",
-      "+test=bank_stress +seed=6",
-      "+test=sparse +seed=7",
-      "+test=threshold_cap +seed=8",
-      "+test=slow_ack +seed=9",
-      "+test=reset_core +seed=10",
-      "+test=reset_reg +seed=11",
-      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=workload +seed=1 +zone_cleared",
+      "+test=two_sources +seed=2 +zone_cleared",
+      "+test=commit_race +seed=3 +zone_cleared",
+      "+test=read_error +seed=4 +zone_cleared",
+      "+test=zone_switch +seed=5 +zone_cleared",
+      "+test=bank_stress +seed=6 +zone_cleared",
+      "+test=sparse +seed=7 +zone_cleared",
+      "+test=threshold_cap +seed=8 +zone_cleared",
+      "+test=slow_ack +seed=9 +zone_cleared",
+      "+test=reset_core +seed=10 +zone_cleared",
+      "+test=reset_reg +seed=11 +zone_cleared",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,6 +16,19 @@ module fakeram_256x64 (
   input             ce_in;
 
   reg [63:0] mem [0:255];
+  integer word;
+
+  // The bench stands in for the metadata engine's zone load with +zone_cleared, which starts the
+  // array at zero; the SRAM itself powers up with any contents.
+`ifndef SYNTHESIS
+  initial begin
+    if ($test$plusargs("zone_cleared")) begin
+      for (word = 0; word < 256; word = word + 1) begin
+        mem[word] = 64'd0;
+      end
+    end
+  end
+`endif
 
   // A write cycle returns the old word, and rd_out holds while ce_in is low
   always @(posedge clk) begin

@@ -57,11 +57,16 @@ database, whose netlist has the scan chains, the tree and the hold buffers but n
             fail synth/test=two_sources,seed=2: fails from seed1, seed2, seed3: BENCH FAIL: 16 errors,
               after: ERROR cycle 6424: two sources: only 0 destinations held two sources
 
-So the stitched and buffered netlist equals the synthesized one. The bench fails from
+So the stitched and buffered netlist equals the synthesized one. The bench failed from
 random start states on the synthesized netlist as well as on this one, in ``two_sources``,
 ``commit_race`` (one start of three), ``read_error``, ``zone_switch``, ``sparse``,
-``threshold_cap`` and ``reset_core``. The RTL fails the same way: ``+test=two_sources`` with
-``+verilator+rand+reset+2`` gives the same error on the frozen RTL, on the RTL before
-freeze, and with the bench of the first session, so the cause is old, and it is either a
-register that the RTL leaves without a reset or bench state that the random start reaches.
-It has not been traced.
+``threshold_cap`` and ``reset_core``, and the RTL failed the same way under
+``+verilator+rand+reset+2``, before freeze too. The cause is in the bench: it loads the live
+counts of its candidate regions only and took the other regions' counts from the SRAM model's
+zeros. From a random start those regions hold random counts and look like candidates. The
+interface keeps the live counts in SRAM, uncleared by either reset, as zone state that the
+metadata engine loads, so the bench now stands in for that load: the SRAM model starts at
+zero under ``+zone_cleared``, which every bench run passes. With that, on this database::
+
+    PASS  rtl          7 of 7 items passed, 1154 s
+    PASS  gatesim      24 of 24 items passed, 573 s

@@ -112,9 +112,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   it on this 48 GB machine (route-1 was stopped by the kernel; route-2 ran with a swap file,
   ended its first pass with 68,918 violations and was stopped in its second). The ECO, final and GDS stages, the whole sign-off run in
   both modes, power and IR drop have not run on a routed database.
-* The bench fails from random start states in 7 of 12 runs, on the netlists and on the RTL
-  alike (place-8), so some state that a reset should set is left to chance; not traced yet.
-  The stitched clock-tree netlist is proved equal to the synthesized one.
+* On the stitched clock-tree netlist the sign-off command's equivalence, RTL comparison,
+  gate simulation, structure and crossing checks pass (place-8); they have not run on a
+  routed netlist.
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
