@@ -13,8 +13,8 @@ engine.
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
 clock-tree built on the base outline (run place-8) and globally routed without overflow
 (route-2); the detailed route, the whole sign-off run and the second outline are not done
-yet. In the picture the gray area is the notch, the green
-boxes are the 14 macros, and the red marks are the pin groups.
+yet. In the picture the gray area is the notch, the green boxes are the 14 macros, and the
+red marks are the pin groups.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
 evacuation throughput and the scanner's stale candidate), with the outline re-derived from
@@ -110,8 +110,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   macros hung on register-tree buffers 30 to 48 um away arrive latest.
 * Detailed routing of the full design has not finished: the router needs about 48 GB for
   it on this 48 GB machine (route-1 was stopped by the kernel; route-2 ran with a swap file,
-  ended its first pass with 68,918 violations and was stopped in its second). The ECO, final and GDS stages, the whole sign-off run in
-  both modes, power and IR drop have not run on a routed database.
+  ended its first pass with 68,918 violations and was stopped in its second). The ECO,
+  final and GDS stages, the whole sign-off run in both modes, power and IR drop have not run
+  on a routed database.
 * On the stitched clock-tree netlist the sign-off command's equivalence, RTL comparison,
   gate simulation, structure and crossing checks pass (place-8); they have not run on a
   routed netlist.
