@@ -55,8 +55,8 @@ forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`
 failing on a slow log), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
-of the netlist (`scripts/xcheck.sh`). It took 37 minutes on a clean clone beside the layout runs, against the
-aim of 20, most of it the mutant check (16 minutes) and the early sign-off run.
+of the netlist (`scripts/xcheck.sh`). It took 25 minutes on a clean clone of this commit's parent, against the aim of
+20, most of it the mutant check (7 minutes), synthesis and the early sign-off run.
 
 `make signoff` builds every stage from synthesis to GDS (`make -f flow/flow.mk gds`), runs
 the whole sign-off command and then the project's own checks (`make own-checks`): the scan
