@@ -55,7 +55,7 @@ forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`
 failing on a slow log), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
-of the netlist (`scripts/xcheck.sh`). It took 25 minutes on a clean clone of this commit's parent, against the aim of
+of the netlist (`scripts/xcheck.sh`). It took 25 minutes on a clean clone (the last run before this README edit), against the aim of
 20, most of it the mutant check (7 minutes), synthesis and the early sign-off run.
 
 `make signoff` builds every stage from synthesis to GDS (`make -f flow/flow.mk gds`), runs
