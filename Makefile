@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault
+	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -29,6 +29,36 @@ model:
 # FLOW STAGES
 synth floorplan place detail early check:
 	$(FLOW) $@
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDCs and pin list of one outline (VARIANT), from
+# its final database, in build/flow/VARIANT/views.
+views:
+	$(FLOW) views
+
+# KEPT PINS
+# Every pin off the notch wall must keep its layer and position in the second outline. Each pin list is
+# made by 'make views VARIANT=...'. The fault target compares a few rows of the base list with a copy that
+# moves a south pin by one track, puts a west pin on M3, drops a register port pin, moves a notch-wall pin
+# onto the north edge and shifts a supply strap, and moves two notch-wall pins as the strip outline does.
+PINS_FIRST ?= build/flow/base/views/pins.csv
+PINS_SECOND ?= build/flow/strip/views/pins.csv
+compare-pins:
+	python3 scripts/compare_pins.py $(PINS_FIRST) $(PINS_SECOND)
+
+compare-pins-fault:
+	mkdir -p build/compare-pins-fault
+	if python3 scripts/compare_pins.py tests/cases/pins_base.csv tests/cases/pins_moved.csv \
+	  > build/compare-pins-fault/compare.log; then echo "the pin comparison passed moved pins"; exit 1; fi
+	cat build/compare-pins-fault/compare.log
+	grep -q "^PIN COMPARISON FAIL: 5 pins" build/compare-pins-fault/compare.log
+	grep -q "^moved dram_ar_addr\[0\]: " build/compare-pins-fault/compare.log
+	grep -q "^moved map_cnt0_valid: " build/compare-pins-fault/compare.log
+	grep -q "^missing reg_req: " build/compare-pins-fault/compare.log
+	grep -q "^moved cmp_ack_valid: " build/compare-pins-fault/compare.log
+	grep -q "^moved VDD: " build/compare-pins-fault/compare.log
+	! grep -q "cmp_grant_valid\|cmp_done_valid" build/compare-pins-fault/compare.log
+	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
 
 # FULL SIGN-OFF
 # Every stage from synthesis to GDS, the sign-off command, and the project's own checks of what it does not

@@ -129,3 +129,96 @@ pin on the south edge, the west edge and the north edge keeps its layer and posi
 Only the ``cmp_`` pins move. They keep their order, layer and y positions on the new wall,
 and only their x changes. The pin list of the second outline gives their new positions to
 the compression engine's team, and the kept-pin comparison shows that no other pin moved.
+
+Hand-off views
+--------------
+
+``make views VARIANT=base`` (or ``strip``) builds the final database of one outline and
+writes its views into ``build/flow/VARIANT/views``. One openroad session reads the final
+database and writes the abstract, the netlist and the pin list. Each Liberty model is
+written in a session of its own with only that corner's Liberty loaded and the extracted
+SPEF read, so the fast model carries fast figures.
+
+===========================  ===============================================  ==============================================
+file                         content                                          made by
+===========================  ===============================================  ==============================================
+``boomslang_dfe.gds``        layout with cells and macros                     the flow's KLayout merge of the final DEF
+``boomslang_dfe.lef``        abstract: 397.44 x 198.72 um, signal pins on M4  ``write_abstract_lef -bloat_occupied_layers``,
+                             and M5, ``VDD`` and ``VSS`` as their M9 straps   then the notch is cut from the obstructions
+``boomslang_dfe_slow.lib``   timing model at SS, 0.63 V, 100 C                ``write_timing_model``, ``func`` mode
+``boomslang_dfe_fast.lib``   timing model at FF, 0.77 V, 0 C                  ``write_timing_model``, ``func`` mode
+``boomslang_dfe.v``          gate netlist, without supply ports               ``write_verilog`` of the final database
+``boomslang_dfe.spef``       extracted parasitics                             copy of the final stage's SPEF
+``boomslang_dfe_func.sdc``   functional constraints                           copy of ``flow/constraints/func.sdc``
+``boomslang_dfe_shift.sdc``  scan shift constraints                           copy of ``flow/constraints/shift.sdc``
+``pins.csv``                 every pin shape with direction, use, layer,      the abstract session, from the database
+                             centre and size in um, and edge
+===========================  ===============================================  ==============================================
+
+Abstract:
+
+- The kit's technology LEF has no overlap layer, so the macro is the bounding box. Below M8
+  its obstructions cover only the L, and the notch is left open for the compression
+  engine's cluster, which the chip places inside our bounding box. The M8 and M9
+  obstructions cover the whole box, because our straps on both cross the notch.
+- The supply pins are only the M9 straps (18 for ``VDD``, 19 for ``VSS``). The database
+  also holds the M8 strap ends on the west and east edges and short M9 stubs at the die
+  edge as supply pins, and the session leaves them out of the abstract and the pin list.
+
+Timing models:
+
+- The models time the ``func`` mode as sign-off does, with ``scan_en`` and ``test_mode``
+  held at 0, so those two ports have no arcs. There is no shift-mode model.
+- The clock ports get no driving cell in these sessions. With the SDC's BUFx4 on
+  ``clk_core``, every arc of the fast model came out 10 ps later, which would show hold
+  through the block as better than it is. Data inputs keep the SDC's driver.
+- Each model has the clock insertion range of ``clk_core`` and ``clk_reg``
+  (``min_clock_tree_path`` and ``max_clock_tree_path``), setup and hold of every timed
+  input, and clock-to-output tables over the load.
+- ``write_timing_model`` gives the cell area of the netlist. The model takes the bounding
+  box instead (78,979 um2), and ``VDD`` and ``VSS`` become pg_pins on the corner's voltage.
+- Ports without arcs besides the test controls: ``dram_ar_addr[5:2]`` and
+  ``dram_aw_addr[5:2]``, which are constant 0 because the block addresses beats 0 to 3 of
+  a region only, and ``reg_wdata[31:28]``, which no register reads.
+- Both SDCs take the port budgets from ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``), which
+  must be present where they are read.
+
+Pin list:
+
+- The edge of a signal pin is the side of the die or the notch wall that its shape
+  touches: ``south``, ``west``, ``north`` or ``notch wall``. Supply straps have the edge
+  ``straps``. Rows run by edge, then along it.
+- ``make compare-pins`` compares the base outline's list with the strip outline's. Every
+  shape off the notch wall, supply straps included, must keep its edge, layer, centre and
+  size, and every port must be present in both. The script prints each moved or missing pin
+  and fails. ``make compare-pins-fault`` shows it failing on two short lists in
+  ``tests/cases``.
+
+Trial on the clock-tree database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routed database exists yet. The views have been tried only on the clock-tree database
+of run place-8, with wires estimated from placement in place of the SPEF, and without the
+GDS and SPEF, on two threads::
+
+    make -f flow/flow.mk THREADS=2 VIEWS_DB=$DB VIEWS_SPEF= VIEWS_GDS= -o $DB views
+
+with ``DB`` the absolute path of ``build/flow/base/4_1_clock_tree.odb``. The models'
+figures are therefore estimates, and the pin list and abstract are those of the placed
+outline.
+
+==========================  ======  =====  ===============================================
+view                        size    time   figures
+==========================  ======  =====  ===============================================
+abstract, netlist, pins     23 MB   11 s   1,433 LEF pins; 1,468 pin shapes (1,431 signal,
+                                           37 straps): 1,120 south, 104 west, 151 north,
+                                           56 notch wall
+``boomslang_dfe_slow.lib``  1.2 MB  211 s  ``cmp_ack_ready`` from ``clk_core``: 642 ps at
+                                           1.44 fF; ``clk_core`` insertion 328 to 570 ps
+``boomslang_dfe_fast.lib``  1.2 MB  184 s  ``cmp_ack_ready`` from ``clk_core``: 399 ps at
+                                           1.44 fF; ``clk_core`` insertion 199 to 410 ps
+==========================  ======  =====  ===============================================
+
+Both models read back in OpenSTA with 1,459 pins (1,431 bits and 28 buses), 693 setup, 690
+hold and 723 clock-to-output arcs. Each timing session peaked near 2.1 GB. The comparison of
+the base list against itself passes with 1,377 kept pins and 56 free notch-wall pins.
