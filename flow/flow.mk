@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco \
-	final gds picture ci check early clean_variant
+	final gds views picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -55,7 +55,10 @@ OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 # Timing-driven placement spent over 15 minutes in its first repair pass at 140,000 cells, so placement is
 # driven by wire length; CI stops it at 20% overflow, which is enough for its checks.
 PLACE_ARGS ?=
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && VARIANT=$(VARIANT) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+# The router's memory grew from 6 to 48 GB in its first pass under the C library's allocator, which keeps
+# the freed worker grids; jemalloc, from the system's libjemalloc2, returns them.
+JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(JEMALLOC) VARIANT=$(VARIANT) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -108,6 +111,40 @@ $(OUT)/6_final.gds: $(OUT)/6_final.odb
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
 		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(OUT) RESULTS_DIR=$(OUT) LOG_DIR=$(OUT)/logs \
 		REPORTS_DIR=$(OUT)/reports OBJECTS_DIR=$(OUT)/objects NUM_CORES=$(NUM_CORES) do-gds
+
+# HAND-OFF VIEWS
+# LEF abstract, netlist and pin list in one session, and each Liberty model in a session with its corner alone.
+# The database, SPEF and GDS are variables so that a trial can run on an earlier stage. With VIEWS_SPEF empty
+# the models are timed on wires estimated from placement, and with VIEWS_GDS empty no GDS is copied.
+VIEWS_DB ?= $(OUT)/6_final.odb
+VIEWS_SPEF ?= $(OUT)/6_final.spef
+VIEWS_GDS ?= $(OUT)/6_final.gds
+VIEWS := $(OUT)/views
+VIEW = mkdir -p $(VIEWS) $(OUT)/logs && cd $(ROOT) && VIEW=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
+	FLOW_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
+	$(OPENROAD) -log $(OUT)/logs/views_$(1).log $(ROOT)/flow/scripts/views.tcl
+
+views: $(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv $(VIEWS)/boomslang_dfe_slow.lib $(VIEWS)/boomslang_dfe_fast.lib \
+	$(VIEWS)/boomslang_dfe_func.sdc $(VIEWS)/boomslang_dfe_shift.sdc \
+	$(if $(VIEWS_SPEF),$(VIEWS)/boomslang_dfe.spef) $(if $(VIEWS_GDS),$(VIEWS)/boomslang_dfe.gds)
+	ls -l $(VIEWS)
+
+$(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv &: $(VIEWS_DB) $(call sum,flow/scripts/views.tcl)
+	$(call VIEW,abstract)
+$(VIEWS)/boomslang_dfe_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(COMMON) $(call sum,flow/scripts/views.tcl)
+	$(call VIEW,$*)
+$(VIEWS)/boomslang_dfe_%.sdc: $(ROOT)/flow/constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+# The final stage writes the SPEF beside its database.
+$(OUT)/6_final.spef: $(OUT)/6_final.odb
+	test -f $@
+$(VIEWS)/boomslang_dfe.spef: $(VIEWS_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/boomslang_dfe.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
 
 # Layout picture of the placed design for the README.
 picture: $(OUT)/3_3_detail_place.odb
