@@ -61,28 +61,30 @@ compare-pins-fault:
 	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
 
 # FULL SIGN-OFF
-# Every stage from synthesis to GDS, the sign-off command, and the project's own checks of what it does not
-# measure. Each check runs even when one before it fails, and the target fails if any did.
-FINAL := build/flow/base
+# For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the
+# project's own checks of what it does not measure; then the kept pins of the two outlines. Each check runs
+# even when one before it fails, and the target fails if any did.
+OUTLINE ?= base
+FINAL = build/flow/$(OUTLINE)
 OPENROAD := openroad -no_splash -no_init -exit -threads 8
-signoff:
-	$(FLOW) gds
+signoff: signoff-base signoff-strip
+	$(MAKE) --no-print-directory compare-pins
+
+signoff-%:
+	$(FLOW) VARIANT=$* gds views
 	status=0; \
-	signoff run -j 8 $(CONFIG) --out build/signoff-full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run -j 8 -D outline=$* $(CONFIG) --out build/signoff-$* || status=1; \
+	$(MAKE) --no-print-directory own-checks OUTLINE=$* || status=1; \
 	exit $$status
 
-# OWN CHECKS
-# Scan shift through every chain, SLVT share, clock insertion and skew at each corner on the extracted final
-# database, and the forwarding lookup latency from the workload run.
 own-checks:
 	status=0; \
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
 	python3 scripts/vt_share.py $(FINAL)/6_final.v || status=1; \
 	for corner in slow fast; do \
-	  DATABASE=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef CORNER=$$corner FLOW_OUT=build/clock-report \
+	  DATABASE=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef CORNER=$$corner FLOW_OUT=build/clock-report-$(OUTLINE) \
 	    FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} FLOW_SDC=flow/constraints/func.sdc \
-	    $(OPENROAD) -log build/clock-report-$$corner.log scripts/clock_report.tcl || status=1; \
+	    $(OPENROAD) -log build/clock-report-$(OUTLINE)-$$corner.log scripts/clock_report.tcl || status=1; \
 	done; \
 	exit $$status
 
