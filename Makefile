@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault
+	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -59,6 +59,25 @@ compare-pins-fault:
 	grep -q "^moved VDD: " build/compare-pins-fault/compare.log
 	! grep -q "cmp_grant_valid\|cmp_done_valid" build/compare-pins-fault/compare.log
 	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
+
+# LISTED BENCH MISSES
+# Runs that fail on the frozen RTL and stay out of design.json's run list, which holds at most twelve.
+# +test=fresh_destination updates a destination's slots while its ZERO is pending (doc/design_review.rst,
+# row T4). The target fails while any of them fails.
+MISSES := "+test=fresh_destination +seed=13 +zone_cleared" "+test=fresh_destination +seed=14 +zone_cleared"
+bench-misses:
+	mkdir -p build/bench-misses
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/bench-misses/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files']))") > build/bench-misses/build.log
+	status=0; \
+	for run in $(MISSES); do \
+	  build/bench-misses/obj/tb $$run +period_ns=1 > build/bench-misses/run.log 2>&1; \
+	  if grep -q "BENCH PASS" build/bench-misses/run.log; then echo "PASS $$run"; \
+	  else echo "FAIL $$run: $$(grep -m1 -i error build/bench-misses/run.log)"; status=1; fi; \
+	done; \
+	exit $$status
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the

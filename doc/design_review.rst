@@ -135,8 +135,8 @@ are listed with the project's open items.
    * - T4
      - The plan does not say that ACQUIRE waits for the source's ZERO, nor that commits into a destination wait for its ZERO. A link update to a slot not yet zeroed would be lost.
      - medium
-     - Open. The order is to be stated in the plan and forced by a test with a busy bank during zeroing. Every run compares the live-count words and the counts after release, and none has lost an update.
-     - every bench run (count and live-count comparison); no directed test yet
+     - Open. The RTL keeps the order for sources and commits. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A destination is active from its grant, though, so a link update to one of its slots before the ZERO ends is overwritten. +test=fresh_destination updates fresh destinations on a busy bank and fails (seed 14: destination 1081 slot 127 reads 255 at release, expected 0). Either the interface forbids updates naming a destination before its first MOVED, or the destination becomes active at its ZERO result.
+     - +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order; +test=fresh_destination fails and is not in the run list
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
@@ -145,8 +145,8 @@ are listed with the project's open items.
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.
      - medium
-     - Open. A ZERO result carries its context and is routed by it. Other results are routed by issue order, and no test yet forces a later operation on a free bank to finish before an earlier one on a busy bank.
-     - +test=bank_stress, +test=workload (no directed test yet)
+     - No change. A ZERO result carries its context and is routed by it, and other results return in issue order. ZEROs are passed routinely: in +test=bank_stress (seed 6) 28 of 87 ZEROs finish after a later operation, 12 of them after more than 40 cycles on a bank held by the links. +test=fresh_destination does this at every grant. Routing the ZERO result by issue order fails every run.
+     - every bench run, +test=bank_stress; +test=fresh_destination
    * - T7
      - A scanner read of a region just before the block writes its live count queued a stale candidate, which could be acquired again after it was freed.
      - medium
@@ -165,8 +165,8 @@ are listed with the project's open items.
    * - T10
      - Two updates to one slot in one cycle are applied as one change in the interface, while the plan parks the second, so an aged commit between them could drop a line.
      - medium
-     - Open. A directed test of a same-slot pair against a commit is to be written.
-     - no directed test yet
+     - No change. The link stage sends a same-slot pair as one operation of +2, -2 or nothing, as the interface states, so a commit cannot fall between its halves. +test=bank_stress chases the first and last line of 16 sources with pairs that take a count of 1 down and up while fillers keep the bank busy. A link stage that splits the pair loses 5 of those 32 lines.
+     - +test=bank_stress (same-slot pairs)
    * - T11
      - The timing budget table leaves out the clock skew and the derate on the clock paths.
      - medium

@@ -28,6 +28,8 @@ module boomslang_dfe_tb;
   localparam int REG_RESET_REG_CYCLES   = 4;
   localparam int REG_RESET_CORE_CYCLES  = 40;
   localparam int SLOW_LATENCY           = 2000;
+  localparam int SAME_SLOT_SOURCES      = 16;
+  localparam int ZERO_WAIT_SOURCES      = 8;
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
   localparam real DRIVE_DELAY           = 0.1;
 
@@ -475,6 +477,8 @@ module boomslang_dfe_tb;
       end
       if (view.done_valid && view.done_ready && view.done_kind < 3)
         done_seen[view.done_kind]++;
+      if (view.grant_valid && view.grant_ready)
+        mapping.note_grant(engine.grant_region);
       engine.observe(view);
       mapping.observe_ack(view);
       mapping.observe_lookups(view);
@@ -1320,20 +1324,44 @@ module boomslang_dfe_tb;
     longint start_cycle;
     longint start_updates;
     int rates [3];
+    int pair_targets [$];
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 24; i++)
       void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
     for (int i = 0; i < 12; i++)
       void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    // Sparse sources: the first and the last live line hold a count of 1, the others are fillers of count 100.
+    for (int i = 0; i < SAME_SLOT_SOURCES; i++) begin
+      int r;
+      int live [$];
+      r = builder.add_candidate(zone, 8, 4, 6, 1, SLOTS, THRESHOLD_CAP, 0, 0);
+      for (int s = 0; s < zone.init_lines[r]; s++)
+        if (zone.init_count[r * SLOTS + s] != 0)
+          live.push_back(r * SLOTS + s);
+      foreach (live[k])
+        if (k == 0 || k == live.size() - 1)
+          pair_targets.push_back(live[k]);
+        else
+          zone.init_count[live[k]] = 100;
+    end
+    // slot-limited sources, each alone in its destination
+    for (int i = 0; i < ZERO_WAIT_SOURCES; i++)
+      void'(builder.add_candidate(zone, 2, 65, 75, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     first_reset();
     configure(THRESHOLD_CAP);
-    load_candidates(zone, 0, 11);
+    foreach (pair_targets[i])
+      mapping.pair_target[pair_targets[i]] = 1;
     mapping.traffic = 1;
-    mapping.hammer = 1;
     set_enable(1);
+    same_slot_pairs(36, 35 + SAME_SLOT_SOURCES);
+    zero_behind_merges(36 + SAME_SLOT_SOURCES, 35 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES);
+    longest_ready_low_run = 0;
+
+    load_candidates(zone, 0, 11);
+    mapping.hammer = 1;
     start_cycle = cycle;
     start_updates = mapping.updates;
-    wait_completions(12, 30000, "bank stress, one bank");
+    wait_completions(12 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, one bank");
     $display("bank stress: one bank, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), mapping.link_stalls, longest_ready_low_run);
     if (longest_ready_low_run > 32)
@@ -1344,7 +1372,7 @@ module boomslang_dfe_tb;
     load_candidates(zone, 12, 23);
     start_cycle = cycle;
     start_updates = mapping.updates;
-    wait_completions(24, 30000, "bank stress, both parities");
+    wait_completions(24 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, both parities");
     $display("bank stress: open regions of both parities, %0.1f updates per kcycle",
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle));
 
@@ -1358,7 +1386,7 @@ module boomslang_dfe_tb;
       load_candidates(zone, 24 + 4 * i, 27 + 4 * i);
       start_cycle = cycle;
       start_updates = mapping.updates;
-      wait_completions(28 + 4 * i, 30000, "bank stress, every bank");
+      wait_completions(28 + 4 * i + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, every bank");
       $display("bank stress: pairs in %0d per mille of cycles, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
                mapping.hammer_rate, real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle),
                mapping.link_stalls, longest_ready_low_run);
@@ -1366,6 +1394,76 @@ module boomslang_dfe_tb;
     mapping.hammer = 0;
     mapping.hammer_spread = 0;
     drain_and_check(32, "bank stress");
+  endtask
+
+  // Every destination is hammered with increments of two empty slots, taken back the next cycle, from the cycle
+  // after its grant. The links then keep the bank busy while the destination is zeroed, and the internal
+  // operations of other contexts finish ahead of that ZERO.
+  task automatic test_fresh_destination();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 16; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    mapping.fresh_cycles = 160;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 40000, "fresh destination");
+    mapping.fresh_cycles = 0;
+    $display("fresh destination: %0d pairs into destinations after their grant, %0d grants", mapping.fresh_pairs, engine.grants);
+    if (mapping.fresh_pairs < 30 * engine.grants)
+      fail($sformatf("fresh destination: only %0d pairs for %0d grants", mapping.fresh_pairs, engine.grants));
+    drain_and_check(32, "fresh destination");
+  endtask
+
+  // Each source needs a destination of its own, and the links hammer the newest source while its header merges,
+  // so the ZERO of the next destination waits behind merges that wait for their bank. Beats return after a few
+  // cycles, so the first commits into that destination come early.
+  task automatic zero_behind_merges(int first, int last);
+    longint start_cycle;
+    longint start_grants;
+    int target;
+    start_cycle = cycle;
+    start_grants = engine.grants;
+    target = done_seen[1] + done_seen[2] + last - first + 1;
+    dram.read_latency = 4;
+    mapping.hammer = 1;
+    load_candidates(zone, first, last);
+    wait_completions(target, 30000, "zero behind merges");
+    $display("zero behind merges: %0d sources, %0d grants, %0d cycles", last - first + 1, engine.grants - start_grants, cycle - start_cycle);
+    if (engine.grants - start_grants < last - first + 1)
+      fail($sformatf("zero behind merges: %0d grants for %0d sources", engine.grants - start_grants, last - first + 1));
+    mapping.hammer = 0;
+    dram.read_latency = 24;
+  endtask
+
+  // Same-slot pairs chase the first live line of each source through its commit, and the other cycles hammer
+  // that source's bank with pairs of two fillers. The bank then holds parked updates, and the commit waits out
+  // the age limit and takes the bank between two of them.
+  task automatic same_slot_pairs(int first, int last);
+    longint start_cycle;
+    longint start_pairs;
+    longint start_crossing;
+    int target;
+    mapping.pair_on = 1;
+    mapping.hammer = 1;
+    target = done_seen[1] + done_seen[2] + last - first + 1;
+    start_cycle = cycle;
+    start_pairs = mapping.same_slot_pairs;
+    start_crossing = mapping.crossing_pairs;
+    load_candidates(zone, first, last);
+    wait_completions(target, 30000, "same-slot pairs");
+    $display("same-slot pairs: %0d pairs, %0d of them a decrement and an increment of a count of 1, %0d cycles, %0d stall cycles",
+             mapping.same_slot_pairs - start_pairs, mapping.crossing_pairs - start_crossing, cycle - start_cycle, mapping.link_stalls);
+    if (mapping.crossing_pairs - start_crossing < 10 * (last - first + 1))
+      fail($sformatf("same-slot pairs: only %0d pairs met a count of 1", mapping.crossing_pairs - start_crossing));
+    mapping.pair_on = 0;
+    mapping.hammer = 0;
   endtask
 
   // Sparse sources at threshold 61, slot-limited sources, eight sources durable awaiting their acknowledge.
@@ -1820,7 +1918,7 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1910,6 +2008,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "reset_reg") begin
       test_reset_reg();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "fresh_destination") begin
+      test_fresh_destination();
       finish_run();
     end
   end

@@ -29,6 +29,11 @@ package dfe_mapping_model_pkg;
     int response_delay = 4;            // clk_core edges from lookup acceptance to the sampled response
     int burst_region = -1;             // pairs of increments to two slots of this region in consecutive cycles
     int burst_left = 0;
+    bit pair_on = 0;                   // same-slot pairs chase the target lines through their commits
+    int pair_window = 40;              // cycles of pairs after the last beat of a target line
+    int filler_floor = 8;              // the hammer of a pair run names only lines with at least this count
+    bit pair_target [int];             // location -> chased by same-slot pairs
+    int fresh_cycles = 0;              // > 0: a granted destination is hammered this long from its grant
 
     // outputs
     bit lkp_valid;
@@ -46,6 +51,7 @@ package dfe_mapping_model_pkg;
     int cnt_where [2];
     int cnt_line [2];
     bit cnt_stray [2];
+    bit cnt_fresh [2];                 // names an empty slot of a fresh destination, no line behind it
     bit ack_stray;
 
     typedef struct {
@@ -104,7 +110,18 @@ package dfe_mapping_model_pkg;
     longint same_cycle_partners;
     longint race_updates;
     longint swept;
+    longint same_slot_pairs;
+    longint crossing_pairs;            // a decrement then an increment of a count of 1
     int strays_sent;
+    int stream_region = -1;            // region of the last source data beat
+    int chased = -1;                   // target location whose pairs run now
+    longint chased_until;
+    int pair_turn;
+    int fresh_region = -1;             // destination hammered since its grant
+    longint fresh_until;
+    int fresh_slot [2];
+    bit fresh_undo;                    // the increments of the last cycle are taken back next
+    longint fresh_pairs;
 
     function new(zone_model z);
       zone = z;
@@ -118,7 +135,11 @@ package dfe_mapping_model_pkg;
       same_cycle_partners = 0;
       race_updates = 0;
       swept = 0;
+      same_slot_pairs = 0;
+      crossing_pairs = 0;
       strays_sent = 0;
+      pair_turn = 0;
+      fresh_pairs = 0;
       dest_order = 0;
       sweep_turn = 0;
     endfunction
@@ -134,6 +155,10 @@ package dfe_mapping_model_pkg;
       lkp_valid = 0;
       cnt_valid[0] = 0;
       cnt_valid[1] = 0;
+      cnt_fresh[0] = 0;
+      cnt_fresh[1] = 0;
+      fresh_region = -1;
+      fresh_undo = 0;
       own_ready = 0;
       ack_valid = 0;
     endfunction
@@ -208,7 +233,7 @@ package dfe_mapping_model_pkg;
         if (accepted[k] && cnt_kind[k] == 2 && !cnt_stray[k])
           zone.on_acquire_marker(cnt_region[k]);
       for (int k = 0; k < 2; k++)
-        if (accepted[k] && cnt_kind[k] < 2) begin
+        if (accepted[k] && cnt_kind[k] < 2 && !cnt_fresh[k]) begin
           zone.apply_update(cnt_where[k], cnt_line[k], cnt_kind[k] == 1, zone.counted_by_block(cnt_region[k]));
           updates++;
         end
@@ -279,6 +304,19 @@ package dfe_mapping_model_pkg;
     // A data beat of a source reached the block; lines ending in it will commit soon.
     function void note_data_beat(int region, int beat);
       int granule;
+      stream_region = region;
+      if (pair_on) begin
+        granule = FIRST_GRANULE;
+        for (int s = 0; s < zone.lines_at[region] && granule / 8 <= beat; s++) begin
+          int last;
+          last = granule + zone.length_at[region * SLOTS + s] - 1;
+          if (last / 8 == beat && pair_target.exists(region * SLOTS + s)) begin
+            chased = region * SLOTS + s;
+            chased_until = now + pair_window;
+          end
+          granule = last + 1;
+        end
+      end
       if (race_delay_max < 0)
         return;
       granule = FIRST_GRANULE;
@@ -325,6 +363,18 @@ package dfe_mapping_model_pkg;
     endfunction
 
     function bit pick_update(int region, int other_where, int other_delta, output int where, output bit decrement);
+      // two different fillers of the region
+      if (region >= 0 && pair_on) begin
+        int fillers [$];
+        for (int s = 0; s < zone.lines_at[region]; s++)
+          if (zone.named[region * SLOTS + s] >= 0 && zone.count[zone.named[region * SLOTS + s]] >= filler_floor &&
+              region * SLOTS + s != other_where)
+            fillers.push_back(region * SLOTS + s);
+        if (fillers.size() == 0)
+          return 0;
+        where = fillers[random_range(0, fillers.size() - 1)];
+        return choose_kind(where, other_where, other_delta, decrement);
+      end
       for (int attempt = 0; attempt < 8; attempt++) begin
         int r;
         int candidate;
@@ -342,6 +392,7 @@ package dfe_mapping_model_pkg;
 
     function void put_update(int k, int where, bit decrement);
       cnt_valid[k] = 1;
+      cnt_fresh[k] = 0;
       cnt_where[k] = where;
       cnt_line[k] = zone.named[where];
       cnt_region[k] = where / SLOTS;
@@ -352,6 +403,7 @@ package dfe_mapping_model_pkg;
 
     function void put_marker(int k, marker_t item);
       cnt_valid[k] = 1;
+      cnt_fresh[k] = 0;
       cnt_where[k] = -1;
       cnt_region[k] = item.region;
       cnt_slot[k] = random_range(0, SLOTS - 1);
@@ -360,6 +412,8 @@ package dfe_mapping_model_pkg;
     endfunction
 
     function int hammer_region();
+      if (pair_on)
+        return stream_region >= 0 && zone.lines_at[stream_region] > 0 && zone.may_name(stream_region) ? stream_region : -1;
       for (int i = zone.open_regions.size() - 1; i >= 0; i--) begin
         int r;
         r = zone.open_regions[i];
@@ -409,6 +463,13 @@ package dfe_mapping_model_pkg;
         return;
       if (burst_left > 0 && !cnt_valid[0] && !cnt_valid[1]) begin
         if (burst_pair())
+          return;
+      end
+      if (!cnt_valid[0] && !cnt_valid[1] && fresh_pair())
+        return;
+      if (pair_on && !cnt_valid[0] && !cnt_valid[1]) begin
+        pair_turn = (pair_turn + 1) % 3;
+        if (pair_turn != 0 && chased_pair())
           return;
       end
       hammer_target = -1;
@@ -478,6 +539,66 @@ package dfe_mapping_model_pkg;
       end
       burst_left = 0;
       return 0;
+    endfunction
+
+    // A destination is active from its grant, so updates to its empty slots are applied while its ZERO may still
+    // be pending. Each cycle increments two slots of it and the next takes them back, so every count must end at
+    // the value of the lines moved there.
+    function void note_grant(int region);
+      if (fresh_cycles <= 0)
+        return;
+      fresh_region = region;
+      fresh_until = now + fresh_cycles;
+    endfunction
+
+    function bit fresh_pair();
+      if (fresh_region < 0 || !(fresh_undo || now <= fresh_until) || !zone.may_name(fresh_region))
+        return 0;
+      if (!fresh_undo) begin
+        fresh_slot[0] = random_range(0, SLOTS - 1);
+        fresh_slot[1] = (fresh_slot[0] + random_range(1, SLOTS - 1)) % SLOTS;
+        fresh_pairs++;
+      end
+      for (int k = 0; k < 2; k++) begin
+        cnt_valid[k] = 1;
+        cnt_fresh[k] = 1;
+        cnt_where[k] = fresh_region * SLOTS + fresh_slot[k];
+        cnt_line[k] = -1;
+        cnt_region[k] = fresh_region;
+        cnt_slot[k] = fresh_slot[k];
+        cnt_kind[k] = fresh_undo ? 1 : 0;
+        cnt_stray[k] = 0;
+      end
+      fresh_undo = !fresh_undo;
+      return 1;
+    endfunction
+
+    // Both links name the chased line in one cycle, a decrement on link 0 and an increment on link 1 while its
+    // count is 1. A block that applied them one after the other with the commit between would see 0 and drop
+    // the line. At other counts the pair takes each kind at random.
+    function bit chased_pair();
+      int line;
+      int value;
+      bit first;
+      bit second;
+      if (chased < 0 || now > chased_until)
+        return 0;
+      line = zone.named[chased];
+      if (line < 0 || !zone.may_name(chased / SLOTS) || zone.count[line] == 0)
+        return 0;
+      value = zone.count[line];
+      if (value == 1) begin
+        first = 1'b1;
+        second = 1'b0;
+        crossing_pairs++;
+      end else begin
+        first = value >= 254 || chance(500);
+        second = first ? chance(500) : value >= 253 || chance(500);
+      end
+      put_update(0, chased, first);
+      put_update(1, chased, second);
+      same_slot_pairs++;
+      return 1;
     endfunction
 
     // Every slot of a visible source, moved or not, in turn over the visible sources.
