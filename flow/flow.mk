@@ -55,10 +55,11 @@ OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 # Timing-driven placement spent over 15 minutes in its first repair pass at 140,000 cells, so placement is
 # driven by wire length; CI stops it at 20% overflow, which is enough for its checks.
 PLACE_ARGS ?=
-# The router's memory grew from 6 to 48 GB in its first pass under the C library's allocator, which keeps
-# the freed worker grids; jemalloc, from the system's libjemalloc2, returns them.
+# Under the C library's allocator the router held 45 GB after its first pass and went to swap (route-2).
+# Under jemalloc, from the system's libjemalloc2, it still peaks at 46 GB but falls back to 4 to 16 GB
+# between batches, and its pin access took 12 minutes instead of 20 (route-3).
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(JEMALLOC) VARIANT=$(VARIANT) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(JEMALLOC) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -103,7 +104,9 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,fl
 	$(call STAGE,detail_route)
 $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl)
 	$(call STAGE,eco)
-$(OUT)/6_final.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/final.tcl)
+# The final stage reads the ECO stage's database; FINAL_FROM=5_2_detail_route takes the routed one before it.
+FINAL_FROM ?= 5_3_eco
+$(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 
 # The GDS is streamed by the flow's own KLayout merge from the final DEF, with the cells' and macros' layouts.

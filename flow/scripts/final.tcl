@@ -1,4 +1,5 @@
-set input $::env(FLOW_OUT)/5_3_eco.odb
+# The routed database after the ECO stage, or the one before it (FINAL_FROM=5_2_detail_route).
+set input $::env(FLOW_OUT)/$::env(FINAL_FROM).odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
 set ::clock_tree_built 1
