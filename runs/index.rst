@@ -152,3 +152,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 68,918 after the first pass
      - 34,727 um2 after the tree
      - :doc:`route-2`
+   * - route-3
+     - detailed route, four passes
+     - -115 (global route)
+     - -4.7
+     - -41 ps (global route)
+     - 0
+     - 12,798 after the second pass
+     - 34,727 um2 after the tree
+     - :doc:`route-3`
+   * - strip-1
+     - strip outline, global route
+     - -119 (global route)
+     - -10.4
+     - -63 ps (global route)
+     - 0
+     - n/a
+     - 34,740 um2 after the tree, 54.3% of the L at the start
+     - :doc:`strip-1`

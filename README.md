@@ -11,10 +11,11 @@ engine.
 ![Block after the clock tree, base outline, run place-8](doc/images/placed.png)
 
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
-clock-tree built on the base outline (run place-8) and globally routed without overflow
-(route-2); the detailed route, the whole sign-off run and the second outline are not done
-yet. In the picture the gray area is the notch, the green boxes are the 14 macros, and the
-red marks are the pin groups.
+clock-tree built on both outlines (base: place-8; strip: strip-1) and globally routed without
+overflow on both (route-2, strip-1); the base outline's detailed route ran four passes in
+route-3. The ECO stage, the GDS and the whole sign-off run have not run on a routed
+database yet. In the picture the gray area is the notch, the green boxes are the 14 macros,
+and the red marks are the pin groups.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
 evacuation throughput and the scanner's stale candidate), with the outline re-derived from
@@ -30,7 +31,7 @@ failing test.
 | hold at SS and FF | met | -43 ps left after 16,368 hold buffers | place-8 |
 | size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
 | SLVT share | at most 25% of cells | 11.9% of the synthesized cells (`scripts/vt_share.py`) | place-8 |
-| starting utilization of the L | 50% | 50.0% | place-8 |
+| starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 54.3% (strip) | place-8, strip-1 |
 | clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 344 to 486 ps (skew 141 ps), FF 198 to 312 ps (skew 114 ps), placement parasitics (`scripts/clock_report.tcl`) | place-8 |
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 104 to 136 ps, FF 62 to 84 ps | place-8 |
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 907 or 908 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 | place-8 |
@@ -42,7 +43,7 @@ failing test.
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
 | static IR drop | at most 3% per rail | not run (needs the routed database) | |
 | layers | signals on M1 to M7, M8 and M9 for power | set in every routing stage; the routing check has not run | |
-| second outline, kept pins | no moved pin | not built | |
+| second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (global-route databases) | strip-1 |
 
 ## Using it
 
@@ -55,22 +56,32 @@ forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`
 failing on a slow log), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
-of the netlist (`scripts/xcheck.sh`). It took 25 minutes on a clean clone (the last run before this README edit), against the aim of
-20, most of it the mutant check (7 minutes), synthesis and the early sign-off run.
+of the netlist (`scripts/xcheck.sh`). It took 29 minutes on a clean clone of commit
+`3bfc4a6`, on eight cores beside the router, against the aim of 20; most of it is the
+mutant check, synthesis and the early sign-off run.
 
-`make signoff` builds every stage from synthesis to GDS (`make -f flow/flow.mk gds`), runs
-the whole sign-off command and then the project's own checks (`make own-checks`): the scan
-shift through every chain (`scripts/scan_shift.sh`), the SLVT share (`scripts/vt_share.py`)
-and the clock insertion delay and skew at both corners (`scripts/clock_report.tcl`). It takes
-several hours. Each own check is shown failing on a bad input: `make scan-shift-fault` (a cut
-and a bypassed chain), `make vt-share-fault`, `make clock-report-fault` (a database without a
-tree) and `make xcheck-fault`.
+`make signoff` builds every stage from synthesis to GDS and the hand-off views for each
+outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
+sign-off command on each (`signoff run -D outline=strip` picks the strip outline's files and
+feed points), then the project's own checks (`make own-checks OUTLINE=...`): the scan shift
+through every chain (`scripts/scan_shift.sh`), the SLVT share (`scripts/vt_share.py`) and the
+clock insertion delay and skew at both corners (`scripts/clock_report.tcl`); last, it compares
+the kept pins of the two outlines (`make compare-pins`). It takes many hours. Each own check is
+shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chain), `make
+vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
+compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
+fail on the frozen RTL and stand outside the run list.
+
+`make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
+abstract, Liberty models at SS and FF (each written in a session with its corner alone),
+netlist, SPEF, the two SDCs, GDS and the pin list (doc/integration.rst).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
-target of `flow/flow.mk` that writes its own database under `build/flow/base/`. A stage is
-redone when the content of a script or source that it reads changes. `make model` runs the
-Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
+target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
+`strip`). A stage is redone when the content of a script or source that it reads changes. The
+stages preload the system's jemalloc (Debian's libjemalloc2) where it is installed. `make
+model` runs the Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
 
 The block is one flat level with no hardened partition, so flat timing across a hierarchy
 does not apply, and the IR-drop limit is the block's whole share.
@@ -79,8 +90,8 @@ does not apply, and the IR-drop limit is the block's whole share.
 
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
-OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, and `rumur`
-(Debian package) for `make model`.
+OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
+(Debian package) for `make model`, and, for the detailed route, about 48 GB of memory.
 
 ## Layout of the repository
 
@@ -101,24 +112,29 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* Setup at the clock tree is -89 ps on six endpoints (place-8). The unit reset flop
-  `core_rst_q` fans out to every unit, and the registered operation result still decodes
-  into the move-map mask.
+* No routed database has been through the ECO stage, the GDS or the whole sign-off run.
+  The base outline's detailed route (route-3) needs up to 46 GB and about 75 to 90 minutes a
+  pass on eight threads; its passes left 68,918 and then 12,798 violations, most of them
+  end-of-line keep-outs and spacing on M2 and M3. The strip outline stops at global route
+  (strip-1), since the two routers cannot run side by side on this 48 GB machine.
+* Setup at the clock tree is -89 ps on six endpoints (place-8), -115 ps at global route
+  (route-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
+  operation result still decodes into the move-map mask.
 * Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
-  need the buffers. The clock tree misses the plan's skew of 80 ps at both corners, and the
-  macros hung on register-tree buffers 30 to 48 um away arrive latest.
-* Detailed routing of the full design has not finished: the router needs about 48 GB for
-  it on this 48 GB machine (route-1 was stopped by the kernel; route-2 ran with a swap file,
-  ended its first pass with 68,918 violations and was stopped in its second). The ECO,
-  final and GDS stages, the whole sign-off run in both modes, power and IR drop have not run
-  on a routed database.
-* On the stitched clock-tree netlist the sign-off command's equivalence, RTL comparison,
-  gate simulation, structure and crossing checks pass (place-8); they have not run on a
-  routed netlist.
+  need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
+  outlines (141 and 158 ps at SS), and the macros hung on register-tree buffers 30 to 48 um
+  away arrive latest.
+* `+test=fresh_destination` fails on the frozen RTL (`make bench-misses`): a destination is
+  active from its grant, so a link update to one of its slots while its ZERO is pending is
+  overwritten (design review row T4). The run list holds twelve runs at most, so this run
+  stands outside it. Either the interface forbids such updates or the RTL activates a
+  destination at its ZERO result; the RTL change would need a new pass of the whole flow.
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
-* Three mutants survive (mutants-2), and the review rows T1, T4, T5, T6 and T10 are open
+* Mutant survivors (mutants-2): 10 is equivalent (the flag it changes is always 0 in that
+  state, shown by a k-induction run on a scratch copy of the module that is not in the
+  repository), 18 and 19 still need better tests. Review rows T1 and T5 are open
   (doc/design_review.rst).
-* Not built: the second outline and the hand-off views (LEF, Liberty, pin list).
+* The hand-off views (`make views`) were tried on the clock-tree database only.
