@@ -335,7 +335,9 @@ derived from. Coordinates count from the southwest corner.
 
 Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
 flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
-for routing on M1 to M7. Signals use M1 to M7.
+for routing on M1 to M7. Signals use M1 to M7. The kit's technology LEF has no antenna
+rules and its library no diode cell, so the routing stages run check_antennas and have
+nothing to repair.
 
 Pins
 ~~~~
@@ -380,8 +382,9 @@ VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26
 
 The points over the notch (x above 198.72 um and y above 99.36 um) are left out. A point
 source is harsher than the pad's real footprint on the strap, so the figure is on the safe
-side. The second outline keeps the same points less those over the strip. The specification's limit of 3% per rail is judged at the typical corner,
-21 mV at 0.7 V.
+side. The second outline keeps the same points less those over the strip (x above 151.04 um
+and y above 99.36 um): 26 VDD and 24 VSS points (signoff/outline_strip.toml). The
+specification's limit of 3% per rail is judged at the typical corner, 21 mV at 0.7 V.
 
 The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
 wire resistances. The 14 macros draw 42 mW, 60 mA at 0.7 V, which is 0.71 W/mm2
@@ -487,6 +490,9 @@ rebuild the clock tree inside the new outline. The ``cmp_`` pins move to the new
 the same order, layer and y positions, and only their x changes. Every other pin keeps its
 layer and position, and the comparison of kept pins between the two outlines must show no
 move.
+
+In strip-1 the abstract pin lists of the two global-route databases compare clean: 1,377
+kept pins in place and the 56 notch-wall pins moved.
 
 Block level
 -----------
