@@ -133,8 +133,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
-* Mutant survivors (mutants-2): 10 is equivalent (the flag it changes is always 0 in that
-  state, shown by a k-induction run on a scratch copy of the module that is not in the
-  repository), 18 and 19 still need better tests. Review rows T1 and T5 are open
-  (doc/design_review.rst).
+* Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
+  copies, not in the repository); 18 is taken as equivalent from an argument and a
+  comparison of every output in the twelve runs, without a proof. Review rows T1 and T5 are
+  open (doc/design_review.rst).
 * The hand-off views (`make views`) were tried on the clock-tree database only.
