@@ -101,9 +101,9 @@ $(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/
 $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)
 	$(call STAGE,global_route)
 # Detailed routing took 42 GB at fourteen threads and was stopped by the kernel, so it keeps eight.
-$(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl)
+$(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl flow/scripts/fill.tcl)
 	$(call STAGE,detail_route)
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl)
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
 # The final stage reads the ECO stage's database; FINAL_FROM=5_2_detail_route takes the routed one before it.
 FINAL_FROM ?= 5_3_eco

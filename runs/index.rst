@@ -153,12 +153,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 34,727 um2 after the tree
      - :doc:`route-2`
    * - route-3
-     - detailed route, four passes
+     - detailed route, five passes; lost at the fill (DPL-0050)
      - -115 (global route)
      - -4.7
      - -41 ps (global route)
      - 0
-     - 12,798 after the second pass
+     - 152 router violations after the fifth pass
      - 34,727 um2 after the tree
      - :doc:`route-3`
    * - strip-1

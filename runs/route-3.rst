@@ -1,5 +1,5 @@
-route-3: the detailed route under jemalloc
-==========================================
+route-3: the detailed route under jemalloc, lost at the fill
+===========================================================
 
 The global-route database of route-2 (frozen netlist, base outline), routed in detail again
 with ``make -f flow/flow.mk detail_route`` on eight threads, now with jemalloc preloaded.
@@ -17,6 +17,10 @@ first pass                       79:54, 68,918 left       75:36, 68,918 left
 memory after the first pass      45.5 GB (swap in use)    4.0 GB
 peak in the first pass           47.8 GB                  46.4 GB
 second pass                      stopped                  87:01, 12,798 left
+third pass                                                78:46, 10,561 left
+fourth pass                                               39:36, 507 left
+fifth pass                                                7:55, 152 left
+whole route                                               4:49:01, 37 CPU hours
 ===============================  =======================  =======================
 
 The router gives the same violations at the same thread count under either allocator. The
@@ -37,3 +41,32 @@ Violations after the second pass, as the router reported them::
 Most are end-of-line keep-outs on M2 and spacing on M3, where the pin access of the dense
 rows crowds the tracks (global route left M2 to M7 at a 0.25 adjustment). The wire is 1.40 m
 with 2.02 million vias.
+
+The later passes cleared them: 152 violations after the fifth, all on M2 to M4::
+
+    [INFO DRT-0199]   Number of violations = 152.
+    Viol/Layer          M2     V2     M3     V3     M4     V4
+    CutSpcTbl            0      0      0      7      0      1
+    EOL                 10      0      3      0      2      0
+    Metal Spacing        9      0      8      0      3      0
+    Short               12      1     16      0      5      0
+    eolKeepOut          48      0     21      0      6      0
+    [INFO DRT-0267] cpu time = 37:00:21, elapsed time = 04:49:01, memory = 3360.58 (MB), peak = 46589.11 (MB)
+
+check_antennas then found nothing (the kit has no antenna rules), and the fill after the
+route stopped the stage before it wrote its database::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [ERROR DPL-0050] No fillers found for RVTN.
+    Error: detail_route.tcl, 21 DPL-0050
+
+The fill list held only LVT decaps and fillers, and rows with RVT cells (the clock gates and
+the synthesized RVT cells) need fillers of their own flavor. The stage wrote its database
+only at its end, so the five hours of routing were lost.
+
+Fix (``flow/scripts/fill.tcl``): the fill takes the decaps and fillers of all three
+flavors; on the global-route database it placed 256,864 fill cells in 16 seconds with a clean
+check_placement. The routing stage now fills the rows before the route, so that the router
+sees the decaps' M1 shapes (decaps added after routing can break spacing to wires), and
+writes its database as soon as the route ends. The ECO stage does the same. The detailed
+route has to run again: about five hours on eight threads.

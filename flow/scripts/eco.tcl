@@ -53,9 +53,8 @@ set after [cell_state]
 
 # FILL
 # The rows are filled before the router runs, so that it sees the decap cells' M1 shapes.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
+source $::env(FLOW_SCRIPTS)/fill.tcl
+fill_rows
 
 # The wires of every net on a new, resized or moved cell are removed, so that both routers redo them.
 set touched {}
@@ -85,8 +84,8 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 # to find and there is nothing to repair; the check runs so that a rule added later is seen.
 detailed_route -droute_end_iter 30 -or_seed 1 \
   -output_drc $reports/5_3_route_drc.rpt -verbose 1
-check_antennas -report_file $reports/5_3_antenna.rpt
 global_connect
 write_db $out/5_3_eco.odb
+check_antennas -report_file $reports/5_3_antenna.rpt
 
 extracted_timing $out/5_3_eco.spef

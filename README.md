@@ -12,9 +12,9 @@ engine.
 
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
 clock-tree built on both outlines (base: place-8; strip: strip-1) and globally routed without
-overflow on both (route-2, strip-1); the base outline's detailed route ran four passes in
-route-3. The ECO stage, the GDS and the whole sign-off run have not run on a routed
-database yet. In the picture the gray area is the notch, the green boxes are the 14 macros,
+overflow on both (route-2, strip-1); the base outline's detailed route ran its five passes
+in route-3 (152 violations left) but its database was lost at the fill. The ECO stage, the
+GDS and the whole sign-off run have not run on a routed database yet. In the picture the gray area is the notch, the green boxes are the 14 macros,
 and the red marks are the pin groups.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
@@ -112,11 +112,14 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* No routed database has been through the ECO stage, the GDS or the whole sign-off run.
-  The base outline's detailed route (route-3) needs up to 46 GB and about 75 to 90 minutes a
-  pass on eight threads; its passes left 68,918 and then 12,798 violations, most of them
-  end-of-line keep-outs and spacing on M2 and M3. The strip outline stops at global route
-  (strip-1), since the two routers cannot run side by side on this 48 GB machine.
+* No routed database exists yet, so the ECO stage, the GDS and the whole sign-off run have
+  not run. The base outline's detailed route (route-3) ran its five passes in 4 h 49 min on
+  eight threads, peaking at 46 GB, and left 152 violations on M2 to M4; then the fill after
+  the route stopped the stage (DPL-0050: no filler for the RVT rows) before it wrote its
+  database. The fill now takes all three flavors, runs before the route, and the stage
+  writes its database as soon as the route ends; the route has to run again. The strip
+  outline stops at global route (strip-1), since the two routers cannot run side by side on
+  this 48 GB machine.
 * Setup at the clock tree is -89 ps on six endpoints (place-8), -115 ps at global route
   (route-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
   operation result still decodes into the move-map mask.
