@@ -7,8 +7,9 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
 # latency of the workload run, the flow through global placement with its checks, the early sign-off run on
-# the placed database, and the four-state simulation.
-ci: bench-check flow-check xcheck
+# the placed database, and the four-state simulation. The three parts share no files, so they run side by side.
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target bench-check flow-check xcheck
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
