@@ -70,3 +70,8 @@ check_placement. The routing stage now fills the rows before the route, so that 
 sees the decaps' M1 shapes (decaps added after routing can break spacing to wires), and
 writes its database as soon as the route ends. The ECO stage does the same. The detailed
 route has to run again: about five hours on eight threads.
+
+The stage was started again with the fix at the end of the session, to see that the router
+takes the filled rows: the fill placed 256,864 cells, pin access took 12:33 (437,591
+components), and the first pass had reached 20% with no violation after 9 minutes at 37 GB
+when it was stopped. No routed database was written.
