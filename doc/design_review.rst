@@ -140,8 +140,8 @@ are listed with the project's open items.
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Open in the plan text.
-     - +test=bank_stress
+     - Fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request.
+     - +test=bank_stress (exercised, the wait itself is not measured)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.
      - medium

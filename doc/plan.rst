@@ -121,6 +121,20 @@ destination wherever it has another operation to send. They stay behind the link
 bank that takes updates every cycle still serves the internal operations through the wait
 limit only, as before.
 
+Every request ages, commits and reissued adds included. The age belongs to the request
+source (each reissue-queue head, the commit buffer's head, each parked update, the operation
+port and each zeroing register), counts the cycles it has asked for a bank in vain and
+clears when it is granted. Among aged requests for one bank the reissue-queue heads go first,
+in source-bank order, and the commit next. On a bank that the links take every cycle, a
+commit therefore waits 8 cycles and then at most one more cycle for each of the four queue
+heads, so it enters by the 13th cycle of its request, and a queue head that was served does
+not age again within that time. A commit asks only while its bank's reissue queue has room,
+and the last place of every queue is kept for commits. Commits leave one two-entry buffer in
+order, so a commit waiting for a busy bank also holds back commits to the other banks. Under
+links that keep one bank busy, the commits into that bank thus run at one in 9 to 13 cycles.
+These bounds are read from the arbitration RTL; the bench exercises them in
++test=bank_stress but does not measure the wait.
+
 Lookup pipeline
 ~~~~~~~~~~~~~~~
 

@@ -138,6 +138,6 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The netlist has 2.9 times the planned cells (147,046).
 * Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
   copies, not in the repository); 18 is taken as equivalent from an argument and a
-  comparison of every output in the twelve runs, without a proof. Review rows T1 and T5 are
+  comparison of every output in the twelve runs, without a proof. Review row T1 is
   open (doc/design_review.rst).
 * The hand-off views (`make views`) were tried on the clock-tree database only.
