@@ -23,8 +23,9 @@ extracted_timing $out/5_2_detail_route.spef
 
 # REPAIR
 # Hold first at both corners, then setup, on the extracted wires. Only new and resized cells move: the rest
-# are locked while the rows are legalized. Electrical repair was done after the tree; on global-route
-# parasitics it made no progress in 25 minutes at this size.
+# are locked while the rows are legalized, so that a resized cell moves off its neighbors and they stay.
+# Electrical repair was done after the tree; on global-route parasitics it made no progress in 25 minutes
+# at this size.
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
@@ -32,22 +33,25 @@ proc cell_state {} {
   }
   return $state
 }
-set before [cell_state]
 remove_fillers
+set before [cell_state]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 3
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+set repaired [cell_state]
+
+set locked {}
+foreach {name state} $repaired {
+  set inst [$block findInst $name]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 set after [cell_state]
 
