@@ -140,7 +140,7 @@ are listed with the project's open items.
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request.
+     - Partly fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. Open: parked updates stop asking, and so stop ageing, while commits fill their bank's reissue queue, and bank_stress (seed 20) holds the link readies low for 67 cycles.
      - +test=bank_stress (exercised, the wait itself is not measured)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.

@@ -122,9 +122,13 @@ bank that takes updates every cycle still serves the internal operations through
 limit only, as before.
 
 Every request ages, commits and reissued adds included. The age belongs to the request
-source (each reissue-queue head, the commit buffer's head, each parked update, the operation
-port and each zeroing register), counts the cycles it has asked for a bank in vain and
-clears when it is granted. Among aged requests for one bank the reissue-queue heads go first,
+source (each reissue-queue head, the commit buffer's head, each bank's parked updates, the
+operation port and each zeroing register), counts the cycles it has asked for a bank in vain
+and clears when it is granted or stops asking. Parked updates ask only while their bank's
+reissue queue has room for an update besides the place kept for commits. While commits keep
+that queue full they do not ask and do not age, and the links stay stalled; bank_stress
+(seed 20) shows 67 cycles, 15 of them with the bank idle, so the rule that an update counts
+as an internal operation for the wait limit is not kept by the RTL. Among aged requests for one bank the reissue-queue heads go first,
 in source-bank order, and the commit next. On a bank that the links take every cycle, a
 commit therefore waits 8 cycles and then at most one more cycle for each of the four queue
 heads, so it enters by the 13th cycle of its request, and a queue head that was served does

@@ -133,11 +133,18 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   overwritten (design review row T4). The run list holds twelve runs at most, so this run
   stands outside it. Either the interface forbids such updates or the RTL activates a
   destination at its ZERO result; the RTL change would need a new pass of the whole flow.
+* In the every-bank phase of `+test=bank_stress`, 11 of the seeds 1 to 40 other than the
+  listed 6 hang one source in its drain: a destination context keeps the `ctx_dest_id` of its
+  last use as a source, and updates parked for it mark that source busy while link pairs keep
+  the park queue filled. Seeds 11 and 20 stand in `make bench-misses`.
+* Parked count updates stop asking for their bank while commits fill its reissue queue, so
+  they never reach the wait limit, and the link readies stay low for up to 67 cycles
+  (bank_stress seed 20); the bench bounds such runs only in its one-bank phase.
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
 * Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
   copies, not in the repository); 18 is taken as equivalent from an argument and a
   comparison of every output in the twelve runs, without a proof. Review row T1 is
-  open (doc/design_review.rst).
+  open, and T5 partly (doc/design_review.rst).
 * The hand-off views (`make views`) were tried on the clock-tree database only.
