@@ -161,6 +161,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 152 router violations after the fifth pass
      - 34,727 um2 after the tree
      - :doc:`route-3`
+   * - route-4
+     - detailed route, five passes
+     - n/a
+     - n/a
+     - n/a
+     - none (route-2)
+     - 33
+     - 147,046 cells and 256,864 fill cells
+     - :doc:`route-4`
    * - strip-1
      - strip outline, global route
      - -119 (global route)
