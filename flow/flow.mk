@@ -57,10 +57,11 @@ OPENROAD = openroad -no_splash -no_init -exit -threads $(THREADS)
 PLACE_ARGS ?=
 # Under the C library's allocator the router held 45 GB after its first pass and went to swap (route-2).
 # Under jemalloc, from the system's libjemalloc2, it still peaks at 46 GB but falls back to 4 to 16 GB
-# between batches, and its pin access took 12 minutes instead of 20 (route-3). Only the two routing
-# stages take it: the floorplan stage crashed once in write_db under jemalloc.
+# between batches, and its pin access took 12 minutes instead of 20 (route-3). Only the detailed route
+# takes it: the floorplan stage crashed once in write_db under jemalloc, and the ECO stage in its first
+# extraction (rcx::extMain::sBoxCounter, route-4), which runs clean without it in the final stage.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)

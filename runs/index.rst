@@ -170,6 +170,24 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 33
      - 147,046 cells and 256,864 fill cells
      - :doc:`route-4`
+   * - eco-1
+     - ECO stage (stopped in setup repair)
+     - -134.5
+     - -7.53
+     - -38.1 (-13.5 after hold repair)
+     - n/a
+     - n/a
+     - +0.6% after hold repair
+     - :doc:`eco-1`
+   * - signoff-1
+     - sign-off of route-4 before the ECO
+     - -134.5
+     - -7.53
+     - -38.1
+     - none
+     - 3 (160 of 800 windows)
+     - 147,046 cells
+     - :doc:`signoff-1`
    * - strip-1
      - strip outline, global route
      - -119 (global route)

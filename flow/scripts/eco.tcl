@@ -35,7 +35,12 @@ proc cell_state {} {
 }
 remove_fillers
 set before [cell_state]
+
+# The guides read back from the routed database miss pins whose access the detailed route changed
+# (GRT-0304), and repair then stopped on a net without a full tree (RSZ-0074, eco-1). The global route
+# is built again before the incremental session opens; repair still stopped on the same net (eco-1).
 set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -max_passes 3
