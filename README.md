@@ -12,9 +12,11 @@ engine.
 
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
 clock-tree built on both outlines (base: place-8; strip: strip-1) and globally routed without
-overflow on both (route-2, strip-1); the base outline's detailed route ran its five passes
-in route-3 (152 violations left) but its database was lost at the fill. The ECO stage, the
-GDS and the whole sign-off run have not run on a routed database yet. In the picture the gray area is the notch, the green boxes are the 14 macros,
+overflow on both (route-2, strip-1). The base outline is routed in detail (route-4, 33
+violations left), streamed to GDS and signed off once in both modes (signoff-1): DRC finds 3
+violations, LVS 6 shorts, static IR drop is 7.3% on VDD and 9.9% on VSS, setup misses by
+134 ps and hold by 38 ps. The ECO stage stopped in its setup repair (eco-1), and the strip
+outline stops at global route. In the picture the gray area is the notch, the green boxes are the 14 macros,
 and the red marks are the pin groups.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
@@ -26,9 +28,9 @@ failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -89 ps after the clock tree, 6 failing endpoints (flow's timing, placement parasitics) | place-8 |
+| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -134.5 ps, 428 of 58,058 endpoints, TNS -7.53 ns (extracted, routed database before the ECO) | signoff-1 |
 | clk_reg | 100 MHz, asynchronous | setup slack 4.3 ns, hold slack 19 ps after the clock tree | place-8 |
-| hold at SS and FF | met | -43 ps left after 16,368 hold buffers | place-8 |
+| hold at SS and FF | met | -38.1 ps at FF (712 endpoints) and at SS (28 scan inputs) | signoff-1 |
 | size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
 | SLVT share | at most 25% of cells | 11.9% of the synthesized cells (`scripts/vt_share.py`) | place-8 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 54.3% (strip) | place-8, strip-1 |
@@ -41,8 +43,8 @@ failing test.
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
-| static IR drop | at most 3% per rail | not run (needs the routed database) | |
-| layers | signals on M1 to M7, M8 and M9 for power | set in every routing stage; the routing check has not run | |
+| static IR drop | at most 3% per rail | 7.28% on VDD, 9.91% on VSS | signoff-1 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7; the routing check's result is in signoff-1 | route-4 |
 | second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (global-route databases) | strip-1 |
 
 ## Using it
@@ -112,14 +114,14 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* No routed database exists yet, so the ECO stage, the GDS and the whole sign-off run have
-  not run. The base outline's detailed route (route-3) ran its five passes in 4 h 49 min on
-  eight threads, peaking at 46 GB, and left 152 violations on M2 to M4; then the fill after
-  the route stopped the stage (DPL-0050: no filler for the RVT rows) before it wrote its
-  database. The fill now takes all three flavors, runs before the route, and the stage
-  writes its database as soon as the route ends; the route has to run again. The strip
-  outline stops at global route (strip-1), since the two routers cannot run side by side on
-  this 48 GB machine.
+* The base outline's routed database (route-4) leaves 33 routing violations, which show
+  as 3 DRC violations and 6 LVS shorts in signoff-1. The ECO stage that should take them up
+  stopped in its setup repair on a net whose global route misses its pins (eco-1), so no ECO
+  database exists. The strip outline stops at global route (strip-1), since the two routers
+  cannot run side by side on this 48 GB machine.
+* Static IR drop is 7.3% on VDD and 9.9% on VSS against 3%, at count-bank macros on the south
+  edge (signoff-1). Slew exceeds 320 ps on 1,604 pins at SS, and two scan inputs have no
+  input buffer.
 * Setup at the clock tree is -89 ps on six endpoints (place-8), -115 ps at global route
   (route-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
   operation result still decodes into the move-map mask.
