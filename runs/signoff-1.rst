@@ -14,7 +14,7 @@ The final stage's own timing on the extracted wires::
     tns max -7532.28
 
 The checks that passed for the first time on a routed database: gate simulation of the final
-netlist (24 items, with 25 counting the stale pending row), equivalence to the synthesized
+netlist (24 items), equivalence to the synthesized
 netlist, the RTL comparison, structure, crossings, placement, macros, the power grid,
 antennas (the kit has no antenna rules), power on the workload, corners and parasitics. Each
 of them failed only on its pending row, which named a database that did not exist yet, and
