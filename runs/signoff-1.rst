@@ -48,6 +48,8 @@ first row of feed points, at 2.4 and 3.3 times the limit. The slew misses are a 
 with a very long wire (2.17 ns at two pins), which the electrical repair after the tree did
 not see on estimated wires.
 
-Not finished when this record was written: the routing, clocks, sdc, constrained,
-exceptions, goals and record checks were still running in the timing audits, so their
-results and the run's closing line are not in this record.
+The run did not finish. After 2,950 s every check above had reported, and the timing
+audits of both modes at SS were still writing their path tables (11 MB of an expected 40 MB
+after 24 minutes), so the routing, clocks, sdc, constrained, exceptions, goals and record
+checks had not reported when the session's time ran out. The run has no closing line, and
+runs/signoff.csv was not written.

@@ -13,7 +13,8 @@ engine.
 The design is **not signed off**. The frozen netlist is placed, scan-stitched and
 clock-tree built on both outlines (base: place-8; strip: strip-1) and globally routed without
 overflow on both (route-2, strip-1). The base outline is routed in detail (route-4, 33
-violations left), streamed to GDS and signed off once in both modes (signoff-1): DRC finds 3
+violations left), streamed to GDS and put through the sign-off run in both modes (signoff-1, stopped in its
+timing audits before the routing, clock and constraint checks reported): DRC finds 3
 violations, LVS 6 shorts, static IR drop is 7.3% on VDD and 9.9% on VSS, setup misses by
 134 ps and hold by 38 ps. The ECO stage stopped in its setup repair (eco-1), and the strip
 outline stops at global route. In the picture the gray area is the notch, the green boxes are the 14 macros,
