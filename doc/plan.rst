@@ -385,24 +385,33 @@ Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and M7 straps.
-M8 and M9 straps in the chip's pitch carry the supply. The supply is fed where the chip's
-bump pads land on our M9 straps, and the sign-off configuration lists those landings as
-the feed points. We assume a bump array of 43.2 um pitch for each rail, staggered so that
-VDD and VSS bumps alternate every 21.6 um, with one landing point for each bump at the
-centre of the M9 strap under it, and only landings over the L count:
+M8 and M9 straps carry the supply, a pair of 1.6 um VDD and VSS straps every 10.8 um on each
+layer, so that every strap of the chip's 21.6 um pitch has a twin between. The supply is fed
+where the chip's bump pads land on our M9 straps, and the sign-off configuration lists those
+landings as the feed points. We assume a bump array of 43.2 um pitch for each rail,
+staggered so that VDD and VSS bumps alternate every 21.6 um. Each pad lands on 16 um of the
+M9 strap under its centre, given as five points 4 um apart, and only landings over the L
+count:
 
 ======  ============================  ============================  ========
 rail    x (um)                        y (um)                        points
 ======  ============================  ============================  ========
-VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28
-VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26
+VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28 pads
+VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26 pads
 ======  ============================  ============================  ========
 
-The points over the notch (x above 198.72 um and y above 99.36 um) are left out. A point
-source is harsher than the pad's real footprint on the strap, so the figure is on the safe
-side. The second outline keeps the same points less those over the strip (x above 151.04 um
-and y above 99.36 um): 26 VDD and 24 VSS points (signoff/outline_strip.toml). The
-specification's limit of 3% per rail is judged at the typical corner, 21 mV at 0.7 V.
+The points over the notch (x above 198.72 um and y above 99.36 um) are left out. The
+second outline keeps the same points less those over the strip (x above 151.04 um and y
+above 99.36 um). ``scripts/feed_points.py`` writes both lists (signoff/outline_base.toml
+and signoff/outline_strip.toml). The specification's limit of 3% per rail is judged at the
+typical corner, 21 mV at 0.7 V.
+
+The first sign-off run on a routed database (signoff-1) fed each pad at one point and had
+straps every 21.6 um on M8 and M9. It read 7.3% on VDD and 9.9% on VSS, with both peaks at
+count-bank macros on the south edge, below the first row of landings. The sign-off command
+gives M9 0.4 ohm per square, so the spread across M8 and M9 from each landing costs far
+more than the estimate below assumes for it. The twin straps halve that resistance, and
+the pad's real footprint spreads the current over five points.
 
 The estimate below rests on the macros' typical-only views at 3 mW each and on the kit's
 wire resistances. The 14 macros draw 42 mW, 60 mA at 0.7 V, which is 0.71 W/mm2

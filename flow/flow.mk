@@ -101,10 +101,14 @@ $(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/
 	$(call STAGE,clock_tree)
 $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)
 	$(call STAGE,global_route)
-# Detailed routing took 42 GB at fourteen threads and was stopped by the kernel, so it keeps eight.
+# The router holds a whole batch of workers at once, so its peak (47.7 GB) does not follow the thread count
+# (route-2); with the swap file beside the build it runs on fourteen threads, pinned like the rest.
+$(OUT)/5_2_detail_route.odb: private THREADS = 14
 $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl flow/scripts/fill.tcl)
 	$(call STAGE,detail_route)
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
+$(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
+	$(call STAGE,extract)
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
 # The final stage reads the ECO stage's database; FINAL_FROM=5_2_detail_route takes the routed one before it.
 FINAL_FROM ?= 5_3_eco

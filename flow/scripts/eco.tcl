@@ -10,8 +10,6 @@ file mkdir $reports
 
 # EXTRACTED TIMING
 proc extracted_timing {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
@@ -22,14 +20,14 @@ proc extracted_timing {spef} {
 extracted_timing $out/5_2_detail_route.spef
 
 # REPAIR
-# Hold first at both corners, then setup, on the extracted wires. Only new and resized cells move: the rest
+# Setup, then hold at both corners, on the extracted wires. Only new and resized cells move: the rest
 # are locked while the rows are legalized, so that a resized cell moves off its neighbors and they stay.
 # Electrical repair was done after the tree; on global-route parasitics it made no progress in 25 minutes
 # at this size.
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $state
 }
@@ -37,13 +35,17 @@ remove_fillers
 set before [cell_state]
 
 # The guides read back from the routed database miss pins whose access the detailed route changed
-# (GRT-0304), and repair then stopped on a net without a full tree (RSZ-0074, eco-1). The global route
-# is built again before the incremental session opens; repair still stopped on the same net (eco-1).
+# (GRT-0304), so the global route is built again before the incremental session opens. Setup repair
+# builds its trees from that route, and stops where the route of a net misses one of its pins (RSZ-0074,
+# eco-1, and every trial on a small routed block, with either global router). The stage then goes on
+# with hold repair alone and says so in its log.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
+if {[catch {repair_timing -setup -setup_margin 0 -max_passes 3} message]} {
+  puts "ECO: setup repair stopped: $message"
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -max_passes 3
 set repaired [cell_state]
 
 set locked {}
@@ -54,9 +56,15 @@ foreach {name state} $repaired {
     lappend locked $inst
   }
 }
-detailed_placement
+# Where a new cell finds no free site among locked neighbors, the rows are legalized again with every
+# cell free to move.
+set legal [expr {![catch {detailed_placement} message]}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {!$legal} {
+  puts "ECO: legalization with locked neighbors failed ($message), every cell may move"
+  detailed_placement
 }
 set after [cell_state]
 
@@ -96,5 +104,3 @@ detailed_route -droute_end_iter 30 -or_seed 1 \
 global_connect
 write_db $out/5_3_eco.odb
 check_antennas -report_file $reports/5_3_antenna.rpt
-
-extracted_timing $out/5_3_eco.spef

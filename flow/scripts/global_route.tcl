@@ -7,8 +7,13 @@ set_propagated_clock [all_clocks]
 
 # LAYERS
 # Signals on M2 to M7, clock nets from M4 up. M8 and M9 belong to the chip's supply.
+# The detailed route of route-4 left most of its first-pass violations on M2 and M3, where the cells'
+# pins are reached, while the global route used a third of the resources. M2 and M3 are reserved more
+# heavily so that the global route sends longer wires up and leaves room for pin access.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 
 # GLOBAL ROUTE
 set reports $out/reports
