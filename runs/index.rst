@@ -179,6 +179,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - +0.6% after hold repair
      - :doc:`eco-1`
+   * - eco-2
+     - ECO stage's steps on a small routed block
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`eco-2`
    * - signoff-1
      - sign-off of route-4 before the ECO
      - -134.5

@@ -1,6 +1,9 @@
 # The outline is chosen with -D outline=strip; its files and feed points are in signoff/outline_OUTLINE.toml.
 include = ["signoff/boomslang_dfe.limits.toml", "signoff/outline_$outline.toml"]
 design = "design.json"
+# The timing audits trace every port's paths on the extracted design. At 147,000 cells they had written
+# about a quarter of their tables after 24 minutes (signoff-1), and a tool's default time-out is an hour.
+patience = 3
 
 [vars]
 outline = "base"

@@ -20,10 +20,8 @@ proc extracted_timing {spef} {
 extracted_timing $out/5_2_detail_route.spef
 
 # REPAIR
-# Setup, then hold at both corners, on the extracted wires. Only new and resized cells move: the rest
-# are locked while the rows are legalized, so that a resized cell moves off its neighbors and they stay.
-# Electrical repair was done after the tree; on global-route parasitics it made no progress in 25 minutes
-# at this size.
+# Setup, then hold at both corners, on the extracted wires. Electrical repair was done after the tree; on
+# global-route parasitics it made no progress in 25 minutes at this size.
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
@@ -32,22 +30,74 @@ proc cell_state {} {
   return $state
 }
 remove_fillers
+
+# SETUP BY THRESHOLD SWAP
+# Setup repair builds its trees from the global route and stops where the route of a net misses one of
+# its pins (RSZ-0074, eco-1, and every trial on a small routed block, with either global router). The
+# kit's flavors share one footprint and one pin layout, so cells on failing paths are swapped to SLVT
+# in place, with no new routing, while the share stays within the specification's 25%.
+proc slvt_share {} {
+  set slvt 0
+  set cells 0
+  foreach inst [$::block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_* $name] && ![string match {*FILLER*} $name] && ![string match {*DECAP*} $name] && ![string match {TAPCELL*} $name]} {
+      incr cells
+      if {[string match *_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+proc swap_failing_paths {} {
+  set swapped 0
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  foreach end $ends {
+    set pins [[$end path] pins]
+    foreach pin [lrange $pins 0 end-1] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [sta::is_clock $pin]} {
+        continue
+      }
+      if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem]} {
+        set faster [[ord::get_db] findMaster ${stem}SL]
+        if {$faster ne "NULL" && ![$inst isDoNotTouch]} {
+          $inst swapMaster $faster
+          incr swapped
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+for {set pass 1} {$pass <= 4 && [slvt_share] < 0.24} {incr pass} {
+  set swapped [swap_failing_paths]
+  puts [format "ECO: swap pass %d, %d cells to SLVT, SLVT share %.1f%%" $pass $swapped [expr {100 * [slvt_share]}]]
+  report_worst_slack -max
+  report_tns
+  if {!$swapped} {
+    break
+  }
+}
+
+# HOLD
+# Cells swapped above keep their wires; only cells that hold repair adds or moves are rerouted.
 set before [cell_state]
 
 # The guides read back from the routed database miss pins whose access the detailed route changed
-# (GRT-0304), so the global route is built again before the incremental session opens. Setup repair
-# builds its trees from that route, and stops where the route of a net misses one of its pins (RSZ-0074,
-# eco-1, and every trial on a small routed block, with either global router). The stage then goes on
-# with hold repair alone and says so in its log.
+# (GRT-0304), so the global route is built again before the incremental session opens.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin 0 -max_passes 3} message]} {
-  puts "ECO: setup repair stopped: $message"
-}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set repaired [cell_state]
 
+# Only new cells move: the rest are locked while the rows are legalized, so that a new cell moves its
+# neighbors as little as possible.
 set locked {}
 foreach {name state} $repaired {
   set inst [$block findInst $name]
