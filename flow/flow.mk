@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco \
-	final gds views picture ci check early clean_variant
+	final gds views picture final_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -58,10 +58,10 @@ PLACE_ARGS ?=
 # Under the C library's allocator the router held 45 GB after its first pass and went to swap (route-2).
 # Under jemalloc, from the system's libjemalloc2, it still peaks at 46 GB but falls back to 4 to 16 GB
 # between batches, and its pin access took 12 minutes instead of 20 (route-3). Only the detailed route
-# takes it: the floorplan stage crashed once in write_db under jemalloc, and the ECO stage in its first
-# extraction (rcx::extMain::sBoxCounter, route-4), which runs clean without it in the final stage.
+# takes it, and the ECO stage, whose route needs as much: the floorplan stage crashed once in write_db
+# under jemalloc, and extraction (rcx::extMain::sBoxCounter, eco-1), which now runs in a session of its own.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -108,6 +108,7 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,fl
 	$(call STAGE,detail_route)
 $(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
 	$(call STAGE,extract)
+$(OUT)/5_3_eco.odb: private THREADS = 14
 $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
 # The final stage reads the ECO stage's database; FINAL_FROM=5_2_detail_route takes the routed one before it.
@@ -155,10 +156,14 @@ $(VIEWS)/boomslang_dfe.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# Layout picture of the placed design for the README.
+# Layout pictures of the placed and the final design for the README.
 picture: $(OUT)/3_3_detail_place.odb
 	cd $(ROOT) && FLOW_OUT=$(OUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(OUT)/logs/picture.log \
 		$(ROOT)/flow/scripts/picture.tcl
+
+final_picture: $(OUT)/6_final.odb
+	cd $(ROOT) && FLOW_OUT=$(OUT) PICTURE_STAGE=6_final PICTURE_NAME=final QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+		-log $(OUT)/logs/final_picture.log $(ROOT)/flow/scripts/picture.tcl
 
 # CHECKS
 # The floorplan check runs on the placed database; the early sign-off run reads the same database.

@@ -197,6 +197,24 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 3 (160 of 800 windows)
      - 147,046 cells
      - :doc:`signoff-1`
+   * - route-5
+     - synthesis to GDS, new grid, M2/M3 reserved, route on 14 threads
+     - -124.3
+     - -7.76
+     - -50.9
+     - 0
+     - 33 router violations after the fifth pass
+     - 147,046 cells, 34,727 um2 after the tree
+     - :doc:`route-5`
+   * - signoff-2
+     - whole sign-off of route-5 before the ECO
+     - -124.3
+     - -7.76
+     - -50.9
+     - none
+     - 0 (160 of 800 windows)
+     - 147,046 cells, 148.6 mW
+     - :doc:`signoff-2`
    * - strip-1
      - strip outline, global route
      - -119 (global route)

@@ -57,7 +57,13 @@ proc swap_failing_paths {} {
   foreach end $ends {
     set pins [[$end path] pins]
     foreach pin [lrange $pins 0 end-1] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
       set master [$inst getMaster]
       if {[$master isBlock] || [sta::is_clock $pin]} {
         continue
@@ -85,8 +91,17 @@ for {set pass 1} {$pass <= 4 && [slvt_share] < 0.24} {incr pass} {
 }
 
 # HOLD
-# Cells swapped above keep their wires; only cells that hold repair adds or moves are rerouted.
+# Cells swapped above keep their wires. Every placed cell is locked before hold repair, whose own
+# legalization otherwise moved 76,800 cells by up to 2.8 um (route-5's first ECO start), so that only the
+# new buffers are placed and only their nets are rerouted.
 set before [cell_state]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 
 # The guides read back from the routed database miss pins whose access the detailed route changed
 # (GRT-0304), so the global route is built again before the incremental session opens.
@@ -94,18 +109,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-set repaired [cell_state]
 
-# Only new cells move: the rest are locked while the rows are legalized, so that a new cell moves its
-# neighbors as little as possible.
-set locked {}
-foreach {name state} $repaired {
-  set inst [$block findInst $name]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 # Where a new cell finds no free site among locked neighbors, the rows are legalized again with every
 # cell free to move.
 set legal [expr {![catch {detailed_placement} message]}]

@@ -8,17 +8,19 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Block after the clock tree, base outline, run place-8](doc/images/placed.png)
+![Routed base outline after the final stage, run route-5 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
-The design is **not signed off**. The frozen netlist is placed, scan-stitched and
-clock-tree built on both outlines (base: place-8; strip: strip-1) and globally routed without
-overflow on both (route-2, strip-1). The base outline is routed in detail (route-4, 33
-violations left), streamed to GDS and put through the sign-off run in both modes (signoff-1, stopped in its
-timing audits before the routing, clock and constraint checks reported): DRC finds 3
-violations, LVS 6 shorts, static IR drop is 7.3% on VDD and 9.9% on VSS, setup misses by
-134 ps and hold by 38 ps. The ECO stage stopped in its setup repair (eco-1), and the strip
-outline stops at global route. In the picture the gray area is the notch, the green boxes are the 14 macros,
-and the red marks are the pin groups.
+The design is **not signed off**. The frozen netlist is routed on the base outline, streamed
+to GDS and put through the whole sign-off run in both modes at SS, TT and FF on extracted
+parasitics (route-5, signoff-2). It passes 22 checks, among them DRC (on the 160 windows that
+the deck drew), equivalence, gate simulation, crossings, the power grid and the clock tree's
+skew. It misses setup by 124 ps and hold by 51 ps, static IR drop on VSS (4.65% against 3%),
+11 router markers with 2 LVS shorts, clock-pin slew on 2 pins, signal slew on long nets, and
+the throughput goals. Every miss stands in `signoff/pending`. The ECO stage (setup by
+threshold swap, hold repair, route of the touched nets) had not run to its end on route-5
+when these figures were taken. The strip outline was globally routed in strip-1, on a build
+that no longer exists. In the picture the gray area is the notch, and the routed signal
+wires cover the cells.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
 evacuation throughput and the scanner's stale candidate), with the outline re-derived from
@@ -29,13 +31,13 @@ failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -134.5 ps, 428 of 58,058 endpoints, TNS -7.53 ns (extracted, routed database before the ECO) | signoff-1 |
+| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -124.3 ps, 418 of 58,058 endpoints, TNS -7.76 ns (extracted, routed database before the ECO) | signoff-2 |
 | clk_reg | 100 MHz, asynchronous | setup slack 4.3 ns, hold slack 19 ps after the clock tree | place-8 |
-| hold at SS and FF | met | -38.1 ps at FF (712 endpoints) and at SS (28 scan inputs) | signoff-1 |
+| hold at SS and FF | met | -50.9 ps at FF (754 endpoints), -44.5 ps at SS (69, scan inputs), -42.7 ps at TT | signoff-2 |
 | size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
 | SLVT share | at most 25% of cells | 11.9% of the synthesized cells (`scripts/vt_share.py`) | place-8 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 54.3% (strip) | place-8, strip-1 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 344 to 486 ps (skew 141 ps), FF 198 to 312 ps (skew 114 ps), placement parasitics (`scripts/clock_report.tcl`) | place-8 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 344 to 486 ps (skew 141 ps), FF 198 to 312 ps (skew 114 ps), placement parasitics (`scripts/clock_report.tcl`); the sign-off command reads 386 ps of latency and 68.5 ps of skew at SS on the extracted route | place-8, signoff-2 |
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 104 to 136 ps, FF 62 to 84 ps | place-8 |
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 907 or 908 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 | place-8 |
 | lookups per kcycle | at least 1000 | 1000 | bench-3 |
@@ -44,9 +46,10 @@ failing test.
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
-| static IR drop | at most 3% per rail | 7.28% on VDD, 9.91% on VSS | signoff-1 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7; the routing check's result is in signoff-1 | route-4 |
+| static IR drop | at most 3% per rail | 2.71% on VDD, 4.65% on VSS (148.6 mW on the workload) | signoff-2 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 11 router markers left | route-5, signoff-2 |
 | second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (global-route databases) | strip-1 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows; LVS 2 shorts | signoff-2 |
 
 ## Using it
 
@@ -94,7 +97,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, and, for the detailed route, about 48 GB of memory.
+(Debian package) for `make model`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
 
 ## Layout of the repository
 
@@ -115,16 +118,19 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* The base outline's routed database (route-4) leaves 33 routing violations, which show
-  as 3 DRC violations and 6 LVS shorts in signoff-1. The ECO stage that should take them up
-  stopped in its setup repair on a net whose global route misses its pins (eco-1), so no ECO
-  database exists. The strip outline stops at global route (strip-1), since the two routers
-  cannot run side by side on this 48 GB machine.
-* Static IR drop is 7.3% on VDD and 9.9% on VSS against 3%, at count-bank macros on the south
-  edge (signoff-1). Slew exceeds 320 ps on 1,604 pins at SS, and two scan inputs have no
-  input buffer.
-* Setup at the clock tree is -89 ps on six endpoints (place-8), -115 ps at global route
-  (route-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
+* The routed database (route-5) leaves 11 router markers, two of them shorts on M2 that LVS
+  finds too (signoff-2). The ECO stage now repairs setup by swapping cells on failing paths to
+  SLVT in place, since the resizer's setup repair stops on a routed database (RSZ-0074, eco-1,
+  eco-2), then hold, then routes the touched nets. Its first start on route-5 had 76,800 cells
+  moved by hold repair's own legalization and was stopped; all cells are now locked first.
+* The strip outline has no build on this machine (strip-1 was on an earlier one). Its
+  detailed route would need the whole machine, as the base outline's (1 h 38 min) did.
+* Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
+  first VSS landing of the assumed bump array (signoff-2). Slew exceeds 320 ps on 1,332 pins at
+  SS; the worst is the tie-low net of the constant address bits (one tie cell, 145 loads).
+  Two scan inputs have no input buffer, and two clock pins see 61.7 ps of slew at TT against 60.
+* Setup at the clock tree is -89 ps on six endpoints (place-8), -124 ps on the extracted
+  route (signoff-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
   operation result still decodes into the move-map mask.
 * Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
