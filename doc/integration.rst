@@ -107,8 +107,9 @@ The pin list of each outline gives every pin's layer and position.
 Power
 -----
 
-The block uses M1 to M7 for signals and its own grid up to M7. Its M8 and M9 straps follow
-the chip's pitch and join the chip's straps, which carry the supply (VDD and VSS). The
+The block uses M1 to M7 for signals and its own grid up to M7. Its M8 and M9 straps come in
+VDD and VSS pairs every 10.8 um, twice as dense as the chip's 21.6 um pitch, so that every
+chip strap lands on one of ours, and join the chip's straps, which carry the supply. The
 supply enters where the chip's bump pads land on our M9 straps. Until the chip's bump map is
 fixed we assume a 43.2 um array for each rail, VDD and VSS staggered, and list its landings
 over the L as the feed points of the IR check (plan, section Power grid and IR drop). The
@@ -161,7 +162,7 @@ Abstract:
   its obstructions cover only the L, and the notch is left open for the compression
   engine's cluster, which the chip places inside our bounding box. The M8 and M9
   obstructions cover the whole box, because our straps on both cross the notch.
-- The supply pins are only the M9 straps (18 for ``VDD``, 19 for ``VSS``). The database
+- The supply pins are only the M9 straps (36 for ``VDD``, 37 for ``VSS`` in the grid of route-5). The database
   also holds the M8 strap ends on the west and east edges and short M9 stubs at the die
   edge as supply pins, and the session leaves them out of the abstract and the pin list.
 

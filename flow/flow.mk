@@ -58,10 +58,11 @@ PLACE_ARGS ?=
 # Under the C library's allocator the router held 45 GB after its first pass and went to swap (route-2).
 # Under jemalloc, from the system's libjemalloc2, it still peaks at 46 GB but falls back to 4 to 16 GB
 # between batches, and its pin access took 12 minutes instead of 20 (route-3). Only the detailed route
-# takes it, and the ECO stage, whose route needs as much: the floorplan stage crashed once in write_db
-# under jemalloc, and extraction (rcx::extMain::sBoxCounter, eco-1), which now runs in a session of its own.
+# takes it: the floorplan stage crashed once in write_db under jemalloc, the ECO stage in extraction
+# (rcx::extMain::sBoxCounter, eco-1) and, with extraction moved out, in hold repair
+# (sta::ConcreteParasitics::deleteParasitics, route-5).
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)

@@ -215,6 +215,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 (160 of 800 windows)
      - 147,046 cells, 148.6 mW
      - :doc:`signoff-2`
+   * - eco-3
+     - ECO stage on route-5 (threshold swap, hold repair, route of touched nets)
+     - -98.7 after the swap
+     - -0.44 after the swap
+     - +10.0 ps after hold repair (placement estimates for new nets)
+     - n/a
+     - see record
+     - 1,221 cells to SLVT, 12.1% SLVT
+     - :doc:`eco-3`
    * - strip-1
      - strip outline, global route
      - -119 (global route)
