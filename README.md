@@ -63,8 +63,9 @@ failing on a slow log), the flow through global placement with its own checks (`
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
-(20 minutes) on a clean clone of commit `a62ad54` with nothing else running, and 954 s on a
-clean clone of `e401dba` on 13 cores beside a sign-off run, against the aim of 20 minutes.
+(20 minutes) on a clean clone of commit `a62ad54` with nothing else running, 954 s on a
+clean clone of `e401dba` on 13 cores beside a sign-off run, and 632 s on a clean clone of
+`646013e` beside the ECO stage, against the aim of 20 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
@@ -121,8 +122,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The routed database (route-5) leaves 11 router markers, two of them shorts on M2 that LVS
   finds too (signoff-2). The ECO stage now repairs setup by swapping cells on failing paths to
   SLVT in place, since the resizer's setup repair stops on a routed database (RSZ-0074, eco-1,
-  eco-2), then hold, then routes the touched nets. Its first start on route-5 had 76,800 cells
-  moved by hold repair's own legalization and was stopped; all cells are now locked first.
+  eco-2), then hold, then routes the touched nets. On route-5 the swap took setup from -124.3
+  to -98.7 ps and TNS from -7.76 to -0.44 ns, and hold repair reached its 10 ps margin, but
+  the route of the touched nets stopped on a neighbor's pin without access (DRT-1231) in its
+  fifth start, and the stage now reroutes the neighbors' nets too (eco-3).
 * The strip outline has no build on this machine (strip-1 was on an earlier one). Its
   detailed route would need the whole machine, as the base outline's (1 h 38 min) did.
 * Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
