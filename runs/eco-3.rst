@@ -34,6 +34,15 @@ fifth       3,035 new cells, 5,910 nets rerouted; the route stopped at  reroute 
             70% of its first pass: ``DRT-1231 Pin                       the new cells'
             u_evacuator.u_context_table.ctx_region[221]$_SDFFE_PP0P_/SE  neighbors, and
             does not have access point``, a neighbor of a new cell      retry on DRT-1231
+sixth       20,401 nets rerouted; the route stopped on the same pin at  one free site on
+            the same point, and the retry did not start, since the      either side of each
+            error line had not yet reached the stage's log when the     new cell; neighbors
+            stage read it                                               and retry taken out
 ==========  ==========================================================  =====================
 
-The fifth start's route ran under the C library's allocator at 46 GB with 14 GB in swap.
+The fifth and sixth starts' routes ran under the C library's allocator at 46 to 47 GB with
+14 GB in swap, about 25 minutes to the stop. Since the same pin failed with its own net and
+its neighbors' nets rerouted, the cause is the placement of a new cell beside the flop, not
+the wires. The padding of new cells was tried only on the small block of eco-2, where the
+stage ran to its end (23 hold buffers, 0 violations after four passes). No ECO database of
+the base outline exists yet, so signoff-2 stands on the routed database before the stage.

@@ -221,7 +221,7 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - -0.44 after the swap
      - +10.0 ps after hold repair (placement estimates for new nets)
      - n/a
-     - see record
+     - route stopped (DRT-1231), no database
      - 1,221 cells to SLVT, 12.1% SLVT
      - :doc:`eco-3`
    * - strip-1

@@ -109,6 +109,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set repaired [cell_state]
+
+# A new cell that abutted a flop took the access points of its scan-enable pin, and the route stopped
+# there (DRT-1231, eco-3), so new cells keep one free site on either side.
+set new_cells {}
+foreach {name state} $repaired {
+  if {![dict exists $before $name]} {
+    lappend new_cells $name
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 
 # Where a new cell finds no free site among locked neighbors, the rows are legalized again with every
 # cell free to move.
@@ -142,49 +155,6 @@ foreach {name state} $after {
   }
 }
 
-# A new cell can take the access points of its neighbors' pins, and the router then stopped on a pin of an
-# untouched neighbor (DRT-1231, route-5's third ECO start). The nets of every cell in the rows around a
-# new or changed cell, one site to either side, are rerouted too.
-proc net_pins {inst nets_name} {
-  upvar $nets_name nets
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set bins {}
-foreach inst [$block getInsts] {
-  if {[llength [$inst getITerms]] == 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / 270}]
-  for {set x [expr {[$box xMin] / 1000}]} {$x <= [$box xMax] / 1000} {incr x} {
-    dict lappend bins $row,$x $inst
-  }
-}
-foreach {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  set box [[$block findInst $name] getBBox]
-  set row [expr {[$box yMin] / 270}]
-  for {set r [expr {$row - 1}]} {$r <= $row + 1} {incr r} {
-    for {set x [expr {([$box xMin] - 54) / 1000}]} {$x <= ([$box xMax] + 54) / 1000} {incr x} {
-      if {![dict exists $bins $r,$x]} {
-        continue
-      }
-      foreach other [dict get $bins $r,$x] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - 54 && [$other_box xMin] <= [$box xMax] + 54} {
-          net_pins $other touched
-        }
-      }
-    }
-  }
-}
 puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -196,34 +166,8 @@ global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rp
 
 # ROUTE
 # The kit's technology LEF has no antenna rules and its library no diode, so check_antennas has nothing
-# to find and there is nothing to repair; the check runs so that a rule added later is seen. Where the
-# router still finds a pin without access (DRT-1231), that pin's net loses its wires and the route runs
-# again, at most twice more.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 30 -or_seed 1 -output_drc $reports/5_3_route_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set stream [open $out/logs/eco.log]
-  set log [read $stream]
-  close $stream
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || $message ne "DRT-1231" || ![llength $pins]} {
-    error "ECO: detailed route stopped: $message"
-  }
-  foreach {line name} $pins {
-    set name [string map {\\ {}} $name]
-    set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-    set pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      error "ECO: no pin $name"
-    }
-    set wire [[$pin getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO: wires of [[$pin getNet] getName] removed for $name"
-  }
-}
+# to find and there is nothing to repair; the check runs so that a rule added later is seen.
+detailed_route -droute_end_iter 30 -or_seed 1 -output_drc $reports/5_3_route_drc.rpt -verbose 1
 global_connect
 write_db $out/5_3_eco.odb
 check_antennas -report_file $reports/5_3_antenna.rpt
