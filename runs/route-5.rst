@@ -56,3 +56,15 @@ read, at both corners::
 
 Against route-4 setup is 10 ps better and hold 13 ps worse (the FF corner's SRAM write
 enables). The GDS merge took 22 seconds.
+
+The project's own checks on the final database (``make own-checks OUTLINE=base``)::
+
+    SCAN SHIFT PASS: 32 chains, 1894 edges
+    cells 173883: LVT 38010, RVT 116111, SLVT 19762; SLVT share 11.4% (limit 25%)
+    clk_core slow: 28137 clock pins, insertion 337.5 to 468.3 ps (mean 412.4), skew 130.8 ps
+    clk_core fast: 28137 clock pins, insertion 195.5 to 302.7 ps (mean 248.6), skew 107.2 ps
+    clk_reg slow: 195 clock pins, insertion 93.7 to 127.4 ps (mean 116.9), skew 33.8 ps
+    clk_reg fast: 195 clock pins, insertion 57.0 to 81.7 ps (mean 71.8), skew 24.7 ps
+
+The clock report fails on clk_core's skew against the plan's 80 ps, as it did after the tree
+(141 and 114 ps in place-8); the latest pins are the zone scanner's SRAM clocks.

@@ -35,11 +35,11 @@ failing test.
 | clk_reg | 100 MHz, asynchronous | setup slack 4.3 ns, hold slack 19 ps after the clock tree | place-8 |
 | hold at SS and FF | met | -50.9 ps at FF (754 endpoints), -44.5 ps at SS (69, scan inputs), -42.7 ps at TT | signoff-2 |
 | size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
-| SLVT share | at most 25% of cells | 11.9% of the synthesized cells (`scripts/vt_share.py`) | place-8 |
+| SLVT share | at most 25% of cells | 11.4% of the routed netlist's cells (`scripts/vt_share.py`) | route-5 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 54.3% (strip) | place-8, strip-1 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 344 to 486 ps (skew 141 ps), FF 198 to 312 ps (skew 114 ps), placement parasitics (`scripts/clock_report.tcl`); the sign-off command reads 386 ps of latency and 68.5 ps of skew at SS on the extracted route | place-8, signoff-2 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 104 to 136 ps, FF 62 to 84 ps | place-8 |
-| scan | full scan, 32 chains, 100 MHz shift | 31 chains of 907 or 908 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 | place-8 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 338 to 468 ps (skew 131 ps), FF 196 to 303 ps (skew 107 ps), extracted route (`scripts/clock_report.tcl`); the sign-off command's own skew figure is 68.5 ps at SS | route-5, signoff-2 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 94 to 127 ps, FF 57 to 82 ps, extracted route | route-5 |
+| scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
 | lookups per kcycle | at least 1000 | 1000 | bench-3 |
 | updates per kcycle | at least 2000 | 1999.9 (no offered update stalled) | bench-3 |
 | beats per kcycle | at least 1000 | 814.4 | bench-3 |
