@@ -40,9 +40,16 @@ sixth       20,401 nets rerouted; the route stopped on the same pin at  one free
             stage read it                                               and retry taken out
 ==========  ==========================================================  =====================
 
+A seventh start, with the padding, stopped on the same pin again 19 minutes into the
+route, so a new neighbor is not the cause either. The flop is an LVT ``SDFHx1`` in the
+routed database, and the threshold swap may have moved it to SLVT, which gives the router a
+new master whose access it computes afresh at that place; this was not checked. The next
+step is to list the swapped cells and compare their pin access before the route, or to leave
+flops out of the swap.
+
 The fifth and sixth starts' routes ran under the C library's allocator at 46 to 47 GB with
 14 GB in swap, about 25 minutes to the stop. Since the same pin failed with its own net and
 its neighbors' nets rerouted, the cause is the placement of a new cell beside the flop, not
-the wires. The padding of new cells was tried only on the small block of eco-2, where the
-stage ran to its end (23 hold buffers, 0 violations after four passes). No ECO database of
+the wires. The padding of new cells ran to its end on the small block of eco-2 (23 hold buffers, 0
+violations after four passes). No ECO database of
 the base outline exists yet, so signoff-2 stands on the routed database before the stage.

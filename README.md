@@ -124,9 +124,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   SLVT in place, since the resizer's setup repair stops on a routed database (RSZ-0074, eco-1,
   eco-2), then hold, then routes the touched nets. On route-5 the swap took setup from -124.3
   to -98.7 ps and TNS from -7.76 to -0.44 ns, and hold repair reached its 10 ps margin, but
-  the route of the touched nets stopped twice on a flop's scan-enable pin that a new cell
-  beside it left without access (DRT-1231). The stage now keeps a free site on either side of
-  each new cell, which is untried on this design (eco-3).
+  the route of the touched nets stopped three times on one flop's scan-enable pin without
+  access (DRT-1231), with its neighbors rerouted and with new cells padded, so no ECO database
+  exists (eco-3). The flop may have been swapped to SLVT by the stage itself; that is unchecked.
 * The strip outline has no build on this machine (strip-1 was on an earlier one). Its
   detailed route would need the whole machine, as the base outline's (1 h 38 min) did.
 * Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
