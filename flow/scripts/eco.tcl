@@ -111,8 +111,8 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set repaired [cell_state]
 
-# A new cell that abutted a flop took the access points of its scan-enable pin, and the route stopped
-# there (DRT-1231, eco-3), so new cells keep one free site on either side.
+# New cells keep one free site on either side, so that they take no access points from their
+# neighbors' pins. The route still stopped on a flop pin without access (DRT-1231, eco-3).
 set new_cells {}
 foreach {name state} $repaired {
   if {![dict exists $before $name]} {
