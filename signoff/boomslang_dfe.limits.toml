@@ -95,3 +95,7 @@ min = 2000
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 78980
