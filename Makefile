@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses
+	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -91,15 +91,22 @@ bench-misses:
 OUTLINE ?= base
 FINAL = build/flow/$(OUTLINE)
 OPENROAD := openroad -no_splash -no_init -exit -threads 8
-signoff: signoff-base signoff-strip
-	$(MAKE) --no-print-directory compare-pins
-
-signoff-%:
-	$(FLOW) VARIANT=$* gds views
+# The outlines are built one after the other, because each detailed route needs most of the memory. Only
+# sub-makes share a line with the status, so that 'make -n signoff' runs nothing.
+SIGNOFF_base := signoff/boomslang_dfe.toml
+SIGNOFF_strip := signoff/boomslang_dfe_strip.toml
+signoff:
 	status=0; \
-	signoff run -j 8 -D outline=$* $(CONFIG) --out build/signoff-$* || status=1; \
-	$(MAKE) --no-print-directory own-checks OUTLINE=$* || status=1; \
+	for outline in base strip; do \
+	  $(FLOW) VARIANT=$$outline gds views || status=1; \
+	  $(MAKE) --no-print-directory signoff-run OUTLINE=$$outline || status=1; \
+	  $(MAKE) --no-print-directory own-checks OUTLINE=$$outline || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-pins || status=1; \
 	exit $$status
+
+signoff-run:
+	signoff run -j 8 $(SIGNOFF_$(OUTLINE)) --out build/signoff-$(OUTLINE)
 
 own-checks:
 	status=0; \

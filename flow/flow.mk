@@ -67,6 +67,19 @@ STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_ro
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
 
+# SECOND OUTLINE
+# The strip outline lays out the base outline's scan-inserted netlist, so it runs neither synthesis nor scan
+# insertion. The base outline is built up to its scan stage first.
+ifeq ($(VARIANT),strip)
+START := $(OUT)/1_netlist.odb
+$(BUILD)/base/3_1_scan.odb: FORCE
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk VARIANT=base scan
+$(OUT)/1_netlist.odb: $(BUILD)/base/3_1_scan.odb $(call sum,flow/scripts/netlist.tcl)
+	$(call STAGE,netlist)
+else
+START := $(SYNTH)/1_synth.odb
+endif
+
 floorplan: $(OUT)/2_1_floorplan.odb
 macros: $(OUT)/2_2_macros.odb
 pins: $(OUT)/2_3_pins.odb
@@ -82,7 +95,7 @@ eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
-$(OUT)/2_1_floorplan.odb: $(SYNTH)/1_synth.odb $(COMMON) $(call sum,flow/scripts/floorplan.tcl flow/scripts/outline.tcl)
+$(OUT)/2_1_floorplan.odb: $(START) $(COMMON) $(call sum,flow/scripts/floorplan.tcl flow/scripts/outline.tcl)
 	$(call STAGE,floorplan)
 $(OUT)/2_2_macros.odb: $(OUT)/2_1_floorplan.odb $(COMMON) $(call sum,flow/scripts/macros.tcl)
 	$(call STAGE,macros)
@@ -90,8 +103,14 @@ $(OUT)/2_3_pins.odb: $(OUT)/2_2_macros.odb $(COMMON) $(call sum,flow/scripts/pin
 	$(call STAGE,pins)
 $(OUT)/2_4_pdn.odb: $(OUT)/2_3_pins.odb $(COMMON) $(call sum,flow/scripts/pdn.tcl)
 	$(call STAGE,pdn)
+# The strip outline's netlist has its scan flops already, so its scan stage only passes the database on.
+ifeq ($(VARIANT),strip)
+$(OUT)/3_1_scan.odb: $(OUT)/2_4_pdn.odb
+	cp $< $@
+else
 $(OUT)/3_1_scan.odb: $(OUT)/2_4_pdn.odb $(COMMON) $(call sum,flow/scripts/scan.tcl)
 	$(call STAGE,scan)
+endif
 $(OUT)/3_2_global_place.odb: $(OUT)/3_1_scan.odb $(COMMON) $(call sum,flow/scripts/global_place.tcl)
 	$(call STAGE,global_place)
 $(OUT)/3_3_detail_place.odb: $(OUT)/3_2_global_place.odb $(COMMON) $(call sum,flow/scripts/detail_place.tcl)
@@ -172,9 +191,10 @@ check: $(OUT)/3_2_global_place.odb
 	cd $(ROOT) && VARIANT=$(VARIANT) DATABASE=$(OUT)/3_2_global_place.odb $(OPENROAD) \
 		-log $(OUT)/logs/check_floorplan.log $(ROOT)/scripts/check_floorplan.tcl
 
+EARLY_CONFIG := signoff/boomslang_dfe$(if $(filter strip,$(VARIANT)),_strip).toml
 early: $(OUT)/3_2_global_place.odb
-	cd $(ROOT) && signoff run -j $(NUM_CORES) signoff/boomslang_dfe.toml --early $(OUT)/3_2_global_place.odb \
-		--out build/signoff-early
+	cd $(ROOT) && signoff run -j $(NUM_CORES) $(EARLY_CONFIG) --early $(OUT)/3_2_global_place.odb \
+		--out build/signoff-early$(if $(filter strip,$(VARIANT)),-strip)
 
 # Synthesis through global placement, the floorplan check and the early sign-off run. A stage fails on an
 # unconstrained endpoint or an SDC query that matches nothing; the check fails on an illegal macro, a supply

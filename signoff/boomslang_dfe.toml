@@ -1,17 +1,13 @@
-# The outline is chosen with -D outline=strip; its files and feed points are in signoff/outline_OUTLINE.toml.
-include = ["signoff/boomslang_dfe.limits.toml", "signoff/outline_$outline.toml"]
+include = ["signoff/boomslang_dfe.limits.toml", "signoff/outline_base.toml"]
 design = "design.json"
 # The timing audits trace every port's paths on the extracted design. At 147,000 cells they had written
 # about a quarter of their tables after 24 minutes (signoff-1), and a tool's default time-out is an hour.
 patience = 3
 
-[vars]
-outline = "base"
-
 [files]
 synth = "build/flow/synth/1_2_yosys.v"
-odb = "build/flow/$outline/6_final.odb"
-gds = "build/flow/$outline/6_final.gds"
+odb = "build/flow/base/6_final.odb"
+gds = "build/flow/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,4 +1,8 @@
-set input $::env(FLOW_SYNTH)/1_synth.odb
+if {$::env(VARIANT) eq "strip"} {
+  set input $::env(FLOW_OUT)/1_netlist.odb
+} else {
+  set input $::env(FLOW_SYNTH)/1_synth.odb
+}
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/outline.tcl
 
