@@ -40,8 +40,9 @@ views:
 # KEPT PINS
 # Every pin off the notch wall must keep its layer and position in the second outline. Each pin list is
 # made by 'make views VARIANT=...'. The fault target compares a few rows of the base list with a copy that
-# moves a south pin by one track, puts a west pin on M3, drops a register port pin, moves a notch-wall pin
-# onto the north edge and shifts a supply strap, and moves two notch-wall pins as the strip outline does.
+# moves a south pin by one track, puts a west pin on M3, lengthens another west pin, drops a register port
+# pin, moves a notch-wall pin onto the north edge and shifts a supply strap, and moves two notch-wall pins as
+# the strip outline does.
 PINS_FIRST ?= build/flow/base/views/pins.csv
 PINS_SECOND ?= build/flow/strip/views/pins.csv
 compare-pins:
@@ -52,14 +53,15 @@ compare-pins-fault:
 	if python3 scripts/compare_pins.py tests/cases/pins_base.csv tests/cases/pins_moved.csv \
 	  > build/compare-pins-fault/compare.log; then echo "the pin comparison passed moved pins"; exit 1; fi
 	cat build/compare-pins-fault/compare.log
-	grep -q "^PIN COMPARISON FAIL: 5 pins" build/compare-pins-fault/compare.log
+	grep -q "^PIN COMPARISON FAIL: 6 pins" build/compare-pins-fault/compare.log
 	grep -q "^moved dram_ar_addr\[0\]: " build/compare-pins-fault/compare.log
 	grep -q "^moved map_cnt0_valid: " build/compare-pins-fault/compare.log
+	grep -q "^moved map_lkp_valid: .* 0.2000 x 0.0240 -> .* 0.3000 x 0.0240" build/compare-pins-fault/compare.log
 	grep -q "^missing reg_req: " build/compare-pins-fault/compare.log
 	grep -q "^moved cmp_ack_valid: " build/compare-pins-fault/compare.log
 	grep -q "^moved VDD: " build/compare-pins-fault/compare.log
 	! grep -q "cmp_grant_valid\|cmp_done_valid" build/compare-pins-fault/compare.log
-	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
+	echo "the pin comparison failed on the six moved pins and let the notch-wall pins move, as it must"
 
 # LISTED BENCH MISSES
 # Runs that fail on the frozen RTL and stay out of design.json's run list, which holds at most twelve.

@@ -151,8 +151,8 @@ VIEWS_SPEF ?= $(OUT)/6_final.spef
 VIEWS_GDS ?= $(OUT)/6_final.gds
 VIEWS := $(OUT)/views
 VIEW = mkdir -p $(VIEWS) $(OUT)/logs && cd $(ROOT) && VIEW=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) \
-	FLOW_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
-	$(OPENROAD) -log $(OUT)/logs/views_$(1).log $(ROOT)/flow/scripts/views.tcl
+	FLOW_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/$(or $(2),func).sdc \
+	$(OPENROAD) -log $(OUT)/logs/views_$(1)$(if $(2),_$(2)).log $(ROOT)/flow/scripts/views.tcl
 
 views: $(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv $(VIEWS)/boomslang_dfe_slow.lib $(VIEWS)/boomslang_dfe_fast.lib \
 	$(VIEWS)/boomslang_dfe_func.sdc $(VIEWS)/boomslang_dfe_shift.sdc \
@@ -163,9 +163,9 @@ $(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv &: $(VIEWS
 	$(call VIEW,abstract)
 $(VIEWS)/boomslang_dfe_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(COMMON) $(call sum,flow/scripts/views.tcl)
 	$(call VIEW,$*)
-$(VIEWS)/boomslang_dfe_%.sdc: $(ROOT)/flow/constraints/%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# Each mode's SDC is written back by OpenSTA from the final database, so that it reads no file.
+$(VIEWS)/boomslang_dfe_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(ROOT)/flow/constraints/%.sdc $(COMMON) $(call sum,flow/scripts/views.tcl)
+	$(call VIEW,sdc,$*)
 # The final stage writes the SPEF beside its database.
 $(OUT)/6_final.spef: $(OUT)/6_final.odb
 	test -f $@

@@ -166,10 +166,25 @@ if {$view eq "abstract"} {
   exit
 }
 
+# MODE CONSTRAINTS
+# The project's SDC takes its port budgets from procedures of the sign-off installation. OpenSTA writes the
+# constraints back as it read them on the final database, so that each port delay names its reference
+# register and the hand-off reads no file.
+if {$view eq "sdc"} {
+  set mode [file rootname [file tail $::env(FLOW_SDC)]]
+  set corners {slow}
+  set ::clock_tree_built 1
+  set ::SIGNOFF_MODE $mode
+  source $::env(FLOW_SCRIPTS)/load.tcl
+  write_sdc -no_timestamp $views/boomslang_dfe_$mode.sdc
+  puts "constraints of mode $mode written"
+  exit
+}
+
 # TIMING MODEL
 # One corner per session: with both loaded, the fast model takes the slow clock-to-output.
 if {$view ni {slow fast}} {
-  error "VIEW must be abstract, slow or fast, not $view"
+  error "VIEW must be abstract, sdc, slow or fast, not $view"
 }
 set corners [list $view]
 set ::clock_tree_built 1
