@@ -154,7 +154,7 @@ VIEW = mkdir -p $(VIEWS) $(OUT)/logs && cd $(ROOT) && VIEW=$(1) VIEWS_DB=$(VIEWS
 	FLOW_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/$(or $(2),func).sdc \
 	$(OPENROAD) -log $(OUT)/logs/views_$(1)$(if $(2),_$(2)).log $(ROOT)/flow/scripts/views.tcl
 
-views: $(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv $(VIEWS)/boomslang_dfe_slow.lib $(VIEWS)/boomslang_dfe_fast.lib \
+views: $(VIEWS)/boomslang_dfe.odb $(VIEWS)/boomslang_dfe.lef $(VIEWS)/boomslang_dfe.v $(VIEWS)/pins.csv $(VIEWS)/boomslang_dfe_slow.lib $(VIEWS)/boomslang_dfe_fast.lib \
 	$(VIEWS)/boomslang_dfe_func.sdc $(VIEWS)/boomslang_dfe_shift.sdc \
 	$(if $(VIEWS_SPEF),$(VIEWS)/boomslang_dfe.spef) $(if $(VIEWS_GDS),$(VIEWS)/boomslang_dfe.gds)
 	ls -l $(VIEWS)
@@ -170,6 +170,9 @@ $(VIEWS)/boomslang_dfe_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(ROOT)/flow/constraints
 $(OUT)/6_final.spef: $(OUT)/6_final.odb
 	test -f $@
 $(VIEWS)/boomslang_dfe.spef: $(VIEWS_SPEF)
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/boomslang_dfe.odb: $(VIEWS_DB)
 	mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/boomslang_dfe.gds: $(VIEWS_GDS)
