@@ -87,9 +87,9 @@ bench-misses:
 	exit $$status
 
 # FULL SIGN-OFF
-# For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the
-# project's own checks of what it does not measure; then the kept pins of the two outlines. Each check runs
-# even when one before it fails, and the target fails if any did.
+# For each outline: every stage from synthesis to GDS and the hand-off views, the floorplan check, the sign-off
+# command, and the project's own checks of what it does not measure; then the kept pins of the two outlines.
+# Each check runs even when one before it fails, and the target fails if any did.
 OUTLINE ?= base
 FINAL = build/flow/$(OUTLINE)
 OPENROAD := openroad -no_splash -no_init -exit -threads 8
@@ -101,6 +101,7 @@ signoff:
 	status=0; \
 	for outline in base strip; do \
 	  $(FLOW) VARIANT=$$outline gds views || status=1; \
+	  $(FLOW) VARIANT=$$outline check || status=1; \
 	  $(MAKE) --no-print-directory signoff-run OUTLINE=$$outline || status=1; \
 	  $(MAKE) --no-print-directory own-checks OUTLINE=$$outline || status=1; \
 	done; \
