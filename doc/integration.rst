@@ -170,11 +170,13 @@ Hand-off views
 writes its views into ``build/flow/VARIANT/views``. One openroad session reads the final
 database and writes the abstract, the netlist and the pin list. Each Liberty model is
 written in a session of its own with only that corner's Liberty loaded and the extracted
-SPEF read, so the fast model carries fast figures.
+SPEF read, so the fast model carries fast figures. Each mode's SDC is also written in a
+session of its own on the final database.
 
 ===========================  ===============================================  ==============================================
 file                         content                                          made by
 ===========================  ===============================================  ==============================================
+``boomslang_dfe.odb``        routed database                                  copy of the final database
 ``boomslang_dfe.gds``        layout with cells and macros                     the flow's KLayout merge of the final DEF
 ``boomslang_dfe.lef``        abstract: 397.44 x 198.72 um, signal pins on M4  ``write_abstract_lef -bloat_occupied_layers``,
                              and M5, ``VDD`` and ``VSS`` as their M9 straps   then the notch is cut from the obstructions
@@ -182,8 +184,8 @@ file                         content                                          ma
 ``boomslang_dfe_fast.lib``   timing model at FF, 0.77 V, 0 C                  ``write_timing_model``, ``func`` mode
 ``boomslang_dfe.v``          gate netlist, without supply ports               ``write_verilog`` of the final database
 ``boomslang_dfe.spef``       extracted parasitics                             copy of the final stage's SPEF
-``boomslang_dfe_func.sdc``   functional constraints                           copy of ``flow/constraints/func.sdc``
-``boomslang_dfe_shift.sdc``  scan shift constraints                           copy of ``flow/constraints/shift.sdc``
+``boomslang_dfe_func.sdc``   functional constraints as sign-off reads them    ``write_sdc`` after ``flow/constraints/func.sdc``
+``boomslang_dfe_shift.sdc``  scan shift constraints                           ``write_sdc`` after ``flow/constraints/shift.sdc``
 ``pins.csv``                 every pin shape with direction, use, layer,      the abstract session, from the database
                              centre and size in um, and edge
 ===========================  ===============================================  ==============================================
@@ -213,8 +215,19 @@ Timing models:
 - Ports without arcs besides the test controls: ``dram_ar_addr[5:2]`` and
   ``dram_aw_addr[5:2]``, which are constant 0 because the block addresses beats 0 to 3 of
   a region only, and ``reg_wdata[31:28]``, which no register reads.
-- Both SDCs take the port budgets from ``/opt/signoff/sdc.tcl`` (``at_mean_arrival``), which
-  must be present where they are read.
+- The chip's tree must clock flops at our ports near the models' clock insertion, which is
+  323 to 454 ps for ``clk_core`` at SS and 194 to 293 ps at FF on route-5. A wrapper whose
+  flops were clocked at the edge failed hold by up to 213 ps at SS on our inputs (views-1).
+
+Constraints:
+
+- The project's SDCs take the port budgets from procedures of the sign-off installation
+  (``at_mean_arrival``). The hand-off SDCs are written back by OpenSTA after the project's
+  SDC is read on the final database, so each port delay names the register that stood for
+  the mean clock arrival (``-reference_pin``), and they read no other file. The functional
+  one holds ``scan_en`` and ``test_mode`` at 0, as sign-off does.
+- Read back with only the kit's Liberty, our netlist and our SPEF, the functional SDC gave
+  the setup slack and TNS of signoff-2 (views-1).
 
 Pin list:
 
@@ -227,31 +240,23 @@ Pin list:
   and fails. ``make compare-pins-fault`` shows it failing on two short lists in
   ``tests/cases``.
 
-Trial on the clock-tree database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Trial on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No routed database exists yet. The views have been tried only on the clock-tree database
-of run place-8, with wires estimated from placement in place of the SPEF, and without the
-GDS and SPEF, on two threads::
-
-    make -f flow/flow.mk THREADS=2 VIEWS_DB=$DB VIEWS_SPEF= VIEWS_GDS= -o $DB views
-
-with ``DB`` the absolute path of ``build/flow/base/4_1_clock_tree.odb``. The models'
-figures are therefore estimates, and the pin list and abstract are those of the placed
-outline.
+The views have been built from route-5's final database, before the ECO stage, and a
+small wrapper was timed on the abstract and both models as an integrator would (run
+views-1). The strip outline has no routed database yet, so its views have not been built.
 
 ==========================  ======  =====  ===============================================
 view                        size    time   figures
 ==========================  ======  =====  ===============================================
-abstract, netlist, pins     23 MB   11 s   1,433 LEF pins; 1,468 pin shapes (1,431 signal,
-                                           37 straps): 1,120 south, 104 west, 151 north,
+abstract, netlist, pins     33 MB   14 s   1,433 LEF pins; 1,504 pin shapes (1,431 signal,
+                                           73 straps): 1,120 south, 104 west, 151 north,
                                            56 notch wall
-``boomslang_dfe_slow.lib``  1.2 MB  211 s  ``cmp_ack_ready`` from ``clk_core``: 642 ps at
-                                           1.44 fF; ``clk_core`` insertion 328 to 570 ps
-``boomslang_dfe_fast.lib``  1.2 MB  184 s  ``cmp_ack_ready`` from ``clk_core``: 399 ps at
-                                           1.44 fF; ``clk_core`` insertion 199 to 410 ps
+``boomslang_dfe_slow.lib``  1.2 MB  2 min  ``clk_core`` insertion 323 to 454 ps
+``boomslang_dfe_fast.lib``  1.2 MB  2 min  ``clk_core`` insertion 194 to 293 ps
+``boomslang_dfe_func.sdc``  660 kB  35 s   2,858 port delays with a reference pin
 ==========================  ======  =====  ===============================================
 
-Both models read back in OpenSTA with 1,459 pins (1,431 bits and 28 buses), 693 setup, 690
-hold and 723 clock-to-output arcs. Each timing session peaked near 2.1 GB. The comparison of
-the base list against itself passes with 1,377 kept pins and 56 free notch-wall pins.
+The comparison of the base list with the pin list of the placed strip outline passes with
+1,377 kept pins in place and all 56 notch-wall pins moved (run strip-2).

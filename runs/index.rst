@@ -233,3 +233,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 34,740 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-1`
+   * - strip-2
+     - strip outline from the base scan database, global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.3% of the L at the start, 147,060 instances
+     - :doc:`strip-2`
+   * - views-1
+     - hand-off views of route-5, wrapper timed on the abstract
+     - -124.3 (SDC read back)
+     - -7.76
+     - -26.0 (SDC read back)
+     - n/a
+     - n/a
+     - 397.44 x 198.72 um abstract, 1,433 pins
+     - :doc:`views-1`
