@@ -69,8 +69,8 @@ clean clone of `e401dba` on 13 cores beside a sign-off run, and 632 s on a clean
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
-sign-off command on each (`signoff run -D outline=strip` picks the strip outline's files and
-feed points), then the project's own checks (`make own-checks OUTLINE=...`): the scan shift
+sign-off command on each (`signoff/boomslang_dfe_strip.toml` holds the strip outline's files,
+feed points and [frozen] table), then the project's own checks (`make own-checks OUTLINE=...`): the scan shift
 through every chain (`scripts/scan_shift.sh`), the SLVT share (`scripts/vt_share.py`) and the
 clock insertion delay and skew at both corners (`scripts/clock_report.tcl`); last, it compares
 the kept pins of the two outlines (`make compare-pins`). It takes many hours. Each own check is
@@ -79,14 +79,16 @@ vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
 compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
 fail on the frozen RTL and stand outside the run list.
 
-`make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
-abstract, Liberty models at SS and FF (each written in a session with its corner alone),
-netlist, SPEF, the two SDCs, GDS and the pin list (doc/integration.rst).
+`make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: the
+routed database, LEF abstract, Liberty models at SS and FF (each written in a session with its
+corner alone), netlist, SPEF, the two SDCs (written back by OpenSTA, so they read no other
+file), GDS and the pin list (doc/integration.rst).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
 target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
-`strip`). A stage is redone when the content of a script or source that it reads changes. The
+`strip`). The strip outline starts from the base outline's scan database, which make builds
+first, and runs neither synthesis nor scan insertion. A stage is redone when the content of a script or source that it reads changes. The
 stages preload the system's jemalloc (Debian's libjemalloc2) where it is installed. `make
 model` runs the Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
 
@@ -127,8 +129,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the route of the touched nets stopped three times on one flop's scan-enable pin without
   access (DRT-1231), with its neighbors rerouted and with new cells padded, so no ECO database
   exists (eco-3). The flop may have been swapped to SLVT by the stage itself; that is unchecked.
-* The strip outline has no build on this machine (strip-1 was on an earlier one). Its
-  detailed route would need the whole machine, as the base outline's (1 h 38 min) did.
+* The strip outline is laid out from the base outline's scan database and has been placed
+  from route-5's (strip-2), but not routed. Its detailed route would need the whole machine,
+  as the base outline's (1 h 38 min) did.
 * Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
   first VSS landing of the assumed bump array (signoff-2). Slew exceeds 320 ps on 1,332 pins at
   SS; the worst is the tie-low net of the constant address bits (one tie cell, 145 loads).
@@ -160,4 +163,4 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   copies, not in the repository); 18 is taken as equivalent from an argument and a
   comparison of every output in the twelve runs, without a proof. Review row T1 is
   open, and T5 partly (doc/design_review.rst).
-* The hand-off views (`make views`) were tried on the clock-tree database only.
+* The hand-off views (`make views`) were built from route-5's final database only (views-1).
