@@ -53,6 +53,23 @@ The early sign-off run used the strip outline's own configuration
     PASS  sdc          21 of 21 items passed, 182 s
     SIGNOFF PARTIAL boomslang_dfe_strip (not signed off): 5 passed
 
+Frozen check
+------------
+
+The strip outline was then taken through detailed placement and chain stitching (1 min 34 s,
+32 chains as in strip-1), and the frozen check alone was run on that database with a copy
+of the strip configuration whose ``files.odb`` names it (``--only lock,frozen``, 77 s)::
+
+    FAIL  frozen       2 of 3 items passed, 75 s
+            fail logic: 28339 changes: _262064_ (its cell or an input differs), ...
+            note: pins: frozen.except allows 56 changes
+
+The pins pass, supply pins included, with exactly the 56 notch-wall pins excepted. The
+logic fails on the scan inputs of all 28,307 scan flops and the 32 scan outputs: the start
+is the base outline's scan database, in which the chains are still open, and each outline
+stitches its own chains after placement. The check reported 4,965 cells added and 612
+resized at that stage. The miss stands in the pending list. Two ways out are open. The strip
+outline can take the base outline's netlist after its chain stitching and keep those
+chains, with that database as the start, or the start can stay and the chains be listed.
+
 Not run: the clock tree, routing, GDS and views of the strip outline, and its whole sign-off.
-The [frozen] check on logic and pins therefore has not run, and whether the sign-off
-command counts the stitched scan inputs as a change of logic is not known yet.
