@@ -68,8 +68,8 @@ The pins pass, supply pins included, with exactly the 56 notch-wall pins excepte
 logic fails on the scan inputs of all 28,307 scan flops and the 32 scan outputs: the start
 is the base outline's scan database, in which the chains are still open, and each outline
 stitches its own chains after placement. The check reported 4,965 cells added and 612
-resized at that stage. The miss stands in the pending list. Two ways out are open. The strip
-outline can take the base outline's netlist after its chain stitching and keep those
-chains, with that database as the start, or the start can stay and the chains be listed.
+resized at that stage. The miss stands in the pending list. A way out is for the strip
+outline to take the base outline's netlist after its chain stitching and keep those chains,
+with that database as the start. Its chains would then follow the base outline's placement.
 
 Not run: the clock tree, routing, GDS and views of the strip outline, and its whole sign-off.
