@@ -48,7 +48,7 @@ failing test.
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
 | static IR drop | at most 3% per rail | 2.71% on VDD, 4.65% on VSS (148.6 mW on the workload) | signoff-2 |
 | layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 11 router markers left | route-5, signoff-2 |
-| second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (global-route databases) | strip-1 |
+| second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (route-5's final database against the placed strip outline) | strip-2 |
 | DRC and LVS | clean | DRC clean on 160 of 800 windows; LVS 2 shorts | signoff-2 |
 
 ## Using it
