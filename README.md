@@ -19,7 +19,7 @@ skew. It misses setup by 124 ps and hold by 51 ps, static IR drop on VSS (4.65% 
 the throughput goals. Every miss stands in `signoff/pending`. The ECO stage (setup by
 threshold swap, hold repair, route of the touched nets) had not run to its end on route-5
 when these figures were taken. The strip outline was globally routed in strip-1, on a build
-that no longer exists. In the picture the gray area is the notch, and the routed signal
+that no longer exists, and placed from route-5's scan database in strip-2. In the picture the gray area is the notch, and the routed signal
 wires cover the cells.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
