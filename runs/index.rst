@@ -234,13 +234,13 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 34,740 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-1`
    * - strip-2
-     - strip outline from the base scan database, global placement
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 54.3% of the L at the start, 147,060 instances
+     - strip outline from the base scan database, clock tree
+     - -112 (after the tree)
+     - -1.35
+     - -71 ps after 16,473 hold buffers
+     - not run
+     - not run
+     - 34,726 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-2`
    * - views-1
      - hand-off views of route-5, wrapper timed on the abstract

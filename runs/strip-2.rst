@@ -72,4 +72,26 @@ resized at that stage. The miss stands in the pending list. A way out is for the
 outline to take the base outline's netlist after its chain stitching and keep those chains,
 with that database as the start. Its chains would then follow the base outline's placement.
 
-Not run: the clock tree, routing, GDS and views of the strip outline, and its whole sign-off.
+Clock tree
+----------
+
+The clock tree stage then ran on the stitched database in 13 min 34 s on four threads::
+
+    [INFO RSZ-0032] Inserted 16473 hold buffers.
+    Design area 34726 um^2 45% utilization.
+    worst slack max -112.21
+    worst slack min -71.00
+    tns max -1350.90
+
+==========================  =====================  ======================
+after the tree              strip-2                strip-1
+==========================  =====================  ======================
+hold buffers                16,473                 16,616
+area                        34,726 um2             34,740 um2
+setup WNS / TNS             -112.2 ps / -1.35 ns   -94.6 ps / not recorded
+hold                        -71.0 ps               -72.1 ps
+==========================  =====================  ======================
+
+The figures are the flow's own, on placement parasitics. The clock skew was not measured.
+
+Not run: routing, GDS and views of the strip outline, and its whole sign-off.
