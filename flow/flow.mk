@@ -68,13 +68,13 @@ STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_ro
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
 
 # SECOND OUTLINE
-# The strip outline lays out the base outline's scan-inserted netlist, so it runs neither synthesis nor scan
-# insertion. The base outline is built up to its scan stage first.
+# The strip outline lays out the base outline's netlist with its chains stitched, so it runs neither
+# synthesis, scan insertion nor stitching. The base outline is built up to its chain stage first.
 ifeq ($(VARIANT),strip)
 START := $(OUT)/1_netlist.odb
-$(BUILD)/base/3_1_scan.odb: FORCE
-	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk VARIANT=base scan
-$(OUT)/1_netlist.odb: $(BUILD)/base/3_1_scan.odb $(call sum,flow/scripts/netlist.tcl)
+$(BUILD)/base/3_4_scan_chains.odb: FORCE
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk VARIANT=base scan_chains
+$(OUT)/1_netlist.odb: $(BUILD)/base/3_4_scan_chains.odb $(call sum,flow/scripts/netlist.tcl)
 	$(call STAGE,netlist)
 else
 START := $(SYNTH)/1_synth.odb
@@ -115,8 +115,15 @@ $(OUT)/3_2_global_place.odb: $(OUT)/3_1_scan.odb $(COMMON) $(call sum,flow/scrip
 	$(call STAGE,global_place)
 $(OUT)/3_3_detail_place.odb: $(OUT)/3_2_global_place.odb $(COMMON) $(call sum,flow/scripts/detail_place.tcl)
 	$(call STAGE,detail_place)
+# The strip outline keeps the base outline's chains, so its chain stage only traces them against the base
+# outline's chain list.
+ifeq ($(VARIANT),strip)
+$(OUT)/3_4_scan_chains.odb: $(OUT)/3_3_detail_place.odb $(COMMON) $(call sum,flow/scripts/chain_check.tcl)
+	$(call STAGE,chain_check)
+else
 $(OUT)/3_4_scan_chains.odb: $(OUT)/3_3_detail_place.odb $(COMMON) $(call sum,flow/scripts/scan_chains.tcl)
 	$(call STAGE,scan_chains)
+endif
 $(OUT)/4_1_clock_tree.odb: $(OUT)/3_4_scan_chains.odb $(COMMON) $(call sum,flow/scripts/clock_tree.tcl)
 	$(call STAGE,clock_tree)
 $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow/scripts/global_route.tcl)

@@ -9,10 +9,10 @@ synth = "build/flow/synth/1_2_yosys.v"
 odb = "build/flow/strip/6_final.odb"
 gds = "build/flow/strip/6_final.gds"
 
-# The strip outline lays out the base outline's scan-inserted netlist again. Its logic and every pin off the
-# notch wall must stay as the base outline's scan stage left them.
+# The strip outline lays out the base outline's netlist again, chains stitched. Its logic and every pin off
+# the notch wall must stay as the base outline's chain stage left them.
 [frozen]
-start = "build/flow/base/3_1_scan.odb"
+start = "build/flow/base/3_4_scan_chains.odb"
 keep = ["logic", "pins"]
 except = ["cmp_*"]
 reason = "the compression engine's strip widens the notch to the west, so the notch-wall pins (cmp_*) move with its wall"
