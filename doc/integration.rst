@@ -127,9 +127,11 @@ of the placeable area, and the wall moves west by the strip's width (specificati
 plan, section Second outline). The netlist, constraints and macros are the same, and every
 pin on the south edge, the west edge and the north edge keeps its layer and position.
 
-The second outline is laid out from the base outline's scan-inserted netlist, taken from
-the database after its scan stage, and runs no synthesis or scan insertion of its own. Its
-macros, cells, clock tree and routing are placed afresh inside the new outline.
+The second outline is laid out from the base outline's netlist, taken from the database
+after its chain stitching, and runs no synthesis, scan insertion or stitching of its own. It
+keeps the base outline's chains, port buffers and tie cells. Its macros, cells, clock tree
+and routing are placed afresh inside the new outline, so its chains follow the base
+outline's order over the new placement.
 
 Only the ``cmp_`` pins move. They keep their order, layer and y positions on the new wall,
 and only their x changes. The kept-pin comparison shows that no other pin moved.
@@ -140,28 +142,28 @@ Notch-wall pins
 The table gives the notch-wall pins from south to north, as the pins stage of each outline
 placed them. Every pin is an M4 shape 0.2 um long and 0.024 um wide, reaching from the wall
 into the block, and the pins stand 0.144 um (three M4 tracks) apart. A bus runs from bit 0
-at the south end to its top bit. The wall stands at x = 198.72 um in the base outline and
-at x = 151.038 um in the strip outline, and the pin centres lie 0.1 um inside it.
+at the south end to its top bit. The wall stands at x = 196.56 um in the base outline and
+at x = 149.364 um in the strip outline, and the pin centres lie 0.1 um inside it.
 
 =====================  =========  ========================  =============  ==============
 port                   direction  y of the pin centre (um)  base x (um)    strip x (um)
 =====================  =========  ========================  =============  ==============
-``cmp_grant_ready``    output     102.876                   198.620        150.938
-``cmp_grant_region``   input      103.020 to 104.604        198.620        150.938
-``cmp_grant_valid``    input      104.748                   198.620        150.938
-``cmp_done_dest``      output     104.892 to 106.476        198.620        150.938
-``cmp_done_kind``      output     106.620 to 106.764        198.620        150.938
-``cmp_done_ready``     input      106.908                   198.620        150.938
-``cmp_done_region``    output     107.052 to 108.636        198.620        150.938
-``cmp_done_valid``     output     108.780                   198.620        150.938
-``cmp_ack_ready``      output     108.924                   198.620        150.938
-``cmp_ack_region``     input      109.068 to 110.652        198.620        150.938
-``cmp_ack_valid``      input      110.796                   198.620        150.938
+``cmp_grant_ready``    output     101.820                   196.460        149.264
+``cmp_grant_region``   input      101.964 to 103.548        196.460        149.264
+``cmp_grant_valid``    input      103.692                   196.460        149.264
+``cmp_done_dest``      output     103.836 to 105.420        196.460        149.264
+``cmp_done_kind``      output     105.564 to 105.708        196.460        149.264
+``cmp_done_ready``     input      105.852                   196.460        149.264
+``cmp_done_region``    output     105.996 to 107.580        196.460        149.264
+``cmp_done_valid``     output     107.724                   196.460        149.264
+``cmp_ack_ready``      output     107.868                   196.460        149.264
+``cmp_ack_region``     input      108.012 to 109.596        196.460        149.264
+``cmp_ack_valid``      input      109.740                   196.460        149.264
 =====================  =========  ========================  =============  ==============
 
-The base figures are those of route-5's final database, whose pins are the same as after
-its pins stage. The strip figures are from run strip-2, which placed the strip outline but
-did not route it.
+The figures are those of the 196.56 um outline of RTL revision 2. The base figures are
+from its database after chain stitching and the strip figures from run strip-3, which placed
+the strip outline but did not route it.
 
 Hand-off views
 --------------

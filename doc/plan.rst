@@ -511,8 +511,9 @@ for the next stepping's dictionary. The strip is 8% of the placeable area, 4,739
 which is 47.7 um wide over the arm's 99.36 um. The wall moves from x = 198.72 um to
 x = 151.0 um (0.38W), and utilization rises to 54.3%.
 
-The second outline uses the same scan-inserted netlist, taken from the base outline's
-database after its scan stage, and the same constraints and macros. No macro
+The second outline uses the same netlist, taken from the base outline's database after its
+chain stitching with its chains, port buffers and tie cells, and the same constraints and
+macros. No macro
 and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and
 rebuild the clock tree inside the new outline. The ``cmp_`` pins move to the new wall with
 the same order, layer and y positions, and only their x changes. Every other pin keeps its
@@ -521,7 +522,9 @@ move.
 
 In strip-1 the abstract pin lists of the two global-route databases compare clean: 1,377
 kept pins in place and the 56 notch-wall pins moved. In strip-2 the strip outline placed
-from route-5's scan database compares as clean with route-5's final database.
+from route-5's scan database compares as clean with route-5's final database. In strip-3 the
+frozen check of the strip outline placed from the base chain database finds no change of
+logic and no moved pin besides the 56 notch-wall pins.
 
 Block level
 -----------

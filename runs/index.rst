@@ -242,6 +242,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 34,726 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-2`
+   * - strip-3
+     - strip outline from the base chain database, chains kept, detailed placement
+     - -341 (detailed placement)
+     - -312
+     - not run
+     - not run
+     - not run
+     - 31,893 um2, 55.7% of the L at the start
+     - :doc:`strip-3`
    * - views-1
      - hand-off views of route-5, wrapper timed on the abstract
      - -124.3 (SDC read back)

@@ -19,7 +19,7 @@ skew. It misses setup by 124 ps and hold by 51 ps, static IR drop on VSS (4.65% 
 the throughput goals. Every miss stands in `signoff/pending`. The ECO stage (setup by
 threshold swap, hold repair, route of the touched nets) had not run to its end on route-5
 when these figures were taken. The strip outline was globally routed in strip-1, on a build
-that no longer exists, and placed from route-5's scan database in strip-2. In the picture the gray area is the notch, and the routed signal
+that no longer exists, placed from route-5's scan database in strip-2, and placed from the base outline's chain database of RTL revision 2 in strip-3. In the picture the gray area is the notch, and the routed signal
 wires cover the cells.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
@@ -87,8 +87,8 @@ file), GDS and the pin list (doc/integration.rst).
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
 target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
-`strip`). The strip outline starts from the base outline's scan database, which make builds
-first, and runs neither synthesis nor scan insertion. A stage is redone when the content of a script or source that it reads changes. The
+`strip`). The strip outline starts from the base outline's database after chain stitching, which make builds
+first, and runs neither synthesis, scan insertion nor stitching. Its chain stage checks that every chain is the base outline's. A stage is redone when the content of a script or source that it reads changes. The
 stages preload the system's jemalloc (Debian's libjemalloc2) where it is installed. `make
 model` runs the Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
 
@@ -129,8 +129,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   the route of the touched nets stopped three times on one flop's scan-enable pin without
   access (DRT-1231), with its neighbors rerouted and with new cells padded, so no ECO database
   exists (eco-3). The flop may have been swapped to SLVT by the stage itself; that is unchecked.
-* The strip outline is laid out from the base outline's scan database and has been placed
-  from route-5's (strip-2), but not routed. Its detailed route would need the whole machine,
+* The strip outline is laid out from the base outline's chain database and keeps its chains. It
+  has been placed from that of RTL revision 2 (strip-3), where the frozen check finds no change
+  of logic or kept pins, but not routed. Its detailed route would need the whole machine,
   as the base outline's (1 h 38 min) did.
 * Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
   first VSS landing of the assumed bump array (signoff-2). Slew exceeds 320 ps on 1,332 pins at
