@@ -81,6 +81,13 @@ the same in both outlines. The figures are those after detailed placement, with 
 outline's wire length after its chain stage. The strip's chains keep the base outline's order over a new
 placement, so the longest of them (chain 30 in both) grows from 2,151 um to 3,385 um.
 
+The scan shift simulation ran through every chain of the strip chain database with the
+list that the chain check wrote (2 min 16 s)::
+
+    OUT=$PWD/build/scan_shift_strip NUM_CORES=4 scripts/scan_shift.sh \
+      build/flow/strip/3_4_scan_chains.odb build/flow/strip/scan_chains.txt
+    SCAN SHIFT PASS: 32 chains, 1782 edges
+
 Frozen check
 ------------
 
