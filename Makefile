@@ -84,6 +84,38 @@ bench-misses:
 	done; \
 	exit $$status
 
+# EQUIVALENCE PROOFS
+# Surviving mutants that change no output, proved by k-induction (sby) on a miter of the module and a
+# copy that formal/mutate.py makes from the RTL. The park queue's miter assumes the count unit's push
+# and pop rules, which park_rules proves on the count unit itself. The fault target gives each miter a
+# copy with a mutation that does change an output, and each proof must fail on it with a trace.
+.PHONY: proofs proofs-fault
+PROOFS := header_writer:proof park_queue:proof park_rules:
+proofs:
+	rm -rf build/formal && mkdir -p build/formal
+	python3 formal/mutate.py returned_grant build/formal/returned_grant.sv
+	python3 formal/mutate.py park_pop_entry3 build/formal/park_pop_entry3.sv
+	status=0; \
+	for proof in $(PROOFS); do \
+	  name=$${proof%%:*}; task=$${proof#*:}; \
+	  (cd formal && sby -f -d ../build/formal/$$name $$name.sby $$task) > build/formal/$$name.log 2>&1; \
+	  if grep -q "DONE (PASS" build/formal/$$name.log; then echo "PASS $$name"; \
+	  else echo "FAIL $$name: $$(grep -m1 "DONE\|ERROR" build/formal/$$name.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+proofs-fault:
+	rm -rf build/formal-fault && mkdir -p build/formal build/formal-fault
+	python3 formal/mutate.py issued_grant build/formal/issued_grant.sv
+	python3 formal/mutate.py park_pop_entry2 build/formal/park_pop_entry2.sv
+	for name in header_writer park_queue; do \
+	  if (cd formal && sby -f -d ../build/formal-fault/$$name $$name.sby fault) > build/formal-fault/$$name.log 2>&1; then \
+	    echo "the $$name proof passed a mutant that changes an output"; exit 1; fi; \
+	  grep -q "DONE (FAIL" build/formal-fault/$$name.log || { echo "the $$name proof did not run"; exit 1; }; \
+	  grep -m1 "failed assertion" build/formal-fault/$$name.log; \
+	done
+	echo "both proofs failed on the mutants that change an output, as they must"
+
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the
 # project's own checks of what it does not measure; then the kept pins of the two outlines. Each check runs

@@ -1,0 +1,57 @@
+import re
+import sys
+
+# MUTATIONS
+# Each entry names the RTL file, the module, a pattern that must match exactly once and its
+# replacement. The copy is renamed with the suffix _mutant so that it can stand beside the original.
+MUTATIONS = {
+    # Survivor 10 of mutants-2: the grant in OWN no longer clears the result counter.
+    "returned_grant": (
+        "rtl/dfe_evac_header_writer.sv",
+        "dfe_evac_header_writer",
+        r"(OWN: begin\s*if \(hw_grant\) begin(?:(?!\bend\b).)*?)returned <= '0;\s*",
+        r"\1",
+    ),
+    # Non-equivalent: the grant no longer clears the issue counter, which is 16 after every job.
+    "issued_grant": (
+        "rtl/dfe_evac_header_writer.sv",
+        "dfe_evac_header_writer",
+        r"(OWN: begin\s*if \(hw_grant\) begin(?:(?!\bend\b).)*?)issued <= '0;\s*",
+        r"\1",
+    ),
+    # Survivor 19 of mutants-2: entry 3 takes the second push on a pop at count 2 instead of 3.
+    "park_pop_entry3": (
+        "rtl/dfe_count_queue.sv",
+        "dfe_count_queue",
+        r"(end else if \(count == COUNT_W'\()entry(\)\) begin\s*shift = push_data\[1\];)",
+        r"\1entry == 3 ? 2 : entry\2",
+    ),
+    # Non-equivalent: entry 2 takes the second push on a pop at count 3 instead of 2.
+    "park_pop_entry2": (
+        "rtl/dfe_count_queue.sv",
+        "dfe_count_queue",
+        r"(end else if \(count == COUNT_W'\()entry(\)\) begin\s*shift = push_data\[1\];)",
+        r"\1entry == 2 ? 3 : entry\2",
+    ),
+}
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in MUTATIONS:
+        sys.exit("usage: mutate.py {%s} OUTPUT" % ",".join(MUTATIONS))
+    path, module, pattern, replacement = MUTATIONS[sys.argv[1]]
+    text = open(path).read()
+
+    text, changes = re.subn(pattern, replacement, text, flags=re.DOTALL)
+    if changes != 1:
+        sys.exit("%s: the pattern of %s matched %d times in %s" % (sys.argv[0], sys.argv[1], changes, path))
+
+    text, renames = re.subn(r"\bmodule\s+%s\b" % module, "module %s_mutant" % module, text)
+    if renames != 1:
+        sys.exit("%s: module %s found %d times in %s" % (sys.argv[0], module, renames, path))
+
+    with open(sys.argv[2], "w") as output:
+        output.write(text)
+
+
+main()
