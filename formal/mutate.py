@@ -2,8 +2,9 @@ import re
 import sys
 
 # MUTATIONS
-# Each entry names the RTL file, the module, a pattern that must match exactly once and its
-# replacement. The copy is renamed with the suffix _mutant so that it can stand beside the original.
+# Each entry names the RTL file, the module, a pattern that must match exactly once, its
+# replacement and the module's new name. A miter renames the copy so that it can stand beside the
+# original, and a copy that replaces the original keeps its name.
 MUTATIONS = {
     # Survivor 10 of mutants-2: the grant in OWN no longer clears the result counter.
     "returned_grant": (
@@ -11,6 +12,7 @@ MUTATIONS = {
         "dfe_evac_header_writer",
         r"(OWN: begin\s*if \(hw_grant\) begin(?:(?!\bend\b).)*?)returned <= '0;\s*",
         r"\1",
+        "dfe_evac_header_writer_mutant",
     ),
     # Non-equivalent: the grant no longer clears the issue counter, which is 16 after every job.
     "issued_grant": (
@@ -18,6 +20,7 @@ MUTATIONS = {
         "dfe_evac_header_writer",
         r"(OWN: begin\s*if \(hw_grant\) begin(?:(?!\bend\b).)*?)issued <= '0;\s*",
         r"\1",
+        "dfe_evac_header_writer_mutant",
     ),
     # Survivor 19 of mutants-2: entry 3 takes the second push on a pop at count 2 instead of 3.
     "park_pop_entry3": (
@@ -25,6 +28,7 @@ MUTATIONS = {
         "dfe_count_queue",
         r"(end else if \(count == COUNT_W'\()entry(\)\) begin\s*shift = push_data\[1\];)",
         r"\1entry == 3 ? 2 : entry\2",
+        "dfe_count_queue_mutant",
     ),
     # Non-equivalent: entry 2 takes the second push on a pop at count 3 instead of 2.
     "park_pop_entry2": (
@@ -32,6 +36,15 @@ MUTATIONS = {
         "dfe_count_queue",
         r"(end else if \(count == COUNT_W'\()entry(\)\) begin\s*shift = push_data\[1\];)",
         r"\1entry == 2 ? 3 : entry\2",
+        "dfe_count_queue_mutant",
+    ),
+    # Unsafe: the race tracker's gates also open for the beats after a read error.
+    "tracker_error_gates": (
+        "rtl/dfe_race_tracker.sv",
+        "dfe_race_tracker",
+        r"(entry_open\[e\] = nx_valid & ~nx_close & )~err_mode_next & ",
+        r"\1",
+        "dfe_race_tracker",
     ),
 }
 
@@ -39,14 +52,14 @@ MUTATIONS = {
 def main():
     if len(sys.argv) != 3 or sys.argv[1] not in MUTATIONS:
         sys.exit("usage: mutate.py {%s} OUTPUT" % ",".join(MUTATIONS))
-    path, module, pattern, replacement = MUTATIONS[sys.argv[1]]
+    path, module, pattern, replacement, new_name = MUTATIONS[sys.argv[1]]
     text = open(path).read()
 
     text, changes = re.subn(pattern, replacement, text, flags=re.DOTALL)
     if changes != 1:
         sys.exit("%s: the pattern of %s matched %d times in %s" % (sys.argv[0], sys.argv[1], changes, path))
 
-    text, renames = re.subn(r"\bmodule\s+%s\b" % module, "module %s_mutant" % module, text)
+    text, renames = re.subn(r"\bmodule\s+%s\b" % module, "module %s" % new_name, text)
     if renames != 1:
         sys.exit("%s: module %s found %d times in %s" % (sys.argv[0], module, renames, path))
 
