@@ -125,6 +125,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 27 of 30 and 20 of 20 caught
      - :doc:`mutants-2`
+   * - mutants-3
+     - mutant draw on the frozen RTL, survivors proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 and 20 of 20 caught
+     - :doc:`mutants-3`
    * - route-1
      - global route (detailed route stopped by the kernel)
      - -106 (global route)

@@ -45,7 +45,7 @@ failing test.
 | beats per kcycle | at least 1000 | 814.4 | bench-3 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | mutants-3 |
 | static IR drop | at most 3% per rail | 2.71% on VDD, 4.65% on VSS (148.6 mW on the workload) | signoff-2 |
 | layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 11 router markers left | route-5, signoff-2 |
 | second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (global-route databases) | strip-1 |
@@ -77,7 +77,9 @@ the kept pins of the two outlines (`make compare-pins`). It takes many hours. Ea
 shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chain), `make
 vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
 compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
-fail on the frozen RTL and stand outside the run list.
+fail on the frozen RTL and stand outside the run list. `make proofs` runs the k-induction
+proofs (SymbiYosys) that the surviving mutants change no output (about 15 s), and `make
+proofs-fault` shows each proof failing on a faulty copy of its module.
 
 `make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
 abstract, Liberty models at SS and FF (each written in a session with its corner alone),
@@ -98,7 +100,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
 
 ## Layout of the repository
 
@@ -111,6 +113,7 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 | scripts/ | floorplan check, synthesis summary, four-state check, scan shift, SLVT share, clock report, lookup latency |
 | signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
 | model/ | Murphi models |
+| formal/ | equivalence proofs of surviving mutants, with the script that makes each mutated copy from the RTL |
 | doc/ | specification (plan, interface), design review, protocol models, integration notes |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that show the project's own checks failing |
@@ -156,8 +159,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
   2000 (bench-3).
 * The netlist has 2.9 times the planned cells (147,046).
-* Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
-  copies, not in the repository); 18 is taken as equivalent from an argument and a
-  comparison of every output in the twelve runs, without a proof. Review row T1 is
+* Three mutants survive the draw (mutants-3, the same three as in mutants-2), and `make
+  proofs` covers each of them by k-induction. 10 is equivalent for every input, and 19 under
+  the count unit's push and pop rules, which are proved on the count unit. 18, a race-tracker
+  clock gate with its clock inverted, changes no output for sources in the region format, by
+  a proof on the beat planner and tracker and an argument on the packer. A header whose first
+  data granule is not a line start breaks that proof, and the specification does not say what
+  the block does with such a header. Review row T1 is
   open, and T5 partly (doc/design_review.rst).
 * The hand-off views (`make views`) were tried on the clock-tree database only.
