@@ -88,12 +88,14 @@ bench-misses:
 # Surviving mutants that change no output, proved by k-induction (sby) on a miter of the module and a
 # copy that formal/mutate.py makes from the RTL. The park queue's miter assumes the count unit's push
 # and pop rules, which park_rules proves on the count unit itself. A race-tracker clock gate with its
-# clock inverted is shown harmless by tracker_gate: no gate is open on the head entry while the packer
-# can take it, for sources in the region format. The fault target gives each miter a copy with a
-# mutation that does change an output, and the tracker a copy whose gates also open after a read
-# error, and each proof must fail on its copy with a trace.
+# clock inverted is shown harmless in two steps. tracker_gate proves that no gate is open on the head
+# entry while a line is offered, for sources in the region format, and packer_offer that the packer
+# keeps no line data from a cycle without an offered line. The fault target gives each miter a copy
+# with a mutation that does change an output, the tracker a copy whose gates also open after a read
+# error and the packer one that pads a closing row with stale data, and each proof must fail on its
+# copy with a trace.
 .PHONY: proofs proofs-fault
-PROOFS := header_writer:proof park_queue:proof park_rules: tracker_gate:proof
+PROOFS := header_writer:proof park_queue:proof park_rules: tracker_gate:proof packer_offer:proof
 proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	python3 formal/mutate.py returned_grant build/formal/returned_grant.sv
@@ -112,13 +114,14 @@ proofs-fault:
 	python3 formal/mutate.py issued_grant build/formal/issued_grant.sv
 	python3 formal/mutate.py park_pop_entry2 build/formal/park_pop_entry2.sv
 	python3 formal/mutate.py tracker_error_gates build/formal/tracker_error_gates.sv
-	for name in header_writer park_queue tracker_gate; do \
+	python3 formal/mutate.py packer_close_data build/formal/packer_close_data.sv
+	for name in header_writer park_queue tracker_gate packer_offer; do \
 	  if (cd formal && sby -f -d ../build/formal-fault/$$name $$name.sby fault) > build/formal-fault/$$name.log 2>&1; then \
 	    echo "the $$name proof passed a faulty copy"; exit 1; fi; \
 	  grep -q "DONE (FAIL" build/formal-fault/$$name.log || { echo "the $$name proof did not run"; exit 1; }; \
 	  grep -m1 "failed assertion" build/formal-fault/$$name.log; \
 	done
-	echo "the three proofs failed on their faulty copies, as they must"
+	echo "the four proofs failed on their faulty copies, as they must"
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the

@@ -38,6 +38,14 @@ MUTATIONS = {
         r"\1entry == 2 ? 3 : entry\2",
         "dfe_count_queue_mutant",
     ),
+    # Unsafe: a closing row is padded with the request register's data instead of zeros.
+    "packer_close_data": (
+        "rtl/dfe_packer.sv",
+        "dfe_packer",
+        r"(end else if \(req_close\) begin\s*merged\[k\] = )'0;",
+        r"\1rotated[k];",
+        "dfe_packer",
+    ),
     # Unsafe: the race tracker's gates also open for the beats after a read error.
     "tracker_error_gates": (
         "rtl/dfe_race_tracker.sv",

@@ -28,6 +28,8 @@ survivor    change                                        proof                 
             every park queue                              unit with free inputs
 18          one race-tracker clock gate with its clock    ``tracker_gate``, beat planner   PASS
             inverted                                      and tracker with free inputs
+18          (the same)                                    ``packer_offer``, two packers    PASS
+                                                          with free inputs
 ==========  ============================================  ===============================  ======
 
 We needed these invariants:
@@ -40,14 +42,16 @@ We needed these invariants:
   two rules in every state of the count unit. The valid entries are always the first ``count``.
 * Survivor 18 captures on the falling edge the same ``bt_data`` that the design captures on
   the next rising edge, since ``bt_data`` comes from a rising-edge register in the read stage.
-  The early value can reach an output only through ``pk_data``, which carries the head entry,
-  and the packer keeps that data only when the head line is offered, that is while the head
-  lies between the head and issue pointers. The proof shows that no gate is open on such an
-  entry. It needs the tracker's pointers, the registered gates and ready as functions of the
-  current plan, the queued plans consistent in themselves, and a plan that continues the newest
-  line only behind one that leaves it open.
+  The early value can reach an output only through ``pk_data``, which carries the head entry.
+  ``tracker_gate`` proves that no gate is open on the head entry while it lies between the
+  head and issue pointers, which every offered line does. It needs the tracker's pointers, the
+  registered gates and ready as functions of the current plan, the queued plans consistent in
+  themselves, and a plan that continues the newest line only behind one that leaves it open.
+  ``packer_offer`` proves that two packers whose ``pk_data`` differ in every cycle without an
+  offered line give the same outputs, with ``wr_data`` compared only under ``wr_valid``.
 
-The proofs take 15 s together. The tracker proof also passes with ``RT_ENTRIES`` set to 8.
+The proofs take 164 s together, 150 s of it in ``packer_offer``, whose 512-bit rotation makes
+the induction step slow. The tracker proof also passes with ``RT_ENTRIES`` set to 8.
 
 Survivor 18 rests on the region format (interface specification, Region format): the first
 data granule of a source starts slot 0. Without that assumption a bounded search finds a gate
@@ -55,8 +59,8 @@ open on a pending head entry at step 5, where the first beat of a source continu
 line of the source before it. A header whose first data granule is not a line start would then
 let the mutant change a moved line. The specification does not say what the block does with
 such a header, so no bench case was written for it, and the sign-off command, which proves at
-the ports, cannot set this mutant aside. The packer's part of the argument and the source of
-``bt_data`` were read from the RTL and are not in the proof.
+the ports, cannot set this mutant aside. Two links were read from the RTL and are not in the
+proofs: ``bt_data`` comes from a rising-edge register, and ``pk_data`` is the head entry's data.
 
 ``make proofs-fault`` gives each proof a faulty copy, and each must fail with a trace:
 
@@ -66,6 +70,7 @@ proof             faulty copy                                         failed at
 header_writer     the grant no longer clears the issue counter        step 20, outputs
 park_queue        entry 2 takes the second push at count 3            step 2, entry data
 tracker_gate      gates also open on the beats after a read error     step 5, property
+packer_offer      a closing row padded with stale data, not zeros     step 2, ``wr_data``
 ================  ==================================================  ==================
 
 The tracker's fault runs a bounded search with the induction invariants left out, so only the

@@ -78,7 +78,7 @@ shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chai
 vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
 compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
 fail on the frozen RTL and stand outside the run list. `make proofs` runs the k-induction
-proofs (SymbiYosys) that the surviving mutants change no output (about 15 s), and `make
+proofs (SymbiYosys) that the surviving mutants change no output (about 3 minutes), and `make
 proofs-fault` shows each proof failing on a faulty copy of its module.
 
 `make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
@@ -163,7 +163,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   proofs` covers each of them by k-induction. 10 is equivalent for every input, and 19 under
   the count unit's push and pop rules, which are proved on the count unit. 18, a race-tracker
   clock gate with its clock inverted, changes no output for sources in the region format, by
-  a proof on the beat planner and tracker and an argument on the packer. A header whose first
+  a proof on the beat planner and tracker and one on the packer. A header whose first
   data granule is not a line start breaks that proof, and the specification does not say what
   the block does with such a header. Review row T1 is
   open, and T5 partly (doc/design_review.rst).
