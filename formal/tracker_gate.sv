@@ -140,13 +140,14 @@ module tracker_gate
   end
 
   // NO GATE OPEN ON THE HEAD LINE
-  // The packer takes pk_data at a rising edge only from the head entry, and only while that entry
-  // is between the head and issue pointers. A gate that is open in such a cycle would let a capture
-  // on the falling edge reach the packer, so none may be.
+  // The packer keeps pk_data, which is the head entry's, only while a line is offered, and a line
+  // is offered only from between the head and issue pointers. A gate that is open in such a cycle
+  // would let a capture on the falling edge reach the packer, so none may be.
   always_comb begin
     if (started) begin
       for (int entry = 0; entry < RT_ENTRIES; entry++) begin
         assert (!(u_tracker.head_select[entry] && u_tracker.head_pending && u_tracker.gate_q[entry] != '0));
+        assert (!(u_tracker.head_select[entry] && u_tracker.pk_valid && !u_tracker.pk_close && u_tracker.gate_q[entry] != '0));
       end
     end
   end

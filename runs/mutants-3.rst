@@ -44,7 +44,7 @@ We needed these invariants:
   the next rising edge, since ``bt_data`` comes from a rising-edge register in the read stage.
   The early value can reach an output only through ``pk_data``, which carries the head entry.
   ``tracker_gate`` proves that no gate is open on the head entry while it lies between the
-  head and issue pointers, which every offered line does. It needs the tracker's pointers, the
+  head and issue pointers, nor while a line is offered. It needs the tracker's pointers, the
   registered gates and ready as functions of the current plan, the queued plans consistent in
   themselves, and a plan that continues the newest line only behind one that leaves it open.
   ``packer_offer`` proves that two packers whose ``pk_data`` differ in every cycle without an
