@@ -91,11 +91,11 @@ bench-misses:
 # clock inverted is shown harmless in two steps. tracker_gate proves that no gate is open on the head
 # entry while a line is offered, for sources in the region format, and packer_offer that the packer
 # keeps no line data from a cycle without an offered line. The fault target gives each miter a copy
-# with a mutation that does change an output, the tracker a copy whose gates also open after a read
-# error and the packer one that pads a closing row with stale data, and each proof must fail on its
-# copy with a trace.
+# with a mutation that does change an output, the count unit a copy that parks a second update with
+# room for one, the tracker a copy whose gates also open after a read error and the packer one that
+# pads a closing row with stale data, and each proof must fail on its copy with a trace.
 .PHONY: proofs proofs-fault
-PROOFS := header_writer:proof park_queue:proof park_rules: tracker_gate:proof packer_offer:proof
+PROOFS := header_writer:proof park_queue:proof park_rules:proof tracker_gate:proof packer_offer:proof
 proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	python3 formal/mutate.py returned_grant build/formal/returned_grant.sv
@@ -115,13 +115,14 @@ proofs-fault:
 	python3 formal/mutate.py park_pop_entry2 build/formal/park_pop_entry2.sv
 	python3 formal/mutate.py tracker_error_gates build/formal/tracker_error_gates.sv
 	python3 formal/mutate.py packer_close_data build/formal/packer_close_data.sv
-	for name in header_writer park_queue tracker_gate packer_offer; do \
+	python3 formal/mutate.py park_second_push build/formal/park_second_push.sv
+	for name in header_writer park_queue park_rules tracker_gate packer_offer; do \
 	  if (cd formal && sby -f -d ../build/formal-fault/$$name $$name.sby fault) > build/formal-fault/$$name.log 2>&1; then \
 	    echo "the $$name proof passed a faulty copy"; exit 1; fi; \
 	  grep -q "DONE (FAIL" build/formal-fault/$$name.log || { echo "the $$name proof did not run"; exit 1; }; \
 	  grep -m1 "failed assertion" build/formal-fault/$$name.log; \
 	done
-	echo "the four proofs failed on their faulty copies, as they must"
+	echo "the five proofs failed on their faulty copies, as they must"
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the

@@ -38,6 +38,14 @@ MUTATIONS = {
         r"\1entry == 2 ? 3 : entry\2",
         "dfe_count_queue_mutant",
     ),
+    # Unsafe: the count unit parks a second update with room for one.
+    "park_second_push": (
+        "rtl/dfe_count_unit.sv",
+        "dfe_count_unit",
+        r"(space_two = park_count\[bank\] <= 3'\(PARK_DEPTH - )2\);",
+        r"\g<1>1);",
+        "dfe_count_unit",
+    ),
     # Unsafe: a closing row is padded with the request register's data instead of zeros.
     "packer_close_data": (
         "rtl/dfe_packer.sv",

@@ -50,7 +50,7 @@ We needed these invariants:
   ``packer_offer`` proves that two packers whose ``pk_data`` differ in every cycle without an
   offered line give the same outputs, with ``wr_data`` compared only under ``wr_valid``.
 
-The proofs take 164 s together, 150 s of it in ``packer_offer``, whose 512-bit rotation makes
+The proofs take 150 s together, most of it in ``packer_offer``, whose 512-bit rotation makes
 the induction step slow. The tracker proof also passes with ``RT_ENTRIES`` set to 8.
 
 Survivor 18 rests on the region format (interface specification, Region format): the first
@@ -69,12 +69,23 @@ proof             faulty copy                                         failed at
 ================  ==================================================  ==================
 header_writer     the grant no longer clears the issue counter        step 20, outputs
 park_queue        entry 2 takes the second push at count 3            step 2, entry data
+park_rules        the count unit parks a second update with room      step 6, rule
+                  for one
 tracker_gate      gates also open on the beats after a read error     step 5, property
 packer_offer      a closing row padded with stale data, not zeros     step 2, ``wr_data``
 ================  ==================================================  ==================
 
 The tracker's fault runs a bounded search with the induction invariants left out, so only the
 property itself can fail.
+
+The proofs name signals, not lines, and every copy is made again from the RTL on each run, so a
+change to the RTL either keeps a proof valid or stops it with an error. ``mutate.py`` stops when
+its pattern does not match exactly once. The miters repeat the ports of the header writer, the
+count queue and the packer, the park queue's depth of 4 and the width of a parked update.
+``park_rules`` reads the count unit's ``park_push``, ``park_count``, ``park_valid``, ``grant``,
+``PARK_REQ`` and ``PARK_DEPTH``. ``tracker_gate`` reads the tracker's pointers, gates, ready,
+entry state and record count, and the planner's plan registers and source registers, and
+``packer_offer`` the packer's skid, request and staging registers.
 
 =============================  ==================  ==================
 figure                         mutants-2           mutants-3
