@@ -32,7 +32,7 @@ survivor    change                                        proof                 
                                                           with free inputs
 ==========  ============================================  ===============================  ======
 
-We needed these invariants:
+The proofs rest on these facts:
 
 * Survivor 10 is equivalent at the module's ports for every input. Its result counter is zero
   outside READ, because READ is left only when the sixteenth result wraps it.
@@ -78,10 +78,11 @@ packer_offer      a closing row padded with stale data, not zeros     step 2, ``
 The tracker's fault runs a bounded search with the induction invariants left out, so only the
 property itself can fail.
 
-The proofs name signals, not lines, and every copy is made again from the RTL on each run, so a
-change to the RTL either keeps a proof valid or stops it with an error. ``mutate.py`` stops when
-its pattern does not match exactly once. The miters repeat the ports of the header writer, the
-count queue and the packer, the park queue's depth of 4 and the width of a parked update.
+The proofs name signals, not lines, and every copy is made again from the RTL on each run. A
+renamed or removed signal stops a proof with an error, and ``mutate.py`` stops when its pattern
+does not match exactly once. The miters repeat the ports of the header writer, the count queue
+and the packer, the park queue's depth of 4 and the width of a parked update, which must follow
+the RTL by hand.
 ``park_rules`` reads the count unit's ``park_push``, ``park_count``, ``park_valid``, ``grant``,
 ``PARK_REQ`` and ``PARK_DEPTH``. ``tracker_gate`` reads the tracker's pointers, gates, ready,
 entry state and record count, and the planner's plan registers and source registers, and
