@@ -181,7 +181,7 @@ module tracker_gate
     end
   endfunction
 
-  // The first cycle of a source, before its first plan is pushed.
+  // No plan of the current source pushed yet
   logic source_first;
 
   always_ff @(posedge clk) begin
