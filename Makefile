@@ -160,7 +160,7 @@ xcheck-fault:
 	rm -rf build/xcheck-fault && mkdir -p build/xcheck-fault/src
 	cp -r rtl models design.json build/xcheck-fault/src/
 	sed -i -f tests/cases/xcheck_lost_reset.sed build/xcheck-fault/src/rtl/dfe_lookup.sv
-	! grep -q "ready_q       <= 1'b0" build/xcheck-fault/src/rtl/dfe_lookup.sv
+	! grep -q "ready_q <= 1'b" build/xcheck-fault/src/rtl/dfe_lookup.sv
 	if SOURCES=$(CURDIR)/build/xcheck-fault/src OUT=$(CURDIR)/build/xcheck-fault/out scripts/xcheck.sh; then \
 	  echo "the four-state check passed a design with an unreset control register"; exit 1; fi
 	echo "the four-state check failed on the planted fault, as it must"

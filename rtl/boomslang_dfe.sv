@@ -102,17 +102,33 @@ module boomslang_dfe
     .rst       (core_rst)
   );
 
-  // The units reset synchronously from one flop behind the synchronizer, so that the tree to every
-  // register has a whole cycle. The valid and ready outputs are masked by enable flops below.
-  logic core_rst_q;
-  logic core_unit_rst;
+  // UNIT RESETS
+  // Each unit takes its synchronous reset from its own flop behind the synchronizer, so that no
+  // reset net spans the die and every tree has a whole cycle. Synthesis would merge the copies,
+  // so each is kept.
+  localparam int UNIT_SCANNER   = 0;
+  localparam int UNIT_LOOKUP    = 1;
+  localparam int UNIT_COUNT     = 2;
+  localparam int UNIT_BEAT_PATH = 3;
+  localparam int UNIT_EVACUATOR = 4;
+  localparam int UNIT_N         = 5;
 
-  always_ff @(posedge clk_core) begin
-    core_rst_q <= core_rst;
+  logic [UNIT_N-1:0] unit_rst_q;
+  logic [UNIT_N-1:0] unit_rst;
+
+  for (genvar unit = 0; unit < UNIT_N; unit++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      unit_rst_q[unit] <= core_rst;
+    end
+
+    // Scan test drives the unit reset straight from the pin, as it does the synchronizer.
+    assign unit_rst[unit] = test_mode ? core_rst : unit_rst_q[unit];
   end
 
-  // Scan test drives the unit reset straight from the pin, as it does the synchronizer.
-  assign core_unit_rst = test_mode ? core_rst : core_rst_q;
+  // Every core valid and ready output is a flop that the synchronizer output clears at once
+  // (port_rst of the units), so no port offers or accepts a transfer from the moment the core
+  // reset asserts.
 
   dfe_reset_sync u_reg_reset (
     .clk       (clk_reg),
@@ -127,21 +143,6 @@ module boomslang_dfe
     .test_mode (test_mode),
     .rst       (core_reg_rst)
   );
-
-  // CORE HANDSHAKES BEFORE THE RESET MASK
-  logic map_lkp_ready_unit;
-  logic map_rsp_valid_unit;
-  logic map_cnt0_ready_unit;
-  logic map_cnt1_ready_unit;
-  logic map_own_valid_unit;
-  logic dram_ar_valid_unit;
-  logic dram_r_ready_unit;
-  logic dram_aw_valid_unit;
-  logic dram_w_valid_unit;
-  logic dram_b_ready_unit;
-  logic cmp_grant_ready_unit;
-  logic cmp_done_valid_unit;
-  logic cmp_ack_ready_unit;
 
   // CONTEXT TABLE
   logic [CTX_N-1:0]                 ctx_valid;
@@ -323,7 +324,7 @@ module boomslang_dfe
 
   dfe_zone_scanner u_zone_scanner (
     .clk           (clk_core),
-    .rst           (core_unit_rst),
+    .rst           (unit_rst[UNIT_SCANNER]),
     .cfg_enable    (cfg_enable),
     .cfg_threshold (cfg_threshold),
     .ctx_valid     (ctx_valid),
@@ -346,12 +347,13 @@ module boomslang_dfe
 
   dfe_lookup u_lookup (
     .clk            (clk_core),
-    .rst            (core_unit_rst),
+    .rst            (unit_rst[UNIT_LOOKUP]),
+    .port_rst       (core_rst),
     .map_lkp_valid  (map_lkp_valid),
-    .map_lkp_ready  (map_lkp_ready_unit),
+    .map_lkp_ready  (map_lkp_ready),
     .map_lkp_region (map_lkp_region),
     .map_lkp_slot   (map_lkp_slot),
-    .map_rsp_valid  (map_rsp_valid_unit),
+    .map_rsp_valid  (map_rsp_valid),
     .map_rsp_hit    (map_rsp_hit),
     .map_rsp_region (map_rsp_region),
     .map_rsp_slot   (map_rsp_slot),
@@ -373,14 +375,15 @@ module boomslang_dfe
 
   dfe_count_unit u_count_unit (
     .clk             (clk_core),
-    .rst             (core_unit_rst),
+    .rst             (unit_rst[UNIT_COUNT]),
+    .port_rst        (core_rst),
     .map_cnt0_valid  (map_cnt0_valid),
-    .map_cnt0_ready  (map_cnt0_ready_unit),
+    .map_cnt0_ready  (map_cnt0_ready),
     .map_cnt0_region (map_cnt0_region),
     .map_cnt0_slot   (map_cnt0_slot),
     .map_cnt0_kind   (map_cnt0_kind),
     .map_cnt1_valid  (map_cnt1_valid),
-    .map_cnt1_ready  (map_cnt1_ready_unit),
+    .map_cnt1_ready  (map_cnt1_ready),
     .map_cnt1_region (map_cnt1_region),
     .map_cnt1_slot   (map_cnt1_slot),
     .map_cnt1_kind   (map_cnt1_kind),
@@ -422,7 +425,7 @@ module boomslang_dfe
     .RT_ENTRIES (RT_ENTRIES)
   ) u_beat_path (
     .clk           (clk_core),
-    .rst           (core_unit_rst),
+    .rst           (unit_rst[UNIT_BEAT_PATH]),
     .si_valid      (si_valid),
     .si_ready      (si_ready),
     .si_close      (si_close),
@@ -463,7 +466,8 @@ module boomslang_dfe
 
   dfe_evacuator u_evacuator (
     .clk               (clk_core),
-    .rst               (core_unit_rst),
+    .rst               (unit_rst[UNIT_EVACUATOR]),
+    .port_rst          (core_rst),
     .core_reg_rst      (core_reg_rst),
     .cfg_enable        (cfg_enable),
     .cfg_zone_base     (cfg_zone_base),
@@ -474,40 +478,40 @@ module boomslang_dfe
     .ev_read_error     (ev_read_error),
     .ev_write_error    (ev_write_error),
     .ev_protocol_error (ev_protocol_error),
-    .map_own_valid     (map_own_valid_unit),
+    .map_own_valid     (map_own_valid),
     .map_own_ready     (map_own_ready),
     .map_own_op        (map_own_op),
     .map_own_region    (map_own_region),
-    .dram_ar_valid     (dram_ar_valid_unit),
+    .dram_ar_valid     (dram_ar_valid),
     .dram_ar_ready     (dram_ar_ready),
     .dram_ar_addr      (dram_ar_addr),
     .dram_ar_len       (dram_ar_len),
     .dram_r_valid      (dram_r_valid),
-    .dram_r_ready      (dram_r_ready_unit),
+    .dram_r_ready      (dram_r_ready),
     .dram_r_data       (dram_r_data),
     .dram_r_err        (dram_r_err),
     .dram_r_last       (dram_r_last),
-    .dram_aw_valid     (dram_aw_valid_unit),
+    .dram_aw_valid     (dram_aw_valid),
     .dram_aw_ready     (dram_aw_ready),
     .dram_aw_addr      (dram_aw_addr),
     .dram_aw_len       (dram_aw_len),
-    .dram_w_valid      (dram_w_valid_unit),
+    .dram_w_valid      (dram_w_valid),
     .dram_w_ready      (dram_w_ready),
     .dram_w_data       (dram_w_data),
     .dram_w_last       (dram_w_last),
     .dram_b_valid      (dram_b_valid),
-    .dram_b_ready      (dram_b_ready_unit),
+    .dram_b_ready      (dram_b_ready),
     .dram_b_err        (dram_b_err),
     .cmp_grant_valid   (cmp_grant_valid),
-    .cmp_grant_ready   (cmp_grant_ready_unit),
+    .cmp_grant_ready   (cmp_grant_ready),
     .cmp_grant_region  (cmp_grant_region),
-    .cmp_done_valid    (cmp_done_valid_unit),
+    .cmp_done_valid    (cmp_done_valid),
     .cmp_done_ready    (cmp_done_ready),
     .cmp_done_kind     (cmp_done_kind),
     .cmp_done_region   (cmp_done_region),
     .cmp_done_dest     (cmp_done_dest),
     .cmp_ack_valid     (cmp_ack_valid),
-    .cmp_ack_ready     (cmp_ack_ready_unit),
+    .cmp_ack_ready     (cmp_ack_ready),
     .cmp_ack_region    (cmp_ack_region),
     .ctx_valid         (ctx_valid),
     .ctx_region        (ctx_region),
@@ -583,41 +587,6 @@ module boomslang_dfe
     .lw_region         (lw_region),
     .lw_data           (lw_data)
   );
-
-  // HANDSHAKES IN CORE RESET
-  // No core port offers or accepts a transfer from the moment the core reset asserts. Each edge
-  // has its own enable flop, cleared asynchronously by the synchronizer and set on the edge that
-  // releases the units, so every masked output is a flop and a gate at its pin. The three flops
-  // are written in different but equivalent forms, so that synthesis does not merge them.
-  logic south_enable;
-  logic west_enable;
-  logic notch_enable;
-
-  always_ff @(posedge clk_core or posedge core_rst) begin
-    if (core_rst) begin
-      south_enable <= 1'b0;
-      west_enable <= 1'b0;
-      notch_enable <= 1'b0;
-    end else begin
-      south_enable <= 1'b1;
-      west_enable <= ~core_rst;
-      notch_enable <= ~core_rst | notch_enable;
-    end
-  end
-
-  assign map_lkp_ready = map_lkp_ready_unit & west_enable;
-  assign map_rsp_valid = map_rsp_valid_unit & west_enable;
-  assign map_cnt0_ready = map_cnt0_ready_unit & west_enable;
-  assign map_cnt1_ready = map_cnt1_ready_unit & west_enable;
-  assign map_own_valid = map_own_valid_unit & west_enable;
-  assign dram_ar_valid = dram_ar_valid_unit & south_enable;
-  assign dram_r_ready = dram_r_ready_unit & south_enable;
-  assign dram_aw_valid = dram_aw_valid_unit & south_enable;
-  assign dram_w_valid = dram_w_valid_unit & south_enable;
-  assign dram_b_ready = dram_b_ready_unit & south_enable;
-  assign cmp_grant_ready = cmp_grant_ready_unit & notch_enable;
-  assign cmp_done_valid = cmp_done_valid_unit & notch_enable;
-  assign cmp_ack_ready = cmp_ack_ready_unit & notch_enable;
 
   // SCAN PORTS
   // Chains are stitched in the netlist after placement, so the RTL ties the outputs low.

@@ -4,6 +4,7 @@ module dfe_context_table
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
 
   // EXPORTS
   output logic [CTX_N-1:0]               ctx_valid,
@@ -275,13 +276,24 @@ module dfe_context_table
   logic [REGION_W-1:0] ack_region_q;
   logic [CTX_N-1:0]    ack_match;
 
+  // The ready flop is kept apart from the write channel's response ready, which has the same
+  // function, so that each stays at its own pin.
+  (* keep *)
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      ack_ready_q <= 1'b0;
+    end else if (rst) begin
+      ack_ready_q <= 1'b0;
+    end else begin
+      ack_ready_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_ready_q <= 1'b0;
       ack_valid_q <= 1'b0;
       ack_region_q <= '0;
     end else begin
-      ack_ready_q <= 1'b1;
       ack_valid_q <= cmp_ack_valid & ack_ready_q;
       ack_region_q <= cmp_ack_region;
     end
@@ -322,19 +334,25 @@ module dfe_context_table
     end
   end
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      own_valid_q <= 1'b0;
+    end else if (rst) begin
+      own_valid_q <= 1'b0;
+    end else if (own_load_done || own_load_release || own_load_acquire) begin
+      own_valid_q <= 1'b1;
+    end else if (map_own_ready) begin
+      own_valid_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      own_valid_q <= 1'b0;
       map_own_op <= '0;
       map_own_region <= '0;
-    end else begin
-      if (own_load_done || own_load_release || own_load_acquire) begin
-        own_valid_q <= 1'b1;
-        map_own_region <= ctx_region[own_pick];
-        map_own_op <= own_load_done ? OWN_RELEASE_DONE : (own_load_release ? OWN_RELEASE : OWN_ACQUIRE);
-      end else if (map_own_ready) begin
-        own_valid_q <= 1'b0;
-      end
+    end else if (own_load_done || own_load_release || own_load_acquire) begin
+      map_own_region <= ctx_region[own_pick];
+      map_own_op <= own_load_done ? OWN_RELEASE_DONE : (own_load_release ? OWN_RELEASE : OWN_ACQUIRE);
     end
   end
 

@@ -4,6 +4,7 @@ module dfe_count_link
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               port_rst,        // core reset, asserted asynchronously
 
   // WEST EDGE, BOTH LINKS
   input  logic [1:0]                         link_valid,
@@ -210,8 +211,11 @@ module dfe_count_link
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // The ready flop drives both link pins and is also cleared at once by the core reset.
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      ready_q <= 1'b0;
+    end else if (rst) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ~next_stall;

@@ -4,6 +4,7 @@ module dfe_count_unit
 (
   input  logic                               clk,
   input  logic                               rst,
+  input  logic                               port_rst,        // core reset, asserted asynchronously
 
   // WEST EDGE: COUNT LINKS
   input  logic                               map_cnt0_valid,
@@ -225,6 +226,7 @@ module dfe_count_unit
   dfe_count_link u_link (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (port_rst),
     .link_valid       ({map_cnt1_valid, map_cnt0_valid}),
     .link_ready       (link_ready),
     .link_region      ({map_cnt1_region, map_cnt0_region}),

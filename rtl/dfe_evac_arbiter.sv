@@ -8,6 +8,7 @@ module dfe_evac_arbiter
 ) (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
 
   // INTERNAL OPERATION REQUESTERS
   input  logic [OP_N-1:0]                op_req,
@@ -209,9 +210,20 @@ module dfe_evac_arbiter
     end
   end
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      done_valid_q <= 1'b0;
+    end else if (rst) begin
+      done_valid_q <= 1'b0;
+    end else if (done_load) begin
+      done_valid_q <= 1'b1;
+    end else if (cmp_done_ready) begin
+      done_valid_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid_q <= 1'b0;
       cmp_done_kind <= '0;
       cmp_done_region <= '0;
       cmp_done_dest <= '0;
@@ -223,12 +235,9 @@ module dfe_evac_arbiter
       ev_freed <= done_valid_q && cmp_done_ready && cmp_done_kind == DONE_FREED;
       ev_kept <= done_valid_q && cmp_done_ready && cmp_done_kind == DONE_KEPT;
       if (done_load) begin
-        done_valid_q <= 1'b1;
         cmp_done_kind <= done_kind[done_pick];
         cmp_done_region <= done_region[done_pick];
         cmp_done_dest <= done_dest[done_pick];
-      end else if (cmp_done_ready) begin
-        done_valid_q <= 1'b0;
       end
     end
   end

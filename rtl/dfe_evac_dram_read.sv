@@ -4,6 +4,7 @@ module dfe_evac_dram_read
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_rst,             // core reset, asserted asynchronously
   input  logic [15:0]            cfg_zone_base,
 
   // READ CHANNEL
@@ -100,25 +101,31 @@ module dfe_evac_dram_read
     end
   end
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      ar_valid_q <= 1'b0;
+    end else if (rst) begin
+      ar_valid_q <= 1'b0;
+    end else if (header_read_grant || recount_read_grant || data_read_grant) begin
+      ar_valid_q <= 1'b1;
+    end else if (dram_ar_ready) begin
+      ar_valid_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_valid_q <= 1'b0;
       dram_ar_addr <= '0;
       dram_ar_len <= '0;
     end else if (header_read_grant) begin
-      ar_valid_q <= 1'b1;
       dram_ar_addr <= {cfg_zone_base, header_read_region, 6'd0};
       dram_ar_len <= 6'd2;
     end else if (recount_read_grant) begin
-      ar_valid_q <= 1'b1;
       dram_ar_addr <= {cfg_zone_base, recount_read_region, 6'd0};
       dram_ar_len <= 6'd0;
     end else if (data_read_grant) begin
-      ar_valid_q <= 1'b1;
       dram_ar_addr <= {cfg_zone_base, data_read_region, 6'd3};
       dram_ar_len <= data_read_last_beat - 6'd3;
-    end else if (dram_ar_ready) begin
-      ar_valid_q <= 1'b0;
     end
   end
 
@@ -216,6 +223,16 @@ module dfe_evac_dram_read
   assign in_move = in_valid && (!head_valid || !tail_valid || head_pop);
   assign fill_kept = 2'(head_valid) + 2'(tail_valid) + 2'(in_valid) - 2'(head_pop);
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      ready_q <= 1'b0;
+    end else if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= port_take ? (fill_kept <= 2'd1) : (fill_kept <= 2'd2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
@@ -223,12 +240,10 @@ module dfe_evac_dram_read
       tail_valid <= 1'b0;
       head_kind <= '0;
       tail_kind <= '0;
-      ready_q <= 1'b0;
       credit <= '0;
       ev_read_error <= 1'b0;
     end else begin
       in_valid <= port_take | (in_valid & ~in_move);
-      ready_q <= port_take ? (fill_kept <= 2'd1) : (fill_kept <= 2'd2);
       ev_read_error <= beat_in & in_err;
       credit <= credit + {2'd0, si_source_taken} - {2'd0, bt_valid & bt_ready & bt_last};
 

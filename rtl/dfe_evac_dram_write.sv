@@ -4,6 +4,7 @@ module dfe_evac_dram_write
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
   input  logic [15:0]                    cfg_zone_base,
   input  logic [CTX_N-1:0][REGION_W-1:0] ctx_region,
 
@@ -107,14 +108,20 @@ module dfe_evac_dram_write
   logic [3:0] resp_count;
 
   // BEAT REGISTERS
-  logic [1:0]              slot_valid;
-  logic [1:0]              slot_last;
-  logic [1:0][BEAT_W-1:0]  slot_data;
-  logic                    read_slot;
-  logic                    write_slot;
-  logic                    head_valid;
+  logic                    port_valid;
+  logic                    port_last;
+  logic [BEAT_W-1:0]       port_data;
+  logic                    spare_valid;
+  logic                    spare_last;
+  logic [BEAT_W-1:0]       spare_data;
+  logic                    write_spare;       // the next beat goes to the spare register
+  logic                    gathering;         // header words gathered, beat not ended
   logic                    head_pop;
+  logic                    spare_down;
   logic                    slot_load;
+  logic                    beat_write;
+  logic                    beat_last;
+  logic                    write_port;
   logic [1:0]              fill_next;
 
   // B INPUT REGISTER
@@ -191,13 +198,13 @@ module dfe_evac_dram_write
   // ==========================================================================
 
   // A new burst starts only on an empty beat path, so beats of two bursts never mix.
-  assign own_free = owner == OWNER_NONE && slot_valid == 2'b00 && !aw_valid_q
+  assign own_free = owner == OWNER_NONE && !port_valid && !spare_valid && !aw_valid_q
                  && resp_count < 4'(RESP_DEPTH);
   // Move maps go first: each is staged whole, so it holds the channel for two beats only.
   assign hw_grant[0] = own_free && hw_req[0];
   assign grant_drain = own_free && !hw_req[0] && (drain_state == D_DATA_OWN || drain_state == D_BEAT0_OWN);
   assign hw_grant[1] = own_free && !hw_req[0] && !grant_drain && hw_req[1];
-  assign hw_free = owner == OWNER_MAP && slot_valid == 2'b00;
+  assign hw_free = owner == OWNER_MAP && !port_valid && !spare_valid;
 
   always_comb begin
     resp_push = 1'b1;
@@ -216,21 +223,30 @@ module dfe_evac_dram_write
     end
   end
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      aw_valid_q <= 1'b0;
+    end else if (rst) begin
+      aw_valid_q <= 1'b0;
+    end else if (hw_grant[0] || grant_drain || hw_grant[1]) begin
+      aw_valid_q <= 1'b1;
+    end else if (dram_aw_ready) begin
+      aw_valid_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owner <= OWNER_NONE;
-      aw_valid_q <= 1'b0;
       dram_aw_addr <= '0;
       dram_aw_len <= '0;
     end else begin
       if (hw_grant[0]) begin
         owner <= OWNER_MAP;
-        aw_valid_q <= 1'b1;
         dram_aw_addr <= {cfg_zone_base, hw_region[0], 6'd1};
         dram_aw_len <= 6'd1;
       end else if (grant_drain) begin
         owner <= OWNER_DRAIN;
-        aw_valid_q <= 1'b1;
         if (drain_state == D_DATA_OWN) begin
           dram_aw_addr <= {cfg_zone_base, ctx_region[drain_ctx], 6'd3};
           dram_aw_len <= drain_nbeats - 6'd1;
@@ -240,16 +256,10 @@ module dfe_evac_dram_write
         end
       end else if (hw_grant[1]) begin
         owner <= OWNER_BACK;
-        aw_valid_q <= 1'b1;
         dram_aw_addr <= {cfg_zone_base, hw_region[1], 6'd1};
         dram_aw_len <= 6'd1;
-      end else begin
-        if (dram_aw_ready) begin
-          aw_valid_q <= 1'b0;
-        end
-        if (head_pop && slot_last[read_slot]) begin
-          owner <= OWNER_NONE;
-        end
+      end else if (head_pop && port_last) begin
+        owner <= OWNER_NONE;
       end
     end
   end
@@ -260,54 +270,111 @@ module dfe_evac_dram_write
   // WRITE BEATS
   // ==========================================================================
 
-  // Two beat slots are read in turn and drive the channel through a multiplexer, so dram_w_ready
-  // reaches only the slot flags and pointers and never the beat data enables. A slot is written
-  // only while empty, and dw_ready keeps one slot free for every drain beat.
-  assign head_valid = slot_valid[read_slot];
-  assign head_pop = head_valid & dram_w_ready;
+  // The port register drives the channel and a spare register stands behind it, which moves
+  // down as the port register empties. A beat goes to the port register when that is empty or
+  // leaving and the spare is empty, else to the spare. Header words are gathered in the register
+  // that write_spare names, which holds until the beat ends, and dw_ready keeps one register
+  // free for every drain beat.
+  assign head_pop = port_valid & dram_w_ready;
+  assign spare_down = spare_valid & (!port_valid | dram_w_ready);
   assign slot_load = dw_in || hw_beat_end;
-  assign fill_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(dw_in) - 2'(head_pop);
+  assign beat_write = dw_in || hw_beat_load || hw_word_valid;
+  assign beat_last = dw_in ? drain_taken_next == drain_total : hw_beat_last;
+  assign write_port = !write_spare || (head_pop && !spare_valid && !gathering);
+  assign fill_next = 2'(port_valid) + 2'(spare_valid) + 2'(dw_in) - 2'(head_pop);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_valid <= '0;
-      slot_last <= '0;
-      read_slot <= 1'b0;
-      write_slot <= 1'b0;
-    end else begin
-      if (head_pop) begin
-        slot_valid[read_slot] <= 1'b0;
-        read_slot <= ~read_slot;
-      end
-      if (slot_load) begin
-        slot_valid[write_slot] <= 1'b1;
-        slot_last[write_slot] <= dw_in ? drain_taken_next == drain_total : hw_beat_last;
-        write_slot <= ~write_slot;
-      end
-    end
-  end
+  logic [BEAT_W-1:0] port_next;
+  logic [BEAT_W-1:0] spare_next;
+  logic              port_valid_next;
+  logic              spare_valid_next;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (write_slot == 1'(k)) begin
-        if (dw_in) begin
-          slot_data[k] <= dw_data;
-        end else if (hw_beat_load) begin
-          slot_data[k] <= hw_beat_data;
-        end else if (hw_word_valid) begin
-          for (int word = 0; word < 8; word++) begin
-            if (hw_word_index == 3'(word)) begin
-              slot_data[k][64*word +: 64] <= hw_word_data;
-            end
-          end
+  always_comb begin
+    port_next = port_data;
+    spare_next = spare_data;
+    if (dw_in) begin
+      port_next = dw_data;
+      spare_next = dw_data;
+    end else if (hw_beat_load) begin
+      port_next = hw_beat_data;
+      spare_next = hw_beat_data;
+    end else if (hw_word_valid) begin
+      for (int word = 0; word < 8; word++) begin
+        if (hw_word_index == 3'(word)) begin
+          port_next[64*word +: 64] = hw_word_data;
+          spare_next[64*word +: 64] = hw_word_data;
         end
       end
     end
+    if (spare_valid) begin
+      port_next = spare_data;
+    end
   end
 
-  assign dram_w_valid = head_valid;
-  assign dram_w_data = slot_data[read_slot];
-  assign dram_w_last = slot_last[read_slot];
+  assign port_valid_next = spare_down || (slot_load && write_port) || (port_valid && !head_pop);
+  assign spare_valid_next = (slot_load && !write_port) || (spare_valid && !spare_down);
+
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      port_valid <= 1'b0;
+    end else if (rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_last <= 1'b0;
+      spare_valid <= 1'b0;
+      spare_last <= 1'b0;
+      write_spare <= 1'b0;
+      gathering <= 1'b0;
+    end else begin
+      if (spare_down) begin
+        port_last <= spare_last;
+      end else if (slot_load && write_port) begin
+        port_last <= beat_last;
+      end
+      spare_valid <= spare_valid_next;
+      if (slot_load && !write_port) begin
+        spare_last <= beat_last;
+      end
+      gathering <= !slot_load && (gathering || hw_word_valid);
+      if (slot_load) begin
+        write_spare <= 1'b1;
+      end else if (hw_word_valid) begin
+        write_spare <= !write_port;
+      end else if (!gathering && !port_valid_next && !spare_valid_next) begin
+        write_spare <= 1'b0;
+      end
+    end
+  end
+
+  // The port register loads through a clock gate, so that dram_w_ready reaches the gate's
+  // enable and not the 512 data enables. With the spare full, a load is always a move down.
+  logic port_clk;
+
+  dfe_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (spare_down || (write_port && beat_write)),
+    .test_enable (1'b0),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= port_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_spare && beat_write) begin
+      spare_data <= spare_next;
+    end
+  end
+
+  assign dram_w_valid = port_valid;
+  assign dram_w_data = port_data;
+  assign dram_w_last = port_last;
 
   // ==========================================================================
   // WRITE RESPONSES
@@ -321,9 +388,21 @@ module dfe_evac_dram_write
   assign resp_head_kind = resp_kind[resp_read];
   assign resp_head_ctx = resp_ctx[resp_read];
 
+  // The ready flop is kept apart from the acknowledge ready, which has the same function, so
+  // that each stays at its own pin.
+  (* keep *)
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      b_ready_q <= 1'b0;
+    end else if (rst) begin
+      b_ready_q <= 1'b0;
+    end else begin
+      b_ready_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_ready_q <= 1'b0;
       b_valid_q <= 1'b0;
       b_err_q <= 1'b0;
       resp_write <= '0;
@@ -335,7 +414,6 @@ module dfe_evac_dram_write
       writeback_written <= 1'b0;
       ev_write_error <= 1'b0;
     end else begin
-      b_ready_q <= 1'b1;
       b_valid_q <= dram_b_valid & b_ready_q;
       b_err_q <= dram_b_err;
       if (resp_push) begin

@@ -4,6 +4,7 @@ module dfe_evac_front
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            port_rst,          // core reset, asserted asynchronously
   input  logic                            enabled,
 
   // CONTEXT TABLE
@@ -385,7 +386,6 @@ module dfe_evac_front
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_state <= G_IDLE;
-      cmp_grant_ready <= 1'b0;
       alloc_region <= '0;
       dest_open <= 1'b0;
       dest_ctx <= '0;
@@ -418,14 +418,12 @@ module dfe_evac_front
       case (grant_state)
         G_IDLE: begin
           if (need_dest && alloc_ok && free_count != 6'd0 && !source_alloc_busy) begin
-            cmp_grant_ready <= 1'b1;
             grant_state <= G_OFFER;
           end
         end
 
         G_OFFER: begin
           if (cmp_grant_valid) begin
-            cmp_grant_ready <= 1'b0;
             alloc_region <= cmp_grant_region;
             grant_state <= G_TAKEN;
           end
@@ -456,6 +454,19 @@ module dfe_evac_front
 
         default: grant_state <= G_IDLE;
       endcase
+    end
+  end
+
+  // Ready is high exactly in G_OFFER, from a flop of its own that the core reset clears at once.
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      cmp_grant_ready <= 1'b0;
+    end else if (rst) begin
+      cmp_grant_ready <= 1'b0;
+    end else if (grant_state == G_IDLE && need_dest && alloc_ok && free_count != 6'd0 && !source_alloc_busy) begin
+      cmp_grant_ready <= 1'b1;
+    end else if (grant_state == G_OFFER && cmp_grant_valid) begin
+      cmp_grant_ready <= 1'b0;
     end
   end
 

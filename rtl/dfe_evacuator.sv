@@ -4,6 +4,7 @@ module dfe_evacuator
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
   input  logic                           core_reg_rst,
 
   // CONFIGURATION, STATUS AND EVENTS
@@ -333,6 +334,7 @@ module dfe_evacuator
   dfe_context_table u_context_table (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .ctx_valid            (ctx_valid),
     .ctx_region           (ctx_region),
     .ctx_acq_wait         (ctx_acq_wait),
@@ -443,6 +445,7 @@ module dfe_evacuator
   dfe_evac_front u_front (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .enabled             (enabled),
     .ctx_region          (ctx_region),
     .header_req          (header_req),
@@ -517,6 +520,7 @@ module dfe_evacuator
   dfe_evac_dram_read u_dram_read (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .cfg_zone_base       (zone_base),
     .dram_ar_valid       (dram_ar_valid),
     .dram_ar_ready       (dram_ar_ready),
@@ -556,6 +560,7 @@ module dfe_evacuator
   dfe_evac_dram_write u_dram_write (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .cfg_zone_base     (zone_base),
     .ctx_region        (ctx_region),
     .dram_aw_valid     (dram_aw_valid),
@@ -739,6 +744,7 @@ module dfe_evacuator
   ) u_arbiter (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .op_req          (op_req),
     .op_kind         (op_kind),
     .op_ctx          (op_ctx),

@@ -4,6 +4,7 @@ module dfe_lookup
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             port_rst,       // core reset, asserted asynchronously
 
   // WEST EDGE
   input  logic                             map_lkp_valid,
@@ -43,12 +44,20 @@ module dfe_lookup
   logic [REGION_W-1:0]  request_region;
   logic [SLOT_W-1:0]    request_slot;
 
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      ready_q <= 1'b0;
+    end else if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q       <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      ready_q       <= 1'b1;
       request_valid <= map_lkp_valid & ready_q;
     end
   end
@@ -195,8 +204,10 @@ module dfe_lookup
   // RESPONSE REGISTER
   logic response_valid;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      response_valid <= 1'b0;
+    end else if (rst) begin
       response_valid <= 1'b0;
     end else begin
       response_valid <= compare_valid;
