@@ -30,6 +30,8 @@ module dfe_evac_durable
   input  logic                           op_result,
   input  logic [3:0]                     ir_word,
   input  logic [63:0]                    ir_data,
+  input  logic [3:0]                     early_word,        // ir_word a cycle ahead
+  input  logic [63:0]                    early_data,        // ir_data a cycle ahead
 
   // MOVE MAP WRITE
   output logic                           hw_req,
@@ -208,12 +210,22 @@ module dfe_evac_durable
   logic                             fi_load;
   logic [7:0]                       result_mask;
 
+  // MOVE-MAP MASK
+  // The lanes below the pointer, and the moved slots among them, are decoded from the result a
+  // cycle before the evacuator registers it, so the word queue takes its mask from flops. The
+  // pointer only changes at a start, and no result of the source is then outstanding.
+  logic [7:0] result_below;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      result_below[j] <= {1'b0, early_word, 3'(j)} < map_ptr;
+      result_mask[j] <= ({1'b0, early_word, 3'(j)} < map_ptr) && early_data[8*j+7];
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      logic below;
-      below = {1'b0, ir_word, 3'(j)} < map_ptr;
-      masked[8*j +: 8] = below ? ir_data[8*j +: 8] : 8'd0;
-      result_mask[j] = below && ir_data[8*j+7];
+      masked[8*j +: 8] = result_below[j] ? ir_data[8*j +: 8] : 8'd0;
     end
   end
 

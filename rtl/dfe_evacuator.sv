@@ -293,7 +293,8 @@ module dfe_evacuator
 
   // OPERATION RESULT REGISTER
   // The count unit sits at the far end of the block, and a result word selects words across the
-  // move map and the write beats, so results are registered here before any decode.
+  // move map and the write beats, so results are registered here before those selects. Only the
+  // eight lane compares of the move-map mask take the result before this register.
   logic             result_valid;
   logic [1:0]       result_op;
   logic [CTX_W-1:0] result_ctx;
@@ -635,6 +636,8 @@ module dfe_evacuator
     .op_result          (op_result[OP_MAP]),
     .ir_word            (result_word),
     .ir_data            (result_data),
+    .early_word         (ir_word),
+    .early_data         (ir_data),
     .hw_req             (hw_req[0]),
     .hw_region          (hw_region[0]),
     .hw_grant           (hw_grant[0]),
