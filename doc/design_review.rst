@@ -175,5 +175,5 @@ are listed with the project's open items.
    * - T12
      - The three port-enable flops could be merged by synthesis, and the clock gate is RVT although the plan named LVT for clock cells.
      - low
-     - The three flops are written in different forms and stay separate in the netlist. The plan names the kit's RVT clock gate as the exception.
-     - synthesis netlist (three enable flops present)
+     - The three flops were written in different forms and stayed separate in the netlist. RTL revision 2 removes them, because each port flop is now cleared by the synchronizer itself, and the flops that synthesis would merge (the five unit reset copies, the write-response and acknowledge readies) carry a keep attribute. The plan names the kit's RVT clock gate as the exception.
+     - generic synthesis of the RTL, five reset copies and two ready flops present (rtl-timing-1)

@@ -205,7 +205,10 @@ channel. Both beats fit the channel's two beat registers, so the second beat is 
 first goes out, and these reads go ahead of every other internal operation. A drain of the
 next destination waits behind a write-back, and a slow write-back filled the build buffer
 ring. Operation results are registered at the evacuator's input before the word index selects
-a move-map or write-beat word, because the count unit sits at the far end of the block.
+a move-map or write-beat word, because the count unit sits at the far end of the block. Only
+the move-map mask (the eight lanes below the commit pointer, and which of them moved) is
+decoded from the result a cycle ahead and registered beside it, so the word queue loads its
+mask from flip-flops.
 
 A forwarding way is claimed only at durability and held until retirement. A source that
 waits for a way holds no resource that a retiring source needs, so waiting cannot
@@ -459,12 +462,13 @@ clk_reg      500 ps at most      150 ps
 The port registers stay within the sign-off limit of 30 ps (or 5% of the period) of the
 mean arrival, which is tighter than the skew above and is judged by the sign-off command.
 
-Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data. The RTL ties each
+Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data and the DRAM write port
+register. The RTL ties each
 gate's test enable low, and the scan stage of the flow connects it to ``scan_en`` so that
 every gate is open while the chains shift.
 
-Every flip-flop except the reset synchronizer stages and the core reset's port enables is
-a scan flip-flop, and the
+Every flip-flop except the reset synchronizer stages and the core's valid and ready port
+flip-flops is a scan flip-flop, and the
 chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
 30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
 100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
@@ -472,8 +476,8 @@ and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flo
 an inverted output, so every other position inverts, and the chain list gives each
 position's parity.
 The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages
-and the three port enables of the core reset stay plain flip-flops. In scan test the reset
-pin drives their reset directly.
+and the 12 valid and ready port flip-flops of the core stay plain flip-flops. In scan test
+the reset pin drives their reset directly.
 
 ===========  ======================  ======================  =============================
 mode         clk_core                clk_reg                 settings
@@ -493,12 +497,26 @@ Each reset is asserted asynchronously and released through ``dfe_reset_sync`` in
 domain. Inside the units every reset is synchronous, because the kit's scan flip-flops
 have no asynchronous reset, and datapath registers that need none get none.
 
-Every core valid and ready output is gated by an enable flip-flop of its edge (south,
-west and notch wall). The core reset synchronizer clears the three enables
-asynchronously, so the outputs drop as soon as the reset asserts, and they set on the
-edge that releases the units. Each masked output is thus one flip-flop and one gate from
-its pin, and the synchronizer does not fan out to three edges. The three enables are
-written in different but equivalent forms so that synthesis keeps them apart.
+Each unit (scanner, lookup, count unit, beat path and evacuator) takes its synchronous
+reset from its own flip-flop behind the core synchronizer, so no reset net crosses the die
+and each tree has a whole cycle. The five copies carry a keep attribute, since synthesis
+would otherwise merge them. In scan test each copy is bypassed by the reset pin.
+
+Every core output leaves from a flip-flop in the unit that drives it, with no gate
+before the pin. The valid and ready flip-flops among them (12, one of which drives both
+count-link readies) also take an asynchronous clear from the core synchronizer, so the
+outputs drop as soon as the reset asserts. They are released an edge before the units, and
+the units' own reset holds them at 0 for that edge. The write-response and acknowledge
+readies have the same function and are kept apart, so that each can sit at its own pin.
+The DRAM write beats leave from a port register with a spare register behind it, which
+moves down as the port register empties, so the channel keeps its cycle timing. The port
+register loads through a clock gate, because ``dram_w_ready`` would otherwise steer 512 data
+enables straight from the pin.
+
+``reg_ack`` alone passes gates between its flip-flop and its pin. A core reset that asserts in the
+acknowledge cycle of a core register must withdraw the acknowledge, and only a gate on the
+asynchronous core reset seen in ``clk_reg`` can do that within the cycle. The register port's
+budget of 5 ns leaves room for it.
 
 What each reset does and its minimum length are in the interface specification, section
 Resets.

@@ -125,6 +125,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 27 of 30 and 20 of 20 caught
      - :doc:`mutants-2`
+   * - rtl-timing-1
+     - RTL bench, twelve runs, RTL revision 2 (port flops, unit reset copies, move-map mask)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 814.4 beats, 1999.9 updates, 1000 lookups
+     - :doc:`rtl-timing-1`
    * - route-1
      - global route (detailed route stopped by the kernel)
      - -106 (global route)

@@ -134,8 +134,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   SS; the worst is the tie-low net of the constant address bits (one tie cell, 145 loads).
   Two scan inputs have no input buffer, and two clock pins see 61.7 ps of slew at TT against 60.
 * Setup at the clock tree is -89 ps on six endpoints (place-8), -124 ps on the extracted
-  route (signoff-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
-  operation result still decodes into the move-map mask.
+  route (signoff-2). In that RTL the unit reset flop `core_rst_q` fanned out to every unit, the
+  registered operation result decoded into the move-map mask, and the core handshakes passed a
+  gate at their pins. RTL revision 2 changes all three (rtl-timing-1) and has not been placed.
 * Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
