@@ -9,11 +9,11 @@ on the north edge.
 
 Every transfer on a valid/ready port happens at a rising clock edge where valid and ready
 are both 1. Outside reset a sender keeps valid and its payload steady until the transfer.
-Every core output is driven directly from a flip-flop, and the core reset clears the valid
-and ready flip-flops at once. ``reg_ack`` is a flip-flop gated by the resets, so that a core
-reset in the acknowledge cycle of a core register withdraws it. Lookups, count updates,
-ownership, DRAM and compression engine ports are in the ``clk_core`` domain, and the
-register port is in the ``clk_reg`` domain.
+Every output is driven directly from a flip-flop. The core reset clears the core's valid and
+ready flip-flops at once, and a core reset in the acknowledge cycle of a core register clears
+``reg_ack`` at once, which withdraws the acknowledge. Lookups, count updates, ownership, DRAM
+and compression engine ports are in the ``clk_core`` domain, and the register port is in the
+``clk_reg`` domain.
 
 Clocks, resets and test
 -----------------------

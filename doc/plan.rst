@@ -463,21 +463,20 @@ The port registers stay within the sign-off limit of 30 ps (or 5% of the period)
 mean arrival, which is tighter than the skew above and is judged by the sign-off command.
 
 Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data and the DRAM write port
-register. The RTL ties each
-gate's test enable low, and the scan stage of the flow connects it to ``scan_en`` so that
-every gate is open while the chains shift.
+register. The RTL ties each gate's test enable low, and the scan stage of the flow connects
+it to ``scan_en`` so that every gate is open while the chains shift.
 
-Every flip-flop except the reset synchronizer stages and the core's valid and ready port
-flip-flops is a scan flip-flop, and the
+Every flip-flop except the reset synchronizer stages and the port flip-flops with an
+asynchronous clear is a scan flip-flop, and the
 chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
 30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
 100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
 and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
 an inverted output, so every other position inverts, and the chain list gives each
 position's parity.
-The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages
-and the 12 valid and ready port flip-flops of the core stay plain flip-flops. In scan test
-the reset pin drives their reset directly.
+The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages,
+the 12 valid and ready port flip-flops of the core and ``reg_ack`` stay plain flip-flops. In
+scan test the reset pin drives their reset directly.
 
 ===========  ======================  ======================  =============================
 mode         clk_core                clk_reg                 settings
@@ -513,10 +512,11 @@ moves down as the port register empties, so the channel keeps its cycle timing. 
 register loads through a clock gate, because ``dram_w_ready`` would otherwise steer 512 data
 enables straight from the pin.
 
-``reg_ack`` alone passes gates between its flip-flop and its pin. A core reset that asserts in the
-acknowledge cycle of a core register must withdraw the acknowledge, and only a gate on the
-asynchronous core reset seen in ``clk_reg`` can do that within the cycle. The register port's
-budget of 5 ns leaves room for it.
+``reg_ack`` is a flip-flop too. A core reset that asserts in the acknowledge cycle of a core
+register must withdraw the acknowledge at once, so the flip-flop is cleared by the register
+reset and, while the core request is up, by the core reset seen in ``clk_reg``. The request
+flip-flop rises only on an edge that sets no acknowledge and falls only while that reset is
+low, so the gated clear cannot cut a local acknowledge.
 
 What each reset does and its minimum length are in the interface specification, section
 Resets.

@@ -267,6 +267,7 @@ module boomslang_dfe
   logic [31:0]                      rg_core_wdata;
   logic                             rg_core_ack;
   logic [31:0]                      rg_core_rdata;
+  logic                             reg_core_rst;
 
   dfe_reg_block u_reg_block (
     .clk           (clk_reg),
@@ -285,7 +286,8 @@ module boomslang_dfe
     .rg_core_addr  (rg_core_addr),
     .rg_core_wdata (rg_core_wdata),
     .rg_core_ack   (rg_core_ack),
-    .rg_core_rdata (rg_core_rdata)
+    .rg_core_rdata (rg_core_rdata),
+    .core_rst_seen (reg_core_rst)
   );
 
   dfe_crossing u_crossing (
@@ -303,6 +305,7 @@ module boomslang_dfe
     .rg_core_wdata     (rg_core_wdata),
     .rg_core_ack       (rg_core_ack),
     .rg_core_rdata     (rg_core_rdata),
+    .reg_core_rst      (reg_core_rst),
     .cfg_enable        (cfg_enable),
     .cfg_threshold     (cfg_threshold),
     .cfg_zone_base     (cfg_zone_base),

@@ -12,6 +12,7 @@ module dfe_crossing (
   input  logic [31:0] rg_core_wdata,
   output logic        rg_core_ack,
   output logic [31:0] rg_core_rdata,
+  output logic        reg_core_rst,    // core reset seen in clk_reg, asserted at once
 
   // CORE DOMAIN
   input  logic        clk_core,
@@ -97,7 +98,6 @@ module dfe_crossing (
   // its reset is not acknowledged on the port and is performed again after the reset.
   logic access_req;
   logic access_ack_seen;
-  logic reg_core_rst;    // core reset seen in clk_reg, asserted at once
 
   dfe_reset_sync u_core_reset_in_reg (
     .clk       (clk_reg),

@@ -22,7 +22,8 @@ module dfe_reg_block (
   output logic [15:0] rg_core_addr,
   output logic [31:0] rg_core_wdata,
   input  logic        rg_core_ack,
-  input  logic [31:0] rg_core_rdata
+  input  logic [31:0] rg_core_rdata,
+  input  logic        core_rst_seen     // core reset seen in clk_reg, asserted at once
 );
 
   import dfe_pkg::THRESHOLD_CAP;
@@ -95,30 +96,26 @@ module dfe_reg_block (
 
   port_state_t port_state;
   logic        local_access;
-  logic        ack_pulse;
+  logic        ack_clear;
 
   assign local_access = (port_state == PORT_IDLE) & request & ~core_access;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_state  <= PORT_IDLE;
-      ack_pulse   <= 1'b0;
       rg_core_req <= 1'b0;
     end else begin
-      ack_pulse <= 1'b0;
       case (port_state)
         PORT_IDLE: begin
           if (request && core_access) begin
             rg_core_req <= 1'b1;
             port_state  <= PORT_CORE;
           end else if (request) begin
-            ack_pulse  <= 1'b1;
             port_state <= PORT_DONE;
           end
         end
         PORT_CORE: begin
           if (rg_core_ack) begin
-            ack_pulse  <= 1'b1;
             port_state <= PORT_CORE_ACK;
           end
         end
@@ -139,9 +136,21 @@ module dfe_reg_block (
     end
   end
 
-  // A core reset in the acknowledge cycle withdraws the acknowledge, and the access waits
-  // for the core again.
-  assign reg_ack = ack_pulse & ~rst & ((port_state != PORT_CORE_ACK) | rg_core_ack);
+  // ACKNOWLEDGE
+  // A core reset that asserts in the acknowledge cycle of a core access must withdraw the
+  // acknowledge at once, and the access then waits for the core again. The flop is therefore
+  // also cleared by the core reset seen here while the core request is up. That request flop
+  // rises only on an edge that sets no acknowledge and falls only while the core reset is low,
+  // so the clear never cuts an acknowledge that it should not.
+  assign ack_clear = rst | (core_rst_seen & rg_core_req);
+
+  always_ff @(posedge clk or posedge ack_clear) begin
+    if (ack_clear) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= local_access | (port_state == PORT_CORE & rg_core_ack);
+    end
+  end
 
   // The crossing samples these in clk_core, so they are held for the whole core access.
   // A window access carries the window region in write data bits [27:16].

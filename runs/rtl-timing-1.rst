@@ -26,6 +26,7 @@ Changes
   two-slot ring. The port register loads through a clock gate, so ``dram_w_ready`` reaches one
   enable pin.
 * Each of the five units takes its reset from its own kept flop behind the synchronizer.
+* ``reg_ack`` leaves from its own flop with the clear described below.
 * The durable unit decodes the move-map mask from the count unit's result a cycle ahead and
   registers it beside the evacuator's result register.
 
@@ -54,13 +55,14 @@ cmp_grant_ready                     1      flop and AND with the notch enable   
 cmp_done_valid                      1      flop and AND with the notch enable      flop, asynchronous clear
 cmp_done_kind, region, dest         26     flop                                    flop
 cmp_ack_ready                       1      flop and AND with the notch enable      flop, asynchronous clear, kept
-reg_ack                             1      flop and two gates with the resets      unchanged
+reg_ack                             1      flop and two gates with the resets      flop, gated asynchronous clear
 reg_rdata                           32     flop                                    flop
 scan_out                            32     0 in the RTL, last chain flop           unchanged
 ==================================  =====  ======================================  =====================================
 
-``reg_ack`` keeps its gates, because a core reset in the acknowledge cycle of a core register
-must withdraw the acknowledge at once. Yosys's generic synthesis of the revised RTL (``synth
+``reg_ack`` had its gates because a core reset in the acknowledge cycle of a core register
+must withdraw the acknowledge at once. Its flop is now cleared by the register reset and, while
+the core request flop is up, by the core reset seen in ``clk_reg``. Yosys's generic synthesis of the revised RTL (``synth
 -flatten`` through ``fine:check``, no cell mapping) keeps the five reset copies and the two
 ready flops apart.
 
@@ -78,7 +80,8 @@ The sign-off command on the sources::
 xcheck-fault`` still fails on its planted fault, whose edit now matches the new ready
 register. The forwarding lookup latency stays at 4 cycles for all 14,939 lookups of the
 workload run. Outside the run list, 77 runs of eleven tests (seeds 11, 13, 14 and 20 to 23)
-gave the same verdict on the revised and the frozen RTL, the listed misses included. A
+gave the same verdict on the revised and the frozen RTL, the listed misses included, and so
+did 75 runs of the three reset tests (seeds 1 to 25). A
 scratch check of the new mask against the old decode saw no difference over 5,036 results.
 
 =========================  ==========  ============
@@ -88,10 +91,10 @@ lookups per kcycle         1000        1000
 updates per kcycle         1999.9      1999.9
 beats per kcycle           814.4       814.4
 lookup latency (cycles)    4           4
-gated core outputs         13          0
+gated outputs              14          0
 flops on the unit resets   1           5
 =========================  ==========  ============
 
 Not run: synthesis in the flow, placement and every timing figure, so the gains at the pins
 and on the reset trees are not measured yet. Equivalence, gate simulation and the crossings
-check wait for a netlist. The 12 port flops with an asynchronous clear are not scan flops.
+check wait for a netlist. The 13 port flops with an asynchronous clear are not scan flops.
