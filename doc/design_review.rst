@@ -155,7 +155,7 @@ are listed with the project's open items.
    * - T8
      - ``reg_ack`` might stay high for a ``clk_reg`` cycle after ``rst_reg_n`` falls.
      - medium
-     - No change. The register block masks ``reg_ack`` with its synchronizer output, which asserts asynchronously.
+     - No change. The register block clears ``reg_ack`` with its synchronizer output, which asserts asynchronously (a mask until RTL revision 2, a clear of the ``reg_ack`` flop since).
      - +test=reset_reg, +test=reset_both
    * - T9
      - A partly filled source needs more build-buffer accesses than beats read, so it streams below one beat a cycle.

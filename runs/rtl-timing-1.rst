@@ -61,10 +61,10 @@ scan_out                            32     0 in the RTL, last chain flop        
 ==================================  =====  ======================================  =====================================
 
 ``reg_ack`` had its gates because a core reset in the acknowledge cycle of a core register
-must withdraw the acknowledge at once. Its flop is now cleared by the register reset and, while
-the core request flop is up, by the core reset seen in ``clk_reg``. Yosys's generic synthesis of the revised RTL (``synth
--flatten`` through ``fine:check``, no cell mapping) keeps the five reset copies and the two
-ready flops apart.
+must withdraw the acknowledge at once. Its flop is now cleared by the register reset and,
+while the core request flop is up, by the core reset seen in ``clk_reg``. Yosys's generic
+synthesis of the revised RTL (``synth -flatten`` through ``fine:check``, no cell mapping)
+keeps the five reset copies and the two ready flops apart.
 
 Results
 -------
@@ -72,17 +72,31 @@ Results
 The sign-off command on the sources::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        16 of 16 items passed, 39 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 48 s
     figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=1999.9 bench_beats_per_kcycle=814.4
+
+Coverage and mutants on the same sources::
+
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  mutants      2 of 2 items passed, 1094 s
+    lines_percent 99.84, branches_percent 99.29, mutants_percent 86.7, control_mutants_percent 100.0
+
+The edits moved the draw. Of the 30 mutants over all modules 26 were caught, against 27 in
+mutants-2. Survivors 9, 18 and 19 are the three of mutants-2. Survivor 31 is new to the draw
+and lies outside the revised files: ``start_hit[12]`` stuck at 1 in the race tracker's drop
+flag, so an aborted line in entry 12 would be committed. No run aborts a line held in that
+entry, and the read-error test needs errors that reach every tracker entry to catch it.
+This is open.
 
 ``make xcheck`` gave ``XCHECK PASS: 480 cycles with every control output known``, and ``make
 xcheck-fault`` still fails on its planted fault, whose edit now matches the new ready
 register. The forwarding lookup latency stays at 4 cycles for all 14,939 lookups of the
 workload run. Outside the run list, 77 runs of eleven tests (seeds 11, 13, 14 and 20 to 23)
 gave the same verdict on the revised and the frozen RTL, the listed misses included, and so
-did 75 runs of the three reset tests (seeds 1 to 25). A
-scratch check of the new mask against the old decode saw no difference over 5,036 results.
+did 75 runs of the three reset tests (seeds 1 to 25). The workload gives the same beat rate
+as the frozen RTL on seeds 1 to 5. A scratch check of the new mask against
+the old decode saw no difference over 5,036 results.
 
 =========================  ==========  ============
 figure                     bench-3     rtl-timing-1
@@ -97,4 +111,5 @@ flops on the unit resets   1           5
 
 Not run: synthesis in the flow, placement and every timing figure, so the gains at the pins
 and on the reset trees are not measured yet. Equivalence, gate simulation and the crossings
-check wait for a netlist. The 13 port flops with an asynchronous clear are not scan flops.
+check wait for a netlist, and ``make bench-misses`` was not run (the comparison above covers
+its four runs). The 13 port flops with an asynchronous clear are not scan flops.
