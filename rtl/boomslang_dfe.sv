@@ -267,7 +267,7 @@ module boomslang_dfe
   logic [31:0]                      rg_core_wdata;
   logic                             rg_core_ack;
   logic [31:0]                      rg_core_rdata;
-  logic                             reg_core_rst;
+  logic                             reg_core_rst;      // core reset seen in clk_reg
 
   dfe_reg_block u_reg_block (
     .clk           (clk_reg),
