@@ -4,6 +4,7 @@ module dfe_evacuator
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
   input  logic                           core_reg_rst,
 
   // CONFIGURATION, STATUS AND EVENTS
@@ -292,7 +293,8 @@ module dfe_evacuator
 
   // OPERATION RESULT REGISTER
   // The count unit sits at the far end of the block, and a result word selects words across the
-  // move map and the write beats, so results are registered here before any decode.
+  // move map and the write beats, so results are registered here before those selects. Only the
+  // eight lane compares of the move-map mask take the result before this register.
   logic             result_valid;
   logic [1:0]       result_op;
   logic [CTX_W-1:0] result_ctx;
@@ -333,6 +335,7 @@ module dfe_evacuator
   dfe_context_table u_context_table (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .ctx_valid            (ctx_valid),
     .ctx_region           (ctx_region),
     .ctx_acq_wait         (ctx_acq_wait),
@@ -443,6 +446,7 @@ module dfe_evacuator
   dfe_evac_front u_front (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .enabled             (enabled),
     .ctx_region          (ctx_region),
     .header_req          (header_req),
@@ -517,6 +521,7 @@ module dfe_evacuator
   dfe_evac_dram_read u_dram_read (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .cfg_zone_base       (zone_base),
     .dram_ar_valid       (dram_ar_valid),
     .dram_ar_ready       (dram_ar_ready),
@@ -556,6 +561,7 @@ module dfe_evacuator
   dfe_evac_dram_write u_dram_write (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .cfg_zone_base     (zone_base),
     .ctx_region        (ctx_region),
     .dram_aw_valid     (dram_aw_valid),
@@ -630,6 +636,8 @@ module dfe_evacuator
     .op_result          (op_result[OP_MAP]),
     .ir_word            (result_word),
     .ir_data            (result_data),
+    .early_word         (ir_word),
+    .early_data         (ir_data),
     .hw_req             (hw_req[0]),
     .hw_region          (hw_region[0]),
     .hw_grant           (hw_grant[0]),
@@ -739,6 +747,7 @@ module dfe_evacuator
   ) u_arbiter (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .op_req          (op_req),
     .op_kind         (op_kind),
     .op_ctx          (op_ctx),
