@@ -11,22 +11,27 @@ module dfe_count_arbiter
   input  logic                          rst,
 
   input  logic [REQUEST_N-1:0][BANK_N-1:0] request_target,  // one-hot bank of each request
+  input  logic [REQUEST_N-1:0]          request_blocked,   // asks but may not take its bank yet
+  input  logic [REQUEST_N-1:0]          request_urgent,    // served with the FIRST requests
   input  logic [BANK_N-1:0]             bank_link,         // a link update can enter the bank
   output logic [REQUEST_N-1:0]          grant,
   output logic [BANK_N-1:0][REQUEST_N-1:0] bank_grant,
-  output logic [BANK_N-1:0]             bank_held          // links keep off the bank this cycle
+  output logic [BANK_N-1:0]             bank_held,         // links keep off the bank this cycle
+  output logic [REQUEST_N-1:0]          aged
 );
 
   localparam int AGE_W = $clog2(WAIT_LIMIT) + 1;
 
   logic [REQUEST_N-1:0]            request;
   logic [REQUEST_N-1:0][AGE_W-1:0] age;         // cycles waited so far
-  logic [REQUEST_N-1:0]            aged;
   logic [BANK_N-1:0][REQUEST_N-1:0] candidate;
   logic [BANK_N-1:0]               bank_aged;
   logic [BANK_N-1:0]               bank_first;
+  logic [REQUEST_N-1:0]            first;
 
   // PICK PER BANK
+  assign first = FIRST | request_urgent;
+
   // Requests that reached the limit go first, then parked updates, then the links, then the early
   // requests, then the lowest index.
   always_comb begin
@@ -35,7 +40,7 @@ module dfe_count_arbiter
         candidate[bank][i] = request_target[i][bank];
       end
       bank_aged[bank]  = (candidate[bank] & aged) != '0;
-      bank_first[bank] = (candidate[bank] & FIRST) != '0;
+      bank_first[bank] = (candidate[bank] & first) != '0;
     end
   end
 
@@ -57,7 +62,7 @@ module dfe_count_arbiter
       if (bank_aged[bank]) begin
         choice = candidate[bank] & aged;
       end else if (bank_first[bank]) begin
-        choice = candidate[bank] & FIRST;
+        choice = candidate[bank] & first;
       end else if (bank_link[bank]) begin
         choice = '0;
       end else if ((candidate[bank] & EARLY) != '0) begin
@@ -78,6 +83,7 @@ module dfe_count_arbiter
   end
 
   // WAIT AGES
+  // A blocked request ages as well, so its source can hold back whatever blocks it.
   always_comb begin
     for (int i = 0; i < REQUEST_N; i++) begin
       aged[i] = age[i] >= AGE_W'(WAIT_LIMIT);
@@ -89,7 +95,7 @@ module dfe_count_arbiter
       age <= '0;
     end else begin
       for (int i = 0; i < REQUEST_N; i++) begin
-        if (request[i] && !grant[i]) begin
+        if ((request[i] || request_blocked[i]) && !grant[i]) begin
           age[i] <= aged[i] ? age[i] : age[i] + 1'b1;
         end else begin
           age[i] <= '0;

@@ -25,10 +25,6 @@ module dfe_count_link
   output logic [1:0][CTX_W-1:0]              mk_ctx,
   output logic                               mk_stray,        // a marker that matched no waiting context
 
-  // PARKING SPACE NEXT CYCLE
-  input  logic [BANK_N-1:0]                  park_space_one,
-  input  logic [BANK_N-1:0]                  park_space_two,
-
   // STEERED UPDATES
   output logic [1:0]                         update_pending,
   output logic [1:0][BANK_N-1:0]             update_bank,
@@ -40,8 +36,21 @@ module dfe_count_link
   output logic [CTX_N-1:0]                   busy
 );
 
-  // INPUT REGISTERS
+  // INPUT SKID
   logic                                      ready_q;
+  logic                                      accept;            // a pair is taken at this edge
+  logic [1:0]                                skid_held;         // entry 0 is the older
+  logic [1:0][1:0]                           skid_valid;
+  logic [1:0][1:0][REGION_W-1:0]             skid_region;
+  logic [1:0][1:0][SLOT_W-1:0]               skid_slot;
+  logic [1:0][1:0][1:0]                      skid_kind;
+  logic                                      skid_pop;
+  logic                                      skid_push;
+  logic [1:0]                                skid_held_next;
+  logic [2:0]                                occupancy;
+
+  // INPUT REGISTERS
+  logic                                      input_load;
   logic [1:0]                                input_valid;
   logic [1:0][REGION_W-1:0]                  input_region;
   logic [1:0][SLOT_W-1:0]                    input_slot;
@@ -67,27 +76,77 @@ module dfe_count_link
   logic                                      same_slot;         // both links name one slot
   logic [1:0]                                next_pending;
   logic [1:0][BANK_N-1:0]                    next_bank;
-  logic                                      next_stall;
 
   assign link_ready = ready_q;
 
-  // INPUT REGISTERS
-  // Ready is only high when the steering stage empties at this edge, so the inputs never overwrite a held item.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      input_valid <= '0;
-    end else if (ready_q) begin
-      input_valid <= link_valid;
-    end else if (steer_done) begin
-      input_valid <= '0;
+  // INPUT SKID
+  // Ready comes from a flop that sees only the occupancy and this cycle's transfer, so the context
+  // match and the bank arbitration stay off it. The input registers and two skid entries hold the
+  // three pairs that can be accepted before a stall reaches ready.
+  assign accept     = ready_q & (link_valid != '0);
+  assign input_load = steer_done | (input_valid == '0);
+  assign skid_pop   = input_load & skid_held[0];
+  assign skid_push  = accept & (skid_held[0] | ~input_load);
+  assign occupancy  = 3'(input_valid != '0) + 3'(skid_held[0]) + 3'(skid_held[1]) + 3'(accept);
+
+  always_comb begin
+    if (skid_pop) begin
+      skid_held_next[0] = skid_held[1] | skid_push;
+      skid_held_next[1] = skid_held[1] & skid_push;
+    end else begin
+      skid_held_next[0] = skid_held[0] | skid_push;
+      skid_held_next[1] = skid_held[1] | (skid_held[0] & skid_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ready_q) begin
-      input_region <= link_region;
-      input_slot   <= link_slot;
-      input_kind   <= link_kind;
+    if (rst) begin
+      skid_held <= '0;
+      ready_q   <= 1'b0;
+    end else begin
+      skid_held <= skid_held_next;
+      ready_q   <= occupancy <= 3'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_pop ? skid_held[1] : skid_held[0]) begin
+      skid_valid[0]  <= skid_pop ? skid_valid[1] : skid_valid[0];
+      skid_region[0] <= skid_pop ? skid_region[1] : skid_region[0];
+      skid_slot[0]   <= skid_pop ? skid_slot[1] : skid_slot[0];
+      skid_kind[0]   <= skid_pop ? skid_kind[1] : skid_kind[0];
+    end else begin
+      skid_valid[0]  <= link_valid;
+      skid_region[0] <= link_region;
+      skid_slot[0]   <= link_slot;
+      skid_kind[0]   <= link_kind;
+    end
+    if (!skid_held[1] || skid_pop) begin
+      skid_valid[1]  <= link_valid;
+      skid_region[1] <= link_region;
+      skid_slot[1]   <= link_slot;
+      skid_kind[1]   <= link_kind;
+    end
+  end
+
+  // INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= '0;
+    end else if (input_load) begin
+      if (skid_held[0]) begin
+        input_valid <= skid_valid[0];
+      end else begin
+        input_valid <= accept ? link_valid : 2'b00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_load) begin
+      input_region <= skid_held[0] ? skid_region[0] : link_region;
+      input_slot   <= skid_held[0] ? skid_slot[0] : link_slot;
+      input_kind   <= skid_held[0] ? skid_kind[0] : link_kind;
     end
   end
 
@@ -198,23 +257,6 @@ module dfe_count_link
       if (same_slot) begin
         steer_addend[0] <= input_kind[0][0] ? 8'hFE : 8'h02;
       end
-    end
-  end
-
-  // READY
-  // Ready for the next edge only if the items steered next cycle could all park in that cycle.
-  always_comb begin
-    next_stall = next_pending[0] & next_pending[1] & ((next_bank[0] & next_bank[1] & ~park_space_two) != '0);
-    for (int l = 0; l < 2; l++) begin
-      next_stall = next_stall | (next_pending[l] & ((next_bank[l] & ~park_space_one) != '0));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ~next_stall;
     end
   end
 

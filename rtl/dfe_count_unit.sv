@@ -102,8 +102,8 @@ module dfe_count_unit
   logic [BANK_N-1:0][2:0]             park_count;
   logic [BANK_N-1:0][PARK_DEPTH-1:0]  park_entry_valid;
   logic [BANK_N-1:0][PARK_DEPTH-1:0][PARK_W-1:0] park_entry;
-  logic [BANK_N-1:0]                  park_space_one;
-  logic [BANK_N-1:0]                  park_space_two;
+  logic [BANK_N-1:0]                  park_ask;         // head is cleared and wants its bank
+  logic [BANK_N-1:0]                  park_aged;
 
   // EXTERNAL UPDATE PER BANK
   logic [BANK_N-1:0]                  external_enter;
@@ -115,7 +115,10 @@ module dfe_count_unit
 
   // INTERNAL REQUESTS
   logic [REQUEST_N-1:0][BANK_N-1:0]   request_target;
+  logic [REQUEST_N-1:0]               request_blocked;
+  logic [REQUEST_N-1:0]               request_urgent;
   logic [REQUEST_N-1:0]               grant;
+  logic [REQUEST_N-1:0]               aged;
   logic [BANK_N-1:0][REQUEST_N-1:0]   bank_grant;
 
   // BANK PIPELINES
@@ -214,6 +217,8 @@ module dfe_count_unit
   logic [BANK_N-1:0]                  zero_start;
   logic [BANK_N-1:0]                  zero_emit;
 
+  logic [CTX_N-1:0]                   cleared;         // ZERO done since the context was allocated
+  logic [1:0]                         update_cleared;
   logic [CTX_N-1:0]                   busy_next;
 
   function automatic logic [CTX_N-1:0] decode_ctx(input logic valid, input logic [CTX_W-1:0] ctx);
@@ -239,8 +244,6 @@ module dfe_count_unit
     .mk_release       (mk_release),
     .mk_ctx           (mk_ctx),
     .mk_stray         (mk_stray),
-    .park_space_one   (park_space_one),
-    .park_space_two   (park_space_two),
     .update_pending   (update_pending),
     .update_bank      (update_bank),
     .update_ctx       (update_ctx),
@@ -379,6 +382,25 @@ module dfe_count_unit
     end
   end
 
+  // CLEARED CONTEXTS
+  // A destination is active from its grant, before its ZERO has run. Updates of a context wait in
+  // their bank's park queue until the last word of its ZERO has entered R, so the ZERO cannot
+  // overwrite them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared <= '0;
+    end else begin
+      for (int c = 0; c < CTX_N; c++) begin
+        if (!ctx_valid[c]) begin
+          cleared[c] <= 1'b0;
+        end else if (grant[ZERO_REQ + c % BANK_N] && zero_word[c % BANK_N] == 4'd15
+                     && zero_ctx[c % BANK_N] == 3'(c / BANK_N)) begin
+          cleared[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // REISSUE ROOM
   // Queue room counts every op in R or M that may still push, so a push never finds the queue full.
   // Updates leave the last place to commits, which would otherwise starve behind redirected updates.
@@ -416,6 +438,22 @@ module dfe_count_unit
 
   // INTERNAL REQUESTS
   // Requests carry a one-hot bank, kept with each buffered entry, so the bank decode stays off the grant.
+  // Parked updates need two free places of the reissue queue and commits one. A parked head that
+  // waits for room still ages, and once aged it keeps commits off its bank until the room is back,
+  // so commits cannot starve it.
+  always_comb begin
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      park_ask[bank]  = park_valid[bank] & cleared[{park_head[bank][PARK_W-CTX_W-1 -: 3], 2'(bank)}];
+      park_aged[bank] = aged[PARK_REQ + bank];
+    end
+    request_blocked = '0;
+    request_urgent  = '0;
+    for (int bank = 0; bank < BANK_N; bank++) begin
+      request_blocked[PARK_REQ + bank] = park_ask[bank] & ~bank_update_room[bank];
+      request_urgent[ZERO_REQ + bank]  = park_valid[bank] & ~park_ask[bank];
+    end
+  end
+
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int target = 0; target < BANK_N; target++) begin
@@ -423,9 +461,10 @@ module dfe_count_unit
         request_target[PARK_REQ + bank][target] = 1'b0;
         request_target[ZERO_REQ + bank][target] = 1'b0;
       end
-      request_target[PARK_REQ + bank][bank] = park_valid[bank] & bank_update_room[bank];
+      request_target[PARK_REQ + bank][bank] = park_ask[bank] & bank_update_room[bank];
       request_target[ZERO_REQ + bank][bank] = zero_valid[bank];
-      request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank];
+      request_target[COMMIT_REQ][bank]      = commit_held[commit_read] & commit_target[commit_read][bank] & bank_room[bank]
+                                            & ~park_aged[bank];
       request_target[IO_REQ][bank]          = io_held[io_read] & io_target[io_read][bank] & ~io_head_zero;
     end
   end
@@ -439,21 +478,29 @@ module dfe_count_unit
     .clk          (clk),
     .rst          (rst),
     .request_target (request_target),
+    .request_blocked (request_blocked),
+    .request_urgent (request_urgent),
     .bank_link    (bank_link),
     .grant        (grant),
+    .aged         (aged),
     .bank_grant   (bank_grant),
     .bank_held    (bank_held)
   );
 
   // LINK UPDATES
   // A link update enters R only while nothing is parked for its bank, so the updates of a bank enter
-  // in the order of acceptance. Link 0 goes first, and an update that cannot enter parks.
+  // in the order of acceptance. Link 0 goes first, and an update that cannot enter parks. An update
+  // of a context not yet cleared parks too, and link 1 parks behind it.
   always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      update_cleared[l] = cleared[update_ctx[l]];
+    end
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int l = 0; l < 2; l++) begin
         aimed[bank][l] = update_pending[l] & update_bank[l][bank];
       end
-      bank_link[bank] = (aimed[bank] != '0) & ~park_valid[bank] & bank_update_room[bank];
+      bank_link[bank] = ((aimed[bank][0] & update_cleared[0]) | (~aimed[bank][0] & aimed[bank][1] & update_cleared[1]))
+                      & ~park_valid[bank] & bank_update_room[bank];
     end
   end
 
@@ -468,13 +515,12 @@ module dfe_count_unit
       logic [1:0] parked;
       logic       space_one;
       logic       space_two;
-      logic [2:0] count_next;
 
       for (int l = 0; l < 2; l++) begin
         park_push_data[bank][l] = {update_dest[l], update_ctx[l][4:2], update_slot[l], update_addend[l]};
       end
-      link_enter[0][bank] = aimed[bank][0] & bank_link[bank] & ~bank_held[bank];
-      link_enter[1][bank] = aimed[bank][1] & bank_link[bank] & ~bank_held[bank] & ~aimed[bank][0];
+      link_enter[0][bank] = aimed[bank][0] & update_cleared[0] & bank_link[bank] & ~bank_held[bank];
+      link_enter[1][bank] = aimed[bank][1] & update_cleared[1] & bank_link[bank] & ~bank_held[bank] & ~aimed[bank][0];
 
       space_one = park_count[bank] <= 3'(PARK_DEPTH - 1);
       space_two = park_count[bank] <= 3'(PARK_DEPTH - 2);
@@ -489,10 +535,6 @@ module dfe_count_unit
         park_push_data[bank][0] = park_push_data[bank][1];
       end
       update_taken = update_taken | {link_enter[1][bank] | parked[1], link_enter[0][bank] | parked[0]};
-
-      count_next           = park_count[bank] + 3'(parked[0]) + 3'(parked[1]) - 3'(grant[PARK_REQ + bank]);
-      park_space_one[bank] = count_next <= 3'(PARK_DEPTH - 1);
-      park_space_two[bank] = count_next <= 3'(PARK_DEPTH - 2);
     end
   end
 
