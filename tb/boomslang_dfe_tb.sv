@@ -30,11 +30,15 @@ module boomslang_dfe_tb;
   localparam int SLOW_LATENCY           = 2000;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
+  localparam int READY_LOW_LIMIT        = 32;
+  localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
   localparam real DRIVE_DELAY           = 0.1;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string then_name = "";             // second test of the run, after a reset of both domains
+  event  first_finished;
   int seed = 1;
   real period_ns = 1.0;
   real reg_period_ns = 10.0;
@@ -47,6 +51,7 @@ module boomslang_dfe_tb;
       return;
     settings_read = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     seed_random(seed);
@@ -299,11 +304,16 @@ module boomslang_dfe_tb;
   logic        previous_done_ready;
   logic [25:0] previous_done;
   int          ready_low_run = 0;
-  int          longest_ready_low_run = 0;
+  int          longest_ready_low_run = 0;     // of the current phase
+  int          worst_ready_low_run = 0;       // of the whole run
 
   realtime     core_reset_fall_time = -1.0;
   always @(negedge rst_core_n)
     core_reset_fall_time = $realtime;
+
+  function automatic int ready_low_limit();
+    return test_name == "fresh_destination" ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
+  endfunction
 
   function automatic void check_core_ports();
     logic [12:0] controls;
@@ -344,6 +354,10 @@ module boomslang_dfe_tb;
       ready_low_run++;
       if (ready_low_run > longest_ready_low_run)
         longest_ready_low_run = ready_low_run;
+      if (ready_low_run > worst_ready_low_run)
+        worst_ready_low_run = ready_low_run;
+      if (ready_low_run == ready_low_limit() + 1)
+        fail($sformatf("count links held ready low for more than %0d cycles in a row", ready_low_limit()));
     end else begin
       ready_low_run = 0;
     end
@@ -1364,17 +1378,16 @@ module boomslang_dfe_tb;
     wait_completions(12 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, one bank");
     $display("bank stress: one bank, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), mapping.link_stalls, longest_ready_low_run);
-    if (longest_ready_low_run > 32)
-      fail($sformatf("bank stress: count links held ready low for %0d cycles in a row", longest_ready_low_run));
 
     mapping.hammer = 0;
     mapping.update_focus = 1000;
     load_candidates(zone, 12, 23);
+    longest_ready_low_run = 0;
     start_cycle = cycle;
     start_updates = mapping.updates;
     wait_completions(24 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, both parities");
-    $display("bank stress: open regions of both parities, %0.1f updates per kcycle",
-             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle));
+    $display("bank stress: open regions of both parities, %0.1f updates per kcycle, longest run %0d",
+             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), longest_ready_low_run);
 
     // Same-cycle pairs into the bank of any open context, sources and destination alike, so every bank
     // queues behind its header merges and commits. Cycles without a pair let the queues drain to each depth.
@@ -1384,6 +1397,7 @@ module boomslang_dfe_tb;
     foreach (rates[i]) begin
       mapping.hammer_rate = rates[i];
       load_candidates(zone, 24 + 4 * i, 27 + 4 * i);
+      longest_ready_low_run = 0;
       start_cycle = cycle;
       start_updates = mapping.updates;
       wait_completions(28 + 4 * i + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, every bank");
@@ -1920,6 +1934,30 @@ module boomslang_dfe_tb;
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
     if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination"})) begin
       fail($sformatf("unknown test %s", test_name));
+      then_name = "";
+      finish_run();
+    end
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+      fail($sformatf("unknown second test %s", then_name));
+      then_name = "";
+      finish_run();
+    end
+  end
+
+  // SECOND TEST
+  // A run may go on with a second test, which starts from its own reset of both domains.
+  initial begin
+    read_settings();
+    if (then_name != "") begin
+      @(first_finished);
+      test_name = then_name;
+      then_name = "";
+      builder.candidates.delete();
+      $display("run %s seed %0d follows", test_name, seed);
+      if (test_name == "reset_reg")
+        test_reset_reg();
+      if (test_name == "fresh_destination")
+        test_fresh_destination();
       finish_run();
     end
   end
@@ -2033,6 +2071,12 @@ module boomslang_dfe_tb;
              test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
              mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
     report_lookup_latency();
+    $display("count links: longest ready-low run %0d cycles", worst_ready_low_run);
+    if (then_name != "") begin
+      worst_ready_low_run = 0;
+      -> first_finished;
+      return;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2046,6 +2090,7 @@ module boomslang_dfe_tb;
     while (cycle <= watchdog_cycles)
       wait_core(1000);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    then_name = "";
     finish_run();
   end
 

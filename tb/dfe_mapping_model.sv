@@ -120,6 +120,7 @@ package dfe_mapping_model_pkg;
     int fresh_region = -1;             // destination hammered since its grant
     longint fresh_until;
     int fresh_slot [2];
+    int fresh_undo_region;             // region of the increments to take back, kept across a new grant
     bit fresh_undo;                    // the increments of the last cycle are taken back next
     longint fresh_pairs;
 
@@ -552,19 +553,22 @@ package dfe_mapping_model_pkg;
     endfunction
 
     function bit fresh_pair();
-      if (fresh_region < 0 || !(fresh_undo || now <= fresh_until) || !zone.may_name(fresh_region))
+      if (fresh_region < 0 || !(fresh_undo || now <= fresh_until))
+        return 0;
+      if (!zone.may_name(fresh_undo ? fresh_undo_region : fresh_region))
         return 0;
       if (!fresh_undo) begin
         fresh_slot[0] = random_range(0, SLOTS - 1);
         fresh_slot[1] = (fresh_slot[0] + random_range(1, SLOTS - 1)) % SLOTS;
+        fresh_undo_region = fresh_region;
         fresh_pairs++;
       end
       for (int k = 0; k < 2; k++) begin
         cnt_valid[k] = 1;
         cnt_fresh[k] = 1;
-        cnt_where[k] = fresh_region * SLOTS + fresh_slot[k];
+        cnt_where[k] = fresh_undo_region * SLOTS + fresh_slot[k];
         cnt_line[k] = -1;
-        cnt_region[k] = fresh_region;
+        cnt_region[k] = fresh_undo_region;
         cnt_slot[k] = fresh_slot[k];
         cnt_kind[k] = fresh_undo ? 1 : 0;
         cnt_stray[k] = 0;
