@@ -30,10 +30,10 @@ module dfe_count_arbiter
   logic [REQUEST_N-1:0]            first;
 
   // PICK PER BANK
+  // Requests that reached the limit go first, then parked updates and urgent requests, then the
+  // links, then the early requests, then the lowest index.
   assign first = FIRST | request_urgent;
 
-  // Requests that reached the limit go first, then parked updates, then the links, then the early
-  // requests, then the lowest index.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int i = 0; i < REQUEST_N; i++) begin

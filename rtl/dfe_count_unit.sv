@@ -436,11 +436,11 @@ module dfe_count_unit
     end
   end
 
-  // INTERNAL REQUESTS
-  // Requests carry a one-hot bank, kept with each buffered entry, so the bank decode stays off the grant.
+  // PARKED UPDATE REQUESTS
   // Parked updates need two free places of the reissue queue and commits one. A parked head that
   // waits for room still ages, and once aged it keeps commits off its bank until the room is back,
-  // so commits cannot starve it.
+  // so commits cannot starve it. A head that waits for its context's ZERO makes the bank's zeroing
+  // urgent, because the links may be stalled behind it.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       park_ask[bank]  = park_valid[bank] & cleared[{park_head[bank][PARK_W-CTX_W-1 -: 3], 2'(bank)}];
@@ -454,6 +454,8 @@ module dfe_count_unit
     end
   end
 
+  // INTERNAL REQUESTS
+  // Requests carry a one-hot bank, kept with each buffered entry, so the bank decode stays off the grant.
   always_comb begin
     for (int bank = 0; bank < BANK_N; bank++) begin
       for (int target = 0; target < BANK_N; target++) begin
