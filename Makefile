@@ -62,12 +62,14 @@ compare-pins-fault:
 	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
 
 # LISTED BENCH MISSES
-# Runs that fail on the frozen RTL and stay out of design.json's run list, which holds at most twelve.
-# In the every-bank phase of +test=bank_stress, seeds 11 and 20 keep one source draining for
-# more than 30,000 cycles, and with seed 20 it is still open at the drain check. Updates parked for its
-# destination carry the destination's stale ctx_dest_id, which names that source, so the source stays
-# busy for as long as the links keep the park queue filled. The target fails while any of them fails.
-MISSES := "+test=bank_stress +seed=11 +zone_cleared" "+test=bank_stress +seed=20 +zone_cleared"
+# Runs that fail and stay out of design.json's run list, which holds at most twelve. In the
+# every-bank phase of +test=bank_stress, seeds 11 and 20 kept one source draining for more than 30,000
+# cycles on the frozen RTL. Updates parked for its destination carry the destination's stale
+# ctx_dest_id, which names that source, so the source stays busy for as long as the links keep the
+# park queue filled. With the revision 2 count unit those two pass and seeds 3 and 12 stop in the same
+# phase, for a cause not yet traced. The target fails while any of them fails.
+MISSES := "+test=bank_stress +seed=11 +zone_cleared" "+test=bank_stress +seed=20 +zone_cleared" \
+  "+test=bank_stress +seed=3 +zone_cleared" "+test=bank_stress +seed=12 +zone_cleared"
 bench-misses:
 	mkdir -p build/bench-misses
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/bench-misses/obj -o tb --top-module boomslang_dfe_tb \

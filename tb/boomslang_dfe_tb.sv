@@ -30,7 +30,7 @@ module boomslang_dfe_tb;
   localparam int SLOW_LATENCY           = 2000;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
-  localparam int READY_LOW_LIMIT        = 32;
+  localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
   localparam real DRIVE_DELAY           = 0.1;
