@@ -10,7 +10,7 @@ MODELS = evacuation_protocol count_pipeline
 
 .PHONY: all mutants tools clean $(MODELS) \
 	mutant-r1 mutant-r2 mutant-marker mutant-stuck \
-	mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split mutant-room-check mutant-room-reserve
+	mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split mutant-room-check mutant-room-reserve mutant-t5
 
 all: $(MODELS)
 
@@ -59,9 +59,10 @@ $(eval $(call mutant,mutant-r14,count_pipeline,4,reissued op starved))
 $(eval $(call mutant,mutant-split,count_pipeline,5,redirected update to a live line dropped))
 $(eval $(call mutant,mutant-room-check,count_pipeline,6,reissue queue overflow))
 $(eval $(call mutant,mutant-room-reserve,count_pipeline,7,commit starved))
+$(eval $(call mutant,mutant-t5,count_pipeline,8,links held too long))
 
 mutants: mutant-r1 mutant-r2 mutant-marker mutant-stuck mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split \
-	mutant-room-check mutant-room-reserve
+	mutant-room-check mutant-room-reserve mutant-t5
 
 clean:
 	rm -rf $(BUILD)

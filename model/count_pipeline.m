@@ -2,18 +2,19 @@
 const
   SLOTS : 2;                  -- one source word and one destination word of two slots each
   MAX_COUNT : 2;
-  QUEUE_DEPTH : 2;
+  QUEUE_DEPTH : 3;
   AGE_LIMIT : 2;              -- the design uses 8
   QUEUE_WAIT : AGE_LIMIT + 1;   -- longest wait of a reissued op for its bank
   COMMIT_WAIT : AGE_LIMIT + 5;  -- longest wait of a commit, queue room included
-  LINK_WAIT : AGE_LIMIT + 4;    -- longest hold of the links
-  AGE_BOUND : COMMIT_WAIT;
+  LINK_WAIT : AGE_LIMIT + 3;    -- longest hold of the links
+  AGE_BOUND : COMMIT_WAIT + LINK_WAIT;
   SOURCE_BANK : 0;
 
   -- 0 as specified, 1 commit pointer advanced when the commit reaches W (review case R5),
   -- 2 no bypass from the op two cycles ahead, 3 commit writes the destination count itself (review case R4),
   -- 4 no age limit (review case R14), 5 an aged internal op may split a same-cycle pair,
-  -- 6 no queue room check, 7 an aged commit does not reserve queue room
+  -- 6 no queue room check, 7 updates may take the last place of the reissue queue,
+  -- 8 held updates that have aged do not keep commits off their bank (review case T5)
   MUTANT : 0;
 
 type
@@ -125,6 +126,33 @@ begin
   return pending < QUEUE_DEPTH | MUTANT = 6;
 end;
 
+-- Updates leave the last place of the queue to commits, which would otherwise starve.
+function UpdateRoom() : boolean;
+var pending : 0..QUEUE_DEPTH+2;
+begin
+  if MUTANT = 7 then
+    return Room();
+  endif;
+  pending := queue_length;
+  if OpReissues(stage_r[SOURCE_BANK]) then
+    pending := pending + 1;
+  endif;
+  if OpReissues(stage_m[SOURCE_BANK]) then
+    pending := pending + 1;
+  endif;
+  return pending + 1 < QUEUE_DEPTH | MUTANT = 6;
+end;
+
+-- An update held on the source bank for the wait limit keeps commits off that bank until it has
+-- entered. Without this, commits keep the last place of the queue taken and the update waits for ever.
+function LinksAged() : boolean;
+begin
+  if link_age < AGE_LIMIT | MUTANT = 8 then
+    return false;
+  endif;
+  return (link[0].valid & ItemBank(link[0]) = SOURCE_BANK) | (link[1].valid & ItemBank(link[1]) = SOURCE_BANK);
+end;
+
 function LinkReady(l : 0..1; b : BankId) : boolean;
 begin
   if !link[l].valid then
@@ -136,20 +164,14 @@ begin
   if !Reissues(link[l]) then
     return true;
   endif;
-
-  -- An aged commit reserves the queue room. Without this, redirected updates keep taking the
-  -- room as it frees and the commit waits for ever.
-  if commit_valid & commit_age >= AGE_LIMIT & MUTANT != 7 then
-    return false;
-  endif;
-  return Room();
+  return UpdateRoom();
 end;
 
 -- ARBITRATION
 function EntryFor(b : BankId) : Entry;
 var internal : Entry; age : Age; commit_here : boolean; queue_here : boolean;
 begin
-  commit_here := commit_valid & b = SOURCE_BANK & Room();
+  commit_here := commit_valid & b = SOURCE_BANK & Room() & !LinksAged();
   queue_here := queue_length > 0 & b = dest_bank;
   internal := ENTER_NONE;
   age := 0;
