@@ -135,13 +135,13 @@ are listed with the project's open items.
    * - T4
      - The plan does not say that ACQUIRE waits for the source's ZERO, nor that commits into a destination wait for its ZERO. A link update to a slot not yet zeroed would be lost.
      - medium
-     - Open. The RTL keeps the order for sources and commits. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A destination is active from its grant, though, so a link update to one of its slots before the ZERO ends is overwritten. +test=fresh_destination updates fresh destinations on a busy bank and fails (seed 14: destination 1081 slot 127 reads 255 at release, expected 0). Either the interface forbids updates naming a destination before its first MOVED, or the destination becomes active at its ZERO result.
-     - +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order; +test=fresh_destination fails and is not in the run list
+     - Fixed in the RTL. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A link update of a context whose ZERO has not yet written its last word parks in its bank's update queue until it has, and the zeroing of that bank is served ahead of the links meanwhile. Before the fix seed 14 read 255 at destination 1081 slot 127, expected 0.
+     - +test=fresh_destination (seed 14 in the run list), +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Partly fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. Open: parked updates stop asking, and so stop ageing, while commits fill their bank's reissue queue, and bank_stress (seed 20) holds the link readies low for 67 cycles.
-     - +test=bank_stress (exercised, the wait itself is not measured)
+     - Fixed in the plan and the RTL. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. A parked update that waits for reissue-queue room ages as well, and once aged it keeps commits off its bank. Before the fix bank_stress (seed 20) held the link readies low for 67 cycles.
+     - every bench run, which fails when the readies stay low longer than the interface allows; ``make model`` (``mutant-t5``)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.
      - medium

@@ -144,13 +144,21 @@ region accepted in the marker's cycle on the other link is applied too. A destin
 active from its grant until its release marker.
 
 The links take two updates a cycle. An update that cannot enter its bank's pipeline in its
-cycle (both links hit one bank, or an internal operation has waited 8 cycles for it) waits
-in a four-entry queue of that bank and is applied later, in order with the bank's other
-updates. The readies drop only while such a queue could not take the updates already
-accepted. The head of a queue enters its bank's pipeline in every cycle that no internal
-operation takes the bank. A bank without internal operations thus takes three pairs in
-consecutive cycles, each pair naming two slots of one region, with the readies held high.
-Two updates to one slot in one cycle are applied as one change of the count.
+cycle waits in a four-entry queue of that bank and is applied later, in order with the
+bank's other updates. This happens when both links hit one bank, when an internal operation
+has waited 8 cycles for the bank, and when the update names a destination whose counts the
+block has not yet cleared after its grant. The head of a queue enters its bank's pipeline
+in every cycle that no internal operation takes the bank, once its region's counts are
+cleared. A bank without internal operations
+thus takes three pairs in consecutive cycles, each pair naming two slots of one region, with
+the readies held high. Two updates to one slot in one cycle are applied as one change of the
+count.
+
+The readies are registered. They fall only when three accepted pairs wait inside the block
+behind an update that can neither enter its bank nor join its queue. Outside reset the
+readies are never low for more than 48 cycles in a row. While the mapping side names a
+destination before the first ``MOVED`` into it, the updates wait for the clearing, and the
+readies may then stay low for up to 96 cycles in a row.
 
 Ownership
 ~~~~~~~~~

@@ -84,7 +84,11 @@ Count pipelines
 ~~~~~~~~~~~~~~~
 
 The two link input registers advance in lockstep. Each matches its item against the
-contexts and steers it to the pipeline of its context's bank. Each bank has three stages:
+contexts and steers it to the pipeline of its context's bank. Two skid entries in front of
+the input registers hold the pairs accepted while the steering stage waits, so the link
+ready is a flip-flop set from the occupancy of the input registers and the skid and from
+this cycle's transfer. Ready falls once three pairs are held, and no context match or bank
+arbitration reaches it. Each bank has three stages:
 R reads the macro, M modifies with bypass and W writes. The result of an operation in M is
 seen by operations to the same word one and two cycles behind, so the read-modify-write
 closes in one cycle. One operation enters R per bank per cycle.
@@ -113,6 +117,14 @@ context costs one port cycle instead of 16. Its result is sent once the last wor
 R, in a cycle without another result, so it may pass results of later operations. The
 evacuator routes a ZERO result by its context and every other result by issue order.
 
+A destination is active from its grant, but its words are cleared only when its ZERO runs.
+Each context therefore has a cleared flag, set as the last word of its ZERO enters R and
+dropped when the context is freed. A link update of a context that is not cleared parks in
+its bank's update queue, and the parked head asks for the bank only once the flag is set.
+While such a head waits, the bank's zeroing register is served with the parked updates,
+ahead of the links and the internal operations. A source is always cleared before its
+ACQUIRE, so only updates that name a fresh destination wait.
+
 Each bank serves, in this order: an operation that has waited 8 cycles, parked updates, the
 links, internal operations and zeroing, then reissued adds and commits. Internal operations
 go ahead of adds and commits because a merge that waits holds back the next source's data
@@ -124,20 +136,27 @@ limit only, as before.
 Every request ages, commits and reissued adds included. The age belongs to the request
 source (each reissue-queue head, the commit buffer's head, each bank's parked updates, the
 operation port and each zeroing register), counts the cycles it has asked for a bank in vain
-and clears when it is granted or stops asking. Parked updates ask only while their bank's
-reissue queue has room for an update besides the place kept for commits. While commits keep
-that queue full they do not ask and do not age, and the links stay stalled; bank_stress
-(seed 20) shows 67 cycles, 15 of them with the bank idle, so the rule that an update counts
-as an internal operation for the wait limit is not kept by the RTL. Among aged requests for one bank the reissue-queue heads go first,
-in source-bank order, and the commit next. On a bank that the links take every cycle, a
-commit therefore waits 8 cycles and then at most one more cycle for each of the four queue
-heads, so it enters by the 13th cycle of its request, and a queue head that was served does
-not age again within that time. A commit asks only while its bank's reissue queue has room,
-and the last place of every queue is kept for commits. Commits leave one two-entry buffer in
+and clears when it is granted or stops asking. Parked updates take the bank only while their
+bank's reissue queue has room for an update besides the place kept for commits. A parked
+head that waits for that room still ages, and once aged it keeps commits off its bank, so
+the queue drains into the destination banks until the update fits. Without this, commits
+that refill the queue kept the links stalled for 67 cycles in bank_stress (seed 20). Among
+aged requests for one bank the reissue-queue heads go first, in source-bank order, and the
+commit next. On a bank that the links take every cycle, a commit therefore waits 8 cycles
+and then at most one more cycle for each of the four queue heads, so it enters by the 13th
+cycle of its request, unless a parked update of its bank has aged first, and a queue head
+that was served does not age again within that time. A commit asks only while its bank's
+reissue queue has room, and the last place of every queue is kept for commits. Commits leave one two-entry buffer in
 order, so a commit waiting for a busy bank also holds back commits to the other banks. Under
 links that keep one bank busy, the commits into that bank thus run at one in 9 to 13 cycles.
 These bounds are read from the arbitration RTL; the bench exercises them in
 +test=bank_stress but does not measure the wait.
+
+The bench does measure how long the link readies stay low. The specification's 48 cycles are
+not derived from the arbitration. They are the longest run seen in bank_stress over seeds 1
+to 60 (30 cycles) with a margin. Updates that name a fresh destination wait for its ZERO,
+which the evacuator may issue behind a run of merges and reads to other banks, so that case
+has its own figure of 96 cycles against 69 seen in fresh_destination over the same seeds.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~

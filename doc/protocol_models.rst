@@ -31,17 +31,17 @@ Runs on two threads of the project machine.
    * - evacuation protocol
      - 492,364
      - 2,375,620
-     - 87 to 104 s
+     - 67 to 104 s
      - no error, every cover hit
    * - count pipeline
-     - 2,088,453
-     - 13,323,665
-     - 148 to 154 s
+     - 2,045,234
+     - 13,156,225
+     - 100 to 111 s
      - no error, every cover hit
-   * - 11 mutants
+   * - 12 mutants
      -
      -
-     - about 150 s in total
+     - up to 110 s each
      - each one caught
 
 Message model
@@ -98,7 +98,9 @@ Size
   the bypass is exercised.
 * Two commits (one per source slot), which the beat path may offer back to back.
 * Counts 0 to 2, each starting at 1.
-* Age limit 2 cycles instead of 8, and reissue queue depth 2 instead of 8.
+* Age limit 2 cycles instead of 8, and reissue queue depth 3 instead of 8. Depth 3 is the
+  smallest at which a redirected update, which leaves the last place to commits, can still
+  follow a commit one cycle behind.
 * Link inputs per cycle: an increment or decrement of either line, or an update for another context in
   the destination bank (which occupies the bank cycle and touches neither word). After the last commit
   the mapping side may switch moved lines to their new slots and update the destination directly.
@@ -117,7 +119,9 @@ Structure
 * The queue drains into the destination bank in cycles left free by link updates. An internal op that
   has waited the age limit takes the bank, and the links hold.
 * An op that might reissue enters only if the queue has room for it and for every reissuing op already
-  in R and M.
+  in R and M. A link update that might reissue also leaves the last place free for commits.
+* Links held for the age limit keep commits off the source bank until both items have entered. This
+  is the RTL's rule that an aged parked update keeps commits off its bank.
 
 Properties
 ~~~~~~~~~~
@@ -128,8 +132,8 @@ Properties
 * A redirected update never finds a 0 field for a live line.
 * The queue never overflows.
 * Waits are bounded (at the model's size): a reissued op waits at most 3 cycles (age limit + 1) for its
-  bank, a commit at most 7 (age limit + 5, queue room included), and the links are held at most 6
-  cycles in a row (age limit + 4). With every wait bounded and the stages always advancing, the
+  bank, a commit at most 7 (age limit + 5, queue room included), and the links are held at most 5
+  cycles in a row (age limit + 3). With every wait bounded and the stages always advancing, the
   pipeline always empties, which stands in for a deadlock check here. Rumur's liveness check did not
   finish within 15 minutes on this model, so it is not used.
 * Covers confirm that updates one, two and three cycles behind a commit to the same slot, a full queue
@@ -169,8 +173,9 @@ found two faults in the arbitration rules of the plan, and both are fixed in the
 both in its own way. Two updates to one slot in one cycle are merged into one change of the count
 before they reach the bank, so no operation can fall between them, and an update that loses its bank
 waits in the bank's update queue in order. Link updates need two free places in a reissue queue and a
-commit needs one, so redirected updates always leave room for a commit. The model keeps the rules
-below, which are one correct form of the same fixes.
+commit needs one, so redirected updates always leave room for a commit. The model uses the same room
+rule and keeps its own rule for the split pair, which is one correct form of the same fix. The third
+finding below came from the bench (review T5) and was then added to the model.
 
 * Pair split by an aged commit. A decrement on link 0 and an increment on link 1 reach a slot with
   count 1 in the same cycle, and both go to one bank, so link 1 waits a cycle. A commit that has waited
@@ -180,8 +185,11 @@ below, which are one correct form of the same fixes.
   increment first within the pair would also avoid the transient zero.
 * Commit starved by queue room. The age limit gives an internal op the bank, but a commit also needs
   queue room. Redirected updates to a committed slot keep taking the room as the queue drains, and the
-  commit waits for ever. Fix: a commit that has waited the age limit reserves the room, and link updates
-  that would reissue are held until it has entered.
+  commit waits for ever. Fix: link updates that would reissue leave the last place of the queue to
+  commits, as in the RTL.
+* Links starved by commits (review T5). Once updates leave the last place to commits, commits can keep
+  the queue too full for an update, and in the RTL a parked update that waited for room did not age.
+  Fix: an update that has waited the age limit keeps commits off its bank until it has entered.
 * Wait bound. Because of the room wait, a commit can wait longer than the age limit. The model's bound
   of limit + 5 comes from a queue of depth 2, and with the design's depth of 8 the room wait is longer
   still. The testbench's wait assertion must therefore measure bank waits only, or use a bound derived
@@ -241,9 +249,17 @@ is the stimulus of a directed testbench case.
      - A live commit, a redirected update and a second live commit in flight together push three adds
        into a queue of depth 2.
    * - ``mutant-room-reserve``
-     - an aged commit does not reserve queue room
-     - Destination in the source bank. Commit of slot 0, then pairs of a redirected update to slot 0
-       and an update to slot 1 every other cycle. The second commit never finds room.
+     - link updates may take the last place of the reissue queue
+     - Destination in the source bank. Commit of slot 0, then redirected updates to slot 0 on both
+       links in turn. They take the place that the second commit needs as the queue drains, and the
+       commit waits past its bound.
+   * - ``mutant-t5``
+     - aged link updates do not keep commits off their bank (review T5)
+     - Destination in the source bank. Commit of slot 0, then redirected updates to slot 0 on both
+       links. While link 1 waits for queue room, a second commit takes the last place, and the links
+       are held past their bound. In the bench, every run fails when the readies stay low longer than
+       the interface allows, and +test=bank_stress did so on the frozen RTL (67 cycles, seeds 6
+       and 20).
 
 Left out
 --------
@@ -259,7 +275,10 @@ The message model leaves out:
 The pipeline model leaves out:
 
 * markers, the acquire and release of contexts, and the header merge (counts start merged);
-* the evacuator's ZERO, MERGE and READ ops (the destination word starts at zero, as after its ZERO);
+* the evacuator's ZERO, MERGE and READ ops (the destination word starts at zero, as after its ZERO),
+  so updates that name a destination before its ZERO (review T4) are left to
+  +test=fresh_destination;
+* the park queue and the input skid of the link stage (the links hold their pair instead);
 * read errors and a kept source;
 * more than one destination, so the reset of the destination slot counter on a new destination is not
   exercised;

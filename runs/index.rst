@@ -233,3 +233,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 34,740 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-1`
+   * - bench-4
+     - RTL bench, twelve runs, revision 2 count unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 799.0 beats, 1999.9 updates, 1000 lookups
+     - :doc:`bench-4`

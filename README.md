@@ -141,23 +141,23 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
   outlines (141 and 158 ps at SS), and the macros hung on register-tree buffers 30 to 48 um
   away arrive latest.
-* `+test=fresh_destination` fails on the frozen RTL (`make bench-misses`): a destination is
-  active from its grant, so a link update to one of its slots while its ZERO is pending is
-  overwritten (design review row T4). The run list holds twelve runs at most, so this run
-  stands outside it. Either the interface forbids such updates or the RTL activates a
-  destination at its ZERO result; the RTL change would need a new pass of the whole flow.
-* In the every-bank phase of `+test=bank_stress`, 11 of the seeds 1 to 40 other than the
-  listed 6 hang one source in its drain: a destination context keeps the `ctx_dest_id` of its
-  last use as a source, and updates parked for it mark that source busy while link pairs keep
-  the park queue filled. Seeds 11 and 20 stand in `make bench-misses`.
-* Parked count updates stop asking for their bank while commits fill its reissue queue, so
-  they never reach the wait limit, and the link readies stay low for up to 67 cycles
-  (bank_stress seed 20); the bench bounds such runs only in its one-bank phase.
-* The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
-  2000 (bench-3).
+* The count unit of RTL revision 2 (registered link ready, link updates that wait for a
+  destination's ZERO, ageing of parked updates) is checked on the bench and in `make model`
+  only. Synthesis and timing have not been run on it (bench-4).
+* In the every-bank phase of `+test=bank_stress`, 11 of the seeds 1 to 40 hang one source in
+  its drain on the frozen RTL: a destination context keeps the `ctx_dest_id` of its last use
+  as a source, and updates parked for it mark that source busy while link pairs keep the park
+  queue filled. With the revision 2 count unit 8 seeds stop in that phase, seeds 11 and 20
+  among those that now pass, and the cause of the new ones is not traced. `make bench-misses`
+  runs seeds 11, 20, 3 and 12.
+* `+test=fresh_destination` seed 11 sends 236 pairs for 8 grants, below the 240 that the test
+  asks for, because the links wait for each fresh destination's ZERO (bench-4).
+* The workload reads 814.4 source beats per kcycle against 1000 on the frozen RTL, and 1999.9
+  updates against 2000 (bench-3). With the revision 2 count unit seed 1 reads 799.0, while
+  the mean over seeds 1 to 8 stays at 805 (bench-4).
 * The netlist has 2.9 times the planned cells (147,046).
 * Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
   copies, not in the repository); 18 is taken as equivalent from an argument and a
   comparison of every output in the twelve runs, without a proof. Review row T1 is
-  open, and T5 partly (doc/design_review.rst).
+  open (doc/design_review.rst).
 * The hand-off views (`make views`) were tried on the clock-tree database only.
