@@ -370,6 +370,8 @@ Requests that meet
      - Free. A lookup accepted at or after the cycle in which ``cmp_done_valid`` rises with ``MOVED(R, D)`` hits for every moved slot of R. An earlier one may hit or miss. Both answers are valid, because the old copy stays readable until ``FREED(R)``.
    * - Lookup naming R after ``RELEASE_DONE(R)``
      - Free until ``FREED(R)``, which is sent after R's entries have retired. From then on it misses.
+   * - Count update naming a destination in the cycles after its grant
+     - Applied, after the block has cleared the destination's counts. The update waits inside the block until then.
    * - Both count links into one bank
      - Both updates are applied. The second waits in the bank's update queue, and the links stall only while that queue is full.
    * - Marker and update for one region in one cycle

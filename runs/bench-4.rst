@@ -27,8 +27,8 @@ run list.
 ``signoff run --only lock,design,bench`` on the twelve entries gave::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        16 of 16 items passed, 39 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 43 s
     figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=1999.9 bench_beats_per_kcycle=799
 
 Longest run of low count-link readies
@@ -115,4 +115,8 @@ Not run
 -------
 
 Synthesis, placement and the sign-off timing checks were not run on revision 2, so the gain on
-the ``link_ready`` path is not measured. Coverage and mutants were not run either.
+the ``link_ready`` path is not measured. A Yosys pass over the link stage alone shows that the
+D input of the ready flop now depends only on ``input_valid``, ``skid_held``, ``ready_q`` and
+``link_valid``. The new input skid adds about 90 flip-flops, and the late ``steer_done`` now also
+enables the input registers and the skid, which is not timed either. The four-state check
+(``make xcheck``) passes.
