@@ -111,6 +111,22 @@ model were run again and each was caught, the new ``mutant-t5`` (no hold on comm
 ``links held too long``. Its trace is the case that bank_stress seeds 6 and 20 hit on the
 frozen RTL. The four mutants of the unchanged message model were not run again.
 
+Coverage and mutants
+--------------------
+
+``signoff run --only coverage,mutants`` on the same commit gave::
+
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 1073 s
+    figures: lines 99.84%, branches 99.19%, mutants 86.7% (26 of 30), control mutants 100%
+
+Four mutants survive, one more than in mutants-2, and 26 of 30 is the least that passes.
+Survivor 10 is in the new arbiter code (bit 7 of ``candidate[bank] & first`` stuck at 1 before
+``bank_first``). It keeps the links and every internal operation off one bank until they age,
+which is slow but not wrong. In a scratch copy with that fault on bank 0 the workload fell to
+251 beats per kcycle and every run still passed, because no run fails on throughput. Survivor
+11 is in the evacuator's header writer, and 18 and 19 are of the same kind as in mutants-2.
+
 Not run
 -------
 
