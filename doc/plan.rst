@@ -263,7 +263,8 @@ DRAM               64 read beats for each source. Writes are 61f data beats and 
 =================  =================================================================================
 
 The throughput workload measures 814.4 source beats per 1,000 cycles (run bench-3), short
-of the goal of one beat a cycle. The read channel then waits for the beat path in about 18% of the cycles,
+of the goal of one beat a cycle. With the count unit of RTL revision 2 it measures 799.0 (run
+bench-4), while the mean over eight seeds stays at 805. The read channel then waits for the beat path in about 18% of the cycles,
 because the race tracker fills while commits wait for their bank. A commit competes with the
 internal operations that the evacuator cannot keep off the streaming source's bank, and with
 the adds of a source that shares its destination's bank (one source in eight). Commits ahead
