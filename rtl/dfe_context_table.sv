@@ -497,7 +497,11 @@ module dfe_context_table
         end else if (commit_hit[c]) begin
           ctx_commit_ptr[c] <= commit_next;
         end
-        if (phase[c] == PH_FRONT && assign_hit[c]) begin
+        // A new context names itself until a destination is assigned. A stale id would let updates
+        // parked for a destination hold the drain of the source that last used the context.
+        if (alloc_hit[c]) begin
+          ctx_dest_id[c] <= CTX_W'(c);
+        end else if (phase[c] == PH_FRONT && assign_hit[c]) begin
           ctx_dest_id[c] <= assign_dctx;
         end
         if (alloc_hit[c]) begin
