@@ -387,6 +387,23 @@ package dfe_mapping_model_pkg;
           return 1;
         end
       end
+
+      // walk to the next live line
+      if (region < 0) begin
+        int start;
+        start = random_range(0, REGIONS - 1);
+        for (int step = 0; step < REGIONS; step++) begin
+          int r;
+          r = (start + step) % REGIONS;
+          if (!zone.may_name(r))
+            continue;
+          for (int s = 0; s < zone.lines_at[r]; s++)
+            if (choose_kind(r * SLOTS + s, other_where, other_delta, decrement)) begin
+              where = r * SLOTS + s;
+              return 1;
+            end
+        end
+      end
       return 0;
     endfunction
 
