@@ -2,7 +2,7 @@
 module boomslang_dfe
   import dfe_pkg::*;
 #(
-  parameter int RT_ENTRIES = 16
+  parameter int RT_ENTRIES = 8
 ) (
   // CLOCKS AND RESETS
   input  logic                   clk_core,

@@ -2,7 +2,7 @@
 module dfe_race_tracker
   import dfe_pkg::*;
 #(
-  parameter int RT_ENTRIES = 16
+  parameter int RT_ENTRIES = 8
 ) (
   input  logic                    clk,
   input  logic                    rst,
