@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses
+	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -81,6 +81,21 @@ bench-misses:
 	  else echo "FAIL $$run: $$(grep -m1 -i error build/bench-misses/run.log)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# TRACKER PROBE
+# The workload run with a probe bound into the race tracker and the context table, which prints the
+# tracker occupancy, the commit waits and the sources placed on their destination's bank. The sign-off
+# bench cannot reach inside the design, so the probe stays out of design.json.
+bench-probe:
+	mkdir -p build/bench-probe
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-probe/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files'] + ['tb/dfe_tracker_probe.sv']))") > build/bench-probe/build.log
+	build/bench-probe/obj/tb +test=workload +seed=1 +zone_cleared +period_ns=1 > build/bench-probe/workload.log 2>&1
+	grep "^FIGURE\|^workload:" build/bench-probe/workload.log
+	grep -q "occupancy mean" build/bench-probe/workload.log
+	grep -q "^BENCH PASS" build/bench-probe/workload.log
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the

@@ -64,6 +64,7 @@
   "bench": {
     "top": "boomslang_dfe_tb",
     "files": [
+      "tb/dfe_probe_pkg.sv",
       "tb/dfe_ref_model.sv",
       "tb/dfe_dram_model.sv",
       "tb/dfe_mapping_model.sv",

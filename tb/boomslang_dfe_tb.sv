@@ -6,6 +6,7 @@ module boomslang_dfe_tb;
   import dfe_dram_model_pkg::*;
   import dfe_mapping_model_pkg::*;
   import dfe_engine_model_pkg::*;
+  import dfe_probe_pkg::*;
 
   // REGISTER MAP
   localparam logic [15:0] REG_CTRL            = 16'h0000;
@@ -879,6 +880,7 @@ module boomslang_dfe_tb;
     longint start_lookups;
     longint start_updates;
     longint start_beats;
+    longint start_dest_beats;
     longint window;
     int preload;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
@@ -910,12 +912,26 @@ module boomslang_dfe_tb;
     start_lookups = mapping.lookups;
     start_updates = mapping.transfers;
     start_beats = dram.source_beats;
+    start_dest_beats = dram.dest_beats;
+    measuring = 1;
     wait_core(10000);
+    measuring = 0;
     window = cycle - start_cycle;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
     $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
+
+    // Tracker figures come from the probe of throughput builds (make bench-probe).
+    if (present) begin
+      $display("workload: %0d tracker entries, occupancy mean %0.2f peak %0d, residency %0.2f cycles",
+               entries, real'(occupancy_sum) / real'(cycles), occupancy_peak, real'(occupancy_sum) / real'(lines));
+      $display("workload: commit wait mean %0.2f longest %0d cycles, %0d of %0d sources on their destination's bank",
+               real'(commit_wait_sum) / real'(commits), longest_commit_wait, shared_bank_sources, sources_assigned);
+    end else begin
+      $display("workload: tracker occupancy not measured, the probe is not built in");
+    end
     loading_stop = 1;
     while (loading)
       wait_core(100);

@@ -31,6 +31,7 @@ package dfe_dram_model_pkg;
 
     // statistics
     longint source_beats;
+    longint dest_beats;            // beats read from a region while it is a destination
     longint read_errors;
     longint write_bursts;
 
@@ -78,6 +79,7 @@ package dfe_dram_model_pkg;
     function new();
       reset();
       source_beats = 0;
+      dest_beats = 0;
       read_errors = 0;
       write_errors = 0;
       write_bursts = 0;
@@ -122,6 +124,8 @@ package dfe_dram_model_pkg;
         zone = zones[presented_zone];
         if (zone.source_phase[presented_region] != PHASE_NONE)
           source_beats++;
+        if (zone.dest_phase[presented_region] != PHASE_NONE)
+          dest_beats++;
         if (r_err) begin
           read_errors++;
           if (zone.dest_phase[presented_region] != PHASE_NONE)

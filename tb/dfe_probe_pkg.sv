@@ -1,0 +1,19 @@
+package dfe_probe_pkg;
+
+  // TRACKER FIGURES
+  // Written only by the tracker probe, which throughput builds bind into the design. The sign-off
+  // bench compiles without it, so present stays 0 there.
+  bit     present = 0;
+  bit     measuring = 0;
+  int     entries = 0;
+  longint cycles = 0;
+  longint occupancy_sum = 0;
+  int     occupancy_peak = 0;
+  longint lines = 0;
+  longint commits = 0;
+  longint commit_wait_sum = 0;
+  int     longest_commit_wait = 0;
+  int     shared_bank_sources = 0;   // sources given a destination in their own count bank
+  int     sources_assigned = 0;
+
+endpackage

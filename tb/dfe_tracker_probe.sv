@@ -1,0 +1,78 @@
+// Tracker occupancy and commit waits, bound into the design for throughput builds only.
+module dfe_tracker_probe
+  import dfe_probe_pkg::*;
+#(
+  parameter int RT_ENTRIES = 8
+) (
+  input logic                     clk,
+  input logic                     rst,
+  input logic [$clog2(RT_ENTRIES):0] free_count,
+  input logic                     write_take,
+  input logic [3:0]               alloc,
+  input logic                     issue_take,
+  input logic                     cr_valid
+);
+
+  longint cycle = 0;
+  longint issued [$];
+
+  initial begin
+    present = 1;
+    entries = RT_ENTRIES;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst) begin
+      issued.delete();
+    end else begin
+      if (issue_take)
+        issued.push_back(cycle);
+      if (cr_valid && issued.size() > 0) begin
+        int wait_cycles;
+        wait_cycles = int'(cycle - issued.pop_front());
+        if (measuring) begin
+          commits++;
+          commit_wait_sum += wait_cycles;
+          if (wait_cycles > longest_commit_wait)
+            longest_commit_wait = wait_cycles;
+        end
+      end
+      if (measuring) begin
+        int busy;
+        busy = RT_ENTRIES - int'(free_count);
+        cycles++;
+        occupancy_sum += busy;
+        if (busy > occupancy_peak)
+          occupancy_peak = busy;
+        if (write_take)
+          lines += alloc;
+      end
+    end
+  end
+
+endmodule
+
+// Sources placed on their destination's count bank.
+module dfe_bank_probe
+  import dfe_pkg::*;
+  import dfe_probe_pkg::*;
+(
+  input logic             clk,
+  input logic             assign_valid,
+  input logic [CTX_W-1:0] assign_ctx,
+  input logic [CTX_W-1:0] assign_dctx
+);
+
+  always @(posedge clk) begin
+    if (assign_valid && measuring) begin
+      sources_assigned++;
+      if (assign_ctx[1:0] == assign_dctx[1:0])
+        shared_bank_sources++;
+    end
+  end
+
+endmodule
+
+bind dfe_race_tracker dfe_tracker_probe #(.RT_ENTRIES(RT_ENTRIES)) u_tracker_probe (.*);
+bind dfe_context_table dfe_bank_probe u_bank_probe (.*);
