@@ -141,8 +141,14 @@ module dfe_race_tracker
   // Each entry's distance from the newest entry is formed first, so the late rank of the next plan
   // meets an equality compare and no adder. A gate needs no ready, only an entry that is free or
   // the open line, which keeps the room check of the next plan off the enables.
+  // At 8 entries the eighth new line of a beat wraps onto the newest entry, at distance 0 rather
+  // than 8. Its gate opens only while every entry is free, so the line held there is never hit.
   logic [RT_ENTRIES-1:0][IW:0] entry_distance;
   logic [RT_ENTRIES-1:0]       entry_open;      // free next cycle, or the newest entry
+  logic                        all_free_next;
+  logic [RT_ENTRIES-1:0]       entry_wrap;      // newest entry, taken by a rank of RT_ENTRIES
+
+  assign all_free_next = free_next == (IW+1)'(RT_ENTRIES);
 
   always_comb begin
     for (int e = 0; e < RT_ENTRIES; e++) begin
@@ -152,8 +158,12 @@ module dfe_race_tracker
         entry_distance[e] = (IW+1)'(e + RT_ENTRIES) - {1'b0, last_index_next};
       end
       entry_open[e] = nx_valid & ~nx_close & ~err_mode_next & (entry_distance[e] <= free_next);
+      entry_wrap[e] = entry_open[e] & all_free_next & (entry_distance[e] == '0);
       for (int j = 0; j < 8; j++) begin
         gate_next[e][j] = entry_open[e] & nx_live[j] & ((IW+1)'(nx_rank[j]) == entry_distance[e]);
+        if (RT_ENTRIES <= 8) begin
+          gate_next[e][j] = gate_next[e][j] | (entry_wrap[e] & nx_live[j] & (5'(nx_rank[j]) == 5'(RT_ENTRIES)));
+        end
       end
     end
   end
