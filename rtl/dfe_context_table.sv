@@ -47,6 +47,7 @@ module dfe_context_table
   output logic                           alloc_ok,
   output logic [5:0]                     free_count,
   input  logic [BANK_N-1:0]              alloc_avoid,       // banks to keep the next context out of
+  input  logic [BANK_N-1:0]              alloc_spare,       // banks to spare where another is free
   input  logic                           alloc_source,
   input  logic                           alloc_dest,
   input  logic [REGION_W-1:0]            alloc_region,
@@ -94,6 +95,7 @@ module dfe_context_table
   output logic [CTX_N-1:0]               tail_req,
   output logic [2:0]                     waiting_sources,   // admitted, header not yet read
   output logic                           front_busy,        // some source not yet given a destination
+  output logic [BANK_N-1:0]              front_banks,       // banks of the sources not yet given a destination
 
   output logic                           ev_protocol_error
 );
@@ -172,12 +174,22 @@ module dfe_context_table
 
   assign front_busy = |front_vector;
 
+  always_comb begin
+    front_banks = '0;
+    for (int c = 0; c < CTX_N; c++) begin
+      front_banks[c % BANK_N] = front_banks[c % BANK_N] | front_vector[c];
+    end
+  end
+
   // ALLOCATION CANDIDATE
-  // The bank with the fewest open contexts is chosen, away from the banks of the source and
-  // destination that will stream with it where one is free. The candidate is registered, so an
-  // allocation blocks the next one for a cycle while the candidate is recomputed.
+  // The bank with the fewest open contexts is chosen among those with a free context, first away
+  // from both the avoided and the spared banks, then away from the avoided banks alone. Only when
+  // every bank outside the avoided ones is full does the candidate fall back to any bank, which
+  // keeps allocation from waiting on contexts that need the new one to finish. The candidate is
+  // registered, so an allocation blocks the next one for a cycle while the candidate is recomputed.
   logic [BANK_N-1:0][3:0] bank_used;
-  logic [BANK_N-1:0][BANK_N-1:0] bank_le;          // bank_le[a][b]: bank a holds no more than bank b
+  logic [BANK_N-1:0]      bank_open;                // bank has a free context
+  logic [BANK_N-1:0]      allowed;
   logic [BANK_N-1:0]      best_hot;
   logic [1:0]             best_bank;
   logic [BANK_N-1:0][2:0] bank_first;              // first free context of each bank
@@ -190,22 +202,25 @@ module dfe_context_table
       for (int i = 0; i < CTX_N / BANK_N; i++) begin
         bank_used[b] = bank_used[b] + 4'(ctx_valid[4 * i + b]);
       end
+      bank_open[b] = bank_used[b] != 4'(CTX_N / BANK_N);
     end
-    // The comparisons are made in parallel and the choice walks the banks on them.
-    for (int a = 0; a < BANK_N; a++) begin
-      for (int b = 0; b < BANK_N; b++) begin
-        bank_le[a][b] = bank_used[a] <= bank_used[b];
-      end
+    if ((bank_open & ~alloc_avoid & ~alloc_spare) != '0) begin
+      allowed = bank_open & ~alloc_avoid & ~alloc_spare;
+    end else if ((bank_open & ~alloc_avoid) != '0) begin
+      allowed = bank_open & ~alloc_avoid;
+    end else begin
+      allowed = bank_open;
     end
-    best_hot = BANK_N'(1);
+    best_hot = '0;
     for (int b = BANK_N - 1; b >= 0; b--) begin
-      if (|(best_hot & bank_le[b])) begin
-        best_hot = BANK_N'(1) << b;
+      logic fewest;
+      fewest = allowed[b];
+      for (int a = 0; a < BANK_N; a++) begin
+        if (a != b && allowed[a] && bank_used[a] < bank_used[b]) begin
+          fewest = 1'b0;
+        end
       end
-    end
-    for (int b = BANK_N - 1; b >= 0; b--) begin
-      if (!alloc_avoid[b] && bank_used[b] != 4'(CTX_N / BANK_N)
-          && (|(best_hot & alloc_avoid) || |(best_hot & bank_le[b]))) begin
+      if (fewest) begin
         best_hot = BANK_N'(1) << b;
       end
     end

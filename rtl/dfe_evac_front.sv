@@ -10,6 +10,7 @@ module dfe_evac_front
   input  logic [CTX_N-1:0][REGION_W-1:0]  ctx_region,
   input  logic [CTX_N-1:0]                header_req,
   input  logic                            front_busy,
+  input  logic [BANK_N-1:0]               front_banks,
   output logic                            header_take_valid,
   output logic [CTX_W-1:0]                header_take_ctx,
   output logic                            assign_valid,
@@ -346,16 +347,17 @@ module dfe_evac_front
   assign dest_alloc_busy = need_dest || grant_state == G_OFFER || grant_state == G_TAKEN;
   assign alloc_dest = grant_state == G_TAKEN;
 
-  // A destination keeps out of its first source's bank, a source out of the open destination's.
+  // A destination keeps out of the banks of every source still waiting for one, and a source out
+  // of the banks of the open destination and of the one being granted. A source on its
+  // destination's bank would need two bank operations for each committed line.
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_avoid <= '0;
-    end else if (count_held) begin
-      alloc_avoid <= BANK_N'(1) << count_ctx[1:0];
-    end else if (dest_open) begin
-      alloc_avoid <= BANK_N'(1) << dest_ctx[1:0];
+    end else if (dest_alloc_busy) begin
+      alloc_avoid <= front_banks;
     end else begin
-      alloc_avoid <= '0;
+      alloc_avoid <= ({BANK_N{dest_open}} & (BANK_N'(1) << dest_ctx[1:0]))
+                   | ({BANK_N{grant_state != G_IDLE}} & (BANK_N'(1) << new_dest_ctx[1:0]));
     end
   end
   assign zero_req = (grant_state == G_ZERO);

@@ -188,6 +188,7 @@ module dfe_evacuator
   logic [CTX_N-1:0]    tail_req;
   logic [2:0]          waiting_sources;
   logic                front_busy;
+  logic [BANK_N-1:0]   front_banks;
   logic [CTX_W-1:0]    alloc_ctx;
   logic                alloc_ok;
   logic [5:0]          free_count;
@@ -365,7 +366,8 @@ module dfe_evacuator
     .alloc_ctx            (alloc_ctx),
     .alloc_ok             (alloc_ok),
     .free_count           (free_count),
-    .alloc_avoid          (alloc_avoid | hot_banks),
+    .alloc_avoid          (alloc_avoid),
+    .alloc_spare          (hot_banks),
     .alloc_source         (alloc_source),
     .alloc_dest           (alloc_dest),
     .alloc_region         (alloc_dest ? alloc_dest_region : alloc_source_region),
@@ -409,6 +411,7 @@ module dfe_evacuator
     .tail_req             (tail_req),
     .waiting_sources      (waiting_sources),
     .front_busy           (front_busy),
+    .front_banks          (front_banks),
     .ev_protocol_error    (protocol_error_table)
   );
 
@@ -447,6 +450,7 @@ module dfe_evacuator
     .ctx_region          (ctx_region),
     .header_req          (header_req),
     .front_busy          (front_busy),
+    .front_banks         (front_banks),
     .header_take_valid   (header_take_valid),
     .header_take_ctx     (header_take_ctx),
     .assign_valid        (assign_valid),
