@@ -286,43 +286,22 @@ module dfe_race_tracker
   end
 
   // COMMIT ISSUE
+  // The commit is offered straight from the entry flops, and the count unit's ready comes from its
+  // own buffer flops, so no register is needed between them.
   logic [IW-1:0]     issue_index;
   logic              issue_ready;
   logic              issue_skip;
   logic              issue_take;
   logic [3:0]        outstanding;   // commits issued whose result the head has not taken
-  logic              cm_valid_q;
-  logic [CTX_W-1:0]  cm_ctx_q;
-  logic [SLOT_W-1:0] cm_slot_q;
-  logic [CTX_W-1:0]  cm_dctx_q;
 
   assign issue_index = issue_ptr[IW-1:0];
   assign issue_ready = (issue_ptr != tail_ptr) & entry_done[issue_index];
   assign issue_skip = issue_ready & entry_drop[issue_index];
-  assign issue_take = issue_ready & ~entry_drop[issue_index] & (~cm_valid_q | cm_ready) & (outstanding != 4'(RESULT_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cm_valid_q <= 1'b0;
-    end else if (issue_take) begin
-      cm_valid_q <= 1'b1;
-    end else if (cm_ready) begin
-      cm_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_take) begin
-      cm_ctx_q <= entry_ctx[issue_index];
-      cm_slot_q <= entry_slot[issue_index];
-      cm_dctx_q <= entry_dctx[issue_index];
-    end
-  end
-
-  assign cm_valid = cm_valid_q;
-  assign cm_ctx = cm_ctx_q;
-  assign cm_slot = cm_slot_q;
-  assign cm_dctx = cm_dctx_q;
+  assign cm_valid = issue_ready & ~entry_drop[issue_index] & (outstanding != 4'(RESULT_DEPTH));
+  assign issue_take = cm_valid & cm_ready;
+  assign cm_ctx = entry_ctx[issue_index];
+  assign cm_slot = entry_slot[issue_index];
+  assign cm_dctx = entry_dctx[issue_index];
 
   // COMMIT RESULTS
   logic [RESULT_DEPTH-1:0] result_live;
@@ -416,8 +395,9 @@ module dfe_race_tracker
   assign head_index = head_ptr[IW-1:0];
   assign head_pending = head_ptr != issue_ptr;
   assign head_drop = entry_drop[head_index];
-  assign result_ready = result_count != 4'd0;
-  assign result_is_live = result_live[result_rd];
+  // A result that arrives while none waits goes to the head in the same cycle.
+  assign result_ready = (result_count != 4'd0) | cr_valid;
+  assign result_is_live = (result_count != 4'd0) ? result_live[result_rd] : cr_live;
   assign record_due = (record_count != 3'd0) & (record_tail[record_rd] == head_ptr);
 
   // A due record goes first, so a close reaches the packer behind the last line of its destination.

@@ -929,6 +929,7 @@ module boomslang_dfe_tb;
                entries, real'(occupancy_sum) / real'(cycles), occupancy_peak, real'(occupancy_sum) / real'(lines));
       $display("workload: commit wait mean %0.2f longest %0d cycles, %0d of %0d sources on their destination's bank",
                real'(commit_wait_sum) / real'(commits), longest_commit_wait, shared_bank_sources, sources_assigned);
+      $display("workload: tracker refused a beat in %0d cycles and was offered none in %0d", refused_cycles, starved_cycles);
     end else begin
       $display("workload: tracker occupancy not measured, the probe is not built in");
     end

@@ -10,6 +10,8 @@ package dfe_probe_pkg;
   longint occupancy_sum = 0;
   int     occupancy_peak = 0;
   longint lines = 0;
+  longint refused_cycles = 0;        // a beat offered and not taken
+  longint starved_cycles = 0;        // no beat offered
   longint commits = 0;
   longint commit_wait_sum = 0;
   int     longest_commit_wait = 0;

@@ -10,7 +10,9 @@ module dfe_tracker_probe
   input logic                     write_take,
   input logic [3:0]               alloc,
   input logic                     issue_take,
-  input logic                     cr_valid
+  input logic                     cr_valid,
+  input logic                     bt_valid,
+  input logic                     bt_ready
 );
 
   longint cycle = 0;
@@ -47,6 +49,10 @@ module dfe_tracker_probe
           occupancy_peak = busy;
         if (write_take)
           lines += alloc;
+        if (bt_valid && !bt_ready)
+          refused_cycles++;
+        if (!bt_valid)
+          starved_cycles++;
       end
     end
   end
