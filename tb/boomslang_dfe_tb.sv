@@ -930,6 +930,9 @@ module boomslang_dfe_tb;
       $display("workload: commit wait mean %0.2f longest %0d cycles, %0d of %0d sources on their destination's bank",
                real'(commit_wait_sum) / real'(commits), longest_commit_wait, shared_bank_sources, sources_assigned);
       $display("workload: tracker refused a beat in %0d cycles and was offered none in %0d", refused_cycles, starved_cycles);
+      $display("workload: residency %0.2f cycles before the commit, %0.2f waiting for its result, %0.2f at the head",
+               real'(unissued_sum) / real'(lines), real'(awaiting_sum) / real'(lines),
+               real'(occupancy_sum - unissued_sum - awaiting_sum) / real'(lines));
     end else begin
       $display("workload: tracker occupancy not measured, the probe is not built in");
     end

@@ -10,6 +10,8 @@ package dfe_probe_pkg;
   longint occupancy_sum = 0;
   int     occupancy_peak = 0;
   longint lines = 0;
+  longint unissued_sum = 0;          // entries not yet committed
+  longint awaiting_sum = 0;          // entries committed and waiting for the result
   longint refused_cycles = 0;        // a beat offered and not taken
   longint starved_cycles = 0;        // no beat offered
   longint commits = 0;

@@ -12,7 +12,9 @@ module dfe_tracker_probe
   input logic                     issue_take,
   input logic                     cr_valid,
   input logic                     bt_valid,
-  input logic                     bt_ready
+  input logic                     bt_ready,
+  input logic [3:0]               outstanding,
+  input logic [3:0]               result_count
 );
 
   longint cycle = 0;
@@ -45,6 +47,8 @@ module dfe_tracker_probe
         busy = RT_ENTRIES - int'(free_count);
         cycles++;
         occupancy_sum += busy;
+        unissued_sum += busy - int'(outstanding);
+        awaiting_sum += int'(outstanding) - int'(result_count);
         if (busy > occupancy_peak)
           occupancy_peak = busy;
         if (write_take)
