@@ -287,21 +287,27 @@ module dfe_race_tracker
 
   // COMMIT ISSUE
   // The commit is offered straight from the entry flops, and the count unit's ready comes from its
-  // own buffer flops, so no register is needed between them.
+  // own buffer flops, so no register is needed between them. A line that the beat now taken
+  // completes is offered in the same cycle, with its slot and contexts taken from the plan when
+  // it also starts in this beat.
   logic [IW-1:0]     issue_index;
+  logic              issue_held;    // the issue entry is allocated
   logic              issue_ready;
+  logic              issue_now;     // completed by the beat now taken
   logic              issue_skip;
   logic              issue_take;
   logic [3:0]        outstanding;   // commits issued whose result the head has not taken
 
   assign issue_index = issue_ptr[IW-1:0];
-  assign issue_ready = (issue_ptr != tail_ptr) & entry_done[issue_index];
+  assign issue_held = issue_ptr != tail_ptr;
+  assign issue_ready = issue_held & entry_done[issue_index];
+  assign issue_now = end_hit[issue_index] & (issue_held | start_hit[issue_index]);
   assign issue_skip = issue_ready & entry_drop[issue_index];
-  assign cm_valid = issue_ready & ~entry_drop[issue_index] & (outstanding != 4'(RESULT_DEPTH));
+  assign cm_valid = ((issue_ready & ~entry_drop[issue_index]) | issue_now) & (outstanding != 4'(RESULT_DEPTH));
   assign issue_take = cm_valid & cm_ready;
-  assign cm_ctx = entry_ctx[issue_index];
-  assign cm_slot = entry_slot[issue_index];
-  assign cm_dctx = entry_dctx[issue_index];
+  assign cm_ctx = start_hit[issue_index] ? pl_ctx : entry_ctx[issue_index];
+  assign cm_slot = start_hit[issue_index] ? hit_slot[issue_index] : entry_slot[issue_index];
+  assign cm_dctx = start_hit[issue_index] ? pl_dctx : entry_dctx[issue_index];
 
   // COMMIT RESULTS
   logic [RESULT_DEPTH-1:0] result_live;
