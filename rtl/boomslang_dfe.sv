@@ -203,6 +203,10 @@ module boomslang_dfe
   logic                             sd_valid;
   logic [CTX_W-1:0]                 sd_ctx;
   logic                             sd_err;
+  logic                             hb_valid;
+  logic [CTX_W-1:0]                 hb_dctx;
+  logic [MAX_GRANULES-1:0]          hb_bitmap;
+  logic [9:0]                       hb_first_free;
 
   // DESTINATION DRAIN
   logic                             dc_valid;
@@ -440,6 +444,10 @@ module boomslang_dfe
     .sd_valid      (sd_valid),
     .sd_ctx        (sd_ctx),
     .sd_err        (sd_err),
+    .hb_valid      (hb_valid),
+    .hb_dctx       (hb_dctx),
+    .hb_bitmap     (hb_bitmap),
+    .hb_first_free (hb_first_free),
     .cm_valid      (cm_valid),
     .cm_ready      (cm_ready),
     .cm_ctx        (cm_ctx),
@@ -555,6 +563,10 @@ module boomslang_dfe
     .sd_valid          (sd_valid),
     .sd_ctx            (sd_ctx),
     .sd_err            (sd_err),
+    .hb_valid          (hb_valid),
+    .hb_dctx           (hb_dctx),
+    .hb_bitmap         (hb_bitmap),
+    .hb_first_free     (hb_first_free),
     .dc_valid          (dc_valid),
     .dc_ready          (dc_ready),
     .dc_dctx           (dc_dctx),

@@ -41,6 +41,12 @@ module dfe_beat_path
   input  logic [SLOT_W-1:0]       cr_dslot,
   input  logic [7:0]              cr_count,
 
+  // BEAT 0 OF A CLOSED DESTINATION
+  output logic                    hb_valid,
+  output logic [CTX_W-1:0]        hb_dctx,
+  output logic [MAX_GRANULES-1:0] hb_bitmap,
+  output logic [9:0]              hb_first_free,
+
   // DESTINATION DRAIN
   output logic                    dc_valid,
   input  logic                    dc_ready,
@@ -186,7 +192,11 @@ module dfe_beat_path
     .jb_dctx     (jb_dctx),
     .jb_nbeats   (jb_nbeats),
     .jb_lines    (jb_lines),
-    .jb_granules (jb_granules)
+    .jb_granules (jb_granules),
+    .hb_valid      (hb_valid),
+    .hb_dctx       (hb_dctx),
+    .hb_bitmap     (hb_bitmap),
+    .hb_first_free (hb_first_free)
   );
 
   // BUILD BUFFER AND DRAIN

@@ -50,6 +50,12 @@ module dfe_evac_release
   input  logic [9:0]                     recount_first_free,
   input  logic                           recount_beat_err,
 
+  // BEAT 0 OF A CLOSED DESTINATION
+  input  logic                           hb_valid,
+  input  logic [CTX_W-1:0]               hb_dctx,
+  input  logic [MAX_GRANULES-1:0]        hb_bitmap,
+  input  logic [9:0]                     hb_first_free,
+
   // FORWARDING WAY CLEAR
   output logic                           fc_valid,
   output logic [1:0]                     fc_way,
@@ -74,6 +80,7 @@ module dfe_evac_release
   // Cycles between hiding a source from lookups and clearing its way, so that lookups in
   // flight finish with the entries still valid.
   localparam logic [2:0] LOOKUP_DRAIN = 3'd5;
+  localparam int         KEPT_HEADERS = 8;
 
   function automatic logic [CTX_W-1:0] first_index(input logic [CTX_N-1:0] vector);
     first_index = '0;
@@ -93,6 +100,7 @@ module dfe_evac_release
     W_WRITE,
     W_READ,
     W_BEAT,
+    W_KEPT,
     W_COUNT,
     W_LIVE,
     W_RESPONSE
@@ -111,6 +119,62 @@ module dfe_evac_release
 
   assign back_pick = first_index(writeback_req);
   assign back_start = back_state == W_IDLE && (|writeback_req);
+
+  // KEPT DESTINATION HEADERS
+  // The bitmap and first free granule of a closed destination are kept until its release, so
+  // the recount reads no beat 0. A destination that closes while every entry is taken is read
+  // back from DRAM as before.
+  logic [KEPT_HEADERS-1:0]                       kept_valid;
+  logic [KEPT_HEADERS-1:0][CTX_W-1:0]            kept_dctx;
+  logic [KEPT_HEADERS-1:0][MAX_GRANULES-1:0]     kept_bitmap;
+  logic [KEPT_HEADERS-1:0][9:0]                  kept_first_free;
+  logic [KEPT_HEADERS-1:0]                       kept_hit;
+  logic [KEPT_HEADERS-1:0]                       kept_fill;
+  logic                                          kept_any;
+  logic [MAX_GRANULES-1:0]                       kept_hit_bitmap;
+  logic [9:0]                                    kept_hit_first_free;
+
+  always_comb begin
+    kept_fill = '0;
+    for (int k = KEPT_HEADERS - 1; k >= 0; k--) begin
+      if (!kept_valid[k]) begin
+        kept_fill = KEPT_HEADERS'(1) << k;
+      end
+    end
+    kept_fill = kept_fill & {KEPT_HEADERS{hb_valid}};
+    kept_hit_bitmap = '0;
+    kept_hit_first_free = '0;
+    for (int k = 0; k < KEPT_HEADERS; k++) begin
+      kept_hit[k] = kept_valid[k] && kept_dctx[k] == back_ctx;
+      kept_hit_bitmap = kept_hit_bitmap | ({MAX_GRANULES{kept_hit[k]}} & kept_bitmap[k]);
+      kept_hit_first_free = kept_hit_first_free | ({10{kept_hit[k]}} & kept_first_free[k]);
+    end
+    kept_any = |kept_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid <= '0;
+    end else begin
+      for (int k = 0; k < KEPT_HEADERS; k++) begin
+        if (kept_fill[k]) begin
+          kept_valid[k] <= 1'b1;
+        end else if (back_state == W_KEPT && kept_hit[k]) begin
+          kept_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < KEPT_HEADERS; k++) begin
+      if (kept_fill[k]) begin
+        kept_dctx[k] <= hb_dctx;
+        kept_bitmap[k] <= hb_bitmap;
+        kept_first_free[k] <= hb_first_free;
+      end
+    end
+  end
 
   // Destinations have a commit pointer of 0, so every count is written back.
   dfe_evac_header_writer #(
@@ -142,13 +206,14 @@ module dfe_evac_release
     .hw_beat_last  (hw_beat_last)
   );
 
-  assign read_first_free = (recount_first_free > FIRST_FREE_MAX) ? FIRST_FREE_MAX : recount_first_free;
+  assign read_first_free = (back_state == W_KEPT) ? kept_hit_first_free
+                         : (recount_first_free > FIRST_FREE_MAX) ? FIRST_FREE_MAX : recount_first_free;
 
   dfe_evac_live_count u_recount (
     .clk             (clk),
     .rst             (rst),
-    .load            (back_state == W_BEAT && recount_beat_valid && !recount_beat_err),
-    .load_bitmap     (recount_bitmap),
+    .load            ((back_state == W_BEAT && recount_beat_valid && !recount_beat_err) || back_state == W_KEPT),
+    .load_bitmap     ((back_state == W_KEPT) ? kept_hit_bitmap : recount_bitmap),
     .load_first_free (read_first_free),
     .load_live       (writer_live),
     .busy            (),
@@ -186,8 +251,12 @@ module dfe_evac_release
 
         W_WRITE: begin
           if (writer_finished) begin
-            back_state <= W_READ;
+            back_state <= kept_any ? W_KEPT : W_READ;
           end
+        end
+
+        W_KEPT: begin
+          back_state <= W_COUNT;
         end
 
         W_READ: begin

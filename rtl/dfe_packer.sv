@@ -25,7 +25,13 @@ module dfe_packer
   output logic [CTX_W-1:0]        jb_dctx,
   output logic [5:0]              jb_nbeats,
   output logic [7:0]              jb_lines,
-  output logic [9:0]              jb_granules
+  output logic [9:0]              jb_granules,
+
+  // BEAT 0 OF A CLOSED DESTINATION
+  output logic                    hb_valid,
+  output logic [CTX_W-1:0]        hb_dctx,
+  output logic [MAX_GRANULES-1:0] hb_bitmap,
+  output logic [9:0]              hb_first_free
 );
 
   // INPUT SKID REGISTER
@@ -179,6 +185,10 @@ module dfe_packer
   assign close_done = req_valid & header_step & wr_ready & jb_ready;
 
   assign jb_dctx = req_dctx;
+  assign hb_valid = close_done;
+  assign hb_dctx = req_dctx;
+  assign hb_bitmap = start_map;
+  assign hb_first_free = header[HDR_FIRST_FREE_LSB +: 10];
   assign jb_nbeats = 6'((packed_granules + 10'd7) >> 3);
   assign jb_lines = packed_lines;
   assign jb_granules = packed_granules;

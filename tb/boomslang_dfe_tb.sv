@@ -1063,12 +1063,11 @@ module boomslang_dfe_tb;
     configure(THRESHOLD_CAP);
     foreach (plan[r])
       dram.error_plan[r] = plan[r];
-    // a header beat with err keeps the whole source; two destinations fail their header read at release
+    // a header beat with err keeps the whole source
     for (int i = 1; i < 4; i += 2) begin
       dram.header_error_plan[builder.candidates[i]] = i == 1 ? 0 : 2;
       errored++;
     end
-    dram.dest_header_errors = 2;
     mapping.traffic = 1;
     mapping.update_focus = 300;
     mapping.lookup_focus = 400;
@@ -1077,8 +1076,6 @@ module boomslang_dfe_tb;
     wait_completions(builder.candidates.size(), 40000, "read error");
     if (done_seen[2] != errored)
       fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
-    if (dram.dest_header_errors != 0)
-      fail("read error: destination header reads with err were not all issued");
     $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
     drain_and_check(32, "read error");
   endtask
@@ -1595,6 +1592,9 @@ module boomslang_dfe_tb;
     mapping.release_latency_high = SLOW_LATENCY;
     mapping.lookup_focus = 300;
     mapping.update_focus = 100;
+    // More destinations wait for release than keep their beat 0 on chip, so some read it back,
+    // and the first two of those reads fail.
+    dram.dest_header_errors = 2;
     set_enable(1);
     wait_core(2000);
     start_cycle = cycle;
@@ -1605,6 +1605,8 @@ module boomslang_dfe_tb;
              SLOW_LATENCY, real'(dram.source_beats - start_beats) * 1000.0 / real'(cycle - start_cycle),
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), done_seen[0]);
     drain_and_check(16, "slow acknowledge");
+    if (dram.dest_header_errors != 0)
+      fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
   // core resource access with a reset at a chosen clk_core cycle after the request
@@ -2049,9 +2051,10 @@ module boomslang_dfe_tb;
   end
 
   task automatic finish_run();
-    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors",
+    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors, %0d destination beats read",
              test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
-             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
+             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors,
+             dram == null ? 0 : dram.dest_beats);
     report_lookup_latency();
     if (errors == 0)
       $display("BENCH PASS");
