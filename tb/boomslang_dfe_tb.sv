@@ -933,6 +933,8 @@ module boomslang_dfe_tb;
       $display("workload: residency %0.2f cycles before the commit, %0.2f waiting for its result, %0.2f at the head",
                real'(unissued_sum) / real'(lines), real'(awaiting_sum) / real'(lines),
                real'(occupancy_sum - unissued_sum - awaiting_sum) / real'(lines));
+      $display("workload: a commit refused by the count unit in %0d cycles, the next line to commit incomplete in %0d",
+               commit_refused_cycles, open_line_cycles);
     end else begin
       $display("workload: tracker occupancy not measured, the probe is not built in");
     end

@@ -12,7 +12,9 @@ package dfe_probe_pkg;
   longint lines = 0;
   longint unissued_sum = 0;          // entries not yet committed
   longint awaiting_sum = 0;          // entries committed and waiting for the result
-  longint refused_cycles = 0;        // a beat offered and not taken
+  longint refused_cycles = 0;
+  longint commit_refused_cycles = 0; // a commit offered and not taken
+  longint open_line_cycles = 0;      // the next line to commit still waits for granules        // a beat offered and not taken
   longint starved_cycles = 0;        // no beat offered
   longint commits = 0;
   longint commit_wait_sum = 0;

@@ -14,7 +14,12 @@ module dfe_tracker_probe
   input logic                     bt_valid,
   input logic                     bt_ready,
   input logic [3:0]               outstanding,
-  input logic [3:0]               result_count
+  input logic [3:0]               result_count,
+  input logic                     cm_valid,
+  input logic                     cm_ready,
+  input logic                     issue_held,
+  input logic                     issue_ready,
+  input logic                     issue_now
 );
 
   longint cycle = 0;
@@ -53,6 +58,10 @@ module dfe_tracker_probe
           occupancy_peak = busy;
         if (write_take)
           lines += alloc;
+        if (cm_valid && !cm_ready)
+          commit_refused_cycles++;
+        if (issue_held && !issue_ready && !issue_now)
+          open_line_cycles++;
         if (bt_valid && !bt_ready)
           refused_cycles++;
         if (!bt_valid)
