@@ -64,14 +64,13 @@ compare-pins-fault:
 # LISTED BENCH MISSES
 # Runs that fail on the frozen RTL and stay out of design.json's run list, which holds at most twelve.
 # +test=fresh_destination updates a destination's slots while its ZERO is pending (doc/design_review.rst,
-# row T4). In the one-bank phase of +test=bank_stress, seeds 17, 49 and 93 hold the links' ready low
-# for 35 to 40 cycles against a bound of 32. A source's commits reach its bank every cycle, their
+# row T4). In the one-bank phase of +test=bank_stress, seed 45 holds the links' ready low for 35
+# cycles against a bound of 32. A source's commits reach its bank every cycle, their
 # destination adds keep that bank's reissue queue at the level that denies room to parked updates,
 # and a parked update without room does not request the bank, so it never ages. The target fails
 # while any of them fails.
 MISSES := "+test=fresh_destination +seed=13 +zone_cleared" "+test=fresh_destination +seed=14 +zone_cleared" \
-  "+test=bank_stress +seed=17 +zone_cleared" "+test=bank_stress +seed=49 +zone_cleared" \
-  "+test=bank_stress +seed=93 +zone_cleared"
+  "+test=bank_stress +seed=45 +zone_cleared"
 bench-misses:
 	mkdir -p build/bench-misses
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/bench-misses/obj -o tb --top-module boomslang_dfe_tb \

@@ -120,8 +120,8 @@ are listed with the project's open items.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. Candidates are choosing each new source's context away from the busy banks, moving zeroing below commits, and 32 race-tracker entries. The figure stands in the goals of the sign-off run.
-     - +test=workload (``bench_beats_per_kcycle``)
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gives 841.5 (run throughput-1). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
+     - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high
@@ -140,7 +140,7 @@ are listed with the project's open items.
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Partly fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. Open: parked updates stop asking, and so stop ageing, while commits fill their bank's reissue queue, and bank_stress (seed 20) holds the link readies low for 67 cycles.
+     - Partly fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. Open: parked updates stop asking, and so stop ageing, while commits fill their bank's reissue queue. In the one-bank phase of bank_stress, seed 45 holds the link readies low for 35 cycles against the test's bound of 32, and the every-bank phase, which has no bound, shows longest runs of 28 to 81 cycles over seeds 1 to 100 (run bench-5).
      - +test=bank_stress (exercised, the wait itself is not measured)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.

@@ -83,7 +83,9 @@ destination beat 0                 write    0                   after the data b
 source move map                    write    1 and 2             after the destination is durable
 count write-back                   write    1 and 2             at the release of a destination
                                                                 or of a kept source
-destination header read            read     0                   at the release of a destination
+header read at release             read     0                   at the release of a kept
+                                                                source, or of a destination
+                                                                whose beat 0 was not kept
 =================================  =======  ==================  ==============================
 
 The last data beat of a source is ``(first_free - 1) / 8``, rounded down, and ``N`` is the
@@ -312,9 +314,14 @@ forwarding entries and sends ``FREED(R)``.
 
 A destination D is released after its last source to be released, in ack order. The block
 sends ``RELEASE(D)``, finishes D's updates after the marker, writes D's final counts to
-beats 1 and 2, reads D's beat 0, and recounts D's live granules over the lines whose count
-is above 0. It writes that figure as D's live count with the flag set and sends
-``RELEASE_DONE(D)``. D gets no completion.
+beats 1 and 2, and recounts D's live granules over the lines whose count is above 0. It
+writes that figure as D's live count with the flag set and sends ``RELEASE_DONE(D)``. D gets
+no completion.
+
+The recount takes D's start bitmap and first free granule from a copy of beat 0 that the
+block keeps from D's close to its release. The block keeps eight such copies. A destination
+that closes while all eight are taken has its beat 0 read back from DRAM at release, in
+place of the copy.
 
 Read errors
 ~~~~~~~~~~~
@@ -333,8 +340,8 @@ A header beat with ``dram_r_err`` keeps every line of the source in place. The s
 reads no data and completes as above with no moved slot. The counts written back are the
 header's counts as read plus the updates applied while the block owned it.
 
-When the destination header read at release returns ``dram_r_err``, D's live count is
-written as its packed granules with the flag set. READ_ERRORS counts every errored beat.
+When a destination's beat 0 is read back at release and returns ``dram_r_err``, D's live
+count is written as its packed granules with the flag set. READ_ERRORS counts every errored beat.
 
 Disable and zone switch
 ~~~~~~~~~~~~~~~~~~~~~~~

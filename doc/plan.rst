@@ -126,8 +126,8 @@ source (each reissue-queue head, the commit buffer's head, each bank's parked up
 operation port and each zeroing register), counts the cycles it has asked for a bank in vain
 and clears when it is granted or stops asking. Parked updates ask only while their bank's
 reissue queue has room for an update besides the place kept for commits. While commits keep
-that queue full they do not ask and do not age, and the links stay stalled; bank_stress
-(seed 20) shows 67 cycles, 15 of them with the bank idle, so the rule that an update counts
+that queue full they do not ask and do not age, and the links stay stalled. In bank_stress
+seed 45 holds them for 35 cycles (run bench-5), so the rule that an update counts
 as an internal operation for the wait limit is not kept by the RTL. Among aged requests for one bank the reissue-queue heads go first,
 in source-bank order, and the commit next. On a bank that the links take every cycle, a
 commit therefore waits 8 cycles and then at most one more cycle for each of the four queue
@@ -160,7 +160,10 @@ Beat path
 The classifier marks each granule of a beat with its slot and as live or dead, from the
 start bitmap and the live vector. Every live line takes a race-tracker entry, up to eight
 line starts per beat, and the beat waits while too few entries are free. The tracker
-commits the oldest complete line. After the commit result the packer rotates the line into
+commits the oldest complete line. The commit is offered from the entry flops with no register
+stage, and a line that the beat now taken completes is offered in that same cycle, with its
+slot and contexts taken from the plan when the line also starts in the beat. A commit result
+that finds no other result waiting reaches the head in its own cycle. After the commit result the packer rotates the line into
 the 512-bit staging row and records its start bit. Only full rows are written to the build
 buffer, and the last partial row is written at close. The drain then reads the data rows
 and sends beat 0 last.
@@ -200,6 +203,19 @@ claims a forwarding way, makes it visible and reports it MOVED. The header of th
 source is read while the current one streams. The interface specification, section
 Evacuation, gives the full sequence.
 
+Allocation keeps a source off its destination's bank. A destination is placed away from the
+banks of every source that still waits for one, and a source away from the banks of the open
+destination and of the one being granted. Among the banks left, those of the streaming
+source and its destination are used only when no other has a free context. Only when every
+allowed bank is full does a context go to any bank, so that allocation never waits on
+contexts that need the new one to finish.
+
+A closed destination's start bitmap and first free granule are kept in one of eight copies
+until its release, where they feed the recount, so the release reads no beat 0 over the read
+channel. At most eight sources hold forwarding ways, so eight copies cover the destinations
+that wait for release in the workload. The copies take about 4,000 flip-flops. A destination
+that closes while all eight are taken has its beat 0 read back as before.
+
 The count write-back at release reads all 16 words in one run while it holds the DRAM write
 channel. Both beats fit the channel's two beat registers, so the second beat is read while the
 first goes out, and these reads go ahead of every other internal operation. A drain of the
@@ -226,10 +242,9 @@ count bank         One operation a cycle. A source costs 16 zero writes, 16 merg
                    cycle, so a source uses about 41 of the internal port's cycles with its share of
                    a destination's zeroing and write-back, 65% of the port at one beat a cycle.
                    Its destination takes one add for each moved line. External updates use a
-                   bank only when they hit an open context. Allocation keeps a source and its
-                   destination in different banks where a free context allows it. When they share
-                   a bank, commit and add take 1.6 operations a beat, and that source streams at
-                   about 0.6 beats a cycle.
+                   bank only when they hit an open context. A source on its destination's bank
+                   would need commit and add there, 1.6 operations a beat, so allocation keeps
+                   them apart (section Evacuation).
 live counts        The walk reads 16 regions a cycle from the four macros, so one zone pass takes
                    256 cycles. A live-count write is a read-modify-write of two accesses, about
                    three for each source, below 10% of a macro's cycles.
@@ -243,12 +258,15 @@ DRAM               64 read beats for each source. Writes are 61f data beats and 
                    beats.
 =================  =================================================================================
 
-The throughput workload measures 814.4 source beats per 1,000 cycles (run bench-3), short
-of the goal of one beat a cycle. The read channel then waits for the beat path in about 18% of the cycles,
-because the race tracker fills while commits wait for their bank. A commit competes with the
-internal operations that the evacuator cannot keep off the streaming source's bank, and with
-the adds of a source that shares its destination's bank (one source in eight). Commits ahead
-of internal operations measured worse (738), because the next source's merge then waits.
+The throughput workload measures 841.5 source beats per 1,000 cycles at 8 tracker entries
+(run throughput-1), short of the goal of one beat a cycle. The tracker refuses a beat in
+about 16% of the cycles because its entries wait for commit results. A line stays about
+7.8 cycles from its first beat to its commit result, of which 4.6 are spent between the
+commit's entry into the count unit and its result. The count unit takes no new commit in
+about 19% of the cycles, because commits wait for their bank behind internal operations
+(47% of those waits) and for room in the bank's reissue queue (40%). Commits ahead of
+internal operations measured worse (738 at 16 entries, run bench-3), because the next
+source's merge then waits.
 
 Eight forwarding ways serve as many visible sources at once. A way is held from
 durability until the source retires, which is at least the acknowledge latency ``A``. The
@@ -271,9 +289,13 @@ the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput fol
 value.
 
 The first synthesis (run synth-1) gave 137,923 cells at 16 entries, far above the estimate,
-and the excess lies outside the tracker. We keep 16. At 8 entries the beat path's own bench
-lost 13% of its beat rate, which would miss the throughput goal, and the saving of about
-4,100 flip-flops would not bring the block near 50,000 cells. The size stays an open item.
+and the excess lies outside the tracker. ``RT_ENTRIES`` is therefore 8, the value within 8 to
+32 nearest the estimate. By Little's law 0.8 live lines a cycle in 8 entries need a mean
+residency of about 5 cycles, so the commit path is kept short (section Beat path).
+
+At 8 entries the eighth line start of a beat wraps onto the newest entry. Its clock gate is
+matched at distance 0 rather than 8 and opens only while every entry is free, so the line
+held there cannot be overwritten.
 
 Timing budget
 -------------

@@ -116,6 +116,24 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 814.4 beats, 1999.9 updates, 1000 lookups
      - :doc:`bench-3`
+   * - bench-5
+     - bank_stress seeds 1 to 100, drain hang fixed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no hang, seed 45 holds the links low 35 cycles
+     - :doc:`bench-5`
+   * - throughput-1
+     - workload at 8 tracker entries, three commit-path steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 841.5 beats (708.0 at the start), 2000 updates, 1000 lookups
+     - :doc:`throughput-1`
    * - mutants-2
      - mutant draw on the frozen RTL
      - n/a
