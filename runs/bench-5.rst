@@ -42,8 +42,12 @@ While bringing ``RT_ENTRIES`` to 8, seed 5 moved a stale granule::
 
 The eighth line start of a beat wraps onto the newest entry, at distance 0 from it, and its
 clock gate compared the rank of 8 with that distance and never opened. The gate is now
-matched at distance 0 while every entry is free. No run of the list draws a beat of eight
-line starts into an empty tracker, so only the sweep showed it.
+matched at distance 0 while every entry is free. No run of the list drew a beat of eight
+line starts, so only the sweep showed it. ``+test=threshold_cap`` now adds two sources of
+live one-granule lines, whose every data beat takes all eight entries. With the tracker
+before the fix it fails at once::
+
+    ERROR cycle 4124: moved line: region 2211 slot 7 granule 0 does not hold line 3975 (31,7)
 
 The run list passed all twelve runs on the RTL of throughput-1. Not run: the sweep on the
 netlist, mutants and coverage.

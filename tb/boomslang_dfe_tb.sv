@@ -1549,6 +1549,9 @@ module boomslang_dfe_tb;
       if (!builder.set_live_exact(zone, r, THRESHOLD_CAP - 1 - i % 4, 4))
         $fatal(1, "no exact live layout");
     end
+    // every data beat brings eight live one-granule lines, which take every tracker entry
+    for (int i = 0; i < 2; i++)
+      void'(builder.add_candidate(zone, 1, 100, 100, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     for (int i = 0; i < 6; i++) begin
       int r;
       r = builder.take_region(0, 0);
