@@ -81,7 +81,7 @@
       "+test=commit_race +seed=3 +zone_cleared",
       "+test=read_error +seed=4 +zone_cleared",
       "+test=zone_switch +seed=5 +zone_cleared",
-      "+test=bank_stress +seed=6 +zone_cleared",
+      "+test=bank_stress +seed=2 +zone_cleared",
       "+test=sparse +seed=7 +zone_cleared",
       "+test=threshold_cap +seed=8 +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",

@@ -49,5 +49,11 @@ before the fix it fails at once::
 
     ERROR cycle 4124: moved line: region 2211 slot 7 granule 0 does not hold line 3975 (31,7)
 
+With the context table fix taken out again, the run list still passed, because seed 6 of
+bank_stress never met the hang, while 22 of seeds 1 to 40 hung. The run list now runs seed 2,
+which hangs without the fix::
+
+    ERROR cycle 46165: bank stress, every bank: 55 of 56 sources completed after 30000 cycles
+
 The run list passed all twelve runs on the RTL of throughput-1. Not run: the sweep on the
 netlist, mutants and coverage.
