@@ -41,8 +41,8 @@ failing test.
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 94 to 127 ps, FF 57 to 82 ps, extracted route | route-5 |
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
 | lookups per kcycle | at least 1000 | 1000 | bench-3 |
-| updates per kcycle | at least 2000 | 1999.9 (no offered update stalled) | bench-3 |
-| beats per kcycle | at least 1000 | 814.4 | bench-3 |
+| updates per kcycle | at least 2000 | 2000.0 | throughput-1 |
+| beats per kcycle | at least 1000 | 841.5 at 8 tracker entries | throughput-1 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
