@@ -163,10 +163,10 @@ line starts per beat, and the beat waits while too few entries are free. The tra
 commits the oldest complete line. The commit is offered from the entry flops with no register
 stage, and a line that the beat now taken completes is offered in that same cycle, with its
 slot and contexts taken from the plan when the line also starts in the beat. A commit result
-that finds no other result waiting reaches the head in its own cycle. After the commit result the packer rotates the line into
-the 512-bit staging row and records its start bit. Only full rows are written to the build
-buffer, and the last partial row is written at close. The drain then reads the data rows
-and sends beat 0 last.
+that finds no other result waiting reaches the head in its own cycle. After the commit result
+the packer rotates the line into the 512-bit staging row and records its start bit. Only
+full rows are written to the build buffer, and the last partial row is written at close. The
+drain then reads the data rows and sends beat 0 last.
 
 Registered handshakes keep the wide enables of the beat stream local:
 
@@ -289,8 +289,8 @@ the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput fol
 value.
 
 The first synthesis (run synth-1) gave 137,923 cells at 16 entries, far above the estimate,
-and the excess lies outside the tracker. ``RT_ENTRIES`` is therefore 8, the value within 8 to
-32 nearest the estimate. By Little's law 0.8 live lines a cycle in 8 entries need a mean
+and the excess lies outside the tracker. No value in range comes near 50,000 cells, so
+``RT_ENTRIES`` is 8, the value within 8 to 32 nearest the estimate. By Little's law 0.8 live lines a cycle in 8 entries need a mean
 residency of about 5 cycles, so the commit path is kept short (section Beat path).
 
 At 8 entries the eighth line start of a beat wraps onto the newest entry. Its clock gate is
