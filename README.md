@@ -77,7 +77,8 @@ the kept pins of the two outlines (`make compare-pins`). It takes many hours. Ea
 shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chain), `make
 vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
 compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
-fail on the frozen RTL and stand outside the run list.
+fail on the frozen RTL and stand outside the run list. `make bench-probe` runs the workload
+with a probe bound into the race tracker, which prints its occupancy and commit waits.
 
 `make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
 abstract, Liberty models at SS and FF (each written in a session with its corner alone),
