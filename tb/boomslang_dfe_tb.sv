@@ -1001,7 +1001,7 @@ module boomslang_dfe_tb;
     int errored;
     int plan [int];
     start_run(16'(random_range(1, 16'hFFFE)), 64);
-    for (int i = 0; i < 14; i++)
+    for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     errored = 0;
     for (int i = 0; i < builder.candidates.size(); i += 2) begin
