@@ -55,5 +55,22 @@ which hangs without the fix::
 
     ERROR cycle 46165: bank stress, every bank: 55 of 56 sources completed after 30000 cycles
 
-The run list passed all twelve runs on the RTL of throughput-1. Not run: the sweep on the
-netlist, mutants and coverage.
+The mutant draw on the RTL of throughput-1 (``signoff run -j 2 --only mutants``) caught 26 of
+30 and 20 of 20. One survivor held ``start_hit[4]`` of the tracker at 1 in the logic of
+``entry_drop``, so entry 4 never dropped a line that a read error cut. The read_error run
+drew seven errored sources, and none of their aborts met entry 4. It now draws 14, and with
+the survivor planted in a scratch copy seed 4 fails::
+
+    ERROR cycle 6757: line 3623:73 at or after the read error (slot 73) was moved
+
+The draw then caught 27 of 30 and 20 of 20. The survivors are a bit of one kept beat-0 copy
+held at 0 (it changes a recount only when exactly one of two neighbouring lines dies between
+durability and release), an arm of the write-back's header writer and a constant in a count
+queue.
+
+With these bench changes ``signoff run --only lock,design,bench`` passed all twelve runs::
+
+    PASS  bench        16 of 16 items passed, 30 s
+    figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=2000 bench_beats_per_kcycle=841.5
+
+Coverage reached 99.88% of lines and 99.27% of branches. Not run: the sweep on the netlist.
