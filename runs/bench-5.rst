@@ -73,4 +73,5 @@ With these bench changes ``signoff run --only lock,design,bench`` passed all twe
     PASS  bench        16 of 16 items passed, 30 s
     figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=2000 bench_beats_per_kcycle=841.5
 
-Coverage reached 99.88% of lines and 99.27% of branches. Not run: the sweep on the netlist.
+Coverage, measured before the read_error change, reached 99.88% of lines and 99.27% of
+branches. Not run: the sweep on the netlist.

@@ -123,7 +123,7 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - n/a
      - n/a
-     - no hang, seed 45 holds the links low 35 cycles; mutants 27 of 30, 20 of 20
+     - no hang, seed 45 holds the links low 35 cycles, mutants 27 of 30 and 20 of 20
      - :doc:`bench-5`
    * - throughput-1
      - workload at 8 tracker entries, three commit-path steps
