@@ -120,8 +120,8 @@ are listed with the project's open items.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. Candidates are choosing each new source's context away from the busy banks, moving zeroing below commits, and 32 race-tracker entries. The figure stands in the goals of the sign-off run.
-     - +test=workload (``bench_beats_per_kcycle``)
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gives 841.5 (run throughput-1). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
+     - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high

@@ -114,6 +114,10 @@ module dfe_evacuator
   input  logic                           sd_valid,
   input  logic [CTX_W-1:0]               sd_ctx,
   input  logic                           sd_err,
+  input  logic                           hb_valid,
+  input  logic [CTX_W-1:0]               hb_dctx,
+  input  logic [MAX_GRANULES-1:0]        hb_bitmap,
+  input  logic [9:0]                     hb_first_free,
   input  logic                           dc_valid,
   output logic                           dc_ready,
   input  logic [CTX_W-1:0]               dc_dctx,
@@ -189,6 +193,7 @@ module dfe_evacuator
   logic [CTX_N-1:0]    tail_req;
   logic [2:0]          waiting_sources;
   logic                front_busy;
+  logic [BANK_N-1:0]   front_banks;
   logic [CTX_W-1:0]    alloc_ctx;
   logic                alloc_ok;
   logic [5:0]          free_count;
@@ -368,7 +373,8 @@ module dfe_evacuator
     .alloc_ctx            (alloc_ctx),
     .alloc_ok             (alloc_ok),
     .free_count           (free_count),
-    .alloc_avoid          (alloc_avoid | hot_banks),
+    .alloc_avoid          (alloc_avoid),
+    .alloc_spare          (hot_banks),
     .alloc_source         (alloc_source),
     .alloc_dest           (alloc_dest),
     .alloc_region         (alloc_dest ? alloc_dest_region : alloc_source_region),
@@ -412,6 +418,7 @@ module dfe_evacuator
     .tail_req             (tail_req),
     .waiting_sources      (waiting_sources),
     .front_busy           (front_busy),
+    .front_banks          (front_banks),
     .ev_protocol_error    (protocol_error_table)
   );
 
@@ -451,6 +458,7 @@ module dfe_evacuator
     .ctx_region          (ctx_region),
     .header_req          (header_req),
     .front_busy          (front_busy),
+    .front_banks         (front_banks),
     .header_take_valid   (header_take_valid),
     .header_take_ctx     (header_take_ctx),
     .assign_valid        (assign_valid),
@@ -709,6 +717,10 @@ module dfe_evacuator
     .recount_bitmap       (beat_data[MAX_GRANULES-1:0]),
     .recount_first_free   (beat_data[HDR_FIRST_FREE_LSB +: 10]),
     .recount_beat_err     (beat_err),
+    .hb_valid             (hb_valid),
+    .hb_dctx              (hb_dctx),
+    .hb_bitmap            (hb_bitmap),
+    .hb_first_free        (hb_first_free),
     .fc_valid             (fc_valid),
     .fc_way               (fc_way),
     .fc_parity            (fc_parity),

@@ -2,7 +2,7 @@
 module dfe_race_tracker
   import dfe_pkg::*;
 #(
-  parameter int RT_ENTRIES = 16
+  parameter int RT_ENTRIES = 8
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -141,8 +141,14 @@ module dfe_race_tracker
   // Each entry's distance from the newest entry is formed first, so the late rank of the next plan
   // meets an equality compare and no adder. A gate needs no ready, only an entry that is free or
   // the open line, which keeps the room check of the next plan off the enables.
+  // At 8 entries the eighth new line of a beat wraps onto the newest entry, at distance 0 rather
+  // than 8. Its gate opens only while every entry is free, so the line held there is never hit.
   logic [RT_ENTRIES-1:0][IW:0] entry_distance;
   logic [RT_ENTRIES-1:0]       entry_open;      // free next cycle, or the newest entry
+  logic                        all_free_next;
+  logic [RT_ENTRIES-1:0]       entry_wrap;      // newest entry, taken by a rank of RT_ENTRIES
+
+  assign all_free_next = free_next == (IW+1)'(RT_ENTRIES);
 
   always_comb begin
     for (int e = 0; e < RT_ENTRIES; e++) begin
@@ -152,8 +158,12 @@ module dfe_race_tracker
         entry_distance[e] = (IW+1)'(e + RT_ENTRIES) - {1'b0, last_index_next};
       end
       entry_open[e] = nx_valid & ~nx_close & ~err_mode_next & (entry_distance[e] <= free_next);
+      entry_wrap[e] = entry_open[e] & all_free_next & (entry_distance[e] == '0);
       for (int j = 0; j < 8; j++) begin
         gate_next[e][j] = entry_open[e] & nx_live[j] & ((IW+1)'(nx_rank[j]) == entry_distance[e]);
+        if (RT_ENTRIES <= 8) begin
+          gate_next[e][j] = gate_next[e][j] | (entry_wrap[e] & nx_live[j] & (5'(nx_rank[j]) == 5'(RT_ENTRIES)));
+        end
       end
     end
   end
@@ -276,43 +286,28 @@ module dfe_race_tracker
   end
 
   // COMMIT ISSUE
+  // The commit is offered straight from the entry flops, and the count unit's ready comes from its
+  // own buffer flops, so no register is needed between them. A line that the beat now taken
+  // completes is offered in the same cycle, with its slot and contexts taken from the plan when
+  // it also starts in this beat.
   logic [IW-1:0]     issue_index;
+  logic              issue_held;    // the issue entry is allocated
   logic              issue_ready;
+  logic              issue_now;     // completed by the beat now taken
   logic              issue_skip;
   logic              issue_take;
   logic [3:0]        outstanding;   // commits issued whose result the head has not taken
-  logic              cm_valid_q;
-  logic [CTX_W-1:0]  cm_ctx_q;
-  logic [SLOT_W-1:0] cm_slot_q;
-  logic [CTX_W-1:0]  cm_dctx_q;
 
   assign issue_index = issue_ptr[IW-1:0];
-  assign issue_ready = (issue_ptr != tail_ptr) & entry_done[issue_index];
+  assign issue_held = issue_ptr != tail_ptr;
+  assign issue_ready = issue_held & entry_done[issue_index];
+  assign issue_now = end_hit[issue_index] & (issue_held | start_hit[issue_index]);
   assign issue_skip = issue_ready & entry_drop[issue_index];
-  assign issue_take = issue_ready & ~entry_drop[issue_index] & (~cm_valid_q | cm_ready) & (outstanding != 4'(RESULT_DEPTH));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cm_valid_q <= 1'b0;
-    end else if (issue_take) begin
-      cm_valid_q <= 1'b1;
-    end else if (cm_ready) begin
-      cm_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_take) begin
-      cm_ctx_q <= entry_ctx[issue_index];
-      cm_slot_q <= entry_slot[issue_index];
-      cm_dctx_q <= entry_dctx[issue_index];
-    end
-  end
-
-  assign cm_valid = cm_valid_q;
-  assign cm_ctx = cm_ctx_q;
-  assign cm_slot = cm_slot_q;
-  assign cm_dctx = cm_dctx_q;
+  assign cm_valid = ((issue_ready & ~entry_drop[issue_index]) | issue_now) & (outstanding != 4'(RESULT_DEPTH));
+  assign issue_take = cm_valid & cm_ready;
+  assign cm_ctx = start_hit[issue_index] ? pl_ctx : entry_ctx[issue_index];
+  assign cm_slot = start_hit[issue_index] ? hit_slot[issue_index] : entry_slot[issue_index];
+  assign cm_dctx = start_hit[issue_index] ? pl_dctx : entry_dctx[issue_index];
 
   // COMMIT RESULTS
   logic [RESULT_DEPTH-1:0] result_live;
@@ -406,8 +401,9 @@ module dfe_race_tracker
   assign head_index = head_ptr[IW-1:0];
   assign head_pending = head_ptr != issue_ptr;
   assign head_drop = entry_drop[head_index];
-  assign result_ready = result_count != 4'd0;
-  assign result_is_live = result_live[result_rd];
+  // A result that arrives while none waits goes to the head in the same cycle.
+  assign result_ready = (result_count != 4'd0) | cr_valid;
+  assign result_is_live = (result_count != 4'd0) ? result_live[result_rd] : cr_live;
   assign record_due = (record_count != 3'd0) & (record_tail[record_rd] == head_ptr);
 
   // A due record goes first, so a close reaches the packer behind the last line of its destination.

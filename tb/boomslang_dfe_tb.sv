@@ -6,6 +6,7 @@ module boomslang_dfe_tb;
   import dfe_dram_model_pkg::*;
   import dfe_mapping_model_pkg::*;
   import dfe_engine_model_pkg::*;
+  import dfe_probe_pkg::*;
 
   // REGISTER MAP
   localparam logic [15:0] REG_CTRL            = 16'h0000;
@@ -893,6 +894,7 @@ module boomslang_dfe_tb;
     longint start_lookups;
     longint start_updates;
     longint start_beats;
+    longint start_dest_beats;
     longint window;
     int preload;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
@@ -924,12 +926,32 @@ module boomslang_dfe_tb;
     start_lookups = mapping.lookups;
     start_updates = mapping.transfers;
     start_beats = dram.source_beats;
+    start_dest_beats = dram.dest_beats;
+    measuring = 1;
     wait_core(10000);
+    measuring = 0;
     window = cycle - start_cycle;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
     $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
+
+    // Tracker figures come from the probe of throughput builds (make bench-probe).
+    if (present) begin
+      $display("workload: %0d tracker entries, occupancy mean %0.2f peak %0d, residency %0.2f cycles",
+               entries, real'(occupancy_sum) / real'(cycles), occupancy_peak, real'(occupancy_sum) / real'(lines));
+      $display("workload: commit wait mean %0.2f longest %0d cycles, %0d of %0d sources on their destination's bank",
+               real'(commit_wait_sum) / real'(commits), longest_commit_wait, shared_bank_sources, sources_assigned);
+      $display("workload: tracker refused a beat in %0d cycles and was offered none in %0d", refused_cycles, starved_cycles);
+      $display("workload: residency %0.2f cycles before the commit, %0.2f waiting for its result, %0.2f at the head",
+               real'(unissued_sum) / real'(lines), real'(awaiting_sum) / real'(lines),
+               real'(occupancy_sum - unissued_sum - awaiting_sum) / real'(lines));
+      $display("workload: a commit refused by the count unit in %0d cycles, the next line to commit incomplete in %0d",
+               commit_refused_cycles, open_line_cycles);
+    end else begin
+      $display("workload: tracker occupancy not measured, the probe is not built in");
+    end
     loading_stop = 1;
     while (loading)
       wait_core(100);
@@ -993,7 +1015,7 @@ module boomslang_dfe_tb;
     int errored;
     int plan [int];
     start_run(16'(random_range(1, 16'hFFFE)), 64);
-    for (int i = 0; i < 14; i++)
+    for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     errored = 0;
     for (int i = 0; i < builder.candidates.size(); i += 2) begin
@@ -1057,12 +1079,11 @@ module boomslang_dfe_tb;
     configure(THRESHOLD_CAP);
     foreach (plan[r])
       dram.error_plan[r] = plan[r];
-    // a header beat with err keeps the whole source; two destinations fail their header read at release
+    // a header beat with err keeps the whole source
     for (int i = 1; i < 4; i += 2) begin
       dram.header_error_plan[builder.candidates[i]] = i == 1 ? 0 : 2;
       errored++;
     end
-    dram.dest_header_errors = 2;
     mapping.traffic = 1;
     mapping.update_focus = 300;
     mapping.lookup_focus = 400;
@@ -1071,8 +1092,6 @@ module boomslang_dfe_tb;
     wait_completions(builder.candidates.size(), 40000, "read error");
     if (done_seen[2] != errored)
       fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
-    if (dram.dest_header_errors != 0)
-      fail("read error: destination header reads with err were not all issued");
     $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
     drain_and_check(32, "read error");
   endtask
@@ -1544,6 +1563,9 @@ module boomslang_dfe_tb;
       if (!builder.set_live_exact(zone, r, THRESHOLD_CAP - 1 - i % 4, 4))
         $fatal(1, "no exact live layout");
     end
+    // every data beat brings eight live one-granule lines, which take every tracker entry
+    for (int i = 0; i < 2; i++)
+      void'(builder.add_candidate(zone, 1, 100, 100, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     for (int i = 0; i < 6; i++) begin
       int r;
       r = builder.take_region(0, 0);
@@ -1589,6 +1611,9 @@ module boomslang_dfe_tb;
     mapping.release_latency_high = SLOW_LATENCY;
     mapping.lookup_focus = 300;
     mapping.update_focus = 100;
+    // More destinations wait for release than keep their beat 0 on chip, so some read it back,
+    // and the first two of those reads fail.
+    dram.dest_header_errors = 2;
     set_enable(1);
     wait_core(2000);
     start_cycle = cycle;
@@ -1599,6 +1624,8 @@ module boomslang_dfe_tb;
              SLOW_LATENCY, real'(dram.source_beats - start_beats) * 1000.0 / real'(cycle - start_cycle),
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), done_seen[0]);
     drain_and_check(16, "slow acknowledge");
+    if (dram.dest_header_errors != 0)
+      fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
   // core resource access with a reset at a chosen clk_core cycle after the request
@@ -2067,9 +2094,10 @@ module boomslang_dfe_tb;
   end
 
   task automatic finish_run();
-    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors",
+    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors, %0d destination beats read",
              test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
-             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
+             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors,
+             dram == null ? 0 : dram.dest_beats);
     report_lookup_latency();
     $display("count links: longest ready-low run %0d cycles", worst_ready_low_run);
     if (then_name != "") begin
