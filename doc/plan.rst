@@ -52,7 +52,7 @@ dfe_sram_count      fakeregfile_128x64    8.36 x 33.6      4       count banks, 
 dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       live counts, single port
 dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       forwarding ways, single port
 dfe_sram_build      fakeram7_64x256       33.25 x 46.8     2       build buffer, single port
-dfe_clock_gate      ICGx1_ASAP7_75t_R                              clock gates
+dfe_clock_gate      ICGx1_ASAP7_75t_L                              clock gates
 dfe_sync            two flip-flops                                 synchronizers
 dfe_reset_sync      two flip-flops                                 reset synchronizers
 ==================  ====================  ===============  ======  ==========================
@@ -348,9 +348,10 @@ Port budgets count from the mean clock arrival at the registers, so every port i
 registered next to its pin and the tree keeps those registers near the mean arrival. The
 count loop (byte select, increment, merge, bypass and write data) fits in the 680 ps after
 a bank read. The macro inputs need about 50 ps of hold at every corner, so we keep a
-channel of cells on each macro's pin edge for the hold buffers. SLVT cells are held to the
-specification's 25% of cells, and flip-flops and clock buffers are LVT. The clock gate is the kit's RVT
-ICG, which the RTL instantiates in its wrapper.
+channel of cells on each macro's pin edge for the hold buffers. Logic, flip-flops and clock buffers are LVT, and SLVT is used on critical paths up to the
+specification's 25% of cells. Hold buffers and delay cells may be RVT, since their delay is
+what they are there for. The clock gate is the kit's LVT ICG, which the RTL instantiates in
+its wrapper, so that a gated branch has the same cell delays as the LVT buffers of the tree.
 
 Floorplan
 ---------

@@ -21,11 +21,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
-# Slow corner, LVT flops and clock buffers. RVT is loaded for the clock gate that the RTL
-# instantiates, and SLVT is there for the speed paths (its share is checked after synthesis).
+# Slow corner, and LVT alone, so that logic, flops and the clock gate are LVT. The layout stages load
+# RVT and SLVT as well: timing repair swaps critical cells to SLVT, and hold repair may use RVT buffers.
 # Carry chains are left to the ABC speed script: no stock adder map and no earlier Yosys ABC pass.
 export CORNER                 = WC
-export ASAP7_USE_VT           = LVT RVT SLVT
+export ASAP7_USE_VT           = LVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1000

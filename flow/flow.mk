@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco \
-	final gds views picture final_picture ci check early clean_variant
+	final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -165,6 +165,11 @@ picture: $(OUT)/3_3_detail_place.odb
 final_picture: $(OUT)/6_final.odb
 	cd $(ROOT) && FLOW_OUT=$(OUT) PICTURE_STAGE=6_final PICTURE_NAME=final QT_QPA_PLATFORM=offscreen $(OPENROAD) \
 		-log $(OUT)/logs/final_picture.log $(ROOT)/flow/scripts/picture.tcl
+
+# Global-route congestion of the routed design's guides.
+congestion_picture: $(OUT)/5_1_global_route.odb
+	cd $(ROOT) && FLOW_OUT=$(OUT) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+		-log $(OUT)/logs/congestion_picture.log $(ROOT)/flow/scripts/congestion_picture.tcl
 
 # CHECKS
 # The floorplan check runs on the placed database; the early sign-off run reads the same database.

@@ -6,7 +6,7 @@ module dfe_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .GCLK (gclk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,5 +1,5 @@
 // Zero-delay model of the kit's clock-gate cell for Verilator runs outside the sign-off command.
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg enable_latch;

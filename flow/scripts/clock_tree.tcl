@@ -26,76 +26,284 @@ puts "macro clock pins taken off: [expr {[llength $macro_pins] / 2}]"
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 
-# MACROS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest tree buffer that drives flops directly and lies ahead of every
-# clock gate, so that the SRAM is clocked with its flops and never gated.
-proc ungated_leaves {root_net} {
-  set leaves {}
+# REGISTER TREE
+# Every net of the ungated register tree, found from the clock port through buffers and inverters, with the
+# flops that it clocks directly. The SDC is read again first, so that the tree is timed with its arrivals.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc driver_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+proc sta_pin {pin} {
+  return [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+proc arrival {pin} {
+  return [get_property [sta_pin $pin] arrival_max_rise]
+}
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+proc tree_nets {root_net} {
+  set nets {}
   set pending [list $root_net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set drives_flops 0
+    lappend nets $net
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} {
         continue
       }
-      set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
+      set master [[[$pin getInst] getMaster] getName]
       if {[string match BUF* $master] || [string match INV* $master]} {
-        set output [[$inst findITerm Y] getNet]
+        set output [[[$pin getInst] findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
-        set drives_flops 1
       }
     }
-    if {$drives_flops && $net ne $root_net} {
-      lappend leaves $net
+  }
+  return $nets
+}
+proc sinks {net kind} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      set inst [$pin getInst]
+      if {($kind eq "flop" && [is_flop $inst]) || ($kind eq "gate" && [string match ICG* [[$inst getMaster] getName]])} {
+        lappend found $pin
+      }
     }
   }
-  return $leaves
+  return $found
+}
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {[llength $values] ? $sum / [llength $values] : 0.0}]
 }
 
+set core_root [[$block findBTerm clk_core] getNet]
+set core_nets [tree_nets $core_root]
+set free_arrivals {}
+foreach net $core_nets {
+  foreach pin [sinks $net flop] {
+    lappend free_arrivals [arrival $pin]
+  }
+}
+set register_arrival [mean $free_arrivals]
+puts [format "free clk_core flops: %d, mean arrival %.1f ps" [llength $free_arrivals] $register_arrival]
+
+# GATED BRANCHES
+# The tree builder clocked the flops behind the clock gates 65 ps ahead of the free ones at FF (place-8),
+# which took thousands of hold buffers. Each gate whose flops arrive early gets buffers ahead of its clock
+# pin, one for every 16 ps, so that its flops arrive with the free ones.
+set buffer_delay 16.0
+set added 0
+foreach net $core_nets {
+  foreach gate_pin [sinks $net gate] {
+    set gate [$gate_pin getInst]
+    set gated {}
+    foreach gated_net [tree_nets [[$gate findITerm GCLK] getNet]] {
+      foreach pin [sinks $gated_net flop] {
+        lappend gated [arrival $pin]
+      }
+    }
+    if {![llength $gated]} {
+      continue
+    }
+    set early [expr {$register_arrival - [mean $gated]}]
+    set count [expr {int(round($early / $buffer_delay))}]
+    lassign [$gate getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin $gate_pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name gate_delay
+      incr added
+    }
+    puts [format "%s: %d flops %.1f ps early, %d buffers" [$gate getName] [llength $gated] $early $count]
+  }
+}
+puts "gated branches: $added buffers"
+estimate_parasitics -placement
+
+# MACRO BRANCHES
+# Each SRAM clock pin gets buffers of its own beside the pin. Hung on the nearest leaf (30 to 48 um of
+# leaf wire), the SRAMs were clocked latest of all (route-5, 131 ps of skew). The target is the flops'
+# mean arrival, moved by half the difference of the SRAM's read and write slacks, so that the worse
+# side gets time: at most 40 ps earlier, and at most 20 ps later, since a late macro clock costs hold at
+# its inputs (the build buffers' 40 ps later missed hold by 107 ps at FF, place-9).
 proc pin_location {pin} {
-  set box [[$pin getInst] getBBox]
   if {[$pin getAvgXY] ne "0"} {
     return [lrange [$pin getAvgXY] 1 2]
   }
+  set box [[$pin getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+proc worst_slack {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
 
+set leaves {}
+foreach net $core_nets {
+  if {[llength [sinks $net flop]]} {
+    lappend leaves $net
+  }
+}
+set sources {}
+foreach net $core_nets {
+  set driver [driver_pin $net]
+  if {$driver ne "NULL"} {
+    lappend sources [list $net [arrival $driver] {*}[pin_location $driver]]
+  }
+}
+
+# First on the nearest leaves, for the slacks
 foreach {pin root_name} $macro_pins {
-  set root_net [$block findNet $root_name]
-  set best {}
-  set best_distance {}
   lassign [pin_location $pin] x y
-  foreach net [ungated_leaves $root_net] {
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        lassign [[$term getInst] getLocation] driver_x driver_y
-      }
-    }
+  set best {}
+  foreach net $leaves {
+    lassign [pin_location [driver_pin $net]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "no register tree buffer found for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  }
   $pin connect $best
-  puts [format "%s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+}
+estimate_parasitics -placement
+set targets {}
+foreach {pin root_name} $macro_pins {
+  set cell [get_cells [[$pin getInst] getName]]
+  set read [worst_slack [find_timing_paths -from $cell -path_delay max -group_path_count 1]]
+  set write [worst_slack [find_timing_paths -to $cell -path_delay max -group_path_count 1]]
+  set shift [expr {max(-40.0, min(20.0, ($read - $write) / 2.0))}]
+  if {$read > 1e8 || $write > 1e8} {
+    set shift 0.0
+  }
+  lappend targets [list $read $write [expr {$register_arrival + $shift}]]
+}
+foreach {pin root_name} $macro_pins {
+  $pin disconnect
 }
 
-# CONSTRAINTS AFTER THE TREE
-# The port budgets are read again with the tree in place, so that they count from the registers' arrivals.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+set macro_buffer 0
+proc add_stage {key} {
+  global stages macro_buffer block
+  set pin [lindex $key 0]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set chain $stages($key)
+  set driver [expr {[llength $chain] ? [lindex $chain end 1] : [lindex $key 1]}]
+  $pin disconnect
+  set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_buffer]
+  set output [odb::dbNet_create $block macro_clock_$macro_buffer]
+  incr macro_buffer
+  $output setSigType CLOCK
+  set box [[$pin getInst] getBBox]
+  lassign [pin_location $pin] x y
+  set buffer_x [expr {max([$box xMin] - 2000, 1500)}]
+  $buffer setLocation [expr {$buffer_x - $buffer_x % 54}] [expr {$y - $y % 270}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $driver
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  lappend stages($key) [list $buffer $output]
+}
+proc remove_stage {key} {
+  global stages
+  set pin [lindex $key 0]
+  lassign [lindex $stages($key) end] buffer output
+  set stages($key) [lrange $stages($key) 0 end-1]
+  set driver [expr {[llength $stages($key)] ? [lindex $stages($key) end 1] : [lindex $key 1]}]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $pin connect $driver
+}
+
+foreach {pin root_name} $macro_pins slacks $targets {
+  set inst [$pin getInst]
+  lassign [pin_location $pin] x y
+  lassign $slacks read write target
+
+  # Then on a buffer of its own, driven from the tree net, of those at most 20 um further than the
+  # nearest, whose arrival with one buffer comes closest to the target
+  set nearest 1e9
+  foreach source $sources {
+    lassign $source net driver_arrival driver_x driver_y
+    set nearest [expr {min($nearest, (abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0)}]
+  }
+  set best {}
+  foreach source $sources {
+    lassign $source net driver_arrival driver_x driver_y
+    set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
+    if {$distance > $nearest + 20.0} {
+      continue
+    }
+    set score [expr {abs($driver_arrival + 20.0 - $target)}]
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_arrival $driver_arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree net found for [$inst getName]"
+  }
+  set key [list $pin $best]
+  set stages($key) {}
+  add_stage $key
+  lappend branches [list $key $target $best_arrival $best_distance $read $write]
+}
+
+# The arrivals are measured with the buffers in place. A branch more than 15 ps late loses a buffer and
+# one more than 15 ps early gains one (at most five), for two rounds.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach branch $branches {
+    lassign $branch key target
+    set late [expr {[arrival [lindex $key 0]] - $target}]
+    if {$round == 2} {
+      continue
+    }
+    if {$late > 15.0 && [llength $stages($key)] > 1} {
+      remove_stage $key
+      incr changed
+    } elseif {$late < -15.0 && [llength $stages($key)] < 5} {
+      add_stage $key
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+foreach branch $branches {
+  lassign $branch key target best_arrival best_distance read write
+  set pin [lindex $key 0]
+  puts [format "%s/%s: read %.1f ps, write %.1f ps, target %.1f ps, arrival %.1f ps, %d buffers from %s (%.1f ps) %.1f um away" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $read $write $target [arrival $pin] [llength $stages($key)] \
+    [[lindex $key 1] getName] $best_arrival $best_distance]
+}
+flush stdout
+
+# TIMING AFTER THE TREE
 estimate_parasitics -placement
 puts "after the tree, before repair"
 report_worst_slack -max
@@ -103,10 +311,11 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
-# Setup at the slow corner, then hold at both corners with a margin for the extracted wires.
+# Setup at the slow corner with a margin for what the route loses (35 ps from place-8 to signoff-2), then
+# hold at both corners with a margin for the extracted wires.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # LEGALIZATION
 detailed_placement

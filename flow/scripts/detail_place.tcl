@@ -8,6 +8,11 @@ set_wire_rc -clock -layer M5
 set_max_fanout 32 [current_design]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Synthesis leaves one tie cell of each kind for the whole die (one TIELO drove 145 loads at a 1.85 ns
+# slew in signoff-2), so every load gets its own tie cell beside it.
+repair_tie_fanout -separation 0.3 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.3 TIEHIx1_ASAP7_75t_L/H
 repair_design
 
 # LEGALIZATION

@@ -15,10 +15,10 @@ fill_rows
 global_connect
 
 # DETAILED ROUTE
-# Five passes take about five hours at this size on eight threads (route-3). The ECO stage's route takes up
-# the violations left.
+# The first five passes took 1 h 38 min and left 33 violations (route-5). The later passes work only on
+# what is left, so the route runs on until it is clean or the pass limit is reached.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter 4 -or_seed 1 \
+detailed_route -droute_end_iter 20 -or_seed 1 \
   -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 write_db $out/5_2_detail_route.odb
 check_antennas -report_file $reports/5_2_antenna.rpt

@@ -46,12 +46,18 @@ set top [expr {$height - $margin - 0.5}]
 set wall_y [expr {$notch_y - $margin - 0.5}]
 
 # SOUTH BAR, WEST END
-# Count banks along the south edge, each with its pipeline east of its pins.
-set pitch [expr {round(0.0625 * $width / $site_width) * $site_width}]
-set x $margin
+# Count banks along the south edge, each with its pipeline east of its pins. The four banks draw 8.5 mW
+# each, and packed into the corner 25 um apart they gave VSS 4.65% of drop there (signoff-2), so they
+# are spread 38 um apart from under the first column of VSS bumps (x = 26.68 um) and end west of the
+# read channel's pins.
+set pitch 38.0
+set x [expr {round((26.68 - [width_of fakeregfile_128x64] / 2) / $site_width) * $site_width}]
 foreach name $count {
-  put $name $x $margin MY
+  set box [put $name $x $margin MY]
   set x [expr {$x + $pitch}]
+}
+if {[lindex $box 2] > $width / 2 - 45.0} {
+  error "count banks reach x = [lindex $box 2] um, into the read channel's pins"
 }
 
 # SOUTH BAR, EAST END

@@ -137,6 +137,26 @@ proc serpentine {flops outward} {
   }
   return $order
 }
+# GATING GROUPS
+# The flops behind a clock gate are clocked apart from the free ones (65 ps early at FF in place-8), so a
+# hop between the two needs hold buffers. Gated and free flops get chains of their own.
+proc gating_group {inst} {
+  global group_of_net
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return free
+  }
+  if {![info exists group_of_net($net)]} {
+    set group_of_net($net) free
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set group_of_net($net) [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $group_of_net($net)
+}
+
 proc loop_order {flops} {
   set sorted [lsort -real -decreasing -index 1 $flops]
   set half [expr {[llength $sorted] / 2}]
@@ -154,12 +174,27 @@ proc loop_order {flops} {
 }
 
 set core_sorted [lsort -real -decreasing -index 1 [with_angles $core_flops]]
-set total [llength $core_sorted]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set next [expr {($chain + 1) * $total / $core_chains}]
-  set chains($chain) [loop_order [lrange $core_sorted $first [expr {$next - 1}]]]
-  set clock_of_chain($chain) clk_core
+set gated {}
+set free {}
+foreach flop $core_sorted {
+  if {[gating_group [lindex $flop 0]] eq "free"} {
+    lappend free $flop
+  } else {
+    lappend gated $flop
+  }
+}
+set gated_chains [expr {max(1, round(double($core_chains) * [llength $gated] / [llength $core_sorted]))}]
+puts "clk_core flops: [llength $gated] gated on $gated_chains chains, [llength $free] free on [expr {$core_chains - $gated_chains}]"
+set chain 0
+foreach {flops count} [list $gated $gated_chains $free [expr {$core_chains - $gated_chains}]] {
+  set total [llength $flops]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set next [expr {($index + 1) * $total / $count}]
+    set chains($chain) [loop_order [lrange $flops $first [expr {$next - 1}]]]
+    set clock_of_chain($chain) clk_core
+    incr chain
+  }
 }
 set chains($reg_chain) [loop_order [with_angles $reg_flops]]
 set clock_of_chain($reg_chain) clk_reg
@@ -261,11 +296,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set longest [expr {max($longest, $hop)}]
   }
   set wire_total [expr {$wire_total + $wire}]
-  puts [format "chain %2d  %-8s  %4d flops  inverted %d  %6.0f um  longest hop %5.1f um  %s -> %s" $chain \
-    $clock_of_chain($chain) $length [expr {$length % 2}] $wire $longest [[lindex $order 0] getName] \
+  set hops 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    incr hops [expr {([gating_group $from] eq "free") != ([gating_group $to] eq "free")}]
+  }
+  puts [format "chain %2d  %-8s  %4d flops  inverted %d  %6.0f um  longest hop %5.1f um  %d gated-free hops  %s -> %s" \
+    $chain $clock_of_chain($chain) $length [expr {$length % 2}] $wire $longest $hops [[lindex $order 0] getName] \
     [[lindex $order end] getName]]
 }
 puts [format "chain wire length %.0f um" $wire_total]
+
+# SCAN INPUT BUFFERS
+# The scan inputs had no load when the ports were buffered, so each gets its buffer beside its pin now.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_port "scan_in\[$chain\]"
+  lassign [port_center $in_port] x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm $in_port] getNet] getName] \
+    -location [list $x $y] -buffer_name scan_in_buffer_$chain
+}
+detailed_placement
+check_placement -verbose
 
 # CHAIN LIST
 set listing [open $out/scan_chains.txt w]
@@ -283,6 +333,5 @@ foreach entry $unchained {
 }
 close $listing
 
-# No cell was added, so the placement stays legal without another detailed_placement.
 global_connect
 write_db $out/3_4_scan_chains.odb
