@@ -62,14 +62,12 @@ compare-pins-fault:
 	echo "the pin comparison failed on the five moved pins and let the notch-wall pins move, as it must"
 
 # LISTED BENCH MISSES
-# Runs that fail and stay out of design.json's run list, which holds at most twelve. In the
-# every-bank phase of +test=bank_stress, seeds 11 and 20 kept one source draining for more than 30,000
-# cycles on the frozen RTL. Updates parked for its destination carry the destination's stale
-# ctx_dest_id, which names that source, so the source stays busy for as long as the links keep the
-# park queue filled. With the revision 2 count unit those two pass and seeds 3 and 12 stop in the same
-# phase, for a cause not yet traced. The target fails while any of them fails.
-MISSES := "+test=bank_stress +seed=11 +zone_cleared" "+test=bank_stress +seed=20 +zone_cleared" \
-  "+test=bank_stress +seed=3 +zone_cleared" "+test=bank_stress +seed=12 +zone_cleared"
+# Runs that fail. In +test=fresh_destination the links send fewer pairs into fresh destinations than
+# the test asks for (30 a grant), though every count is right and the readies stay within their limit.
+# Seed 14 also stands in design.json's run list, and seeds 1 and 37 send the fewest pairs of seeds 1 to 60.
+# The target fails while any of them fails.
+MISSES := "+test=fresh_destination +seed=14 +zone_cleared" "+test=fresh_destination +seed=1 +zone_cleared" \
+  "+test=fresh_destination +seed=37 +zone_cleared"
 bench-misses:
 	mkdir -p build/bench-misses
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/bench-misses/obj -o tb --top-module boomslang_dfe_tb \

@@ -120,7 +120,7 @@ are listed with the project's open items.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gives 841.5 (run throughput-1). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gives 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
      - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
@@ -135,12 +135,12 @@ are listed with the project's open items.
    * - T4
      - The plan does not say that ACQUIRE waits for the source's ZERO, nor that commits into a destination wait for its ZERO. A link update to a slot not yet zeroed would be lost.
      - medium
-     - Fixed in the RTL. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A link update of a context whose ZERO has not yet written its last word parks in its bank's update queue until it has, and the zeroing of that bank is served ahead of the links meanwhile. Before the fix seed 14 read 255 at destination 1081 slot 127, expected 0.
+     - Fixed in the RTL. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A link update of a context whose ZERO has not yet written its last word parks in its bank's update queue until it has, and the zeroing of that bank is served ahead of the links meanwhile. Before the fix seed 14 read 255 at destination 1081 slot 127, expected 0. On the merged RTL revision 2 every count of seeds 1 to 60 is right, but 24 seeds, seed 14 among them, send fewer pairs into fresh destinations than the test asks for, so they stand as listed misses (run bench-6).
      - +test=fresh_destination (seed 14 in the run list), +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Fixed in the plan and the RTL. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. A parked update that waits for reissue-queue room ages as well, and once aged it keeps commits off its bank. Before the fix bank_stress (seed 20) held the link readies low for 67 cycles.
+     - Fixed in the plan and the RTL. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. A parked update that waits for reissue-queue room ages as well, and once aged it keeps commits off its bank. Before the fix bank_stress (seed 20) held the link readies low for 67 cycles. On the merged RTL revision 2 seeds 1 to 60 of bank_stress pass, the longest low run being 38 cycles against 48, and none hangs in the every-bank phase (run bench-6).
      - every bench run, which fails when the readies stay low longer than the interface allows; ``make model`` (``mutant-t5``)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.

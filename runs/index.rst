@@ -278,3 +278,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 799.0 beats, 1999.9 updates, 1000 lookups
      - :doc:`bench-4`
+   * - bench-6
+     - RTL bench, twelve runs, merged RTL revision 2, seed sweeps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 837.2 beats, 2000 updates, 1000 lookups; fresh_destination seed 14 fails
+     - :doc:`bench-6`

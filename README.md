@@ -42,7 +42,7 @@ failing test.
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
 | lookups per kcycle | at least 1000 | 1000 | bench-3 |
 | updates per kcycle | at least 2000 | 2000.0 | throughput-1 |
-| beats per kcycle | at least 1000 | 841.5 at 8 tracker entries | throughput-1 |
+| beats per kcycle | at least 1000 | 837.2 at 8 tracker entries, merged RTL revision 2 | bench-6 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | mutants-3 |
@@ -77,11 +77,11 @@ the kept pins of the two outlines (`make compare-pins`). It takes many hours. Ea
 shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chain), `make
 vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
 compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
-fail on the frozen RTL and stand outside the run list. `make proofs` runs the k-induction
-proofs (SymbiYosys) that the surviving mutants change no output (about 3 minutes), and `make
-proofs-fault` shows each proof failing on a faulty copy of its module.
-fail on the frozen RTL and stand outside the run list. `make bench-probe` runs the workload
-with a probe bound into the race tracker, which prints its occupancy and commit waits.
+fail, one of which also stands in the run list. `make proofs` runs the k-induction proofs
+(SymbiYosys) that the surviving mutants change no output (about 3 minutes), and `make
+proofs-fault` shows each proof failing on a faulty copy of its module. `make bench-probe`
+runs the workload with a probe bound into the race tracker, which prints its occupancy and
+commit waits.
 
 `make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: LEF
 abstract, Liberty models at SS and FF (each written in a session with its corner alone),
@@ -147,20 +147,17 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
   outlines (141 and 158 ps at SS), and the macros hung on register-tree buffers 30 to 48 um
   away arrive latest.
-* The count unit of RTL revision 2 (registered link ready, link updates that wait for a
-  destination's ZERO, ageing of parked updates) is checked on the bench and in `make model`
-  only. Synthesis and timing have not been run on it (bench-4).
-* In the every-bank phase of `+test=bank_stress`, 11 of the seeds 1 to 40 hang one source in
-  its drain on the frozen RTL: a destination context keeps the `ctx_dest_id` of its last use
-  as a source, and updates parked for it mark that source busy while link pairs keep the park
-  queue filled. With the revision 2 count unit 8 seeds stop in that phase, seeds 11 and 20
-  among those that now pass, and the cause of the new ones is not traced. `make bench-misses`
-  runs seeds 11, 20, 3 and 12.
-* `+test=fresh_destination` seed 11 sends 236 pairs for 8 grants, below the 240 that the test
-  asks for, because the links wait for each fresh destination's ZERO (bench-4).
-* The workload reads 814.4 source beats per kcycle against 1000 on the frozen RTL, and 1999.9
-  updates against 2000 (bench-3). With the revision 2 count unit seed 1 reads 799.0, while
-  the mean over seeds 1 to 8 stays at 805 (bench-4).
+* The merged RTL revision 2 (count unit, evacuator, port flops and reset copies) is checked on
+  the bench, in `make model`, `make proofs` and `make xcheck` only. Synthesis and timing have
+  not been run on it (bench-6).
+* Seeds 1 to 60 of `+test=bank_stress` pass on the merged RTL, and none hangs in the
+  every-bank phase (bench-6).
+* `+test=fresh_destination` seed 14, which is in the run list, sends 234 pairs into fresh
+  destinations for 8 grants, below the 240 that the test asks for, and 24 of the seeds 1 to 60
+  fall short in the same way. Every count is right. The sign-off bench fails on seed 14, so
+  coverage and mutants cannot run on the run list. `make bench-misses` runs seeds 14, 1 and 37.
+* The workload reads 837.2 source beats per kcycle against 1000 on the merged RTL, and 821.1 to
+  843.3 over seeds 1 to 8 (bench-6).
 * The netlist has 2.9 times the planned cells (147,046).
 * Three mutants survive the draw (mutants-3, the same three as in mutants-2), and `make
   proofs` covers each of them by k-induction. 10 is equivalent for every input, and 19 under
