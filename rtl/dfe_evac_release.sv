@@ -80,7 +80,9 @@ module dfe_evac_release
   // Cycles between hiding a source from lookups and clearing its way, so that lookups in
   // flight finish with the entries still valid.
   localparam logic [2:0] LOOKUP_DRAIN = 3'd5;
-  localparam int         KEPT_HEADERS = 8;
+  // Four kept headers, not eight: eight took 4,000 flip-flops and the outline past the specification's
+  // die area, and four leave about 11 read-backs in the workload window against none.
+  localparam int         KEPT_HEADERS = 4;
 
   function automatic logic [CTX_W-1:0] first_index(input logic [CTX_N-1:0] vector);
     first_index = '0;

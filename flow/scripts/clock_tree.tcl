@@ -202,12 +202,11 @@ foreach {pin root_name} $macro_pins {
 }
 
 set macro_buffer 0
-proc add_stage {key} {
-  global stages macro_buffer block
-  set pin [lindex $key 0]
+proc add_stage {name} {
+  global stages source pin_of macro_buffer block
+  set pin $pin_of($name)
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set chain $stages($key)
-  set driver [expr {[llength $chain] ? [lindex $chain end 1] : [lindex $key 1]}]
+  set driver [expr {[llength $stages($name)] ? [lindex $stages($name) end 1] : $source($name)}]
   $pin disconnect
   set buffer [odb::dbInst_create $block $master macro_clock_buffer_$macro_buffer]
   set output [odb::dbNet_create $block macro_clock_$macro_buffer]
@@ -221,35 +220,51 @@ proc add_stage {key} {
   [$buffer findITerm A] connect $driver
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  lappend stages($key) [list $buffer $output]
+  lappend stages($name) [list $buffer $output]
 }
-proc remove_stage {key} {
-  global stages
-  set pin [lindex $key 0]
-  lassign [lindex $stages($key) end] buffer output
-  set stages($key) [lrange $stages($key) 0 end-1]
-  set driver [expr {[llength $stages($key)] ? [lindex $stages($key) end 1] : [lindex $key 1]}]
+proc remove_stage {name} {
+  global stages source pin_of
+  set pin $pin_of($name)
+  lassign [lindex $stages($name) end] buffer output
+  set stages($name) [lrange $stages($name) 0 end-1]
+  set driver [expr {[llength $stages($name)] ? [lindex $stages($name) end 1] : $source($name)}]
   $pin disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
   $pin connect $driver
 }
+# The first buffer of a branch moves to the net that feeds the tree buffer driving its source.
+proc source_up {name} {
+  global stages source
+  set driver [driver_pin $source($name)]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return 0
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set first [lindex $stages($name) 0 0]
+  [$first findITerm A] disconnect
+  [$first findITerm A] connect $parent
+  set source($name) $parent
+  return 1
+}
 
+set branches {}
 foreach {pin root_name} $macro_pins slacks $targets {
   set inst [$pin getInst]
+  set name "[$inst getName]/[[$pin getMTerm] getName]"
   lassign [pin_location $pin] x y
   lassign $slacks read write target
 
   # Then on a buffer of its own, driven from the tree net, of those at most 20 um further than the
   # nearest, whose arrival with one buffer comes closest to the target
   set nearest 1e9
-  foreach source $sources {
-    lassign $source net driver_arrival driver_x driver_y
+  foreach candidate $sources {
+    lassign $candidate net driver_arrival driver_x driver_y
     set nearest [expr {min($nearest, (abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0)}]
   }
   set best {}
-  foreach source $sources {
-    lassign $source net driver_arrival driver_x driver_y
+  foreach candidate $sources {
+    lassign $candidate net driver_arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
     if {$distance > $nearest + 20.0} {
       continue
@@ -258,35 +273,40 @@ foreach {pin root_name} $macro_pins slacks $targets {
     if {$best eq "" || $score < $best_score} {
       set best $net
       set best_score $score
-      set best_arrival $driver_arrival
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no clock tree net found for [$inst getName]"
+    error "no clock tree net found for $name"
   }
-  set key [list $pin $best]
-  set stages($key) {}
-  add_stage $key
-  lappend branches [list $key $target $best_arrival $best_distance $read $write]
+  set pin_of($name) $pin
+  set source($name) $best
+  set stages($name) {}
+  add_stage $name
+  lappend branches [list $name $target $read $write $best_distance]
 }
 
-# The arrivals are measured with the buffers in place. A branch more than 15 ps late loses a buffer and
-# one more than 15 ps early gains one (at most five), for two rounds.
-for {set round 0} {$round < 3} {incr round} {
+# The arrivals are measured with the buffers in place. A branch more than 15 ps late loses a buffer or,
+# with one left, takes its source a level up the tree; one more than 15 ps early gains a buffer (at most
+# five). Four rounds.
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
+  if {$round == 4} {
+    break
+  }
   set changed 0
   foreach branch $branches {
-    lassign $branch key target
-    set late [expr {[arrival [lindex $key 0]] - $target}]
-    if {$round == 2} {
-      continue
-    }
-    if {$late > 15.0 && [llength $stages($key)] > 1} {
-      remove_stage $key
-      incr changed
-    } elseif {$late < -15.0 && [llength $stages($key)] < 5} {
-      add_stage $key
+    lassign $branch name target
+    set late [expr {[arrival $pin_of($name)] - $target}]
+    if {$late > 15.0} {
+      if {[llength $stages($name)] > 1} {
+        remove_stage $name
+        incr changed
+      } else {
+        incr changed [source_up $name]
+      }
+    } elseif {$late < -15.0 && [llength $stages($name)] < 5} {
+      add_stage $name
       incr changed
     }
   }
@@ -295,11 +315,9 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 foreach branch $branches {
-  lassign $branch key target best_arrival best_distance read write
-  set pin [lindex $key 0]
-  puts [format "%s/%s: read %.1f ps, write %.1f ps, target %.1f ps, arrival %.1f ps, %d buffers from %s (%.1f ps) %.1f um away" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] $read $write $target [arrival $pin] [llength $stages($key)] \
-    [[lindex $key 1] getName] $best_arrival $best_distance]
+  lassign $branch name target read write distance
+  puts [format "%s: read %.1f ps, write %.1f ps, target %.1f ps, arrival %.1f ps, %d buffers from %s (%.1f um at first)" \
+    $name $read $write $target [arrival $pin_of($name)] [llength $stages($name)] [$source($name) getName] $distance]
 }
 flush stdout
 
@@ -311,10 +329,11 @@ report_worst_slack -min
 report_tns
 
 # TIMING REPAIR
-# Setup at the slow corner with a margin for what the route loses (35 ps from place-8 to signoff-2), then
+# Setup at the slow corner with a margin for part of what the route loses (35 ps from place-8 to
+# signoff-2); with 35 ps and all of the TNS the repair took 55 minutes on the frozen RTL (place-9). Then
 # hold at both corners with a margin for the extracted wires.
 repair_design
-repair_timing -setup -setup_margin 35 -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 20 -repair_tns 50 -max_passes 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 
 # LEGALIZATION

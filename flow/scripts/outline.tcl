@@ -2,13 +2,14 @@
 # Bounding box W x H with W = 2H; the northeast quarter is the compression engine's notch.
 # At 50% starting utilization of the L, whose area is 0.75 W H = 1.5 H^2:
 #   H = sqrt((cell area + macro area) / 0.75)
-# Synthesis of the frozen RTL (RT_ENTRIES = 16, run place-8) gave 19,753 um2 of cells. The 14 macros take
-# 9,854 um2 (4 x 8.36 x 33.6, 8 x 16.72 x 42.0, 2 x 33.25 x 46.8). H is rounded up to 4 rows (1.08 um).
-set cell_area 19753.0
+# Synthesis of RTL revision 2 (RT_ENTRIES = 8) gave 19,307 um2 of cells. The 14 macros take 9,854 um2
+# (4 x 8.36 x 33.6, 8 x 16.72 x 42.0, 2 x 33.25 x 46.8). H is rounded down to 4 rows (1.08 um), so that
+# the outline starts at 50% or a little above.
+set cell_area 19307.0
 set macro_area 9854.0
 set row_height 0.27
 set site_width 0.054
-set height [expr {ceil(sqrt(($cell_area + $macro_area) / 0.75) / 1.08) * 1.08}]
+set height [expr {floor(sqrt(($cell_area + $macro_area) / 0.75) / 1.08) * 1.08}]
 set width [expr {2 * $height}]
 
 # Rows start 1.08 um inside the outline and inside the notch walls.
