@@ -179,6 +179,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 147,046 cells, 34,727 um2 after the tree
      - :doc:`place-8`
+   * - place-9
+     - global route, frozen RTL, revised flow (LVT, chains, clock branches)
+     - -198 (global route)
+     - -33.1
+     - -75 ps after 28,273 hold buffers
+     - 0
+     - not run
+     - 147,598 cells, 35,647 um2 after the tree
+     - :doc:`place-9`
    * - route-2
      - detailed route, stopped in its second pass
      - -115 (global route)
