@@ -363,12 +363,14 @@ the notch for the compression engine's dictionary cluster, so the L's area is 1.
 item                                   value
 =====================================  ====================================================
 macros                                 4 x 280.9 + 8 x 702.2 + 2 x 1,556.1 = 9,853 um2
-cells                                  19,753 um2 from synthesis (scan flops at plain size)
-L at 50% utilization                   2 x 29,607 = 59,214 um2, so H = 198.7 um
-chosen outline                         H = 198.72 um (whole rows), W = 397.44 um,
-                                       L = 59,234 um2 (50.0%)
-south bar                              397.44 x 99.36 um
-north arm                              198.72 x 99.36 um, notch wall at x = 198.72 um
+cells                                  19,307 um2 from synthesis of RTL revision 2 (scan
+                                       flops at plain size)
+L at 50% utilization                   2 x 29,160 = 58,320 um2, so H = 197.2 um
+chosen outline                         H = 196.56 um (whole rows, rounded down so that the
+                                       start is not below 50%), W = 393.12 um,
+                                       L = 57,954 um2 (50.3%), bounding box 77,272 um2
+south bar                              393.12 x 98.28 um
+north arm                              196.56 x 98.28 um, notch wall at x = 196.56 um
 =====================================  ====================================================
 
 The floorplan check holds the netlist's cell area within 5% of the figure the outline was
@@ -376,25 +378,26 @@ derived from. Coordinates count from the southwest corner.
 
 .. code-block:: text
 
-  y=198.7 +-- scan, reg_ and test pins -+-------+
+  y=196.6 +-- scan, reg_ and test pins -+-------+
           | forwarding x4   scanner x2  | strip |
   map_lkp | lookup  registers crossing  | evac  |<- cmp_ pins     notch
-  y=99.4  +-----------------------------+-------+--------------------------------+
+  y=98.3  +-----------------------------+-------+--------------------------------+
   map_cnt | count x4    | classifier, crossbar,         | build x2    scanner x2 |
   map_own | pipelines   | tracker, packer               |                        |
       y=0 +------------ dram_ read pins ----------------+--- dram_ write pins ---+
-          x=0                                    x=151.0  x=198.7              x=397
+          x=0                                    x=149.4  x=196.6              x=393
 
-- South bar, west end. The four count macros, spread along the bar with the count
-  pipelines west of them.
+- South bar, west end. The four count macros, 38 um apart from under the first column of
+  VSS bumps (x = 26.68 um), with the count pipelines beside them. Packed 25 um apart in the
+  corner, their 8.5 mW each gave the worst drop of the die (signoff-2).
 - South bar, middle. The beat datapath above the read pins, with the read data register at
   the edge.
 - South bar, east end. The two build buffer macros side by side, then two live-count
   macros. Each stands with a channel on its west side for its pins, so the packer reaches
   both build macros.
-- North arm, west of x = 151.0 um. The four forwarding macros with the lookup pipeline,
+- North arm, west of x = 149.4 um. The four forwarding macros with the lookup pipeline,
   two live-count macros, the register block and the crossing.
-- Strip, x = 151.0 to 198.7 um. Evacuator control and the notch interface, cells only.
+- Strip, x = 149.4 to 196.6 um. Evacuator control and the notch interface, cells only.
 
 Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
 flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
@@ -424,14 +427,20 @@ north           198.7         151     ``reg_`` (83), ``clk_reg``,         x = 4.
 Pins are spread on whole tracks, at least three tracks apart. The read channel lies in the
 middle of the south span below the datapath and the write channel at its east end below
 the build buffer, each in bit order. ``clk_core`` is at the middle of the south edge. The
-north pins stay west of x = 142 um, clear of the strip.
+north pins stay west of x = 0.36 W (141.5 um), clear of the strip.
 
 Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and M7 straps.
-M8 and M9 straps carry the supply, a pair of 1.6 um VDD and VSS straps every 10.8 um on each
-layer, so that every strap of the chip's 21.6 um pitch has a twin between. The supply is fed
+M8 and M9 straps carry the supply, a pair of VDD and VSS straps every 10.8 um on each layer,
+so that every strap of the chip's 21.6 um pitch has a twin between. The straps are 2 um wide,
+the layers' maximum, with 1.4 um between the pair (wide straps need 1 um), VSS centred at
+4.98 um and VDD at 8.38 um in every 10.8 um, so that each bump pad lands on its strap. Each
+macro has M5 straps of its own every 1.08 um over its M4 supply rails, where the core grid's
+5.4 um pitch crossed a count bank with one strap of each rail. The M1 and M2 rails are joined
+by a via every 0.54 um; the grid generator's default, a cut every 36 nm, put 5.1 million cuts
+into the router's region query (route-5). The supply is fed
 where the chip's bump pads land on our M9 straps, and the sign-off configuration lists those
 landings as the feed points. We assume a bump array of 43.2 um pitch for each rail,
 staggered so that VDD and VSS bumps alternate every 21.6 um. Each pad lands on 16 um of the
@@ -445,9 +454,9 @@ VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28 pads
 VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26 pads
 ======  ============================  ============================  ========
 
-The points over the notch (x above 198.72 um and y above 99.36 um) are left out. The
-second outline keeps the same points less those over the strip (x above 151.04 um and y
-above 99.36 um). ``scripts/feed_points.py`` writes both lists (signoff/outline_base.toml
+The points over the notch (x above 196.56 um and y above 98.28 um) are left out. The
+second outline keeps the same points less those over the strip (x above 149.36 um and y
+above 98.28 um). ``scripts/feed_points.py`` writes both lists (signoff/outline_base.toml
 and signoff/outline_strip.toml). The specification's limit of 3% per rail is judged at the
 typical corner, 21 mV at 0.7 V.
 
@@ -486,11 +495,20 @@ Clocks and scan
 
 Each clock has its own tree from its port. ``clk_core`` enters at the middle of the south
 edge and ``clk_reg`` among the register pins on the north edge. The trees are built from
-LVT ``BUFx12`` buffers, with wires estimated on M5, and the tree builder balances the
-levels below the clock gates against the free branches. The macros' clock pins are left
-off the tree during tree synthesis and joined to the nearest register-tree buffer that
-lies ahead of every clock gate, so they are clocked near the registers' latency and the
-240 ps read figure holds.
+LVT ``BUFx12`` buffers, with wires estimated on M5. After the tree is built, two steps set
+the latency of the branches that the tree builder balances poorly:
+
+- Gated branches. Each clock gate whose flip-flops arrive earlier than the mean of the free
+  flip-flops gets one ``BUFx4`` ahead of its clock pin for every 16 ps. The race-tracker
+  gates were 65 ps early at FF after routing (place-8), which took most of the hold buffers.
+- Macro branches. The macros' clock pins are left off the tree during tree synthesis. Each
+  then gets a buffer of its own beside the pin, driven from a tree net near it, and its
+  measured arrival is trimmed towards a target by adding or removing buffers or by moving
+  the branch a level up the tree. The target is the free flip-flops' mean arrival, moved by
+  half the difference of the macro's read and write slacks, at most 40 ps earlier and 20 ps
+  later, since a late macro clock costs hold at the macro's inputs. A count bank, whose read
+  path is the tight one, is clocked about 40 ps early. Hung on the nearest register-tree
+  buffer, the macros had 30 to 48 um of leaf wire and were clocked last (route-5).
 
 The tree budget at every corner, over all register and macro clock pins of a clock:
 
@@ -510,10 +528,12 @@ it to ``scan_en`` so that every gate is open while the chains shift.
 
 Every flip-flop except the reset synchronizer stages and the port flip-flops with an
 asynchronous clear is a scan flip-flop, and the
-chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
-30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
-100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
-and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
+chains are stitched by placement after the swap to scan cells. The flip-flops behind a clock
+gate and the free ones get chains of their own, so that no chain hops between the two
+clockings, which took hold buffers on most such hops. On the revised netlist ``clk_core`` has
+4,608 gated flip-flops on chains 0 to 5 and 21,259 free ones on chains 6 to 30 (about 770
+and 850 a chain), and ``clk_reg`` chain 31 has 190, so a load takes about 8.5 us at 100 MHz.
+The scan ports lie together on the north edge, and each chain runs out from them and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
 an inverted output, so every other position inverts, and the chain list gives each
 position's parity.
 The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages,
@@ -567,9 +587,9 @@ Second outline
 --------------
 
 After base sign-off the compression engine may take a strip along the notch's west wall
-for the next stepping's dictionary. The strip is 8% of the placeable area, 4,739 um2,
-which is 47.7 um wide over the arm's 99.36 um. The wall moves from x = 198.72 um to
-x = 151.0 um (0.38W), and utilization rises to 54.3%.
+for the next stepping's dictionary. The strip is 8% of the placeable area, 4,636 um2,
+which is 47.2 um wide over the arm's 98.28 um. The wall moves from x = 196.56 um to
+x = 149.36 um (0.38W), and utilization rises to 54.7%.
 
 The second outline uses the same scan-inserted netlist, constraints and macros. No macro
 and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and

@@ -13,7 +13,7 @@ PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 # AREAS WITHOUT SUPPLY
 # x above, y above: the notch, and in the second outline the strip along its west wall.
-CUTS = {"base": [(198.72, 99.36)], "strip": [(198.72, 99.36), (151.04, 99.36)]}
+CUTS = {"base": [(196.56, 98.28)], "strip": [(196.56, 98.28), (149.36, 98.28)]}
 
 WHERE = {"base": "the notch", "strip": "the notch and the strip"}
 
