@@ -37,7 +37,7 @@ module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
 endmodule
 
 // Latch open while CLK is low
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
   reg open;
