@@ -64,6 +64,7 @@
   "bench": {
     "top": "boomslang_dfe_tb",
     "files": [
+      "tb/dfe_probe_pkg.sv",
       "tb/dfe_ref_model.sv",
       "tb/dfe_dram_model.sv",
       "tb/dfe_mapping_model.sv",
@@ -80,12 +81,11 @@
       "+test=commit_race +seed=3 +zone_cleared",
       "+test=read_error +seed=4 +zone_cleared",
       "+test=zone_switch +seed=5 +zone_cleared",
-      "+test=bank_stress +seed=6 +zone_cleared",
+      "+test=bank_stress +seed=2 +zone_cleared",
       "+test=sparse +seed=7 +zone_cleared",
       "+test=threshold_cap +seed=8 +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",
-      "+test=reset_core +seed=10 +zone_cleared",
-      "+test=reset_reg +seed=11 +zone_cleared",
+      "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared"
     ]
   },

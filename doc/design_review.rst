@@ -120,8 +120,8 @@ are listed with the project's open items.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. Candidates are choosing each new source's context away from the busy banks, moving zeroing below commits, and 32 race-tracker entries. The figure stands in the goals of the sign-off run.
-     - +test=workload (``bench_beats_per_kcycle``)
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gives 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
+     - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high
@@ -135,13 +135,13 @@ are listed with the project's open items.
    * - T4
      - The plan does not say that ACQUIRE waits for the source's ZERO, nor that commits into a destination wait for its ZERO. A link update to a slot not yet zeroed would be lost.
      - medium
-     - Open. The RTL keeps the order for sources and commits. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A destination is active from its grant, though, so a link update to one of its slots before the ZERO ends is overwritten. +test=fresh_destination updates fresh destinations on a busy bank and fails (seed 14: destination 1081 slot 127 reads 255 at release, expected 0). Either the interface forbids updates naming a destination before its first MOVED, or the destination becomes active at its ZERO result.
-     - +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order; +test=fresh_destination fails and is not in the run list
+     - Fixed in the RTL. ACQUIRE leaves only after the source's ZERO result, and a destination takes its first source only after its own. A link update of a context whose ZERO has not yet written its last word parks in its bank's update queue until it has, and the zeroing of that bank is served ahead of the links meanwhile. Before the fix seed 14 read 255 at destination 1081 slot 127, expected 0. On the merged RTL revision 2 every count of seeds 1 to 60 is right, but 24 seeds, seed 14 among them, send fewer pairs into fresh destinations than the test asks for, so they stand as listed misses (run bench-6).
+     - +test=fresh_destination (seed 14 in the run list), +test=bank_stress (a destination ZERO behind merges on a hammered bank, with early commits), every run for the source order
    * - T5
      - The wait limit of 8 cycles names internal operations, and the plan does not say whether commits and adds age, nor the worst-case commit rate under a bank kept busy by the links.
      - medium
-     - Partly fixed in the plan. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. Open: parked updates stop asking, and so stop ageing, while commits fill their bank's reissue queue, and bank_stress (seed 20) holds the link readies low for 67 cycles.
-     - +test=bank_stress (exercised, the wait itself is not measured)
+     - Fixed in the plan and the RTL. Every request ages, commits and adds included, and the plan derives the worst case from the arbitration: a commit on a bank that the links take every cycle enters by the 13th cycle of its request. A parked update that waits for reissue-queue room ages as well, and once aged it keeps commits off its bank. Before the fix bank_stress (seed 20) held the link readies low for 67 cycles. On the merged RTL revision 2 seeds 1 to 60 of bank_stress pass, the longest low run being 38 cycles against 48, and none hangs in the every-bank phase (run bench-6).
+     - every bench run, which fails when the readies stay low longer than the interface allows; ``make model`` (``mutant-t5``)
    * - T6
      - Internal-operation results returning in issue order would give a read's result to an earlier merge on a busier bank.
      - medium
@@ -155,7 +155,7 @@ are listed with the project's open items.
    * - T8
      - ``reg_ack`` might stay high for a ``clk_reg`` cycle after ``rst_reg_n`` falls.
      - medium
-     - No change. The register block masks ``reg_ack`` with its synchronizer output, which asserts asynchronously.
+     - No change. The register block clears ``reg_ack`` with its synchronizer output, which asserts asynchronously (a mask until RTL revision 2, a clear of the ``reg_ack`` flop since).
      - +test=reset_reg, +test=reset_both
    * - T9
      - A partly filled source needs more build-buffer accesses than beats read, so it streams below one beat a cycle.
@@ -175,5 +175,5 @@ are listed with the project's open items.
    * - T12
      - The three port-enable flops could be merged by synthesis, and the clock gate is RVT although the plan named LVT for clock cells.
      - low
-     - The three flops are written in different forms and stay separate in the netlist. The plan names the kit's RVT clock gate as the exception.
-     - synthesis netlist (three enable flops present)
+     - The three flops were written in different forms and stayed separate in the netlist. RTL revision 2 removes them, because each port flop is now cleared by the synchronizer itself, and the flops that synthesis would merge (the five unit reset copies, the write-response and acknowledge readies) carry a keep attribute. The plan names the kit's RVT clock gate as the exception.
+     - generic synthesis of the RTL, five reset copies and two ready flops present (rtl-timing-1)

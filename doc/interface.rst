@@ -9,9 +9,11 @@ on the north edge.
 
 Every transfer on a valid/ready port happens at a rising clock edge where valid and ready
 are both 1. Outside reset a sender keeps valid and its payload steady until the transfer.
-Every output is driven from a flip-flop, and the core's valid and ready outputs are also
-gated by the core reset. Lookups, count updates, ownership, DRAM and compression engine
-ports are in the ``clk_core`` domain, and the register port is in the ``clk_reg`` domain.
+Every output is driven directly from a flip-flop. The core reset clears the core's valid and
+ready flip-flops at once, and a core reset in the acknowledge cycle of a core register clears
+``reg_ack`` at once, which withdraws the acknowledge. Lookups, count updates, ownership, DRAM
+and compression engine ports are in the ``clk_core`` domain, and the register port is in the
+``clk_reg`` domain.
 
 Clocks, resets and test
 -----------------------
@@ -83,7 +85,9 @@ destination beat 0                 write    0                   after the data b
 source move map                    write    1 and 2             after the destination is durable
 count write-back                   write    1 and 2             at the release of a destination
                                                                 or of a kept source
-destination header read            read     0                   at the release of a destination
+header read at release             read     0                   at the release of a kept
+                                                                source, or of a destination
+                                                                whose beat 0 was not kept
 =================================  =======  ==================  ==============================
 
 The last data beat of a source is ``(first_free - 1) / 8``, rounded down, and ``N`` is the
@@ -144,13 +148,21 @@ region accepted in the marker's cycle on the other link is applied too. A destin
 active from its grant until its release marker.
 
 The links take two updates a cycle. An update that cannot enter its bank's pipeline in its
-cycle (both links hit one bank, or an internal operation has waited 8 cycles for it) waits
-in a four-entry queue of that bank and is applied later, in order with the bank's other
-updates. The readies drop only while such a queue could not take the updates already
-accepted. The head of a queue enters its bank's pipeline in every cycle that no internal
-operation takes the bank. A bank without internal operations thus takes three pairs in
-consecutive cycles, each pair naming two slots of one region, with the readies held high.
-Two updates to one slot in one cycle are applied as one change of the count.
+cycle waits in a four-entry queue of that bank and is applied later, in order with the
+bank's other updates. This happens when both links hit one bank, when an internal operation
+has waited 8 cycles for the bank, and when the update names a destination whose counts the
+block has not yet cleared after its grant. The head of a queue enters its bank's pipeline
+in every cycle that no internal operation takes the bank, once its region's counts are
+cleared. A bank without internal operations
+thus takes three pairs in consecutive cycles, each pair naming two slots of one region, with
+the readies held high. Two updates to one slot in one cycle are applied as one change of the
+count.
+
+The readies are registered. They fall only when three accepted pairs wait inside the block
+behind an update that can neither enter its bank nor join its queue. Outside reset the
+readies are never low for more than 48 cycles in a row. While the mapping side names a
+destination before the first ``MOVED`` into it, the updates wait for the clearing, and the
+readies may then stay low for up to 96 cycles in a row.
 
 Ownership
 ~~~~~~~~~
@@ -312,9 +324,14 @@ forwarding entries and sends ``FREED(R)``.
 
 A destination D is released after its last source to be released, in ack order. The block
 sends ``RELEASE(D)``, finishes D's updates after the marker, writes D's final counts to
-beats 1 and 2, reads D's beat 0, and recounts D's live granules over the lines whose count
-is above 0. It writes that figure as D's live count with the flag set and sends
-``RELEASE_DONE(D)``. D gets no completion.
+beats 1 and 2, and recounts D's live granules over the lines whose count is above 0. It
+writes that figure as D's live count with the flag set and sends ``RELEASE_DONE(D)``. D gets
+no completion.
+
+The recount takes D's start bitmap and first free granule from a copy of beat 0 that the
+block keeps from D's close to its release. The block keeps eight such copies. A destination
+that closes while all eight are taken has its beat 0 read back from DRAM at release, in
+place of the copy.
 
 Read errors
 ~~~~~~~~~~~
@@ -333,8 +350,8 @@ A header beat with ``dram_r_err`` keeps every line of the source in place. The s
 reads no data and completes as above with no moved slot. The counts written back are the
 header's counts as read plus the updates applied while the block owned it.
 
-When the destination header read at release returns ``dram_r_err``, D's live count is
-written as its packed granules with the flag set. READ_ERRORS counts every errored beat.
+When a destination's beat 0 is read back at release and returns ``dram_r_err``, D's live
+count is written as its packed granules with the flag set. READ_ERRORS counts every errored beat.
 
 Disable and zone switch
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,6 +379,8 @@ Requests that meet
      - Free. A lookup accepted at or after the cycle in which ``cmp_done_valid`` rises with ``MOVED(R, D)`` hits for every moved slot of R. An earlier one may hit or miss. Both answers are valid, because the old copy stays readable until ``FREED(R)``.
    * - Lookup naming R after ``RELEASE_DONE(R)``
      - Free until ``FREED(R)``, which is sent after R's entries have retired. From then on it misses.
+   * - Count update naming a destination in the cycles after its grant
+     - Applied, after the block has cleared the destination's counts. The update waits inside the block until then.
    * - Both count links into one bank
      - Both updates are applied. The second waits in the bank's update queue, and the links stall only while that queue is full.
    * - Marker and update for one region in one cycle

@@ -52,7 +52,7 @@ dfe_sram_count      fakeregfile_128x64    8.36 x 33.6      4       count banks, 
 dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       live counts, single port
 dfe_sram_256x64     fakeram_256x64        16.72 x 42.0     4       forwarding ways, single port
 dfe_sram_build      fakeram7_64x256       33.25 x 46.8     2       build buffer, single port
-dfe_clock_gate      ICGx1_ASAP7_75t_R                              clock gates
+dfe_clock_gate      ICGx1_ASAP7_75t_L                              clock gates
 dfe_sync            two flip-flops                                 synchronizers
 dfe_reset_sync      two flip-flops                                 reset synchronizers
 ==================  ====================  ===============  ======  ==========================
@@ -84,7 +84,11 @@ Count pipelines
 ~~~~~~~~~~~~~~~
 
 The two link input registers advance in lockstep. Each matches its item against the
-contexts and steers it to the pipeline of its context's bank. Each bank has three stages:
+contexts and steers it to the pipeline of its context's bank. Two skid entries in front of
+the input registers hold the pairs accepted while the steering stage waits, so the link
+ready is a flip-flop set from the occupancy of the input registers and the skid and from
+this cycle's transfer. Ready falls once three pairs are held, and no context match or bank
+arbitration reaches it. Each bank has three stages:
 R reads the macro, M modifies with bypass and W writes. The result of an operation in M is
 seen by operations to the same word one and two cycles behind, so the read-modify-write
 closes in one cycle. One operation enters R per bank per cycle.
@@ -113,6 +117,14 @@ context costs one port cycle instead of 16. Its result is sent once the last wor
 R, in a cycle without another result, so it may pass results of later operations. The
 evacuator routes a ZERO result by its context and every other result by issue order.
 
+A destination is active from its grant, but its words are cleared only when its ZERO runs.
+Each context therefore has a cleared flag, set as the last word of its ZERO enters R and
+dropped when the context is freed. A link update of a context that is not cleared parks in
+its bank's update queue, and the parked head asks for the bank only once the flag is set.
+While such a head waits, the bank's zeroing register is served with the parked updates,
+ahead of the links and the internal operations. A source is always cleared before its
+ACQUIRE, so only updates that name a fresh destination wait.
+
 Each bank serves, in this order: an operation that has waited 8 cycles, parked updates, the
 links, internal operations and zeroing, then reissued adds and commits. Internal operations
 go ahead of adds and commits because a merge that waits holds back the next source's data
@@ -124,20 +136,27 @@ limit only, as before.
 Every request ages, commits and reissued adds included. The age belongs to the request
 source (each reissue-queue head, the commit buffer's head, each bank's parked updates, the
 operation port and each zeroing register), counts the cycles it has asked for a bank in vain
-and clears when it is granted or stops asking. Parked updates ask only while their bank's
-reissue queue has room for an update besides the place kept for commits. While commits keep
-that queue full they do not ask and do not age, and the links stay stalled; bank_stress
-(seed 20) shows 67 cycles, 15 of them with the bank idle, so the rule that an update counts
-as an internal operation for the wait limit is not kept by the RTL. Among aged requests for one bank the reissue-queue heads go first,
-in source-bank order, and the commit next. On a bank that the links take every cycle, a
-commit therefore waits 8 cycles and then at most one more cycle for each of the four queue
-heads, so it enters by the 13th cycle of its request, and a queue head that was served does
-not age again within that time. A commit asks only while its bank's reissue queue has room,
-and the last place of every queue is kept for commits. Commits leave one two-entry buffer in
+and clears when it is granted or stops asking. Parked updates take the bank only while their
+bank's reissue queue has room for an update besides the place kept for commits. A parked
+head that waits for that room still ages, and once aged it keeps commits off its bank, so
+the queue drains into the destination banks until the update fits. Without this, commits
+that refill the queue kept the links stalled for 67 cycles in bank_stress (seed 20). Among
+aged requests for one bank the reissue-queue heads go first, in source-bank order, and the
+commit next. On a bank that the links take every cycle, a commit therefore waits 8 cycles
+and then at most one more cycle for each of the four queue heads, so it enters by the 13th
+cycle of its request, unless a parked update of its bank has aged first, and a queue head
+that was served does not age again within that time. A commit asks only while its bank's
+reissue queue has room, and the last place of every queue is kept for commits. Commits leave one two-entry buffer in
 order, so a commit waiting for a busy bank also holds back commits to the other banks. Under
 links that keep one bank busy, the commits into that bank thus run at one in 9 to 13 cycles.
 These bounds are read from the arbitration RTL; the bench exercises them in
 +test=bank_stress but does not measure the wait.
+
+The bench does measure how long the link readies stay low. The specification's 48 cycles are
+not derived from the arbitration. They are the longest run seen in bank_stress over seeds 1
+to 60 (30 cycles) with a margin. Updates that name a fresh destination wait for its ZERO,
+which the evacuator may issue behind a run of merges and reads to other banks, so that case
+has its own figure of 96 cycles against 69 seen in fresh_destination over the same seeds.
 
 Lookup pipeline
 ~~~~~~~~~~~~~~~
@@ -160,10 +179,13 @@ Beat path
 The classifier marks each granule of a beat with its slot and as live or dead, from the
 start bitmap and the live vector. Every live line takes a race-tracker entry, up to eight
 line starts per beat, and the beat waits while too few entries are free. The tracker
-commits the oldest complete line. After the commit result the packer rotates the line into
-the 512-bit staging row and records its start bit. Only full rows are written to the build
-buffer, and the last partial row is written at close. The drain then reads the data rows
-and sends beat 0 last.
+commits the oldest complete line. The commit is offered from the entry flops with no register
+stage, and a line that the beat now taken completes is offered in that same cycle, with its
+slot and contexts taken from the plan when the line also starts in the beat. A commit result
+that finds no other result waiting reaches the head in its own cycle. After the commit result
+the packer rotates the line into the 512-bit staging row and records its start bit. Only
+full rows are written to the build buffer, and the last partial row is written at close. The
+drain then reads the data rows and sends beat 0 last.
 
 Registered handshakes keep the wide enables of the beat stream local:
 
@@ -200,12 +222,28 @@ claims a forwarding way, makes it visible and reports it MOVED. The header of th
 source is read while the current one streams. The interface specification, section
 Evacuation, gives the full sequence.
 
+Allocation keeps a source off its destination's bank. A destination is placed away from the
+banks of every source that still waits for one, and a source away from the banks of the open
+destination and of the one being granted. Among the banks left, those of the streaming
+source and its destination are used only when no other has a free context. Only when every
+allowed bank is full does a context go to any bank, so that allocation never waits on
+contexts that need the new one to finish.
+
+A closed destination's start bitmap and first free granule are kept in one of eight copies
+until its release, where they feed the recount, so the release reads no beat 0 over the read
+channel. At most eight sources hold forwarding ways, so eight copies cover the destinations
+that wait for release in the workload. The copies take about 4,000 flip-flops. A destination
+that closes while all eight are taken has its beat 0 read back as before.
+
 The count write-back at release reads all 16 words in one run while it holds the DRAM write
 channel. Both beats fit the channel's two beat registers, so the second beat is read while the
 first goes out, and these reads go ahead of every other internal operation. A drain of the
 next destination waits behind a write-back, and a slow write-back filled the build buffer
 ring. Operation results are registered at the evacuator's input before the word index selects
-a move-map or write-beat word, because the count unit sits at the far end of the block.
+a move-map or write-beat word, because the count unit sits at the far end of the block. Only
+the move-map mask (the eight lanes below the commit pointer, and which of them moved) is
+decoded from the result a cycle ahead and registered beside it, so the word queue loads its
+mask from flip-flops.
 
 A forwarding way is claimed only at durability and held until retirement. A source that
 waits for a way holds no resource that a retiring source needs, so waiting cannot
@@ -226,10 +264,9 @@ count bank         One operation a cycle. A source costs 16 zero writes, 16 merg
                    cycle, so a source uses about 41 of the internal port's cycles with its share of
                    a destination's zeroing and write-back, 65% of the port at one beat a cycle.
                    Its destination takes one add for each moved line. External updates use a
-                   bank only when they hit an open context. Allocation keeps a source and its
-                   destination in different banks where a free context allows it. When they share
-                   a bank, commit and add take 1.6 operations a beat, and that source streams at
-                   about 0.6 beats a cycle.
+                   bank only when they hit an open context. A source on its destination's bank
+                   would need commit and add there, 1.6 operations a beat, so allocation keeps
+                   them apart (section Evacuation).
 live counts        The walk reads 16 regions a cycle from the four macros, so one zone pass takes
                    256 cycles. A live-count write is a read-modify-write of two accesses, about
                    three for each source, below 10% of a macro's cycles.
@@ -243,12 +280,15 @@ DRAM               64 read beats for each source. Writes are 61f data beats and 
                    beats.
 =================  =================================================================================
 
-The throughput workload measures 814.4 source beats per 1,000 cycles (run bench-3), short
-of the goal of one beat a cycle. The read channel then waits for the beat path in about 18% of the cycles,
-because the race tracker fills while commits wait for their bank. A commit competes with the
-internal operations that the evacuator cannot keep off the streaming source's bank, and with
-the adds of a source that shares its destination's bank (one source in eight). Commits ahead
-of internal operations measured worse (738), because the next source's merge then waits.
+The throughput workload measures 841.5 source beats per 1,000 cycles at 8 tracker entries
+(run throughput-1), short of the goal of one beat a cycle. The tracker refuses a beat in
+about 16% of the cycles because its entries wait for commit results. A line stays about
+7.8 cycles from its first beat to its commit result, of which 4.6 are spent between the
+commit's entry into the count unit and its result. The count unit takes no new commit in
+about 19% of the cycles, because commits wait for their bank behind internal operations
+(47% of those waits) and for room in the bank's reissue queue (40%). Commits ahead of
+internal operations measured worse (738 at 16 entries, run bench-3), because the next
+source's merge then waits.
 
 Eight forwarding ways serve as many visible sources at once. A way is held from
 durability until the source retires, which is at least the acknowledge latency ``A``. The
@@ -271,9 +311,13 @@ the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput fol
 value.
 
 The first synthesis (run synth-1) gave 137,923 cells at 16 entries, far above the estimate,
-and the excess lies outside the tracker. We keep 16. At 8 entries the beat path's own bench
-lost 13% of its beat rate, which would miss the throughput goal, and the saving of about
-4,100 flip-flops would not bring the block near 50,000 cells. The size stays an open item.
+and the excess lies outside the tracker. No value in range comes near 50,000 cells, so
+``RT_ENTRIES`` is 8, the value within 8 to 32 nearest the estimate. By Little's law 0.8 live lines a cycle in 8 entries need a mean
+residency of about 5 cycles, so the commit path is kept short (section Beat path).
+
+At 8 entries the eighth line start of a beat wraps onto the newest entry. Its clock gate is
+matched at distance 0 rather than 8 and opens only while every entry is free, so the line
+held there cannot be overwritten.
 
 Timing budget
 -------------
@@ -304,9 +348,10 @@ Port budgets count from the mean clock arrival at the registers, so every port i
 registered next to its pin and the tree keeps those registers near the mean arrival. The
 count loop (byte select, increment, merge, bypass and write data) fits in the 680 ps after
 a bank read. The macro inputs need about 50 ps of hold at every corner, so we keep a
-channel of cells on each macro's pin edge for the hold buffers. SLVT cells are held to the
-specification's 25% of cells, and flip-flops and clock buffers are LVT. The clock gate is the kit's RVT
-ICG, which the RTL instantiates in its wrapper.
+channel of cells on each macro's pin edge for the hold buffers. Logic, flip-flops and clock buffers are LVT, and SLVT is used on critical paths up to the
+specification's 25% of cells. Hold buffers and delay cells may be RVT, since their delay is
+what they are there for. The clock gate is the kit's LVT ICG, which the RTL instantiates in
+its wrapper, so that a gated branch has the same cell delays as the LVT buffers of the tree.
 
 Floorplan
 ---------
@@ -318,12 +363,14 @@ the notch for the compression engine's dictionary cluster, so the L's area is 1.
 item                                   value
 =====================================  ====================================================
 macros                                 4 x 280.9 + 8 x 702.2 + 2 x 1,556.1 = 9,853 um2
-cells                                  19,753 um2 from synthesis (scan flops at plain size)
-L at 50% utilization                   2 x 29,607 = 59,214 um2, so H = 198.7 um
-chosen outline                         H = 198.72 um (whole rows), W = 397.44 um,
-                                       L = 59,234 um2 (50.0%)
-south bar                              397.44 x 99.36 um
-north arm                              198.72 x 99.36 um, notch wall at x = 198.72 um
+cells                                  19,307 um2 from synthesis of RTL revision 2 (scan
+                                       flops at plain size)
+L at 50% utilization                   2 x 29,160 = 58,320 um2, so H = 197.2 um
+chosen outline                         H = 196.56 um (whole rows, rounded down so that the
+                                       start is not below 50%), W = 393.12 um,
+                                       L = 57,954 um2 (50.3%), bounding box 77,272 um2
+south bar                              393.12 x 98.28 um
+north arm                              196.56 x 98.28 um, notch wall at x = 196.56 um
 =====================================  ====================================================
 
 The floorplan check holds the netlist's cell area within 5% of the figure the outline was
@@ -331,25 +378,26 @@ derived from. Coordinates count from the southwest corner.
 
 .. code-block:: text
 
-  y=198.7 +-- scan, reg_ and test pins -+-------+
+  y=196.6 +-- scan, reg_ and test pins -+-------+
           | forwarding x4   scanner x2  | strip |
   map_lkp | lookup  registers crossing  | evac  |<- cmp_ pins     notch
-  y=99.4  +-----------------------------+-------+--------------------------------+
+  y=98.3  +-----------------------------+-------+--------------------------------+
   map_cnt | count x4    | classifier, crossbar,         | build x2    scanner x2 |
   map_own | pipelines   | tracker, packer               |                        |
       y=0 +------------ dram_ read pins ----------------+--- dram_ write pins ---+
-          x=0                                    x=151.0  x=198.7              x=397
+          x=0                                    x=149.4  x=196.6              x=393
 
-- South bar, west end. The four count macros, spread along the bar with the count
-  pipelines west of them.
+- South bar, west end. The four count macros, 38 um apart from under the first column of
+  VSS bumps (x = 26.68 um), with the count pipelines beside them. Packed 25 um apart in the
+  corner, their 8.5 mW each gave the worst drop of the die (signoff-2).
 - South bar, middle. The beat datapath above the read pins, with the read data register at
   the edge.
 - South bar, east end. The two build buffer macros side by side, then two live-count
   macros. Each stands with a channel on its west side for its pins, so the packer reaches
   both build macros.
-- North arm, west of x = 151.0 um. The four forwarding macros with the lookup pipeline,
+- North arm, west of x = 149.4 um. The four forwarding macros with the lookup pipeline,
   two live-count macros, the register block and the crossing.
-- Strip, x = 151.0 to 198.7 um. Evacuator control and the notch interface, cells only.
+- Strip, x = 149.4 to 196.6 um. Evacuator control and the notch interface, cells only.
 
 Every macro is placed in R0 with its pin edge facing west toward the logic it serves, and
 flush with the bar's edges where the pins allow. The notch is a hard keep-out for cells and
@@ -379,14 +427,20 @@ north           198.7         151     ``reg_`` (83), ``clk_reg``,         x = 4.
 Pins are spread on whole tracks, at least three tracks apart. The read channel lies in the
 middle of the south span below the datapath and the write channel at its east end below
 the build buffer, each in bit order. ``clk_core`` is at the middle of the south edge. The
-north pins stay west of x = 142 um, clear of the strip.
+north pins stay west of x = 0.36 W (141.5 um), clear of the strip.
 
 Power grid and IR drop
 ----------------------
 
 The grid has M1 and M2 rails, M5 and M6 straps that also cross the macros, and M7 straps.
-M8 and M9 straps carry the supply, a pair of 1.6 um VDD and VSS straps every 10.8 um on each
-layer, so that every strap of the chip's 21.6 um pitch has a twin between. The supply is fed
+M8 and M9 straps carry the supply, a pair of VDD and VSS straps every 10.8 um on each layer,
+so that every strap of the chip's 21.6 um pitch has a twin between. The straps are 2 um wide,
+the layers' maximum, with 1.4 um between the pair (wide straps need 1 um), VSS centred at
+4.98 um and VDD at 8.38 um in every 10.8 um, so that each bump pad lands on its strap. Each
+macro has M5 straps of its own every 1.08 um over its M4 supply rails, where the core grid's
+5.4 um pitch crossed a count bank with one strap of each rail. The M1 and M2 rails are joined
+by a via every 0.54 um; the grid generator's default, a cut every 36 nm, put 5.1 million cuts
+into the router's region query (route-5). The supply is fed
 where the chip's bump pads land on our M9 straps, and the sign-off configuration lists those
 landings as the feed points. We assume a bump array of 43.2 um pitch for each rail,
 staggered so that VDD and VSS bumps alternate every 21.6 um. Each pad lands on 16 um of the
@@ -400,9 +454,9 @@ VDD     8.28 + 43.2 i, i = 0 to 8     21.6 + 43.2 j, j = 0 to 3     28 pads
 VSS     26.68 + 43.2 i, i = 0 to 8    43.2 + 43.2 j, j = 0 to 3     26 pads
 ======  ============================  ============================  ========
 
-The points over the notch (x above 198.72 um and y above 99.36 um) are left out. The
-second outline keeps the same points less those over the strip (x above 151.04 um and y
-above 99.36 um). ``scripts/feed_points.py`` writes both lists (signoff/outline_base.toml
+The points over the notch (x above 196.56 um and y above 98.28 um) are left out. The
+second outline keeps the same points less those over the strip (x above 149.36 um and y
+above 98.28 um). ``scripts/feed_points.py`` writes both lists (signoff/outline_base.toml
 and signoff/outline_strip.toml). The specification's limit of 3% per rail is judged at the
 typical corner, 21 mV at 0.7 V.
 
@@ -441,11 +495,20 @@ Clocks and scan
 
 Each clock has its own tree from its port. ``clk_core`` enters at the middle of the south
 edge and ``clk_reg`` among the register pins on the north edge. The trees are built from
-LVT ``BUFx12`` buffers, with wires estimated on M5, and the tree builder balances the
-levels below the clock gates against the free branches. The macros' clock pins are left
-off the tree during tree synthesis and joined to the nearest register-tree buffer that
-lies ahead of every clock gate, so they are clocked near the registers' latency and the
-240 ps read figure holds.
+LVT ``BUFx12`` buffers, with wires estimated on M5. After the tree is built, two steps set
+the latency of the branches that the tree builder balances poorly:
+
+- Gated branches. Each clock gate whose flip-flops arrive earlier than the mean of the free
+  flip-flops gets one ``BUFx4`` ahead of its clock pin for every 16 ps. The race-tracker
+  gates were 65 ps early at FF after routing (place-8), which took most of the hold buffers.
+- Macro branches. The macros' clock pins are left off the tree during tree synthesis. Each
+  then gets a buffer of its own beside the pin, driven from a tree net near it, and its
+  measured arrival is trimmed towards a target by adding or removing buffers or by moving
+  the branch a level up the tree. The target is the free flip-flops' mean arrival, moved by
+  half the difference of the macro's read and write slacks, at most 40 ps earlier and 20 ps
+  later, since a late macro clock costs hold at the macro's inputs. A count bank, whose read
+  path is the tight one, is clocked about 40 ps early. Hung on the nearest register-tree
+  buffer, the macros had 30 to 48 um of leaf wire and were clocked last (route-5).
 
 The tree budget at every corner, over all register and macro clock pins of a clock:
 
@@ -459,21 +522,23 @@ clk_reg      500 ps at most      150 ps
 The port registers stay within the sign-off limit of 30 ps (or 5% of the period) of the
 mean arrival, which is tighter than the skew above and is judged by the sign-off command.
 
-Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data. The RTL ties each
-gate's test enable low, and the scan stage of the flow connects it to ``scan_en`` so that
-every gate is open while the chains shift.
+Clock gates sit behind ``dfe_clock_gate`` on the race-tracker data and the DRAM write port
+register. The RTL ties each gate's test enable low, and the scan stage of the flow connects
+it to ``scan_en`` so that every gate is open while the chains shift.
 
-Every flip-flop except the reset synchronizer stages and the core reset's port enables is
-a scan flip-flop, and the
-chains are stitched by placement after the swap to scan cells. ``clk_core`` has chains 0 to
-30 of 846 flip-flops each and ``clk_reg`` chain 31 of 191, so a load takes 8.5 us at
-100 MHz. The scan ports lie together on the north edge, and each chain runs out from them
-and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
+Every flip-flop except the reset synchronizer stages and the port flip-flops with an
+asynchronous clear is a scan flip-flop, and the
+chains are stitched by placement after the swap to scan cells. The flip-flops behind a clock
+gate and the free ones get chains of their own, so that no chain hops between the two
+clockings, which took hold buffers on most such hops. On the revised netlist ``clk_core`` has
+4,608 gated flip-flops on chains 0 to 5 and 21,259 free ones on chains 6 to 30 (about 770
+and 850 a chain), and ``clk_reg`` chain 31 has 190, so a load takes about 8.5 us at 100 MHz.
+The scan ports lie together on the north edge, and each chain runs out from them and back. No chain ends on a synchronizer's first stage. The kit's scan flip-flop has only
 an inverted output, so every other position inverts, and the chain list gives each
 position's parity.
-The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages
-and the three port enables of the core reset stay plain flip-flops. In scan test the reset
-pin drives their reset directly.
+The kit has no scan flip-flop with an asynchronous reset, so the reset synchronizer stages,
+the 12 valid and ready port flip-flops of the core and ``reg_ack`` stay plain flip-flops. In
+scan test the reset pin drives their reset directly.
 
 ===========  ======================  ======================  =============================
 mode         clk_core                clk_reg                 settings
@@ -493,12 +558,27 @@ Each reset is asserted asynchronously and released through ``dfe_reset_sync`` in
 domain. Inside the units every reset is synchronous, because the kit's scan flip-flops
 have no asynchronous reset, and datapath registers that need none get none.
 
-Every core valid and ready output is gated by an enable flip-flop of its edge (south,
-west and notch wall). The core reset synchronizer clears the three enables
-asynchronously, so the outputs drop as soon as the reset asserts, and they set on the
-edge that releases the units. Each masked output is thus one flip-flop and one gate from
-its pin, and the synchronizer does not fan out to three edges. The three enables are
-written in different but equivalent forms so that synthesis keeps them apart.
+Each unit (scanner, lookup, count unit, beat path and evacuator) takes its synchronous
+reset from its own flip-flop behind the core synchronizer, so no reset net crosses the die
+and each tree has a whole cycle. The five copies carry a keep attribute, since synthesis
+would otherwise merge them. In scan test each copy is bypassed by the reset pin.
+
+Every core output leaves from a flip-flop in the unit that drives it, with no gate
+before the pin. The valid and ready flip-flops among them (12, one of which drives both
+count-link readies) also take an asynchronous clear from the core synchronizer, so the
+outputs drop as soon as the reset asserts. They are released an edge before the units, and
+the units' own reset holds them at 0 for that edge. The write-response and acknowledge
+readies have the same function and are kept apart, so that each can sit at its own pin.
+The DRAM write beats leave from a port register with a spare register behind it, which
+moves down as the port register empties, so the channel keeps its cycle timing. The port
+register loads through a clock gate, because ``dram_w_ready`` would otherwise steer 512 data
+enables straight from the pin.
+
+``reg_ack`` is a flip-flop too. A core reset that asserts in the acknowledge cycle of a core
+register must withdraw the acknowledge at once, so the flip-flop is cleared by the register
+reset and, while the core request is up, by the core reset seen in ``clk_reg``. The request
+flip-flop rises only on an edge that sets no acknowledge and falls only while that reset is
+low, so the gated clear cannot cut a local acknowledge.
 
 What each reset does and its minimum length are in the interface specification, section
 Resets.
@@ -507,18 +587,17 @@ Second outline
 --------------
 
 After base sign-off the compression engine may take a strip along the notch's west wall
-for the next stepping's dictionary. The strip is 8% of the placeable area, 4,739 um2,
-which is 47.7 um wide over the arm's 99.36 um. The wall moves from x = 198.72 um to
-x = 151.0 um (0.38W), and utilization rises to 54.3%.
+for the next stepping's dictionary. The strip is 8% of the placeable area, 4,636 um2,
+which is 47.2 um wide over the arm's 98.28 um. The wall moves from x = 196.56 um to
+x = 149.36 um (0.38W), and utilization rises to 54.7%.
 
 The second outline uses the same netlist, taken from the base outline's database after its
 chain stitching with its chains, port buffers and tie cells, and the same constraints and
-macros. No macro
-and no kept pin lies in the strip, so we keep the macro placement, re-place the cells and
-rebuild the clock tree inside the new outline. The ``cmp_`` pins move to the new wall with
-the same order, layer and y positions, and only their x changes. Every other pin keeps its
-layer and position, and the comparison of kept pins between the two outlines must show no
-move.
+macros. No macro and no kept pin lies in the strip, so we keep the macro placement, re-place
+the cells and rebuild the clock tree inside the new outline. The ``cmp_`` pins move to the
+new wall with the same order, layer and y positions, and only their x changes. Every other
+pin keeps its layer and position, and the comparison of kept pins between the two outlines
+must show no move.
 
 In strip-1 the abstract pin lists of the two global-route databases compare clean: 1,377
 kept pins in place and the 56 notch-wall pins moved. In strip-2 the strip outline placed

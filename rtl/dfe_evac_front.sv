@@ -4,12 +4,14 @@ module dfe_evac_front
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            port_rst,          // core reset, asserted asynchronously
   input  logic                            enabled,
 
   // CONTEXT TABLE
   input  logic [CTX_N-1:0][REGION_W-1:0]  ctx_region,
   input  logic [CTX_N-1:0]                header_req,
   input  logic                            front_busy,
+  input  logic [BANK_N-1:0]               front_banks,
   output logic                            header_take_valid,
   output logic [CTX_W-1:0]                header_take_ctx,
   output logic                            assign_valid,
@@ -346,16 +348,17 @@ module dfe_evac_front
   assign dest_alloc_busy = need_dest || grant_state == G_OFFER || grant_state == G_TAKEN;
   assign alloc_dest = grant_state == G_TAKEN;
 
-  // A destination keeps out of its first source's bank, a source out of the open destination's.
+  // A destination keeps out of the banks of every source still waiting for one, and a source out
+  // of the banks of the open destination and of the one being granted. A source on its
+  // destination's bank would need two bank operations for each committed line.
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_avoid <= '0;
-    end else if (count_held) begin
-      alloc_avoid <= BANK_N'(1) << count_ctx[1:0];
-    end else if (dest_open) begin
-      alloc_avoid <= BANK_N'(1) << dest_ctx[1:0];
+    end else if (dest_alloc_busy) begin
+      alloc_avoid <= front_banks;
     end else begin
-      alloc_avoid <= '0;
+      alloc_avoid <= ({BANK_N{dest_open}} & (BANK_N'(1) << dest_ctx[1:0]))
+                   | ({BANK_N{grant_state != G_IDLE}} & (BANK_N'(1) << new_dest_ctx[1:0]));
     end
   end
   assign zero_req = (grant_state == G_ZERO);
@@ -385,7 +388,6 @@ module dfe_evac_front
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_state <= G_IDLE;
-      cmp_grant_ready <= 1'b0;
       alloc_region <= '0;
       dest_open <= 1'b0;
       dest_ctx <= '0;
@@ -418,14 +420,12 @@ module dfe_evac_front
       case (grant_state)
         G_IDLE: begin
           if (need_dest && alloc_ok && free_count != 6'd0 && !source_alloc_busy) begin
-            cmp_grant_ready <= 1'b1;
             grant_state <= G_OFFER;
           end
         end
 
         G_OFFER: begin
           if (cmp_grant_valid) begin
-            cmp_grant_ready <= 1'b0;
             alloc_region <= cmp_grant_region;
             grant_state <= G_TAKEN;
           end
@@ -456,6 +456,19 @@ module dfe_evac_front
 
         default: grant_state <= G_IDLE;
       endcase
+    end
+  end
+
+  // Ready is high exactly in G_OFFER, from a flop of its own that the core reset clears at once.
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      cmp_grant_ready <= 1'b0;
+    end else if (rst) begin
+      cmp_grant_ready <= 1'b0;
+    end else if (grant_state == G_IDLE && need_dest && alloc_ok && free_count != 6'd0 && !source_alloc_busy) begin
+      cmp_grant_ready <= 1'b1;
+    end else if (grant_state == G_OFFER && cmp_grant_valid) begin
+      cmp_grant_ready <= 1'b0;
     end
   end
 

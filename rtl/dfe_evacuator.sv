@@ -4,6 +4,7 @@ module dfe_evacuator
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           port_rst,          // core reset, asserted asynchronously
   input  logic                           core_reg_rst,
 
   // CONFIGURATION, STATUS AND EVENTS
@@ -113,6 +114,10 @@ module dfe_evacuator
   input  logic                           sd_valid,
   input  logic [CTX_W-1:0]               sd_ctx,
   input  logic                           sd_err,
+  input  logic                           hb_valid,
+  input  logic [CTX_W-1:0]               hb_dctx,
+  input  logic [MAX_GRANULES-1:0]        hb_bitmap,
+  input  logic [9:0]                     hb_first_free,
   input  logic                           dc_valid,
   output logic                           dc_ready,
   input  logic [CTX_W-1:0]               dc_dctx,
@@ -188,6 +193,7 @@ module dfe_evacuator
   logic [CTX_N-1:0]    tail_req;
   logic [2:0]          waiting_sources;
   logic                front_busy;
+  logic [BANK_N-1:0]   front_banks;
   logic [CTX_W-1:0]    alloc_ctx;
   logic                alloc_ok;
   logic [5:0]          free_count;
@@ -292,7 +298,8 @@ module dfe_evacuator
 
   // OPERATION RESULT REGISTER
   // The count unit sits at the far end of the block, and a result word selects words across the
-  // move map and the write beats, so results are registered here before any decode.
+  // move map and the write beats, so results are registered here before those selects. Only the
+  // eight lane compares of the move-map mask take the result before this register.
   logic             result_valid;
   logic [1:0]       result_op;
   logic [CTX_W-1:0] result_ctx;
@@ -333,6 +340,7 @@ module dfe_evacuator
   dfe_context_table u_context_table (
     .clk                  (clk),
     .rst                  (rst),
+    .port_rst             (port_rst),
     .ctx_valid            (ctx_valid),
     .ctx_region           (ctx_region),
     .ctx_acq_wait         (ctx_acq_wait),
@@ -365,7 +373,8 @@ module dfe_evacuator
     .alloc_ctx            (alloc_ctx),
     .alloc_ok             (alloc_ok),
     .free_count           (free_count),
-    .alloc_avoid          (alloc_avoid | hot_banks),
+    .alloc_avoid          (alloc_avoid),
+    .alloc_spare          (hot_banks),
     .alloc_source         (alloc_source),
     .alloc_dest           (alloc_dest),
     .alloc_region         (alloc_dest ? alloc_dest_region : alloc_source_region),
@@ -409,6 +418,7 @@ module dfe_evacuator
     .tail_req             (tail_req),
     .waiting_sources      (waiting_sources),
     .front_busy           (front_busy),
+    .front_banks          (front_banks),
     .ev_protocol_error    (protocol_error_table)
   );
 
@@ -443,10 +453,12 @@ module dfe_evacuator
   dfe_evac_front u_front (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .enabled             (enabled),
     .ctx_region          (ctx_region),
     .header_req          (header_req),
     .front_busy          (front_busy),
+    .front_banks         (front_banks),
     .header_take_valid   (header_take_valid),
     .header_take_ctx     (header_take_ctx),
     .assign_valid        (assign_valid),
@@ -517,6 +529,7 @@ module dfe_evacuator
   dfe_evac_dram_read u_dram_read (
     .clk                 (clk),
     .rst                 (rst),
+    .port_rst            (port_rst),
     .cfg_zone_base       (zone_base),
     .dram_ar_valid       (dram_ar_valid),
     .dram_ar_ready       (dram_ar_ready),
@@ -556,6 +569,7 @@ module dfe_evacuator
   dfe_evac_dram_write u_dram_write (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .cfg_zone_base     (zone_base),
     .ctx_region        (ctx_region),
     .dram_aw_valid     (dram_aw_valid),
@@ -630,6 +644,8 @@ module dfe_evacuator
     .op_result          (op_result[OP_MAP]),
     .ir_word            (result_word),
     .ir_data            (result_data),
+    .early_word         (ir_word),
+    .early_data         (ir_data),
     .hw_req             (hw_req[0]),
     .hw_region          (hw_region[0]),
     .hw_grant           (hw_grant[0]),
@@ -701,6 +717,10 @@ module dfe_evacuator
     .recount_bitmap       (beat_data[MAX_GRANULES-1:0]),
     .recount_first_free   (beat_data[HDR_FIRST_FREE_LSB +: 10]),
     .recount_beat_err     (beat_err),
+    .hb_valid             (hb_valid),
+    .hb_dctx              (hb_dctx),
+    .hb_bitmap            (hb_bitmap),
+    .hb_first_free        (hb_first_free),
     .fc_valid             (fc_valid),
     .fc_way               (fc_way),
     .fc_parity            (fc_parity),
@@ -739,6 +759,7 @@ module dfe_evacuator
   ) u_arbiter (
     .clk             (clk),
     .rst             (rst),
+    .port_rst        (port_rst),
     .op_req          (op_req),
     .op_kind         (op_kind),
     .op_ctx          (op_ctx),

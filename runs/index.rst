@@ -116,6 +116,24 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 814.4 beats, 1999.9 updates, 1000 lookups
      - :doc:`bench-3`
+   * - bench-5
+     - bank_stress seeds 1 to 100, drain hang fixed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no hang, seed 45 holds the links low 35 cycles, mutants 27 of 30 and 20 of 20
+     - :doc:`bench-5`
+   * - throughput-1
+     - workload at 8 tracker entries, three commit-path steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 841.5 beats (708.0 at the start), 2000 updates, 1000 lookups
+     - :doc:`throughput-1`
    * - mutants-2
      - mutant draw on the frozen RTL
      - n/a
@@ -125,6 +143,24 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 27 of 30 and 20 of 20 caught
      - :doc:`mutants-2`
+   * - mutants-3
+     - mutant draw on the frozen RTL, survivors proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 and 20 of 20 caught
+     - :doc:`mutants-3`
+   * - rtl-timing-1
+     - RTL bench, twelve runs, RTL revision 2 (port flops, unit reset copies, move-map mask)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 814.4 beats, 1999.9 updates, 1000 lookups
+     - :doc:`rtl-timing-1`
    * - route-1
      - global route (detailed route stopped by the kernel)
      - -106 (global route)
@@ -143,6 +179,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 147,046 cells, 34,727 um2 after the tree
      - :doc:`place-8`
+   * - place-9
+     - global route, frozen RTL, revised flow (LVT, chains, clock branches)
+     - -198 (global route)
+     - -33.1
+     - -75 ps after 28,273 hold buffers
+     - 0
+     - not run
+     - 147,598 cells, 35,647 um2 after the tree
+     - :doc:`place-9`
    * - route-2
      - detailed route, stopped in its second pass
      - -115 (global route)
@@ -233,6 +278,15 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 34,740 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-1`
+   * - bench-4
+     - RTL bench, twelve runs, revision 2 count unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 799.0 beats, 1999.9 updates, 1000 lookups
+     - :doc:`bench-4`
    * - strip-2
      - strip outline from the base scan database, clock tree
      - -112 (after the tree)
@@ -242,15 +296,6 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 34,726 um2 after the tree, 54.3% of the L at the start
      - :doc:`strip-2`
-   * - strip-3
-     - strip outline from the base chain database, chains kept, detailed placement
-     - -341 (detailed placement)
-     - -312
-     - not run
-     - not run
-     - not run
-     - 31,893 um2, 55.7% of the L at the start
-     - :doc:`strip-3`
    * - views-1
      - hand-off views of route-5, wrapper timed on the abstract
      - -124.3 (SDC read back)
@@ -260,3 +305,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 397.44 x 198.72 um abstract, 1,433 pins
      - :doc:`views-1`
+   * - bench-6
+     - RTL bench, twelve runs, merged RTL revision 2, seed sweeps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 837.2 beats, 2000 updates, 1000 lookups; fresh_destination seed 14 fails
+     - :doc:`bench-6`
+   * - strip-3
+     - strip outline from the base chain database, chains kept, detailed placement
+     - -341 (detailed placement)
+     - -312
+     - not run
+     - not run
+     - not run
+     - 31,893 um2, 55.7% of the L at the start
+     - :doc:`strip-3`

@@ -6,6 +6,7 @@ module boomslang_dfe_tb;
   import dfe_dram_model_pkg::*;
   import dfe_mapping_model_pkg::*;
   import dfe_engine_model_pkg::*;
+  import dfe_probe_pkg::*;
 
   // REGISTER MAP
   localparam logic [15:0] REG_CTRL            = 16'h0000;
@@ -30,11 +31,15 @@ module boomslang_dfe_tb;
   localparam int SLOW_LATENCY           = 2000;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
+  localparam int READY_LOW_LIMIT        = 48;
+  localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
   localparam real DRIVE_DELAY           = 0.1;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string then_name = "";             // second test of the run, after a reset of both domains
+  event  first_finished;
   int seed = 1;
   real period_ns = 1.0;
   real reg_period_ns = 10.0;
@@ -47,6 +52,7 @@ module boomslang_dfe_tb;
       return;
     settings_read = 1;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     seed_random(seed);
@@ -299,11 +305,16 @@ module boomslang_dfe_tb;
   logic        previous_done_ready;
   logic [25:0] previous_done;
   int          ready_low_run = 0;
-  int          longest_ready_low_run = 0;
+  int          longest_ready_low_run = 0;     // of the current phase
+  int          worst_ready_low_run = 0;       // of the whole run
 
   realtime     core_reset_fall_time = -1.0;
   always @(negedge rst_core_n)
     core_reset_fall_time = $realtime;
+
+  function automatic int ready_low_limit();
+    return test_name == "fresh_destination" ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
+  endfunction
 
   function automatic void check_core_ports();
     logic [12:0] controls;
@@ -344,6 +355,10 @@ module boomslang_dfe_tb;
       ready_low_run++;
       if (ready_low_run > longest_ready_low_run)
         longest_ready_low_run = ready_low_run;
+      if (ready_low_run > worst_ready_low_run)
+        worst_ready_low_run = ready_low_run;
+      if (ready_low_run == ready_low_limit() + 1)
+        fail($sformatf("count links held ready low for more than %0d cycles in a row", ready_low_limit()));
     end else begin
       ready_low_run = 0;
     end
@@ -879,6 +894,7 @@ module boomslang_dfe_tb;
     longint start_lookups;
     longint start_updates;
     longint start_beats;
+    longint start_dest_beats;
     longint window;
     int preload;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
@@ -910,12 +926,32 @@ module boomslang_dfe_tb;
     start_lookups = mapping.lookups;
     start_updates = mapping.transfers;
     start_beats = dram.source_beats;
+    start_dest_beats = dram.dest_beats;
+    measuring = 1;
     wait_core(10000);
+    measuring = 0;
     window = cycle - start_cycle;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
     $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
+
+    // Tracker figures come from the probe of throughput builds (make bench-probe).
+    if (present) begin
+      $display("workload: %0d tracker entries, occupancy mean %0.2f peak %0d, residency %0.2f cycles",
+               entries, real'(occupancy_sum) / real'(cycles), occupancy_peak, real'(occupancy_sum) / real'(lines));
+      $display("workload: commit wait mean %0.2f longest %0d cycles, %0d of %0d sources on their destination's bank",
+               real'(commit_wait_sum) / real'(commits), longest_commit_wait, shared_bank_sources, sources_assigned);
+      $display("workload: tracker refused a beat in %0d cycles and was offered none in %0d", refused_cycles, starved_cycles);
+      $display("workload: residency %0.2f cycles before the commit, %0.2f waiting for its result, %0.2f at the head",
+               real'(unissued_sum) / real'(lines), real'(awaiting_sum) / real'(lines),
+               real'(occupancy_sum - unissued_sum - awaiting_sum) / real'(lines));
+      $display("workload: a commit refused by the count unit in %0d cycles, the next line to commit incomplete in %0d",
+               commit_refused_cycles, open_line_cycles);
+    end else begin
+      $display("workload: tracker occupancy not measured, the probe is not built in");
+    end
     loading_stop = 1;
     while (loading)
       wait_core(100);
@@ -979,7 +1015,7 @@ module boomslang_dfe_tb;
     int errored;
     int plan [int];
     start_run(16'(random_range(1, 16'hFFFE)), 64);
-    for (int i = 0; i < 14; i++)
+    for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     errored = 0;
     for (int i = 0; i < builder.candidates.size(); i += 2) begin
@@ -1043,12 +1079,11 @@ module boomslang_dfe_tb;
     configure(THRESHOLD_CAP);
     foreach (plan[r])
       dram.error_plan[r] = plan[r];
-    // a header beat with err keeps the whole source; two destinations fail their header read at release
+    // a header beat with err keeps the whole source
     for (int i = 1; i < 4; i += 2) begin
       dram.header_error_plan[builder.candidates[i]] = i == 1 ? 0 : 2;
       errored++;
     end
-    dram.dest_header_errors = 2;
     mapping.traffic = 1;
     mapping.update_focus = 300;
     mapping.lookup_focus = 400;
@@ -1057,8 +1092,6 @@ module boomslang_dfe_tb;
     wait_completions(builder.candidates.size(), 40000, "read error");
     if (done_seen[2] != errored)
       fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
-    if (dram.dest_header_errors != 0)
-      fail("read error: destination header reads with err were not all issued");
     $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
     drain_and_check(32, "read error");
   endtask
@@ -1364,17 +1397,16 @@ module boomslang_dfe_tb;
     wait_completions(12 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, one bank");
     $display("bank stress: one bank, %0.1f updates per kcycle, %0d stall cycles, longest run %0d",
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), mapping.link_stalls, longest_ready_low_run);
-    if (longest_ready_low_run > 32)
-      fail($sformatf("bank stress: count links held ready low for %0d cycles in a row", longest_ready_low_run));
 
     mapping.hammer = 0;
     mapping.update_focus = 1000;
     load_candidates(zone, 12, 23);
+    longest_ready_low_run = 0;
     start_cycle = cycle;
     start_updates = mapping.updates;
     wait_completions(24 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, both parities");
-    $display("bank stress: open regions of both parities, %0.1f updates per kcycle",
-             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle));
+    $display("bank stress: open regions of both parities, %0.1f updates per kcycle, longest run %0d",
+             real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), longest_ready_low_run);
 
     // Same-cycle pairs into the bank of any open context, sources and destination alike, so every bank
     // queues behind its header merges and commits. Cycles without a pair let the queues drain to each depth.
@@ -1384,6 +1416,7 @@ module boomslang_dfe_tb;
     foreach (rates[i]) begin
       mapping.hammer_rate = rates[i];
       load_candidates(zone, 24 + 4 * i, 27 + 4 * i);
+      longest_ready_low_run = 0;
       start_cycle = cycle;
       start_updates = mapping.updates;
       wait_completions(28 + 4 * i + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 30000, "bank stress, every bank");
@@ -1530,6 +1563,9 @@ module boomslang_dfe_tb;
       if (!builder.set_live_exact(zone, r, THRESHOLD_CAP - 1 - i % 4, 4))
         $fatal(1, "no exact live layout");
     end
+    // every data beat brings eight live one-granule lines, which take every tracker entry
+    for (int i = 0; i < 2; i++)
+      void'(builder.add_candidate(zone, 1, 100, 100, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     for (int i = 0; i < 6; i++) begin
       int r;
       r = builder.take_region(0, 0);
@@ -1575,6 +1611,9 @@ module boomslang_dfe_tb;
     mapping.release_latency_high = SLOW_LATENCY;
     mapping.lookup_focus = 300;
     mapping.update_focus = 100;
+    // More destinations wait for release than keep their beat 0 on chip, so some read it back,
+    // and the first two of those reads fail.
+    dram.dest_header_errors = 2;
     set_enable(1);
     wait_core(2000);
     start_cycle = cycle;
@@ -1585,6 +1624,8 @@ module boomslang_dfe_tb;
              SLOW_LATENCY, real'(dram.source_beats - start_beats) * 1000.0 / real'(cycle - start_cycle),
              real'(mapping.updates - start_updates) * 1000.0 / real'(cycle - start_cycle), done_seen[0]);
     drain_and_check(16, "slow acknowledge");
+    if (dram.dest_header_errors != 0)
+      fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
   // core resource access with a reset at a chosen clk_core cycle after the request
@@ -1920,6 +1961,30 @@ module boomslang_dfe_tb;
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
     if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination"})) begin
       fail($sformatf("unknown test %s", test_name));
+      then_name = "";
+      finish_run();
+    end
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+      fail($sformatf("unknown second test %s", then_name));
+      then_name = "";
+      finish_run();
+    end
+  end
+
+  // SECOND TEST
+  // A run may go on with a second test, which starts from its own reset of both domains.
+  initial begin
+    read_settings();
+    if (then_name != "") begin
+      @(first_finished);
+      test_name = then_name;
+      then_name = "";
+      builder.candidates.delete();
+      $display("run %s seed %0d follows", test_name, seed);
+      if (test_name == "reset_reg")
+        test_reset_reg();
+      if (test_name == "fresh_destination")
+        test_fresh_destination();
       finish_run();
     end
   end
@@ -2029,10 +2094,17 @@ module boomslang_dfe_tb;
   end
 
   task automatic finish_run();
-    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors",
+    $display("run %s: %0d cycles, %0d lookups, %0d updates, %0d hits, %0d moved, %0d freed, %0d kept, %0d write errors, %0d destination beats read",
              test_name, cycle, mapping == null ? 0 : mapping.lookups, mapping == null ? 0 : mapping.updates,
-             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors);
+             mapping == null ? 0 : mapping.hits, done_seen[0], done_seen[1], done_seen[2], dram == null ? 0 : dram.write_errors,
+             dram == null ? 0 : dram.dest_beats);
     report_lookup_latency();
+    $display("count links: longest ready-low run %0d cycles", worst_ready_low_run);
+    if (then_name != "") begin
+      worst_ready_low_run = 0;
+      -> first_finished;
+      return;
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2046,6 +2118,7 @@ module boomslang_dfe_tb;
     while (cycle <= watchdog_cycles)
       wait_core(1000);
     fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    then_name = "";
     finish_run();
   end
 

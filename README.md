@@ -19,8 +19,9 @@ skew. It misses setup by 124 ps and hold by 51 ps, static IR drop on VSS (4.65% 
 the throughput goals. Every miss stands in `signoff/pending`. The ECO stage (setup by
 threshold swap, hold repair, route of the touched nets) had not run to its end on route-5
 when these figures were taken. The strip outline was globally routed in strip-1, on a build
-that no longer exists, placed from route-5's scan database in strip-2, and placed from the base outline's chain database of RTL revision 2 in strip-3. In the picture the gray area is the notch, and the routed signal
-wires cover the cells.
+that no longer exists, placed from route-5's scan database in strip-2, and placed from the
+base outline's chain database of RTL revision 2 in strip-3. In the picture the gray area is
+the notch, and the routed signal wires cover the cells.
 
 RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
 evacuation throughput and the scanner's stale candidate), with the outline re-derived from
@@ -41,11 +42,11 @@ failing test.
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 94 to 127 ps, FF 57 to 82 ps, extracted route | route-5 |
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
 | lookups per kcycle | at least 1000 | 1000 | bench-3 |
-| updates per kcycle | at least 2000 | 1999.9 (no offered update stalled) | bench-3 |
-| beats per kcycle | at least 1000 | 814.4 | bench-3 |
+| updates per kcycle | at least 2000 | 2000.0 | throughput-1 |
+| beats per kcycle | at least 1000 | 837.2 at 8 tracker entries, merged RTL revision 2 | bench-6 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20) | mutants-2 |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | mutants-3 |
 | static IR drop | at most 3% per rail | 2.71% on VDD, 4.65% on VSS (148.6 mW on the workload) | signoff-2 |
 | layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 11 router markers left | route-5, signoff-2 |
 | second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (route-5's final database against the placed strip outline) | strip-2 |
@@ -70,14 +71,18 @@ clean clone of `e401dba` on 13 cores beside a sign-off run, and 632 s on a clean
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
 sign-off command on each (`signoff/boomslang_dfe_strip.toml` holds the strip outline's files,
-feed points and [frozen] table), then the project's own checks (`make own-checks OUTLINE=...`): the scan shift
-through every chain (`scripts/scan_shift.sh`), the SLVT share (`scripts/vt_share.py`) and the
-clock insertion delay and skew at both corners (`scripts/clock_report.tcl`); last, it compares
-the kept pins of the two outlines (`make compare-pins`). It takes many hours. Each own check is
-shown failing on a bad input: `make scan-shift-fault` (a cut and a bypassed chain), `make
-vt-share-fault`, `make clock-report-fault` (a database without a tree), `make
-compare-pins-fault` and `make xcheck-fault`. `make bench-misses` runs the bench cases that
-fail on the frozen RTL and stand outside the run list.
+feed points and [frozen] table), then the project's own checks (`make own-checks
+OUTLINE=...`): the scan shift through every chain (`scripts/scan_shift.sh`), the SLVT share
+(`scripts/vt_share.py`) and the clock insertion delay and skew at both corners
+(`scripts/clock_report.tcl`); last, it compares the kept pins of the two outlines (`make
+compare-pins`). It takes many hours. Each own check is shown failing on a bad input: `make
+scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make
+clock-report-fault` (a database without a tree), `make compare-pins-fault` and `make
+xcheck-fault`. `make bench-misses` runs the bench cases that fail, one of which also stands in
+the run list. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
+mutants change no output (about 3 minutes), and `make proofs-fault` shows each proof failing
+on a faulty copy of its module. `make bench-probe` runs the workload with a probe bound into
+the race tracker, which prints its occupancy and commit waits.
 
 `make views` writes the hand-off views of an outline into `build/flow/VARIANT/views/`: the
 routed database, LEF abstract, Liberty models at SS and FF (each written in a session with its
@@ -87,10 +92,12 @@ file), GDS and the pin list (doc/integration.rst).
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
 target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
-`strip`). The strip outline starts from the base outline's database after chain stitching, which make builds
-first, and runs neither synthesis, scan insertion nor stitching. Its chain stage checks that every chain is the base outline's. A stage is redone when the content of a script or source that it reads changes. The
-stages preload the system's jemalloc (Debian's libjemalloc2) where it is installed. `make
-model` runs the Murphi models of the protocol and the count pipeline (about 4 minutes, outside CI).
+`strip`). The strip outline starts from the base outline's database after chain stitching,
+which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
+stage checks that every chain is the base outline's. A stage is redone when the content of a
+script or source that it reads changes. The stages preload the system's jemalloc (Debian's
+libjemalloc2) where it is installed. `make model` runs the Murphi models of the protocol and
+the count pipeline (about 4 minutes, outside CI).
 
 The block is one flat level with no hardened partition, so flat timing across a hierarchy
 does not apply, and the IR-drop limit is the block's whole share.
@@ -100,7 +107,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
 
 ## Layout of the repository
 
@@ -113,6 +120,7 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 | scripts/ | floorplan check, synthesis summary, four-state check, scan shift, SLVT share, clock report, lookup latency |
 | signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
 | model/ | Murphi models |
+| formal/ | equivalence proofs of surviving mutants, with the script that makes each mutated copy from the RTL |
 | doc/ | specification (plan, interface), design review, protocol models, integration notes |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that show the project's own checks failing |
@@ -138,30 +146,36 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   SS; the worst is the tie-low net of the constant address bits (one tie cell, 145 loads).
   Two scan inputs have no input buffer, and two clock pins see 61.7 ps of slew at TT against 60.
 * Setup at the clock tree is -89 ps on six endpoints (place-8), -124 ps on the extracted
-  route (signoff-2). The unit reset flop `core_rst_q` fans out to every unit, and the registered
-  operation result still decodes into the move-map mask.
+  route (signoff-2). In that RTL the unit reset flop `core_rst_q` fanned out to every unit, the
+  registered operation result decoded into the move-map mask, and the core handshakes passed a
+  gate at their pins. RTL revision 2 changes all three (rtl-timing-1) and has not been placed.
 * Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
   registers are clocked about 65 ps before the free ones at FF, and scan hops between them
   need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
   outlines (141 and 158 ps at SS), and the macros hung on register-tree buffers 30 to 48 um
   away arrive latest.
-* `+test=fresh_destination` fails on the frozen RTL (`make bench-misses`): a destination is
-  active from its grant, so a link update to one of its slots while its ZERO is pending is
-  overwritten (design review row T4). The run list holds twelve runs at most, so this run
-  stands outside it. Either the interface forbids such updates or the RTL activates a
-  destination at its ZERO result; the RTL change would need a new pass of the whole flow.
-* In the every-bank phase of `+test=bank_stress`, 11 of the seeds 1 to 40 other than the
-  listed 6 hang one source in its drain: a destination context keeps the `ctx_dest_id` of its
-  last use as a source, and updates parked for it mark that source busy while link pairs keep
-  the park queue filled. Seeds 11 and 20 stand in `make bench-misses`.
-* Parked count updates stop asking for their bank while commits fill its reissue queue, so
-  they never reach the wait limit, and the link readies stay low for up to 67 cycles
-  (bank_stress seed 20); the bench bounds such runs only in its one-bank phase.
-* The workload reads 814.4 source beats per kcycle against 1000, and 1999.9 updates against
-  2000 (bench-3).
+* The merged RTL revision 2 (count unit, evacuator, port flops and reset copies) is checked on
+  the bench, in `make model`, `make proofs` and `make xcheck` only. Synthesis and timing have
+  not been run on it (bench-6).
+* Seeds 1 to 60 of `+test=bank_stress` pass on the merged RTL, and none hangs in the
+  every-bank phase (bench-6).
+* `+test=fresh_destination` seed 14, which is in the run list, sends 234 pairs into fresh
+  destinations for 8 grants, below the 240 that the test asks for, and 24 of the seeds 1 to 60
+  fall short in the same way. Every count is right. The sign-off bench fails on seed 14, so
+  coverage and mutants cannot run on the run list. `make bench-misses` runs seeds 14, 1 and 37.
+* The workload reads 837.2 source beats per kcycle against 1000 on the merged RTL, and 821.1 to
+  843.3 over seeds 1 to 8 (bench-6).
 * The netlist has 2.9 times the planned cells (147,046).
+* Three mutants survive the draw (mutants-3, the same three as in mutants-2), and `make
+  proofs` covers each of them by k-induction. 10 is equivalent for every input, and 19 under
+  the count unit's push and pop rules, which are proved on the count unit. 18, a race-tracker
+  clock gate with its clock inverted, changes no output for sources in the region format, by
+  a proof on the beat planner and tracker and one on the packer. A header whose first
+  data granule is not a line start breaks that proof, and the specification does not say what
+  the block does with such a header. Review row T1 is
+  open, and T5 partly (doc/design_review.rst).
 * Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
   copies, not in the repository); 18 is taken as equivalent from an argument and a
   comparison of every output in the twelve runs, without a proof. Review row T1 is
-  open, and T5 partly (doc/design_review.rst).
+  open (doc/design_review.rst).
 * The hand-off views (`make views`) were built from route-5's final database only (views-1).
