@@ -323,3 +323,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 31,893 um2, 55.7% of the L at the start
      - :doc:`strip-3`
+   * - strip-4
+     - strip outline on the merged flow, detailed placement and chain check
+     - -341 (detailed placement)
+     - -312
+     - not run
+     - not run
+     - not run
+     - 31,893 um2, 55.7% of the L at the start
+     - :doc:`strip-4`
