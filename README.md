@@ -37,7 +37,7 @@ failing test.
 | hold at SS and FF | met | -50.9 ps at FF (754 endpoints), -44.5 ps at SS (69, scan inputs), -42.7 ps at TT | signoff-2 |
 | size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
 | SLVT share | at most 25% of cells | 11.4% of the routed netlist's cells (`scripts/vt_share.py`) | route-5 |
-| starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 54.3% (strip) | place-8, strip-1 |
+| starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 55.7% (strip, with the base outline's port buffers and tie cells) | place-8, strip-4 |
 | clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 338 to 468 ps (skew 131 ps), FF 196 to 303 ps (skew 107 ps), extracted route (`scripts/clock_report.tcl`); the sign-off command's own skew figure is 68.5 ps at SS | route-5, signoff-2 |
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 94 to 127 ps, FF 57 to 82 ps, extracted route | route-5 |
 | scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
