@@ -18,11 +18,13 @@ module fakeram_256x64 (
   reg [63:0] mem [0:255];
   integer word;
 
-  // The bench stands in for the metadata engine's zone load with +zone_cleared, which starts the
-  // array at zero; the SRAM itself powers up with any contents.
+  // The bench stands in for the metadata engine's zone load with +zone_cleared, which clears the
+  // array in the fourth cycle of the first reset. The SRAM powers up with any contents, and in the
+  // first two clock edges a write enable can still come from the registers' power-up state.
 `ifndef SYNTHESIS
   initial begin
     if ($test$plusargs("zone_cleared")) begin
+      repeat (4) @(negedge clk);
       for (word = 0; word < 256; word = word + 1) begin
         mem[word] = 64'd0;
       end
