@@ -614,9 +614,9 @@ The evacuation protocol, with ownership, release and the count updates around a 
 is model-checked with Murphi (``make model``) outside CI. The models and what they leave
 out are described beside them in model/. A self-checking testbench, written from the interface
 specification, compares the ports against a reference model. The bench stands in for the
-metadata engine's zone load: the live-count SRAM model starts at zero under ``+zone_cleared``,
-and the bench loads its candidates' counts through the window, so every run also holds from a
-random start of the registers.
+metadata engine's zone load: the live-count SRAM model is cleared in the fourth cycle of the
+first reset under ``+zone_cleared``, and the bench loads its candidates' counts through the
+window, so every run also holds from a random start of the registers.
 
 =================  ==============================================================================
 run                covers

@@ -296,3 +296,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 837.2 beats, 2000 updates, 1000 lookups; fresh_destination seed 14 fails
      - :doc:`bench-6`
+   * - gatesim-1
+     - gate-level read_error from random start 1, bench model fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - read_error seed 4 passes from every start, no RTL change
+     - :doc:`gatesim-1`
