@@ -23,7 +23,7 @@ edge the scanner's access registers (``access_state``, ``access_write``, ``acces
 synchronous reset and the others have none, and in simulation the reset synchronizer itself
 takes its asynchronous reset only at that edge. With ``access_state`` at MERGE and
 ``access_write`` at 1, the addressed macro stores the merged word. The bench's stand-in for
-the zone load had cleared the array at time 0, before that edge. A probe bound to the macro
+the zone load had cleared the array at time 0, before that edge. A scratch probe bound to the macro
 model showed, from random start 1 on the netlist::
 
     1 1000 PROBE ramwrite boomslang_dfe_tb.dut.u_u_zone_scanner.g_macro[0].u_sram.u_macro.u_ram_probe addr 187 data 06ce000006ce06ce
@@ -49,19 +49,19 @@ flip-flop.
 Results
 -------
 
-=================================================  =============  =============
-run                                                before         after
-=================================================  =============  =============
-read_error seed 4, RTL, random starts 1 to 30      28 of 30       30 of 30
-the 11 listed runs, RTL, random starts 1 to 10     109 of 110     110 of 110
-the 11 listed runs, final netlist, ones and 1 to 3  43 of 44       44 of 44
-``signoff run --only lock,design,bench``           PASS           PASS 15 of 15
-=================================================  =============  =============
+==================================================  ==========  =============
+run                                                 before      after
+==================================================  ==========  =============
+read_error seed 4, RTL, random starts 1 to 30       28 of 30    30 of 30
+the 11 listed runs, RTL, random starts 1 to 10      109 of 110  110 of 110
+the 11 listed runs, final netlist, ones and 1 to 3  43 of 44    44 of 44
+``signoff run --only lock,design,bench``            PASS        PASS 15 of 15
+==================================================  ==========  =============
 
 At RTL the misses were starts 4 (16 KEPT) and 28 (15 KEPT). The netlist runs used the
 sign-off's flattened final netlist and its build and run commands, with the corrected model,
-and the before figures are those of the sign-off run. The
-bench check gave 828.0 beats, 2000 updates and 1000 lookups per kcycle, as before.
+and the before figures are those of the sign-off run. The bench check gave 828.0 beats,
+2000 updates and 1000 lookups per kcycle, as before.
 
 Not run
 -------
