@@ -332,3 +332,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 31,893 um2, 55.7% of the L at the start
      - :doc:`strip-4`
+   * - gatesim-1
+     - gate-level read_error from random start 1, bench model fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - read_error seed 4 passes from every start, no RTL change
+     - :doc:`gatesim-1`
