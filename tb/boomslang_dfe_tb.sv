@@ -31,6 +31,7 @@ module boomslang_dfe_tb;
   localparam int SLOW_LATENCY           = 2000;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
+  localparam int DESTINATION_ZERO_SOURCES = 12;
   localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
@@ -313,7 +314,7 @@ module boomslang_dfe_tb;
     core_reset_fall_time = $realtime;
 
   function automatic int ready_low_limit();
-    return test_name == "fresh_destination" ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
+    return test_name inside {"fresh_destination", "destination_zero"} ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
   endfunction
 
   function automatic void check_core_ports();
@@ -1387,7 +1388,7 @@ module boomslang_dfe_tb;
     mapping.traffic = 1;
     set_enable(1);
     same_slot_pairs(36, 35 + SAME_SLOT_SOURCES);
-    zero_behind_merges(36 + SAME_SLOT_SOURCES, 35 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES);
+    zero_behind_merges(36 + SAME_SLOT_SOURCES, 35 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 4);
     longest_ready_low_run = 0;
 
     load_candidates(zone, 0, 11);
@@ -1457,14 +1458,14 @@ module boomslang_dfe_tb;
   // Each source needs a destination of its own, and the links hammer the newest source while its header merges,
   // so the ZERO of the next destination waits behind merges that wait for their bank. Beats return after a few
   // cycles, so the first commits into that destination come early.
-  task automatic zero_behind_merges(int first, int last);
+  task automatic zero_behind_merges(int first, int last, int read_latency);
     longint start_cycle;
     longint start_grants;
     int target;
     start_cycle = cycle;
     start_grants = engine.grants;
     target = done_seen[1] + done_seen[2] + last - first + 1;
-    dram.read_latency = 4;
+    dram.read_latency = read_latency;
     mapping.hammer = 1;
     load_candidates(zone, first, last);
     wait_completions(target, 30000, "zero behind merges");
@@ -1473,6 +1474,32 @@ module boomslang_dfe_tb;
       fail($sformatf("zero behind merges: %0d grants for %0d sources", engine.grants - start_grants, last - first + 1));
     mapping.hammer = 0;
     dram.read_latency = 24;
+  endtask
+
+  // Each source needs a destination of its own. The links hammer the newest source, so its header merges
+  // hold the next ZERO in the operation buffer, and every other free cycle names two empty slots of the newest
+  // destination, which parks in that destination's bank. Beats return one cycle after their request, so the
+  // first commits into a destination follow its ZERO as closely as the block lets them. An add that reached
+  // the destination before its ZERO would be cleared and show as a low count in the final check.
+  task automatic test_destination_zero();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 4; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    for (int i = 0; i < DESTINATION_ZERO_SOURCES; i++)
+      void'(builder.add_candidate(zone, 2, 65, 75, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.fresh_cycles = 160;
+    set_enable(1);
+    load_candidates(zone, 0, 3);
+    wait_completions(4, 30000, "destination zero, warm-up");
+
+    mapping.update_focus = 300;
+    zero_behind_merges(4, 3 + DESTINATION_ZERO_SOURCES, 1);
+    mapping.fresh_cycles = 0;
+    $display("destination zero: %0d pairs into destinations after their grant, %0d grants", mapping.fresh_pairs, engine.grants);
+    drain_and_check(32, "destination zero");
   endtask
 
   // Same-slot pairs chase the first live line of each source through its commit, and the other cycles hammer
@@ -1959,7 +1986,7 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
@@ -2081,6 +2108,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "fresh_destination") begin
       test_fresh_destination();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "destination_zero") begin
+      test_destination_zero();
       finish_run();
     end
   end
