@@ -83,6 +83,24 @@ bench-misses:
 	done; \
 	exit $$status
 
+# The destination_zero run must fail on an evacuator that places a source in a fresh destination before
+# that destination's ZERO has run.
+.PHONY: destination-zero-fault
+destination-zero-fault:
+	rm -rf build/destination-zero-fault && mkdir -p build/destination-zero-fault/src
+	cp -r rtl build/destination-zero-fault/src/
+	sed -i -f tests/cases/destination_zero_early.sed build/destination-zero-fault/src/rtl/dfe_evac_front.sv
+	grep -q "G_READY || grant_state == G_ZERO" build/destination-zero-fault/src/rtl/dfe_evac_front.sv
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/destination-zero-fault/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(['build/destination-zero-fault/src/' + f \
+	  for f in d['files']] + ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', \
+	  'tb/icg_cell.v'] + d['bench']['files']))") > build/destination-zero-fault/build.log
+	if build/destination-zero-fault/obj/tb +test=destination_zero +seed=13 +zone_cleared +period_ns=1 \
+	  > build/destination-zero-fault/run.log 2>&1 && grep -q "^BENCH PASS" build/destination-zero-fault/run.log; then \
+	  echo "destination_zero passed an evacuator that streams before the ZERO"; exit 1; fi
+	grep -q "^ERROR.*destination .* count 0, expected" build/destination-zero-fault/run.log
+	echo "destination_zero failed on the early placement, as it must"
+
 # EQUIVALENCE PROOFS
 # Surviving mutants that change no output, proved by k-induction (sby) on a miter of the module and a
 # copy that formal/mutate.py makes from the RTL. The park queue's miter assumes the count unit's push
