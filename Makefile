@@ -2,7 +2,8 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe
+	scan-shift scan-shift-fault own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe \
+	destination-zero-probe
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -154,6 +155,26 @@ bench-probe:
 	grep "^FIGURE\|^workload:" build/bench-probe/workload.log
 	grep -q "occupancy mean" build/bench-probe/workload.log
 	grep -q "^BENCH PASS" build/bench-probe/workload.log
+
+# The destination_zero run on seeds 1 to 10 with the same probe, which counts the destination ZEROs that
+# waited at the operation port while a source waited for them. A source placed at the grant would have
+# committed into words that such a ZERO had not yet cleared.
+DESTINATION_ZERO_SEEDS := 1 2 3 4 5 6 7 8 9 10
+destination-zero-probe:
+	mkdir -p build/destination-zero-probe
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/destination-zero-probe/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files'] + ['tb/dfe_tracker_probe.sv']))") > build/destination-zero-probe/build.log
+	status=0; \
+	for seed in $(DESTINATION_ZERO_SEEDS); do \
+	  log=build/destination-zero-probe/seed$$seed.log; \
+	  build/destination-zero-probe/obj/tb +test=destination_zero +seed=$$seed +zone_cleared +period_ns=1 > $$log 2>&1; \
+	  echo "seed $$seed: $$(grep "^BENCH" $$log)"; grep "^destination zero: .*grants took\|^destination zero: .*ZEROs" $$log; \
+	  grep -q "^destination zero: .* ZEROs, [1-9][0-9]* held" $$log || status=1; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	exit $$status
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the sign-off command, and the

@@ -309,6 +309,15 @@ module boomslang_dfe_tb;
   int          longest_ready_low_run = 0;     // of the current phase
   int          worst_ready_low_run = 0;       // of the whole run
 
+  // EARLY DESTINATION UPDATES
+  // A ZERO writes 16 words after the grant, so an increment that names a destination within 16 cycles of its
+  // grant reaches the destination before its ZERO can have finished.
+  localparam int ZERO_WORDS = 16;
+  longint      grant_cycle [int];
+  longint      grant_number [int];
+  bit          early_grant [longint];
+  int          early_increments = 0;
+
   realtime     core_reset_fall_time = -1.0;
   always @(negedge rst_core_n)
     core_reset_fall_time = $realtime;
@@ -474,7 +483,17 @@ module boomslang_dfe_tb;
         for (int k = 0; k < 2; k++)
           if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_kind[k] >= 2)
             $display("%0d marker %0d region %0d", cycle, mapping.cnt_kind[k], mapping.cnt_region[k]);
+          else if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_fresh[k])
+            $display("%0d fresh %0d region %0d slot %0d", cycle, mapping.cnt_kind[k], mapping.cnt_region[k], mapping.cnt_slot[k]);
       end
+
+      for (int k = 0; k < 2; k++)
+        if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_fresh[k] && mapping.cnt_kind[k] == 0
+            && grant_cycle.exists(mapping.cnt_region[k]) && cycle - grant_cycle[mapping.cnt_region[k]] <= ZERO_WORDS) begin
+          early_increments++;
+          early_grant[grant_number[mapping.cnt_region[k]]] = 1;
+        end
+
       mapping.observe_own(view);
       mapping.observe_links(view);
       dram.observe(view);
@@ -493,8 +512,11 @@ module boomslang_dfe_tb;
       end
       if (view.done_valid && view.done_ready && view.done_kind < 3)
         done_seen[view.done_kind]++;
-      if (view.grant_valid && view.grant_ready)
+      if (view.grant_valid && view.grant_ready) begin
         mapping.note_grant(engine.grant_region);
+        grant_cycle[engine.grant_region] = cycle;
+        grant_number[engine.grant_region] = engine.grants;
+      end
       engine.observe(view);
       mapping.observe_ack(view);
       mapping.observe_lookups(view);
@@ -1491,6 +1513,8 @@ module boomslang_dfe_tb;
     configure(THRESHOLD_CAP);
     mapping.traffic = 1;
     mapping.fresh_cycles = 160;
+    if ($test$plusargs("trace"))
+      trace = 1;
     set_enable(1);
     load_candidates(zone, 0, 3);
     wait_completions(4, 30000, "destination zero, warm-up");
@@ -1500,6 +1524,15 @@ module boomslang_dfe_tb;
     mapping.fresh_cycles = 0;
     $display("destination zero: %0d pairs into destinations after their grant, %0d grants", mapping.fresh_pairs, engine.grants);
     drain_and_check(32, "destination zero");
+    $display("destination zero: %0d of %0d grants took %0d increments within %0d cycles of the grant, before their ZERO could finish",
+             early_grant.num(), engine.grants, early_increments, ZERO_WORDS);
+    if (early_grant.num() == 0)
+      fail("destination zero: no increment reached a destination before its ZERO could finish");
+
+    // Probe builds only (make destination-zero-probe)
+    if (present)
+      $display("destination zero: %0d destination ZEROs, %0d held at the operation port (longest %0d cycles), a source waiting up to %0d cycles for one",
+               destination_zeros, zeros_held, longest_zero_hold, longest_zero_window);
   endtask
 
   // Same-slot pairs chase the first live line of each source through its commit, and the other cycles hammer

@@ -22,4 +22,10 @@ package dfe_probe_pkg;
   int     shared_bank_sources = 0;   // sources given a destination in their own count bank
   int     sources_assigned = 0;
 
+  // DESTINATION ZERO FIGURES
+  int     destination_zeros = 0;
+  int     zeros_held = 0;            // waited at the operation port behind other operations
+  int     longest_zero_hold = 0;
+  int     longest_zero_window = 0;   // from the ZERO request to its result, while a source waits
+
 endpackage

@@ -93,5 +93,51 @@ module dfe_bank_probe
 
 endmodule
 
+// Destination ZEROs and the source that waits for each of them.
+module dfe_zero_probe
+  import dfe_probe_pkg::*;
+(
+  input logic clk,
+  input logic rst,
+  input logic zero_req,
+  input logic zero_grant,
+  input logic zero_dest_valid,
+  input logic count_held
+);
+
+  bit zeroing = 0;
+  int hold = 0;
+  int window = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      zeroing = 0;
+      hold = 0;
+      window = 0;
+    end else begin
+      if (zero_req)
+        zeroing = 1;
+      if (zero_req && !zero_grant)
+        hold++;
+      if (zeroing && count_held)
+        window++;
+      if (zero_dest_valid) begin
+        destination_zeros++;
+        if (hold > 0)
+          zeros_held++;
+        if (hold > longest_zero_hold)
+          longest_zero_hold = hold;
+        if (window > longest_zero_window)
+          longest_zero_window = window;
+        zeroing = 0;
+        hold = 0;
+        window = 0;
+      end
+    end
+  end
+
+endmodule
+
 bind dfe_race_tracker dfe_tracker_probe #(.RT_ENTRIES(RT_ENTRIES)) u_tracker_probe (.*);
 bind dfe_context_table dfe_bank_probe u_bank_probe (.*);
+bind dfe_evac_front dfe_zero_probe u_zero_probe (.*);
