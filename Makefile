@@ -158,22 +158,25 @@ bench-probe:
 
 # The destination_zero run on seeds 1 to 10 with the same probe, which counts the destination ZEROs that
 # waited at the operation port while a source waited for them. A source placed at the grant would have
-# committed into words that such a ZERO had not yet cleared.
-DESTINATION_ZERO_SEEDS := 1 2 3 4 5 6 7 8 9 10
+# committed into words that a ZERO held 8 cycles or more had not yet cleared. The target fails when a run
+# fails or when no seed holds a ZERO that long.
+DESTINATION_ZERO_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 destination-zero-probe:
 	mkdir -p build/destination-zero-probe
 	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/destination-zero-probe/obj -o tb --top-module boomslang_dfe_tb \
 	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
 	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
 	  d['bench']['files'] + ['tb/dfe_tracker_probe.sv']))") > build/destination-zero-probe/build.log
-	status=0; \
+	status=0; windows=0; \
 	for seed in $(DESTINATION_ZERO_SEEDS); do \
 	  log=build/destination-zero-probe/seed$$seed.log; \
 	  build/destination-zero-probe/obj/tb +test=destination_zero +seed=$$seed +zone_cleared +period_ns=1 > $$log 2>&1; \
 	  echo "seed $$seed: $$(grep "^BENCH" $$log)"; grep "^destination zero: .*grants took\|^destination zero: .*ZEROs" $$log; \
-	  grep -q "^destination zero: .* ZEROs, [1-9][0-9]* held" $$log || status=1; \
+	  if grep -q "^destination zero: .* held at the operation port, [1-9][0-9]* of them" $$log; then windows=$$((windows + 1)); fi; \
 	  grep -q "^BENCH PASS" $$log || status=1; \
 	done; \
+	echo "$$windows seeds held a destination ZERO 8 cycles or more"; \
+	if [ $$windows -eq 0 ]; then status=1; fi; \
 	exit $$status
 
 # FULL SIGN-OFF

@@ -1,12 +1,18 @@
 Design review
 =============
 
-The plan was reviewed three times against the requirements. Rows R1 to R15 are the faults
+The plan was reviewed four times against the requirements. Rows R1 to R15 are the faults
 found in the architecture plan, rows S1 to S5 those found in the second review, and rows
 T1 to T12 those found in the review of the changes made at RTL freeze (count-unit internal
 operations, the beat-path registers, the scanner, the port enables, the clock budget and the
 feed points). Each fix is in the plan and the interface specification, and rows marked open
 are listed with the project's open items.
+
+RTL revision 2 was reviewed by a reviewer who was given only the requirements, the revised
+plan and the interface specification. Rows U1 to U12 are the faults found there. Rows U13
+to U17 are the budgets behind revision 2, each recomputed against the run that measures it.
+A row that names route-6 or signoff-3 rests on the flow and sign-off runs of the revised
+netlist, whose records are not yet written, and is marked pending.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +126,7 @@ are listed with the project's open items.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gives 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6). A line stays 7.8 cycles against the 5 that 8 entries need, 4.6 of them in the count unit between a commit's entry and its result. The figure stands in the goals of the sign-off run.
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gives 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6). A line stays 7.8 cycles, 4.6 of them in the count unit between a commit's entry and its result. That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
      - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
@@ -177,3 +183,88 @@ are listed with the project's open items.
      - low
      - The three flops were written in different forms and stayed separate in the netlist. RTL revision 2 removes them, because each port flop is now cleared by the synchronizer itself, and the flops that synthesis would merge (the five unit reset copies, the write-response and acknowledge readies) carry a keep attribute. The plan names the kit's RVT clock gate as the exception.
      - generic synthesis of the RTL, five reset copies and two ready flops present (rtl-timing-1)
+   * - U1
+     - A commit add could reach a destination before its ZERO and be cleared by it, because the plan said the add goes into a word zeroed at the grant while the ZERO may wait behind merges.
+     - high
+     - No change to the RTL. A destination takes its first source only after its ZERO result (row T4), so no commit add for it exists before that. A link update of a context that is not cleared parks and asks for its bank only once the flag is set. The plan now says so.
+     - +test=destination_zero (seed 13 in the run list). On seeds 1 to 10 every run passes, and in each one 82 to 84 increments reach 14 of 14 destinations within 16 cycles of the grant. ``make destination-zero-probe`` finds 1 to 4 of the 14 destination ZEROs held 8 cycles or more at the operation port (up to 37 cycles) while a counted source waits for them, on 9 of the 10 seeds (seed 9 holds one for 5 cycles), and 4 on seed 13. ``make destination-zero-fault`` gives an evacuator that places the source at the grant, which fails seeds 2, 3, 5, 6, 9, 10 and 13. A Murphi model of ZERO as 16 word writes is open.
+   * - U2
+     - The revised power grid is not shown to meet 3%. The estimate table predicts about 0.3% where the first routed database measured 7.3% and 9.9%, the first VSS landing row lies at y = 43.2 um above the count macros, and cell power and the chip's share are left out.
+     - high
+     - Open. The M8 and M9 straps and the macro straps were revised (plan, section Power grid and IR drop). The chip's share of the drop is not yet set.
+     - Pending: the ``ir`` check of signoff-3 on route-6, which will give the VDD and VSS drop with placed cell and macro power against 3%. Macros above y = 43 um or more M7 along the south edge are the remaining options.
+   * - U3
+     - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
+     - high
+     - The plan's arithmetic is corrected. The rate of short-line sources is not measured.
+     - +test=workload at 4.5 granules a line (``bench_beats_per_kcycle``), ``make bench-probe`` for occupancy and refusals. Open: workload runs with 1-, 2- and 4.5-granule lines that report beats per kcycle and the refusal rate.
+   * - U4
+     - The 48- and 96-cycle ready-low limits are only observed. The wait for a fresh destination depends on when its ZERO leaves the operation port, which may queue behind write-back reads that need the DRAM write channel, and the interface does not bound the controller's throttling. No proof shows that no operation ahead of a ZERO waits on a link marker.
+     - high
+     - Open. The plan states that both figures are observed with a margin. Issuing the ZERO at the grant ahead of every other operation would bound the wait.
+     - Every bench run fails when the readies stay low past the limit. bank_stress and fresh_destination stayed at 38 and 39 cycles over seeds 1 to 60 (bench-6), and destination_zero at 24 to 49 against 96 over seeds 1 to 10 (bench-7). Open: a Murphi bounded-response property and fresh_destination with ``dram_w_ready`` throttled.
+   * - U5
+     - The interface let the head of a bank's update queue enter in every cycle that no internal operation takes the bank, but aged commits and reissued adds also take it.
+     - medium
+     - The interface rule now names every request that has waited 8 cycles and the reissue-queue room, as the plan's arbitration does.
+     - Open: a per-cycle checker of the corrected rule in bank_stress. The queue and its room are not visible at the ports, so the bench checks only the ready-low limit.
+   * - U6
+     - The end of a tracker entry's life was not defined against the packer. If an entry were freed at its commit result while the build ring is full, a moved line would be overwritten.
+     - medium
+     - No change to the RTL. The head entry is freed only when the packer's skid register takes its line (or the line is dropped), and the plan now says so.
+     - ``make proofs`` (tracker_gate: no gate opens on the head entry while its line is offered). Open: a run with the ring full (write-back in progress, ``dram_w_ready`` low) and beats of eight 1-granule lines, with a data compare at the destination.
+   * - U7
+     - A commit offered in the cycle its last granule arrives must be blocked by a read error on that beat, and the offer crosses about 150 um in one cycle.
+     - medium
+     - No change. The offer is formed from the plan and the beat's error flag together.
+     - +test=read_error (seed 4) and the tracker_gate proof, which fails on a tracker whose gates open after a read error. Open: read_error cases where the errored beat completes a line, and where it both starts and completes one. Pending: the setup check of signoff-3 on route-6 for the commit offer and result paths.
+   * - U8
+     - The timing budget leaves out clock skew and OCV, and the macro read figure is not an SS figure.
+     - medium
+     - As row T11, the budget table is an estimate and the sign-off timing check decides.
+     - Pending: the ``timing`` check of signoff-3 on route-6 (propagated clocks, 5% OCV, SS and FF) and ``scripts/clock_report.tcl`` for the skew over register and macro clock pins. Open: a clock-gating check on the DRAM write-port gate.
+   * - U9
+     - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
+     - medium
+     - Open.
+     - +test=reset_core, +test=reset_reg and +test=reset_both cover one release phase each. Open: both resets swept over the handshake with a random release phase, and a read-back case with ``dram_r_err``.
+   * - U10
+     - Full scan is not met. The 12 core valid and ready port flops and ``reg_ack`` are plain flops with an asynchronous clear.
+     - medium
+     - Open. Either observe flops are added or the exception is recorded with its reason.
+     - ``make scan-shift`` shifts every chain but does not list the flops left out. Open: a list of non-scan flops.
+   * - U11
+     - The outline was sized from the cell area before scan insertion.
+     - low
+     - Open. The outline uses the 19,307 um2 of synthesis.
+     - Pending: the placed utilization of the scan-inserted netlist in route-6. ``make check`` holds the cell-area drift in CI.
+   * - U12
+     - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
+     - low
+     - Open. The comparison also holds the VDD and VSS straps, which would account for the two, but this is not checked.
+     - ``make compare-pins`` (strip-1). Open: kept pins compared by name against the interface port list.
+   * - U13
+     - At a residency of 8 cycles, 8 entries are too few in about 16% of the beats.
+     - budget
+     - Accepted. It is part of the workload figure (row T1).
+     - ``make bench-probe``: the tracker refused a beat in 1,692 of 10,000 cycles, occupancy mean 5.14 and peak 8, residency 7.98 cycles (bench-7, 1,583 cycles in throughput-1).
+   * - U14
+     - Commits served ahead of internal operations first gave 738 beats per kcycle, because the next source's merge waited.
+     - budget
+     - Internal operations go ahead of commits, and an aged commit enters by the 13th cycle of its request.
+     - +test=workload and ``make bench-probe`` (commit wait mean 4.67, longest 25 cycles, bench-7). +test=bank_stress exercises the aged commit but does not measure its wait.
+   * - U15
+     - A source on its destination's bank and the beat-0 read-back cap the rate near 964 beats per kcycle.
+     - budget
+     - Allocation keeps a source off its destination's bank, and closed destinations keep their beat 0 on chip.
+     - ``make bench-probe``: 0 of 132 sources on their destination's bank and no beat-0 read-back with eight kept headers (throughput-1). With the four kept headers of revision 2, 0 of 130 sources share a bank and the workload reads 11 destination beats back, at 828.0 beats per kcycle (bench-7).
+   * - U16
+     - The frozen outline would start the 8-entry netlist below the specification's 50%.
+     - budget
+     - The outline is sized from revision 2's 19,307 um2 of cells, H = 196.56 um and 50.3%.
+     - From the outline formula, the frozen box (H = 198.72 um, L of 59,234 um2) holds the 29,161 um2 of cells and macros at 49.2%. ``make check`` holds the placed utilization.
+   * - U17
+     - An LVT base was expected to make each hold buffer about 16% faster at FF.
+     - budget
+     - The hold margin went from 20 to 10 ps with the LVT base.
+     - Hold buffers: 16,368 on the RVT-heavy netlist at a 15 ps margin (place-8), 28,273 on the LVT trial at 20 ps (place-9), and 9,754 on the revised netlist at 10 ps after the clock tree (route-6, pending). The speed of one buffer was not measured.

@@ -149,11 +149,12 @@ active from its grant until its release marker.
 
 The links take two updates a cycle. An update that cannot enter its bank's pipeline in its
 cycle waits in a four-entry queue of that bank and is applied later, in order with the
-bank's other updates. This happens when both links hit one bank, when an internal operation
-has waited 8 cycles for the bank, and when the update names a destination whose counts the
-block has not yet cleared after its grant. The head of a queue enters its bank's pipeline
-in every cycle that no internal operation takes the bank, once its region's counts are
-cleared. A bank without internal operations
+bank's other updates. This happens when both links hit one bank, when another request has
+waited 8 cycles for the bank, and when the update names a destination whose counts the
+block has not yet cleared after its grant. Once its region's counts are cleared, the head
+of a queue enters its bank's pipeline in every cycle that no request which has waited 8
+cycles takes the bank (an internal operation, a commit or an add for a destination) and
+the bank's queue of redirected updates has room for one more. A bank without internal operations
 thus takes three pairs in consecutive cycles, each pair naming two slots of one region, with
 the readies held high. Two updates to one slot in one cycle are applied as one change of the
 count.

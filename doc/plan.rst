@@ -107,8 +107,9 @@ The commit of a line is an operation of the source's bank. The commit pointer ad
 the cycle after the commit enters R, so an update one or two cycles behind reads the
 redirect from the bypass. The commit reads the final count in M. A count of 0 drops the
 line. A live line gets the next destination slot, its field becomes ``8'h80 | slot``, and
-its count goes to the destination as an add through the reissue queue into a word zeroed at
-the grant. Each bank therefore has one writer.
+its count goes to the destination as an add through the reissue queue. A destination takes
+its first source only after its ZERO result, so the add always finds its word cleared. Each
+bank therefore has one writer.
 
 The evacuator's internal operations (ZERO, MERGE and READ) reach the count unit through one
 port, one operation a cycle. A ZERO clears a whole context. It leaves the operation buffer for
@@ -229,11 +230,13 @@ source and its destination are used only when no other has a free context. Only 
 allowed bank is full does a context go to any bank, so that allocation never waits on
 contexts that need the new one to finish.
 
-A closed destination's start bitmap and first free granule are kept in one of eight copies
+A closed destination's start bitmap and first free granule are kept in one of four copies
 until its release, where they feed the recount, so the release reads no beat 0 over the read
-channel. At most eight sources hold forwarding ways, so eight copies cover the destinations
-that wait for release in the workload. The copies take about 4,000 flip-flops. A destination
-that closes while all eight are taken has its beat 0 read back as before.
+channel. A destination that closes while all four are taken has its beat 0 read back as
+before. Eight copies would cover every destination that waits for release in the workload,
+because at most eight sources hold forwarding ways, but they took about 4,000 flip-flops. With
+four, the workload reads 11 destination beats and moves 828.0 source beats per 1,000 cycles
+against 841.5 with eight (runs throughput-1 and bench-7).
 
 The count write-back at release reads all 16 words in one run while it holds the DRAM write
 channel. Both beats fit the channel's two beat registers, so the second beat is read while the
@@ -303,8 +306,9 @@ Race tracker
 because every entry holds 512 data flip-flops with their read multiplexers. At 16 entries
 the tracker is about 17,000 cells of the 50,000.
 
-A line holds its entry from its first beat to its commit result, about 6 to 8 cycles at one
-beat a cycle. At 0.8 live lines a beat the workload keeps about 6 entries busy, and a beat
+A line holds its entry from its first beat until the packer takes it after its commit
+result, about 6 to 8 cycles at one beat a cycle. A line that is dropped frees its entry at
+its result. At 0.8 live lines a beat the workload keeps about 6 entries busy, and a beat
 of eight one-granule lines needs 8 at once. So 8 is the floor, and 16 lets one beat enter
 while the lines of the previous beat commit. We start at 16, and the first synthesis sets
 the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput follows the
@@ -312,8 +316,13 @@ value.
 
 The first synthesis (run synth-1) gave 137,923 cells at 16 entries, far above the estimate,
 and the excess lies outside the tracker. No value in range comes near 50,000 cells, so
-``RT_ENTRIES`` is 8, the value within 8 to 32 nearest the estimate. By Little's law 0.8 live lines a cycle in 8 entries need a mean
-residency of about 5 cycles, so the commit path is kept short (section Beat path).
+``RT_ENTRIES`` is 8, the value within 8 to 32 nearest the estimate. By Little's law 8 entries
+at 0.8 live lines a cycle allow a mean residency of 10 cycles. The workload's lines stay
+about 8 cycles, yet the tracker still refuses about 16% of the beats, because line starts
+come in bursts and a beat of many short lines needs more free entries than the mean leaves.
+With one commit a cycle, 8 entries at 8 cycles also cap the rate near one line a cycle, so
+sources whose live lines average fewer than about 2.8 granules stream below 0.8 beats a
+cycle. The commit path is therefore kept short (section Beat path).
 
 At 8 entries the eighth line start of a beat wraps onto the newest entry. Its clock gate is
 matched at distance 0 rather than 8 and opens only while every entry is free, so the line

@@ -1531,8 +1531,8 @@ module boomslang_dfe_tb;
 
     // Probe builds only (make destination-zero-probe)
     if (present)
-      $display("destination zero: %0d destination ZEROs, %0d held at the operation port (longest %0d cycles), a source waiting up to %0d cycles for one",
-               destination_zeros, zeros_held, longest_zero_hold, longest_zero_window);
+      $display("destination zero: %0d destination ZEROs, %0d held at the operation port, %0d of them 8 cycles or more (longest %0d), a source waiting up to %0d cycles for one",
+               destination_zeros, zeros_held, zeros_held_long, longest_zero_hold, longest_zero_window);
   endtask
 
   // Same-slot pairs chase the first live line of each source through its commit, and the other cycles hammer

@@ -25,6 +25,7 @@ package dfe_probe_pkg;
   // DESTINATION ZERO FIGURES
   int     destination_zeros = 0;
   int     zeros_held = 0;            // waited at the operation port behind other operations
+  int     zeros_held_long = 0;       // waited there 8 cycles or more
   int     longest_zero_hold = 0;
   int     longest_zero_window = 0;   // from the ZERO request to its result, while a source waits
 

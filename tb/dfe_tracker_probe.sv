@@ -93,7 +93,9 @@ module dfe_bank_probe
 
 endmodule
 
-// Destination ZEROs and the source that waits for each of them.
+// Destination ZEROs and the source that waits for each of them. A ZERO held 8 cycles or more at the
+// operation port writes its first word after the first commit of a source placed at the grant, which
+// the copy of make destination-zero-fault lands 10 cycles after the allocation.
 module dfe_zero_probe
   import dfe_probe_pkg::*;
 (
@@ -125,6 +127,8 @@ module dfe_zero_probe
         destination_zeros++;
         if (hold > 0)
           zeros_held++;
+        if (hold >= 8)
+          zeros_held_long++;
         if (hold > longest_zero_hold)
           longest_zero_hold = hold;
         if (window > longest_zero_window)
