@@ -126,7 +126,7 @@ netlist, whose records are not yet written, and is marked pending.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gives 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6). A line stays 7.8 cycles, 4.6 of them in the count unit between a commit's entry and its result. That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gave 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6), and gives 828.0 with the four kept headers of revision 2 (run bench-7). A line stays 7.8 cycles, 4.6 of them in the count unit between a commit's entry and its result. That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
      - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
@@ -264,7 +264,7 @@ netlist, whose records are not yet written, and is marked pending.
      - The outline is sized from revision 2's 19,307 um2 of cells, H = 196.56 um and 50.3%.
      - From the outline formula, the frozen box (H = 198.72 um, L of 59,234 um2) holds the 29,161 um2 of cells and macros at 49.2%. ``make check`` holds the placed utilization.
    * - U17
-     - An LVT base was expected to make each hold buffer about 16% faster at FF.
+     - An LVT base makes each hold buffer about 16% faster at FF, so more buffers are needed for the same hold delay.
      - budget
-     - The hold margin went from 20 to 10 ps with the LVT base.
+     - Hold buffers and delay cells may stay RVT (plan, section Timing budget), and the hold margin of the repair went from 20 to 10 ps.
      - Hold buffers: 16,368 on the RVT-heavy netlist at a 15 ps margin (place-8), 28,273 on the LVT trial at 20 ps (place-9), and 9,754 on the revised netlist at 10 ps after the clock tree (route-6, pending). The speed of one buffer was not measured.

@@ -296,3 +296,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 837.2 beats, 2000 updates, 1000 lookups; fresh_destination seed 14 fails
      - :doc:`bench-6`
+   * - bench-7
+     - RTL bench, twelve runs, destination_zero seeds 1 to 10 and 13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 828.0 beats with four kept headers, 2000 updates, 1000 lookups
+     - :doc:`bench-7`

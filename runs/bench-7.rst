@@ -1,0 +1,86 @@
+bench-7: the destination ZERO hazard window and four kept headers
+=================================================================
+
+The review of RTL revision 2 asked whether +test=destination_zero really brings commit adds
+to a destination before its ZERO. A pass would prove nothing if the ZERO always ran at once.
+The case now counts its window, and this run records the counts, the workload with the four
+kept destination headers of revision 2, and the sign-off bench check.
+
+Two figures are counted. The bench counts, at the ports, the increments that name a
+destination within 16 cycles of its grant. A ZERO writes 16 words, so each of them reaches the
+destination before its ZERO can have finished, and the case fails when there is none. The
+probe of ``make destination-zero-probe`` counts the destination ZEROs held 8 cycles or more
+at the operation port while a counted source waits for them. On the copy of ``make
+destination-zero-fault``, which places the source at the grant, the first commit reaches the
+destination 10 cycles after its allocation, and the counts are wiped where the ZERO started
+23 to 27 cycles after it. The sign-off bench cannot reach inside the design, so the probe
+stays out of design.json.
+
+Seeds
+-----
+
+Every run used one Verilator 5.046 build with ``+zone_cleared`` and ``+period_ns=1``. The
+last column is the copy of ``make destination-zero-fault`` on the same seed.
+
+=====  =========  ===================  ===================  ===============  ==============
+seed   RTL        increments before    ZEROs held 8 cycles  longest          copy placing
+                  the ZERO (grants)    or more (longest)    ready-low run    at the grant
+=====  =========  ===================  ===================  ===============  ==============
+1      pass       84 (14 of 14)        1 of 14 (15)         27               pass
+2      pass       84 (14 of 14)        2 of 14 (22)         33               fail
+3      pass       82 (14 of 14)        4 of 14 (28)         38               fail
+4      pass       84 (14 of 14)        2 of 14 (27)         42               pass
+5      pass       84 (14 of 14)        3 of 14 (28)         40               fail
+6      pass       84 (14 of 14)        2 of 14 (32)         45               fail
+7      pass       84 (14 of 14)        3 of 14 (20)         32               pass
+8      pass       84 (14 of 14)        2 of 14 (25)         35               pass
+9      pass       84 (14 of 14)        0 of 14 (5)          24               fail
+10     pass       82 (14 of 14)        4 of 14 (37)         49               fail
+13     pass       82 (14 of 14)        4 of 14 (22)         34               fail
+=====  =========  ===================  ===================  ===============  ==============
+
+The window opened on every seed for the link increments and on 9 of 10 seeds for commits.
+The copy fails on seed 9 although no ZERO was held 8 cycles there, so the copy's own timing
+differs from the RTL's and the probe figure is a lower bound. The longest ready-low run is
+within the 96 cycles allowed while updates name a fresh destination, but seed 10 exceeds the
+48 cycles of the other runs.
+
+Both checks were seen to fail. A copy of the bench that sends no increments into fresh
+destinations (seed 13) printed::
+
+    destination zero: 0 of 14 grants took 0 increments within 16 cycles of the grant, before their ZERO could finish
+    ERROR cycle 12606: destination zero: no increment reached a destination before its ZERO could finish
+    BENCH FAIL: 1 errors
+
+and ``make destination-zero-probe DESTINATION_ZERO_SEEDS=9`` ended with::
+
+    0 seeds held a destination ZERO 8 cycles or more
+    make: *** [Makefile:167: destination-zero-probe] Error 1
+
+Workload with four kept headers
+-------------------------------
+
+RTL revision 2 keeps four destination headers instead of eight. ``make bench-probe`` on
+seed 1 printed::
+
+    FIGURE beats_per_kcycle 828.0
+    workload: 11 beats read from destination regions
+    workload: 8 tracker entries, occupancy mean 5.14 peak 8, residency 7.98 cycles
+    workload: commit wait mean 4.67 longest 25 cycles, 0 of 130 sources on their destination's bank
+    workload: tracker refused a beat in 1692 cycles and was offered none in 415
+
+The rate matches the four-copy step of throughput-1 (828.0, 11 beats read back), 9.2 below
+the 837.2 of bench-6 with eight copies.
+
+Sign-off bench check
+--------------------
+
+``signoff run signoff/boomslang_dfe.toml --only lock,design,bench`` gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        16 of 16 items passed, 32 s
+    figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=2000 bench_beats_per_kcycle=828
+
+Not run: coverage, mutants, netlist simulation and the protocol models. The Murphi model of a
+ZERO as 16 word writes among aged adds does not exist yet.
