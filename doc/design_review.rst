@@ -196,8 +196,8 @@ netlist, whose records are not yet written, and is marked pending.
    * - U3
      - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
      - high
-     - The plan's arithmetic is corrected. The rate of short-line sources is not measured.
-     - +test=workload at 4.5 granules a line (``bench_beats_per_kcycle``), ``make bench-probe`` for occupancy and refusals. Open: workload runs with 1-, 2- and 4.5-granule lines that report beats per kcycle and the refusal rate.
+     - Open. The plan's arithmetic is corrected. The tracker moves about 0.65 lines a cycle at every line length, so sources of short lines stream well below the goal.
+     - +test=workload with ``+max_length`` set by hand in the probe build (bench-7): 828.0 beats per kcycle at 4.5 granules a line, 404.4 at 2 and 207.6 at 1, with beats refused in 17%, 45% and 65% of the cycles.
    * - U4
      - The 48- and 96-cycle ready-low limits are only observed. The wait for a fresh destination depends on when its ZERO leaves the operation port, which may queue behind write-back reads that need the DRAM write channel, and the interface does not bound the controller's throttling. No proof shows that no operation ahead of a ZERO waits on a link marker.
      - high

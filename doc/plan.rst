@@ -320,9 +320,10 @@ and the excess lies outside the tracker. No value in range comes near 50,000 cel
 at 0.8 live lines a cycle allow a mean residency of 10 cycles. The workload's lines stay
 about 8 cycles, yet the tracker still refuses about 16% of the beats, because line starts
 come in bursts and a beat of many short lines needs more free entries than the mean leaves.
-With one commit a cycle, 8 entries at 8 cycles also cap the rate near one line a cycle, so
-sources whose live lines average fewer than about 2.8 granules stream below 0.8 beats a
-cycle. The commit path is therefore kept short (section Beat path).
+With one commit a cycle, 8 entries at 8 cycles also cap the rate near one line a cycle. The
+workload measures about 0.65 lines a cycle at every line length, so sources of 2-granule
+lines stream at about 0.4 beats a cycle and sources of 1-granule lines at about 0.2 (run
+bench-7). The commit path is therefore kept short (section Beat path).
 
 At 8 entries the eighth line start of a beat wraps onto the newest entry. Its clock gate is
 matched at distance 0 rather than 8 and opens only while every entry is free, so the line

@@ -4,7 +4,7 @@ bench-7: the destination ZERO hazard window and four kept headers
 The review of RTL revision 2 asked whether +test=destination_zero really brings commit adds
 to a destination before its ZERO. A pass would prove nothing if the ZERO always ran at once.
 The case now counts its window, and this run records the counts, the workload with the four
-kept destination headers of revision 2, and the sign-off bench check.
+kept destination headers of revision 2 and with shorter lines, and the sign-off bench check.
 
 Two figures are counted. The bench counts, at the ports, the increments that name a
 destination within 16 cycles of its grant. A ZERO writes 16 words, so each of them reaches the
@@ -71,6 +71,27 @@ seed 1 printed::
 
 The rate matches the four-copy step of throughput-1 (828.0, 11 beats read back), 9.2 below
 the 837.2 of bench-6 with eight copies.
+
+Short lines
+-----------
+
+The review also asked for the workload with shorter lines. The workload takes the longest line
+length from ``+max_length`` (8 unless set by hand, which gives 4.5 granules on average), and
+the probe build ran seed 1 at 1, 3 and 8, for lines of 1, 2 and 4.5 granules on average. The
+sources stay 40 to 50% live. Lines a cycle are the mean occupancy over the residency.
+
+=============  ==========  ==============  ===============  =========  ===========
+mean line      beats       beats refused   occupancy mean   residency  lines a
+(granules)     /kcycle     (of 10,000)     (peak)           (cycles)   cycle
+=============  ==========  ==============  ===============  =========  ===========
+1              207.6       6,521           4.92 (8)         7.86       0.63
+2              404.4       4,548           5.53 (8)         8.36       0.66
+4.5            828.0       1,692           5.14 (8)         7.98       0.64
+=============  ==========  ==============  ===============  =========  ===========
+
+All three runs pass. The tracker moves about 0.65 lines a cycle whatever their length, so
+the beat rate falls in proportion to the live lines a beat brings. Sources of 2-granule lines
+stream at half the rate of the workload, and of 1-granule lines at a quarter.
 
 Sign-off bench check
 --------------------

@@ -920,9 +920,12 @@ module boomslang_dfe_tb;
     longint start_dest_beats;
     longint window;
     int preload;
+    int max_length;                  // lines of 1 to max_length granules, 8 unless set by hand
+    if (!$value$plusargs("max_length=%d", max_length))
+      max_length = 8;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
     for (int i = 0; i < 270; i++)
-      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+      void'(builder.add_candidate(zone, max_length, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     first_reset();
     configure(THRESHOLD_CAP);
     preload = 120;
@@ -957,7 +960,8 @@ module boomslang_dfe_tb;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
-    $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles, lines of 1 to %0d granules",
+             window, done_seen[0], mapping.link_stalls, max_length);
     $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
 
     // Tracker figures come from the probe of throughput builds (make bench-probe).
