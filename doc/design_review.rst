@@ -241,8 +241,8 @@ netlist, whose records are not yet written, and is marked pending.
    * - U12
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low
-     - Open. The comparison also holds the VDD and VSS straps, which would account for the two, but this is not checked.
-     - ``make compare-pins`` (strip-1). Open: kept pins compared by name against the interface port list.
+     - No change. The top module has 1,431 signal port bits, 56 of them ``cmp_``, as the table gives. The comparison also holds the VDD and VSS straps as pins, which would make the two more, but the pin list of strip-1 was not read again.
+     - Port bits of the RTL counted from Verilator's port list (bench-7), ``make compare-pins`` (strip-1). Open: kept pins compared by name against the interface port list.
    * - U13
      - At a residency of 8 cycles, 8 entries are too few in about 16% of the beats.
      - budget

@@ -93,6 +93,16 @@ All three runs pass. The tracker moves about 0.65 lines a cycle whatever their l
 the beat rate falls in proportion to the live lines a beat brings. Sources of 2-granule lines
 stream at half the rate of the workload, and of 1-granule lines at a quarter.
 
+Port count
+----------
+
+The review found that the plan's Pins table (1,431 pins, 1,375 kept) disagrees with the 1,377
+kept pins of strip-1. The top module's port list from Verilator (``--json-only``) has 1,431
+signal bits: 1,118 ``dram_``, 83 ``reg_``, 65 scan, 56 ``cmp_``, 104 ``map_`` and five clock,
+reset and test inputs. So the table is right, and 1,375 signal pins are kept. The pin
+comparison also holds the supply straps, and VDD and VSS would be the other two. The pin list
+itself was not read here.
+
 Sign-off bench check
 --------------------
 
