@@ -216,8 +216,8 @@ netlist, whose records are not yet written, and is marked pending.
    * - U7
      - A commit offered in the cycle its last granule arrives must be blocked by a read error on that beat, and the offer crosses about 150 um in one cycle.
      - medium
-     - No change. The offer is formed from the plan and the beat's error flag together.
-     - +test=read_error (seed 4) and the tracker_gate proof, which fails on a tracker whose gates open after a read error. Open: read_error cases where the errored beat completes a line, and where it both starts and completes one. Pending: the setup check of signoff-3 on route-6 for the commit offer and result paths.
+     - No change. A line completes only on a beat taken without an error, so the same-cycle offer never names an errored line.
+     - +test=read_error, whose error beats end a live line on 2 to 5 of 15 sources and hold a whole one on 4 to 8 (seeds 1 to 10, bench-7). A tracker copy that completes lines on an errored beat fails seeds 4, 1 and 2. Pending: the setup check of signoff-3 on route-6 for the commit offer and result paths.
    * - U8
      - The timing budget leaves out clock skew and OCV, and the macro read figure is not an SS figure.
      - medium

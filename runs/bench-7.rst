@@ -93,6 +93,27 @@ All three runs pass. The tracker moves about 0.65 lines a cycle whatever their l
 the beat rate falls in proportion to the live lines a beat brings. Sources of 2-granule lines
 stream at half the rate of the workload, and of 1-granule lines at a quarter.
 
+Read errors on a completing beat
+--------------------------------
+
+A commit is offered in the cycle the beat that completes its line is taken, so the review
+asked whether read_error has beats that err while completing a line. The case now counts,
+from the layout it builds, the error beats that end a live line begun earlier and those that
+hold a whole live line, and fails when either count is 0. Seeds 1 to 10 all pass, with 2 to
+5 and 4 to 8 such beats of 15. The run-list seed 4 printed::
+
+    read error: 2 of 15 planned error beats end a live line begun earlier, 4 hold a whole live line
+
+A scratch copy of the race tracker whose lines also complete on an errored beat
+(``end_hit`` from ``beat_take`` instead of ``write_take``) fails seeds 4, 1 and 2 with 23,
+111 and 104 errors, for example::
+
+    ERROR cycle 5630: line 789:59 at or after the read error (slot 59) was moved
+
+and a copy of the bench that matched no line end printed::
+
+    ERROR cycle 8025: read error: no error beat ends a live line, or none holds a whole one
+
 Port count
 ----------
 

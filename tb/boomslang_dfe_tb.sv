@@ -1041,6 +1041,8 @@ module boomslang_dfe_tb;
   task automatic test_read_error();
     int errored;
     int plan [int];
+    int error_ends_line = 0;         // error beats that end a live line begun in an earlier beat
+    int error_holds_line = 0;        // error beats that hold a whole live line
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
@@ -1102,6 +1104,27 @@ module boomslang_dfe_tb;
       errored++;
     end
 
+    // A live line that ends in the error beat would be offered for commit in that beat's cycle.
+    foreach (plan[r]) begin
+      int granule;
+      bit ends;
+      bit whole;
+      granule = FIRST_GRANULE;
+      ends = 0;
+      whole = 0;
+      for (int s = 0; s < zone.init_lines[r]; s++) begin
+        if (zone.init_count[r * SLOTS + s] != 0 && (granule + zone.init_length[r * SLOTS + s] - 1) / 8 == plan[r]) begin
+          if (granule / 8 == plan[r])
+            whole = 1;
+          else
+            ends = 1;
+        end
+        granule += zone.init_length[r * SLOTS + s];
+      end
+      error_ends_line += ends;
+      error_holds_line += whole;
+    end
+
     first_reset();
     configure(THRESHOLD_CAP);
     foreach (plan[r])
@@ -1120,6 +1143,10 @@ module boomslang_dfe_tb;
     if (done_seen[2] != errored)
       fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
     $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
+    $display("read error: %0d of %0d planned error beats end a live line begun earlier, %0d hold a whole live line",
+             error_ends_line, plan.num(), error_holds_line);
+    if (error_ends_line == 0 || error_holds_line == 0)
+      fail("read error: no error beat ends a live line, or none holds a whole one");
     drain_and_check(32, "read error");
   endtask
 
