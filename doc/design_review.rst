@@ -202,7 +202,7 @@ netlist, whose records are not yet written, and is marked pending.
      - The 48- and 96-cycle ready-low limits are only observed. The wait for a fresh destination depends on when its ZERO leaves the operation port, which may queue behind write-back reads that need the DRAM write channel, and the interface does not bound the controller's throttling. No proof shows that no operation ahead of a ZERO waits on a link marker.
      - high
      - Open. The plan states that both figures are observed with a margin. Issuing the ZERO at the grant ahead of every other operation would bound the wait.
-     - Every bench run fails when the readies stay low past the limit. bank_stress and fresh_destination stayed at 38 and 39 cycles over seeds 1 to 60 (bench-6), and destination_zero at 24 to 49 against 96 over seeds 1 to 10 (bench-7). Open: a Murphi bounded-response property and fresh_destination with ``dram_w_ready`` throttled.
+     - Every bench run fails when the readies stay low past the limit. bank_stress and fresh_destination stayed at 38 and 39 cycles over seeds 1 to 60 (bench-6), and destination_zero at 24 to 49 against 96 over seeds 1 to 10 (bench-7). With ``dram_w_ready`` throttled to 25% and 5% of the cycles, destination_zero and fresh_destination stayed at 50 cycles or less (bench-7), but no run showed a ZERO held by a write-back. Open: a Murphi bounded-response property.
    * - U5
      - The interface let the head of a bank's update queue enter in every cycle that no internal operation takes the bank, but aged commits and reissued adds also take it.
      - medium

@@ -93,6 +93,28 @@ All three runs pass. The tracker moves about 0.65 lines a cycle whatever their l
 the beat rate falls in proportion to the live lines a beat brings. Sources of 2-granule lines
 stream at half the rate of the workload, and of 1-granule lines at a quarter.
 
+Throttled write channel
+-----------------------
+
+The review expects a fresh destination's ZERO to wait behind write-back reads that need the
+DRAM write channel. ``+w_ready_rate`` (per mille, set by hand) throttles ``dram_w_ready`` in
+every test. The longest ready-low runs stayed within the 96 cycles allowed:
+
+=====================  =================  ==========  ==========================
+test                   ``dram_w_ready``   seeds       longest ready-low run
+=====================  =================  ==========  ==========================
+destination_zero       every cycle        1 to 5      27 to 42, all pass
+destination_zero       25% of cycles      1 to 5      20 to 50, all pass
+destination_zero       5% of cycles       1 to 10     19 to 48, all pass
+fresh_destination      every cycle        1 to 5      22 to 34, seeds 1 and 4 miss
+                                                      their pair demand
+fresh_destination      25% of cycles      1 to 5      21 to 30, all pass
+fresh_destination      5% of cycles       1 to 10     19 to 22, all pass
+=====================  =================  ==========  ==========================
+
+The throttle slows the whole evacuation, and no run showed a ZERO held by a write-back. The
+runs do not bound the wait, so the limits stay observed figures.
+
 Read errors on a completing beat
 --------------------------------
 

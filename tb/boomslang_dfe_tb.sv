@@ -882,6 +882,7 @@ module boomslang_dfe_tb;
     zone.reset_epoch();
     dram = new();
     dram.zones.push_back(zone);
+    void'($value$plusargs("w_ready_rate=%d", dram.w_ready_rate));    // write-channel throttle, set by hand
     mapping = new(zone);
     engine = new(zone);
     models_on = 1;
