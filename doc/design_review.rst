@@ -236,8 +236,8 @@ netlist, whose records are not yet written, and is marked pending.
    * - U11
      - The outline was sized from the cell area before scan insertion.
      - low
-     - Open. The outline uses the 19,307 um2 of synthesis.
-     - Pending: the placed utilization of the scan-inserted netlist in route-6. ``make check`` holds the cell-area drift in CI.
+     - Open. The outline uses the 19,307 um2 of synthesis with the scan flops at plain size (plan, section Floorplan).
+     - ``make check`` in CI, which judges the placed database after the swap to scan flops. Pending: the placed utilization of route-6.
    * - U12
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low
