@@ -211,7 +211,7 @@ netlist, whose records are not yet written, and is marked pending.
    * - U6
      - The end of a tracker entry's life was not defined against the packer. If an entry were freed at its commit result while the build ring is full, a moved line would be overwritten.
      - medium
-     - No change to the RTL. The head entry is freed only when the packer's skid register takes its line (or the line is dropped), and the plan now says so.
+     - No change to the RTL. The head entry of a live line is freed only when the packer's skid register takes the line, and the plan now says so.
      - ``make proofs`` (tracker_gate: no gate opens on the head entry while its line is offered). Open: a run with the ring full (write-back in progress, ``dram_w_ready`` low) and beats of eight 1-granule lines, with a data compare at the destination.
    * - U7
      - A commit offered in the cycle its last granule arrives must be blocked by a read error on that beat, and the offer crosses about 150 um in one cycle.

@@ -307,8 +307,9 @@ because every entry holds 512 data flip-flops with their read multiplexers. At 1
 the tracker is about 17,000 cells of the 50,000.
 
 A line holds its entry from its first beat until the packer takes it after its commit
-result, about 6 to 8 cycles at one beat a cycle. A line that is dropped frees its entry at
-its result. At 0.8 live lines a beat the workload keeps about 6 entries busy, and a beat
+result, about 6 to 8 cycles at one beat a cycle. A line whose commit finds a count of 0
+frees its entry at its result, and a line discarded after a read error frees it at the head.
+At 0.8 live lines a beat the workload keeps about 6 entries busy, and a beat
 of eight one-granule lines needs 8 at once. So 8 is the floor, and 16 lets one beat enter
 while the lines of the previous beat commit. We start at 16, and the first synthesis sets
 the value within 8 to 32 to come nearest 50,000 cells. Evacuation throughput follows the

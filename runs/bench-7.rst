@@ -149,11 +149,11 @@ itself was not read here.
 Sign-off bench check
 --------------------
 
-``signoff run signoff/boomslang_dfe.toml --only lock,design,bench`` gave::
+``signoff run signoff/boomslang_dfe.toml --only lock,design,bench`` on the final bench gave::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 7 s
-    PASS  bench        16 of 16 items passed, 32 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 30 s
     figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=2000 bench_beats_per_kcycle=828
 
 Not run: coverage, mutants, netlist simulation and the protocol models. The Murphi model of a
