@@ -92,7 +92,7 @@ destination-zero-fault:
 	cp -r rtl build/destination-zero-fault/src/
 	sed -i -f tests/cases/destination_zero_early.sed build/destination-zero-fault/src/rtl/dfe_evac_front.sv
 	grep -q "G_READY || grant_state == G_ZERO" build/destination-zero-fault/src/rtl/dfe_evac_front.sv
-	verilator --binary --timing -Wno-fatal -j 4 --Mdir build/destination-zero-fault/obj -o tb --top-module boomslang_dfe_tb \
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/destination-zero-fault/obj -o tb --top-module boomslang_dfe_tb \
 	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(['build/destination-zero-fault/src/' + f \
 	  for f in d['files']] + ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', \
 	  'tb/icg_cell.v'] + d['bench']['files']))") > build/destination-zero-fault/build.log
