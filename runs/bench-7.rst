@@ -156,5 +156,11 @@ Sign-off bench check
     PASS  bench        16 of 16 items passed, 30 s
     figures: bench_lookups_per_kcycle=1000 bench_updates_per_kcycle=2000 bench_beats_per_kcycle=828
 
-Not run: coverage, mutants, netlist simulation and the protocol models. The Murphi model of a
-ZERO as 16 word writes among aged adds does not exist yet.
+and ``signoff run -j 3 signoff/boomslang_dfe.toml --only coverage,mutants``::
+
+    PASS  coverage     3 of 3 items passed, 102 s
+    PASS  mutants      2 of 2 items passed, 736 s
+    lines 99.89%, branches 99.32%, mutants 90.0% (27 of 30), control mutants 100%
+
+The three survivors are those of bench-6. Not run: netlist simulation and the protocol
+models. The Murphi model of a ZERO as 16 word writes among aged adds does not exist yet.
