@@ -2,7 +2,8 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe
+	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe \
+	destination-zero-probe
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -85,6 +86,24 @@ bench-misses:
 	done; \
 	exit $$status
 
+# The destination_zero run must fail on an evacuator that places a source in a fresh destination before
+# that destination's ZERO has run.
+.PHONY: destination-zero-fault
+destination-zero-fault:
+	rm -rf build/destination-zero-fault && mkdir -p build/destination-zero-fault/src
+	cp -r rtl build/destination-zero-fault/src/
+	sed -i -f tests/cases/destination_zero_early.sed build/destination-zero-fault/src/rtl/dfe_evac_front.sv
+	grep -q "G_READY || grant_state == G_ZERO" build/destination-zero-fault/src/rtl/dfe_evac_front.sv
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/destination-zero-fault/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(['build/destination-zero-fault/src/' + f \
+	  for f in d['files']] + ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', \
+	  'tb/icg_cell.v'] + d['bench']['files']))") > build/destination-zero-fault/build.log
+	if build/destination-zero-fault/obj/tb +test=destination_zero +seed=13 +zone_cleared +period_ns=1 \
+	  > build/destination-zero-fault/run.log 2>&1 && grep -q "^BENCH PASS" build/destination-zero-fault/run.log; then \
+	  echo "destination_zero passed an evacuator that streams before the ZERO"; exit 1; fi
+	grep -q "^ERROR.*destination .* count 0, expected" build/destination-zero-fault/run.log
+	echo "destination_zero failed on the early placement, as it must"
+
 # EQUIVALENCE PROOFS
 # Surviving mutants that change no output, proved by k-induction (sby) on a miter of the module and a
 # copy that formal/mutate.py makes from the RTL. The park queue's miter assumes the count unit's push
@@ -138,6 +157,29 @@ bench-probe:
 	grep "^FIGURE\|^workload:" build/bench-probe/workload.log
 	grep -q "occupancy mean" build/bench-probe/workload.log
 	grep -q "^BENCH PASS" build/bench-probe/workload.log
+
+# The destination_zero run on seeds 1 to 10 with the same probe, which counts the destination ZEROs that
+# waited at the operation port while a source waited for them. A source placed at the grant would have
+# committed into words that a ZERO held 8 cycles or more had not yet cleared. The target fails when a run
+# fails or when no seed holds a ZERO that long.
+DESTINATION_ZERO_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+destination-zero-probe:
+	mkdir -p build/destination-zero-probe
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/destination-zero-probe/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files'] + ['tb/dfe_tracker_probe.sv']))") > build/destination-zero-probe/build.log
+	status=0; windows=0; \
+	for seed in $(DESTINATION_ZERO_SEEDS); do \
+	  log=build/destination-zero-probe/seed$$seed.log; \
+	  build/destination-zero-probe/obj/tb +test=destination_zero +seed=$$seed +zone_cleared +period_ns=1 > $$log 2>&1; \
+	  echo "seed $$seed: $$(grep "^BENCH" $$log)"; grep "^destination zero: .*grants took\|^destination zero: .*ZEROs" $$log; \
+	  if grep -q "^destination zero: .* held at the operation port, [1-9][0-9]* of them" $$log; then windows=$$((windows + 1)); fi; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	echo "$$windows seeds held a destination ZERO 8 cycles or more"; \
+	if [ $$windows -eq 0 ]; then status=1; fi; \
+	exit $$status
 
 # FULL SIGN-OFF
 # For each outline: every stage from synthesis to GDS and the hand-off views, the floorplan check, the sign-off

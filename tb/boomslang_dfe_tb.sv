@@ -31,6 +31,7 @@ module boomslang_dfe_tb;
   localparam int SLOW_LATENCY           = 2000;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
+  localparam int DESTINATION_ZERO_SOURCES = 12;
   localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
@@ -308,12 +309,21 @@ module boomslang_dfe_tb;
   int          longest_ready_low_run = 0;     // of the current phase
   int          worst_ready_low_run = 0;       // of the whole run
 
+  // EARLY DESTINATION UPDATES
+  // A ZERO writes 16 words after the grant, so an increment that names a destination within 16 cycles of its
+  // grant reaches the destination before its ZERO can have finished.
+  localparam int ZERO_WORDS = 16;
+  longint      grant_cycle [int];
+  longint      grant_number [int];
+  bit          early_grant [longint];
+  int          early_increments = 0;
+
   realtime     core_reset_fall_time = -1.0;
   always @(negedge rst_core_n)
     core_reset_fall_time = $realtime;
 
   function automatic int ready_low_limit();
-    return test_name == "fresh_destination" ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
+    return test_name inside {"fresh_destination", "destination_zero"} ? FRESH_READY_LOW_LIMIT : READY_LOW_LIMIT;
   endfunction
 
   function automatic void check_core_ports();
@@ -473,7 +483,17 @@ module boomslang_dfe_tb;
         for (int k = 0; k < 2; k++)
           if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_kind[k] >= 2)
             $display("%0d marker %0d region %0d", cycle, mapping.cnt_kind[k], mapping.cnt_region[k]);
+          else if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_fresh[k])
+            $display("%0d fresh %0d region %0d slot %0d", cycle, mapping.cnt_kind[k], mapping.cnt_region[k], mapping.cnt_slot[k]);
       end
+
+      for (int k = 0; k < 2; k++)
+        if (mapping.cnt_valid[k] && view.cnt_ready[k] && mapping.cnt_fresh[k] && mapping.cnt_kind[k] == 0
+            && grant_cycle.exists(mapping.cnt_region[k]) && cycle - grant_cycle[mapping.cnt_region[k]] <= ZERO_WORDS) begin
+          early_increments++;
+          early_grant[grant_number[mapping.cnt_region[k]]] = 1;
+        end
+
       mapping.observe_own(view);
       mapping.observe_links(view);
       dram.observe(view);
@@ -492,8 +512,11 @@ module boomslang_dfe_tb;
       end
       if (view.done_valid && view.done_ready && view.done_kind < 3)
         done_seen[view.done_kind]++;
-      if (view.grant_valid && view.grant_ready)
+      if (view.grant_valid && view.grant_ready) begin
         mapping.note_grant(engine.grant_region);
+        grant_cycle[engine.grant_region] = cycle;
+        grant_number[engine.grant_region] = engine.grants;
+      end
       engine.observe(view);
       mapping.observe_ack(view);
       mapping.observe_lookups(view);
@@ -859,6 +882,7 @@ module boomslang_dfe_tb;
     zone.reset_epoch();
     dram = new();
     dram.zones.push_back(zone);
+    void'($value$plusargs("w_ready_rate=%d", dram.w_ready_rate));    // write-channel throttle, set by hand
     mapping = new(zone);
     engine = new(zone);
     models_on = 1;
@@ -897,9 +921,12 @@ module boomslang_dfe_tb;
     longint start_dest_beats;
     longint window;
     int preload;
+    int max_length;                  // lines of 1 to max_length granules, 8 unless set by hand
+    if (!$value$plusargs("max_length=%d", max_length))
+      max_length = 8;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
     for (int i = 0; i < 270; i++)
-      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+      void'(builder.add_candidate(zone, max_length, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
     first_reset();
     configure(THRESHOLD_CAP);
     preload = 120;
@@ -934,7 +961,8 @@ module boomslang_dfe_tb;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
-    $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles", window, done_seen[0], mapping.link_stalls);
+    $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles, lines of 1 to %0d granules",
+             window, done_seen[0], mapping.link_stalls, max_length);
     $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
 
     // Tracker figures come from the probe of throughput builds (make bench-probe).
@@ -1014,6 +1042,8 @@ module boomslang_dfe_tb;
   task automatic test_read_error();
     int errored;
     int plan [int];
+    int error_ends_line = 0;         // error beats that end a live line begun in an earlier beat
+    int error_holds_line = 0;        // error beats that hold a whole live line
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
@@ -1075,6 +1105,27 @@ module boomslang_dfe_tb;
       errored++;
     end
 
+    // A live line that ends in the error beat would be offered for commit in that beat's cycle.
+    foreach (plan[r]) begin
+      int granule;
+      bit ends;
+      bit whole;
+      granule = FIRST_GRANULE;
+      ends = 0;
+      whole = 0;
+      for (int s = 0; s < zone.init_lines[r]; s++) begin
+        if (zone.init_count[r * SLOTS + s] != 0 && (granule + zone.init_length[r * SLOTS + s] - 1) / 8 == plan[r]) begin
+          if (granule / 8 == plan[r])
+            whole = 1;
+          else
+            ends = 1;
+        end
+        granule += zone.init_length[r * SLOTS + s];
+      end
+      error_ends_line += ends;
+      error_holds_line += whole;
+    end
+
     first_reset();
     configure(THRESHOLD_CAP);
     foreach (plan[r])
@@ -1093,6 +1144,10 @@ module boomslang_dfe_tb;
     if (done_seen[2] != errored)
       fail($sformatf("read error: %0d KEPT completions, %0d sources had an error", done_seen[2], errored));
     $display("read error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
+    $display("read error: %0d of %0d planned error beats end a live line begun earlier, %0d hold a whole live line",
+             error_ends_line, plan.num(), error_holds_line);
+    if (error_ends_line == 0 || error_holds_line == 0)
+      fail("read error: no error beat ends a live line, or none holds a whole one");
     drain_and_check(32, "read error");
   endtask
 
@@ -1387,7 +1442,7 @@ module boomslang_dfe_tb;
     mapping.traffic = 1;
     set_enable(1);
     same_slot_pairs(36, 35 + SAME_SLOT_SOURCES);
-    zero_behind_merges(36 + SAME_SLOT_SOURCES, 35 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES);
+    zero_behind_merges(36 + SAME_SLOT_SOURCES, 35 + SAME_SLOT_SOURCES + ZERO_WAIT_SOURCES, 4);
     longest_ready_low_run = 0;
 
     load_candidates(zone, 0, 11);
@@ -1457,14 +1512,14 @@ module boomslang_dfe_tb;
   // Each source needs a destination of its own, and the links hammer the newest source while its header merges,
   // so the ZERO of the next destination waits behind merges that wait for their bank. Beats return after a few
   // cycles, so the first commits into that destination come early.
-  task automatic zero_behind_merges(int first, int last);
+  task automatic zero_behind_merges(int first, int last, int read_latency);
     longint start_cycle;
     longint start_grants;
     int target;
     start_cycle = cycle;
     start_grants = engine.grants;
     target = done_seen[1] + done_seen[2] + last - first + 1;
-    dram.read_latency = 4;
+    dram.read_latency = read_latency;
     mapping.hammer = 1;
     load_candidates(zone, first, last);
     wait_completions(target, 30000, "zero behind merges");
@@ -1473,6 +1528,43 @@ module boomslang_dfe_tb;
       fail($sformatf("zero behind merges: %0d grants for %0d sources", engine.grants - start_grants, last - first + 1));
     mapping.hammer = 0;
     dram.read_latency = 24;
+  endtask
+
+  // Each source needs a destination of its own. The links hammer the newest source, so its header merges
+  // hold the next ZERO in the operation buffer, and every other free cycle names two empty slots of the newest
+  // destination, which parks in that destination's bank. Beats return one cycle after their request, so the
+  // first commits into a destination follow its ZERO as closely as the block lets them. An add that reached
+  // the destination before its ZERO would be cleared and show as a low count in the final check.
+  task automatic test_destination_zero();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 4; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 6, SLOTS, THRESHOLD_CAP, 0, 0));
+    for (int i = 0; i < DESTINATION_ZERO_SOURCES; i++)
+      void'(builder.add_candidate(zone, 2, 65, 75, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.fresh_cycles = 160;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    set_enable(1);
+    load_candidates(zone, 0, 3);
+    wait_completions(4, 30000, "destination zero, warm-up");
+
+    mapping.update_focus = 300;
+    zero_behind_merges(4, 3 + DESTINATION_ZERO_SOURCES, 1);
+    mapping.fresh_cycles = 0;
+    $display("destination zero: %0d pairs into destinations after their grant, %0d grants", mapping.fresh_pairs, engine.grants);
+    drain_and_check(32, "destination zero");
+    $display("destination zero: %0d of %0d grants took %0d increments within %0d cycles of the grant, before their ZERO could finish",
+             early_grant.num(), engine.grants, early_increments, ZERO_WORDS);
+    if (early_grant.num() == 0)
+      fail("destination zero: no increment reached a destination before its ZERO could finish");
+
+    // Probe builds only (make destination-zero-probe)
+    if (present)
+      $display("destination zero: %0d destination ZEROs, %0d held at the operation port, %0d of them 8 cycles or more (longest %0d), a source waiting up to %0d cycles for one",
+               destination_zeros, zeros_held, zeros_held_long, longest_zero_hold, longest_zero_window);
   endtask
 
   // Same-slot pairs chase the first live line of each source through its commit, and the other cycles hammer
@@ -1959,7 +2051,7 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
@@ -2081,6 +2173,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "fresh_destination") begin
       test_fresh_destination();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "destination_zero") begin
+      test_destination_zero();
       finish_run();
     end
   end
