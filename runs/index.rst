@@ -350,3 +350,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 828.0 beats with four kept headers, 2000 updates, 1000 lookups
      - :doc:`bench-7`
+   * - route-6
+     - base outline of RTL revision 2, synthesis to GDS, no ECO
+     - -183.8 (extracted)
+     - -151.6
+     - -11.1 ps, 9,754 hold buffers
+     - 0
+     - 0 router markers
+     - 147,253 cells, 33,414 um2 after the tree, 50.3% of the L at the start
+     - :doc:`route-6`
+   * - signoff-3
+     - whole sign-off on route-6
+     - -183.8
+     - -151.5
+     - -13.4 ps at SS, -11.8 ps at FF
+     - 0
+     - DRC and LVS clean, IR 2.47% on VSS
+     - 20 checks pass; slack, clocks, electrical, goals open
+     - :doc:`signoff-3`
