@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco \
+.PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco eco_route \
 	final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
@@ -62,7 +62,7 @@ PLACE_ARGS ?=
 # (rcx::extMain::sBoxCounter, eco-1) and, with extraction moved out, in hold repair
 # (sta::ConcreteParasitics::deleteParasitics, route-5).
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) ECO_FROM=$(ECO_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -92,6 +92,7 @@ clock_tree: $(OUT)/4_1_clock_tree.odb
 global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
 eco: $(OUT)/5_3_eco.odb
+eco_route: $(OUT)/5_4_eco_route.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -135,17 +136,29 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,fl
 	$(call STAGE,detail_route)
 $(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
 	$(call STAGE,extract)
+# The base outline's ECO stage reads its routed database and that database's extracted wires, the strip
+# outline's its global route.
+ECO_FROM_base := 5_2_detail_route
+ECO_FROM_strip := 5_1_global_route
+ECO_FROM := $(ECO_FROM_$(VARIANT))
 $(OUT)/5_3_eco.odb: private THREADS = 14
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
+$(OUT)/5_3_eco.odb: $(OUT)/$(ECO_FROM).odb $(if $(filter 5_2_detail_route,$(ECO_FROM)),$(OUT)/5_2_detail_route.spef) $(COMMON) \
+		$(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
-# The final stage reads the ECO stage's database; FINAL_FROM=5_2_detail_route takes the routed one before it.
-FINAL_FROM ?= 5_3_eco
+$(OUT)/5_4_eco_route.odb: private THREADS = 14
+$(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/eco_route.tcl)
+	$(call STAGE,eco_route)
+# The final stage reads the routed ECO database; FINAL_FROM=5_2_detail_route takes the routed one before it.
+FINAL_FROM ?= 5_4_eco_route
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 
 # The GDS is streamed by the flow's own KLayout merge from the final DEF, with the cells' and macros' layouts.
+# The ECO stage swaps cells to SLVT, so the merge reads the SLVT layouts as well; its layer file is written anew
+# with their LEF.
 $(OUT)/6_final.gds: $(OUT)/6_final.odb
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	rm -f $(OUT)/objects/klayout*.lyt
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk ASAP7_USE_VT="LVT SLVT" \
 		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(OUT) RESULTS_DIR=$(OUT) LOG_DIR=$(OUT)/logs \
 		REPORTS_DIR=$(OUT)/reports OBJECTS_DIR=$(OUT)/objects NUM_CORES=$(NUM_CORES) do-gds
 

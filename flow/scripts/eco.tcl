@@ -1,9 +1,17 @@
-set input $::env(FLOW_OUT)/5_2_detail_route.odb
+# The base outline repairs on the extracted wires of its routed database. The strip outline repairs on its
+# global route, which saves one detailed route of 70 minutes; its setup read 10 ps apart from the
+# extracted figure on the base outline (route-6), inside the swap margin below.
+set input $::env(FLOW_OUT)/$::env(ECO_FROM).odb
+set routed [string equal $::env(ECO_FROM) 5_2_detail_route]
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
+
+# SLVT MASTERS
+# Synthesis maps to LVT alone, so the database holds only the LVT cells' layouts until they are read here.
+read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set_propagated_clock [all_clocks]
 set reports $out/reports
 file mkdir $reports
@@ -17,11 +25,17 @@ proc extracted_timing {spef} {
   report_worst_slack -min
   report_tns
 }
-extracted_timing $out/5_2_detail_route.spef
+if {$routed} {
+  extracted_timing $out/5_2_detail_route.spef
+} else {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 # REPAIR
-# Setup, then hold at both corners, on the extracted wires. Electrical repair was done after the tree; on
-# global-route parasitics it made no progress in 25 minutes at this size.
+# Setup, electrical limits, then hold at both corners, on the extracted wires.
 proc cell_state {} {
   set state {}
   foreach inst [$::block getInsts] {
@@ -51,9 +65,11 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 
-proc swap_failing_paths {} {
+# Paths within the margin are swapped too, since the route that follows is new and its wires differ from
+# those extracted here.
+proc swap_failing_paths {margin} {
   set swapped 0
-  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin]
   foreach end $ends {
     set pins [[$end path] pins]
     foreach pin [lrange $pins 0 end-1] {
@@ -80,8 +96,8 @@ proc swap_failing_paths {} {
   return $swapped
 }
 
-for {set pass 1} {$pass <= 4 && [slvt_share] < 0.24} {incr pass} {
-  set swapped [swap_failing_paths]
+for {set pass 1} {$pass <= 8 && [slvt_share] < 0.24} {incr pass} {
+  set swapped [swap_failing_paths 20]
   puts [format "ECO: swap pass %d, %d cells to SLVT, SLVT share %.1f%%" $pass $swapped [expr {100 * [slvt_share]}]]
   report_worst_slack -max
   report_tns
@@ -90,14 +106,37 @@ for {set pass 1} {$pass <= 4 && [slvt_share] < 0.24} {incr pass} {
   }
 }
 
+# ELECTRICAL
+# The routes of long nets came out longer than their estimates after the tree, and the final stage of
+# route-6 read 2,031 slew and capacitance misses against the Liberty limits at SS. Repair runs before
+# the global route is built, so that it reads the extracted wires where a net has them; inside the
+# incremental global route it stopped on a net whose route missed two of its pins (RSZ-0074).
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set swapped_state [cell_state]
+if {$routed} {
+  repair_design
+} else {
+  # Placement wires with a quarter of margin on slew and load stand in for the routes that come out longer.
+  estimate_parasitics -placement
+  repair_design -slew_margin 25 -cap_margin 25
+}
+report_worst_slack -max
+report_tns
+
+# Repair drops some of its buffers into the notch, where there are no rows, and the global route then
+# overflowed there (GRT-0116), so they are legalized first.
+detailed_placement
+
 # HOLD
-# Cells swapped above keep their wires. Every placed cell is locked before hold repair, whose own
-# legalization otherwise moved 76,800 cells by up to 2.8 um (route-5's first ECO start), so that only the
-# new buffers are placed and only their nets are rerouted.
+# Every cell that electrical repair left as it was is locked before hold repair, whose own legalization
+# otherwise moved 76,800 cells by up to 2.8 um (route-5's first ECO start), so that only new and resized
+# cells are placed.
 set before [cell_state]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $swapped_state $name]
+      && [dict get $swapped_state $name] eq [dict get $before $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -109,6 +148,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
 set repaired [cell_state]
 
 # New cells keep one free site on either side, so that they take no access points from their
@@ -140,34 +180,31 @@ set after [cell_state]
 source $::env(FLOW_SCRIPTS)/fill.tcl
 fill_rows
 
-# The wires of every net on a new, resized or moved cell are removed, so that both routers redo them.
-set touched {}
+# ROUTE FROM THE GUIDES
+# Routing only the touched nets stopped three times on a flop pin without an access point (DRT-1231,
+# eco-3), on a pin whose own net had been rerouted too. The wires of every signal and clock net are
+# therefore removed, and the routing stage that follows routes the whole block again from the new global
+# route, as the routed stage did.
 set changed 0
 foreach {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     incr changed
-    foreach pin [[$block findInst $name] getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-
-puts "ECO: $changed cells new or changed, [dict size $touched] nets rerouted"
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_congestion.rpt
-
-# ROUTE
-# The kit's technology LEF has no antenna rules and its library no diode, so check_antennas has nothing
-# to find and there is nothing to repair; the check runs so that a rule added later is seen.
-detailed_route -droute_end_iter 30 -or_seed 1 -output_drc $reports/5_3_route_drc.rpt -verbose 1
-global_connect
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO: $changed cells new or changed, wires of $destroyed nets removed"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 write_db $out/5_3_eco.odb
-check_antennas -report_file $reports/5_3_antenna.rpt

@@ -1,0 +1,17 @@
+# ROUTE OF THE ECO DATABASE
+# The ECO stage leaves its cells placed and filled, with a new global route and no signal or clock wires;
+# this stage routes the whole block again from those guides, with the settings of the routed stage.
+set input $::env(FLOW_OUT)/5_3_eco.odb
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+set reports $out/reports
+file mkdir $reports
+if {![grt::have_routes]} {
+  error "the ECO database has no global route"
+}
+global_connect
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter 20 -or_seed 1 \
+  -output_drc $reports/5_4_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+write_db $out/5_4_eco_route.odb
+check_antennas -report_file $reports/5_4_antenna.rpt
