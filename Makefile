@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views compare-pins compare-pins-fault bench-misses bench-probe \
+	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
 	destination-zero-probe
 
 # CONTINUOUS INTEGRATION
@@ -63,6 +63,78 @@ compare-pins-fault:
 	grep -q "^moved VDD: " build/compare-pins-fault/compare.log
 	! grep -q "cmp_grant_valid\|cmp_done_valid" build/compare-pins-fault/compare.log
 	echo "the pin comparison failed on the six moved pins and let the notch-wall pins move, as it must"
+
+# VIEW CHECKS
+# Each mode's SDC is read back in sta with only the kit's Liberty, the netlist and the SPEF, and each corner's
+# Liberty model is timed in an integrator's wrapper (tests/cases/views_wrapper.v) against the LEF abstract. A
+# check passes only on its script's PASS line and exit status, so that a crash or a time-out fails.
+VIEWS ?= build/flow/$(OUTLINE)/views
+VIEWS_OUT ?= build/views-check-$(OUTLINE)
+VIEWS_MODES ?= func shift
+VIEWS_CORNERS ?= slow fast
+VIEWS_ENV = FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} VIEWS=$(VIEWS) timeout 30m
+views-check:
+	rm -rf $(VIEWS_OUT) && mkdir -p $(VIEWS_OUT)
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	  log=$(VIEWS_OUT)/sdc_$$mode.log; \
+	  if MODE=$$mode $(VIEWS_ENV) sta -no_splash -exit -threads 4 scripts/views_sdc.tcl > $$log 2>&1 && \
+	    grep -q "^VIEWS SDC PASS: $$mode: " $$log; then grep "^VIEWS SDC PASS" $$log; \
+	  else grep "^VIEWS SDC FAIL" $$log || echo "VIEWS SDC FAIL: $$mode: no verdict in $$log"; status=1; fi; \
+	done; \
+	for corner in $(VIEWS_CORNERS); do \
+	  log=$(VIEWS_OUT)/wrapper_$$corner.log; \
+	  if CORNER=$$corner $(VIEWS_ENV) openroad -no_splash -no_init -exit -threads 4 scripts/views_wrapper.tcl > $$log 2>&1 && \
+	    grep -q "^VIEWS WRAPPER PASS: $$corner: " $$log; then grep "^VIEWS WRAPPER PASS" $$log; \
+	  else grep "^VIEWS WRAPPER FAIL" $$log || echo "VIEWS WRAPPER FAIL: $$corner: no verdict in $$log"; status=1; fi; \
+	done; \
+	exit $$status
+
+# Bad copies of the views, each beside links to the good files: a func SDC without the clk_core definition,
+# one whose clk_core has lost its source port, one whose port delay names a register absent from the netlist,
+# a folder without the shift SDC, and slow models without a pin that the wrapper uses and without one that it
+# leaves open. Each check must fail on its copy and name the fault.
+VIEWS_FAULT := build/views-check-fault
+VIEWS_FAULT_COPIES := no_clock virtual_clock stale_reference no_shift lost_used_pin lost_open_pin
+views-check-fault:
+	rm -rf $(VIEWS_FAULT)
+	for copy in $(VIEWS_FAULT_COPIES); do \
+	  mkdir -p $(VIEWS_FAULT)/$$copy; \
+	  ln -s $(abspath $(VIEWS))/* $(VIEWS_FAULT)/$$copy/; \
+	done
+	cd $(VIEWS_FAULT) && rm no_clock/boomslang_dfe_func.sdc virtual_clock/boomslang_dfe_func.sdc \
+	  stale_reference/boomslang_dfe_func.sdc no_shift/boomslang_dfe_shift.sdc lost_used_pin/boomslang_dfe_slow.lib \
+	  lost_open_pin/boomslang_dfe_slow.lib
+	sed '/^create_clock -name clk_core /d' $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/no_clock/boomslang_dfe_func.sdc
+	sed 's/^\(create_clock -name clk_core -period [0-9.]*\) \[get_ports {clk_core}\]$$/\1/' \
+	  $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/virtual_clock/boomslang_dfe_func.sdc
+	sed '/-max .*\[get_ports {map_lkp_valid}\]$$/s/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_lookup.stale_register\/CLK}]/' \
+	  $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/stale_reference/boomslang_dfe_func.sdc
+	sed '/^    pin("map_lkp_ready") {/,/^    }/d' $(VIEWS)/boomslang_dfe_slow.lib > $(VIEWS_FAULT)/lost_used_pin/boomslang_dfe_slow.lib
+	sed '/^    pin("dram_r_err") {/,/^    }/d' $(VIEWS)/boomslang_dfe_slow.lib > $(VIEWS_FAULT)/lost_open_pin/boomslang_dfe_slow.lib
+	! grep -q "^create_clock -name clk_core " $(VIEWS_FAULT)/no_clock/boomslang_dfe_func.sdc
+	grep -q "^create_clock -name clk_core -period [0-9.]*$$" $(VIEWS_FAULT)/virtual_clock/boomslang_dfe_func.sdc
+	test $$(grep -c "stale_register" $(VIEWS_FAULT)/stale_reference/boomslang_dfe_func.sdc) -eq 1
+	! grep -q 'pin("map_lkp_ready")' $(VIEWS_FAULT)/lost_used_pin/boomslang_dfe_slow.lib
+	! grep -q 'pin("dram_r_err")' $(VIEWS_FAULT)/lost_open_pin/boomslang_dfe_slow.lib
+	status=0; \
+	for run in no_clock:func: virtual_clock:func: stale_reference:func: no_shift:shift: lost_used_pin::slow \
+	  lost_open_pin::slow; do \
+	  copy=$${run%%:*}; modes=$$(echo $$run | cut -d: -f2); corners=$$(echo $$run | cut -d: -f3); \
+	  if $(MAKE) --no-print-directory views-check VIEWS=$(VIEWS_FAULT)/$$copy VIEWS_OUT=$(VIEWS_FAULT)/$$copy.out \
+	    VIEWS_MODES="$$modes" VIEWS_CORNERS="$$corners" > $(VIEWS_FAULT)/$$copy.log 2>&1; then \
+	    echo "the view checks passed $$copy"; status=1; \
+	  else echo "$$copy: $$(grep -m1 "^VIEWS .* FAIL" $(VIEWS_FAULT)/$$copy.log)"; fi; \
+	done; \
+	exit $$status
+	grep -q "^VIEWS SDC FAIL: func: .*get_clocks clk_core matches nothing" $(VIEWS_FAULT)/no_clock.log
+	grep -q "^fault: clock clk_core has no source" $(VIEWS_FAULT)/virtual_clock.out/sdc_func.log
+	grep -q "^fault: check_setup: .*clock" $(VIEWS_FAULT)/virtual_clock.out/sdc_func.log
+	grep -q "^VIEWS SDC FAIL: func: .*get_pins u_lookup.stale_register/CLK matches nothing" $(VIEWS_FAULT)/stale_reference.log
+	grep -q "^VIEWS SDC FAIL: shift: .*missing file .*boomslang_dfe_shift.sdc" $(VIEWS_FAULT)/no_shift.log
+	grep -q "^fault: pin map_lkp_ready of the abstract is missing from the model" $(VIEWS_FAULT)/lost_used_pin.out/wrapper_slow.log
+	grep -q "^fault: pin dram_r_err of the abstract is missing from the model" $(VIEWS_FAULT)/lost_open_pin.out/wrapper_slow.log
+	echo "the view checks failed on all six bad copies, as they must"
 
 # LISTED BENCH MISSES
 # Runs that fail. In +test=fresh_destination the links send fewer pairs into fresh destinations than
@@ -199,6 +271,7 @@ signoff:
 	  $(FLOW) VARIANT=$$outline check || status=1; \
 	  $(MAKE) --no-print-directory signoff-run OUTLINE=$$outline || status=1; \
 	  $(MAKE) --no-print-directory own-checks OUTLINE=$$outline || status=1; \
+	  $(MAKE) --no-print-directory views-check OUTLINE=$$outline || status=1; \
 	done; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
 	exit $$status
