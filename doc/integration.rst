@@ -206,9 +206,11 @@ Timing models:
 
 - The models time the ``func`` mode as sign-off does, with ``scan_en`` and ``test_mode``
   held at 0, so those two ports have no arcs. There is no shift-mode model.
-- The clock ports get no driving cell in these sessions. With the SDC's BUFx4 on
-  ``clk_core``, every arc of the fast model came out 10 ps later, which would show hold
-  through the block as better than it is. Data inputs keep the SDC's driver.
+- No port gets a driving cell in these sessions, because ``write_timing_model`` counts the
+  driver's delay into the arcs and the integrator's tool adds its own. On route-5 at SS the
+  SDC's BUFx4 on the clock ports moved the setup and hold arcs of most inputs by 28 to
+  29 ps, and on the data inputs by a median of 7 ps and up to 30 ps, each time showing hold
+  through the block as better than it is (views-2).
 - Each model has the clock insertion range of ``clk_core`` and ``clk_reg``
   (``min_clock_tree_path`` and ``max_clock_tree_path``), setup and hold of every timed
   input, and clock-to-output tables over the load.
@@ -230,6 +232,9 @@ Constraints:
   one holds ``scan_en`` and ``test_mode`` at 0, as sign-off does.
 - Read back with only the kit's Liberty, our netlist and our SPEF, the functional SDC gave
   the setup slack and TNS of signoff-2 (views-1).
+- ``make views-check`` reads both SDCs back in this way and times both models in the
+  wrapper of views-1 (``tests/cases/views_wrapper.v``). ``make signoff`` runs it for each
+  outline.
 
 Pin list:
 

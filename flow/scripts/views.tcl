@@ -192,24 +192,10 @@ set ::clock_tree_built 1
 # The model is timed in the functional mode as sign-off times it, with scan_en held at 0.
 set ::SIGNOFF_MODE func
 
-# The clock ports get no driving cell, because write_timing_model would add its delay to every arc and the
-# top would read hold through the block as better than it is.
-rename set_driving_cell flow_set_driving_cell
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  flow_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+# No port gets a driving cell, because write_timing_model counts its delay into the arcs of every input and the
+# integrator's tool adds its own driver again, so the top would read hold through the block as better than it is.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 set_propagated_clock [all_clocks]
