@@ -368,3 +368,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC and LVS clean, IR 2.47% on VSS
      - 20 checks pass; slack, clocks, electrical, goals open
      - :doc:`signoff-3`
+   * - views-2
+     - view checks on route-5's views, models without driving cells
+     - -124.3 (SDC read back)
+     - -7.76
+     - -26.0 func, -52.1 shift (SDC read back)
+     - n/a
+     - n/a
+     - 1,431 pins shared by the abstract and both models
+     - :doc:`views-2`

@@ -89,6 +89,13 @@ routed database, LEF abstract, Liberty models at SS and FF (each written in a se
 corner alone), netlist, SPEF, the two SDCs (written back by OpenSTA, so they read no other
 file), GDS and the pin list (doc/integration.rst).
 
+`make views-check OUTLINE=...` reads each SDC of those views back in sta with only the kit's
+Liberty, the netlist and the SPEF, and times each Liberty model in an integrator's wrapper on the
+LEF abstract. It fails on a query that matches nothing, an unclocked register, a port without a
+delay, a pin that the abstract and a model do not share, or a run without its PASS line, and
+`make signoff` runs it for each outline, while `make views-check-fault` shows it failing on six
+bad copies of the views (views-2).
+
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
 target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
@@ -117,7 +124,7 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 | models/ | simulation models of the three SRAM macros with the kit's pin names |
 | tb/ | self-checking top-level bench with its reference model; four-state check bench |
 | flow/ | ORFS configuration, constraints by mode, the team's Tcl stages |
-| scripts/ | floorplan check, synthesis summary, four-state check, scan shift, SLVT share, clock report, lookup latency |
+| scripts/ | floorplan check, synthesis summary, four-state check, scan shift, SLVT share, clock report, lookup latency, view checks |
 | signoff/ | sign-off configuration, the locked limits and the open items (`pending`) |
 | model/ | Murphi models |
 | formal/ | equivalence proofs of surviving mutants, with the script that makes each mutated copy from the RTL |
