@@ -359,10 +359,13 @@ Port budgets count from the mean clock arrival at the registers, so every port i
 registered next to its pin and the tree keeps those registers near the mean arrival. The
 count loop (byte select, increment, merge, bypass and write data) fits in the 680 ps after
 a bank read. The macro inputs need about 50 ps of hold at every corner, so we keep a
-channel of cells on each macro's pin edge for the hold buffers. Logic, flip-flops and clock buffers are LVT, and SLVT is used on critical paths up to the
-specification's 25% of cells. Hold buffers and delay cells may be RVT, since their delay is
-what they are there for. The clock gate is the kit's LVT ICG, which the RTL instantiates in
-its wrapper, so that a gated branch has the same cell delays as the LVT buffers of the tree.
+channel of cells on each macro's pin edge for the hold buffers. Synthesis maps logic,
+flip-flops and clock buffers to LVT alone, and the layout database holds only the LVT cells
+until the ECO stage reads the SLVT layouts. That stage swaps every cell on a path within
+20 ps of failing setup to SLVT, in place, while the share stays under the specification's
+25% of cells. Hold buffers are LVT, since the database holds no RVT cell. The clock gate is
+the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
+same cell delays as the LVT buffers of the tree.
 
 Floorplan
 ---------

@@ -377,3 +377,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 1,431 pins shared by the abstract and both models
      - :doc:`views-2`
+   * - eco-4
+     - ECO stage on route-6 (SLVT swap, slew, hold), routed again from its guides
+     - +2.9 (extracted)
+     - 0
+     - -10.4 ps at FF, 7,634 more hold buffers
+     - 0
+     - 0 router markers, 106 slew misses
+     - 34,027 um2, 11.0% SLVT
+     - :doc:`eco-4`
