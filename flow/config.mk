@@ -21,8 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
-# Slow corner, and LVT alone, so that logic, flops and the clock gate are LVT. The layout stages load
-# RVT and SLVT as well: timing repair swaps critical cells to SLVT, and hold repair may use RVT buffers.
+# Slow corner, and LVT alone, so that logic, flops and the clock gate are LVT. The layout stages read the
+# other flavors' Liberty only, and the ECO stage reads the SLVT layouts for its threshold swap.
 # Carry chains are left to the ABC speed script: no stock adder map and no earlier Yosys ABC pass.
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT

@@ -62,7 +62,7 @@ PLACE_ARGS ?=
 # (rcx::extMain::sBoxCounter, eco-1) and, with extraction moved out, in hold repair
 # (sta::ConcreteParasitics::deleteParasitics, route-5).
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) ECO_FROM=$(ECO_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -136,14 +136,8 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,fl
 	$(call STAGE,detail_route)
 $(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
 	$(call STAGE,extract)
-# The base outline's ECO stage reads its routed database and that database's extracted wires, the strip
-# outline's its global route.
-ECO_FROM_base := 5_2_detail_route
-ECO_FROM_strip := 5_1_global_route
-ECO_FROM := $(ECO_FROM_$(VARIANT))
 $(OUT)/5_3_eco.odb: private THREADS = 14
-$(OUT)/5_3_eco.odb: $(OUT)/$(ECO_FROM).odb $(if $(filter 5_2_detail_route,$(ECO_FROM)),$(OUT)/5_2_detail_route.spef) $(COMMON) \
-		$(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
 $(OUT)/5_4_eco_route.odb: private THREADS = 14
 $(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/eco_route.tcl)

@@ -86,3 +86,21 @@ wires, and the new route took about 20 ps from them. The slew misses are on nets
 route made longer again. The next run (eco-5) repairs hold with a larger margin and slew and
 load with 20% margins, and moves late port registers up the clock tree. The sign-off run on
 this database is signoff-4.
+
+Own checks
+----------
+
+``make own-checks OUTLINE=base`` on the final database::
+
+    SCAN SHIFT PASS: 32 chains, 1782 edges
+    cells 175366: LVT 156973, SLVT 18393; SLVT share 10.5% (limit 25%)
+    clk_core slow: 25897 clock pins, insertion 304.0 to 503.2 ps (mean 433.9), skew 199.2 ps
+    clk_core fast: 25897 clock pins, insertion 190.8 to 323.7 ps (mean 264.8), skew 132.9 ps
+    clk_reg slow: 195 clock pins, insertion 89.4 to 117.9 ps (mean 111.6), skew 28.5 ps
+    clk_reg fast: 195 clock pins, insertion 52.9 to 74.5 ps (mean 68.6), skew 21.6 ps
+
+The clock report fails on clk_core, whose skew exceeds the plan's 80 ps at both corners and
+whose latest pin at SS is 3 ps over the 500 ps insertion. The earliest pin is a lookup
+macro's clock, which its branch sets early on purpose, and the latest the lookup's valid
+registers. The SLVT share of the script counts every standard cell of the netlist, fill
+excluded, so it differs from the ECO session's 11.0%.

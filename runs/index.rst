@@ -386,3 +386,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers, 106 slew misses
      - 34,027 um2, 11.0% SLVT
      - :doc:`eco-4`
+   * - signoff-4
+     - whole sign-off on eco-4
+     - met at every corner
+     - 0
+     - -15.8 ps at FF (105), -8.5 ps at TT (11)
+     - 0
+     - DRC and LVS clean, IR 2.50% on VSS
+     - 24 checks pass, none fails; slack, clocks, electrical, goals open
+     - :doc:`signoff-4`
+   * - strip-5
+     - strip outline, clock tree, global route and an ECO on the global route
+     - -223.5 (global route)
+     - -81.6
+     - -34.2 ps (global route); ECO hold repair gave up
+     - 0
+     - not run
+     - 33,506 um2 after the tree
+     - :doc:`strip-5`

@@ -47,5 +47,5 @@ each is not separated. The router markers and LVS shorts went from 11 and 2 to n
 tie-low net of 145 loads is gone (453 tie cells), and the worst slew is now on long signal
 nets that the route made longer than their estimates, which the ECO stage repairs (eco-4).
 
-The drop maps of this run are doc/images/ir_vss.png and doc/images/ir_vdd.png
+The drop maps of this run were doc/images/ir_vss.png and doc/images/ir_vdd.png (now redrawn from signoff-4)
 (``scripts/ir_map.py`` on the run's ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv``).

@@ -2,16 +2,16 @@ name,figure,value
 boomslang_dfe,bench_beats_per_kcycle,828
 boomslang_dfe,bench_lookups_per_kcycle,1000
 boomslang_dfe,bench_updates_per_kcycle,2000
-boomslang_dfe,cell_area_um2,23355.5
+boomslang_dfe,cell_area_um2,23968.3
 boomslang_dfe,core_area_um2,76002.6
 boomslang_dfe,die_area_um2,77271.7
 boomslang_dfe,excepted_endpoints,13382
 boomslang_dfe,exceptions,16
-boomslang_dfe,hold_slack_ns,-0.01338
+boomslang_dfe,hold_slack_ns,-0.015844
 boomslang_dfe,max_delays_ns,11
 boomslang_dfe,period_ns,1
-boomslang_dfe,power_mw,151.619
-boomslang_dfe,setup_slack_ns,-0.183838
+boomslang_dfe,power_mw,153.315
+boomslang_dfe,setup_slack_ns,0.002925
 boomslang_dfe,synth_cells,147253
 boomslang_dfe,timed_endpoints,108498
-boomslang_dfe,wire_length_um,1.4214e+06
+boomslang_dfe,wire_length_um,1.4491e+06

@@ -8,49 +8,48 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Routed base outline after the final stage, run route-5 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
+![Routed base outline after the ECO stage and the final stage, run eco-4 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
-The design is **not signed off**. The frozen netlist is routed on the base outline, streamed
-to GDS and put through the whole sign-off run in both modes at SS, TT and FF on extracted
-parasitics (route-5, signoff-2). It passes 22 checks, among them DRC (on the 160 windows that
-the deck drew), equivalence, gate simulation, crossings, the power grid and the clock tree's
-skew. It misses setup by 124 ps and hold by 51 ps, static IR drop on VSS (4.65% against 3%),
-11 router markers with 2 LVS shorts, clock-pin slew on 2 pins, signal slew on long nets, and
-the throughput goals. Every miss stands in `signoff/pending`. The ECO stage (setup by
-threshold swap, hold repair, route of the touched nets) had not run to its end on route-5
-when these figures were taken. The strip outline was globally routed in strip-1, on a build
-that no longer exists, placed from route-5's scan database in strip-2, and placed from the
-base outline's chain database of RTL revision 2 in strip-3. In the picture the gray area is
-the notch, and the routed signal wires cover the cells.
+The design is **not signed off**. RTL revision 2 is synthesized, placed, routed on the base
+outline, repaired by the ECO stage (threshold swap to SLVT, slew and load, hold), routed again
+from the ECO's guides, streamed to GDS and put through the whole sign-off run in both modes at
+SS, TT and FF on extracted parasitics (route-6, eco-4, signoff-4). Setup is met at every
+corner. DRC (on the 160 windows that the deck drew), LVS, routing, static IR drop, equivalence,
+gate simulation, crossings, the power grid and the SDC checks pass. Open are hold at FF and TT
+(-15.8 ps on 105 scan paths at FF), slew on 106 pins at SS, the port registers' clock spread,
+and the beat-rate goal (828 against 1000 per kcycle). Every miss stands in `signoff/pending`.
+The strip outline has been placed, clocked and globally routed from the base outline's chain
+database (strip-4, strip-5), but not routed or signed off. In the picture the gray area is the
+notch.
 
-RTL freeze: the RTL is frozen at commit `b47637c` (RTL freeze: placed-timing fixes,
-evacuation throughput and the scanner's stale candidate), with the outline re-derived from
-its netlist in `fe9e293`. Later RTL changes need a reason from a report, a review finding or a
-failing test.
+RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
+outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
+failing test. The gate-level miss of signoff-3 was in the bench's stand-in for the zone load,
+and its fix (gatesim-1) changed no RTL.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, func | 1.0 GHz, met at sign-off | WNS -124.3 ps, 418 of 58,058 endpoints, TNS -7.76 ns (extracted, routed database before the ECO) | signoff-2 |
-| clk_reg | 100 MHz, asynchronous | setup slack 4.3 ns, hold slack 19 ps after the clock tree | place-8 |
-| hold at SS and FF | met | -50.9 ps at FF (754 endpoints), -44.5 ps at SS (69, scan inputs), -42.7 ps at TT | signoff-2 |
-| size | about 50,000 cells | 147,046 cells (RT_ENTRIES = 16) | place-8 |
-| SLVT share | at most 25% of cells | 11.4% of the routed netlist's cells (`scripts/vt_share.py`) | route-5 |
-| starting utilization of the L | 50% (base), about 54% (strip) | 50.0% (base), 55.7% (strip, with the base outline's port buffers and tie cells) | place-8, strip-4 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 338 to 468 ps (skew 131 ps), FF 196 to 303 ps (skew 107 ps), extracted route (`scripts/clock_report.tcl`); the sign-off command's own skew figure is 68.5 ps at SS | route-5, signoff-2 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 94 to 127 ps, FF 57 to 82 ps, extracted route | route-5 |
-| scan | full scan, 32 chains, 100 MHz shift | 31 chains of 906 or 907 clk_core flops and one of 191 clk_reg flops; the shift simulation passes on all 32 of the routed netlist | route-5 |
-| lookups per kcycle | at least 1000 | 1000 | bench-3 |
-| updates per kcycle | at least 2000 | 2000.0 | throughput-1 |
-| beats per kcycle | at least 1000 | 837.2 at 8 tracker entries, merged RTL revision 2 | bench-6 |
+| clk_core setup at SS, func | 1.0 GHz, met at sign-off | met at SS, TT and FF in both modes; +2.9 ps in the flow's extracted timing | signoff-4, eco-4 |
+| hold at SS, TT and FF | met | met at SS; -15.8 ps at FF on 105 endpoints and -8.5 ps at TT on 11, all scan inputs and scan hops | signoff-4 |
+| size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | route-6 |
+| SLVT share | at most 25% of cells | 10.5% of the final netlist's cells (`scripts/vt_share.py`) | eco-4 |
+| starting utilization of the L | 50% (base), about 54% (strip) | 50.3% (base), 55.7% (strip, with the base outline's port buffers and tie cells) | route-6, strip-4 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | signoff-4 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304 to 503 ps (skew 199 ps), FF 191 to 324 ps (skew 133 ps), macros included (`scripts/clock_report.tcl`); port registers within 61 ps of the mean at SS against sign-off's 50 | eco-4, signoff-4 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | eco-4 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain, no chain hops between gated and free flops; the shift simulation passes on all 32 of the final netlist | route-6, eco-4 |
+| lookups per kcycle | at least 1000 | 1000 | signoff-4 |
+| updates per kcycle | at least 2000 | 2000 | signoff-4 |
+| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | bench-7, signoff-4 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.17% of branches | bench-3 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | mutants-3 |
-| static IR drop | at most 3% per rail | 2.71% on VDD, 4.65% on VSS (148.6 mW on the workload) | signoff-2 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, 11 router markers left | route-5, signoff-2 |
-| second outline, kept pins | no moved pin | 1,377 kept pins in place, 56 notch-wall pins moved (route-5's final database against the placed strip outline) | strip-2 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows; LVS 2 shorts | signoff-2 |
+| coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | bench-7 |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | bench-7, mutants-3 |
+| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.3 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png | signoff-4 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | eco-4 |
+| second outline, kept pins | no moved pin | 0 logic and 0 kept-pin changes against the base outline's chain database, 56 notch-wall pins excepted (placed strip outline) | strip-4 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | signoff-4 |
 
 ## Using it
 
@@ -97,7 +96,7 @@ delay, a pin that the abstract and a model do not share, or a run without its PA
 bad copies of the views (views-2).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
-`scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `final` and `gds`, each a
+`scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `final` and `gds`, each a
 target of `flow/flow.mk` that writes its own database under `build/flow/VARIANT/` (`base` or
 `strip`). The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
@@ -114,7 +113,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the route peaks at 47.8 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the routes of route-6 and eco-4 peaked at 41.0 and 41.3 GB).
 
 ## Layout of the repository
 
@@ -136,53 +135,33 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* The routed database (route-5) leaves 11 router markers, two of them shorts on M2 that LVS
-  finds too (signoff-2). The ECO stage now repairs setup by swapping cells on failing paths to
-  SLVT in place, since the resizer's setup repair stops on a routed database (RSZ-0074, eco-1,
-  eco-2), then hold, then routes the touched nets. On route-5 the swap took setup from -124.3
-  to -98.7 ps and TNS from -7.76 to -0.44 ns, and hold repair reached its 10 ps margin, but
-  the route of the touched nets stopped three times on one flop's scan-enable pin without
-  access (DRT-1231), with its neighbors rerouted and with new cells padded, so no ECO database
-  exists (eco-3). The flop may have been swapped to SLVT by the stage itself; that is unchecked.
-* The strip outline is laid out from the base outline's chain database and keeps its chains. It
-  has been placed from that of RTL revision 2 (strip-3), where the frozen check finds no change
-  of logic or kept pins, but not routed. Its detailed route would need the whole machine,
-  as the base outline's (1 h 38 min) did.
-* Static IR drop on VSS is 4.65% against 3%, in the south-west corner below and beside the
-  first VSS landing of the assumed bump array (signoff-2). Slew exceeds 320 ps on 1,332 pins at
-  SS; the worst is the tie-low net of the constant address bits (one tie cell, 145 loads).
-  Two scan inputs have no input buffer, and two clock pins see 61.7 ps of slew at TT against 60.
-* Setup at the clock tree is -89 ps on six endpoints (place-8), -124 ps on the extracted
-  route (signoff-2). In that RTL the unit reset flop `core_rst_q` fanned out to every unit, the
-  registered operation result decoded into the move-map mask, and the core handshakes passed a
-  gate at their pins. RTL revision 2 changes all three (rtl-timing-1) and has not been placed.
-* Hold at FF is -43 ps after 16,368 hold buffers (place-8). The clock-gated race-tracker
-  registers are clocked about 65 ps before the free ones at FF, and scan hops between them
-  need the buffers. The clock tree misses the plan's skew of 80 ps at both corners on both
-  outlines (141 and 158 ps at SS), and the macros hung on register-tree buffers 30 to 48 um
-  away arrive latest.
-* The merged RTL revision 2 (count unit, evacuator, port flops and reset copies) is checked on
-  the bench, in `make model`, `make proofs` and `make xcheck` only. Synthesis and timing have
-  not been run on it (bench-6).
-* Seeds 1 to 60 of `+test=bank_stress` pass on the merged RTL, and none hangs in the
-  every-bank phase (bench-6).
-* `+test=fresh_destination` seed 14, which is in the run list, sends 234 pairs into fresh
-  destinations for 8 grants, below the 240 that the test asks for, and 24 of the seeds 1 to 60
-  fall short in the same way. Every count is right. The sign-off bench fails on seed 14, so
-  coverage and mutants cannot run on the run list. `make bench-misses` runs seeds 14, 1 and 37.
-* The workload reads 837.2 source beats per kcycle against 1000 on the merged RTL, and 821.1 to
-  843.3 over seeds 1 to 8 (bench-6).
-* The netlist has 2.9 times the planned cells (147,046).
-* Three mutants survive the draw (mutants-3, the same three as in mutants-2), and `make
-  proofs` covers each of them by k-induction. 10 is equivalent for every input, and 19 under
-  the count unit's push and pop rules, which are proved on the count unit. 18, a race-tracker
-  clock gate with its clock inverted, changes no output for sources in the region format, by
-  a proof on the beat planner and tracker and one on the packer. A header whose first
-  data granule is not a line start breaks that proof, and the specification does not say what
-  the block does with such a header. Review row T1 is
-  open, and T5 partly (doc/design_review.rst).
-* Three mutants survive (mutants-2). 10 and 19 are equivalent (k-induction runs on scratch
-  copies, not in the repository); 18 is taken as equivalent from an argument and a
-  comparison of every output in the twelve runs, without a proof. Review row T1 is
-  open (doc/design_review.rst).
-* The hand-off views (`make views`) were built from route-5's final database only (views-1).
+* Hold at FF misses by 15.8 ps on 105 endpoints and at TT by 8.5 ps on 11 (signoff-4). All
+  are scan inputs and scan hops into registers clocked late. The ECO stage repaired hold with a
+  10 ps margin on the old wires, and the route from its guides took about 20 ps from these
+  paths (eco-4).
+* Slew exceeds 320 ps on 106 pins at SS and 5 at TT and FF, worst 436 ps, and one output
+  exceeds its load limit by 0.5 fF (signoff-4). These are long nets that the new route made
+  longer than the wires that electrical repair read.
+* The clk_core registers on port paths spread 61 ps from the mean arrival at SS, against 50,
+  on 95 of 1,421 registers (signoff-4). The lookup's response registers arrive latest. Over
+  all register and macro clock pins the skew is 199 ps at SS and 133 ps at FF against the
+  plan's 80 ps, and the latest pin is 3 ps over the 500 ps insertion (eco-4).
+* The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-4). The race
+  tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
+  from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
+  allow on average; entries run out in 17% of beats (bench-7).
+* Setup is met only after the ECO stage's threshold swap. After detailed placement it is
+  -344 ps and after the tree's repair -129 ps (route-6), against the plan's -50 ps before the
+  tree.
+* The netlist has 2.9 times the planned cells (147,253).
+* `+test=fresh_destination` seeds 14, 1 and 37 send fewer pairs into fresh destinations than
+  the test asks for, while every count is right (`make bench-misses`, bench-6).
+* The strip outline is placed, clocked and globally routed (strip-5) but not routed. Its ECO
+  on the global route did not repair hold (6 buffers for 19,629 endpoints), and that approach
+  was dropped. Routing it as the base outline is routed (route, ECO, route again) takes about
+  three hours. Its hand-off views and the comparison of final pin lists wait on that route.
+* The hand-off views were built from route-5's final database only (views-1, views-2).
+* Three mutants survive the draw (bench-7, the same three as in mutants-3), and `make
+  proofs` covers each of them by k-induction. The proof of survivor 18 holds for headers in
+  the region format only.
+* Review findings U2, U4, U5, U8, U9, U10 and U11 are open (doc/design_review.rst).
