@@ -83,9 +83,9 @@ routing                0 markers                   0 markers, no antenna violati
 
 The hold misses are scan paths that hold repair left with 10 ps of margin on the old
 wires, and the new route took about 20 ps from them. The slew misses are on nets that the
-route made longer again. The next run (eco-5) repairs hold with a larger margin and slew and
-load with 20% margins, and moves late port registers up the clock tree. The sign-off run on
-this database is signoff-4.
+route made longer again. A second start with larger hold and slew margins and with late port
+registers moved up the clock tree gave a database that the router could not read (eco-5).
+The sign-off run on this database is signoff-4.
 
 Own checks
 ----------

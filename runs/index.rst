@@ -404,3 +404,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - not run
      - 33,506 um2 after the tree
      - :doc:`strip-5`
+   * - eco-5
+     - ECO stage on route-6 with port registers moved up the tree and larger margins
+     - -11.3 (before hold repair)
+     - n/a
+     - 26,930 more hold buffers, margin not reached
+     - n/a
+     - route could not read the database
+     - 11.2% SLVT
+     - :doc:`eco-5`

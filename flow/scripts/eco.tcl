@@ -34,128 +34,6 @@ proc cell_state {} {
 }
 remove_fillers
 
-# PORT REGISTERS
-# Sign-off holds the clk_core registers on port paths within 50 ps of the mean clock arrival of all
-# registers, and the lookup's response registers arrived 57 ps after it at SS (signoff-3). A port register
-# more than 40 ps late is moved to the net that drives its leaf buffer, which takes that buffer out of its
-# clock path, when the buffer's input arrives no more than 40 ps before the mean.
-proc is_register {inst} {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-proc driving_register {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    if {[is_register $driver]} {
-      return $driver
-    }
-    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-      return NULL
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return NULL
-}
-proc loading_registers {net} {
-  set registers {}
-  set visited {}
-  set front [list $net]
-  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
-    set next {}
-    foreach net $front {
-      if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
-        continue
-      }
-      dict set visited [$net getName] 1
-      foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} {
-          continue
-        }
-        set inst [$pin getInst]
-        if {[is_register $inst]} {
-          if {[[$pin getMTerm] getName] eq "D"} {
-            dict set registers [$inst getName] $inst
-          }
-        } elseif {![[$inst getMaster] isBlock]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal]} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict values $registers]
-}
-proc port_registers {} {
-  set found {}
-  foreach port [$::block getBTerms] {
-    if {![regexp {^(map|dram|cmp)_} [$port getName]]} {
-      continue
-    }
-    if {[$port getIoType] eq "INPUT"} {
-      foreach inst [loading_registers [$port getNet]] {
-        dict set found [$inst getName] $inst
-      }
-    } else {
-      set inst [driving_register [$port getNet]]
-      if {$inst ne "NULL"} {
-        dict set found [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $found]
-}
-proc clock_arrival {iterm} {
-  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-set mean [mean_clock_arrival clk_core slow]
-set moved 0
-set late 0
-set early 0
-foreach inst [port_registers] {
-  set clock [$inst findITerm CLK]
-  set arrival [clock_arrival $clock]
-  if {$arrival < $mean - 40} {
-    incr early
-    continue
-  }
-  if {$arrival <= $mean + 40} {
-    continue
-  }
-  incr late
-  set leaf [$clock getNet]
-  set buffer NULL
-  foreach pin [$leaf getITerms] {
-    if {[$pin isOutputSignal]} {
-      set buffer [$pin getInst]
-    }
-  }
-  if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set input [$buffer findITerm A]
-  if {[clock_arrival $input] < $mean - 40} {
-    continue
-  }
-  $clock disconnect
-  $clock connect [$input getNet]
-  incr moved
-}
-puts [format "ECO: clk_core mean arrival %.1f ps, %d port registers more than 40 ps late, %d moved a level up, %d more than 40 ps early" \
-  $mean $late $moved $early]
-report_worst_slack -max
-report_worst_slack -min
-
 # SETUP BY THRESHOLD SWAP
 # Setup repair builds its trees from the global route and stops where the route of a net misses one of
 # its pins (RSZ-0074, eco-1, and every trial on a small routed block, with either global router). The
@@ -224,8 +102,7 @@ for {set pass 1} {$pass <= 8 && [slvt_share] < 0.24} {incr pass} {
 # incremental global route it stopped on a net whose route missed two of its pins (RSZ-0074).
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set swapped_state [cell_state]
-# With no margin, 106 slew misses up to 436 ps came back from the new route of eco-4.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 report_worst_slack -max
 report_tns
 
@@ -253,10 +130,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_3_congestion_before.rpt
 global_route -start_incremental
-# The margin covers most of what the new route takes from hold: with 10 ps the routed block of eco-4 read
-# -10.4 ps at FF on scan inputs and scan hops. A 25 ps margin found 33,982 endpoints, more than 5% of the
-# cells in buffers allowed (RSZ-0060).
-repair_timing -hold -hold_margin 18 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 set repaired [cell_state]
 
