@@ -11,8 +11,8 @@ are listed with the project's open items.
 RTL revision 2 was reviewed by a reviewer who was given only the requirements, the revised
 plan and the interface specification. Rows U1 to U12 are the faults found there. Rows U13
 to U17 are the budgets behind revision 2, each recomputed against the run that measures it.
-A row that names route-6 or signoff-3 rests on the flow and sign-off runs of the revised
-netlist, whose records are not yet written, and is marked pending.
+Rows that name route-6, eco-4, signoff-3 or signoff-4 rest on the flow and sign-off runs of
+the revised netlist.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ netlist, whose records are not yet written, and is marked pending.
      - The revised power grid is not shown to meet 3%. The estimate table predicts about 0.3% where the first routed database measured 7.3% and 9.9%, the first VSS landing row lies at y = 43.2 um above the count macros, and cell power and the chip's share are left out.
      - high
      - Open. The M8 and M9 straps and the macro straps were revised (plan, section Power grid and IR drop). The chip's share of the drop is not yet set.
-     - Pending: the ``ir`` check of signoff-3 on route-6, which will give the VDD and VSS drop with placed cell and macro power against 3%. Macros above y = 43 um or more M7 along the south edge are the remaining options.
+     - The ``ir`` check with placed cell and macro power on the workload: 2.47% on VSS and 1.46% on VDD on route-6 (signoff-3), 2.50% and 1.46% after the ECO stage (signoff-4), against 3%. The chip's share of the drop is still not set.
    * - U3
      - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
      - high
@@ -217,12 +217,12 @@ netlist, whose records are not yet written, and is marked pending.
      - A commit offered in the cycle its last granule arrives must be blocked by a read error on that beat, and the offer crosses about 150 um in one cycle.
      - medium
      - No change. A line completes only on a beat taken without an error, so the same-cycle offer never names an errored line.
-     - +test=read_error, whose error beats end a live line on 2 to 5 of 15 sources and hold a whole one on 4 to 8 (seeds 1 to 10, bench-7). A tracker copy that completes lines on an errored beat fails seeds 4, 1 and 2. Pending: the setup check of signoff-3 on route-6 for the commit offer and result paths.
+     - +test=read_error, whose error beats end a live line on 2 to 5 of 15 sources and hold a whole one on 4 to 8 (seeds 1 to 10, bench-7). A tracker copy that completes lines on an errored beat fails seeds 4, 1 and 2. The setup check of signoff-4 passes at SS, TT and FF in both modes, commit offer and result paths included, after the ECO stage's threshold swap (eco-4).
    * - U8
      - The timing budget leaves out clock skew and OCV, and the macro read figure is not an SS figure.
      - medium
      - As row T11, the budget table is an estimate and the sign-off timing check decides.
-     - Pending: the ``timing`` check of signoff-3 on route-6 (propagated clocks, 5% OCV, SS and FF) and ``scripts/clock_report.tcl`` for the skew over register and macro clock pins. Open: a clock-gating check on the DRAM write-port gate.
+     - The ``slack`` check of signoff-4 (propagated clocks, 5% OCV, SS, TT and FF): setup and the clock-gating checks pass, hold misses by 15.8 ps at FF on 105 scan paths. ``scripts/clock_report.tcl`` on eco-4 reads 199 ps of skew over register and macro clock pins at SS and 133 ps at FF, against the plan's 80 ps, and the ``clocks`` check a port-register spread of 61 ps against 50 (signoff-4). Open.
    * - U9
      - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
      - medium
@@ -237,7 +237,7 @@ netlist, whose records are not yet written, and is marked pending.
      - The outline was sized from the cell area before scan insertion.
      - low
      - Open. The outline uses the 19,307 um2 of synthesis with the scan flops at plain size (plan, section Floorplan).
-     - ``make check`` in CI, which judges the placed database after the swap to scan flops. Pending: the placed utilization of route-6.
+     - ``make check`` in CI, which judges the placed database after the swap to scan flops. On route-6 the outline starts at 50.3% of the L from synthesis' area, and detailed placement, with scan flops, port buffers and tie cells, reports 31,827 um2, 42% of the core.
    * - U12
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low
@@ -267,4 +267,4 @@ netlist, whose records are not yet written, and is marked pending.
      - An LVT base makes each hold buffer about 16% faster at FF, so more buffers are needed for the same hold delay.
      - budget
      - Hold buffers and delay cells may stay RVT (plan, section Timing budget), and the hold margin of the repair went from 20 to 10 ps.
-     - Hold buffers: 16,368 on the RVT-heavy netlist at a 15 ps margin (place-8), 28,273 on the LVT trial at 20 ps (place-9), and 9,754 on the revised netlist at 10 ps after the clock tree (route-6, pending). The speed of one buffer was not measured.
+     - Hold buffers: 16,368 on the RVT-heavy netlist at a 15 ps margin (place-8), 28,273 on the LVT trial at 20 ps (place-9), and 9,754 on the revised netlist at 10 ps after the clock tree (route-6). The speed of one buffer was not measured.
