@@ -64,8 +64,9 @@ flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement,
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
 (20 minutes) on a clean clone of commit `a62ad54` with nothing else running, 954 s on a
-clean clone of `e401dba` on 13 cores beside a sign-off run, and 632 s on a clean clone of
-`646013e` beside the ECO stage, against the aim of 20 minutes.
+clean clone of `e401dba` on 13 cores beside a sign-off run, 632 s on a clean clone of
+`646013e` beside the ECO stage, and 732 s on a clean clone of `0d344b4` held to six cores
+beside the ECO stage, against the aim of 20 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
