@@ -31,6 +31,13 @@ not traced further. The moved clock pins are the first suspect, since eco-4's da
 made without them, routed clean; the 26,930 hold buffers, 3.5 times eco-4's, are the
 second.
 
+A third start without the port-register move, with a 15 ps hold margin (16,026 endpoints,
+15,940 hold buffers, a 10% buffer limit) and the 20% slew and load margins, ended the same
+way: the route stage crashed in the global router's pin access as it opened the database.
+So the moved clock pins are not the cause. What eco-4 did not have is the margins of
+electrical and hold repair and the two to three times as many new cells; which of them
+breaks the database was not found.
+
 All three changes were taken out of the ECO stage again, so that the flow builds eco-4's
 database. The port registers' spread is better fixed in the clock-tree stage, where the
 tree is built, than by moving pins on a routed database. The sign-off of record stays
