@@ -413,3 +413,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - route could not read the database
      - 11.2% SLVT
      - :doc:`eco-5`
+   * - views-3
+     - hand-off views of eco-4 and their check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - func SDC and both models pass; shift SDC fails on 518 gated outputs
+     - :doc:`views-3`

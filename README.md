@@ -161,7 +161,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   on the global route did not repair hold (6 buffers for 19,629 endpoints), and that approach
   was dropped. Routing it as the base outline is routed (route, ECO, route again) takes about
   three hours. Its hand-off views and the comparison of final pin lists wait on that route.
-* The hand-off views were built from route-5's final database only (views-1, views-2).
+* The hand-off views of the base outline are built from eco-4 (views-3). `make views-check`
+  passes the functional SDC and both Liberty models, and fails the shift SDC on 518 outputs
+  launched by registers behind clock gates, which OpenSTA leaves untimed with `scan_en` at 1;
+  the check does not yet tell those from outputs without a delay.
 * Three mutants survive the draw (bench-7, the same three as in mutants-3), and `make
   proofs` covers each of them by k-induction. The proof of survivor 18 holds for headers in
   the region format only.
