@@ -15,12 +15,15 @@ outline, repaired by the ECO stage (threshold swap to SLVT, slew and load, hold)
 from the ECO's guides, streamed to GDS and put through the whole sign-off run in both modes at
 SS, TT and FF on extracted parasitics (route-6, eco-4, signoff-4). Setup is met at every
 corner. DRC (on the 160 windows that the deck drew), LVS, routing, static IR drop, equivalence,
-gate simulation, crossings, the power grid and the SDC checks pass. Open are hold at FF and TT
+gate simulation, crossings, the power grid and the SDC checks pass, and no check fails
+(SIGNOFF OPEN). Open are hold at FF and TT
 (-15.8 ps on 105 scan paths at FF), slew on 106 pins at SS, the port registers' clock spread,
-and the beat-rate goal (828 against 1000 per kcycle). Every miss stands in `signoff/pending`.
+and the beat-rate goal (828 against 1000 per kcycle). The project's own clock report fails on
+clk_core skew (199 ps at SS against the plan's 80). Every miss stands in `signoff/pending`.
 The strip outline has been placed, clocked and globally routed from the base outline's chain
-database (strip-4, strip-5), but not routed or signed off. In the picture the gray area is the
-notch.
+database (strip-4, strip-5), but not routed or signed off. In the picture the dark area in the
+northeast is the notch, the green blocks are the SRAM macros and the red and green marks on
+the edges are the pins.
 
 RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
 outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
