@@ -422,3 +422,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - func SDC and both models pass; shift SDC fails on 518 gated outputs
      - :doc:`views-3`
+   * - strip-6
+     - strip outline, detailed route before the ECO
+     - -223.5 (global route)
+     - -81.6
+     - not read
+     - 0
+     - 0 router markers, 40.2 GB peak
+     - 1.44 m of wire
+     - :doc:`strip-6`

@@ -20,8 +20,8 @@ gate simulation, crossings, the power grid and the SDC checks pass, and no check
 (-15.8 ps on 105 scan paths at FF), slew on 106 pins at SS, the port registers' clock spread,
 and the beat-rate goal (828 against 1000 per kcycle). The project's own clock report fails on
 clk_core skew (199 ps at SS against the plan's 80). Every miss stands in `signoff/pending`.
-The strip outline has been placed, clocked and globally routed from the base outline's chain
-database (strip-4, strip-5), but not routed or signed off. In the picture the dark area in the
+The strip outline has been placed, clocked and routed clean from the base outline's chain
+database (strip-4 to strip-6), but has had no ECO stage and no sign-off run. In the picture the dark area in the
 northeast is the notch, the green blocks are the SRAM macros and the red and green marks on
 the edges are the pins.
 
@@ -160,10 +160,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The netlist has 2.9 times the planned cells (147,253).
 * `+test=fresh_destination` seeds 14, 1 and 37 send fewer pairs into fresh destinations than
   the test asks for, while every count is right (`make bench-misses`, bench-6).
-* The strip outline is placed, clocked and globally routed (strip-5) but not routed. Its ECO
-  on the global route did not repair hold (6 buffers for 19,629 endpoints), and that approach
-  was dropped. Routing it as the base outline is routed (route, ECO, route again) takes about
-  three hours. Its hand-off views and the comparison of final pin lists wait on that route.
+* The strip outline is routed clean before its ECO stage (strip-6, 1 h 17 min, 40.2 GB). Its
+  ECO on the global route did not repair hold (6 buffers for 19,629 endpoints) and was dropped
+  (strip-5). The ECO on extracted wires, the route from its guides and the sign-off run remain,
+  about two hours more. Its hand-off views and the comparison of final pin lists wait on that route.
 * The hand-off views of the base outline are built from eco-4 (views-3). `make views-check`
   passes the functional SDC and both Liberty models, and fails the shift SDC on 518 outputs
   launched by registers behind clock gates, which OpenSTA leaves untimed with `scan_en` at 1;
