@@ -92,10 +92,11 @@ views-check:
 
 # Bad copies of the views, each beside links to the good files: a func SDC without the clk_core definition,
 # one whose clk_core has lost its source port, one whose port delay names a register absent from the netlist,
-# a folder without the shift SDC, and slow models without a pin that the wrapper uses and without one that it
+# a folder without the shift SDC, a shift SDC without the output delays of a port driven from behind a clock
+# gate that shift holds open, and slow models without a pin that the wrapper uses and without one that it
 # leaves open. Each check must fail on its copy and name the fault.
 VIEWS_FAULT := build/views-check-fault
-VIEWS_FAULT_COPIES := no_clock virtual_clock stale_reference no_shift lost_used_pin lost_open_pin
+VIEWS_FAULT_COPIES := no_clock virtual_clock stale_reference no_shift gated_no_delay lost_used_pin lost_open_pin
 views-check-fault:
 	rm -rf $(VIEWS_FAULT)
 	for copy in $(VIEWS_FAULT_COPIES); do \
@@ -103,22 +104,28 @@ views-check-fault:
 	  ln -s $(abspath $(VIEWS))/* $(VIEWS_FAULT)/$$copy/; \
 	done
 	cd $(VIEWS_FAULT) && rm no_clock/boomslang_dfe_func.sdc virtual_clock/boomslang_dfe_func.sdc \
-	  stale_reference/boomslang_dfe_func.sdc no_shift/boomslang_dfe_shift.sdc lost_used_pin/boomslang_dfe_slow.lib \
+	  stale_reference/boomslang_dfe_func.sdc no_shift/boomslang_dfe_shift.sdc gated_no_delay/boomslang_dfe_shift.sdc \
+	  lost_used_pin/boomslang_dfe_slow.lib \
 	  lost_open_pin/boomslang_dfe_slow.lib
 	sed '/^create_clock -name clk_core /d' $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/no_clock/boomslang_dfe_func.sdc
 	sed 's/^\(create_clock -name clk_core -period [0-9.]*\) \[get_ports {clk_core}\]$$/\1/' \
 	  $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/virtual_clock/boomslang_dfe_func.sdc
 	sed '/-max .*\[get_ports {map_lkp_valid}\]$$/s/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_lookup.stale_register\/CLK}]/' \
 	  $(VIEWS)/boomslang_dfe_func.sdc > $(VIEWS_FAULT)/stale_reference/boomslang_dfe_func.sdc
+	sed '/^set_output_delay .*\[get_ports {dram_w_data\[0\]}\]$$/d' $(VIEWS)/boomslang_dfe_shift.sdc \
+	  > $(VIEWS_FAULT)/gated_no_delay/boomslang_dfe_shift.sdc
 	sed '/^    pin("map_lkp_ready") {/,/^    }/d' $(VIEWS)/boomslang_dfe_slow.lib > $(VIEWS_FAULT)/lost_used_pin/boomslang_dfe_slow.lib
 	sed '/^    pin("dram_r_err") {/,/^    }/d' $(VIEWS)/boomslang_dfe_slow.lib > $(VIEWS_FAULT)/lost_open_pin/boomslang_dfe_slow.lib
 	! grep -q "^create_clock -name clk_core " $(VIEWS_FAULT)/no_clock/boomslang_dfe_func.sdc
 	grep -q "^create_clock -name clk_core -period [0-9.]*$$" $(VIEWS_FAULT)/virtual_clock/boomslang_dfe_func.sdc
 	test $$(grep -c "stale_register" $(VIEWS_FAULT)/stale_reference/boomslang_dfe_func.sdc) -eq 1
+	test $$(grep -c "dram_w_data\[0\]" $(VIEWS)/boomslang_dfe_shift.sdc) -gt \
+	  $$(grep -c "dram_w_data\[0\]" $(VIEWS_FAULT)/gated_no_delay/boomslang_dfe_shift.sdc)
+	! grep -q "^set_output_delay .*{dram_w_data\[0\]}" $(VIEWS_FAULT)/gated_no_delay/boomslang_dfe_shift.sdc
 	! grep -q 'pin("map_lkp_ready")' $(VIEWS_FAULT)/lost_used_pin/boomslang_dfe_slow.lib
 	! grep -q 'pin("dram_r_err")' $(VIEWS_FAULT)/lost_open_pin/boomslang_dfe_slow.lib
 	status=0; \
-	for run in no_clock:func: virtual_clock:func: stale_reference:func: no_shift:shift: lost_used_pin::slow \
+	for run in no_clock:func: virtual_clock:func: stale_reference:func: no_shift:shift: gated_no_delay:shift: lost_used_pin::slow \
 	  lost_open_pin::slow; do \
 	  copy=$${run%%:*}; modes=$$(echo $$run | cut -d: -f2); corners=$$(echo $$run | cut -d: -f3); \
 	  if $(MAKE) --no-print-directory views-check VIEWS=$(VIEWS_FAULT)/$$copy VIEWS_OUT=$(VIEWS_FAULT)/$$copy.out \
@@ -132,9 +139,10 @@ views-check-fault:
 	grep -q "^fault: check_setup: .*clock" $(VIEWS_FAULT)/virtual_clock.out/sdc_func.log
 	grep -q "^VIEWS SDC FAIL: func: .*get_pins u_lookup.stale_register/CLK matches nothing" $(VIEWS_FAULT)/stale_reference.log
 	grep -q "^VIEWS SDC FAIL: shift: .*missing file .*boomslang_dfe_shift.sdc" $(VIEWS_FAULT)/no_shift.log
+	grep -q "^VIEWS SDC FAIL: shift: .*output dram_w_data\[0\] has no output delay" $(VIEWS_FAULT)/gated_no_delay.log
 	grep -q "^fault: pin map_lkp_ready of the abstract is missing from the model" $(VIEWS_FAULT)/lost_used_pin.out/wrapper_slow.log
 	grep -q "^fault: pin dram_r_err of the abstract is missing from the model" $(VIEWS_FAULT)/lost_open_pin.out/wrapper_slow.log
-	echo "the view checks failed on all six bad copies, as they must"
+	echo "the view checks failed on all seven bad copies, as they must"
 
 # LISTED BENCH MISSES
 # Runs that fail. In +test=fresh_destination the links send fewer pairs into fresh destinations than

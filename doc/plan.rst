@@ -363,7 +363,11 @@ channel of cells on each macro's pin edge for the hold buffers. Synthesis maps l
 flip-flops and clock buffers to LVT alone, and the layout database holds only the LVT cells
 until the ECO stage reads the SLVT layouts. That stage swaps every cell on a path within
 20 ps of failing setup to SLVT, in place, while the share stays under the specification's
-25% of cells. Hold buffers are LVT, since the database holds no RVT cell. The clock gate is
+25% of cells. Hold buffers are LVT when the ECO stage inserts them. On the routed database
+the trim stage then swaps in place, again without new wires: clock buffers of branches
+that arrive late to SLVT, drivers of nets over the slew limit to SLVT, and cells on paths
+within 10 ps of failing hold one flavor slower, buffers first and as far as RVT, wherever
+setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace. The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

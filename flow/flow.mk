@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco eco_route \
-	final gds views picture final_picture congestion_picture ci check early clean_variant
+	trim patch final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -93,6 +93,8 @@ global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
 eco: $(OUT)/5_3_eco.odb
 eco_route: $(OUT)/5_4_eco_route.odb
+trim: $(OUT)/5_5_trim.odb
+patch: $(OUT)/5_6_patch.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -142,17 +144,26 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(C
 $(OUT)/5_4_eco_route.odb: private THREADS = 14
 $(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/eco_route.tcl)
 	$(call STAGE,eco_route)
-# The final stage reads the routed ECO database; FINAL_FROM=5_2_detail_route takes the routed one before it.
-FINAL_FROM ?= 5_4_eco_route
+$(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl flow/scripts/extract_eco.tcl)
+	$(call STAGE,extract_eco)
+# The trim stage swaps threshold flavors on the routed ECO database and keeps its wires.
+$(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
+	$(call STAGE,trim)
+# The patch stage buffers the trimmed database and routes the nets that it touched again.
+$(OUT)/5_6_patch.odb: private THREADS = 14
+$(OUT)/5_6_patch.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/fill.tcl)
+	$(call STAGE,patch)
+# The final stage reads the trimmed database; FINAL_FROM=5_4_eco_route or 5_2_detail_route takes an earlier one.
+FINAL_FROM ?= 5_5_trim
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 
 # The GDS is streamed by the flow's own KLayout merge from the final DEF, with the cells' and macros' layouts.
-# The ECO stage swaps cells to SLVT, so the merge reads the SLVT layouts as well; its layer file is written anew
-# with their LEF.
+# The ECO stage swaps cells to SLVT and the trim stage to SLVT and RVT, so the merge reads those layouts as well;
+# its layer file is written anew with their LEFs.
 $(OUT)/6_final.gds: $(OUT)/6_final.odb
 	rm -f $(OUT)/objects/klayout*.lyt
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk ASAP7_USE_VT="LVT SLVT" \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk ASAP7_USE_VT="LVT SLVT RVT" \
 		FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(OUT) RESULTS_DIR=$(OUT) LOG_DIR=$(OUT)/logs \
 		REPORTS_DIR=$(OUT)/reports OBJECTS_DIR=$(OUT)/objects NUM_CORES=$(NUM_CORES) do-gds
 

@@ -431,3 +431,30 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers, 40.2 GB peak
      - 1.44 m of wire
      - :doc:`strip-6`
+   * - trim-1
+     - threshold trim of eco-4's routed database, final stage
+     - +0.5
+     - 0
+     - +2.93 (flow, SS and FF)
+     - n/a
+     - wires unchanged
+     - 1,753 RVT, 18,440 SLVT; 13 slew misses
+     - :doc:`trim-1`
+   * - strip-7
+     - strip outline, ECO stage and route from its guides
+     - -144.3 (ECO, after the swap)
+     - -0.15
+     - 5,518 hold buffers (ECO)
+     - n/a
+     - 0 router markers, 40.9 GB peak
+     - 8.8% SLVT (ECO)
+     - :doc:`strip-7`
+   * - patch-1
+     - buffers on trim-1 routed as a patch (stopped)
+     - +0.5
+     - 0
+     - +10.0 before the route
+     - n/a
+     - DRT-1231 on two scan-enable pins; first pass over the whole die at 40 GB
+     - 47 new cells
+     - :doc:`patch-1`

@@ -120,18 +120,110 @@ foreach line [split $report "\n"] {
     fault "check_setup: [string trim $line]"
   }
 }
+# OpenSTA passes no clock edge through a clock gate whose SE or ENA input is held at 1, so in shift mode,
+# where scan_en holds every gate's SE at 1, the registers behind the gates are untimed, and an output that
+# such a register drives is reported as unconstrained though the SDC gives it an output delay (views-3).
+# Sign-off times those registers. Such an output is counted apart when all of this holds: the SDC sets an
+# output delay on it, its driver leads through buffers and inverters to a register, and that register's
+# clock leads through buffers and inverters to a clock gate with SE or ENA at logic 1. Any other output
+# without a timed path fails.
+proc sdc_output_ports {file} {
+  set ports {}
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match "set_output_delay *" $line]} {
+      if {![regexp {\[get_ports \{([^\}]*)\}\]$} $line -> names] && ![regexp {\[get_ports (\S+)\]$} $line -> names]} {
+        error "unparsed output delay: $line"
+      }
+      foreach name $names {
+        dict set ports $name 1
+      }
+    }
+  }
+  close $stream
+  return $ports
+}
+proc driver_of {net} {
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+# The pin reached from a driver pin back through buffers and inverters.
+proc through_buffers {pin} {
+  for {set depth 0} {$depth < 64 && $pin ne ""} {incr depth} {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]]} {
+      return $pin
+    }
+    set input [get_pins -quiet [get_full_name $cell]/A]
+    if {![llength $input]} {
+      return ""
+    }
+    set pin [driver_of [get_nets -of_objects $input]]
+  }
+  return ""
+}
+proc behind_held_gate {port} {
+  # The written netlist names a port's net after the port.
+  set net [get_nets -quiet [get_full_name $port]]
+  if {![llength $net]} {
+    return ""
+  }
+  set driver [through_buffers [driver_of $net]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set register [get_cells -of_objects $driver]
+  if {![regexp {^(SDF|DFF)} [get_property $register ref_name]]} {
+    return ""
+  }
+  set clock [get_pins -quiet [get_full_name $register]/CLK]
+  if {![llength $clock]} {
+    return ""
+  }
+  set source [through_buffers [driver_of [get_nets -of_objects $clock]]]
+  if {$source eq ""} {
+    return ""
+  }
+  set gate [get_cells -of_objects $source]
+  if {![regexp {^ICG} [get_property $gate ref_name]]} {
+    return ""
+  }
+  foreach input {SE ENA} {
+    if {[sta::pin_sim_logic_value [get_pins [get_full_name $gate]/$input]] eq "1"} {
+      return [get_full_name $gate]
+    }
+  }
+  return ""
+}
+set output_delays [sdc_output_ports $sdc]
 sta::with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints
 }
 set untimed 0
+set gated 0
+set gates {}
 foreach line [split $report "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> name]} {
-    if {[string first / $name] < 0} {
+    if {[string first / $name] >= 0} {
+      incr untimed
+    } elseif {![dict exists $output_delays $name]} {
       fault "output $name has no output delay"
     } else {
-      incr untimed
+      set gate [behind_held_gate [get_ports $name]]
+      if {$gate eq ""} {
+        fault "output $name has an output delay but no timed path, and no clock gate held open explains it"
+      } else {
+        incr gated
+        dict set gates $gate 1
+      }
     }
   }
+}
+if {$gated} {
+  puts "untimed behind held clock gates: $gated outputs below [dict size $gates] gates: [dict keys $gates]"
 }
 sta::with_output_to_variable report {
   check_setup -verbose -no_input_delay
@@ -163,4 +255,5 @@ set hold [sta::format_time [sta::worst_slack_cmd min] 2]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 2]
 set ports [expr {[llength [all_inputs]] + [llength [all_outputs]]}]
 finish "[llength $clocks] clocks, $ports ports, $budgeted inputs timed without input delay,\
-  $untimed register inputs untimed in this mode, setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps"
+  $untimed register inputs untimed in this mode, $gated outputs untimed behind [dict size $gates] clock gates held open,\
+  setup WNS $setup ps, TNS $tns ps, hold WNS $hold ps"

@@ -1,0 +1,37 @@
+patch-1: buffers on the trimmed base database, routed as a patch (stopped)
+==========================================================================
+
+``make -f flow/flow.mk patch`` on trim-1's database, with the patch stage as written then
+(``flow/scripts/patch.tcl``): every placed cell locked, a new global route, electrical repair
+and hold repair with a 10 ps margin on the extracted wires, legalization of the new cells,
+the wires of every net of a new or changed cell removed, an incremental global route and the
+detailed route.
+
+::
+
+    PATCH before: setup 0.46 ps, hold 2.93 ps, slew misses 13, capacitance misses 0
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0036] Found 4 capacitance violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0038] Inserted 6 buffers in 8 nets.
+    [INFO RSZ-0046] Found 41 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 41 hold buffers.
+    PATCH after hold repair: setup 0.46 ps, hold 10.00 ps, slew misses 13, capacitance misses 0
+    PATCH: 47 new cells, 48 cells new or changed, wires of 98 nets removed
+    [ERROR DRT-1231] Pin u_count_unit.g_bank\[2\].u_pipe.read_dest\[3\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_evacuator.u_dram_read.beat_data\[39\]$_DFFE_PP_/SE does not have access point
+        Completing 30% with 244 violations.
+        elapsed time = 00:31:46, memory = 40252.70 (MB).
+
+Electrical repair saw the three long nets still over the limit after its buffers, because
+the nets that it split kept their extracted wires in the session (13 misses before and
+after). The detailed route did not keep to the 98 nets: its first pass worked over the whole
+die and held 40 GB, as much as a full route, and it reported two scan-enable pins without an
+access point, as eco-3 did. It ran beside the strip outline's route, was held for 25 minutes
+while that route needed the memory, and was stopped at 30% of its first pass so that both
+sign-off runs could start. The stage is in the flow but not in the chain to the final stage,
+which reads the trim stage's database.
+
+Next: remove the wires of the nets on pins that lose their access (the scan-enable nets here)
+as well, route in a session alone, and give electrical repair the new nets' estimates
+(``est::estimate_parasitic_net``) before it judges them.
