@@ -161,9 +161,9 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 ``cmp_ack_valid``      input      109.740                   196.460        149.264
 =====================  =========  ========================  =============  ==============
 
-The figures are those of the 196.56 um outline of RTL revision 2. The base figures are
-from its database after chain stitching and the strip figures from run strip-3, which placed
-the strip outline but did not route it.
+The figures are those of the 196.56 um outline of RTL revision 2, from the pin lists of
+both outlines' final routed databases (trim-1 and strip-8). ``make compare-pins`` on those
+two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved.
 
 Hand-off views
 --------------
@@ -220,8 +220,10 @@ Timing models:
   ``dram_aw_addr[5:2]``, which are constant 0 because the block addresses beats 0 to 3 of
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
-  323 to 454 ps for ``clk_core`` at SS and 194 to 293 ps at FF on route-5. A wrapper whose
-  flops were clocked at the edge failed hold by up to 213 ps at SS on our inputs (views-1).
+  292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (trim-1),
+  and 306 to 448 ps at SS and 191 to 294 ps at FF on the strip outline (strip-8). A wrapper
+  whose flops were clocked at the edge failed hold by up to 218 ps at SS on our inputs
+  (trim-1's views; 213 ps on route-5's, views-1).
 
 Constraints:
 
@@ -247,23 +249,39 @@ Pin list:
   and fails. ``make compare-pins-fault`` shows it failing on two short lists in
   ``tests/cases``.
 
-Trial on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Trial on the routed databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views have been built from route-5's final database, before the ECO stage, and a
-small wrapper was timed on the abstract and both models as an integrator would (run
-views-1). The strip outline has no routed database yet, so its views have not been built.
+The views of both outlines are built from their final databases (base: trim-1; strip:
+strip-8), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
+abstract and both models, as an integrator would:
 
-==========================  ======  =====  ===============================================
-view                        size    time   figures
-==========================  ======  =====  ===============================================
-abstract, netlist, pins     33 MB   14 s   1,433 LEF pins; 1,504 pin shapes (1,431 signal,
-                                           73 straps): 1,120 south, 104 west, 151 north,
-                                           56 notch wall
-``boomslang_dfe_slow.lib``  1.2 MB  2 min  ``clk_core`` insertion 323 to 454 ps
-``boomslang_dfe_fast.lib``  1.2 MB  2 min  ``clk_core`` insertion 194 to 293 ps
-``boomslang_dfe_func.sdc``  660 kB  35 s   2,858 port delays with a reference pin
-==========================  ======  =====  ===============================================
+=========  ======  ================================================  ================================================
+outline    corner  wrapper, propagated clocks (setup, hold, ps)      wrapper, ideal clocks (setup, hold, ps)
+=========  ======  ================================================  ================================================
+base       SS      275.2, -217.7                                     688.0, 154.8
+base       FF      562.4, -170.0                                     819.7, 76.5
+strip      SS      323.8, -194.7                                     605.4, 99.3
+strip      FF      597.9, -150.6                                     779.5, 44.7
+=========  ======  ================================================  ================================================
 
-The comparison of the base list with the pin list of the placed strip outline passes with
-1,377 kept pins in place and all 56 notch-wall pins moved (run strip-2).
+With propagated clocks the wrapper's own tree clocks its flops near the edge, far ahead of our
+insertion, which is the hold miss that the bullet on clock insertion above describes; with
+ideal clocks at the models' insertion every path passes. The functional SDC read back with
+only the kit's Liberty, our netlist and our SPEF gives the flow's setup slack: +0.46 ps on
+the base outline and -125.4 ps on the strip outline, whose open setup miss it shows.
+
+Known misses
+------------
+
+Neither outline is signed off; the open items with their figures stand in the README and in
+``signoff/pending``. For integration they mean:
+
+- Base outline: 13 pins over the 320 ps slew limit at SS and one output 0.3 fF over its load
+  limit, inside the block; timing, hold and port budgets pass at SS, TT and FF (signoff-5).
+- Strip outline: setup misses by 110 ps at SS on the DRAM write port's clock-gate enable from
+  ``dram_w_ready``, hold by 12.6 ps at FF on the zone scanner's macro 2, the port registers'
+  spread by 4.7 ps at SS, and slew and load on long nets (signoff-strip-1). Its ``dram_w_ready``
+  budget of 400 ps therefore does not hold at SS on this outline yet.
+- Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline,
+  2.25% and 1.59% on the strip outline, from the assumed bump landings.

@@ -134,8 +134,10 @@ $(OUT)/5_1_global_route.odb: $(OUT)/4_1_clock_tree.odb $(COMMON) $(call sum,flow
 # The router holds a whole batch of workers at once, so its peak (47.7 GB) does not follow the thread count
 # (route-2); with the swap file beside the build it runs on fourteen threads, pinned like the rest.
 $(OUT)/5_2_detail_route.odb: private THREADS = 14
+# A route whose process crashes in its teardown, after the script's last line, still counts as done.
 $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,flow/scripts/detail_route.tcl flow/scripts/fill.tcl)
-	$(call STAGE,detail_route)
+	rm -f $(OUT)/5_2_detail_route.done
+	$(call STAGE,detail_route) || test -f $(OUT)/5_2_detail_route.done
 $(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
 	$(call STAGE,extract)
 $(OUT)/5_3_eco.odb: private THREADS = 14
@@ -143,7 +145,8 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(C
 	$(call STAGE,eco)
 $(OUT)/5_4_eco_route.odb: private THREADS = 14
 $(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/eco_route.tcl)
-	$(call STAGE,eco_route)
+	rm -f $(OUT)/5_4_eco_route.done
+	$(call STAGE,eco_route) || test -f $(OUT)/5_4_eco_route.done
 $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl flow/scripts/extract_eco.tcl)
 	$(call STAGE,extract_eco)
 # The trim stage swaps threshold flavors on the routed ECO database and keeps its wires.

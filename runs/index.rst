@@ -458,3 +458,39 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRT-1231 on two scan-enable pins; first pass over the whole die at 40 GB
      - 47 new cells
      - :doc:`patch-1`
+   * - strip-8
+     - strip outline, trim stage, final stage and views
+     - -122.2
+     - -0.12
+     - -12.7 (flow, FF)
+     - n/a
+     - wires unchanged
+     - 8.5% SLVT; 66 slew and 24 load misses
+     - :doc:`strip-8`
+   * - signoff-5
+     - sign-off of trim-1
+     - +2.6 (sign-off)
+     - 0
+     - met at SS, TT, FF (+1.1 ps at FF)
+     - n/a
+     - DRC, LVS, routing pass
+     - 13 slew pins, 1 load pin open
+     - :doc:`signoff-5`
+   * - signoff-strip-1
+     - sign-off of strip-8
+     - -109.8 (sign-off)
+     - -0.11
+     - -12.6 ps at FF, 40 endpoints
+     - n/a
+     - DRC, LVS, routing pass
+     - 66 slew pins, 23 load pins
+     - :doc:`signoff-strip-1`
+   * - views-4
+     - hand-off views of trim-1, refined shift check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both SDCs and both models pass; seven bad copies fail
+     - :doc:`views-4`

@@ -1,5 +1,5 @@
-patch-1: buffers on the trimmed base database, routed as a patch (stopped)
-==========================================================================
+patch-1: buffers on the trimmed base database, routed as a patch (not finished)
+===============================================================================
 
 ``make -f flow/flow.mk patch`` on trim-1's database, with the patch stage as written then
 (``flow/scripts/patch.tcl``): every placed cell locked, a new global route, electrical repair
@@ -31,6 +31,25 @@ access point, as eco-3 did. It ran beside the strip outline's route, was held fo
 while that route needed the memory, and was stopped at 30% of its first pass so that both
 sign-off runs could start. The stage is in the flow but not in the chain to the final stage,
 which reads the trim stage's database.
+
+Later starts
+------------
+
+=======  ===============================================  ========================================
+start    change                                           outcome
+=======  ===============================================  ========================================
+second   electrical repair left out; 41 hold buffers,     killed by the kernel for memory at 10%
+         82 nets without wires                            of the first pass, beside both sign-off
+                                                          runs; no DRT-1231 by then
+third    the same, started again                          killed for memory at 10% again (31 GB
+                                                          at that point)
+fourth   electrical repair on the nets over a limit,      crashed before any repair: signal 11 in
+         whose extracted wires were first replaced by     ``est::EstimateParasitics::
+         estimates (``est::estimate_parasitic_net``)      computeAverageCutResistance``
+=======  ===============================================  ========================================
+
+The stage in the flow is the second start's (hold repair only). Its route needs the machine
+alone. The three long nets over the slew limit stay open.
 
 Next: remove the wires of the nets on pins that lose their access (the scan-enable nets here)
 as well, route in a session alone, and give electrical repair the new nets' estimates

@@ -1,9 +1,12 @@
 # PATCH OF THE ROUTED DATABASE
-# After the trim stage, a few long nets still missed the slew limit at SS on SLVT drivers, and direct scan
-# hops whose cells were all RVT already kept hold within the margin (trim-1). Those need buffers, which the
-# routed database takes as a patch: every cell that was placed stays locked, the new buffers are legalized
-# around them, the wires of each net whose pins changed are removed, and only those nets are routed again,
-# from an incremental global route.
+# After the trim stage, direct scan hops and macro data inputs whose cells were all RVT already kept hold
+# within the margin (trim-1, and the strip outline's trim). Those need buffers, which the routed database
+# takes as a patch: every cell that was placed stays locked, the hold buffers are legalized around them,
+# the wires of each net whose pins changed are removed, and only those nets are routed again, from an
+# incremental global route. Electrical repair is left out: in patch-1 it read the nets that it split on
+# their old extracted wires, so it saw no gain, and two scan-enable pins on nets that it buffered came back
+# without an access point (DRT-1231); estimating those nets from placement first crashed the estimator
+# (patch-1, fourth start).
 set input $::env(FLOW_OUT)/5_5_trim.odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
@@ -49,8 +52,7 @@ global_route -start_incremental
 
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
-summary "after slew and load repair"
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 summary "after hold repair"
 

@@ -8,22 +8,24 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Routed base outline after the ECO stage and the final stage, run eco-4 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
+![Routed base outline after the trim stage, run trim-1 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
 The design is **not signed off**. RTL revision 2 is synthesized, placed, routed on the base
-outline, repaired by the ECO stage (threshold swap to SLVT, slew and load, hold), routed again
-from the ECO's guides, streamed to GDS and put through the whole sign-off run in both modes at
-SS, TT and FF on extracted parasitics (route-6, eco-4, signoff-4). Setup is met at every
-corner. DRC (on the 160 windows that the deck drew), LVS, routing, static IR drop, equivalence,
-gate simulation, crossings, the power grid and the SDC checks pass, and no check fails
-(SIGNOFF OPEN). Open are hold at FF and TT
-(-15.8 ps on 105 scan paths at FF), slew on 106 pins at SS, the port registers' clock spread,
-and the beat-rate goal (828 against 1000 per kcycle). The project's own clock report fails on
-clk_core skew (199 ps at SS against the plan's 80). Every miss stands in `signoff/pending`.
-The strip outline has been placed, clocked and routed clean from the base outline's chain
-database (strip-4 to strip-6), but has had no ECO stage and no sign-off run. In the picture the dark area in the
-northeast is the notch, the green blocks are the SRAM macros and the red and green marks on
-the edges are the pins.
+outline, repaired by the ECO stage on the extracted wires, routed again from the ECO's guides,
+trimmed in place on the routed database (threshold swaps that change no wire), streamed to GDS
+and put through the whole sign-off run in both modes at SS, TT and FF on extracted parasitics
+(route-6, eco-4, trim-1, signoff-5). On the base outline setup, hold and the port
+registers' clock spread now pass at every corner; DRC (on the 160 windows that the deck drew),
+LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power grid and the
+SDC checks pass. Open are slew on 13 pins and load on one pin (electrical) and the beat-rate
+goal (828 against 1000 per kcycle). The project's own clock report fails on clk_core skew
+(185 ps at SS against the plan's 80). The strip outline is built from the same netlist through
+the same stages and signed off as well (strip-7, strip-8, signoff-strip-1): it misses setup by
+110 ps on one clock-gate enable, hold by 12.6 ps at FF on one macro's data inputs, the port
+registers' spread by 4.7 ps, and slew and load on long nets. Every miss stands in
+`signoff/pending`. In the picture the dark area in the northeast is the notch, the green
+blocks are the SRAM macros and the red and green marks on the edges are the pins; the strip
+outline is doc/images/routed_strip.png.
 
 RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
 outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
@@ -32,27 +34,33 @@ and its fix (gatesim-1) changed no RTL.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core setup at SS, func | 1.0 GHz, met at sign-off | met at SS, TT and FF in both modes; +2.9 ps in the flow's extracted timing | signoff-4, eco-4 |
-| hold at SS, TT and FF | met | met at SS; -15.8 ps at FF on 105 endpoints and -8.5 ps at TT on 11, all scan inputs and scan hops | signoff-4 |
-| size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | route-6 |
-| SLVT share | at most 25% of cells | 10.5% of the final netlist's cells (`scripts/vt_share.py`) | eco-4 |
-| starting utilization of the L | 50% (base), about 54% (strip) | 50.3% (base), 55.7% (strip, with the base outline's port buffers and tie cells) | route-6, strip-4 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | signoff-4 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304 to 503 ps (skew 199 ps), FF 191 to 324 ps (skew 133 ps), macros included (`scripts/clock_report.tcl`); port registers within 61 ps of the mean at SS against sign-off's 50 | eco-4, signoff-4 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | eco-4 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain, no chain hops between gated and free flops; the shift simulation passes on all 32 of the final netlist | route-6, eco-4 |
-| lookups per kcycle | at least 1000 | 1000 | signoff-4 |
-| updates per kcycle | at least 2000 | 2000 | signoff-4 |
-| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | bench-7, signoff-4 |
-| forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | bench-3 |
-| coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | bench-7 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | bench-7, mutants-3 |
-| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.3 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png | signoff-4 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | eco-4 |
-| second outline, kept pins | no moved pin | 0 logic and 0 kept-pin changes against the base outline's chain database, 56 notch-wall pins excepted (placed strip outline) | strip-4 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | signoff-4 |
+Base outline figures come from trim-1's final database and signoff-5 (commit `5111049`); strip
+outline figures from strip-8's final database and signoff-strip-1 (same commit).
+
+| target | specification | base outline | strip outline | runs |
+|---|---|---|---|---|
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +127.0 at TT, +186.2 at FF | -109.8 ps at SS on one endpoint (`dram_w_ready` to the write port's clock-gate enable); +1.2 ps at TT, +61.8 at FF | signoff-5, signoff-strip-1 |
+| hold at SS, TT and FF | met | met: +23.7 ps at SS, +11.8 at TT, +1.1 at FF | met at SS and TT; -12.6 ps at FF on 40 endpoints (zone scanner macro 2 data inputs) | signoff-5, signoff-strip-1 |
+| port registers' clock spread | within 50 ps of the mean arrival | 49.1 ps at SS, 47.1 at TT, 46.6 at FF | 54.7 ps at SS (4 registers), 50.3 at TT (3) | signoff-5, signoff-strip-1 |
+| slew and load | Liberty's and the SDC's limits | 13 slew pins at SS (worst 385 ps against 320), 5 at TT and FF; one load pin, 23.4 fF against 23.0 | 66 slew pins at SS (worst 732 ps); 23 load pins (worst 45.0 fF) | signoff-5, signoff-strip-1 |
+| size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | the same netlist | route-6 |
+| SLVT share | at most 25% of cells | 10.5% (155,173 LVT, 1,753 RVT, 18,440 SLVT; `scripts/vt_share.py`) | 8.5% | trim-1, strip-8 |
+| starting utilization of the L | 50% (base), about 54% (strip) | 50.3% | 55.7% (with the base outline's port buffers and tie cells) | route-6, strip-4 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-5, signoff-strip-1 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.0 to 488.9 ps (skew 184.8 ps), FF 190.8 to 318.5 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.0 to 499.8 ps (skew 182.8 ps), FF 191.1 to 319.6 ps (skew 128.5 ps) | trim-1, strip-8 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 111 ps, FF 48 to 69 ps | trim-1, strip-8 |
+| clock-pin slew at TT | at most 60 ps | 48.6 ps | 34.5 ps | signoff-5, signoff-strip-1 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | trim-1, strip-8 |
+| lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-5 |
+| updates per kcycle | at least 2000 | 2000 | 2000 | signoff-5 |
+| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-5 |
+| forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-3 |
+| coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
+| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
+| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.9 mW) | signoff-5, signoff-strip-1 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | the same | eco-4, strip-7 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | strip-8 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-5, signoff-strip-1 |
 
 ## Using it
 
@@ -95,9 +103,15 @@ file), GDS and the pin list (doc/integration.rst).
 `make views-check OUTLINE=...` reads each SDC of those views back in sta with only the kit's
 Liberty, the netlist and the SPEF, and times each Liberty model in an integrator's wrapper on the
 LEF abstract. It fails on a query that matches nothing, an unclocked register, a port without a
-delay, a pin that the abstract and a model do not share, or a run without its PASS line, and
-`make signoff` runs it for each outline, while `make views-check-fault` shows it failing on six
-bad copies of the views (views-2).
+delay, an output without a timed path, a pin that the abstract and a model do not share, or a
+run without its PASS line. OpenSTA passes no clock edge through a clock gate whose SE input
+is held at 1, so in shift mode the 518 outputs driven from behind the six gated port and
+tracker branches have no timed path; the check counts those apart, and only where the SDC
+gives the output a delay and its driver traces through buffers to a register clocked from such
+a gate (sign-off times them). `make signoff` runs it for each outline, and `make
+views-check-fault` shows it failing on seven bad copies of the views, one of them a shift SDC
+without the output delay of such a port (views-2, strip-8). It passes on the views of both
+outlines (trim-1, strip-8).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `trim`, `patch`,
@@ -143,36 +157,48 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* Hold at FF misses by 15.8 ps on 105 endpoints and at TT by 8.5 ps on 11 (signoff-4). All
-  are scan inputs and scan hops into registers clocked late. The ECO stage repaired hold with a
-  10 ps margin on the old wires, and the route from its guides took about 20 ps from these
-  paths (eco-4).
-* Slew exceeds 320 ps on 106 pins at SS and 5 at TT and FF, worst 436 ps, and one output
-  exceeds its load limit by 0.5 fF (signoff-4). These are long nets that the new route made
-  longer than the wires that electrical repair read.
-* The clk_core registers on port paths spread 61 ps from the mean arrival at SS, against 50,
-  on 95 of 1,421 registers (signoff-4). The lookup's response registers arrive latest. Over
-  all register and macro clock pins the skew is 199 ps at SS and 133 ps at FF against the
-  plan's 80 ps, and the latest pin is 3 ps over the 500 ps insertion (eco-4).
-* The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-4). The race
+* Base outline, electrical: slew exceeds 320 ps on 13 pins at SS and 5 at TT and FF, worst
+  385 ps, on three long nets whose drivers are SLVT already, and one output exceeds its load
+  limit by 0.3 to 0.7 fF (signoff-5). They need buffers on the routed database. The patch
+  stage that adds buffers and routes only the nets that they touch has not yet finished a
+  route: its route works over the whole die at about 40 GB and was killed for memory beside
+  the sign-off runs, and electrical repair in it either saw no gain on the old extracted
+  wires or crashed the per-net estimator (patch-1).
+* The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
   allow on average; entries run out in 17% of beats (bench-7).
-* Setup is met only after the ECO stage's threshold swap. After detailed placement it is
-  -344 ps and after the tree's repair -129 ps (route-6), against the plan's -50 ps before the
-  tree.
+* Strip outline, setup: -109.8 ps at SS on the DRAM write port's clock-gate enable. Its three
+  gates sit in the middle of the die, about 500 um of wire from the pin to the gate, and the
+  gate is clocked early; no threshold swap reaches it (strip-7). The gates need to move or be
+  cloned next to the clock gate before the clock tree.
+* Strip outline, hold: -12.6 ps at FF on 40 data inputs of the zone scanner's macro 2, whose
+  paths are RVT already (strip-8); they need the patch stage's hold buffers.
+* Strip outline, port registers: 54.7 ps from the mean at SS on 4 registers, 50.3 ps at TT on
+  3, against 50 (signoff-strip-1).
+* Strip outline, electrical: slew on 66 pins at SS (worst 732 ps) and load on 23 pins (worst
+  45.0 fF), long nets that its route from the ECO's guides made longer than the wires that
+  the ECO stage repaired; its ECO global route lacks the global-route stage's layer
+  reservation (first pass 69,722 violations against 52,735 on the base outline's first route).
+* The clk_core skew over all register and macro clock pins is 185 ps at SS and 128 ps at FF
+  on the base outline, 183 and 129 ps on the strip outline, against the plan's 80 ps (trim-1,
+  strip-8). The earliest base pin is a lookup macro and the latest the lookup's registers.
+* Setup is met on the base outline only after the ECO stage's threshold swap. After detailed
+  placement it is -344 ps and after the tree's repair -129 ps (route-6), against the plan's
+  -50 ps before the tree.
 * The netlist has 2.9 times the planned cells (147,253).
 * `+test=fresh_destination` seeds 14, 1 and 37 send fewer pairs into fresh destinations than
   the test asks for, while every count is right (`make bench-misses`, bench-6).
-* The strip outline is routed clean before its ECO stage (strip-6, 1 h 17 min, 40.2 GB). Its
-  ECO on the global route did not repair hold (6 buffers for 19,629 endpoints) and was dropped
-  (strip-5). The ECO on extracted wires, the route from its guides and the sign-off run remain,
-  about two hours more. Its hand-off views and the comparison of final pin lists wait on that route.
-* The hand-off views of the base outline are built from eco-4 (views-3). `make views-check`
-  passes the functional SDC and both Liberty models, and fails the shift SDC on 518 outputs
-  launched by registers behind clock gates, which OpenSTA leaves untimed with `scan_en` at 1;
-  the check does not yet tell those from outputs without a delay.
 * Three mutants survive the draw (bench-7, the same three as in mutants-3), and `make
   proofs` covers each of them by k-induction. The proof of survivor 18 holds for headers in
   the region format only.
+* The trim stage's own summary lines read setup incrementally after swaps and printed
+  failing figures (down to -5,191 ps) that no report of the same session showed; its figures
+  are taken from a fresh session and the final stage instead (trim-1, strip-8). Why the
+  incremental timer reads so is not traced.
+* The strip outline's route from the ECO's guides ended with a crash in the process's
+  teardown (signal 11 in jemalloc's free) after it had written its database and checked
+  antennas (strip-7). Make reported the stage as failed, and the next stages were run with
+  that database marked as made (`make -o`). The route stages now write a marker file after
+  their last step, and their rules take a crash after it as done; that rule has not yet run.
 * Review findings U2, U4, U5, U8, U9, U10 and U11 are open (doc/design_review.rst).
