@@ -46,11 +46,16 @@ third    the same, started again                          killed for memory at 1
 fourth   electrical repair on the nets over a limit,      crashed before any repair: signal 11 in
          whose extracted wires were first replaced by     ``est::EstimateParasitics::
          estimates (``est::estimate_parasitic_net``)      computeAverageCutResistance``
+fifth    one ``BUFx6f`` by hand on each net over a        the part before the route, run alone as a
+         limit (``insert_buffer`` 40% of the way from     trial: the 13 slew pins lie on two nets
+         the driver to its loads' centre), then hold      (``_091819_``, 10 loads; ``_088092_``, 6),
+         repair                                           each buffered; 41 hold buffers; 43 new
+                                                          cells, 86 nets without wires; not routed
 =======  ===============================================  ========================================
 
-The stage in the flow is the second start's (hold repair only). Its route needs the machine
-alone. The three long nets over the slew limit stay open.
+The stage in the flow is the fifth start's. Its route needs the machine alone. The load miss
+of sign-off (23.4 fF against 23.0) is not over the limit in the flow's own timing, so the
+stage does not see it.
 
-Next: remove the wires of the nets on pins that lose their access (the scan-enable nets here)
-as well, route in a session alone, and give electrical repair the new nets' estimates
-(``est::estimate_parasitic_net``) before it judges them.
+Next: route the fifth start in a session alone, then the final stage and a sign-off run; if
+the router again finds pins without access, remove the wires of their nets as well.

@@ -1,12 +1,12 @@
 # PATCH OF THE ROUTED DATABASE
-# After the trim stage, direct scan hops and macro data inputs whose cells were all RVT already kept hold
-# within the margin (trim-1, and the strip outline's trim). Those need buffers, which the routed database
-# takes as a patch: every cell that was placed stays locked, the hold buffers are legalized around them,
-# the wires of each net whose pins changed are removed, and only those nets are routed again, from an
-# incremental global route. Electrical repair is left out: in patch-1 it read the nets that it split on
-# their old extracted wires, so it saw no gain, and two scan-enable pins on nets that it buffered came back
-# without an access point (DRT-1231); estimating those nets from placement first crashed the estimator
-# (patch-1, fourth start).
+# After the trim stage, a few long nets kept their slew or load misses on SLVT drivers, and direct scan
+# hops and macro data inputs whose cells were all RVT already kept hold within the margin (trim-1, strip-8).
+# Those need buffers, which the routed database takes as a patch: every cell that was placed stays locked,
+# the new buffers are legalized around them, the wires of each net whose pins changed are removed, and only
+# those nets are routed again, from an incremental global route. Each net over a limit gets one buffer by
+# hand: in patch-1, electrical repair read such nets on their old extracted wires and saw no gain, two
+# scan-enable pins on nets that it buffered came back without an access point (DRT-1231), and estimating
+# the nets from placement first crashed the estimator.
 set input $::env(FLOW_OUT)/5_5_trim.odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
@@ -52,6 +52,64 @@ global_route -start_incremental
 
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# ELECTRICAL
+# Each net over the slew or load limit at SS gets one buffer that takes over all its loads, placed 40% of
+# the way from its driver to the loads' centre, so that the driver sees a shorter wire and the buffer a
+# cluster. The session cannot time the result (the split nets keep their old extracted wires); the final
+# stage reads it on new extraction.
+proc limit_nets {} {
+  set file [file join $::reports 5_6_electrical.txt]
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set nets {}
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "unparsed line in $file: $line"
+    }
+    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {$net eq "NULL"} {
+      error "no net on $name"
+    }
+    dict set nets [$net getName] $net
+  }
+  close $stream
+  return [dict values $nets]
+}
+set buffered 0
+foreach net [limit_nets] {
+  set driver NULL
+  set loads {}
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    error "net [$net getName] over a limit has no driver or no load"
+  }
+  set unit [$block getDbUnitsPerMicron]
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  set x [expr {([lindex $driver 0] + 0.4 * ($cx - [lindex $driver 0])) / double($unit)}]
+  set y [expr {([lindex $driver 1] + 0.4 * ($cy - [lindex $driver 1])) / double($unit)}]
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx6f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name patch_buffer -net_name patch_net
+  incr buffered
+  puts [format "PATCH: buffer at (%.1f, %.1f) um for %d loads of %s" $x $y [llength $loads] [$net getName]]
+}
+puts "PATCH: $buffered nets over a limit buffered"
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 summary "after hold repair"

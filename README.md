@@ -160,10 +160,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * Base outline, electrical: slew exceeds 320 ps on 13 pins at SS and 5 at TT and FF, worst
   385 ps, on three long nets whose drivers are SLVT already, and one output exceeds its load
   limit by 0.3 to 0.7 fF (signoff-5). They need buffers on the routed database. The patch
-  stage that adds buffers and routes only the nets that they touch has not yet finished a
+  stage puts one buffer by hand on each of the two nets over the slew limit and hold buffers
+  on the last scan hops, and routes only the nets that they touch; it has not yet finished a
   route: its route works over the whole die at about 40 GB and was killed for memory beside
-  the sign-off runs, and electrical repair in it either saw no gain on the old extracted
-  wires or crashed the per-net estimator (patch-1).
+  the sign-off runs, and electrical repair by the resizer either saw no gain on the old
+  extracted wires or crashed the per-net estimator (patch-1). The stage is not yet in the
+  chain to the final stage, which reads the trim stage's database.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
