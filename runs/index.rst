@@ -494,3 +494,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - both SDCs and both models pass; seven bad copies fail
      - :doc:`views-4`
+   * - signoff-6
+     - sign-off of trim-1, pending list up to date
+     - +2.6 (sign-off)
+     - 0
+     - met at SS, TT, FF
+     - n/a
+     - DRC, LVS, routing pass
+     - SIGNOFF OPEN: electrical and the beat goal
+     - :doc:`signoff-6`

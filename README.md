@@ -14,7 +14,7 @@ The design is **not signed off**. RTL revision 2 is synthesized, placed, routed 
 outline, repaired by the ECO stage on the extracted wires, routed again from the ECO's guides,
 trimmed in place on the routed database (threshold swaps that change no wire), streamed to GDS
 and put through the whole sign-off run in both modes at SS, TT and FF on extracted parasitics
-(route-6, eco-4, trim-1, signoff-5). On the base outline setup, hold and the port
+(route-6, eco-4, trim-1, signoff-5, signoff-6: SIGNOFF OPEN). On the base outline setup, hold and the port
 registers' clock spread now pass at every corner; DRC (on the 160 windows that the deck drew),
 LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power grid and the
 SDC checks pass. Open are slew on 13 pins and load on one pin (electrical) and the beat-rate
@@ -34,7 +34,8 @@ and its fix (gatesim-1) changed no RTL.
 
 ## Targets and results
 
-Base outline figures come from trim-1's final database and signoff-5 (commit `5111049`); strip
+Base outline figures come from trim-1's final database and signoff-5 and signoff-6, which read the
+same figures (commit `5111049`); strip
 outline figures from strip-8's final database and signoff-strip-1 (same commit).
 
 | target | specification | base outline | strip outline | runs |
