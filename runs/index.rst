@@ -503,3 +503,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC, LVS, routing pass
      - SIGNOFF OPEN: electrical and the beat goal
      - :doc:`signoff-6`
+   * - signoff-strip-2
+     - sign-off of strip-8 with its pending rows
+     - -109.8 (sign-off)
+     - -0.11
+     - -12.6 ps at FF, 40 endpoints
+     - n/a
+     - DRC, LVS, routing pass
+     - SIGNOFF OPEN: slack, clocks, electrical, goal
+     - :doc:`signoff-strip-2`

@@ -50,12 +50,19 @@ fifth    one ``BUFx6f`` by hand on each net over a        the part before the ro
          limit (``insert_buffer`` 40% of the way from     trial: the 13 slew pins lie on two nets
          the driver to its loads' centre), then hold      (``_091819_``, 10 loads; ``_088092_``, 6),
          repair                                           each buffered; 41 hold buffers; 43 new
-                                                          cells, 86 nets without wires; not routed
+                                                          cells, 86 nets without wires
+fifth,   the same, through the route, beside the strip    the route reported the same two
+routed   outline's sign-off run                           scan-enable pins without an access point
+                                                          (DRT-1231) in its first pass and stopped
+                                                          on that error at 40% of it (38 GB)
 =======  ===============================================  ========================================
 
-The stage in the flow is the fifth start's. Its route needs the machine alone. The load miss
-of sign-off (23.4 fF against 23.0) is not over the limit in the flow's own timing, so the
-stage does not see it.
+The stage in the flow is the fifth start's; no start has written a database. The two pins
+lost their access although electrical repair no longer touches their nets, so the cause lies
+in the pin access of their instances in the patched rows, most likely a new buffer or a
+re-placed filler beside them; it was not traced. The load miss of sign-off (23.4 fF against
+23.0) is not over the limit in the flow's own timing, so the stage does not see it.
 
-Next: route the fifth start in a session alone, then the final stage and a sign-off run; if
-the router again finds pins without access, remove the wires of their nets as well.
+Next: list the neighbours of the two flops in the patched rows against the routed database,
+keep new cells a few sites from existing flops, or remove the wires of every net on the
+flops beside a new cell, and route in a session alone.

@@ -20,10 +20,12 @@ LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power
 SDC checks pass. Open are slew on 13 pins and load on one pin (electrical) and the beat-rate
 goal (828 against 1000 per kcycle). The project's own clock report fails on clk_core skew
 (185 ps at SS against the plan's 80). The strip outline is built from the same netlist through
-the same stages and signed off as well (strip-7, strip-8, signoff-strip-1): it misses setup by
+the same stages and put through the same sign-off (strip-7, strip-8, signoff-strip-1,
+signoff-strip-2: SIGNOFF OPEN): it misses setup by
 110 ps on one clock-gate enable, hold by 12.6 ps at FF on one macro's data inputs, the port
 registers' spread by 4.7 ps, and slew and load on long nets. Every miss stands in
-`signoff/pending`. In the picture the dark area in the northeast is the notch, the green
+`signoff/pending`. Release 1.0 is not tagged: neither outline gives SIGNOFF PASS, and `make
+signoff` has not yet been run from a clean checkout. In the picture the dark area in the northeast is the notch, the green
 blocks are the SRAM macros and the red and green marks on the edges are the pins; the strip
 outline is doc/images/routed_strip.png.
 
@@ -77,8 +79,9 @@ check and `signoff run --early` on the placed database), and a four-state Icarus
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
 (20 minutes) on a clean clone of commit `a62ad54` with nothing else running, 954 s on a
 clean clone of `e401dba` on 13 cores beside a sign-off run, 632 s on a clean clone of
-`646013e` beside the ECO stage, and 732 s on a clean clone of `0d344b4` held to six cores
-beside the ECO stage, against the aim of 20 minutes.
+`646013e` beside the ECO stage, 732 s on a clean clone of `0d344b4` held to six cores
+beside the ECO stage, and 761 s on a clean clone of `c353884` beside a sign-off run and the
+patch stage, against the aim of 20 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
@@ -163,10 +166,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   limit by 0.3 to 0.7 fF (signoff-5). They need buffers on the routed database. The patch
   stage puts one buffer by hand on each of the two nets over the slew limit and hold buffers
   on the last scan hops, and routes only the nets that they touch; it has not yet finished a
-  route: its route works over the whole die at about 40 GB and was killed for memory beside
-  the sign-off runs, and electrical repair by the resizer either saw no gain on the old
-  extracted wires or crashed the per-net estimator (patch-1). The stage is not yet in the
-  chain to the final stage, which reads the trim stage's database.
+  route. Its route works over the whole die at about 40 GB, was killed for memory twice beside
+  the sign-off runs, and stopped on two scan-enable pins without an access point (DRT-1231)
+  in its first pass; electrical repair by the resizer either saw no gain on the old extracted
+  wires or crashed the per-net estimator (patch-1). The stage is not in the chain to the
+  final stage, which reads the trim stage's database.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
