@@ -512,3 +512,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC, LVS, routing pass
      - SIGNOFF OPEN: slack, clocks, electrical, goal
      - :doc:`signoff-strip-2`
+   * - patch-2
+     - patch stage on trim-1, route of the touched nets only (stopped)
+     - +0.5 (flow, before the route)
+     - 0
+     - +10.0 before the route
+     - n/a
+     - DRT-1231 on a scan input in the third pass; 45.7 GB
+     - 46 new cells
+     - :doc:`patch-2`

@@ -2,11 +2,10 @@
 # After the trim stage, a few long nets kept their slew or load misses on SLVT drivers, and direct scan
 # hops and macro data inputs whose cells were all RVT already kept hold within the margin (trim-1, strip-8).
 # Those need buffers, which the routed database takes as a patch: every cell that was placed stays locked,
-# the new buffers are legalized around them, the wires of each net whose pins changed are removed, and only
-# those nets are routed again, from an incremental global route. Each net over a limit gets one buffer by
-# hand: in patch-1, electrical repair read such nets on their old extracted wires and saw no gain, two
-# scan-enable pins on nets that it buffered came back without an access point (DRT-1231), and estimating
-# the nets from placement first crashed the estimator.
+# the new buffers are legalized around them, and the block is routed again from a global route that follows
+# the new cells. Each net over a limit gets one buffer by hand: in patch-1, electrical repair read such
+# nets on their old extracted wires and saw no gain, and estimating the nets from placement first crashed
+# the estimator. Every wire is removed before the route (see ROUTE below).
 set input $::env(FLOW_OUT)/5_5_trim.odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
@@ -21,10 +20,14 @@ foreach corner $corners {
 set reports $out/reports
 file mkdir $reports
 
-proc summary {label} {
-  puts [format "PATCH %s: setup %.2f ps, hold %.2f ps, slew misses %d, capacitance misses %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+proc summary {label {limits 1}} {
+  set text [format "PATCH %s: setup %.2f ps, hold %.2f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$limits} {
+    append text [format ", slew misses %d, capacitance misses %d" \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  }
+  puts $text
 }
 proc cell_state {} {
   set state {}
@@ -46,8 +49,13 @@ foreach inst [$block getInsts] {
 
 # The guides read back from the routed database miss pins whose access the detailed route changed
 # (GRT-0304, eco-4), so the global route is built again before the incremental session opens.
+# The layer reservation of the global-route stage: the ECO stage's global route went without it, and the
+# strip outline's route from the ECO's guides began with 69,722 violations against 52,735 (strip-7).
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $reports/5_6_congestion_before.rpt
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_6_congestion_before.rpt
 global_route -start_incremental
 
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
@@ -71,13 +79,22 @@ proc limit_nets {} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
       error "unparsed line in $file: $line"
     }
-    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
-    if {$net eq "NULL"} {
+    # The database's names keep their escapes, so the net is taken from the timing graph's object.
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {$net eq "NULL" || $net eq ""} {
       error "no net on $name"
     }
     dict set nets [$net getName] $net
   }
   close $stream
+  # Sign-off's extraction reads a little more load than the flow's on two drivers that the flow sees just
+  # under the limit (signoff-6: 23.4 fF against 23.0 at SS on _143880_/Y, 23.8 at FF on _251226_/Y).
+  if {$::env(VARIANT) eq "base"} {
+    foreach name {_143880_/Y _251226_/Y} {
+      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+      dict set nets [$net getName] $net
+    }
+  }
   return [dict values $nets]
 }
 set buffered 0
@@ -96,8 +113,16 @@ foreach net [limit_nets] {
       set sy [expr {$sy + $y}]
     }
   }
+  # An input port drives from its pin.
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set box [$bterm getBBox]
+      set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
   if {$driver eq "NULL" || [llength $loads] == 0} {
-    error "net [$net getName] over a limit has no driver or no load"
+    puts "PATCH: net [$net getName] over a limit has no driver or no cell load, and keeps its wires"
+    continue
   }
   set unit [$block getDbUnitsPerMicron]
   set cx [expr {$sx / [llength $loads]}]
@@ -111,8 +136,17 @@ foreach net [limit_nets] {
 }
 puts "PATCH: $buffered nets over a limit buffered"
 
+# The strip outline's one setup miss needs its enable gates next to the clock gate, and its latest port
+# registers an earlier clock leaf. Nets whose pins change without a cell moving are kept in extra_nets.
+set extra_nets {}
+if {$::env(VARIANT) eq "strip"} {
+  source $::env(FLOW_SCRIPTS)/patch_strip.tcl
+}
+
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
-summary "after hold repair"
+# Once nets are split by hand, their extracted wires are stale, and the load check crashed on them
+# (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.
+summary "after hold repair" 0
 
 set repaired [cell_state]
 set new_cells {}
@@ -137,7 +171,7 @@ set after [cell_state]
 
 # Every cell that is new, or whose master or place changed, has the wires of all its nets removed.
 set changed {}
-set touched {}
+set touched $extra_nets
 foreach {name state} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     lappend changed $name
@@ -151,17 +185,27 @@ foreach {name state} $after {
 }
 source $::env(FLOW_SCRIPTS)/fill.tcl
 fill_rows
-foreach net [dict values $touched] {
+# New buffers and fillers take the supply by the database's global connection rules.
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_6_congestion.rpt
+
+# ROUTE
+# A route of the touched nets alone, with the other wires kept, stopped each time on a pin without an
+# access point (DRT-1231) on a net that it had not been asked to route: two scan-enable pins in patch-1,
+# and in patch-2, with the wires of 215 nets of abutting cells removed as well, a scan input in the second
+# iteration, when the router had ripped up that net's kept wire near the new ones. So every signal and
+# clock wire is removed, and the route stage routes the whole block from the guides, as the ECO route does.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed, wires of [dict size $touched] nets removed"
-global_route -end_incremental -congestion_report_file $reports/5_6_congestion.rpt
-
-# ROUTE OF THE TOUCHED NETS
-detailed_route -droute_end_iter 20 -or_seed 1 \
-  -output_drc $reports/5_6_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-write_db $out/5_6_patch.odb
-check_antennas -report_file $reports/5_6_antenna.rpt
+puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed ([dict size $touched] nets), wires of $removed nets removed"
+write_db $out/5_6_patch_placed.odb
+# The route runs in a process of its own (patch_route.tcl).

@@ -164,13 +164,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * Base outline, electrical: slew exceeds 320 ps on 13 pins at SS and 5 at TT and FF, worst
   385 ps, on three long nets whose drivers are SLVT already, and one output exceeds its load
   limit by 0.3 to 0.7 fF (signoff-5). They need buffers on the routed database. The patch
-  stage puts one buffer by hand on each of the two nets over the slew limit and hold buffers
-  on the last scan hops, and routes only the nets that they touch; it has not yet finished a
-  route. Its route works over the whole die at about 40 GB, was killed for memory twice beside
-  the sign-off runs, and stopped on two scan-enable pins without an access point (DRT-1231)
-  in its first pass; electrical repair by the resizer either saw no gain on the old extracted
-  wires or crashed the per-net estimator (patch-1). The stage is not in the chain to the
-  final stage, which reads the trim stage's database.
+  stage (`flow/scripts/patch.tcl`) puts one buffer by hand on each net over a limit and on
+  the two drivers that sign-off reads over the load limit, adds hold buffers with a 10 ps
+  margin, and on the strip outline also moves its write-port enable gates and its latest
+  port registers' clock pins. A route of the touched nets alone, with the other wires kept,
+  stopped three times on a pin without an access point (DRT-1231) on nets that it had not
+  been asked to route (patch-1, patch-2); the stage now removes every wire and its route
+  stage (`patch_route.tcl`) routes the block from the guides. The stage is not yet in the
+  chain to the final stage, which reads the trim stage's database.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
