@@ -521,3 +521,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRT-1231 on a scan input in the third pass; 45.7 GB
      - 46 new cells
      - :doc:`patch-2`
+   * - patch-3
+     - patch stage on strip-8, whole block routed from its guides, final stage
+     - -145.2 (final stage)
+     - n/a
+     - -9.7 ps at FF on 2 moved port registers (final stage)
+     - n/a
+     - 1 router marker (M2 spacing to an obstruction); 45.2 GB peak
+     - 181 new cells; 25 slew, 0 load misses
+     - :doc:`patch-3`
