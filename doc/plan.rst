@@ -367,7 +367,10 @@ until the ECO stage reads the SLVT layouts. That stage swaps every cell on a pat
 the trim stage then swaps in place, again without new wires: clock buffers of branches
 that arrive late to SLVT, drivers of nets over the slew limit to SLVT, and cells on paths
 within 10 ps of failing hold one flavor slower, buffers first and as far as RVT, wherever
-setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace. The clock gate is
+setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace (one on each net
+over a limit, hold buffers) and routes the whole block again from a new global route, since a route
+of the touched nets alone stopped on pins without access points; the retrim stage then runs the trim
+stage's swaps once more on the patched database (patch-4, retrim-1). The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco eco_route \
-	trim patch final gds views picture final_picture congestion_picture ci check early clean_variant
+	trim patch retrim final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -95,6 +95,7 @@ eco: $(OUT)/5_3_eco.odb
 eco_route: $(OUT)/5_4_eco_route.odb
 trim: $(OUT)/5_5_trim.odb
 patch: $(OUT)/5_6_patch.odb
+retrim: $(OUT)/5_7_retrim.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -159,8 +160,14 @@ $(OUT)/5_6_patch.odb: private THREADS = 14
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_route.tcl)
 	rm -f $(OUT)/5_6_patch.done
 	$(call STAGE,patch_route) || test -f $(OUT)/5_6_patch.done
-# The final stage reads the trimmed database; FINAL_FROM=5_4_eco_route or 5_2_detail_route takes an earlier one.
-FINAL_FROM ?= 5_5_trim
+$(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/extract.tcl flow/scripts/extract_patch.tcl)
+	$(call STAGE,extract_patch)
+# The retrim stage runs the trim stage's swaps again on the patched database.
+$(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
+	$(call STAGE,retrim)
+# The final stage reads the base outline's retrimmed patch and the strip outline's trimmed database (its
+# patch missed setup, patch-3); FINAL_FROM=5_5_trim, 5_4_eco_route or 5_2_detail_route takes an earlier one.
+FINAL_FROM ?= $(if $(filter strip,$(VARIANT)),5_5_trim,5_7_retrim)
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 

@@ -530,3 +530,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 1 router marker (M2 spacing to an obstruction); 45.2 GB peak
      - 181 new cells; 25 slew, 0 load misses
      - :doc:`patch-3`
+   * - patch-4
+     - patch stage on trim-1, whole block routed from its guides, final stage
+     - +2.5 (final stage)
+     - 0
+     - +6.3 (final stage)
+     - n/a
+     - 0 router markers; 46.4 GB peak
+     - 46 new cells; 25 slew pins on 8 nets, 0 load
+     - :doc:`patch-4`
+   * - retrim-1
+     - trim stage's swaps on patch-4, final stage
+     - +2.5 (final stage)
+     - 0
+     - +6.7 (final stage)
+     - n/a
+     - wires unchanged
+     - 1,956 RVT, 18,419 SLVT; 3 slew pins on 2 nets
+     - :doc:`retrim-1`

@@ -3,17 +3,25 @@
 # (signoff-4). Its wires are kept: cells are only swapped between the kit's threshold flavors, which share
 # one footprint and one pin layout, so that no wire changes and only the GDS takes the new layouts. The
 # stage reads the routed database's own extracted wires at SS and FF.
-set input $::env(FLOW_OUT)/5_4_eco_route.odb
+# The retrim stage runs the same steps on the patched database (retrim.tcl sets trim_from and trim_to).
+if {![info exists trim_from]} {
+  set trim_from 5_4_eco_route
+  set trim_to 5_5_trim
+}
+set tag [string range $trim_to 0 2]
+set input $::env(FLOW_OUT)/$trim_from.odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 # The ECO stage read the SLVT layouts into the database; hold buffers may be RVT, whose layouts are read here.
-read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
+  read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $out/5_4_eco_route.spef
+  read_spef -corner $corner $out/$trim_from.spef
 }
 set reports $out/reports
 file mkdir $reports
@@ -155,7 +163,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # A driver of a net that misses the slew or capacitance limit at SS is swapped to SLVT, whose stronger
 # drive sharpens the edge; the share stays within the specification's 25%.
 proc electrical_drivers {} {
-  set file [file join $::reports 5_5_electrical.txt]
+  set file [file join $::reports ${::tag}_electrical.txt]
   report_check_types -max_slew -max_capacitance -violators > $file
   set stream [open $file]
   set drivers {}
@@ -286,7 +294,7 @@ foreach inst [$block getInsts] {
 puts "TRIM: flavors $counts"
 summary after
 foreach corner $corners {
-  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/5_5_hold_$corner.txt
-  report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 > $reports/5_5_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 > $reports/${tag}_hold_$corner.txt
+  report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 > $reports/${tag}_setup_$corner.txt
 }
-write_db $out/5_5_trim.odb
+write_db $out/$trim_to.odb
