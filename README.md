@@ -161,25 +161,26 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* Base outline, electrical: slew exceeds 320 ps on 13 pins at SS and 5 at TT and FF, worst
-  385 ps, on three long nets whose drivers are SLVT already, and one output exceeds its load
-  limit by 0.3 to 0.7 fF (signoff-5). They need buffers on the routed database. The patch
-  stage (`flow/scripts/patch.tcl`) puts one buffer by hand on each net over a limit and on
-  the two drivers that sign-off reads over the load limit, adds hold buffers with a 10 ps
-  margin, and on the strip outline also moves its write-port enable gates and its latest
-  port registers' clock pins. A route of the touched nets alone, with the other wires kept,
-  stopped three times on a pin without an access point (DRT-1231) on nets that it had not
-  been asked to route (patch-1, patch-2); the stage now removes every wire and its route
-  stage (`patch_route.tcl`) routes the block from the guides. The stage is not yet in the
-  chain to the final stage, which reads the trim stage's database.
+* Base outline, electrical: signoff-6 read slew over 320 ps on 13 pins at SS and one
+  output over its load limit by 0.3 to 0.7 fF. The patch stage buffers those nets and routes
+  the whole block again from a new global route, with no router marker (patch-4, after three
+  routes of the touched nets alone stopped on pins without an access point, patch-1 and
+  patch-2); the new route left other nets a little longer, and the retrim stage's swaps took
+  those misses to 3 slew pins on two nets with SLVT drivers, 2.6 ps over at most, in the
+  flow's own timing (retrim-1). The base outline's chain now ends there; the figures in the
+  targets table are still those of trim-1 and signoff-6 until its sign-off run (signoff-7)
+  is recorded.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
   allow on average; entries run out in 17% of beats (bench-7).
 * Strip outline, setup: -109.8 ps at SS on the DRAM write port's clock-gate enable. Its three
   gates sit in the middle of the die, about 500 um of wire from the pin to the gate, and the
-  gate is clocked early; no threshold swap reaches it (strip-7). The gates need to move or be
-  cloned next to the clock gate before the clock tree.
+  gate is clocked early; no threshold swap reaches it (strip-7). The patch stage's strip part
+  copies the gates beside the clock gate (patch-3): the port's path is then short, but the
+  enable gate's other input, from the middle of the die, crossed 120 um from a NAND2x1 to a
+  halfway buffer and setup read -145.2 ps in the final stage. Its buffers belong beside their
+  drivers; the strip outline's chain still ends at its trim stage (strip-8).
 * Strip outline, hold: -12.6 ps at FF on 40 data inputs of the zone scanner's macro 2, whose
   paths are RVT already (strip-8); they need the patch stage's hold buffers.
 * Strip outline, port registers: 54.7 ps from the mean at SS on 4 registers, 50.3 ps at TT on
