@@ -548,3 +548,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - wires unchanged
      - 1,956 RVT, 18,419 SLVT; 3 slew pins on 2 nets
      - :doc:`retrim-1`
+   * - views-5
+     - hand-off views of retrim-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both SDCs and both models pass
+     - :doc:`views-5`
