@@ -165,9 +165,12 @@ $(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/ex
 # The retrim stage runs the trim stage's swaps again on the patched database.
 $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
 	$(call STAGE,retrim)
-# The final stage reads the base outline's retrimmed patch and the strip outline's trimmed database (its
-# patch missed setup, patch-3); FINAL_FROM=5_5_trim, 5_4_eco_route or 5_2_detail_route takes an earlier one.
-FINAL_FROM ?= $(if $(filter strip,$(VARIANT)),5_5_trim,5_7_retrim)
+# The final stage reads the trimmed database. The patch and retrim stages are built on request
+# (FINAL_FROM=5_7_retrim): on the base outline they took the slew misses from 13 pins to 3, but the route of
+# the whole block cost hold at FF (-1.2 ps) and the port registers' clock spread (51.4 ps) at sign-off
+# (signoff-7), and on the strip outline setup got worse (patch-3). FINAL_FROM=5_4_eco_route or
+# 5_2_detail_route takes an earlier database.
+FINAL_FROM ?= 5_5_trim
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 

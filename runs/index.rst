@@ -557,3 +557,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - both SDCs and both models pass
      - :doc:`views-5`
+   * - signoff-7
+     - sign-off of retrim-1
+     - +2.5 (sign-off)
+     - 0
+     - -1.2 ps at FF on one endpoint
+     - n/a
+     - DRC, LVS, routing pass
+     - SIGNOFF FAIL: slack, clocks (51.4 ps); electrical 3 slew pins; goal
+     - :doc:`signoff-7`

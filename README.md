@@ -165,11 +165,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   output over its load limit by 0.3 to 0.7 fF. The patch stage buffers those nets and routes
   the whole block again from a new global route, with no router marker (patch-4, after three
   routes of the touched nets alone stopped on pins without an access point, patch-1 and
-  patch-2); the new route left other nets a little longer, and the retrim stage's swaps took
-  those misses to 3 slew pins on two nets with SLVT drivers, 2.6 ps over at most, in the
-  flow's own timing (retrim-1). The base outline's chain now ends there; the figures in the
-  targets table are still those of trim-1 and signoff-6 until its sign-off run (signoff-7)
-  is recorded.
+  patch-2), and the retrim stage's swaps then leave 3 slew pins 2.5 ps over behind two SLVT
+  drivers (retrim-1). But the new route moved the clock wires too: sign-off of that database
+  (signoff-7) failed the port registers' spread (51.4 ps against 50) and hold at FF on one
+  scan input (-1.2 ps). The chain to the final stage therefore still ends at the trim stage
+  (trim-1, signoff-6); the patch and retrim stages run on request (`FINAL_FROM=5_7_retrim`).
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
