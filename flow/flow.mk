@@ -154,7 +154,7 @@ $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/sc
 $(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
 	$(call STAGE,trim)
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
-$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
+$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
 $(OUT)/5_6_patch.odb: private THREADS = 14
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_route.tcl)

@@ -61,32 +61,65 @@ global_route -start_incremental
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
+# The latest port registers move to earlier clock leaves; this reads the clock arrivals on the extracted
+# wires, so it comes before any net is changed. Nets whose pins change without a cell moving are kept in
+# extra_nets.
+set extra_nets {}
+source $::env(FLOW_SCRIPTS)/patch_clock.tcl
+
 # ELECTRICAL
 # Each net over the slew or load limit at SS gets one buffer that takes over all its loads, placed 40% of
 # the way from its driver to the loads' centre, so that the driver sees a shorter wire and the buffer a
 # cluster. The session cannot time the result (the split nets keep their old extracted wires); the final
-# stage reads it on new extraction.
+# stage reads it on new extraction. The whole-block route changes every wire a little: in patch-4 it left
+# 25 pins over the slew limit by up to 5.3 ps on nets that had been under it. So the slew limit here is
+# 310 ps against the 320 ps of the kit's Liberty (no constraint sets one), and nets between the two are
+# buffered as well if they have at most 16 loads; a wider net would take one buffer for all its loads.
+# (At 290 ps the strip outline had 1,614 pins over; at 310, 245.) Ports, which only the design limit set
+# here reaches, are left out: the kit's limits are on cell pins.
+set slew_limit 320
+set slew_margin_limit 310
 proc limit_nets {} {
   set file [file join $::reports 5_6_electrical.txt]
+  set_max_transition $::slew_margin_limit [current_design]
   report_check_types -max_slew -max_capacitance -violators > $file
+  # A design limit far above the kit's leaves the kit's own limits in force again.
+  set_max_transition 100000 [current_design]
   set stream [open $file]
   set nets {}
+  set kind ""
   while {[gets $stream line] >= 0} {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$)} $line]} {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
       continue
     }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    if {$line eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
       error "unparsed line in $file: $line"
+    }
+    if {[string first / $name] < 0 && [llength [get_ports -quiet $name]]} {
+      continue
     }
     # The database's names keep their escapes, so the net is taken from the timing graph's object.
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
     if {$net eq "NULL" || $net eq ""} {
       error "no net on $name"
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {$kind eq "slew" && $value <= $::slew_limit && [llength [$net getITerms]] > 17} {
+      puts "PATCH: net [$net getName] at $value ps is within the kit's slew limit and has over 16 loads: kept"
+      continue
+    }
     dict set nets [$net getName] $net
   }
   close $stream
+  if {$kind eq ""} {
+    error "no limit section in $file"
+  }
   # Sign-off's extraction reads a little more load than the flow's on two drivers that the flow sees just
   # under the limit (signoff-6: 23.4 fF against 23.0 at SS on _143880_/Y, 23.8 at FF on _251226_/Y).
   if {$::env(VARIANT) eq "base"} {
@@ -136,13 +169,37 @@ foreach net [limit_nets] {
 }
 puts "PATCH: $buffered nets over a limit buffered"
 
-# The strip outline's one setup miss needs its enable gates next to the clock gate, and its latest port
-# registers an earlier clock leaf. Nets whose pins change without a cell moving are kept in extra_nets.
-set extra_nets {}
+# The strip outline's one setup miss needs its enable gates next to the clock gate.
 if {$::env(VARIANT) eq "strip"} {
   source $::env(FLOW_SCRIPTS)/patch_strip.tcl
 }
 
+# Hold is repaired to 10 ps at SS and FF, and to 20 ps on paths from input ports: after patch-4's
+# whole-block route and the retrim stage, the flow read +6.7 ps at FF where 10 had been repaired, and
+# sign-off -1.2 ps from a scan input (scan_in[17], signoff-7). A margin of 20 everywhere found 19,000
+# endpoints and stopped at the buffer limit (first start of patch-5). The capturing registers of port paths
+# within 20 ps take 10 ps more hold uncertainty for the repair.
+set port_clock_pins {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max 20] {
+  set pin [get_property $path endpoint]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    # A register on a changed clock leaf keeps its 20 ps from the clock part.
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && $name ni $clock_pins} {
+      dict set port_clock_pins $name 1
+    }
+  }
+}
+if {[dict size $port_clock_pins]} {
+  set_clock_uncertainty -hold 10 [get_pins [dict keys $port_clock_pins]]
+}
+puts "PATCH: [dict size $port_clock_pins] registers behind input ports with 10 ps more hold uncertainty"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 # Once nets are split by hand, their extracted wires are stale, and the load check crashed on them
 # (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.

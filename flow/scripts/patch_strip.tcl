@@ -1,131 +1,6 @@
-# Sourced by the patch stage on the strip outline, before hold repair. The clock part reads the flow's own
-# timing on the extracted wires, so it comes before any net is changed.
+# Sourced by the patch stage on the strip outline, after the clock part (patch_clock.tcl) and before hold
+# repair.
 set unit [$block getDbUnitsPerMicron]
-
-# PORT REGISTERS' CLOCK SPREAD (strip outline)
-# In signoff-strip-2, 4 of the 1,421 clk_core port registers arrived up to 54.7 ps after the mean clock
-# arrival at SS (50.3 ps at TT), against 50; they hang on the lookup's latest leaves, which the trim stage
-# had already swapped to SLVT. Each port register more than 45 ps after the mean in the flow's own timing at
-# SS moves its clock pin to another leaf of the same clock root (the same clock gate or the same port)
-# within 25 um whose registers arrive early enough to bring it to 38 ps after the mean; the wires of both
-# leaf nets are removed and routed again.
-proc patch_clock_root {inst} {
-  while {[string match BUF* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm A] getNet]
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq "NULL"} {
-      error "strip patch: clock net [$net getName] has no driver"
-    }
-    set inst $next
-  }
-  return [$inst getName]
-}
-proc patch_clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-# Each leaf: a clock net driven by a buffer that drives registers, with its root, place, mean arrival of
-# its first eight registers at SS, and load count.
-proc patch_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-}
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [patch_clock_driver $net]
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set sinks {}
-  set macro 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks $iterm
-      set macro [expr {$macro || [[[$iterm getInst] getMaster] isBlock]}]
-    }
-  }
-  # Branches that clock a macro keep their own latency and take no register.
-  if {![llength $sinks] || $macro} {
-    continue
-  }
-  set sum 0.0
-  foreach iterm [lrange $sinks 0 7] {
-    set sum [expr {$sum + [patch_arrival $iterm]}]
-  }
-  lassign [$driver getLocation] x y
-  dict set leaves [$net getName] [list [patch_clock_root $driver] [expr {$x / double($unit)}] \
-    [expr {$y / double($unit)}] [expr {$sum / min(8, [llength $sinks])}] [llength $sinks] $net]
-}
-lassign [::clock_arrival::measure clk_core] name port_pins means
-set mean [expr {[dict get $means slow] * 1e12}]
-set moved 0
-dict for {pin corners} $port_pins {
-  if {![dict exists $corners slow]} {
-    continue
-  }
-  set offset [expr {[dict get $corners slow] * 1e12 - $mean}]
-  if {$offset <= 45} {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  set old [$iterm getNet]
-  if {![dict exists $leaves [$old getName]]} {
-    puts [format "PATCH: port register %s %.1f ps after the mean at SS is not on a register leaf" \
-      [get_full_name $pin] $offset]
-    continue
-  }
-  set root [lindex [dict get $leaves [$old getName]] 0]
-  set arrival [patch_arrival $iterm]
-  # The leaf's registers should arrive about (offset - 38) ps earlier than this one does now.
-  set target [expr {$arrival - ($offset - 38)}]
-  lassign [$inst getLocation] rx ry
-  set rx [expr {$rx / double($unit)}]
-  set ry [expr {$ry / double($unit)}]
-  set best ""
-  set best_arrival -1
-  dict for {leaf data} $leaves {
-    lassign $data leaf_root lx ly leaf_arrival loads net
-    if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30
-        || abs($lx - $rx) + abs($ly - $ry) > 25 || $leaf_arrival > $target} {
-      continue
-    }
-    if {$leaf_arrival > $best_arrival} {
-      set best $leaf
-      set best_arrival $leaf_arrival
-    }
-  }
-  if {$best eq ""} {
-    puts [format "PATCH: port register %s %.1f ps after the mean at SS, no leaf of %s within reach" \
-      [get_full_name $pin] $offset $root]
-    continue
-  }
-  set new [lindex [dict get $leaves $best] 5]
-  dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
-  $iterm disconnect
-  $iterm connect $new
-  foreach net [list $old $new] {
-    dict set extra_nets [$net getName] $net
-  }
-  incr moved
-  puts [format "PATCH: port register %s %.1f ps after the mean at SS: clock from %s (%.1f ps) to %s (%.1f ps)" \
-    [get_full_name $pin] $offset [$old getName] $arrival $best $best_arrival]
-}
-puts "PATCH: $moved port registers moved to earlier clock leaves"
 
 # SETUP OF THE WRITE PORT'S CLOCK-GATE ENABLE (strip outline; sourced by the patch stage)
 # In strip-8 one endpoint failed setup at SS: dram_w_ready to u_evacuator.u_dram_write.u_port_gate.u_cell/ENA
@@ -229,8 +104,10 @@ foreach {pin copy} [list B $aoi_copy A1 $or2_copy] {
   [$ao21 findITerm $pin] connect $n
 }
 
-# Each input that now runs from the middle of the die to the copies or the moved AO21 gets one buffer
-# halfway, on the pins at the clock gate only.
+# Each input that now runs from the middle of the die to the copies or the moved AO21 gets one BUFx16f
+# beside its driver, which drives the long wire as the removed wire buffer did (about 90 ps for 190 um).
+# In patch-3 one BUFx6f halfway left the NAND2x1 that drives the AO21's A2 input 120 um of wire to drive
+# (256 ps, then 91 ps in the buffer): -145.2 ps at the final stage.
 set far {}
 foreach {inst pin} [list $aoi_copy A1 $aoi_copy B $and4_copy A $and4_copy B $and4_copy C $or2_copy B $ao21 A2] {
   set net [strip_net $inst $pin]
@@ -256,9 +133,10 @@ foreach {name entries} $far {
     lappend pins $pin
     lassign $place dx dy
   }
-  set x [expr {($dx + $gx) / 2.0}]
-  set y [expr {($dy + $gy) / 2.0}]
-  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx6f_ASAP7_75t_L -location [list $x $y] \
+  # 5% of the way from the driver: a few microns, clear of the driver's own cell.
+  set x [expr {$dx + 0.05 * ($gx - $dx)}]
+  set y [expr {$dy + 0.05 * ($gy - $dy)}]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
     -buffer_name patch_enable_buffer -net_name patch_enable_net
   puts [format "PATCH: strip enable input %s buffered at (%.1f, %.1f) um for %s" $name $x $y $pins]
 }

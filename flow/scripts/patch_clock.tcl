@@ -1,0 +1,153 @@
+# Sourced by the patch stage on both outlines, before any net is changed: it reads the flow's own clock
+# arrivals on the routed database's extracted wires.
+set unit [$block getDbUnitsPerMicron]
+
+# PORT REGISTERS' CLOCK SPREAD
+# Sign-off holds the clk_core port registers within 50 ps of the mean clock arrival at every corner. The
+# strip outline had 4 of 1,421 up to 54.7 ps after it at SS (signoff-strip-2), and on the base outline the
+# whole-block route of patch-4 took the latest from 49.1 to 51.4 ps (signoff-6, signoff-7): they hang on the
+# lookup's latest leaves, which the trim stage had already swapped to SLVT. Each port register more than
+# 46 ps after the mean in the flow's own timing at SS moves its clock pin to another leaf of the same clock
+# root (the same clock gate or the same port) within 40 um whose registers arrive early enough to bring it
+# to 42 ps after the mean, which leaves 8 ps for the route. In patch-3 a reach of 25 um left 87 of the latest
+# without a leaf, and a target of 38 ps moved 310 registers. The wires of both leaf nets are removed and
+# routed again.
+set clock_late 46
+set clock_target 42
+set clock_reach 40
+proc patch_clock_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      error "strip patch: clock net [$net getName] has no driver"
+    }
+    set inst $next
+  }
+  return [$inst getName]
+}
+proc patch_clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# Each leaf: a clock net driven by a buffer that drives registers, with its root, place, mean arrival of
+# its first eight registers at SS, and load count.
+proc patch_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [patch_clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+      set macro [expr {$macro || [[[$iterm getInst] getMaster] isBlock]}]
+    }
+  }
+  # Branches that clock a macro keep their own latency and take no register.
+  if {![llength $sinks] || $macro} {
+    continue
+  }
+  set sum 0.0
+  foreach iterm [lrange $sinks 0 7] {
+    set sum [expr {$sum + [patch_arrival $iterm]}]
+  }
+  lassign [$driver getLocation] x y
+  dict set leaves [$net getName] [list [patch_clock_root $driver] [expr {$x / double($unit)}] \
+    [expr {$y / double($unit)}] [expr {$sum / min(8, [llength $sinks])}] [llength $sinks] $net]
+}
+lassign [::clock_arrival::measure clk_core] name port_pins means
+set mean [expr {[dict get $means slow] * 1e12}]
+set moved 0
+set clock_changed {}
+dict for {pin corners} $port_pins {
+  if {![dict exists $corners slow]} {
+    continue
+  }
+  set offset [expr {[dict get $corners slow] * 1e12 - $mean}]
+  if {$offset <= $clock_late} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set old [$iterm getNet]
+  if {![dict exists $leaves [$old getName]]} {
+    puts [format "PATCH: port register %s %.1f ps after the mean at SS is not on a register leaf" \
+      [get_full_name $pin] $offset]
+    continue
+  }
+  set root [lindex [dict get $leaves [$old getName]] 0]
+  set arrival [patch_arrival $iterm]
+  # The leaf's registers should arrive about (offset - target) ps earlier than this one does now.
+  set target [expr {$arrival - ($offset - $clock_target)}]
+  lassign [$inst getLocation] rx ry
+  set rx [expr {$rx / double($unit)}]
+  set ry [expr {$ry / double($unit)}]
+  set best ""
+  set best_arrival -1
+  dict for {leaf data} $leaves {
+    lassign $data leaf_root lx ly leaf_arrival loads net
+    if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30
+        || abs($lx - $rx) + abs($ly - $ry) > $clock_reach || $leaf_arrival > $target} {
+      continue
+    }
+    if {$leaf_arrival > $best_arrival} {
+      set best $leaf
+      set best_arrival $leaf_arrival
+    }
+  }
+  if {$best eq ""} {
+    puts [format "PATCH: port register %s %.1f ps after the mean at SS, no leaf of %s within reach" \
+      [get_full_name $pin] $offset $root]
+    continue
+  }
+  set new [lindex [dict get $leaves $best] 5]
+  dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+  $iterm disconnect
+  $iterm connect $new
+  foreach net [list $old $new] {
+    dict set extra_nets [$net getName] $net
+    dict set clock_changed [$net getName] $net
+  }
+  incr moved
+  puts [format "PATCH: port register %s %.1f ps after the mean at SS: clock from %s (%.1f ps) to %s (%.1f ps)" \
+    [get_full_name $pin] $offset [$old getName] $arrival $best $best_arrival]
+}
+puts "PATCH: $moved port registers moved to earlier clock leaves"
+
+
+# A leaf net whose pins changed loses its extracted wires in this session, so its registers read an earlier
+# clock than they will have once it is routed again: in patch-3, hold repair left two moved registers 9.7
+# and 2.2 ps short at FF. Every register on a changed leaf gets 20 ps more hold uncertainty for the repair.
+set clock_pins {}
+dict for {name net} $clock_changed {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $clock_pins]} {
+  set_clock_uncertainty -hold 20 [get_pins $clock_pins]
+}
+puts "PATCH: [dict size $clock_changed] clock leaf nets changed, [llength $clock_pins] clock pins with 20 ps more hold uncertainty"

@@ -119,12 +119,15 @@ outlines (trim-1, strip-8).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `trim`, `patch`,
-`final` and `gds`, each a target of `flow/flow.mk` that writes its own database under
+`retrim`, `final` and `gds`, each a target of `flow/flow.mk` that writes its own database under
 `build/flow/VARIANT/` (`base` or `strip`). The ECO stage repairs on the routed database's
 extracted wires and leaves guides without wires, and `eco_route` routes the whole block from
 them; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
-`patch` adds the buffers that swaps cannot replace and routes only the nets that they touch. The strip outline starts from the base outline's database after chain stitching,
+`patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit or
+within 10 ps of the slew limit, and hold buffers), moves the latest port registers to earlier
+clock leaves, and routes the whole block again from a new global route; `retrim` runs the trim
+stage's swaps on the patched database. The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
