@@ -566,3 +566,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC, LVS, routing pass
      - SIGNOFF FAIL: slack, clocks (51.4 ps); electrical 3 slew pins; goal
      - :doc:`signoff-7`
+   * - patch-5
+     - patch stage, second round, on strip-8 (strip outline); retrim and final stage
+     - +12.4 (final stage)
+     - 0
+     - -2.7 (final stage)
+     - n/a
+     - 0 router markers; 45.5 GB peak
+     - 239 new cells; 3 slew pins, 0 load; latest port register 66.7 ps (flow)
+     - :doc:`patch-5`

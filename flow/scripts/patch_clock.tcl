@@ -7,14 +7,24 @@ set unit [$block getDbUnitsPerMicron]
 # strip outline had 4 of 1,421 up to 54.7 ps after it at SS (signoff-strip-2), and on the base outline the
 # whole-block route of patch-4 took the latest from 49.1 to 51.4 ps (signoff-6, signoff-7): they hang on the
 # lookup's latest leaves, which the trim stage had already swapped to SLVT. Each port register more than
-# 46 ps after the mean in the flow's own timing at SS moves its clock pin to another leaf of the same clock
+# 48 ps after the mean in the flow's own timing at SS moves its clock pin to another leaf of the same clock
 # root (the same clock gate or the same port) within 40 um whose registers arrive early enough to bring it
-# to 42 ps after the mean, which leaves 8 ps for the route. In patch-3 a reach of 25 um left 87 of the latest
-# without a leaf, and a target of 38 ps moved 310 registers. The wires of both leaf nets are removed and
-# routed again.
-set clock_late 46
-set clock_target 42
+# to 45 ps after the mean. The flow's measure read 4.4 ps more than sign-off's on the base outline (55.8
+# against 51.4 ps on retrim-1) and 0.7 ps more on the strip outline (55.4 against 54.7 on strip-8).
+# In patch-3 a reach of 25 um left 87 of the latest without a leaf. In the first route of patch-5 (late
+# 46 ps, target 42 ps) no leaf took more than one register at a time into account, so that up to 18 went
+# onto one leaf, whose delay grew with the load: the latest register read 66.7 ps after the mean in the
+# retrim stage, against 55.4 before. So a leaf now takes at most 4 registers, and only if it arrives 6 ps
+# (1.5 ps a register) before the target. On the base outline a start with that rule and a target of 42 ps
+# moved registers up to 17 ps earlier, and hold repair needed 1,316 buffers on the paths that they launch
+# (143 in the first start); with 48 and 45 ps it needed 881 on the base outline and 295 on the strip.
+# The wires of both leaf nets are removed and routed again.
+set clock_late 48
+set clock_target 45
 set clock_reach 40
+set clock_leaf_cap 4
+set clock_leaf_cost 1.5
+set clock_added {}
 proc patch_clock_root {inst} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
@@ -107,8 +117,10 @@ dict for {pin corners} $port_pins {
   set best_arrival -1
   dict for {leaf data} $leaves {
     lassign $data leaf_root lx ly leaf_arrival loads net
-    if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30
-        || abs($lx - $rx) + abs($ly - $ry) > $clock_reach || $leaf_arrival > $target} {
+    set added [expr {[dict exists $clock_added $leaf] ? [dict get $clock_added $leaf] : 0}]
+    if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30 || $added >= $clock_leaf_cap
+        || abs($lx - $rx) + abs($ly - $ry) > $clock_reach
+        || $leaf_arrival + $clock_leaf_cap * $clock_leaf_cost > $target} {
       continue
     }
     if {$leaf_arrival > $best_arrival} {
@@ -122,6 +134,7 @@ dict for {pin corners} $port_pins {
     continue
   }
   set new [lindex [dict get $leaves $best] 5]
+  dict incr clock_added $best
   dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
   $iterm disconnect
   $iterm connect $new
