@@ -162,7 +162,7 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 =====================  =========  ========================  =============  ==============
 
 The figures are those of the 196.56 um outline of RTL revision 2, from the pin lists of
-both outlines' final routed databases (trim-1 and strip-8). ``make compare-pins`` on those
+both outlines' final routed databases (trim-1 and patch-6). ``make compare-pins`` on those
 two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved.
 
 Hand-off views
@@ -221,7 +221,7 @@ Timing models:
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
   292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (trim-1),
-  and 306 to 448 ps at SS and 191 to 294 ps at FF on the strip outline (strip-8). A wrapper
+  and 307 to 450 ps at SS and 191 to 295 ps at FF on the strip outline (patch-6). A wrapper
   whose flops were clocked at the edge failed hold by up to 218 ps at SS on our inputs
   (trim-1's views; 213 ps on route-5's, views-1).
 
@@ -253,7 +253,7 @@ Trial on the routed databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views of both outlines are built from their final databases (base: trim-1; strip:
-strip-8), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
+patch-6), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
 abstract and both models, as an integrator would:
 
 =========  ======  ================================================  ================================================
@@ -261,15 +261,17 @@ outline    corner  wrapper, propagated clocks (setup, hold, ps)      wrapper, id
 =========  ======  ================================================  ================================================
 base       SS      275.2, -217.7                                     688.0, 154.8
 base       FF      562.4, -170.0                                     819.7, 76.5
-strip      SS      323.8, -194.7                                     605.4, 99.3
-strip      FF      597.9, -150.6                                     779.5, 44.7
+strip      SS      324.2, -196.2                                     600.2, 98.9
+strip      FF      597.8, -151.4                                     776.8, 44.4
 =========  ======  ================================================  ================================================
 
 With propagated clocks the wrapper's own tree clocks its flops near the edge, far ahead of our
 insertion, which is the hold miss that the bullet on clock insertion above describes; with
 ideal clocks at the models' insertion every path passes. The functional SDC read back with
-only the kit's Liberty, our netlist and our SPEF gives the flow's setup slack: +0.46 ps on
-the base outline and -125.4 ps on the strip outline, whose open setup miss it shows.
+only the kit's Liberty, our netlist and our SPEF gives setup slack of +0.46 ps on the base
+outline, the flow's own figure, and +1.7 ps on the strip outline, where the flow's final stage
+and sign-off read +7.1 ps (patch-6; -125.4 ps on strip-8, whose setup miss it showed). The
+difference on the strip outline is not traced.
 
 Known misses
 ------------
@@ -279,9 +281,10 @@ Neither outline is signed off; the open items with their figures stand in the RE
 
 - Base outline: 13 pins over the 320 ps slew limit at SS and one output 0.3 fF over its load
   limit, inside the block; timing, hold and port budgets pass at SS, TT and FF (signoff-5).
-- Strip outline: setup misses by 110 ps at SS on the DRAM write port's clock-gate enable from
-  ``dram_w_ready``, hold by 12.6 ps at FF on the zone scanner's macro 2, the port registers'
-  spread by 4.7 ps at SS, and slew and load on long nets (signoff-strip-1). Its ``dram_w_ready``
-  budget of 400 ps therefore does not hold at SS on this outline yet.
+- Strip outline: setup and hold pass at SS, TT and FF, and the ``dram_w_ready`` budget of
+  400 ps holds (signoff-strip-3). The port registers' clock arrivals spread up to 62.0 ps
+  from their mean at SS against 50, four register clock pins miss the 60 ps clock-pin slew
+  limit at TT (79.6 ps), and 3 pins miss the slew limit and one the load limit inside the
+  block (signoff-strip-3).
 - Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline,
-  2.25% and 1.59% on the strip outline, from the assumed bump landings.
+  2.25% and 1.59% on the strip outline (signoff-strip-3), from the assumed bump landings.

@@ -370,9 +370,11 @@ within 10 ps of failing hold one flavor slower, buffers first and as far as RVT,
 setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace (one on each net
 over a limit, hold buffers) and routes the whole block again from a new global route, since a route
 of the touched nets alone stopped on pins without access points; the retrim stage then runs the trim
-stage's swaps once more on the patched database (patch-4, retrim-1). The final stage reads the trim
-stage's database until a patched one signs off better: signoff-7 read the patched one's clock spread
-and one hold path worse. The clock gate is
+stage's swaps once more on the patched database (patch-4, retrim-1). On the base outline the final
+stage reads the trim stage's database, since signoff-7 read the patched one's clock spread and one hold
+path worse. On the strip outline it reads the retrimmed database: there the patch stage also copies the
+write port's enable gates beside their clock gate and moves the latest port registers to earlier clock
+leaves, and setup and hold pass (patch-6, signoff-strip-3). The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

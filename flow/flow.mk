@@ -165,12 +165,15 @@ $(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/ex
 # The retrim stage runs the trim stage's swaps again on the patched database.
 $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
 	$(call STAGE,retrim)
-# The final stage reads the trimmed database. The patch and retrim stages are built on request
-# (FINAL_FROM=5_7_retrim): on the base outline they took the slew misses from 13 pins to 3, but the route of
-# the whole block cost hold at FF (-1.2 ps) and the port registers' clock spread (51.4 ps) at sign-off
-# (signoff-7), and on the strip outline setup got worse (patch-3). FINAL_FROM=5_4_eco_route or
+# The final stage of the base outline reads the trimmed database; the patch and retrim stages are built
+# there on request (FINAL_FROM=5_7_retrim): they took the slew misses from 13 pins to 3, but the route of the
+# whole block cost hold at FF (-1.2 ps) and the port registers' clock spread (51.4 ps) at sign-off
+# (signoff-7). The strip outline's final stage reads the retrimmed database: its patch stage met setup, hold
+# and load and took slew misses from 66 to 3 (patch-6, signoff-strip-3). FINAL_FROM=5_4_eco_route or
 # 5_2_detail_route takes an earlier database.
-FINAL_FROM ?= 5_5_trim
+FINAL_FROM_base := 5_5_trim
+FINAL_FROM_strip := 5_7_retrim
+FINAL_FROM ?= $(FINAL_FROM_$(VARIANT))
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)
 

@@ -575,3 +575,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers; 45.5 GB peak
      - 239 new cells; 3 slew pins, 0 load; latest port register 66.7 ps (flow)
      - :doc:`patch-5`
+   * - patch-6
+     - patch stage on strip-8 with capped clock moves; retrim and final stage
+     - +7.1 (final stage)
+     - 0
+     - +4.7 (final stage)
+     - n/a
+     - 0 router markers; 45.1 GB peak
+     - 381 new cells; 3 slew pins, 0 load; latest port register 62.2 ps (flow)
+     - :doc:`patch-6`
+   * - signoff-strip-3
+     - sign-off of patch-6 (strip outline)
+     - +7.1 (sign-off)
+     - 0
+     - +4.7 ps at FF
+     - n/a
+     - DRC, LVS, routing pass
+     - SIGNOFF FAIL on its stale slack row and record; open: clocks (62.0 ps, clock slew 79.6 ps), electrical 3 slew and 1 load pin; goal
+     - :doc:`signoff-strip-3`

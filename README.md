@@ -20,14 +20,16 @@ LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power
 SDC checks pass. Open are slew on 13 pins and load on one pin (electrical) and the beat-rate
 goal (828 against 1000 per kcycle). The project's own clock report fails on clk_core skew
 (185 ps at SS against the plan's 80). The strip outline is built from the same netlist through
-the same stages and put through the same sign-off (strip-7, strip-8, signoff-strip-1,
-signoff-strip-2: SIGNOFF OPEN): it misses setup by
-110 ps on one clock-gate enable, hold by 12.6 ps at FF on one macro's data inputs, the port
-registers' spread by 4.7 ps, and slew and load on long nets. Every miss stands in
+the same stages, then patched (buffers on long nets, the write port's enable gates copied
+beside their clock gate, hold buffers, the latest port registers moved to earlier clock
+leaves, the whole block routed again, threshold swaps once more) and put through the same
+sign-off (strip-8, patch-6, signoff-strip-3): setup and hold now pass at every corner, but
+the port registers' spread misses by 12.0 ps at SS, four moved registers' clock pins miss
+the clock slew limit at TT, and 3 slew pins and one load pin miss. Every miss stands in
 `signoff/pending`. Release 1.0 is not tagged: neither outline gives SIGNOFF PASS, and `make
 signoff` has not yet been run from a clean checkout. In the picture the dark area in the northeast is the notch, the green
 blocks are the SRAM macros and the red and green marks on the edges are the pins; the strip
-outline is doc/images/routed_strip.png.
+outline, after its patch stage (patch-6), is doc/images/routed_strip.png.
 
 RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
 outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
@@ -38,32 +40,33 @@ and its fix (gatesim-1) changed no RTL.
 
 Base outline figures come from trim-1's final database and signoff-5 and signoff-6, which read the
 same figures (commit `5111049`); strip
-outline figures from strip-8's final database and signoff-strip-1 (same commit).
+outline figures from patch-6's final database (the patch and retrim stages on strip-8) and
+signoff-strip-3 (patch stage of commit `659a213`).
 
 | target | specification | base outline | strip outline | runs |
 |---|---|---|---|---|
-| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +127.0 at TT, +186.2 at FF | -109.8 ps at SS on one endpoint (`dram_w_ready` to the write port's clock-gate enable); +1.2 ps at TT, +61.8 at FF | signoff-5, signoff-strip-1 |
-| hold at SS, TT and FF | met | met: +23.7 ps at SS, +11.8 at TT, +1.1 at FF | met at SS and TT; -12.6 ps at FF on 40 endpoints (zone scanner macro 2 data inputs) | signoff-5, signoff-strip-1 |
-| port registers' clock spread | within 50 ps of the mean arrival | 49.1 ps at SS, 47.1 at TT, 46.6 at FF | 54.7 ps at SS (4 registers), 50.3 at TT (3) | signoff-5, signoff-strip-1 |
-| slew and load | Liberty's and the SDC's limits | 13 slew pins at SS (worst 385 ps against 320), 5 at TT and FF; one load pin, 23.4 fF against 23.0 | 66 slew pins at SS (worst 732 ps); 23 load pins (worst 45.0 fF) | signoff-5, signoff-strip-1 |
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +127.0 at TT, +186.2 at FF | met: +7.1 ps at SS, +148.1 at TT, +207.7 at FF | signoff-5, signoff-strip-3 |
+| hold at SS, TT and FF | met | met: +23.7 ps at SS, +11.8 at TT, +1.1 at FF | met: +23.8 ps at SS, +14.9 at TT, +4.7 at FF | signoff-5, signoff-strip-3 |
+| port registers' clock spread | within 50 ps of the mean arrival | 49.1 ps at SS, 47.1 at TT, 46.6 at FF | 62.0 ps at SS (28 registers), 57.0 at TT (19), 55.2 at FF (14) | signoff-5, signoff-strip-3 |
+| slew and load | Liberty's and the SDC's limits | 13 slew pins at SS (worst 385 ps against 320), 5 at TT and FF; one load pin, 23.4 fF against 23.0 | 3 slew pins at SS and TT (worst 350.8 ps), 2 at FF; one load pin at TT and FF, 23.13 fF against 23.04 | signoff-5, signoff-strip-3 |
 | size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | the same netlist | route-6 |
-| SLVT share | at most 25% of cells | 10.5% (155,173 LVT, 1,753 RVT, 18,440 SLVT; `scripts/vt_share.py`) | 8.5% | trim-1, strip-8 |
+| SLVT share | at most 25% of cells | 10.5% (155,173 LVT, 1,753 RVT, 18,440 SLVT; `scripts/vt_share.py`) | 8.5% (158,041 LVT, 2,020 RVT, 14,829 SLVT) | trim-1, patch-6 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.3% | 55.7% (with the base outline's port buffers and tie cells) | route-6, strip-4 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-5, signoff-strip-1 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.0 to 488.9 ps (skew 184.8 ps), FF 190.8 to 318.5 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.0 to 499.8 ps (skew 182.8 ps), FF 191.1 to 319.6 ps (skew 128.5 ps) | trim-1, strip-8 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 111 ps, FF 48 to 69 ps | trim-1, strip-8 |
-| clock-pin slew at TT | at most 60 ps | 48.6 ps | 34.5 ps | signoff-5, signoff-strip-1 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | trim-1, strip-8 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-5, signoff-strip-3 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.0 to 488.9 ps (skew 184.8 ps), FF 190.8 to 318.5 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.4 to 501.9 ps (skew 184.5 ps), FF 191.0 to 321.3 ps (skew 130.3 ps) | trim-1, patch-6 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 112 ps, FF 48 to 70 ps | trim-1, patch-6 |
+| clock-pin slew at TT | at most 60 ps | 48.6 ps | 79.6 ps on 4 moved registers' pins (4 of 26,078 over) | signoff-5, signoff-strip-3 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | trim-1, patch-6 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-5 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | signoff-5 |
 | beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-5 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-3 |
 | coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
-| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.9 mW) | signoff-5, signoff-strip-1 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | the same | eco-4, strip-7 |
-| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | strip-8 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-5, signoff-strip-1 |
+| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (153.0 mW) | signoff-5, signoff-strip-3 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | the same | eco-4, patch-6 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-6 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-5, signoff-strip-3 |
 
 ## Using it
 
@@ -177,24 +180,23 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
   allow on average; entries run out in 17% of beats (bench-7).
-* Strip outline, setup: -109.8 ps at SS on the DRAM write port's clock-gate enable. Its three
-  gates sit in the middle of the die, about 500 um of wire from the pin to the gate, and the
-  gate is clocked early; no threshold swap reaches it (strip-7). The patch stage's strip part
-  copies the gates beside the clock gate (patch-3): the port's path is then short, but the
-  enable gate's other input, from the middle of the die, crossed 120 um from a NAND2x1 to a
-  halfway buffer and setup read -145.2 ps in the final stage. Its buffers belong beside their
-  drivers; the strip outline's chain still ends at its trim stage (strip-8).
-* Strip outline, hold: -12.6 ps at FF on 40 data inputs of the zone scanner's macro 2, whose
-  paths are RVT already (strip-8); they need the patch stage's hold buffers.
-* Strip outline, port registers: 54.7 ps from the mean at SS on 4 registers, 50.3 ps at TT on
-  3, against 50 (signoff-strip-1).
-* Strip outline, electrical: slew on 66 pins at SS (worst 732 ps) and load on 23 pins (worst
-  45.0 fF), long nets that its route from the ECO's guides made longer than the wires that
-  the ECO stage repaired; its ECO global route lacks the global-route stage's layer
-  reservation (first pass 69,722 violations against 52,735 on the base outline's first route).
+* Strip outline, port registers: 62.0 ps from the mean at SS on 28 registers, 57.0 at TT, 55.2
+  at FF, against 50, and clock-pin slew 79.6 ps at TT on 4 pins against 60 (signoff-strip-3).
+  The latest registers hang on six leaves of one branch in the lookup's west part whose
+  buffers are SLVT already, with no leaf within 40 um early enough to take them; the patch
+  stage's route of the whole block, clock nets included, made that branch about 7 ps later than
+  on strip-8 (54.7 ps in signoff-strip-1), and the slew pins are registers that it moved to
+  leaves up to 40 um away (patch-6). A patch route that keeps the clock wires is untried.
+* Strip outline, electrical: slew on 3 pins at SS (worst 350.8 ps), the inputs of three wire
+  buffers at the end of 170 to 193 um of wire along the south edge, and one load pin at TT and
+  FF (23.13 fF against 23.04), against 66 slew and 23 load pins on strip-8 (signoff-strip-3).
+* Strip outline, earlier misses now met: setup (-109.8 ps at SS on the DRAM write port's
+  clock-gate enable in signoff-strip-1) by copying the enable's gates beside the clock gate
+  with a BUFx16f beside each far input's driver, and hold at FF (-12.6 ps on macro 2's data
+  inputs) by the patch stage's hold buffers (patch-5, patch-6).
 * The clk_core skew over all register and macro clock pins is 185 ps at SS and 128 ps at FF
-  on the base outline, 183 and 129 ps on the strip outline, against the plan's 80 ps (trim-1,
-  strip-8). The earliest base pin is a lookup macro and the latest the lookup's registers.
+  on the base outline, 185 and 130 ps on the strip outline, against the plan's 80 ps (trim-1,
+  patch-6); the strip outline's latest pin is 501.9 ps at SS, over the plan's 500. The earliest base pin is a lookup macro and the latest the lookup's registers.
 * Setup is met on the base outline only after the ECO stage's threshold swap. After detailed
   placement it is -344 ps and after the tree's repair -129 ps (route-6), against the plan's
   -50 ps before the tree.
