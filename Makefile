@@ -7,8 +7,9 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
-# latency of the workload run, the flow through global placement with its checks, the early sign-off run on
-# the placed database, and the four-state simulation. The three parts share no files, so they run side by side.
+# latency of the workload run, the patch route's DEF converter on its small cases, the flow through global
+# placement with its checks, the early sign-off run on the placed database, and the four-state simulation.
+# The three parts share no files, so they run side by side.
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target bench-check flow-check xcheck
 
@@ -18,6 +19,7 @@ bench-check:
 	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
 
 flow-check:
+	scripts/patch_def_check.sh
 	$(FLOW) ci
 
 xcheck:

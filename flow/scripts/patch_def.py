@@ -1,0 +1,462 @@
+#!/usr/bin/env python3
+"""Scratch DEF and splice script for the route of the patch stage's nets.
+
+The patch stage keeps every wire of the routed database except those of the nets that it changed. The
+router of this flow rips up and moves wires of nets that it was not asked to route, clock nets included
+(patch-4 to patch-6), so the changed nets are routed in a scratch database in which every other routed net
+is a special net: its wires become special wires, which the router keeps and routes around.
+
+  patch_def.py scratch FULL.def NETS.txt GUIDES OUT.def OUT.guide WIDTHS.txt
+      FULL.def is the patched database written as DEF, NETS.txt the changed nets (one a line), GUIDES the
+      global route of the whole block, WIDTHS.txt the routing layers' default widths (LAYER=WIDTH in
+      database units, one a line; every non-default rule of this flow keeps those widths and doubles the
+      spacing only). OUT.def has every routed net that is not listed as a special net with
+      its wiring as special wires; the listed nets stay regular and unrouted. OUT.guide has the listed nets'
+      guides only.
+  patch_def.py markers REPORT NETS.txt [FULL.def]
+      Exit status 0 if the scratch route's marker report is empty; otherwise the held nets named in its
+      markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
+      that names no held net, the held nets of FULL.def (by default 5_6_patch_placed.def beside NETS.txt)
+      near it are added instead (see markers below).
+  patch_def.py splice ROUTED.def NETS.txt OUT.tcl
+      ROUTED.def is the scratch database after the route. OUT.tcl rebuilds the listed nets' wires in the
+      patched database with odb's wire encoder, path by path as the DEF reader does.
+
+Any line that the parser does not know stops it with an error.
+"""
+import os
+import re
+import sys
+
+POINT = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+(-?\d+))?\s*\)")
+
+
+def read_section(lines, name):
+    """Return (start, end) line indices of a DEF section, the header and END lines included."""
+    start = end = None
+    for i, line in enumerate(lines):
+        if start is None and line.startswith(name + " "):
+            start = i
+        elif start is not None and line.startswith("END " + name):
+            end = i
+            break
+    if start is None or end is None:
+        raise SystemExit(f"patch_def: no {name} section")
+    return start, end
+
+
+def split_nets(lines, start, end):
+    """Split the NETS section body into statements, each a list of lines, ending in ';'."""
+    nets = []
+    current = []
+    for line in lines[start + 1:end]:
+        current.append(line)
+        if line.rstrip().endswith(";"):
+            nets.append(current)
+            current = []
+    if current:
+        raise SystemExit("patch_def: unterminated net statement")
+    return nets
+
+
+def net_name(statement):
+    match = re.match(r"\s*-\s+(\S+)", statement[0])
+    if not match:
+        raise SystemExit(f"patch_def: unparsed net line: {statement[0].strip()}")
+    return match.group(1)
+
+
+def parse_net(statement):
+    """Return the header text (connections and properties) and the list of wiring elements.
+
+    Each element is (layer, taper, items), where items are ('pt', x, y, ext), ('via', name) or
+    ('rect', dx1, dy1, dx2, dy2) in the order of the DEF."""
+    text = " ".join(line.strip() for line in statement)
+    text = text.rstrip()
+    if not text.endswith(";"):
+        raise SystemExit(f"patch_def: statement without ';': {text[:80]}")
+    text = text[:-1].rstrip()
+    marker = text.find("+ ROUTED ")
+    if marker < 0:
+        return text, []
+    header = text[:marker].rstrip()
+    wiring = text[marker + len("+ ROUTED "):]
+    elements = []
+    for chunk in re.split(r"\s+NEW\s+", wiring):
+        tokens = chunk.split()
+        if not tokens:
+            raise SystemExit(f"patch_def: empty wiring element in {header[:60]}")
+        layer = tokens[0]
+        rest = chunk[len(layer):].strip()
+        taper = False
+        if rest.startswith("TAPER "):
+            taper = True
+            rest = rest[len("TAPER "):].strip()
+        items = []
+        last = [None, None]
+        while rest:
+            if rest.startswith("("):
+                match = POINT.match(rest)
+                if not match:
+                    raise SystemExit(f"patch_def: unparsed point in {header[:60]}: {rest[:40]}")
+                x = last[0] if match.group(1) == "*" else int(match.group(1))
+                y = last[1] if match.group(2) == "*" else int(match.group(2))
+                if x is None or y is None:
+                    raise SystemExit(f"patch_def: '*' without an earlier point in {header[:60]}")
+                ext = None if match.group(3) is None else int(match.group(3))
+                items.append(("pt", x, y, ext))
+                last = [x, y]
+                rest = rest[match.end():].strip()
+            elif rest.startswith("RECT "):
+                match = re.match(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+                if not match:
+                    raise SystemExit(f"patch_def: unparsed RECT in {header[:60]}: {rest[:40]}")
+                items.append(("rect",) + tuple(int(v) for v in match.groups()))
+                rest = rest[match.end():].strip()
+            else:
+                match = re.match(r"([A-Za-z_][A-Za-z0-9_]*)", rest)
+                if not match or match.group(1) in ("MASK", "VIRTUAL", "STYLE", "TAPERRULE"):
+                    raise SystemExit(f"patch_def: unparsed wiring in {header[:60]}: {rest[:40]}")
+                items.append(("via", match.group(1)))
+                rest = rest[match.end():].strip()
+        elements.append((layer, taper, items))
+    return header, elements
+
+
+def special_wiring(elements, widths, name):
+    """Special wiring statements for a held net: every segment a path of the layer's width with the
+    regular wire's extension (half the width unless the DEF gives one), every via at its point, every
+    patch rectangle a RECT."""
+    parts = []
+    for layer, _taper, items in elements:
+        if layer not in widths:
+            raise SystemExit(f"patch_def: no width for layer {layer} on net {name}")
+        width = widths[layer]
+        points = [item for item in items if item[0] == "pt"]
+        half = width // 2
+        previous = None
+        for item in items:
+            if item[0] == "pt":
+                if previous is not None:
+                    x1, y1, e1 = previous[1], previous[2], previous[3]
+                    x2, y2, e2 = item[1], item[2], item[3]
+                    e1 = half if e1 is None else e1
+                    e2 = half if e2 is None else e2
+                    parts.append(f"NEW {layer} {width} ( {x1} {y1} {e1} ) ( {x2} {y2} {e2} )")
+                previous = item
+            elif item[0] == "via":
+                if previous is None:
+                    raise SystemExit(f"patch_def: via without a point on net {name}")
+                parts.append(f"NEW {layer} 0 ( {previous[1]} {previous[2]} ) {item[1]}")
+            else:
+                if previous is None:
+                    raise SystemExit(f"patch_def: RECT without a point on net {name}")
+                _, dx1, dy1, dx2, dy2 = item
+                x, y = previous[1], previous[2]
+                parts.append(f"RECT {layer} ( {x + dx1} {y + dy1} ) ( {x + dx2} {y + dy2} )")
+        if not points:
+            raise SystemExit(f"patch_def: wiring element without a point on net {name}")
+    return parts
+
+
+def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
+    lines = open(full_def).read().split("\n")
+    wanted = [line.strip() for line in open(nets_file) if line.strip()]
+    wanted_set = set(wanted)
+    start, end = read_section(lines, "NETS")
+    statements = split_nets(lines, start, end)
+    regular = []
+    special = []
+    found = set()
+    released = 0
+    for statement in statements:
+        name = net_name(statement)
+        if name in wanted_set:
+            found.add(name)
+            header, elements = parse_net(statement)
+            if elements:
+                # A held net that an earlier round released (see markers): routed again without its wires.
+                statement = [f"    {header.strip()} ;"]
+                released += 1
+            regular.append(statement)
+            continue
+        header, elements = parse_net(statement)
+        if not elements:
+            # A net with two or more connections and no wires would stay open.
+            if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", header)) >= 2:
+                raise SystemExit(f"patch_def: net {name} has no wires and is not a changed net")
+            regular.append(statement)
+            continue
+        parts = special_wiring(elements, widths, name)
+        # A special net takes its connections and USE; the non-default rule has no meaning there.
+        header = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", header)
+        # Paths first, then the patch rectangles: a NEW after a '+ RECT' would not continue the wiring.
+        paths = [part for part in parts if not part.startswith("RECT ")]
+        rects = [part for part in parts if part.startswith("RECT ")]
+        text = [f"    {header}"]
+        for index, part in enumerate(paths):
+            if index == 0:
+                text.append(f"      + ROUTED {part[len('NEW '):]}")
+            else:
+                text.append(f"      {part}")
+        for part in rects:
+            text.append(f"      + {part}")
+        text[-1] += " ;"
+        special.append(text)
+    shapes = sum(len(text) - 1 for text in special)
+    with open(out_def + ".shapes", "w") as stream:
+        stream.write(f"{len(special)} {shapes}\n")
+    missing = wanted_set - found
+    if missing:
+        raise SystemExit(f"patch_def: {len(missing)} changed nets not in the DEF, e.g. {sorted(missing)[0]}")
+    sp_start, sp_end = read_section(lines, "SPECIALNETS")
+    count = int(re.match(r"SPECIALNETS\s+(\d+)", lines[sp_start]).group(1))
+    out = []
+    out.extend(lines[:sp_start])
+    out.append(f"SPECIALNETS {count + len(special)} ;")
+    out.extend(lines[sp_start + 1:sp_end])
+    for text in special:
+        out.extend(text)
+    out.append(lines[sp_end])
+    # Between the sections, keep what the DEF has (for example GROUPS after NETS).
+    between = lines[sp_end + 1:start] if sp_end < start else None
+    if between is None:
+        raise SystemExit("patch_def: SPECIALNETS after NETS is not handled")
+    out.extend(between)
+    out.append(f"NETS {len(regular)} ;")
+    for statement in regular:
+        out.extend(statement)
+    out.extend(lines[end:])
+    with open(out_def, "w") as stream:
+        stream.write("\n".join(out))
+    # Guides of the changed nets only. A net that an earlier round's marker left against obstructions has
+    # its guides widened by one global-route cell a side for each such round (see markers).
+    widen = {}
+    if os.path.exists(nets_file + ".widen"):
+        for line in open(nets_file + ".widen"):
+            if line.strip():
+                widen[line.strip()] = widen.get(line.strip(), 0) + 1
+    kept = 0
+    with open(guides_file) as stream, open(out_guide, "w") as result:
+        name = None
+        block = []
+        for line in stream:
+            stripped = line.strip()
+            if name is None:
+                if not stripped:
+                    continue
+                name = stripped
+                block = [line]
+                continue
+            block.append(line)
+            if stripped == ")":
+                if name in wanted_set:
+                    if name in widen:
+                        block = widen_guides(block, widen[name])
+                    result.writelines(block)
+                    kept += 1
+                name = None
+        if name is not None:
+            raise SystemExit("patch_def: unterminated guide")
+    if kept != len(wanted_set):
+        raise SystemExit(f"patch_def: guides for {kept} of {len(wanted_set)} changed nets")
+    print(f"patch_def: {len(special)} held nets as special nets, {len(wanted)} changed nets kept regular "
+          f"({released} of them released with their wires removed), {kept} guides")
+
+
+def widen_guides(block, cells):
+    """A net's guide lines (its name, '(', boxes, ')') with every box grown by cells global-route cells a
+    side, the cell being the smallest box side of the net."""
+    boxes = []
+    for line in block[2:-1]:
+        fields = line.split()
+        if len(fields) != 5:
+            raise SystemExit(f"patch_def: unparsed guide line: {line.strip()}")
+        boxes.append([int(v) for v in fields[:4]] + [fields[4]])
+    if not boxes:
+        return block
+    cell = min(min(b[2] - b[0], b[3] - b[1]) for b in boxes) * cells
+    grown = [f"{max(0, b[0] - cell)} {max(0, b[1] - cell)} {b[2] + cell} {b[3] + cell} {b[4]}\n" for b in boxes]
+    return block[:2] + grown + block[-1:]
+
+
+def tcl_quote(name):
+    return "{" + name + "}" if not re.search(r"[{}]", name) else '"' + re.sub(r'([\[\]$"\\])', r"\\\1", name) + '"'
+
+
+def splice(routed_def, nets_file, out_tcl):
+    lines = open(routed_def).read().split("\n")
+    wanted = [line.strip() for line in open(nets_file) if line.strip()]
+    wanted_set = set(wanted)
+    start, end = read_section(lines, "NETS")
+    routed = {}
+    for statement in split_nets(lines, start, end):
+        name = net_name(statement)
+        if name in wanted_set:
+            routed[name] = parse_net(statement)[1]
+    missing = wanted_set - set(routed)
+    if missing:
+        raise SystemExit(f"patch_def: {len(missing)} changed nets not in the routed DEF")
+    with open(out_tcl, "w") as out:
+        out.write("# Generated by flow/scripts/patch_def.py splice from the scratch route's DEF: do not edit.\n")
+        out.write("set tech [ord::get_db_tech]\nset block [ord::get_db_block]\nset spliced 0\nset released 0\nset unrouted {}\n")
+        for name in wanted:
+            elements = routed[name]
+            # DEF names escape brackets; the database's names keep the escapes as written by write_def.
+            out.write(f"set net [$block findNet {tcl_quote(name)}]\n")
+            out.write(f"if {{$net eq \"NULL\"}} {{ error \"splice: no net {name}\" }}\n")
+            # A released net's old wires give way to the scratch route's.
+            out.write("if {[$net getWire] ne \"NULL\"} { odb::dbWire_destroy [$net getWire]; incr released }\n")
+            if not elements:
+                out.write("lappend unrouted [$net getName]\n")
+                continue
+            out.write("set wire [odb::dbWire_create $net]\nset enc [odb::dbWireEncoder]\n$enc begin $wire\n")
+            for layer, taper, items in elements:
+                out.write(f"$enc newPath [$tech findLayer {layer}] ROUTED\n")
+                if taper:
+                    raise SystemExit(f"patch_def: TAPER on changed net {name} is not handled")
+                for item in items:
+                    if item[0] == "pt":
+                        if item[3] is None:
+                            out.write(f"$enc addPoint {item[1]} {item[2]}\n")
+                        else:
+                            out.write(f"$enc addPoint {item[1]} {item[2]} {item[3]}\n")
+                    elif item[0] == "via":
+                        out.write(f"set via [$tech findVia {item[1]}]\n")
+                        out.write(f"if {{$via eq \"NULL\"}} {{ set via [$block findVia {item[1]}]; "
+                                  f"$enc addVia $via }} else {{ $enc addTechVia $via }}\n")
+                    else:
+                        out.write(f"$enc addRect {item[1]} {item[2]} {item[3]} {item[4]}\n")
+            out.write("$enc end\nincr spliced\n")
+    print(f"patch_def: splice script for {len(wanted)} nets, {sum(1 for n in wanted if routed[n])} routed")
+
+
+def near_nets(full_def, windows, skip):
+    """Routed nets of FULL.def, other than those in skip, with a wire or via on a window's layer within
+    the window (windows are (layer, x1, y1, x2, y2) in DEF units; segments are taken with 50 nm of
+    extension, more than every layer's half width)."""
+    lines = open(full_def).read().split("\n")
+    start, end = read_section(lines, "NETS")
+    found = []
+    for statement in split_nets(lines, start, end):
+        name = net_name(statement)
+        if name in skip:
+            continue
+        hit = False
+        for layer, _taper, items in parse_net(statement)[1]:
+            layers = {layer}
+            for item in items:
+                if item[0] == "via":
+                    # VIA12 joins M1 and M2, VIA23 M2 and M3, and so on.
+                    digits = re.match(r"VIA(\d)(\d)", item[1])
+                    if digits:
+                        layers |= {f"M{digits.group(1)}", f"M{digits.group(2)}"}
+            points = [item for item in items if item[0] == "pt"]
+            xs = [item[1] for item in points]
+            ys = [item[2] for item in points]
+            x1, y1, x2, y2 = min(xs) - 50, min(ys) - 50, max(xs) + 50, max(ys) + 50
+            for wlayer, wx1, wy1, wx2, wy2 in windows:
+                if wlayer in layers and x1 <= wx2 and wx1 <= x2 and y1 <= wy2 and wy1 <= y2:
+                    hit = True
+            if hit:
+                break
+        if hit:
+            found.append(name)
+    return found
+
+
+def markers(report, nets_file, full_def):
+    """Read the scratch route's marker report. With no marker, return 0. Otherwise add every net named in a
+    marker that is not yet routed in the scratch database (a held net) to NETS.txt, so that the next round
+    routes it again as well, and return 2. A marker between two routed nets releases the held nets with
+    wires on its layer within 0.3 um of it, and one between a routed net and obstructions those within 1 um
+    on its layer and the layers next to it, and widens that net's guides for the next round (NETS.txt.widen).
+    With no net to release and none to widen the next round would repeat this one, and the command stops
+    with an error."""
+    text = open(report).read()
+    blocks = re.findall(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = (.*)", text)
+    if text.count("violation type:") != len(blocks):
+        raise SystemExit(f"patch_def: unparsed marker in {report}")
+    if not blocks:
+        print("patch_def: no marker")
+        return 0
+    wanted = [line.strip() for line in open(nets_file) if line.strip()]
+    wanted_set = set(wanted)
+    added = []
+    windows = []
+    widened = []
+    for kind, sources, box in blocks:
+        print(f"patch_def: marker {kind.strip()}: {sources.strip()} at {box.strip()}")
+        held = []
+        for source in sources.split():
+            if source.startswith("net:"):
+                name = source[len("net:"):]
+                if name not in wanted_set and name not in ("VDD", "VSS"):
+                    held.append(name)
+        for name in held:
+            if name not in wanted_set:
+                wanted_set.add(name)
+                added.append(name)
+        if not held:
+            # A marker between routed nets, or with obstructions only: held nets near it give way instead.
+            match = re.match(r"\(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)\s+on Layer (\S+)",
+                             box.strip())
+            if not match:
+                raise SystemExit(f"patch_def: unparsed marker box: {box.strip()}")
+            x1, y1, x2, y2 = (round(float(v) * 1000) for v in match.groups()[:4])
+            layer = match.group(5)
+            if sources.count("net:") > 1:
+                # Between two routed nets: the held nets beside them on the marker's layer.
+                windows.append((layer, x1 - 300, y1 - 300, x2 + 300, y2 + 300))
+            else:
+                # Between one routed net and obstructions (a macro's edge, patch-7): the held nets within
+                # 1 um on the marker's layer and the layers next to it, so that the net can take another
+                # way there, and the net's guides grow by a cell a side in the next round (widen).
+                for source in sources.split():
+                    if source.startswith("net:"):
+                        widened.append(source[len("net:"):])
+                number = int(layer[1:]) if re.fullmatch(r"M\d", layer) else None
+                near = [layer] if number is None else [f"M{n}" for n in (number - 1, number, number + 1) if 1 <= n <= 9]
+                for name in near:
+                    windows.append((name, x1 - 1000, y1 - 1000, x2 + 1000, y2 + 1000))
+    if windows:
+        for name in near_nets(full_def, windows, wanted_set):
+            wanted_set.add(name)
+            added.append(name)
+    if not added and not widened:
+        raise SystemExit(f"patch_def: {len(blocks)} markers and no held net among or near them")
+    with open(nets_file, "w") as stream:
+        stream.write("\n".join(wanted + added) + "\n")
+    if widened:
+        with open(nets_file + ".widen", "a") as stream:
+            stream.write("\n".join(widened) + "\n")
+        print(f"patch_def: guides of {' '.join(widened)} widened for the next round")
+    print(f"patch_def: {len(blocks)} markers, {len(added)} held nets released: {' '.join(added)}")
+    return 2
+
+
+def main(argv):
+    if len(argv) == 8 and argv[1] == "scratch":
+        widths = {}
+        for line in open(argv[7]):
+            if not line.strip():
+                continue
+            match = re.fullmatch(r"(\S+)=(\d+)", line.strip())
+            if not match:
+                raise SystemExit(f"patch_def: unparsed width line: {line.strip()}")
+            widths[match.group(1)] = int(match.group(2))
+        if not widths:
+            raise SystemExit("patch_def: no layer widths")
+        scratch(argv[2], argv[3], argv[4], argv[5], argv[6], widths)
+    elif len(argv) in (4, 5) and argv[1] == "markers":
+        # FULL.def defaults to the patch stage's DEF beside NETS.txt.
+        full_def = argv[4] if len(argv) == 5 else os.path.join(os.path.dirname(argv[3]), "5_6_patch_placed.def")
+        sys.exit(markers(argv[2], argv[3], full_def))
+    elif len(argv) == 5 and argv[1] == "splice":
+        splice(argv[2], argv[3], argv[4])
+    else:
+        raise SystemExit(__doc__)
+
+
+if __name__ == "__main__":
+    main(sys.argv)

@@ -1,0 +1,28 @@
+# SPLICE OF THE PATCH ROUTE
+# The wires that the scratch route gave the touched nets (patch_route.tcl) are copied into the patched
+# database by the script that patch_def.py wrote from the scratch database's DEF. Every other wire is the
+# one that the patched database kept.
+set out $::env(FLOW_OUT)
+read_db $out/5_6_patch_placed.odb
+set reports $out/reports
+file mkdir $reports
+source $out/objects/5_6_splice.tcl
+puts "PATCH SPLICE: wires of $spliced nets copied"
+if {[llength $unrouted]} {
+  error "the scratch route left [llength $unrouted] touched nets without wires: [lrange $unrouted 0 9]"
+}
+# Every signal net with two or more pins has wires.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets without wires after the splice: [lrange $open_nets 0 9]"
+}
+check_antennas -report_file $reports/5_6_antenna.rpt
+write_db $out/5_6_patch.odb

@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Checks of flow/scripts/patch_def.py on the small cases in tests/cases/patch_def: the scratch DEF, the
+# guides, the marker rounds and the splice script must come out as written below, and every bad input
+# must stop the script.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+cases=tests/cases/patch_def
+work=build/patch-def-check
+rm -rf "$work" && mkdir -p "$work"
+py="python3 flow/scripts/patch_def.py"
+failed=0
+fail() { echo "PATCH DEF CHECK FAIL: $*"; failed=1; }
+expect_line() { grep -qF -- "$2" "$1" || fail "$1 lacks: $2"; }
+
+# A held net becomes a special net with the layer's width, the regular wire's extension (half the width,
+# or the DEF's own), its via and its patch rectangle; the changed net stays regular; the guides keep it alone.
+if $py scratch $cases/mini.def $cases/nets.txt $cases/global.guide $work/scratch.def $work/scratch.guide \
+    $cases/widths.txt > $work/scratch.log; then
+  expect_line $work/scratch.def "SPECIALNETS 2 ;"
+  expect_line $work/scratch.def "    - held ( u1 Y ) ( u2 A ) + USE SIGNAL"
+  expect_line $work/scratch.def "      + ROUTED M2 18 ( 1200 1100 9 ) ( 5100 1100 9 )"
+  expect_line $work/scratch.def "      NEW M4 24 ( 1200 1100 0 ) ( 1200 3000 12 )"
+  expect_line $work/scratch.def "      NEW M1 0 ( 1200 1100 ) VIA12"
+  expect_line $work/scratch.def "      + RECT M2 ( 5091 1091 ) ( 5123 1109 ) ;"
+  expect_line $work/scratch.def "NETS 2 ;"
+  expect_line $work/scratch.def "    - changed ( u2 Y ) ( u3 A ) + USE SIGNAL ;"
+  grep -q "NONDEFAULTRULE" $work/scratch.def && fail "the special net kept its non-default rule"
+  expect_line $work/scratch.def.shapes "1 4"
+  [ "$(head -1 $work/scratch.guide)" = changed ] || fail "the scratch guides do not start with the changed net"
+  grep -qx held $work/scratch.guide && fail "the scratch guides kept the held net"
+else
+  fail "the scratch DEF of the good case was refused"
+fi
+
+# Bad inputs: an unknown wiring token, and a net with two pins and no wires that is not a changed net.
+$py scratch $cases/bad_token.def $cases/nets.txt $cases/global.guide $work/bad.def $work/bad.guide \
+  $cases/widths.txt > $work/bad_token.log 2>&1 && fail "an unknown wiring token (MASK) was accepted"
+$py scratch $cases/bad_unwired.def $cases/nets.txt $cases/global.guide $work/bad.def $work/bad.guide \
+  $cases/widths.txt > $work/bad_unwired.log 2>&1 && fail "a net without wires outside the changed nets was accepted"
+grep -q "net lost has no wires" $work/bad_unwired.log || fail "the unwired net was not named"
+
+# Markers: one that names a held net releases it (status 2); one between a routed net and obstructions,
+# with no held net near it, widens that net's guides for the next round (status 2), and the next scratch
+# DEF's guides grow by one cell a side; one with obstructions only stops the rounds (status 1); an empty
+# report ends them (status 0).
+cp $cases/nets.txt $work/nets.txt
+$py markers $cases/markers_held.rpt $work/nets.txt $cases/mini.def > $work/markers_held.log
+[ $? -eq 2 ] || fail "a marker that names a held net did not ask for another round"
+grep -qx held $work/nets.txt || fail "the held net of the marker was not released"
+cp $cases/nets.txt $work/nets_far.txt
+$py markers $cases/markers_far.rpt $work/nets_far.txt $cases/mini.def > $work/markers_far.log 2>&1
+[ $? -eq 2 ] || fail "a marker at obstructions did not ask for another round"
+grep -qx changed $work/nets_far.txt.widen || fail "the net at the obstructions was not widened"
+if $py scratch $cases/mini.def $work/nets_far.txt $cases/global.guide $work/widened.def $work/widened.guide \
+    $cases/widths.txt > $work/widened.log; then
+  expect_line $work/widened.guide "4600 600 5800 5800 M2"
+else
+  fail "the scratch DEF with a widened net was refused"
+fi
+cp $cases/nets.txt $work/nets_none.txt
+$py markers $cases/markers_none.rpt $work/nets_none.txt $cases/mini.def > $work/markers_none.log 2>&1
+[ $? -eq 1 ] || fail "a marker with obstructions only did not stop the rounds"
+: > $work/empty.rpt
+$py markers $work/empty.rpt $work/nets_far.txt $cases/mini.def > $work/markers_empty.log
+[ $? -eq 0 ] || fail "an empty marker report did not end the rounds"
+
+# Splice: the changed net's wires are rebuilt path by path, with its via, extension and rectangle.
+if $py splice $cases/routed.def $cases/nets.txt $work/splice.tcl > $work/splice.log; then
+  expect_line $work/splice.tcl 'set net [$block findNet {changed}]'
+  expect_line $work/splice.tcl '$enc newPath [$tech findLayer M3] ROUTED'
+  expect_line $work/splice.tcl '$enc addPoint 5300 5100 0'
+  expect_line $work/splice.tcl 'set via [$tech findVia VIA23]'
+  expect_line $work/splice.tcl '$enc addRect -9 -9 9 9'
+else
+  fail "the splice script of the good case was refused"
+fi
+$py splice $cases/mini.def $cases/nets.txt $work/bad_splice.tcl > $work/bad_splice.log 2>&1
+grep -q "lappend unrouted" $work/bad_splice.tcl || fail "an unrouted changed net was not flagged in the splice script"
+
+if [ $failed -ne 0 ]; then
+  exit 1
+fi
+echo "PATCH DEF CHECK PASS"

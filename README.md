@@ -76,7 +76,10 @@ The test command, also run by CI (`.ci/run`):
 
 It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,coverage,mutants`, the
 forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`, also shown
-failing on a slow log), the flow through global placement with its own checks (`make -f
+failing on a slow log), the checks of the patch route's DEF converter on small cases
+(`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, and bad
+inputs that must stop it; seen failing on a copy of the converter that drew wires without
+their extension, patch-7), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
@@ -128,9 +131,13 @@ extracted wires and leaves guides without wires, and `eco_route` routes the whol
 them; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
 `patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit or
-within 10 ps of the slew limit, and hold buffers), moves the latest port registers to earlier
-clock leaves, and routes the whole block again from a new global route; `retrim` runs the trim
-stage's swaps on the patched database. The strip outline starts from the base outline's database after chain stitching,
+within 10 ps of the slew limit, and hold buffers; on the strip outline it also upsizes the
+clock branch buffers above the latest port registers) and keeps every wire that it did not
+touch: the touched nets are routed in a scratch database in which every other routed net is a
+special net (`flow/scripts/patch_def.py`, `patch_route.tcl`), in up to four rounds that
+release the held nets at each router marker, and their wires are spliced back
+(`patch_splice.tcl`); `retrim` runs the trim stage's swaps on the patched database, and
+`final` reads the retrimmed database on both outlines. The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
