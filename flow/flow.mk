@@ -158,12 +158,13 @@ $(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COM
 	$(call STAGE,patch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
 # and their wires are spliced back (patch_def.py, patch_route.tcl, patch_splice.tcl). Where the route leaves
-# markers, the held nets that they name lose their wires and are routed with the touched nets in the next
-# round, up to four rounds.
+# markers, or comes closer to a held net's corner than M1 to M3 allow (which the router does not check
+# against special wires, signoff-8), the held nets there lose their wires and are routed with the touched
+# nets in the next round, up to six rounds.
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route.tcl flow/scripts/patch_splice.tcl)
 	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5 6; do \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_patch_placed.def \
 			$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \
 			$(OUT)/objects/5_6_scratch.guide $(OUT)/5_6_patch_widths.txt || exit 1; \
@@ -171,8 +172,16 @@ $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scri
 		cp $(OUT)/logs/patch_route.log $(OUT)/logs/patch_route_$$round.log; \
 		cp $(OUT)/reports/5_6_route_drc.rpt $(OUT)/reports/5_6_route_drc_$$round.rpt; \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/5_6_route_drc.rpt \
-			$(OUT)/objects/5_6_route_nets.txt && break; \
-		test $$? -eq 2 -a $$round -lt 4 || exit 1; \
+			$(OUT)/objects/5_6_route_nets.txt; \
+		status=$$?; \
+		if [ $$status -eq 0 ]; then \
+			$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py corners $(OUT)/objects/5_6_scratch_routed.def \
+				$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch_placed.def \
+				$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(OUT)/5_6_patch_widths.txt; \
+			status=$$?; \
+		fi; \
+		test $$status -eq 0 && break; \
+		test $$status -eq 2 -a $$round -lt 6 || exit 1; \
 	done
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_scratch_routed.def \
 		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl

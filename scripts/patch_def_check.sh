@@ -64,6 +64,19 @@ $py markers $cases/markers_none.rpt $work/nets_none.txt $cases/mini.def > $work/
 $py markers $work/empty.rpt $work/nets_far.txt $cases/mini.def > $work/markers_empty.log
 [ $? -eq 0 ] || fail "an empty marker report did not end the rounds"
 
+# Corners: the routed net's M2 wire ends 12 nm from a held net's corner (against 20 allowed), so that net
+# is released (status 2); against the good case's held net, which runs in line, nothing is found (status 0).
+tech=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+cp $cases/nets.txt $work/nets_corner.txt
+$py corners $cases/routed.def $work/nets_corner.txt $cases/corner_full.def $tech $cases/widths_corner.txt \
+  > $work/corners.log 2>&1
+[ $? -eq 2 ] || fail "a held net 12 nm from a routed corner was not found"
+grep -qx near $work/nets_corner.txt || fail "the held net at the corner was not released"
+cp $cases/nets.txt $work/nets_corner_ok.txt
+$py corners $cases/routed.def $work/nets_corner_ok.txt $cases/mini.def $tech $cases/widths_corner.txt \
+  > $work/corners_ok.log 2>&1
+[ $? -eq 0 ] || fail "a held net in line with the routed wire was taken for a corner"
+
 # Splice: the changed net's wires are rebuilt path by path, with its via, extension and rectangle.
 if $py splice $cases/routed.def $cases/nets.txt $work/splice.tcl > $work/splice.log; then
   expect_line $work/splice.tcl 'set net [$block findNet {changed}]'

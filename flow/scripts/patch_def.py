@@ -18,6 +18,9 @@ is a special net: its wires become special wires, which the router keeps and rou
       markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
       that names no held net, the held nets of FULL.def (by default 5_6_patch_placed.def beside NETS.txt)
       near it are added instead (see markers below).
+  patch_def.py corners ROUTED.def NETS.txt FULL.def TECH.lef WIDTHS.txt
+      Exit status 0 if no routed net's wire comes closer to a held net's than the corner-to-corner
+      spacing of M1 to M3; otherwise those held nets are added to NETS.txt, with status 2.
   patch_def.py splice ROUTED.def NETS.txt OUT.tcl
       ROUTED.def is the scratch database after the route. OUT.tcl rebuilds the listed nets' wires in the
       patched database with odb's wire encoder, path by path as the DEF reader does.
@@ -435,6 +438,143 @@ def markers(report, nets_file, full_def):
     return 2
 
 
+CORNER_LAYERS = {"M1": 20, "M2": 20, "M3": 20}
+
+
+def via_shapes(tech_lef, def_lines):
+    """Metal rectangles of every via by name and layer, in DEF units (1000 a micron): the technology
+    LEF's vias and the DEF's VIAS section (RECT form)."""
+    vias = {}
+    name = layer = None
+    for line in open(tech_lef):
+        fields = line.split()
+        if fields[:1] == ["VIA"] and len(fields) >= 2:
+            name, layer = fields[1], None
+            vias[name] = []
+        elif name and fields[:1] == ["END"] and fields[1:2] == [name]:
+            name = None
+        elif name and fields[:1] == ["LAYER"]:
+            layer = fields[1]
+        elif name and layer and fields[:1] == ["RECT"]:
+            x1, y1, x2, y2 = (round(float(v) * 1000) for v in fields[1:5])
+            vias[name].append((layer, x1, y1, x2, y2))
+    if not any(line.startswith("VIAS ") for line in def_lines):
+        return vias
+    start, end = read_section(def_lines, "VIAS")
+    for line in def_lines[start + 1:end]:
+        match = re.match(r"\s*-\s+(\S+)\s+(.*)", line)
+        if not match:
+            continue
+        rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))
+        vias[match.group(1)] = [(r[0],) + tuple(int(v) for v in r[1:]) for r in rects]
+    return vias
+
+
+def net_rects(elements, widths, vias, layers, name):
+    """The metal rectangles of a net's regular wiring on the given layers."""
+    rects = []
+    for layer, _taper, items in elements:
+        width = widths.get(layer)
+        half = None if width is None else width // 2
+        previous = None
+        for item in items:
+            if item[0] == "pt":
+                if previous is not None and layer in layers:
+                    if half is None:
+                        raise SystemExit(f"patch_def: no width for layer {layer} on net {name}")
+                    x1, y1, e1 = previous[1], previous[2], half if previous[3] is None else previous[3]
+                    x2, y2, e2 = item[1], item[2], half if item[3] is None else item[3]
+                    if y1 == y2:
+                        lo, hi = (x1, e1), (x2, e2)
+                        if x1 > x2:
+                            lo, hi = hi, lo
+                        rects.append((layer, lo[0] - lo[1], y1 - half, hi[0] + hi[1], y1 + half))
+                    elif x1 == x2:
+                        lo, hi = (y1, e1), (y2, e2)
+                        if y1 > y2:
+                            lo, hi = hi, lo
+                        rects.append((layer, x1 - half, lo[0] - lo[1], x1 + half, hi[0] + hi[1]))
+                    else:
+                        raise SystemExit(f"patch_def: diagonal segment on net {name}")
+                previous = item
+            elif item[0] == "via":
+                if item[1] not in vias:
+                    raise SystemExit(f"patch_def: unknown via {item[1]} on net {name}")
+                for vlayer, x1, y1, x2, y2 in vias[item[1]]:
+                    if vlayer in layers:
+                        rects.append((vlayer, previous[1] + x1, previous[2] + y1, previous[1] + x2, previous[2] + y2))
+            else:
+                if layer in layers:
+                    _, dx1, dy1, dx2, dy2 = item
+                    rects.append((layer, previous[1] + dx1, previous[2] + dy1, previous[1] + dx2, previous[2] + dy2))
+    return rects
+
+
+def corners(routed_def, nets_file, full_def, tech_lef, widths_file):
+    """The router of the scratch database does not hold its wires to the corner-to-corner spacing of M1
+    to M3 (20 nm, the kit's LEF58_CORNERSPACING) against the held nets' special wires: sign-off's DRC
+    found 18 such pairs on the base outline's first splice (signoff-8), each between a routed and a held
+    net. This finds every pair of a routed net's and a held net's rectangles on one of those layers whose
+    facing corners are closer than that, adds the held nets to NETS.txt for the next round (where the
+    router sees both as regular nets) and returns 2; with none it returns 0."""
+    widths = {}
+    for line in open(widths_file):
+        if line.strip():
+            layer, width = line.strip().split("=")
+            widths[layer] = int(width)
+    full_lines = open(full_def).read().split("\n")
+    vias = via_shapes(tech_lef, full_lines)
+    wanted = [line.strip() for line in open(nets_file) if line.strip()]
+    wanted_set = set(wanted)
+    routed_lines = open(routed_def).read().split("\n")
+    start, end = read_section(routed_lines, "NETS")
+    grid = 1000
+    buckets = {}
+    new_count = 0
+    for statement in split_nets(routed_lines, start, end):
+        name = net_name(statement)
+        if name not in wanted_set:
+            continue
+        for rect in net_rects(parse_net(statement)[1], widths, vias, CORNER_LAYERS, name):
+            new_count += 1
+            layer, x1, y1, x2, y2 = rect
+            for gx in range((x1 - 20) // grid, (x2 + 20) // grid + 1):
+                for gy in range((y1 - 20) // grid, (y2 + 20) // grid + 1):
+                    buckets.setdefault((layer, gx, gy), []).append((name, x1, y1, x2, y2))
+    start, end = read_section(full_lines, "NETS")
+    found = {}
+    for statement in split_nets(full_lines, start, end):
+        name = net_name(statement)
+        if name in wanted_set:
+            continue
+        elements = parse_net(statement)[1]
+        if not elements:
+            continue
+        for layer, x1, y1, x2, y2 in net_rects(elements, widths, vias, CORNER_LAYERS, name):
+            limit = CORNER_LAYERS[layer]
+            seen = set()
+            for gx in range(x1 // grid, x2 // grid + 1):
+                for gy in range(y1 // grid, y2 // grid + 1):
+                    for other in buckets.get((layer, gx, gy), ()):
+                        if other in seen:
+                            continue
+                        seen.add(other)
+                        oname, ox1, oy1, ox2, oy2 = other
+                        dx = max(ox1 - x2, x1 - ox2)
+                        dy = max(oy1 - y2, y1 - oy2)
+                        if dx > 0 and dy > 0 and dx * dx + dy * dy < limit * limit:
+                            found.setdefault(name, []).append(
+                                f"{layer} {oname} at ({min(ox2, x2) / 1000:.3f}, {min(oy2, y2) / 1000:.3f}) um")
+    for name, places in found.items():
+        print(f"patch_def: corner spacing: held net {name} and {places[0]}")
+    print(f"patch_def: {new_count} routed rectangles on M1 to M3 checked, {len(found)} held nets too close at a corner")
+    if not found:
+        return 0
+    with open(nets_file, "w") as stream:
+        stream.write("\n".join(wanted + sorted(found)) + "\n")
+    return 2
+
+
 def main(argv):
     if len(argv) == 8 and argv[1] == "scratch":
         widths = {}
@@ -452,6 +592,8 @@ def main(argv):
         # FULL.def defaults to the patch stage's DEF beside NETS.txt.
         full_def = argv[4] if len(argv) == 5 else os.path.join(os.path.dirname(argv[3]), "5_6_patch_placed.def")
         sys.exit(markers(argv[2], argv[3], full_def))
+    elif len(argv) == 7 and argv[1] == "corners":
+        sys.exit(corners(argv[2], argv[3], argv[4], argv[5], argv[6]))
     elif len(argv) == 5 and argv[1] == "splice":
         splice(argv[2], argv[3], argv[4])
     else:
