@@ -368,15 +368,19 @@ the trim stage then swaps in place, again without new wires: clock buffers of br
 that arrive late to SLVT, drivers of nets over the slew limit to SLVT, and cells on paths
 within 10 ps of failing hold one flavor slower, buffers first and as far as RVT, wherever
 setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace (one on each net
-over a limit, hold buffers) and keeps every other wire: the nets that it touched are routed in a
-scratch database in which every other routed net is held as a special net, in rounds that release
-the held nets at any router marker, and their wires are spliced back (patch-7, patch-8). A route of
-the touched nets in the database itself stopped on pins without access points (patch-1, patch-2),
-and a route of the whole block moved the clock wires (signoff-7, signoff-strip-3). The retrim stage
-then runs the trim stage's swaps once more on the patched database, and both outlines' final stages
-read it. On the strip outline the patch stage also copies the write port's enable gates beside their
-clock gate, and upsizes the two branch buffers above the latest port registers' leaves to BUFx16f
-(patch-8). The clock gate is
+over a limit, hold buffers) and routes the whole block again from a new global route, since a route
+of the touched nets alone stopped on pins without access points; the retrim stage then runs the trim
+stage's swaps once more on the patched database (patch-4, retrim-1). On the base outline the final
+stage reads the trim stage's database, since signoff-7 read the patched one's clock spread and one hold
+path worse. On the strip outline it reads the retrimmed database: there the patch stage also copies the
+write port's enable gates beside their clock gate and moves the latest port registers to earlier clock
+leaves, and setup and hold pass (patch-6, signoff-strip-3). A patch route that keeps every wire that
+the stage did not touch (``PATCH_ROUTE=scratch``: the touched nets routed in a scratch database in which
+every other routed net is held as a special net, and spliced back) was built and signed off once on the
+base outline (patch-7, signoff-8): it met setup, hold, slew and the port registers' spread, but the
+router does not hold its wires to the corner spacing of M1 to M3 against the held nets, and releasing
+those nets for another round did not converge; on the strip outline its rerouted nets came out slower
+(patch-8). It is not in the chain. The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

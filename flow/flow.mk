@@ -154,22 +154,27 @@ $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/sc
 $(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
 	$(call STAGE,trim)
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
-$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
+$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
+# PATCH_ROUTE=scratch: the route that keeps every wire the patch stage did not touch (not yet in the chain,
+# see FINAL_FROM below).
+PATCH_ROUTE ?= whole
+export PATCH_ROUTE
+ifeq ($(PATCH_ROUTE),scratch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
-# and their wires are spliced back (patch_def.py, patch_route.tcl, patch_splice.tcl). Where the route leaves
+# and their wires are spliced back (patch_def.py, patch_route_scratch.tcl, patch_splice.tcl). Where the route leaves
 # markers, or comes closer to a held net's corner than M1 to M3 allow (which the router does not check
 # against special wires, signoff-8), the held nets there lose their wires and are routed with the touched
 # nets in the next round, up to six rounds.
-$(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route.tcl flow/scripts/patch_splice.tcl)
+$(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
 	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
 	for round in 1 2 3 4 5 6; do \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_patch_placed.def \
 			$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \
 			$(OUT)/objects/5_6_scratch.guide $(OUT)/5_6_patch_widths.txt || exit 1; \
-		($(call STAGE,patch_route)) || exit 1; \
-		cp $(OUT)/logs/patch_route.log $(OUT)/logs/patch_route_$$round.log; \
+		($(call STAGE,patch_route_scratch)) || exit 1; \
+		cp $(OUT)/logs/patch_route_scratch.log $(OUT)/logs/patch_route_$$round.log; \
 		cp $(OUT)/reports/5_6_route_drc.rpt $(OUT)/reports/5_6_route_drc_$$round.rpt; \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/5_6_route_drc.rpt \
 			$(OUT)/objects/5_6_route_nets.txt; \
@@ -186,16 +191,27 @@ $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scri
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_scratch_routed.def \
 		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl
 	$(call STAGE,patch_splice)
+else
+$(OUT)/5_6_patch.odb: private THREADS = 14
+$(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_route.tcl)
+	rm -f $(OUT)/5_6_patch.done
+	$(call STAGE,patch_route) || test -f $(OUT)/5_6_patch.done
+endif
 $(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/extract.tcl flow/scripts/extract_patch.tcl)
 	$(call STAGE,extract_patch)
 # The retrim stage runs the trim stage's swaps again on the patched database.
 $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
 	$(call STAGE,retrim)
-# The final stage of both outlines reads the retrimmed database. FINAL_FROM=5_5_trim, 5_4_eco_route or
-# 5_2_detail_route takes an earlier one: the base outline's trim-1 (signoff-6) is 5_5_trim. When the patch
-# stage routed the whole block, the base outline lost hold at FF (-1.2 ps) and the port registers' clock
-# spread (51.4 ps) at sign-off (signoff-7); its route now keeps every wire that it did not touch.
-FINAL_FROM_base := 5_7_retrim
+# The final stage of the base outline reads the trimmed database; the patch and retrim stages are built
+# there on request (FINAL_FROM=5_7_retrim): they took the slew misses from 13 pins to 3, but the route of the
+# whole block cost hold at FF (-1.2 ps) and the port registers' clock spread (51.4 ps) at sign-off
+# (signoff-7). The strip outline's final stage reads the retrimmed database: its patch stage met setup, hold
+# and load and took slew misses from 66 to 3 (patch-6, signoff-strip-3). FINAL_FROM=5_4_eco_route or
+# 5_2_detail_route takes an earlier database. PATCH_ROUTE=scratch builds the patch stage with the route that
+# keeps every untouched wire (patch-7, patch-8, signoff-8), which is not yet in the chain: on the base
+# outline its splice broke the corner spacing of M2 and M3 at sign-off, and on the strip outline its
+# rerouted enable and clock branch nets came out slower than the whole-block route's.
+FINAL_FROM_base := 5_5_trim
 FINAL_FROM_strip := 5_7_retrim
 FINAL_FROM ?= $(FINAL_FROM_$(VARIANT))
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)

@@ -593,3 +593,30 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC, LVS, routing pass
      - SIGNOFF FAIL on its stale slack row and record; open: clocks (62.0 ps, clock slew 79.6 ps), electrical 3 slew and 1 load pin; goal
      - :doc:`signoff-strip-3`
+   * - patch-7
+     - base outline's patch stage with the scratch route (``PATCH_ROUTE=scratch``), six rounds
+     - +0.20 (final stage, first splice)
+     - 0
+     - +8.93 (final stage)
+     - n/a
+     - round 4: 0 router markers; corner releases of rounds 5 and 6 did not converge
+     - 76 new cells; 0 slew, 0 load pins (flow); not in the chain
+     - :doc:`patch-7`
+   * - patch-8
+     - strip outline's patch stage with upsized clock branches and the scratch route
+     - -23.9 (final stage)
+     - n/a
+     - +8.8 (final stage)
+     - n/a
+     - 0 router markers after 2 rounds
+     - 163 new cells; 2 slew pins; latest port register 58.8 ps (flow); not in the chain
+     - :doc:`patch-8`
+   * - signoff-8
+     - sign-off of patch-7's first splice (base outline)
+     - +2.6 (sign-off)
+     - 0
+     - +0.5 ps at FF
+     - n/a
+     - routing and DRC fail: 40 corner-spacing pairs on M2 and M3
+     - SIGNOFF FAIL; slew met, one load pin (23.16 fF), goal open
+     - :doc:`signoff-8`

@@ -61,15 +61,20 @@ global_route -start_incremental
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 
-# On the strip outline the latest port registers move to earlier clock leaves; this reads the clock arrivals
-# on the extracted wires, so it comes before any net is changed. Nets whose pins change without a cell
-# moving are kept in extra_nets. The base outline's latest port register was 49.1 ps after the mean at
-# sign-off (signoff-6), within the 50 ps, and its moves cost 881 hold buffers before the route: with the
-# clock wires kept through the route, its registers stay where they are.
+# The latest port registers move to earlier clock leaves; this reads the clock arrivals on the extracted
+# wires, so it comes before any net is changed. Nets whose pins change without a cell moving are kept in
+# extra_nets.
+# With PATCH_ROUTE=scratch (the route that keeps every untouched wire, patch-7 and patch-8, which has not
+# yet given a better database than this stage's route of the whole block), the base outline moves no
+# register, since its spread (49.1 ps in signoff-6) would stay with its clock wires, and the strip outline
+# upsizes the branch buffers above its latest port registers instead (patch_clock_branch.tcl).
+set scratch_route [expr {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) eq "scratch"}]
 set extra_nets {}
 set clock_pins {}
-if {$::env(VARIANT) eq "strip"} {
+if {!$scratch_route} {
   source $::env(FLOW_SCRIPTS)/patch_clock.tcl
+} elseif {$::env(VARIANT) eq "strip"} {
+  source $::env(FLOW_SCRIPTS)/patch_clock_branch.tcl
 }
 
 # ELECTRICAL
@@ -210,7 +215,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 # (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.
 summary "after hold repair" 0
 
-if {$::env(VARIANT) eq "strip"} {
+if {$scratch_route && $::env(VARIANT) eq "strip"} {
   set kept {}
   foreach inst $locked {
     if {[$inst getName] ni $clock_rebuilt} {
@@ -262,50 +267,72 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/5_6_congestion.rpt
 
 # ROUTE
-# Every other wire stays. A route of the touched nets in this database stopped each time on a pin without an
-# access point (DRT-1231) on a net that it had not been asked to route (patch-1, patch-2), and a route of
-# the whole block moved the clock wires as well: the port registers' spread went from 49.1 to 51.4 ps on
-# the base outline (signoff-7) and from 54.7 to 62.0 ps on the strip outline (signoff-strip-3). So the
-# touched nets alone lose their wires, and the route stage routes them in a scratch database in which every
-# other routed net is a special net (patch_def.py, patch_route.tcl) and splices their wires back here
-# (patch_splice.tcl).
-# Timing repair and the incremental global route have already removed the wires of most of them, and of
-# some nets whose pins changed while no cell of theirs moved (the strip enable's old inputs to the moved
-# AO21, first start of patch-8): every net with two pins or more and no wire is routed as well.
-set unwired 0
+if {$scratch_route} {
+  # Every other wire stays. A route of the touched nets in this database stopped each time on a pin without an
+  # access point (DRT-1231) on a net that it had not been asked to route (patch-1, patch-2), and a route of
+  # the whole block moved the clock wires as well: the port registers' spread went from 49.1 to 51.4 ps on
+  # the base outline (signoff-7) and from 54.7 to 62.0 ps on the strip outline (signoff-strip-3). So the
+  # touched nets alone lose their wires, and the route stage routes them in a scratch database in which every
+  # other routed net is a special net (patch_def.py, patch_route_scratch.tcl) and splices their wires back
+  # here (patch_splice.tcl).
+  # Timing repair and the incremental global route have already removed the wires of most of them, and of
+  # some nets whose pins changed while no cell of theirs moved (the strip enable's old inputs to the moved
+  # AO21, first start of patch-8): every net with two pins or more and no wire is routed as well.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set touched [$net getName] $net
+      incr unwired
+    }
+  }
+  puts "PATCH: $unwired nets without wires routed as well"
+  set removed 0
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  set stream [open $out/5_6_patch_nets.txt w]
+  foreach name [lsort [dict keys $touched]] {
+    puts $stream $name
+  }
+  close $stream
+  set stream [open $out/5_6_patch_widths.txt w]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      puts $stream "[$layer getName]=[$layer getWidth]"
+    }
+  }
+  close $stream
+  puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed, wires of $removed of [dict size $touched] touched nets removed"
+  write_db $out/5_6_patch_placed.odb
+  file mkdir $out/objects
+  write_def $out/objects/5_6_patch_placed.def
+  write_guides $out/objects/5_6_patch.guide
+  # The route runs in processes of their own (patch_route_scratch.tcl, patch_splice.tcl).
+  return
+}
+# A route of the touched nets alone, with the other wires kept, stopped each time on a pin without an
+# access point (DRT-1231) on a net that it had not been asked to route: two scan-enable pins in patch-1,
+# and in patch-2, with the wires of 215 nets of abutting cells removed as well, a scan input in the second
+# iteration, when the router had ripped up that net's kept wire near the new ones. So every signal and
+# clock wire is removed, and the route stage routes the whole block from the guides, as the ECO route does.
+set removed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+  if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    dict set touched [$net getName] $net
-    incr unwired
-  }
-}
-puts "PATCH: $unwired nets without wires routed as well"
-set removed 0
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-set stream [open $out/5_6_patch_nets.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $stream $name
-}
-close $stream
-set stream [open $out/5_6_patch_widths.txt w]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    puts $stream "[$layer getName]=[$layer getWidth]"
-  }
-}
-close $stream
-puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed, wires of $removed of [dict size $touched] touched nets removed"
+puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed ([dict size $touched] nets), wires of $removed nets removed"
 write_db $out/5_6_patch_placed.odb
-file mkdir $out/objects
-write_def $out/objects/5_6_patch_placed.def
-write_guides $out/objects/5_6_patch.guide
-# The route runs in processes of their own (patch_route.tcl, patch_splice.tcl).
+# The route runs in a process of its own (patch_route.tcl).

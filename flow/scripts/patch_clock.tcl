@@ -1,23 +1,49 @@
-# Sourced by the patch stage on the strip outline, before any net is changed: it reads the flow's own clock
-# arrivals on the routed database's extracted wires. It runs at the top level of
-# the patch stage, so its variables take a clock_ prefix where the stage uses the plain name (before).
+# Sourced by the patch stage on both outlines, before any net is changed: it reads the flow's own clock
+# arrivals on the routed database's extracted wires.
+set unit [$block getDbUnitsPerMicron]
 
 # PORT REGISTERS' CLOCK SPREAD
 # Sign-off holds the clk_core port registers within 50 ps of the mean clock arrival at every corner. The
-# strip outline had 4 of 1,421 up to 54.7 ps after it at SS (signoff-strip-1, strip-8). The flow's measure
-# reads 55.4 ps there; all 114 port registers over 48 ps hang on 12 leaves of one branch buffer in the
-# lookup's west part, clkbuf_7_43__f_clk_core_regs (BUFx12 SLVT, 24 leaves and a dummy load, 50 fF), whose
-# leaves arrive 2 to 23 ps after its output, the latest 35 um north of it.
-#
-# Earlier rounds moved each late register's clock pin to an earlier leaf (patch-3, patch-5, patch-6). Moves
-# up to 40 um broke the clock-pin slew limit at TT (79.6 ps against 60 on 4 pins, signoff-strip-3), and
-# within 20 um 114 of 176 late registers found no leaf (first start of this round). So the branch buffers
-# above the late registers' leaves are upsized instead: a master change keeps every net's extracted wires
-# in this session, so the effect reads directly (BUFx16f took the latest register 8.7 ps earlier, BUFx24
-# 7.5 ps), and only the two nets of each resized buffer are routed again.
+# strip outline had 4 of 1,421 up to 54.7 ps after it at SS (signoff-strip-2), and on the base outline the
+# whole-block route of patch-4 took the latest from 49.1 to 51.4 ps (signoff-6, signoff-7): they hang on the
+# lookup's latest leaves, which the trim stage had already swapped to SLVT. Each port register more than
+# 48 ps after the mean in the flow's own timing at SS moves its clock pin to another leaf of the same clock
+# root (the same clock gate or the same port) within 40 um whose registers arrive early enough to bring it
+# to 45 ps after the mean. The flow's measure read 4.4 ps more than sign-off's on the base outline (55.8
+# against 51.4 ps on retrim-1) and 0.7 ps more on the strip outline (55.4 against 54.7 on strip-8).
+# In patch-3 a reach of 25 um left 87 of the latest without a leaf. In the first route of patch-5 (late
+# 46 ps, target 42 ps) no leaf took more than one register at a time into account, so that up to 18 went
+# onto one leaf, whose delay grew with the load: the latest register read 66.7 ps after the mean in the
+# retrim stage, against 55.4 before. So a leaf now takes at most 4 registers, and only if it arrives 6 ps
+# (1.5 ps a register) before the target. On the base outline a start with that rule and a target of 42 ps
+# moved registers up to 17 ps earlier, and hold repair needed 1,316 buffers on the paths that they launch
+# (143 in the first start); with 48 and 45 ps it needed 881 on the base outline and 295 on the strip.
+# The wires of both leaf nets are removed and routed again.
 set clock_late 48
-set clock_masters {BUFx16f BUFx24}
-
+set clock_target 45
+set clock_reach 40
+set clock_leaf_cap 4
+set clock_leaf_cost 1.5
+set clock_added {}
+proc patch_clock_root {inst} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL"} {
+      error "strip patch: clock net [$net getName] has no driver"
+    }
+    set inst $next
+  }
+  return [$inst getName]
+}
 proc patch_clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -26,106 +52,115 @@ proc patch_clock_driver {net} {
   }
   return NULL
 }
-proc patch_clock_latest {} {
-  lassign [::clock_arrival::measure clk_core] name port_pins means
-  set mean [expr {[dict get $means slow] * 1e12}]
-  set late {}
-  dict for {pin corners} $port_pins {
-    if {[dict exists $corners slow]} {
-      dict set late [get_full_name $pin] [expr {[dict get $corners slow] * 1e12 - $mean}]
+# Each leaf: a clock net driven by a buffer that drives registers, with its root, place, mean arrival of
+# its first eight registers at SS, and load count.
+proc patch_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [patch_clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+      set macro [expr {$macro || [[[$iterm getInst] getMaster] isBlock]}]
     }
   }
-  return $late
+  # Branches that clock a macro keep their own latency and take no register.
+  if {![llength $sinks] || $macro} {
+    continue
+  }
+  set sum 0.0
+  foreach iterm [lrange $sinks 0 7] {
+    set sum [expr {$sum + [patch_arrival $iterm]}]
+  }
+  lassign [$driver getLocation] x y
+  dict set leaves [$net getName] [list [patch_clock_root $driver] [expr {$x / double($unit)}] \
+    [expr {$y / double($unit)}] [expr {$sum / min(8, [llength $sinks])}] [llength $sinks] $net]
 }
-# Port registers over the threshold, by the branch buffer (the driver of their leaf buffer's input).
-set offsets [patch_clock_latest]
-set branches {}
-set unbranched 0
-dict for {name offset} $offsets {
+lassign [::clock_arrival::measure clk_core] name port_pins means
+set mean [expr {[dict get $means slow] * 1e12}]
+set moved 0
+set clock_changed {}
+dict for {pin corners} $port_pins {
+  if {![dict exists $corners slow]} {
+    continue
+  }
+  set offset [expr {[dict get $corners slow] * 1e12 - $mean}]
   if {$offset <= $clock_late} {
     continue
   }
-  set pin [get_pins $name]
   set inst [sta::sta_to_db_inst [$pin instance]]
-  set leaf [patch_clock_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
-  set branch NULL
-  if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
-    set branch [patch_clock_driver [[$leaf findITerm A] getNet]]
-  }
-  if {$branch eq "NULL" || ![string match BUF* [[$branch getMaster] getName]]} {
-    incr unbranched
-    puts [format "PATCH: port register %s %.1f ps after the mean at SS has no branch buffer above its leaf" $name $offset]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set old [$iterm getNet]
+  if {![dict exists $leaves [$old getName]]} {
+    puts [format "PATCH: port register %s %.1f ps after the mean at SS is not on a register leaf" \
+      [get_full_name $pin] $offset]
     continue
   }
-  dict lappend branches [$branch getName] $name
-}
-proc patch_clock_worst {names} {
-  set offsets [patch_clock_latest]
-  set worst -1e9
-  foreach name $names {
-    set worst [expr {max($worst, [dict get $offsets $name])}]
-  }
-  return $worst
-}
-set clock_resized 0
-set clock_rebuilt {}
-dict for {branch names} $branches {
-  set inst [$block findInst $branch]
-  set master [[$inst getMaster] getName]
-  regexp {_ASAP7_75t_(\w+)$} $master -> flavor
-  set best $master
-  set best_worst [patch_clock_worst $names]
-  set clock_before $best_worst
-  foreach size $clock_masters {
-    set candidate ${size}_ASAP7_75t_$flavor
-    replace_cell $branch $candidate
-    set worst [patch_clock_worst $names]
-    if {$worst < $best_worst} {
-      set best $candidate
-      set best_worst $worst
+  set root [lindex [dict get $leaves [$old getName]] 0]
+  set arrival [patch_arrival $iterm]
+  # The leaf's registers should arrive about (offset - target) ps earlier than this one does now.
+  set target [expr {$arrival - ($offset - $clock_target)}]
+  lassign [$inst getLocation] rx ry
+  set rx [expr {$rx / double($unit)}]
+  set ry [expr {$ry / double($unit)}]
+  set best ""
+  set best_arrival -1
+  dict for {leaf data} $leaves {
+    lassign $data leaf_root lx ly leaf_arrival loads net
+    set added [expr {[dict exists $clock_added $leaf] ? [dict get $clock_added $leaf] : 0}]
+    if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30 || $added >= $clock_leaf_cap
+        || abs($lx - $rx) + abs($ly - $ry) > $clock_reach
+        || $leaf_arrival + $clock_leaf_cap * $clock_leaf_cost > $target} {
+      continue
+    }
+    if {$leaf_arrival > $best_arrival} {
+      set best $leaf
+      set best_arrival $leaf_arrival
     }
   }
-  replace_cell $branch $best
-  if {$best ne $master} {
-    incr clock_resized
-    lappend clock_rebuilt $branch
+  if {$best eq ""} {
+    puts [format "PATCH: port register %s %.1f ps after the mean at SS, no leaf of %s within reach" \
+      [get_full_name $pin] $offset $root]
+    continue
   }
-  puts [format "PATCH: branch %s (%d late port registers) from %s to %s: latest %.1f ps after the mean at SS, was %.1f" \
-    $branch [llength $names] $master $best $best_worst $clock_before]
+  set new [lindex [dict get $leaves $best] 5]
+  dict incr clock_added $best
+  dict set leaves $best [lreplace [dict get $leaves $best] 4 4 [expr {[lindex [dict get $leaves $best] 4] + 1}]]
+  $iterm disconnect
+  $iterm connect $new
+  foreach net [list $old $new] {
+    dict set extra_nets [$net getName] $net
+    dict set clock_changed [$net getName] $net
+  }
+  incr moved
+  puts [format "PATCH: port register %s %.1f ps after the mean at SS: clock from %s (%.1f ps) to %s (%.1f ps)" \
+    [get_full_name $pin] $offset [$old getName] $arrival $best $best_arrival]
 }
-set latest -1e9
-dict for {name offset} [patch_clock_latest] {
-  set latest [expr {max($latest, $offset)}]
-}
-puts [format "PATCH: %d branch buffers resized; latest port register %.1f ps after the mean at SS" $clock_resized $latest]
-if {$unbranched} {
-  error "$unbranched late port registers have no branch buffer"
-}
+puts "PATCH: $moved port registers moved to earlier clock leaves"
 
-# The detailed placer left a buffer resized in place where it had stood, over a locked neighbour (DPL-0033
-# on clkbuf_7_40__f_clk_core_regs in the second start of this round), so the patch stage calls this after
-# its timing repair: each resized branch buffer is replaced by a new instance of its new master at the same
-# place, which the placer legalizes like every new cell. The session's timing is not read after this.
-proc patch_clock_rebuild {} {
-  set index 0
-  set rebuilt {}
-  foreach name $::clock_rebuilt {
-    set old [$::block findInst $name]
-    set master [$old getMaster]
-    lassign [$old getLocation] x y
-    set orient [$old getOrient]
-    set input [[$old findITerm A] getNet]
-    set output [[$old findITerm Y] getNet]
-    odb::dbInst_destroy $old
-    set new [odb::dbInst_create $::block $master patch_clock_branch_$index]
-    $new setOrient $orient
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-    [$new findITerm A] connect $input
-    [$new findITerm Y] connect $output
-    puts "PATCH: branch buffer $name rebuilt as patch_clock_branch_$index ([$master getName])"
-    lappend rebuilt $name
-    incr index
+
+# A leaf net whose pins changed loses its extracted wires in this session, so its registers read an earlier
+# clock than they will have once it is routed again: in patch-3, hold repair left two moved registers 9.7
+# and 2.2 ps short at FF. Every register on a changed leaf gets 20 ps more hold uncertainty for the repair.
+set clock_pins {}
+dict for {name net} $clock_changed {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend clock_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
   }
-  return $rebuilt
 }
+if {[llength $clock_pins]} {
+  set_clock_uncertainty -hold 20 [get_pins $clock_pins]
+}
+puts "PATCH: [dict size $clock_changed] clock leaf nets changed, [llength $clock_pins] clock pins with 20 ps more hold uncertainty"

@@ -131,13 +131,13 @@ extracted wires and leaves guides without wires, and `eco_route` routes the whol
 them; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
 `patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit or
-within 10 ps of the slew limit, and hold buffers; on the strip outline it also upsizes the
-clock branch buffers above the latest port registers) and keeps every wire that it did not
-touch: the touched nets are routed in a scratch database in which every other routed net is a
-special net (`flow/scripts/patch_def.py`, `patch_route.tcl`), in up to four rounds that
-release the held nets at each router marker, and their wires are spliced back
-(`patch_splice.tcl`); `retrim` runs the trim stage's swaps on the patched database, and
-`final` reads the retrimmed database on both outlines. The strip outline starts from the base outline's database after chain stitching,
+within 10 ps of the slew limit, and hold buffers), moves the latest port registers to earlier
+clock leaves, and routes the whole block again from a new global route; `retrim` runs the trim
+stage's swaps on the patched database. With `PATCH_ROUTE=scratch` the patch stage keeps every
+wire that it did not touch instead and routes the touched nets in a scratch database in which
+every other routed net is a special net (`flow/scripts/patch_def.py`,
+`patch_route_scratch.tcl`, `patch_splice.tcl`); that route is not in the chain (patch-7,
+patch-8, signoff-8). The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
@@ -183,6 +183,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   (signoff-7) failed the port registers' spread (51.4 ps against 50) and hold at FF on one
   scan input (-1.2 ps). The chain to the final stage therefore still ends at the trim stage
   (trim-1, signoff-6); the patch and retrim stages run on request (`FINAL_FROM=5_7_retrim`).
+  A patch route that keeps every untouched wire (`PATCH_ROUTE=scratch`: the touched nets
+  routed in a scratch database with every other net held as special wires, then spliced back)
+  met setup, hold, every slew limit and the spread at sign-off (patch-7, signoff-8), but the
+  router does not keep the 20 nm corner-to-corner spacing of M2 and M3 against the held
+  wires (40 pairs, routing and DRC fail), a net beside the new wires went 0.12 fF over its load
+  limit, and releasing the held nets at the corners for further rounds did not converge.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
@@ -193,7 +199,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   buffers are SLVT already, with no leaf within 40 um early enough to take them; the patch
   stage's route of the whole block, clock nets included, made that branch about 7 ps later than
   on strip-8 (54.7 ps in signoff-strip-1), and the slew pins are registers that it moved to
-  leaves up to 40 um away (patch-6). A patch route that keeps the clock wires is untried.
+  leaves up to 40 um away (patch-6). With the scratch route and the branch buffer upsized to
+  BUFx16f instead of moves (patch-8), the rerouted branch net and the enable's long inputs
+  came out slower: the latest port register read 58.8 ps in the flow's measure and setup
+  -23.9 ps at the final stage, so that database was not signed off.
 * Strip outline, electrical: slew on 3 pins at SS (worst 350.8 ps), the inputs of three wire
   buffers at the end of 170 to 193 um of wire along the south edge, and one load pin at TT and
   FF (23.13 fF against 23.04), against 66 slew and 23 load pins on strip-8 (signoff-strip-3).
