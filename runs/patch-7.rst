@@ -94,3 +94,11 @@ Findings
 * ``scripts/patch_def_check.sh`` (in ``make ci``) checks the converter, the marker and
   corner rounds and the splice script on small cases, and was seen to fail on a copy of the
   converter that drew wires without their extension.
+* One more trial kept the held nets regular, with their wires and without guides, and gave the
+  router the touched nets' guides only (the patched DEF read as it is, by hand): the router
+  again reported pins without access points on nets it had not been asked to route (DRT-1231
+  on two scan-enable pins, as in patch-1 and patch-2) and held 39.7 GB at 40% of its first
+  pass with 568 violations; it was stopped. A route that keeps every untouched wire thus
+  still needs either the corner rule checked against special wires or a repair of those
+  corners after the splice.
+
