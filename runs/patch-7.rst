@@ -101,4 +101,12 @@ Findings
   pass with 568 violations; it was stopped. A route that keeps every untouched wire thus
   still needs either the corner rule checked against special wires or a repair of those
   corners after the splice.
+* The pairs that the corner check found on round 5's route were all 18 to 20 nm apart, mostly
+  18 nm across and 1 to 8 nm staggered along the wires: the router keeps its 18 nm spacing to
+  special wires, not the 20 nm corner rule. A last trial (by hand, on round 1's nets, with a
+  copy of the converter) gave every held rectangle on M1 to M3 near the touched nets' guides a
+  2 nm square at each corner, so that the spacing that the router does keep would cover the
+  corner rule: 3.08 million squares, 7,165 violations after the first pass and 391 still after
+  the sixth (mostly spacing and end-of-line on M2 and M3), at 32.5 GB; it was stopped. The
+  squares close too many tracks beside the held wires' ends.
 
