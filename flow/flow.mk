@@ -163,10 +163,9 @@ export PATCH_ROUTE
 ifeq ($(PATCH_ROUTE),scratch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
 # and their wires are spliced back (patch_def.py, patch_route_scratch.tcl, patch_splice.tcl). Where the route leaves
-# markers, or comes closer to a held net's corner than M1 to M3 allow (which the router does not check
-# against special wires, signoff-8), the held nets there lose their wires and are routed with the touched
-# nets in the next round, up to six rounds.
-$(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
+# markers, the held nets there lose their wires and are routed with the touched nets in the next round, up
+# to six rounds.
+$(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
 	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
 	for round in 1 2 3 4 5 6; do \
@@ -179,18 +178,20 @@ $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scri
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/5_6_route_drc.rpt \
 			$(OUT)/objects/5_6_route_nets.txt; \
 		status=$$?; \
-		if [ $$status -eq 0 ]; then \
-			$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py corners $(OUT)/objects/5_6_scratch_routed.def \
-				$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch_placed.def \
-				$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(OUT)/5_6_patch_widths.txt; \
-			status=$$?; \
-		fi; \
 		test $$status -eq 0 && break; \
 		test $$status -eq 2 -a $$round -lt 6 || exit 1; \
 	done
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_scratch_routed.def \
 		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl
 	$(call STAGE,patch_splice)
+# The router does not keep the corner-to-corner spacing of M1 to M3 against special wires (signoff-8): each
+# pair that the splice left is mended by stretching a wire end (patch_def.py cornerfix, patch_corners.tcl).
+$(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_spliced.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_corners.tcl)
+	rm -f $(OUT)/objects/5_6_corners.tcl $(OUT)/reports/5_6_corners*
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py cornerfix $(OUT)/objects/5_6_spliced.def \
+		$(OUT)/objects/5_6_route_nets.txt $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(OUT)/5_6_patch_widths.txt $(OUT)/objects/5_6_corners.tcl $(OUT)/reports/5_6_corners.txt
+	$(call STAGE,patch_corners)
 else
 $(OUT)/5_6_patch.odb: private THREADS = 14
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_route.tcl)

@@ -64,18 +64,29 @@ $py markers $cases/markers_none.rpt $work/nets_none.txt $cases/mini.def > $work/
 $py markers $work/empty.rpt $work/nets_far.txt $cases/mini.def > $work/markers_empty.log
 [ $? -eq 0 ] || fail "an empty marker report did not end the rounds"
 
-# Corners: the routed net's M2 wire ends 12 nm from a held net's corner (against 20 allowed), so that net
-# is released (status 2); against the good case's held net, which runs in line, nothing is found (status 0).
+# Corner mends: the changed net's M2 wire ends 3 nm along the track and 18 nm across from the start of
+# another net's wire on the next track (18.2 nm corner to corner, against 20), so its end is stretched
+# 4 nm past the other's start; with a third net 25 nm ahead of the stretched end and a fourth behind the
+# other wire's start, neither end may stretch and the pair is listed as unmended; the held-net case of
+# the scratch converter, whose wires run in line, has no pair.
 tech=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
-cp $cases/nets.txt $work/nets_corner.txt
-$py corners $cases/routed.def $work/nets_corner.txt $cases/corner_full.def $tech $cases/widths_corner.txt \
-  > $work/corners.log 2>&1
-[ $? -eq 2 ] || fail "a held net 12 nm from a routed corner was not found"
-grep -qx near $work/nets_corner.txt || fail "the held net at the corner was not released"
-cp $cases/nets.txt $work/nets_corner_ok.txt
-$py corners $cases/routed.def $work/nets_corner_ok.txt $cases/mini.def $tech $cases/widths_corner.txt \
-  > $work/corners_ok.log 2>&1
-[ $? -eq 0 ] || fail "a held net in line with the routed wire was taken for a corner"
+if $py cornerfix $cases/corner_spliced.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners.tcl \
+  $work/corners.txt > $work/corners.log 2>&1; then
+  expect_line $work/corners.txt "MENDED M2 changed near at (3991, 1091, 5109, 1109) (5112, 1127, 6009, 1145) gap 3 18 by changed to (3991, 1091, 5116, 1109)"
+  expect_line $work/corners.tcl '$enc append [$net getWire]'
+  expect_line $work/corners.tcl '$enc addPoint 4553 1100'
+  expect_line $work/corners.tcl '$enc addRect -562 -9 563 9'
+  expect_line $work/corners.tcl 'lappend boxes [list 3691 791 6309 1445]'
+else
+  fail "the corner mend of the good case was refused"
+fi
+$py cornerfix $cases/corner_blocked.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_blocked.tcl \
+  $work/corners_blocked.txt > $work/corners_blocked.log 2>&1 || fail "the blocked corner case was refused"
+expect_line $work/corners_blocked.txt "UNMENDED M2 changed near"
+grep -q "addRect" $work/corners_blocked.tcl && fail "a stretch was written where every stretch breaks a rule"
+$py cornerfix $cases/mini.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_none.tcl \
+  $work/corners_none.txt > $work/corners_none.log 2>&1 || fail "the in-line case was refused"
+grep -q "MENDED" $work/corners_none.txt && fail "wires in line were taken for a corner pair"
 
 # Splice: the changed net's wires are rebuilt path by path, with its via, extension and rectangle.
 if $py splice $cases/routed.def $cases/nets.txt $work/splice.tcl > $work/splice.log; then

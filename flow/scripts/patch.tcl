@@ -138,7 +138,87 @@ proc limit_nets {} {
       dict set nets [$net getName] $net
     }
   }
+  # The route of the touched nets changes their neighbours' coupling, and sign-off read a driver that the
+  # flow had under its limit 2.3% over it at FF (patch-7, signoff-8: _200631_/Y 23.58 fF against 23.04).
+  # So a driver whose load is within cap_margin of its cell's Liberty limit, at either corner, is buffered
+  # too. The design limit set here is the margin below the kit's smallest limit (23.04 fF), which flags a
+  # superset; each pin is then held to its own cell's limit, read from the slow-corner Liberty files.
+  if {$::scratch_route} {
+    foreach {name net} [margin_nets] {
+      if {![dict exists $nets $name]} {
+        puts "PATCH: net $name is within [expr {round($::cap_margin * 100)}]% of its driver's load limit"
+      }
+      dict set nets $name $net
+    }
+  }
   return [dict values $nets]
+}
+set cap_margin 0.04
+proc lib_cap_limits {} {
+  set limits {}
+  set files [glob $::platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2\[12\]*.lib*]
+  foreach file $files {
+    set cell ""
+    foreach line [split [exec zcat -f $file] "\n"] {
+      if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+        continue
+      }
+      if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
+          dict set limits $cell $value
+        }
+      }
+    }
+  }
+  if {[dict size $limits] < 100} {
+    error "only [dict size $limits] cells with a load limit in [llength $files] Liberty files"
+  }
+  return $limits
+}
+proc margin_nets {} {
+  set limits [lib_cap_limits]
+  set file [file join $::reports 5_6_capacitance_margin.txt]
+  set_max_capacitance [expr {(1.0 - $::cap_margin) * 23.04}] [current_design]
+  report_check_types -max_capacitance -violators > $file
+  set_max_capacitance 100000 [current_design]
+  set stream [open $file]
+  set nets {}
+  set section 0
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^max capacitance} $line]} {
+      set section 1
+      continue
+    }
+    if {$line eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
+      error "unparsed line in $file: $line"
+    }
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
+    set cell [lindex [split $cell /] end]
+    if {![dict exists $limits $cell]} {
+      error "no load limit for $cell ($name) in the Liberty files"
+    }
+    if {$value <= (1.0 - $::cap_margin) * [dict get $limits $cell]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  close $stream
+  if {!$section} {
+    error "no capacitance section in $file"
+  }
+  return $nets
 }
 set buffered 0
 foreach net [limit_nets] {

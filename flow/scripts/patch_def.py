@@ -18,9 +18,13 @@ is a special net: its wires become special wires, which the router keeps and rou
       markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
       that names no held net, the held nets of FULL.def (by default 5_6_patch_placed.def beside NETS.txt)
       near it are added instead (see markers below).
-  patch_def.py corners ROUTED.def NETS.txt FULL.def TECH.lef WIDTHS.txt
-      Exit status 0 if no routed net's wire comes closer to a held net's than the corner-to-corner
-      spacing of M1 to M3; otherwise those held nets are added to NETS.txt, with status 2.
+  patch_def.py cornerfix SPLICED.def NETS.txt TECH.lef WIDTHS.txt OUT.tcl REPORT.txt
+      SPLICED.def is the patched database after the splice. Every pair of a listed net's and another net's
+      rectangles on M1 to M3 whose facing convex corners are closer than the corner-to-corner spacing
+      is mended by stretching one wire's end along its track until the two run side by side (see
+      cornerfix below). OUT.tcl appends the stretches with odb's wire encoder; REPORT.txt lists each pair
+      and its mend (the boxes that the corner stage checks with the router's own rule check). A pair with
+      no legal stretch is listed as unmended; exit status 0 either way, 1 on any parse error.
   patch_def.py splice ROUTED.def NETS.txt OUT.tcl
       ROUTED.def is the scratch database after the route. OUT.tcl rebuilds the listed nets' wires in the
       patched database with odb's wire encoder, path by path as the DEF reader does.
@@ -510,69 +514,204 @@ def net_rects(elements, widths, vias, layers, name):
     return rects
 
 
-def corners(routed_def, nets_file, full_def, tech_lef, widths_file):
-    """The router of the scratch database does not hold its wires to the corner-to-corner spacing of M1
-    to M3 (20 nm, the kit's LEF58_CORNERSPACING) against the held nets' special wires: sign-off's DRC
-    found 18 such pairs on the base outline's first splice (signoff-8), each between a routed and a held
-    net. This finds every pair of a routed net's and a held net's rectangles on one of those layers whose
-    facing corners are closer than that, adds the held nets to NETS.txt for the next round (where the
-    router sees both as regular nets) and returns 2; with none it returns 0."""
+# Spacing rules of the kit's technology LEF for M1 to M3 that a stretched wire end must keep: the
+# corner-to-corner spacing (LEF58_CORNERSPACING), the minimum spacing, and the end-of-line rule
+# (ENDOFLINE 25 WITHIN 12.5 ENDTOEND 31 with EOLKEEPOUT 31 ahead), taken here as: nothing of another net
+# within 31 nm ahead of the new end and 12.5 nm to its sides.
+EOL_AHEAD = 31
+EOL_SIDE = 13
+MAX_STRETCH = 24
+OVERLAP = 4
+
+
+def layer_directions(tech_lef):
+    directions = {}
+    layer = None
+    for line in open(tech_lef):
+        fields = line.split()
+        if fields[:1] == ["LAYER"] and len(fields) >= 2:
+            layer = fields[1]
+        elif layer and fields[:1] == ["DIRECTION"]:
+            directions[layer] = fields[1].rstrip(";")
+        elif fields[:1] == ["END"]:
+            layer = None
+    for name in CORNER_LAYERS:
+        if directions.get(name) not in ("HORIZONTAL", "VERTICAL"):
+            raise SystemExit(f"patch_def: no routing direction for {name} in {tech_lef}")
+    return directions
+
+
+def rect_gap(a, b):
+    """(dx, dy) between two rectangles (x1, y1, x2, y2): negative where they overlap in that axis."""
+    return max(b[0] - a[2], a[0] - b[2]), max(b[1] - a[3], a[1] - b[3])
+
+
+def corner_pair(a, b, limit):
+    dx, dy = rect_gap(a, b)
+    return dx >= 0 and dy >= 0 and (dx, dy) != (0, 0) and dx * dx + dy * dy < limit * limit
+
+
+def covered(rects, px2, py2):
+    """Whether a point given in doubled units lies strictly inside one of the rectangles."""
+    return any(2 * r[0] < px2 < 2 * r[2] and 2 * r[1] < py2 < 2 * r[3] for r in rects)
+
+
+def convex_corner(rects, a, b):
+    """Whether the corner of rectangle a that faces b is a convex corner of the union of rects."""
+    sx = 1 if b[0] >= a[2] else -1
+    sy = 1 if b[1] >= a[3] else -1
+    cx = a[2] if sx > 0 else a[0]
+    cy = a[3] if sy > 0 else a[1]
+    return not (covered(rects, 2 * cx + sx, 2 * cy - sy) or covered(rects, 2 * cx - sx, 2 * cy + sy)
+                or covered(rects, 2 * cx + sx, 2 * cy + sy))
+
+
+def stretch_ok(layer, new, net, along, grid_rects, by_net, limit, spacing):
+    """Whether a stretched rectangle keeps corner, edge and end-of-line spacing to every other net. A
+    corner counts only where both facing corners are convex corners of their nets' shapes."""
+    x1, y1, x2, y2 = new
+    own = by_net.get((net, layer), []) + [new]
+    for other, rect in grid_rects(layer, x1 - 60, y1 - 60, x2 + 60, y2 + 60):
+        if other == net:
+            continue
+        dx, dy = rect_gap(new, rect)
+        if dx < 0 and dy < 0:
+            return False
+        if dx >= 0 and dy >= 0:
+            if (dx * dx + dy * dy < limit * limit and convex_corner(own, new, rect)
+                    and convex_corner(by_net[(other, layer)], rect, new)):
+                return False
+        elif max(dx, dy) < spacing:
+            return False
+        # End-of-line: the new end's window ahead along the track.
+        if along == "V":
+            if rect[0] < x2 + EOL_SIDE and rect[2] > x1 - EOL_SIDE and rect[1] < y2 + EOL_AHEAD and rect[3] > y1 - EOL_AHEAD:
+                return False
+        else:
+            if rect[1] < y2 + EOL_SIDE and rect[3] > y1 - EOL_SIDE and rect[0] < x2 + EOL_AHEAD and rect[2] > x1 - EOL_AHEAD:
+                return False
+    return True
+
+
+def cornerfix(spliced_def, nets_file, tech_lef, widths_file, out_tcl, report_file):
+    """The scratch route keeps the router's 18 nm spacing to the held nets' special wires but not the
+    20 nm corner-to-corner spacing of M1 to M3, which the router checks between regular nets only
+    (patch-7, signoff-8: 40 pairs, all 18 to 20 nm apart, mostly 18 nm across the track and 0 to 8 nm
+    along it). Each such pair of facing convex corners is mended by stretching the end of one of the two
+    rectangles along its track, past the other's end by OVERLAP, so that the two wires run side by side
+    at the minimum spacing of 18 nm, which the rules allow, and no corner faces the other. The stretch is
+    kept only if it comes no closer than the rules to any other net (stretch_ok); the routed net's end is
+    tried first, then the other's."""
     widths = {}
     for line in open(widths_file):
         if line.strip():
             layer, width = line.strip().split("=")
             widths[layer] = int(width)
-    full_lines = open(full_def).read().split("\n")
-    vias = via_shapes(tech_lef, full_lines)
+    directions = layer_directions(tech_lef)
+    lines = open(spliced_def).read().split("\n")
+    vias = via_shapes(tech_lef, lines)
     wanted = [line.strip() for line in open(nets_file) if line.strip()]
     wanted_set = set(wanted)
-    routed_lines = open(routed_def).read().split("\n")
-    start, end = read_section(routed_lines, "NETS")
+    start, end = read_section(lines, "NETS")
     grid = 1000
     buckets = {}
-    new_count = 0
-    for statement in split_nets(routed_lines, start, end):
+    by_net = {}
+    taper_nets = set()
+    for statement in split_nets(lines, start, end):
         name = net_name(statement)
-        if name not in wanted_set:
-            continue
-        for rect in net_rects(parse_net(statement)[1], widths, vias, CORNER_LAYERS, name):
-            new_count += 1
-            layer, x1, y1, x2, y2 = rect
-            for gx in range((x1 - 20) // grid, (x2 + 20) // grid + 1):
-                for gy in range((y1 - 20) // grid, (y2 + 20) // grid + 1):
-                    buckets.setdefault((layer, gx, gy), []).append((name, x1, y1, x2, y2))
-    start, end = read_section(full_lines, "NETS")
-    found = {}
-    for statement in split_nets(full_lines, start, end):
-        name = net_name(statement)
-        if name in wanted_set:
-            continue
         elements = parse_net(statement)[1]
         if not elements:
             continue
+        if any(taper for _layer, taper, _items in elements):
+            taper_nets.add(name)
         for layer, x1, y1, x2, y2 in net_rects(elements, widths, vias, CORNER_LAYERS, name):
-            limit = CORNER_LAYERS[layer]
-            seen = set()
+            rect = (x1, y1, x2, y2)
+            by_net.setdefault((name, layer), []).append(rect)
             for gx in range(x1 // grid, x2 // grid + 1):
                 for gy in range(y1 // grid, y2 // grid + 1):
-                    for other in buckets.get((layer, gx, gy), ()):
-                        if other in seen:
-                            continue
-                        seen.add(other)
-                        oname, ox1, oy1, ox2, oy2 = other
-                        dx = max(ox1 - x2, x1 - ox2)
-                        dy = max(oy1 - y2, y1 - oy2)
-                        if dx > 0 and dy > 0 and dx * dx + dy * dy < limit * limit:
-                            found.setdefault(name, []).append(
-                                f"{layer} {oname} at ({min(ox2, x2) / 1000:.3f}, {min(oy2, y2) / 1000:.3f}) um")
-    for name, places in found.items():
-        print(f"patch_def: corner spacing: held net {name} and {places[0]}")
-    print(f"patch_def: {new_count} routed rectangles on M1 to M3 checked, {len(found)} held nets too close at a corner")
-    if not found:
-        return 0
-    with open(nets_file, "w") as stream:
-        stream.write("\n".join(wanted + sorted(found)) + "\n")
-    return 2
+                    buckets.setdefault((layer, gx, gy), []).append((name, rect))
+    if not by_net:
+        raise SystemExit(f"patch_def: no wires on M1 to M3 in {spliced_def}")
+
+    def grid_rects(layer, x1, y1, x2, y2):
+        seen = set()
+        for gx in range(x1 // grid, x2 // grid + 1):
+            for gy in range(y1 // grid, y2 // grid + 1):
+                for item in buckets.get((layer, gx, gy), ()):
+                    if item not in seen:
+                        seen.add(item)
+                        yield item
+
+    pairs = {}
+    for (name, layer), rects in by_net.items():
+        if name not in wanted_set:
+            continue
+        limit = CORNER_LAYERS[layer]
+        for a in rects:
+            for other, b in grid_rects(layer, a[0] - limit, a[1] - limit, a[2] + limit, a[3] + limit):
+                if other == name or not corner_pair(a, b, limit):
+                    continue
+                if not convex_corner(rects, a, b) or not convex_corner(by_net[(other, layer)], b, a):
+                    continue
+                key = (layer,) + tuple(sorted([(name, a), (other, b)]))
+                pairs[key] = None
+    fixes = []
+    unmended = []
+    report = []
+    for key in sorted(pairs):
+        layer, (net1, r1), (net2, r2) = key
+        along = "V" if directions[layer] == "VERTICAL" else "H"
+        order = [(net1, r1, net2, r2), (net2, r2, net1, r1)]
+        order.sort(key=lambda item: item[0] not in wanted_set)
+        done = None
+        for net, a, other, b in order:
+            if net in taper_nets:
+                continue
+            x1, y1, x2, y2 = a
+            if along == "V":
+                new = (x1, y1, x2, b[1] + OVERLAP) if b[1] >= a[3] else (x1, b[3] - OVERLAP, x2, y2)
+                stretch = (new[3] - new[1]) - (y2 - y1)
+            else:
+                new = (x1, y1, b[0] + OVERLAP, y2) if b[0] >= a[2] else (b[2] - OVERLAP, y1, x2, y2)
+                stretch = (new[2] - new[0]) - (x2 - x1)
+            if stretch <= 0 or stretch > MAX_STRETCH:
+                continue
+            if stretch_ok(layer, new, net, along, grid_rects, by_net, CORNER_LAYERS[layer], widths[layer]):
+                done = (net, new)
+                break
+        dx, dy = rect_gap(r1, r2)
+        text = f"{layer} {net1} {net2} at ({r1[0]}, {r1[1]}, {r1[2]}, {r1[3]}) ({r2[0]}, {r2[1]}, {r2[2]}, {r2[3]}) gap {dx} {dy}"
+        if done is None:
+            unmended.append(key)
+            report.append(f"UNMENDED {text}")
+            continue
+        net, new = done
+        fixes.append((net, layer, new))
+        # The new rectangle joins the net's shapes, so that later pairs see it.
+        by_net.setdefault((net, layer), []).append(new)
+        for gx in range(new[0] // grid, new[2] // grid + 1):
+            for gy in range(new[1] // grid, new[3] // grid + 1):
+                buckets.setdefault((layer, gx, gy), []).append((net, new))
+        report.append(f"MENDED {text} by {net} to ({new[0]}, {new[1]}, {new[2]}, {new[3]})")
+    with open(report_file, "w") as out:
+        out.write("# Generated by flow/scripts/patch_def.py cornerfix: corner pairs of the spliced database.\n")
+        out.write("\n".join(report) + ("\n" if report else ""))
+    with open(out_tcl, "w") as out:
+        out.write("# Generated by flow/scripts/patch_def.py cornerfix from the spliced database's DEF: do not edit.\n")
+        out.write("set tech [ord::get_db_tech]\nset block [ord::get_db_block]\nset stretched 0\nset boxes {}\n")
+        for net, layer, (x1, y1, x2, y2) in fixes:
+            cx, cy = (x1 + x2) // 2, (y1 + y2) // 2
+            out.write(f"set net [$block findNet {tcl_quote(net)}]\n")
+            out.write(f"if {{$net eq \"NULL\" || [$net getWire] eq \"NULL\"}} {{ error \"cornerfix: no wire on net {net}\" }}\n")
+            out.write("set enc [odb::dbWireEncoder]\n$enc append [$net getWire]\n")
+            out.write(f"$enc newPath [$tech findLayer {layer}] ROUTED\n$enc addPoint {cx} {cy}\n")
+            out.write(f"$enc addRect {x1 - cx} {y1 - cy} {x2 - cx} {y2 - cy}\n$enc end\nincr stretched\n")
+        for key in sorted(pairs):
+            layer, (_n1, r1), (_n2, r2) = key
+            out.write(f"lappend boxes [list {min(r1[0], r2[0]) - 300} {min(r1[1], r2[1]) - 300} "
+                      f"{max(r1[2], r2[2]) + 300} {max(r1[3], r2[3]) + 300}]\n")
+    print(f"patch_def: {len(pairs)} corner pairs on M1 to M3, {len(fixes)} mended, {len(unmended)} unmended")
+    return 0
 
 
 def main(argv):
@@ -592,8 +731,8 @@ def main(argv):
         # FULL.def defaults to the patch stage's DEF beside NETS.txt.
         full_def = argv[4] if len(argv) == 5 else os.path.join(os.path.dirname(argv[3]), "5_6_patch_placed.def")
         sys.exit(markers(argv[2], argv[3], full_def))
-    elif len(argv) == 7 and argv[1] == "corners":
-        sys.exit(corners(argv[2], argv[3], argv[4], argv[5], argv[6]))
+    elif len(argv) == 8 and argv[1] == "cornerfix":
+        sys.exit(cornerfix(*argv[2:8]))
     elif len(argv) == 5 and argv[1] == "splice":
         splice(argv[2], argv[3], argv[4])
     else:

@@ -25,4 +25,6 @@ if {[llength $open_nets]} {
   error "[llength $open_nets] nets without wires after the splice: [lrange $open_nets 0 9]"
 }
 check_antennas -report_file $reports/5_6_antenna.rpt
-write_db $out/5_6_patch.odb
+# The corner stage (patch_corners.tcl) reads the spliced database and its DEF.
+write_db $out/5_6_patch_spliced.odb
+write_def $out/objects/5_6_spliced.def

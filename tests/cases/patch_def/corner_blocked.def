@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mini ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+NETS 4 ;
+    - changed ( u2 Y ) ( u3 A ) + USE SIGNAL
+      + ROUTED M2 ( 4000 1100 ) ( 5100 * ) ;
+    - near ( u1 A ) ( u3 B ) + USE SIGNAL
+      + ROUTED M2 ( 5121 1136 ) ( 6000 * ) ;
+    - block ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 5150 1100 ) ( 5300 * ) ;
+    - behind ( u1 B ) ( u2 B ) + USE SIGNAL
+      + ROUTED M2 ( 4900 1136 ) ( 5080 * ) ;
+END NETS
+END DESIGN
