@@ -203,6 +203,11 @@ proc margin_nets {} {
     set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
     set cell [lindex [split $cell /] end]
     if {![dict exists $limits $cell]} {
+      # The macros' views set no load limit, so only the design limit set here reached them.
+      set master [[ord::get_db] findMaster $cell]
+      if {$master ne "NULL" && [$master isBlock]} {
+        continue
+      }
       error "no load limit for $cell ($name) in the Liberty files"
     }
     if {$value <= (1.0 - $::cap_margin) * [dict get $limits $cell]} {
@@ -394,8 +399,9 @@ if {$scratch_route} {
   file mkdir $out/objects
   write_def $out/objects/5_6_patch_placed.def
   write_guides $out/objects/5_6_patch.guide
-  # The route runs in processes of their own (patch_route_scratch.tcl, patch_splice.tcl).
-  return
+  # The route runs in processes of their own (patch_route_scratch.tcl, patch_splice.tcl). The stage is
+  # the session's main script, where 'return' is refused: it ends here.
+  exit 0
 }
 # A route of the touched nets alone, with the other wires kept, stopped each time on a pin without an
 # access point (DRT-1231) on a net that it had not been asked to route: two scan-enable pins in patch-1,
