@@ -162,7 +162,7 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 =====================  =========  ========================  =============  ==============
 
 The figures are those of the 196.56 um outline of RTL revision 2, from the pin lists of
-both outlines' final routed databases (trim-1 and patch-6). ``make compare-pins`` on those
+both outlines' final routed databases (patch-9 and patch-6). ``make compare-pins`` on those
 two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved.
 
 Hand-off views
@@ -220,10 +220,10 @@ Timing models:
   ``dram_aw_addr[5:2]``, which are constant 0 because the block addresses beats 0 to 3 of
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
-  292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (trim-1),
+  292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (patch-9),
   and 307 to 450 ps at SS and 191 to 295 ps at FF on the strip outline (patch-6). A wrapper
   whose flops were clocked at the edge failed hold by up to 218 ps at SS on our inputs
-  (trim-1's views; 213 ps on route-5's, views-1).
+  (patch-9's views, as on trim-1's; 213 ps on route-5's, views-1).
 
 Constraints:
 
@@ -252,15 +252,15 @@ Pin list:
 Trial on the routed databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of both outlines are built from their final databases (base: trim-1; strip:
+The views of both outlines are built from their final databases (base: patch-9; strip:
 patch-6), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
 abstract and both models, as an integrator would:
 
 =========  ======  ================================================  ================================================
 outline    corner  wrapper, propagated clocks (setup, hold, ps)      wrapper, ideal clocks (setup, hold, ps)
 =========  ======  ================================================  ================================================
-base       SS      275.2, -217.7                                     688.0, 154.8
-base       FF      562.4, -170.0                                     819.7, 76.5
+base       SS      274.6, -218.3                                     687.9, 154.8
+base       FF      562.0, -170.7                                     819.5, 76.5
 strip      SS      324.2, -196.2                                     600.2, 98.9
 strip      FF      597.8, -151.4                                     776.8, 44.4
 =========  ======  ================================================  ================================================
@@ -268,8 +268,8 @@ strip      FF      597.8, -151.4                                     776.8, 44.4
 With propagated clocks the wrapper's own tree clocks its flops near the edge, far ahead of our
 insertion, which is the hold miss that the bullet on clock insertion above describes; with
 ideal clocks at the models' insertion every path passes. The functional SDC read back with
-only the kit's Liberty, our netlist and our SPEF gives setup slack of +0.46 ps on the base
-outline, the flow's own figure, and +1.7 ps on the strip outline, where the flow's final stage
+only the kit's Liberty, our netlist and our SPEF gives setup slack of +0.20 ps on the base
+outline, the flow's own figure (patch-9; sign-off reads +2.6 ps), and +1.7 ps on the strip outline, where the flow's final stage
 and sign-off read +7.1 ps (patch-6; -125.4 ps on strip-8, whose setup miss it showed). The
 difference on the strip outline is not traced.
 
@@ -279,12 +279,14 @@ Known misses
 Neither outline is signed off; the open items with their figures stand in the README and in
 ``signoff/pending``. For integration they mean:
 
-- Base outline: 13 pins over the 320 ps slew limit at SS and one output 0.3 fF over its load
-  limit, inside the block; timing, hold and port budgets pass at SS, TT and FF (signoff-5).
+- Base outline: every sign-off check passes; the goal of 1000 source beats per kcycle is not
+  met (828). Timing, hold, port budgets, slew and load pass at SS, TT and FF (signoff-10),
+  with the port registers' clock arrivals within 49.4 ps of their mean at SS against 50 and
+  hold at FF by +0.7 ps.
 - Strip outline: setup and hold pass at SS, TT and FF, and the ``dram_w_ready`` budget of
   400 ps holds (signoff-strip-3). The port registers' clock arrivals spread up to 62.0 ps
   from their mean at SS against 50, four register clock pins miss the 60 ps clock-pin slew
   limit at TT (79.6 ps), and 3 pins miss the slew limit and one the load limit inside the
   block (signoff-strip-3).
-- Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline,
-  2.25% and 1.59% on the strip outline (signoff-strip-3), from the assumed bump landings.
+- Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline
+  (signoff-10), 2.25% and 1.59% on the strip outline (signoff-strip-3), from the assumed bump landings.

@@ -370,17 +370,20 @@ within 10 ps of failing hold one flavor slower, buffers first and as far as RVT,
 setup keeps 40 ps. The patch stage adds the few buffers that swaps cannot replace (one on each net
 over a limit, hold buffers) and routes the whole block again from a new global route, since a route
 of the touched nets alone stopped on pins without access points; the retrim stage then runs the trim
-stage's swaps once more on the patched database (patch-4, retrim-1). On the base outline the final
-stage reads the trim stage's database, since signoff-7 read the patched one's clock spread and one hold
-path worse. On the strip outline it reads the retrimmed database: there the patch stage also copies the
-write port's enable gates beside their clock gate and moves the latest port registers to earlier clock
-leaves, and setup and hold pass (patch-6, signoff-strip-3). A patch route that keeps every wire that
-the stage did not touch (``PATCH_ROUTE=scratch``: the touched nets routed in a scratch database in which
-every other routed net is held as a special net, and spliced back) was built and signed off once on the
-base outline (patch-7, signoff-8): it met setup, hold, slew and the port registers' spread, but the
-router does not hold its wires to the corner spacing of M1 to M3 against the held nets, and releasing
-those nets for another round did not converge; on the strip outline its rerouted nets came out slower
-(patch-8). It is not in the chain. The clock gate is
+stage's swaps once more on the patched database (patch-4, retrim-1). On the strip outline the patch
+stage also copies the write port's enable gates beside their clock gate and moves the latest port
+registers to earlier clock leaves, and setup and hold pass (patch-6, signoff-strip-3). On the base
+outline that route of the whole block moved the clock wires, and signoff-7 read the port registers'
+spread and one hold path worse; so there the patch stage keeps every wire that it did not touch
+(``PATCH_ROUTE=scratch``): the touched nets are routed in a scratch database in which every other routed
+net is held as a special net, and spliced back. The router keeps its spacing to special wires but not
+the 20 nm corner-to-corner spacing of M1 to M3, so a corner stage then stretches one wire end of each
+such pair along its track until the two wires run side by side at the minimum spacing, and checks each
+pair with the router's rule check (mend-1, patch-9). The patch stage also buffers, on that outline,
+every driver within 4% of its load limit, since the new wires' coupling raised one neighbour's load
+(signoff-8). Setup, hold, the spread, slew, load, routing and DRC then pass at sign-off (signoff-10).
+On the strip outline the scratch route's rerouted enable and clock branch nets came out slower
+(patch-8), and it keeps the route of the whole block. The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

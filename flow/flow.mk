@@ -156,9 +156,12 @@ $(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
 $(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
-# PATCH_ROUTE=scratch: the route that keeps every wire the patch stage did not touch (not yet in the chain,
-# see FINAL_FROM below).
-PATCH_ROUTE ?= whole
+# The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (the base outline,
+# patch-9), 'whole' routes the whole block again (the strip outline, patch-6; its scratch route made the
+# rerouted enable and clock branch nets slower, patch-8). See FINAL_FROM below.
+PATCH_ROUTE_base := scratch
+PATCH_ROUTE_strip := whole
+PATCH_ROUTE ?= $(PATCH_ROUTE_$(VARIANT))
 export PATCH_ROUTE
 ifeq ($(PATCH_ROUTE),scratch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
@@ -203,16 +206,13 @@ $(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/ex
 # The retrim stage runs the trim stage's swaps again on the patched database.
 $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
 	$(call STAGE,retrim)
-# The final stage of the base outline reads the trimmed database; the patch and retrim stages are built
-# there on request (FINAL_FROM=5_7_retrim): they took the slew misses from 13 pins to 3, but the route of the
-# whole block cost hold at FF (-1.2 ps) and the port registers' clock spread (51.4 ps) at sign-off
-# (signoff-7). The strip outline's final stage reads the retrimmed database: its patch stage met setup, hold
-# and load and took slew misses from 66 to 3 (patch-6, signoff-strip-3). FINAL_FROM=5_4_eco_route or
-# 5_2_detail_route takes an earlier database. PATCH_ROUTE=scratch builds the patch stage with the route that
-# keeps every untouched wire (patch-7, patch-8, signoff-8), which is not yet in the chain: on the base
-# outline its splice broke the corner spacing of M2 and M3 at sign-off, and on the strip outline its
-# rerouted enable and clock branch nets came out slower than the whole-block route's.
-FINAL_FROM_base := 5_5_trim
+# Both final stages read the retrimmed database. On the base outline the patch stage's scratch route and
+# corner mends met setup, hold, the port registers' spread and every slew and load limit at sign-off
+# (patch-9, signoff-10); its route of the whole block had cost hold at FF (-1.2 ps) and the spread (51.4 ps,
+# signoff-7). On the strip outline the patch stage with the route of the whole block met setup, hold and load
+# and took slew misses from 66 to 3 (patch-6, signoff-strip-3). FINAL_FROM=5_5_trim, 5_4_eco_route or
+# 5_2_detail_route takes an earlier database.
+FINAL_FROM_base := 5_7_retrim
 FINAL_FROM_strip := 5_7_retrim
 FINAL_FROM ?= $(FINAL_FROM_$(VARIANT))
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)

@@ -620,3 +620,30 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing and DRC fail: 40 corner-spacing pairs on M2 and M3
      - SIGNOFF FAIL; slew met, one load pin (23.16 fF), goal open
      - :doc:`signoff-8`
+   * - mend-1
+     - corner mends on patch-7's first splice, to GDS, and its sign-off (signoff-9)
+     - +2.6 (sign-off)
+     - 0
+     - +0.5 ps at FF
+     - n/a
+     - 40 of 40 corner pairs mended; routing and DRC pass
+     - SIGNOFF OPEN: electrical (one load pin, 23.58 fF at FF), goal; not in the chain
+     - :doc:`mend-1`
+   * - patch-9
+     - base outline's patch stage with a 4% load margin, scratch route (2 rounds), 45 corner mends
+     - +0.20 (final stage)
+     - 0
+     - +10.00 (final stage)
+     - n/a
+     - 0 router markers after round 2; 0 markers at the mended pairs
+     - 78 new cells; the base outline's chain from here
+     - :doc:`patch-9`
+   * - signoff-10
+     - sign-off of patch-9 (base outline), twice
+     - +2.6 (sign-off)
+     - 0
+     - +0.7 ps at FF
+     - n/a
+     - routing and DRC pass
+     - SIGNOFF OPEN: only the beat goal open (the first run failed on the electrical row left in pending)
+     - :doc:`signoff-10`

@@ -64,10 +64,10 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # The latest port registers move to earlier clock leaves; this reads the clock arrivals on the extracted
 # wires, so it comes before any net is changed. Nets whose pins change without a cell moving are kept in
 # extra_nets.
-# With PATCH_ROUTE=scratch (the route that keeps every untouched wire, patch-7 and patch-8, which has not
-# yet given a better database than this stage's route of the whole block), the base outline moves no
-# register, since its spread (49.1 ps in signoff-6) would stay with its clock wires, and the strip outline
-# upsizes the branch buffers above its latest port registers instead (patch_clock_branch.tcl).
+# With PATCH_ROUTE=scratch (the route that keeps every untouched wire: the base outline's chain, patch-9;
+# on the strip outline on request, patch-8), the base outline moves no register, since its spread (49.1 ps
+# in signoff-6) stays with its clock wires, and the strip outline upsizes the branch buffers above its
+# latest port registers instead (patch_clock_branch.tcl).
 set scratch_route [expr {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) eq "scratch"}]
 set extra_nets {}
 set clock_pins {}

@@ -8,18 +8,21 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Routed base outline after the trim stage, run trim-1 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
+![Routed base outline after the patch stage and its corner mends, run patch-9 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
 The design is **not signed off**. RTL revision 2 is synthesized, placed, routed on the base
 outline, repaired by the ECO stage on the extracted wires, routed again from the ECO's guides,
-trimmed in place on the routed database (threshold swaps that change no wire), streamed to GDS
-and put through the whole sign-off run in both modes at SS, TT and FF on extracted parasitics
-(route-6, eco-4, trim-1, signoff-5, signoff-6: SIGNOFF OPEN). On the base outline setup, hold and the port
-registers' clock spread now pass at every corner; DRC (on the 160 windows that the deck drew),
-LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power grid and the
-SDC checks pass. Open are slew on 13 pins and load on one pin (electrical) and the beat-rate
-goal (828 against 1000 per kcycle). The project's own clock report fails on clk_core skew
-(185 ps at SS against the plan's 80). The strip outline is built from the same netlist through
+trimmed in place on the routed database (threshold swaps that change no wire), patched (buffers
+on nets over or near the slew and load limits and hold buffers, with only the touched nets routed
+again and every other wire kept, then the wire ends that came too close to a neighbour's corner
+stretched along their tracks), trimmed once more, streamed to GDS and put through the whole
+sign-off run in both modes at SS, TT and FF on extracted parasitics (route-6, eco-4, trim-1,
+patch-9, signoff-10: SIGNOFF OPEN on the beat-rate goal alone). On the base outline every check passes: setup, hold, the port
+registers' clock spread, slew and load at every corner, DRC (on the 160 windows that the deck
+drew), LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power grid and
+the SDC checks. Open is the beat-rate goal (828 against 1000 per kcycle), which stands in
+`signoff/pending`; the project's own clock report fails on clk_core skew (185 ps at SS against
+the plan's 80). The strip outline is built from the same netlist through
 the same stages, then patched (buffers on long nets, the write port's enable gates copied
 beside their clock gate, hold buffers, the latest port registers moved to earlier clock
 leaves, the whole block routed again, threshold swaps once more) and put through the same
@@ -38,35 +41,35 @@ and its fix (gatesim-1) changed no RTL.
 
 ## Targets and results
 
-Base outline figures come from trim-1's final database and signoff-5 and signoff-6, which read the
-same figures (commit `5111049`); strip
+Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
+`e1e95f1` and `9053f6b`; the stages before it of commit `5111049`); strip
 outline figures from patch-6's final database (the patch and retrim stages on strip-8) and
 signoff-strip-3 (patch stage of commit `659a213`).
 
 | target | specification | base outline | strip outline | runs |
 |---|---|---|---|---|
-| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +127.0 at TT, +186.2 at FF | met: +7.1 ps at SS, +148.1 at TT, +207.7 at FF | signoff-5, signoff-strip-3 |
-| hold at SS, TT and FF | met | met: +23.7 ps at SS, +11.8 at TT, +1.1 at FF | met: +23.8 ps at SS, +14.9 at TT, +4.7 at FF | signoff-5, signoff-strip-3 |
-| port registers' clock spread | within 50 ps of the mean arrival | 49.1 ps at SS, 47.1 at TT, 46.6 at FF | 62.0 ps at SS (28 registers), 57.0 at TT (19), 55.2 at FF (14) | signoff-5, signoff-strip-3 |
-| slew and load | Liberty's and the SDC's limits | 13 slew pins at SS (worst 385 ps against 320), 5 at TT and FF; one load pin, 23.4 fF against 23.0 | 3 slew pins at SS and TT (worst 350.8 ps), 2 at FF; one load pin at TT and FF, 23.13 fF against 23.04 | signoff-5, signoff-strip-3 |
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +125.6 at TT, +186.3 at FF | met: +7.1 ps at SS, +148.1 at TT, +207.7 at FF | signoff-10, signoff-strip-3 |
+| hold at SS, TT and FF | met | met: +24.4 ps at SS, +10.9 at TT, +0.7 at FF | met: +23.8 ps at SS, +14.9 at TT, +4.7 at FF | signoff-10, signoff-strip-3 |
+| port registers' clock spread | within 50 ps of the mean arrival | 49.4 ps at SS, 47.3 at TT, 46.7 at FF | 62.0 ps at SS (28 registers), 57.0 at TT (19), 55.2 at FF (14) | signoff-10, signoff-strip-3 |
+| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 318.8 ps at SS against 320; worst load 22.88 fF at FF against 23.04) | 3 slew pins at SS and TT (worst 350.8 ps), 2 at FF; one load pin at TT and FF, 23.13 fF against 23.04 | signoff-10, signoff-strip-3 |
 | size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | the same netlist | route-6 |
-| SLVT share | at most 25% of cells | 10.5% (155,173 LVT, 1,753 RVT, 18,440 SLVT; `scripts/vt_share.py`) | 8.5% (158,041 LVT, 2,020 RVT, 14,829 SLVT) | trim-1, patch-6 |
+| SLVT share | at most 25% of cells | 10.5% (155,181 LVT, 1,826 RVT, 18,437 SLVT; `scripts/vt_share.py`) | 8.5% (158,041 LVT, 2,020 RVT, 14,829 SLVT) | patch-9, patch-6 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.3% | 55.7% (with the base outline's port buffers and tie cells) | route-6, strip-4 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-5, signoff-strip-3 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.0 to 488.9 ps (skew 184.8 ps), FF 190.8 to 318.5 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.4 to 501.9 ps (skew 184.5 ps), FF 191.0 to 321.3 ps (skew 130.3 ps) | trim-1, patch-6 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 112 ps, FF 48 to 70 ps | trim-1, patch-6 |
-| clock-pin slew at TT | at most 60 ps | 48.6 ps | 79.6 ps on 4 moved registers' pins (4 of 26,078 over) | signoff-5, signoff-strip-3 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | trim-1, patch-6 |
-| lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-5 |
-| updates per kcycle | at least 2000 | 2000 | 2000 | signoff-5 |
-| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-5 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-10, signoff-strip-3 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.7 to 489.6 ps (skew 184.8 ps), FF 191.3 to 319.0 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.4 to 501.9 ps (skew 184.5 ps), FF 191.0 to 321.3 ps (skew 130.3 ps) | patch-9, patch-6 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 112 ps, FF 48 to 70 ps | patch-9, patch-6 |
+| clock-pin slew at TT | at most 60 ps | 48.6 ps | 79.6 ps on 4 moved registers' pins (4 of 26,078 over) | signoff-10, signoff-strip-3 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-6 |
+| lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-10 |
+| updates per kcycle | at least 2000 | 2000 | 2000 | signoff-10 |
+| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-10 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-3 |
 | coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
-| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (153.0 mW) | signoff-5, signoff-strip-3 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker | the same | eco-4, patch-6 |
+| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (153.0 mW) | signoff-10, signoff-strip-3 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker, no routing violation at sign-off | the same | patch-9, signoff-10, patch-6 |
 | second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-6 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-5, signoff-strip-3 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-10, signoff-strip-3 |
 
 ## Using it
 
@@ -77,9 +80,10 @@ The test command, also run by CI (`.ci/run`):
 It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,coverage,mutants`, the
 forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`, also shown
 failing on a slow log), the checks of the patch route's DEF converter on small cases
-(`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, and bad
-inputs that must stop it; seen failing on a copy of the converter that drew wires without
-their extension, patch-7), the flow through global placement with its own checks (`make -f
+(`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, corner
+mends, and bad inputs that must stop it; seen failing on a copy of the converter that drew
+wires without their extension, patch-7, and on copies of the corner mend with a smaller
+overlap and a shorter end-of-line window), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
@@ -121,7 +125,7 @@ gives the output a delay and its driver traces through buffers to a register clo
 a gate (sign-off times them). `make signoff` runs it for each outline, and `make
 views-check-fault` shows it failing on seven bad copies of the views, one of them a shift SDC
 without the output delay of such a port (views-2, strip-8). It passes on the views of both
-outlines (trim-1, strip-8).
+outlines (patch-9, strip-8).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `trim`, `patch`,
@@ -133,11 +137,15 @@ weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and ch
 `patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit or
 within 10 ps of the slew limit, and hold buffers), moves the latest port registers to earlier
 clock leaves, and routes the whole block again from a new global route; `retrim` runs the trim
-stage's swaps on the patched database. With `PATCH_ROUTE=scratch` the patch stage keeps every
-wire that it did not touch instead and routes the touched nets in a scratch database in which
-every other routed net is a special net (`flow/scripts/patch_def.py`,
-`patch_route_scratch.tcl`, `patch_splice.tcl`); that route is not in the chain (patch-7,
-patch-8, signoff-8). The strip outline starts from the base outline's database after chain stitching,
+stage's swaps on the patched database. On the base outline (`PATCH_ROUTE=scratch`, the default
+there) the patch stage keeps every wire that it did not touch instead: it routes the touched
+nets in a scratch database in which every other routed net is a special net, in rounds that
+release the held nets at the router's markers, splices their wires back
+(`flow/scripts/patch_def.py`, `patch_route_scratch.tcl`, `patch_splice.tcl`), and a corner
+stage stretches the wire ends that came closer than 20 nm to a held wire's corner on M1 to M3,
+which the router does not check against special wires (`patch_corners.tcl`; mend-1, patch-9).
+The strip outline keeps the route of the whole block (`PATCH_ROUTE=whole`; the scratch route
+made its rerouted nets slower, patch-8). The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
@@ -174,21 +182,14 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* Base outline, electrical: signoff-6 read slew over 320 ps on 13 pins at SS and one
-  output over its load limit by 0.3 to 0.7 fF. The patch stage buffers those nets and routes
-  the whole block again from a new global route, with no router marker (patch-4, after three
-  routes of the touched nets alone stopped on pins without an access point, patch-1 and
-  patch-2), and the retrim stage's swaps then leave 3 slew pins 2.5 ps over behind two SLVT
-  drivers (retrim-1). But the new route moved the clock wires too: sign-off of that database
-  (signoff-7) failed the port registers' spread (51.4 ps against 50) and hold at FF on one
-  scan input (-1.2 ps). The chain to the final stage therefore still ends at the trim stage
-  (trim-1, signoff-6); the patch and retrim stages run on request (`FINAL_FROM=5_7_retrim`).
-  A patch route that keeps every untouched wire (`PATCH_ROUTE=scratch`: the touched nets
-  routed in a scratch database with every other net held as special wires, then spliced back)
-  met setup, hold, every slew limit and the spread at sign-off (patch-7, signoff-8), but the
-  router does not keep the 20 nm corner-to-corner spacing of M2 and M3 against the held
-  wires (40 pairs, routing and DRC fail), a net beside the new wires went 0.12 fF over its load
-  limit, and releasing the held nets at the corners for further rounds did not converge.
+* Base outline, electrical, now met (signoff-10): signoff-6 read slew over 320 ps on 13 pins
+  and one load pin over. The patch stage's route of the whole block fixed most of them but
+  moved the clock wires (signoff-7: spread 51.4 ps, hold -1.2 ps at FF); the scratch route
+  that keeps every untouched wire met them but left 40 pairs of wires closer than the 20 nm
+  corner spacing of M2 and M3 and one neighbour's load 0.12 fF over (patch-7, signoff-8). The
+  corner stage mends such pairs (mend-1: routing and DRC pass on patch-7's splice), and the
+  patch stage buffers every driver within 4% of its load limit (patch-9). The spread (49.4 ps
+  at SS against 50) and hold at FF (+0.7 ps) pass with little margin.
 * The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
@@ -211,7 +212,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   with a BUFx16f beside each far input's driver, and hold at FF (-12.6 ps on macro 2's data
   inputs) by the patch stage's hold buffers (patch-5, patch-6).
 * The clk_core skew over all register and macro clock pins is 185 ps at SS and 128 ps at FF
-  on the base outline, 185 and 130 ps on the strip outline, against the plan's 80 ps (trim-1,
+  on the base outline, 185 and 130 ps on the strip outline, against the plan's 80 ps (patch-9,
   patch-6); the strip outline's latest pin is 501.9 ps at SS, over the plan's 500. The earliest base pin is a lookup macro and the latest the lookup's registers.
 * Setup is met on the base outline only after the ECO stage's threshold swap. After detailed
   placement it is -344 ps and after the tree's repair -129 ps (route-6), against the plan's
