@@ -65,16 +65,20 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # wires, so it comes before any net is changed. Nets whose pins change without a cell moving are kept in
 # extra_nets.
 # With PATCH_ROUTE=scratch (the route that keeps every untouched wire: the base outline's chain, patch-9;
-# on the strip outline on request, patch-8), the base outline moves no register, since its spread (49.1 ps
-# in signoff-6) stays with its clock wires, and the strip outline upsizes the branch buffers above its
-# latest port registers instead (patch_clock_branch.tcl).
+# on the strip outline on request), the base outline moves no register, since its spread (49.1 ps in
+# signoff-6) stays with its clock wires. The strip outline moves its latest port registers as with the route
+# of the whole block, which there made their branch later (signoff-strip-3), so that the scratch route keeps
+# that branch's wires (patch-10); with PATCH_STRIP_CLOCK=branch it upsizes the branch buffers above them
+# instead (patch_clock_branch.tcl), whose rerouted output net detoured (patch-8).
 set scratch_route [expr {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) eq "scratch"}]
+set strip_branch [expr {$scratch_route && $::env(VARIANT) eq "strip" && [info exists ::env(PATCH_STRIP_CLOCK)]
+  && $::env(PATCH_STRIP_CLOCK) eq "branch"}]
 set extra_nets {}
 set clock_pins {}
-if {!$scratch_route} {
-  source $::env(FLOW_SCRIPTS)/patch_clock.tcl
-} elseif {$::env(VARIANT) eq "strip"} {
+if {$strip_branch} {
   source $::env(FLOW_SCRIPTS)/patch_clock_branch.tcl
+} elseif {!$scratch_route || $::env(VARIANT) eq "strip"} {
+  source $::env(FLOW_SCRIPTS)/patch_clock.tcl
 }
 
 # ELECTRICAL
@@ -300,7 +304,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 # (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.
 summary "after hold repair" 0
 
-if {$scratch_route && $::env(VARIANT) eq "strip"} {
+if {$strip_branch} {
   set kept {}
   foreach inst $locked {
     if {[$inst getName] ni $clock_rebuilt} {
