@@ -647,3 +647,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing and DRC pass
      - SIGNOFF OPEN: only the beat goal open (the first run failed on the electrical row left in pending)
      - :doc:`signoff-10`
+   * - patch-10
+     - strip outline's patch stage with register moves and the scratch route (trial)
+     - -23.7 (final stage)
+     - n/a
+     - +8.68 (final stage)
+     - n/a
+     - 0 router markers after round 2; 140 corner pairs mended
+     - 381 new cells; 2 slew pins; latest port register 65.5 ps (flow); not in the chain
+     - :doc:`patch-10`

@@ -90,8 +90,9 @@ of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 
 (20 minutes) on a clean clone of commit `a62ad54` with nothing else running, 954 s on a
 clean clone of `e401dba` on 13 cores beside a sign-off run, 632 s on a clean clone of
 `646013e` beside the ECO stage, 732 s on a clean clone of `0d344b4` held to six cores
-beside the ECO stage, and 761 s on a clean clone of `c353884` beside a sign-off run and the
-patch stage, against the aim of 20 minutes.
+beside the ECO stage, 761 s on a clean clone of `c353884` beside a sign-off run and the
+patch stage, and 452 s on a clean clone of `d12867a` beside the strip outline's patch stage,
+against the aim of 20 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
@@ -203,7 +204,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   leaves up to 40 um away (patch-6). With the scratch route and the branch buffer upsized to
   BUFx16f instead of moves (patch-8), the rerouted branch net and the enable's long inputs
   came out slower: the latest port register read 58.8 ps in the flow's measure and setup
-  -23.9 ps at the final stage, so that database was not signed off.
+  -23.9 ps at the final stage, so that database was not signed off. With the scratch route and patch-6's
+  register moves (patch-10), the leaves that gave up registers were routed again and came
+  out later: the latest port register read 65.5 ps, and setup -23.7 ps at the final stage.
 * Strip outline, electrical: slew on 3 pins at SS (worst 350.8 ps), the inputs of three wire
   buffers at the end of 170 to 193 um of wire along the south edge, and one load pin at TT and
   FF (23.13 fF against 23.04), against 66 slew and 23 load pins on strip-8 (signoff-strip-3).
