@@ -656,3 +656,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers after round 2; 140 corner pairs mended
      - 381 new cells; 2 slew pins; latest port register 65.5 ps (flow); not in the chain
      - :doc:`patch-10`
+   * - signoff-strip-4
+     - sign-off of patch-10 (strip outline, trial)
+     - -23.7 (sign-off)
+     - n/a
+     - met
+     - n/a
+     - routing and DRC pass (140 corner mends)
+     - SIGNOFF FAIL: slack, record; open: clocks (64.9 ps, clock slew 112.2 ps), electrical (2 slew pins), goal
+     - :doc:`patch-10`

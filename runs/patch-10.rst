@@ -53,4 +53,26 @@ Findings:
   a hold buffer that the stage added; the capturing registers are clocked 19 ps before the
   launching one.
 
-Its sign-off run was started on the final database (signoff-strip-4, below when it ends).
+Sign-off (signoff-strip-4)
+--------------------------
+
+``make signoff-run OUTLINE=strip`` on this final database, about 60 minutes::
+
+    SIGNOFF FAIL boomslang_dfe_strip (not signed off): 25 passed; failed: slack, record; open: clocks, electrical, goals; not applicable: antenna, rebuilt, levels, faults
+
+==================  ======================================================================
+check               result (signoff-strip-3 on patch-6 in brackets)
+==================  ======================================================================
+slack               setup -23.7 ps at SS on the path above, 9 endpoints (+7.1 ps)
+clocks              spread 64.9 ps at SS on 12 registers, 61.3 at TT, 60.6 at FF (62.0,
+                    57.0, 55.2); clock-pin slew 112.2 ps at TT on 4 pins, worst
+                    ``u_lookup.entry_valid[921]`` (79.6 ps on 4 pins)
+electrical          slew over on 2 pins at every corner, worst ``_260899_/B`` 375.3 ps at SS
+                    (3 pins, 350.8 ps); load: no pin over, worst 22.79 fF at FF (one pin over)
+routing, drc        pass: the 140 corner mends left no violation
+record              fails on the setup figure against ``runs/signoff.csv``
+==================  ======================================================================
+
+The load margin and the corner mends did their part on this outline too; the clock and setup
+figures are worse than patch-6's. The build folder's strip databases from ``5_6_patch.odb`` to
+the GDS were then put back to patch-6's (``5_6_patch_placed.odb`` stays patch-10's).

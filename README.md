@@ -206,7 +206,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   came out slower: the latest port register read 58.8 ps in the flow's measure and setup
   -23.9 ps at the final stage, so that database was not signed off. With the scratch route and patch-6's
   register moves (patch-10), the leaves that gave up registers were routed again and came
-  out later: the latest port register read 65.5 ps, and setup -23.7 ps at the final stage.
+  out later: the latest port register read 65.5 ps, and setup -23.7 ps at the final stage
+  (signoff-strip-4: spread 64.9 ps at SS, clock-pin slew 112.2 ps at TT, setup -23.7 ps;
+  routing and DRC pass with its 140 corner mends, and no load pin over).
 * Strip outline, electrical: slew on 3 pins at SS (worst 350.8 ps), the inputs of three wire
   buffers at the end of 170 to 193 um of wire along the south edge, and one load pin at TT and
   FF (23.13 fF against 23.04), against 66 slew and 23 load pins on strip-8 (signoff-strip-3).
