@@ -156,11 +156,12 @@ $(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
 $(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
-# The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (the base outline,
-# patch-9), 'whole' routes the whole block again (the strip outline, patch-6; its scratch route made the
-# rerouted enable and clock branch nets slower, patch-8). See FINAL_FROM below.
+# The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (both outlines:
+# patch-9 on the base outline, patch-11 on the strip outline), 'whole' routes the whole block again (patch-6
+# on the strip outline, whose register moves onto a branch net made the latest port registers later). See
+# FINAL_FROM below.
 PATCH_ROUTE_base := scratch
-PATCH_ROUTE_strip := whole
+PATCH_ROUTE_strip := scratch
 PATCH_ROUTE ?= $(PATCH_ROUTE_$(VARIANT))
 export PATCH_ROUTE
 ifeq ($(PATCH_ROUTE),scratch)
@@ -187,7 +188,8 @@ $(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,f
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_scratch_routed.def \
 		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl
 	$(call STAGE,patch_splice)
-# The router does not keep the corner-to-corner spacing of M1 to M3 against special wires (signoff-8): each
+# The router does not keep the corner-to-corner spacing of M1 to M4 against special wires (signoff-8,
+# signoff-strip-5): each
 # pair that the splice left is mended by stretching a wire end (patch_def.py cornerfix, patch_corners.tcl).
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_spliced.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_corners.tcl)
 	rm -f $(OUT)/objects/5_6_corners.tcl $(OUT)/reports/5_6_corners*
@@ -209,8 +211,9 @@ $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(ca
 # Both final stages read the retrimmed database. On the base outline the patch stage's scratch route and
 # corner mends met setup, hold, the port registers' spread and every slew and load limit at sign-off
 # (patch-9, signoff-10); its route of the whole block had cost hold at FF (-1.2 ps) and the spread (51.4 ps,
-# signoff-7). On the strip outline the patch stage with the route of the whole block met setup, hold and load
-# and took slew misses from 66 to 3 (patch-6, signoff-strip-3). FINAL_FROM=5_5_trim, 5_4_eco_route or
+# signoff-7). On the strip outline the patch stage's branch splits with the scratch route, and the retrim
+# stage's setup pass, met setup, hold, the spread and every slew and load limit at sign-off (patch-11,
+# signoff-strip-5). FINAL_FROM=5_5_trim, 5_4_eco_route or
 # 5_2_detail_route takes an earlier database.
 FINAL_FROM_base := 5_7_retrim
 FINAL_FROM_strip := 5_7_retrim

@@ -665,3 +665,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing and DRC pass (140 corner mends)
      - SIGNOFF FAIL: slack, record; open: clocks (64.9 ps, clock slew 112.2 ps), electrical (2 slew pins), goal
      - :doc:`patch-10`
+   * - patch-11
+     - strip outline's patch stage with branch splits, the scratch route and the retrim stage's setup pass
+     - +17.8 (final stage)
+     - 0
+     - +8.81 (final stage)
+     - n/a
+     - 0 router markers after round 2; 100 corner pairs mended (101 with M4)
+     - 198 new cells; latest register 50.4 ps after the mean (flow, all registers); in the chain
+     - :doc:`patch-11`
+   * - signoff-strip-5
+     - sign-off of patch-11 before the M4 corner mend (strip outline)
+     - +17.8 (sign-off)
+     - 0
+     - +8.8 ps at FF
+     - n/a
+     - DRC pass; routing: one M4 corner pair
+     - SIGNOFF FAIL: routing; open: goal; spread 49.7 ps, no slew or load pin over
+     - :doc:`signoff-strip-5`

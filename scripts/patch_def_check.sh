@@ -84,6 +84,11 @@ $py cornerfix $cases/corner_blocked.def $cases/nets.txt $tech $cases/widths_corn
   $work/corners_blocked.txt > $work/corners_blocked.log 2>&1 || fail "the blocked corner case was refused"
 expect_line $work/corners_blocked.txt "UNMENDED M2 changed near"
 grep -q "addRect" $work/corners_blocked.tcl && fail "a stretch was written where every stretch breaks a rule"
+# On M4 (40 nm corner to corner) the changed wire ends 11 nm along and 24 nm across from the other's
+# start (26.4 nm), and is stretched 4 nm past it (signoff-strip-5 found such a pair).
+$py cornerfix $cases/corner_m4.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_m4.tcl \
+  $work/corners_m4.txt > $work/corners_m4.log 2>&1 || fail "the M4 corner case was refused"
+expect_line $work/corners_m4.txt "MENDED M4 changed near at (3988, 1088, 5112, 1112) (5123, 1136, 6012, 1160) gap 11 24 by changed to (3988, 1088, 5127, 1112)"
 $py cornerfix $cases/mini.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_none.tcl \
   $work/corners_none.txt > $work/corners_none.log 2>&1 || fail "the in-line case was refused"
 grep -q "MENDED" $work/corners_none.txt && fail "wires in line were taken for a corner pair"

@@ -64,12 +64,11 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # The latest port registers move to earlier clock leaves; this reads the clock arrivals on the extracted
 # wires, so it comes before any net is changed. Nets whose pins change without a cell moving are kept in
 # extra_nets.
-# With PATCH_ROUTE=scratch (the route that keeps every untouched wire: the base outline's chain, patch-9;
-# on the strip outline on request), the base outline moves no register, since its spread (49.1 ps in
-# signoff-6) stays with its clock wires. The strip outline moves its latest port registers as with the route
-# of the whole block, which there made their branch later (signoff-strip-3), so that the scratch route keeps
-# that branch's wires (patch-10); with PATCH_STRIP_CLOCK=branch it upsizes the branch buffers above them
-# instead (patch_clock_branch.tcl), whose rerouted output net detoured (patch-8).
+# With PATCH_ROUTE=scratch (the route that keeps every untouched wire: the chain of both outlines, patch-9
+# and patch-11), the base outline moves no register, since its spread (49.1 ps in signoff-6) stays with its
+# clock wires. The strip outline splits the branches above its latest port registers and moves the other
+# late ones (patch_clock.tcl, patch-11); with PATCH_STRIP_CLOCK=branch it upsizes the branch buffers above
+# them instead (patch_clock_branch.tcl), whose rerouted output net detoured (patch-8).
 set scratch_route [expr {[info exists ::env(PATCH_ROUTE)] && $::env(PATCH_ROUTE) eq "scratch"}]
 set strip_branch [expr {$scratch_route && $::env(VARIANT) eq "strip" && [info exists ::env(PATCH_STRIP_CLOCK)]
   && $::env(PATCH_STRIP_CLOCK) eq "branch"}]

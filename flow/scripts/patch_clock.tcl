@@ -68,14 +68,29 @@ foreach net [$block getNets] {
   }
   set sinks {}
   set macro 0
+  set branch 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    foreach output [$sink getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set branch 1
+      }
+    }
+    if {![string match BUF* [[$sink getMaster] getName]]} {
       lappend sinks $iterm
-      set macro [expr {$macro || [[[$iterm getInst] getMaster] isBlock]}]
+      set macro [expr {$macro || [[$sink getMaster] isBlock]}]
     }
   }
-  # Branches that clock a macro keep their own latency and take no register.
-  if {![llength $sinks] || $macro} {
+  # Branches that clock a macro keep their own latency and take no register. Nor does a net that also
+  # drives clock buffers or gates: a register there loads every leaf below it. In patch-6 and patch-10 the
+  # strip outline's branch net clknet_7_43__leaf_clk_core_regs, above the six leaves of the latest port
+  # registers, took four registers 40 um away (its wire resistance rose from 3.6 to 5.4 kohm in the
+  # extraction, patch-10): those leaves came out later, and the four registers had the clock-pin slew
+  # misses (79.6 ps in signoff-strip-3, 112.2 ps in signoff-strip-4).
+  if {![llength $sinks] || $macro || $branch} {
     continue
   }
   set sum 0.0
@@ -88,6 +103,72 @@ foreach net [$block getNets] {
 }
 lassign [::clock_arrival::measure clk_core] name port_pins means
 set mean [expr {[dict get $means slow] * 1e12}]
+
+# BRANCH SPLIT
+# A branch net whose far leaves hold at least 8 late port registers gives those leaves a buffer of their
+# own, a copy of the branch buffer beside it and driven from the same net, so that each of the two nets
+# drives about half of the leaves. On strip-8 every port register over 48 ps that no earlier leaf within
+# reach could take (31 of 174 in the first start of this round) hung on the far leaves of
+# clknet_7_43__leaf_clk_core_regs: 22 leaf buffers and a dummy load, 44 fF, whose leaf inputs arrive
+# 20 ps after its nearest (to 439.8 ps, with 87 ps of slew, 35 um north of the branch buffer). The leaves
+# taken are those on the branch net that arrive no earlier than the earliest leaf with a late register,
+# and their registers do not move. The branch's parent net gains only a pin beside the branch buffer. The
+# new nets lose their extracted wires in this session, so the split is made after the register moves,
+# which read the arrivals.
+set clock_split_count 8
+set split_late {}
+dict for {pin corners} $port_pins {
+  if {![dict exists $corners slow] || [dict get $corners slow] * 1e12 - $mean <= $clock_late} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set leaf_driver [patch_clock_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set branch_net [[$leaf_driver findITerm A] getNet]
+  set branch_driver [patch_clock_driver $branch_net]
+  if {$branch_driver eq "NULL" || ![string match BUF* [[$branch_driver getMaster] getName]]} {
+    continue
+  }
+  dict lappend split_late [$branch_net getName] [$leaf_driver getName]
+}
+set clock_splits {}
+set split_leaves {}
+dict for {branch_name late_buffers} $split_late {
+  if {[llength $late_buffers] < $clock_split_count} {
+    continue
+  }
+  set branch_net [$block findNet $branch_name]
+  set leaf_inputs {}
+  foreach iterm [$branch_net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$sink getMaster] getName]]} {
+      dict set leaf_inputs [$sink getName] [patch_arrival $iterm]
+    }
+  }
+  set threshold 1e9
+  foreach leaf_buffer [lsort -unique $late_buffers] {
+    set threshold [expr {min($threshold, [dict get $leaf_inputs $leaf_buffer])}]
+  }
+  set taken {}
+  dict for {leaf_buffer arrival} $leaf_inputs {
+    if {$arrival >= $threshold} {
+      lappend taken $leaf_buffer
+    }
+  }
+  if {[llength $taken] < 2 || [llength $taken] == [dict size $leaf_inputs]} {
+    puts "PATCH: branch $branch_name: [llength $taken] of [dict size $leaf_inputs] leaves late, not split"
+    continue
+  }
+  lappend clock_splits [list $branch_name [lsort $taken]]
+  foreach leaf_buffer $taken {
+    dict set split_leaves [[[[$block findInst $leaf_buffer] findITerm Y] getNet] getName] 1
+  }
+  puts [format "PATCH: branch %s: %d of %d leaves (inputs from %.1f ps at SS, %d late port registers) get a buffer of their own" \
+    $branch_name [llength $taken] [dict size $leaf_inputs] $threshold [llength $late_buffers]]
+}
+
 set moved 0
 set clock_changed {}
 dict for {pin corners} $port_pins {
@@ -101,6 +182,9 @@ dict for {pin corners} $port_pins {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set old [$iterm getNet]
+  if {[dict exists $split_leaves [$old getName]]} {
+    continue
+  }
   if {![dict exists $leaves [$old getName]]} {
     puts [format "PATCH: port register %s %.1f ps after the mean at SS is not on a register leaf" \
       [get_full_name $pin] $offset]
@@ -147,6 +231,32 @@ dict for {pin corners} $port_pins {
     [get_full_name $pin] $offset [$old getName] $arrival $best $best_arrival]
 }
 puts "PATCH: $moved port registers moved to earlier clock leaves"
+
+set index 0
+foreach split $clock_splits {
+  lassign $split branch_name taken
+  set branch_net [$block findNet $branch_name]
+  set branch_driver [patch_clock_driver $branch_net]
+  set parent [[$branch_driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$branch_driver getMaster] patch_clock_split_$index]
+  $copy setOrient [$branch_driver getOrient]
+  $copy setLocation {*}[$branch_driver getLocation]
+  $copy setPlacementStatus PLACED
+  set net [odb::dbNet_create $block patch_clock_split_net_$index]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $net
+  foreach leaf_buffer $taken {
+    set iterm [[$block findInst $leaf_buffer] findITerm A]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach changed [list $parent $branch_net $net] {
+    dict set extra_nets [$changed getName] $changed
+  }
+  puts "PATCH: patch_clock_split_$index ([[$branch_driver getMaster] getName]) beside [$branch_driver getName] drives [llength $taken] leaves of $branch_name"
+  incr index
+}
 
 
 # A leaf net whose pins changed loses its extracted wires in this session, so its registers read an earlier

@@ -1,7 +1,8 @@
 # CORNER MENDS OF THE PATCH ROUTE
 # The scratch route keeps the router's spacing to the held nets' special wires but not the corner-to-corner
-# spacing of M1 to M3 (20 nm), which the router checks between regular nets only: the first splice on the
-# base outline left 40 such pairs, which sign-off's routing check and DRC found (patch-7, signoff-8).
+# spacing of M1 to M4 (20 nm on M1 to M3, 40 on M4), which the router checks between regular nets only: the
+# first splice on the base outline left 40 such pairs on M1 to M3, which sign-off's routing check and DRC
+# found (patch-7, signoff-8), and the strip outline's left one on M4 (patch-11, signoff-strip-5).
 # patch_def.py cornerfix wrote, for each pair, a stretch of one wire's end along its track, so that the two
 # wires run side by side at the minimum spacing; they are appended here with odb's wire encoder. The
 # router's own rule check (drt::check_drc) then runs on a box around every pair, and any marker stops the

@@ -20,7 +20,7 @@ is a special net: its wires become special wires, which the router keeps and rou
       near it are added instead (see markers below).
   patch_def.py cornerfix SPLICED.def NETS.txt TECH.lef WIDTHS.txt OUT.tcl REPORT.txt
       SPLICED.def is the patched database after the splice. Every pair of a listed net's and another net's
-      rectangles on M1 to M3 whose facing convex corners are closer than the corner-to-corner spacing
+      rectangles on M1 to M4 whose facing convex corners are closer than the corner-to-corner spacing
       is mended by stretching one wire's end along its track until the two run side by side (see
       cornerfix below). OUT.tcl appends the stretches with odb's wire encoder; REPORT.txt lists each pair
       and its mend (the boxes that the corner stage checks with the router's own rule check). A pair with
@@ -442,7 +442,9 @@ def markers(report, nets_file, full_def):
     return 2
 
 
-CORNER_LAYERS = {"M1": 20, "M2": 20, "M3": 20}
+# Corner-to-corner spacing (nm) of the kit's LEF58_CORNERSPACING rules. M4 was added after signoff-strip-5
+# found one pair 26 nm apart there (patch_net22702 against the held net _085107_, 40 nm required).
+CORNER_LAYERS = {"M1": 20, "M2": 20, "M3": 20, "M4": 40}
 
 
 def via_shapes(tech_lef, def_lines):
@@ -514,11 +516,12 @@ def net_rects(elements, widths, vias, layers, name):
     return rects
 
 
-# Spacing rules of the kit's technology LEF for M1 to M3 that a stretched wire end must keep: the
-# corner-to-corner spacing (LEF58_CORNERSPACING), the minimum spacing, and the end-of-line rule
-# (ENDOFLINE 25 WITHIN 12.5 ENDTOEND 31 with EOLKEEPOUT 31 ahead), taken here as: nothing of another net
-# within 31 nm ahead of the new end and 12.5 nm to its sides.
-EOL_AHEAD = 31
+# Spacing rules of the kit's technology LEF for M1 to M4 that a stretched wire end must keep: the
+# corner-to-corner spacing (LEF58_CORNERSPACING), the minimum spacing (the layer's width on these layers),
+# and the end-of-line rule, taken here as: nothing of another net within EOL_AHEAD ahead of the new end and
+# 12.5 nm to its sides. M1 to M3 have ENDOFLINE 25 WITHIN 12.5 ENDTOEND 31 with EOLKEEPOUT 31 ahead; M4 has
+# ENDTOEND 40 with EOLKEEPOUT 48 ahead.
+EOL_AHEAD_BY_LAYER = {"M1": 31, "M2": 31, "M3": 31, "M4": 48}
 EOL_SIDE = 13
 MAX_STRETCH = 24
 OVERLAP = 4
@@ -570,6 +573,7 @@ def stretch_ok(layer, new, net, along, grid_rects, by_net, limit, spacing):
     """Whether a stretched rectangle keeps corner, edge and end-of-line spacing to every other net. A
     corner counts only where both facing corners are convex corners of their nets' shapes."""
     x1, y1, x2, y2 = new
+    EOL_AHEAD = EOL_AHEAD_BY_LAYER[layer]
     own = by_net.get((net, layer), []) + [new]
     for other, rect in grid_rects(layer, x1 - 60, y1 - 60, x2 + 60, y2 + 60):
         if other == net:
@@ -595,11 +599,13 @@ def stretch_ok(layer, new, net, along, grid_rects, by_net, limit, spacing):
 
 def cornerfix(spliced_def, nets_file, tech_lef, widths_file, out_tcl, report_file):
     """The scratch route keeps the router's 18 nm spacing to the held nets' special wires but not the
-    20 nm corner-to-corner spacing of M1 to M3, which the router checks between regular nets only
-    (patch-7, signoff-8: 40 pairs, all 18 to 20 nm apart, mostly 18 nm across the track and 0 to 8 nm
-    along it). Each such pair of facing convex corners is mended by stretching the end of one of the two
+    corner-to-corner spacing of M1 to M4 (20 nm on M1 to M3, 40 on M4), which the router checks between
+    regular nets only (patch-7, signoff-8: 40 pairs on M1 to M3, all 18 to 20 nm apart, mostly 18 nm
+    across the track and 0 to 8 nm along it; patch-11, signoff-strip-5: one pair on M4, 24 nm across and
+    11 nm along). Each such pair of facing convex corners is mended by stretching the end of one of the two
     rectangles along its track, past the other's end by OVERLAP, so that the two wires run side by side
-    at the minimum spacing of 18 nm, which the rules allow, and no corner faces the other. The stretch is
+    at the layer's minimum spacing (18 nm on M1 to M3, 24 on M4), which the rules allow, and no corner
+    faces the other. The stretch is
     kept only if it comes no closer than the rules to any other net (stretch_ok); the routed net's end is
     tried first, then the other's."""
     widths = {}
@@ -631,7 +637,7 @@ def cornerfix(spliced_def, nets_file, tech_lef, widths_file, out_tcl, report_fil
                 for gy in range(y1 // grid, y2 // grid + 1):
                     buckets.setdefault((layer, gx, gy), []).append((name, rect))
     if not by_net:
-        raise SystemExit(f"patch_def: no wires on M1 to M3 in {spliced_def}")
+        raise SystemExit(f"patch_def: no wires on M1 to M4 in {spliced_def}")
 
     def grid_rects(layer, x1, y1, x2, y2):
         seen = set()
@@ -710,7 +716,7 @@ def cornerfix(spliced_def, nets_file, tech_lef, widths_file, out_tcl, report_fil
             layer, (_n1, r1), (_n2, r2) = key
             out.write(f"lappend boxes [list {min(r1[0], r2[0]) - 300} {min(r1[1], r2[1]) - 300} "
                       f"{max(r1[2], r2[2]) + 300} {max(r1[3], r2[3]) + 300}]\n")
-    print(f"patch_def: {len(pairs)} corner pairs on M1 to M3, {len(fixes)} mended, {len(unmended)} unmended")
+    print(f"patch_def: {len(pairs)} corner pairs on M1 to M4, {len(fixes)} mended, {len(unmended)} unmended")
     return 0
 
 

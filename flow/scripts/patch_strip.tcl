@@ -91,10 +91,46 @@ set n [strip_new_net patch_enable_inv_y]
 set n [strip_new_net patch_enable_and4_y]
 [$and4_copy findITerm Y] connect $n
 [$or2_copy findITerm A] connect $n
-# The copies' other inputs are the originals' nets.
+# The copies' other inputs are the originals' nets. Where such a net is driven through a chain of buffers,
+# the copy takes the signal from the net of the chain whose driver lies nearest the clock gate: the AOI21's
+# B input came over two wire buffers from a driver beside the clock gate and ran on to the original at
+# (168, 74) um, and the copy 38 um east of the last buffer lengthened that net to two loads over the slew
+# limit at SS (_260899_/B 375.3 ps and _195179_/A 336.4 ps, signoff-strip-4).
+proc strip_source {net} {
+  set best $net
+  set best_distance 1e9
+  for {set hops 0} {$hops < 8} {incr hops} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {(abs($dx / double($::unit) - $::gx) + abs($dy / double($::unit) - $::gy))}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUFx[0-9a-z]+_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [strip_net $inst A]
+  }
+  return $best
+}
 foreach {copy original pin} [list $aoi_copy $aoi A1 $aoi_copy $aoi B $and4_copy $and4 A $and4_copy $and4 B \
     $and4_copy $and4 C $or2_copy $or2 B] {
-  [$copy findITerm $pin] connect [strip_net $original $pin]
+  set net [strip_net $original $pin]
+  set source [strip_source $net]
+  [$copy findITerm $pin] connect $source
+  if {$source ne $net} {
+    puts "PATCH: strip enable copy [$copy getName]/$pin takes [$source getName], ahead of the buffers that drive [$net getName]"
+  }
 }
 # The AO21 takes the copies' outputs in place of the originals'.
 foreach {pin copy} [list B $aoi_copy A1 $or2_copy] {
