@@ -162,7 +162,7 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 =====================  =========  ========================  =============  ==============
 
 The figures are those of the 196.56 um outline of RTL revision 2, from the pin lists of
-both outlines' final routed databases (patch-9 and patch-6). ``make compare-pins`` on those
+both outlines' final routed databases (patch-9 and patch-11). ``make compare-pins`` on those
 two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved.
 
 Hand-off views
@@ -221,7 +221,7 @@ Timing models:
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
   292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (patch-9),
-  and 307 to 450 ps at SS and 191 to 295 ps at FF on the strip outline (patch-6). A wrapper
+  and 307 to 449 ps at SS and 191 to 295 ps at FF on the strip outline (patch-11). A wrapper
   whose flops were clocked at the edge failed hold by up to 218 ps at SS on our inputs
   (patch-9's views, as on trim-1's; 213 ps on route-5's, views-1).
 
@@ -253,7 +253,7 @@ Trial on the routed databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views of both outlines are built from their final databases (base: patch-9; strip:
-patch-6), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
+patch-11), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
 abstract and both models, as an integrator would:
 
 =========  ======  ================================================  ================================================
@@ -261,17 +261,17 @@ outline    corner  wrapper, propagated clocks (setup, hold, ps)      wrapper, id
 =========  ======  ================================================  ================================================
 base       SS      274.6, -218.3                                     687.9, 154.8
 base       FF      562.0, -170.7                                     819.5, 76.5
-strip      SS      324.2, -196.2                                     600.2, 98.9
-strip      FF      597.8, -151.4                                     776.8, 44.4
+strip      SS      323.3, -195.2                                     605.1, 99.3
+strip      FF      597.6, -150.9                                     779.8, 44.7
 =========  ======  ================================================  ================================================
 
 With propagated clocks the wrapper's own tree clocks its flops near the edge, far ahead of our
 insertion, which is the hold miss that the bullet on clock insertion above describes; with
 ideal clocks at the models' insertion every path passes. The functional SDC read back with
 only the kit's Liberty, our netlist and our SPEF gives setup slack of +0.20 ps on the base
-outline, the flow's own figure (patch-9; sign-off reads +2.6 ps), and +1.7 ps on the strip outline, where the flow's final stage
-and sign-off read +7.1 ps (patch-6; -125.4 ps on strip-8, whose setup miss it showed). The
-difference on the strip outline is not traced.
+outline, the flow's own figure (patch-9; sign-off reads +2.6 ps), and +6.1 ps on the strip outline, where the flow's final stage
+and sign-off read +17.8 ps (patch-11; on patch-6 +1.7 ps against +7.1). The difference on the
+strip outline is not traced.
 
 Known misses
 ------------
@@ -283,10 +283,9 @@ Neither outline is signed off; the open items with their figures stand in the RE
   met (828). Timing, hold, port budgets, slew and load pass at SS, TT and FF (signoff-10),
   with the port registers' clock arrivals within 49.4 ps of their mean at SS against 50 and
   hold at FF by +0.7 ps.
-- Strip outline: setup and hold pass at SS, TT and FF, and the ``dram_w_ready`` budget of
-  400 ps holds (signoff-strip-3). The port registers' clock arrivals spread up to 62.0 ps
-  from their mean at SS against 50, four register clock pins miss the 60 ps clock-pin slew
-  limit at TT (79.6 ps), and 3 pins miss the slew limit and one the load limit inside the
-  block (signoff-strip-3).
+- Strip outline: every sign-off check passes; the same beat goal is not met (828). Timing,
+  hold, port budgets, slew and load pass at SS, TT and FF (signoff-strip-6), with the port
+  registers' clock arrivals within 49.7 ps of their mean at SS against 50, and the
+  ``dram_w_ready`` budget of 400 ps holds.
 - Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline
-  (signoff-10), 2.25% and 1.59% on the strip outline (signoff-strip-3), from the assumed bump landings.
+  (signoff-10), 2.25% and 1.59% on the strip outline (signoff-strip-6), from the assumed bump landings.

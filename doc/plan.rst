@@ -372,18 +372,24 @@ over a limit, hold buffers) and routes the whole block again from a new global r
 of the touched nets alone stopped on pins without access points; the retrim stage then runs the trim
 stage's swaps once more on the patched database (patch-4, retrim-1). On the strip outline the patch
 stage also copies the write port's enable gates beside their clock gate and moves the latest port
-registers to earlier clock leaves, and setup and hold pass (patch-6, signoff-strip-3). On the base
+registers to earlier clock leaves; with the route of the whole block setup and hold pass (patch-6,
+signoff-strip-3). On the base
 outline that route of the whole block moved the clock wires, and signoff-7 read the port registers'
 spread and one hold path worse; so there the patch stage keeps every wire that it did not touch
 (``PATCH_ROUTE=scratch``): the touched nets are routed in a scratch database in which every other routed
 net is held as a special net, and spliced back. The router keeps its spacing to special wires but not
-the 20 nm corner-to-corner spacing of M1 to M3, so a corner stage then stretches one wire end of each
+the corner-to-corner spacing of M1 to M4 (20 nm on M1 to M3, 40 on M4), so a corner stage then stretches one wire end of each
 such pair along its track until the two wires run side by side at the minimum spacing, and checks each
 pair with the router's rule check (mend-1, patch-9). The patch stage also buffers, on that outline,
 every driver within 4% of its load limit, since the new wires' coupling raised one neighbour's load
 (signoff-8). Setup, hold, the spread, slew, load, routing and DRC then pass at sign-off (signoff-10).
-On the strip outline the scratch route's rerouted enable and clock branch nets came out slower
-(patch-8), and it keeps the route of the whole block. The clock gate is
+The strip outline now takes the same route (patch-11). Its latest port registers had come out
+later after every earlier patch because the register moves hung four of them on the branch net
+above the latest leaves, which loaded every leaf below it (patch-6, patch-10); the moves now take
+only pure leaves, and a branch whose far leaves hold late port registers gives those leaves a
+buffer of their own beside the branch buffer. On the strip outline the retrim stage also swaps
+the cells of paths within 6 ps of the setup limit one flavor faster. Setup, hold, the spread
+(49.7 ps at SS), slew, load, routing and DRC then pass at sign-off (signoff-strip-6). The clock gate is
 the kit's LVT ICG, which the RTL instantiates in its wrapper, so that a gated branch has the
 same cell delays as the LVT buffers of the tree.
 

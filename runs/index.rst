@@ -683,3 +683,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - DRC pass; routing: one M4 corner pair
      - SIGNOFF FAIL: routing; open: goal; spread 49.7 ps, no slew or load pin over
      - :doc:`signoff-strip-5`
+   * - signoff-strip-6
+     - sign-off of patch-11 with the M4 corner mend (strip outline)
+     - +17.8 (sign-off)
+     - 0
+     - +8.8 ps at FF
+     - n/a
+     - routing and DRC pass (101 corner mends)
+     - SIGNOFF OPEN: only the beat goal open; spread 49.7 ps, no slew or load pin over
+     - :doc:`signoff-strip-6`

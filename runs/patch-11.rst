@@ -2,7 +2,10 @@ patch-11: the strip outline's patch stage with branch splits and the scratch rou
 ================================================================================
 
 From strip-8's trimmed database, ``make -f flow/flow.mk VARIANT=strip PATCH_ROUTE=scratch`` up
-to the GDS with the stages before the patch marked as made (``make -o``). The question: why the
+to the GDS with the stages before the patch marked as made (``make -o``), with the patch, corner
+and retrim stages of commit ``41285cc``. This is now the strip outline's chain
+(``PATCH_ROUTE_strip := scratch``); signed off as signoff-strip-6 (SIGNOFF OPEN on the beat goal
+alone) after signoff-strip-5 had failed on one M4 corner pair. The question: why the
 strip outline's latest port registers got later in every patch so far (62.0 ps after the mean
 at SS in signoff-strip-3, 64.9 in signoff-strip-4, against 54.7 on strip-8), and whether a
 patch that mends the cause meets the spread with the scratch route's electrical margins.
@@ -98,3 +101,7 @@ chains; SLVT share 8.5%; the clock report fails as before, clk_core skew 183.9 p
 ``make views VARIANT=strip``, ``make views-check OUTLINE=strip`` (both SDCs and both models
 pass) and ``make compare-pins`` (1,377 kept pins in place, 56 of 56 notch-wall pins moved) ran
 on it too.
+
+The figures above are from the first final database, whose corner stage mended M1 to M3 only;
+the corner stage with M4 (one more pair) changed no figure of the retrim or final stage
+(signoff-strip-6).

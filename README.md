@@ -23,16 +23,17 @@ drew), LVS, routing, static IR drop, equivalence, gate simulation, crossings, th
 the SDC checks. Open is the beat-rate goal (828 against 1000 per kcycle), which stands in
 `signoff/pending`; the project's own clock report fails on clk_core skew (185 ps at SS against
 the plan's 80). The strip outline is built from the same netlist through
-the same stages, then patched (buffers on long nets, the write port's enable gates copied
-beside their clock gate, hold buffers, the latest port registers moved to earlier clock
-leaves, the whole block routed again, threshold swaps once more) and put through the same
-sign-off (strip-8, patch-6, signoff-strip-3): setup and hold now pass at every corner, but
-the port registers' spread misses by 12.0 ps at SS, four moved registers' clock pins miss
-the clock slew limit at TT, and 3 slew pins and one load pin miss. Every miss stands in
-`signoff/pending`. Release 1.0 is not tagged: neither outline gives SIGNOFF PASS, and `make
-signoff` has not yet been run from a clean checkout. In the picture the dark area in the northeast is the notch, the green
+the same stages, then patched in the same way (buffers on long nets and hold buffers, the write
+port's enable gates copied beside their clock gate, and a buffer of their own for the far
+leaves of the two clock branches that held the latest port registers; the touched nets routed
+in the scratch database, corner mends on M1 to M4, threshold swaps once more with a setup pass)
+and put through the same sign-off (strip-8, patch-11, signoff-strip-6): every check passes
+except the same beat-rate goal, with the port registers' spread at 49.7 ps at SS against 50.
+Both outlines are SIGNOFF OPEN on that goal alone, which stands in `signoff/pending`. Release
+1.0 is not tagged: neither outline gives SIGNOFF PASS, and `make signoff` has not yet been run
+from a clean checkout. In the picture the dark area in the northeast is the notch, the green
 blocks are the SRAM macros and the red and green marks on the edges are the pins; the strip
-outline, after its patch stage (patch-6), is doc/images/routed_strip.png.
+outline, after its patch stage (patch-11), is doc/images/routed_strip.png.
 
 RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
 outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
@@ -43,33 +44,34 @@ and its fix (gatesim-1) changed no RTL.
 
 Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
 `e1e95f1` and `9053f6b`; the stages before it of commit `5111049`); strip
-outline figures from patch-6's final database (the patch and retrim stages on strip-8) and
-signoff-strip-3 (patch stage of commit `659a213`).
+outline figures from patch-11's final database (the patch, corner and retrim stages on strip-8)
+and signoff-strip-6 (patch, corner and retrim stages of commit `41285cc` on strip-8's trimmed
+database, whose trim stage is of commit `5111049`).
 
 | target | specification | base outline | strip outline | runs |
 |---|---|---|---|---|
-| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +125.6 at TT, +186.3 at FF | met: +7.1 ps at SS, +148.1 at TT, +207.7 at FF | signoff-10, signoff-strip-3 |
-| hold at SS, TT and FF | met | met: +24.4 ps at SS, +10.9 at TT, +0.7 at FF | met: +23.8 ps at SS, +14.9 at TT, +4.7 at FF | signoff-10, signoff-strip-3 |
-| port registers' clock spread | within 50 ps of the mean arrival | 49.4 ps at SS, 47.3 at TT, 46.7 at FF | 62.0 ps at SS (28 registers), 57.0 at TT (19), 55.2 at FF (14) | signoff-10, signoff-strip-3 |
-| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 318.8 ps at SS against 320; worst load 22.88 fF at FF against 23.04) | 3 slew pins at SS and TT (worst 350.8 ps), 2 at FF; one load pin at TT and FF, 23.13 fF against 23.04 | signoff-10, signoff-strip-3 |
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +125.6 at TT, +186.3 at FF | met: +17.8 ps at SS, +152.8 at TT, +212.4 at FF | signoff-10, signoff-strip-6 |
+| hold at SS, TT and FF | met | met: +24.4 ps at SS, +10.9 at TT, +0.7 at FF | met: +22.3 ps at SS, +13.7 at TT, +8.8 at FF | signoff-10, signoff-strip-6 |
+| port registers' clock spread | within 50 ps of the mean arrival | 49.4 ps at SS, 47.3 at TT, 46.7 at FF | 49.7 ps at SS, 48.2 at TT, 48.4 at FF | signoff-10, signoff-strip-6 |
+| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 318.8 ps at SS against 320; worst load 22.88 fF at FF against 23.04) | met: no pin over (worst slew 318.7 ps at SS against 320; worst load 22.79 fF at FF against 23.04) | signoff-10, signoff-strip-6 |
 | size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | the same netlist | route-6 |
-| SLVT share | at most 25% of cells | 10.5% (155,181 LVT, 1,826 RVT, 18,437 SLVT; `scripts/vt_share.py`) | 8.5% (158,041 LVT, 2,020 RVT, 14,829 SLVT) | patch-9, patch-6 |
+| SLVT share | at most 25% of cells | 10.5% (155,181 LVT, 1,826 RVT, 18,437 SLVT; `scripts/vt_share.py`) | 8.5% (158,280 LVT, 1,598 RVT, 14,829 SLVT) | patch-9, patch-11 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.3% | 55.7% (with the base outline's port buffers and tie cells) | route-6, strip-4 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-10, signoff-strip-3 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.7 to 489.6 ps (skew 184.8 ps), FF 191.3 to 319.0 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.4 to 501.9 ps (skew 184.5 ps), FF 191.0 to 321.3 ps (skew 130.3 ps) | patch-9, patch-6 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 112 ps, FF 48 to 70 ps | patch-9, patch-6 |
-| clock-pin slew at TT | at most 60 ps | 48.6 ps | 79.6 ps on 4 moved registers' pins (4 of 26,078 over) | signoff-10, signoff-strip-3 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-6 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-10, signoff-strip-6 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.7 to 489.6 ps (skew 184.8 ps), FF 191.3 to 319.0 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.7 to 501.6 ps (skew 183.9 ps), FF 191.1 to 321.1 ps (skew 130.0 ps) | patch-9, patch-11 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 111 ps, FF 48 to 69 ps | patch-9, patch-11 |
+| clock-pin slew at TT | at most 60 ps | 48.6 ps | 34.4 ps | signoff-10, signoff-strip-6 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-11 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-10 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | signoff-10 |
 | beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-10 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-3 |
 | coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
-| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (153.0 mW) | signoff-10, signoff-strip-3 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker, no routing violation at sign-off | the same | patch-9, signoff-10, patch-6 |
-| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-6 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-10, signoff-strip-3 |
+| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.8 mW) | signoff-10, signoff-strip-6 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker, no routing violation at sign-off | the same | patch-9, signoff-10, patch-11, signoff-strip-6 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-11 |
+| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-10, signoff-strip-6 |
 
 ## Using it
 
@@ -83,7 +85,7 @@ failing on a slow log), the checks of the patch route's DEF converter on small c
 (`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, corner
 mends, and bad inputs that must stop it; seen failing on a copy of the converter that drew
 wires without their extension, patch-7, and on copies of the corner mend with a smaller
-overlap and a shorter end-of-line window), the flow through global placement with its own checks (`make -f
+overlap and a shorter end-of-line window, and on a copy that mends no M4 pair), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
 check and `signoff run --early` on the placed database), and a four-state Icarus simulation
 of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
@@ -91,8 +93,8 @@ of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 
 clean clone of `e401dba` on 13 cores beside a sign-off run, 632 s on a clean clone of
 `646013e` beside the ECO stage, 732 s on a clean clone of `0d344b4` held to six cores
 beside the ECO stage, 761 s on a clean clone of `c353884` beside a sign-off run and the
-patch stage, and 452 s on a clean clone of `d12867a` beside the strip outline's patch stage,
-against the aim of 20 minutes.
+patch stage, 452 s on a clean clone of `d12867a` beside the strip outline's patch stage, and
+509 s on a clean clone of `41285cc` beside a sign-off run, against the aim of 20 minutes.
 
 `make signoff` builds every stage from synthesis to GDS and the hand-off views for each
 outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), runs the whole
@@ -126,7 +128,7 @@ gives the output a delay and its driver traces through buffers to a register clo
 a gate (sign-off times them). `make signoff` runs it for each outline, and `make
 views-check-fault` shows it failing on seven bad copies of the views, one of them a shift SDC
 without the output delay of such a port (views-2, strip-8). It passes on the views of both
-outlines (patch-9, strip-8).
+outlines (patch-9, patch-11).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `trim`, `patch`,
@@ -135,18 +137,20 @@ The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `plac
 extracted wires and leaves guides without wires, and `eco_route` routes the whole block from
 them; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
-`patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit or
-within 10 ps of the slew limit, and hold buffers), moves the latest port registers to earlier
-clock leaves, and routes the whole block again from a new global route; `retrim` runs the trim
-stage's swaps on the patched database. On the base outline (`PATCH_ROUTE=scratch`, the default
-there) the patch stage keeps every wire that it did not touch instead: it routes the touched
-nets in a scratch database in which every other routed net is a special net, in rounds that
-release the held nets at the router's markers, splices their wires back
+`patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit, within
+10 ps of the slew limit or within 4% of the load limit, and hold buffers); on the strip outline
+it also gives the far leaves of a clock branch that holds late port registers a buffer of their
+own beside the branch buffer, and moves other late port registers to earlier leaves. It keeps
+every wire that it did not touch (`PATCH_ROUTE=scratch`, the default on both outlines): it
+routes the touched nets in a scratch database in which every other routed net is a special net,
+in rounds that release the held nets at the router's markers, splices their wires back
 (`flow/scripts/patch_def.py`, `patch_route_scratch.tcl`, `patch_splice.tcl`), and a corner
-stage stretches the wire ends that came closer than 20 nm to a held wire's corner on M1 to M3,
-which the router does not check against special wires (`patch_corners.tcl`; mend-1, patch-9).
-The strip outline keeps the route of the whole block (`PATCH_ROUTE=whole`; the scratch route
-made its rerouted nets slower, patch-8). The strip outline starts from the base outline's database after chain stitching,
+stage stretches the wire ends that came closer than the corner-to-corner spacing (20 nm on M1 to
+M3, 40 on M4) to a held wire's corner, which the router does not check against special wires
+(`patch_corners.tcl`; mend-1, patch-9, patch-11). `PATCH_ROUTE=whole` routes the whole block
+again from a new global route instead (patch-6). `retrim` runs the trim stage's swaps on the
+patched database, then, on the strip outline, swaps the cells of paths within 6 ps of the setup
+limit one flavor faster (patch-11). The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
@@ -195,30 +199,25 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
   from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
   allow on average; entries run out in 17% of beats (bench-7).
-* Strip outline, port registers: 62.0 ps from the mean at SS on 28 registers, 57.0 at TT, 55.2
-  at FF, against 50, and clock-pin slew 79.6 ps at TT on 4 pins against 60 (signoff-strip-3).
-  The latest registers hang on six leaves of one branch in the lookup's west part whose
-  buffers are SLVT already, with no leaf within 40 um early enough to take them; the patch
-  stage's route of the whole block, clock nets included, made that branch about 7 ps later than
-  on strip-8 (54.7 ps in signoff-strip-1), and the slew pins are registers that it moved to
-  leaves up to 40 um away (patch-6). With the scratch route and the branch buffer upsized to
-  BUFx16f instead of moves (patch-8), the rerouted branch net and the enable's long inputs
-  came out slower: the latest port register read 58.8 ps in the flow's measure and setup
-  -23.9 ps at the final stage, so that database was not signed off. With the scratch route and patch-6's
-  register moves (patch-10), the leaves that gave up registers were routed again and came
-  out later: the latest port register read 65.5 ps, and setup -23.7 ps at the final stage
-  (signoff-strip-4: spread 64.9 ps at SS, clock-pin slew 112.2 ps at TT, setup -23.7 ps;
-  routing and DRC pass with its 140 corner mends, and no load pin over).
-* Strip outline, electrical: slew on 3 pins at SS (worst 350.8 ps), the inputs of three wire
-  buffers at the end of 170 to 193 um of wire along the south edge, and one load pin at TT and
-  FF (23.13 fF against 23.04), against 66 slew and 23 load pins on strip-8 (signoff-strip-3).
-* Strip outline, earlier misses now met: setup (-109.8 ps at SS on the DRAM write port's
+* Strip outline, now met (signoff-strip-6): the port registers' spread (62.0 ps at SS in
+  signoff-strip-3, 49.7 now against 50), clock-pin slew (79.6 ps at TT on 4 pins, 34.4 now),
+  and slew and load (3 slew pins and one load pin, none now). The cause of the late registers
+  was the patch stage's own register moves: it counted as a leaf the branch net above the six
+  latest leaves, hung four registers on it 40 um away, and so made every leaf below it later
+  (patch-6, patch-10). It now takes no register onto a net that drives clock buffers, and gives
+  the far leaves of such a branch a buffer of their own (patch-11). The slew misses of
+  signoff-strip-4 came from a copied enable gate that lengthened a long net; the copies now
+  take their inputs from the head of the buffer chain. The spread at SS (49.7 ps), the worst
+  slew (318.7 ps against 320) and hold at FF (+8.8 ps) pass with little margin. The first
+  sign-off of patch-11 (signoff-strip-5) failed on one M4 corner pair that the corner stage
+  did not yet mend.
+* Strip outline, earlier misses met before: setup (-109.8 ps at SS on the DRAM write port's
   clock-gate enable in signoff-strip-1) by copying the enable's gates beside the clock gate
   with a BUFx16f beside each far input's driver, and hold at FF (-12.6 ps on macro 2's data
   inputs) by the patch stage's hold buffers (patch-5, patch-6).
 * The clk_core skew over all register and macro clock pins is 185 ps at SS and 128 ps at FF
-  on the base outline, 185 and 130 ps on the strip outline, against the plan's 80 ps (patch-9,
-  patch-6); the strip outline's latest pin is 501.9 ps at SS, over the plan's 500. The earliest base pin is a lookup macro and the latest the lookup's registers.
+  on the base outline, 184 and 130 ps on the strip outline, against the plan's 80 ps (patch-9,
+  patch-11); the strip outline's latest pin is 501.6 ps at SS, over the plan's 500. The earliest base pin is a lookup macro and the latest the lookup's registers.
 * Setup is met on the base outline only after the ECO stage's threshold swap. After detailed
   placement it is -344 ps and after the tree's repair -129 ps (route-6), against the plan's
   -50 ps before the tree.
