@@ -31,7 +31,6 @@
     "rtl/dfe_evac_live_count.sv",
     "rtl/dfe_evac_release.sv",
     "rtl/dfe_evacuator.sv",
-    "rtl/dfe_granule_classify.sv",
     "rtl/dfe_packer.sv",
     "rtl/dfe_race_tracker.sv",
     "rtl/boomslang_dfe.sv"
