@@ -3,7 +3,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
 	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
-	destination-zero-probe
+	destination-zero-probe bench-rate
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -239,6 +239,31 @@ bench-probe:
 	grep "^FIGURE\|^workload:" build/bench-probe/workload.log
 	grep -q "occupancy mean" build/bench-probe/workload.log
 	grep -q "^BENCH PASS" build/bench-probe/workload.log
+
+# BEAT RATE OVER SEEDS
+# The workload run on several seeds, each with its source beats per kcycle and the live lines per data
+# beat at the header merge, then the lowest, mean and highest of each. A failed run fails the target.
+RATE_SEEDS ?= 1 2 3 4 5 6
+bench-rate:
+	mkdir -p build/bench-rate
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-rate/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files']))") > build/bench-rate/build.log
+	status=0; rm -f build/bench-rate/figures.txt; \
+	for seed in $(RATE_SEEDS); do \
+	  log=build/bench-rate/seed$$seed.log; \
+	  build/bench-rate/obj/tb +test=workload +seed=$$seed +zone_cleared +period_ns=1 > $$log 2>&1; \
+	  rate=$$(awk '/^FIGURE beats_per_kcycle/ {print $$3}' $$log); \
+	  live=$$(awk '/^FIGURE live_lines_per_data_beat/ {print $$3}' $$log); \
+	  echo "seed $$seed: $$rate beats per kcycle, $$live live lines per data beat, $$(grep "^BENCH" $$log)"; \
+	  grep -q "^BENCH PASS" $$log && echo "$$rate $$live" >> build/bench-rate/figures.txt || status=1; \
+	done; \
+	awk '{ if (NR == 1 || $$1 < rl) rl = $$1; if (NR == 1 || $$1 > rh) rh = $$1; rs += $$1; \
+	       if (NR == 1 || $$2 < ll) ll = $$2; if (NR == 1 || $$2 > lh) lh = $$2; ls += $$2 } \
+	     END { if (NR > 0) printf "%d seeds: %.1f to %.1f beats per kcycle (mean %.1f), %.3f to %.3f live lines per data beat (mean %.3f)\n", \
+	           NR, rl, rh, rs / NR, ll, lh, ls / NR }' build/bench-rate/figures.txt; \
+	exit $$status
 
 # The destination_zero run on seeds 1 to 10 with the same probe, which counts the destination ZEROs that
 # waited at the operation port while a source waited for them. A source placed at the grant would have

@@ -499,6 +499,8 @@ module boomslang_dfe_tb;
       dram.observe(view);
       if (data_beat)
         mapping.note_data_beat(beat_region, beat_index);
+      if (measuring && view.r_valid && view.r_ready && dram.zones[dram.presented_zone] == zone)
+        note_source_beat(beat_region, beat_index, dram.r_last);
       if (error_beat) begin
         read_errors_seen++;
         if (rise_after_error.exists(beat_region)) begin
@@ -912,6 +914,44 @@ module boomslang_dfe_tb;
     reg_expect(REG_THRESHOLD, 32'(zone.threshold), "THRESHOLD");
   endtask
 
+  // LIVENESS AT THE HEADER MERGE
+  // Sampled from the truth as the last header beat of a source is accepted, which is within a few cycles
+  // of the block's merge of that header with the updates since the acquire marker.
+  longint merged_sources = 0;
+  longint merged_lines = 0;
+  longint merged_live_lines = 0;
+  longint initial_live_lines = 0;
+  longint merged_granules = 0;
+  longint merged_live_granules = 0;
+  longint merged_data_beats = 0;
+
+  function automatic void note_source_beat(int region, int beat, bit last);
+    if (!(zone.source_phase[region] inside {PHASE_ASKED, PHASE_OWNED}))
+      return;
+    if (beat >= 3) begin
+      merged_data_beats++;
+      return;
+    end
+    if (!(last || beat == 2))
+      return;
+
+    merged_sources++;
+    for (int s = 0; s < zone.lines_at[region]; s++) begin
+      int where;
+      int line;
+      where = region * SLOTS + s;
+      line = zone.occupant[where];
+      merged_lines++;
+      merged_granules += zone.length_at[where];
+      if (zone.init_count[where] != 0)
+        initial_live_lines++;
+      if (line >= 0 && zone.count[line] != 0) begin
+        merged_live_lines++;
+        merged_live_granules += zone.length_at[where];
+      end
+    end
+  endfunction
+
   // TESTS
   task automatic test_workload();
     longint start_cycle;
@@ -961,6 +1001,10 @@ module boomslang_dfe_tb;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
+    $display("FIGURE live_lines_per_data_beat %0.3f", real'(merged_live_lines) / real'(merged_data_beats));
+    $display("workload: at the header merge of %0d sources, %0.1f of %0.1f lines live (%0.1f at the start), %0.1f%% of granules live",
+             merged_sources, real'(merged_live_lines) / real'(merged_sources), real'(merged_lines) / real'(merged_sources),
+             real'(initial_live_lines) / real'(merged_sources), 100.0 * real'(merged_live_granules) / real'(merged_granules));
     $display("workload: %0d cycles measured, %0d sources moved, %0d link stall cycles, lines of 1 to %0d granules",
              window, done_seen[0], mapping.link_stalls, max_length);
     $display("workload: %0d beats read from destination regions", dram.dest_beats - start_dest_beats);
