@@ -82,7 +82,7 @@
       "+test=read_error +seed=4 +zone_cleared",
       "+test=zone_switch +seed=5 +zone_cleared",
       "+test=bank_stress +seed=2 +zone_cleared",
-      "+test=sparse +seed=7 +zone_cleared",
+      "+test=sparse +seed=7 +then=full_contexts +zone_cleared",
       "+test=threshold_cap +seed=8 +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",
       "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",

@@ -306,9 +306,10 @@ Evacuation
    line gets the next slot of the destination. A source without a live line reads no data
    and joins the open destination all the same.
 6. The destination closes when the next source does not fit, when CTRL.enable goes to 0,
-   or after 512 cycles with no source in progress and no candidate. Its data beats are
-   written, then beat 0 after the data burst's response. The response to beat 0 makes the
-   destination durable.
+   or after 512 cycles with no source in progress, even while candidates wait. A source is
+   in progress from its ACQUIRE until it joins the destination at its header merge. The
+   data beats of a closed destination are written, then its beat 0 after the data burst's
+   response. The response to beat 0 makes the destination durable.
 7. For each source of a durable destination the block writes the move map, waits for its
    response, claims a forwarding way of the source's parity (R[0], four ways each, waiting
    while none is free), makes the source visible to lookups, writes its live count as 0

@@ -250,8 +250,10 @@ mask from flip-flops.
 
 A forwarding way is claimed only at durability and held until retirement. A source that
 waits for a way holds no resource that a retiring source needs, so waiting cannot
-deadlock. An open destination closes after 512 idle cycles, so a few sparse sources that
-do not fill it still complete.
+deadlock. An open destination closes after 512 cycles with no source in front of it, so a
+few sparse sources that do not fill it still complete. Queued candidates do not hold it
+open, because the sources of one destination can take every context left to sources, and
+the candidates then wait for contexts that only its close can free.
 
 Bandwidth
 ---------

@@ -36,7 +36,6 @@ module dfe_evac_front
   input  logic                            cmp_grant_valid,
   output logic                            cmp_grant_ready,
   input  logic [REGION_W-1:0]             cmp_grant_region,
-  input  logic                            sc_valid,
 
   // HEADER READ
   output logic                            header_read_req,
@@ -397,7 +396,9 @@ module dfe_evac_front
       idle_cycles <= '0;
     end else begin
 
-      if (dest_open && !front_busy && !count_held && !count_busy && !sc_valid && header_state == H_IDLE) begin
+      // A queued candidate does not hold the idle count, because it may wait for a context that only
+      // the close of this destination frees. A candidate that can be admitted is in front within a few cycles.
+      if (dest_open && !front_busy && !count_held && !count_busy && header_state == H_IDLE) begin
         if (idle_cycles != IDLE_LIMIT) begin
           idle_cycles <= idle_cycles + 9'd1;
         end

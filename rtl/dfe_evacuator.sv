@@ -481,7 +481,6 @@ module dfe_evacuator
     .cmp_grant_valid     (cmp_grant_valid),
     .cmp_grant_ready     (ctx_grant_ready),
     .cmp_grant_region    (cmp_grant_region),
-    .sc_valid            (sc_valid),
     .header_read_req     (header_read_req),
     .header_read_region  (header_read_region),
     .header_read_grant   (header_read_grant),

@@ -32,6 +32,7 @@ module boomslang_dfe_tb;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
   localparam int DESTINATION_ZERO_SOURCES = 12;
+  localparam int FULL_CONTEXT_SOURCES   = 40;
   localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
@@ -1645,6 +1646,86 @@ module boomslang_dfe_tb;
     check_candidates_taken(zone, 0, builder.candidates.size() - 1, "sparse");
   endtask
 
+  // FULL CONTEXTS
+  // Lines of 1 to 4 granules over 12 data granules, 6 of them live.
+  function automatic void build_short_region(zone_model z, int r);
+    forever begin
+      int granule;
+      int n;
+      granule = 0;
+      n = 0;
+      while (granule < 12) begin
+        int length;
+        length = random_range(1, 4);
+        if (granule + length > 12)
+          length = 12 - granule;
+        z.init_length[r * SLOTS + n] = byte'(length);
+        z.init_count[r * SLOTS + n] = 0;
+        granule += length;
+        n++;
+      end
+      z.init_lines[r] = byte'(n);
+      if (builder.set_live_exact(z, r, 6, 4))
+        break;
+    end
+  endfunction
+
+  int sources_into [int];             // MOVED sources by destination region
+
+  task automatic full_contexts_batch(int first, int last, string what);
+    int most_sources;
+    sources_into.delete();
+    load_candidates(zone, first, last);
+    wait_completions(last + 1, 20000, what);
+    most_sources = 0;
+    foreach (sources_into[d])
+      if (sources_into[d] > most_sources)
+        most_sources = sources_into[d];
+    $display("%s: %0d sources in %0d destinations, at most %0d in one", what, last - first + 1, sources_into.num(), most_sources);
+    // Sources take every context but the open destination's and the two kept for destinations.
+    if (done_seen[0] == last + 1 && most_sources < CTX_N - 3)
+      fail($sformatf("%s: no destination held every source context (at most %0d sources)", what, most_sources));
+  endtask
+
+  // More sparse candidates than source contexts, and every context that a source may take fits one
+  // destination. Neither a misfit nor an idle scanner can close that destination, while its sources wait
+  // for it to become durable. The first batch holds 5 to 30 live granules in full regions, the second
+  // 6 live of 12 granules.
+  task automatic test_full_contexts();
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    for (int i = 0; i < FULL_CONTEXT_SOURCES; i++) begin
+      int r;
+      r = builder.add_candidate(zone, 8, 1, 8, 4, SLOTS, THRESHOLD_CAP, 0, 0);
+      while (!builder.set_live_exact(zone, r, i % 4 == 0 ? random_range(20, 30) : random_range(5, 10), 4))
+        zone.build_region(r, 8, 1, 8, 4, SLOTS);
+    end
+    for (int i = 0; i < FULL_CONTEXT_SOURCES; i++) begin
+      int r;
+      r = builder.take_region(0, 0);
+      build_short_region(zone, r);
+      builder.candidates.push_back(r);
+    end
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 200;
+    fork
+      forever begin
+        @(posedge clk_core);
+        if (cmp_done_valid && cmp_done_ready && cmp_done_kind == DONE_MOVED)
+          sources_into[int'(cmp_done_dest)]++;
+      end
+    join_none
+    set_enable(1);
+    full_contexts_batch(0, FULL_CONTEXT_SOURCES - 1, "full contexts, few live granules");
+    full_contexts_batch(FULL_CONTEXT_SOURCES, 2 * FULL_CONTEXT_SOURCES - 1, "full contexts, short regions");
+    drain_and_check(32, "full contexts");
+    check_candidates_taken(zone, 0, builder.candidates.size() - 1, "full contexts");
+  endtask
+
   // Threshold written above the cap; builder.candidates just below it pair up in one destination, those at it stay.
   task automatic test_threshold_cap();
     int at_cap [$];
@@ -2051,12 +2132,12 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "full_contexts"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
-    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "full_contexts"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2077,6 +2158,8 @@ module boomslang_dfe_tb;
         test_reset_reg();
       if (test_name == "fresh_destination")
         test_fresh_destination();
+      if (test_name == "full_contexts")
+        test_full_contexts();
       finish_run();
     end
   end
@@ -2181,6 +2264,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "destination_zero") begin
       test_destination_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "full_contexts") begin
+      test_full_contexts();
       finish_run();
     end
   end
