@@ -310,12 +310,26 @@ module dfe_zone_scanner
     end
   end
 
-  // A live-count write clears its region's pending bit, because the count that made it a candidate is
-  // stale and the region may already have been freed.
-  logic [ENTRY_N-1:0] stage_written;
-  logic [ENTRY_N-1:0] pending_written;
-  assign stage_written   = (lw_valid && lw_ready && lw_region[REGION_W-1:4] == stage_entry) ? ENTRY_N'(1) << lw_region[3:0] : '0;
-  assign pending_written = (lw_valid && lw_ready && lw_region[REGION_W-1:4] == pending_entry) ? ENTRY_N'(1) << lw_region[3:0] : '0;
+  // WRITES AFTER THE WALK READ
+  // A live-count write clears its region's bit, because the count that made it a candidate is stale and
+  // the region may already have been freed. The stage holds words read a cycle earlier, so it misses both
+  // the write taken in its own cycle and the one taken in the read cycle, which is now in ACCESS_READ.
+  // Writes taken earlier are in the words, because the walk does not read in their read and merge cycles.
+  logic                 take_write;       // write taken this cycle
+  logic                 read_write;       // write taken in the cycle before
+  logic [ENTRY_N-1:0]   take_lane;
+  logic [ENTRY_N-1:0]   read_lane;
+  logic [ENTRY_N-1:0]   stage_written;
+  logic [ENTRY_N-1:0]   pending_written;
+
+  assign take_write = lw_ready & (lw_valid | (wn_valid & wn_we));
+  assign read_write = access_read_cycle & access_write;
+  assign take_lane  = ENTRY_N'(1) << take_region[3:0];
+  assign read_lane  = ENTRY_N'(1) << access_region[3:0];
+
+  assign stage_written   = ((take_write && take_region[REGION_W-1:4] == stage_entry) ? take_lane : '0)
+                         | ((read_write && access_entry == stage_entry) ? read_lane : '0);
+  assign pending_written = (take_write && take_region[REGION_W-1:4] == pending_entry) ? take_lane : '0;
 
   always_ff @(posedge clk) begin
     if (rst || !cfg_enable) begin

@@ -32,6 +32,13 @@ module boomslang_dfe_tb;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
   localparam int DESTINATION_ZERO_SOURCES = 12;
+  localparam int CANDIDATE_QUEUE        = 8;     // candidates the scanner holds for admission
+  localparam int STALE_SOURCES          = 20;
+  localparam int STALE_THRESHOLD        = 61;
+  localparam int STALE_FILLERS          = 14;
+  localparam int STALE_FIRST_ENTRY      = 4;
+  localparam int STALE_GAP_LOW          = 9;     // entries between two sources, cycled
+  localparam int STALE_GAP_HIGH         = 14;
   localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
@@ -1645,6 +1652,85 @@ module boomslang_dfe_tb;
     check_candidates_taken(zone, 0, builder.candidates.size() - 1, "sparse");
   endtask
 
+  // Small sources of one- and two-granule lines, one to an entry, fill one destination. Their entry gaps are
+  // about the walk's advance between two of their live-count writes at durability, so with the candidate
+  // queue full the walk stops at each unwritten source and reaches the next one close to its write. DRAM
+  // holds writes until fillers, raised one at a time by THRESHOLD, fill the queue, and holds reads until
+  // every source is freed, so nothing is admitted meanwhile. A freed source must not be acquired again.
+  task automatic test_stale_live_count();
+    int sources [$];
+    int fillers [$];
+    int filler_live [$];
+    int entry;
+    int raised;
+    int acquired;
+    longint start;
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    entry = STALE_FIRST_ENTRY;
+    for (int i = 0; i < STALE_SOURCES; i++) begin
+      int r;
+      r = 16 * entry + random_range(0, 15);
+      builder.add_candidate_at(zone, r, 2, 40, 50, 4, 8, STALE_THRESHOLD);
+      sources.push_back(r);
+      entry += STALE_GAP_LOW + i % (STALE_GAP_HIGH - STALE_GAP_LOW + 1);
+    end
+    for (int k = 0; k < STALE_FILLERS; k++) begin
+      int r;
+      r = 16 * (STALE_FIRST_ENTRY - 2) + k;
+      zone.build_region(r, 8, 45, 50, 4, SLOTS);
+      if (!builder.set_live_exact(zone, r, STALE_THRESHOLD + 10 + 3 * k, 4))
+        $fatal(1, "no exact live layout");
+      fillers.push_back(r);
+      filler_live.push_back(STALE_THRESHOLD + 10 + 3 * k);
+      builder.candidates.push_back(r);
+    end
+    first_reset();
+    configure(STALE_THRESHOLD);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    dram.aw_ready_rate = 0;
+    set_enable(1);
+
+    // sources acquired, destination closed and its write held
+    start = cycle;
+    while (!(dram_aw_valid && count_acquired(sources) == sources.size()) && cycle - start < 20000)
+      wait_core(20);
+    if (cycle - start >= 20000)
+      fail($sformatf("stale live count: %0d of %0d sources acquired, destination not closed", count_acquired(sources), sources.size()));
+    dram.ar_ready_rate = 0;
+    wait_core(200);
+
+    // fillers fill the candidate queue
+    raised = 0;
+    acquired = 0;
+    while (raised < fillers.size() && raised - acquired < CANDIDATE_QUEUE) begin
+      set_threshold(filler_live[raised] + 1);
+      raised++;
+      wait_core(700);
+      acquired = count_acquired(fillers);
+    end
+    $display("stale live count: %0d fillers raised, %0d acquired while DRAM reads wait", raised, acquired);
+    if (raised - acquired != CANDIDATE_QUEUE)
+      fail($sformatf("stale live count: %0d fillers queued, %0d expected", raised - acquired, CANDIDATE_QUEUE));
+
+    dram.aw_ready_rate = 1000;
+    wait_completions(sources.size(), 20000, "stale live count, sources");
+    dram.ar_ready_rate = 1000;
+    wait_completions(sources.size() + raised, 30000, "stale live count, fillers");
+    wait_core(2000);
+    drain_and_check(32, "stale live count");
+  endtask
+
+  function automatic int count_acquired(int regions [$]);
+    int count;
+    count = 0;
+    foreach (regions[i])
+      count += zone.acquired_ever[regions[i]];
+    return count;
+  endfunction
+
   // Threshold written above the cap; builder.candidates just below it pair up in one destination, those at it stay.
   task automatic test_threshold_cap();
     int at_cap [$];
@@ -2051,12 +2137,12 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "stale_live_count"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
-    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "stale_live_count"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2077,6 +2163,8 @@ module boomslang_dfe_tb;
         test_reset_reg();
       if (test_name == "fresh_destination")
         test_fresh_destination();
+      if (test_name == "stale_live_count")
+        test_stale_live_count();
       finish_run();
     end
   end
@@ -2181,6 +2269,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "destination_zero") begin
       test_destination_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "stale_live_count") begin
+      test_stale_live_count();
       finish_run();
     end
   end

@@ -491,6 +491,8 @@ package dfe_ref_model;
         fail($sformatf("freed region %0d acquired again", r));
       if (loaded_live[r] >= 0 && (loaded_live[r][8:0] == 0 || loaded_live[r][8:0] >= threshold || loaded_live[r][15]))
         fail($sformatf("region %0d with live word %0h is not a candidate at threshold %0d", r, loaded_live[r], threshold));
+      if (expected_live[r] >= 0 && (expected_live[r][8:0] == 0 || expected_live[r][15]))
+        fail($sformatf("ACQUIRE(%0d) of a region whose live-count word is %04h (%s)", r, expected_live[r], live_reason[r]));
       source_phase[r] = PHASE_ASKED;
       acquired_in_pass[r] = 1;
       acquired_ever[r] = 1;
