@@ -77,13 +77,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +zone_cleared",
-      "+test=two_sources +seed=2 +zone_cleared",
-      "+test=commit_race +seed=3 +zone_cleared",
-      "+test=read_error +seed=4 +zone_cleared",
+      "+test=two_sources +seed=2 +then=release_order +zone_cleared",
+      "+test=commit_race +seed=3 +then=early_answer +zone_cleared",
+      "+test=read_error +seed=4 +then=kept_beat0_error +zone_cleared",
       "+test=zone_switch +seed=5 +zone_cleared",
       "+test=bank_stress +seed=2 +zone_cleared",
       "+test=sparse +seed=7 +zone_cleared",
-      "+test=threshold_cap +seed=8 +zone_cleared",
+      "+test=threshold_cap +seed=8 +then=protocol_errors +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",
       "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared",

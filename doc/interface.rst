@@ -243,7 +243,8 @@ address  name             access  reset     meaning
 0x0018   KEPT             ro      0         KEPT completions
 0x001C   READ_ERRORS      ro      0         read beats returned with ``dram_r_err``
 0x0020   WRITE_ERRORS     ro      0         write responses with ``dram_b_err``
-0x0024   PROTOCOL_ERRORS  ro      0         markers and acks that match no waiting context
+0x0024   PROTOCOL_ERRORS  ro      0         markers and acks that match no waiting context,
+                                            one count each
 0x0040   WINDOW_REGION    rw      0         [11:0] region seen through the window
 0x0044   WINDOW_DATA      rw      none      live-count word of WINDOW_REGION. A write stores
                                             [15:0]
@@ -321,13 +322,15 @@ Release and completion
 
 On ``cmp_ack(R)`` the block sends ``RELEASE(R)``. On the release marker it lets every
 update for R already accepted finish, then sends ``RELEASE_DONE(R)``, retires R's
-forwarding entries and sends ``FREED(R)``.
+forwarding entries and sends ``FREED(R)``. The retirement starts only after the transfer of
+``RELEASE_DONE(R)``, so ``FREED(R)`` or ``KEPT(R)`` always follows that transfer, whatever the
+backpressure on ``map_own_ready``. R's context is freed when its FREED or KEPT is transferred.
 
 A destination D is released after its last source to be released, in ack order. The block
 sends ``RELEASE(D)``, finishes D's updates after the marker, writes D's final counts to
 beats 1 and 2, and recounts D's live granules over the lines whose count is above 0. It
 writes that figure as D's live count with the flag set and sends ``RELEASE_DONE(D)``. D gets
-no completion.
+no completion, and its context is freed when ``RELEASE_DONE(D)`` is transferred.
 
 The recount takes D's start bitmap and first free granule from a copy of beat 0 that the
 block keeps from D's close to its release. The block keeps eight such copies. A destination
@@ -352,7 +355,10 @@ reads no data and completes as above with no moved slot. The counts written back
 header's counts as read plus the updates applied while the block owned it.
 
 When a destination's beat 0 is read back at release and returns ``dram_r_err``, D's live
-count is written as its packed granules with the flag set. READ_ERRORS counts every errored beat.
+count is written as its packed granules with the flag set. When the read of a kept source's
+beat 0 at release returns ``dram_r_err``, its live count is written as the number of its kept
+lines whose count is above 0, one granule for each, with the flag set. READ_ERRORS counts every
+errored beat.
 
 Disable and zone switch
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +395,9 @@ Requests that meet
    * - Two acquire markers for one region in one cycle
      - One takes effect. The other counts in PROTOCOL_ERRORS.
    * - Marker that matches no waiting context
-     - Accepted, ignored and counted in PROTOCOL_ERRORS.
+     - Accepted, ignored and counted in PROTOCOL_ERRORS. A context waits for its acquire or release marker from the cycle after the transfer of its ACQUIRE or RELEASE. A marker that waits in the block behind stalled updates is matched in the cycle in which it leaves them.
+   * - Protocol errors in one cycle
+     - Each counts, also when stray markers on both links and a stray ack arrive together.
    * - Two updates to one slot in one cycle
      - Both are applied, in either order.
    * - Read error in the middle of a source
@@ -397,7 +405,7 @@ Requests that meet
    * - Write error
      - Counted in WRITE_ERRORS. The block treats the burst as written and does not retry it.
    * - Ack for a region that is not waiting
-     - Accepted, ignored and counted in PROTOCOL_ERRORS. A source waits for its ack from the cycle after its MOVED transfer.
+     - Accepted, ignored and counted in PROTOCOL_ERRORS. A source waits for its ack from the cycle after its MOVED transfer, so an ack taken earlier, or in the edge of that transfer, counts.
    * - Window write and a live-count write by the block
      - Each is an atomic read-modify-write of one 16-bit word. For two regions both take effect. For one region the order is free and the later one stays. Software writes the window only while STATUS.idle is 1.
    * - Register access during a core reset

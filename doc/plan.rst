@@ -672,6 +672,11 @@ workload           throughput, with lines of 1 to 8 granules, sources 40 to 50% 
 two_sources        two sources in one destination, acks in both orders
 commit_race        updates 1, 2 and 3 cycles from a commit, same and different banks
 read_error         errored data and header beats, move map, kept counts, KEPT
+kept_beat0_error   kept sources whose beat 0 read at release errs
+release_order      RELEASE_DONE held 40 cycles, FREED and KEPT after its transfer
+early_answer       acks (``+early=ack``) and markers (``+early=marker``) before or in the edge of
+                   the MOVED, ACQUIRE or RELEASE transfer they answer
+protocol_errors    protocol errors that meet in one cycle, acquire markers on both links
 zone_switch        disable mid-evacuation, idle, save and load through the window
 bank_stress        updates to one bank every cycle during commits
 sparse             sources of many short lines, and sources that do not fill a destination

@@ -160,7 +160,7 @@ module boomslang_dfe
   logic [1:0]                       mk_valid;
   logic [1:0]                       mk_release;
   logic [1:0][CTX_W-1:0]            mk_ctx;
-  logic                             mk_stray;
+  logic [1:0]                       mk_stray;
 
   // COMMITS
   logic                             cm_valid;
@@ -252,7 +252,7 @@ module boomslang_dfe
   logic                             ev_kept;
   logic                             ev_read_error;
   logic                             ev_write_error;
-  logic                             ev_protocol_error;
+  logic [1:0]                       ev_protocol_error;
   logic                             wn_valid;
   logic                             wn_ready;
   logic                             wn_we;

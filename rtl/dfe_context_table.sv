@@ -23,7 +23,7 @@ module dfe_context_table
   input  logic [1:0]                     mk_valid,
   input  logic [1:0]                     mk_release,
   input  logic [1:0][CTX_W-1:0]          mk_ctx,
-  input  logic                           mk_stray,
+  input  logic [1:0]                     mk_stray,          // per link, a marker that matched no waiting context
   input  logic                           cm_valid,
   input  logic                           cm_ready,
   input  logic [CTX_W-1:0]               cm_ctx,
@@ -98,31 +98,34 @@ module dfe_context_table
   output logic                           front_busy,        // some source not yet given a destination
   output logic [BANK_N-1:0]              front_banks,       // banks of the sources not yet given a destination
 
-  output logic                           ev_protocol_error
+  output logic [1:0]                     ev_protocol_error  // protocol errors of the cycle, 0 to 3
 );
 
   // PHASES
   localparam logic [4:0] PH_FREE      = 5'd0;
   localparam logic [4:0] PH_SRC_ZERO  = 5'd1;
   localparam logic [4:0] PH_ACQ_REQ   = 5'd2;
-  localparam logic [4:0] PH_ACQ_WAIT  = 5'd3;
-  localparam logic [4:0] PH_HDR_REQ   = 5'd4;
-  localparam logic [4:0] PH_FRONT     = 5'd5;
-  localparam logic [4:0] PH_STREAM    = 5'd6;
-  localparam logic [4:0] PH_MAP_REQ   = 5'd7;
-  localparam logic [4:0] PH_MAP_WAIT  = 5'd8;
-  localparam logic [4:0] PH_INS_REQ   = 5'd9;
-  localparam logic [4:0] PH_MOVED     = 5'd10;
-  localparam logic [4:0] PH_DST_ZERO  = 5'd11;
-  localparam logic [4:0] PH_OPEN      = 5'd12;
-  localparam logic [4:0] PH_CLOSED    = 5'd13;
-  localparam logic [4:0] PH_DURABLE   = 5'd14;
-  localparam logic [4:0] PH_REL_REQ   = 5'd15;
-  localparam logic [4:0] PH_REL_WAIT  = 5'd16;
-  localparam logic [4:0] PH_DRAIN     = 5'd17;
-  localparam logic [4:0] PH_WB_REQ    = 5'd18;
-  localparam logic [4:0] PH_DONE_REQ  = 5'd19;
-  localparam logic [4:0] PH_TAIL      = 5'd20;
+  localparam logic [4:0] PH_ACQ_SENT  = 5'd3;
+  localparam logic [4:0] PH_ACQ_WAIT  = 5'd4;
+  localparam logic [4:0] PH_HDR_REQ   = 5'd5;
+  localparam logic [4:0] PH_FRONT     = 5'd6;
+  localparam logic [4:0] PH_STREAM    = 5'd7;
+  localparam logic [4:0] PH_MAP_REQ   = 5'd8;
+  localparam logic [4:0] PH_MAP_WAIT  = 5'd9;
+  localparam logic [4:0] PH_INS_REQ   = 5'd10;
+  localparam logic [4:0] PH_MOVED     = 5'd11;
+  localparam logic [4:0] PH_DST_ZERO  = 5'd12;
+  localparam logic [4:0] PH_OPEN      = 5'd13;
+  localparam logic [4:0] PH_CLOSED    = 5'd14;
+  localparam logic [4:0] PH_DURABLE   = 5'd15;
+  localparam logic [4:0] PH_REL_REQ   = 5'd16;
+  localparam logic [4:0] PH_REL_SENT  = 5'd17;
+  localparam logic [4:0] PH_REL_WAIT  = 5'd18;
+  localparam logic [4:0] PH_DRAIN     = 5'd19;
+  localparam logic [4:0] PH_WB_REQ    = 5'd20;
+  localparam logic [4:0] PH_DONE_REQ  = 5'd21;
+  localparam logic [4:0] PH_DONE_SENT = 5'd22;
+  localparam logic [4:0] PH_TAIL      = 5'd23;
 
   logic [CTX_N-1:0][4:0] phase;
   logic [CTX_N-1:0]      stream_done;     // every line of the source committed or discarded
@@ -258,12 +261,16 @@ module dfe_context_table
   end
 
   // MARKER DECODE
+  // Two markers of one kind for one context in one cycle act as one, and the one on link 1 is
+  // counted as an error.
   logic [CTX_N-1:0] acquire_marker;
   logic [CTX_N-1:0] release_marker;
-  logic             marker_error;
+  logic [1:0]       marker_error;
+  logic             marker_twice;
+
+  assign marker_twice = mk_valid[0] && mk_valid[1] && mk_ctx[0] == mk_ctx[1] && mk_release[0] == mk_release[1];
 
   always_comb begin
-    marker_error = 1'b0;
     for (int c = 0; c < CTX_N; c++) begin
       acquire_marker[c] = 1'b0;
       release_marker[c] = 1'b0;
@@ -276,13 +283,11 @@ module dfe_context_table
           end
         end
       end
-      if (acquire_marker[c] && phase[c] != PH_ACQ_WAIT) begin
-        marker_error = 1'b1;
-      end
-      if (release_marker[c] && phase[c] != PH_REL_WAIT) begin
-        marker_error = 1'b1;
-      end
     end
+    for (int l = 0; l < 2; l++) begin
+      marker_error[l] = mk_valid[l] && phase[mk_ctx[l]] != (mk_release[l] ? PH_REL_WAIT : PH_ACQ_WAIT);
+    end
+    marker_error[1] = marker_error[1] | marker_twice;
   end
 
   // ACKNOWLEDGE MATCH
@@ -316,6 +321,8 @@ module dfe_context_table
 
   assign cmp_ack_ready = ack_ready_q;
 
+  // PH_MOVED begins in the cycle after the MOVED transfer, so an ack taken in the edge of that
+  // transfer or earlier matches nothing.
   always_comb begin
     for (int c = 0; c < CTX_N; c++) begin
       ack_match[c] = ack_valid_q && phase[c] == PH_MOVED && ctx_region[c] == ack_region_q;
@@ -324,7 +331,11 @@ module dfe_context_table
 
   // OWNERSHIP MESSAGE REGISTER
   // The register is loaded only while empty, so the ready input drives nothing but its valid flop.
+  // A transfer is seen a cycle later as the fall of that flop, and the context of the message
+  // moves on only then.
   logic                own_valid_q;
+  logic                own_valid_last;
+  logic                own_taken;
   logic                own_load_done;
   logic                own_load_release;
   logic                own_load_acquire;
@@ -371,6 +382,15 @@ module dfe_context_table
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_valid_last <= 1'b0;
+    end else begin
+      own_valid_last <= own_valid_q;
+    end
+  end
+
+  assign own_taken = own_valid_last & ~own_valid_q;
   assign map_own_valid = own_valid_q;
 
   // DESTINATION RELEASE CHECK
@@ -442,7 +462,8 @@ module dfe_context_table
   assign commit_next = {1'b0, cm_slot} + 8'd1;
 
   // NEXT PHASE
-  // Each phase is left by exactly one event, so the transitions form one case per context.
+  // Each phase is left by exactly one event, so the transitions form one case per context. Only
+  // one context at a time is in a SENT phase, the one whose message the register holds.
   logic [CTX_N-1:0][4:0] phase_next;
 
   always_comb begin
@@ -451,7 +472,8 @@ module dfe_context_table
       case (phase[c])
         PH_FREE:     if (alloc_hit[c]) phase_next[c] = alloc_dest ? PH_DST_ZERO : PH_SRC_ZERO;
         PH_SRC_ZERO: if (zero_hit[c]) phase_next[c] = PH_ACQ_REQ;
-        PH_ACQ_REQ:  if (acquire_load_hit[c]) phase_next[c] = PH_ACQ_WAIT;
+        PH_ACQ_REQ:  if (acquire_load_hit[c]) phase_next[c] = PH_ACQ_SENT;
+        PH_ACQ_SENT: if (own_taken) phase_next[c] = PH_ACQ_WAIT;
         PH_ACQ_WAIT: if (acquire_marker[c]) phase_next[c] = PH_HDR_REQ;
         PH_HDR_REQ:  if (take_hit[c]) phase_next[c] = PH_FRONT;
         PH_FRONT:    if (assign_hit[c]) phase_next[c] = PH_STREAM;
@@ -464,16 +486,26 @@ module dfe_context_table
         PH_OPEN:     if (close_hit[c]) phase_next[c] = PH_CLOSED;
         PH_CLOSED:   if (durable_hit[c]) phase_next[c] = PH_DURABLE;
         PH_DURABLE:  if (free_dest_hit[c]) phase_next[c] = PH_REL_REQ;
-        PH_REL_REQ:  if (release_load_hit[c]) phase_next[c] = PH_REL_WAIT;
+        PH_REL_REQ:  if (release_load_hit[c]) phase_next[c] = PH_REL_SENT;
+        PH_REL_SENT: if (own_taken) phase_next[c] = PH_REL_WAIT;
         PH_REL_WAIT: if (release_marker[c]) phase_next[c] = PH_DRAIN;
         PH_DRAIN:    if (drain_idle[c] && !ctx_busy[c]) phase_next[c] = (ctx_is_dest[c] || ctx_kept[c]) ? PH_WB_REQ : PH_DONE_REQ;
         PH_WB_REQ:   if (writeback_hit[c]) phase_next[c] = PH_DONE_REQ;
-        PH_DONE_REQ: if (done_load_hit[c]) phase_next[c] = ctx_is_dest[c] ? PH_FREE : PH_TAIL;
+        PH_DONE_REQ: if (done_load_hit[c]) phase_next[c] = PH_DONE_SENT;
+        PH_DONE_SENT: if (own_taken) phase_next[c] = ctx_is_dest[c] ? PH_FREE : PH_TAIL;
         PH_TAIL:     if (free_hit[c]) phase_next[c] = PH_FREE;
         default:     phase_next[c] = PH_FREE;
       endcase
     end
   end
+
+  // PROTOCOL ERRORS
+  // Each link and the ack port give at most one error a cycle.
+  logic [2:0] error_source;
+
+  assign error_source[0] = marker_error[0] | mk_stray[0];
+  assign error_source[1] = marker_error[1] | mk_stray[1];
+  assign error_source[2] = ack_valid_q & ~(|ack_match);
 
   // CONTEXT STATE
   always_ff @(posedge clk) begin
@@ -493,9 +525,9 @@ module dfe_context_table
       dest_durable <= '0;
       assigned <= '0;
       drain_idle <= '0;
-      ev_protocol_error <= 1'b0;
+      ev_protocol_error <= '0;
     end else begin
-      ev_protocol_error <= marker_error | mk_stray | (ack_valid_q & ~(|ack_match));
+      ev_protocol_error <= 2'(error_source[0]) + 2'(error_source[1]) + 2'(error_source[2]);
       phase <= phase_next;
 
       for (int c = 0; c < CTX_N; c++) begin
@@ -512,12 +544,12 @@ module dfe_context_table
         end else if (phase[c] == PH_REL_WAIT && release_marker[c]) begin
           ctx_active[c] <= 1'b0;
         end
-        if (phase[c] == PH_ACQ_REQ && acquire_load_hit[c]) begin
+        if (phase[c] == PH_ACQ_SENT && own_taken) begin
           ctx_acq_wait[c] <= 1'b1;
         end else if (phase[c] == PH_ACQ_WAIT && acquire_marker[c]) begin
           ctx_acq_wait[c] <= 1'b0;
         end
-        if (phase[c] == PH_REL_REQ && release_load_hit[c]) begin
+        if (phase[c] == PH_REL_SENT && own_taken) begin
           ctx_rel_wait[c] <= 1'b1;
         end else if (phase[c] == PH_REL_WAIT && release_marker[c]) begin
           ctx_rel_wait[c] <= 1'b0;

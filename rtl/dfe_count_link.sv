@@ -24,7 +24,7 @@ module dfe_count_link
   output logic [1:0]                         mk_valid,
   output logic [1:0]                         mk_release,
   output logic [1:0][CTX_W-1:0]              mk_ctx,
-  output logic                               mk_stray,        // a marker that matched no waiting context
+  output logic [1:0]                         mk_stray,        // per link, a marker that matched no waiting context
 
   // STEERED UPDATES
   output logic [1:0]                         update_pending,
@@ -205,13 +205,12 @@ module dfe_count_link
   always_ff @(posedge clk) begin
     if (rst) begin
       mk_valid <= '0;
-      mk_stray <= 1'b0;
+      mk_stray <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
         mk_valid[l] <= steer_done & ((acquire_hit[l] | release_hit[l]) != '0);
+        mk_stray[l] <= steer_done & input_valid[l] & input_kind[l][1] & ((acquire_hit[l] | release_hit[l]) == '0);
       end
-      mk_stray <= steer_done & ((input_valid[0] & input_kind[0][1] & ((acquire_hit[0] | release_hit[0]) == '0))
-                              | (input_valid[1] & input_kind[1][1] & ((acquire_hit[1] | release_hit[1]) == '0)));
     end
   end
 

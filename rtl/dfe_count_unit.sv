@@ -32,7 +32,7 @@ module dfe_count_unit
   output logic [1:0]                         mk_valid,
   output logic [1:0]                         mk_release,
   output logic [1:0][CTX_W-1:0]              mk_ctx,
-  output logic                               mk_stray,
+  output logic [1:0]                         mk_stray,
 
   // COMMITS
   input  logic                               cm_valid,

@@ -27,7 +27,7 @@ module dfe_crossing (
   input  logic        ev_kept,
   input  logic        ev_read_error,
   input  logic        ev_write_error,
-  input  logic        ev_protocol_error,
+  input  logic [1:0]  ev_protocol_error,   // errors of one cycle, 0 to 3
 
   // LIVE-COUNT WINDOW
   output logic        wn_valid,
@@ -171,18 +171,19 @@ module dfe_crossing (
   // CORE SIDE: EVENT COUNTERS
   localparam int COUNTER_N = 6;
 
-  logic [COUNTER_N-1:0]       counter_event;
+  logic [COUNTER_N-1:0][1:0]  counter_event;
   logic [COUNTER_N-1:0][31:0] counter;
 
-  assign counter_event = {ev_protocol_error, ev_write_error, ev_read_error, ev_kept, ev_freed, ev_moved};
+  assign counter_event = {ev_protocol_error, {1'b0, ev_write_error}, {1'b0, ev_read_error}, {1'b0, ev_kept},
+                          {1'b0, ev_freed}, {1'b0, ev_moved}};
 
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       counter <= '0;
     end else begin
       for (int i = 0; i < COUNTER_N; i++) begin
-        if (counter_event[i]) begin
-          counter[i] <= counter[i] + 32'd1;
+        if (counter_event[i] != 2'd0) begin
+          counter[i] <= counter[i] + 32'(counter_event[i]);
         end
       end
     end

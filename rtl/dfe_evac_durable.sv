@@ -63,7 +63,8 @@ module dfe_evac_durable
   output logic [1:0]                     done_kind,
   output logic [REGION_W-1:0]            done_region,
   output logic [REGION_W-1:0]            done_dest,
-  input  logic                           done_grant
+  input  logic                           done_grant,
+  input  logic                           done_taken         // a MOVED was transferred at the last edge
 );
 
   localparam int QUEUE_DEPTH = 16;     // one source's words, so the next move map need not wait for inserts
@@ -459,11 +460,12 @@ module dfe_evac_durable
   // VISIBILITY, LIVE COUNT AND COMPLETION
   // ==========================================================================
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     F_IDLE,
     F_VISIBLE,
     F_LIVE,
-    F_DONE
+    F_DONE,
+    F_SENT
   } finish_state_t;
 
   // The pick is registered one-hot. Its entries are read in F_VISIBLE and the region of its
@@ -525,6 +527,13 @@ module dfe_evac_durable
 
         F_DONE: begin
           if (done_grant) begin
+            finish_state <= F_SENT;
+          end
+        end
+
+        // The completion register holds this MOVED until its transfer, so the next one taken is this one.
+        F_SENT: begin
+          if (done_taken) begin
             finish_state <= F_IDLE;
           end
         end
@@ -545,7 +554,7 @@ module dfe_evac_durable
   assign done_kind = DONE_MOVED;
   assign done_region = finish_region;
   assign done_dest = finish_dest_region;
-  assign moved_valid = finish_state == F_DONE && done_grant;
+  assign moved_valid = finish_state == F_SENT && done_taken;
   assign moved_ctx = finish_ctx;
 
 endmodule

@@ -73,10 +73,13 @@ module dfe_evac_release
   output logic [1:0]                     done_kind,
   output logic [REGION_W-1:0]            done_region,
   output logic [REGION_W-1:0]            done_dest,
-  input  logic                           done_grant
+  input  logic                           done_grant,
+  input  logic                           done_taken         // a FREED or KEPT was transferred at the last edge
 );
 
   localparam logic [9:0] FIRST_FREE_MAX = 10'd512;
+  // One start in every granule up to the last slot, so the recount gives the live slots.
+  localparam logic [9:0] SLOT_END       = 10'(FIRST_DATA_GRANULE + SLOT_N);
   // Cycles between hiding a source from lookups and clearing its way, so that lookups in
   // flight finish with the entries still valid.
   localparam logic [2:0] LOOKUP_DRAIN = 3'd5;
@@ -97,12 +100,13 @@ module dfe_evac_release
   // COUNT WRITE-BACK AND RECOUNT
   // ==========================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     W_IDLE,
     W_WRITE,
     W_READ,
     W_BEAT,
     W_KEPT,
+    W_LINES,
     W_COUNT,
     W_LIVE,
     W_RESPONSE
@@ -116,6 +120,7 @@ module dfe_evac_release
   logic             writer_finished;
   logic [SLOT_N-1:0] writer_live;
   logic [9:0]       read_first_free;
+  logic [MAX_GRANULES-1:0] read_bitmap;
   logic             count_done;
   logic [8:0]       count_granules;
 
@@ -209,13 +214,23 @@ module dfe_evac_release
   );
 
   assign read_first_free = (back_state == W_KEPT) ? kept_hit_first_free
+                         : (back_state == W_LINES) ? SLOT_END
                          : (recount_first_free > FIRST_FREE_MAX) ? FIRST_FREE_MAX : recount_first_free;
+
+  always_comb begin
+    case (back_state)
+      W_KEPT:  read_bitmap = kept_hit_bitmap;
+      W_LINES: read_bitmap = '1;
+      default: read_bitmap = recount_bitmap;
+    endcase
+  end
 
   dfe_evac_live_count u_recount (
     .clk             (clk),
     .rst             (rst),
-    .load            ((back_state == W_BEAT && recount_beat_valid && !recount_beat_err) || back_state == W_KEPT),
-    .load_bitmap     ((back_state == W_KEPT) ? kept_hit_bitmap : recount_bitmap),
+    .load            ((back_state == W_BEAT && recount_beat_valid && !recount_beat_err) || back_state == W_KEPT
+                      || back_state == W_LINES),
+    .load_bitmap     (read_bitmap),
     .load_first_free (read_first_free),
     .load_live       (writer_live),
     .busy            (),
@@ -267,12 +282,19 @@ module dfe_evac_release
           end
         end
 
-        // The live count written at durability already holds the packed granules, so a
-        // beat 0 with a read error leaves it in place.
+        // A destination's live count written at durability already holds its packed granules,
+        // so a beat 0 with a read error leaves that word in place. A kept source has no such
+        // word, so it counts one granule for each live kept line instead.
         W_BEAT: begin
-          if (recount_beat_valid) begin
-            back_state <= recount_beat_err ? W_RESPONSE : W_COUNT;
+          if (recount_beat_valid && !recount_beat_err) begin
+            back_state <= W_COUNT;
+          end else if (recount_beat_valid) begin
+            back_state <= ctx_kept[back_ctx] ? W_LINES : W_RESPONSE;
           end
+        end
+
+        W_LINES: begin
+          back_state <= W_COUNT;
         end
 
         W_COUNT: begin
@@ -307,7 +329,8 @@ module dfe_evac_release
     T_HIDE,
     T_WAIT,
     T_CLEAR,
-    T_DONE
+    T_DONE,
+    T_SENT
   } tail_state_t;
 
   tail_state_t      tail_state;
@@ -326,7 +349,7 @@ module dfe_evac_release
   assign done_kind = tail_kept ? DONE_KEPT : DONE_FREED;
   assign done_region = ctx_region[tail_ctx];
   assign done_dest = ctx_region[ctx_dest_id[tail_ctx]];
-  assign free_valid = tail_state == T_DONE && done_grant;
+  assign free_valid = tail_state == T_SENT && done_taken;
   assign free_ctx = tail_ctx;
   assign free_dctx = ctx_dest_id[tail_ctx];
 
@@ -371,6 +394,12 @@ module dfe_evac_release
 
         T_DONE: begin
           if (done_grant) begin
+            tail_state <= T_SENT;
+          end
+        end
+
+        T_SENT: begin
+          if (done_taken) begin
             tail_state <= T_IDLE;
           end
         end

@@ -16,7 +16,7 @@ module dfe_evacuator
   output logic                           ev_kept,
   output logic                           ev_read_error,
   output logic                           ev_write_error,
-  output logic                           ev_protocol_error,
+  output logic [1:0]                     ev_protocol_error,
 
   // OWNERSHIP
   output logic                           map_own_valid,
@@ -77,7 +77,7 @@ module dfe_evacuator
   input  logic [1:0]                     mk_valid,
   input  logic [1:0]                     mk_release,
   input  logic [1:0][CTX_W-1:0]          mk_ctx,
-  input  logic                           mk_stray,
+  input  logic [1:0]                     mk_stray,
   input  logic                           cm_valid,
   input  logic                           cm_ready,
   input  logic [CTX_W-1:0]               cm_ctx,
@@ -294,7 +294,7 @@ module dfe_evacuator
   logic [1:0][REGION_W-1:0]       done_dest;
   logic [1:0]                     done_grant;
 
-  logic protocol_error_table;
+  logic [1:0] protocol_error_table;
 
   // OPERATION RESULT REGISTER
   // The count unit sits at the far end of the block, and a result word selects words across the
@@ -671,7 +671,8 @@ module dfe_evacuator
     .done_kind          (done_kind[DONE_MOVE]),
     .done_region        (done_region[DONE_MOVE]),
     .done_dest          (done_dest[DONE_MOVE]),
-    .done_grant         (done_grant[DONE_MOVE])
+    .done_grant         (done_grant[DONE_MOVE]),
+    .done_taken         (ev_moved)
   );
 
   assign hw_ctx[0] = op_ctx[OP_MAP];
@@ -735,7 +736,8 @@ module dfe_evacuator
     .done_kind            (done_kind[DONE_TAIL]),
     .done_region          (done_region[DONE_TAIL]),
     .done_dest            (done_dest[DONE_TAIL]),
-    .done_grant           (done_grant[DONE_TAIL])
+    .done_grant           (done_grant[DONE_TAIL]),
+    .done_taken           (ev_freed | ev_kept)
   );
 
   // ==========================================================================

@@ -32,6 +32,8 @@ module boomslang_dfe_tb;
   localparam int SAME_SLOT_SOURCES      = 16;
   localparam int ZERO_WAIT_SOURCES      = 8;
   localparam int DESTINATION_ZERO_SOURCES = 12;
+  localparam int DONE_HOLD              = 40;    // cycles map_own_ready stays low for each RELEASE_DONE
+  localparam int EARLY_HOLD             = 20;    // cycles each held message waits for its ready
   localparam int READY_LOW_LIMIT        = 48;
   localparam int FRESH_READY_LOW_LIMIT  = 96;    // updates that name a destination before its counts are cleared
   // Processes that wait on a clock drive the ports just after the edge, so no flop can see the new value early.
@@ -1720,6 +1722,173 @@ module boomslang_dfe_tb;
       fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
+  // Every RELEASE_DONE waits 40 cycles for map_own_ready. FREED and KEPT must follow its transfer,
+  // which the reference model checks, and the source must stay visible until then.
+  task automatic test_release_order();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 16; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    for (int i = 0; i < builder.candidates.size(); i += 4)
+      dram.error_plan[builder.candidates[i]] = 3;
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 500;
+    mapping.own_hold = DONE_HOLD;
+    mapping.own_hold_ops = 1 << 2;
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 40000, "release order");
+    $display("release order: %0d RELEASE_DONE held, %0d freed, %0d kept", mapping.held.size(), done_seen[1], done_seen[2]);
+    if (mapping.held.size() < builder.candidates.size() || done_seen[2] == 0)
+      fail("release order: too few held RELEASE_DONE messages or no kept source");
+    drain_and_check(32, "release order");
+    mapping.own_hold = 0;
+  endtask
+
+  // MOVED, ACQUIRE and RELEASE are each held 20 cycles. While one is held, or in the edge of its transfer,
+  // the neighbour sends the ack or marker that answers it. The block must count it and wait for the real one.
+  // +early=ack or +early=marker holds only MOVED or only the ownership messages.
+  task automatic test_early_answer();
+    int turn;
+    int early_acks;
+    int early_markers;
+    bit answering;
+    string early;
+    if (!$value$plusargs("early=%s", early))
+      early = "both";
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 12; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.update_rate = 300;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    mapping.ack_latency_low = 0;
+    mapping.ack_latency_high = 3;
+    mapping.own_hold = early == "ack" ? 0 : EARLY_HOLD;
+    mapping.own_hold_ops = 3;
+    engine.moved_hold = early == "marker" ? 0 : EARLY_HOLD;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    set_enable(1);
+    turn = 0;
+    early_acks = 0;
+    early_markers = 0;
+    answering = 1;
+    fork
+      while (answering) begin
+        @(posedge clk_core);
+        while (engine.held_region.size() > 0) begin
+          int region;
+          longint since;
+          region = engine.held_region.pop_front();
+          since = engine.held_since.pop_front();
+          mapping.send_stray_ack(region, turn % 2 == 0 ? since + EARLY_HOLD / 2 : since + EARLY_HOLD);
+          protocol_errors_sent++;
+          early_acks++;
+          turn++;
+        end
+        while (mapping.held.size() > 0) begin
+          mapping_model::held_t item;
+          item = mapping.held.pop_front();
+          mapping.send_stray_marker(item.region, 2 + item.op,
+                                    turn % 2 == 0 ? item.since + EARLY_HOLD / 2 : item.since + EARLY_HOLD);
+          protocol_errors_sent++;
+          early_markers++;
+          turn++;
+        end
+      end
+    join_none
+    // The holds and their answers go on through the drain, which releases the last destination.
+    wait_completions(builder.candidates.size(), 40000, "early answer");
+    drain_and_check(32, "early answer");
+    answering = 0;
+    mapping.own_hold = 0;
+    engine.moved_hold = 0;
+    $display("early answer: %0d acks and %0d markers sent ahead of the message they answer", early_acks, early_markers);
+    if ((early != "marker" && early_acks < builder.candidates.size()) || (early != "ack" && early_markers < 2 * builder.candidates.size()))
+      fail("early answer: too few early acks or markers");
+  endtask
+
+  // Errors that meet in the cycle in which the block counts them: stray markers on both links, a stray marker
+  // and a stray ack, all three at once, then every acquire marker sent on both links in one cycle.
+  task automatic test_protocol_errors();
+    logic [31:0] data;
+    string names [3];
+    int added [3];
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 10; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+
+    // A stray marker and a stray ack one cycle later reach the count in one cycle.
+    names = '{"acquire markers on both links", "marker and ack", "markers on both links and an ack"};
+    added = '{2, 2, 3};
+    for (int round = 0; round < 3; round++) begin
+      longint due;
+      due = now + 4;
+      mapping.send_stray_marker(100, 2, due);
+      if (round != 1)
+        mapping.send_stray_marker(200, round == 0 ? 2 : 3, due);
+      if (round != 0)
+        mapping.send_stray_ack(300, due + 1);
+      protocol_errors_sent += added[round];
+      wait_core(60);
+      reg_read(REG_PROTOCOL_ERRORS, data);
+      if (data != 32'(protocol_errors_sent)) begin
+        fail($sformatf("%s: PROTOCOL_ERRORS reads %0d, expected %0d", names[round], data, protocol_errors_sent));
+        protocol_errors_sent = int'(data);
+      end
+    end
+
+    // acquire markers on both links
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    mapping.marker_double = 1;
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 30000, "double markers");
+    mapping.marker_double = 0;
+    protocol_errors_sent += mapping.doubles;
+    $display("protocol errors: %0d acquire markers sent on both links", mapping.doubles);
+    if (mapping.doubles < builder.candidates.size())
+      fail("protocol errors: too few acquire markers sent twice");
+    drain_and_check(32, "protocol errors");
+  endtask
+
+  // Every source errs on its first data beat and is kept, and the read of beat 0 at release errs for six of
+  // them. Each kept source must get a flagged live-count word, so none is acquired again in the pass.
+  task automatic test_kept_beat0_error();
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < 10; i++)
+      void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    foreach (builder.candidates[i])
+      dram.error_plan[builder.candidates[i]] = 3;
+    dram.kept_header_errors = 6;
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 30000, "kept beat 0 error");
+    wait_core(3000);
+    $display("kept beat 0 error: %0d kept, %0d freed, %0d error beats", done_seen[2], done_seen[1], read_errors_seen);
+    if (done_seen[2] != builder.candidates.size())
+      fail($sformatf("kept beat 0 error: %0d KEPT completions for %0d kept sources", done_seen[2], builder.candidates.size()));
+    if (dram.kept_header_errors != 0)
+      fail("kept beat 0 error: beat 0 reads with err were not all issued");
+    drain_and_check(64, "kept beat 0 error");
+  endtask
+
   // core resource access with a reset at a chosen clk_core cycle after the request
   task automatic access_with_reset(bit core, bit register, int delay, int region, int word);
     logic [31:0] data;
@@ -2051,12 +2220,14 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "release_order",
+                          "early_answer", "protocol_errors", "kept_beat0_error"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
-    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "release_order", "early_answer",
+                                               "protocol_errors", "kept_beat0_error"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2077,6 +2248,14 @@ module boomslang_dfe_tb;
         test_reset_reg();
       if (test_name == "fresh_destination")
         test_fresh_destination();
+      if (test_name == "release_order")
+        test_release_order();
+      if (test_name == "early_answer")
+        test_early_answer();
+      if (test_name == "protocol_errors")
+        test_protocol_errors();
+      if (test_name == "kept_beat0_error")
+        test_kept_beat0_error();
       finish_run();
     end
   end
@@ -2189,6 +2368,38 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "reset_both") begin
       test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "release_order") begin
+      test_release_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "early_answer") begin
+      test_early_answer();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "protocol_errors") begin
+      test_protocol_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "kept_beat0_error") begin
+      test_kept_beat0_error();
       finish_run();
     end
   end

@@ -15,6 +15,7 @@ package dfe_dram_model_pkg;
     int error_rate = 0;            // per mille of source data beats
     int header_error_plan [int];   // zone index*4096+region -> header beat flagged with err, data intact
     int dest_header_errors = 0;    // destination header reads at release to fail
+    int kept_header_errors = 0;    // kept-source header reads at release to fail
     int write_error_rate = 0;      // per mille of write responses, the data is kept
 
     // outputs
@@ -130,6 +131,8 @@ package dfe_dram_model_pkg;
           read_errors++;
           if (zone.dest_phase[presented_region] != PHASE_NONE)
             zone.dest_header_error[presented_region] = 1;
+          else if (zone.source_phase[presented_region] == PHASE_RELEASED)
+            zone.kept_header_error[presented_region] = 1;
           else if (zone.error_beat[presented_region] < 0)
             zone.error_beat[presented_region] = presented_beat;
         end
@@ -217,6 +220,10 @@ package dfe_dram_model_pkg;
         if (item.beat == 0 && zone.dest_phase[item.region] == PHASE_RELEASED && dest_header_errors > 0) begin
           r_err = 1;
           dest_header_errors--;
+        end
+        if (item.beat == 0 && zone.source_phase[item.region] == PHASE_RELEASED && kept_header_errors > 0) begin
+          r_err = 1;
+          kept_header_errors--;
         end
         // a data beat with err carries garbage; header beats keep their data so the kept counts are defined
         if (r_err && item.beat >= 3) begin

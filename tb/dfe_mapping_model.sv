@@ -34,6 +34,9 @@ package dfe_mapping_model_pkg;
     int filler_floor = 8;              // the hammer of a pair run names only lines with at least this count
     bit pair_target [int];             // location -> chased by same-slot pairs
     int fresh_cycles = 0;              // > 0: a granted destination is hammered this long from its grant
+    int own_hold = 0;                  // > 0: map_own_ready stays low this long for the ops in own_hold_ops
+    int own_hold_ops = 0;              // bit per map_own_op
+    bit marker_double = 0;             // an acquire marker goes out on both links in one cycle
 
     // outputs
     bit lkp_valid;
@@ -90,6 +93,12 @@ package dfe_mapping_model_pkg;
       int target;
     } expect_t;
 
+    typedef struct {
+      int op;
+      int region;
+      longint since;                   // edge that first saw it waiting
+    } held_t;
+
     marker_t markers [$];
     ack_t acks [$];
     waiting_t waiting [$];
@@ -99,6 +108,9 @@ package dfe_mapping_model_pkg;
     int dest_order;
     int sweep_cursor [int];            // next slot of each visible source
     int sweep_turn;
+    held_t held [$];                   // held ownership messages, for the test to answer early
+    bit own_waiting;                   // a message was offered and not taken at the last edge
+    longint own_hold_until;
 
     // statistics
     longint lookups;
@@ -123,6 +135,7 @@ package dfe_mapping_model_pkg;
     int fresh_undo_region;             // region of the increments to take back, kept across a new grant
     bit fresh_undo;                    // the increments of the last cycle are taken back next
     longint fresh_pairs;
+    int doubles;                       // acquire markers sent twice in one cycle
 
     function new(zone_model z);
       zone = z;
@@ -141,6 +154,7 @@ package dfe_mapping_model_pkg;
       strays_sent = 0;
       pair_turn = 0;
       fresh_pairs = 0;
+      doubles = 0;
       dest_order = 0;
       sweep_turn = 0;
     endfunction
@@ -162,12 +176,25 @@ package dfe_mapping_model_pkg;
       fresh_undo = 0;
       own_ready = 0;
       ack_valid = 0;
+      held.delete();
+      own_waiting = 0;
+      own_hold_until = -1;
     endfunction
 
     // OBSERVE
     function void observe_own(port_view view);
+      own_waiting = view.own_valid && !view.own_ready;
+      if (own_waiting && own_hold > 0 && own_hold_until < 0 && own_hold_ops[view.own_op]) begin
+        held_t item;
+        item.op = view.own_op;
+        item.region = view.own_region;
+        item.since = now;
+        held.push_back(item);
+        own_hold_until = now + own_hold;
+      end
       if (!(view.own_valid && view.own_ready))
         return;
+      own_hold_until = -1;
       case (view.own_op)
         0: begin
           sweep_cursor.delete(view.own_region);
@@ -195,11 +222,11 @@ package dfe_mapping_model_pkg;
     endfunction
 
     // A marker that matches no waiting context; the block counts it as a protocol error.
-    function void send_stray_marker(int region, int kind);
+    function void send_stray_marker(int region, int kind, longint due = -1);
       marker_t item;
       item.region = region;
       item.kind = kind;
-      item.due = now;
+      item.due = due < 0 ? now : due;
       item.stray = 1;
       markers.push_front(item);
       strays_sent++;
@@ -212,10 +239,10 @@ package dfe_mapping_model_pkg;
       directed.push_back(item);
     endfunction
 
-    function void send_stray_ack(int region);
+    function void send_stray_ack(int region, longint due = -1);
       ack_t item;
       item.region = region;
-      item.due = now;
+      item.due = due < 0 ? now : due;
       item.stray = 1;
       acks.push_front(item);
       strays_sent++;
@@ -472,6 +499,14 @@ package dfe_mapping_model_pkg;
           int k;
           k = cnt_valid[0] ? 1 : cnt_valid[1] ? 0 : random_range(0, 1);
           put_marker(k, markers[i]);
+          if (marker_double && markers[i].kind == 2 && !markers[i].stray && !cnt_valid[1 - k]) begin
+            marker_t copy;
+            copy = markers[i];
+            copy.stray = 1;
+            put_marker(1 - k, copy);
+            strays_sent++;
+            doubles++;
+          end
           if (!markers[i].stray)
             partner_region = markers[i].region;
           markers.delete(i);
@@ -721,6 +756,9 @@ package dfe_mapping_model_pkg;
 
     function void drive();
       own_ready = chance(own_ready_rate);
+      // While messages are held, ready rises only for one already seen waiting.
+      if (own_hold > 0)
+        own_ready = own_ready && own_waiting && now >= own_hold_until;
 
       schedule_acks();
       if (!ack_valid)

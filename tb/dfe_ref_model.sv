@@ -134,6 +134,7 @@ package dfe_ref_model;
     int error_beat [REGIONS];             // data beat returned with err, -1 none
     bit dest_durable [REGIONS];
     bit dest_header_error [REGIONS];      // the read of beat 0 at release returned err
+    bit kept_header_error [REGIONS];      // the same for a kept source
     bit map_written [REGIONS];
     bit touched [REGIONS];
     bit header_dirty [REGIONS];
@@ -269,6 +270,7 @@ package dfe_ref_model;
         error_beat[r] = -1;
         dest_durable[r] = 0;
         dest_header_error[r] = 0;
+        kept_header_error[r] = 0;
         map_written[r] = 0;
         touched[r] = 0;
         header_dirty[r] = 0;
@@ -739,6 +741,7 @@ package dfe_ref_model;
       end
       source_phase[r] = PHASE_NONE;
       error_beat[r] = -1;
+      kept_header_error[r] = 0;
       map_written[r] = 0;
       acquired_header.delete(r);
     endfunction
@@ -753,9 +756,12 @@ package dfe_ref_model;
     endfunction
 
     // HEADER CHECKS AT RELEASE_DONE
+    // Without its beat 0 a kept source counts one granule for each live kept line.
     function void check_kept_header(int r);
       int live;
+      int live_lines;
       live = 0;
+      live_lines = 0;
       for (int s = 0; s < SLOTS; s++) begin
         int where;
         int line;
@@ -765,16 +771,19 @@ package dfe_ref_model;
         expected = 0;
         if (s < lines_at[r] && line >= 0 && forward[where] < 0) begin
           expected = count[line];
-          if (count[line] != 0)
+          if (count[line] != 0) begin
             live += init_length[line];
+            live_lines++;
+          end
         end
         if (header_count(r, s) != expected)
           fail($sformatf("kept source %0d slot %0d count %0d, expected %0d", r, s, header_count(r, s), expected));
       end
       if (read_beat(r, 0) != initial_beat_of(r))
         fail($sformatf("kept source %0d beat 0 changed", r));
-      expected_live[r] = LIVE_FLAG | live;
-      live_reason[r] = $sformatf("kept source, read error on beat %0d", error_beat[r]);
+      expected_live[r] = LIVE_FLAG | (kept_header_error[r] ? live_lines : live);
+      live_reason[r] = kept_header_error[r] ? $sformatf("kept source, read error on beat %0d and on beat 0 at release", error_beat[r])
+                                            : $sformatf("kept source, read error on beat %0d", error_beat[r]);
     endfunction
 
     // beat 0 of a kept source is the one it was acquired with
