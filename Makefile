@@ -3,7 +3,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
 	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
-	destination-zero-probe
+	destination-zero-probe reset-data reset-data-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -342,6 +342,25 @@ PICTURE_DB ?= build/flow/base/4_1_clock_tree.odb
 picture:
 	DATABASE=$(PICTURE_DB) DUMP=build/flow/base/layout.txt openroad -no_splash -exit scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/flow/base/layout.txt doc/images/placed.png
+
+# RESETS AS DATA
+# No flop takes a reset synchronizer output that asserts between edges on its data, enable or synchronous
+# reset pin, except the one register stage in the synchronizer's own clock. The fault target gives the register
+# block and the register side of the crossing the asynchronously asserted register reset as their synchronous
+# reset, and the check must name both.
+reset-data:
+	scripts/reset_data.sh
+
+reset-data-fault:
+	rm -rf build/reset-data-fault && mkdir -p build/reset-data-fault/src
+	cp -r rtl models design.json build/reset-data-fault/src/
+	sed -i -f tests/cases/reset_data_async.sed build/reset-data-fault/src/rtl/boomslang_dfe.sv
+	! grep -q "reg_rst  *(reg_rst_sync)\|\.rst  *(reg_rst_sync)" build/reset-data-fault/src/rtl/boomslang_dfe.sv
+	if SOURCES=$(CURDIR)/build/reset-data-fault/src OUT=$(CURDIR)/build/reset-data-fault/out scripts/reset_data.sh; then \
+	  echo "the reset check passed a design that takes an asynchronous reset as data"; exit 1; fi
+	grep -q "^fault: u_reg_block.rg_enable .* takes u_reg_reset.stages as data" build/reset-data-fault/out/reset_data.log
+	grep -q "^fault: u_crossing.config_state .* takes u_reg_reset.stages as data" build/reset-data-fault/out/reset_data.log
+	echo "the reset check failed on the planted loads, as it must"
 
 # The four-state check must fail on a lookup whose ready register has lost its reset.
 xcheck-fault:

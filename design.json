@@ -77,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +zone_cleared",
-      "+test=two_sources +seed=2 +zone_cleared",
+      "+test=two_sources +seed=2 +zone_cleared +then=reset_ack",
       "+test=commit_race +seed=3 +zone_cleared",
       "+test=read_error +seed=4 +zone_cleared",
       "+test=zone_switch +seed=5 +zone_cleared",
@@ -86,7 +86,7 @@
       "+test=threshold_cap +seed=8 +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",
       "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",
-      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared",
+      "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared +then=reset_config",
       "+test=destination_zero +seed=13 +zone_cleared"
     ]
   },

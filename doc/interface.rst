@@ -10,8 +10,8 @@ on the north edge.
 Every transfer on a valid/ready port happens at a rising clock edge where valid and ready
 are both 1. Outside reset a sender keeps valid and its payload steady until the transfer.
 Every output is driven directly from a flip-flop. The core reset clears the core's valid and
-ready flip-flops at once, and a core reset in the acknowledge cycle of a core register clears
-``reg_ack`` at once, which withdraws the acknowledge. Lookups, count updates, ownership, DRAM
+ready flip-flops at once. ``reg_ack`` changes only at ``clk_reg`` edges and lasts one whole
+cycle, except that ``rst_reg_n`` clears it at once. Lookups, count updates, ownership, DRAM
 and compression engine ports are in the ``clk_core`` domain, and the register port is in the
 ``clk_reg`` domain.
 
@@ -401,7 +401,7 @@ Requests that meet
    * - Window write and a live-count write by the block
      - Each is an atomic read-modify-write of one 16-bit word. For two regions both take effect. For one region the order is free and the later one stays. Software writes the window only while STATUS.idle is 1.
    * - Register access during a core reset
-     - CTRL, THRESHOLD, ZONE_BASE, WINDOW_REGION, ID and unmapped addresses are acknowledged as usual. STATUS, the counters and WINDOW_DATA are acknowledged after the core reset ends, with the values after the reset. A WINDOW_DATA write that the core had taken before the reset may be performed twice.
+     - CTRL, THRESHOLD, ZONE_BASE, WINDOW_REGION, ID and unmapped addresses are acknowledged as usual. STATUS, the counters and WINDOW_DATA are acknowledged after the core reset ends and the core has taken CTRL, THRESHOLD and ZONE_BASE as last written, with the values after the reset. An access that the core acknowledged before the reset may still end at one of the first three ``clk_reg`` edges after ``rst_core_n`` falls, with the values from before the reset. A WINDOW_DATA write that the core had taken before the reset may be performed twice.
    * - Counter read and a count in one cycle
      - Free. The read returns the value before or after the count.
 
@@ -416,14 +416,16 @@ are reset with it. Every context, count in flight, forwarding entry and queued c
 dropped, and the core counters return to 0. While it is asserted every core valid and ready output is 0 and
 no core port accepts a transfer. The readies rise within 4 ``clk_core`` cycles after
 ``rst_core_n`` rises, and the first cycle with ready at 1 accepts a transfer. The live
-counts in SRAM are kept, and with CTRL.enable at 1 the scanner resumes on them.
+counts in SRAM are kept. After the reset the core acts on the values of CTRL, THRESHOLD and
+ZONE_BASE written last, also those written during the reset, so with CTRL.enable at 1 the
+scanner resumes on the live counts, and with CTRL.enable at 0 no source is acquired.
 
 ``rst_reg_n`` resets CTRL, THRESHOLD, ZONE_BASE, WINDOW_REGION and the register port.
 While it is asserted ``reg_ack`` is 0 and the core sees the block disabled, so it finishes
 the sources in flight and opens none. Because CTRL.enable resets to 0, it stays disabled
 after the reset ends. An access in progress when the reset asserts is abandoned, and a core
 write it carried may or may not take effect. A request present after the reset ends is
-served once, from the fourth ``clk_reg`` cycle after ``rst_reg_n`` rises.
+served once, from the fifth ``clk_reg`` cycle after ``rst_reg_n`` rises.
 
 Both resets together reset everything but the live counts in SRAM.
 

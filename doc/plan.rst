@@ -598,6 +598,13 @@ Each reset is asserted asynchronously and released through ``dfe_reset_sync`` in
 domain. Inside the units every reset is synchronous, because the kit's scan flip-flops
 have no asynchronous reset, and datapath registers that need none get none.
 
+A synchronizer output asserts between edges, so loads with skew between them could see it
+in different cycles. It therefore drives only asynchronous clears. Each ``dfe_reset_sync``
+also gives a copy of its output registered once more in its own clock, which asserts at the
+next edge and releases one edge after the output. Every synchronous reset and every other
+use of a reset as data takes that copy or a unit's flip-flop behind the synchronizer. This covers the register reset seen in ``clk_core``, which disables the core, and the
+core reset seen in ``clk_reg``. ``make reset-data`` checks the rule on the elaborated netlist.
+
 Each unit (scanner, lookup, count unit, beat path and evacuator) takes its synchronous
 reset from its own flip-flop behind the core synchronizer, so no reset net crosses the die
 and each tree has a whole cycle. The five copies carry a keep attribute, since synthesis
@@ -614,11 +621,16 @@ moves down as the port register empties, so the channel keeps its cycle timing. 
 register loads through a clock gate, because ``dram_w_ready`` would otherwise steer 512 data
 enables straight from the pin.
 
-``reg_ack`` is a flip-flop too. A core reset that asserts in the acknowledge cycle of a core
-register must withdraw the acknowledge at once, so the flip-flop is cleared by the register
-reset and, while the core request is up, by the core reset seen in ``clk_reg``. The request
-flip-flop rises only on an edge that sets no acknowledge and falls only while that reset is
-low, so the gated clear cannot cut a local acknowledge.
+``reg_ack`` is a flip-flop too, cleared at once by the register reset only. The core reset
+seen in ``clk_reg`` masks the core's acknowledge level from the edge that registers it, so an
+acknowledge is given for a whole cycle or not at all. An access that the core acknowledged
+just before its reset can therefore still end early in the reset, with its data from before
+it. Any other core access waits for the end of the reset.
+
+The configuration handshake is abandoned while the core reset is seen in ``clk_reg``, and the
+held values follow the registers meanwhile. The first values that the core takes after its
+reset are therefore the last written, and the core serves no register access before it has
+taken them, so STATUS never shows the reset value of enable.
 
 What each reset does and its minimum length are in the interface specification, section
 Resets.

@@ -91,15 +91,20 @@ module boomslang_dfe
 );
 
   // RESETS
-  logic core_rst;        // clk_core domain reset, asserted asynchronously
-  logic reg_rst;         // clk_reg domain reset, asserted asynchronously
-  logic core_reg_rst;    // clk_reg domain reset seen in clk_core
+  // Each synchronizer output that asserts between edges drives asynchronous clears only. Logic
+  // that takes a reset as data, synchronous resets included, uses the copy that asserts at an edge.
+  logic core_rst;         // clk_core domain reset, asserted asynchronously
+  logic core_rst_sync;
+  logic reg_rst;          // clk_reg domain reset, asserted asynchronously
+  logic reg_rst_sync;
+  logic core_reg_rst;     // clk_reg domain reset seen in clk_core, asserted at an edge
 
   dfe_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .rst       (core_rst)
+    .rst       (core_rst),
+    .rst_sync  (core_rst_sync)
   );
 
   // UNIT RESETS
@@ -134,14 +139,16 @@ module boomslang_dfe
     .clk       (clk_reg),
     .rst_n     (rst_reg_n),
     .test_mode (test_mode),
-    .rst       (reg_rst)
+    .rst       (reg_rst),
+    .rst_sync  (reg_rst_sync)
   );
 
   dfe_reset_sync u_reg_reset_in_core (
     .clk       (clk_core),
     .rst_n     (rst_reg_n),
     .test_mode (test_mode),
-    .rst       (core_reg_rst)
+    .rst       (),
+    .rst_sync  (core_reg_rst)
   );
 
   // CONTEXT TABLE
@@ -271,11 +278,11 @@ module boomslang_dfe
   logic [31:0]                      rg_core_wdata;
   logic                             rg_core_ack;
   logic [31:0]                      rg_core_rdata;
-  logic                             reg_core_rst;      // core reset seen in clk_reg
 
   dfe_reg_block u_reg_block (
     .clk           (clk_reg),
-    .rst           (reg_rst),
+    .rst           (reg_rst_sync),
+    .port_rst      (reg_rst),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),
@@ -290,15 +297,15 @@ module boomslang_dfe
     .rg_core_addr  (rg_core_addr),
     .rg_core_wdata (rg_core_wdata),
     .rg_core_ack   (rg_core_ack),
-    .rg_core_rdata (rg_core_rdata),
-    .core_rst_seen (reg_core_rst)
+    .rg_core_rdata (rg_core_rdata)
   );
 
   dfe_crossing u_crossing (
     .clk_reg           (clk_reg),
-    .reg_rst           (reg_rst),
+    .reg_rst           (reg_rst_sync),
     .clk_core          (clk_core),
     .core_rst          (core_rst),
+    .core_rst_sync     (core_rst_sync),
     .core_reg_rst      (core_reg_rst),
     .rg_enable         (rg_enable),
     .rg_threshold      (rg_threshold),
@@ -309,7 +316,6 @@ module boomslang_dfe
     .rg_core_wdata     (rg_core_wdata),
     .rg_core_ack       (rg_core_ack),
     .rg_core_rdata     (rg_core_rdata),
-    .reg_core_rst      (reg_core_rst),
     .cfg_enable        (cfg_enable),
     .cfg_threshold     (cfg_threshold),
     .cfg_zone_base     (cfg_zone_base),

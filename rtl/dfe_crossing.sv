@@ -2,7 +2,7 @@
 module dfe_crossing (
   // REGISTER DOMAIN
   input  logic        clk_reg,
-  input  logic        reg_rst,
+  input  logic        reg_rst,         // asserted at a clk_reg edge
   input  logic        rg_enable,
   input  logic [8:0]  rg_threshold,
   input  logic [15:0] rg_zone_base,
@@ -12,12 +12,12 @@ module dfe_crossing (
   input  logic [31:0] rg_core_wdata,
   output logic        rg_core_ack,
   output logic [31:0] rg_core_rdata,
-  output logic        reg_core_rst,    // core reset seen in clk_reg, asserted at once
 
   // CORE DOMAIN
   input  logic        clk_core,
-  input  logic        core_rst,
-  input  logic        core_reg_rst,
+  input  logic        core_rst,        // asserted at once
+  input  logic        core_rst_sync,   // asserted at a clk_core edge
+  input  logic        core_reg_rst,    // asserted at a clk_core edge
   output logic        cfg_enable,
   output logic [8:0]  cfg_threshold,
   output logic [15:0] cfg_zone_base,
@@ -44,8 +44,20 @@ module dfe_crossing (
   // is held from one clk_reg cycle before it rises until the acknowledge is seen, and the
   // data returned with an acknowledge is held until the next request.
 
+  // CORE RESET SEEN IN CLK_REG
+  logic core_rst_seen;
+
+  dfe_reset_sync u_core_reset_in_reg (
+    .clk       (clk_reg),
+    .rst_n     (~core_rst),
+    .test_mode (1'b0),
+    .rst       (),
+    .rst_sync  (core_rst_seen)
+  );
+
   // REGISTER SIDE: CONFIGURATION
-  // The configuration is sent again and again, so the core picks it up after its own reset.
+  // The configuration is sent again and again. A core reset abandons the handshake in flight,
+  // so the first values that the core takes after its reset are captured after it.
   typedef enum logic [1:0] {
     CONFIG_WAIT,    // acknowledge still high
     CONFIG_LOAD,
@@ -60,7 +72,7 @@ module dfe_crossing (
   logic [15:0]   held_zone_base;
 
   always_ff @(posedge clk_reg) begin
-    if (reg_rst) begin
+    if (reg_rst || core_rst_seen) begin
       config_state <= CONFIG_WAIT;
       config_req   <= 1'b0;
     end else begin
@@ -94,17 +106,10 @@ module dfe_crossing (
 
   // REGISTER SIDE: CORE ACCESS
   // The request stays up until the register block withdraws it. The acknowledge level is
-  // masked while the core is in reset, so an access that the core completed just before
-  // its reset is not acknowledged on the port and is performed again after the reset.
+  // masked from the clk_reg edge that sees the core reset, so an access that the core had not
+  // yet acknowledged then is performed again after the reset.
   logic access_req;
   logic access_ack_seen;
-
-  dfe_reset_sync u_core_reset_in_reg (
-    .clk       (clk_reg),
-    .rst_n     (~core_rst),
-    .test_mode (1'b0),
-    .rst       (reg_core_rst)
-  );
 
   always_ff @(posedge clk_reg) begin
     if (reg_rst) begin
@@ -116,7 +121,7 @@ module dfe_crossing (
     end
   end
 
-  assign rg_core_ack = access_req & access_ack_seen & ~reg_core_rst;
+  assign rg_core_ack = access_req & access_ack_seen & ~core_rst_seen;
 
   // SYNCHRONIZERS
   logic config_ack;
@@ -137,19 +142,21 @@ module dfe_crossing (
     .WIDTH (2)
   ) u_sync_to_core (
     .clk (clk_core),
-    .rst (core_rst),
+    .rst (core_rst_sync),
     .d   ({config_req, access_req}),
     .q   ({config_req_seen, access_req_seen})
   );
 
   // CORE SIDE: CONFIGURATION
-  // A register-domain reset drops the acknowledge at once and ignores the request, so no
-  // value is taken while the register side resets.
+  // A register-domain reset drops the acknowledge and ignores the request, so no value is
+  // taken while the register side resets.
   logic core_enable;
+  logic config_taken;    // since the core reset
 
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst_sync) begin
       config_ack    <= 1'b0;
+      config_taken  <= 1'b0;
       core_enable   <= 1'b0;
       cfg_threshold <= 9'd128;
       cfg_zone_base <= 16'd0;
@@ -158,6 +165,7 @@ module dfe_crossing (
       core_enable <= 1'b0;
     end else if (config_req_seen && !config_ack) begin
       config_ack    <= 1'b1;
+      config_taken  <= 1'b1;
       core_enable   <= held_enable;
       cfg_threshold <= held_threshold;
       cfg_zone_base <= held_zone_base;
@@ -177,7 +185,7 @@ module dfe_crossing (
   assign counter_event = {ev_protocol_error, ev_write_error, ev_read_error, ev_kept, ev_freed, ev_moved};
 
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst_sync) begin
       counter <= '0;
     end else begin
       for (int i = 0; i < COUNTER_N; i++) begin
@@ -209,15 +217,16 @@ module dfe_crossing (
 
   // A register-domain reset only drops the request. The access in progress finishes and
   // the acknowledge falls again well within the minimum reset length, while the
-  // register-side synchronizer is still held in reset.
+  // register-side synchronizer is still held in reset. After a core reset no access is
+  // served before the configuration, so STATUS never shows the reset value of enable.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst_sync) begin
       access_state <= ACCESS_IDLE;
       access_ack   <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
-          if (access_req_seen) begin
+          if (access_req_seen && config_taken) begin
             access_state <= ACCESS_DECODE;
           end
         end
@@ -252,7 +261,7 @@ module dfe_crossing (
 
   // Taken once per request from the held register-side values
   always_ff @(posedge clk_core) begin
-    if (access_state == ACCESS_IDLE && access_req_seen) begin
+    if (access_state == ACCESS_IDLE && access_req_seen && config_taken) begin
       access_we    <= rg_core_we;
       access_index <= rg_core_addr[6:2];
       access_wdata <= rg_core_wdata[27:0];

@@ -1,7 +1,8 @@
 // Register block of the register port in clk_reg.
 module dfe_reg_block (
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst,              // asserted at a clock edge
+  input  logic        port_rst,         // asserted at once
 
   // REGISTER PORT
   input  logic        reg_req,
@@ -22,8 +23,7 @@ module dfe_reg_block (
   output logic [15:0] rg_core_addr,
   output logic [31:0] rg_core_wdata,
   input  logic        rg_core_ack,
-  input  logic [31:0] rg_core_rdata,
-  input  logic        core_rst_seen     // core reset seen in clk_reg, asserted at once
+  input  logic [31:0] rg_core_rdata
 );
 
   import dfe_pkg::THRESHOLD_CAP;
@@ -90,13 +90,11 @@ module dfe_reg_block (
   typedef enum logic [1:0] {
     PORT_IDLE,
     PORT_CORE,      // waiting for the core side
-    PORT_CORE_ACK,  // acknowledge cycle of a core access
     PORT_DONE       // acknowledged, waiting for the request to drop
   } port_state_t;
 
   port_state_t port_state;
   logic        local_access;
-  logic        ack_clear;
 
   assign local_access = (port_state == PORT_IDLE) & request & ~core_access;
 
@@ -116,15 +114,8 @@ module dfe_reg_block (
         end
         PORT_CORE: begin
           if (rg_core_ack) begin
-            port_state <= PORT_CORE_ACK;
-          end
-        end
-        PORT_CORE_ACK: begin
-          if (rg_core_ack) begin
             rg_core_req <= 1'b0;
             port_state  <= PORT_DONE;
-          end else begin
-            port_state <= PORT_CORE;
           end
         end
         default: begin
@@ -137,15 +128,12 @@ module dfe_reg_block (
   end
 
   // ACKNOWLEDGE
-  // A core reset that asserts in the acknowledge cycle of a core access must withdraw the
-  // acknowledge at once, and the access then waits for the core again. The flop is therefore
-  // also cleared by the core reset seen here while the core request is up. That request flop
-  // rises only on an edge that sets no acknowledge and falls only while the core reset is low,
-  // so the clear never cuts an acknowledge that it should not.
-  assign ack_clear = rst | (core_rst_seen & rg_core_req);
-
-  always_ff @(posedge clk or posedge ack_clear) begin
-    if (ack_clear) begin
+  // Only the register reset clears the acknowledge between edges. A core reset never shortens
+  // it, because the access that it ends is complete on both sides.
+  always_ff @(posedge clk or posedge port_rst) begin
+    if (port_rst) begin
+      reg_ack <= 1'b0;
+    end else if (rst) begin
       reg_ack <= 1'b0;
     end else begin
       reg_ack <= local_access | (port_state == PORT_CORE & rg_core_ack);

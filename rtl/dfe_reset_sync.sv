@@ -3,10 +3,12 @@ module dfe_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,         // asserted at once
+  output logic rst_sync     // asserted at the next clock edge
 );
 
   logic [1:0] stages;
+  logic       stage_copy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -16,7 +18,14 @@ module dfe_reset_sync (
     end
   end
 
+  // Logic that takes the reset as data uses this copy, so that no load sees it change between
+  // edges. It releases one edge after rst.
+  always_ff @(posedge clk) begin
+    stage_copy <= stages[1];
+  end
+
   // Scan controls the reset directly from the pin in test mode.
-  assign rst = test_mode ? ~rst_n : stages[1];
+  assign rst      = test_mode ? ~rst_n : stages[1];
+  assign rst_sync = test_mode ? ~rst_n : stage_copy;
 
 endmodule

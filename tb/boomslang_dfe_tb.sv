@@ -582,20 +582,27 @@ module boomslang_dfe_tb;
   end
 
   // REGISTER PORT
+  // An access that the core acknowledged before its reset may still end by the third clk_reg edge of the reset.
+  localparam int LATE_ACK_EDGES = 3;
+
   bit reg_core_access = 0;
   int sweep_delay = -1;
   bit core_reset_seen = 0;
   bit previous_reg_ack = 0;
+  int core_reset_reg_edges = 0;      // clk_reg edges since rst_core_n fell
+  realtime reg_rise_time = 0.0;
 
   always @(negedge rst_core_n)
     core_reset_seen = 1;
 
   always @(posedge clk_reg) begin
+    reg_rise_time = $realtime;
     reg_edges++;
     if (rst_reg_n)
       reg_out_of_reset++;
     else
       reg_out_of_reset = 0;
+    core_reset_reg_edges = rst_core_n ? 0 : core_reset_reg_edges + 1;
     if (reg_out_of_reset > 4) begin
       if ($isunknown(reg_ack))
         fail("reg_ack unknown after reset");
@@ -603,11 +610,20 @@ module boomslang_dfe_tb;
         fail("reg_ack without a pending access");
       if (reg_ack && previous_reg_ack)
         fail("reg_ack high for two cycles");
-      if (reg_ack && reg_core_access && !rst_core_n)
+      if (reg_ack && reg_core_access && core_reset_reg_edges > LATE_ACK_EDGES)
         fail($sformatf("access to core register %04h acknowledged during rst_core_n (reset placed %0d clk_core cycles after the request)",
                        reg_addr, sweep_delay));
     end
     previous_reg_ack = reg_ack;
+  end
+
+  // An acknowledge lasts a whole clk_reg cycle. Only rst_reg_n may clear it between edges.
+  always @(reg_ack) begin
+    realtime changed;
+    changed = $realtime;
+    #(0.001);
+    if (reg_out_of_reset > 4 && rst_reg_n && changed != reg_rise_time)
+      fail($sformatf("reg_ack changed to %b %0.3f ns after a clk_reg edge", reg_ack, changed - reg_rise_time));
   end
 
   // The requester belongs to the clk_reg domain, so its request drops with the reset.
@@ -1987,6 +2003,112 @@ module boomslang_dfe_tb;
     test_mode = 1'b0;
   endtask
 
+  // ACQUIRES
+  int acquires = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n && map_own_valid === 1'b1 && map_own_ready === 1'b1 && map_own_op === 2'd0)
+      acquires++;
+
+  // A core reset asserted between edges, and released between edges after the given clk_core cycles.
+  task automatic core_reset_hold_begin();
+    #(0.21 + 0.01 * random_range(0, 40));
+    rst_core_n = 1'b0;
+    $display("cycle %0d: rst_core_n asserted", cycle);
+    wait_core(20);
+  endtask
+
+  task automatic core_reset_hold_end(int hold);
+    wait_core(hold);
+    #(0.23);
+    rst_core_n = 1'b1;
+  endtask
+
+  // CTRL and THRESHOLD written during a core reset held 60 to 500 clk_core cycles. With enable written 0 and
+  // STATUS read across the reset, no source may be acquired after the read. With THRESHOLD written below every
+  // candidate's count, none may be acquired after the reset.
+  task automatic test_reset_config();
+    logic [31:0] data;
+    int hold;
+    int acquired;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    traffic_setup(40, 40, 50, THRESHOLD_CAP);
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.lookup_focus = 300;
+
+    // disable during the reset, STATUS across it
+    for (int round = 0; round < 3; round++) begin
+      load_candidates(zone, 10 * round, 10 * round + 9);
+      set_enable(1);
+      wait_moved(done_seen[0] + 2, 20000, "reset config");
+      hold = random_range(60, 500);
+      core_reset_hold_begin();
+      set_enable(0);
+      fork
+        core_reset_hold_end(hold);
+        reg_read(REG_STATUS, data);
+      join
+      $display("reset config: enable written 0 during a core reset held %0d clk_core cycles after the write, STATUS %08h",
+               hold, data);
+      if (data !== 32'h1)
+        fail($sformatf("reset config: STATUS reads %08h after a core reset with CTRL.enable written 0", data));
+      acquired = acquires;
+      wait_core(3000);
+      if (acquires != acquired)
+        fail($sformatf("reset config: %0d ACQUIREs after STATUS.idle read 1 with enable 0", acquires - acquired));
+    end
+
+    // threshold below every candidate, written during the reset
+    load_candidates(zone, 30, 39);
+    set_enable(1);
+    wait_moved(done_seen[0] + 2, 20000, "reset config");
+    hold = random_range(60, 500);
+    core_reset_hold_begin();
+    set_threshold(20);
+    core_reset_hold_end(hold);
+    acquired = acquires;
+    wait_core(3000);
+    if (acquires != acquired)
+      fail($sformatf("reset config: %0d ACQUIREs after THRESHOLD 20 was written during a core reset", acquires - acquired));
+    $display("reset config: THRESHOLD written 20 during a core reset held %0d clk_core cycles after the write", hold);
+
+    set_threshold(THRESHOLD_CAP);
+    drain_and_check(16, "reset config");
+  endtask
+
+  // rst_core_n falls at points of the cycle after the edge that raised the acknowledge of a STATUS read. The
+  // acknowledge is kept for its whole cycle or not given, and the next write and read of CTRL are served once each.
+  task automatic test_reset_ack();
+    logic [31:0] data;
+    start_run(16'(random_range(1, 16'hFFFE)), 96);
+    first_reset();
+    configure(THRESHOLD_CAP);
+    for (int step = 0; step < 10; step++) begin
+      real before_edge;
+      before_edge = step == 0 ? 3.0 : 0.3 + 0.95 * (step - 1);
+      fork
+        reg_read(REG_STATUS, data);
+        begin
+          @(posedge reg_ack);
+          #(reg_period_ns - before_edge);
+          rst_core_n = 1'b0;
+          #(100.0);
+          rst_core_n = 1'b1;
+        end
+      join
+      wait_core(10);
+      set_enable(1);
+      reg_expect(REG_CTRL, 32'h1, "CTRL after a core reset in the acknowledge cycle");
+      set_enable(0);
+      reg_expect(REG_CTRL, 32'h0, "CTRL after a core reset in the acknowledge cycle");
+      reg_expect(REG_STATUS, 32'h1, "STATUS after a core reset in the acknowledge cycle");
+    end
+    $display("reset ack: 10 core resets placed 0.3 to 8.85 ns before the edge after the acknowledge");
+  endtask
+
   // SERVICE PROCESS
   // Steps used many times run here once, so callers stay small when tasks are inlined.
   localparam int SERVICE_LOAD    = 0;
@@ -2051,12 +2173,12 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "reset_config", "reset_ack"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
-    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "reset_config", "reset_ack"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2077,6 +2199,10 @@ module boomslang_dfe_tb;
         test_reset_reg();
       if (test_name == "fresh_destination")
         test_fresh_destination();
+      if (test_name == "reset_config")
+        test_reset_config();
+      if (test_name == "reset_ack")
+        test_reset_ack();
       finish_run();
     end
   end
@@ -2189,6 +2315,22 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "reset_both") begin
       test_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_config") begin
+      test_reset_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "reset_ack") begin
+      test_reset_ack();
       finish_run();
     end
   end
