@@ -809,7 +809,8 @@ module dfe_evacuator
     if (rst) begin
       st_idle <= 1'b0;
     end else begin
-      st_idle <= ~enabled & ~(|ctx_valid);
+      // A candidate taken in the cycles after enable falls still opens a context, so idle waits for it.
+      st_idle <= ~enabled & ~(|ctx_valid) & ~source_alloc_busy;
     end
   end
 
