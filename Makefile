@@ -8,7 +8,8 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
 # latency of the workload run, the patch route's DEF converter on its small cases, the flow through global
-# placement with its checks, the early sign-off run on the placed database, and the four-state simulation.
+# placement with its checks, the early sign-off run on the placed database, the four-state simulation and the
+# check that no reset synchronizer output is used as data, with its planted fault.
 # The three parts share no files, so they run side by side.
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target bench-check flow-check xcheck
@@ -24,6 +25,8 @@ flow-check:
 
 xcheck:
 	scripts/xcheck.sh
+	scripts/reset_data.sh
+	$(MAKE) --no-print-directory reset-data-fault
 
 # PROTOCOL MODELS
 # Outside CI.
