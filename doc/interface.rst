@@ -159,7 +159,8 @@ thus takes three pairs in consecutive cycles, each pair naming two slots of one 
 the readies held high. Two updates to one slot in one cycle are applied as one change of the
 count.
 
-The readies are registered. They fall only when three accepted pairs wait inside the block
+The readies are registered. A pair is what the two links transfer in one cycle, one or two
+updates. The readies fall only when three accepted pairs wait inside the block
 behind an update that can neither enter its bank nor join its queue. Outside reset the
 readies are never low for more than 48 cycles in a row. While the mapping side names a
 destination before the first ``MOVED`` into it, the updates wait for the clearing, and the
@@ -226,7 +227,8 @@ A core resource is acknowledged within 10 ``clk_reg`` cycles outside a core rese
 Registers
 ~~~~~~~~~
 
-Unlisted bits read 0. Unmapped addresses read 0, ignore writes and are acknowledged.
+Unlisted bits read 0. Unmapped addresses read 0, ignore writes and are acknowledged within
+3 ``clk_reg`` cycles. Every other byte address, unaligned ones included, is unmapped.
 Counters are 32 bits and wrap.
 
 =======  ===============  ======  ========  ==================================================
@@ -234,8 +236,9 @@ address  name             access  reset     meaning
 =======  ===============  ======  ========  ==================================================
 0x0000   CTRL             rw      0         [0] enable
 0x0004   THRESHOLD        rw      128       [8:0] live granules. A region with at least one
-                                            and fewer than this many is a candidate. Writes
-                                            above 244 store 244
+                                            and fewer than this many is a candidate. A
+                                            write stores bits [8:0] of the data, or 244
+                                            where they are above 244
 0x0008   ZONE_BASE        rw      0         [15:0] DRAM byte address bits [39:24] of the zone
 0x000C   STATUS           ro      1         [0] idle, enable is 0 and no context is open
 0x0010   MOVED            ro      0         MOVED completions
@@ -288,7 +291,8 @@ After a source is moved, its beats 1 and 2 hold the move map. Byte ``s`` is
 ``8'h80 | new_slot`` for a moved slot and 0 for every other slot.
 
 A destination is written in the same format. Its lines are those of its sources, in the
-order of evacuation and each source's lines in slot order, at slots 0, 1, 2 and so on.
+order of the sources' header reads, which need not be the order of their ACQUIREs, and each
+source's lines in slot order, at slots 0, 1, 2 and so on.
 Its first free granule is 24 plus the packed granules.
 
 Evacuation
@@ -334,8 +338,8 @@ writes that figure as D's live count with the flag set and sends ``RELEASE_DONE(
 no completion, and its context is freed when ``RELEASE_DONE(D)`` is transferred.
 
 The recount takes D's start bitmap and first free granule from a copy of beat 0 that the
-block keeps from D's close to its release. The block keeps eight such copies. A destination
-that closes while all eight are taken has its beat 0 read back from DRAM at release, in
+block keeps from D's close to its release. The block keeps four such copies. A destination
+that closes while all four are taken has its beat 0 read back from DRAM at release, in
 place of the copy.
 
 Read errors
@@ -367,7 +371,10 @@ Disable and zone switch
 When CTRL.enable goes to 0 the block acquires no new source and drops its queued
 candidates. The open destination closes and drains partly filled, and every source in
 flight completes. STATUS.idle reads 1 once enable is 0 and no context is open. Setting
-enable again before that admits new sources at once.
+enable again before that admits new sources at once. A write of CTRL, THRESHOLD or
+ZONE_BASE reaches the core within 16 ``clk_reg`` cycles of its acknowledge, or of the end of
+a core reset if that is later. Sources admitted before a disable reaches the core still send
+ACQUIRE and complete.
 
 A zone switch is a disable, a wait for STATUS.idle, a save and load of the 4,096 live-count
 words through the window, a write of ZONE_BASE, and an enable.
@@ -408,7 +415,7 @@ Requests that meet
    * - Ack for a region that is not waiting
      - Accepted, ignored and counted in PROTOCOL_ERRORS. A source waits for its ack from the cycle after its MOVED transfer, so an ack taken earlier, or in the edge of that transfer, counts.
    * - Window write and a live-count write by the block
-     - Each is an atomic read-modify-write of one 16-bit word. For two regions both take effect. For one region the order is free and the later one stays. Software writes the window only while STATUS.idle is 1.
+     - Each is an atomic read-modify-write of one 16-bit word. For two regions both take effect. For one region the order is free and the later one stays. Software may read the window at any time, and a read returns the word before or after a live-count write that meets it. WINDOW_DATA is written only while STATUS.idle is 1.
    * - Register access during a core reset
      - CTRL, THRESHOLD, ZONE_BASE, WINDOW_REGION, ID and unmapped addresses are acknowledged as usual. STATUS, the counters and WINDOW_DATA are acknowledged after the core reset ends and the core has taken CTRL, THRESHOLD and ZONE_BASE as last written, with the values after the reset. An access that the core acknowledged before the reset may still end at one of the first three ``clk_reg`` edges after ``rst_core_n`` falls, with the values from before the reset. A WINDOW_DATA write that the core had taken before the reset may be performed twice.
    * - Counter read and a count in one cycle
@@ -423,8 +430,9 @@ Each reset clears its own domain only.
 controller, the mapping pipeline's ownership state and the compression engine's grants
 are reset with it. Every context, count in flight, forwarding entry and queued candidate is
 dropped, and the core counters return to 0. While it is asserted every core valid and ready output is 0 and
-no core port accepts a transfer. The readies rise within 4 ``clk_core`` cycles after
-``rst_core_n`` rises, and the first cycle with ready at 1 accepts a transfer. The live
+no core port accepts a transfer. ``map_lkp_ready``, both count-link readies and
+``cmp_ack_ready`` rise within 4 ``clk_core`` cycles after ``rst_core_n`` rises, and the first
+cycle with ready at 1 accepts a transfer. The live
 counts in SRAM are kept. After the reset the core acts on the values of CTRL, THRESHOLD and
 ZONE_BASE written last, also those written during the reset, so with CTRL.enable at 1 the
 scanner resumes on the live counts, and with CTRL.enable at 0 no source is acquired.

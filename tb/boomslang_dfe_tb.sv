@@ -352,6 +352,8 @@ module boomslang_dfe_tb;
       if (!map_lkp_ready)
         fail("map_lkp_ready low outside reset");
     end
+    if (core_out_of_reset == 5 && !(map_cnt0_ready && map_cnt1_ready && cmp_ack_ready))
+      fail("count-link or ack readies still low 4 clk_core cycles after rst_core_n rose");
     if (rst_core_n && map_cnt0_ready !== map_cnt1_ready)
       fail("map_cnt0_ready and map_cnt1_ready differ");
 
