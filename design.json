@@ -87,7 +87,7 @@
       "+test=slow_ack +seed=9 +zone_cleared",
       "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared",
-      "+test=destination_zero +seed=13 +zone_cleared"
+      "+test=destination_zero +seed=13 +zone_cleared +then=busy_way"
     ]
   },
   "spec": "doc/interface.rst",

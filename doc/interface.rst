@@ -380,6 +380,8 @@ Requests that meet
      - Free. A lookup accepted at or after the cycle in which ``cmp_done_valid`` rises with ``MOVED(R, D)`` hits for every moved slot of R. An earlier one may hit or miss. Both answers are valid, because the old copy stays readable until ``FREED(R)``.
    * - Lookup naming R after ``RELEASE_DONE(R)``
      - Free until ``FREED(R)``, which is sent after R's entries have retired. From then on it misses.
+   * - Lookups in every cycle while other sources complete
+     - Every lookup is answered as usual, and the other sources still reach ``MOVED``. Each moved line's forwarding entry takes at most one cycle longer to write, whichever region, parity and way the lookups name.
    * - Count update naming a destination in the cycles after its grant
      - Applied, after the block has cleared the destination's counts. The update waits inside the block until then.
    * - Both count links into one bank

@@ -65,8 +65,11 @@ Internal formats
 
 - Count banks. Context ``c`` lives in bank ``c[1:0]``. Its 128 counts fill 16 words at
   ``{c[4:2], slot[6:3]}``, slot ``8w + j`` in bits ``[8j+7:8j]`` of word ``w``.
-- Forwarding entry. Set ``{region[0], slot}``, 256 sets of four ways, one macro per way.
-  Bits [11:0] hold the old region as tag, [23:12] the new region and [30:24] the new slot.
+- Forwarding entry. Set ``{region[0], slot}``, 256 sets of four ways. Bits [11:0] hold the
+  old region as tag, [23:12] the new region and [30:24] the new slot. A macro word holds an
+  even slot in bits [30:0] and the odd slot above it in bits [62:32]. Every entry has two
+  copies, at word ``{0, region[0], slot[6:1]}`` of its way's macro and at word
+  ``{1, region[0], slot[6:1]}`` of the other macro of its pair (ways 0 and 1, ways 2 and 3).
   The 1,024 valid bits are flip-flops, so a way of one parity clears in one cycle.
 - Live counts. Region ``r`` sits in macro ``r[3:2]``, word ``r[11:4]``, bits
   ``[16*r[1:0]+15 : 16*r[1:0]]``. The word format is in the interface specification,
@@ -167,12 +170,22 @@ inside the specification's five.
 
 1. Request register.
 2. Context CAM. A hit needs a visible source of that region and gives its way.
-3. Read of that way's macro at ``{region[0], slot}``.
+3. Read of one copy of the entry's word.
 4. Valid bit and tag compare, selection of the new address into the output register.
 
-Inserts use a way's macro in cycles that no lookup needs it. Each visible source owns one
-of the four ways of its parity, so a set never holds more than four entries and no insert
-can miss.
+Each visible source owns one of the four ways of its parity, so a set never holds more
+than four entries and no insert can miss.
+
+Lookups in every cycle can keep one macro busy for as long as a source stays visible, so
+every entry is kept in two macros (section Internal formats). A lookup reads the copy in its
+way's macro. An insert writes both copies in one cycle when the lookup reads neither macro
+of the pair, and otherwise writes the free copy first. In the next cycle a lookup whose own
+copy sits in the macro still due reads its other copy instead. An insert therefore takes at
+most two cycles, and no lookup is delayed.
+
+The macros have no write mask, so the word of an odd slot is written with the entry of the
+even slot below it. A source's inserts arrive in slot order, and the last even entry is kept
+in a register for that write. The valid bits stay one per entry.
 
 Beat path
 ~~~~~~~~~
@@ -273,8 +286,9 @@ count bank         One operation a cycle. A source costs 16 zero writes, 16 merg
 live counts        The walk reads 16 regions a cycle from the four macros, so one zone pass takes
                    256 cycles. A live-count write is a read-modify-write of two accesses, about
                    three for each source, below 10% of a macro's cycles.
-forwarding way     A lookup reads one way, and only when its region is a visible source. Inserts
-                   take one access for each moved line in the cycles left free.
+forwarding way     A lookup reads one macro, and only when its region is a visible source. An
+                   insert writes one word in each macro of a pair for each moved line, and takes
+                   a second cycle only when the lookup reads a macro of that pair.
 build buffer       One access a cycle for pack writes and drain reads together. A source of live
                    fraction f costs 2 x 61f accesses per 64 beats read, so reads run at one beat a
                    cycle up to f = 52% and at 1/(1.9f) above it. THRESHOLD is capped at 244

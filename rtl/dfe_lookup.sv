@@ -107,12 +107,87 @@ module dfe_lookup
 
   assign read_set = {read_region[0], read_slot};
 
+  // INSERT WRITES
+  // Each entry is written in its own way's macro and again in the other macro of the pair (ways 0
+  // and 1, ways 2 and 3), so that a lookup in every cycle cannot hold an insert off. An insert first
+  // writes the copies that the lookup leaves free, and in the next cycle a lookup whose own copy sits
+  // in the macro still due reads its other copy, so no insert takes more than two cycles.
+  logic       avoid_valid;       // second cycle of an insert, its last copy due in avoid_macro
+  logic [1:0] avoid_macro;
+  logic       home_done;         // the first cycle wrote the copy in the insert's own way
+  logic       home_taken;
+  logic       mirror_taken;
+  logic       write_home;
+  logic       write_mirror;
+  logic       read_copy;         // the lookup reads its copy in the other macro of the pair
+  logic [1:0] read_macro;
+  logic       insert;
+
+  assign home_taken   = read_hit & (read_way == fi_way);
+  assign mirror_taken = read_hit & (read_way == (fi_way ^ 2'd1));
+  assign write_home   = fi_valid & (avoid_valid ? ~home_done : ~home_taken);
+  assign write_mirror = fi_valid & (avoid_valid ? home_done : ~mirror_taken);
+  assign fi_ready     = avoid_valid | ~(home_taken | mirror_taken);
+  assign insert       = fi_valid & fi_ready;
+
+  assign read_copy  = avoid_valid & (read_way == avoid_macro);
+  assign read_macro = read_way ^ {1'b0, read_copy};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      avoid_valid <= 1'b0;
+    end else begin
+      avoid_valid <= fi_valid & ~fi_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    home_done   <= write_home;
+    avoid_macro <= fi_way ^ {1'b0, write_home};
+  end
+
+  // EVEN ENTRY
+  // A word holds an even slot and the odd slot above it, and the macros have no write mask. A
+  // source's inserts arrive in slot order, so the last even entry is written again beside the odd one.
+  logic        even_valid;
+  logic [1:0]  even_way;
+  logic [6:0]  even_word;        // parity, slot[6:1]
+  logic [30:0] even_entry;
+  logic [30:0] insert_entry;     // slot, new region, tag
+  logic        even_match;
+  logic [63:0] insert_word;
+
+  assign insert_entry = {fi_slot, fi_region, fi_tag};
+  assign even_match   = even_valid & fi_set[0] & (even_way == fi_way) & (even_word == fi_set[7:1]);
+
+  always_comb begin
+    if (!fi_set[0]) begin
+      insert_word = {33'd0, insert_entry};
+    end else if (even_match) begin
+      insert_word = {1'b0, insert_entry, 1'b0, even_entry};
+    end else begin
+      insert_word = {1'b0, insert_entry, 32'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      even_valid <= 1'b0;
+    end else if (insert) begin
+      even_valid <= ~fi_set[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert && !fi_set[0]) begin
+      even_way   <= fi_way;
+      even_word  <= fi_set[7:1];
+      even_entry <= insert_entry;
+    end
+  end
+
   // VALID BITS
   logic [WAY_N*SET_N-1:0]      entry_valid;    // bit {way, set}
-  logic                        insert;
-
-  assign fi_ready = ~(read_hit & (read_way == fi_way));
-  assign insert   = fi_valid & fi_ready;
 
   logic [SET_N-1:0] set_select;
   logic [WAY_N-1:0] way_insert;
@@ -146,23 +221,26 @@ module dfe_lookup
   end
 
   // WAY MACROS
+  // word {copy, parity, slot[6:1]}, copy 1 for the other way of the pair
+  logic [7:0]             read_address;
   logic [WAY_N*64-1:0]    way_rdata;
-  logic [63:0]            insert_word;
 
-  assign insert_word = {33'd0, fi_slot, fi_region, fi_tag};
+  assign read_address = {read_copy, read_set[7:1]};
 
   for (genvar w = 0; w < WAY_N; w++) begin : g_way
     logic way_read;
-    logic macro_insert;
+    logic home_write;
+    logic mirror_write;
 
-    assign way_read   = read_hit & (read_way == 2'(w));
-    assign macro_insert = way_insert[w];
+    assign way_read     = read_hit & (read_macro == 2'(w));
+    assign home_write   = write_home & (fi_way == 2'(w));
+    assign mirror_write = write_mirror & ((fi_way ^ 2'd1) == 2'(w));
 
     dfe_sram_256x64 u_sram (
       .clk   (clk),
-      .ce    (way_read | macro_insert),
-      .we    (macro_insert),
-      .addr  (way_read ? read_set : fi_set),
+      .ce    (way_read | home_write | mirror_write),
+      .we    (home_write | mirror_write),
+      .addr  (way_read ? read_address : {fi_way[0] ^ 1'(w), fi_set[7:1]}),
       .wdata (insert_word),
       .rdata (way_rdata[64*w +: 64])
     );
@@ -175,7 +253,7 @@ module dfe_lookup
 
   logic                 compare_valid;
   logic                 compare_hit;
-  logic [1:0]           compare_way;
+  logic [7:0]           compare_pick;     // one-hot macro and half of the entry
   logic [REGION_W-1:0]  compare_region;
   logic [SLOT_W-1:0]    compare_slot;
 
@@ -190,7 +268,9 @@ module dfe_lookup
   end
 
   always_ff @(posedge clk) begin
-    compare_way    <= read_way;
+    for (int h = 0; h < 2*WAY_N; h++) begin
+      compare_pick[h] <= {read_macro, read_slot[0]} == 3'(h);
+    end
     compare_region <= read_region;
     compare_slot   <= read_slot;
   end
@@ -198,8 +278,14 @@ module dfe_lookup
   logic [30:0] compare_entry;    // slot, new region, tag
   logic        redirect;
 
-  assign compare_entry = way_rdata[64*compare_way +: 31];
-  assign redirect      = compare_hit & (compare_entry[11:0] == compare_region);
+  always_comb begin
+    compare_entry = '0;
+    for (int h = 0; h < 2*WAY_N; h++) begin
+      compare_entry = compare_entry | ({31{compare_pick[h]}} & way_rdata[32*h +: 31]);
+    end
+  end
+
+  assign redirect = compare_hit & (compare_entry[11:0] == compare_region);
 
   // RESPONSE REGISTER
   logic response_valid;

@@ -1720,6 +1720,65 @@ module boomslang_dfe_tb;
       fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
+  // An even source stays visible with its acknowledge held, and every lookup names one of its moved slots.
+  // The sources behind it must still reach MOVED, the first odd one on the way number that the held source
+  // owns. Then lookups sweep the visible sources while more sources complete at a slow acknowledge.
+  task automatic test_busy_way();
+    int held;
+    longint start_cycle;
+    longint start_lookups;
+    longint start_must_hits;
+    longint window;
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    held = builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 1, 0);
+    for (int i = 0; i < 6; i++)
+      void'(builder.add_candidate(zone, 8, 40, 50, 4, SLOTS, THRESHOLD_CAP, 1, 1 - i % 2));
+    for (int i = 0; i < 10; i++)
+      void'(builder.add_candidate(zone, 8, 30, 50, 4, SLOTS, THRESHOLD_CAP, 1, i % 2));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    mapping.traffic = 1;
+    mapping.update_focus = 300;
+    mapping.ack_latency_low = 1000000;
+    mapping.ack_latency_high = 1000000;
+    load_live(zone, held, zone.initial_live(held));
+    set_enable(1);
+    wait_moved(1, 5000, "busy way, held source");
+
+    // a lookup of the held source in every cycle
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 64;
+    mapping.pinned_region = held;
+    start_cycle = cycle;
+    start_lookups = mapping.lookups;
+    start_must_hits = mapping.must_hits;
+    load_candidates(zone, 1, 6);
+    wait_moved(7, 5000, "busy way, sources behind the held one");
+    window = cycle - start_cycle;
+    $display("busy way: %0d lookups in %0d cycles, %0d of them on moved slots of %0d, %0d sources moved",
+             mapping.lookups - start_lookups, window, mapping.must_hits - start_must_hits, held, done_seen[0]);
+    if (mapping.lookups - start_lookups < window - 8 || mapping.must_hits - start_must_hits < window - 8)
+      fail("busy way: the held source was not looked up in every cycle");
+    mapping.pinned_region = -1;
+
+    // every slot of the visible sources while inserts go on
+    mapping.lookup_sweep = 1;
+    mapping.ack_latency_low = 300;
+    mapping.ack_latency_high = 600;
+    load_candidates(zone, 7, builder.candidates.size() - 1);
+    wait_moved(builder.candidates.size(), 20000, "busy way, swept sources");
+    foreach (mapping.acks[i])
+      if (mapping.acks[i].region == held)
+        mapping.acks[i].due = cycle;
+    wait_completions(builder.candidates.size(), 10000, "busy way");
+    $display("busy way: %0d slots of visible sources swept, %0d lookups hit", mapping.swept, mapping.hits);
+    mapping.lookup_sweep = 0;
+    mapping.ack_latency_low = 4;
+    mapping.ack_latency_high = 64;
+    drain_and_check(16, "busy way");
+    check_candidates_taken(zone, 0, builder.candidates.size() - 1, "busy way");
+  endtask
+
   // core resource access with a reset at a chosen clk_core cycle after the request
   task automatic access_with_reset(bit core, bit register, int delay, int region, int word);
     logic [31:0] data;
@@ -2051,12 +2110,12 @@ module boomslang_dfe_tb;
   initial begin
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
-    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero"})) begin
+    if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "busy_way"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
-    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination"})) begin
+    if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "busy_way"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2077,6 +2136,8 @@ module boomslang_dfe_tb;
         test_reset_reg();
       if (test_name == "fresh_destination")
         test_fresh_destination();
+      if (test_name == "busy_way")
+        test_busy_way();
       finish_run();
     end
   end
@@ -2181,6 +2242,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "destination_zero") begin
       test_destination_zero();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "busy_way") begin
+      test_busy_way();
       finish_run();
     end
   end

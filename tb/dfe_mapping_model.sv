@@ -25,6 +25,7 @@ package dfe_mapping_model_pkg;
     bit hammer_spread = 0;             // the hammered region is drawn from every open region, one per cycle
     int hammer_rate = 1000;            // spread hammer: share of cycles with a same-bank pair
     bit lookup_sweep = 0;              // lookups walk all 128 slots of each visible source
+    int pinned_region = -1;            // >= 0: every lookup names a moved slot of this region
     int marker_partner = 500;          // the other link names the marker's region in the same cycle
     int response_delay = 4;            // clk_core edges from lookup acceptance to the sampled response
     int burst_region = -1;             // pairs of increments to two slots of this region in consecutive cycles
@@ -646,7 +647,25 @@ package dfe_mapping_model_pkg;
       return 1;
     endfunction
 
+    // A moved slot of the pinned region, while the mapping side may still look it up.
+    function bit pinned_lookup();
+      int moved [$];
+      if (!zone.may_look_up(pinned_region))
+        return 0;
+      for (int s = 0; s < zone.lines_at[pinned_region]; s++)
+        if (zone.forward[pinned_region * SLOTS + s] >= 0)
+          moved.push_back(s);
+      if (moved.size() == 0)
+        return 0;
+      lkp_valid = 1;
+      lkp_region = pinned_region;
+      lkp_slot = moved[random_range(0, moved.size() - 1)];
+      return 1;
+    endfunction
+
     function void generate_lookup();
+      if (pinned_region >= 0 && pinned_lookup())
+        return;
       if (lookup_sweep && sweep_lookup())
         return;
       // now and then a slot of any region, which misses unless it names a visible source
