@@ -80,7 +80,7 @@
       "+test=commit_race +seed=3 +then=early_answer +zone_cleared",
       "+test=read_error +seed=4 +then=kept_beat0_error +zone_cleared",
       "+test=zone_switch +seed=5 +then=reset_ack +zone_cleared",
-      "+test=bank_stress +seed=2 +zone_cleared",
+      "+test=bank_stress +seed=2 +then=busy_way +zone_cleared",
       "+test=sparse +seed=7 +then=full_contexts +zone_cleared",
       "+test=threshold_cap +seed=8 +then=protocol_errors +zone_cleared",
       "+test=slow_ack +seed=9 +zone_cleared",
