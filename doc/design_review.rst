@@ -14,6 +14,11 @@ to U17 are the budgets behind revision 2, each recomputed against the run that m
 Rows that name route-6, eco-4, signoff-3 or signoff-4 rest on the flow and sign-off runs of
 the revised netlist.
 
+RTL revision 3 mends defects seen at the ports and changes three parts of the plan: the
+forwarding table keeps two copies of every entry, an open destination closes after its idle
+time even while candidates wait, and every use of a reset as data goes through a registered
+copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 35 17
@@ -126,8 +131,8 @@ the revised netlist.
    * - T1
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
-     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gave 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6), and gives 828.0 with the four kept headers of revision 2 (run bench-7). A line stays 7.8 cycles, 4.6 of them in the count unit between a commit's entry and its result. That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
-     - +test=workload (``bench_beats_per_kcycle``), ``make bench-probe`` for the tracker occupancy and commit waits
+     - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gave 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6), gave 828.0 with the four kept headers of revision 2 (run bench-7), and gives 823.6 on revision 3, 822.9 to 833.3 over seeds 1 to 6 at 0.800 to 0.815 live lines per data beat at the header merge (run bench-8). A line stays 8.1 cycles, 4.7 of them waiting for its commit result (bench-8). That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
+     - +test=workload (``bench_beats_per_kcycle``, ``bench_live_lines_per_data_beat``), ``make bench-rate`` for the spread over seeds, ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high
@@ -197,7 +202,7 @@ the revised netlist.
      - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
      - high
      - Open. The plan's arithmetic is corrected. The tracker moves about 0.65 lines a cycle at every line length, so sources of short lines stream well below the goal.
-     - +test=workload with ``+max_length`` set by hand in the probe build (bench-7): 828.0 beats per kcycle at 4.5 granules a line, 404.4 at 2 and 207.6 at 1, with beats refused in 17%, 45% and 65% of the cycles.
+     - +test=workload with ``+max_length`` set by hand in the probe build (bench-8): 823.6 beats per kcycle at 4.5 granules a line, 306.9 at 2 and 212.5 at 1, with beats refused in 18%, 55% and 67% of the cycles.
    * - U4
      - The 48- and 96-cycle ready-low limits are only observed. The wait for a fresh destination depends on when its ZERO leaves the operation port, which may queue behind write-back reads that need the DRAM write channel, and the interface does not bound the controller's throttling. No proof shows that no operation ahead of a ZERO waits on a link marker.
      - high
@@ -247,17 +252,17 @@ the revised netlist.
      - At a residency of 8 cycles, 8 entries are too few in about 16% of the beats.
      - budget
      - Accepted. It is part of the workload figure (row T1).
-     - ``make bench-probe``: the tracker refused a beat in 1,692 of 10,000 cycles, occupancy mean 5.14 and peak 8, residency 7.98 cycles (bench-7, 1,583 cycles in throughput-1).
+     - ``make bench-probe``: the tracker refused a beat in 1,751 of 10,000 cycles, occupancy mean 5.16 and peak 8, residency 8.06 cycles (bench-8).
    * - U14
      - Commits served ahead of internal operations first gave 738 beats per kcycle, because the next source's merge waited.
      - budget
      - Internal operations go ahead of commits, and an aged commit enters by the 13th cycle of its request.
-     - +test=workload and ``make bench-probe`` (commit wait mean 4.67, longest 25 cycles, bench-7). +test=bank_stress exercises the aged commit but does not measure its wait.
+     - +test=workload and ``make bench-probe`` (commit wait mean 4.68, longest 33 cycles, bench-8). +test=bank_stress exercises the aged commit but does not measure its wait.
    * - U15
      - A source on its destination's bank and the beat-0 read-back cap the rate near 964 beats per kcycle.
      - budget
      - Allocation keeps a source off its destination's bank, and closed destinations keep their beat 0 on chip.
-     - ``make bench-probe``: 0 of 132 sources on their destination's bank and no beat-0 read-back with eight kept headers (throughput-1). With the four kept headers of revision 2, 0 of 130 sources share a bank and the workload reads 11 destination beats back, at 828.0 beats per kcycle (bench-7).
+     - ``make bench-probe``: 0 of 132 sources on their destination's bank and no beat-0 read-back with eight kept headers (throughput-1). With the four kept headers, 1 of 129 sources shares its destination's bank and the workload reads 10 destination beats back, at 823.6 beats per kcycle (bench-8).
    * - U16
      - The frozen outline would start the 8-entry netlist below the specification's 50%.
      - budget
@@ -268,3 +273,38 @@ the revised netlist.
      - budget
      - Hold buffers and delay cells may stay RVT (plan, section Timing budget), and the hold margin of the repair went from 20 to 10 ps.
      - Hold buffers: 16,368 on the RVT-heavy netlist at a 15 ps margin (place-8), 28,273 on the LVT trial at 20 ps (place-9), and 9,754 on the revised netlist at 10 ps after the clock tree (route-6). The speed of one buffer was not measured.
+   * - V1
+     - Nothing stated when a forwarding entry's valid bit is set. If a visible source's entry were marked valid at its first copy, a lookup that read the pair's other macro in that cycle would compare a stale half word and could redirect to a wrong line.
+     - low
+     - The valid bit is set in the cycle of the insert's last copy, and a lookup samples it in its read cycle. The plan, section Lookup pipeline, says so.
+     - +test=busy_way (lookups every cycle on a visible source's moved slots while another source inserts on the same way number), run bench-8
+   * - V2
+     - The interface row for lookups in every cycle while other sources complete had no run in the verification table.
+     - low
+     - The busy_way run, chained after bank_stress, is in the table.
+     - +test=bank_stress +then=busy_way
+   * - V3
+     - When 30 sparse sources of one destination hold every source context, the block idles 512 cycles before the destination closes.
+     - low
+     - No change. The cost is stated in the plan, section Evacuation. The workload never meets it, and closing at once would need a compare of every context's destination in the admission path.
+     - +test=sparse +then=full_contexts
+   * - V4
+     - The five unit reset flip-flops sample the core synchronizer output itself, against the rule that it drives only asynchronous clears, so one unit can enter reset a cycle before another.
+     - medium
+     - No change to the RTL. These five are the registered copies that the rule allows, and the plan, section Reset, gives why a one-cycle spread is safe. ``make reset-data`` lists them as register stages.
+     - ``make reset-data`` (CI), +test=reset_core, +test=reset_both
+   * - V5
+     - With both resets, the core may leave reset before the register side and then serve no access until it has taken the configuration. If only the end of the core reset restarted the handshake, a STATUS read would hang. After ``rst_reg_n`` alone the core could keep enable at 1.
+     - high
+     - No change. The handshake runs whenever neither reset is seen in ``clk_reg``, not on an edge, and the register reset seen in ``clk_core`` clears the core's enable.
+     - +test=reset_both +then=reset_config, +test=reset_core +then=reset_reg
+   * - V6
+     - The read data of an access that ends early in a core reset was not pinned to a register.
+     - low
+     - The core's read-data register has no reset and loads only when the core serves an access (plan, section Reset).
+     - +test=zone_switch +then=reset_ack
+   * - V7
+     - A reset released inside the setup window of an edge gives the readies one more edge than the 4 cycles that the interface stated.
+     - low
+     - The interface gives the fifth ``clk_core`` edge after ``rst_core_n`` rises, and names the ``clk_reg`` synchronizer of ``rst_core_n``.
+     - Every run checks the readies after each core reset.

@@ -33,7 +33,8 @@ scan_out       out        32     scan chain outputs
 =============  =========  =====  ==========================================================
 
 Both resets are asserted asynchronously and released through a two-flop synchronizer in
-their own domain. ``rst_reg_n`` also passes through a synchronizer into ``clk_core``.
+their own domain. ``rst_reg_n`` also passes through a synchronizer into ``clk_core``, and
+``rst_core_n`` through one into ``clk_reg``.
 Both clocks must run while either reset is asserted. In function mode ``test_mode`` and
 ``scan_en`` are 0.
 
@@ -433,7 +434,7 @@ controller, the mapping pipeline's ownership state and the compression engine's 
 are reset with it. Every context, count in flight, forwarding entry and queued candidate is
 dropped, and the core counters return to 0. While it is asserted every core valid and ready output is 0 and
 no core port accepts a transfer. ``map_lkp_ready``, both count-link readies and
-``cmp_ack_ready`` rise within 4 ``clk_core`` cycles after ``rst_core_n`` rises, and the first
+``cmp_ack_ready`` rise by the fifth ``clk_core`` edge after ``rst_core_n`` rises, and the first
 cycle with ready at 1 accepts a transfer. The live
 counts in SRAM are kept. After the reset the core acts on the values of CTRL, THRESHOLD and
 ZONE_BASE written last, also those written during the reset, so with CTRL.enable at 1 the

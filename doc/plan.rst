@@ -185,7 +185,9 @@ most two cycles, and no lookup is delayed.
 
 The macros have no write mask, so the word of an odd slot is written with the entry of the
 even slot below it. A source's inserts arrive in slot order, and the last even entry is kept
-in a register for that write. The valid bits stay one per entry.
+in a register for that write. The valid bits stay one per entry. An entry's bit is set in the
+cycle of its last copy, and a lookup samples it in its read cycle, so a lookup never compares
+a copy that is not yet written.
 
 Beat path
 ~~~~~~~~~
@@ -248,8 +250,9 @@ until its release, where they feed the recount, so the release reads no beat 0 o
 channel. A destination that closes while all four are taken has its beat 0 read back as
 before. Eight copies would cover every destination that waits for release in the workload,
 because at most eight sources hold forwarding ways, but they took about 4,000 flip-flops. With
-four, the workload reads 11 destination beats and moves 828.0 source beats per 1,000 cycles
-against 841.5 with eight (runs throughput-1 and bench-7).
+four, the workload reads 10 destination beats back (bench-8). On the RTL before this
+revision, four copies gave 828.0 source beats per 1,000 cycles against 841.5 with eight
+(runs bench-7 and throughput-1).
 
 The count write-back at release reads all 16 words in one run while it holds the DRAM write
 channel. Both beats fit the channel's two beat registers, so the second beat is read while the
@@ -266,13 +269,16 @@ waits for a way holds no resource that a retiring source needs, so waiting canno
 deadlock. An open destination closes after 512 cycles with no source in front of it, so a
 few sparse sources that do not fill it still complete. Queued candidates do not hold it
 open, because the sources of one destination can take every context left to sources, and
-the candidates then wait for contexts that only its close can free.
+the candidates then wait for contexts that only its close can free. In that case the
+destination closes only after the 512 cycles. The workload never meets it, and the
+full_contexts run does.
 
 Bandwidth
 ---------
 
 At the throughput workload a source is 40 to 50% live, lines average 4.5 granules, and a
-data beat brings about 0.8 live lines.
+data beat brings about 0.8 live lines at the header merge. The count updates are spread over
+the whole zone, so a source seldom loses a line before its header is merged.
 
 =================  =================================================================================
 memory             load
@@ -299,13 +305,15 @@ DRAM               64 read beats for each source. Writes are 61f data beats and 
                    beats.
 =================  =================================================================================
 
-The throughput workload measures 841.5 source beats per 1,000 cycles at 8 tracker entries
-(run throughput-1), short of the goal of one beat a cycle. The tracker refuses a beat in
-about 16% of the cycles because its entries wait for commit results. A line stays about
-7.8 cycles from its first beat to its commit result, of which 4.6 are spent between the
-commit's entry into the count unit and its result. The count unit takes no new commit in
-about 19% of the cycles, because commits wait for their bank behind internal operations
-(47% of those waits) and for room in the bank's reissue queue (40%). Commits ahead of
+The throughput workload measures 822.9 to 833.3 source beats per 1,000 cycles over seeds
+1 to 6 at 8 tracker entries (823.6 on seed 1, the run that sign-off reads), with 0.800 to
+0.815 live lines per data beat at the header merge (``make bench-rate``, run bench-8). This
+is short of the goal of one beat a cycle. The tracker refuses a beat in about 17% of the
+cycles because its entries wait for commit results. A line stays about 8.1 cycles from its
+first beat to its commit result, of which 4.7 are spent waiting for the result (``make
+bench-probe``, bench-8). The count unit refuses a commit in about 21% of the cycles, because
+commits wait for their bank behind internal operations (47% of those waits in run
+throughput-1) and for room in the bank's reissue queue (40%). Commits ahead of
 internal operations measured worse (738 at 16 entries, run bench-3), because the next
 source's merge then waits.
 
@@ -624,7 +632,11 @@ core reset seen in ``clk_reg``. ``make reset-data`` checks the rule on the elabo
 Each unit (scanner, lookup, count unit, beat path and evacuator) takes its synchronous
 reset from its own flip-flop behind the core synchronizer, so no reset net crosses the die
 and each tree has a whole cycle. The five copies carry a keep attribute, since synthesis
-would otherwise merge them. In scan test each copy is bypassed by the reset pin.
+would otherwise merge them. In scan test each copy is bypassed by the reset pin. The five
+unit flip-flops sample the synchronizer output itself, so an assertion between their edges
+can put one unit into reset a cycle before another. No transfer completes in that cycle,
+because every core valid and ready output is already cleared, and the whole domain is in
+reset one edge later.
 
 Every core output leaves from a flip-flop in the unit that drives it, with no gate
 before the pin. The valid and ready flip-flops among them (12, one of which drives both
@@ -641,7 +653,8 @@ enables straight from the pin.
 seen in ``clk_reg`` masks the core's acknowledge level from the edge that registers it, so an
 acknowledge is given for a whole cycle or not at all. An access that the core acknowledged
 just before its reset can therefore still end early in the reset, with its data from before
-it. Any other core access waits for the end of the reset.
+it. The core's read-data register has no reset and loads only when the core serves an
+access, so it still holds that data. Any other core access waits for the end of the reset.
 
 The configuration handshake is abandoned while the core reset is seen in ``clk_reg``, and the
 held values follow the registers meanwhile. The first values that the core takes after its
@@ -695,8 +708,10 @@ run                covers
 =================  ==============================================================================
 workload           throughput, with lines of 1 to 8 granules, sources 40 to 50% live, lookups and
                    updates every cycle over the zone, and DRAM beats every cycle after a fixed
-                   latency. Prints ``FIGURE lookups_per_kcycle``, ``updates_per_kcycle`` and
-                   ``beats_per_kcycle`` over at least 10,000 cycles of steady state
+                   latency. Prints ``FIGURE lookups_per_kcycle``, ``updates_per_kcycle``,
+                   ``beats_per_kcycle`` and ``live_lines_per_data_beat`` (at the header merge) over
+                   at least 10,000 cycles of steady state. ``make bench-rate`` runs it over seeds
+                   1 to 6
 two_sources        two sources in one destination, acks in both orders
 commit_race        updates 1, 2 and 3 cycles from a commit, same and different banks
 read_error         errored data and header beats, move map, kept counts, KEPT
@@ -706,11 +721,24 @@ early_answer       acks (``+early=ack``) and markers (``+early=marker``) before 
                    the MOVED, ACQUIRE or RELEASE transfer they answer
 protocol_errors    protocol errors that meet in one cycle, acquire markers on both links
 zone_switch        disable mid-evacuation, idle, save and load through the window
+reset_ack          a core reset 0.3 to 8.85 ns before the edge after an acknowledge, then a write
+                   and its read-back, with ``reg_ack`` checked to change only at ``clk_reg`` edges
 bank_stress        updates to one bank every cycle during commits
+busy_way           a lookup every cycle on the moved slots of a source whose ack is held, while
+                   sources of the other parity insert on the same way number
 sparse             sources of many short lines, and sources that do not fill a destination
+full_contexts      sparse sources that fit one destination and hold every source context
 threshold_cap      sources at the 244-granule cap
 slow_ack           the workload at an acknowledge latency of 2,000 cycles
 reset_core         core reset alone in mid-traffic, at minimum length
 reset_reg          register reset alone in mid-traffic, at minimum length
 reset_both         both resets together from a random state and in each cycle of a crossing
+reset_config       CTRL and THRESHOLD written during core resets of 60 to 500 cycles, STATUS read
+                   across them
+destination_zero   updates that name a fresh destination before its counts are cleared
+stale_live_count   the walk reading the live count of a source in the cycle of its write, with the
+                   candidate queue full
 =================  ==============================================================================
+
+The sign-off takes at most twelve runs, so a run may go on with a second test after a reset
+of both domains (``+then=``). design.json gives the pairs.
