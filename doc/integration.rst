@@ -277,13 +277,15 @@ Known misses
 ------------
 
 Neither outline is signed off; the open items with their figures stand in the README and in
-``signoff/pending``. For integration they mean:
+``signoff/pending``. The layout figures below are those of RTL revision 2, and the views
+in this document were written from its databases. RTL revision 3 changes no port and is being
+laid out again. For integration they mean:
 
 - Base outline: every sign-off check passes; the goal of 1000 source beats per kcycle is not
-  met (828). Timing, hold, port budgets, slew and load pass at SS, TT and FF (signoff-10),
+  met (823.6 on RTL revision 3, bench-8). Timing, hold, port budgets, slew and load pass at SS, TT and FF (signoff-10),
   with the port registers' clock arrivals within 49.4 ps of their mean at SS against 50 and
   hold at FF by +0.7 ps.
-- Strip outline: every sign-off check passes; the same beat goal is not met (828). Timing,
+- Strip outline: every sign-off check passes; the same beat goal is not met (823.6 on RTL revision 3, bench-8). Timing,
   hold, port budgets, slew and load pass at SS, TT and FF (signoff-strip-6), with the port
   registers' clock arrivals within 49.7 ps of their mean at SS against 50, and the
   ``dram_w_ready`` budget of 400 ps holds.

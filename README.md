@@ -10,39 +10,41 @@ engine.
 
 ![Routed base outline after the patch stage and its corner mends, run patch-9 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
-The design is **not signed off**. RTL revision 2 is synthesized, placed, routed on the base
-outline, repaired by the ECO stage on the extracted wires, routed again from the ECO's guides,
-trimmed in place on the routed database (threshold swaps that change no wire), patched (buffers
-on nets over or near the slew and load limits and hold buffers, with only the touched nets routed
-again and every other wire kept, then the wire ends that came too close to a neighbour's corner
-stretched along their tracks), trimmed once more, streamed to GDS and put through the whole
-sign-off run in both modes at SS, TT and FF on extracted parasitics (route-6, eco-4, trim-1,
-patch-9, signoff-10: SIGNOFF OPEN on the beat-rate goal alone). On the base outline every check passes: setup, hold, the port
-registers' clock spread, slew and load at every corner, DRC (on the 160 windows that the deck
-drew), LVS, routing, static IR drop, equivalence, gate simulation, crossings, the power grid and
-the SDC checks. Open is the beat-rate goal (828 against 1000 per kcycle), which stands in
-`signoff/pending`; the project's own clock report fails on clk_core skew (185 ps at SS against
-the plan's 80). The strip outline is built from the same netlist through
-the same stages, then patched in the same way (buffers on long nets and hold buffers, the write
-port's enable gates copied beside their clock gate, and a buffer of their own for the far
-leaves of the two clock branches that held the latest port registers; the touched nets routed
-in the scratch database, corner mends on M1 to M4, threshold swaps once more with a setup pass)
-and put through the same sign-off (strip-8, patch-11, signoff-strip-6): every check passes
-except the same beat-rate goal, with the port registers' spread at 49.7 ps at SS against 50.
-Both outlines are SIGNOFF OPEN on that goal alone, which stands in `signoff/pending`. Release
-1.0 is not tagged: neither outline gives SIGNOFF PASS, and `make signoff` has not yet been run
-from a clean checkout. In the picture the dark area in the northeast is the notch, the green
-blocks are the SRAM macros and the red and green marks on the edges are the pins; the strip
-outline, after its patch stage (patch-11), is doc/images/routed_strip.png.
+The design is **not signed off**. RTL revision 3 (frozen at commit `7b842fa`) mends eleven
+defects seen at the ports: a freed region acquired again from a stale live-count word, a
+destination that never closed when its sparse sources held every context, configuration
+written during a core reset, resets used as data without a register stage in their own
+clock, completions and acks that overtook the transfers they follow, protocol errors of one
+cycle counted once, forwarding inserts starved by lookups, a kept source left with an
+unflagged live count after a beat-0 read error, and a module that nothing instantiated
+(bench-8). Its bench, coverage and mutant runs pass, and its layout has started from
+synthesis (route-7). **The layout and sign-off figures below are those of RTL revision 2**
+(frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
+outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
+signoff-strip-6 for the strip outline), with every other sign-off check passing. The bench
+figures in the table (lookups, updates, beats, coverage, mutants, latency) are revision 3's.
+Release 1.0 is not tagged.
 
-RTL freeze: RTL revision 2 is frozen at commit `6200082` (four kept destination headers,
-outline of 196.56 um). Later RTL changes need a reason from a report, a review finding or a
-failing test. The gate-level miss of signoff-3 was in the bench's stand-in for the zone load,
-and its fix (gatesim-1) changed no RTL.
+RTL revision 2 was synthesized, placed, routed on the base outline, repaired by the ECO
+stage on the extracted wires, routed again from the ECO's guides, trimmed in place on the
+routed database (threshold swaps that change no wire), patched (buffers on nets over or near
+the slew and load limits and hold buffers, with only the touched nets routed again and every
+other wire kept, then the wire ends that came too close to a neighbour's corner stretched
+along their tracks), trimmed once more, streamed to GDS and put through the whole sign-off run
+in both modes at SS, TT and FF on extracted parasitics (route-6, eco-4, trim-1, patch-9,
+signoff-10). The strip outline was built from the same netlist through the same stages and
+patched in the same way (strip-8, patch-11, signoff-strip-6). The project's own clock report
+fails on clk_core skew (185 ps at SS against the plan's 80). In the picture the dark area in
+the northeast is the notch, the green blocks are the SRAM macros and the red and green marks
+on the edges are the pins; the strip outline, after its patch stage (patch-11), is
+doc/images/routed_strip.png.
+
+RTL freeze: RTL revision 3 is frozen at commit `7b842fa`. Later RTL changes need a reason
+from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
+Layout figures are of RTL revision 2. Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
 `e1e95f1` and `9053f6b`; the stages before it of commit `5111049`); strip
 outline figures from patch-11's final database (the patch, corner and retrim stages on strip-8)
 and signoff-strip-6 (patch, corner and retrim stages of commit `41285cc` on strip-8's trimmed
@@ -62,10 +64,10 @@ database, whose trim stage is of commit `5111049`).
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 111 ps, FF 48 to 69 ps | patch-9, patch-11 |
 | clock-pin slew at TT | at most 60 ps | 48.6 ps | 34.4 ps | signoff-10, signoff-strip-6 |
 | scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-11 |
-| lookups per kcycle | at least 1000 | 1000 | 1000 | signoff-10 |
-| updates per kcycle | at least 2000 | 2000 | 2000 | signoff-10 |
-| beats per kcycle | at least 1000 | 828 at 8 tracker entries with four kept destination headers | 828 | bench-7, signoff-10 |
-| forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-3 |
+| lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
+| updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
+| beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`) | the same RTL | bench-8 |
+| forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
 | coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
 | mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
 | static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.8 mW) | signoff-10, signoff-strip-6 |
@@ -195,10 +197,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   corner stage mends such pairs (mend-1: routing and DRC pass on patch-7's splice), and the
   patch stage buffers every driver within 4% of its load limit (patch-9). The spread (49.4 ps
   at SS against 50) and hold at FF (+0.7 ps) pass with little margin.
-* The workload reads 828 source beats per kcycle against 1000 (bench-7, signoff-5). The race
-  tracker moves about 0.65 lines a cycle whatever their length, and a line stays 8 cycles
-  from its first beat to its commit result, against the 10 that 8 entries at 0.8 lines a cycle
-  allow on average; entries run out in 17% of beats (bench-7).
+* The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
+  to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
+  (bench-8). The race tracker moves about 0.65 lines a cycle whatever their length, and a line
+  stays 8.1 cycles from its first beat to its commit result, against the 10 that 8 entries at
+  0.8 lines a cycle allow on average; entries run out in 18% of beats (bench-8).
 * Strip outline, now met (signoff-strip-6): the port registers' spread (62.0 ps at SS in
   signoff-strip-3, 49.7 now against 50), clock-pin slew (79.6 ps at TT on 4 pins, 34.4 now),
   and slew and load (3 slew pins and one load pin, none now). The cause of the late registers
