@@ -692,3 +692,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing and DRC pass (101 corner mends)
      - SIGNOFF OPEN: only the beat goal open; spread 49.7 ps, no slew or load pin over
      - :doc:`signoff-strip-6`
+   * - bench-8
+     - RTL bench of revision 3, twelve runs with nine second tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 823.6 beats (822.9 to 833.3 over seeds 1 to 6), 2000 updates, 1000 lookups
+     - :doc:`bench-8`
