@@ -199,12 +199,17 @@ destination-zero-fault:
 # with a mutation that does change an output, the count unit a copy that parks a second update with
 # room for one, the tracker a copy whose gates also open after a read error and the packer one that
 # pads a closing row with stale data, and each proof must fail on its copy with a trace.
+# lookup_even lets the lookup's even entry load on odd inserts too, which is harmless because every
+# odd insert clears even_valid. Its way macros are cut to free read data, equal in both copies while
+# the miter holds their ports equal. Its faulty copy loads the even entry on odd inserts only.
 .PHONY: proofs proofs-fault
 PROOFS := header_writer:proof park_queue:proof park_rules:proof tracker_gate:proof packer_offer:proof
+PROOFS += lookup_even:proof
 proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	python3 formal/mutate.py returned_grant build/formal/returned_grant.sv
 	python3 formal/mutate.py park_pop_entry3 build/formal/park_pop_entry3.sv
+	python3 formal/mutate.py even_odd_load build/formal/even_odd_load.sv
 	status=0; \
 	for proof in $(PROOFS); do \
 	  name=$${proof%%:*}; task=$${proof#*:}; \
@@ -221,13 +226,14 @@ proofs-fault:
 	python3 formal/mutate.py tracker_error_gates build/formal/tracker_error_gates.sv
 	python3 formal/mutate.py packer_close_data build/formal/packer_close_data.sv
 	python3 formal/mutate.py park_second_push build/formal/park_second_push.sv
-	for name in header_writer park_queue park_rules tracker_gate packer_offer; do \
+	python3 formal/mutate.py even_odd_only build/formal/even_odd_only.sv
+	for name in header_writer park_queue park_rules tracker_gate packer_offer lookup_even; do \
 	  if (cd formal && sby -f -d ../build/formal-fault/$$name $$name.sby fault) > build/formal-fault/$$name.log 2>&1; then \
 	    echo "the $$name proof passed a faulty copy"; exit 1; fi; \
 	  grep -q "DONE (FAIL" build/formal-fault/$$name.log || { echo "the $$name proof did not run"; exit 1; }; \
 	  grep -m1 "failed assertion" build/formal-fault/$$name.log; \
 	done
-	echo "the five proofs failed on their faulty copies, as they must"
+	echo "the six proofs failed on their faulty copies, as they must"
 # TRACKER PROBE
 # The workload run with a probe bound into the race tracker and the context table, which prints the
 # tracker occupancy, the commit waits and the sources placed on their destination's bank. The sign-off

@@ -62,6 +62,22 @@ MUTATIONS = {
         r"\1",
         "dfe_race_tracker",
     ),
+    # Survivor 101 on RTL revision 3: the last even entry also loads on odd inserts.
+    "even_odd_load": (
+        "rtl/dfe_lookup.sv",
+        "dfe_lookup",
+        r"(if \(insert && )!fi_set\[0\](\) begin)",
+        r"\g<1>1'b1\2",
+        "dfe_lookup_mutant",
+    ),
+    # Non-equivalent: the last even entry loads on odd inserts only.
+    "even_odd_only": (
+        "rtl/dfe_lookup.sv",
+        "dfe_lookup",
+        r"(if \(insert && )!fi_set\[0\](\) begin)",
+        r"\1fi_set[0]\2",
+        "dfe_lookup_mutant",
+    ),
 }
 
 
