@@ -83,7 +83,7 @@
       "+test=bank_stress +seed=2 +then=busy_way +zone_cleared",
       "+test=sparse +seed=7 +then=full_contexts +zone_cleared",
       "+test=threshold_cap +seed=8 +then=protocol_errors +zone_cleared",
-      "+test=slow_ack +seed=9 +zone_cleared",
+      "+test=slow_ack +seed=9 +then=kept_recount +zone_cleared",
       "+test=reset_core +seed=10 +then=reset_reg +zone_cleared",
       "+test=reset_both +seed=12 +verilator+rand+reset+2 +verilator+seed+12 +zone_cleared +then=reset_config",
       "+test=destination_zero +seed=13 +then=stale_live_count +zone_cleared"

@@ -730,6 +730,8 @@ sparse             sources of many short lines, and sources that do not fill a d
 full_contexts      sparse sources that fit one destination and hold every source context
 threshold_cap      sources at the 244-granule cap
 slow_ack           the workload at an acknowledge latency of 2,000 cycles
+kept_recount       destinations of one-granule lines released with the last line dead, recounted
+                   from each of the four kept copies of beat 0 and from one read back
 reset_core         core reset alone in mid-traffic, at minimum length
 reset_reg          register reset alone in mid-traffic, at minimum length
 reset_both         both resets together from a random state and in each cycle of a crossing

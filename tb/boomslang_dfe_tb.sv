@@ -40,6 +40,8 @@ module boomslang_dfe_tb;
   localparam int STALE_FIRST_ENTRY      = 4;
   localparam int STALE_GAP_LOW          = 9;     // entries between two sources, cycled
   localparam int STALE_GAP_HIGH         = 14;
+  localparam int RECOUNT_SOURCES        = 10;
+  localparam int RECOUNT_DESTINATIONS   = 5;     // four kept beats 0 and one read back
   localparam int DONE_HOLD              = 40;    // cycles map_own_ready stays low for each RELEASE_DONE
   localparam int EARLY_HOLD             = 20;    // cycles each held message waits for its ready
   localparam int READY_LOW_LIMIT        = 48;
@@ -1951,6 +1953,100 @@ module boomslang_dfe_tb;
       fail("slow acknowledge: destination header reads with err were not all issued");
   endtask
 
+  // DESTINATION TAILS
+  bit tail_kills_on = 0;
+
+  task automatic kill_destination_tails();
+    while (tail_kills_on) begin
+      if (mapping.directed.size() == 0)
+        foreach (zone.open_regions[i]) begin
+          int d;
+          int where;
+          int line;
+          d = zone.open_regions[i];
+          if (zone.dest_phase[d] != PHASE_OWNED || zone.lines_at[d] == 0)
+            continue;
+          where = d * SLOTS + zone.lines_at[d] - 1;
+          line = zone.named[where];
+          if (line >= 0)
+            repeat (zone.count[line])
+              mapping.add_directed(where, 1'b1);
+        end
+      wait_core(20);
+    end
+  endtask
+
+  task automatic wait_destinations_done(int limit_cycles, string what);
+    longint start;
+    int open;
+    start = cycle;
+    forever begin
+      open = 0;
+      for (int d = 0; d < REGIONS; d++)
+        if (zone.dest_phase[d] != PHASE_NONE)
+          open++;
+      if (open == 0)
+        break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: %0d destinations without RELEASE_DONE after %0d cycles", what, open, limit_cycles));
+        break;
+      end
+      wait_core(50);
+    end
+  endtask
+
+  // Destinations of one-granule lines wait for their release with the last line dead and the rest live.
+  // A line start lost after the first granule of such a beat 0 then adds a granule to the recount.
+  // Slow releases hold the first four destinations at once, so every kept copy of beat 0 is used.
+  task automatic test_kept_recount();
+    int destinations;
+    int dead_tails;
+    int shortest;
+    start_run(16'(random_range(1, 16'hFFFE)), 64);
+    for (int i = 0; i < RECOUNT_SOURCES; i++)
+      void'(builder.add_candidate(zone, 1, 40, 50, 4, SLOTS, THRESHOLD_CAP, 0, 0));
+    first_reset();
+    configure(THRESHOLD_CAP);
+    load_candidates(zone, 0, builder.candidates.size() - 1);
+
+    // no random count updates, slow releases
+    mapping.traffic = 1;
+    mapping.update_rate = 0;
+    mapping.kill_rate = 0;
+    mapping.lookup_focus = 300;
+    mapping.release_latency_low = SLOW_LATENCY;
+    mapping.release_latency_high = SLOW_LATENCY;
+    tail_kills_on = 1;
+    fork
+      kill_destination_tails();
+    join_none
+    set_enable(1);
+    wait_completions(builder.candidates.size(), 30000, "kept recount");
+    wait_destinations_done(10000, "kept recount");
+    tail_kills_on = 0;
+
+    // every destination released with its last line dead
+    destinations = 0;
+    dead_tails = 0;
+    shortest = SLOTS;
+    for (int d = 0; d < REGIONS; d++)
+      if (zone.built_in_pass[d] && zone.lines_at[d] > 0) begin
+        int line;
+        destinations++;
+        line = zone.occupant[d * SLOTS + zone.lines_at[d] - 1];
+        if (line >= 0 && zone.count[line] == 0)
+          dead_tails++;
+        if (zone.lines_at[d] < shortest)
+          shortest = zone.lines_at[d];
+      end
+    $display("kept recount: %0d of %0d destinations released with the last line dead, the shortest of %0d lines, %0d beats 0 read back",
+             dead_tails, destinations, shortest, dram.dest_beats);
+    if (destinations < RECOUNT_DESTINATIONS || dead_tails != destinations)
+      fail($sformatf("kept recount: %0d of %0d destinations with a dead last line, expected all of at least %0d",
+                     dead_tails, destinations, RECOUNT_DESTINATIONS));
+    drain_and_check(32, "kept recount");
+  endtask
+
   // Every RELEASE_DONE waits 40 cycles for map_own_ready. FREED and KEPT must follow its transfer,
   // which the reference model checks, and the source must stay visible until then.
   task automatic test_release_order();
@@ -2615,13 +2711,15 @@ module boomslang_dfe_tb;
     read_settings();
     $display("run %s seed %0d clk_core %0.3f ns clk_reg %0.3f ns", test_name, seed, period_ns, reg_period_ns);
     if (!(test_name inside {"workload", "two_sources", "commit_race", "read_error", "zone_switch", "bank_stress", "sparse", "threshold_cap", "slow_ack", "reset_core", "reset_reg", "reset_both", "fresh_destination", "destination_zero", "full_contexts",
-                          "stale_live_count", "release_order", "early_answer", "protocol_errors", "kept_beat0_error", "reset_config", "reset_ack", "busy_way"})) begin
+                          "stale_live_count", "release_order", "early_answer", "protocol_errors", "kept_beat0_error", "reset_config", "reset_ack", "busy_way",
+                          "kept_recount"})) begin
       fail($sformatf("unknown test %s", test_name));
       then_name = "";
       finish_run();
     end
     if (then_name != "" && !(then_name inside {"reset_reg", "fresh_destination", "full_contexts", "stale_live_count", "release_order", "early_answer",
-                                               "protocol_errors", "kept_beat0_error", "reset_config", "reset_ack", "busy_way"})) begin
+                                               "protocol_errors", "kept_beat0_error", "reset_config", "reset_ack", "busy_way",
+                                               "kept_recount"})) begin
       fail($sformatf("unknown second test %s", then_name));
       then_name = "";
       finish_run();
@@ -2660,6 +2758,8 @@ module boomslang_dfe_tb;
         test_reset_ack();
       if (test_name == "busy_way")
         test_busy_way();
+      if (test_name == "kept_recount")
+        test_kept_recount();
       finish_run();
     end
   end
@@ -2844,6 +2944,14 @@ module boomslang_dfe_tb;
     read_settings();
     if (test_name == "reset_ack") begin
       test_reset_ack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    read_settings();
+    if (test_name == "kept_recount") begin
+      test_kept_recount();
       finish_run();
     end
   end
