@@ -198,13 +198,16 @@ destination-zero-fault:
 # keeps no line data from a cycle without an offered line. The fault target gives each miter a copy
 # with a mutation that does change an output, the count unit a copy that parks a second update with
 # room for one, the tracker a copy whose gates also open after a read error and the packer one that
-# pads a closing row with stale data, and each proof must fail on its copy with a trace.
+# pads a closing row with stale data, and each proof must fail on its copy with a trace. context_marker
+# proves that an acquire marker never reaches a context in REL_WAIT, with the count link that forms the
+# markers in front of the context table, and its fault copy loses an acquire marker.
 .PHONY: proofs proofs-fault
-PROOFS := header_writer:proof park_queue:proof park_rules:proof tracker_gate:proof packer_offer:proof
+PROOFS := header_writer:proof park_queue:proof park_rules:proof tracker_gate:proof packer_offer:proof context_marker:proof
 proofs:
 	rm -rf build/formal && mkdir -p build/formal
 	python3 formal/mutate.py returned_grant build/formal/returned_grant.sv
 	python3 formal/mutate.py park_pop_entry3 build/formal/park_pop_entry3.sv
+	python3 formal/mutate.py release_on_acquire build/formal/release_on_acquire.sv
 	status=0; \
 	for proof in $(PROOFS); do \
 	  name=$${proof%%:*}; task=$${proof#*:}; \
@@ -221,13 +224,14 @@ proofs-fault:
 	python3 formal/mutate.py tracker_error_gates build/formal/tracker_error_gates.sv
 	python3 formal/mutate.py packer_close_data build/formal/packer_close_data.sv
 	python3 formal/mutate.py park_second_push build/formal/park_second_push.sv
-	for name in header_writer park_queue park_rules tracker_gate packer_offer; do \
+	python3 formal/mutate.py acquire_lost build/formal/acquire_lost.sv
+	for name in header_writer park_queue park_rules tracker_gate packer_offer context_marker; do \
 	  if (cd formal && sby -f -d ../build/formal-fault/$$name $$name.sby fault) > build/formal-fault/$$name.log 2>&1; then \
 	    echo "the $$name proof passed a faulty copy"; exit 1; fi; \
 	  grep -q "DONE (FAIL" build/formal-fault/$$name.log || { echo "the $$name proof did not run"; exit 1; }; \
 	  grep -m1 "failed assertion" build/formal-fault/$$name.log; \
 	done
-	echo "the five proofs failed on their faulty copies, as they must"
+	echo "the six proofs failed on their faulty copies, as they must"
 # TRACKER PROBE
 # The workload run with a probe bound into the race tracker and the context table, which prints the
 # tracker occupancy, the commit waits and the sources placed on their destination's bank. The sign-off

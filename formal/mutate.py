@@ -38,6 +38,23 @@ MUTATIONS = {
         r"\1entry == 2 ? 3 : entry\2",
         "dfe_count_queue_mutant",
     ),
+    # Survivor 96 of the mutant check: an acquire marker on link 1 for context 8 also counts as its
+    # release marker.
+    "release_on_acquire": (
+        "rtl/dfe_context_table.sv",
+        "dfe_context_table",
+        r"(end else begin\s*acquire_marker\[c\] = 1'b1;)",
+        r"\1\n            release_marker[c] = release_marker[c] | (l == 1 && c == 8);",
+        "dfe_context_table_mutant",
+    ),
+    # Non-equivalent: an acquire marker on link 1 for context 8 is lost.
+    "acquire_lost": (
+        "rtl/dfe_context_table.sv",
+        "dfe_context_table",
+        r"(end else begin\s*acquire_marker\[c\] = )1'b1;",
+        r"\1acquire_marker[c] | (l != 1 || c != 8);",
+        "dfe_context_table_mutant",
+    ),
     # Unsafe: the count unit parks a second update with room for one.
     "park_second_push": (
         "rtl/dfe_count_unit.sv",
