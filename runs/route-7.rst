@@ -1,0 +1,32 @@
+route-7: base outline of RTL revision 3
+=======================================
+
+RTL revision 3 (commit ``7b842fa``) is laid out on the base outline from synthesis with the
+stages and settings that made route-6 to patch-9 on revision 2, started with ``make -f
+flow/flow.mk VARIANT=base gds`` on a build folder that began empty. Every figure is the
+flow's own, at SS in the ``func`` mode with 5% derates.
+
+=====================================  ========================  ========================
+stage                                  revision 2 (route-6)      revision 3 (route-7)
+=====================================  ========================  ========================
+synthesis                              147,253 cells             149,484 cells, 29,146 um2
+detailed placement                     WNS -344.1 ps,            WNS -259.0 ps,
+                                       TNS -182.0 ns             TNS -187.8 ns, 32,063 um2
+after the tree, before repair          WNS -409.2 ps             WNS -313.3 ps
+after setup and hold repair            WNS -128.8 ps, hold       WNS -154.0 ps, hold
+                                       -5.0 ps, 9,754 hold       -10.9 ps, 10,063 hold
+                                       buffers                   buffers, 33,666 um2
+global route                           WNS -193.6 ps, hold       WNS -169.6 ps, hold
+                                       -20.8 ps, no overflow     -24.6 ps, TNS -48.6 ns,
+                                                                 no overflow
+=====================================  ========================  ========================
+
+The worst placed paths run from the race tracker's last line index (``last_index[0]``) into
+the context table's commit pointers, as they did on revision 2, where they came from the DRAM
+read unit's header kind into the same pointers. The pointer logic is unchanged in revision 3.
+The new two-copy forwarding table and the registered reset copies are not among the 20 worst
+placed endpoints (reports/3_3_worst.txt of the stage).
+
+The detailed route started at 18:55 and takes over an hour. The stages after it (ECO, route
+from the ECO's guides, trim, patch, retrim, final, GDS), the views, the sign-off run and the
+strip outline follow in the same way.
