@@ -714,7 +714,8 @@ workload           throughput, with lines of 1 to 8 granules, sources 40 to 50% 
                    1 to 6
 two_sources        two sources in one destination, acks in both orders
 commit_race        updates 1, 2 and 3 cycles from a commit, same and different banks
-read_error         errored data and header beats, move map, kept counts, KEPT
+read_error         errored data and header beats, move map, kept counts, KEPT, and eight sources
+                   whose error beat cuts a live line, one in each tracker entry
 kept_beat0_error   kept sources whose beat 0 read at release errs
 release_order      RELEASE_DONE held 40 cycles, FREED and KEPT after its transfer
 early_answer       acks (``+early=ack``) and markers (``+early=marker``) before or in the edge of

@@ -42,6 +42,8 @@ module boomslang_dfe_tb;
   localparam int STALE_GAP_HIGH         = 14;
   localparam int RECOUNT_SOURCES        = 10;
   localparam int RECOUNT_DESTINATIONS   = 5;     // four kept beats 0 and one read back
+  localparam int TRACKER_ENTRIES        = 8;     // RT_ENTRIES of the block
+  localparam int SWEEP_LINES            = 5;     // live lines of a sweep source up to its error beat
   localparam int DONE_HOLD              = 40;    // cycles map_own_ready stays low for each RELEASE_DONE
   localparam int EARLY_HOLD             = 20;    // cycles each held message waits for its ready
   localparam int READY_LOW_LIMIT        = 48;
@@ -1113,11 +1115,15 @@ module boomslang_dfe_tb;
   endtask
 
   // A data beat with err in mid-source; kept lines hold counts 130, 127 -> 128 and 128 -> 127.
+  // Then eight sources each cut a line in a different tracker entry.
   task automatic test_read_error();
     int errored;
     int plan [int];
     int error_ends_line = 0;         // error beats that end a live line begun in an earlier beat
     int error_holds_line = 0;        // error beats that hold a whole live line
+    int sweep [$];                   // sources whose error beat cuts a line in each tracker entry
+    int sweep_plan [int];
+    int first;
     start_run(16'(random_range(1, 16'hFFFE)), 64);
     for (int i = 0; i < 28; i++)
       void'(builder.add_candidate(zone, 8, 30, 45, 4, SLOTS, THRESHOLD_CAP, 0, 0));
@@ -1200,10 +1206,43 @@ module boomslang_dfe_tb;
       error_holds_line += whole;
     end
 
+    // Sweep sources
+    // Each has five live lines up to its error beat, and the fifth begins in the beat before it. The
+    // tracker takes its entries in turn and five is prime to eight, so over eight sources the cut line
+    // sits once in every entry, whatever order they arrive in. The high counts keep the five lines live
+    // at the header merge under the update traffic.
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      int r;
+      int granule;
+      int n;
+      r = builder.take_region(0, 0);
+      granule = FIRST_GRANULE;
+      for (n = 0; n < SWEEP_LINES + 6; n++) begin
+        int length;
+        int offset;
+        length = random_range(1, 4);
+        if (n == SWEEP_LINES - 2 && (granule + length) % 8 == 0)
+          length++;
+        if (n == SWEEP_LINES - 1) begin
+          offset = granule % 8;
+          length = 8 - offset + random_range(1, offset);
+          sweep_plan[r] = (granule + length - 1) / 8;
+        end
+        zone.init_length[r * SLOTS + n] = byte'(length);
+        zone.init_count[r * SLOTS + n] = n < SWEEP_LINES ? byte'(random_range(150, 250)) :
+                                         chance(500) ? byte'(random_range(1, 6)) : 8'd0;
+        granule += length;
+      end
+      zone.init_lines[r] = byte'(n);
+      sweep.push_back(r);
+    end
+
     first_reset();
     configure(THRESHOLD_CAP);
     foreach (plan[r])
       dram.error_plan[r] = plan[r];
+    foreach (sweep_plan[r])
+      dram.error_plan[r] = sweep_plan[r];
     // a header beat with err keeps the whole source
     for (int i = 1; i < 4; i += 2) begin
       dram.header_error_plan[builder.candidates[i]] = i == 1 ? 0 : 2;
@@ -1222,6 +1261,16 @@ module boomslang_dfe_tb;
              error_ends_line, plan.num(), error_holds_line);
     if (error_ends_line == 0 || error_holds_line == 0)
       fail("read error: no error beat ends a live line, or none holds a whole one");
+
+    // The sweep starts once every other source has left the tracker.
+    first = builder.candidates.size();
+    foreach (sweep[i])
+      builder.candidates.push_back(sweep[i]);
+    load_candidates(zone, first, builder.candidates.size() - 1);
+    wait_completions(builder.candidates.size(), 20000, "read error sweep");
+    if (done_seen[2] != errored + sweep.size())
+      fail($sformatf("read error sweep: %0d KEPT completions for %0d sources", done_seen[2] - errored, sweep.size()));
+    $display("read error: %0d sweep sources kept, one cut line in each tracker entry", sweep.size());
     drain_and_check(32, "read error");
   endtask
 
