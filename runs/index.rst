@@ -701,3 +701,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 823.6 beats (822.9 to 833.3 over seeds 1 to 6), 2000 updates, 1000 lookups
      - :doc:`bench-8`
+   * - mutants-4
+     - mutant draw on RTL revision 3, two better tests, two new proofs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 and 18 of 20 caught, four survivors proved equal
+     - :doc:`mutants-4`

@@ -68,8 +68,8 @@ database, whose trim stage is of commit `5111049`).
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
 | beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`) | the same RTL | bench-8 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
-| coverage | 90% of lines and branches | 99.89% of lines, 99.32% of branches | the same RTL | bench-7 |
-| mutants | 85% and 70% caught | 90% (27 of 30) and 100% (20 of 20); the three survivors covered by proofs (`make proofs`) | the same RTL | bench-7, mutants-3 |
+| coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4 |
+| mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4 |
 | static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.8 mW) | signoff-10, signoff-strip-6 |
 | layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker, no routing violation at sign-off | the same | patch-9, signoff-10, patch-11, signoff-strip-6 |
 | second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-11 |
@@ -110,7 +110,7 @@ scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make
 clock-report-fault` (a database without a tree), `make compare-pins-fault` and `make
 xcheck-fault`. `make bench-misses` runs the bench cases that fail, one of which also stands in
 the run list. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
-mutants change no output (about 3 minutes), and `make proofs-fault` shows each proof failing
+mutants change no output (about 10 minutes), and `make proofs-fault` shows each proof failing
 on a faulty copy of its module. `make bench-probe` runs the workload with a probe bound into
 the race tracker, which prints its occupancy and commit waits.
 
@@ -227,9 +227,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * The netlist has 2.9 times the planned cells (147,253).
 * `+test=fresh_destination` seeds 14, 1 and 37 send fewer pairs into fresh destinations than
   the test asks for, while every count is right (`make bench-misses`, bench-6).
-* Three mutants survive the draw (bench-7, the same three as in mutants-3), and `make
-  proofs` covers each of them by k-induction. The proof of survivor 18 holds for headers in
-  the region format only.
+* Four mutants survive the draw on RTL revision 3 (mutants-4), and `make proofs` covers each
+  of them by k-induction. The tracker_gate proof of an earlier draw's survivor holds for
+  headers in the region format only.
 * The trim stage's own summary lines read setup incrementally after swaps and printed
   failing figures (down to -5,191 ps) that no report of the same session showed; its figures
   are taken from a fresh session and the final stage instead (trim-1, strip-8). Why the
