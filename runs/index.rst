@@ -693,7 +693,7 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - SIGNOFF OPEN: only the beat goal open; spread 49.7 ps, no slew or load pin over
      - :doc:`signoff-strip-6`
    * - bench-8
-     - RTL bench of revision 3, twelve runs with nine second tests
+     - RTL bench of revision 3, twelve runs, eleven of them with a second test
      - n/a
      - n/a
      - n/a
