@@ -189,6 +189,16 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
+* RTL revision 3 is not yet laid out to the end. Its base outline has been synthesized, placed,
+  given its clock tree and routed globally (route-7: WNS -169.6 ps after global route, against
+  -193.6 ps on revision 2), and its detailed route was running when this state was recorded.
+  The stages after it, the strip outline and both sign-off runs follow. Every layout and
+  sign-off figure in the table is revision 2's until then.
+* Not checked by a run of revision 3: the bound of 16 `clk_reg` cycles for a configuration
+  write to reach the core (derived at about 9 cycles and measured at 82.3 ns in an
+  instrumented build), STATUS.idle held low for a candidate taken after enable falls (it
+  needs a synchronizer split that a zero-delay run cannot make), and the Murphi models, which
+  were not run again (bench-8).
 * Base outline, electrical, now met (signoff-10): signoff-6 read slew over 320 ps on 13 pins
   and one load pin over. The patch stage's route of the whole block fixed most of them but
   moved the clock wires (signoff-7: spread 51.4 ps, hold -1.2 ps at FF); the scratch route
