@@ -19,6 +19,11 @@ after setup and hold repair            WNS -128.8 ps, hold       WNS -154.0 ps, 
 global route                           WNS -193.6 ps, hold       WNS -169.6 ps, hold
                                        -20.8 ps, no overflow     -24.6 ps, TNS -48.6 ns,
                                                                  no overflow
+detailed route, extracted              WNS -183.8 ps, hold       WNS -190.7 ps, hold
+                                       -11.1 ps, TNS -151.6 ns,  -32.2 ps, TNS -38.7 ns,
+                                       0 router markers          1 router marker (M2
+                                                                 spacing), 0 antenna
+                                                                 violations, 1,429,290 um
 =====================================  ========================  ========================
 
 The worst placed paths run from the race tracker's last line index (``last_index[0]``) into
@@ -27,6 +32,8 @@ read unit's header kind into the same pointers. The pointer logic is unchanged i
 The new two-copy forwarding table and the registered reset copies are not among the 20 worst
 placed endpoints (reports/3_3_worst.txt of the stage).
 
-The detailed route started at 18:55 and takes over an hour. The stages after it (ECO, route
-from the ECO's guides, trim, patch, retrim, final, GDS), the views, the sign-off run and the
-strip outline follow in the same way.
+The detailed route took 1 h 33 min on 14 threads and peaked at 41.3 GB. It left one M2
+spacing marker, which the ECO stage's new route from guides replaces, as on revision 2. Setup
+TNS is a quarter of revision 2's at a similar WNS, and hold is worse before the ECO's hold
+repair. The stages after it (ECO, route from the ECO's guides, trim, patch, retrim, final,
+GDS), the views, the sign-off run and the strip outline follow in the same way.
