@@ -24,6 +24,11 @@ detailed route, extracted              WNS -183.8 ps, hold       WNS -190.7 ps, 
                                        0 router markers          1 router marker (M2
                                                                  spacing), 0 antenna
                                                                  violations, 1,429,290 um
+ECO stage (swaps, slew and hold        WNS -11.4 ps at 11.0%     WNS -12.2 ps, hold +10.0 ps
+repair on the extracted wires)         SLVT (eco-4)              (the repair's margin) at 6.2%
+                                                                 SLVT, 10,472 cells to SLVT,
+                                                                 380 slew and 2,118 hold
+                                                                 buffers
 =====================================  ========================  ========================
 
 The worst placed paths run from the race tracker's last line index (``last_index[0]``) into
@@ -35,5 +40,13 @@ placed endpoints (reports/3_3_worst.txt of the stage).
 The detailed route took 1 h 33 min on 14 threads and peaked at 41.3 GB. It left one M2
 spacing marker, which the ECO stage's new route from guides replaces, as on revision 2. Setup
 TNS is a quarter of revision 2's at a similar WNS, and hold is worse before the ECO's hold
-repair. The stages after it (ECO, route from the ECO's guides, trim, patch, retrim, final,
-GDS), the views, the sign-off run and the strip outline follow in the same way.
+repair. The route from the ECO's guides then crashed before routing, with signal 11 in the global
+router's pin access (``grt::GlobalRouter::findPinAccessPointPositions`` under
+``ensurePinsPositions``). A probe that loaded the ECO database and ran the stage's commands one
+by one crashed at ``grt::have_routes``, the stage's check that the database holds a global
+route, and passed every later command. The check now counts the nets with guides in the
+database itself: 172,238 of 172,250 signal nets have them, and the 12 without are single-pin
+nets (``reg_wdata[31:28]`` and bits 31 and 63 of the four forwarding macros' read data, which
+no entry uses). The route from the guides was started again with that check at 21:03. The
+stages after it (trim, patch, retrim, final, GDS), the views, the sign-off run and the strip
+outline follow in the same way.

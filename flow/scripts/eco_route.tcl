@@ -6,9 +6,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set reports $out/reports
 file mkdir $reports
-if {![grt::have_routes]} {
+# Count the guides in the database. grt::have_routes crashed on the ECO database of RTL revision 3
+# (signal 11 in the global router's pin access, route-7).
+set guided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {!$guided} {
   error "the ECO database has no global route"
 }
+puts "ECO route: $guided signal nets with guides"
 global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 20 -or_seed 1 \
