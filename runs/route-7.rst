@@ -47,6 +47,6 @@ by one crashed at ``grt::have_routes``, the stage's check that the database hold
 route, and passed every later command. The check now counts the nets with guides in the
 database itself: 172,238 of 172,250 signal nets have them, and the 12 without are single-pin
 nets (``reg_wdata[31:28]`` and bits 31 and 63 of the four forwarding macros' read data, which
-no entry uses). The route from the guides was started again with that check at 21:03. The
+no entry uses). The route from the guides was started again with that check at 20:51. The
 stages after it (trim, patch, retrim, final, GDS), the views, the sign-off run and the strip
 outline follow in the same way.
