@@ -190,9 +190,11 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 * RTL revision 3 is not yet laid out to the end. Its base outline has been synthesized, placed,
-  given its clock tree and routed globally (route-7: WNS -169.6 ps after global route, against
-  -193.6 ps on revision 2), and its detailed route was running when this state was recorded.
-  The stages after it, the strip outline and both sign-off runs follow. Every layout and
+  given its clock tree, routed (WNS -190.7 ps extracted, one M2 spacing marker) and repaired by
+  the ECO stage (WNS -12.2 ps, hold +10.0 ps, 6.2% SLVT), and its route from the ECO's guides
+  was running when this state was recorded (route-7). That route's stage check had crashed
+  the tool (signal 11 in `grt::have_routes`) and now counts the guides itself. The stages
+  after it, the strip outline and both sign-off runs follow. Every layout and
   sign-off figure in the table is revision 2's until then.
 * Not checked by a run of revision 3: the bound of 16 `clk_reg` cycles for a configuration
   write to reach the core (derived at about 9 cycles and measured at 82.3 ns in an
