@@ -60,9 +60,11 @@ PLACE_ARGS ?=
 # between batches, and its pin access took 12 minutes instead of 20 (route-3). Only the detailed route
 # takes it: the floorplan stage crashed once in write_db under jemalloc, the ECO stage in extraction
 # (rcx::extMain::sBoxCounter, eco-1) and, with extraction moved out, in hold repair
-# (sta::ConcreteParasitics::deleteParasitics, route-5).
+# (sta::ConcreteParasitics::deleteParasitics, route-5). The route from the ECO's guides stopped with "out of
+# memory" while reading the design under jemalloc and read it under the C library's allocator (route-7, as
+# in eco-5), so it runs without.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route eco_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)

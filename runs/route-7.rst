@@ -40,13 +40,30 @@ placed endpoints (reports/3_3_worst.txt of the stage).
 The detailed route took 1 h 33 min on 14 threads and peaked at 41.3 GB. It left one M2
 spacing marker, which the ECO stage's new route from guides replaces, as on revision 2. Setup
 TNS is a quarter of revision 2's at a similar WNS, and hold is worse before the ECO's hold
-repair. The route from the ECO's guides then crashed before routing, with signal 11 in the global
-router's pin access (``grt::GlobalRouter::findPinAccessPointPositions`` under
-``ensurePinsPositions``). A probe that loaded the ECO database and ran the stage's commands one
-by one crashed at ``grt::have_routes``, the stage's check that the database holds a global
-route, and passed every later command. The check now counts the nets with guides in the
-database itself: 172,238 of 172,250 signal nets have them, and the 12 without are single-pin
-nets (``reg_wdata[31:28]`` and bits 31 and 63 of the four forwarding macros' read data, which
-no entry uses). The route from the guides was started again with that check at 20:51. The
-stages after it (trim, patch, retrim, final, GDS), the views, the sign-off run and the strip
-outline follow in the same way.
+repair.
+
+The route from the ECO's guides could not read the ECO's database, as in eco-5 on revision 2:
+
+==================================================  =================================================
+start                                               result
+==================================================  =================================================
+as committed (jemalloc, ``grt::have_routes``)       signal 11 in ``GlobalRouter::findPinAccessPoint
+                                                    Positions`` at the stage's check of the guides
+guides counted in the database instead              signal 7 in ``dbAccessPoint::getVias`` while the
+                                                    detailed router read the design
+instance access points cleared                      signal 11 in ``drt::updatefrAccessPoint``
+masters' and instances' access points cleared       "out of memory" while reading the design
+the same without jemalloc (4 threads, under gdb)    design read, pin access computed again for 572
+                                                    unique instances, first iteration under way
+==================================================  =================================================
+
+A probe that loaded the ECO database and ran the stage's commands one by one crashed at
+``grt::have_routes`` and passed every later command. 172,238 of 172,250 signal nets have
+guides, and the 12 without are single-pin nets (``reg_wdata[31:28]`` and bits 31 and 63 of the
+four forwarding macros' read data, which no entry uses). The stage now counts the guides
+itself, clears the stored access points of every master pin and instance pin, and runs under
+the C library's allocator. Which of the stored access points were wrong, and why jemalloc
+reports "out of memory" here, was not traced. The route without jemalloc was started at 22:05
+on 14 threads. Under the C library's allocator the first route held 45 GB and went to swap
+(route-2), so this one may be slower. The stages after it (trim, patch, retrim, final, GDS),
+the views, the sign-off run and the strip outline follow in the same way.

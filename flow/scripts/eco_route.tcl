@@ -18,6 +18,33 @@ if {!$guided} {
   error "the ECO database has no global route"
 }
 puts "ECO route: $guided signal nets with guides"
+# The stored access points of the first route no longer fit the ECO's database, and both routers
+# crashed reading them (signal 11 in the global router's pin access, signal 7 in
+# dbAccessPoint::getVias, route-7; eco-5). They are cleared, on the masters' pins and on every
+# instance pin, so that the router computes them again.
+set cleared 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        set lists [llength [$mpin getPinAccess]]
+        for {set index 0} {$index < $lists} {incr index} {
+          $mpin clearPinAccess $index
+        }
+        incr cleared $lists
+      }
+    }
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[llength [$iterm getPrefAccessPoints]]} {
+      $iterm clearPrefAccessPoints
+    }
+  }
+}
+puts "ECO route: $cleared access point lists cleared"
+
 global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 20 -or_seed 1 \

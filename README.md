@@ -192,9 +192,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 * RTL revision 3 is not yet laid out to the end. Its base outline has been synthesized, placed,
   given its clock tree, routed (WNS -190.7 ps extracted, one M2 spacing marker) and repaired by
   the ECO stage (WNS -12.2 ps, hold +10.0 ps, 6.2% SLVT), and its route from the ECO's guides
-  was running when this state was recorded (route-7). That route's stage check had crashed
-  the tool (signal 11 in `grt::have_routes`) and now counts the guides itself. The stages
-  after it, the strip outline and both sign-off runs follow. Every layout and
+  was running when this state was recorded (route-7). That route could not read the ECO's
+  database at first, as in eco-5 (crashes in the routers' pin access, then "out of memory"
+  under jemalloc). It now counts the guides itself, clears the stored access points and runs
+  under the C library's allocator, which read the design in a probe. Which stored data was
+  wrong was not traced. The stages after it, the strip outline and both sign-off runs follow. Every layout and
   sign-off figure in the table is revision 2's until then.
 * Not checked by a run of revision 3: the bound of 16 `clk_reg` cycles for a configuration
   write to reach the core (derived at about 9 cycles and measured at 82.3 ns in an
