@@ -710,3 +710,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 28 of 30 and 18 of 20 caught, four survivors proved equal
      - :doc:`mutants-4`
+   * - route-7
+     - base outline of RTL revision 3, synthesis to the ECO stage; route from the ECO's guides restarted
+     - -12.2 (ECO stage; -190.7 extracted after the route)
+     - -38.7 (after the route)
+     - +10.0 ps after the ECO's repair, 10,063 and 2,118 hold buffers
+     - 0
+     - 1 router marker (M2 spacing) after the route
+     - 149,484 cells, 33,666 um2 after the tree
+     - :doc:`route-7`
