@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	REPORTS_DIR=$(SYNTH)/reports OBJECTS_DIR=$(SYNTH)/objects NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
-.PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route eco eco_route \
+.PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route swap eco eco_route \
 	trim patch retrim final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
@@ -64,7 +64,7 @@ PLACE_ARGS ?=
 # memory" while reading the design under jemalloc and read it under the C library's allocator (route-7, as
 # in eco-5), so it runs without.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
-STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) ROUTED=$(ROUTED) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
 	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
@@ -93,6 +93,7 @@ scan_chains: $(OUT)/3_4_scan_chains.odb
 clock_tree: $(OUT)/4_1_clock_tree.odb
 global_route: $(OUT)/5_1_global_route.odb
 detail_route: $(OUT)/5_2_detail_route.odb
+swap: $(OUT)/5_3_swap.odb
 eco: $(OUT)/5_3_eco.odb
 eco_route: $(OUT)/5_4_eco_route.odb
 trim: $(OUT)/5_5_trim.odb
@@ -143,8 +144,23 @@ $(OUT)/5_2_detail_route.odb: $(OUT)/5_1_global_route.odb $(COMMON) $(call sum,fl
 	$(call STAGE,detail_route) || test -f $(OUT)/5_2_detail_route.done
 $(OUT)/5_2_detail_route.spef: $(OUT)/5_2_detail_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl)
 	$(call STAGE,extract)
+# ROUTED DATABASE OF THE CHAIN
+# The trim stage starts from the swap stage's database (5_3_swap: SLVT swaps on the routed database, no wire
+# changed), or with ROUTED=5_4_eco_route from the ECO stage's whole-block route from new guides, which made
+# revision 2's layout (route-6, eco-4 to patch-11, at commit 9292a6a) and could not read revision 3's ECO
+# database (route-7). The swap stage leaves the route's wires and markers as they are, so the patch stage's
+# route takes the nets at the routed stage's markers too.
+ROUTED ?= 5_3_swap
+ROUTED_DRC_5_3_swap := 5_2_route_drc.rpt
+ROUTED_DRC_5_4_eco_route := 5_4_route_drc.rpt
+ROUTED_DRC := $(ROUTED_DRC_$(ROUTED))
+$(OUT)/5_3_swap.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/swap.tcl flow/scripts/slvt_swap.tcl)
+	$(call STAGE,swap)
+# The swap changes no wire, so the routed stage's extraction is the swap stage's.
+$(OUT)/5_3_swap.spef: $(OUT)/5_3_swap.odb $(OUT)/5_2_detail_route.spef
+	cp $(OUT)/5_2_detail_route.spef $@
 $(OUT)/5_3_eco.odb: private THREADS = 14
-$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/fill.tcl)
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_detail_route.odb $(OUT)/5_2_detail_route.spef $(COMMON) $(call sum,flow/scripts/eco.tcl flow/scripts/slvt_swap.tcl flow/scripts/fill.tcl)
 	$(call STAGE,eco)
 $(OUT)/5_4_eco_route.odb: private THREADS = 14
 $(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/eco_route.tcl)
@@ -153,10 +169,10 @@ $(OUT)/5_4_eco_route.odb: $(OUT)/5_3_eco.odb $(COMMON) $(call sum,flow/scripts/e
 $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/scripts/extract.tcl flow/scripts/extract_eco.tcl)
 	$(call STAGE,extract_eco)
 # The trim stage swaps threshold flavors on the routed ECO database and keeps its wires.
-$(OUT)/5_5_trim.odb: $(OUT)/5_4_eco_route.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
+$(OUT)/5_5_trim.odb: $(OUT)/$(ROUTED).odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
 	$(call STAGE,trim)
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
-$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/5_4_eco_route.spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
+$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
 # The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (both outlines:
 # patch-9 on the base outline, patch-11 on the strip outline), 'whole' routes the whole block again (patch-6
@@ -174,6 +190,8 @@ ifeq ($(PATCH_ROUTE),scratch)
 $(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
 	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/$(ROUTED_DRC) \
+		$(OUT)/objects/5_6_route_nets.txt; test $$? -ne 1
 	for round in 1 2 3 4 5 6; do \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_patch_placed.def \
 			$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \

@@ -13,9 +13,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-# The trim stage changed no wire, so the routed ECO database's extraction still holds.
+# The trim stage changed no wire, so the routed database's extraction still holds.
 foreach corner $corners {
-  read_spef -corner $corner $out/5_4_eco_route.spef
+  read_spef -corner $corner $out/$::env(ROUTED).spef
 }
 set reports $out/reports
 file mkdir $reports
@@ -277,6 +277,8 @@ if {$::env(VARIANT) eq "strip"} {
 # sign-off -1.2 ps from a scan input (scan_in[17], signoff-7). A margin of 20 everywhere found 19,000
 # endpoints and stopped at the buffer limit (first start of patch-5). The capturing registers of port paths
 # within 20 ps take 10 ps more hold uncertainty for the repair.
+# Since the swap stage took the ECO stage's place, this repair also takes the ECO's hold buffers (2,118
+# on RTL revision 3, route-7), so the buffer limit is 3% of the cells instead of 1%.
 set port_clock_pins {}
 foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                 -slack_max 20] {
@@ -298,7 +300,7 @@ if {[dict size $port_clock_pins]} {
   set_clock_uncertainty -hold 10 [get_pins [dict keys $port_clock_pins]]
 }
 puts "PATCH: [dict size $port_clock_pins] registers behind input ports with 10 ps more hold uncertainty"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+repair_timing -hold -hold_margin 10 -max_buffer_percent 3
 # Once nets are split by hand, their extracted wires are stale, and the load check crashed on them
 # (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.
 summary "after hold repair" 0

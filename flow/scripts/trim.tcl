@@ -4,8 +4,10 @@
 # one footprint and one pin layout, so that no wire changes and only the GDS takes the new layouts. The
 # stage reads the routed database's own extracted wires at SS and FF.
 # The retrim stage runs the same steps on the patched database (retrim.tcl sets trim_from and trim_to).
+# The trim stage reads the routed database that the flow names (ROUTED in flow.mk): the swap stage's, or
+# the ECO route's.
 if {![info exists trim_from]} {
-  set trim_from 5_4_eco_route
+  set trim_from $::env(ROUTED)
   set trim_to 5_5_trim
 }
 set tag [string range $trim_to 0 2]
@@ -15,7 +17,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
-# The ECO stage read the SLVT layouts into the database; hold buffers may be RVT, whose layouts are read here.
+# The swap or ECO stage read the SLVT layouts into the database; hold buffers may be RVT, whose layouts are read here.
 if {[[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eq "NULL"} {
   read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 }
