@@ -133,14 +133,15 @@ without the output delay of such a port (views-2, strip-8). It passes on the vie
 outlines (patch-9, patch-11).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
-`scan_chains`, `clock_tree`, `global_route`, `detail_route`, `eco`, `eco_route`, `trim`, `patch`,
+`scan_chains`, `clock_tree`, `global_route`, `detail_route`, `swap`, `trim`, `patch`,
 `retrim`, `final` and `gds`, each a target of `flow/flow.mk` that writes its own database under
-`build/flow/VARIANT/` (`base` or `strip`). The ECO stage repairs on the routed database's
-extracted wires and leaves guides without wires, and `eco_route` routes the whole block from
-them; `trim` swaps threshold flavors in place on the routed database (late clock branches and
+`build/flow/VARIANT/` (`base` or `strip`). The swap stage reads the routed database's extracted
+wires and swaps the cells of paths within 10 ps of the setup limit to SLVT in place, so the
+route and its extraction stay as they are; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
 `patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit, within
-10 ps of the slew limit or within 4% of the load limit, and hold buffers); on the strip outline
+10 ps of the slew limit or within 4% of the load limit, and hold buffers) and routes the nets at
+the detailed route's markers again; on the strip outline
 it also gives the far leaves of a clock branch that holds late port registers a buffer of their
 own beside the branch buffer, and moves other late port registers to earlier leaves. It keeps
 every wire that it did not touch (`PATCH_ROUTE=scratch`, the default on both outlines): it
@@ -153,7 +154,10 @@ M3, 40 on M4) to a held wire's corner, which the router does not check against s
 again from a new global route instead (patch-6). `retrim` runs the trim stage's swaps on the
 patched database, then, on the strip outline, swaps the cells of paths within 6 ps of the setup
 limit one flavor faster (patch-11). The strip outline starts from the base outline's database after chain stitching,
-which make builds first, and runs neither synthesis, scan insertion nor stitching. Its chain
+which make builds first, and runs neither synthesis, scan insertion nor stitching. Revision 2's
+layout took an ECO stage (`eco`, repair on the extracted wires, leaving guides without wires)
+and a route of the whole block from its guides (`eco_route`) in place of the swap stage; with
+`ROUTED=5_4_eco_route` the trim stage starts from that route, as it did at commit `9292a6a`. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
 script or source that it reads changes. The stages preload the system's jemalloc (Debian's
 libjemalloc2) where it is installed. `make model` runs the Murphi models of the protocol and
