@@ -3,13 +3,14 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
 	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
-	destination-zero-probe bench-rate reset-data reset-data-fault
+	destination-zero-probe bench-rate reset-data reset-data-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
-# latency of the workload run, the patch route's DEF converter on its small cases, the flow through global
-# placement with its checks, the early sign-off run on the placed database, the four-state simulation and the
-# check that no reset synchronizer output is used as data, with its planted fault.
+# latency of the workload run, the configuration bound over the listed runs with its planted fault, the patch
+# route's DEF converter on its small cases, the flow through global placement with its checks, the early
+# sign-off run on the placed database, the four-state simulation and the check that no reset synchronizer
+# output is used as data, with its planted fault.
 # The three parts share no files, so they run side by side.
 ci:
 	$(MAKE) --no-print-directory -j3 --output-sync=target bench-check flow-check xcheck
@@ -18,6 +19,7 @@ bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1,zone_cleared.log"
 	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
+	$(MAKE) --no-print-directory bench-config bench-config-fault
 
 flow-check:
 	scripts/patch_def_check.sh
@@ -277,6 +279,43 @@ bench-rate:
 	     END { if (NR > 0) printf "%d seeds: %.1f to %.1f beats per kcycle (mean %.1f), %.3f to %.3f live lines per data beat (mean %.3f)\n", \
 	           NR, rl, rh, rs / NR, ll, lh, ls / NR }' build/bench-rate/figures.txt; \
 	exit $$status
+
+# CONFIGURATION BOUND
+# Every listed run with a probe bound onto the crossing's cfg outputs, so that each acknowledged write of CTRL,
+# THRESHOLD or ZONE_BASE must reach the core within 16 clk_reg cycles. The sign-off bench cannot reach inside
+# the design, so the probe stays out of design.json. A run passes on BENCH PASS when each of its tests measured
+# a write.
+bench-config-build:
+	mkdir -p build/bench-config
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-config/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files'] + ['tb/dfe_config_probe.sv']))") > build/bench-config/build.log
+
+bench-config: bench-config-build
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > build/bench-config/runs.txt
+	status=0; index=0; \
+	while read -r run; do \
+	  index=$$((index + 1)); log=build/bench-config/run$$index.log; \
+	  build/bench-config/obj/tb $$run +period_ns=1 < /dev/null > $$log 2>&1; \
+	  echo "$$run: $$(grep "^BENCH" $$log)"; grep "^config bound" $$log; \
+	  if ! grep -q "^BENCH PASS" $$log || ! grep -q "^config bound: worst [0-9]* clk_reg cycles over [1-9]" $$log || \
+	    grep -q "^config bound: not measured\|^config bound: .* over 0 writes" $$log; then \
+	    grep -m3 "^ERROR" $$log; status=1; fi; \
+	done < build/bench-config/runs.txt; \
+	exit $$status
+
+# The threshold_cap run with the bound lowered to 2 clk_reg cycles must fail on the first write it measures.
+bench-config-fault: bench-config-build
+	rm -rf build/bench-config-fault && mkdir -p build/bench-config-fault
+	if build/bench-config/obj/tb +test=threshold_cap +seed=8 +zone_cleared +config_bound=2 +period_ns=1 \
+	  > build/bench-config-fault/run.log 2>&1 && grep -q "^BENCH PASS" build/bench-config-fault/run.log; then \
+	  echo "the configuration bound passed writes that take more than 2 clk_reg cycles"; exit 1; fi
+	grep -m1 "^ERROR.*config bound: " build/bench-config-fault/run.log
+	grep -q "^ERROR cycle [0-9]*: config bound: ZONE_BASE [0-9a-f]* not at the core 3 clk_reg cycles after its acknowledge (bound 2)" \
+	  build/bench-config-fault/run.log
+	grep -q "^BENCH FAIL" build/bench-config-fault/run.log
+	echo "the configuration bound failed at 2 clk_reg cycles, as it must"
 
 # The destination_zero run on seeds 1 to 10 with the same probe, which counts the destination ZEROs that
 # waited at the operation port while a source waited for them. A source placed at the grant would have

@@ -741,6 +741,165 @@ module boomslang_dfe_tb;
     register_check::result(agent_completed, agent_read_data, 1'b0, address, 1'b1, expected, what);
   endtask
 
+  // CONFIGURATION BOUND
+  // An acknowledged write of CTRL, THRESHOLD or ZONE_BASE must show at the crossing's cfg outputs, which the
+  // scanner and the evacuator read, within 16 clk_reg cycles (+config_bound) of the edge that raised reg_ack.
+  // The count starts again at the end of a core reset, and a later write to the same register replaces the one
+  // in flight. A value counts as arrived from the first edge after which the core keeps it. Only a build with
+  // the configuration probe can see the cfg outputs, so the sign-off's runs measure nothing here.
+  localparam int CONFIG_REGISTERS = 3;
+  localparam logic [15:0] CONFIG_RESET [CONFIG_REGISTERS] = '{16'd0, 16'd128, 16'd0};
+  localparam string CONFIG_NAME [CONFIG_REGISTERS] = '{"CTRL", "THRESHOLD", "ZONE_BASE"};
+
+  int          config_bound = 16;
+  logic [15:0] config_value [CONFIG_REGISTERS] = CONFIG_RESET;   // last written, as the core must see it
+  bit          config_open [CONFIG_REGISTERS] = '{default: 0};
+  bit          config_arrived [CONFIG_REGISTERS] = '{default: 0};
+  bit          config_retake [CONFIG_REGISTERS] = '{default: 0};   // counted from a core reset, not a write
+  longint      config_start [CONFIG_REGISTERS];
+  longint      config_arrival [CONFIG_REGISTERS];
+  longint      config_edges = 0;
+  bit          config_core_reset = 0;
+  bit          config_reg_reset = 0;
+  int          config_writes = 0;
+  int          config_retakes = 0;
+  int          config_overtaken = 0;
+  int          config_worst = 0;
+  int          config_worst_retake = 0;
+
+  initial
+    void'($value$plusargs("config_bound=%d", config_bound));
+
+  always @(negedge rst_core_n)
+    config_core_reset = 1;
+
+  always @(negedge rst_reg_n)
+    config_reg_reset = 1;
+
+  function automatic logic [15:0] config_core(int index);
+    if (index == 0)
+      return 16'(config_enable);
+    if (index == 1)
+      return 16'(config_threshold);
+    return config_zone_base;
+  endfunction
+
+  function automatic void config_open_at(int index, longint start, bit retake);
+    config_open[index] = 1;
+    config_arrived[index] = 0;
+    config_retake[index] = retake;
+    config_start[index] = start;
+  endfunction
+
+  // Records an arrived value. One still on its way has been overtaken by a write or cut by a register reset.
+  function automatic void config_close(int index);
+    int count;
+    count = int'(config_arrival[index] - config_start[index]);
+    if (config_open[index] && config_arrived[index] && config_retake[index]) begin
+      config_retakes++;
+      if (count > config_worst_retake)
+        config_worst_retake = count;
+    end else if (config_open[index] && config_arrived[index]) begin
+      config_writes++;
+      if (count > config_worst)
+        config_worst = count;
+    end else if (config_open[index]) begin
+      config_overtaken++;
+    end
+    config_open[index] = 0;
+  endfunction
+
+  always @(posedge clk_reg) begin
+    int index;
+    config_edges++;
+    if (config_present) begin
+      // register reset
+      if (config_reg_reset || !rst_reg_n) begin
+        for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+          config_close(i);
+          config_value[i] = CONFIG_RESET[i];
+        end
+        config_reg_reset = !rst_reg_n;
+      end
+
+      // end of a core reset
+      if (config_core_reset && rst_core_n) begin
+        for (int i = 0; i < CONFIG_REGISTERS; i++)
+          if (config_open[i] && !config_arrived[i]) begin
+            config_start[i] = config_edges - 1;
+          end else if (config_value[i] != CONFIG_RESET[i]) begin
+            config_close(i);
+            config_open_at(i, config_edges - 1, 1);
+          end else begin
+            config_close(i);
+          end
+        config_core_reset = 0;
+      end
+
+      // acknowledged writes
+      index = reg_addr == REG_CTRL ? 0 : reg_addr == REG_THRESHOLD ? 1 : reg_addr == REG_ZONE_BASE ? 2 : -1;
+      if (rst_reg_n && reg_ack && reg_req && reg_we && index >= 0) begin
+        config_close(index);
+        if (index == 0)
+          config_value[0] = 16'(reg_wdata[0]);
+        else if (index == 1)
+          config_value[1] = reg_wdata[8:0] > 9'(THRESHOLD_CAP) ? 16'(THRESHOLD_CAP) : 16'(reg_wdata[8:0]);
+        else
+          config_value[2] = reg_wdata[15:0];
+        config_open_at(index, config_edges - 1, 0);
+      end
+
+      // arrival at the core
+      if (!config_core_reset && rst_core_n)
+        for (int i = 0; i < CONFIG_REGISTERS; i++)
+          if (config_open[i]) begin
+            if (config_core(i) == config_value[i] && !config_arrived[i]) begin
+              config_arrived[i] = 1;
+              config_arrival[i] = config_edges;
+            end else if (config_core(i) != config_value[i]) begin
+              config_arrived[i] = 0;
+            end
+            if (!config_arrived[i] && config_edges - config_start[i] > longint'(config_bound)) begin
+              string since;
+              since = config_retake[i] ? "the end of a core reset" : "its acknowledge";
+              fail($sformatf("config bound: %s %0h not at the core %0d clk_reg cycles after %s (bound %0d), core has %0h",
+                             CONFIG_NAME[i], config_value[i], config_edges - config_start[i], since, config_bound,
+                             config_core(i)));
+              config_open[i] = 0;
+            end
+          end
+    end
+  end
+
+  function automatic bit config_in_flight();
+    for (int i = 0; i < CONFIG_REGISTERS; i++)
+      if (config_open[i] && !config_arrived[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Waits out the values still on their way, then prints the worst counts of the test.
+  task automatic config_report();
+    if (!config_present) begin
+      $display("config bound: not measured, no configuration probe in this build");
+      return;
+    end
+    for (int i = 0; i <= config_bound + 1 && config_in_flight(); i++)
+      @(posedge clk_reg);
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      if (config_open[i] && !config_arrived[i])
+        fail($sformatf("config bound: %s %0h never reached the core", CONFIG_NAME[i], config_value[i]));
+      config_close(i);
+    end
+    $display("config bound: worst %0d clk_reg cycles over %0d writes, worst %0d over %0d values after a core reset, %0d overtaken or cut, bound %0d",
+             config_worst, config_writes, config_worst_retake, config_retakes, config_overtaken, config_bound);
+    config_writes = 0;
+    config_retakes = 0;
+    config_overtaken = 0;
+    config_worst = 0;
+    config_worst_retake = 0;
+  endtask
+
   // RESETS
   task automatic wait_edges(input longint core_count, input longint reg_count);
     longint core_start;
@@ -3012,6 +3171,7 @@ module boomslang_dfe_tb;
              dram == null ? 0 : dram.dest_beats);
     report_lookup_latency();
     $display("count links: longest ready-low run %0d cycles", worst_ready_low_run);
+    config_report();
     if (then_name != "") begin
       worst_ready_low_run = 0;
       -> first_finished;

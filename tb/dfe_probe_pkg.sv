@@ -29,4 +29,11 @@ package dfe_probe_pkg;
   int     longest_zero_hold = 0;
   int     longest_zero_window = 0;   // from the ZERO request to its result, while a source waits
 
+  // CORE CONFIGURATION
+  // Written only by the configuration probe, bound onto the crossing's cfg outputs.
+  bit          config_present = 0;
+  bit          config_enable;
+  logic [8:0]  config_threshold;
+  logic [15:0] config_zone_base;
+
 endpackage
