@@ -719,3 +719,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 1 router marker (M2 spacing) after the route
      - 149,484 cells, 33,666 um2 after the tree
      - :doc:`route-7`
+   * - bench-9
+     - RTL bench of revision 3 with the configuration bound, twelve listed runs and the fault run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - configuration writes at most 9 clk_reg cycles (162 writes), 7 after a core reset (227 values), against 16
+     - :doc:`bench-9`

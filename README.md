@@ -83,8 +83,9 @@ The test command, also run by CI (`.ci/run`):
 
 It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,coverage,mutants`, the
 forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`, also shown
-failing on a slow log), the checks of the patch route's DEF converter on small cases
-(`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, corner
+failing on a slow log), the configuration bound over the listed runs (`make bench-config`,
+shown failing at a bound of 2 cycles by `make bench-config-fault`), the checks of the patch
+route's DEF converter on small cases (`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, corner
 mends, and bad inputs that must stop it; seen failing on a copy of the converter that drew
 wires without their extension, patch-7, and on copies of the corner mend with a smaller
 overlap and a shorter end-of-line window, and on a copy that mends no M4 pair), the flow through global placement with its own checks (`make -f
@@ -202,11 +203,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   under the C library's allocator, which read the design in a probe. Which stored data was
   wrong was not traced. The stages after it, the strip outline and both sign-off runs follow. Every layout and
   sign-off figure in the table is revision 2's until then.
-* Not checked by a run of revision 3: the bound of 16 `clk_reg` cycles for a configuration
-  write to reach the core (derived at about 9 cycles and measured at 82.3 ns in an
-  instrumented build), STATUS.idle held low for a candidate taken after enable falls (it
-  needs a synchronizer split that a zero-delay run cannot make), and the Murphi models, which
-  were not run again (bench-8).
+* Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
+  falls (it needs a synchronizer split that a zero-delay run cannot make), and the Murphi
+  models, which were not run again (bench-8).
+* The bound of 16 `clk_reg` cycles for a configuration write to reach the core is measured
+  only by `make bench-config` (in CI), which runs the twelve listed runs with a probe on the
+  crossing's configuration outputs: at most 9 cycles from an acknowledge and 7 from the end of
+  a core reset (bench-9). The sign-off's bench runs cannot reach inside the design, and no run
+  measures how soon the reset values that `rst_reg_n` restores reach the core.
 * Base outline, electrical, now met (signoff-10): signoff-6 read slew over 320 ps on 13 pins
   and one load pin over. The patch stage's route of the whole block fixed most of them but
   moved the clock wires (signoff-7: spread 51.4 ps, hold -1.2 ps at FF); the scratch route
