@@ -18,7 +18,8 @@ states that differ only in stale data are not counted twice.
 Results
 -------
 
-Runs on two threads of the project machine.
+Runs on two threads of the project machine with rumur 2025.02.02, for the interface specification
+of RTL revision 3.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +30,19 @@ Runs on two threads of the project machine.
      - time
      - result
    * - evacuation protocol
-     - 492,364
-     - 2,375,620
-     - 67 to 104 s
+     - 962,104
+     - 4,969,174
+     - 100 to 102 s
      - no error, every cover hit
    * - count pipeline
      - 2,045,234
      - 13,156,225
-     - 100 to 111 s
+     - 72 to 81 s
      - no error, every cover hit
-   * - 12 mutants
+   * - 16 mutants
      -
      -
-     - up to 110 s each
+     - up to 22 s each
      - each one caught
 
 Message model
@@ -64,11 +65,20 @@ Agents
   marker sent). It applies an update to the DRAM header itself while it holds the region, and sends it
   on a link otherwise. It reads the move map after MOVED, updates its table and answers ``cmp_ack``.
 * Block. A source context goes through acquire, header merge, commits in slot order, move map write,
-  MOVED, release, drain, write-back for a kept source, RELEASE_DONE and FREED or KEPT. The destination
-  is opened at the grant, closed when every acquired source has committed (or S1 will not be acquired
-  after a disable), and released after the completion of its last source.
+  MOVED, release, drain, write-back for a kept source, RELEASE_DONE and FREED or KEPT. Sources commit
+  into the destination in the order of their header merges. The destination is opened at the grant,
+  closed when every acquired source has committed, and released after the completion of its last
+  source. A source not yet acquired does not hold the destination open. It then waits for a second
+  destination, which the model leaves out, until the disable.
+* Transfers. ACQUIRE, RELEASE and RELEASE_DONE are taken by the mapping side, and MOVED by the engine,
+  each in a step of its own, and the context waits in a sent phase until then. A context waits for its
+  marker or ack only from the step after that transfer. Retirement and FREED or KEPT follow the
+  RELEASE_DONE transfer, and the destination's context is freed at its own RELEASE_DONE transfer.
+  FREED and KEPT are taken in the step that sends them.
+* Early answers. While ACQUIRE, RELEASE or MOVED is offered and not yet taken, a marker or an ack
+  for that region may arrive. The block must count it as a protocol error and ignore it.
 * DRAM and compression engine. The engine checks that each source gets MOVED, then an ack, then exactly
-  one of FREED or KEPT.
+  one of FREED or KEPT, and that FREED or KEPT comes after the mapping side has taken RELEASE_DONE.
 
 Updates, commits and redirects are atomic here. Their timing is the subject of the pipeline model.
 
@@ -82,7 +92,8 @@ Properties
 * Ownership. The mapping side never updates a header that the block owns, and every block write to a
   header lands while the block still owns it.
 * Order. Completions come in the order above, and acks, markers and write responses arrive only in the
-  states that expect them.
+  states that expect them. The mapping side takes RELEASE for a source only after it has answered
+  MOVED with the ack, so it holds the source's moves before the release.
 * Deadlock. A state with no enabled rule is an error, and from every state a state with everything
   released must be reachable (rumur ``liveness``).
 
@@ -195,6 +206,12 @@ finding below came from the bench (review T5) and was then added to the model.
   still. The testbench's wait assertion must therefore measure bank waits only, or use a bound derived
   from the queue depth.
 
+The message model was brought to the rules of RTL revision 3: transfers of ACQUIRE, RELEASE,
+RELEASE_DONE and MOVED as steps of their own, early markers and acks, the idle close that a
+waiting candidate does not hold off, and commits in the order of the header merges. It found no
+fault at this size. The count pipeline's rules did not change in revision 3, and its model was
+run as it stood.
+
 Mutants and bench cases
 -----------------------
 
@@ -223,6 +240,27 @@ is the stimulus of a directed testbench case.
    * - ``mutant-stuck``
      - destination never released
      - Every source is freed but D keeps its context, and the checker reports a deadlock.
+   * - ``mutant-completion-early``
+     - FREED or KEPT sent while RELEASE_DONE is still offered
+     - S0 alone, its second line decremented to 0 before the ACQUIRE. After the release marker
+       RELEASE_DONE(S0) is offered, and FREED(S0) goes out before the mapping side has taken it.
+       +test=two_sources +then=release_order holds RELEASE_DONE for 40 cycles.
+   * - ``mutant-ack-early``
+     - ack accepted while MOVED is still offered
+     - S0 alone with a read error on its first data beat. An ack for S0 arrives while MOVED(S0) waits
+       for the engine. The block takes it as the answer and sends RELEASE(S0), which the mapping side
+       takes before it holds S0's moves. +test=commit_race +then=early_answer +early=ack.
+   * - ``mutant-acquire-early``
+     - acquire marker accepted while ACQUIRE is still offered
+     - An acquire marker for S0 arrives while ACQUIRE(S0) is offered. The block owns the header while
+       the mapping side still holds it and writes its updates there. +test=commit_race
+       +then=early_answer +early=marker.
+   * - ``mutant-release-early``
+     - release marker accepted while RELEASE is still offered
+     - S0 alone with a read error on its first data beat. After the ack a release marker for S0 arrives
+       while RELEASE(S0) is offered, and the block starts the release. The mapping side, which has not
+       taken RELEASE, sends an increment of S0 slot 0, and the block drops it. +test=commit_race
+       +then=early_answer +early=marker.
    * - ``mutant-r5``
      - commit pointer moved when the commit reaches W (review R5)
      - Commit of slot 0, then a decrement of slot 0 entering R two cycles later. It takes the count
@@ -267,8 +305,15 @@ Left out
 The message model leaves out:
 
 * a second destination, so the fit check, a close for a full destination and a close by the idle
-  timeout while a source is open are not covered;
-* forwarding ways and lookups (every source gets a way at once), and the scanner and live-count writes;
+  timeout while a source is open are not covered, and a candidate passed over by the idle close is
+  never acquired;
+* forwarding ways and lookups (every source gets a way at once), and the scanner and live-count writes,
+  so the scanner's mask of a live-count write and the flagged live count of a kept source whose beat 0
+  read at release errs are not covered;
+* PROTOCOL_ERRORS. An early answer is a step of its own, with no update or other answer beside it, and
+  the model checks that the block ignores it but does not count the errors of a cycle;
+* the single register of the ownership port. Each region has its own message in flight, which allows
+  more orders than the one register, and the completion port takes FREED and KEPT at once;
 * the cycle timing of the count pipeline and the reissue queue, which the pipeline model covers;
 * DRAM read latency and write errors (a header read sees DRAM at once), and resets.
 

@@ -9,8 +9,9 @@ CFLAGS_MODEL = -O2 -mcx16
 MODELS = evacuation_protocol count_pipeline
 
 .PHONY: all mutants tools clean $(MODELS) \
-	mutant-r1 mutant-r2 mutant-marker mutant-stuck \
-	mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split mutant-room-check mutant-room-reserve mutant-t5
+	mutant-r1 mutant-r2 mutant-marker mutant-stuck mutant-completion-early mutant-ack-early mutant-acquire-early \
+	mutant-release-early mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split mutant-room-check mutant-room-reserve \
+	mutant-t5
 
 all: $(MODELS)
 
@@ -52,6 +53,10 @@ $(eval $(call mutant,mutant-r1,evacuation_protocol,1,redirected update reaches a
 $(eval $(call mutant,mutant-r2,evacuation_protocol,2,every line reads its true count|no longer owns))
 $(eval $(call mutant,mutant-marker,evacuation_protocol,3,every line reads its true count))
 $(eval $(call mutant,mutant-stuck,evacuation_protocol,4,deadlock|liveness))
+$(eval $(call mutant,mutant-completion-early,evacuation_protocol,5,FREED or KEPT before RELEASE_DONE is taken))
+$(eval $(call mutant,mutant-ack-early,evacuation_protocol,6,RELEASE before the mapping table holds the moves))
+$(eval $(call mutant,mutant-acquire-early,evacuation_protocol,7,only while it holds or has handed over the region))
+$(eval $(call mutant,mutant-release-early,evacuation_protocol,8,every line reads its true count))
 $(eval $(call mutant,mutant-r5,count_pipeline,1,every line reads its true count|live line dropped|committed field))
 $(eval $(call mutant,mutant-bypass,count_pipeline,2,redirected update to a live line dropped))
 $(eval $(call mutant,mutant-r4,count_pipeline,3,two writes to one bank in a cycle))
@@ -61,8 +66,8 @@ $(eval $(call mutant,mutant-room-check,count_pipeline,6,reissue queue overflow))
 $(eval $(call mutant,mutant-room-reserve,count_pipeline,7,commit starved))
 $(eval $(call mutant,mutant-t5,count_pipeline,8,links held too long))
 
-mutants: mutant-r1 mutant-r2 mutant-marker mutant-stuck mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split \
-	mutant-room-check mutant-room-reserve mutant-t5
+mutants: mutant-r1 mutant-r2 mutant-marker mutant-stuck mutant-completion-early mutant-ack-early mutant-acquire-early \
+	mutant-release-early mutant-r5 mutant-bypass mutant-r4 mutant-r14 mutant-split mutant-room-check mutant-room-reserve mutant-t5
 
 clean:
 	rm -rf $(BUILD)

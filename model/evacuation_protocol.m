@@ -11,7 +11,9 @@ const
 
   -- 0 as specified, 1 destination released with its first source (review case R1),
   -- 2 RELEASE_DONE sent before the write-back response (review case R2),
-  -- 3 update beside an acquire marker in the same cycle dropped, 4 destination never released
+  -- 3 update beside an acquire marker in the same cycle dropped, 4 destination never released,
+  -- 5 FREED or KEPT sent before RELEASE_DONE is taken, 6 ack accepted before MOVED is taken,
+  -- 7 acquire marker accepted before ACQUIRE is taken, 8 release marker accepted before RELEASE is taken
   MUTANT : 0;
 
 type
@@ -30,13 +32,15 @@ type
 
   MapState : enum { MAP_FREE, MAP_ACQUIRE_PENDING, MAP_OWNED, MAP_RELEASE_PENDING, MAP_RELEASE_SENT };
 
+  -- a SENT phase holds a message that the other side has not taken yet
   SourcePhase : enum {
-    SOURCE_IDLE, SOURCE_ACQUIRE_WAIT, SOURCE_HEADER, SOURCE_COPY, SOURCE_COPIED, SOURCE_MAP_WRITE,
-    SOURCE_MOVED, SOURCE_RELEASE_WAIT, SOURCE_RELEASING, SOURCE_WRITE_BACK, SOURCE_DONE };
+    SOURCE_IDLE, SOURCE_ACQUIRE_SENT, SOURCE_ACQUIRE_WAIT, SOURCE_HEADER, SOURCE_COPY, SOURCE_COPIED,
+    SOURCE_MAP_WRITE, SOURCE_MOVED_SENT, SOURCE_MOVED, SOURCE_RELEASE_SENT, SOURCE_RELEASE_WAIT,
+    SOURCE_RELEASING, SOURCE_WRITE_BACK, SOURCE_DONE_SENT, SOURCE_RETIRING, SOURCE_DONE };
 
   DestPhase : enum {
-    DEST_NONE, DEST_OPEN, DEST_DRAIN, DEST_DURABLE, DEST_RELEASE_WAIT, DEST_RELEASING, DEST_WRITE_BACK,
-    DEST_DONE };
+    DEST_NONE, DEST_OPEN, DEST_DRAIN, DEST_DURABLE, DEST_RELEASE_SENT, DEST_RELEASE_WAIT, DEST_RELEASING,
+    DEST_WRITE_BACK, DEST_DONE_SENT, DEST_DONE };
 
   EngineState : enum { ENGINE_NONE, ENGINE_MOVED, ENGINE_ACKED, ENGINE_DONE };
 
@@ -58,6 +62,7 @@ type
     count : array [SourceSlot] of Byte;  -- delta before the merge, then count or redirect
     pointer : Pointer;
     read_error : boolean;
+    rank : 0..NSOURCES-1;                -- sources of the destination merged before this one
   end;
 
   DestContext : record
@@ -92,19 +97,52 @@ var
 function SourceActive(s : SourceId) : boolean;
 begin
   return source[s].phase = SOURCE_HEADER | source[s].phase = SOURCE_COPY | source[s].phase = SOURCE_COPIED
-       | source[s].phase = SOURCE_MAP_WRITE | source[s].phase = SOURCE_MOVED | source[s].phase = SOURCE_RELEASE_WAIT;
+       | source[s].phase = SOURCE_MAP_WRITE | source[s].phase = SOURCE_MOVED_SENT | source[s].phase = SOURCE_MOVED
+       | source[s].phase = SOURCE_RELEASE_SENT | source[s].phase = SOURCE_RELEASE_WAIT;
 end;
 
 function DestActive() : boolean;
 begin
-  return dest.phase = DEST_OPEN | dest.phase = DEST_DRAIN | dest.phase = DEST_DURABLE | dest.phase = DEST_RELEASE_WAIT;
+  return dest.phase = DEST_OPEN | dest.phase = DEST_DRAIN | dest.phase = DEST_DURABLE
+       | dest.phase = DEST_RELEASE_SENT | dest.phase = DEST_RELEASE_WAIT;
+end;
+
+-- a marker or an ack is awaited from the cycle after the transfer that it answers
+function MarkerWaiting(r : RegionId; release : boolean) : boolean;
+begin
+  if r = DEST then
+    return release & (dest.phase = DEST_RELEASE_WAIT | (MUTANT = 8 & dest.phase = DEST_RELEASE_SENT));
+  elsif release then
+    return source[r].phase = SOURCE_RELEASE_WAIT | (MUTANT = 8 & source[r].phase = SOURCE_RELEASE_SENT);
+  endif;
+  return source[r].phase = SOURCE_ACQUIRE_WAIT | (MUTANT = 7 & source[r].phase = SOURCE_ACQUIRE_SENT);
+end;
+
+function AckWaiting(s : SourceId) : boolean;
+begin
+  return source[s].phase = SOURCE_MOVED | (MUTANT = 6 & source[s].phase = SOURCE_MOVED_SENT);
 end;
 
 
 function CommitDone(s : SourceId) : boolean;
 begin
-  return !(source[s].phase = SOURCE_IDLE | source[s].phase = SOURCE_ACQUIRE_WAIT
-         | source[s].phase = SOURCE_HEADER | source[s].phase = SOURCE_COPY);
+  return !(source[s].phase = SOURCE_IDLE | source[s].phase = SOURCE_ACQUIRE_SENT
+         | source[s].phase = SOURCE_ACQUIRE_WAIT | source[s].phase = SOURCE_HEADER | source[s].phase = SOURCE_COPY);
+end;
+
+-- lines enter the destination in the order of the header merges
+function EarlierCommitted(s : SourceId) : boolean;
+begin
+  for t : SourceId do
+    if t != s & dest.member[t] then
+      if !CommitDone(t) then
+        if source[t].rank < source[s].rank then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return true;
 end;
 
 function WritePending(r : RegionId) : boolean;
@@ -180,13 +218,16 @@ begin
 end;
 
 -- MESSAGES TO THE MAPPING PIPELINE AND THE ENGINE
+-- the mapping side takes an ownership message, op naming the state that it moves into
 procedure SendOwnership(r : RegionId; op : MapState);
 begin
-  -- op names the state that the message moves the mapping side into
   if op = MAP_ACQUIRE_PENDING then
     assert map_state[r] = MAP_FREE "ACQUIRE for a region the mapping side does not hold";
   elsif op = MAP_RELEASE_PENDING then
     assert map_state[r] = MAP_OWNED "RELEASE for a region the block does not own";
+    if r != DEST then
+      assert engine[r] = ENGINE_ACKED "RELEASE before the mapping table holds the moves";
+    endif;
   else
     assert map_state[r] = MAP_RELEASE_SENT "RELEASE_DONE before the release marker";
     owned[r] := false;
@@ -203,6 +244,7 @@ end;
 procedure SendFinal(s : SourceId);
 begin
   assert engine[s] = ENGINE_ACKED "FREED or KEPT before the ack";
+  assert map_state[s] = MAP_FREE "FREED or KEPT before RELEASE_DONE is taken";
   engine[s] := ENGINE_DONE;
 end;
 
@@ -235,29 +277,21 @@ begin
   write_length := write_length + 1;
 end;
 
-procedure ReleaseDest();
+procedure Retire(s : SourceId);
 begin
-  SendOwnership(DEST, MAP_RELEASE_PENDING);
-  dest.phase := DEST_RELEASE_WAIT;
-end;
-
-procedure FinishSource(s : SourceId; done_sent : boolean);
-begin
-  if !done_sent then
-    SendOwnership(s, MAP_FREE);
-  endif;
-  SendFinal(s);
-  source[s].phase := SOURCE_DONE;
+  source[s].phase := SOURCE_RETIRING;
   undefine source[s].count;
   undefine source[s].pointer;
   undefine source[s].read_error;
+end;
 
-  -- the destination goes with its last source
-  if dest.phase != DEST_DONE then
-    dest.open_sources := dest.open_sources - 1;
-    if (dest.open_sources = 0 | MUTANT = 1) & dest.phase = DEST_DURABLE & MUTANT != 4 then
-      ReleaseDest();
-    endif;
+-- RELEASE_DONE offered, or already taken when done_sent
+procedure FinishSource(s : SourceId; done_sent : boolean);
+begin
+  if done_sent then
+    Retire(s);
+  else
+    source[s].phase := SOURCE_DONE_SENT;
   endif;
 end;
 
@@ -292,13 +326,13 @@ end;
 procedure BlockMarker(r : RegionId; release : boolean);
 begin
   if r = DEST then
-    assert release & dest.phase = DEST_RELEASE_WAIT "unexpected marker for the destination";
+    assert MarkerWaiting(DEST, release) "unexpected marker for the destination";
     dest.phase := DEST_RELEASING;
   elsif release then
-    assert source[r].phase = SOURCE_RELEASE_WAIT "unexpected release marker";
+    assert MarkerWaiting(r, true) "unexpected release marker";
     source[r].phase := SOURCE_RELEASING;
   else
-    assert source[r].phase = SOURCE_ACQUIRE_WAIT "unexpected acquire marker";
+    assert MarkerWaiting(r, false) "unexpected acquire marker";
     source[r].phase := SOURCE_HEADER;
     owned[r] := true;
   endif;
@@ -450,6 +484,7 @@ end;
 ruleset s : SourceId do
   rule "acquire source"
     source[s].phase = SOURCE_IDLE & !disabled & (s = 0 | source[s-1].phase != SOURCE_IDLE)
+    & (dest.phase = DEST_NONE | dest.phase = DEST_OPEN)
   ==>
   begin
     for i : SourceSlot do
@@ -457,8 +492,7 @@ ruleset s : SourceId do
     endfor;
     source[s].pointer := 0;
     source[s].read_error := false;
-    source[s].phase := SOURCE_ACQUIRE_WAIT;
-    SendOwnership(s, MAP_ACQUIRE_PENDING);
+    source[s].phase := SOURCE_ACQUIRE_SENT;
   end;
 
   rule "merge header"
@@ -483,12 +517,13 @@ ruleset s : SourceId do
     endif;
     assert dest.phase = DEST_OPEN "source merged with no open destination";
     dest.member[s] := true;
+    source[s].rank := dest.open_sources;
     dest.open_sources := dest.open_sources + 1;
     source[s].phase := SOURCE_COPY;
   end;
 
   rule "commit line"
-    source[s].phase = SOURCE_COPY & (s = 0 | CommitDone(s-1)) & !source[s].read_error
+    source[s].phase = SOURCE_COPY & EarlierCommitted(s) & !source[s].read_error
   ==>
   var p : SourceSlot; d : Slot; live : Byte;
   begin
@@ -503,16 +538,18 @@ ruleset s : SourceId do
     source[s].pointer := p + 1;
     if p + 1 = SOURCE_SLOTS then
       source[s].phase := SOURCE_COPIED;
+      undefine source[s].rank;
     endif;
   end;
 
   -- the errored line and every later one stay in place
   rule "read error"
-    source[s].phase = SOURCE_COPY & (s = 0 | CommitDone(s-1))
+    source[s].phase = SOURCE_COPY & EarlierCommitted(s)
   ==>
   begin
     source[s].read_error := true;
     source[s].phase := SOURCE_COPIED;
+    undefine source[s].rank;
   end;
 
   rule "write move map"
@@ -537,6 +574,23 @@ ruleset s : SourceId do
       FinishSource(s, false);
     endif;
   end;
+
+  -- retirement starts after the RELEASE_DONE transfer, and the context is freed with the completion
+  rule "retire and complete"
+    source[s].phase = SOURCE_RETIRING | (MUTANT = 5 & source[s].phase = SOURCE_DONE_SENT)
+  ==>
+  begin
+    SendFinal(s);
+    source[s].phase := SOURCE_DONE;
+
+    -- the destination goes with its last source
+    if dest.phase != DEST_DONE then
+      dest.open_sources := dest.open_sources - 1;
+      if (dest.open_sources = 0 | MUTANT = 1) & dest.phase = DEST_DURABLE & MUTANT != 4 then
+        dest.phase := DEST_RELEASE_SENT;
+      endif;
+    endif;
+  end;
 end;
 
 rule "disable"
@@ -546,9 +600,11 @@ begin
   disabled := true;
 end;
 
+-- A candidate not yet acquired does not hold the destination open. S1 then waits for a second
+-- destination, which the model leaves out, until the disable.
 rule "close destination"
   dest.phase = DEST_OPEN
-  & (forall s : SourceId do CommitDone(s) | (source[s].phase = SOURCE_IDLE & disabled) end)
+  & (forall s : SourceId do CommitDone(s) | source[s].phase = SOURCE_IDLE end)
 ==>
 begin
   Enqueue(WRITE_DRAIN, DEST);
@@ -594,22 +650,98 @@ begin
   elsif w.region = DEST then
     assert dest.phase = DEST_WRITE_BACK "unexpected destination write-back response";
     if MUTANT != 2 then
-      SendOwnership(DEST, MAP_FREE);
+      dest.phase := DEST_DONE_SENT;
+    else
+      undefine dest;
+      dest.phase := DEST_DONE;
     endif;
-    dest.phase := DEST_DONE;
-    undefine dest;
-    dest.phase := DEST_DONE;
   else
     s := w.region;
     if w.kind = WRITE_MOVE_MAP then
       assert source[s].phase = SOURCE_MAP_WRITE "unexpected move map response";
-      SendMoved(s);
-      source[s].phase := SOURCE_MOVED;
+      source[s].phase := SOURCE_MOVED_SENT;
     else
       assert source[s].phase = SOURCE_WRITE_BACK "unexpected write-back response";
       FinishSource(s, MUTANT = 2);
     endif;
   endif;
+end;
+
+-- OWNERSHIP AND COMPLETION TRANSFERS
+ruleset s : SourceId do
+  rule "mapping side takes an ownership message"
+    source[s].phase = SOURCE_ACQUIRE_SENT | source[s].phase = SOURCE_RELEASE_SENT | source[s].phase = SOURCE_DONE_SENT
+  ==>
+  begin
+    switch source[s].phase
+    case SOURCE_ACQUIRE_SENT:
+      SendOwnership(s, MAP_ACQUIRE_PENDING);
+      source[s].phase := SOURCE_ACQUIRE_WAIT;
+    case SOURCE_RELEASE_SENT:
+      SendOwnership(s, MAP_RELEASE_PENDING);
+      source[s].phase := SOURCE_RELEASE_WAIT;
+    else
+      SendOwnership(s, MAP_FREE);
+      Retire(s);
+    endswitch;
+  end;
+
+  rule "engine takes MOVED"
+    source[s].phase = SOURCE_MOVED_SENT
+  ==>
+  begin
+    SendMoved(s);
+    source[s].phase := SOURCE_MOVED;
+  end;
+end;
+
+rule "mapping side takes a destination message"
+  dest.phase = DEST_RELEASE_SENT | dest.phase = DEST_DONE_SENT
+==>
+begin
+  if dest.phase = DEST_RELEASE_SENT then
+    SendOwnership(DEST, MAP_RELEASE_PENDING);
+    dest.phase := DEST_RELEASE_WAIT;
+  else
+    SendOwnership(DEST, MAP_FREE);
+    undefine dest;
+    dest.phase := DEST_DONE;
+  endif;
+end;
+
+-- EARLY ANSWERS
+-- A marker or an ack taken while the message that it answers is still offered must be counted and
+-- ignored. The rules fire only in that window, so that they never hide a deadlock.
+function MarkerEarly(r : RegionId; release : boolean) : boolean;
+begin
+  if r = DEST then
+    return release & dest.phase = DEST_RELEASE_SENT;
+  elsif release then
+    return source[r].phase = SOURCE_RELEASE_SENT;
+  endif;
+  return source[r].phase = SOURCE_ACQUIRE_SENT;
+end;
+
+ruleset r : RegionId; release : boolean do
+  rule "early marker"
+    MarkerEarly(r, release)
+  ==>
+  begin
+    if MarkerWaiting(r, release) then
+      BlockMarker(r, release);
+    endif;
+  end;
+end;
+
+ruleset s : SourceId do
+  rule "early ack"
+    source[s].phase = SOURCE_MOVED_SENT
+  ==>
+  begin
+    if AckWaiting(s) then
+      source[s].phase := SOURCE_RELEASE_SENT;
+    endif;
+  end;
 end;
 
 -- COMPRESSION ENGINE AND MAPPING TABLE
@@ -630,9 +762,8 @@ ruleset s : SourceId do
     endfor;
     engine[s] := ENGINE_ACKED;
 
-    assert source[s].phase = SOURCE_MOVED "unexpected cmp_ack";
-    SendOwnership(s, MAP_RELEASE_PENDING);
-    source[s].phase := SOURCE_RELEASE_WAIT;
+    assert AckWaiting(s) "unexpected cmp_ack";
+    source[s].phase := SOURCE_RELEASE_SENT;
   end;
 end;
 
@@ -702,6 +833,12 @@ cover "kept source writes its counts back"
 
 cover "destination released with one source"
   dest.phase = DEST_RELEASE_WAIT & disabled;
+
+cover "destination closed while a candidate waits"
+  dest.phase = DEST_DRAIN & source[1].phase = SOURCE_IDLE & !disabled;
+
+cover "second source merged and committed first"
+  source[1].phase = SOURCE_COPIED & source[0].phase = SOURCE_COPY;
 
 cover "everything released with a moved line of count 2"
   Finished() & exists l : LineId do location[l].region = DEST & truth[l] = 2 end;
