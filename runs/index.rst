@@ -728,3 +728,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - configuration writes at most 9 clk_reg cycles (162 writes), 7 after a core reset (227 values), against 16
      - :doc:`bench-9`
+   * - model-1
+     - Murphi models on the rules of RTL revision 3, message model brought to them
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no error (962,104 and 2,045,234 states), 16 of 16 mutants caught
+     - :doc:`model-1`
