@@ -204,8 +204,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   wrong was not traced. The stages after it, the strip outline and both sign-off runs follow. Every layout and
   sign-off figure in the table is revision 2's until then.
 * Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
-  falls (it needs a synchronizer split that a zero-delay run cannot make), and the Murphi
-  models, which were not run again (bench-8).
+  falls (it needs a synchronizer split that a zero-delay run cannot make).
+* The Murphi models check revision 3's rules at their abstraction (model-1: no error, 16 of 16
+  mutants caught). They do not hold PROTOCOL_ERRORS, live counts, the scanner or a second
+  destination, so the error counting, the flagged count of a kept source and a candidate passed
+  over by the idle close are left to the bench.
 * The bound of 16 `clk_reg` cycles for a configuration write to reach the core is measured
   only by `make bench-config` (in CI), which runs the twelve listed runs with a probe on the
   crossing's configuration outputs: at most 9 cycles from an acknowledge and 7 from the end of
