@@ -41,15 +41,7 @@ remove_fillers
 # in place, with no new routing, while the share stays within the specification's 25%.
 source $::env(FLOW_SCRIPTS)/slvt_swap.tcl
 
-for {set pass 1} {$pass <= 8 && [slvt_share] < 0.24} {incr pass} {
-  set swapped [swap_failing_paths 20]
-  puts [format "ECO: swap pass %d, %d cells to SLVT, SLVT share %.1f%%" $pass $swapped [expr {100 * [slvt_share]}]]
-  report_worst_slack -max
-  report_tns
-  if {!$swapped} {
-    break
-  }
-}
+swap_passes ECO 20 8
 
 # ELECTRICAL
 # The routes of long nets came out longer than their estimates after the tree, and the final stage of

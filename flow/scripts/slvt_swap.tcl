@@ -47,3 +47,16 @@ proc swap_failing_paths {margin} {
   }
   return $swapped
 }
+
+# Passes until none swaps a cell or the share reaches 24% against the specification's 25%.
+proc swap_passes {label margin passes} {
+  for {set pass 1} {$pass <= $passes && [slvt_share] < 0.24} {incr pass} {
+    set swapped [swap_failing_paths $margin]
+    puts [format "%s: swap pass %d, %d cells to SLVT, SLVT share %.1f%%" $label $pass $swapped [expr {100 * [slvt_share]}]]
+    report_worst_slack -max
+    report_tns
+    if {!$swapped} {
+      break
+    }
+  }
+}

@@ -25,17 +25,8 @@ report_worst_slack -min
 report_tns
 source $::env(FLOW_SCRIPTS)/slvt_swap.tcl
 
-# The margin is half the ECO stage's 20 ps, since here most wires stay as extracted. The passes end when
-# none swaps a cell or the share reaches 24% against the specification's 25%.
-for {set pass 1} {$pass <= 12 && [slvt_share] < 0.24} {incr pass} {
-  set swapped [swap_failing_paths 10]
-  puts [format "SWAP: pass %d, %d cells to SLVT, SLVT share %.1f%%" $pass $swapped [expr {100 * [slvt_share]}]]
-  report_worst_slack -max
-  report_tns
-  if {!$swapped} {
-    break
-  }
-}
+# The margin is half the ECO stage's 20 ps, since here most wires stay as extracted.
+swap_passes SWAP 10 12
 report_worst_slack -max
 report_worst_slack -min
 report_tns
