@@ -172,7 +172,7 @@ $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/sc
 $(OUT)/5_5_trim.odb: $(OUT)/$(ROUTED).odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
 	$(call STAGE,trim)
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
-$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_strip.tcl flow/scripts/fill.tcl)
+$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_enable.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
 # The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (both outlines:
 # patch-9 on the base outline, patch-11 on the strip outline), 'whole' routes the whole block again (patch-6

@@ -133,14 +133,6 @@ proc limit_nets {} {
   if {$kind eq ""} {
     error "no limit section in $file"
   }
-  # Sign-off's extraction reads a little more load than the flow's on two drivers that the flow sees just
-  # under the limit (signoff-6: 23.4 fF against 23.0 at SS on _143880_/Y, 23.8 at FF on _251226_/Y).
-  if {$::env(VARIANT) eq "base"} {
-    foreach name {_143880_/Y _251226_/Y} {
-      set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-      dict set nets [$net getName] $net
-    }
-  }
   # The route of the touched nets changes their neighbours' coupling, and sign-off read a driver that the
   # flow had under its limit 2.3% over it at FF (patch-7, signoff-8: _200631_/Y 23.58 fF against 23.04).
   # So a driver whose load is within cap_margin of its cell's Liberty limit, at either corner, is buffered
@@ -267,10 +259,19 @@ foreach net [limit_nets] {
 }
 puts "PATCH: $buffered nets over a limit buffered"
 
-# The strip outline's one setup miss needs its enable gates next to the clock gate.
-if {$::env(VARIANT) eq "strip"} {
-  source $::env(FLOW_SCRIPTS)/patch_strip.tcl
-}
+# The write port's clock-gate enable needs its gates next to the clock gate on both outlines. Revision 2's
+# strip outline took patch_strip.tcl, which names that netlist's cells (at commit 9292a6a).
+source $::env(FLOW_SCRIPTS)/patch_enable.tcl
+
+# SETUP
+# The swap stage leaves paths whose cells are all SLVT already and whose weak drivers carry long wires
+# (revision 3's base outline: -44.5 ps into a write-data pin of the beat buffer's macro). Those drivers are
+# sized up in place, SLVT allowed, to a margin of 5 ps; the resized cells are legalized and routed again with
+# the other changed cells. Sizing alone on the trimmed database took that outline to +10.0 ps with 7 cells.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+summary "after setup repair" 0
 
 # Hold is repaired to 10 ps at SS and FF, and to 20 ps on paths from input ports: after patch-4's
 # whole-block route and the retrim stage, the flow read +6.7 ps at FF where 10 had been repaired, and

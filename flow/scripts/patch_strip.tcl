@@ -1,5 +1,6 @@
-# Sourced by the patch stage on the strip outline, after the clock part (patch_clock.tcl) and before hold
-# repair.
+# Sourced by the patch stage on the strip outline of RTL revision 2, after the clock part (patch_clock.tcl) and
+# before hold repair, up to commit 9292a6a. It names that netlist's cells; patch_enable.tcl finds them by
+# tracing and serves both outlines since.
 set unit [$block getDbUnitsPerMicron]
 
 # SETUP OF THE WRITE PORT'S CLOCK-GATE ENABLE (strip outline; sourced by the patch stage)

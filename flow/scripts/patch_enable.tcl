@@ -1,0 +1,252 @@
+# SETUP OF THE WRITE PORT'S CLOCK-GATE ENABLE
+# Sourced by the patch stage on both outlines, before hold repair. dram_w_ready reaches the enable of the
+# write port's clock gate through gates that are placed in the middle of the die, where the write unit's state
+# meets, while the port and the clock gate both lie at the south edge, and the clock gate is clocked about
+# 140 ps before the registers that stand for the port budget. Revision 3's routed base outline read -36.1 ps
+# there after the swap stage, and the strip outline of revision 2 -125.4 ps (strip-8, patch_strip.tcl).
+# Every gate on a path from dram_w_ready to the enable is copied next to the clock gate, in the order of the
+# path, and the copies are fed from the port's buffer chain where it is nearest the clock gate. The enable
+# takes the last copy's output; the originals keep their other loads, and the buffers and gates that are left
+# with no load are removed, so the logic is unchanged. Each other input of a copy comes from its driver in the
+# middle of the die, over one BUFx16f beside that driver where it lies more than 60 um away.
+set enable_gate [$block findInst u_evacuator.u_dram_write.u_port_gate.u_cell]
+set enable_port [$block findBTerm dram_w_ready]
+if {$enable_gate eq "NULL" || $enable_port eq "NULL"} {
+  error "enable patch: no clock gate or no dram_w_ready"
+}
+set unit [$block getDbUnitsPerMicron]
+lassign [$enable_gate getLocation] gx gy
+set gx [expr {$gx / double($unit)}]
+set gy [expr {$gy / double($unit)}]
+
+proc enable_buffer {inst} {
+  return [regexp {^(BUF|HB)[0-9a-z]+_ASAP7_75t_} [[$inst getMaster] getName]]
+}
+proc enable_sequential {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc enable_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc enable_pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "enable patch: [$inst getName]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+proc enable_distance {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [expr {abs($x / double($::unit) - $::gx) + abs($y / double($::unit) - $::gy)}]
+}
+
+# Nets from a net back through its buffers to the driver that is not a buffer (a cell or a port).
+proc enable_chain {net} {
+  set chain [list $net]
+  for {set hops 0} {$hops < 16} {incr hops} {
+    set driver [enable_driver $net]
+    if {$driver eq "NULL" || ![enable_buffer [$driver getInst]]} {
+      break
+    }
+    set net [enable_pin_net [$driver getInst] A]
+    lappend chain $net
+  }
+  return $chain
+}
+proc enable_source {net} {
+  set driver [enable_driver [lindex [enable_chain $net] end]]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# CONE
+# The gates between the port and the enable: those in the enable's fan-in that dram_w_ready reaches.
+set fanout {}
+set front [list [$enable_port getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [enable_sequential $inst] || [dict exists $fanout [$inst getName]]} {
+        continue
+      }
+      dict set fanout [$inst getName] $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+set enable_net [enable_pin_net $enable_gate ENA]
+set last [enable_source $enable_net]
+if {$last eq "NULL" || ![dict exists $fanout [$last getName]]} {
+  error "enable patch: dram_w_ready does not reach the gate that drives the enable"
+}
+set cone {}
+set front [list $last]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    if {[dict exists $cone [$inst getName]]} {
+      continue
+    }
+    dict set cone [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set source [enable_source [$iterm getNet]]
+      if {$source ne "NULL" && [dict exists $fanout [$source getName]] && ![enable_sequential $source]} {
+        lappend next $source
+      }
+    }
+  }
+  set front $next
+}
+if {[dict size $cone] > 8} {
+  error "enable patch: [dict size $cone] gates between dram_w_ready and the enable"
+}
+puts "PATCH: enable cone [lsort [dict keys $cone]]"
+
+# COPIES
+# A copy's inputs are placed before its outputs are wired, so each copy's output net is made first.
+set copies {}
+set row 0
+foreach {name inst} $cone {
+  set copy [odb::dbInst_create $block [$inst getMaster] patch_enable_[incr row]]
+  $copy setPlacementStatus PLACED
+  $copy setLocation [expr {round(($gx + 2 * ($row % 2)) * $unit)}] [expr {round(($gy + 2 + 2 * ($row / 2)) * $unit)}]
+  dict set copies $name $copy
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [odb::dbNet_create $block patch_enable_net_$row]
+      $net setSigType SIGNAL
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+}
+set far {}
+foreach {name inst} $cone {
+  set copy [dict get $copies $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set chain [enable_chain [$iterm getNet]]
+    set source [enable_source [$iterm getNet]]
+    if {$source ne "NULL" && [dict exists $copies [$source getName]]} {
+      # From the copy of its source gate.
+      set driver [enable_driver [lindex $chain end]]
+      set from [[dict get $copies [$source getName]] findITerm [[$driver getMTerm] getName]]
+      [$copy findITerm $pin] connect [$from getNet]
+      continue
+    }
+    # From the net of the chain whose driving cell lies nearest the clock gate. A port keeps its input buffer
+    # as its only load.
+    set best [lindex $chain 0]
+    set best_distance 1e9
+    foreach net $chain {
+      set driver [enable_driver $net]
+      if {$driver ne "NULL" && [enable_distance $driver] < $best_distance} {
+        set best $net
+        set best_distance [enable_distance $driver]
+      }
+    }
+    [$copy findITerm $pin] connect $best
+    if {$best_distance > 60 && $best_distance < 1e9} {
+      dict lappend far [$best getName] "[$copy getName]/$pin"
+    }
+    puts [format "PATCH: enable copy %s/%s takes %s (driver %.1f um from the clock gate)" [$copy getName] $pin \
+      [$best getName] $best_distance]
+  }
+}
+
+# ENABLE
+# The enable takes the last copy's output. The buffers in front of the old enable, and every original that is
+# then left with no load, are removed; the nets that lose a pin are routed again (extra_nets).
+set driver [enable_driver [lindex [enable_chain $enable_net] end]]
+set new_enable [[[dict get $copies [$last getName]] findITerm [[$driver getMTerm] getName]] getNet]
+[$enable_gate findITerm ENA] disconnect
+[$enable_gate findITerm ENA] connect $new_enable
+set removed 0
+set pending [list [$enable_net getName]]
+set lost {}
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [enable_driver $net]
+  if {$loads || $driver eq "NULL"} {
+    dict set lost [$net getName] 1
+    continue
+  }
+  set inst [$driver getInst]
+  if {!([enable_buffer $inst] || [dict exists $cone [$inst getName]])} {
+    dict set lost [$net getName] 1
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+foreach name [dict keys $lost] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set extra_nets $name $net
+  }
+}
+puts "PATCH: enable from [$new_enable getName], $removed buffers and gates without load removed"
+
+# Each input that runs from the middle of the die to the copies gets one BUFx16f beside its driver, which
+# drives the long wire as the removed wire buffers did.
+foreach {name pins} $far {
+  set net [$block findNet $name]
+  set driver [enable_driver $net]
+  lassign [$driver getAvgXY] found dx dy
+  set dx [expr {$dx / double($unit)}]
+  set dy [expr {$dy / double($unit)}]
+  set x [expr {$dx + 0.05 * ($gx - $dx)}]
+  set y [expr {$dy + 0.05 * ($gy - $dy)}]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name patch_enable_buffer -net_name patch_enable_wire
+  puts [format "PATCH: enable input %s buffered at (%.1f, %.1f) um for %s" $name $x $y $pins]
+}
+puts "PATCH: enable gates copied next to the clock gate"
