@@ -87,9 +87,9 @@ while {[llength $front]} {
         continue
       }
       dict set fanout [$inst getName] $inst
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend next [$out getNet]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
         }
       }
     }
