@@ -12,7 +12,7 @@ is a special net: its wires become special wires, which the router keeps and rou
       database units, one a line; every non-default rule of this flow keeps those widths and doubles the
       spacing only). OUT.def has every routed net that is not listed as a special net with
       its wiring as special wires; the listed nets stay regular and unrouted. OUT.guide has the listed nets'
-      guides only.
+      guides only, each box on M2 and above cut back to 100 nm outside the routing blockages of its layer.
   patch_def.py markers REPORT NETS.txt [FULL.def]
       Exit status 0 if the scratch route's marker report is empty; otherwise the held nets named in its
       markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
@@ -243,6 +243,7 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
         for line in open(nets_file + ".widen"):
             if line.strip():
                 widen[line.strip()] = widen.get(line.strip(), 0) + 1
+    blockages = routing_blockages(lines)
     kept = 0
     with open(guides_file) as stream, open(out_guide, "w") as result:
         name = None
@@ -260,6 +261,7 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
                 if name in wanted_set:
                     if name in widen:
                         block = widen_guides(block, widen[name])
+                    block = clip_guides(block, blockages)
                     result.writelines(block)
                     kept += 1
                 name = None
@@ -269,6 +271,55 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
         raise SystemExit(f"patch_def: guides for {kept} of {len(wanted_set)} changed nets")
     print(f"patch_def: {len(special)} held nets as special nets, {len(wanted)} changed nets kept regular "
           f"({released} of them released with their wires removed), {kept} guides")
+
+
+# Guides on M2 and above stop this far (DEF units, 1000 a micron) short of a routing blockage. The global
+# route's cells straddle the notch wall, and in the scratch route of revision 3's base outline a wire end
+# within the end-of-line spacing of the notch's blockage stayed a marker in five rounds running (13 nm on
+# M2, 61 nm on M5, route-8). M1 guides are kept whole for the cells' pins.
+CLIP_MARGIN = 100
+
+
+def routing_blockages(lines):
+    """The DEF's routing blockages, a list of rectangles for each layer. Placement blockages are skipped."""
+    blockages = {}
+    try:
+        start, end = read_section(lines, "BLOCKAGES")
+    except SystemExit:
+        return blockages
+    for line in lines[start + 1:end]:
+        match = re.fullmatch(r"\s*-\s+LAYER\s+(\S+)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                             r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;\s*", line)
+        if match:
+            blockages.setdefault(match.group(1), []).append(tuple(int(v) for v in match.groups()[1:]))
+        elif not re.fullmatch(r"\s*-\s+PLACEMENT\s+RECT\s+\(.*\)\s*;\s*", line):
+            raise SystemExit(f"patch_def: unparsed blockage line: {line.strip()}")
+    return blockages
+
+
+def clip_guides(block, blockages):
+    """A net's guide lines with each box on M2 and above cut back to CLIP_MARGIN outside every routing
+    blockage on its layer. A box that the cut removes whole is dropped."""
+    boxes = []
+    for line in block[2:-1]:
+        fields = line.split()
+        if len(fields) != 5:
+            raise SystemExit(f"patch_def: unparsed guide line: {line.strip()}")
+        pieces = [tuple(int(v) for v in fields[:4])]
+        layer = fields[4]
+        if layer != "M1":
+            for x0, y0, x1, y1 in blockages.get(layer, []):
+                x0, y0, x1, y1 = x0 - CLIP_MARGIN, y0 - CLIP_MARGIN, x1 + CLIP_MARGIN, y1 + CLIP_MARGIN
+                cut = []
+                for a0, b0, a1, b1 in pieces:
+                    if a1 <= x0 or a0 >= x1 or b1 <= y0 or b0 >= y1:
+                        cut.append((a0, b0, a1, b1))
+                        continue
+                    cut += [(a0, b0, x0, b1), (x1, b0, a1, b1),
+                            (max(a0, x0), b0, min(a1, x1), y0), (max(a0, x0), y1, min(a1, x1), b1)]
+                pieces = [p for p in cut if p[2] > p[0] and p[3] > p[1]]
+        boxes += [f"{a0} {b0} {a1} {b1} {layer}\n" for a0, b0, a1, b1 in pieces]
+    return block[:2] + boxes + block[-1:]
 
 
 def widen_guides(block, cells):
