@@ -187,13 +187,16 @@ ifeq ($(PATCH_ROUTE),scratch)
 # and their wires are spliced back (patch_def.py, patch_route_scratch.tcl, patch_splice.tcl). Where the route leaves
 # markers, the held nets there lose their wires and are routed with the touched nets in the next round, up
 # to six rounds.
-# Each round's router held about 30 GB on revision 3 (route-8, strip-9), so two outlines' rounds do not run
+# The held nets within 1.5 um of the notch's blockage are routed with them from the first round (patch_def.py
+# walls, route-8). Each round's router held about 30 GB on revision 3 (route-8, strip-9), so two outlines' rounds do not run
 # side by side.
 $(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
 	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/$(ROUTED_DRC) \
 		$(OUT)/objects/5_6_route_nets.txt; test $$? -ne 1
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py walls $(OUT)/objects/5_6_patch_placed.def \
+		$(OUT)/objects/5_6_route_nets.txt 1500
 	for round in 1 2 3 4 5 6; do \
 		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_patch_placed.def \
 			$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \

@@ -39,20 +39,16 @@ $py scratch $cases/bad_unwired.def $cases/nets.txt $cases/global.guide $work/bad
   $cases/widths.txt > $work/bad_unwired.log 2>&1 && fail "a net without wires outside the changed nets was accepted"
 grep -q "net lost has no wires" $work/bad_unwired.log || fail "the unwired net was not named"
 
-# Guides on M2 and above stop 100 nm short of a routing blockage on their layer: the changed net's M3 box
-# that runs into the notch-like blockage is cut to the two pieces outside it, its M2 box and M1 are kept
-# whole; a blockage line of another form stops the converter.
-if $py scratch $cases/mini_blocked.def $cases/nets.txt $cases/global.guide $work/blocked.def $work/blocked.guide \
-    $cases/widths.txt > $work/blocked.log; then
-  expect_line $work/blocked.guide "5000 1000 5100 5400 M3"
-  expect_line $work/blocked.guide "5100 1000 5400 2900 M3"
-  expect_line $work/blocked.guide "5000 1000 5400 5400 M2"
-  grep -q "5000 1000 5400 5400 M3" $work/blocked.guide && fail "the guide into the blockage was not cut"
-else
-  fail "the scratch DEF with a routing blockage was refused"
-fi
-$py scratch $cases/bad_blockage.def $cases/nets.txt $cases/global.guide $work/bad.def $work/bad.guide \
-  $cases/widths.txt > $work/bad_blockage.log 2>&1 && fail "an unparsed blockage line was accepted"
+# Walls: the held net's M2 wire runs 350 nm below the M2 blockage, so at 1.5 um it joins the
+# routed nets and at 100 nm it stays held; a blockage line of another form stops the converter.
+cp $cases/nets.txt $work/nets_walls.txt
+$py walls $cases/mini_blocked.def $work/nets_walls.txt 1500 > $work/walls.log || fail "the walls step failed"
+grep -qx held $work/nets_walls.txt || fail "the held net beside the blockage was not released"
+cp $cases/nets.txt $work/nets_walls_near.txt
+$py walls $cases/mini_blocked.def $work/nets_walls_near.txt 100 > $work/walls_near.log || fail "the walls step failed"
+grep -qx held $work/nets_walls_near.txt && fail "a held net 350 nm from the blockage was released at 100 nm"
+$py walls $cases/bad_blockage.def $work/nets_walls_near.txt 1500 > $work/bad_blockage.log 2>&1 && \
+  fail "an unparsed blockage line was accepted"
 grep -q "unparsed blockage line" $work/bad_blockage.log || fail "the unparsed blockage line was not named"
 
 # Markers: one that names a held net releases it (status 2); one between a routed net and obstructions,

@@ -12,7 +12,10 @@ is a special net: its wires become special wires, which the router keeps and rou
       database units, one a line; every non-default rule of this flow keeps those widths and doubles the
       spacing only). OUT.def has every routed net that is not listed as a special net with
       its wiring as special wires; the listed nets stay regular and unrouted. OUT.guide has the listed nets'
-      guides only, each box on M2 and above cut back to 100 nm outside the routing blockages of its layer.
+      guides only.
+  patch_def.py walls FULL.def NETS.txt MARGIN
+      Adds to NETS.txt every held net of FULL.def with a wire or via on M2 to M7 within MARGIN (DEF units)
+      of a routing blockage on that layer (the notch), so that the first round routes them again too.
   patch_def.py markers REPORT NETS.txt [FULL.def]
       Exit status 0 if the scratch route's marker report is empty; otherwise the held nets named in its
       markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
@@ -243,7 +246,6 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
         for line in open(nets_file + ".widen"):
             if line.strip():
                 widen[line.strip()] = widen.get(line.strip(), 0) + 1
-    blockages = routing_blockages(lines)
     kept = 0
     with open(guides_file) as stream, open(out_guide, "w") as result:
         name = None
@@ -261,7 +263,6 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
                 if name in wanted_set:
                     if name in widen:
                         block = widen_guides(block, widen[name])
-                    block = clip_guides(block, blockages)
                     result.writelines(block)
                     kept += 1
                 name = None
@@ -271,13 +272,6 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
         raise SystemExit(f"patch_def: guides for {kept} of {len(wanted_set)} changed nets")
     print(f"patch_def: {len(special)} held nets as special nets, {len(wanted)} changed nets kept regular "
           f"({released} of them released with their wires removed), {kept} guides")
-
-
-# Guides on M2 and above stop this far (DEF units, 1000 a micron) short of a routing blockage. The global
-# route's cells straddle the notch wall, and in the scratch route of revision 3's base outline a wire end
-# within the end-of-line spacing of the notch's blockage stayed a marker in five rounds running (13 nm on
-# M2, 61 nm on M5, route-8). M1 guides are kept whole for the cells' pins.
-CLIP_MARGIN = 100
 
 
 def routing_blockages(lines):
@@ -295,31 +289,6 @@ def routing_blockages(lines):
         elif not re.fullmatch(r"\s*-\s+PLACEMENT\s+RECT\s+\(.*\)\s*;\s*", line):
             raise SystemExit(f"patch_def: unparsed blockage line: {line.strip()}")
     return blockages
-
-
-def clip_guides(block, blockages):
-    """A net's guide lines with each box on M2 and above cut back to CLIP_MARGIN outside every routing
-    blockage on its layer. A box that the cut removes whole is dropped."""
-    boxes = []
-    for line in block[2:-1]:
-        fields = line.split()
-        if len(fields) != 5:
-            raise SystemExit(f"patch_def: unparsed guide line: {line.strip()}")
-        pieces = [tuple(int(v) for v in fields[:4])]
-        layer = fields[4]
-        if layer != "M1":
-            for x0, y0, x1, y1 in blockages.get(layer, []):
-                x0, y0, x1, y1 = x0 - CLIP_MARGIN, y0 - CLIP_MARGIN, x1 + CLIP_MARGIN, y1 + CLIP_MARGIN
-                cut = []
-                for a0, b0, a1, b1 in pieces:
-                    if a1 <= x0 or a0 >= x1 or b1 <= y0 or b0 >= y1:
-                        cut.append((a0, b0, a1, b1))
-                        continue
-                    cut += [(a0, b0, x0, b1), (x1, b0, a1, b1),
-                            (max(a0, x0), b0, min(a1, x1), y0), (max(a0, x0), y1, min(a1, x1), b1)]
-                pieces = [p for p in cut if p[2] > p[0] and p[3] > p[1]]
-        boxes += [f"{a0} {b0} {a1} {b1} {layer}\n" for a0, b0, a1, b1 in pieces]
-    return block[:2] + boxes + block[-1:]
 
 
 def widen_guides(block, cells):
@@ -421,6 +390,24 @@ def near_nets(full_def, windows, skip):
         if hit:
             found.append(name)
     return found
+
+
+def walls(full_def, nets_file, margin):
+    """The held nets beside the routing blockages join the routed nets. In the scratch route of revision 3's
+    base outline a wire end within the end-of-line spacing of the notch's blockage stayed a marker in five
+    rounds running, each time on another net that the held wires along the wall had pushed there (route-8).
+    The route of the whole block left none there, since it could move those wires."""
+    lines = open(full_def).read().split("\n")
+    windows = []
+    for layer, rects in routing_blockages(lines).items():
+        if layer in ("M2", "M3", "M4", "M5", "M6", "M7"):
+            windows += [(layer, x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in rects]
+    wanted = [line.strip() for line in open(nets_file) if line.strip()]
+    found = near_nets(full_def, windows, set(wanted)) if windows else []
+    with open(nets_file, "w") as stream:
+        stream.write("\n".join(wanted + found) + "\n")
+    print(f"patch_def: {len(found)} held nets within {margin} of {len(windows)} routing blockages released")
+    return 0
 
 
 def markers(report, nets_file, full_def):
@@ -788,6 +775,8 @@ def main(argv):
         # FULL.def defaults to the patch stage's DEF beside NETS.txt.
         full_def = argv[4] if len(argv) == 5 else os.path.join(os.path.dirname(argv[3]), "5_6_patch_placed.def")
         sys.exit(markers(argv[2], argv[3], full_def))
+    elif len(argv) == 5 and argv[1] == "walls":
+        sys.exit(walls(argv[2], argv[3], int(argv[4])))
     elif len(argv) == 8 and argv[1] == "cornerfix":
         sys.exit(cornerfix(*argv[2:8]))
     elif len(argv) == 5 and argv[1] == "splice":

@@ -10,9 +10,9 @@ COMPONENTS 3 ;
     - u3 BUFx2_ASAP7_75t_L + PLACED ( 5000 5000 ) N ;
 END COMPONENTS
 BLOCKAGES 3 ;
-    - LAYER M3 RECT ( 5200 3000 ) ( 9000 9000 ) ;
-    - LAYER M1 RECT ( 5200 3000 ) ( 9000 9000 ) ;
-    - PLACEMENT RECT ( 5200 3000 ) ( 9000 9000 ) ;
+    - LAYER M2 RECT ( 5200 1500 ) ( 9000 9000 ) ;
+    - LAYER M1 RECT ( 5200 1500 ) ( 9000 9000 ) ;
+    - PLACEMENT RECT ( 5200 1500 ) ( 9000 9000 ) ;
 END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER ;

@@ -160,9 +160,9 @@ layout took an ECO stage (`eco`, repair on the extracted wires, leaving guides w
 and a route of the whole block from its guides (`eco_route`) in place of the swap stage; with
 `ROUTED=5_4_eco_route` the trim stage starts from that route, as it did at commit `9292a6a`. Its chain
 stage checks that every chain is the base outline's. A stage is redone when the content of a
-script or source that it reads changes. The stages preload the system's jemalloc (Debian's
+script or source that it reads changes. The detailed route preloads the system's jemalloc (Debian's
 libjemalloc2) where it is installed. `make model` runs the Murphi models of the protocol and
-the count pipeline (about 4 minutes, outside CI).
+the count pipeline (about 3 minutes, outside CI; model-1).
 
 The block is one flat level with no hardened partition, so flat timing across a hierarchy
 does not apply, and the IR-drop limit is the block's whole share.
@@ -172,7 +172,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the ECO stage, about 48 GB of memory with a swap file beside it (the routes of route-6 and eco-4 peaked at 41.0 and 41.3 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the patch stage's scratch route, about 48 GB of memory with a swap file beside it (the routes of route-8 and strip-9 peaked at 41.4 and 40.4 GB, a scratch round at about 30 GB).
 
 ## Layout of the repository
 
