@@ -17,8 +17,9 @@ written during a core reset, resets used as data without a register stage in the
 clock, completions and acks that overtook the transfers they follow, protocol errors of one
 cycle counted once, forwarding inserts starved by lookups, a kept source left with an
 unflagged live count after a beat-0 read error, and a module that nothing instantiated
-(bench-8). Its bench, coverage and mutant runs pass, and its layout has started from
-synthesis (route-7). **The layout and sign-off figures below are those of RTL revision 2**
+(bench-8). Its bench, coverage and mutant runs pass, and both outlines have been laid out
+again from synthesis up to the patch stage's route (route-8, strip-9). **The layout and
+sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
 signoff-strip-6 for the strip outline), with every other sign-off check passing. The bench
@@ -194,15 +195,16 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-* RTL revision 3 is not yet laid out to the end. Its base outline has been synthesized, placed,
-  given its clock tree, routed (WNS -190.7 ps extracted, one M2 spacing marker) and repaired by
-  the ECO stage (WNS -12.2 ps, hold +10.0 ps, 6.2% SLVT), and its route from the ECO's guides
-  was running when this state was recorded (route-7). That route could not read the ECO's
-  database at first, as in eco-5 (crashes in the routers' pin access, then "out of memory"
-  under jemalloc). It now counts the guides itself, clears the stored access points and runs
-  under the C library's allocator, which read the design in a probe. Which stored data was
-  wrong was not traced. The stages after it, the strip outline and both sign-off runs follow. Every layout and
-  sign-off figure in the table is revision 2's until then.
+* RTL revision 3 is laid out on a chain with one detailed route: the ECO stage's second route of
+  the whole block could not read revision 3's ECO database (route-7), so the swap stage swaps
+  SLVT in place on the routed database and the patch stage does the rest with the wires kept.
+  The base outline's route left no marker (53 min, 41.4 GB); after the swap, trim and patch
+  stages the flow read setup +10.3 ps and hold +10.0 ps at SS and FF before the patch's route
+  (route-8). The patch's scratch route kept one marker at the notch wall in every round until the
+  held nets along the wall were routed with it from the first round. The strip outline is
+  routed and patched through the same chain (strip-9). Revision 3's final databases, views and
+  sign-off runs were not finished when this state was recorded, so every layout and sign-off
+  figure in the table is still revision 2's.
 * Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
   falls (it needs a synchronizer split that a zero-delay run cannot make).
 * The Murphi models check revision 3's rules at their abstraction (model-1: no error, 16 of 16
