@@ -113,4 +113,29 @@ since the router widens guides to whole global-route cells, so the cut did not r
 route of the whole block had left no marker there because it could move the wires along the
 wall, which the scratch route holds. The third start (commit ``2b31f06``) routes the 601 held
 nets with a wire within 1.5 um of the notch's blockage together with the patch's nets from the
-first round (``patch_def.py walls``), and the cut was taken out again.
+first round (``patch_def.py walls``), and the cut was taken out again::
+
+    patch_def: 601 held nets within 1500 of 6 routing blockages released
+
+=======  ============  =================================================================
+round    nets routed   markers left after 10 passes
+=======  ============  =================================================================
+1        1,253         27, every one between two nets (shorts and spacings on M2), none
+                       at the notch
+2        1,313         6, between two nets on M2 (``_144804_`` and ``_144805_`` and others)
+3        1,322         1: ``net1752`` (a released wall net) on M4, a wire end 61 nm from
+                       the notch wall, plateau from the 7th pass
+4        1,322         running when this record was written
+=======  ============  =================================================================
+
+Releasing the wall nets cleared the notch in the first two rounds but not in the third, where
+a net that the walls step had released ended an M4 wire 61 nm from the wall. So it is not the
+held wires that push wires there; the scratch route reaches a plateau at one such marker that
+the route of the whole block, with its twenty passes, cleared (its last three markers went at
+the 8th pass). Not tried: more passes in the scratch route (revision 2's first start saw eight
+markers stay from the 5th pass to the 20th), or the notch's blockage grown by about 100 nm in
+the scratch database only, so that no wire end comes within the end-of-line spacing of the
+real one.
+
+Every round's router spent most of its 14 to 16 minutes reading the 169,000 held nets, so each
+further round costs as much as the first.

@@ -18,7 +18,8 @@ clock, completions and acks that overtook the transfers they follow, protocol er
 cycle counted once, forwarding inserts starved by lookups, a kept source left with an
 unflagged live count after a beat-0 read error, and a module that nothing instantiated
 (bench-8). Its bench, coverage and mutant runs pass, and both outlines have been laid out
-again from synthesis up to the patch stage's route (route-8, strip-9). **The layout and
+again from synthesis up to the patch stage's route, whose rounds do not yet end clean at the
+notch wall (route-8, strip-9). **The layout and
 sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
@@ -200,11 +201,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   SLVT in place on the routed database and the patch stage does the rest with the wires kept.
   The base outline's route left no marker (53 min, 41.4 GB); after the swap, trim and patch
   stages the flow read setup +10.3 ps and hold +10.0 ps at SS and FF before the patch's route
-  (route-8). The patch's scratch route kept one marker at the notch wall in every round until the
-  held nets along the wall were routed with it from the first round. The strip outline is
-  routed and patched through the same chain (strip-9). Revision 3's final databases, views and
-  sign-off runs were not finished when this state was recorded, so every layout and sign-off
-  figure in the table is still revision 2's.
+  (route-8). The patch's scratch route keeps one marker at the notch wall (a wire end within the
+  end-of-line spacing of the notch's routing blockage) in almost every round, on a different
+  net each time; routing the held nets along the wall with it from the first round cleared the
+  first two rounds but not the third, and the rounds were still running when this state was
+  recorded. The strip outline is routed and patched through the same chain, and its scratch
+  route was stopped so that the base outline's could run alone (strip-9). No final database,
+  view or sign-off run of revision 3 exists yet, so every layout and sign-off figure in the
+  table is still revision 2's.
 * Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
   falls (it needs a synchronizer split that a zero-delay run cannot make).
 * The Murphi models check revision 3's rules at their abstraction (model-1: no error, 16 of 16
