@@ -44,5 +44,7 @@ Its clock part split the branch above 107 late port registers (9 of 22 leaves of
 ``clknet_7_43__leaf_clk_core_regs`` on a buffer of their own), as in patch-11.
 
 The first start of its scratch route ran beside the base outline's, and the two processes
-held 30.5 and 16.6 GB with 15 GB in swap and growing, so the strip outline's was stopped and
-started again after the base outline's rounds.
+held 30.5 and 16.6 GB with 15 GB in swap and growing, so the strip outline's was stopped. It
+was not started again, since the base outline's rounds had not ended clean at the notch wall
+(route-8) and the strip outline's notch wall is longer. The strip outline's final database,
+views and sign-off are open.
