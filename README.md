@@ -143,8 +143,10 @@ wires and swaps the cells of paths within 10 ps of the setup limit to SLVT in pl
 route and its extraction stay as they are; `trim` swaps threshold flavors in place on the routed database (late clock branches and
 weak drivers to SLVT, cells on near-failing hold paths one flavor slower) and changes no wire;
 `patch` adds the buffers that swaps cannot replace (on nets over the slew or load limit, within
-10 ps of the slew limit or within 4% of the load limit, and hold buffers) and routes the nets at
-the detailed route's markers again; on the strip outline
+10 ps of the slew limit or within 4% of the load limit, and hold buffers), copies the gates
+between `dram_w_ready` and the write port's clock-gate enable next to the clock gate, sizes the
+last setup paths up, and routes the nets at the detailed route's markers and the nets within
+1.5 um of the notch again; on the strip outline
 it also gives the far leaves of a clock branch that holds late port registers a buffer of their
 own beside the branch buffer, and moves other late port registers to earlier leaves. It keeps
 every wire that it did not touch (`PATCH_ROUTE=scratch`, the default on both outlines): it
