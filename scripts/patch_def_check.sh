@@ -40,13 +40,17 @@ $py scratch $cases/bad_unwired.def $cases/nets.txt $cases/global.guide $work/bad
 grep -q "net lost has no wires" $work/bad_unwired.log || fail "the unwired net was not named"
 
 # Walls: the held net's M2 wire runs 350 nm below the M2 blockage, so at 1.5 um it joins the
-# routed nets and at 100 nm it stays held; a blockage line of another form stops the converter.
+# routed nets and at 100 nm it stays held; as a clock net it stays held; a blockage line of another form
+# stops the converter.
 cp $cases/nets.txt $work/nets_walls.txt
 $py walls $cases/mini_blocked.def $work/nets_walls.txt 1500 > $work/walls.log || fail "the walls step failed"
 grep -qx held $work/nets_walls.txt || fail "the held net beside the blockage was not released"
 cp $cases/nets.txt $work/nets_walls_near.txt
 $py walls $cases/mini_blocked.def $work/nets_walls_near.txt 100 > $work/walls_near.log || fail "the walls step failed"
 grep -qx held $work/nets_walls_near.txt && fail "a held net 350 nm from the blockage was released at 100 nm"
+cp $cases/nets.txt $work/nets_walls_clock.txt
+$py walls $cases/mini_blocked_clock.def $work/nets_walls_clock.txt 1500 > $work/walls_clock.log || fail "the walls step failed"
+grep -qx held $work/nets_walls_clock.txt && fail "a clock net beside the blockage was released"
 $py walls $cases/bad_blockage.def $work/nets_walls_near.txt 1500 > $work/bad_blockage.log 2>&1 && \
   fail "an unparsed blockage line was accepted"
 grep -q "unparsed blockage line" $work/bad_blockage.log || fail "the unparsed blockage line was not named"

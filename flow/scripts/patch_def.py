@@ -403,7 +403,15 @@ def walls(full_def, nets_file, margin):
         if layer in ("M2", "M3", "M4", "M5", "M6", "M7"):
             windows += [(layer, x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in rects]
     wanted = [line.strip() for line in open(nets_file) if line.strip()]
-    found = near_nets(full_def, windows, set(wanted)) if windows else []
+    # Clock nets stay held: their wires keep the tree's non-default rule and tapers, which the splice does
+    # not take (clknet_0_clk_core_regs stopped it, route-8), and the port registers' spread stays with them.
+    start, end = read_section(lines, "NETS")
+    keep = set(wanted)
+    for statement in split_nets(lines, start, end):
+        header = parse_net(statement)[0]
+        if "+ USE CLOCK" in header or "NONDEFAULTRULE" in header:
+            keep.add(net_name(statement))
+    found = near_nets(full_def, windows, keep) if windows else []
     with open(nets_file, "w") as stream:
         stream.write("\n".join(wanted + found) + "\n")
     print(f"patch_def: {len(found)} held nets within {margin} of {len(windows)} routing blockages released")

@@ -18,7 +18,7 @@ SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER ;
 END SPECIALNETS
 NETS 3 ;
-    - held ( u1 Y ) ( u2 A ) + USE SIGNAL + NONDEFAULTRULE CTS_NDR_0
+    - held ( u1 Y ) ( u2 A ) + USE SIGNAL
       + ROUTED M2 ( 1200 1100 ) ( 5100 * )
       NEW M4 TAPER ( 1200 1100 0 ) ( * 3000 )
       NEW M1 ( 1200 1100 ) VIA12
