@@ -125,8 +125,15 @@ round    nets routed   markers left after 10 passes
 2        1,313         6, between two nets on M2 (``_144804_`` and ``_144805_`` and others)
 3        1,322         1: ``net1752`` (a released wall net) on M4, a wire end 61 nm from
                        the notch wall, plateau from the 7th pass
-4        1,322         running when this record was written
+4        1,322         0 (the violations went 3310, 351, 184, 16, 2, 2, 0)
 =======  ============  =================================================================
+
+The splice then stopped: ``patch_def: TAPER on changed net clknet_0_clk_core_regs is not
+handled``. The walls step had released 18 clock nets whose wires keep the tree's non-default
+rule with tapers at the pins, which the splice does not rebuild, and rerouting them would also
+move the port registers' clock arrivals. Clock nets now stay held (583 wall nets, commit
+``c7b67a1``). The rounds were not run again with that change, so the base outline has no final
+database of revision 3 yet.
 
 Releasing the wall nets cleared the notch in the first two rounds but not in the third, where
 a net that the walls step had released ended an M4 wire 61 nm from the wall. So it is not the

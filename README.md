@@ -206,8 +206,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   (route-8). The patch's scratch route keeps one marker at the notch wall (a wire end within the
   end-of-line spacing of the notch's routing blockage) in almost every round, on a different
   net each time; routing the held nets along the wall with it from the first round cleared the
-  first two rounds but not the third, and the rounds were still running when this state was
-  recorded. The strip outline is routed and patched through the same chain, and its scratch
+  first two rounds but not the third, and the fourth ended clean, but the splice stopped on a
+  released clock net's tapered wires. Clock nets now stay held, and the rounds have not been run
+  again with that change. The strip outline is routed and patched through the same chain, and its scratch
   route was stopped so that the base outline's could run alone (strip-9). No final database,
   view or sign-off run of revision 3 exists yet, so every layout and sign-off figure in the
   table is still revision 2's.
