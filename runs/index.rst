@@ -738,12 +738,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - no error (962,104 and 2,045,234 states), 16 of 16 mutants caught
      - :doc:`model-1`
    * - route-8
-     - base outline of RTL revision 3, synthesis to the patch stage's route, one detailed route and the swap stage
+     - base outline of RTL revision 3, synthesis to the patch stage's route (not finished), one detailed route and the swap stage
      - +10.3 (patch stage, before its route; -253.0 extracted after the route, -44.5 after the swap)
      - -52.5 (after the route)
      - +10.0 ps after the patch's repair
      - 0
-     - 0 router markers after the route; the patch's scratch route kept one at the notch wall in rounds 2 to 6
+     - 0 router markers after the route; the patch's scratch route kept one at the notch wall in rounds 2 to 6, and with the wall nets released ended clean in round 4, whose splice stopped on a clock net's taper
      - 149,484 cells, 33,666 um2 after the tree
      - :doc:`route-8`
    * - strip-9
