@@ -3,7 +3,7 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
 	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
-	destination-zero-probe bench-rate reset-data reset-data-fault bench-config bench-config-build bench-config-fault
+	destination-zero-probe bench-rate reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
@@ -17,7 +17,7 @@ ci:
 
 bench-check:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1,zone_cleared.log"
+	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1,zone_cleared,verilator+rand+reset+2,verilator+seed+1,min_beats=812.log"
 	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
 	$(MAKE) --no-print-directory bench-config bench-config-fault
 
@@ -29,6 +29,8 @@ xcheck:
 	scripts/xcheck.sh
 	scripts/reset_data.sh
 	$(MAKE) --no-print-directory reset-data-fault
+	scripts/unassigned_check.sh
+	$(MAKE) --no-print-directory unassigned-fault
 
 # PROTOCOL MODELS
 # Outside CI.
@@ -258,7 +260,9 @@ bench-probe:
 # BEAT RATE OVER SEEDS
 # The workload run on several seeds, each with its source beats per kcycle and the live lines per data
 # beat at the header merge, then the lowest, mean and highest of each. A failed run fails the target.
+# RATE_RANDOM=1 starts each run from random initial values, seeded with the run's seed.
 RATE_SEEDS ?= 1 2 3 4 5 6
+RATE_RANDOM ?= 0
 bench-rate:
 	mkdir -p build/bench-rate
 	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-rate/obj -o tb --top-module boomslang_dfe_tb \
@@ -268,7 +272,8 @@ bench-rate:
 	status=0; rm -f build/bench-rate/figures.txt; \
 	for seed in $(RATE_SEEDS); do \
 	  log=build/bench-rate/seed$$seed.log; \
-	  build/bench-rate/obj/tb +test=workload +seed=$$seed +zone_cleared +period_ns=1 > $$log 2>&1; \
+	  build/bench-rate/obj/tb +test=workload +seed=$$seed +zone_cleared +period_ns=1 \
+	    $(if $(filter 1,$(RATE_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$$seed) > $$log 2>&1; \
 	  rate=$$(awk '/^FIGURE beats_per_kcycle/ {print $$3}' $$log); \
 	  live=$$(awk '/^FIGURE live_lines_per_data_beat/ {print $$3}' $$log); \
 	  echo "seed $$seed: $$rate beats per kcycle, $$live live lines per data beat, $$(grep "^BENCH" $$log)"; \
@@ -427,6 +432,20 @@ picture:
 # reset, and the check must name both.
 reset-data:
 	scripts/reset_data.sh
+
+# Variable bits that no process assigns. The planted fault declares four count-unit requests that nothing drives.
+unassigned:
+	scripts/unassigned_check.sh
+
+unassigned-fault:
+	rm -rf build/unassigned-fault && mkdir -p build/unassigned-fault/src
+	cp -r rtl models design.json build/unassigned-fault/src/
+	sed -i -f tests/cases/unassigned_request.sed build/unassigned-fault/src/rtl/dfe_count_unit.sv
+	grep -q "REQUEST_N   = 4 \* BANK_N + 2" build/unassigned-fault/src/rtl/dfe_count_unit.sv
+	if SOURCES=$(CURDIR)/build/unassigned-fault/src OUT=$(CURDIR)/build/unassigned-fault/out scripts/unassigned_check.sh; then \
+	  echo "the unassigned-bit check passed a count unit with four undriven requests"; exit 1; fi
+	grep -q "undefined bits drive .*u_count_unit.request_target" build/unassigned-fault/out/unassigned.log
+	echo "the unassigned-bit check failed on the count unit's undriven requests, as it must"
 
 reset-data-fault:
 	rm -rf build/reset-data-fault && mkdir -p build/reset-data-fault/src

@@ -75,7 +75,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1 +zone_cleared",
+      "+test=workload +seed=1 +zone_cleared +verilator+rand+reset+2 +verilator+seed+1 +min_beats=812",
       "+test=two_sources +seed=2 +then=release_order +zone_cleared",
       "+test=commit_race +seed=3 +then=early_answer +zone_cleared",
       "+test=read_error +seed=4 +then=kept_beat0_error +zone_cleared",

@@ -223,7 +223,9 @@ reg_rdata   out        32     read data, valid with ``reg_ack``
 
 The requester drops ``reg_req`` for at least one ``clk_reg`` cycle after each ack. A
 register held in ``clk_reg`` is acknowledged within 3 ``clk_reg`` cycles of the request.
-A core resource is acknowledged within 10 ``clk_reg`` cycles outside a core reset.
+A core resource is acknowledged within 10 ``clk_reg`` cycles of its request or, for an access
+that a core reset meets, within 26 ``clk_reg`` cycles of the end of that reset: the configuration
+reaches the core within 16 of them, and the access is then served as outside a reset.
 
 Registers
 ~~~~~~~~~

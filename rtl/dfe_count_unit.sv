@@ -63,7 +63,7 @@ module dfe_count_unit
   localparam int PARK_DEPTH  = 4;                    // parked updates per bank
   localparam int QUEUE_W     = CTX_W + SLOT_W + 8;
   localparam int PARK_W      = CTX_W + 3 + SLOT_W + 8;
-  localparam int REQUEST_N   = 4 * BANK_N + 2;   // queue heads, commit, parked updates, internal op, zeroing
+  localparam int REQUEST_N   = 3 * BANK_N + 2;   // queue heads, commit, parked updates, internal op, zeroing
   localparam int COMMIT_REQ  = BANK_N;
   localparam int PARK_REQ    = BANK_N + 1;
   localparam int IO_REQ      = 2 * BANK_N + 1;

@@ -755,3 +755,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 1 router marker (M2 spacing against a cell's obstruction) after the route
      - 33,751 um2 after the tree
      - :doc:`strip-9`
+   * - bench-10
+     - workload run from random initial values; count unit's requests sized to those driven
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 823.6 source beats per kcycle from random and from zero initial values on seed 1 (794.6 from random ones before the mend); 148,279 cells in synthesis
+     - :doc:`bench-10`

@@ -1153,6 +1153,7 @@ module boomslang_dfe_tb;
     longint window;
     int preload;
     int max_length;                  // lines of 1 to max_length granules, 8 unless set by hand
+    int min_beats;
     if (!$value$plusargs("max_length=%d", max_length))
       max_length = 8;
     start_run(16'(random_range(1, 16'hFFFE)), 220);
@@ -1192,6 +1193,12 @@ module boomslang_dfe_tb;
     $display("FIGURE lookups_per_kcycle %0.1f", real'(mapping.lookups - start_lookups) * 1000.0 / real'(window));
     $display("FIGURE updates_per_kcycle %0.1f", real'(mapping.transfers - start_updates) * 1000.0 / real'(window));
     $display("FIGURE beats_per_kcycle %0.1f", real'(dram.source_beats - start_beats) * 1000.0 / real'(window));
+    // +min_beats=N fails a run below N source beats per kcycle. The run with random initial values uses it, since
+    // a bit that the RTL leaves unassigned takes a random value there and no value in a zero-initialized run.
+    if ($value$plusargs("min_beats=%d", min_beats) &&
+        real'(dram.source_beats - start_beats) * 1000.0 / real'(window) < real'(min_beats))
+      fail($sformatf("workload: %0.1f source beats per kcycle, below +min_beats=%0d",
+                     real'(dram.source_beats - start_beats) * 1000.0 / real'(window), min_beats));
     $display("FIGURE live_lines_per_data_beat %0.3f", real'(merged_live_lines) / real'(merged_data_beats));
     $display("workload: at the header merge of %0d sources, %0.1f of %0.1f lines live (%0.1f at the start), %0.1f%% of granules live",
              merged_sources, real'(merged_live_lines) / real'(merged_sources), real'(merged_lines) / real'(merged_sources),
