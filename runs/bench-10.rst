@@ -7,7 +7,7 @@ updates, the internal operation and four zeroing requests. Requests 14 to 17 wer
 no process. Yosys with the slang front end elaborates them, after ``proc``, as 16 undefined
 bits driving ``u_count_unit.request_target``; in a two-state simulation they take the random
 initial values, in a zero-initialized one they are 0. RTL revision 3 now sizes the requests
-as ``3 * BANK_N + 2`` (commit of this record). Every run used Verilator 5.046 with
+as ``3 * BANK_N + 2`` (commit ``4c0260b``). Every run used Verilator 5.046 with
 ``+zone_cleared`` and ``+period_ns=1``.
 
 Bench case

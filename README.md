@@ -10,16 +10,16 @@ engine.
 
 ![Routed base outline after the patch stage and its corner mends, run patch-9 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
 
-The design is **not signed off**. RTL revision 3 (frozen at commit `7b842fa`) mends eleven
+The design is **not signed off**. RTL revision 3 (frozen at commit `4c0260b`) mends eleven
 defects seen at the ports: a freed region acquired again from a stale live-count word, a
 destination that never closed when its sparse sources held every context, configuration
 written during a core reset, resets used as data without a register stage in their own
 clock, completions and acks that overtook the transfers they follow, protocol errors of one
 cycle counted once, forwarding inserts starved by lookups, a kept source left with an
 unflagged live count after a beat-0 read error, and a module that nothing instantiated
-(bench-8). Its bench, coverage and mutant runs pass, and both outlines have been laid out
-again from synthesis up to the patch stage's route, whose rounds do not yet end clean at the
-notch wall (route-8, strip-9). **The layout and
+(bench-8); and four count-unit arbiter requests that no process drove (bench-10). Its bench,
+coverage and mutant runs pass. The count unit's mend changed the netlist, so both outlines
+are laid out again from synthesis. **The layout and
 sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
@@ -41,7 +41,7 @@ the northeast is the notch, the green blocks are the SRAM macros and the red and
 on the edges are the pins; the strip outline, after its patch stage (patch-11), is
 doc/images/routed_strip.png.
 
-RTL freeze: RTL revision 3 is frozen at commit `7b842fa`. Later RTL changes need a reason
+RTL freeze: RTL revision 3 is frozen at commit `4c0260b`. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
@@ -68,7 +68,7 @@ database, whose trim stage is of commit `5111049`).
 | scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-11 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
-| beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`) | the same RTL | bench-8 |
+| beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`) | the same RTL | bench-8, bench-10 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
 | coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4 |
 | mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4 |
@@ -92,8 +92,10 @@ mends, and bad inputs that must stop it; seen failing on a copy of the converter
 wires without their extension, patch-7, and on copies of the corner mend with a smaller
 overlap and a shorter end-of-line window, and on a copy that mends no M4 pair), the flow through global placement with its own checks (`make -f
 flow/flow.mk ci`: synthesis, floorplan, power grid, scan swap, global placement, the floorplan
-check and `signoff run --early` on the placed database), and a four-state Icarus simulation
-of the netlist (`scripts/xcheck.sh`). Its three parts run side by side; it took 1,189 s
+check and `signoff run --early` on the placed database), a four-state Icarus simulation
+of the netlist (`scripts/xcheck.sh`), and the check that no named variable of the RTL is
+driven by an undefined bit, i.e. bits that no process assigns (`scripts/unassigned_check.sh`,
+shown failing by `make unassigned-fault`). Its three parts run side by side; it took 1,189 s
 (20 minutes) on a clean clone of commit `a62ad54` with nothing else running, 954 s on a
 clean clone of `e401dba` on 13 cores beside a sign-off run, 632 s on a clean clone of
 `646013e` beside the ECO stage, 732 s on a clean clone of `0d344b4` held to six cores
@@ -198,6 +200,9 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
+* Route-8 and strip-9 laid out revision 3's netlist from before the count unit's mend (149,470
+  cells); the mended netlist (148,279 cells) is laid out again through the same chain, and
+  their findings below are those of the earlier netlist.
 * RTL revision 3 is laid out on a chain with one detailed route: the ECO stage's second route of
   the whole block could not read revision 3's ECO database (route-7), so the swap stage swaps
   SLVT in place on the routed database and the patch stage does the rest with the wires kept.
