@@ -185,32 +185,40 @@ export PATCH_ROUTE
 ifeq ($(PATCH_ROUTE),scratch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
 # and their wires are spliced back (patch_def.py, patch_route_scratch.tcl, patch_splice.tcl). Where the route leaves
-# markers, the held nets there lose their wires and are routed with the touched nets in the next round, up
+# markers, the held nets there lose their wires and are routed with the nets at the markers in the next round, up
 # to six rounds.
 # The held nets within 1.5 um of the notch's blockage are routed with them from the first round (patch_def.py
-# walls, route-8). Each round's router held about 30 GB on revision 3 (route-8, strip-9), so two outlines' rounds do not run
-# side by side.
+# walls, route-8). Each round's router held about 30 GB on revision 3 (route-8, strip-9), and 44 GB with the
+# mended netlist's 3,394 nets (route-9), so two outlines' rounds do not run side by side.
+# From the second round on, only the nets at the markers and the held nets released there are routed: the
+# others keep the wires of their round, merged into the base DEF (patch_def.py merge and next). Routing every
+# touched net again took 44 minutes a round on the mended netlist (route-9).
 $(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
-	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* $(OUT)/objects/5_6_route_nets.txt.widen
+	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* \
+		$(OUT)/objects/5_6_route_nets.txt.widen $(OUT)/objects/5_6_round_nets.txt* $(OUT)/objects/5_6_base.def
 	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/$(ROUTED_DRC) \
 		$(OUT)/objects/5_6_route_nets.txt; test $$? -ne 1
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py walls $(OUT)/objects/5_6_patch_placed.def \
 		$(OUT)/objects/5_6_route_nets.txt 1500
+	cp $(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_round_nets.txt
+	cp $(OUT)/objects/5_6_patch_placed.def $(OUT)/objects/5_6_base.def
 	for round in 1 2 3 4 5 6; do \
-		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_patch_placed.def \
-			$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \
+		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_base.def \
+			$(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \
 			$(OUT)/objects/5_6_scratch.guide $(OUT)/5_6_patch_widths.txt || exit 1; \
 		($(call STAGE,patch_route_scratch)) || exit 1; \
 		cp $(OUT)/logs/patch_route_scratch.log $(OUT)/logs/patch_route_$$round.log; \
 		cp $(OUT)/reports/5_6_route_drc.rpt $(OUT)/reports/5_6_route_drc_$$round.rpt; \
-		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/5_6_route_drc.rpt \
-			$(OUT)/objects/5_6_route_nets.txt; \
+		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py merge $(OUT)/objects/5_6_base.def \
+			$(OUT)/objects/5_6_scratch_routed.def $(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_base.def || exit 1; \
+		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py next $(OUT)/reports/5_6_route_drc.rpt \
+			$(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_base.def $(OUT)/objects/5_6_route_nets.txt; \
 		status=$$?; \
 		test $$status -eq 0 && break; \
 		test $$status -eq 2 -a $$round -lt 6 || exit 1; \
 	done
-	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_scratch_routed.def \
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_base.def \
 		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl
 	$(call STAGE,patch_splice)
 # The router does not keep the corner-to-corner spacing of M1 to M4 against special wires (signoff-8,

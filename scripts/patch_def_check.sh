@@ -80,6 +80,44 @@ $py markers $cases/markers_none.rpt $work/nets_none.txt $cases/mini.def > $work/
 $py markers $work/empty.rpt $work/nets_far.txt $cases/mini.def > $work/markers_empty.log
 [ $? -eq 0 ] || fail "an empty marker report did not end the rounds"
 
+# Incremental rounds: merge puts the routed net's wires into the base DEF, where the next scratch DEF holds
+# it; a net of the round missing from the routed DEF stops it. next keeps for the next round the round's net
+# that a marker names and the held net that it releases, and adds the new one to the splice's list; a
+# marker at obstructions keeps the round's net with its widened guides; an empty report ends the rounds.
+echo changed > $work/round.txt
+if $py merge $cases/mini.def $cases/routed.def $work/round.txt $work/merged.def > $work/merge.log; then
+  expect_line $work/merged.def "      + ROUTED M2 ( 5200 1100 ) ( 5300 * )"
+  expect_line $work/merged.def "    - held ( u1 Y ) ( u2 A ) + USE SIGNAL + NONDEFAULTRULE CTS_NDR_0"
+  echo held > $work/round_held.txt
+  if $py scratch $work/merged.def $work/round_held.txt $cases/global.guide $work/merged_scratch.def \
+      $work/merged_scratch.guide $cases/widths_corner.txt > $work/merged_scratch.log; then
+    expect_line $work/merged_scratch.def "SPECIALNETS 2 ;"
+    expect_line $work/merged_scratch.def "      NEW M3 18 ( 5300 1100 9 ) ( 5300 5100 9 )"
+    expect_line $work/merged_scratch.def "    - held ( u1 Y ) ( u2 A ) + USE SIGNAL + NONDEFAULTRULE CTS_NDR_0 ;"
+  else
+    fail "the scratch DEF of the merged case was refused"
+  fi
+else
+  fail "the merge of the good case was refused"
+fi
+echo absent > $work/round_absent.txt
+$py merge $cases/mini.def $cases/routed.def $work/round_absent.txt $work/bad_merged.def > $work/bad_merge.log 2>&1 && \
+  fail "a net of the round missing from the routed DEF was accepted"
+echo changed > $work/round_next.txt
+echo changed > $work/all_next.txt
+$py next $cases/markers_held.rpt $work/round_next.txt $cases/mini.def $work/all_next.txt > $work/next_held.log
+[ $? -eq 2 ] || fail "a marker that names a held net did not ask for another round"
+[ "$(tr '\n' ' ' < $work/round_next.txt)" = "changed held " ] || fail "the next round is not the named and the released net"
+[ "$(tr '\n' ' ' < $work/all_next.txt)" = "changed held " ] || fail "the released net did not join the splice's list"
+echo changed > $work/round_far.txt
+echo changed > $work/all_far.txt
+$py next $cases/markers_far.rpt $work/round_far.txt $cases/mini.def $work/all_far.txt > $work/next_far.log 2>&1
+[ $? -eq 2 ] || fail "a marker at obstructions did not ask for another round"
+[ "$(tr '\n' ' ' < $work/round_far.txt)" = "changed " ] || fail "the net at the obstructions left the next round"
+grep -qx changed $work/round_far.txt.widen || fail "the net at the obstructions was not widened for the next round"
+$py next $work/empty.rpt $work/round_far.txt $cases/mini.def $work/all_far.txt > $work/next_empty.log
+[ $? -eq 0 ] || fail "an empty marker report did not end the rounds"
+
 # Corner mends: the changed net's M2 wire ends 3 nm along the track and 18 nm across from the start of
 # another net's wire on the next track (18.2 nm corner to corner, against 20), so its end is stretched
 # 4 nm past the other's start; with a third net 25 nm ahead of the stretched end and a fourth behind the

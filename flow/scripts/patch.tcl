@@ -271,6 +271,74 @@ source $::env(FLOW_SCRIPTS)/patch_enable.tcl
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+summary "after setup sizing" 0
+
+# Where sizing leaves a miss, a gate at its largest size may still drive a long wire: on the mended netlist
+# (route-9) sizing stopped at -11.6 ps on the zone scanner's pending mask, whose AND5x2 took 159 ps into
+# 18.5 fF. The resizer's own buffering cannot run here, since it needs estimated wires and the session
+# reads extracted ones (RSZ-0075 on every driver of that path). So each logic gate on a failing path that
+# takes over 100 ps into more than 10 fF gets an SLVT BUFx12f beside it that drives all of its loads.
+# The split nets' extracted wires are stale until the patch's route is extracted: the gain shows from the
+# patch's extraction on, and the retrim stage's setup pass works from there.
+# The paths are read out first: report_checks searches again and frees the path objects that
+# find_timing_paths returned (a segmentation fault in the first start of this step).
+set failing {}
+foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set pins {}
+  foreach pin [[$end path] pins] {
+    if {![$pin is_top_level_port]} {
+      lappend pins [list [get_full_name $pin] [sta::sta_to_db_inst [$pin instance]]]
+    }
+  }
+  lappend failing [list [$end pin] $pins]
+}
+set setup_drivers {}
+foreach item $failing {
+  lassign $item endpoint pins
+  sta::redirect_string_begin
+  report_checks -to $endpoint -path_delay max -fields {slew cap fanout} -digits 1
+  set text [sta::redirect_string_end]
+  set stages {}
+  foreach line [split $text \n] {
+    # fanout, load, slew, delay, time, edge, pin, cell
+    if {[regexp {^\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+[v^]\s+(\S+)\s+\((\S+)\)$} $line \
+           -> fanout load slew delay time name cell]} {
+      dict set stages $name [list $delay $load $cell]
+    }
+  }
+  if {![dict size $stages]} {
+    error "no stage read from the path to [get_full_name $endpoint]"
+  }
+  foreach pin $pins {
+    lassign $pin name inst
+    if {$inst eq "NULL" || ![dict exists $stages $name] || [dict exists $setup_drivers $name]} {
+      continue
+    }
+    lassign [dict get $stages $name] delay load cell
+    if {$delay > 100 && $load > 10 && ![regexp {^(BUF|INV|HB)} $cell] && ![[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm [lindex [split $name /] end]]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        dict set setup_drivers $name [list $iterm $cell $delay $load]
+      }
+    }
+  }
+}
+set unit [$block getDbUnitsPerMicron]
+foreach name [dict keys $setup_drivers] {
+  lassign [dict get $setup_drivers $name] iterm cell delay load
+  set loads {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name patch_setup_buffer -net_name patch_setup_net
+  puts [format "PATCH: setup buffer for %d loads of %s (%s, %.1f ps into %.1f fF)" [llength $loads] $name $cell $delay $load]
+}
+puts "PATCH: [dict size $setup_drivers] drivers on failing paths buffered"
 summary "after setup repair" 0
 
 # Hold is repaired to 10 ps at SS and FF, and to 20 ps on paths from input ports: after patch-4's

@@ -21,6 +21,15 @@ is a special net: its wires become special wires, which the router keeps and rou
       markers are added to NETS.txt, to be routed again in the next round, with status 2. For a marker
       that names no held net, the held nets of FULL.def (by default 5_6_patch_placed.def beside NETS.txt)
       near it are added instead (see markers below).
+  patch_def.py merge BASE.def ROUTED.def ROUND.txt OUT.def
+      BASE.def with the statement of every net in ROUND.txt replaced by its routed statement from
+      ROUTED.def, the scratch database after a round. From the second round on the scratch DEF is built
+      from OUT.def, so the nets routed in earlier rounds are held with their new wires.
+  patch_def.py next REPORT ROUND.txt BASE.def ALL.txt
+      Exit status 0 if the round's marker report is empty. Otherwise ROUND.txt is rewritten with the nets
+      of the next round only: the nets of this round that a marker names, the held nets that a marker
+      names, and the held nets of BASE.def (the merged DEF) near a marker that names no held net, as in
+      markers below; the new ones are added to ALL.txt, the nets that the splice takes; status 2.
   patch_def.py cornerfix SPLICED.def NETS.txt TECH.lef WIDTHS.txt OUT.tcl REPORT.txt
       SPLICED.def is the patched database after the splice. Every pair of a listed net's and another net's
       rectangles on M1 to M4 whose facing convex corners are closer than the corner-to-corner spacing
@@ -488,6 +497,87 @@ def markers(report, nets_file, full_def):
     return 2
 
 
+def merge(base_def, routed_def, round_file, out_def):
+    """Replace the statements of the round's nets in BASE.def by their statements in ROUTED.def."""
+    wanted = [line.strip() for line in open(round_file) if line.strip()]
+    wanted_set = set(wanted)
+    routed_lines = open(routed_def).read().split("\n")
+    start, end = read_section(routed_lines, "NETS")
+    routed = {}
+    for statement in split_nets(routed_lines, start, end):
+        name = net_name(statement)
+        if name in wanted_set:
+            # Read once, so that a statement that the parser does not know stops here.
+            parse_net(statement)
+            routed[name] = statement
+    missing = wanted_set - set(routed)
+    if missing:
+        raise SystemExit(f"patch_def: {len(missing)} nets of the round not in the routed DEF, e.g. {sorted(missing)[0]}")
+    lines = open(base_def).read().split("\n")
+    start, end = read_section(lines, "NETS")
+    statements = split_nets(lines, start, end)
+    out = lines[:start + 1]
+    replaced = 0
+    for statement in statements:
+        name = net_name(statement)
+        if name in routed:
+            statement = routed[name]
+            replaced += 1
+        out.extend(statement)
+    out.extend(lines[end:])
+    if replaced != len(wanted_set):
+        raise SystemExit(f"patch_def: {replaced} of {len(wanted_set)} nets of the round in the base DEF")
+    with open(out_def, "w") as stream:
+        stream.write("\n".join(out))
+    print(f"patch_def: {replaced} nets of the round merged with their routed wires")
+    return 0
+
+
+def next_round(report, round_file, base_def, all_file):
+    """The nets of the next round: those of this round that a marker names, and the held nets that a marker
+    releases (see markers). ROUND.txt is rewritten with them, and ALL.txt takes the new ones."""
+    current = [line.strip() for line in open(round_file) if line.strip()]
+    current_set = set(current)
+    text = open(report).read()
+    blocks = re.findall(r"violation type: (.+)\n\s*srcs: (.*)\n\s*bbox = (.*)", text)
+    if text.count("violation type:") != len(blocks):
+        raise SystemExit(f"patch_def: unparsed marker in {report}")
+    if not blocks:
+        print("patch_def: no marker")
+        return 0
+    scratch_round = round_file + ".markers"
+    with open(scratch_round, "w") as stream:
+        stream.write("\n".join(current) + "\n")
+    status = markers(report, scratch_round, base_def)
+    if status != 2:
+        raise SystemExit(f"patch_def: marker step returned {status}")
+    released = [line.strip() for line in open(scratch_round) if line.strip()][len(current):]
+    named = []
+    for _kind, sources, _box in blocks:
+        for source in sources.split():
+            if source.startswith("net:") and source[len("net:"):] in current_set:
+                named.append(source[len("net:"):])
+    # The guides that the marker step widened belong to nets of this round, which take them into the next.
+    widened = []
+    if os.path.exists(scratch_round + ".widen"):
+        widened = [line.strip() for line in open(scratch_round + ".widen") if line.strip()]
+        with open(round_file + ".widen", "a") as stream:
+            stream.write("\n".join(widened) + "\n")
+        os.remove(scratch_round + ".widen")
+    os.remove(scratch_round)
+    next_nets = list(dict.fromkeys(named + widened + released))
+    with open(round_file, "w") as stream:
+        stream.write("\n".join(next_nets) + "\n")
+    all_nets = [line.strip() for line in open(all_file) if line.strip()]
+    all_set = set(all_nets)
+    added = [name for name in next_nets if name not in all_set]
+    with open(all_file, "w") as stream:
+        stream.write("\n".join(all_nets + added) + "\n")
+    print(f"patch_def: next round routes {len(next_nets)} nets ({len(released)} held nets released), "
+          f"{len(added)} of them new to the splice")
+    return 2
+
+
 # Corner-to-corner spacing (nm) of the kit's LEF58_CORNERSPACING rules. M4 was added after signoff-strip-5
 # found one pair 26 nm apart there (patch_net22702 against the held net _085107_, 40 nm required).
 CORNER_LAYERS = {"M1": 20, "M2": 20, "M3": 20, "M4": 40}
@@ -783,6 +873,10 @@ def main(argv):
         # FULL.def defaults to the patch stage's DEF beside NETS.txt.
         full_def = argv[4] if len(argv) == 5 else os.path.join(os.path.dirname(argv[3]), "5_6_patch_placed.def")
         sys.exit(markers(argv[2], argv[3], full_def))
+    elif len(argv) == 6 and argv[1] == "merge":
+        sys.exit(merge(*argv[2:6]))
+    elif len(argv) == 6 and argv[1] == "next":
+        sys.exit(next_round(*argv[2:6]))
     elif len(argv) == 5 and argv[1] == "walls":
         sys.exit(walls(argv[2], argv[3], int(argv[4])))
     elif len(argv) == 8 and argv[1] == "cornerfix":

@@ -13,9 +13,9 @@ source $::env(FLOW_SCRIPTS)/trim.tcl
 # chain of wire buffers that carries the write port's ready across the die) and four more within 6 ps. Each
 # endpoint under the target at SS has the cells of its worst path swapped one flavor faster (RVT to LVT,
 # LVT to SLVT), each only where hold keeps the guard at both corners; each pass measures again. The base
-# outline's retrimmed database passed sign-off at +2.6 ps (signoff-10, +0.20 ps in this stage) and keeps a
-# target of 0, which leaves it unchanged.
-set setup_target [expr {$::env(VARIANT) eq "strip" ? 6 : 0}]
+# outline takes the same target: on the mended netlist its patch stage split nets whose new wires it could
+# not time (route-9).
+set setup_target 6
 set hold_guard 20
 proc faster {vt} {
   return [dict get {R L L SL SL ""} $vt]
