@@ -147,6 +147,15 @@ $py cornerfix $cases/mini.def $cases/nets.txt $tech $cases/widths_corner.txt $wo
   $work/corners_none.txt > $work/corners_none.log 2>&1 || fail "the in-line case was refused"
 grep -q "MENDED" $work/corners_none.txt && fail "wires in line were taken for a corner pair"
 
+# A changed net with one connection and no guide (a clock buffer whose registers all moved) is taken
+# without a guide and without a route.
+printf 'changed\none\n' > $work/nets_single.txt
+$py scratch $cases/mini.def $work/nets_single.txt $cases/global.guide $work/single.def $work/single.guide \
+  $cases/widths.txt > $work/single.log 2>&1 || fail "a changed net with one connection and no guide was refused"
+$py splice $cases/routed.def $work/nets_single.txt $work/single_splice.tcl > $work/single_splice.log 2>&1 || \
+  fail "the splice of a net with one connection was refused"
+grep -q "lappend unrouted" $work/single_splice.tcl && fail "a net with one connection was taken for an unrouted net"
+
 # Splice: the changed net's wires are rebuilt path by path, with its via, extension and rectangle.
 if $py splice $cases/routed.def $cases/nets.txt $work/splice.tcl > $work/splice.log; then
   expect_line $work/splice.tcl 'set net [$block findNet {changed}]'

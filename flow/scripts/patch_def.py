@@ -188,11 +188,16 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
     special = []
     found = set()
     released = 0
+    # A changed net with one connection left (a clock buffer whose registers all moved) has no guide and
+    # needs no route.
+    single = set()
     for statement in statements:
         name = net_name(statement)
         if name in wanted_set:
             found.add(name)
             header, elements = parse_net(statement)
+            if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", header)) < 2:
+                single.add(name)
             if elements:
                 # A held net that an earlier round released (see markers): routed again without its wires.
                 statement = [f"    {header.strip()} ;"]
@@ -277,8 +282,9 @@ def scratch(full_def, nets_file, guides_file, out_def, out_guide, widths):
                 name = None
         if name is not None:
             raise SystemExit("patch_def: unterminated guide")
-    if kept != len(wanted_set):
-        raise SystemExit(f"patch_def: guides for {kept} of {len(wanted_set)} changed nets")
+    if kept < len(wanted_set - single) or kept > len(wanted_set):
+        raise SystemExit(f"patch_def: guides for {kept} of {len(wanted_set)} changed nets "
+                         f"({len(single)} with one connection)")
     print(f"patch_def: {len(special)} held nets as special nets, {len(wanted)} changed nets kept regular "
           f"({released} of them released with their wires removed), {kept} guides")
 
@@ -326,10 +332,13 @@ def splice(routed_def, nets_file, out_tcl):
     wanted_set = set(wanted)
     start, end = read_section(lines, "NETS")
     routed = {}
+    single = set()
     for statement in split_nets(lines, start, end):
         name = net_name(statement)
         if name in wanted_set:
-            routed[name] = parse_net(statement)[1]
+            header, routed[name] = parse_net(statement)
+            if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", header)) < 2:
+                single.add(name)
     missing = wanted_set - set(routed)
     if missing:
         raise SystemExit(f"patch_def: {len(missing)} changed nets not in the routed DEF")
@@ -344,7 +353,9 @@ def splice(routed_def, nets_file, out_tcl):
             # A released net's old wires give way to the scratch route's.
             out.write("if {[$net getWire] ne \"NULL\"} { odb::dbWire_destroy [$net getWire]; incr released }\n")
             if not elements:
-                out.write("lappend unrouted [$net getName]\n")
+                # A net with one connection has nothing to join.
+                if name not in single:
+                    out.write("lappend unrouted [$net getName]\n")
                 continue
             out.write("set wire [odb::dbWire_create $net]\nset enc [odb::dbWireEncoder]\n$enc begin $wire\n")
             for layer, taper, items in elements:
