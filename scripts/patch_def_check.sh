@@ -143,6 +143,11 @@ grep -q "addRect" $work/corners_blocked.tcl && fail "a stretch was written where
 $py cornerfix $cases/corner_m4.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_m4.tcl \
   $work/corners_m4.txt > $work/corners_m4.log 2>&1 || fail "the M4 corner case was refused"
 expect_line $work/corners_m4.txt "MENDED M4 changed near at (3988, 1088, 5112, 1112) (5123, 1136, 6012, 1160) gap 11 24 by changed to (3988, 1088, 5127, 1112)"
+# A third net's corner 14 nm by 18 nm from the changed net's stretched end (22.8 nm apart, but within 20 nm
+# in x and in y, as the router measures): the other net's start is stretched instead.
+$py cornerfix $cases/corner_box.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_box.tcl \
+  $work/corners_box.txt > $work/corners_box.log 2>&1 || fail "the corner case beside a third net was refused"
+expect_line $work/corners_box.txt "MENDED M2 changed near at (3991, 1091, 5109, 1109) (5112, 1127, 6009, 1145) gap 3 18 by near to (5105, 1127, 6009, 1145)"
 $py cornerfix $cases/mini.def $cases/nets.txt $tech $cases/widths_corner.txt $work/corners_none.tcl \
   $work/corners_none.txt > $work/corners_none.log 2>&1 || fail "the in-line case was refused"
 grep -q "MENDED" $work/corners_none.txt && fail "wires in line were taken for a corner pair"

@@ -729,7 +729,10 @@ def stretch_ok(layer, new, net, along, grid_rects, by_net, limit, spacing):
         if dx < 0 and dy < 0:
             return False
         if dx >= 0 and dy >= 0:
-            if (dx * dx + dy * dy < limit * limit and convex_corner(own, new, rect)
+            # The router measures corner spacing in x and in y apart, so a stretch is refused when both
+            # fall short: an end stretched to 14 nm by 18 nm of another net's corner (22.8 nm apart) was a
+            # marker at the corner stage of route-9.
+            if (max(dx, dy) < limit and convex_corner(own, new, rect)
                     and convex_corner(by_net[(other, layer)], rect, new)):
                 return False
         elif max(dx, dy) < spacing:
