@@ -19,7 +19,10 @@ cycle counted once, forwarding inserts starved by lookups, a kept source left wi
 unflagged live count after a beat-0 read error, and a module that nothing instantiated
 (bench-8); and four count-unit arbiter requests that no process drove (bench-10). Its bench,
 coverage and mutant runs pass. The count unit's mend changed the netlist, so both outlines
-are laid out again from synthesis. **The layout and
+were laid out again from synthesis: the base outline through the final stage, GDS and views
+(route-9), where the flow reads setup -12.6 ps at SS on the zone scanner's pending mask and the
+corner stage left 8 router markers at 4 places; the strip outline up to the patch stage's route
+(strip-10). **The layout and
 sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
@@ -201,8 +204,19 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
 * Route-8 and strip-9 laid out revision 3's netlist from before the count unit's mend (149,470
-  cells); the mended netlist (148,279 cells) is laid out again through the same chain, and
-  their findings below are those of the earlier netlist.
+  cells); the mended netlist (148,279 cells) was laid out again through the same chain (route-9,
+  strip-10), and the findings of the next item are those of the earlier netlist.
+* Base outline of the mended netlist (route-9): the extraction after the detailed route read
+  -408.3 ps (route-8: -253.0), the swap stage -213.4 ps, the patch stage's buffers and sizing
+  -11.6 ps, and after the patch's route and the retrim stage the flow reads -12.6 ps at SS on
+  `u_zone_scanner.pending_mask[14]` and `[15]`: chains of about 20 SLVT gates and eight wire
+  buffers across the scanner through a five-input AND (141 to 154 ps), whose capturing registers
+  are clocked 34 to 80 ps before the launching ones. The patch stage's new setup buffer beside the
+  AND5x2 gained nothing once extracted. The corner stage left 8 router markers at 4 of its 503
+  mended pairs (two corner-spacing pairs on M3 at tracker clock nets, a minimum width and an
+  end-of-line marker on M2), which no longer stop it; sign-off's routing check and DRC judge them.
+  The scratch route now routes only the nets at the markers after its first round, which took 44
+  minutes and 44 GB for 3,946 nets; its second round took 197 nets and ended clean.
 * RTL revision 3 is laid out on a chain with one detailed route: the ECO stage's second route of
   the whole block could not read revision 3's ECO database (route-7), so the swap stage swaps
   SLVT in place on the routed database and the patch stage does the rest with the wires kept.
