@@ -764,3 +764,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - n/a
      - 823.6 source beats per kcycle from random and from zero initial values on seed 1 (794.6 from random ones before the mend); 148,279 cells in synthesis
      - :doc:`bench-10`
+   * - route-9
+     - base outline of the mended netlist, synthesis to GDS and views
+     - -12.6 (retrim stage; -408.3 extracted after the route, -213.4 after the swap)
+     - n/a
+     - +16.8 ps at FF after the retrim stage
+     - 0
+     - 0 router markers after the route and after the patch's second round; 8 at 4 of 503 corner pairs
+     - 148,279 cells after synthesis
+     - :doc:`route-9`
+   * - strip-10
+     - strip outline of the mended netlist, chain stage to the patch stage's route
+     - +3.2 (patch stage, before its route; -372.5 extracted after the route, -186.3 after the swap)
+     - -196.2 (after the route)
+     - +10.0 ps after the patch's repair
+     - 0
+     - 0 router markers after the route; 47 after the patch's first round
+     - the base outline's netlist
+     - :doc:`strip-10`

@@ -181,7 +181,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the patch stage's scratch route, about 48 GB of memory with a swap file beside it (the routes of route-8 and strip-9 peaked at 41.4 and 40.4 GB, a scratch round at about 30 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the patch stage's scratch route, about 48 GB of memory with a swap file beside it (the routes of route-9 and strip-10 peaked at 41.2 and 40.4 GB, the first scratch round of route-9 at 44 GB).
 
 ## Layout of the repository
 
