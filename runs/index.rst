@@ -782,3 +782,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers after the route; 47 after the patch's first round
      - the base outline's netlist
      - :doc:`strip-10`
+   * - signoff-11
+     - whole sign-off of route-9 (base outline of the mended netlist)
+     - -12.5 at SS
+     - n/a
+     - -0.5 ps at FF
+     - 0
+     - routing: 3 corner-spacing violations; DRC and LVS pass; 9 slew pins over
+     - 23,627 um2 of cells
+     - :doc:`signoff-11`

@@ -20,9 +20,11 @@ unflagged live count after a beat-0 read error, and a module that nothing instan
 (bench-8); and four count-unit arbiter requests that no process drove (bench-10). Its bench,
 coverage and mutant runs pass. The count unit's mend changed the netlist, so both outlines
 were laid out again from synthesis: the base outline through the final stage, GDS and views
-(route-9), where the flow reads setup -12.6 ps at SS on the zone scanner's pending mask and the
-corner stage left 8 router markers at 4 places; the strip outline up to the patch stage's route
-(strip-10). **The layout and
+(route-9), whose sign-off fails on setup (-12.5 ps at SS in the zone scanner's pending mask),
+hold (-0.5 ps at FF into a scanner macro's data input), 9 slew pins (the enable copy's inputs,
+up to 522 ps against 320) and 3 corner-spacing violations, with every other check passing
+(signoff-11); the strip outline through the final stage (strip-10), whose sign-off had not ended
+when this was written. **The layout and
 sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
@@ -48,6 +50,24 @@ RTL freeze: RTL revision 3 is frozen at commit `4c0260b`. Later RTL changes need
 from a report, a review finding or a failing test.
 
 ## Targets and results
+
+### RTL revision 3, mended netlist, base outline (signoff-11)
+
+From route-9's final database (commit `ee734a3`); the table below is still revision 2's.
+
+* Setup at SS -12.5 ps (2 endpoints, `u_zone_scanner.pending_mask[14]` and `[15]`), +192.4 at
+  TT, +250.8 at FF; hold +17.3 ps at SS, +12.8 at TT, -0.5 at FF (2 endpoints at scanner macro
+  3's `wd_in[23]`).
+* Port registers' clock spread 39.9 ps at SS, 34.3 at TT, 30.7 at FF against 50; clock-pin slew
+  29.5 ps at TT.
+* Slew: 9 pins over 320 ps at SS, worst 522.1 ps, all on the copied enable gates' inputs; load:
+  no pin over (worst 22.28 fF against 23.04).
+* Routing: 3 corner-spacing violations (2 on M2 against register pins, 1 on M5); DRC passes on
+  the deck's 160 windows; LVS, equivalence and gate-level simulation pass.
+* IR drop 2.40% on VSS, 1.47% on VDD, 152.8 mW on the workload at TT; 148,279 cells after
+  synthesis; 1,417,400 um of wire.
+
+### RTL revision 2
 
 Layout figures are of RTL revision 2. Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
 `e1e95f1` and `9053f6b`; the stages before it of commit `5111049`); strip
@@ -201,11 +221,18 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main ones:
+Every miss of revision 2's layout stands in `signoff/pending` with its figure; signoff-11's failing
+checks on revision 3's base layout stand in that run's record and are not pending rows. The main
+items:
 
 * Route-8 and strip-9 laid out revision 3's netlist from before the count unit's mend (149,470
   cells); the mended netlist (148,279 cells) was laid out again through the same chain (route-9,
   strip-10), and the findings of the next item are those of the earlier netlist.
+* The copied enable gates' inputs (both outlines): the patch stage gives each input that comes
+  from about 250 um away one BUFx16f beside its far driver, which then drives the whole wire; on
+  the mended netlist those inputs reach 522 ps of slew (signoff-11), and on the strip outline the
+  enable path reads -81.8 ps at SS after the retrim stage (strip-10, through the copied AO21x2 at
+  183.5 ps). The inputs need repeaters along the wire.
 * Base outline of the mended netlist (route-9): the extraction after the detailed route read
   -408.3 ps (route-8: -253.0), the swap stage -213.4 ps, the patch stage's buffers and sizing
   -11.6 ps, and after the patch's route and the retrim stage the flow reads -12.6 ps at SS on
