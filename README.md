@@ -8,7 +8,7 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Routed base outline after the patch stage and its corner mends, run patch-9 (make -f flow/flow.mk final_picture)](doc/images/routed.png)
+![Routed base outline of the mended netlist after the patch stage and its corner mends, run route-9 (flow/scripts/picture.tcl on 6_final.odb, as make -f flow/flow.mk final_picture runs it)](doc/images/routed.png)
 
 The design is **not signed off**. RTL revision 3 (frozen at commit `4c0260b`) mends eleven
 defects seen at the ports: a freed region acquired again from a stale live-count word, a
