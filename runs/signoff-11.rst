@@ -36,5 +36,9 @@ The corner stage's 8 router markers (route-9) are not among the routing check's 
 the routing check's three are not among the corner stage's pairs. ``--record`` wrote the run's 17
 figures to ``runs/signoff.csv``.
 
-Not run on this layout: the project's own checks (``make own-checks``: scan shift, SLVT share,
-clock report), the views check and the pin comparison.
+The project's own checks on the same database (``make own-checks OUTLINE=base``): the scan shift
+passes on all 32 chains (1,786 edges); the SLVT share is 14.1% (23,917 of 169,688 cells; LVT
+138,560, RVT 7,211) against 25%; the clock report fails: clk_core insertion 325.4 to 533.4 ps at SS
+(skew 208.0 ps) and 202.9 to 344.1 ps at FF (skew 141.1 ps) against the plan's 500 and 80 ps;
+clk_reg 83.6 to 112.1 ps at SS. ``make compare-pins`` on the two outlines' pin lists passes: 1,377
+kept pins in place, 56 of 56 notch-wall pins moved. The views check was not run.
