@@ -4,8 +4,9 @@ strip-10: strip outline of the mended netlist
 The strip outline of RTL revision 3 as frozen at commit ``4c0260b``, from route-9's chain stage
 (the base outline's database after chain stitching), with ``make -f flow/flow.mk VARIANT=strip``:
 the stages up to the trim stage of commit ``e626e01``, the patch stage of ``b5f0fcd``, the scratch
-route of ``6c09627`` (incremental rounds), the corner stage of ``ee734a3`` and the stages after it
-of the same commit. Every figure is the flow's own, at SS in the ``func`` mode with 5% derates.
+route of ``6c09627`` (incremental rounds; the converter of ``e48cce2`` from the second round on,
+whose change reaches only the corner mends), the corner stage of ``ee734a3`` and the stages after
+it of the same commit. Every figure is the flow's own, at SS in the ``func`` mode with 5% derates.
 
 =====================================  ========================  ========================
 stage                                  strip-9                   strip-10
@@ -58,5 +59,26 @@ for it. A net with one connection now needs no guide and no route (commit ``6c09
 round    nets routed   markers left after 10 passes
 =======  ============  =================================================================
 1        2,141         47 (600 held nets within 1.5 um of the notch among the nets routed)
-2        115           (running)
+2        115           0 (79 held nets released)
 =======  ============  =================================================================
+
+Round 1 took about 55 minutes beside the base outline's stages and sign-off, and its router held
+up to 38 GB; round 2 about 10 minutes. The splice took 2,220 nets, one of them the buffer net with
+one connection.
+
+Corner, retrim and final stages
+-------------------------------
+
+::
+
+    PATCH CORNERS: 567 wire ends stretched at 567 corner pairs
+    PATCH CORNERS: 3 markers at 567 corner pairs in 33 tiles
+    RETRIM setup before: -81.83 ps at SS
+    RETRIM setup pass 1: 6 endpoints under 6 ps, 37 cells faster: -81.83 ps at SS
+    RETRIM setup pass 2: 2 endpoints under 6 ps, 0 cells faster: -81.83 ps at SS
+
+The failing path is the write port's clock-gate enable: from ``dram_w_valid`` through the wire
+buffers that carry it across the die to ``_262441_`` (NAND2x1), then ``patch_enable_buffer12258``
+(BUFx16f) beside it, which drives the wire of about 250 um to the copied ``patch_enable_1``
+(AO21x2), which takes 183.5 ps from that slow input; the clock gate is clocked at 272.4 ps against
+445.7 at the launching register. Every cell on it is SLVT.
