@@ -791,3 +791,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing: 3 corner-spacing violations; DRC and LVS pass; 9 slew pins over
      - 23,627 um2 of cells
      - :doc:`signoff-11`
+   * - signoff-strip-7
+     - whole sign-off of strip-10 (strip outline of the mended netlist)
+     - -81.8 at SS
+     - n/a
+     - -3.8 ps at FF
+     - 0
+     - routing: 2 corner-spacing violations; DRC and LVS pass; 40 slew and 2 load pins over; spread 55.1 ps
+     - n/a
+     - :doc:`signoff-strip-7`

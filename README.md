@@ -23,8 +23,10 @@ were laid out again from synthesis: the base outline through the final stage, GD
 (route-9), whose sign-off fails on setup (-12.5 ps at SS in the zone scanner's pending mask),
 hold (-0.5 ps at FF into a scanner macro's data input), 9 slew pins (the enable copy's inputs,
 up to 522 ps against 320) and 3 corner-spacing violations, with every other check passing
-(signoff-11); the strip outline through the final stage (strip-10), whose sign-off had not ended
-when this was written. **The layout and
+(signoff-11); the strip outline through the final stage (strip-10), whose sign-off fails on setup
+(-81.8 ps at SS on the write port's clock-gate enable), hold (-3.8 ps at FF), the port registers'
+spread (55.1 ps at SS), 40 slew and 2 load pins and 2 corner-spacing violations
+(signoff-strip-7). **The layout and
 sign-off figures below are those of RTL revision 2**
 (frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
 outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
