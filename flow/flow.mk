@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RO
 	DONT_USE_CELLS="$(DONT_USE)" SKIP_REPORT_METRICS=1
 
 .PHONY: synth floorplan macros pins pdn scan place detail scan_chains clock_tree global_route detail_route swap eco eco_route \
-	trim patch retrim final gds views picture final_picture congestion_picture ci check early clean_variant
+	trim patch retrim touch final gds views picture final_picture congestion_picture ci check early clean_variant
 
 synth: $(SYNTH)/1_synth.odb
 
@@ -64,9 +64,14 @@ PLACE_ARGS ?=
 # memory" while reading the design under jemalloc and read it under the C library's allocator (route-7, as
 # in eco-5), so it runs without.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+# $(2), where given, names the log in place of the script.
 STAGE = mkdir -p $(OUT)/logs && cd $(ROOT) && LD_PRELOAD=$(if $(filter detail_route,$(1)),$(JEMALLOC)) VARIANT=$(VARIANT) FINAL_FROM=$(FINAL_FROM) ROUTED=$(ROUTED) FLOW_OUT=$(OUT) FLOW_SYNTH=$(SYNTH) \
+	ROUTE_TAG=$(ROUTE_TAG) ROUTE_STAGE=$(ROUTE_STAGE) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(ROOT)/flow/scripts FLOW_SDC=$(ROOT)/flow/constraints/func.sdc \
-	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(1).log $(ROOT)/flow/scripts/$(1).tcl
+	PLACE_ARGS="$(PLACE_ARGS)" $(OPENROAD) -log $(OUT)/logs/$(or $(2),$(1)).log $(ROOT)/flow/scripts/$(1).tcl
+# The scratch route's files: the patch stage's by default, the touch stage's for its own targets.
+ROUTE_TAG := 5_6
+ROUTE_STAGE := 5_6_patch
 COMMON := $(call sum,flow/scripts/load.tcl flow/constraints/func.sdc)
 
 # SECOND OUTLINE
@@ -99,6 +104,7 @@ eco_route: $(OUT)/5_4_eco_route.odb
 trim: $(OUT)/5_5_trim.odb
 patch: $(OUT)/5_6_patch.odb
 retrim: $(OUT)/5_7_retrim.odb
+touch: $(OUT)/5_8_touch.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 
@@ -172,7 +178,7 @@ $(OUT)/5_4_eco_route.spef: $(OUT)/5_4_eco_route.odb $(COMMON) $(call sum,flow/sc
 $(OUT)/5_5_trim.odb: $(OUT)/$(ROUTED).odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/trim.tcl)
 	$(call STAGE,trim)
 # The patch stage buffers the trimmed database and routes the nets that it touched again.
-$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_enable.tcl flow/scripts/fill.tcl)
+$(OUT)/5_6_patch_placed.odb: $(OUT)/5_5_trim.odb $(OUT)/$(ROUTED).spef $(COMMON) $(call sum,flow/scripts/patch.tcl flow/scripts/patch_common.tcl flow/scripts/patch_clock.tcl flow/scripts/patch_clock_branch.tcl flow/scripts/patch_enable.tcl flow/scripts/fill.tcl)
 	$(call STAGE,patch)
 # The patch stage's route: 'scratch' keeps every wire that the patch stage did not touch (both outlines:
 # patch-9 on the base outline, patch-11 on the strip outline), 'whole' routes the whole block again (patch-6
@@ -182,6 +188,47 @@ PATCH_ROUTE_base := scratch
 PATCH_ROUTE_strip := scratch
 PATCH_ROUTE ?= $(PATCH_ROUTE_$(VARIANT))
 export PATCH_ROUTE
+# SCRATCH ROUTE
+# $(1) is the route's tag and $(2) its stage, whose placed database, DEF, guides, net list and layer widths
+# it reads; $(3) heads the logs. SCRATCH_START clears the last route's files and takes the stage's net list;
+# SCRATCH_ROUNDS adds the held nets beside the notch, runs the rounds and splices the wires.
+define SCRATCH_START
+rm -f $(OUT)/objects/$(1)_scratch* $(OUT)/objects/$(1)_splice.tcl $(OUT)/reports/$(1)_route_drc* \
+	$(OUT)/objects/$(1)_route_nets.txt.widen $(OUT)/objects/$(1)_round_nets.txt* $(OUT)/objects/$(1)_base.def
+cp $(OUT)/$(2)_nets.txt $(OUT)/objects/$(1)_route_nets.txt
+endef
+define SCRATCH_ROUNDS
+$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py walls $(OUT)/objects/$(2)_placed.def \
+	$(OUT)/objects/$(1)_route_nets.txt 1500
+cp $(OUT)/objects/$(1)_route_nets.txt $(OUT)/objects/$(1)_round_nets.txt
+cp $(OUT)/objects/$(2)_placed.def $(OUT)/objects/$(1)_base.def
+for round in 1 2 3 4 5 6; do \
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/$(1)_base.def \
+		$(OUT)/objects/$(1)_round_nets.txt $(OUT)/objects/$(2).guide $(OUT)/objects/$(1)_scratch.def \
+		$(OUT)/objects/$(1)_scratch.guide $(OUT)/$(2)_widths.txt || exit 1; \
+	($(call STAGE,patch_route_scratch,$(3)_route_scratch)) || exit 1; \
+	cp $(OUT)/logs/$(3)_route_scratch.log $(OUT)/logs/$(3)_route_$$round.log; \
+	cp $(OUT)/reports/$(1)_route_drc.rpt $(OUT)/reports/$(1)_route_drc_$$round.rpt; \
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py merge $(OUT)/objects/$(1)_base.def \
+		$(OUT)/objects/$(1)_scratch_routed.def $(OUT)/objects/$(1)_round_nets.txt $(OUT)/objects/$(1)_base.def || exit 1; \
+	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py next $(OUT)/reports/$(1)_route_drc.rpt \
+		$(OUT)/objects/$(1)_round_nets.txt $(OUT)/objects/$(1)_base.def $(OUT)/objects/$(1)_route_nets.txt; \
+	status=$$?; \
+	test $$status -eq 0 && break; \
+	test $$status -eq 2 -a $$round -lt 6 || exit 1; \
+done
+$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/$(1)_base.def \
+	$(OUT)/objects/$(1)_route_nets.txt $(OUT)/objects/$(1)_splice.tcl
+$(call STAGE,patch_splice,$(3)_splice)
+endef
+# SCRATCH_CORNERS mends the corner pairs that the splice left (see the patch stage below).
+define SCRATCH_CORNERS
+rm -f $(OUT)/objects/$(1)_corners.tcl $(OUT)/reports/$(1)_corners*
+$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py cornerfix $(OUT)/objects/$(1)_spliced.def \
+	$(OUT)/objects/$(1)_route_nets.txt $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(OUT)/$(2)_widths.txt $(OUT)/objects/$(1)_corners.tcl $(OUT)/reports/$(1)_corners.txt
+$(call STAGE,patch_corners,$(3)_corners)
+endef
 ifeq ($(PATCH_ROUTE),scratch)
 # The touched nets are routed in a scratch database where every other routed net is held as a special net,
 # and their wires are spliced back (patch_def.py, patch_route_scratch.tcl, patch_splice.tcl). Where the route leaves
@@ -194,42 +241,15 @@ ifeq ($(PATCH_ROUTE),scratch)
 # others keep the wires of their round, merged into the base DEF (patch_def.py merge and next). Routing every
 # touched net again took 44 minutes a round on the mended netlist (route-9).
 $(OUT)/5_6_patch_spliced.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
-	rm -f $(OUT)/objects/5_6_scratch* $(OUT)/objects/5_6_splice.tcl $(OUT)/reports/5_6_route_drc* \
-		$(OUT)/objects/5_6_route_nets.txt.widen $(OUT)/objects/5_6_round_nets.txt* $(OUT)/objects/5_6_base.def
-	cp $(OUT)/5_6_patch_nets.txt $(OUT)/objects/5_6_route_nets.txt
+	$(call SCRATCH_START,5_6,5_6_patch)
 	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py markers $(OUT)/reports/$(ROUTED_DRC) \
 		$(OUT)/objects/5_6_route_nets.txt; test $$? -ne 1
-	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py walls $(OUT)/objects/5_6_patch_placed.def \
-		$(OUT)/objects/5_6_route_nets.txt 1500
-	cp $(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_round_nets.txt
-	cp $(OUT)/objects/5_6_patch_placed.def $(OUT)/objects/5_6_base.def
-	for round in 1 2 3 4 5 6; do \
-		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py scratch $(OUT)/objects/5_6_base.def \
-			$(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_patch.guide $(OUT)/objects/5_6_scratch.def \
-			$(OUT)/objects/5_6_scratch.guide $(OUT)/5_6_patch_widths.txt || exit 1; \
-		($(call STAGE,patch_route_scratch)) || exit 1; \
-		cp $(OUT)/logs/patch_route_scratch.log $(OUT)/logs/patch_route_$$round.log; \
-		cp $(OUT)/reports/5_6_route_drc.rpt $(OUT)/reports/5_6_route_drc_$$round.rpt; \
-		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py merge $(OUT)/objects/5_6_base.def \
-			$(OUT)/objects/5_6_scratch_routed.def $(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_base.def || exit 1; \
-		$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py next $(OUT)/reports/5_6_route_drc.rpt \
-			$(OUT)/objects/5_6_round_nets.txt $(OUT)/objects/5_6_base.def $(OUT)/objects/5_6_route_nets.txt; \
-		status=$$?; \
-		test $$status -eq 0 && break; \
-		test $$status -eq 2 -a $$round -lt 6 || exit 1; \
-	done
-	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py splice $(OUT)/objects/5_6_base.def \
-		$(OUT)/objects/5_6_route_nets.txt $(OUT)/objects/5_6_splice.tcl
-	$(call STAGE,patch_splice)
+	$(call SCRATCH_ROUNDS,5_6,5_6_patch,patch)
 # The router does not keep the corner-to-corner spacing of M1 to M4 against special wires (signoff-8,
-# signoff-strip-5): each
-# pair that the splice left is mended by stretching a wire end (patch_def.py cornerfix, patch_corners.tcl).
+# signoff-strip-5): each pair that the splice left is mended by stretching a wire end (patch_def.py cornerfix,
+# patch_corners.tcl).
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_spliced.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_corners.tcl)
-	rm -f $(OUT)/objects/5_6_corners.tcl $(OUT)/reports/5_6_corners*
-	$(PYTHON_EXE) $(ROOT)/flow/scripts/patch_def.py cornerfix $(OUT)/objects/5_6_spliced.def \
-		$(OUT)/objects/5_6_route_nets.txt $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-		$(OUT)/5_6_patch_widths.txt $(OUT)/objects/5_6_corners.tcl $(OUT)/reports/5_6_corners.txt
-	$(call STAGE,patch_corners)
+	$(call SCRATCH_CORNERS,5_6,5_6_patch,patch)
 else
 $(OUT)/5_6_patch.odb: private THREADS = 14
 $(OUT)/5_6_patch.odb: $(OUT)/5_6_patch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_route.tcl)
@@ -241,15 +261,28 @@ $(OUT)/5_6_patch.spef: $(OUT)/5_6_patch.odb $(COMMON) $(call sum,flow/scripts/ex
 # The retrim stage runs the trim stage's swaps again on the patched database.
 $(OUT)/5_7_retrim.odb: $(OUT)/5_6_patch.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/trim.tcl flow/scripts/retrim.tcl)
 	$(call STAGE,retrim)
-# Both final stages read the retrimmed database. On the base outline the patch stage's scratch route and
-# corner mends met setup, hold, the port registers' spread and every slew and load limit at sign-off
-# (patch-9, signoff-10); its route of the whole block had cost hold at FF (-1.2 ps) and the spread (51.4 ps,
-# signoff-7). On the strip outline the patch stage's branch splits with the scratch route, and the retrim
-# stage's setup pass, met setup, hold, the spread and every slew and load limit at sign-off (patch-11,
-# signoff-strip-5). FINAL_FROM=5_5_trim, 5_4_eco_route or
-# 5_2_detail_route takes an earlier database.
-FINAL_FROM_base := 5_7_retrim
-FINAL_FROM_strip := 5_7_retrim
+# TOUCH OF THE ROUTED DATABASE
+# The touch stage edits the retrimmed database where sign-off of its final database still failed, and routes
+# only the nets that it touched in the patch stage's scratch route (ROUTE_TAG 5_8), with the corner mends. The
+# retrim stage changed no wire, so the patch stage's extraction holds for its database. The final stage extracts
+# the touched database.
+$(OUT)/5_8_touch_placed.odb: $(OUT)/5_7_retrim.odb $(OUT)/5_6_patch.spef $(COMMON) $(call sum,flow/scripts/touch.tcl flow/scripts/patch_common.tcl flow/scripts/patch_clock.tcl flow/scripts/fill.tcl)
+	$(call STAGE,touch)
+$(OUT)/5_8_touch_spliced.odb $(OUT)/5_8_touch.odb: private ROUTE_TAG = 5_8
+$(OUT)/5_8_touch_spliced.odb $(OUT)/5_8_touch.odb: private ROUTE_STAGE = 5_8_touch
+$(OUT)/5_8_touch_spliced.odb: $(OUT)/5_8_touch_placed.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_route_scratch.tcl flow/scripts/patch_splice.tcl)
+	$(call SCRATCH_START,5_8,5_8_touch)
+	$(call SCRATCH_ROUNDS,5_8,5_8_touch,touch)
+$(OUT)/5_8_touch.odb: $(OUT)/5_8_touch_spliced.odb $(COMMON) $(call sum,flow/scripts/patch_def.py flow/scripts/patch_corners.tcl)
+	$(call SCRATCH_CORNERS,5_8,5_8_touch,touch)
+# Both final stages read the touched database. On the base outline the patch stage's scratch route and
+# corner mends had met setup, hold, the port registers' spread and every slew and load limit at sign-off on
+# RTL revision 3 before its mend (patch-9, signoff-10), and its route of the whole block had cost hold at FF
+# (-1.2 ps) and the spread (51.4 ps, signoff-7); on the mended netlist the retrimmed database of both outlines
+# still failed (signoff-11, signoff-strip-7), which the touch stage takes up. FINAL_FROM=5_7_retrim, 5_5_trim,
+# 5_4_eco_route or 5_2_detail_route takes an earlier database.
+FINAL_FROM_base := 5_8_touch
+FINAL_FROM_strip := 5_8_touch
 FINAL_FROM ?= $(FINAL_FROM_$(VARIANT))
 $(OUT)/6_final.odb: $(OUT)/$(FINAL_FROM).odb $(COMMON) $(call sum,flow/scripts/final.tcl)
 	$(call STAGE,final)

@@ -19,44 +19,10 @@ foreach corner $corners {
 }
 set reports $out/reports
 file mkdir $reports
+source $::env(FLOW_SCRIPTS)/patch_common.tcl
 
-proc summary {label {limits 1}} {
-  set text [format "PATCH %s: setup %.2f ps, hold %.2f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {$limits} {
-    append text [format ", slew misses %d, capacitance misses %d" \
-      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  }
-  puts $text
-}
-proc cell_state {} {
-  set state {}
-  foreach inst [$::block getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
 summary before
-remove_fillers
-set before [cell_state]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# The guides read back from the routed database miss pins whose access the detailed route changed
-# (GRT-0304, eco-4), so the global route is built again before the incremental session opens.
-# The layer reservation of the global-route stage: the ECO stage's global route went without it, and the
-# strip outline's route from the ECO's guides began with 69,722 violations against 52,735 (strip-7).
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_6_congestion_before.rpt
-global_route -start_incremental
+lassign [patch_open] before locked
 
 # No repair takes SLVT. A cell that repair resizes is freed for legalization, and its nets are routed again.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -92,134 +58,7 @@ if {$strip_branch} {
 # here reaches, are left out: the kit's limits are on cell pins.
 set slew_limit 320
 set slew_margin_limit 310
-proc limit_nets {} {
-  set file [file join $::reports 5_6_electrical.txt]
-  set_max_transition $::slew_margin_limit [current_design]
-  report_check_types -max_slew -max_capacitance -violators > $file
-  # A design limit far above the kit's leaves the kit's own limits in force again.
-  set_max_transition 100000 [current_design]
-  set stream [open $file]
-  set nets {}
-  set kind ""
-  while {[gets $stream line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
-      continue
-    }
-    if {$line eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
-      error "unparsed line in $file: $line"
-    }
-    if {[string first / $name] < 0 && [llength [get_ports -quiet $name]]} {
-      continue
-    }
-    # The database's names keep their escapes, so the net is taken from the timing graph's object.
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-    if {$net eq "NULL" || $net eq ""} {
-      error "no net on $name"
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    if {$kind eq "slew" && $value <= $::slew_limit && [llength [$net getITerms]] > 17} {
-      puts "PATCH: net [$net getName] at $value ps is within the kit's slew limit and has over 16 loads: kept"
-      continue
-    }
-    dict set nets [$net getName] $net
-  }
-  close $stream
-  if {$kind eq ""} {
-    error "no limit section in $file"
-  }
-  # The route of the touched nets changes their neighbours' coupling, and sign-off read a driver that the
-  # flow had under its limit 2.3% over it at FF (patch-7, signoff-8: _200631_/Y 23.58 fF against 23.04).
-  # So a driver whose load is within cap_margin of its cell's Liberty limit, at either corner, is buffered
-  # too. The design limit set here is the margin below the kit's smallest limit (23.04 fF), which flags a
-  # superset; each pin is then held to its own cell's limit, read from the slow-corner Liberty files.
-  if {$::scratch_route} {
-    foreach {name net} [margin_nets] {
-      if {![dict exists $nets $name]} {
-        puts "PATCH: net $name is within [expr {round($::cap_margin * 100)}]% of its driver's load limit"
-      }
-      dict set nets $name $net
-    }
-  }
-  return [dict values $nets]
-}
 set cap_margin 0.04
-proc lib_cap_limits {} {
-  set limits {}
-  set files [glob $::platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2\[12\]*.lib*]
-  foreach file $files {
-    set cell ""
-    foreach line [split [exec zcat -f $file] "\n"] {
-      if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
-        continue
-      }
-      if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
-        if {![dict exists $limits $cell] || $value < [dict get $limits $cell]} {
-          dict set limits $cell $value
-        }
-      }
-    }
-  }
-  if {[dict size $limits] < 100} {
-    error "only [dict size $limits] cells with a load limit in [llength $files] Liberty files"
-  }
-  return $limits
-}
-proc margin_nets {} {
-  set limits [lib_cap_limits]
-  set file [file join $::reports 5_6_capacitance_margin.txt]
-  set_max_capacitance [expr {(1.0 - $::cap_margin) * 23.04}] [current_design]
-  report_check_types -max_capacitance -violators > $file
-  set_max_capacitance 100000 [current_design]
-  set stream [open $file]
-  set nets {}
-  set section 0
-  while {[gets $stream line] >= 0} {
-    set line [string trim $line]
-    if {[regexp {^max capacitance} $line]} {
-      set section 1
-      continue
-    }
-    if {$line eq "" || [regexp {^(Pin\s+Limit|-+$)} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> name limit value]} {
-      error "unparsed line in $file: $line"
-    }
-    if {[string first / $name] < 0} {
-      continue
-    }
-    set pin [get_pins $name]
-    set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    set cell [lindex [split $cell /] end]
-    if {![dict exists $limits $cell]} {
-      # The macros' views set no load limit, so only the design limit set here reached them.
-      set master [[ord::get_db] findMaster $cell]
-      if {$master ne "NULL" && [$master isBlock]} {
-        continue
-      }
-      error "no load limit for $cell ($name) in the Liberty files"
-    }
-    if {$value <= (1.0 - $::cap_margin) * [dict get $limits $cell]} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict set nets [$net getName] $net
-  }
-  close $stream
-  if {!$section} {
-    error "no capacitance section in $file"
-  }
-  return $nets
-}
 set buffered 0
 foreach net [limit_nets] {
   set driver NULL
@@ -348,27 +187,7 @@ summary "after setup repair" 0
 # within 20 ps take 10 ps more hold uncertainty for the repair.
 # Since the swap stage took the ECO stage's place, this repair also takes the ECO's hold buffers (2,118
 # on RTL revision 3, route-7), so the buffer limit is 3% of the cells instead of 1%.
-set port_clock_pins {}
-foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                -slack_max 20] {
-  set pin [get_property $path endpoint]
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst eq "NULL" || $inst eq ""} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    # A register on a changed clock leaf keeps its 20 ps from the clock part.
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" && $name ni $clock_pins} {
-      dict set port_clock_pins $name 1
-    }
-  }
-}
-if {[dict size $port_clock_pins]} {
-  set_clock_uncertainty -hold 10 [get_pins [dict keys $port_clock_pins]]
-}
-puts "PATCH: [dict size $port_clock_pins] registers behind input ports with 10 ps more hold uncertainty"
+port_hold_uncertainty $clock_pins
 repair_timing -hold -hold_margin 10 -max_buffer_percent 3
 # Once nets are split by hand, their extracted wires are stale, and the load check crashed on them
 # (signal 11 in findPiElmore, second start of patch-2): only the slacks are printed.
@@ -384,41 +203,7 @@ if {$strip_branch} {
   set locked $kept
   patch_clock_rebuild
 }
-set repaired [cell_state]
-set new_cells {}
-foreach {name state} $repaired {
-  if {![dict exists $before $name]} {
-    lappend new_cells $name
-  }
-}
-if {[llength $new_cells]} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
-foreach {name state} $repaired {
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set after [cell_state]
-
-# Every cell that is new, or whose master or place changed, has the wires of all its nets removed.
-set changed {}
-set touched $extra_nets
-foreach {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend changed $name
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
+lassign [patch_legalize $before $locked $extra_nets] new_cells changed touched
 source $::env(FLOW_SCRIPTS)/fill.tcl
 fill_rows
 # New buffers and fillers take the supply by the database's global connection rules.
@@ -437,42 +222,7 @@ if {$scratch_route} {
   # Timing repair and the incremental global route have already removed the wires of most of them, and of
   # some nets whose pins changed while no cell of theirs moved (the strip enable's old inputs to the moved
   # AO21, first start of patch-8): every net with two pins or more and no wire is routed as well.
-  set unwired 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      dict set touched [$net getName] $net
-      incr unwired
-    }
-  }
-  puts "PATCH: $unwired nets without wires routed as well"
-  set removed 0
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  set stream [open $out/5_6_patch_nets.txt w]
-  foreach name [lsort [dict keys $touched]] {
-    puts $stream $name
-  }
-  close $stream
-  set stream [open $out/5_6_patch_widths.txt w]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-      puts $stream "[$layer getName]=[$layer getWidth]"
-    }
-  }
-  close $stream
-  puts "PATCH: [llength $new_cells] new cells, [llength $changed] cells new or changed, wires of $removed of [dict size $touched] touched nets removed"
-  write_db $out/5_6_patch_placed.odb
-  file mkdir $out/objects
-  write_def $out/objects/5_6_patch_placed.def
-  write_guides $out/objects/5_6_patch.guide
+  patch_write 5_6_patch $touched $new_cells $changed
   # The route runs in processes of their own (patch_route_scratch.tcl, patch_splice.tcl). The stage is
   # the session's main script, where 'return' is refused: it ends here.
   exit 0

@@ -25,6 +25,10 @@ set clock_reach 40
 set clock_leaf_cap 4
 set clock_leaf_cost 1.5
 set clock_added {}
+# The split buffers' names: the touch stage, which runs this part again, sets its own prefix.
+if {![info exists clock_prefix]} {
+  set clock_prefix patch_clock
+}
 proc patch_clock_root {inst} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
@@ -157,6 +161,14 @@ dict for {branch_name late_buffers} $split_late {
       lappend taken $leaf_buffer
     }
   }
+  # With clock_split_half (the touch stage), a split that would take over three quarters of the branch's
+  # leaves takes the latest half of them instead, so that each of the two buffers drives about half: the
+  # touch stage's first start on the strip outline (strip-11) would have moved 16 of 18 leaves from one
+  # buffer to its copy.
+  if {[info exists clock_split_half] && $clock_split_half && [llength $taken] > 0.75 * [dict size $leaf_inputs]} {
+    set order [lsort -real -decreasing -stride 2 -index 1 $leaf_inputs]
+    set taken [lmap {leaf arrival} [lrange $order 0 [expr {2 * ([dict size $leaf_inputs] / 2) - 1}]] {set leaf}]
+  }
   if {[llength $taken] < 2 || [llength $taken] == [dict size $leaf_inputs]} {
     puts "PATCH: branch $branch_name: [llength $taken] of [dict size $leaf_inputs] leaves late, not split"
     continue
@@ -238,11 +250,11 @@ foreach split $clock_splits {
   set branch_net [$block findNet $branch_name]
   set branch_driver [patch_clock_driver $branch_net]
   set parent [[$branch_driver findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$branch_driver getMaster] patch_clock_split_$index]
+  set copy [odb::dbInst_create $block [$branch_driver getMaster] ${clock_prefix}_split_$index]
   $copy setOrient [$branch_driver getOrient]
   $copy setLocation {*}[$branch_driver getLocation]
   $copy setPlacementStatus PLACED
-  set net [odb::dbNet_create $block patch_clock_split_net_$index]
+  set net [odb::dbNet_create $block ${clock_prefix}_split_net_$index]
   $net setSigType CLOCK
   [$copy findITerm A] connect $parent
   [$copy findITerm Y] connect $net
@@ -254,7 +266,7 @@ foreach split $clock_splits {
   foreach changed [list $parent $branch_net $net] {
     dict set extra_nets [$changed getName] $changed
   }
-  puts "PATCH: patch_clock_split_$index ([[$branch_driver getMaster] getName]) beside [$branch_driver getName] drives [llength $taken] leaves of $branch_name"
+  puts "PATCH: ${clock_prefix}_split_$index ([[$branch_driver getMaster] getName]) beside [$branch_driver getName] drives [llength $taken] leaves of $branch_name"
   incr index
 }
 
@@ -271,6 +283,6 @@ dict for {name net} $clock_changed {
   }
 }
 if {[llength $clock_pins]} {
-  set_clock_uncertainty -hold 20 [get_pins $clock_pins]
+  set_clock_uncertainty -hold 20 [pins_of $clock_pins]
 }
 puts "PATCH: [dict size $clock_changed] clock leaf nets changed, [llength $clock_pins] clock pins with 20 ps more hold uncertainty"

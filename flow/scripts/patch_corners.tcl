@@ -7,11 +7,14 @@
 # wires run side by side at the minimum spacing; they are appended here with odb's wire encoder. The
 # router's own rule check (drt::check_drc) then runs on a box around every pair, and any marker stops the
 # stage.
+# The patch stage's route (ROUTE_TAG 5_6, ROUTE_STAGE 5_6_patch, the defaults) or the touch stage's (5_8, 5_8_touch).
+set tag [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "5_6"}]
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_6_patch"}]
 set out $::env(FLOW_OUT)
-read_db $out/5_6_patch_spliced.odb
+read_db $out/${stage}_spliced.odb
 set reports $out/reports
 file mkdir $reports
-source $out/objects/5_6_corners.tcl
+source $out/objects/${tag}_corners.tcl
 puts "PATCH CORNERS: $stretched wire ends stretched at [llength $boxes] corner pairs"
 # Each check_drc call sets the router up again (about 6 s on the mended netlist, where 503 pairs would take
 # nearly an hour, route-9). The boxes are therefore checked in groups: one call over the bounding box of the
@@ -46,7 +49,7 @@ proc marker_list {file} {
 }
 # The pairs' nets, in the order of the boxes (patch_def.py cornerfix writes both in the same order).
 set pair_nets {}
-set stream [open $reports/5_6_corners.txt]
+set stream [open $reports/${tag}_corners.txt]
 foreach line [split [read $stream] \n] {
   if {[regexp {^(MENDED|UNMENDED) \S+ (\S+) (\S+) at } $line -> kind net1 net2]} {
     lappend pair_nets [list $net1 $net2]
@@ -54,7 +57,7 @@ foreach line [split [read $stream] \n] {
 }
 close $stream
 if {[llength $pair_nets] != [llength $boxes]} {
-  error "[llength $pair_nets] pairs in reports/5_6_corners.txt against [llength $boxes] boxes"
+  error "[llength $pair_nets] pairs in reports/${tag}_corners.txt against [llength $boxes] boxes"
 }
 set tiles {}
 foreach box $boxes nets $pair_nets {
@@ -63,7 +66,7 @@ foreach box $boxes nets $pair_nets {
 }
 set markers 0
 set index 0
-set report [open $reports/5_6_corners_drc.txt w]
+set report [open $reports/${tag}_corners_drc.txt w]
 foreach key [lsort [dict keys $tiles]] {
   set group [dict get $tiles $key]
   set gx1 1e12; set gy1 1e12; set gx2 -1e12; set gy2 -1e12
@@ -72,7 +75,7 @@ foreach key [lsort [dict keys $tiles]] {
     set gx1 [expr {min($gx1, $x1)}]; set gy1 [expr {min($gy1, $y1)}]
     set gx2 [expr {max($gx2, $x2)}]; set gy2 [expr {max($gy2, $y2)}]
   }
-  set file $reports/5_6_corners_drc_$index.rpt
+  set file $reports/${tag}_corners_drc_$index.rpt
   file delete $file
   drt::check_drc -box [list [expr {int($gx1) - 2000}] [expr {int($gy1) - 2000}] [expr {int($gx2) + 2000}] [expr {int($gy2) + 2000}]] \
     -output_file $file -marker_name corner_check_$index
@@ -107,8 +110,8 @@ foreach key [lsort [dict keys $tiles]] {
 close $report
 puts "PATCH CORNERS: $markers markers at [llength $boxes] corner pairs in [dict size $tiles] tiles"
 # Markers at the pairs no longer stop the stage: on the mended netlist's base outline 503 pairs left a few
-# (route-9), which sign-off's routing check and DRC judge. They are listed in reports/5_6_corners_drc.txt.
+# (route-9), which sign-off's routing check and DRC judge. They are listed in reports/${tag}_corners_drc.txt.
 if {$markers > 0} {
-  puts "PATCH CORNERS: $markers router markers remain at the corner pairs (reports/5_6_corners_drc.txt)"
+  puts "PATCH CORNERS: $markers router markers remain at the corner pairs (reports/${tag}_corners_drc.txt)"
 }
-write_db $out/5_6_patch.odb
+write_db $out/${stage}.odb

@@ -19,59 +19,9 @@ lassign [$enable_gate getLocation] gx gy
 set gx [expr {$gx / double($unit)}]
 set gy [expr {$gy / double($unit)}]
 
-proc enable_buffer {inst} {
-  return [regexp {^(BUF|HB)[0-9a-z]+_ASAP7_75t_} [[$inst getMaster] getName]]
-}
-proc enable_sequential {inst} {
-  if {[[$inst getMaster] isBlock]} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      return 1
-    }
-  }
-  return 0
-}
-proc enable_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc enable_pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "enable patch: [$inst getName]/$pin has no net"
-  }
-  return [$iterm getNet]
-}
 proc enable_distance {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [expr {abs($x / double($::unit) - $::gx) + abs($y / double($::unit) - $::gy)}]
-}
-
-# Nets from a net back through its buffers to the driver that is not a buffer (a cell or a port).
-proc enable_chain {net} {
-  set chain [list $net]
-  for {set hops 0} {$hops < 16} {incr hops} {
-    set driver [enable_driver $net]
-    if {$driver eq "NULL" || ![enable_buffer [$driver getInst]]} {
-      break
-    }
-    set net [enable_pin_net [$driver getInst] A]
-    lappend chain $net
-  }
-  return $chain
-}
-proc enable_source {net} {
-  set driver [enable_driver [lindex [enable_chain $net] end]]
-  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
 # CONE
@@ -83,7 +33,7 @@ while {[llength $front]} {
   foreach net $front {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [enable_sequential $inst] || [dict exists $fanout [$inst getName]]} {
+      if {![$iterm isInputSignal] || [is_sequential $inst] || [dict exists $fanout [$inst getName]]} {
         continue
       }
       dict set fanout [$inst getName] $inst
@@ -96,8 +46,8 @@ while {[llength $front]} {
   }
   set front $next
 }
-set enable_net [enable_pin_net $enable_gate ENA]
-set last [enable_source $enable_net]
+set enable_net [pin_net $enable_gate ENA]
+set last [chain_source $enable_net]
 if {$last eq "NULL" || ![dict exists $fanout [$last getName]]} {
   error "enable patch: dram_w_ready does not reach the gate that drives the enable"
 }
@@ -114,8 +64,8 @@ while {[llength $front]} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set source [enable_source [$iterm getNet]]
-      if {$source ne "NULL" && [dict exists $fanout [$source getName]] && ![enable_sequential $source]} {
+      set source [chain_source [$iterm getNet]]
+      if {$source ne "NULL" && [dict exists $fanout [$source getName]] && ![is_sequential $source]} {
         lappend next $source
       }
     }
@@ -152,11 +102,11 @@ foreach {name inst} $cone {
       continue
     }
     set pin [[$iterm getMTerm] getName]
-    set chain [enable_chain [$iterm getNet]]
-    set source [enable_source [$iterm getNet]]
+    set chain [buffer_chain [$iterm getNet]]
+    set source [chain_source [$iterm getNet]]
     if {$source ne "NULL" && [dict exists $copies [$source getName]]} {
       # From the copy of its source gate.
-      set driver [enable_driver [lindex $chain end]]
+      set driver [net_driver [lindex $chain end]]
       set from [[dict get $copies [$source getName]] findITerm [[$driver getMTerm] getName]]
       [$copy findITerm $pin] connect [$from getNet]
       continue
@@ -166,7 +116,7 @@ foreach {name inst} $cone {
     set best [lindex $chain 0]
     set best_distance 1e9
     foreach net $chain {
-      set driver [enable_driver $net]
+      set driver [net_driver $net]
       if {$driver ne "NULL" && [enable_distance $driver] < $best_distance} {
         set best $net
         set best_distance [enable_distance $driver]
@@ -184,62 +134,18 @@ foreach {name inst} $cone {
 # ENABLE
 # The enable takes the last copy's output. The buffers in front of the old enable, and every original that is
 # then left with no load, are removed; the nets that lose a pin are routed again (extra_nets).
-set driver [enable_driver [lindex [enable_chain $enable_net] end]]
+set driver [net_driver [lindex [buffer_chain $enable_net] end]]
 set new_enable [[[dict get $copies [$last getName]] findITerm [[$driver getMTerm] getName]] getNet]
 [$enable_gate findITerm ENA] disconnect
 [$enable_gate findITerm ENA] connect $new_enable
-set removed 0
-set pending [list [$enable_net getName]]
-set lost {}
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  set driver [enable_driver $net]
-  if {$loads || $driver eq "NULL"} {
-    dict set lost [$net getName] 1
-    continue
-  }
-  set inst [$driver getInst]
-  if {!([enable_buffer $inst] || [dict exists $cone [$inst getName]])} {
-    dict set lost [$net getName] 1
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [[$iterm getNet] getName]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      $iterm disconnect
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr removed
-}
-foreach name [dict keys $lost] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set extra_nets $name $net
-  }
-}
+set removed [remove_loadless [list [$enable_net getName]] $cone]
 puts "PATCH: enable from [$new_enable getName], $removed buffers and gates without load removed"
 
 # Each input that runs from the middle of the die to the copies gets one BUFx16f beside its driver, which
 # drives the long wire as the removed wire buffers did.
 foreach {name pins} $far {
   set net [$block findNet $name]
-  set driver [enable_driver $net]
+  set driver [net_driver $net]
   lassign [$driver getAvgXY] found dx dy
   set dx [expr {$dx / double($unit)}]
   set dy [expr {$dy / double($unit)}]

@@ -6,6 +6,9 @@
 # a special net whose wires are special wires (patch_def.py): the router does not route or move them and
 # keeps its spacing to them. It routes the touched nets from the patch stage's guides, and the result is
 # written as DEF, from which patch_splice.tcl copies their wires into the patched database.
+# The patch stage's route (ROUTE_TAG 5_6, ROUTE_STAGE 5_6_patch, the defaults) or the touch stage's (5_8, 5_8_touch).
+set tag [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "5_6"}]
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_6_patch"}]
 set out $::env(FLOW_OUT)
 set lefs $::env(FLOW_HOME)/platforms/asap7/lef
 set reports $out/reports
@@ -16,11 +19,11 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5
              fakeregfile_128x64 fakeram_256x64 fakeram7_64x256} {
   read_lef $lefs/$lef.lef
 }
-read_def $out/objects/5_6_scratch.def
+read_def $out/objects/${tag}_scratch.def
 set block [ord::get_db_block]
 
 # The held nets' shapes as the DEF converter counted them (paths, vias and rectangles).
-set stream [open $out/objects/5_6_scratch.def.shapes]
+set stream [open $out/objects/${tag}_scratch.def.shapes]
 lassign [gets $stream] expected_nets expected_shapes
 close $stream
 set held_nets 0
@@ -39,10 +42,10 @@ if {$held_nets != $expected_nets || $held_shapes != $expected_shapes} {
   error "the scratch database does not hold the converter's shapes"
 }
 
-read_guides $out/objects/5_6_scratch.guide
+read_guides $out/objects/${tag}_scratch.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 # After about ten passes the markers left stay (8 in the first start on the base outline from the 5th
 # pass to the 20th); the next round releases the held nets at them instead.
 detailed_route -droute_end_iter 10 -or_seed 1 \
-  -output_drc $reports/5_6_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-write_def $out/objects/5_6_scratch_routed.def
+  -output_drc $reports/${tag}_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+write_def $out/objects/${tag}_scratch_routed.def

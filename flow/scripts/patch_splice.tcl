@@ -2,11 +2,14 @@
 # The wires that the scratch route gave the touched nets (patch_route.tcl) are copied into the patched
 # database by the script that patch_def.py wrote from the scratch database's DEF. Every other wire is the
 # one that the patched database kept.
+# The patch stage's route (ROUTE_TAG 5_6, ROUTE_STAGE 5_6_patch, the defaults) or the touch stage's (5_8, 5_8_touch).
+set tag [expr {[info exists ::env(ROUTE_TAG)] ? $::env(ROUTE_TAG) : "5_6"}]
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_6_patch"}]
 set out $::env(FLOW_OUT)
-read_db $out/5_6_patch_placed.odb
+read_db $out/${stage}_placed.odb
 set reports $out/reports
 file mkdir $reports
-source $out/objects/5_6_splice.tcl
+source $out/objects/${tag}_splice.tcl
 puts "PATCH SPLICE: wires of $spliced nets copied"
 if {[llength $unrouted]} {
   error "the scratch route left [llength $unrouted] touched nets without wires: [lrange $unrouted 0 9]"
@@ -24,7 +27,7 @@ foreach net [$block getNets] {
 if {[llength $open_nets]} {
   error "[llength $open_nets] nets without wires after the splice: [lrange $open_nets 0 9]"
 }
-check_antennas -report_file $reports/5_6_antenna.rpt
+check_antennas -report_file $reports/${tag}_antenna.rpt
 # The corner stage (patch_corners.tcl) reads the spliced database and its DEF.
-write_db $out/5_6_patch_spliced.odb
-write_def $out/objects/5_6_spliced.def
+write_db $out/${stage}_spliced.odb
+write_def $out/objects/${tag}_spliced.def

@@ -1,0 +1,482 @@
+# TOUCH OF THE ROUTED DATABASE
+# Sign-off of the retrimmed database (signoff-11 on the base outline, signoff-strip-7 on the strip outline)
+# left a few misses that need cells: setup on paths that cross the die twice, hold at FF by under 4 ps, slew
+# and load on long nets, the spread of the strip outline's port registers, and corner spacing beside a few
+# nets. A rerun from the patch stage costs its first scratch round (44 minutes and 44 GB on the base outline,
+# route-9), so this stage edits the retrimmed database and routes only the nets that it touches, in the
+# patch stage's scratch route (flow.mk, ROUTE_TAG 5_8). Every placed cell stays locked; new and changed cells
+# are legalized around them. The split nets keep their old extracted wires in this session, so each edit
+# is chosen from the timing before it and judged on the stage's own extraction and the final stage's.
+set input $::env(FLOW_OUT)/5_7_retrim.odb
+set corners {slow fast}
+# The port budgets count from the clock arrivals of the built tree.
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+# The retrim stage changed no wire, so the patch stage's extraction holds.
+foreach corner $corners {
+  read_spef -corner $corner $out/5_6_patch.spef
+}
+set reports $out/reports
+file mkdir $reports
+set ::patch_label TOUCH
+set ::patch_tag 5_8
+set ::sta_pin_names 1
+source $::env(FLOW_SCRIPTS)/patch_common.tcl
+set unit [$block getDbUnitsPerMicron]
+
+summary before
+lassign [patch_open] before locked
+set extra_nets {}
+set clock_pins {}
+# Nets that this stage has already given buffers, which the later parts leave alone.
+set done_nets {}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($::unit)}] [expr {$y / double($::unit)}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc place_at {inst xy} {
+  $inst setLocation [expr {round([lindex $xy 0] * $::unit)}] [expr {round([lindex $xy 1] * $::unit)}]
+  $inst setPlacementStatus PLACED
+}
+# The place of a net's driver: its output pin or its input port.
+proc driver_location {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    return [location $driver]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]]
+  }
+  return {}
+}
+# The net of a buffer chain whose driver lies nearest a place, and its distance.
+proc nearest_net {net xy} {
+  set best $net
+  set best_distance 1e9
+  foreach link [buffer_chain $net] {
+    set from [driver_location $link]
+    if {[llength $from] && [distance $from $xy] < $best_distance} {
+      set best $link
+      set best_distance [distance $from $xy]
+    }
+  }
+  return [list $best $best_distance]
+}
+# Repeaters from a net's driver to the given load pins: one every `spacing` um on the line to the loads'
+# centre, each driving the next, the last driving the pins. Returns the number placed.
+proc repeat {net pins spacing cell} {
+  set from [driver_location $net]
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [location [$::block findITerm $pin]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set to [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+  set count [expr {int(ceil([distance $from $to] / double($spacing))) - 1}]
+  set count [expr {max($count, 1)}]
+  set loads $pins
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set f [expr {double($k) / ($count + 1)}]
+    set x [expr {[lindex $from 0] + $f * ([lindex $to 0] - [lindex $from 0])}]
+    set y [expr {[lindex $from 1] + $f * ([lindex $to 1] - [lindex $from 1])}]
+    insert_buffer -load_pins [pins_of $loads] -buffer_cell $cell -location [list $x $y] \
+      -buffer_name touch_repeater -net_name touch_repeater_net
+    set new [[net_driver [[$::block findITerm [lindex $loads 0]] getNet]] getInst]
+    if {![string match touch_repeater* [$new getName]]} {
+      error "touch: no repeater inserted for [lindex $loads 0] on [$net getName]"
+    }
+    set loads [list "[$new getName]/A"]
+    dict set ::done_nets [[pin_net $new Y] getName] 1
+  }
+  dict set ::done_nets [$net getName] 1
+  return $count
+}
+
+# The nets over a limit (see ELECTRICAL) and the failing paths (see the split below) are read before any net
+# changes: the load check crashed on nets split by hand (patch.tcl).
+set slew_limit 320
+set slew_margin_limit 310
+set scratch_route 1
+set cap_margin 0.04
+set limit_names [lmap net [limit_nets] {$net getName}]
+set split_target 5
+set split_failing {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
+               -slack_max $split_target] {
+  set pins {}
+  foreach pin [[$end path] pins] {
+    if {![$pin is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend pins [list [$inst getName] [get_property $pin lib_pin_name]]
+      }
+    }
+  }
+  lappend split_failing [lreverse $pins]
+}
+
+# PORT REGISTERS' CLOCK SPREAD (strip outline)
+# Sign-off read 20 of the strip outline's 1,424 clk_core port registers over the spread, up to 55.1 ps after
+# the mean at SS (signoff-strip-7). The patch stage's moves to earlier leaves and branch splits
+# (patch_clock.tcl) run again on the routed arrivals; the base outline's spread passed (39.9 ps, signoff-11).
+if {$::env(VARIANT) eq "strip"} {
+  set clock_prefix touch_clock
+  set clock_split_half 1
+  source $::env(FLOW_SCRIPTS)/patch_clock.tcl
+}
+
+# GATES THAT SEND A LATE INPUT ACROSS THE DIE AND BACK
+# On the base outline the zone scanner's pending-mask paths missed setup by 12.5 ps (signoff-11): a late
+# input runs about 180 um east to a five-input AND beside its other inputs, whose output runs back over four
+# wire buffers to a gate beside the late input's source. Its other four inputs had 63 ps or more to spare.
+# Such an AND or OR of three to five inputs on a path under the target, whose late input comes over more than
+# 60 um and whose output runs more than 60 um to a single load through buffers only, becomes one gate of
+# its other inputs in its place and a two-input gate of the same kind beside the load, which takes that
+# gate's output and the late input from the net of its chain nearest the load. The logic is unchanged:
+# AND(a, b, c, d, e) = AND(AND(a, c, d, e), b), and so for OR.
+set split_reach 60
+set split_done {}
+set split_count 0
+foreach pins $split_failing {
+  for {set i 1} {$i < [llength $pins]} {incr i} {
+    lassign [lindex $pins [expr {$i - 1}]] inst_name input_pin
+    lassign [lindex $pins $i] output_inst output_pin
+    set input_name $inst_name/$input_pin
+    if {$inst_name ne $output_inst || [dict exists $split_done $inst_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(AND|OR)([3-5])x([0-9]+)_ASAP7_75t_(\w+)$} $master -> kind width drive vt]} {
+      continue
+    }
+    set late [$inst findITerm $input_pin]
+    set output [$inst findITerm Y]
+    if {$late eq "NULL" || $output eq "NULL"} {
+      continue
+    }
+    # The output's single load through buffers.
+    set net [$output getNet]
+    set load NULL
+    for {set hops 0} {$hops < 16} {incr hops} {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1 || [llength [$net getBTerms]]} {
+        break
+      }
+      set sink [lindex $sinks 0]
+      if {[is_buffer [$sink getInst]]} {
+        set net [pin_net [$sink getInst] Y]
+        continue
+      }
+      set load $sink
+      break
+    }
+    if {$load eq "NULL" || [is_sequential [$load getInst]]} {
+      continue
+    }
+    set here [location $output]
+    set there [location $load]
+    lassign [nearest_net [$late getNet] $there] near near_distance
+    set late_from [driver_location [lindex [buffer_chain [$late getNet]] end]]
+    if {[distance $here $there] <= $split_reach || [distance $late_from $here] <= $split_reach
+        || $near_distance > 20} {
+      continue
+    }
+    set rest_master [[ord::get_db] findMaster ${kind}[expr {$width - 1}]x${drive}_ASAP7_75t_$vt]
+    if {$rest_master eq "NULL"} {
+      set rest_master [[ord::get_db] findMaster ${kind}[expr {$width - 1}]x1_ASAP7_75t_$vt]
+    }
+    set pair_master [[ord::get_db] findMaster ${kind}2x2_ASAP7_75t_$vt]
+    if {$rest_master eq "NULL" || $pair_master eq "NULL"} {
+      error "touch: no cell for the split of $master"
+    }
+    dict set split_done $inst_name 1
+    incr split_count
+    # The gate of the other inputs, in the old gate's place.
+    set rest [odb::dbInst_create $block $rest_master touch_split_rest_$split_count]
+    $rest setOrient [$inst getOrient]
+    place_at $rest [list [expr {[lindex [$inst getLocation] 0] / double($unit)}] [expr {[lindex [$inst getLocation] 1] / double($unit)}]]
+    set names {A B C D E}
+    set k 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $iterm eq $late} {
+        continue
+      }
+      [$rest findITerm [lindex $names $k]] connect [$iterm getNet]
+      incr k
+    }
+    set late_net [$late getNet]
+    set out_net [$output getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        $iterm disconnect
+      }
+    }
+    [$rest findITerm Y] connect $out_net
+    odb::dbInst_destroy $inst
+    # The two-input gate beside the load.
+    set pair [odb::dbInst_create $block $pair_master touch_split_pair_$split_count]
+    place_at $pair $there
+    set load_net [$load getNet]
+    set pair_net [odb::dbNet_create $block touch_split_net_$split_count]
+    $pair_net setSigType SIGNAL
+    $load disconnect
+    $load connect $pair_net
+    [$pair findITerm Y] connect $pair_net
+    [$pair findITerm A] connect $load_net
+    [$pair findITerm B] connect $near
+    foreach changed [list $late_net $out_net $load_net $near] {
+      dict set extra_nets [$changed getName] $changed
+    }
+    remove_loadless [list [$late_net getName]] {}
+    puts [format "TOUCH: %s (%s) split: %s from %.0f um and the output %.0f um away go to %s beside %s, the late input from %s (%.0f um)" \
+      $inst_name $master $input_name [distance $late_from $here] [distance $here $there] [$pair getName] \
+      [pin_name $load] [$near getName] $near_distance]
+  }
+}
+puts "TOUCH: $split_count gates split"
+
+# FAR INPUTS OF THE WRITE PORT'S ENABLE
+# The patch stage copied the enable's gates next to the clock gate and fed each input from the middle of the
+# die over one BUFx16f (patch_enable.tcl). About 250 um of wire behind one buffer broke the slew limit on
+# the base outline (522 ps at patch_enable_4/B, signoff-11) and cost the strip outline's enable 183 ps of
+# wire (-81.8 ps, signoff-strip-7), where the late input's source gate sits in the middle of the die while
+# its own late input passes within 48 um of the clock gate. So each input of a gate within 30 um of the
+# clock gate whose net comes from more than 60 um away is fed anew: if its source is a logic gate whose
+# latest input has a net within 60 um of the clock gate, the source is copied next to the clock gate with
+# each input from the net of its chain nearest there; every input left far is driven over repeaters every
+# 60 um. The buffers and originals that are left with no load are removed.
+set enable_gate [$block findInst u_evacuator.u_dram_write.u_port_gate.u_cell]
+if {$enable_gate eq "NULL"} {
+  error "touch: no write-port clock gate"
+}
+set gate_at [location [$enable_gate findITerm ENA]]
+set enable_reach 60
+set near_gates {}
+set front [list [chain_source [pin_net $enable_gate ENA]]]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    if {$inst eq "NULL" || [dict exists $near_gates [$inst getName]] || [is_sequential $inst]} {
+      continue
+    }
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "NULL" || [distance [location $output] $gate_at] > 30} {
+      continue
+    }
+    dict set near_gates [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend next [chain_source [$iterm getNet]]
+      }
+    }
+  }
+  set front $next
+}
+puts "TOUCH: [dict size $near_gates] gates next to the clock gate: [lsort [dict keys $near_gates]]"
+# Far input pins, by net.
+proc far_inputs {gates} {
+  set far {}
+  foreach inst $gates {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set from [driver_location [$iterm getNet]]
+      if {[llength $from] && [distance $from $::gate_at] > $::enable_reach} {
+        dict lappend far [[$iterm getNet] getName] [pin_name $iterm]
+      }
+    }
+  }
+  return $far
+}
+set far [far_inputs [dict values $near_gates]]
+set copies {}
+set copied {}
+set enable_row 0
+dict for {name pins} $far {
+  set net [$block findNet $name]
+  set source [chain_source $net]
+  if {$source eq "NULL" || [is_sequential $source] || [is_buffer $source] || [dict exists $near_gates [$source getName]]} {
+    continue
+  }
+  # The source's latest input, and the nets of each input's chain nearest the clock gate.
+  set latest ""
+  set latest_slack 1e9
+  set inputs {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [pins_of [list [pin_name $iterm]]] slack_max]
+    if {$slack < $latest_slack} {
+      set latest [[$iterm getMTerm] getName]
+      set latest_slack $slack
+    }
+    dict set inputs [[$iterm getMTerm] getName] [nearest_net [$iterm getNet] $gate_at]
+  }
+  if {$latest eq "" || [lindex [dict get $inputs $latest] 1] > $enable_reach} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$source getMaster] touch_enable_[incr enable_row]]
+  place_at $copy [list [expr {[lindex $gate_at 0] - 3 - 2 * ($enable_row % 2)}] [expr {[lindex $gate_at 1] + 2 * ($enable_row / 2)}]]
+  dict for {pin item} $inputs {
+    [$copy findITerm $pin] connect [lindex $item 0]
+    dict set extra_nets [[lindex $item 0] getName] [lindex $item 0]
+  }
+  set copy_net [odb::dbNet_create $block touch_enable_net_$enable_row]
+  $copy_net setSigType SIGNAL
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  dict set copies [$copy getName] $copy
+  dict set copied [$source getName] 1
+  dict set extra_nets $name $net
+  puts [format "TOUCH: enable input %s: %s copied as %s (latest input %s at %.1f ps, %.0f um from the clock gate)" \
+    $name [$source getName] [$copy getName] $latest $latest_slack [lindex [dict get $inputs $latest] 1]]
+  remove_loadless [list $name] $copied
+}
+set repeated 0
+dict for {name pins} [far_inputs [concat [dict values $near_gates] [dict values $copies]]] {
+  set net [$block findNet $name]
+  set count [repeat $net $pins $enable_reach BUFx12f_ASAP7_75t_L]
+  incr repeated $count
+  puts "TOUCH: enable input $name: $count repeaters to [llength $pins] pins"
+}
+puts "TOUCH: [dict size $copies] enable sources copied, $repeated repeaters on far enable inputs"
+
+# ELECTRICAL
+# Nets over the slew or load limit at SS, or within the patch stage's margins of it (310 ps, 4% of the
+# load limit), that this stage has not already changed. A net of at most four loads gets repeaters on the
+# line to its loads, one every 60 um and at least one, so that its driver sees a short wire. A wider net has
+# its loads cut along its longer side into groups of at most 16 loads and 60 um, each behind a BUFx12f at
+# the group's centre, and a driver that is a buffer under x6 becomes a BUFx6f of its flavor. The strip
+# outline's misses (signoff-strip-7) were scan-enable nets of 33 loads behind a BUFx2 (up to 335 ps), single
+# loads at the end of wires of about 190 um (350 ps), a net of 11 loads over 170 um behind a BUFx2, and two
+# AOI21x1 that drive macro data inputs 60 to 80 um away (24.6 fF against 23.04).
+set electrical 0
+foreach name $limit_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $done_nets $name]} {
+    continue
+  }
+  set from [driver_location $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [pin_name $iterm] {*}[location $iterm]]
+    }
+  }
+  if {![llength $from] || ![llength $loads]} {
+    puts "TOUCH: net $name over a limit has no driver or no cell load, and keeps its wires"
+    continue
+  }
+  if {[llength $loads] <= 4} {
+    set count [repeat $net [lmap load $loads {lindex $load 0}] 60 BUFx12f_ASAP7_75t_L]
+    puts [format "TOUCH: net %s (%d loads): %d repeaters" $name [llength $loads] $count]
+    incr electrical
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set groups [expr {max(int(ceil([llength $loads] / 16.0)), int(ceil(max($span_x, $span_y) / 60.0)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set placed 0
+  for {set g 0} {$g < $groups} {incr g} {
+    set group [lrange $sorted [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    if {![llength $group]} {
+      continue
+    }
+    set gx 0
+    set gy 0
+    foreach load $group {
+      set gx [expr {$gx + [lindex $load 1]}]
+      set gy [expr {$gy + [lindex $load 2]}]
+    }
+    insert_buffer -load_pins [pins_of [lmap load $group {lindex $load 0}]] -buffer_cell BUFx12f_ASAP7_75t_L \
+      -location [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]] \
+      -buffer_name touch_buffer -net_name touch_net
+    incr placed
+  }
+  set driver [net_driver $net]
+  set upsized ""
+  if {$driver ne "NULL" && [regexp {^BUFx[2-4]f?_ASAP7_75t_(\w+)$} [[[$driver getInst] getMaster] getName] -> vt]} {
+    set upsized " and its driver [[$driver getInst] getName] a BUFx6f"
+    [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+  }
+  dict set done_nets $name 1
+  puts [format "TOUCH: net %s (%d loads over %.0f um): %d buffers%s" $name [llength $loads] \
+    [expr {max($span_x, $span_y)}] $placed $upsized]
+  incr electrical
+}
+puts "TOUCH: $electrical nets over a limit buffered"
+
+# HOLD
+# Sign-off read hold 0.5 ps short at FF at two macro data inputs on the base outline and 3.8 ps short at
+# three scan inputs on the strip outline (signoff-11, signoff-strip-7), where the retrim stage had read them
+# met. Hold is repaired to 5 ps at SS and FF, with the patch stage's extra uncertainty on port paths, without
+# SLVT.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+port_hold_uncertainty $clock_pins
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+summary "after hold repair" 0
+
+# CORNER SPACING
+# Sign-off's routing check found corner-spacing pairs that the router had not marked: on the base outline two
+# on M2 between a wire and a register's pin and one on M5 (signoff-11), on the strip outline one on M5 and one
+# on M6 (signoff-strip-7). These nets lose their wires and are routed again with the touched nets.
+set marker_nets [dict get {
+  base {_007539_ _064731_ _106591_ net3054}
+  strip {_114043_ _120314_ _120452_}
+} $::env(VARIANT)]
+foreach name $marker_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "touch: no net $name"
+  }
+  dict set extra_nets $name $net
+}
+
+lassign [patch_legalize $before $locked $extra_nets] new_cells changed touched
+source $::env(FLOW_SCRIPTS)/fill.tcl
+fill_rows
+# New buffers and fillers take the supply by the database's global connection rules.
+global_connect
+global_route -end_incremental -congestion_report_file $reports/5_8_congestion.rpt
+patch_write 5_8_touch $touched $new_cells $changed
