@@ -33,6 +33,12 @@ set clock_pins {}
 # Nets that this stage has already given buffers, which the later parts leave alone.
 set done_nets {}
 
+proc read_file {name} {
+  set stream [open $name]
+  set text [read $stream]
+  close $stream
+  return $text
+}
 proc location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {$x / double($::unit)}] [expr {$y / double($::unit)}]]
@@ -111,6 +117,31 @@ set slew_margin_limit 310
 set scratch_route 1
 set cap_margin 0.04
 set limit_names [lmap net [limit_nets] {$net getName}]
+# The scratch route also routes the held nets within 1.5 um of the notch again (patch_def.py walls,
+# flow.mk). On the strip outline two of them, which no stage had touched, came back from the touch stage's
+# route 2 to 8% over the slew limit (up to 347.4 ps, strip-11): on that outline such nets are buffered from
+# 280 ps. The base outline's touch route left no pin over a limit (route-10, signoff-12).
+set wall_slew [dict get {base 0 strip 280} $::env(VARIANT)]
+if {$wall_slew} {
+  write_def $out/objects/5_8_input.def
+  close [open $out/objects/5_8_walls.txt w]
+  puts [exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/patch_def.py walls $out/objects/5_8_input.def \
+    $out/objects/5_8_walls.txt 1500 2>@1]
+  set walls {}
+  foreach name [split [string trim [read_file $out/objects/5_8_walls.txt]] \n] {
+    dict set walls $name 1
+  }
+  set slew_margin_limit $wall_slew
+  set wall_limit 0
+  foreach net [limit_nets] {
+    if {[dict exists $walls [$net getName]] && [$net getName] ni $limit_names} {
+      lappend limit_names [$net getName]
+      incr wall_limit
+    }
+  }
+  set slew_margin_limit 310
+  puts "TOUCH: [dict size $walls] nets beside the notch, $wall_limit of them over $wall_slew ps of slew or near the load limit"
+}
 set split_target 5
 set split_failing {}
 foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
@@ -261,11 +292,15 @@ puts "TOUCH: $split_count gates split"
 # die over one BUFx16f (patch_enable.tcl). About 250 um of wire behind one buffer broke the slew limit on
 # the base outline (522 ps at patch_enable_4/B, signoff-11) and cost the strip outline's enable 183 ps of
 # wire (-81.8 ps, signoff-strip-7), where the late input's source gate sits in the middle of the die while
-# its own late input passes within 48 um of the clock gate. So each input of a gate within 30 um of the
-# clock gate whose net comes from more than 60 um away is fed anew: if its source is a logic gate whose
-# latest input has a net within 60 um of the clock gate, the source is copied next to the clock gate with
-# each input from the net of its chain nearest there; every input left far is driven over repeaters every
-# 60 um. The buffers and originals that are left with no load are removed.
+# its own late input passes within 48 um of the clock gate (87 um on the base outline). So each input of a
+# gate within 30 um of the clock gate whose net comes from more than 60 um away is fed anew: if its source is
+# a logic gate whose latest input has a net of its chain at most half as far from the clock gate as the
+# source, the source is copied next to the clock gate with each input from the net of its chain nearest
+# there, and each copy's input that is still more than 60 um away is driven over SLVT repeaters every 60 um.
+# An input that is not copied gets such repeaters only if its slew at SS is over 300 ps: on the base outline
+# the touch stage's first start gave repeaters to every far input, and the one that carried the enable's
+# latest path (+2.4 ps before, slew within the limit) lost 42 ps to them (route-10). The buffers and
+# originals that are left with no load are removed.
 set enable_gate [$block findInst u_evacuator.u_dram_write.u_port_gate.u_cell]
 if {$enable_gate eq "NULL"} {
   error "touch: no write-port clock gate"
@@ -340,7 +375,7 @@ dict for {name pins} $far {
     }
     dict set inputs [[$iterm getMTerm] getName] [nearest_net [$iterm getNet] $gate_at]
   }
-  if {$latest eq "" || [lindex [dict get $inputs $latest] 1] > $enable_reach} {
+  if {$latest eq "" || [lindex [dict get $inputs $latest] 1] > 0.5 * [distance [driver_location $net] $gate_at]} {
     continue
   }
   set copy [odb::dbInst_create $block [$source getMaster] touch_enable_[incr enable_row]]
@@ -371,9 +406,17 @@ dict for {name pins} $far {
 set repeated 0
 dict for {name pins} [far_inputs [concat [dict values $near_gates] [dict values $copies]]] {
   set net [$block findNet $name]
-  set count [repeat $net $pins $enable_reach BUFx12f_ASAP7_75t_L]
+  set worst 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [pins_of [list $pin]] slew_max])}]
+  }
+  if {![string match touch_enable_* [lindex [split [lindex $pins 0] /] 0]] && $worst <= 300} {
+    puts [format "TOUCH: enable input %s: %.1f ps at SS, kept" $name $worst]
+    continue
+  }
+  set count [repeat $net $pins $enable_reach BUFx12f_ASAP7_75t_SL]
   incr repeated $count
-  puts "TOUCH: enable input $name: $count repeaters to [llength $pins] pins"
+  puts [format "TOUCH: enable input %s: %d repeaters to %d pins (%.1f ps at SS before)" $name $count [llength $pins] $worst]
 }
 puts "TOUCH: [dict size $copies] enable sources copied, $repeated repeaters on far enable inputs"
 
@@ -446,6 +489,14 @@ foreach name $limit_names {
   incr electrical
 }
 puts "TOUCH: $electrical nets over a limit buffered"
+
+# SETUP
+# Paths under 8 ps at SS have their drivers sized up in place, SLVT allowed, as in the patch stage: the touch
+# stage's first start left the base outline's context-table phase register at +0.7 ps in the final stage
+# (route-10). The flow's setup at SS read within 0.1 ps of sign-off's on the retrimmed databases
+# (signoff-11, signoff-strip-7).
+repair_timing -setup -setup_margin 8 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+summary "after setup sizing" 0
 
 # HOLD
 # Sign-off read hold 0.5 ps short at FF at two macro data inputs on the base outline and 3.8 ps short at
