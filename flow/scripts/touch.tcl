@@ -429,6 +429,12 @@ puts "TOUCH: [dict size $copies] enable sources copied, $repeated repeaters on f
 # outline's misses (signoff-strip-7) were scan-enable nets of 33 loads behind a BUFx2 (up to 335 ps), single
 # loads at the end of wires of about 190 um (350 ps), a net of 11 loads over 170 um behind a BUFx2, and two
 # AOI21x1 that drive macro data inputs 60 to 80 um away (24.6 fF against 23.04).
+# On the strip outline a group of loads more than 80 um from its driver gets repeaters in place of its
+# buffer: the touch stage's second start gave one buffer to five loads about 180 um from their BUFx12f
+# (net3088, a net beside the notch), whose slew had come back from the touch route at 328 ps at SS and 324
+# at TT and FF, so that the wire alone sets it (strip-11). The base outline's nets over a limit met every
+# limit after the touch route (route-10, signoff-12).
+set far_group [dict get {base 0 strip 80} $::env(VARIANT)]
 set electrical 0
 foreach name $limit_names {
   set net [$block findNet $name]
@@ -471,6 +477,11 @@ foreach name $limit_names {
     foreach load $group {
       set gx [expr {$gx + [lindex $load 1]}]
       set gy [expr {$gy + [lindex $load 2]}]
+    }
+    set centre [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]]
+    if {$far_group && [distance $from $centre] > $far_group} {
+      incr placed [repeat $net [lmap load $group {lindex $load 0}] 60 BUFx12f_ASAP7_75t_L]
+      continue
     }
     insert_buffer -load_pins [pins_of [lmap load $group {lindex $load 0}]] -buffer_cell BUFx12f_ASAP7_75t_L \
       -location [list [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}]] \
