@@ -800,3 +800,39 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing: 2 corner-spacing violations; DRC and LVS pass; 40 slew and 2 load pins over; spread 55.1 ps
      - n/a
      - :doc:`signoff-strip-7`
+   * - route-10
+     - base outline of the mended netlist, touch stage on route-9's retrimmed database to GDS and views
+     - +7.5 (final stage)
+     - 0.00
+     - +4.3 ps at FF (final stage)
+     - 0
+     - 0 router markers after the touch route's second round; 2 at 161 corner pairs
+     - 169,732 placed cells
+     - :doc:`route-10`
+   * - strip-11
+     - strip outline of the mended netlist, touch stage on strip-10's retrimmed database (second start to GDS and views; fourth start placed)
+     - +5.4 (final stage of the second start)
+     - 0.00
+     - +3.1 ps at FF (final stage of the second start)
+     - 0
+     - 0 router markers after the touch route's second round; 1 at 220 corner pairs; 9 slew pins over
+     - 170,914 placed cells
+     - :doc:`strip-11`
+   * - signoff-12
+     - whole sign-off of route-10 (base outline): SIGNOFF OPEN on the beat-rate goal alone
+     - +7.5 at SS
+     - n/a
+     - +4.3 ps at FF
+     - 0
+     - every check passes; DRC and LVS pass; no pin over a limit; spread 39.7 ps
+     - 23,637 um2 of cells
+     - :doc:`signoff-12`
+   * - signoff-strip-8
+     - whole sign-off of strip-11's second start (strip outline)
+     - +5.4 at SS
+     - n/a
+     - +3.1 ps at FF
+     - 0
+     - routing: 1 corner-spacing violation; DRC and LVS pass; 9 slew and 1 load pin over; spread 52.6 ps
+     - 23,806 um2 of cells
+     - :doc:`signoff-strip-8`

@@ -36,3 +36,7 @@ passes on all 32 chains (1,786 edges); the SLVT share is 14.1% (23,953 of 169,73
 138,560, RVT 7,219) against 25%; the clock report fails: clk_core insertion 325.0 to 535.3 ps at SS
 (skew 210.2 ps) and 202.6 to 344.8 ps at FF (skew 142.2 ps) against the plan's 500 and 80 ps;
 clk_reg 83.6 to 112.1 ps at SS (skew 28.5 ps).
+
+``make views-check OUTLINE=base`` passes on the same database's views: both SDCs read back (setup
+WNS 7.49 ps, hold WNS 17.31 ps in func) and both Liberty models timed in the wrapper against the
+abstract (1,431 pins).

@@ -8,99 +8,73 @@ table has caught up. It is one flat ASAP7 block with 14 SRAM macros, aimed at 1.
 (0.63 V, 100 C), on an L-shaped outline whose northeast quarter is left to the compression
 engine.
 
-![Routed base outline of the mended netlist after the patch stage and its corner mends, run route-9 (flow/scripts/picture.tcl on 6_final.odb, as make -f flow/flow.mk final_picture runs it)](doc/images/routed.png)
+![Routed base outline of the mended netlist after the touch stage, run route-10 (flow/scripts/picture.tcl on 6_final.odb, as make -f flow/flow.mk final_picture runs it)](doc/images/routed.png)
 
-The design is **not signed off**. RTL revision 3 (frozen at commit `4c0260b`) mends eleven
-defects seen at the ports: a freed region acquired again from a stale live-count word, a
-destination that never closed when its sparse sources held every context, configuration
-written during a core reset, resets used as data without a register stage in their own
-clock, completions and acks that overtook the transfers they follow, protocol errors of one
-cycle counted once, forwarding inserts starved by lookups, a kept source left with an
+The design is **not signed off**: the workload's beat rate (823.6 source beats per kcycle
+against 1000) is an open goal on both outlines. RTL revision 3 (frozen at commit `4c0260b`)
+mends eleven defects seen at the ports: a freed region acquired again from a stale live-count
+word, a destination that never closed when its sparse sources held every context,
+configuration written during a core reset, resets used as data without a register stage in
+their own clock, completions and acks that overtook the transfers they follow, protocol errors
+of one cycle counted once, forwarding inserts starved by lookups, a kept source left with an
 unflagged live count after a beat-0 read error, and a module that nothing instantiated
 (bench-8); and four count-unit arbiter requests that no process drove (bench-10). Its bench,
-coverage and mutant runs pass. The count unit's mend changed the netlist, so both outlines
-were laid out again from synthesis: the base outline through the final stage, GDS and views
-(route-9), whose sign-off fails on setup (-12.5 ps at SS in the zone scanner's pending mask),
-hold (-0.5 ps at FF into a scanner macro's data input), 9 slew pins (the enable copy's inputs,
-up to 522 ps against 320) and 3 corner-spacing violations, with every other check passing
-(signoff-11); the strip outline through the final stage (strip-10), whose sign-off fails on setup
-(-81.8 ps at SS on the write port's clock-gate enable), hold (-3.8 ps at FF), the port registers'
-spread (55.1 ps at SS), 40 slew and 2 load pins and 2 corner-spacing violations
-(signoff-strip-7). **The layout and
-sign-off figures below are those of RTL revision 2**
-(frozen at commit `6200082`), until revision 3's runs replace them: on revision 2 both
-outlines gave SIGNOFF OPEN on the beat-rate goal alone (signoff-10 for the base outline,
-signoff-strip-6 for the strip outline), with every other sign-off check passing. The bench
-figures in the table (lookups, updates, beats, coverage, mutants, latency) are revision 3's.
-Release 1.0 is not tagged.
+coverage and mutant runs pass.
 
-RTL revision 2 was synthesized, placed, routed on the base outline, repaired by the ECO
-stage on the extracted wires, routed again from the ECO's guides, trimmed in place on the
-routed database (threshold swaps that change no wire), patched (buffers on nets over or near
-the slew and load limits and hold buffers, with only the touched nets routed again and every
-other wire kept, then the wire ends that came too close to a neighbour's corner stretched
-along their tracks), trimmed once more, streamed to GDS and put through the whole sign-off run
-in both modes at SS, TT and FF on extracted parasitics (route-6, eco-4, trim-1, patch-9,
-signoff-10). The strip outline was built from the same netlist through the same stages and
-patched in the same way (strip-8, patch-11, signoff-strip-6). The project's own clock report
-fails on clk_core skew (185 ps at SS against the plan's 80). In the picture the dark area in
-the northeast is the notch, the green blocks are the SRAM macros and the red and green marks
-on the edges are the pins; the strip outline, after its patch stage (patch-11), is
-doc/images/routed_strip.png.
+Both outlines of revision 3's netlist were laid out from synthesis: synthesis, floorplan,
+placement, scan stitching, clock tree, one detailed route, SLVT swaps in place on the routed
+database, threshold trim, the patch stage (buffers on nets over or near the slew and load
+limits, the write port's clock-gate enable copied beside the clock gate, setup sizing and hold
+buffers, with only the touched nets routed again and every other wire kept, then the wire ends
+that came too close to a neighbour's corner stretched along their tracks), a second trim, and
+the touch stage, which edits the routed database where sign-off of the retrimmed database had
+failed and routes only what it touched (route-9, route-10; strip-10, strip-11). On the base
+outline the whole sign-off run in both modes at SS, TT and FF on extracted parasitics gives
+**SIGNOFF OPEN** on the beat-rate goal alone, every other check passing (signoff-12). On the strip outline sign-off fails (signoff-strip-8) on the port registers' spread (52.6 ps at SS
+against 50, 10 of 1,424 registers), 9 slew pins on two nets beside the notch (up to 347.4 ps
+against 320), one load pin at FF (23.08 fF against 23.04) and one corner-spacing violation on M5;
+setup, hold, DRC, LVS, equivalence, gate-level simulation and IR pass. The touch stage's settings
+for those two nets were run on the strip outline but not routed to the end or signed off (strip-11).
+The project's own clock report fails on clk_core skew (210 ps at SS on the base outline against
+the plan's 80) and insertion (535 ps against 500). In the picture the dark area in the northeast
+is the notch, the green blocks are the SRAM macros and the red and green marks on the edges are
+the pins. Release 1.0 is not tagged.
 
 RTL freeze: RTL revision 3 is frozen at commit `4c0260b`. Later RTL changes need a reason
 from a report, a review finding or a failing test.
 
 ## Targets and results
 
-### RTL revision 3, mended netlist, base outline (signoff-11)
-
-From route-9's final database (commit `ee734a3`); the table below is still revision 2's.
-
-* Setup at SS -12.5 ps (2 endpoints, `u_zone_scanner.pending_mask[14]` and `[15]`), +192.4 at
-  TT, +250.8 at FF; hold +17.3 ps at SS, +12.8 at TT, -0.5 at FF (2 endpoints at scanner macro
-  3's `wd_in[23]`).
-* Port registers' clock spread 39.9 ps at SS, 34.3 at TT, 30.7 at FF against 50; clock-pin slew
-  29.5 ps at TT.
-* Slew: 9 pins over 320 ps at SS, worst 522.1 ps, all on the copied enable gates' inputs; load:
-  no pin over (worst 22.28 fF against 23.04).
-* Routing: 3 corner-spacing violations (2 on M2 against register pins, 1 on M5); DRC passes on
-  the deck's 160 windows; LVS, equivalence and gate-level simulation pass.
-* IR drop 2.40% on VSS, 1.47% on VDD, 152.8 mW on the workload at TT; 148,279 cells after
-  synthesis; 1,417,400 um of wire.
-
-### RTL revision 2
-
-Layout figures are of RTL revision 2. Base outline figures come from patch-9's final database and signoff-10 (patch stage of commits
-`e1e95f1` and `9053f6b`; the stages before it of commit `5111049`); strip
-outline figures from patch-11's final database (the patch, corner and retrim stages on strip-8)
-and signoff-strip-6 (patch, corner and retrim stages of commit `41285cc` on strip-8's trimmed
-database, whose trim stage is of commit `5111049`).
+RTL revision 3 (commit `4c0260b`). Base outline figures come from route-10's final database and
+signoff-12 (the touch stage of commit `3943245` on route-9's retrimmed database); strip outline
+figures from the final database of strip-11's second start and signoff-strip-8 (the touch stage
+of commit `3943245` without its wall-net step, on strip-10's retrimmed database). Revision 2's layout gave SIGNOFF OPEN on the beat-rate goal alone
+on both outlines (signoff-10, signoff-strip-6).
 
 | target | specification | base outline | strip outline | runs |
 |---|---|---|---|---|
-| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +2.6 ps at SS, +125.6 at TT, +186.3 at FF | met: +17.8 ps at SS, +152.8 at TT, +212.4 at FF | signoff-10, signoff-strip-6 |
-| hold at SS, TT and FF | met | met: +24.4 ps at SS, +10.9 at TT, +0.7 at FF | met: +22.3 ps at SS, +13.7 at TT, +8.8 at FF | signoff-10, signoff-strip-6 |
-| port registers' clock spread | within 50 ps of the mean arrival | 49.4 ps at SS, 47.3 at TT, 46.7 at FF | 49.7 ps at SS, 48.2 at TT, 48.4 at FF | signoff-10, signoff-strip-6 |
-| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 318.8 ps at SS against 320; worst load 22.88 fF at FF against 23.04) | met: no pin over (worst slew 318.7 ps at SS against 320; worst load 22.79 fF at FF against 23.04) | signoff-10, signoff-strip-6 |
-| size | about 50,000 cells | 147,253 cells after synthesis (RT_ENTRIES = 8) | the same netlist | route-6 |
-| SLVT share | at most 25% of cells | 10.5% (155,181 LVT, 1,826 RVT, 18,437 SLVT; `scripts/vt_share.py`) | 8.5% (158,280 LVT, 1,598 RVT, 14,829 SLVT) | patch-9, patch-11 |
-| starting utilization of the L | 50% (base), about 54% (strip) | 50.3% | 55.7% (with the base outline's port buffers and tie cells) | route-6, strip-4 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-10, signoff-strip-6 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 304.7 to 489.6 ps (skew 184.8 ps), FF 191.3 to 319.0 ps (skew 127.7 ps), macros included (`scripts/clock_report.tcl`) | SS 317.7 to 501.6 ps (skew 183.9 ps), FF 191.1 to 321.1 ps (skew 130.0 ps) | patch-9, patch-11 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 89 to 118 ps, FF 53 to 75 ps | SS 82 to 111 ps, FF 48 to 69 ps | patch-9, patch-11 |
-| clock-pin slew at TT | at most 60 ps | 48.6 ps | 34.4 ps | signoff-10, signoff-strip-6 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist | the base outline's chains; shift passes on all 32 | patch-9, patch-11 |
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +7.5 ps at SS, +193.4 at TT, +250.7 at FF | met: +5.4 ps at SS, +163.3 at TT, +243.8 at FF | signoff-12, signoff-strip-8 |
+| hold at SS, TT and FF | met | met: +17.3 ps at SS, +12.8 at TT, +4.3 at FF | met: +20.4 ps at SS, +13.8 at TT, +3.1 at FF | signoff-12, signoff-strip-8 |
+| port registers' clock spread | within 50 ps of the mean arrival | 39.7 ps at SS, 34.1 at TT, 30.6 at FF | **fails**: 52.6 ps at SS (10 of 1,424 registers over), 46.8 at TT, 44.8 at FF | signoff-12, signoff-strip-8 |
+| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 311.7 ps at SS against 320; worst load 22.29 fF at FF against 23.04) | **fails**: 9 pins over the slew limit at SS on two nets beside the notch (worst 347.4 ps), one load pin at FF (23.08 fF) | signoff-12, signoff-strip-8 |
+| size | about 50,000 cells | 148,279 cells after synthesis (RT_ENTRIES = 8), 169,732 placed | the same netlist, 170,914 placed | route-9, signoff-12, signoff-strip-8 |
+| SLVT share | at most 25% of cells | 14.1% (138,560 LVT, 7,219 RVT, 23,953 SLVT; `scripts/vt_share.py`) | 12.5% (145,919 LVT, 3,619 RVT, 21,376 SLVT) | signoff-12, signoff-strip-8 |
+| starting utilization of the L | 50% (base), about 54% (strip) | 50.5% (`make -f flow/flow.mk check`) | 56.1% (with the base outline's port buffers and tie cells) | route-10, strip-11 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-12, signoff-strip-8 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 325.0 to 535.3 ps (skew 210.2 ps), FF 202.6 to 344.8 ps (skew 142.2 ps), macros included (`scripts/clock_report.tcl`) | SS 346.1 to 496.4 ps (skew 150.3 ps), FF 210.9 to 320.9 ps (skew 110.0 ps) | signoff-12, signoff-strip-8 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 83.6 to 112.1 ps, FF 50.1 to 69.1 ps | SS 81.6 to 112.6 ps, FF 47.8 to 69.9 ps | signoff-12, signoff-strip-8 |
+| clock-pin slew at TT | at most 60 ps | 29.5 ps | 42.3 ps | signoff-12, signoff-strip-8 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges) | the base outline's chains; shift passes on all 32 (1,786 edges) | signoff-12, signoff-strip-8 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
 | beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`) | the same RTL | bench-8, bench-10 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
-| coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4 |
-| mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4 |
-| static IR drop | at most 3% per rail | 2.50% on VSS, 1.46% on VDD (153.8 mW on the workload at TT); drop maps in doc/images/ir_vss.png and ir_vdd.png (signoff-4, same grid) | 2.25% on VSS, 1.59% on VDD (152.8 mW) | signoff-10, signoff-strip-6 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router marker, no routing violation at sign-off | the same | patch-9, signoff-10, patch-11, signoff-strip-6 |
-| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | patch-11 |
-| DRC and LVS | clean | DRC clean on 160 of 800 windows, LVS clean | the same | signoff-10, signoff-strip-6 |
+| coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4, signoff-12 |
+| mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4, signoff-12 |
+| static IR drop | at most 3% per rail | 2.40% on VSS, 1.47% on VDD (152.8 mW on the workload at TT) | 2.25% on VSS, 1.54% on VDD (153.4 mW) | signoff-12, signoff-strip-8 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no routing violation at sign-off | routed on M2 to M7; **fails** on 1 corner-spacing violation on M5 | signoff-12, signoff-strip-8 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | strip-11 |
+| DRC and LVS | clean | DRC and LVS clean | DRC and LVS clean | signoff-12, signoff-strip-8 |
 
 ## Using it
 
@@ -159,12 +133,12 @@ tracker branches have no timed path; the check counts those apart, and only wher
 gives the output a delay and its driver traces through buffers to a register clocked from such
 a gate (sign-off times them). `make signoff` runs it for each outline, and `make
 views-check-fault` shows it failing on seven bad copies of the views, one of them a shift SDC
-without the output delay of such a port (views-2, strip-8). It passes on the views of both
-outlines (patch-9, patch-11).
+without the output delay of such a port (views-2, strip-8). It passes on the views of route-10
+(signoff-12) and on those of strip-11's second start (signoff-strip-8).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `swap`, `trim`, `patch`,
-`retrim`, `final` and `gds`, each a target of `flow/flow.mk` that writes its own database under
+`retrim`, `touch`, `final` and `gds`, each a target of `flow/flow.mk` that writes its own database under
 `build/flow/VARIANT/` (`base` or `strip`). The swap stage reads the routed database's extracted
 wires and swaps the cells of paths within 10 ps of the setup limit to SLVT in place, so the
 route and its extraction stay as they are; `trim` swaps threshold flavors in place on the routed database (late clock branches and
@@ -185,7 +159,16 @@ M3, 40 on M4) to a held wire's corner, which the router does not check against s
 (`patch_corners.tcl`; mend-1, patch-9, patch-11). `PATCH_ROUTE=whole` routes the whole block
 again from a new global route instead (patch-6). `retrim` runs the trim stage's swaps on the
 patched database, then, on the strip outline, swaps the cells of paths within 6 ps of the setup
-limit one flavor faster (patch-11). The strip outline starts from the base outline's database after chain stitching,
+limit one flavor faster (patch-11). `touch` edits the retrimmed database where sign-off of it had
+failed and routes only the nets that it touched, through the patch stage's scratch route and corner
+stage (`flow/scripts/touch.tcl`, route-10, strip-11): an AND or OR whose late input crosses the die
+and comes back is split into a gate of its other inputs in place and a two-input gate beside the
+load; a far input of the enable copy whose source's latest input passes near the clock gate has
+that source copied beside the clock gate, and other far inputs over 300 ps of slew get repeaters;
+nets over or near the slew and load limits get repeaters or grouped buffers (on the strip outline
+also the nets beside the notch from 280 ps, which the scratch route takes again); drivers of paths
+under 8 ps are sized up and hold is repaired to 5 ps; on the strip outline the late port
+registers move to earlier leaves and late clock branches are split in halves. The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Revision 2's
 layout took an ECO stage (`eco`, repair on the extracted wires, leaving guides without wires)
 and a route of the whole block from its guides (`eco_route`) in place of the swap stage; with
@@ -203,7 +186,7 @@ does not apply, and the IR-drop limit is the block's whole share.
 The project needs the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3, `rumur`
-(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the patch stage's scratch route, about 48 GB of memory with a swap file beside it (the routes of route-9 and strip-10 peaked at 41.2 and 40.4 GB, the first scratch round of route-9 at 44 GB).
+(Debian package) for `make model`, SymbiYosys with Yices for `make proofs`, and, for the detailed route and the patch stage's scratch route, about 48 GB of memory with a swap file beside it (the routes of route-9 and strip-10 peaked at 41.2 and 40.4 GB, the first scratch round of route-9 at 44 GB, the touch stage's first rounds at 26.9 GB on route-10 and 28.0 GB on strip-11, so that two of them side by side swap).
 
 ## Layout of the repository
 
@@ -223,43 +206,41 @@ OpenROAD, Yosys with `read_slang`, KLayout, Verilator, Icarus Verilog, Python 3,
 
 ## Open items
 
-Every miss of revision 2's layout stands in `signoff/pending` with its figure; signoff-11's failing
-checks on revision 3's base layout stand in that run's record and are not pending rows. The main
-items:
+The open goal and the plan's own misses stand in `signoff/pending` with their figures; the strip
+outline's failing checks stand in signoff-strip-8's record and are not pending rows. The main items:
 
-* Route-8 and strip-9 laid out revision 3's netlist from before the count unit's mend (149,470
-  cells); the mended netlist (148,279 cells) was laid out again through the same chain (route-9,
-  strip-10), and the findings of the next item are those of the earlier netlist.
-* The copied enable gates' inputs (both outlines): the patch stage gives each input that comes
-  from about 250 um away one BUFx16f beside its far driver, which then drives the whole wire; on
-  the mended netlist those inputs reach 522 ps of slew (signoff-11), and on the strip outline the
-  enable path reads -81.8 ps at SS after the retrim stage (strip-10, through the copied AO21x2 at
-  183.5 ps). The inputs need repeaters along the wire.
-* Base outline of the mended netlist (route-9): the extraction after the detailed route read
-  -408.3 ps (route-8: -253.0), the swap stage -213.4 ps, the patch stage's buffers and sizing
-  -11.6 ps, and after the patch's route and the retrim stage the flow reads -12.6 ps at SS on
-  `u_zone_scanner.pending_mask[14]` and `[15]`: chains of about 20 SLVT gates and eight wire
-  buffers across the scanner through a five-input AND (141 to 154 ps), whose capturing registers
-  are clocked 34 to 80 ps before the launching ones. The patch stage's new setup buffer beside the
-  AND5x2 gained nothing once extracted. The corner stage left 8 router markers at 4 of its 503
-  mended pairs (two corner-spacing pairs on M3 at tracker clock nets, a minimum width and an
-  end-of-line marker on M2), which no longer stop it; sign-off's routing check and DRC judge them.
-  The scratch route now routes only the nets at the markers after its first round, which took 44
-  minutes and 44 GB for 3,946 nets; its second round took 197 nets and ended clean.
-* RTL revision 3 is laid out on a chain with one detailed route: the ECO stage's second route of
-  the whole block could not read revision 3's ECO database (route-7), so the swap stage swaps
-  SLVT in place on the routed database and the patch stage does the rest with the wires kept.
-  The base outline's route left no marker (53 min, 41.4 GB); after the swap, trim and patch
-  stages the flow read setup +10.3 ps and hold +10.0 ps at SS and FF before the patch's route
-  (route-8). The patch's scratch route keeps one marker at the notch wall (a wire end within the
-  end-of-line spacing of the notch's routing blockage) in almost every round, on a different
-  net each time; routing the held nets along the wall with it from the first round cleared the
-  first two rounds but not the third, and the fourth ended clean, but the splice stopped on a
-  released clock net's tapered wires. Clock nets now stay held, and the rounds have not been run
-  again with that change. The strip outline is routed and patched through the same chain, and its scratch
-  route was stopped so that the base outline's could run alone (strip-9). No final database,
-  view or sign-off run of revision 3 exists yet, so every layout and sign-off figure in the
-  table is still revision 2's.
+* Strip outline (signoff-strip-8): the port registers' spread (52.6 ps at SS, 10 registers over 50;
+  the latest is one that the touch stage moved onto a leaf that the flow read 10.6 ps earlier), 9
+  slew pins on two nets beside the notch that the touch route took again, one load pin at FF and
+  one corner-spacing violation on M5. The touch stage of commit `978d0b7` buffers those two nets;
+  its run on the strip outline was not finished (strip-11), and the spread needs another look at the
+  register moves.
+
+* The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
+  to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
+  (bench-8). The race tracker moves about 0.65 lines a cycle whatever their length, and a line
+  stays 8.1 cycles from its first beat to its commit result, against the 10 that 8 entries at
+  0.8 lines a cycle allow on average; entries run out in 18% of beats (bench-8).
+* The clk_core skew over all register and macro clock pins is 210 ps at SS and 142 ps at FF on
+  the base outline, 150 and 110 ps on the strip outline, against the plan's 80 ps, and the latest pin (535.3 ps at SS on the base
+  outline) is over the plan's 500 ps (signoff-12, signoff-strip-8). The port registers' spread, which
+  sign-off judges, passes.
+* Setup after detailed placement is -384.4 ps at SS on the base outline (-461.8 on the strip
+  outline) against the plan's -50 ps before the tree (route-9, strip-10); it is met only after
+  the SLVT swaps, the patch and the touch stage on the routed database.
+* The netlist has 3.0 times the planned cells (148,279).
+* The touch stage's edits are chosen from the timing before them: a split or buffered net keeps
+  its old extracted wire in the session, so its gain shows only in the final stage's extraction.
+  Two of its settings hold on the strip outline only, each from a miss seen there: the nets beside
+  the notch that the scratch route takes again are buffered from 280 ps of slew, and a group of
+  loads more than 80 um from its driver gets repeaters (strip-11); on the base outline the touch
+  route left no pin over a limit (route-10, signoff-12).
+* The patch stage passes the database's pin names to the timer in lists, where names with
+  escaped brackets match nothing: in route-9's patch log 982 such pins were not found, so some
+  port-path hold uncertainties and a few buffers that it meant to set were not set. It keeps
+  that, so that its results repeat; the touch stage strips the escapes (`pins_of`).
+* The corner stage's tile checks leave router markers at a few mended pairs (2 of 161 on the
+  base outline, route-10; 1 of 220 on the strip outline, strip-11), which sign-off's routing check and DRC judge.
 * Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
   falls (it needs a synchronizer split that a zero-delay run cannot make).
 * The Murphi models check revision 3's rules at their abstraction (model-1: no error, 16 of 16
@@ -271,42 +252,6 @@ items:
   crossing's configuration outputs: at most 9 cycles from an acknowledge and 7 from the end of
   a core reset (bench-9). The sign-off's bench runs cannot reach inside the design, and no run
   measures how soon the reset values that `rst_reg_n` restores reach the core.
-* Base outline, electrical, now met (signoff-10): signoff-6 read slew over 320 ps on 13 pins
-  and one load pin over. The patch stage's route of the whole block fixed most of them but
-  moved the clock wires (signoff-7: spread 51.4 ps, hold -1.2 ps at FF); the scratch route
-  that keeps every untouched wire met them but left 40 pairs of wires closer than the 20 nm
-  corner spacing of M2 and M3 and one neighbour's load 0.12 fF over (patch-7, signoff-8). The
-  corner stage mends such pairs (mend-1: routing and DRC pass on patch-7's splice), and the
-  patch stage buffers every driver within 4% of its load limit (patch-9). The spread (49.4 ps
-  at SS against 50) and hold at FF (+0.7 ps) pass with little margin.
-* The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
-  to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
-  (bench-8). The race tracker moves about 0.65 lines a cycle whatever their length, and a line
-  stays 8.1 cycles from its first beat to its commit result, against the 10 that 8 entries at
-  0.8 lines a cycle allow on average; entries run out in 18% of beats (bench-8).
-* Strip outline, now met (signoff-strip-6): the port registers' spread (62.0 ps at SS in
-  signoff-strip-3, 49.7 now against 50), clock-pin slew (79.6 ps at TT on 4 pins, 34.4 now),
-  and slew and load (3 slew pins and one load pin, none now). The cause of the late registers
-  was the patch stage's own register moves: it counted as a leaf the branch net above the six
-  latest leaves, hung four registers on it 40 um away, and so made every leaf below it later
-  (patch-6, patch-10). It now takes no register onto a net that drives clock buffers, and gives
-  the far leaves of such a branch a buffer of their own (patch-11). The slew misses of
-  signoff-strip-4 came from a copied enable gate that lengthened a long net; the copies now
-  take their inputs from the head of the buffer chain. The spread at SS (49.7 ps), the worst
-  slew (318.7 ps against 320) and hold at FF (+8.8 ps) pass with little margin. The first
-  sign-off of patch-11 (signoff-strip-5) failed on one M4 corner pair that the corner stage
-  did not yet mend.
-* Strip outline, earlier misses met before: setup (-109.8 ps at SS on the DRAM write port's
-  clock-gate enable in signoff-strip-1) by copying the enable's gates beside the clock gate
-  with a BUFx16f beside each far input's driver, and hold at FF (-12.6 ps on macro 2's data
-  inputs) by the patch stage's hold buffers (patch-5, patch-6).
-* The clk_core skew over all register and macro clock pins is 185 ps at SS and 128 ps at FF
-  on the base outline, 184 and 130 ps on the strip outline, against the plan's 80 ps (patch-9,
-  patch-11); the strip outline's latest pin is 501.6 ps at SS, over the plan's 500. The earliest base pin is a lookup macro and the latest the lookup's registers.
-* Setup is met on the base outline only after the ECO stage's threshold swap. After detailed
-  placement it is -344 ps and after the tree's repair -129 ps (route-6), against the plan's
-  -50 ps before the tree.
-* The netlist has 2.9 times the planned cells (147,253).
 * `+test=fresh_destination` seeds 14, 1 and 37 send fewer pairs into fresh destinations than
   the test asks for, while every count is right (`make bench-misses`, bench-6).
 * Four mutants survive the draw on RTL revision 3 (mutants-4), and `make proofs` covers each
@@ -316,9 +261,7 @@ items:
   failing figures (down to -5,191 ps) that no report of the same session showed; its figures
   are taken from a fresh session and the final stage instead (trim-1, strip-8). Why the
   incremental timer reads so is not traced.
-* The strip outline's route from the ECO's guides ended with a crash in the process's
-  teardown (signal 11 in jemalloc's free) after it had written its database and checked
-  antennas (strip-7). Make reported the stage as failed, and the next stages were run with
-  that database marked as made (`make -o`). The route stages now write a marker file after
-  their last step, and their rules take a crash after it as done; that rule has not yet run.
+* The ECO stage's route of the whole block from its guides could not read revision 3's ECO
+  database (route-7), so revision 3 is laid out with one detailed route; `ROUTED=5_4_eco_route`
+  takes that route as revision 2 did (commit `9292a6a`).
 * Review findings U2, U4, U5, U8, U9, U10 and U11 are open (doc/design_review.rst).
