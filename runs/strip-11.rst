@@ -84,7 +84,9 @@ Fourth start
     TOUCH: 18 nets over a limit buffered
     TOUCH: 281 new cells, 291 cells new or changed, wires of 3 of 581 touched nets removed
 
-Its first round (@S4_ROUND@) was the last run of the session; no final stage or sign-off ran on it.
+Its first round routed 1,235 nets in 29 min 36 s (28.4 GB peak) and left markers for a second round of
+48 nets, which was running when these records were written; no final stage or sign-off of it is
+recorded.
 The register moves and branch splits are the second start's, so the spread that signoff-strip-8
 read (52.6 ps at SS) stands for it too.
 
