@@ -43,7 +43,11 @@ Against signoff-strip-7 the touch stage met setup and hold, took the spread from
 corner-spacing violations from 2 to 1. The latest register, ``u_lookup.avoid_macro[1]``, is one that
 the touch stage moved from ``clknet_leaf_588_clk_core_regs`` to ``clknet_leaf_548_clk_core_regs``,
 48.0 ps after the mean in the flow's measure before the move, onto a leaf that the flow read 10.6 ps
-earlier; why that leaf arrives later than the flow read is not traced.
+earlier. That leaf's buffer stands 39 um from the register, within the move's reach of 40 um: on this
+database's SS extraction (signoff's SS SPEF, read in the flow's timer) the leaf's own registers, all
+within 12 um of its buffer, arrive at 487 to 492 ps, and the two registers moved onto it at 495.7 ps.
+The move's measure is the mean arrival of the leaf's first eight registers, which leaves out the wire
+to a register that far away.
 
 The project's own checks on the same database (``make own-checks OUTLINE=strip``): the scan shift
 passes on all 32 chains (1,786 edges); the SLVT share is 12.5% (21,376 of 170,914 cells; LVT

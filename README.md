@@ -210,11 +210,12 @@ The open goal and the plan's own misses stand in `signoff/pending` with their fi
 outline's failing checks stand in signoff-strip-8's record and are not pending rows. The main items:
 
 * Strip outline (signoff-strip-8): the port registers' spread (52.6 ps at SS, 10 registers over 50;
-  the latest is one that the touch stage moved onto a leaf that the flow read 10.6 ps earlier), 9
+  the latest is one that the touch stage moved onto a leaf that the flow read 10.6 ps earlier, but
+  whose buffer stands 39 um away, so that the wire to it ate the gain), 9
   slew pins on two nets beside the notch that the touch route took again, one load pin at FF and
   one corner-spacing violation on M5. The touch stage of commit `978d0b7` buffers those two nets;
-  its run on the strip outline was not finished (strip-11), and the spread needs another look at the
-  register moves.
+  its run on the strip outline was not finished (strip-11). The register moves need to count the
+  wire from the new leaf's buffer to the register.
 
 * The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
   to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
