@@ -29,6 +29,12 @@ set clock_added {}
 if {![info exists clock_prefix]} {
   set clock_prefix patch_clock
 }
+# The touch stage counts the wire from a leaf's buffer to a register that moves onto it: on the strip
+# outline (signoff-strip-8) the latest port register sat 39 um from its new leaf's buffer and arrived 8 ps
+# after that leaf's own registers, which lie within 12 um of it.
+if {![info exists clock_wire_cost]} {
+  set clock_wire_cost 0
+}
 proc patch_clock_root {inst} {
   while {[string match BUF* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm A] getNet]
@@ -214,14 +220,16 @@ dict for {pin corners} $port_pins {
   dict for {leaf data} $leaves {
     lassign $data leaf_root lx ly leaf_arrival loads net
     set added [expr {[dict exists $clock_added $leaf] ? [dict get $clock_added $leaf] : 0}]
+    # The wire from the leaf's buffer to the register, at clock_wire_cost ps a um (0 in the patch stage).
+    set wire [expr {$clock_wire_cost * (abs($lx - $rx) + abs($ly - $ry))}]
     if {$leaf eq [$old getName] || $leaf_root ne $root || $loads >= 30 || $added >= $clock_leaf_cap
         || abs($lx - $rx) + abs($ly - $ry) > $clock_reach
-        || $leaf_arrival + $clock_leaf_cap * $clock_leaf_cost > $target} {
+        || $leaf_arrival + $clock_leaf_cap * $clock_leaf_cost + $wire > $target} {
       continue
     }
-    if {$leaf_arrival > $best_arrival} {
+    if {$leaf_arrival + $wire > $best_arrival} {
       set best $leaf
-      set best_arrival $leaf_arrival
+      set best_arrival [expr {$leaf_arrival + $wire}]
     }
   }
   if {$best eq ""} {

@@ -131,7 +131,10 @@ if {$wall_slew} {
   foreach name [split [string trim [read_file $out/objects/5_8_walls.txt]] \n] {
     dict set walls $name 1
   }
+  # Their load margin is 10% as well: a macro data input's driver beside the notch came back from the
+  # second start's route at 23.08 fF at FF against 23.04 (signoff-strip-8).
   set slew_margin_limit $wall_slew
+  set cap_margin 0.10
   set wall_limit 0
   foreach net [limit_nets] {
     if {[dict exists $walls [$net getName]] && [$net getName] ni $limit_names} {
@@ -140,6 +143,7 @@ if {$wall_slew} {
     }
   }
   set slew_margin_limit 310
+  set cap_margin 0.04
   puts "TOUCH: [dict size $walls] nets beside the notch, $wall_limit of them over $wall_slew ps of slew or near the load limit"
 }
 set split_target 5
@@ -165,6 +169,8 @@ foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 50
 if {$::env(VARIANT) eq "strip"} {
   set clock_prefix touch_clock
   set clock_split_half 1
+  # About 0.2 ps a um: 8 ps over the 39 um of signoff-strip-8's latest register (patch_clock.tcl).
+  set clock_wire_cost 0.2
   source $::env(FLOW_SCRIPTS)/patch_clock.tcl
 }
 
@@ -522,10 +528,11 @@ summary "after hold repair" 0
 # CORNER SPACING
 # Sign-off's routing check found corner-spacing pairs that the router had not marked: on the base outline two
 # on M2 between a wire and a register's pin and one on M5 (signoff-11), on the strip outline one on M5 and one
-# on M6 (signoff-strip-7). These nets lose their wires and are routed again with the touched nets.
+# on M6 (signoff-strip-7), and on the strip outline again one on M5 between _114043_, routed again here,
+# and net5079 (signoff-strip-8). These nets lose their wires and are routed again with the touched nets.
 set marker_nets [dict get {
   base {_007539_ _064731_ _106591_ net3054}
-  strip {_114043_ _120314_ _120452_}
+  strip {_114043_ _120314_ _120452_ net5079}
 } $::env(VARIANT)]
 foreach name $marker_nets {
   set net [$block findNet $name]
