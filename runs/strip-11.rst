@@ -33,7 +33,10 @@ start    script                  result
 3        ``3943245``             placed; stopped before its route: one net beside the notch
                                  whose loads lie about 180 um from the driver got a single
                                  buffer at the loads, where the wire alone sets the slew
-4        ``978d0b7``             placed; its route was not finished in this session (below)
+4        ``978d0b7``             placed and routed (3 rounds, splice); stopped in the corner
+                                 stage for the fifth start, since signoff-strip-8 had shown why
+                                 its register moves would leave the spread over (below)
+5        ``de07dee``             started at the end of the session (below)
 =======  ======================  ============================================================
 
 Second start
@@ -84,11 +87,17 @@ Fourth start
     TOUCH: 18 nets over a limit buffered
     TOUCH: 281 new cells, 291 cells new or changed, wires of 3 of 581 touched nets removed
 
-Its first round routed 1,235 nets in 29 min 36 s (28.4 GB peak) and left markers for a second round of
-48 nets, which was running when these records were written; no final stage or sign-off of it is
-recorded.
-The register moves and branch splits are the second start's, so the spread that signoff-strip-8
-read (52.6 ps at SS) stands for it too.
+Its first round routed 1,235 nets in 29 min 36 s (28.4 GB peak); three rounds in all ended before the
+splice. The register moves and branch splits were the second start's, so the spread that
+signoff-strip-8 read (52.6 ps at SS) would have stood for it too.
+
+Fifth start
+-----------
+
+signoff-strip-8's latest register sat 39 um from its new leaf's buffer and arrived 8 ps after that
+leaf's own registers (signoff-strip-8). The fifth start counts 0.2 ps a um from a leaf's buffer to a
+register that moves onto it, gives the nets beside the notch a 10% load margin, and routes ``net5079``
+again with ``_114043_``. Its run began at the end of the session; no result of it is recorded.
 
 In the first start the two outlines' scratch routes ran side by side; their routers held 26.6 and
 21.2 GB, the machine swapped, and this outline's router was paused until the base outline's ended.

@@ -213,9 +213,9 @@ outline's failing checks stand in signoff-strip-8's record and are not pending r
   the latest is one that the touch stage moved onto a leaf that the flow read 10.6 ps earlier, but
   whose buffer stands 39 um away, so that the wire to it ate the gain), 9
   slew pins on two nets beside the notch that the touch route took again, one load pin at FF and
-  one corner-spacing violation on M5. The touch stage of commit `978d0b7` buffers those two nets;
-  its run on the strip outline was not finished (strip-11). The register moves need to count the
-  wire from the new leaf's buffer to the register.
+  one corner-spacing violation on M5. The touch stage of commit `de07dee` buffers those two nets,
+  counts the wire from a new leaf's buffer to a moved register, gives the nets beside the notch a
+  10% load margin and routes the M5 pair again; its run on the strip outline began at the end of the session (strip-11).
 
 * The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
   to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
