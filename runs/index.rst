@@ -836,3 +836,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing: 1 corner-spacing violation; DRC and LVS pass; 9 slew and 1 load pin over; spread 52.6 ps
      - 23,806 um2 of cells
      - :doc:`signoff-strip-8`
+   * - signoff-strip-9
+     - whole sign-off of strip-11's fifth start (strip outline), without --record
+     - +5.7 at SS
+     - n/a
+     - -11.5 ps at FF (1 endpoint)
+     - 0
+     - routing passes; DRC and LVS pass; 1 load pin over; spread 51.0 ps
+     - 23,805 um2 of cells
+     - :doc:`signoff-strip-9`

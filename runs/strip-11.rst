@@ -36,7 +36,8 @@ start    script                  result
 4        ``978d0b7``             placed and routed (3 rounds, splice); stopped in the corner
                                  stage for the fifth start, since signoff-strip-8 had shown why
                                  its register moves would leave the spread over (below)
-5        ``de07dee``             started at the end of the session (below)
+5        ``de07dee``             routed (2 rounds), final stage and GDS; sign-off
+                                 (signoff-strip-9) below
 =======  ======================  ============================================================
 
 Second start
@@ -97,7 +98,20 @@ Fifth start
 signoff-strip-8's latest register sat 39 um from its new leaf's buffer and arrived 8 ps after that
 leaf's own registers (signoff-strip-8). The fifth start counts 0.2 ps a um from a leaf's buffer to a
 register that moves onto it, gives the nets beside the notch a 10% load margin, and routes ``net5079``
-again with ``_114043_``. Its run began at the end of the session; no result of it is recorded.
+again with ``_114043_``::
+
+    PATCH: 71 port registers moved to earlier clock leaves
+    TOUCH: 18 nets over a limit buffered
+    TOUCH after hold repair: setup 8.09 ps, hold 5.03 ps
+    TOUCH: 243 new cells, 253 cells new or changed, wires of 4 of 508 touched nets removed
+
+Four late registers found no leaf within reach once the wire counted. The route's first round took
+1,161 nets (24 min 38 s, 27.4 GB peak) and the second ended clean; the corner stage left 3 router
+markers at 219 pairs. The final stage read setup +5.65 ps and hold -11.54 ps at FF, with no pin over
+the slew limit: the repeater on ``_005545_`` made the scan hop from ``dw_data[218]`` to
+``write_ptr[2]``'s scan input fast, while the stage's hold repair had read that net's old extracted
+wire. Sign-off (signoff-strip-9) read the same hold miss, the spread at 51.0 ps (6 registers over),
+one load pin at FF (23.08 fF) and no routing violation.
 
 In the first start the two outlines' scratch routes ran side by side; their routers held 26.6 and
 21.2 GB, the machine swapped, and this outline's router was paused until the base outline's ended.

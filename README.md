@@ -33,8 +33,9 @@ outline the whole sign-off run in both modes at SS, TT and FF on extracted paras
 **SIGNOFF OPEN** on the beat-rate goal alone, every other check passing (signoff-12). On the strip outline sign-off fails (signoff-strip-8) on the port registers' spread (52.6 ps at SS
 against 50, 10 of 1,424 registers), 9 slew pins on two nets beside the notch (up to 347.4 ps
 against 320), one load pin at FF (23.08 fF against 23.04) and one corner-spacing violation on M5;
-setup, hold, DRC, LVS, equivalence, gate-level simulation and IR pass. The touch stage's settings
-for those two nets were run on the strip outline but not routed to the end or signed off (strip-11).
+setup, hold, DRC, LVS, equivalence, gate-level simulation and IR pass. The touch stage's later
+settings mend the slew pins and the M5 pair but miss hold by 11.5 ps at FF at one scan input
+(signoff-strip-9).
 The project's own clock report fails on clk_core skew (210 ps at SS on the base outline against
 the plan's 80) and insertion (535 ps against 500). In the picture the dark area in the northeast
 is the notch, the green blocks are the SRAM macros and the red and green marks on the edges are
@@ -215,7 +216,11 @@ outline's failing checks stand in signoff-strip-8's record and are not pending r
   slew pins on two nets beside the notch that the touch route took again, one load pin at FF and
   one corner-spacing violation on M5. The touch stage of commit `de07dee` buffers those two nets,
   counts the wire from a new leaf's buffer to a moved register, gives the nets beside the notch a
-  10% load margin and routes the M5 pair again; its run on the strip outline began at the end of the session (strip-11).
+  10% load margin and routes the M5 pair again; on the strip outline (strip-11's fifth start,
+  signoff-strip-9) that mended the slew pins and the M5 pair and took the spread to 51.0 ps (6
+  registers over), but the repeater on one of the two nets made a scan hop fast, and hold fails by
+  11.5 ps at FF at `write_ptr[2]`'s scan input: the stage's hold repair reads a changed net on its
+  old extracted wire. The load pin at FF (23.08 fF) stays.
 
 * The workload reads 823.6 source beats per kcycle against 1000, 822.9 to 833.3 over seeds 1
   to 6, with 0.800 to 0.815 live lines per data beat at the header merge as the plan states
