@@ -18,9 +18,12 @@ set unit [$block getDbUnitsPerMicron]
 # (1.5 ps a register) before the target. On the base outline a start with that rule and a target of 42 ps
 # moved registers up to 17 ps earlier, and hold repair needed 1,316 buffers on the paths that they launch
 # (143 in the first start); with 48 and 45 ps it needed 881 on the base outline and 295 on the strip.
-# The wires of both leaf nets are removed and routed again.
-set clock_late 48
-set clock_target 45
+# The wires of both leaf nets are removed and routed again. The touch stage sets its own late and target
+# offsets on the strip outline.
+if {![info exists clock_late]} {
+  set clock_late 48
+  set clock_target 45
+}
 set clock_reach 40
 set clock_leaf_cap 4
 set clock_leaf_cost 1.5

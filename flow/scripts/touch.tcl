@@ -27,6 +27,49 @@ source $::env(FLOW_SCRIPTS)/patch_common.tcl
 set unit [$block getDbUnitsPerMicron]
 
 summary before
+
+# LATE CLOCK SUBTREE (strip outline)
+# On the strip outline the lookup's registers hang below one buffer of the fifth tree level,
+# clkbuf_5_10_0_clk_core_regs (an LVT BUFx12), whose 970 registers read up to 55.6 ps after the mean at SS,
+# and 409 of them more than 45 ps after it, against 6 in the rest of the tree (strip-11 input, the retrim
+# stage's database). The fifth touch start split two branches below it, whose copies loaded its net, so that
+# its other branches' leaves came out 3 ps later and six port registers stayed 50.1 to 51.0 ps after the
+# mean at sign-off (signoff-strip-9). So each buffer two levels above the leaves of at least 8 registers over
+# clock_late at SS becomes SLVT: on that database the subtree's leaves then read 8.7 ps earlier at SS and
+# the latest register of the tree 47.9 ps after the mean, with 7 endpoints under 10 ps of setup at SS and 7
+# under 5 ps of hold at FF, as before the swap. A flavour swap keeps the cell's footprint and pins, so its
+# wires stay and it is no changed cell below. The late and target offsets of the register moves are 46 and
+# 43 ps here, 2 ps below the patch stage's, for the rise that the splits gave the other branches.
+if {$::env(VARIANT) eq "strip"} {
+  set clock_late 46
+  set clock_target 43
+  lassign [::clock_arrival::measure clk_core] name port_pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set spine {}
+  dict for {pin corners} $port_pins {
+    if {[dict get $corners slow] * 1e12 - $mean <= $clock_late} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set driver [net_driver [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
+    for {set level 0} {$level < 2 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {incr level} {
+      set driver [net_driver [pin_net [$driver getInst] A]]
+    }
+    if {$level == 2 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      dict incr spine [[$driver getInst] getName]
+    }
+  }
+  dict for {name count} $spine {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$count < 8 || ![regexp {^(BUFx\w+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    puts "TOUCH: $name ($master) above $count registers over $clock_late ps becomes ${stem}SL"
+  }
+  summary "after the late subtree's swap" 0
+}
 lassign [patch_open] before locked
 set extra_nets {}
 set clock_pins {}
@@ -131,8 +174,6 @@ if {$wall_slew} {
   foreach name [split [string trim [read_file $out/objects/5_8_walls.txt]] \n] {
     dict set walls $name 1
   }
-  # Their load margin is 10% as well: a macro data input's driver beside the notch came back from the
-  # second start's route at 23.08 fF at FF against 23.04 (signoff-strip-8).
   set slew_margin_limit $wall_slew
   set cap_margin 0.10
   set wall_limit 0
@@ -142,9 +183,21 @@ if {$wall_slew} {
       incr wall_limit
     }
   }
+  puts "TOUCH: [dict size $walls] nets beside the notch, $wall_limit of them over $wall_slew ps of slew or near the load limit"
+  # On this outline every net within 10% of its driver's load limit is buffered, beside the notch or not:
+  # a macro data input's driver, u_beat_path.u_buffer.u_build_low.wd_in[161] from _156458_, read 23.08 fF
+  # at FF against 23.04 at sign-off of the second and the fifth start (signoff-strip-8, signoff-strip-9)
+  # and lay within 10% of the limit in this stage, but was no wall net.
+  set near_load 0
+  foreach {name net} [margin_nets] {
+    if {$name ni $limit_names} {
+      lappend limit_names $name
+      incr near_load
+    }
+  }
   set slew_margin_limit 310
   set cap_margin 0.04
-  puts "TOUCH: [dict size $walls] nets beside the notch, $wall_limit of them over $wall_slew ps of slew or near the load limit"
+  puts "TOUCH: $near_load more nets within 10% of their drivers' load limit"
 }
 set split_target 5
 set split_failing {}
@@ -506,6 +559,62 @@ foreach name $limit_names {
   incr electrical
 }
 puts "TOUCH: $electrical nets over a limit buffered"
+
+# WIRES OF CHANGED NETS
+# A net whose pins this stage changed keeps its old extracted wire in this session, and a new net has none.
+# In the fifth start on the strip outline (strip-11) a repeater took a scan hop's 21 fF of old wire off the
+# launching register's output, which still drove it here: the hop read 24.9 ps of hold at FF in this
+# session and -11.5 ps at sign-off (signoff-strip-9), where that wire had become 1.9 fF. So before the
+# repairs, every signal net of a cell that is new or has moved, and every signal net in extra_nets, is
+# estimated afresh from placement (a Steiner tree on the platform's layer values; that net read 2.7 fF so).
+# The estimator needs a whole estimate first, and the extraction is then read again for every other net;
+# with the source left at placement, the repairs below estimate the nets that they change in the same way.
+# insert_buffer stopped in that state (EST-0104, the sixth start's first try), so it comes after the
+# buffering above. Clock nets keep the extra hold uncertainty of the clock part. The base outline's touch
+# (route-10), signed off in signoff-12 with every check but the beat goal met, ran without this estimate
+# and keeps that behaviour.
+if {[dict get {base 0 strip 1} $::env(VARIANT)]} {
+  estimate_parasitics -placement
+  # The clock part reuses the name corners for its arrivals, so the corners are named here.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_6_patch.spef
+  }
+  set state [cell_state]
+  set estimate_nets {}
+  foreach {name cell} $state {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $cell 1 end]} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set estimate_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $extra_nets {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set estimate_nets $name $net
+    }
+  }
+  est::set_parasitics_src placement
+  set estimated 0
+  dict for {name net} $estimate_nets {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
+    incr estimated
+  }
+  sta::delays_invalid
+  puts "TOUCH: $estimated changed signal nets estimated from placement"
+  summary "after the estimate of changed nets"
+}
 
 # SETUP
 # Paths under 8 ps at SS have their drivers sized up in place, SLVT allowed, as in the patch stage: the touch
