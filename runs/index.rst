@@ -845,3 +845,21 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - routing passes; DRC and LVS pass; 1 load pin over; spread 51.0 ps
      - 23,805 um2 of cells
      - :doc:`signoff-strip-9`
+   * - strip-12
+     - strip outline of the mended netlist, touch stage of commit ``0f482f9`` on strip-10's retrimmed database to GDS and views (late subtree's buffer to SLVT, changed nets estimated before the repairs)
+     - +4.4 (final stage)
+     - 0.00
+     - +1.7 ps at FF (final stage)
+     - 0
+     - 0 router markers after the touch route's second round; 2 at 176 corner pairs
+     - 170,703 placed cells
+     - :doc:`strip-12`
+   * - signoff-strip-10
+     - whole sign-off of strip-12 (strip outline): SIGNOFF OPEN on the beat-rate goal alone
+     - +4.4 at SS
+     - n/a
+     - +1.7 ps at FF
+     - 0
+     - every check passes; DRC and LVS pass; no pin over a limit; spread 44.5 ps
+     - 23,793 um2 of cells
+     - :doc:`signoff-strip-10`
