@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault signoff-run own-checks vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
+	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
 	destination-zero-probe bench-rate reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
@@ -31,6 +31,7 @@ xcheck:
 	$(MAKE) --no-print-directory reset-data-fault
 	scripts/unassigned_check.sh
 	$(MAKE) --no-print-directory unassigned-fault
+	$(MAKE) --no-print-directory nonscan-fault
 
 # PROTOCOL MODELS
 # Outside CI.
@@ -375,6 +376,7 @@ own-checks:
 	status=0; \
 	scripts/scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/scan_chains.txt || status=1; \
 	python3 scripts/vt_share.py $(FINAL)/6_final.v || status=1; \
+	python3 scripts/nonscan_flops.py $(FINAL)/6_final.v scripts/nonscan_flops.txt || status=1; \
 	for corner in slow fast; do \
 	  DATABASE=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef CORNER=$$corner FLOW_OUT=build/clock-report-$(OUTLINE) \
 	    FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} FLOW_SDC=flow/constraints/func.sdc \
@@ -400,6 +402,23 @@ scan-shift-fault:
 	grep -q "^chain  5: .*passes no data" build/scan-shift-fault/sim/scan_shift.log
 	grep -q "^chain 12: .*behaves as length 845, inversion 1" build/scan-shift-fault/sim/scan_shift.log
 	echo "the scan shift failed on the cut and the bypassed chain, as it must"
+
+# The non-scan check must pass a netlist of exactly the listed plain flip-flops beside a scan flip-flop, and
+# fail once a plain flip-flop is added that the list does not name or a listed one is left out.
+NONSCAN_FAULT := build/nonscan-fault
+nonscan-fault:
+	mkdir -p $(NONSCAN_FAULT)
+	awk '!/^#/ && NF { printf "  DFFASRHQNx1_ASAP7_75t_L \\%s (.CLK(clk));\n", $$1 }' scripts/nonscan_flops.txt \
+	  > $(NONSCAN_FAULT)/listed.v
+	echo '  SDFHx1_ASAP7_75t_L u_scan (.CLK(clk));' >> $(NONSCAN_FAULT)/listed.v
+	python3 scripts/nonscan_flops.py $(NONSCAN_FAULT)/listed.v scripts/nonscan_flops.txt
+	(cat $(NONSCAN_FAULT)/listed.v; echo '  DFFHQNx1_ASAP7_75t_L u_plain (.CLK(clk));') > $(NONSCAN_FAULT)/extra.v
+	if python3 scripts/nonscan_flops.py $(NONSCAN_FAULT)/extra.v scripts/nonscan_flops.txt; then \
+	  echo "the non-scan check passed an unlisted plain flip-flop"; exit 1; fi
+	sed 1d $(NONSCAN_FAULT)/listed.v > $(NONSCAN_FAULT)/missing.v
+	if python3 scripts/nonscan_flops.py $(NONSCAN_FAULT)/missing.v scripts/nonscan_flops.txt; then \
+	  echo "the non-scan check passed a netlist without a listed flip-flop"; exit 1; fi
+	echo "the non-scan check failed on an unlisted plain flip-flop and on a missing listed one, as it must"
 
 # The SLVT share must fail on a netlist that is mostly SLVT, and the clock report on a database without a tree.
 vt-share-fault:

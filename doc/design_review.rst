@@ -197,7 +197,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The revised power grid is not shown to meet 3%. The estimate table predicts about 0.3% where the first routed database measured 7.3% and 9.9%, the first VSS landing row lies at y = 43.2 um above the count macros, and cell power and the chip's share are left out.
      - high
      - Open. The M8 and M9 straps and the macro straps were revised (plan, section Power grid and IR drop). The chip's share of the drop is not yet set.
-     - The ``ir`` check with placed cell and macro power on the workload: 2.47% on VSS and 1.46% on VDD on route-6 (signoff-3), 2.50% and 1.46% after the ECO stage (signoff-4), against 3%. The chip's share of the drop is still not set.
+     - The ``ir`` check with placed cell and macro power on the workload: 2.40% on VSS and 1.47% on VDD on the base outline (route-10, signoff-12), 2.25% and 1.51% on the strip outline (strip-12, signoff-strip-10), against 3%. The chip's share of the drop is still not set.
    * - U3
      - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
      - high
@@ -227,7 +227,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The timing budget leaves out clock skew and OCV, and the macro read figure is not an SS figure.
      - medium
      - As row T11, the budget table is an estimate and the sign-off timing check decides.
-     - The ``slack`` check of signoff-4 (propagated clocks, 5% OCV, SS, TT and FF): setup and the clock-gating checks pass, hold misses by 15.8 ps at FF on 105 scan paths. ``scripts/clock_report.tcl`` on eco-4 reads 199 ps of skew over register and macro clock pins at SS and 133 ps at FF, against the plan's 80 ps, and the ``clocks`` check a port-register spread of 61 ps against 50 (signoff-4). Open.
+     - The ``slack`` check of signoff-12 and signoff-strip-10 (propagated clocks, 5% OCV, SS, TT and FF, both modes): setup and hold pass at every corner on both outlines (setup +7.5 and +4.4 ps at SS, hold +4.3 and +1.7 ps at FF), and the ``clocks`` check's port-register spread passes at 39.7 and 44.5 ps at SS against 50. ``scripts/clock_report.tcl`` reads 210.2 ps of skew over register and macro clock pins at SS on the base outline (signoff-12) and 147.1 ps on the strip outline (strip-12), against the plan's 80 ps. Open for the skew.
    * - U9
      - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
      - medium
@@ -236,13 +236,13 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
    * - U10
      - Full scan is not met. The 12 core valid and ready port flops and ``reg_ack`` are plain flops with an asynchronous clear.
      - medium
-     - Open. Either observe flops are added or the exception is recorded with its reason.
-     - ``make scan-shift`` shifts every chain but does not list the flops left out. Open: a list of non-scan flops.
+     - The exception is recorded with its reason: the kit has no scan flip-flop with an asynchronous reset, so these flops and the reset synchronizer stages stay plain (plan, section Clocks and scan). No observe flops are added, so a stuck fault on them is not seen by scan.
+     - ``scripts/nonscan_flops.py`` in ``make own-checks`` holds the plain flip-flops of the final netlist to ``scripts/nonscan_flops.txt``: 21 on both outlines (8 synchronizer stages, 12 port flops, ``reg_ack``) beside 26,117 scan flip-flops (route-10, strip-12); ``make nonscan-fault`` (in CI) shows it failing on an unlisted plain flop and on a missing listed one. ``make scan-shift`` shifts every chain.
    * - U11
      - The outline was sized from the cell area before scan insertion.
      - low
      - Open. The outline uses the 19,307 um2 of synthesis with the scan flops at plain size (plan, section Floorplan).
-     - ``make check`` in CI, which judges the placed database after the swap to scan flops. On route-6 the outline starts at 50.3% of the L from synthesis' area, and detailed placement, with scan flops, port buffers and tie cells, reports 31,827 um2, 42% of the core.
+     - ``make check`` in CI, which judges the placed database after the swap to scan flops. On route-10 (RTL revision 3) the outline starts at 50.5% of the L from synthesis' area, and sign-off reads 23,637 um2 of cells in the final database, 44.3% of the core (signoff-12).
    * - U12
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low

@@ -79,6 +79,9 @@ at SS and hold +1.71 ps at FF.
 Own checks on the final database (``make own-checks OUTLINE=strip``): the scan shift passes on all 32
 chains (1,786 edges); 170,703 cells, SLVT share 12.5%; the clock report fails on clk_core skew, 147.1 ps
 at SS (insertion 346.7 to 493.8 ps) and 106.7 ps at FF (211.2 to 317.8 ps), against the plan's 80 ps.
+``scripts/nonscan_flops.py`` (added after this run, now part of the own checks) passes on this final
+netlist and on route-10's: 26,117 scan flip-flops and 21 plain ones, the 8 reset synchronizer stages,
+the 12 core valid and ready port flip-flops and ``reg_ack`` that ``scripts/nonscan_flops.txt`` lists.
 ``make views-check OUTLINE=strip`` passes (setup WNS 4.43 ps, hold WNS 21.05 ps in the views' SDC
 sessions), and ``make compare-pins`` passes (1,377 kept pins in place, 56 of 56 notch-wall pins moved).
 

@@ -64,7 +64,7 @@ on both outlines (signoff-10, signoff-strip-6).
 | clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 325.0 to 535.3 ps (skew 210.2 ps), FF 202.6 to 344.8 ps (skew 142.2 ps), macros included (`scripts/clock_report.tcl`) | SS 346.7 to 493.8 ps (skew 147.1 ps), FF 211.2 to 317.8 ps (skew 106.7 ps) | signoff-12, strip-12 |
 | clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 83.6 to 112.1 ps, FF 50.1 to 69.1 ps | SS 81.6 to 112.6 ps, FF 47.8 to 69.9 ps | signoff-12, strip-12 |
 | clock-pin slew at TT | at most 60 ps | 29.5 ps | 39.9 ps | signoff-12, signoff-strip-10 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges) | the base outline's chains; shift passes on all 32 (1,786 edges) | signoff-12, strip-12 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges); 26,117 scan flip-flops and the 21 plain ones that the plan lists (`scripts/nonscan_flops.py`) | the base outline's chains; shift passes on all 32 (1,786 edges); the same 21 plain flip-flops | signoff-12, strip-12 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
 | beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`) | the same RTL | bench-8, bench-10 |
@@ -107,10 +107,14 @@ outline (`make -f flow/flow.mk VARIANT=base gds views`, then `VARIANT=strip`), r
 sign-off command on each (`signoff/boomslang_dfe_strip.toml` holds the strip outline's files,
 feed points and [frozen] table), then the project's own checks (`make own-checks
 OUTLINE=...`): the scan shift through every chain (`scripts/scan_shift.sh`), the SLVT share
-(`scripts/vt_share.py`) and the clock insertion delay and skew at both corners
+(`scripts/vt_share.py`), the flip-flops left out of the chains against the plan's exceptions
+(`scripts/nonscan_flops.py` with `scripts/nonscan_flops.txt`: the eight reset synchronizer
+stages, the 12 core valid and ready port flip-flops and `reg_ack`, which the kit's scan
+flip-flop cannot hold, since it has no asynchronous reset) and the clock insertion delay and skew at both corners
 (`scripts/clock_report.tcl`); last, it compares the kept pins of the two outlines (`make
 compare-pins`). It takes many hours. Each own check is shown failing on a bad input: `make
-scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make
+scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make nonscan-fault`
+(an unlisted plain flip-flop and a missing listed one; in CI), `make
 clock-report-fault` (a database without a tree), `make compare-pins-fault` and `make
 xcheck-fault`. `make bench-misses` runs the bench cases that fail, one of which also stands in
 the run list. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
