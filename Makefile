@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
+	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault interface-pins interface-pins-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
 	destination-zero-probe bench-rate reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
@@ -58,6 +58,31 @@ PINS_FIRST ?= build/flow/base/views/pins.csv
 PINS_SECOND ?= build/flow/strip/views/pins.csv
 compare-pins:
 	python3 scripts/compare_pins.py $(PINS_FIRST) $(PINS_SECOND)
+
+# Each outline's pin list against the interface specification's port tables, by name and direction.
+interface-pins:
+	status=0; \
+	for outline in base strip; do \
+	  python3 scripts/interface_pins.py doc/interface.rst build/flow/$$outline/views/pins.csv || status=1; \
+	done; \
+	exit $$status
+
+# It must fail on copies of the base outline's pin list with a pin left out, a direction turned and a pin added.
+INTERFACE_FAULT := build/interface-pins-fault
+interface-pins-fault:
+	mkdir -p $(INTERFACE_FAULT)
+	grep -v '^reg_req,' $(PINS_FIRST) > $(INTERFACE_FAULT)/missing.csv
+	sed 's/^map_lkp_valid,input,/map_lkp_valid,output,/' $(PINS_FIRST) > $(INTERFACE_FAULT)/turned.csv
+	(cat $(PINS_FIRST); grep '^reg_req,' $(PINS_FIRST) | sed 's/^reg_req,/reg_spare,/') > $(INTERFACE_FAULT)/extra.csv
+	for case in missing turned extra; do \
+	  if python3 scripts/interface_pins.py doc/interface.rst $(INTERFACE_FAULT)/$$case.csv > $(INTERFACE_FAULT)/$$case.log 2>&1; then \
+	    echo "the interface pin check passed the $$case case"; exit 1; fi; \
+	  grep -q "^INTERFACE PINS FAIL: 1 differences" $(INTERFACE_FAULT)/$$case.log || { cat $(INTERFACE_FAULT)/$$case.log; exit 1; }; \
+	done
+	grep -q "^missing reg_req: " $(INTERFACE_FAULT)/missing.log
+	grep -q "^direction map_lkp_valid: output" $(INTERFACE_FAULT)/turned.log
+	grep -q "^extra reg_spare: " $(INTERFACE_FAULT)/extra.log
+	echo "the interface pin check failed on the missing, the turned and the added pin, as it must"
 
 compare-pins-fault:
 	mkdir -p build/compare-pins-fault
@@ -367,6 +392,7 @@ signoff:
 	  $(MAKE) --no-print-directory views-check OUTLINE=$$outline || status=1; \
 	done; \
 	$(MAKE) --no-print-directory compare-pins || status=1; \
+	$(MAKE) --no-print-directory interface-pins || status=1; \
 	exit $$status
 
 signoff-run:

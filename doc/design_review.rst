@@ -231,8 +231,8 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
    * - U9
      - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
      - medium
-     - Open.
-     - +test=reset_core, +test=reset_reg and +test=reset_both cover one release phase each. Open: both resets swept over the handshake with a random release phase, and a read-back case with ``dram_r_err``.
+     - Partly done: the reset tests sweep each reset over a register transfer, and a kept source's read-back of beat 0 returns ``dram_r_err``.
+     - +test=reset_core, +test=reset_reg and +test=reset_both each place their reset at minimum length in every clk_core cycle of a window write, every 1, 5 and 3 cycles (``sweep_transfer``), read the word back after each, and raise a valid in the first cycle after a core reset; each reset asserts at a random phase (0.21 to 0.61 ns after a time step) and is released 0.23 ns after its last counted edge, and +test=reset_both runs from random register contents (``+verilator+rand+reset+2`` in its run) with the scanner macros random. +test=read_error with then=kept_beat0_error returns ``dram_r_err`` on the release read of beat 0 for six kept sources. Open: a random release phase.
    * - U10
      - Full scan is not met. The 12 core valid and ready port flops and ``reg_ack`` are plain flops with an asynchronous clear.
      - medium
@@ -246,8 +246,8 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
    * - U12
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low
-     - No change. The top module has 1,431 signal port bits, 56 of them ``cmp_``, as the table gives. The comparison also holds the VDD and VSS straps as pins, which would make the two more, but the pin list of strip-1 was not read again.
-     - Port bits of the RTL counted from Verilator's port list (bench-7), ``make compare-pins`` (strip-1). Open: kept pins compared by name against the interface port list.
+     - No change. The top module has 1,431 signal port bits, 56 of them ``cmp_``, as the table gives, and the comparison also holds the VDD and VSS straps as pins, which makes the two more.
+     - Port bits of the RTL counted from Verilator's port list (bench-7), ``make compare-pins`` (strip-12: 1,377 kept pins, the 1,375 kept port bits and the VDD and VSS straps). ``make interface-pins`` (``scripts/interface_pins.py``) holds each outline's pin list to the interface specification's port tables by name and direction: 67 ports, 1,431 bits, 1,375 of them kept and 56 ``cmp_``, and no other signal pin, on the final views of route-10 and strip-12; ``make interface-pins-fault`` shows it failing on a missing, a turned and an added pin.
    * - U13
      - At a residency of 8 cycles, 8 entries are too few in about 16% of the beats.
      - budget

@@ -84,6 +84,8 @@ netlist and on route-10's: 26,117 scan flip-flops and 21 plain ones, the 8 reset
 the 12 core valid and ready port flip-flops and ``reg_ack`` that ``scripts/nonscan_flops.txt`` lists.
 ``make views-check OUTLINE=strip`` passes (setup WNS 4.43 ps, hold WNS 21.05 ps in the views' SDC
 sessions), and ``make compare-pins`` passes (1,377 kept pins in place, 56 of 56 notch-wall pins moved).
+``make interface-pins`` (added after this run) passes on this outline's and route-10's pin lists: 67 ports
+and 1,431 bits of the interface specification, each with its direction, and no other signal pin.
 
 Sign-off of the final database (signoff-strip-10) gives SIGNOFF OPEN on the beat-rate goal alone:
 setup +4.4 ps at SS, hold +1.7 ps at FF, the spread 44.5 ps at SS, no slew or load pin over and no

@@ -73,7 +73,7 @@ on both outlines (signoff-10, signoff-strip-6).
 | mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4, signoff-12 |
 | static IR drop | at most 3% per rail | 2.40% on VSS, 1.47% on VDD (152.8 mW on the workload at TT) | 2.25% on VSS, 1.51% on VDD (153.3 mW) | signoff-12, signoff-strip-10 |
 | layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no routing violation at sign-off | routed on M2 to M7, no routing violation at sign-off | signoff-12, signoff-strip-10 |
-| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists) | strip-12 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists); both pin lists hold the interface's 1,431 port bits by name and direction (`make interface-pins`) | strip-12 |
 | DRC and LVS | clean | DRC and LVS clean | DRC and LVS clean | signoff-12, signoff-strip-10 |
 
 ## Using it
@@ -112,10 +112,11 @@ OUTLINE=...`): the scan shift through every chain (`scripts/scan_shift.sh`), the
 stages, the 12 core valid and ready port flip-flops and `reg_ack`, which the kit's scan
 flip-flop cannot hold, since it has no asynchronous reset) and the clock insertion delay and skew at both corners
 (`scripts/clock_report.tcl`); last, it compares the kept pins of the two outlines (`make
-compare-pins`). It takes many hours. Each own check is shown failing on a bad input: `make
+compare-pins`) and holds each outline's pin list to the interface specification's port tables
+by name and direction (`make interface-pins`). It takes many hours. Each own check is shown failing on a bad input: `make
 scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make nonscan-fault`
 (an unlisted plain flip-flop and a missing listed one; in CI), `make
-clock-report-fault` (a database without a tree), `make compare-pins-fault` and `make
+clock-report-fault` (a database without a tree), `make compare-pins-fault`, `make interface-pins-fault` (a missing, a turned and an added pin) and `make
 xcheck-fault`. `make bench-misses` runs the bench cases that fail, one of which also stands in
 the run list. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
 mutants change no output (about 10 minutes), and `make proofs-fault` shows each proof failing
