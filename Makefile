@@ -2,7 +2,7 @@ CONFIG := signoff/boomslang_dfe.toml
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
-	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault interface-pins interface-pins-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
+	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault interface-pins interface-pins-fault bench-resets bench-resets-build bench-resets-runs bench-resets-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
 	destination-zero-probe bench-rate reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
@@ -272,6 +272,49 @@ proofs-fault:
 # The workload run with a probe bound into the race tracker and the context table, which prints the
 # tracker occupancy, the commit waits and the sources placed on their destination's bank. The sign-off
 # bench cannot reach inside the design, so the probe stays out of design.json.
+# The three reset tests with +release_phase, which releases each reset at a random phase of both clocks, over
+# eight seeds each; reset_both and reset_core also start from random register contents. Outside CI.
+RESET_SEEDS := 1 2 3 4 5 6 7 8
+BENCH_RESETS := build/bench-resets
+BENCH_SOURCES :=
+bench-resets:
+	$(MAKE) --no-print-directory bench-resets-build
+	$(MAKE) --no-print-directory bench-resets-runs
+bench-resets-build:
+	mkdir -p $(BENCH_RESETS)
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(BENCH_RESETS)/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(['$(BENCH_SOURCES)' + f for f in d['files']] + \
+	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
+	  d['bench']['files']))") > $(BENCH_RESETS)/build.log
+bench-resets-runs:
+	status=0; \
+	for seed in $(RESET_SEEDS); do \
+	  for run in "+test=reset_core +verilator+rand+reset+2 +verilator+seed+$$seed" "+test=reset_reg" \
+	             "+test=reset_both +verilator+rand+reset+2 +verilator+seed+$$seed"; do \
+	    log=$(BENCH_RESETS)/run.log; \
+	    $(BENCH_RESETS)/obj/tb $$run +seed=$$seed +zone_cleared +release_phase +period_ns=1 > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log; then echo "PASS $$run +seed=$$seed"; \
+	    else echo "FAIL $$run +seed=$$seed: $$(grep -m1 -i error $$log)"; status=1; fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# The same runs must fail on a design whose reset synchronizers never raise their registered copy, so that
+# no unit takes the synchronous reset (tests/cases/reset_copy_stuck.sed).
+bench-resets-fault:
+	rm -rf build/bench-resets-fault && mkdir -p build/bench-resets-fault/src
+	cp -r rtl build/bench-resets-fault/src/
+	sed -i -f tests/cases/reset_copy_stuck.sed build/bench-resets-fault/src/rtl/dfe_reset_sync.sv
+	grep -q "stage_copy <= 1'b0;" build/bench-resets-fault/src/rtl/dfe_reset_sync.sv
+	$(MAKE) --no-print-directory bench-resets-build BENCH_RESETS=build/bench-resets-fault \
+	  BENCH_SOURCES=build/bench-resets-fault/src/
+	if $(MAKE) --no-print-directory bench-resets-runs BENCH_RESETS=build/bench-resets-fault RESET_SEEDS=1 \
+	  > build/bench-resets-fault/runs.log 2>&1; then \
+	  echo "the reset runs passed a design whose units take no reset"; exit 1; fi
+	cat build/bench-resets-fault/runs.log | grep "^PASS\|^FAIL"
+	grep -q "^FAIL +test=reset_core" build/bench-resets-fault/runs.log
+	echo "the reset runs failed on the design whose units take no reset, as it must"
+
 bench-probe:
 	mkdir -p build/bench-probe
 	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-probe/obj -o tb --top-module boomslang_dfe_tb \

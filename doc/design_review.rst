@@ -231,8 +231,8 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
    * - U9
      - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
      - medium
-     - Partly done: the reset tests sweep each reset over a register transfer, and a kept source's read-back of beat 0 returns ``dram_r_err``.
-     - +test=reset_core, +test=reset_reg and +test=reset_both each place their reset at minimum length in every clk_core cycle of a window write, every 1, 5 and 3 cycles (``sweep_transfer``), read the word back after each, and raise a valid in the first cycle after a core reset; each reset asserts at a random phase (0.21 to 0.61 ns after a time step) and is released 0.23 ns after its last counted edge, and +test=reset_both runs from random register contents (``+verilator+rand+reset+2`` in its run) with the scanner macros random. +test=read_error with then=kept_beat0_error returns ``dram_r_err`` on the release read of beat 0 for six kept sources. Open: a random release phase.
+     - Done in the bench: the reset tests sweep each reset over a register transfer, ``make bench-resets`` runs them again with each release at a random phase of both clocks, and a kept source's read-back of beat 0 returns ``dram_r_err``.
+     - +test=reset_core, +test=reset_reg and +test=reset_both each place their reset at minimum length in every clk_core cycle of a window write, every 1, 5 and 3 cycles (``sweep_transfer``), read the word back after each, and raise a valid in the first cycle after a core reset; each reset asserts at a random phase (0.21 to 0.61 ns after a time step) and is released 0.23 ns after its last counted edge, and +test=reset_both runs from random register contents (``+verilator+rand+reset+2`` in its run) with the scanner macros random. +test=read_error with then=kept_beat0_error returns ``dram_r_err`` on the release read of beat 0 for six kept sources. ``make bench-resets`` runs the three reset tests with ``+release_phase``, which releases each reset a further 0 to 9.99 ns after its last counted edge, over seeds 1 to 8 (reset_core and reset_both from random register contents): 24 of 24 pass; ``make bench-resets-fault`` shows them failing on a design whose reset synchronizers never raise their registered copy. These runs stand outside the sign-off's run list, so gate-level simulation does not repeat them.
    * - U10
      - Full scan is not met. The 12 core valid and ready port flops and ``reg_ack`` are plain flops with an asynchronous clear.
      - medium

@@ -910,7 +910,12 @@ module boomslang_dfe_tb;
       @(posedge clk_core or posedge clk_reg);
   endtask
 
-  // Asserted between edges, held for the given number of edges of each clock, released between edges.
+  // Asserted between edges, held for the given number of edges of each clock, released between edges. With
+  // +release_phase the release comes a further 0 to 9.99 ns later, so that it falls at a random phase of both
+  // clocks (make bench-resets); without it every run keeps its times.
+  bit release_phase = 1'b0;
+  initial release_phase = $test$plusargs("release_phase");
+
   task automatic pulse_resets(input bit core, input bit register, input int core_cycles, input int reg_cycles);
     #(0.21 + 0.01 * random_range(0, 40));
     if (core)
@@ -921,6 +926,8 @@ module boomslang_dfe_tb;
       $display("cycle %0d: %s asserted", cycle, core && register ? "both resets" : core ? "rst_core_n" : "rst_reg_n");
     wait_edges(core_cycles, reg_cycles);
     #(0.23);
+    if (release_phase)
+      #(0.01 * random_range(0, 999));
     if (core)
       rst_core_n = 1'b1;
     if (register)

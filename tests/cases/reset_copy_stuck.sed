@@ -1,0 +1,1 @@
+s/stage_copy <= stages\[1\];/stage_copy <= 1'b0;/

@@ -118,7 +118,9 @@ scan-shift-fault` (a cut and a bypassed chain), `make vt-share-fault`, `make non
 (an unlisted plain flip-flop and a missing listed one; in CI), `make
 clock-report-fault` (a database without a tree), `make compare-pins-fault`, `make interface-pins-fault` (a missing, a turned and an added pin) and `make
 xcheck-fault`. `make bench-misses` runs the bench cases that fail, one of which also stands in
-the run list. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
+the run list. `make bench-resets` runs the three reset tests over eight seeds with each reset
+released at a random phase of both clocks (`+release_phase`; 24 of 24 pass), and `make
+bench-resets-fault` shows them failing on a design whose units take no synchronous reset. `make proofs` runs the k-induction proofs (SymbiYosys) that the surviving
 mutants change no output (about 10 minutes), and `make proofs-fault` shows each proof failing
 on a faulty copy of its module. `make bench-probe` runs the workload with a probe bound into
 the race tracker, which prints its occupancy and commit waits.
