@@ -161,9 +161,11 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 ``cmp_ack_valid``      input      109.740                   196.460        149.264
 =====================  =========  ========================  =============  ==============
 
-The figures are those of the 196.56 um outline of RTL revision 2, from the pin lists of
-both outlines' final routed databases (patch-9 and patch-11). ``make compare-pins`` on those
-two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved.
+The figures are those of RTL revision 3, from the pin lists of both outlines' final routed
+databases (route-10 and strip-12); revision 2's lists gave the same (patch-9, patch-11). ``make
+compare-pins`` on the two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved,
+and ``make interface-pins`` finds each of the interface's 1,431 port bits in both lists with its
+direction.
 
 Hand-off views
 --------------
@@ -180,7 +182,7 @@ file                         content                                          ma
 ===========================  ===============================================  ==============================================
 ``boomslang_dfe.odb``        routed database                                  copy of the final database
 ``boomslang_dfe.gds``        layout with cells and macros                     the flow's KLayout merge of the final DEF
-``boomslang_dfe.lef``        abstract: 397.44 x 198.72 um, signal pins on M4  ``write_abstract_lef -bloat_occupied_layers``,
+``boomslang_dfe.lef``        abstract: 393.12 x 196.56 um, signal pins on M4  ``write_abstract_lef -bloat_occupied_layers``,
                              and M5, ``VDD`` and ``VSS`` as their M9 straps   then the notch is cut from the obstructions
 ``boomslang_dfe_slow.lib``   timing model at SS, 0.63 V, 100 C                ``write_timing_model``, ``func`` mode
 ``boomslang_dfe_fast.lib``   timing model at FF, 0.77 V, 0 C                  ``write_timing_model``, ``func`` mode
@@ -198,7 +200,7 @@ Abstract:
   its obstructions cover only the L, and the notch is left open for the compression
   engine's cluster, which the chip places inside our bounding box. The M8 and M9
   obstructions cover the whole box, because our straps on both cross the notch.
-- The supply pins are only the M9 straps (36 for ``VDD``, 37 for ``VSS`` in the grid of route-5). The database
+- The supply pins are only the M9 straps (36 for ``VDD`` and 36 for ``VSS`` on route-10 and strip-12). The database
   also holds the M8 strap ends on the west and east edges and short M9 stubs at the die
   edge as supply pins, and the session leaves them out of the abstract and the pin list.
 
@@ -215,15 +217,16 @@ Timing models:
   (``min_clock_tree_path`` and ``max_clock_tree_path``), setup and hold of every timed
   input, and clock-to-output tables over the load.
 - ``write_timing_model`` gives the cell area of the netlist. The model takes the bounding
-  box instead (78,979 um2), and ``VDD`` and ``VSS`` become pg_pins on the corner's voltage.
+  box instead (77,272 um2), and ``VDD`` and ``VSS`` become pg_pins on the corner's voltage.
 - Ports without arcs besides the test controls: ``dram_ar_addr[5:2]`` and
   ``dram_aw_addr[5:2]``, which are constant 0 because the block addresses beats 0 to 3 of
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
-  292 to 437 ps for ``clk_core`` at SS and 190 to 293 ps at FF on the base outline (patch-9),
-  and 307 to 449 ps at SS and 191 to 295 ps at FF on the strip outline (patch-11). A wrapper
-  whose flops were clocked at the edge failed hold by up to 218 ps at SS on our inputs
-  (patch-9's views, as on trim-1's; 213 ps on route-5's, views-1).
+  308.6 to 475.7 ps for ``clk_core`` at SS and 200.8 to 315.6 ps at FF on the base outline
+  (route-10), and 333.3 to 437.9 ps at SS and 209.8 to 290.3 ps at FF on the strip outline
+  (strip-12); ``clk_reg`` 78.4 to 96.5 ps and 77.4 to 98.1 ps at SS. A wrapper whose flops were
+  clocked at the edge failed hold by up to 196.2 ps at SS on the base outline's inputs and
+  227.5 ps on the strip outline's (the trial below).
 
 Constraints:
 
@@ -252,42 +255,48 @@ Pin list:
 Trial on the routed databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of both outlines are built from their final databases (base: patch-9; strip:
-patch-11), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
+The views of both outlines are built from their final databases (base: route-10; strip:
+strip-12), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
 abstract and both models, as an integrator would:
 
 =========  ======  ================================================  ================================================
 outline    corner  wrapper, propagated clocks (setup, hold, ps)      wrapper, ideal clocks (setup, hold, ps)
 =========  ======  ================================================  ================================================
-base       SS      274.6, -218.3                                     687.9, 154.8
-base       FF      562.0, -170.7                                     819.5, 76.5
-strip      SS      323.3, -195.2                                     605.1, 99.3
-strip      FF      597.6, -150.9                                     779.8, 44.7
+base       SS      253.7, -196.2                                     637.5, 113.6
+base       FF      557.3, -161.4                                     804.8, 52.4
+strip      SS      311.9, -227.5                                     631.3, 96.2
+strip      FF      583.9, -170.4                                     793.0, 43.0
 =========  ======  ================================================  ================================================
 
 With propagated clocks the wrapper's own tree clocks its flops near the edge, far ahead of our
 insertion, which is the hold miss that the bullet on clock insertion above describes; with
 ideal clocks at the models' insertion every path passes. The functional SDC read back with
-only the kit's Liberty, our netlist and our SPEF gives setup slack of +0.20 ps on the base
-outline, the flow's own figure (patch-9; sign-off reads +2.6 ps), and +6.1 ps on the strip outline, where the flow's final stage
-and sign-off read +17.8 ps (patch-11; on patch-6 +1.7 ps against +7.1). The difference on the
-strip outline is not traced.
+only the kit's Liberty, our netlist and our SPEF gives setup slack of +7.49 ps and hold slack
+of +17.31 ps on the base outline (signoff-12 reads +7.5 ps of setup at SS), and +4.43 ps and
++21.05 ps on the strip outline (signoff-strip-10 reads +4.4 ps).
 
 Known misses
 ------------
 
 Neither outline is signed off; the open items with their figures stand in the README and in
-``signoff/pending``. The layout figures below are those of RTL revision 2, and the views
-in this document were written from its databases. RTL revision 3 changes no port and is being
-laid out again. For integration they mean:
+``signoff/pending``. The figures below are those of RTL revision 3's layout, and the views in
+this document were written from its final databases (route-10, strip-12). For integration they
+mean:
 
 - Base outline: every sign-off check passes; the goal of 1000 source beats per kcycle is not
-  met (823.6 on RTL revision 3, bench-8). Timing, hold, port budgets, slew and load pass at SS, TT and FF (signoff-10),
-  with the port registers' clock arrivals within 49.4 ps of their mean at SS against 50 and
-  hold at FF by +0.7 ps.
-- Strip outline: every sign-off check passes; the same beat goal is not met (823.6 on RTL revision 3, bench-8). Timing,
-  hold, port budgets, slew and load pass at SS, TT and FF (signoff-strip-6), with the port
-  registers' clock arrivals within 49.7 ps of their mean at SS against 50, and the
-  ``dram_w_ready`` budget of 400 ps holds.
-- Static IR drop, the block's whole share: 2.50% on VSS and 1.46% on VDD on the base outline
-  (signoff-10), 2.25% and 1.59% on the strip outline (signoff-strip-6), from the assumed bump landings.
+  met (823.6, bench-8). Timing, hold, port budgets, slew and load pass at SS, TT and FF
+  (signoff-12), with the port registers' clock arrivals within 39.7 ps of their mean at SS
+  against 50, setup at SS by +7.5 ps and hold at FF by +4.3 ps.
+- Strip outline: every sign-off check passes; the same beat goal is not met. Timing, hold,
+  port budgets, slew and load pass at SS, TT and FF (signoff-strip-10), with the port
+  registers' clock arrivals within 44.5 ps of their mean at SS, setup at SS by +4.4 ps and hold
+  at FF by +1.7 ps (at a count-unit macro's address input).
+- Hold inside the block is signed off on the block alone. The sign-off command's notes on
+  closing (``signoff help closing``, ASAP7 at 20,000 cells and more) report hold inside a block
+  4 to 6 ps worse in flat timing of a top than alone. No flat run of a chip was made here; the
+  base outline's +4.3 ps at FF is within that range and the strip outline's +1.7 ps below it,
+  so a flat run may show hold misses inside the strip outline that a hold ECO of the block
+  would mend.
+- Static IR drop, the block's whole share: 2.40% on VSS and 1.47% on VDD on the base outline
+  (signoff-12), 2.25% and 1.51% on the strip outline (signoff-strip-10), from the assumed bump
+  landings.
