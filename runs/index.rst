@@ -863,3 +863,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - every check passes; DRC and LVS pass; no pin over a limit; spread 44.5 ps
      - 23,793 um2 of cells
      - :doc:`signoff-strip-10`
+   * - route-11
+     - base outline, touch stage of commit ``a474a5e`` (changed-net estimate, hold to 9 ps) to GDS and views; kept out
+     - -5.91 (final stage)
+     - n/a
+     - +5.2 ps at FF (final stage)
+     - 0
+     - 0 router markers after the second round; 2 at 172 corner pairs
+     - sign-off stopped
+     - :doc:`route-11`

@@ -5,9 +5,9 @@
 # nets. A rerun from the patch stage costs its first scratch round (44 minutes and 44 GB on the base outline,
 # route-9), so this stage edits the retrimmed database and routes only the nets that it touches, in the
 # patch stage's scratch route (flow.mk, ROUTE_TAG 5_8). Every placed cell stays locked; new and changed cells
-# are legalized around them. Each edit is chosen from the timing before it; the setup sizing and the hold
-# repair then read the changed nets estimated from placement (WIRES OF CHANGED NETS), and the final stage's
-# extraction judges them.
+# are legalized around them. Each edit is chosen from the timing before it; on the strip outline the setup
+# sizing and the hold repair then read the changed nets estimated from placement (WIRES OF CHANGED NETS),
+# and on both the final stage's extraction judges them.
 set input $::env(FLOW_OUT)/5_7_retrim.odb
 set corners {slow fast}
 # The port budgets count from the clock arrivals of the built tree.
@@ -571,48 +571,52 @@ puts "TOUCH: $electrical nets over a limit buffered"
 # The estimator needs a whole estimate first, and the extraction is then read again for every other net;
 # with the source left at placement, the repairs below estimate the nets that they change in the same way.
 # insert_buffer stopped in that state (EST-0104, strip-12's first try), so it comes after the
-# buffering above. Clock nets keep the extra hold uncertainty of the clock part. The base outline's touch
-# ran without this estimate in route-10 (signoff-12) and with it in route-11.
-estimate_parasitics -placement
-# The clock part reuses the name corners for its arrivals, so the corners are named here.
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_6_patch.spef
-}
-set state [cell_state]
-set estimate_nets {}
-foreach {name cell} $state {
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $cell 1 end]} {
-    continue
+# buffering above. Clock nets keep the extra hold uncertainty of the clock part. On the base outline the
+# stage runs without this estimate, as in route-10 (signoff-12): with it and a hold margin of 9 ps (route-11)
+# the final stage read setup -5.9 ps at u_evacuator.u_release.u_back_writer.ptr[7], where route-10 passed.
+set estimate_changed [dict get {base 0 strip 1} $::env(VARIANT)]
+if {$estimate_changed} {
+  estimate_parasitics -placement
+  # The clock part reuses the name corners for its arrivals, so the corners are named here.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_6_patch.spef
   }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      dict set estimate_nets [$net getName] $net
+  set state [cell_state]
+  set estimate_nets {}
+  foreach {name cell} $state {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 end] eq [lrange $cell 1 end]} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set estimate_nets [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $extra_nets {
-  if {[$net getSigType] eq "SIGNAL"} {
-    dict set estimate_nets $name $net
+  dict for {name net} $extra_nets {
+    if {[$net getSigType] eq "SIGNAL"} {
+      dict set estimate_nets $name $net
+    }
   }
-}
-est::set_parasitics_src placement
-set estimated 0
-dict for {name net} $estimate_nets {
-  set pin ""
-  foreach iterm [$net getITerms] {
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    break
+  est::set_parasitics_src placement
+  set estimated 0
+  dict for {name net} $estimate_nets {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
+    incr estimated
   }
-  if {$pin eq ""} {
-    continue
-  }
-  est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
-  incr estimated
+  sta::delays_invalid
+  puts "TOUCH: $estimated changed signal nets estimated from placement"
+  summary "after the estimate of changed nets"
 }
-sta::delays_invalid
-puts "TOUCH: $estimated changed signal nets estimated from placement"
-summary "after the estimate of changed nets"
 
 # SETUP
 # Paths under 8 ps at SS have their drivers sized up in place, SLVT allowed, as in the patch stage: the touch
@@ -626,14 +630,35 @@ summary "after setup sizing" 0
 # Sign-off read hold 0.5 ps short at FF at two macro data inputs on the base outline and 3.8 ps short at
 # three scan inputs on the strip outline (signoff-11, signoff-strip-7), where the retrim stage had read them
 # met. Hold is repaired to 5 ps at SS and FF, with the patch stage's extra uncertainty on port paths, without
-# SLVT. The margin is 9 ps: on the strip outline the estimate of changed nets read this stage's hold at
+# SLVT. On the strip outline the margin is 9 ps: the estimate of changed nets read this stage's hold at
 # least 5.34 ps after a repair to 5 ps, and sign-off read 1.7 ps at FF at a count-unit macro's address input
-# behind one of its repeaters (strip-12, signoff-strip-10), about 3.6 ps less; on the base outline sign-off
-# read 4.3 ps at FF at a macro data input (signoff-12). The sign-off command's notes on closing also count
-# 4 to 6 ps of hold that flat timing at a top may take from a block.
+# behind one of its repeaters (strip-12, signoff-strip-10), about 3.6 ps less. The sign-off command's notes
+# on closing also count 4 to 6 ps of hold that flat timing at a top may take from a block. The base outline
+# keeps the 5 ps of route-10 (see WIRES OF CHANGED NETS).
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 port_hold_uncertainty $clock_pins
-repair_timing -hold -hold_margin 9 -max_buffer_percent 1
+# On the strip outline the changed nets are estimated once more for the hold repair, on M6's resistance and
+# capacitance, the lowest of the signal layers, so that a long wire reads no slower than its route: on
+# strip-12's touched database that macro address input read 7.8 ps of hold at FF on the platform's default
+# wire values, 5.5 on M4's and 1.5 on M6's, where the wire to the pin took 12.3, 8.9 and 5.9 ps; routed it
+# read 1.7 ps with 7.9 ps of wire (signoff-strip-10, and strip-13 with a margin of 9 ps but without this
+# estimate). The hold buffers that the repair adds are estimated on the same values.
+if {$::env(VARIANT) eq "strip"} {
+  set_wire_rc -signal -layer M6
+  dict for {name net} $estimate_nets {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+    if {$pin ne ""} {
+      est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
+    }
+  }
+  sta::delays_invalid
+  summary "with the changed nets on M6's wire values" 0
+}
+repair_timing -hold -hold_margin [dict get {base 5 strip 9} $::env(VARIANT)] -max_buffer_percent 1
 summary "after hold repair" 0
 
 # CORNER SPACING
