@@ -197,7 +197,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The revised power grid is not shown to meet 3%. The estimate table predicts about 0.3% where the first routed database measured 7.3% and 9.9%, the first VSS landing row lies at y = 43.2 um above the count macros, and cell power and the chip's share are left out.
      - high
      - Open. The M8 and M9 straps and the macro straps were revised (plan, section Power grid and IR drop). The chip's share of the drop is not yet set.
-     - The ``ir`` check with placed cell and macro power on the workload: 2.40% on VSS and 1.47% on VDD on the base outline (route-10, signoff-12), 2.25% and 1.51% on the strip outline (strip-12, signoff-strip-10), against 3%. The chip's share of the drop is still not set.
+     - The ``ir`` check with placed cell and macro power on the workload: 2.40% on VSS and 1.47% on VDD on the base outline (route-10, signoff-12), 2.25% and 1.51% on the strip outline (strip-14, signoff-strip-12), against 3%. The chip's share of the drop is still not set.
    * - U3
      - The tracker sizing used Little's law wrongly. 8 entries at 0.8 lines a cycle allow a mean residency of 10 cycles, not 5. The beats refused come from bursts of line starts, and 8 entries at 7.8 cycles with one commit a cycle cap the rate near one line a cycle, so sources of short lines (under about 2.8 granules a live line) fall below 0.8 beats a cycle.
      - high
@@ -227,7 +227,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The timing budget leaves out clock skew and OCV, and the macro read figure is not an SS figure.
      - medium
      - As row T11, the budget table is an estimate and the sign-off timing check decides.
-     - The ``slack`` check of signoff-12 and signoff-strip-10 (propagated clocks, 5% OCV, SS, TT and FF, both modes): setup and hold pass at every corner on both outlines (setup +7.5 and +4.4 ps at SS, hold +4.3 and +1.7 ps at FF), and the ``clocks`` check's port-register spread passes at 39.7 and 44.5 ps at SS against 50. ``scripts/clock_report.tcl`` reads 210.2 ps of skew over register and macro clock pins at SS on the base outline (signoff-12) and 147.1 ps on the strip outline (strip-12), against the plan's 80 ps. Open for the skew.
+     - The ``slack`` check of signoff-12 and signoff-strip-12 (propagated clocks, 5% OCV, SS, TT and FF, both modes): setup and hold pass at every corner on both outlines (setup +7.5 and +4.3 ps at SS, hold +4.3 and +6.0 ps at FF), and the ``clocks`` check's port-register spread passes at 39.7 and 44.5 ps at SS against 50. ``scripts/clock_report.tcl`` reads 210.2 ps of skew over register and macro clock pins at SS on the base outline (signoff-12) and 147.7 ps on the strip outline (strip-14), against the plan's 80 ps. Open for the skew.
    * - U9
      - The bench lacks reset cases that the requirements ask for: each reset alone from a random start state in every cycle of a crossing, with an access in the first cycle after each reset ends. The 4-cycle ready rise has no stated margin, and the beat-0 read-back returning ``dram_r_err`` is not tested.
      - medium
@@ -237,7 +237,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - Full scan is not met. The 12 core valid and ready port flops and ``reg_ack`` are plain flops with an asynchronous clear.
      - medium
      - The exception is recorded with its reason: the kit has no scan flip-flop with an asynchronous reset, so these flops and the reset synchronizer stages stay plain (plan, section Clocks and scan). No observe flops are added, so a stuck fault on them is not seen by scan.
-     - ``scripts/nonscan_flops.py`` in ``make own-checks`` holds the plain flip-flops of the final netlist to ``scripts/nonscan_flops.txt``: 21 on both outlines (8 synchronizer stages, 12 port flops, ``reg_ack``) beside 26,117 scan flip-flops (route-10, strip-12); ``make nonscan-fault`` (in CI) shows it failing on an unlisted plain flop and on a missing listed one. ``make scan-shift`` shifts every chain.
+     - ``scripts/nonscan_flops.py`` in ``make own-checks`` holds the plain flip-flops of the final netlist to ``scripts/nonscan_flops.txt``: 21 on both outlines (8 synchronizer stages, 12 port flops, ``reg_ack``) beside 26,117 scan flip-flops (route-10, strip-12, strip-14); ``make nonscan-fault`` (in CI) shows it failing on an unlisted plain flop and on a missing listed one. ``make scan-shift`` shifts every chain.
    * - U11
      - The outline was sized from the cell area before scan insertion.
      - low
@@ -247,7 +247,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The Pins table sums to 1,431 pins, 1,375 of them kept, but the comparison of strip-1 reports 1,377 kept pins.
      - low
      - No change. The top module has 1,431 signal port bits, 56 of them ``cmp_``, as the table gives, and the comparison also holds the VDD and VSS straps as pins, which makes the two more.
-     - Port bits of the RTL counted from Verilator's port list (bench-7), ``make compare-pins`` (strip-12: 1,377 kept pins, the 1,375 kept port bits and the VDD and VSS straps). ``make interface-pins`` (``scripts/interface_pins.py``) holds each outline's pin list to the interface specification's port tables by name and direction: 67 ports, 1,431 bits, 1,375 of them kept and 56 ``cmp_``, and no other signal pin, on the final views of route-10 and strip-12; ``make interface-pins-fault`` shows it failing on a missing, a turned and an added pin.
+     - Port bits of the RTL counted from Verilator's port list (bench-7), ``make compare-pins`` (strip-14: 1,377 kept pins, the 1,375 kept port bits and the VDD and VSS straps). ``make interface-pins`` (``scripts/interface_pins.py``) holds each outline's pin list to the interface specification's port tables by name and direction: 67 ports, 1,431 bits, 1,375 of them kept and 56 ``cmp_``, and no other signal pin, on the final views of route-10 and strip-14; ``make interface-pins-fault`` shows it failing on a missing, a turned and an added pin.
    * - U13
      - At a residency of 8 cycles, 8 entries are too few in about 16% of the beats.
      - budget

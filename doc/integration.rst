@@ -162,7 +162,7 @@ port                   direction  y of the pin centre (um)  base x (um)    strip
 =====================  =========  ========================  =============  ==============
 
 The figures are those of RTL revision 3, from the pin lists of both outlines' final routed
-databases (route-10 and strip-12); revision 2's lists gave the same (patch-9, patch-11). ``make
+databases (route-10 and strip-14); revision 2's lists gave the same (patch-9, patch-11). ``make
 compare-pins`` on the two lists finds 1,377 kept pins in place and all 56 notch-wall pins moved,
 and ``make interface-pins`` finds each of the interface's 1,431 port bits in both lists with its
 direction.
@@ -200,7 +200,7 @@ Abstract:
   its obstructions cover only the L, and the notch is left open for the compression
   engine's cluster, which the chip places inside our bounding box. The M8 and M9
   obstructions cover the whole box, because our straps on both cross the notch.
-- The supply pins are only the M9 straps (36 for ``VDD`` and 36 for ``VSS`` on route-10 and strip-12). The database
+- The supply pins are only the M9 straps (36 for ``VDD`` and 36 for ``VSS`` on route-10 and strip-14). The database
   also holds the M8 strap ends on the west and east edges and short M9 stubs at the die
   edge as supply pins, and the session leaves them out of the abstract and the pin list.
 
@@ -223,8 +223,8 @@ Timing models:
   a region only, and ``reg_wdata[31:28]``, which no register reads.
 - The chip's tree must clock flops at our ports near the models' clock insertion, which is
   308.6 to 475.7 ps for ``clk_core`` at SS and 200.8 to 315.6 ps at FF on the base outline
-  (route-10), and 333.3 to 437.9 ps at SS and 209.8 to 290.3 ps at FF on the strip outline
-  (strip-12); ``clk_reg`` 78.4 to 96.5 ps and 77.4 to 98.1 ps at SS. A wrapper whose flops were
+  (route-10), and 333.3 to 438.4 ps at SS and 209.8 to 290.3 ps at FF on the strip outline
+  (strip-14); ``clk_reg`` 78.4 to 96.5 ps and 77.4 to 98.1 ps at SS. A wrapper whose flops were
   clocked at the edge failed hold by up to 196.2 ps at SS on the base outline's inputs and
   227.5 ps on the strip outline's (the trial below).
 
@@ -256,7 +256,7 @@ Trial on the routed databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The views of both outlines are built from their final databases (base: route-10; strip:
-strip-12), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
+strip-14), and ``make views-check`` passes on both. A small wrapper was timed on each outline's
 abstract and both models, as an integrator would:
 
 =========  ======  ================================================  ================================================
@@ -272,15 +272,15 @@ With propagated clocks the wrapper's own tree clocks its flops near the edge, fa
 insertion, which is the hold miss that the bullet on clock insertion above describes; with
 ideal clocks at the models' insertion every path passes. The functional SDC read back with
 only the kit's Liberty, our netlist and our SPEF gives setup slack of +7.49 ps and hold slack
-of +17.31 ps on the base outline (signoff-12 reads +7.5 ps of setup at SS), and +4.43 ps and
-+21.05 ps on the strip outline (signoff-strip-10 reads +4.4 ps).
+of +17.31 ps on the base outline (signoff-12 reads +7.5 ps of setup at SS), and +4.29 ps and
++21.06 ps on the strip outline (signoff-strip-12 reads +4.3 ps).
 
 Known misses
 ------------
 
 Neither outline is signed off; the open items with their figures stand in the README and in
 ``signoff/pending``. The figures below are those of RTL revision 3's layout, and the views in
-this document were written from its final databases (route-10, strip-12). For integration they
+this document were written from its final databases (route-10, strip-14). For integration they
 mean:
 
 - Base outline: every sign-off check passes; the goal of 1000 source beats per kcycle is not
@@ -288,15 +288,15 @@ mean:
   (signoff-12), with the port registers' clock arrivals within 39.7 ps of their mean at SS
   against 50, setup at SS by +7.5 ps and hold at FF by +4.3 ps.
 - Strip outline: every sign-off check passes; the same beat goal is not met. Timing, hold,
-  port budgets, slew and load pass at SS, TT and FF (signoff-strip-10), with the port
-  registers' clock arrivals within 44.5 ps of their mean at SS, setup at SS by +4.4 ps and hold
-  at FF by +1.7 ps (at a count-unit macro's address input).
+  port budgets, slew and load pass at SS, TT and FF (signoff-strip-12), with the port
+  registers' clock arrivals within 44.5 ps of their mean at SS, setup at SS by +4.3 ps and hold
+  at FF by +6.0 ps (at an input port's path into the count unit).
 - Hold inside the block is signed off on the block alone. The sign-off command's notes on
   closing (``signoff help closing``, ASAP7 at 20,000 cells and more) report hold inside a block
   4 to 6 ps worse in flat timing of a top than alone. No flat run of a chip was made here; the
-  base outline's +4.3 ps at FF is within that range and the strip outline's +1.7 ps below it,
-  so a flat run may show hold misses inside the strip outline that a hold ECO of the block
-  would mend.
+  base outline's +4.3 ps at FF is within that range and the strip outline's +6.0 ps just
+  above it, so a flat run may show hold misses inside the base outline that a hold ECO of the
+  block would mend.
 - Static IR drop, the block's whole share: 2.40% on VSS and 1.47% on VDD on the base outline
-  (signoff-12), 2.25% and 1.51% on the strip outline (signoff-strip-10), from the assumed bump
+  (signoff-12), 2.25% and 1.51% on the strip outline (signoff-strip-12), from the assumed bump
   landings.

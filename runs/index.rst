@@ -872,3 +872,39 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - 0 router markers after the second round; 2 at 172 corner pairs
      - sign-off stopped
      - :doc:`route-11`
+   * - strip-13
+     - strip outline, touch stage of commit ``a474a5e`` (hold repaired to 9 ps) to GDS and views
+     - +4.2 (final stage)
+     - 0.00
+     - +1.7 ps at FF (final stage)
+     - 0
+     - 0 router markers after the second round; 2 at 180 corner pairs
+     - 170,736 placed cells
+     - :doc:`strip-13`
+   * - signoff-strip-11
+     - whole sign-off of strip-13 (strip outline): SIGNOFF OPEN on the beat-rate goal alone
+     - +4.2 at SS
+     - n/a
+     - +1.7 ps at FF
+     - 0
+     - every check passes; spread 44.5 ps
+     - 23,795 um2 of cells
+     - :doc:`signoff-strip-11`
+   * - strip-14
+     - strip outline, touch stage of commit ``f35adff`` (hold repair on M6's wire values) to GDS and views
+     - +4.3 (final stage)
+     - 0.00
+     - +9.1 ps at FF (final stage)
+     - 0
+     - 0 router markers after the second round; 1 at 186 corner pairs
+     - 170,737 placed cells
+     - :doc:`strip-14`
+   * - signoff-strip-12
+     - whole sign-off of strip-14 (strip outline): SIGNOFF OPEN on the beat-rate goal alone
+     - +4.3 at SS
+     - n/a
+     - +6.0 ps at FF
+     - 0
+     - every check passes; DRC and LVS pass; no pin over a limit; spread 44.5 ps
+     - 23,795 um2 of cells
+     - :doc:`signoff-strip-12`

@@ -89,5 +89,5 @@ and 1,431 bits of the interface specification, each with its direction, and no o
 
 Sign-off of the final database (signoff-strip-10) gives SIGNOFF OPEN on the beat-rate goal alone:
 setup +4.4 ps at SS, hold +1.7 ps at FF, the spread 44.5 ps at SS, no slew or load pin over and no
-routing violation. The picture ``doc/images/routed_strip.png`` is of this final database
-(``make -f flow/flow.mk VARIANT=strip final_picture``).
+routing violation. strip-13 and strip-14 followed, for more hold margin at FF; the README's picture
+of the strip outline is strip-14's.

@@ -10,7 +10,7 @@ engine.
 
 ![Routed base outline of the mended netlist after the touch stage, run route-10 (flow/scripts/picture.tcl on 6_final.odb, as make -f flow/flow.mk final_picture runs it)](doc/images/routed.png)
 
-![Routed strip outline of the mended netlist after the touch stage, run strip-12 (the same script, make -f flow/flow.mk VARIANT=strip final_picture)](doc/images/routed_strip.png)
+![Routed strip outline of the mended netlist after the touch stage, run strip-14 (the same script, make -f flow/flow.mk VARIANT=strip final_picture)](doc/images/routed_strip.png)
 
 The design is **not signed off**: the workload's beat rate (823.6 source beats per kcycle
 against 1000) is an open goal on both outlines. RTL revision 3 (frozen at commit `4c0260b`)
@@ -30,11 +30,11 @@ limits, the write port's clock-gate enable copied beside the clock gate, setup s
 buffers, with only the touched nets routed again and every other wire kept, then the wire ends
 that came too close to a neighbour's corner stretched along their tracks), a second trim, and
 the touch stage, which edits the routed database where sign-off of the retrimmed database had
-failed and routes only what it touched (route-9, route-10; strip-10, strip-12). On each outline
+failed and routes only what it touched (route-9, route-10; strip-10, strip-14). On each outline
 the whole sign-off run in both modes at SS, TT and FF on extracted parasitics gives
 **SIGNOFF OPEN** on the beat-rate goal alone, every other check passing (signoff-12 on the base
-outline, signoff-strip-10 on the strip outline).
-The project's own clock report fails on clk_core skew (210 ps at SS on the base outline and 147
+outline, signoff-strip-12 on the strip outline).
+The project's own clock report fails on clk_core skew (210 ps at SS on the base outline and 148
 ps on the strip outline, against the plan's 80) and, on the base outline, on insertion (535 ps
 against 500). In the pictures the dark area in the northeast
 is the notch, the green blocks are the SRAM macros and the red and green marks on the edges are
@@ -47,34 +47,34 @@ from a report, a review finding or a failing test.
 
 RTL revision 3 (commit `4c0260b`). Base outline figures come from route-10's final database and
 signoff-12 (the touch stage of commit `3943245` on route-9's retrimmed database); strip outline
-figures from strip-12's final database and signoff-strip-10 (the touch stage of commit `0f482f9`
+figures from strip-14's final database and signoff-strip-12 (the touch stage of commit `f35adff`
 on strip-10's retrimmed database). Revision 2's layout gave SIGNOFF OPEN on the beat-rate goal alone
 on both outlines (signoff-10, signoff-strip-6).
 
 | target | specification | base outline | strip outline | runs |
 |---|---|---|---|---|
-| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +7.5 ps at SS, +193.4 at TT, +250.7 at FF | met: +4.4 ps at SS, +160.4 at TT, +244.3 at FF | signoff-12, signoff-strip-10 |
-| hold at SS, TT and FF | met | met: +17.3 ps at SS, +12.8 at TT, +4.3 at FF | met: +21.1 ps at SS, +13.3 at TT, +1.7 at FF | signoff-12, signoff-strip-10 |
-| port registers' clock spread | within 50 ps of the mean arrival | 39.7 ps at SS, 34.1 at TT, 30.6 at FF | 44.5 ps at SS, 43.2 at TT, 44.0 at FF | signoff-12, signoff-strip-10 |
-| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 311.7 ps at SS against 320; worst load 22.29 fF at FF against 23.04) | met: no pin over (worst slew 317 ps at SS; worst load 21.77 fF at FF) | signoff-12, signoff-strip-10 |
-| size | about 50,000 cells | 148,279 cells after synthesis (RT_ENTRIES = 8), 169,732 placed | the same netlist, 170,703 placed | route-9, signoff-12, signoff-strip-10 |
-| SLVT share | at most 25% of cells | 14.1% (138,560 LVT, 7,219 RVT, 23,953 SLVT; `scripts/vt_share.py`) | 12.5% (145,930 LVT, 3,398 RVT, 21,375 SLVT) | signoff-12, strip-12 |
+| clk_core setup, both modes | 1.0 GHz, met at SS, TT and FF | met: +7.5 ps at SS, +193.4 at TT, +250.7 at FF | met: +4.3 ps at SS, +160.3 at TT, +243.4 at FF | signoff-12, signoff-strip-12 |
+| hold at SS, TT and FF | met | met: +17.3 ps at SS, +12.8 at TT, +4.3 at FF | met: +21.1 ps at SS, +13.3 at TT, +6.0 at FF | signoff-12, signoff-strip-12 |
+| port registers' clock spread | within 50 ps of the mean arrival | 39.7 ps at SS, 34.1 at TT, 30.6 at FF | 44.5 ps at SS, 43.2 at TT, 43.9 at FF | signoff-12, signoff-strip-12 |
+| slew and load | Liberty's and the SDC's limits | met: no pin over (worst slew 311.7 ps at SS against 320; worst load 22.29 fF at FF against 23.04) | met: no pin over (worst slew 317 ps at SS; worst load 21.77 fF at FF) | signoff-12, signoff-strip-12 |
+| size | about 50,000 cells | 148,279 cells after synthesis (RT_ENTRIES = 8), 169,732 placed | the same netlist, 170,737 placed | route-9, signoff-12, signoff-strip-12 |
+| SLVT share | at most 25% of cells | 14.1% (138,560 LVT, 7,219 RVT, 23,953 SLVT; `scripts/vt_share.py`) | 12.5% (145,930 LVT, 3,432 RVT, 21,375 SLVT) | signoff-12, strip-14 |
 | starting utilization of the L | 50% (base), about 54% (strip) | 50.5% (`make -f flow/flow.mk check`) | 56.1% (with the base outline's port buffers and tie cells) | route-10, strip-11 |
-| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-12, signoff-strip-10 |
-| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 325.0 to 535.3 ps (skew 210.2 ps), FF 202.6 to 344.8 ps (skew 142.2 ps), macros included (`scripts/clock_report.tcl`) | SS 346.7 to 493.8 ps (skew 147.1 ps), FF 211.2 to 317.8 ps (skew 106.7 ps) | signoff-12, strip-12 |
-| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 83.6 to 112.1 ps, FF 50.1 to 69.1 ps | SS 81.6 to 112.6 ps, FF 47.8 to 69.9 ps | signoff-12, strip-12 |
-| clock-pin slew at TT | at most 60 ps | 29.5 ps | 39.9 ps | signoff-12, signoff-strip-10 |
-| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges); 26,117 scan flip-flops and the 21 plain ones that the plan lists (`scripts/nonscan_flops.py`) | the base outline's chains; shift passes on all 32 (1,786 edges); the same 21 plain flip-flops | signoff-12, strip-12 |
+| die area | at most 78,980 um2 | 77,272 um2 (393.12 by 196.56 um box) | 77,272 um2 | signoff-12, signoff-strip-12 |
+| clock tree, clk_core | plan: insertion at most 500 ps, skew at most 80 ps | SS 325.0 to 535.3 ps (skew 210.2 ps), FF 202.6 to 344.8 ps (skew 142.2 ps), macros included (`scripts/clock_report.tcl`) | SS 346.7 to 494.3 ps (skew 147.7 ps), FF 211.2 to 317.8 ps (skew 106.6 ps) | signoff-12, strip-14 |
+| clock tree, clk_reg | plan: insertion at most 500 ps, skew at most 150 ps | SS 83.6 to 112.1 ps, FF 50.1 to 69.1 ps | SS 81.6 to 112.6 ps, FF 47.8 to 69.9 ps | signoff-12, strip-14 |
+| clock-pin slew at TT | at most 60 ps | 29.5 ps | 39.9 ps | signoff-12, signoff-strip-12 |
+| scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges); 26,117 scan flip-flops and the 21 plain ones that the plan lists (`scripts/nonscan_flops.py`) | the base outline's chains; shift passes on all 32 (1,786 edges); the same 21 plain flip-flops | signoff-12, strip-14 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
 | beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`) | the same RTL | bench-8, bench-10 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
 | coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4, signoff-12 |
 | mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4, signoff-12 |
-| static IR drop | at most 3% per rail | 2.40% on VSS, 1.47% on VDD (152.8 mW on the workload at TT) | 2.25% on VSS, 1.51% on VDD (153.3 mW) | signoff-12, signoff-strip-10 |
-| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no routing violation at sign-off | routed on M2 to M7, no routing violation at sign-off | signoff-12, signoff-strip-10 |
-| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists); both pin lists hold the interface's 1,431 port bits by name and direction (`make interface-pins`) | strip-12 |
-| DRC and LVS | clean | DRC and LVS clean | DRC and LVS clean | signoff-12, signoff-strip-10 |
+| static IR drop | at most 3% per rail | 2.40% on VSS, 1.47% on VDD (152.8 mW on the workload at TT) | 2.25% on VSS, 1.51% on VDD (153.3 mW) | signoff-12, signoff-strip-12 |
+| layers | signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no routing violation at sign-off | routed on M2 to M7, no routing violation at sign-off | signoff-12, signoff-strip-12 |
+| second outline, kept pins | no moved pin | reference | 1,377 kept pins in place, 56 of 56 notch-wall pins moved (`make compare-pins` on both final pin lists); both pin lists hold the interface's 1,431 port bits by name and direction (`make interface-pins`) | strip-14 |
+| DRC and LVS | clean | DRC and LVS clean | DRC and LVS clean | signoff-12, signoff-strip-12 |
 
 ## Using it
 
@@ -141,7 +141,7 @@ gives the output a delay and its driver traces through buffers to a register clo
 a gate (sign-off times them). `make signoff` runs it for each outline, and `make
 views-check-fault` shows it failing on seven bad copies of the views, one of them a shift SDC
 without the output delay of such a port (views-2, strip-8). It passes on the views of route-10
-(signoff-12) and on those of strip-12 (signoff-strip-10).
+(signoff-12) and on those of strip-14 (signoff-strip-12).
 
 The flow stages are `synth`, `floorplan`, `macros`, `pins`, `pdn`, `scan`, `place`, `detail`,
 `scan_chains`, `clock_tree`, `global_route`, `detail_route`, `swap`, `trim`, `patch`,
@@ -168,7 +168,7 @@ again from a new global route instead (patch-6). `retrim` runs the trim stage's 
 patched database, then, on the strip outline, swaps the cells of paths within 6 ps of the setup
 limit one flavor faster (patch-11). `touch` edits the retrimmed database where sign-off of it had
 failed and routes only the nets that it touched, through the patch stage's scratch route and corner
-stage (`flow/scripts/touch.tcl`, route-10, strip-12): an AND or OR whose late input crosses the die
+stage (`flow/scripts/touch.tcl`, route-10, strip-14): an AND or OR whose late input crosses the die
 and comes back is split into a gate of its other inputs in place and a two-input gate beside the
 load; a far input of the enable copy whose source's latest input passes near the clock gate has
 that source copied beside the clock gate, and other far inputs over 300 ps of slew get repeaters;
@@ -177,8 +177,9 @@ also the nets beside the notch from 280 ps, which the scratch route takes again)
 under 8 ps are sized up and hold is repaired to 5 ps; on the strip outline the buffer two tree
 levels above the latest registers' leaves becomes SLVT first, the late port registers move to
 earlier leaves, late clock branches are split in halves, every net within 10% of its driver's
-load limit is buffered, and every changed signal net is estimated from placement before the
-repairs, so that they do not time it on its old extracted wire. The strip outline starts from the base outline's database after chain stitching,
+load limit is buffered, every changed signal net is estimated from placement before the
+repairs, so that they do not time it on its old extracted wire, and hold is repaired to 9 ps
+with the changed nets on M6's wire values, so that a long wire reads no slower than its route. The strip outline starts from the base outline's database after chain stitching,
 which make builds first, and runs neither synthesis, scan insertion nor stitching. Revision 2's
 layout took an ECO stage (`eco`, repair on the extracted wires, leaving guides without wires)
 and a route of the whole block from its guides (`eco_route`) in place of the swap stage; with
@@ -225,8 +226,8 @@ items:
   stays 8.1 cycles from its first beat to its commit result, against the 10 that 8 entries at
   0.8 lines a cycle allow on average; entries run out in 18% of beats (bench-8).
 * The clk_core skew over all register and macro clock pins is 210 ps at SS and 142 ps at FF on
-  the base outline, 147 and 107 ps on the strip outline, against the plan's 80 ps, and the latest pin (535.3 ps at SS on the base
-  outline) is over the plan's 500 ps (signoff-12, strip-12). The port registers' spread, which
+  the base outline, 148 and 107 ps on the strip outline, against the plan's 80 ps, and the latest pin (535.3 ps at SS on the base
+  outline) is over the plan's 500 ps (signoff-12, strip-14). The port registers' spread, which
   sign-off judges, passes (39.7 ps at SS on the base outline, 44.5 on the strip outline).
 * Setup after detailed placement is -384.4 ps at SS on the base outline (-461.8 on the strip
   outline) against the plan's -50 ps before the tree (route-9, strip-10); it is met only after
@@ -236,20 +237,27 @@ items:
   miss seen there: the nets beside the notch that the scratch route takes again are buffered from
   280 ps of slew, a group of loads more than 80 um from its driver gets repeaters (strip-11), the
   buffer above the latest clock subtree becomes SLVT, the register moves take late and target
-  offsets 2 ps lower, every net within 10% of its driver's load limit is buffered, and the changed
-  nets are estimated from placement before the repairs (strip-12). On the base outline, whose
-  touch route left no pin over a limit (route-10, signoff-12), a split or buffered net keeps its
-  old extracted wire in the session, so that the stage's hold repair reads it as before the edit;
-  the final stage's extraction and sign-off read it right. The strip outline's hold at FF is
-  +1.7 ps at sign-off, at a macro address input behind one of the stage's repeaters
-  (signoff-strip-10).
+  offsets 2 ps lower, every net within 10% of its driver's load limit is buffered, the changed
+  nets are estimated from placement before the repairs (strip-12), and hold is repaired to 9 ps
+  on M6's wire values (strip-13, strip-14). On the base outline, whose touch route left no pin
+  over a limit (route-10, signoff-12), a split or buffered net keeps its old extracted wire in
+  the session and hold is repaired to 5 ps: its hold at FF is +4.3 ps at sign-off. Route-11 ran
+  the base outline with the estimate and a 9 ps margin and missed setup by 5.9 ps at
+  `u_back_writer.ptr[7]` in the final stage, on a path of netlist gates only; the cause was not
+  traced, and the base outline keeps route-10.
+* Hold is signed off on the block alone: +4.3 ps at FF on the base outline and +6.0 ps on the
+  strip outline. The sign-off command's notes on closing count 4 to 6 ps of hold that flat timing
+  at a top may take from a block; no flat run of a chip was made (doc/integration.rst).
+* Sign-off's `rtl` check (the RTL against the synthesised netlist) passes with its note that 18
+  of 81,245 compare points, bits of `u_beat_path.u_plan.pl_rank`, rest on 20,000 random cycles
+  and are not proved (signoff-12, signoff-strip-12).
 * The patch stage passes the database's pin names to the timer in lists, where names with
   escaped brackets match nothing: in route-9's patch log 982 such pins were not found, so some
   port-path hold uncertainties and a few buffers that it meant to set were not set. It keeps
   that, so that its results repeat; the touch stage strips the escapes (`pins_of`).
 * The corner stage's tile checks leave router markers at a few mended pairs (2 of 161 on the
-  base outline, route-10; 2 of 176 on the strip outline, strip-12), which sign-off's routing
-  check and DRC judge; both passed them (signoff-12, signoff-strip-10).
+  base outline, route-10; 1 of 186 on the strip outline, strip-14), which sign-off's routing
+  check and DRC judge; both passed them (signoff-12, signoff-strip-12).
 * Not checked by a run of revision 3: STATUS.idle held low for a candidate taken after enable
   falls (it needs a synchronizer split that a zero-delay run cannot make).
 * The Murphi models check revision 3's rules at their abstraction (model-1: no error, 16 of 16
