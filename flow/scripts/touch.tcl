@@ -575,6 +575,24 @@ puts "TOUCH: $electrical nets over a limit buffered"
 # stage runs without this estimate, as in route-10 (signoff-12): with it and a hold margin of 9 ps (route-11)
 # the final stage read setup -5.9 ps at u_evacuator.u_release.u_back_writer.ptr[7], where route-10 passed.
 set estimate_changed [dict get {base 0 strip 1} $::env(VARIANT)]
+# Estimates each net of the dict (name to database net) from placement, through the timer's net of its first
+# pin, and invalidates the delays; returns the number estimated.
+proc estimate_nets_now {nets} {
+  set count 0
+  dict for {name net} $nets {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      break
+    }
+    if {$pin ne ""} {
+      est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
+      incr count
+    }
+  }
+  sta::delays_invalid
+  return $count
+}
 if {$estimate_changed} {
   estimate_parasitics -placement
   # The clock part reuses the name corners for its arrivals, so the corners are named here.
@@ -600,20 +618,7 @@ if {$estimate_changed} {
     }
   }
   est::set_parasitics_src placement
-  set estimated 0
-  dict for {name net} $estimate_nets {
-    set pin ""
-    foreach iterm [$net getITerms] {
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      break
-    }
-    if {$pin eq ""} {
-      continue
-    }
-    est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
-    incr estimated
-  }
-  sta::delays_invalid
+  set estimated [estimate_nets_now $estimate_nets]
   puts "TOUCH: $estimated changed signal nets estimated from placement"
   summary "after the estimate of changed nets"
 }
@@ -645,17 +650,7 @@ port_hold_uncertainty $clock_pins
 # estimate). The hold buffers that the repair adds are estimated on the same values.
 if {$::env(VARIANT) eq "strip"} {
   set_wire_rc -signal -layer M6
-  dict for {name net} $estimate_nets {
-    set pin ""
-    foreach iterm [$net getITerms] {
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      break
-    }
-    if {$pin ne ""} {
-      est::estimate_parasitic_net [get_nets -of_objects [pins_of [list $pin]]]
-    }
-  }
-  sta::delays_invalid
+  estimate_nets_now $estimate_nets
   summary "with the changed nets on M6's wire values" 0
 }
 repair_timing -hold -hold_margin [dict get {base 5 strip 9} $::env(VARIANT)] -max_buffer_percent 1
