@@ -3,11 +3,12 @@ FLOW := $(MAKE) --no-print-directory -f flow/flow.mk
 
 .PHONY: ci bench-check flow-check xcheck model synth floorplan place detail early check signoff clean picture xcheck-fault \
 	scan-shift scan-shift-fault signoff-run own-checks nonscan-fault interface-pins interface-pins-fault bench-resets bench-resets-build bench-resets-runs bench-resets-fault vt-share-fault clock-report-fault views views-check views-check-fault compare-pins compare-pins-fault bench-misses bench-probe \
-	destination-zero-probe bench-rate reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
+	destination-zero-probe bench-rate bench-rate-build bench-rate-runs bench-rate-floor bench-rate-floor-fault reset-data reset-data-fault unassigned unassigned-fault bench-config bench-config-build bench-config-fault
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off of the sources, bench, coverage and mutants, the forwarding lookup
-# latency of the workload run, the configuration bound over the listed runs with its planted fault, the patch
+# latency of the workload run, the configuration bound over the listed runs with its planted fault, the
+# beat-rate floor on seeds 1 to 6 with its planted fault, the patch
 # route's DEF converter on its small cases, the flow through global placement with its checks, the early
 # sign-off run on the placed database, the four-state simulation and the check that no reset synchronizer
 # output is used as data, with its planted fault.
@@ -20,6 +21,7 @@ bench-check:
 	python3 scripts/lookup_latency.py "build/signoff-ci/bench/run.test=workload,seed=1,zone_cleared,verilator+rand+reset+2,verilator+seed+1,min_beats=812.log"
 	! python3 scripts/lookup_latency.py tests/cases/lookup_latency_slow.log
 	$(MAKE) --no-print-directory bench-config bench-config-fault
+	$(MAKE) --no-print-directory -j2 --output-sync=target bench-rate-floor bench-rate-floor-fault
 
 flow-check:
 	scripts/patch_def_check.sh
@@ -329,30 +331,65 @@ bench-probe:
 # BEAT RATE OVER SEEDS
 # The workload run on several seeds, each with its source beats per kcycle and the live lines per data
 # beat at the header merge, then the lowest, mean and highest of each. A failed run fails the target.
-# RATE_RANDOM=1 starts each run from random initial values, seeded with the run's seed.
+# RATE_RANDOM=1 starts each run from random initial values, seeded with the run's seed. RATE_FLOOR=N
+# passes +min_beats=N, so that a run below N source beats per kcycle fails.
 RATE_SEEDS ?= 1 2 3 4 5 6
 RATE_RANDOM ?= 0
+RATE_FLOOR ?=
+RATE_DIR := build/bench-rate
+RATE_SOURCES :=
 bench-rate:
-	mkdir -p build/bench-rate
-	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/bench-rate/obj -o tb --top-module boomslang_dfe_tb \
-	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + \
+	$(MAKE) --no-print-directory bench-rate-build
+	$(MAKE) --no-print-directory bench-rate-runs
+bench-rate-build:
+	mkdir -p $(RATE_DIR)
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir $(RATE_DIR)/obj -o tb --top-module boomslang_dfe_tb \
+	  $$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(['$(RATE_SOURCES)' + f for f in d['files']] + \
 	  ['models/fakeregfile_128x64.v', 'models/fakeram_256x64.v', 'models/fakeram7_64x256.v', 'tb/icg_cell.v'] + \
-	  d['bench']['files']))") > build/bench-rate/build.log
-	status=0; rm -f build/bench-rate/figures.txt; \
+	  d['bench']['files']))") > $(RATE_DIR)/build.log
+bench-rate-runs:
+	status=0; rm -f $(RATE_DIR)/figures.txt; \
 	for seed in $(RATE_SEEDS); do \
-	  log=build/bench-rate/seed$$seed.log; \
-	  build/bench-rate/obj/tb +test=workload +seed=$$seed +zone_cleared +period_ns=1 \
-	    $(if $(filter 1,$(RATE_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$$seed) > $$log 2>&1; \
+	  log=$(RATE_DIR)/seed$$seed.log; \
+	  $(RATE_DIR)/obj/tb +test=workload +seed=$$seed +zone_cleared +period_ns=1 \
+	    $(if $(filter 1,$(RATE_RANDOM)),+verilator+rand+reset+2 +verilator+seed+$$seed) \
+	    $(if $(RATE_FLOOR),+min_beats=$(RATE_FLOOR)) > $$log 2>&1; \
 	  rate=$$(awk '/^FIGURE beats_per_kcycle/ {print $$3}' $$log); \
 	  live=$$(awk '/^FIGURE live_lines_per_data_beat/ {print $$3}' $$log); \
 	  echo "seed $$seed: $$rate beats per kcycle, $$live live lines per data beat, $$(grep "^BENCH" $$log)"; \
-	  grep -q "^BENCH PASS" $$log && echo "$$rate $$live" >> build/bench-rate/figures.txt || status=1; \
+	  grep "^ERROR" $$log | head -n 3; \
+	  grep -q "^BENCH PASS" $$log && echo "$$rate $$live" >> $(RATE_DIR)/figures.txt || status=1; \
 	done; \
 	awk '{ if (NR == 1 || $$1 < rl) rl = $$1; if (NR == 1 || $$1 > rh) rh = $$1; rs += $$1; \
 	       if (NR == 1 || $$2 < ll) ll = $$2; if (NR == 1 || $$2 > lh) lh = $$2; ls += $$2 } \
 	     END { if (NR > 0) printf "%d seeds: %.1f to %.1f beats per kcycle (mean %.1f), %.3f to %.3f live lines per data beat (mean %.3f)\n", \
-	           NR, rl, rh, rs / NR, ll, lh, ls / NR }' build/bench-rate/figures.txt; \
+	           NR, rl, rh, rs / NR, ll, lh, ls / NR }' $(RATE_DIR)/figures.txt; \
 	exit $$status
+
+# BEAT RATE FLOOR
+# The beat-rate goal of 1000 source beats per kcycle is not met (a listed miss). The listed workload run
+# fails below 812 (+min_beats=812: the lowest zero-initialized rate over seeds 1 to 6, 822.9, less their
+# spread, 10.4; run bench-10), on seed 1 only. bench-rate-floor holds each of seeds 1 to 6 to that floor,
+# since a change that costs beats can stay above it on one seed and fall below it on others. The fault
+# target builds a copy whose streaming source leaves its own count bank out of the hot banks
+# (tests/cases/hot_bank_source.sed), on which every listed run passes, and the floor must fail on it
+# with no error but the floor's.
+bench-rate-floor:
+	$(MAKE) --no-print-directory bench-rate RATE_FLOOR=812 RATE_SEEDS="1 2 3 4 5 6" RATE_RANDOM=0
+bench-rate-floor-fault:
+	rm -rf build/bench-rate-fault && mkdir -p build/bench-rate-fault/src
+	cp -r rtl build/bench-rate-fault/src/
+	sed -i -f tests/cases/hot_bank_source.sed build/bench-rate-fault/src/rtl/dfe_evacuator.sv
+	grep -q "hot_banks <= (BANK_N'(1) >> si_ctx\[1:0\])" build/bench-rate-fault/src/rtl/dfe_evacuator.sv
+	$(MAKE) --no-print-directory bench-rate-build RATE_DIR=build/bench-rate-fault RATE_SOURCES=build/bench-rate-fault/src/
+	if $(MAKE) --no-print-directory bench-rate-runs RATE_DIR=build/bench-rate-fault RATE_FLOOR=812 \
+	  RATE_SEEDS="1 2 3 4 5 6" RATE_RANDOM=0 > build/bench-rate-fault/runs.log 2>&1; then \
+	  cat build/bench-rate-fault/runs.log; \
+	  echo "the beat-rate floor passed a source that leaves its own bank out of the hot banks"; exit 1; fi
+	grep "^seed\|^ERROR" build/bench-rate-fault/runs.log
+	grep -q "^ERROR cycle [0-9]*: workload: [0-9.]* source beats per kcycle, below +min_beats=812" build/bench-rate-fault/runs.log
+	! grep "^ERROR" build/bench-rate-fault/runs.log | grep -v "below +min_beats=812"
+	echo "the beat-rate floor failed on the source that leaves its own bank out of the hot banks, as it must"
 
 # CONFIGURATION BOUND
 # Every listed run with a probe bound onto the crossing's cfg outputs, so that each acknowledged write of CTRL,

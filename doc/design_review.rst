@@ -132,7 +132,7 @@ copy. It was reviewed in the same way. Rows V1 to V7 are the faults found there.
      - The workload moves 779 source beats per kcycle (814.4 after the beat-path changes), below one beat a cycle and below the 800 that a DDR5-6400 channel needs. Commits wait for their bank behind internal operations and adds.
      - high
      - Open. At 8 race-tracker entries every source is kept off its destination's bank, a line's commit is offered in the cycle its last granule arrives, and a released destination's beat 0 stays on chip. The workload gave 841.5 on the evacuator alone (run throughput-1) and gave 837.2 on the merged RTL revision 2, with 821.1 to 843.3 over seeds 1 to 8 (run bench-6), gave 828.0 with the four kept headers of revision 2 (run bench-7), and gives 823.6 on revision 3, 822.9 to 833.3 over seeds 1 to 6 at 0.800 to 0.815 live lines per data beat at the header merge (run bench-8). A line stays 8.1 cycles, 4.7 of them waiting for its commit result (bench-8). That is within the 10 cycles that 8 entries allow at 0.8 lines a cycle, but line starts come in bursts (row U3). The figure stands in the goals of the sign-off run.
-     - +test=workload (``bench_beats_per_kcycle``, ``bench_live_lines_per_data_beat``), ``make bench-rate`` for the spread over seeds, ``make bench-probe`` for the tracker occupancy and commit waits
+     - +test=workload (``bench_beats_per_kcycle``, ``bench_live_lines_per_data_beat``), ``make bench-rate`` for the spread over seeds, ``make bench-rate-floor`` (each of seeds 1 to 6 at 812 or more, in CI; bench-11), ``make bench-probe`` for the tracker occupancy and commit waits
    * - T2
      - The floorplan table still gave the first outline (cells of about 8,000 um2, H = 155 um), while the scan netlist alone needs over 14,500 um2 of cells.
      - high

@@ -908,3 +908,12 @@ named, with ideal clocks before the tree and propagated clocks after it. Bench f
      - every check passes; DRC and LVS pass; no pin over a limit; spread 44.5 ps
      - 23,795 um2 of cells
      - :doc:`signoff-strip-12`
+   * - bench-11
+     - beat-rate floor of 812 on each of seeds 1 to 6, with the hot-bank fault it catches
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL 822.9 to 833.3 source beats per kcycle, all pass; the fault 795.4 to 814.6, five of six seeds fail
+     - :doc:`bench-11`

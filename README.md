@@ -67,7 +67,7 @@ on both outlines (signoff-10, signoff-strip-6).
 | scan | full scan, 32 chains, 100 MHz shift | 6 gated and 25 free clk_core chains and one clk_reg chain; the shift simulation passes on all 32 of the final netlist (1,786 edges); 26,117 scan flip-flops and the 21 plain ones that the plan lists (`scripts/nonscan_flops.py`) | the base outline's chains; shift passes on all 32 (1,786 edges); the same 21 plain flip-flops | signoff-12, strip-14 |
 | lookups per kcycle | at least 1000 | 1000 | 1000 | bench-8 |
 | updates per kcycle | at least 2000 | 2000 | 2000 | bench-8 |
-| beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`) | the same RTL | bench-8, bench-10 |
+| beats per kcycle | at least 1000 | 823.6 at 8 tracker entries with four kept destination headers, from random initial values as from zero ones (822.9 to 833.3 over seeds 1 to 6, at 0.800 to 0.815 live lines per data beat at the header merge; `make bench-rate`, `RATE_RANDOM=1`); each of seeds 1 to 6 at 812 or more (`make bench-rate-floor`, in CI) | the same RTL | bench-8, bench-10, bench-11 |
 | forwarding lookup latency | at most 5 cycles | 4 cycles for every lookup (`scripts/lookup_latency.py`) | the same RTL | bench-8 |
 | coverage | 90% of lines and branches | 99.70% of lines, 99.0% of branches | the same RTL | mutants-4, signoff-12 |
 | mutants | 85% and 70% caught | 93% (28 of 30) and 90% (18 of 20); the four survivors covered by proofs (`make proofs`) | the same RTL | mutants-4, signoff-12 |
@@ -85,7 +85,10 @@ The test command, also run by CI (`.ci/run`):
 It runs `signoff run signoff/boomslang_dfe.toml --only lock,design,bench,coverage,mutants`, the
 forwarding lookup latency check on the workload run (`scripts/lookup_latency.py`, also shown
 failing on a slow log), the configuration bound over the listed runs (`make bench-config`,
-shown failing at a bound of 2 cycles by `make bench-config-fault`), the checks of the patch
+shown failing at a bound of 2 cycles by `make bench-config-fault`), the beat-rate floor of
+812 source beats per kcycle on each of seeds 1 to 6 (`make bench-rate-floor`, shown failing by
+`make bench-rate-floor-fault` on a copy whose streaming source leaves its own count bank out of
+the hot banks, bench-11), the checks of the patch
 route's DEF converter on small cases (`scripts/patch_def_check.sh`: scratch DEF, guides, marker rounds, splice script, corner
 mends, and bad inputs that must stop it; seen failing on a copy of the converter that drew
 wires without their extension, patch-7, and on copies of the corner mend with a smaller
@@ -225,6 +228,12 @@ items:
   (bench-8). The race tracker moves about 0.65 lines a cycle whatever their length, and a line
   stays 8.1 cycles from its first beat to its commit result, against the 10 that 8 entries at
   0.8 lines a cycle allow on average; entries run out in 18% of beats (bench-8).
+* The beat-rate floor (812 on each of seeds 1 to 6, bench-11) sits 10.9 beats per kcycle under
+  the lowest seed, so a change that costs fewer beats on every seed passes it. The evacuator
+  arbiter's preference for an internal operation on a bank that is not streaming is shown by no
+  run: without it every seed passes and the mean rate over seeds 1 to 6 rises from 827.0 to
+  833.9 (bench-11). A copy that shifts the destination's hot bank the wrong way fails the floor
+  on two of the six seeds only.
 * The clk_core skew over all register and macro clock pins is 210 ps at SS and 142 ps at FF on
   the base outline, 148 and 107 ps on the strip outline, against the plan's 80 ps, and the latest pin (535.3 ps at SS on the base
   outline) is over the plan's 500 ps (signoff-12, strip-14). The port registers' spread, which
